@@ -1,0 +1,414 @@
+ULTX specification
+==================
+
+ULTX assembles the uplink shared channel of a 5G NR telematics modem. It
+takes grants and UCI payloads on a 32-bit packet port and the LDPC
+encoder's rate-matched bits on a 64-bit stream, encodes the UCI,
+multiplexes HARQ-ACK, CSI and data into the resource elements of each OFDM
+symbol, scrambles, and hands finished symbols to a readout that sends
+modulated I/Q to the IFFT on the RF sample clock. It is one flat block,
+``ultx``, of about 50,000 ASAP7 cells and nine SRAMs, running at 1.06 GHz
+(943 ps) at the slow corner under a 15-year AEC-Q100 Grade 2 profile.
+
+What is seen at the pins, the packet formats and the error rules are in
+the interface document (ULTX interface). This document describes how the
+block works inside, and is the reference for the RTL, the reference model
+and the testbench.
+
+Scope
+-----
+
+The block follows 38.212 (Multiplexing and channel coding) and 38.211
+(Physical channels and modulation) for a PUSCH with UL-SCH and
+transform precoding disabled, with these limits:
+
+* one or two layers, QPSK, 16QAM, 64QAM or 256QAM, 1 to 273 PRBs, 1 to 14
+  symbols, no frequency hopping, no PT-RS;
+* DMRS of configuration type 1 or 2, any symbol mask, and data on the free
+  subcarriers of DMRS symbols as the number of CDM groups without data
+  allows;
+* HARQ-ACK of 1 or 2 bits through reserved REs and the late path, or of 3
+  to 1,706 bits coded before the slot;
+* CSI part 1 and part 2 of 3 to 1,706 bits each. A 1- or 2-bit CSI report
+  would need placeholder bits in the coded CSI memory, so it is outside
+  the block's scope and is rejected.
+
+Slot flow
+---------
+
+A slot goes through the block in this order.
+
+1. The grant is accepted once the previous slot's multiplexing has ended
+   and its late HARQ-ACK is resolved. The parser checks the bounds and
+   derives E for each UCI part, the per-symbol RE counts and G_SCH. The
+   shared-channel buffer starts taking the slot's stream.
+2. Each UCI payload is encoded as it arrives, into the ACK memory (coded
+   HARQ-ACK) or the CSI memory (part 1 from word 0, part 2 from word
+   ceil(E_CSI1 / 64)).
+3. When every expected part is encoded, the sequencer starts the
+   multiplexer. It assembles the symbols in order, into the grid banks of
+   the next free bank pair, and skips symbols that carry no data.
+4. The readout sends the symbols in order as soon as each is complete.
+   DMRS-only symbols are sent as zeros without a bank. A symbol with
+   reserved REs waits until the late HARQ-ACK has been merged into it or
+   declared absent.
+
+Units
+-----
+
+=================== ================================================= ============================
+Unit                Function                                          Memory
+=================== ================================================= ============================
+parser (sequencer)  packet decode, slot parameters, UCI jobs, symbol  none
+                    and slot sequencing, late HARQ-ACK command,
+                    status
+UCI encoder         CRC, polar or small-block coding, rate matching,  reliability, 64x256
+                    channel interleaving
+coded-UCI store     coded HARQ-ACK and CSI, reserved-RE scrambling    ACK and CSI, 256x64 each
+                    bits, bit-stream prefetch
+shared-channel      LDPC stream into 128-bit words, bit-stream        SCH0 and SCH1, 256x128 each
+buffer              prefetch
+multiplexer         per-symbol distribution of 38.212 clause 6.2.7,   none
+                    ``LANES`` layer-REs a cycle, scrambler
+grid controller     packer, bank ping-pong, late HARQ-ACK merge       L0A, L0B, L1A, L1B,
+                                                                      256x128 each
+readout             bank reads and DMRS zero insertion (core),        none
+                    asynchronous FIFO, mapper and stream (out)
+=================== ================================================= ============================
+
+UCI encoding
+~~~~~~~~~~~~
+
+For a payload of A bits of one part, with E = N_L x Q_m x Q' from the
+grant:
+
+* 3 <= A <= 11: Reed-Muller (32, A) code of 38.212 clause 5.3.3.3 and
+  rate matching by repetition, e_k = c_(k mod 32) (clause 5.4.3). There is
+  no channel interleaver.
+* A >= 12: the payload is segmented into two code blocks when
+  A >= 1,013, or when A >= 360 and E >= 1,088 (clause 6.3.2.2). An odd A
+  then gets one leading zero filler bit in the first block. Each block gets
+  CRC6 (A <= 19) or CRC11, and E_r = E / C. The polar code of clause
+  5.3.1 is used with n_max = 10 and no input interleaver. For
+  12 <= A <= 19 three parity-check bits are added, one of them at the
+  minimum-weight position when E - K + 3 > 192. Rate matching follows
+  clause 5.4.1 with the sub-block interleaver, bit selection and the
+  coded-bit interleaver (I_BIL = 1). Code block r's E_r bits follow
+  block r - 1's in the memory.
+
+The encoder streams the payload words through the CRC into the
+information positions. It finds those positions by reading the
+reliability sequence from its most reliable end, 16 entries a memory
+word, and skipping entries at or above N and those frozen by puncturing or
+shortening. The 1,024-bit transform is ten butterfly stages with a
+register after stage 5 and after stage 10. Rate matching and the
+interleaver read the codeword through eight 1,024:1 selectors, so a block
+of E_r bits takes about E_r / 8 cycles, and a whole job about
+N / 8 + E_r / 8 + 100 cycles per block.
+
+Per-symbol distribution
+~~~~~~~~~~~~~~~~~~~~~~~
+
+This is 38.212 clause 6.2.7 for one PUSCH without frequency hopping, in the
+form the multiplexer and the model both follow. For PUSCH symbol l,
+M_UCI(l) is 12 x prb_count for a symbol without DMRS and 0 for a DMRS
+symbol. M_SCH(l) is 12 x prb_count for a symbol without DMRS, and for a
+DMRS symbol the subcarriers that the CDM groups without data leave free:
+
+============ ================= =========================================
+DMRS type    CDM groups        Data subcarriers of a DMRS symbol
+============ ================= =========================================
+1            1                 odd subcarriers, 6 a PRB
+1            2                 none
+2            1                 2 to 5 and 8 to 11, 8 a PRB
+2            2                 4, 5, 10, 11: 4 a PRB
+2            3                 none
+============ ================= =========================================
+
+Subcarrier numbers count from the first subcarrier of the allocation.
+l1 is the first symbol without DMRS after the first DMRS symbol. Let
+B = N_L x Q_m, the bits of one RE position. Every placement step below
+uses the same rule, called PLACE(set, G, l_first): with m = 0 bits
+placed, for l = l_first, l_first + 1, and so on while m < G, let M be the
+size of the step's available set in symbol l. If M > 0, then d = 1 and
+n = M when G - m >= M x B, otherwise d = floor(M x B / (G - m)) and
+n = ceil((G - m) / B). The step takes the available REs at positions 0,
+d, 2d, up to (n - 1) d of the set, in rising subcarrier order, and
+m grows by n x B.
+
+1. Reserved mode: PLACE(all UCI REs, B x Q'_ACK,rvd, l1) gives the
+   reserved set R(l). Nothing is written yet.
+2. Coded HARQ-ACK: PLACE(all UCI REs, E_ACK, l1) places the ACK bits.
+3. CSI part 1: PLACE(UCI REs less ACK and reserved REs, E_CSI1, 0).
+4. CSI part 2: PLACE(UCI REs less ACK and CSI part 1, E_CSI2, 0). Reserved
+   REs are available here.
+5. Data: every remaining data subcarrier of every symbol, reserved REs
+   included, in order.
+6. Reserved mode with a HARQ-ACK present: PLACE(R(l), B x Q'_ACK, l1)
+   chooses the punctured REs, and the HARQ-ACK bits replace what steps 4
+   and 5 put there. The other reserved REs keep their data or CSI part 2.
+
+Each placed RE takes the next B bits of its stream. The slot's bit
+sequence g runs symbol by symbol, subcarrier by subcarrier, and within an
+RE from bit 0 to B - 1. Bits 0 to Q_m - 1 of an RE go to layer 0 and the
+rest to layer 1 (38.211 clause 7.3.1.3).
+
+The 1- or 2-bit HARQ-ACK is coded by clauses 5.3.3.1 and 5.3.3.2 with the
+placeholders x and y, repeated to E = B x Q'_ACK (clause 5.4.3). For a
+1-bit payload and Q_m = 4 the coded block is c_0 y x x.
+
+Scrambling
+~~~~~~~~~~
+
+Every bit of g is scrambled with the Gold sequence of 38.211 clause 5.2.1,
+c_init = n_rnti x 2^15 + n_id, bit i of g taking c(i). Placeholders follow
+38.211 clause 6.3.1.1: x gives 1 and y repeats the previous scrambled bit.
+The scrambler gives ``LANES`` x Q_m bits a cycle (32 at 256QAM), from two
+31-bit registers stepped 32 positions a cycle. The 1,600-step advance
+runs during the 50 cycles after the slot starts. For every reserved RE
+the multiplexer stores the B raw bits c(i) of that RE in the ACK memory,
+packed in order, because the late path needs them and the scrambler has
+moved on by then.
+
+Grid format
+~~~~~~~~~~~
+
+Each layer of a data-carrying symbol takes one 256x128 bank. A word holds
+R REs of Q_m bits, R = floor(128 / Q_m), so 64, 32, 21 or 16 REs; RE r of
+the layer sits at bits (r mod R) x Q_m and up of word r / R, bit 0 of the
+RE lowest. With 64QAM the top two bits of a word are unused. Only the
+layer's data-carrying REs are stored, so a DMRS symbol's bank holds just
+its data subcarriers. A 273-PRB symbol at 256QAM fills 205 words.
+
+Banks pair up by letter: L0A with L1A, L0B with L1B. The multiplexer fills
+pair A, then pair B, then pair A again once the readout has released it.
+
+Late HARQ-ACK
+~~~~~~~~~~~~~
+
+Reserved REs lie in symbols without DMRS, where the layer-RE index equals
+the subcarrier index. R(l) is fixed by its count n(l) and step d(l), which
+the multiplexer hands to the grid controller at each symbol's start. The
+punctured subset and the HARQ-ACK bits of each punctured RE follow from
+the payload and those registers. The raw scrambling bits of the first
+reserved RE of each layer, and the first grid word's address, are kept
+in registers, so the merge can start without a table read.
+
+Once a symbol with reserved REs has been written completely and the
+HARQ-ACK is known, the grid controller merges it word by word: every
+punctured RE of one word is merged in one read-modify-write, and words
+stream through a pipeline with forwarding between words in flight. The
+merge of a symbol never starts before its last word has been written, so
+it never meets the packer's open word. Uncontended, counting from the
+edge at which the HARQ-ACK word is accepted (edge 0):
+
+===== ===========================================================
+Edge  Step
+===== ===========================================================
+0     the HARQ-ACK word is accepted into the port register
+1     the parser decodes it and the grid wrapper's address register
+      is loaded with the first reserved word
+2     the macro reads
+3     the read register holds the word
+4     the merged word enters the wrapper's write register
+      (``stat_ack_merged``)
+5     the macro writes
+===== ===========================================================
+
+So ``late_ack_cycles`` is 5, against the specification's limit of 8.
+Readout of a symbol with reserved REs waits until its merge is done or
+the HARQ-ACK is declared absent.
+
+Readout
+~~~~~~~
+
+The core side reads each finished bank word by word, inserts zero REs at
+DMRS subcarriers, and writes FIFO entries of two REs of one layer, with
+their tags. The FIFO has 16 entries, gray-coded pointers and two-flop
+synchronizers. The output side maps each RE (38.211 clause 5.1, scaled by
+8,192) and offers the beat on ``ifft_``. The readout releases a bank pair
+after the last entry of its layer 1 (or layer 0 with one layer).
+
+Throughput
+~~~~~~~~~~
+
+With ``LANES`` = 4 a 273-PRB two-layer symbol of 6,552 layer-REs takes
+1,638 multiplexer cycles. ``symbol_cycles`` is counted from the symbol's
+first multiplexer cycle to its last grid write, starting into a free
+bank, and its goal is 1,722. The readout drains a 273-PRB two-layer
+symbol in 3,276 ``out_clk`` cycles, or 7,068 core cycles, so it sets the
+sustained rate and assembly has four times the rate it needs.
+
+Unit interfaces
+---------------
+
+Each unit takes the ungated core clock ``clk``, the synchronous active-low
+reset ``rst_n`` of its domain and ``scan_en``, and gates its own clock
+through ``ultx_clock_gate``. A gate is enabled while its unit is busy,
+while any request input is active, and while ``rst_n`` is low, so a reset
+always reaches a unit whose clock was off. Units that hold an SRAM wrapper
+also take ``scan_mode``. Every signal below is driven by a register unless
+it is marked combinational. All handshakes are valid/ready; a transfer
+happens on an edge where both are high.
+
+Parser to UCI encoder
+~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ================================================
+Signal              Width Meaning
+=================== ===== ================================================
+seq_valid/ready     1     sequence load word
+seq_data            32    word 1 to 512 of the sequence load packet
+seq_last            1     word 512
+job_valid/ready     1     start of a UCI job; ready while the encoder idles
+job_part            2     0 HARQ-ACK, 1 CSI part 1, 2 CSI part 2
+job_a               11    payload bits A
+job_e               15    E = N_L x Q_m x Q'
+job_base            8     first word in the target memory
+job_zero            1     write E zero bits, read no payload
+pay_valid/ready     1     payload word, ceil(A / 32) of them
+pay_data            32    payload word
+job_done            1     pulse: the last coded word is written
+=================== ===== ================================================
+
+UCI encoder to coded-UCI store
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== ===== ================================================
+Signal              Width Meaning
+=================== ===== ================================================
+enc_we              1     write one word
+enc_sel             1     0 ACK memory, 1 CSI memory
+enc_addr            8     word address
+enc_wdata           64    coded bits, bit k of a part at bit k mod 64 of
+                          word base + k / 64; unused bits 0
+=================== ===== ================================================
+
+Bit-stream ports
+~~~~~~~~~~~~~~~~
+
+The coded-UCI store gives the multiplexer three streams (HARQ-ACK, CSI
+part 1, CSI part 2) and the shared-channel buffer gives one, each through
+the same port. The window is combinational from the unit's registers.
+
+=================== ===== ================================================
+Signal              Width Meaning
+=================== ===== ================================================
+X_window            64    the next bits of the stream, next bit at bit 0
+X_count             7     valid bits in the window, 0 to 64
+X_take              6     bits the multiplexer consumes this cycle, at most
+                          X_count and at most 32 (combinational)
+=================== ===== ================================================
+
+The streams restart at ``slot_start``: HARQ-ACK from word 0 of the ACK
+memory, part 1 from word 0 and part 2 from word ``cfg_csi2_base`` of the
+CSI memory. The shared-channel buffer gives zero bits past an early
+``sch_tlast``.
+
+Reserved-RE scrambling bits, multiplexer to store
+   ``rsv_valid``, ``rsv_nbits`` (6 bits) and ``rsv_bits`` (``8*LANES``
+   bits, packed from bit 0). The store packs them into 64-bit words of the
+   ACK memory from word 0. ``rsv_ready`` (combinational) may stall the
+   multiplexer.
+
+Slot parameters, parser to the other units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Registered from grant acceptance (``grant_accept`` pulse) until the next:
+``cfg_prb_count`` (9), ``cfg_symbols`` (4), ``cfg_qm`` (4, the value 2, 4,
+6 or 8), ``cfg_two_layers``, ``cfg_dmrs_type``, ``cfg_cdm_groups`` (2),
+``cfg_dmrs_mask`` (14), ``cfg_c_init`` (31), ``cfg_ack_mode`` (2),
+``cfg_q_ack``, ``cfg_q_csi1``, ``cfg_q_csi2`` (16 each),
+``cfg_csi2_base`` (8), ``cfg_g_sch`` (20), ``cfg_slot`` (8).
+``slot_start`` pulses when every expected UCI part is encoded, and
+``mux_done`` from the multiplexer pulses after the slot's last assembly
+cycle. The readout has its own copy (``rd_``-prefixed) of the first
+eight fields and the slot tag, for the slot it sends, with
+``rd_slot_valid``, and answers with ``rd_slot_done``.
+
+Late HARQ-ACK, parser to grid controller
+   ``ack_valid`` (combinational from the parser's port register, so high
+   in the cycle after the HARQ-ACK word's accepting edge), ``ack_absent``, ``ack_two_bits``, ``ack_bits`` (2), ``ack_q``
+   (16). ``ack_done`` pulses once the merge of every reserved symbol is
+   done, or at once when absent.
+
+Multiplexer to grid controller
+   ``asm_valid``, ``asm_ready`` (combinational), ``asm_sym`` (4),
+   ``asm_nre`` (4, REs per layer this cycle), ``asm_layer0`` and
+   ``asm_layer1`` (``8*LANES`` each, Q_m-bit REs packed from bit 0, already
+   scrambled) and ``asm_last`` (the symbol's last REs). At each reserved
+   symbol's start, ``rsv_sym_valid`` with ``rsv_sym`` (4),
+   ``rsv_count`` (12) and ``rsv_step`` (12), and for the first reserved
+   RE of the slot ``rsv_first_bits`` (16).
+
+Grid controller to readout
+   ``bank_ready`` with ``bank_pair`` and ``bank_sym`` (4) when a symbol is
+   complete and merged, ``rd_req``, ``rd_layer``, ``rd_addr`` (8) with
+   ``rd_rvalid`` and ``rd_rdata`` (128) three cycles later, and
+   ``bank_release`` from the readout.
+
+Readout to FIFO, FIFO to mapper
+   29-bit entries: ``[7:0]`` lower RE bits, ``[15:8]`` higher RE bits,
+   ``[16]`` lower RE zero, ``[17]`` higher RE zero, ``[19:18]`` qm_code,
+   ``[20]`` tlast, ``[28:21]`` tuser.
+
+Memories
+--------
+
+====== =============== ============ =========================================
+Name   Macro           Unit         Contents
+====== =============== ============ =========================================
+REL    fakeram7_64x256 UCI encoder  reliability sequence, 16 entries a word
+ACK    fakeram_256x64  store        coded HARQ-ACK, or reserved-RE bits
+CSI    fakeram_256x64  store        coded CSI part 1, then part 2
+SCH0   fakeram_256x128 buffer       even 128-bit words of the stream
+SCH1   fakeram_256x128 buffer       odd words
+L0A    fakeram_256x128 grid         layer 0 of bank pair A
+L0B    fakeram_256x128 grid         layer 0 of bank pair B
+L1A    fakeram_256x128 grid         layer 1 of bank pair A
+L1B    fakeram_256x128 grid         layer 1 of bank pair B
+====== =============== ============ =========================================
+
+Every macro sits behind a wrapper that registers address, data and
+enables beside the macro and registers the read data: a request in cycle
+t reaches the macro at edge t + 2 and read data is valid in cycle t + 3.
+The wrapper holds the chip enable low while ``scan_mode`` is 1. The
+SRAM views are typical only, so timing takes 10% plus the grade's 5% on
+them, and every figure that rests on them is an estimate.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` clocks everything up to the grid and the readout's read side.
+``out_clk`` clocks the readout's mapper and the stream. The one crossing
+is the FIFO: gray pointers through two-flop synchronizers, and the entry
+read on the output side only after its pointer has been synchronized.
+
+Three reset synchronizers of two DFFASRHQN cells each assert
+asynchronously and release on their own clock: the core domain's, fed by
+both pins, so an output reset also aborts the core's slot; the output
+domain's, fed by ``out_rst_n``; and the core reset's view in the output
+domain, which empties the FIFO's read side and lets the mapper close an
+open layer with an aborted beat. The synchronizer outputs clear
+``pkt_ready``, ``sch_tready`` and ``ifft_tvalid`` asynchronously and reset
+everything else synchronously. These are the only flops outside the scan
+chains: the six synchronizer stages and the three handshake flops.
+
+The minimum reset length of 20 ns covers the other domain's synchronizer
+(three cycles), the clock gates' opening (one cycle) and two reset edges
+in the slower domain, with margin: 10 ``out_clk`` cycles and 22
+``core_clk`` cycles.
+
+Clock gates are ICG cells behind ``ultx_clock_gate``, one per unit and per
+memory bank, with ``scan_en`` on the test enable. Flops are mapped to
+DFFHQN, swapped to SDFH after the floorplan and stitched by location
+after global placement into 20 chains within 5% of each other's length.
+A chain that mixes the two clocks gets a lockup latch, and no chain ends
+on a synchronizer's first stage.
+
+Sizing
+------
+
+``LANES`` sets the multiplexer's and the scrambler's width and is 2, 4 or
+8. It is chosen at the first synthesis to come nearest 50,000 placed
+cells; the count by unit is in the run records.
