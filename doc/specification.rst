@@ -287,9 +287,9 @@ enc_wdata           64    coded bits, bit k of a part at bit k mod 64 of
 Bit-stream ports
 ~~~~~~~~~~~~~~~~
 
-The coded-UCI store gives the multiplexer three streams (HARQ-ACK, CSI
-part 1, CSI part 2) and the shared-channel buffer gives one, each through
-the same port. The window is combinational from the unit's registers.
+The coded-UCI store gives the multiplexer three streams, ``ack_``,
+``csi1_`` and ``csi2_``, and the shared-channel buffer gives one,
+``data_``, each through the same port. The window is combinational from the unit's registers.
 
 =================== ===== ================================================
 Signal              Width Meaning
