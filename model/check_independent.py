@@ -11,6 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import nr_coding  # noqa: E402
 import nr_phy  # noqa: E402
+import ultx_model  # noqa: E402
 
 try:
     import py3gpp
@@ -144,6 +145,45 @@ def check_layers(generator):
            "%d of %d shapes differ" % (mismatches, trials))
 
 
+def check_data_slot(generator):
+    # a slot without UCI puts the stream in order on every data RE, so its
+    # beats follow from nrPRBS, nrSymbolModulate and 38.211 layer mapping
+    grant = {"prb_count": 3, "symbols": 4, "qm": 4, "layers": 2, "dmrs_type": 2, "cdm_groups": 1,
+             "dmrs_mask": [1], "n_rnti": 4321, "n_id": 99}
+    data_in_dmrs = (2, 3, 4, 5, 8, 9, 10, 11)
+    subcarriers = 36
+    data = []
+    for symbol in range(4):
+        data.append([k for k in range(subcarriers) if symbol != 1 or k % 12 in data_in_dmrs])
+    g_sch = 8 * sum(len(carriers) for carriers in data)
+    bits = random_bits(generator, g_sch)
+    slot = ultx_model.Slot(grant, sch_bits=bits)
+
+    c_init = 4321 * 32768 + 99
+    scrambled = (np.array(bits) + py3gpp.nrPRBS(c_init, g_sch)) % 2
+    symbols = py3gpp.nrSymbolModulate(scrambled, "16qam") * nr_phy.IQ_SCALE
+    expected = []
+    offset = 0
+    for symbol in range(4):
+        count = len(data[symbol])
+        for layer in range(2):
+            values = symbols[offset + layer:offset + 2 * count:2]
+            row = [(0, 0)] * subcarriers
+            for k, value in zip(data[symbol], values):
+                row[k] = (int(np.floor(value.real + 0.5)), int(np.floor(value.imag + 0.5)))
+            for pair in range(subcarriers // 2):
+                lower, higher = row[2 * pair], row[2 * pair + 1]
+                tdata = ((lower[0] & 0xFFFF) | (lower[1] & 0xFFFF) << 16
+                         | (higher[0] & 0xFFFF) << 32 | (higher[1] & 0xFFFF) << 48)
+                tuser = symbol | layer << 4 | int(symbol == 1) << 5 | int(symbol == 0 and layer == 0 and pair == 0) << 7
+                expected.append((tdata, int(pair == subcarriers // 2 - 1), tuser))
+        offset += 2 * count
+    beats = slot.beats()
+    mismatches = sum(a != b for a, b in zip(beats, expected)) + abs(len(beats) - len(expected))
+    report("data-only slot beats against nrPRBS, nrSymbolModulate and layer mapping", mismatches == 0,
+           "%d of %d beats differ" % (mismatches, len(expected)))
+
+
 def main():
     generator = random.Random(2024)
     reliability = nr_coding.reliability_sequence()
@@ -156,6 +196,7 @@ def main():
     check_gold(generator)
     check_modulation()
     check_layers(generator)
+    check_data_slot(generator)
 
     failed = results.count(False)
     print("%d passed, %d failed" % (len(results) - failed, failed))
