@@ -20,8 +20,8 @@ def gold(c_init, n):
     for index in range(31):
         x2[index] = (c_init >> index) & 1
 
-    # both recursions reach back at most 28 steps less than 31, so 28
-    # entries can be produced per slice
+    # x(n + 31) needs only x(n) to x(n + 3), so 28 new entries are
+    # computed per slice
     for start in range(0, total - 31, 28):
         stop = min(start + 28, total - 31)
         x1[start + 31:stop + 31] = x1[start + 3:stop + 3] ^ x1[start:stop]
