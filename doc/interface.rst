@@ -114,10 +114,19 @@ Grant (type 3, 6 words)
    ====== ======= ============== ===========================================
 
    Unlisted bits are ignored. A grant is rejected, with ``stat_err[1]``
-   set and the slot dropped, when a field is out of range, when the mask
-   has no DMRS symbol, when ``q_csi2`` is not 0 but ``q_csi1`` is, when the
-   UCI REs do not fit the slot's UCI-capable REs, or when a memory bound is
-   broken. With E = N_L x Q_m x Q' for each part, the bounds are
+   set and the slot dropped, when a field is out of range (``prb_count``
+   or ``symbols`` outside its range, ``cdm_groups`` 0, or 3 with type 1,
+   ``ack_mode`` 3, ``q_ack`` 0 in reserved or coded mode), when the mask
+   has no DMRS symbol or a bit at or above ``symbols``, when ``q_csi2`` is
+   not 0 but ``q_csi1`` is, when the UCI REs do not fit, or when a memory
+   bound is broken. ``q_ack`` is ignored in mode 0 and ``prb_start`` is not
+   checked. The UCI REs fit when Q'_ACK (or Q'_ACK,rvd) is at most the UCI
+   REs from symbol l1 on, Q'_CSI1 at most the UCI REs left by the HARQ-ACK
+   or reserved REs, and Q'_CSI2 at most those left by a coded HARQ-ACK and
+   CSI part 1 (UCI REs and l1 as the ULTX specification defines them).
+   After a rejected grant there is no current slot: its payloads set
+   ``stat_err[5]``, its HARQ-ACK packet sets ``stat_err[0]``, and nothing
+   is sent for it. With E = N_L x Q_m x Q' for each part, the bounds are
    E_ACK <= 16,384 in coded mode, N_L x Q_m x Q'_ACK,rvd <= 16,384 in
    reserved mode, and 64 x ceil(E_CSI1 / 64) + E_CSI2 <= 16,384.
 
@@ -125,17 +134,21 @@ UCI payload (type 4, 1 + ceil(A/32) words)
    Header ``[19:18]`` part (0 HARQ-ACK, 1 CSI part 1, 2 CSI part 2) and
    ``[10:0]`` A, the payload length in bits. Payload bit a_i is bit
    ``i mod 32`` of word ``1 + i / 32``. Bits above a_(A-1) are ignored.
-   The payload belongs to the slot of the current grant. A must be 3 to
-   1,706 and the part must be one the grant expects, once. Otherwise the
-   payload is discarded with ``stat_err[5]`` set and its part is encoded
-   as all zeros, so that the slot keeps its length.
+   The payload belongs to the slot of the current grant. A payload for a
+   part the grant does not expect, or for a part already received, sets
+   ``stat_err[5]`` and changes nothing else. A payload for an expected
+   part with A outside 3 to 1,706, or whose polar code block has fewer
+   usable positions than K plus its parity-check bits, is encoded as all
+   zeros with ``stat_err[5]`` set, so that the slot keeps its length.
 
 HARQ-ACK (type 5, one word)
    The late HARQ-ACK of a grant in reserved mode. ``[19]`` absent: the
    reserved REs keep the data and CSI part 2 placed on them. ``[18]`` two
    bits, ``[16]`` a_0, ``[17]`` a_1, ``[15:0]`` Q'_ACK, the REs of the
-   actual payload, at most Q'_ACK,rvd. A HARQ-ACK packet for a grant in
-   another mode, or a second one, is discarded with ``stat_err[0]`` set.
+   actual payload, at most Q'_ACK,rvd. Q'_ACK = 0 without ``absent``
+   punctures nothing. The packet may come before the slot's payloads. A
+   HARQ-ACK packet for a grant in another mode, or a second one, is
+   discarded with ``stat_err[0]`` set.
 
 Ordering rule
    A slot's packets are its grant, then its UCI payloads in any order,
@@ -145,7 +158,10 @@ Ordering rule
    is merged or declared absent. If a packet with another slot tag arrives
    while slot N's HARQ-ACK is still awaited, the HARQ-ACK is declared
    absent, ``stat_err[3]`` is set and the packet is then processed. The
-   port therefore never waits on its own later words. Configuration and
+   same header, and the header of any grant, also ends the wait for the
+   slot's missing UCI payloads: each missing part is encoded as zeros with
+   ``stat_err[5]`` set. The port therefore never waits on its own later
+   words, not even after a lost payload or a reused tag. Configuration and
    sequence load packets take part in this rule like any other packet.
 
 Shared-channel stream
@@ -154,7 +170,7 @@ Shared-channel stream
 The stream carries the LDPC encoder's rate-matched bits of one slot in
 transmission order, 64 a beat, bit 0 first. The slot's bit count is
 G_SCH = N_L x Q_m x (data REs of the slot), which the block derives from
-the grant. ``sch_tlast`` marks the beat that holds the last bit, and the
+the grant. A slot with G_SCH = 0 takes no beats. ``sch_tlast`` marks the beat that holds the last bit, and the
 bits above it in that beat are ignored. The block accepts beats ahead of
 the symbol it assembles, up to 32,768 bits (two buffer macros). A
 ``sch_tlast`` before the expected beat ends the slot's data early: the
@@ -179,7 +195,8 @@ Bits       Content
 ========== ================================
 
 I and Q are two's complement, 8,192 times the normalized constellation
-point of 38.211 clause 5.1 (QPSK 5,793, 256QAM corner 9,425). Every DMRS
+point of 38.211 clause 5.1, rounded to nearest (QPSK 5,793, 256QAM corner
+9,424). Every DMRS
 RE is sent as zero, and so is every RE of a DMRS symbol without data
 (the IFFT inserts the DMRS sequence itself). ``ifft_tlast`` marks the last
 beat of each layer.
