@@ -1,0 +1,465 @@
+// Grid controller. The packer fills bank pair A, then B, then A again once
+// the readout has released it, one symbol to a pair and one bank to a layer.
+// A symbol that holds reserved REs is offered to the readout only after the
+// late HARQ-ACK engine has merged it or the slot's HARQ-ACK has been resolved
+// without it. Each bank is used by exactly one of the packer, the merge
+// engine or the readout at a time, so the wrapper requests need no arbiter.
+module ultx_grid #(
+    parameter LANES = 4
+) (
+    input  wire               clk,
+    input  wire               rst_n,
+    input  wire               scan_en,
+    input  wire               scan_mode,
+
+    input  wire               asm_valid,
+    output wire               asm_ready,
+    input  wire [3:0]         asm_sym,
+    input  wire [3:0]         asm_nre,
+    input  wire [8*LANES-1:0] asm_layer0,
+    input  wire [8*LANES-1:0] asm_layer1,
+    input  wire               asm_last,
+
+    input  wire               rsv_sym_valid,
+    input  wire [3:0]         rsv_sym,
+    input  wire [11:0]        rsv_count,
+    input  wire [11:0]        rsv_step,
+    input  wire [15:0]        rsv_first_bits,
+
+    input  wire [3:0]         cfg_qm,
+    input  wire               cfg_two_layers,
+    input  wire [1:0]         cfg_ack_mode,
+    input  wire [15:0]        cfg_q_ack,
+    input  wire               slot_start,
+
+    input  wire               ack_valid,
+    input  wire               ack_absent,
+    input  wire               ack_two_bits,
+    input  wire [1:0]         ack_bits,
+    input  wire [15:0]        ack_q,
+    output wire               ack_done,
+
+    output wire               lack_req,
+    output wire [7:0]         lack_addr,
+    input  wire               lack_rvalid,
+    input  wire [63:0]        lack_rdata,
+
+    output reg                bank_ready,
+    output wire               bank_pair,
+    output reg  [3:0]         bank_sym,
+    input  wire               rd_req,
+    input  wire               rd_layer,
+    input  wire [7:0]         rd_addr,
+    output wire               rd_rvalid,
+    output wire [127:0]       rd_rdata,
+    input  wire               bank_release,
+
+    output wire               stat_ack_merged
+);
+
+    localparam FREE = 2'd0;
+    localparam FILL = 2'd1;
+    localparam DONE = 2'd2;
+
+    wire        gated_clk;
+
+    // bank pairs, index 0 is A
+    reg  [1:0]  state_a;
+    reg  [1:0]  state_b;
+    reg  [3:0]  sym_a;
+    reg  [3:0]  sym_b;
+    reg         pending_a;
+    reg         pending_b;
+    reg  [11:0] count_a;
+    reg  [11:0] count_b;
+    reg  [11:0] step_a;
+    reg  [11:0] step_b;
+    reg         fill_ptr;
+    reg         read_ptr;
+
+    // reserved layout waiting for its symbol's first beat
+    reg         next_valid;
+    reg  [3:0]  next_sym;
+    reg  [11:0] next_count;
+    reg  [11:0] next_step;
+    reg         first_seen;
+    reg         first_pair;
+    reg         first_taken;
+    reg  [15:0] first_bits;
+
+    // read tags, one stage per cycle of wrapper latency
+    reg  [2:0]  rd_tag_valid;
+    reg  [2:0]  rd_tag_layer;
+    reg  [2:0]  rd_tag_pair;
+    reg         rd_ret_layer;
+    reg         rd_ret_pair;
+    reg  [2:0]  eng_tag_valid;
+    reg  [2:0]  eng_tag_pair;
+    reg         eng_ret_pair;
+
+    wire [1:0]  fill_state;
+    wire [1:0]  read_state;
+    wire        beat;
+    wire        cand_valid;
+    wire [3:0]  cand_sym;
+    wire [11:0] cand_count;
+    wire [11:0] cand_step;
+    wire        attach;
+    wire        read_pending;
+    wire        target_pair;
+    wire        target_valid;
+    wire [1:0]  target_state;
+    wire        target_pending;
+    wire        first_ready;
+    wire        bank_ready_next;
+    wire        grid_busy;
+
+    wire        pk_write;
+    wire [7:0]  pk_addr;
+    wire [127:0] pk_word0;
+    wire [127:0] pk_word1;
+    wire        pk_flush;
+    wire        pk_symbol_written;
+
+    wire        eng_req;
+    wire        eng_write;
+    wire        eng_pair;
+    wire [7:0]  eng_addr;
+    wire [127:0] eng_wdata0;
+    wire [127:0] eng_wdata1;
+    wire        eng_rvalid;
+    wire [127:0] eng_rdata0;
+    wire [127:0] eng_rdata1;
+    wire        merge_done;
+    wire        resolved;
+    wire        late_busy;
+
+    wire [3:0]  bank_req;
+    wire [3:0]  bank_write;
+    wire [31:0] bank_addr;
+    wire [511:0] bank_wdata;
+    wire [3:0]  bank_rvalid;
+    wire [511:0] bank_rdata;
+
+    assign fill_state = fill_ptr ? state_b : state_a;
+    assign read_state = read_ptr ? state_b : state_a;
+
+    assign grid_busy = late_busy | pk_flush | (|rd_tag_valid) | (|eng_tag_valid) | next_valid |
+                       (bank_ready != bank_ready_next) | (bank_sym != (read_ptr ? sym_b : sym_a));
+
+    ultx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (grid_busy | asm_valid | rsv_sym_valid | ack_valid | rd_req | bank_release | slot_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // packer
+    assign asm_ready = ~pk_flush & (fill_state != DONE);
+    assign beat      = asm_valid & asm_ready;
+
+    ultx_grid_packer #(
+        .LANES (LANES)
+    ) u_packer (
+        .clk            (gated_clk),
+        .rst_n          (rst_n),
+        .cfg_qm         (cfg_qm),
+        .beat           (beat),
+        .nre            (asm_nre),
+        .last           (asm_last),
+        .layer0         (asm_layer0),
+        .layer1         (asm_layer1),
+        .word_write     (pk_write),
+        .word_addr      (pk_addr),
+        .word0          (pk_word0),
+        .word1          (pk_word1),
+        .flush_pending  (pk_flush),
+        .symbol_written (pk_symbol_written)
+    );
+
+    // reserved layout, attached at a beat of its symbol
+    assign cand_valid = rsv_sym_valid | next_valid;
+    assign cand_sym   = rsv_sym_valid ? rsv_sym : next_sym;
+    assign cand_count = rsv_sym_valid ? rsv_count : next_count;
+    assign cand_step  = rsv_sym_valid ? rsv_step : next_step;
+    assign attach     = beat & cand_valid & (asm_sym == cand_sym);
+
+    // a layout that comes with slot_start already belongs to the new slot
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            next_valid  <= 1'b0;
+            first_seen  <= 1'b0;
+            first_taken <= 1'b0;
+        end else begin
+            if (attach) begin
+                next_valid <= 1'b0;
+            end else if (rsv_sym_valid) begin
+                next_valid <= 1'b1;
+            end else if (slot_start) begin
+                next_valid <= 1'b0;
+            end
+            if (attach) begin
+                first_seen <= 1'b1;
+            end else if (slot_start) begin
+                first_seen <= 1'b0;
+            end
+            if (rsv_sym_valid) begin
+                first_taken <= 1'b1;
+            end else if (slot_start) begin
+                first_taken <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (rsv_sym_valid) begin
+            next_sym   <= rsv_sym;
+            next_count <= rsv_count;
+            next_step  <= rsv_step;
+        end
+        if (rsv_sym_valid & (~first_taken | slot_start)) begin
+            first_bits <= rsv_first_bits;
+        end
+        if (attach & (~first_seen | slot_start)) begin
+            first_pair <= fill_ptr;
+        end
+    end
+
+    // pair states
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            state_a  <= FREE;
+            state_b  <= FREE;
+            fill_ptr <= 1'b0;
+            read_ptr <= 1'b0;
+        end else begin
+            if (beat & (fill_state == FREE) & ~fill_ptr) begin
+                state_a <= FILL;
+            end
+            if (beat & (fill_state == FREE) & fill_ptr) begin
+                state_b <= FILL;
+            end
+            if (pk_symbol_written & ~fill_ptr) begin
+                state_a <= DONE;
+            end
+            if (pk_symbol_written & fill_ptr) begin
+                state_b <= DONE;
+            end
+            if (bank_release & ~read_ptr) begin
+                state_a <= FREE;
+            end
+            if (bank_release & read_ptr) begin
+                state_b <= FREE;
+            end
+            if (pk_symbol_written) begin
+                fill_ptr <= ~fill_ptr;
+            end
+            if (bank_release) begin
+                read_ptr <= ~read_ptr;
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (beat & (fill_state == FREE) & ~fill_ptr) begin
+            sym_a <= asm_sym;
+        end
+        if (beat & (fill_state == FREE) & fill_ptr) begin
+            sym_b <= asm_sym;
+        end
+        if (attach & ~fill_ptr) begin
+            count_a <= cand_count;
+            step_a  <= cand_step;
+        end
+        if (attach & fill_ptr) begin
+            count_b <= cand_count;
+            step_b  <= cand_step;
+        end
+    end
+
+    // pending merge per pair, dropped once the slot's HARQ-ACK is resolved;
+    // slot_start drops what an earlier slot left
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            pending_a <= 1'b0;
+            pending_b <= 1'b0;
+        end else if (slot_start) begin
+            pending_a <= 1'b0;
+            pending_b <= 1'b0;
+        end else begin
+            if (resolved | (attach & ~fill_ptr) | (bank_release & ~read_ptr) | (merge_done & ~target_pair)) begin
+                pending_a <= attach & ~fill_ptr & ~resolved;
+            end
+            if (resolved | (attach & fill_ptr) | (bank_release & read_ptr) | (merge_done & target_pair)) begin
+                pending_b <= attach & fill_ptr & ~resolved;
+            end
+        end
+    end
+
+    // merge target: the oldest symbol still waiting for its merge
+    assign read_pending   = (read_state != FREE) & (read_ptr ? pending_b : pending_a);
+    assign target_pair    = read_pending ? read_ptr : ~read_ptr;
+    assign target_state   = target_pair ? state_b : state_a;
+    assign target_pending = target_pair ? pending_b : pending_a;
+    assign target_valid   = target_pending & (target_state == DONE);
+    assign first_ready    = first_seen & (first_pair ? (pending_b & (state_b == DONE)) : (pending_a & (state_a == DONE)));
+
+    ultx_late_ack u_late (
+        .clk             (gated_clk),
+        .rst_n           (rst_n),
+        .slot_start      (slot_start),
+        .cfg_qm          (cfg_qm),
+        .cfg_two_layers  (cfg_two_layers),
+        .cfg_ack_mode    (cfg_ack_mode),
+        .cfg_q_ack       (cfg_q_ack),
+        .ack_valid       (ack_valid),
+        .ack_absent      (ack_absent),
+        .ack_two_bits    (ack_two_bits),
+        .ack_bits        (ack_bits),
+        .ack_q           (ack_q),
+        .first_ready     (first_ready),
+        .first_pair      (first_pair),
+        .first_bits      (first_bits),
+        .target_valid    (target_valid),
+        .target_pair     (target_pair),
+        .target_count    (target_pair ? count_b : count_a),
+        .target_step     (target_pair ? step_b : step_a),
+        .merge_done      (merge_done),
+        .resolved        (resolved),
+        .ack_done        (ack_done),
+        .stat_ack_merged (stat_ack_merged),
+        .eng_req         (eng_req),
+        .eng_write       (eng_write),
+        .eng_pair        (eng_pair),
+        .eng_addr        (eng_addr),
+        .eng_wdata0      (eng_wdata0),
+        .eng_wdata1      (eng_wdata1),
+        .eng_rvalid      (eng_rvalid),
+        .eng_rdata0      (eng_rdata0),
+        .eng_rdata1      (eng_rdata1),
+        .lack_req        (lack_req),
+        .lack_addr       (lack_addr),
+        .lack_rvalid     (lack_rvalid),
+        .lack_rdata      (lack_rdata),
+        .busy            (late_busy)
+    );
+
+    // readout offer
+    assign bank_ready_next = ~bank_release & (read_state == DONE) & ~(read_ptr ? pending_b : pending_a);
+    assign bank_pair       = read_ptr;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            bank_ready <= 1'b0;
+            bank_sym   <= 4'd0;
+        end else begin
+            bank_ready <= bank_ready_next;
+            bank_sym   <= read_ptr ? sym_b : sym_a;
+        end
+    end
+
+    // bank wrappers, index = 2 * layer + pair
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_bank
+            wire layer_used;
+            wire from_packer;
+            wire from_engine;
+            wire from_readout;
+
+            assign layer_used   = (k < 2) | cfg_two_layers;
+            assign from_packer  = pk_write & (fill_ptr == (k % 2)) & layer_used;
+            assign from_engine  = eng_req & (eng_pair == (k % 2)) & layer_used;
+            assign from_readout = rd_req & (read_ptr == (k % 2)) & (rd_layer == (k / 2));
+
+            assign bank_req[k]          = from_packer | from_engine | from_readout;
+            assign bank_write[k]        = from_packer | (from_engine & eng_write);
+            assign bank_addr[8*k +: 8]  = from_packer ? pk_addr : from_engine ? eng_addr : rd_addr;
+            assign bank_wdata[128*k +: 128] = from_packer ? ((k < 2) ? pk_word0 : pk_word1) :
+                                                            ((k < 2) ? eng_wdata0 : eng_wdata1);
+        end
+    endgenerate
+
+    ultx_sram_256x128 u_l0a (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       (bank_req[0]),
+        .write     (bank_write[0]),
+        .addr      (bank_addr[7:0]),
+        .wdata     (bank_wdata[127:0]),
+        .rvalid    (bank_rvalid[0]),
+        .rdata     (bank_rdata[127:0])
+    );
+
+    ultx_sram_256x128 u_l0b (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       (bank_req[1]),
+        .write     (bank_write[1]),
+        .addr      (bank_addr[15:8]),
+        .wdata     (bank_wdata[255:128]),
+        .rvalid    (bank_rvalid[1]),
+        .rdata     (bank_rdata[255:128])
+    );
+
+    ultx_sram_256x128 u_l1a (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       (bank_req[2]),
+        .write     (bank_write[2]),
+        .addr      (bank_addr[23:16]),
+        .wdata     (bank_wdata[383:256]),
+        .rvalid    (bank_rvalid[2]),
+        .rdata     (bank_rdata[383:256])
+    );
+
+    ultx_sram_256x128 u_l1b (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       (bank_req[3]),
+        .write     (bank_write[3]),
+        .addr      (bank_addr[31:24]),
+        .wdata     (bank_wdata[511:384]),
+        .rvalid    (bank_rvalid[3]),
+        .rdata     (bank_rdata[511:384])
+    );
+
+    // read returns; the select moves as the data arrives and holds until the next
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            rd_tag_valid  <= 3'd0;
+            eng_tag_valid <= 3'd0;
+        end else begin
+            rd_tag_valid  <= {rd_tag_valid[1:0], rd_req};
+            eng_tag_valid <= {eng_tag_valid[1:0], eng_req & ~eng_write};
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        rd_tag_layer <= {rd_tag_layer[1:0], rd_layer};
+        rd_tag_pair  <= {rd_tag_pair[1:0], read_ptr};
+        eng_tag_pair <= {eng_tag_pair[1:0], eng_pair};
+        if (rd_tag_valid[1]) begin
+            rd_ret_layer <= rd_tag_layer[1];
+            rd_ret_pair  <= rd_tag_pair[1];
+        end
+        if (eng_tag_valid[1]) begin
+            eng_ret_pair <= eng_tag_pair[1];
+        end
+    end
+
+    assign rd_rvalid  = rd_tag_valid[2];
+    assign rd_rdata   = bank_rdata[128 * {rd_ret_layer, rd_ret_pair} +: 128];
+    assign eng_rvalid = eng_tag_valid[2];
+    assign eng_rdata0 = eng_ret_pair ? bank_rdata[255:128] : bank_rdata[127:0];
+    assign eng_rdata1 = eng_ret_pair ? bank_rdata[511:384] : bank_rdata[383:256];
+
+endmodule

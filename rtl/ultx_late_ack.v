@@ -1,0 +1,615 @@
+// Late HARQ-ACK merge. A fast path patches the slot's first punctured RE
+// (RE 0 of the first reserved symbol) from registers, so that its write
+// reaches the macro five edges after the HARQ-ACK word. The main path then
+// walks the reserved REs of each symbol in order, picks the punctured ones
+// (step 6 of the distribution, which needs a division per symbol), fetches
+// their raw scrambling bits from the ACK memory and patches every punctured
+// RE of a grid word in a work register between one read and one write.
+module ultx_late_ack (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         slot_start,
+    input  wire [3:0]   cfg_qm,
+    input  wire         cfg_two_layers,
+    input  wire [1:0]   cfg_ack_mode,
+    input  wire [15:0]  cfg_q_ack,
+
+    input  wire         ack_valid,
+    input  wire         ack_absent,
+    input  wire         ack_two_bits,
+    input  wire [1:0]   ack_bits,
+    input  wire [15:0]  ack_q,
+
+    input  wire         first_ready,
+    input  wire         first_pair,
+    input  wire [15:0]  first_bits,
+    input  wire         target_valid,
+    input  wire         target_pair,
+    input  wire [11:0]  target_count,
+    input  wire [11:0]  target_step,
+
+    output reg          merge_done,
+    output reg          resolved,
+    output reg          ack_done,
+    output reg          stat_ack_merged,
+
+    output wire         eng_req,
+    output wire         eng_write,
+    output wire         eng_pair,
+    output wire [7:0]   eng_addr,
+    output wire [127:0] eng_wdata0,
+    output wire [127:0] eng_wdata1,
+    input  wire         eng_rvalid,
+    input  wire [127:0] eng_rdata0,
+    input  wire [127:0] eng_rdata1,
+
+    output wire         lack_req,
+    output wire [7:0]   lack_addr,
+    input  wire         lack_rvalid,
+    input  wire [63:0]  lack_rdata,
+
+    output wire         busy
+);
+
+    localparam FAST_WAIT = 2'd0;
+    localparam FAST_READ = 2'd1;
+    localparam FAST_DONE = 2'd2;
+
+    localparam MAIN_IDLE   = 3'd0;
+    localparam MAIN_SETUP  = 3'd1;
+    localparam MAIN_DIVIDE = 3'd2;
+    localparam MAIN_START  = 3'd3;
+    localparam MAIN_WALK   = 3'd4;
+    localparam MAIN_DRAIN  = 3'd5;
+
+    localparam NEXT_NONE  = 2'd0;
+    localparam NEXT_READ  = 2'd1;
+    localparam NEXT_READY = 2'd2;
+
+    // command; one that arrives after the current slot is resolved belongs
+    // to the next slot and waits for its slot_start
+    reg          cmd_valid;
+    reg          cmd_next;
+    reg          cmd_nothing;
+    reg          bit_a0;
+    reg          bit_a1;
+    reg          two_bits;
+    reg  [15:0]  q_ack;
+
+    wire         ack_take;
+    wire [15:0]  q_clamped;
+    wire         nothing_to_merge;
+    wire         cmd_active;
+    wire         slot_merged;
+
+    // fast path
+    reg  [1:0]   fast_state;
+    reg          fast_pair;
+    wire         fast_read;
+    wire         fast_write;
+
+    // slot progress
+    reg  [15:0]  done_count;
+    reg  [14:0]  raw_base;
+    reg  [1:0]   block_phase;
+
+    // symbol setup
+    reg  [2:0]   main_state;
+    reg          sym_pair;
+    reg  [11:0]  sym_count;
+    reg  [11:0]  sym_step;
+    reg  [11:0]  stride;
+    reg  [11:0]  punct_total;
+    reg  [11:0]  divide_num;
+    reg  [12:0]  divide_rem;
+    reg  [3:0]   divide_left;
+    wire [15:0]  remaining;
+    wire [12:0]  divide_trial;
+    wire         divide_fits;
+
+    // walker
+    reg  [12:0]  slot;
+    reg  [7:0]   word;
+    reg  [11:0]  rsv_index;
+    reg  [11:0]  punct_index;
+    reg  [11:0]  skip;
+    reg  [14:0]  raw_ptr;
+    wire [6:0]   per_word;
+    wire         normalize;
+    wire         punctured;
+    wire         walk_step;
+    wire         walk_last;
+    wire [4:0]   re_bits;
+    wire [14:0]  count_qm;
+    wire [14:0]  symbol_bits;
+
+    // raw window
+    reg  [63:0]  raw_word0;
+    reg  [63:0]  raw_word1;
+    reg          raw_valid0;
+    reg          raw_valid1;
+    reg  [8:0]   raw_window;
+    reg          raw_in_flight;
+    reg          raw_in_flight_hi;
+    wire [8:0]   raw_want;
+    wire         raw_aligned;
+    wire         raw_ready;
+    wire         raw_shift;
+    wire         raw_jump;
+    wire         raw_issue;
+    wire [127:0] raw_pair;
+    wire [127:0] raw_upper;
+    wire [15:0]  first_upper;
+    wire [1:0]   raw_l0;
+    wire [1:0]   raw_l1;
+
+    // HARQ-ACK values of one punctured RE
+    wire [1:0]   block0;
+    wire [1:0]   block1;
+    wire         first0;
+    wire         second0;
+    wire         first1;
+    wire         second1;
+    wire [3:0]   re_value;
+
+    // applier
+    reg          entry_valid;
+    reg  [7:0]   entry_word;
+    reg  [5:0]   entry_slot;
+    reg  [3:0]   entry_value;
+    reg  [127:0] work0;
+    reg  [127:0] work1;
+    reg          work_valid;
+    reg  [7:0]   work_word;
+    reg  [1:0]   next_state;
+    wire         apply_here;
+    wire         switch_word;
+    wire         issue_read;
+    wire         flush;
+    wire         entry_free;
+    wire         writeback;
+    wire [63:0]  slot_hot;
+    wire [127:0] base0;
+    wire [127:0] base1;
+    wire [127:0] patched0;
+    wire [127:0] patched1;
+    wire         patch_enable;
+    wire         symbol_merged;
+
+    wire         q2;
+    wire         q4;
+    wire         q6;
+    wire         q8;
+
+    assign q2 = (cfg_qm == 4'd2);
+    assign q4 = (cfg_qm == 4'd4);
+    assign q6 = (cfg_qm == 4'd6);
+    assign q8 = (cfg_qm == 4'd8);
+
+    // command capture
+    assign ack_take         = ack_valid & (cfg_ack_mode == 2'd1) & (~cmd_valid | resolved);
+    assign q_clamped        = (ack_q > cfg_q_ack) ? cfg_q_ack : ack_q;
+    assign nothing_to_merge = ack_absent | (q_clamped == 16'd0);
+    assign cmd_active       = cmd_valid & ~cmd_next & ~resolved;
+
+    always @(posedge clk) begin
+        if (ack_take) begin
+            bit_a0      <= ack_bits[0];
+            bit_a1      <= ack_bits[1];
+            two_bits    <= ack_two_bits;
+            q_ack       <= q_clamped;
+            cmd_nothing <= nothing_to_merge;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cmd_valid <= 1'b0;
+            cmd_next  <= 1'b0;
+        end else if (ack_take) begin
+            cmd_valid <= 1'b1;
+            cmd_next  <= resolved & ~slot_start;
+        end else if (slot_start) begin
+            cmd_valid <= cmd_valid & cmd_next;
+            cmd_next  <= 1'b0;
+        end
+    end
+
+    // fast path: read word 0 in the cycle the command arrives, patch RE 0
+    // as the data returns
+    assign fast_read  = (fast_state == FAST_WAIT) & first_ready &
+                        ((ack_take & ~nothing_to_merge & (~resolved | slot_start)) | cmd_active);
+    assign fast_write = (fast_state == FAST_READ) & eng_rvalid;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fast_state <= FAST_WAIT;
+        end else if (slot_start) begin
+            fast_state <= FAST_WAIT;
+        end else if (fast_read) begin
+            fast_state <= FAST_READ;
+        end else if (fast_write) begin
+            fast_state <= FAST_DONE;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fast_read) begin
+            fast_pair <= first_pair;
+        end
+    end
+
+    // the registered pulse marks the edge at which the write register loads
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            stat_ack_merged <= 1'b0;
+        end else begin
+            stat_ack_merged <= fast_write;
+        end
+    end
+
+    // HARQ-ACK coding: 2-bit blocks (c0 c1), (c2 c0), (c1 c2), c2 = a0 ^ a1
+    assign block0 = fast_write ? 2'd0 : block_phase;
+    assign block1 = (block0 == 2'd2) ? 2'd0 : block0 + 2'd1;
+
+    assign first0  = ~two_bits ? bit_a0 :
+                     (block0 == 2'd0) ? bit_a0 :
+                     (block0 == 2'd1) ? (bit_a0 ^ bit_a1) :
+                     bit_a1;
+    assign second0 = (block0 == 2'd0) ? bit_a1 :
+                     (block0 == 2'd1) ? bit_a0 :
+                     (bit_a0 ^ bit_a1);
+    assign first1  = ~two_bits ? bit_a0 :
+                     (block1 == 2'd0) ? bit_a0 :
+                     (block1 == 2'd1) ? (bit_a0 ^ bit_a1) :
+                     bit_a1;
+    assign second1 = (block1 == 2'd0) ? bit_a1 :
+                     (block1 == 2'd1) ? bit_a0 :
+                     (bit_a0 ^ bit_a1);
+
+    // scrambling: a one-bit payload puts y in bit 1, which repeats bit 0
+    assign re_value[0] = first0 ^ raw_l0[0];
+    assign re_value[1] = two_bits ? (second0 ^ raw_l0[1]) : re_value[0];
+    assign re_value[2] = first1 ^ raw_l1[0];
+    assign re_value[3] = two_bits ? (second1 ^ raw_l1[1]) : re_value[2];
+
+    // raw bits of the fast path come from the register, later ones from the window
+    assign raw_pair    = {raw_word1, raw_word0} >> {raw_ptr[5:1], 1'b0};
+    assign raw_upper   = raw_pair >> cfg_qm;
+    assign first_upper = first_bits >> cfg_qm;
+    assign raw_l0      = fast_write ? first_bits[1:0] : raw_pair[1:0];
+    assign raw_l1      = fast_write ? first_upper[1:0] : raw_upper[1:0];
+
+    // slot progress and resolution
+    assign remaining   = q_ack - done_count;
+    assign re_bits     = cfg_two_layers ? {cfg_qm, 1'b0} : {1'b0, cfg_qm};
+    assign count_qm    = q2 ? {2'd0, sym_count, 1'b0} :
+                         q4 ? {1'b0, sym_count, 2'd0} :
+                         q8 ? {sym_count, 3'd0} :
+                         ({1'b0, sym_count, 2'd0} + {2'd0, sym_count, 1'b0});
+    assign symbol_bits = cfg_two_layers ? {count_qm[13:0], 1'b0} : count_qm;
+
+    // A slot outside reserved mode is resolved from its start. The reset
+    // value stands for "no slot", so that an early command waits.
+    assign slot_merged = symbol_merged & (done_count + {4'd0, punct_total} == q_ack);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            resolved   <= 1'b1;
+            ack_done   <= 1'b0;
+            merge_done <= 1'b0;
+        end else begin
+            if (slot_start) begin
+                resolved <= (cfg_ack_mode != 2'd1) | (ack_take ? nothing_to_merge : (cmd_valid & cmd_next & cmd_nothing));
+            end else if ((ack_take & nothing_to_merge & ~resolved) | slot_merged) begin
+                resolved <= 1'b1;
+            end
+            ack_done   <= (ack_take & nothing_to_merge) | (slot_merged & ~slot_start);
+            merge_done <= symbol_merged & ~slot_start;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            done_count  <= 16'd0;
+            raw_base    <= 15'd0;
+            block_phase <= 2'd0;
+        end else if (slot_start) begin
+            done_count  <= 16'd0;
+            raw_base    <= 15'd0;
+            block_phase <= 2'd0;
+        end else begin
+            if (symbol_merged) begin
+                done_count <= done_count + {4'd0, punct_total};
+                raw_base   <= raw_base + symbol_bits;
+            end
+            if (walk_step & punctured) begin
+                if (cfg_two_layers) begin
+                    block_phase <= (block_phase == 2'd0) ? 2'd2 : block_phase - 2'd1;
+                end else begin
+                    block_phase <= (block_phase == 2'd2) ? 2'd0 : block_phase + 2'd1;
+                end
+            end
+        end
+    end
+
+    // symbol sequencing
+    assign divide_trial = {divide_rem[11:0], divide_num[11]} - {1'b0, remaining[11:0]};
+    assign divide_fits  = ~divide_trial[12];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            main_state <= MAIN_IDLE;
+        end else if (slot_start) begin
+            main_state <= MAIN_IDLE;
+        end else begin
+            case (main_state)
+                MAIN_IDLE: begin
+                    if (cmd_active & ~merge_done & (fast_state == FAST_DONE) & target_valid & ~raw_in_flight) begin
+                        main_state <= MAIN_SETUP;
+                    end
+                end
+                MAIN_SETUP: begin
+                    if (remaining >= {4'd0, sym_count}) begin
+                        main_state <= MAIN_START;
+                    end else begin
+                        main_state <= MAIN_DIVIDE;
+                    end
+                end
+                MAIN_DIVIDE: begin
+                    if (divide_left == 4'd0) begin
+                        main_state <= MAIN_START;
+                    end
+                end
+                MAIN_START: begin
+                    if (~raw_in_flight) begin
+                        main_state <= MAIN_WALK;
+                    end
+                end
+                MAIN_WALK: begin
+                    if (walk_step & walk_last) begin
+                        main_state <= MAIN_DRAIN;
+                    end
+                end
+                MAIN_DRAIN: begin
+                    if (symbol_merged) begin
+                        main_state <= MAIN_IDLE;
+                    end
+                end
+                default: begin
+                    main_state <= MAIN_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // restoring division count / remaining, one quotient bit a cycle
+    always @(posedge clk) begin
+        if (main_state == MAIN_IDLE) begin
+            sym_pair  <= target_pair;
+            sym_count <= target_count;
+            sym_step  <= target_step;
+        end
+        if (main_state == MAIN_SETUP) begin
+            divide_num  <= sym_count;
+            divide_rem  <= 13'd0;
+            divide_left <= 4'd11;
+            stride      <= 12'd1;
+            punct_total <= (remaining >= {4'd0, sym_count}) ? sym_count : remaining[11:0];
+        end
+        if (main_state == MAIN_DIVIDE) begin
+            divide_num  <= {divide_num[10:0], divide_fits};
+            divide_rem  <= divide_fits ? divide_trial : {divide_rem[11:0], divide_num[11]};
+            divide_left <= divide_left - 4'd1;
+            if (divide_left == 4'd0) begin
+                stride <= {divide_num[10:0], divide_fits};
+            end
+        end
+    end
+
+    // walker over the reserved REs of one symbol
+    assign per_word  = q2 ? 7'd64 : q4 ? 7'd32 : q6 ? 7'd21 : 7'd16;
+    assign normalize = (slot >= {6'd0, per_word});
+    assign punctured = (skip == 12'd0);
+    assign walk_step = (main_state == MAIN_WALK) & ~normalize & (~punctured | (raw_ready & entry_free));
+    assign walk_last = (punctured & (punct_index + 12'd1 == punct_total)) | (rsv_index + 12'd1 == sym_count);
+
+    always @(posedge clk) begin
+        if (main_state == MAIN_SETUP) begin
+            slot        <= 13'd0;
+            word        <= 8'd0;
+            rsv_index   <= 12'd0;
+            punct_index <= 12'd0;
+            skip        <= 12'd0;
+            raw_ptr     <= raw_base;
+        end else if (main_state == MAIN_WALK) begin
+            if (normalize) begin
+                slot <= slot - {6'd0, per_word};
+                word <= word + 8'd1;
+            end else if (walk_step) begin
+                slot      <= slot + {1'b0, sym_step};
+                rsv_index <= rsv_index + 12'd1;
+                raw_ptr   <= raw_ptr + {10'd0, re_bits};
+                if (punctured) begin
+                    punct_index <= punct_index + 12'd1;
+                    skip        <= stride - 12'd1;
+                end else begin
+                    skip <= skip - 12'd1;
+                end
+            end
+        end
+    end
+
+    // raw window: two ACK words around the walker's pointer, one read in flight
+    assign raw_want    = raw_ptr[14:6];
+    assign raw_aligned = (raw_want == raw_window);
+    assign raw_ready   = raw_aligned & raw_valid0 & raw_valid1;
+    assign raw_shift   = ~raw_in_flight & (raw_want == raw_window + 9'd1) & raw_valid1;
+    assign raw_jump    = ~raw_in_flight & ~raw_aligned & ~raw_shift;
+    assign raw_issue   = ((main_state == MAIN_WALK) | (main_state == MAIN_START)) &
+                         ~raw_in_flight & raw_aligned & ~(raw_valid0 & raw_valid1);
+
+    assign lack_req  = raw_issue;
+    assign lack_addr = raw_valid0 ? raw_window[7:0] + 8'd1 : raw_window[7:0];
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            raw_valid0    <= 1'b0;
+            raw_valid1    <= 1'b0;
+            raw_window    <= 9'd0;
+            raw_in_flight <= 1'b0;
+        end else if (main_state == MAIN_SETUP) begin
+            raw_valid0 <= 1'b0;
+            raw_valid1 <= 1'b0;
+            raw_window <= raw_base[14:6];
+        end else begin
+            if (raw_issue) begin
+                raw_in_flight    <= 1'b1;
+                raw_in_flight_hi <= raw_valid0;
+            end else if (lack_rvalid) begin
+                raw_in_flight <= 1'b0;
+            end
+            if (lack_rvalid & raw_in_flight) begin
+                if (raw_in_flight_hi) begin
+                    raw_valid1 <= 1'b1;
+                end else begin
+                    raw_valid0 <= 1'b1;
+                end
+            end else if (raw_shift) begin
+                raw_valid0 <= 1'b1;
+                raw_valid1 <= 1'b0;
+                raw_window <= raw_window + 9'd1;
+            end else if (raw_jump & ((main_state == MAIN_WALK) | (main_state == MAIN_START))) begin
+                raw_valid0 <= 1'b0;
+                raw_valid1 <= 1'b0;
+                raw_window <= raw_want;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (lack_rvalid & raw_in_flight & ~raw_in_flight_hi) begin
+            raw_word0 <= lack_rdata;
+        end else if (raw_shift) begin
+            raw_word0 <= raw_word1;
+        end
+        if (lack_rvalid & raw_in_flight & raw_in_flight_hi) begin
+            raw_word1 <= lack_rdata;
+        end
+    end
+
+    // one punctured RE waits here for its word
+    assign entry_free = ~entry_valid | apply_here | switch_word;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entry_valid <= 1'b0;
+        end else if (slot_start) begin
+            entry_valid <= 1'b0;
+        end else if (walk_step & punctured) begin
+            entry_valid <= 1'b1;
+        end else if (apply_here | switch_word) begin
+            entry_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (walk_step & punctured) begin
+            entry_word  <= word;
+            entry_slot  <= slot[5:0];
+            entry_value <= re_value;
+        end
+    end
+
+    // applier: the next word is read while the current one is patched
+    assign apply_here  = entry_valid & work_valid & (entry_word == work_word);
+    assign switch_word = entry_valid & ~apply_here & (next_state == NEXT_READY);
+    assign issue_read  = entry_valid & ~apply_here & (next_state == NEXT_NONE);
+    assign flush       = (main_state == MAIN_DRAIN) & ~entry_valid & work_valid;
+    assign writeback   = (switch_word & work_valid) | flush;
+
+    assign symbol_merged = (main_state == MAIN_DRAIN) & ~entry_valid & ~work_valid & (next_state == NEXT_NONE);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            next_state <= NEXT_NONE;
+            work_valid <= 1'b0;
+        end else if (slot_start) begin
+            next_state <= NEXT_NONE;
+            work_valid <= 1'b0;
+        end else begin
+            if (issue_read) begin
+                next_state <= NEXT_READ;
+            end else if ((next_state == NEXT_READ) & eng_rvalid) begin
+                next_state <= NEXT_READY;
+            end else if (switch_word) begin
+                next_state <= NEXT_NONE;
+            end
+            if (switch_word) begin
+                work_valid <= 1'b1;
+            end else if (flush) begin
+                work_valid <= 1'b0;
+            end
+        end
+    end
+
+    genvar s;
+    generate
+        for (s = 0; s < 64; s = s + 1) begin : g_hot
+            assign slot_hot[s] = (entry_slot == s);
+        end
+    endgenerate
+
+    assign base0        = switch_word ? eng_rdata0 : work0;
+    assign base1        = switch_word ? eng_rdata1 : work1;
+    assign patch_enable = apply_here | switch_word;
+
+    genvar b;
+    generate
+        for (b = 0; b < 128; b = b + 1) begin : g_patch
+            wire hit;
+            wire take_b0;
+            wire take_b1;
+            assign hit = patch_enable & ((q2 & slot_hot[b / 2]) |
+                                         (q4 & slot_hot[b / 4]) |
+                                         (q6 & (b < 126) & slot_hot[b / 6]) |
+                                         (q8 & slot_hot[b / 8]));
+            assign take_b0 = (q2 & (b % 2 == 0)) | (q4 & (b % 4 == 0)) | (q6 & (b % 6 == 0)) | (q8 & (b % 8 == 0));
+            assign take_b1 = (q2 & (b % 2 == 1)) | (q4 & (b % 4 == 1)) | (q6 & (b % 6 == 1)) | (q8 & (b % 8 == 1));
+            assign patched0[b] = ~hit ? base0[b] : take_b0 ? entry_value[0] : take_b1 ? entry_value[1] : 1'b1;
+            assign patched1[b] = ~hit ? base1[b] : take_b0 ? entry_value[2] : take_b1 ? entry_value[3] : 1'b1;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (patch_enable) begin
+            work0 <= patched0;
+            work1 <= patched1;
+        end
+        if (switch_word) begin
+            work_word <= entry_word;
+        end
+    end
+
+    // bank port, shared by the fast path and the applier
+    wire [7:0] fast_low0;
+    wire [7:0] fast_low1;
+
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_fast
+            assign fast_low0[b] = (b >= cfg_qm) ? eng_rdata0[b] : (b == 0) ? re_value[0] : (b == 1) ? re_value[1] : 1'b1;
+            assign fast_low1[b] = (b >= cfg_qm) ? eng_rdata1[b] : (b == 0) ? re_value[2] : (b == 1) ? re_value[3] : 1'b1;
+        end
+    endgenerate
+
+    assign eng_req    = fast_read | fast_write | issue_read | writeback;
+    assign eng_write  = fast_write | writeback;
+    assign eng_pair   = fast_read ? first_pair : fast_write ? fast_pair : sym_pair;
+    assign eng_addr   = (fast_read | fast_write) ? 8'd0 : issue_read ? entry_word : work_word;
+    assign eng_wdata0 = fast_write ? {eng_rdata0[127:8], fast_low0} : work0;
+    assign eng_wdata1 = fast_write ? {eng_rdata1[127:8], fast_low1} : work1;
+
+    assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | ack_done | merge_done | stat_ack_merged |
+                  (cmd_active & (target_valid | ((fast_state == FAST_WAIT) & first_ready)));
+
+endmodule

@@ -1,0 +1,367 @@
+// Coded-UCI store. The ACK memory holds the coded HARQ-ACK, or in reserved
+// mode the raw scrambling bits of every reserved RE, packed from word 0. The
+// CSI memory holds part 1 from word 0 and part 2 from cfg_csi2_base. Three
+// stream readers keep up to three words each (held or in flight) so that the
+// multiplexer can draw 32 bits a cycle from any stream without a stall.
+module ultx_uci_store #(
+    parameter LANES = 4,
+    parameter RSV_NBITS_WIDTH = (LANES == 8) ? 7 : 6
+) (
+    input  wire                       clk,
+    input  wire                       rst_n,
+    input  wire                       scan_en,
+    input  wire                       scan_mode,
+
+    input  wire                       enc_we,
+    input  wire                       enc_sel,
+    input  wire [7:0]                 enc_addr,
+    input  wire [63:0]                enc_wdata,
+
+    input  wire                       slot_start,
+    input  wire [1:0]                 cfg_ack_mode,
+    input  wire [7:0]                 cfg_csi2_base,
+
+    output wire [63:0]                ack_window,
+    output wire [6:0]                 ack_count,
+    input  wire [5:0]                 ack_take,
+    output wire [63:0]                csi1_window,
+    output wire [6:0]                 csi1_count,
+    input  wire [5:0]                 csi1_take,
+    output wire [63:0]                csi2_window,
+    output wire [6:0]                 csi2_count,
+    input  wire [5:0]                 csi2_take,
+
+    input  wire                       rsv_valid,
+    input  wire [RSV_NBITS_WIDTH-1:0] rsv_nbits,
+    input  wire [8*LANES-1:0]         rsv_bits,
+    output wire                       rsv_ready,
+
+    input  wire                       lack_req,
+    input  wire [7:0]                 lack_addr,
+    output wire                       lack_rvalid,
+    output wire [63:0]                lack_rdata
+);
+
+    localparam RSV_WIDTH = 8 * LANES;
+    localparam CAPACITY  = 3;
+
+    wire gated_clk;
+
+    // stream ports, index 0 ACK, 1 CSI part 1, 2 CSI part 2
+    wire [191:0] window_flat;
+    wire [20:0]  count_flat;
+    wire [17:0]  take_flat;
+    wire [2:0]   stream_want;
+    wire [2:0]   stream_grant;
+    wire [2:0]   stream_return;
+    wire [2:0]   stream_busy;
+    wire [23:0]  stream_addr_flat;
+    wire [5:0]   stream_level_flat;
+
+    reg          ack_stream_active;
+    reg          csi_stream_active;
+
+    // memory side
+    wire         ack_mem_req;
+    wire         ack_mem_write;
+    wire [7:0]   ack_mem_addr;
+    wire [63:0]  ack_mem_wdata;
+    wire         ack_mem_rvalid;
+    wire [63:0]  ack_mem_rdata;
+    wire         csi_mem_req;
+    wire         csi_mem_write;
+    wire [7:0]   csi_mem_addr;
+    wire         csi_mem_rvalid;
+    wire [63:0]  csi_mem_rdata;
+
+    // read tags, one stage per cycle of wrapper latency
+    reg  [2:0]   ack_tag_valid;
+    reg  [2:0]   ack_tag_late;
+    reg  [7:0]   ack_tag_addr0;
+    reg  [7:0]   ack_tag_addr1;
+    reg  [7:0]   ack_tag_addr2;
+    reg  [2:0]   csi_tag_valid;
+    reg  [2:0]   csi_tag_part2;
+
+    // reserved-RE packing
+    reg  [63:0]  pack_bits;
+    reg  [5:0]   pack_fill;
+    reg  [7:0]   pack_addr;
+    reg          pend_valid;
+    reg  [63:0]  pend_bits;
+    reg  [7:0]   pend_addr;
+
+    wire                    enc_ack_write;
+    wire                    enc_csi_write;
+    wire                    late_read;
+    wire                    late_in_flight;
+    wire                    pend_write;
+    wire                    rsv_accept;
+    wire [RSV_WIDTH-1:0]    rsv_mask;
+    wire [RSV_WIDTH-1:0]    rsv_clean;
+    wire [127:0]            rsv_shifted;
+    wire [127:0]            pack_joined;
+    wire [RSV_NBITS_WIDTH:0] pack_total;
+    wire                    pack_word_done;
+    wire [RSV_NBITS_WIDTH:0] pack_total_wrapped;
+    wire                    csi_pick_part2;
+    wire                    store_busy;
+    wire                    take_any;
+
+    assign take_flat = {csi2_take, csi1_take, ack_take};
+    assign take_any  = |take_flat;
+
+    assign store_busy = (|stream_busy) | (|ack_tag_valid) | (|csi_tag_valid) | pend_valid;
+
+    ultx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (store_busy | take_any | enc_we | rsv_valid | lack_req | slot_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // stream activity per slot
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            ack_stream_active <= 1'b0;
+            csi_stream_active <= 1'b0;
+        end else if (slot_start) begin
+            ack_stream_active <= (cfg_ack_mode == 2'd2);
+            csi_stream_active <= 1'b1;
+        end
+    end
+
+    // stream readers
+    genvar i;
+    generate
+        for (i = 0; i < 3; i = i + 1) begin : g_stream
+            reg  [63:0] word0;
+            reg  [63:0] word1;
+            reg  [63:0] word2;
+            reg  [1:0]  held;
+            reg  [1:0]  in_flight;
+            reg  [5:0]  offset;
+            reg  [7:0]  read_addr;
+            wire [6:0]  offset_sum;
+            wire        drop;
+            wire [1:0]  held_after_drop;
+            wire [1:0]  level;
+            wire        active;
+            wire [7:0]  start_addr;
+            wire [127:0] pair;
+            wire [63:0] incoming;
+
+            assign active     = (i == 0) ? ack_stream_active : csi_stream_active;
+            assign start_addr = (i == 2) ? cfg_csi2_base : 8'd0;
+            assign incoming   = (i == 0) ? ack_mem_rdata : csi_mem_rdata;
+
+            assign pair = {word1, word0} >> offset;
+            assign window_flat[64*i +: 64] = pair[63:0];
+            assign count_flat[7*i +: 7] = (held == 2'd0) ? 7'd0 :
+                                          (held == 2'd1) ? (7'd64 - {1'b0, offset}) :
+                                          7'd64;
+
+            assign offset_sum      = {1'b0, offset} + {1'b0, take_flat[6*i +: 6]};
+            assign drop            = offset_sum[6];
+            assign held_after_drop = held - {1'b0, drop};
+            assign level           = held + in_flight;
+
+            assign stream_want[i]   = active & (level < CAPACITY);
+            assign stream_busy[i]   = stream_want[i] | (in_flight != 2'd0);
+            assign stream_addr_flat[8*i +: 8] = read_addr;
+            assign stream_level_flat[2*i +: 2] = level;
+
+            always @(posedge gated_clk) begin
+                if (!rst_n) begin
+                    held      <= 2'd0;
+                    in_flight <= 2'd0;
+                    offset    <= 6'd0;
+                    read_addr <= 8'd0;
+                end else if (slot_start) begin
+                    held      <= 2'd0;
+                    in_flight <= 2'd0;
+                    offset    <= 6'd0;
+                    read_addr <= start_addr;
+                end else begin
+                    held      <= held_after_drop + {1'b0, stream_return[i]};
+                    in_flight <= in_flight + {1'b0, stream_grant[i]} - {1'b0, stream_return[i]};
+                    offset    <= offset_sum[5:0];
+                    read_addr <= read_addr + {7'd0, stream_grant[i]};
+                end
+            end
+
+            // a returning word lands behind the words still held after this cycle's drop
+            always @(posedge gated_clk) begin
+                if (drop) begin
+                    word0 <= word1;
+                    word1 <= word2;
+                end
+                if (stream_return[i]) begin
+                    if (held_after_drop == 2'd0) begin
+                        word0 <= incoming;
+                    end
+                    if (held_after_drop == 2'd1) begin
+                        word1 <= incoming;
+                    end
+                    if (held_after_drop == 2'd2) begin
+                        word2 <= incoming;
+                    end
+                end
+            end
+        end
+    endgenerate
+
+    assign ack_window  = window_flat[63:0];
+    assign csi1_window = window_flat[127:64];
+    assign csi2_window = window_flat[191:128];
+    assign ack_count   = count_flat[6:0];
+    assign csi1_count  = count_flat[13:7];
+    assign csi2_count  = count_flat[20:14];
+
+    // ACK memory arbitration: encoder, late read, packed word, stream
+    assign enc_ack_write  = enc_we & ~enc_sel;
+    assign enc_csi_write  = enc_we & enc_sel;
+    assign late_read      = lack_req & ~enc_ack_write;
+    assign late_in_flight = |(ack_tag_valid & ack_tag_late);
+
+    // A packed word waits while a late read is in flight, so that a read
+    // of its address still finds it in pend_bits when the data returns.
+    assign pend_write = pend_valid & ~enc_ack_write & ~lack_req & ~late_in_flight;
+
+    assign stream_grant[0] = stream_want[0] & ~enc_ack_write & ~lack_req & ~pend_valid;
+
+    assign ack_mem_req   = enc_ack_write | late_read | pend_write | stream_grant[0];
+    assign ack_mem_write = enc_ack_write | pend_write;
+    assign ack_mem_addr  = enc_ack_write ? enc_addr :
+                           late_read     ? lack_addr :
+                           pend_write    ? pend_addr :
+                           stream_addr_flat[7:0];
+    assign ack_mem_wdata = enc_ack_write ? enc_wdata : pend_bits;
+
+    ultx_sram_256x64 u_ack (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       (ack_mem_req),
+        .write     (ack_mem_write),
+        .addr      (ack_mem_addr),
+        .wdata     (ack_mem_wdata),
+        .rvalid    (ack_mem_rvalid),
+        .rdata     (ack_mem_rdata)
+    );
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            ack_tag_valid <= 3'd0;
+            ack_tag_late  <= 3'd0;
+        end else begin
+            ack_tag_valid <= {ack_tag_valid[1] & ~slot_start, ack_tag_valid[0] & ~slot_start, (late_read | stream_grant[0]) & ~slot_start};
+            ack_tag_late  <= {ack_tag_late[1:0], late_read};
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        ack_tag_addr0 <= lack_addr;
+        ack_tag_addr1 <= ack_tag_addr0;
+        ack_tag_addr2 <= ack_tag_addr1;
+    end
+
+    assign stream_return[0] = ack_tag_valid[2] & ~ack_tag_late[2] & ~slot_start;
+
+    // late read data, with the words not yet in the macro forwarded
+    assign lack_rvalid = ack_tag_valid[2] & ack_tag_late[2];
+    assign lack_rdata  = (pend_valid & (ack_tag_addr2 == pend_addr)) ? pend_bits :
+                         (ack_tag_addr2 == pack_addr)                ? pack_bits :
+                         ack_mem_rdata;
+
+    // CSI memory: encoder first, then the emptier stream
+    assign csi_pick_part2  = stream_want[2] & (~stream_want[1] | (stream_level_flat[5:4] < stream_level_flat[3:2]));
+    assign stream_grant[1] = stream_want[1] & ~enc_csi_write & ~csi_pick_part2;
+    assign stream_grant[2] = stream_want[2] & ~enc_csi_write & csi_pick_part2;
+
+    assign csi_mem_req   = enc_csi_write | stream_grant[1] | stream_grant[2];
+    assign csi_mem_write = enc_csi_write;
+    assign csi_mem_addr  = enc_csi_write  ? enc_addr :
+                           csi_pick_part2 ? stream_addr_flat[23:16] :
+                           stream_addr_flat[15:8];
+
+    ultx_sram_256x64 u_csi (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       (csi_mem_req),
+        .write     (csi_mem_write),
+        .addr      (csi_mem_addr),
+        .wdata     (enc_wdata),
+        .rvalid    (csi_mem_rvalid),
+        .rdata     (csi_mem_rdata)
+    );
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            csi_tag_valid <= 3'd0;
+            csi_tag_part2 <= 3'd0;
+        end else begin
+            csi_tag_valid <= {csi_tag_valid[1] & ~slot_start, csi_tag_valid[0] & ~slot_start, (stream_grant[1] | stream_grant[2]) & ~slot_start};
+            csi_tag_part2 <= {csi_tag_part2[1:0], stream_grant[2]};
+        end
+    end
+
+    assign stream_return[1] = csi_tag_valid[2] & ~csi_tag_part2[2] & ~slot_start;
+    assign stream_return[2] = csi_tag_valid[2] & csi_tag_part2[2] & ~slot_start;
+
+    // reserved-RE packing
+    assign rsv_ready  = ~pend_valid | pend_write;
+    assign rsv_accept = rsv_valid & rsv_ready;
+
+    assign rsv_mask    = ~({RSV_WIDTH{1'b1}} << rsv_nbits);
+    assign rsv_clean   = rsv_bits & rsv_mask;
+    assign rsv_shifted = {{(128-RSV_WIDTH){1'b0}}, rsv_clean} << pack_fill;
+    assign pack_joined = {64'd0, pack_bits} | rsv_shifted;
+
+    assign pack_total         = {1'b0, pack_fill} + {1'b0, rsv_nbits};
+    assign pack_word_done     = (pack_total >= 64);
+    assign pack_total_wrapped = pack_total - 64;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            pack_fill  <= 6'd0;
+            pack_addr  <= 8'd0;
+            pend_valid <= 1'b0;
+        end else if (slot_start) begin
+            pack_fill  <= 6'd0;
+            pack_addr  <= 8'd0;
+            pend_valid <= 1'b0;
+        end else begin
+            if (rsv_accept) begin
+                pack_fill <= pack_word_done ? pack_total_wrapped[5:0] : pack_total[5:0];
+                pack_addr <= pack_addr + {7'd0, pack_word_done};
+            end
+            if (rsv_accept & pack_word_done) begin
+                pend_valid <= 1'b1;
+            end else if (pend_write) begin
+                pend_valid <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            pack_bits <= 64'd0;
+        end else if (slot_start) begin
+            pack_bits <= 64'd0;
+        end else if (rsv_accept) begin
+            pack_bits <= pack_word_done ? pack_joined[127:64] : pack_joined[63:0];
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (rsv_accept & pack_word_done) begin
+            pend_bits <= pack_joined[63:0];
+            pend_addr <= pack_addr;
+        end
+    end
+
+endmodule
