@@ -200,9 +200,15 @@ module ultx_tb;
         return (limit <= 0) ? 0 : integer'((value >> 4) % limit);
     endfunction
 
+    // The simulator still finishes the time step after $finish, so the flag keeps its later lines quiet.
+    logic failed = 1'b0;
+
     task automatic fail(input string message);
-        $display("[%0.3f ns] %s", $realtime, message);
-        $display("BENCH FAIL");
+        if (!failed) begin
+            failed = 1'b1;
+            $display("[%0.3f ns] %s", $realtime, message);
+            $display("BENCH FAIL");
+        end
         $finish;
     endtask
 
@@ -744,7 +750,9 @@ module ultx_tb;
             fail($sformatf("case %s: stat_irq %b, expected %b (stat_err %b, enables %b, slot %b)",
                            case_name, stat_irq, irq_expected, stat_err, irq_err_enable, irq_slot_enable));
         end
-        $display("case %s passed: %0d beats, %0d slots, stat_err %b", case_name, ifft_count, slot_done_count, stat_err);
+        if (!failed) begin
+            $display("case %s passed: %0d beats, %0d slots, stat_err %b", case_name, ifft_count, slot_done_count, stat_err);
+        end
     endtask
 
     task automatic run_case(input string name);
@@ -905,9 +913,11 @@ module ultx_tb;
                 if (first_mux_width == 0 || symbol_starts < 3) begin
                     fail("workload: no multiplexer pulse or too few symbols to measure");
                 end
-                $display("FIGURE symbol_cycles %0d", first_mux_width);
-                $display("FIGURE symbol_interval_cycles %0d",
-                         $rtoi((symbol_time_last - symbol_time_before) / core_period + 0.5));
+                if (!failed) begin
+                    $display("FIGURE symbol_cycles %0d", first_mux_width);
+                    $display("FIGURE symbol_interval_cycles %0d",
+                             $rtoi((symbol_time_last - symbol_time_before) / core_period + 0.5));
+                end
             end
             "layers_qm": begin
                 pkt_gap_percent = 10;
@@ -932,7 +942,9 @@ module ultx_tb;
                 if (ack_latency < 0) begin
                     fail("late_ack: no stat_ack_merged pulse after the first HARQ-ACK");
                 end
-                $display("FIGURE late_ack_cycles %0d", ack_latency);
+                if (!failed) begin
+                    $display("FIGURE late_ack_cycles %0d", ack_latency);
+                end
             end
             "late_ack_contended": begin
                 release_rule = RELEASE_AFTER_MUX;
@@ -977,7 +989,9 @@ module ultx_tb;
                 fail({"unknown test '", test_name, "'"});
             end
         endcase
-        $display("BENCH PASS");
+        if (!failed) begin
+            $display("BENCH PASS");
+        end
         $finish;
     end
 

@@ -1,0 +1,244 @@
+ULTX verification
+=================
+
+The top-level testbench (``tb/ultx_tb.sv``) drives ``ultx`` through its
+pins only and checks every IFFT beat against the reference model. It was
+written from the ULTX specification and the ULTX interface document, not
+from the RTL. Sign-off builds it with Verilator and runs it once for each
+entry of the bench's plusargs, so one run is one ``+test=NAME``.
+
+How the bench works
+-------------------
+
+A run plays one or more cases. A case is a JSON file in ``tests/cases/``
+that describes a packet stream and its slots, and the reference model
+turns it into vector files (``make vectors`` writes them to
+``tb/vectors/NAME/``). The vectors hold the reliability sequence, so they
+are generated and never committed.
+
+For each case the bench holds both reset pins low for 20 ns, loads the
+case's vectors meanwhile, and then offers the first packet word and the
+first stream beat from the first cycle after the pins rise. After that it
+does the following:
+
+* It sends ``pkt.hex`` on ``pkt_`` and ``sch.hex`` on ``sch_``, keeping
+  each word until it is taken. Some runs add random idle cycles between
+  transfers, and idle cycles carry random data.
+* It holds back a word marked "hold" (a late HARQ-ACK) until the run's
+  release rule allows it (see below).
+* It drives ``ifft_tready`` in the run's pattern and compares each beat
+  taken with the next line of ``ifft.hex`` (``tdata``, ``tlast`` and
+  ``tuser``). On a mismatch it prints the beat index, the expected and
+  the seen beat, and then ``BENCH FAIL``.
+* Once every word, beat and slot is through, it waits 200 cycles and
+  compares ``stat_err``, ``stat_slot`` and the number of
+  ``stat_slot_done`` pulses with ``expect.hex``. It also checks that
+  ``stat_busy`` is low and that ``stat_irq`` follows the interrupt
+  enables of the case's configuration packet.
+
+The core clock takes its period from ``+period_ns``. ``out_clk`` runs at
+2.034 ns with a start phase drawn from the run's seed, so each run meets
+the clock-domain crossing at other phases. ``+seed=N`` and
+``+out_phase_ps=N`` override the defaults. A run stops with
+``BENCH FAIL`` when nothing moves on any port for 12,000 core cycles, and
+a watchdog ends it after a fixed simulated time.
+
+The pins are driven on the falling edge of their clock and sampled on the
+rising edge, so the bench sees what a flop at the pin would see.
+
+Checks on every run
+-------------------
+
+============================================ ===================================================
+Check                                        When
+============================================ ===================================================
+each beat equals the model's, in order,      every beat taken
+none lost, repeated or extra
+an offered beat stays, with ``tdata``,       every ``out_clk`` edge out of reset (procedural
+``tlast`` and ``tuser`` unchanged, until     check, and the same rule as an assertion)
+taken
+``pkt_ready`` and ``sch_tready`` low while   5 ps after a pin falls and at every core edge
+either reset pin is low
+``ifft_tvalid`` low while ``out_rst_n`` is   5 ps after the pin falls and at every ``out_clk``
+low                                          edge
+no unknown value on any output               every edge after the first reset (meaningful in a
+                                             four-state simulator only)
+``stat_slot_done`` and ``stat_ack_merged``   every core edge
+last one cycle
+final ``stat_err``, ``stat_slot`` and slot   end of each case
+count equal ``expect.hex``
+``stat_busy`` low and ``stat_irq`` as        end of each case
+enabled
+============================================ ===================================================
+
+Runs
+----
+
+The review findings are those of the ULTX design review (R1 to R11). The
+second-review cases are listed after the table.
+
+==================== ============================== ========================================= ==========
+Run                  Cases                          What it covers                            Findings
+==================== ============================== ========================================= ==========
+workload             ``workload``                   273 PRBs, two layers, 256QAM, five full   R8
+                                                    data symbols after a DMRS symbol without
+                                                    data, coded HARQ-ACK and both CSI parts.
+                                                    ``ifft_tready`` always high. Prints both
+                                                    throughput figures and gives the activity
+                                                    for power
+layers_qm            ``layers_qm``                  one and two layers at every Qm, DMRS       R5
+                                                    symbols with and without data, random
+                                                    ``ifft_tready`` (90%)
+uci                  ``uci``                        A from 12 to 19 with E on each side of     R4
+                                                    K + 189, Reed-Muller A = 3 to 11, CRC11
+                                                    from A = 20, segmentation by A (1,013)
+                                                    and by A and E (360 and 1,088, and 359
+                                                    unsegmented), an odd segmented A, slots
+                                                    with and without each part
+dmrs                 ``dmrs``                       DMRS type 1 with one and two CDM groups,
+                                                    type 2 with one, two and three, DMRS in
+                                                    mid-slot, a double DMRS symbol and a
+                                                    slot whose only DMRS symbol is its last
+late_ack             ``late_ack``                   HARQ-ACK sent when the block is quiet:     R1, R2, R3
+                                                    650 reserved REs at d = 1 (the figure),
+                                                    two bits, Q'_ACK below Q'_ACK,rvd with
+                                                    CSI part 2 on reserved REs, absent, and
+                                                    16,384 reserved bits (the ACK memory's
+                                                    bound) over two symbols
+late_ack_contended   ``late_ack_contended``         HARQ-ACK sent before the multiplexer       R2
+                                                    starts and at 0 to 70 cycles after its
+                                                    first symbol, while readout sends earlier
+                                                    symbols; the reserved REs reach the last
+                                                    word of their symbols, so some arrivals
+                                                    find them in the packer's open word
+backpressure         ``backpressure``               ``ifft_tready`` toggling every cycle for   R5
+                                                    the first third of the beats, random for
+                                                    the second, random bursts for the last;
+                                                    gaps on ``pkt_valid`` and ``sch_tvalid``
+errors               ``errors_grant``,              grants rejected with ``stat_err[1]``       R1
+                     ``errors_packet``,             (reserved set one RE above the bound,
+                     ``errors_order``,              coded HARQ-ACK and CSI above their
+                     ``errors_stream``,             bounds, part 2 without part 1, no DMRS,
+                     ``errors_payload``             274 PRBs, UCI that does not fit);
+                                                    malformed packets; the ordering rule;
+                                                    Q'_ACK above Q'_ACK,rvd; a second
+                                                    HARQ-ACK; a stream short by three beats
+                                                    and long by four; payload errors and a
+                                                    lost payload. A reset separates the
+                                                    cases, so each final ``stat_err`` is
+                                                    checked alone
+reset_core           ``reset_traffic``,             eleven ``core_rst_n`` pulses of 20 ns,     R6
+                     ``reset_after``                each followed by a whole slot checked
+                                                    against the model (see Resets)
+reset_out            same                           the same with ``out_rst_n`` alone          R6
+reset_both           same                           the same with both pins together           R6
+scan                 ``scan_before``,               scan entry, shift and capture with random  R7
+                     ``scan_after``                 inputs, exit in the specification's
+                                                    order, then a polar-coded slot without a
+                                                    new sequence load
+==================== ============================== ========================================= ==========
+
+Second-review cases:
+
+================================================== ============================================
+Case                                               Run
+================================================== ============================================
+1-bit HARQ-ACK with Q'_ACK below Q'_ACK,rvd        late_ack (slots 2 and 5), late_ack_contended
+punctures only the REs of the second step
+DMRS symbol with data                              dmrs, layers_qm, reset_traffic
+reset while a unit's clock is gated off            reset runs: bank wait and idle points
+next slot's packet before the HARQ-ACK             errors (``errors_order``)
+one domain alone reset in mid-layer                reset_core, reset_out
+leaving scan mode in the specification's order     scan
+================================================== ============================================
+
+Late HARQ-ACK release
+---------------------
+
+The model marks a late HARQ-ACK word "hold", and the run decides when to
+send it. In ``late_ack`` and by default the word goes out once no port has
+moved and ``stat_mux_sym`` has been low for 64 cycles. At that point the
+reserved symbols are in the grid and the readout waits for the merge, so
+nothing else is pending. In ``late_ack_contended`` the word of the i-th
+held packet is sent a set number of cycles after the first rise of
+``stat_mux_sym`` that follows the slot's grant. The first is sent at
+once, before the multiplexer starts, and the others at 0, 5, 10, 16, 22,
+29, 36, 44, 52, 61 and 70 cycles. A held word whose condition has not
+come after 3,000 cycles is sent anyway, and the bench prints a line when
+that happens.
+
+Figures
+-------
+
+============================== ==================================================================
+Figure                         How it is measured
+============================== ==================================================================
+``symbol_cycles``              width in core cycles of the first ``stat_mux_sym`` pulse of the
+                               workload, which is its first 273-PRB data symbol and goes into a
+                               free bank pair (goal 1,722)
+``symbol_interval_cycles``     time between the first beats of the last two symbols on ``ifft_``,
+                               in core cycles (about 7,068, set by the readout)
+``late_ack_cycles``            core edges from the edge that accepts the first HARQ-ACK word of
+                               ``late_ack`` to the edge of the macro write, which is one after the
+                               edge that sets ``stat_ack_merged`` (limit 8)
+============================== ==================================================================
+
+The late HARQ-ACK figure counts from the accepting edge (edge 0) to the
+first edge at which ``stat_ack_merged`` is sampled high. With the
+specification's pipeline the flag is set at edge 4 and sampled high at
+edge 5, the edge of the macro write, so the figure is 5. Every other
+merge in a run prints its own count on a plain line.
+
+Resets
+------
+
+Each reset run repeats the traffic case ``reset_traffic`` eleven times,
+with a 20-ns pulse of its pin or pins at a different point each time:
+
+* eight times in mid-layer, after a random beat that does not end a
+  layer, delayed by 0 to 5.4 ns in steps of 0.77 ns, so the pulse starts
+  in each cycle of a FIFO transfer;
+* once while the multiplexer waits for a free bank, with
+  ``ifft_tready`` held low until both bank pairs are full and
+  ``stat_mux_sym`` has been low for 300 cycles;
+* once in the middle of the second grant packet;
+* once with the block idle after the whole case has been checked.
+
+``ifft_tready`` is random (80%) during the traffic. From the pulse on it
+is held high, and the next case, ``reset_after``, is offered from the
+first cycle after the pins rise. That slot must come out from symbol 0,
+layer 0 and match the model, so the reliability memory has survived the
+reset. After ``core_rst_n`` alone, beats already on their way may finish
+the layer that was open. Otherwise the open layer must end, within 40
+``out_clk`` cycles of the pin rising, with one beat of zero data, ``tlast``
+and ``tuser[6]``. After ``out_rst_n`` no aborted beat may appear.
+
+The scan run raises ``scan_mode``, then ``scan_en``, and runs both clocks
+at 10 ns for six shift bursts of 40 cycles with a capture cycle after
+each, while every input toggles at random. It then lowers ``scan_en``,
+holds both reset pins low for 20 ns, lowers ``scan_mode`` halfway through,
+and releases the pins. The RTL has no scan chains, so this run checks that
+the wrappers keep the memories shut while ``scan_mode`` is 1 and that the
+exit leaves the block clean. Shifting through the chains of the netlist is
+a separate script.
+
+Not covered
+-----------
+
+* The value of ``stat_err[6]`` after a core reset that cuts a layer is
+  not checked, because the core reset clears ``stat_err`` while the
+  output domain sends the aborted beat. Only the beat itself is checked.
+* The symbol and layer bits of an aborted beat's ``tuser`` are not
+  checked.
+* ``stat_irq`` and ``stat_busy`` are checked only at the end of a case,
+  and the time of ``stat_slot_done`` against the beats is not checked.
+* A sequence load that arrives while a UCI job runs is not exercised,
+  because a case cannot hold the sequence in a raw packet without
+  committing it.
+* ``LANES`` of 2 or 8, other ``out_clk`` frequencies and clock jitter are
+  not simulated. The bench uses the design's default parameters.
+* The latency of a contended late HARQ-ACK is printed but not judged.
+* A reset during the sequence load is not exercised, since the memory
+  would then hold a partial sequence that software must reload.
+* R9, R10 and R11 are physical findings and are covered by the flow's
+  own checks, not by the bench.
