@@ -1,0 +1,691 @@
+// UCI/data multiplexer and scrambler, LANES layer-REs a cycle.
+// A planner works out each symbol's HARQ-ACK (or reserved), CSI part 1 and
+// CSI part 2 counts and steps one symbol ahead. Each window of positions then
+// passes one selection stage per step, a stage that turns the classes into
+// stream and chunk selects, and a last stage that takes the bits from the four
+// streams, scrambles them and splits them over the layers.
+module ultx_mux #(
+    parameter LANES = 4
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 scan_en,
+
+    // slot parameters
+    input  wire [8:0]           cfg_prb_count,
+    input  wire [3:0]           cfg_symbols,
+    input  wire [3:0]           cfg_qm,
+    input  wire                 cfg_two_layers,
+    input  wire                 cfg_dmrs_type,
+    input  wire [1:0]           cfg_cdm_groups,
+    input  wire [13:0]          cfg_dmrs_mask,
+    input  wire [30:0]          cfg_c_init,
+    input  wire [1:0]           cfg_ack_mode,
+    input  wire [15:0]          cfg_q_ack,
+    input  wire [15:0]          cfg_q_csi1,
+    input  wire [15:0]          cfg_q_csi2,
+    input  wire                 slot_start,
+    output reg                  mux_done,
+
+    // bit streams
+    input  wire [63:0]          ack_window,
+    input  wire [6:0]           ack_count,
+    output wire [LANES/8+5:0]   ack_take,
+    input  wire [63:0]          csi1_window,
+    input  wire [6:0]           csi1_count,
+    output wire [LANES/8+5:0]   csi1_take,
+    input  wire [63:0]          csi2_window,
+    input  wire [6:0]           csi2_count,
+    output wire [LANES/8+5:0]   csi2_take,
+    input  wire [63:0]          data_window,
+    input  wire [6:0]           data_count,
+    output wire [LANES/8+5:0]   data_take,
+
+    // reserved-RE scrambling bits
+    output reg                  rsv_valid,
+    output reg  [LANES/8+5:0]   rsv_nbits,
+    output reg  [8*LANES-1:0]   rsv_bits,
+    input  wire                 rsv_ready,
+
+    // assembly
+    output reg                  asm_valid,
+    input  wire                 asm_ready,
+    output wire [3:0]           asm_sym,
+    output reg  [3:0]           asm_nre,
+    output reg  [8*LANES-1:0]   asm_layer0,
+    output reg  [8*LANES-1:0]   asm_layer1,
+    output reg                  asm_last,
+
+    // reserved layout
+    output reg                  rsv_sym_valid,
+    output reg  [3:0]           rsv_sym,
+    output reg  [11:0]          rsv_count,
+    output reg  [11:0]          rsv_step,
+    output reg  [15:0]          rsv_first_bits,
+
+    output wire                 stat_mux_sym
+);
+
+    localparam WIDTH = 8 * LANES;
+    localparam TAKE_W = LANES / 8 + 6;
+    localparam LANE_W = (LANES == 8) ? 3 : (LANES == 4) ? 2 : 1;
+    localparam HALF = LANES / 2;
+
+    localparam DATA = 2'd0;
+    localparam ACK  = 2'd1;
+    localparam CSI1 = 2'd2;
+    localparam CSI2 = 2'd3;
+
+    wire gated_clk;
+    reg  slot_active;
+
+    ultx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (slot_active | mux_done | slot_start | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // slot settings
+    reg [3:0] qm;
+    reg       two_layers;
+    reg       coded;
+    reg       reserved;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            qm <= 4'd2;
+            two_layers <= 1'b0;
+            coded <= 1'b0;
+            reserved <= 1'b0;
+        end else if (slot_start) begin
+            qm <= cfg_qm;
+            two_layers <= cfg_two_layers;
+            coded <= cfg_ack_mode == 2'd2;
+            reserved <= cfg_ack_mode == 2'd1;
+        end
+    end
+
+    // planner
+    wire        plan_valid;
+    wire        plan_finished;
+    wire [3:0]  plan_sym;
+    wire [11:0] plan_positions;
+    wire [11:0] plan_ack_count;
+    wire [11:0] plan_ack_step;
+    wire [11:0] plan_csi1_count;
+    wire [11:0] plan_csi1_step;
+    wire [11:0] plan_csi2_count;
+    wire [11:0] plan_csi2_step;
+    wire        start_symbol;
+
+    ultx_mux_plan u_plan (
+        .clk        (gated_clk),
+        .rst_n      (rst_n),
+        .start      (slot_start),
+        .prb_count  (cfg_prb_count),
+        .symbols    (cfg_symbols),
+        .dmrs_type  (cfg_dmrs_type),
+        .cdm_groups (cfg_cdm_groups),
+        .dmrs_mask  (cfg_dmrs_mask),
+        .ack_mode   (cfg_ack_mode),
+        .q_ack      (cfg_q_ack),
+        .q_csi1     (cfg_q_csi1),
+        .q_csi2     (cfg_q_csi2),
+        .take       (start_symbol),
+        .valid      (plan_valid),
+        .finished   (plan_finished),
+        .sym        (plan_sym),
+        .positions  (plan_positions),
+        .ack_count  (plan_ack_count),
+        .ack_step   (plan_ack_step),
+        .csi1_count (plan_csi1_count),
+        .csi1_step  (plan_csi1_step),
+        .csi2_count (plan_csi2_count),
+        .csi2_step  (plan_csi2_step)
+    );
+
+    // scrambler
+    wire             scrambler_ready;
+    wire [WIDTH-1:0] scrambler_bits;
+    reg  [TAKE_W-1:0] w3_need_scrambler;
+    wire [6:0]       scrambler_step = w3_need_scrambler;
+    wire             fire;
+
+    ultx_scrambler #(
+        .LANES (LANES)
+    ) u_scrambler (
+        .clk       (gated_clk),
+        .rst_n     (rst_n),
+        .start     (slot_start),
+        .c_init    (cfg_c_init),
+        .step_bits (scrambler_step),
+        .step      (fire),
+        .ready     (scrambler_ready),
+        .bits      (scrambler_bits)
+    );
+
+    // symbol sequencing
+    reg         running;
+    reg         generating;
+    reg  [3:0]  symbol;
+    reg  [11:0] remaining;
+    reg         asm_skid_valid;
+    reg         rsv_skid_valid;
+    wire        move;
+    wire        asm_pop = asm_valid & asm_ready;
+
+    wire [3:0]  per_cycle = two_layers ? HALF : LANES;
+    wire        window_last = remaining <= {8'd0, per_cycle};
+
+    assign start_symbol = slot_active & ~running & plan_valid & scrambler_ready;
+    assign stat_mux_sym = running;
+    assign asm_sym = symbol;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            running <= 1'b0;
+            generating <= 1'b0;
+            symbol <= 4'd0;
+        end else if (start_symbol) begin
+            running <= 1'b1;
+            generating <= 1'b1;
+            symbol <= plan_sym;
+        end else begin
+            if (asm_pop & asm_last) begin
+                running <= 1'b0;
+            end
+            if (move & generating & window_last) begin
+                generating <= 1'b0;
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (start_symbol) begin
+            remaining <= plan_positions;
+        end else if (move & generating) begin
+            remaining <= remaining - {8'd0, per_cycle};
+        end
+    end
+
+    reg [LANES-1:0] window_mask;
+    integer         lane;
+    integer         other;
+
+    always @(*) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            window_mask[lane] = generating & (lane < per_cycle) & (lane < remaining);
+        end
+    end
+
+    // stage registers
+    reg             w0_valid;
+    reg             w0_last;
+    reg [LANES-1:0] w0_mask;
+    reg [LANES-1:0] w0_ack;
+    reg             w1_valid;
+    reg             w1_last;
+    reg [LANES-1:0] w1_mask;
+    reg [LANES-1:0] w1_ack;
+    reg [LANES-1:0] w1_csi1;
+    reg             w2_valid;
+    reg             w2_last;
+    reg [LANES-1:0] w2_mask;
+    reg [LANES-1:0] w2_ack;
+    reg [LANES-1:0] w2_csi1;
+    reg [LANES-1:0] w2_csi2;
+
+    wire [LANES-1:0] hit_ack;
+    wire [LANES-1:0] hit_csi1;
+    wire [LANES-1:0] hit_csi2;
+
+    // HARQ-ACK or reserved REs
+    ultx_mux_select #(
+        .LANES (LANES)
+    ) u_select_ack (
+        .clk        (gated_clk),
+        .rst_n      (rst_n),
+        .load       (start_symbol),
+        .load_count (plan_ack_count),
+        .load_step  (plan_ack_step),
+        .advance    (move & generating),
+        .avail      (window_mask),
+        .hit        (hit_ack)
+    );
+
+    // CSI part 1 avoids both HARQ-ACK and reserved REs
+    ultx_mux_select #(
+        .LANES (LANES)
+    ) u_select_csi1 (
+        .clk        (gated_clk),
+        .rst_n      (rst_n),
+        .load       (start_symbol),
+        .load_count (plan_csi1_count),
+        .load_step  (plan_csi1_step),
+        .advance    (move & w0_valid),
+        .avail      (w0_mask & ~w0_ack),
+        .hit        (hit_csi1)
+    );
+
+    // CSI part 2 may use reserved REs
+    ultx_mux_select #(
+        .LANES (LANES)
+    ) u_select_csi2 (
+        .clk        (gated_clk),
+        .rst_n      (rst_n),
+        .load       (start_symbol),
+        .load_count (plan_csi2_count),
+        .load_step  (plan_csi2_step),
+        .advance    (move & w1_valid),
+        .avail      (w1_mask & ~w1_csi1 & ~(w1_ack & {LANES{coded}})),
+        .hit        (hit_csi2)
+    );
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            w0_valid <= 1'b0;
+            w1_valid <= 1'b0;
+            w2_valid <= 1'b0;
+        end else if (move) begin
+            w0_valid <= generating;
+            w1_valid <= w0_valid;
+            w2_valid <= w1_valid;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (move) begin
+            w0_last <= window_last;
+            w0_mask <= window_mask;
+            w0_ack <= hit_ack;
+            w1_last <= w0_last;
+            w1_mask <= w0_mask;
+            w1_ack <= w0_ack;
+            w1_csi1 <= hit_csi1;
+            w2_last <= w1_last;
+            w2_mask <= w1_mask;
+            w2_ack <= w1_ack;
+            w2_csi1 <= w1_csi1;
+            w2_csi2 <= hit_csi2;
+        end
+    end
+
+    // classes, ranks and selects of a window
+    reg [4*LANES-1:0]      member;
+    reg [2*LANES-1:0]      class_of;
+    reg [4*LANES-1:0]      rank;
+    reg [15:0]             class_total;
+    reg [LANES-1:0]        reserved_lane;
+    reg [4*LANES-1:0]      reserved_rank;
+    reg [3:0]              reserved_total;
+    reg [3:0]              window_count;
+    reg [2*LANES-1:0]      stream_next;
+    reg [LANE_W*LANES-1:0] chunk_next;
+    reg [LANES-1:0]        slot_valid_next;
+    reg [LANE_W*LANES-1:0] rsv_source_next;
+    reg [LANES-1:0]        rsv_valid_next;
+    reg [3:0]              found;
+    integer                kind;
+    integer                slot;
+
+    always @(*) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            member[ACK*LANES + lane] = coded & w2_ack[lane];
+            member[CSI1*LANES + lane] = w2_csi1[lane];
+            member[CSI2*LANES + lane] = w2_csi2[lane];
+            member[DATA*LANES + lane] = w2_mask[lane] & ~(coded & w2_ack[lane]) & ~w2_csi1[lane] & ~w2_csi2[lane];
+            reserved_lane[lane] = reserved & w2_ack[lane];
+            if (coded & w2_ack[lane]) begin
+                class_of[2*lane +: 2] = ACK;
+            end else if (w2_csi1[lane]) begin
+                class_of[2*lane +: 2] = CSI1;
+            end else if (w2_csi2[lane]) begin
+                class_of[2*lane +: 2] = CSI2;
+            end else begin
+                class_of[2*lane +: 2] = DATA;
+            end
+        end
+
+        // counts below each lane, per class
+        for (kind = 0; kind < 4; kind = kind + 1) begin
+            class_total[4*kind +: 4] = 4'd0;
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                class_total[4*kind +: 4] = class_total[4*kind +: 4] + member[kind*LANES + lane];
+            end
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            rank[4*lane +: 4] = 4'd0;
+            reserved_rank[4*lane +: 4] = 4'd0;
+            for (other = 0; other < lane; other = other + 1) begin
+                if (class_of[2*other +: 2] == class_of[2*lane +: 2]) begin
+                    rank[4*lane +: 4] = rank[4*lane +: 4] + w2_mask[other];
+                end
+                reserved_rank[4*lane +: 4] = reserved_rank[4*lane +: 4] + reserved_lane[other];
+            end
+        end
+        window_count = 4'd0;
+        reserved_total = 4'd0;
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            window_count = window_count + w2_mask[lane];
+            reserved_total = reserved_total + reserved_lane[lane];
+        end
+
+        // one Qm-bit chunk per slot, two slots per lane with two layers
+        for (slot = 0; slot < LANES; slot = slot + 1) begin
+            if (two_layers) begin
+                lane = slot / 2;
+                stream_next[2*slot +: 2] = class_of[2*lane +: 2];
+                chunk_next[LANE_W*slot +: LANE_W] = 2 * rank[4*lane +: 4] + (slot % 2);
+                slot_valid_next[slot] = w2_mask[lane];
+            end else begin
+                stream_next[2*slot +: 2] = class_of[2*slot +: 2];
+                chunk_next[LANE_W*slot +: LANE_W] = rank[4*slot +: 4];
+                slot_valid_next[slot] = w2_mask[slot];
+            end
+        end
+
+        // reserved REs' scrambling chunks, packed
+        for (slot = 0; slot < LANES; slot = slot + 1) begin
+            rsv_source_next[LANE_W*slot +: LANE_W] = {LANE_W{1'b0}};
+            if (two_layers) begin
+                found = slot / 2;
+            end else begin
+                found = slot;
+            end
+            rsv_valid_next[slot] = found < reserved_total;
+            for (lane = 0; lane < LANES; lane = lane + 1) begin
+                if (reserved_lane[lane] && (reserved_rank[4*lane +: 4] == found)) begin
+                    if (two_layers) begin
+                        rsv_source_next[LANE_W*slot +: LANE_W] = 2 * lane + (slot % 2);
+                    end else begin
+                        rsv_source_next[LANE_W*slot +: LANE_W] = lane;
+                    end
+                end
+            end
+        end
+    end
+
+    wire [3:0] ack_chunks = class_total[4*ACK +: 4] << two_layers;
+    wire [3:0] csi1_chunks = class_total[4*CSI1 +: 4] << two_layers;
+    wire [3:0] csi2_chunks = class_total[4*CSI2 +: 4] << two_layers;
+    wire [3:0] data_chunks = class_total[4*DATA +: 4] << two_layers;
+    wire [3:0] all_chunks = window_count << two_layers;
+    wire [3:0] rsv_chunks = reserved_total << two_layers;
+
+    reg                    w3_valid;
+    reg                    w3_last;
+    reg [3:0]              w3_nre;
+    reg [2*LANES-1:0]      w3_stream;
+    reg [LANE_W*LANES-1:0] w3_chunk;
+    reg [LANES-1:0]        w3_slot_valid;
+    reg [TAKE_W-1:0]       w3_need_ack;
+    reg [TAKE_W-1:0]       w3_need_csi1;
+    reg [TAKE_W-1:0]       w3_need_csi2;
+    reg [TAKE_W-1:0]       w3_need_data;
+    reg                    w3_rsv_any;
+    reg [LANE_W*LANES-1:0] w3_rsv_source;
+    reg [LANES-1:0]        w3_rsv_slot_valid;
+    reg [TAKE_W-1:0]       w3_rsv_nbits;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            w3_valid <= 1'b0;
+        end else if (move) begin
+            w3_valid <= w2_valid;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (move) begin
+            w3_last <= w2_last;
+            w3_nre <= window_count;
+            w3_stream <= stream_next;
+            w3_chunk <= chunk_next;
+            w3_slot_valid <= slot_valid_next;
+            w3_need_ack <= ack_chunks * qm;
+            w3_need_csi1 <= csi1_chunks * qm;
+            w3_need_csi2 <= csi2_chunks * qm;
+            w3_need_data <= data_chunks * qm;
+            w3_need_scrambler <= all_chunks * qm;
+            w3_rsv_any <= reserved_lane != {LANES{1'b0}};
+            w3_rsv_source <= rsv_source_next;
+            w3_rsv_slot_valid <= rsv_valid_next;
+            w3_rsv_nbits <= rsv_chunks * qm;
+        end
+    end
+
+    // take the bits, scramble, split over the layers
+    reg [WIDTH-1:0]   data_chunk;
+    reg [WIDTH-1:0]   ack_chunk;
+    reg [WIDTH-1:0]   csi1_chunk;
+    reg [WIDTH-1:0]   csi2_chunk;
+    reg [WIDTH-1:0]   scrambler_chunk;
+    reg [WIDTH-1:0]   picked;
+    reg [WIDTH-1:0]   slot_bits;
+    reg [WIDTH-1:0]   rsv_chunk;
+    reg [WIDTH-1:0]   layer0_next;
+    reg [WIDTH-1:0]   layer1_next;
+    reg [WIDTH-1:0]   rsv_bits_next;
+    reg [16:0]        first_mask;
+    wire [63:0]       scrambler_wide = scrambler_bits;
+    integer           index;
+
+    function [7:0] chunk_at;
+        input [63:0]  window;
+        input [3:0]   order;
+        input integer position;
+        begin
+            case (order)
+                4'd2:    chunk_at = {6'd0, window[2*position +: 2]};
+                4'd4:    chunk_at = {4'd0, window[4*position +: 4]};
+                4'd6:    chunk_at = {2'd0, window[6*position +: 6]};
+                default: chunk_at = window[8*position +: 8];
+            endcase
+        end
+    endfunction
+
+    function [WIDTH-1:0] place_chunk;
+        input [WIDTH-1:0] vector;
+        input [7:0]       value;
+        input [3:0]       order;
+        input integer     position;
+        begin
+            place_chunk = vector;
+            case (order)
+                4'd2:    place_chunk[2*position +: 2] = value[1:0];
+                4'd4:    place_chunk[4*position +: 4] = value[3:0];
+                4'd6:    place_chunk[6*position +: 6] = value[5:0];
+                default: place_chunk[8*position +: 8] = value;
+            endcase
+        end
+    endfunction
+
+    always @(*) begin
+        for (index = 0; index < LANES; index = index + 1) begin
+            data_chunk[8*index +: 8] = chunk_at(data_window, qm, index);
+            ack_chunk[8*index +: 8] = chunk_at(ack_window, qm, index);
+            csi1_chunk[8*index +: 8] = chunk_at(csi1_window, qm, index);
+            csi2_chunk[8*index +: 8] = chunk_at(csi2_window, qm, index);
+            scrambler_chunk[8*index +: 8] = chunk_at(scrambler_wide, qm, index);
+        end
+
+        for (slot = 0; slot < LANES; slot = slot + 1) begin
+            case (w3_stream[2*slot +: 2])
+                ACK:     picked = ack_chunk;
+                CSI1:    picked = csi1_chunk;
+                CSI2:    picked = csi2_chunk;
+                default: picked = data_chunk;
+            endcase
+            slot_bits[8*slot +: 8] = (picked[8*w3_chunk[LANE_W*slot +: LANE_W] +: 8] ^ scrambler_chunk[8*slot +: 8]) & {8{w3_slot_valid[slot]}};
+            rsv_chunk[8*slot +: 8] = scrambler_chunk[8*w3_rsv_source[LANE_W*slot +: LANE_W] +: 8] & {8{w3_rsv_slot_valid[slot]}};
+        end
+
+        layer0_next = {WIDTH{1'b0}};
+        layer1_next = {WIDTH{1'b0}};
+        rsv_bits_next = {WIDTH{1'b0}};
+        for (slot = 0; slot < LANES; slot = slot + 1) begin
+            if (two_layers) begin
+                if (slot % 2 == 0) begin
+                    layer0_next = place_chunk(layer0_next, slot_bits[8*slot +: 8], qm, slot / 2);
+                end else begin
+                    layer1_next = place_chunk(layer1_next, slot_bits[8*slot +: 8], qm, slot / 2);
+                end
+            end else begin
+                layer0_next = place_chunk(layer0_next, slot_bits[8*slot +: 8], qm, slot);
+            end
+            rsv_bits_next = place_chunk(rsv_bits_next, rsv_chunk[8*slot +: 8], qm, slot);
+        end
+
+        first_mask = (17'd1 << ({1'b0, qm} << two_layers)) - 17'd1;
+    end
+
+    // every stream must hold this window's bits
+    wire streams_ok = (ack_count >= w3_need_ack)
+                    & (csi1_count >= w3_need_csi1)
+                    & (csi2_count >= w3_need_csi2)
+                    & (data_count >= w3_need_data);
+
+    assign fire = w3_valid & streams_ok & ~asm_skid_valid & (~w3_rsv_any | ~rsv_skid_valid);
+    assign move = ~w3_valid | fire;
+
+    assign ack_take = fire ? w3_need_ack : {TAKE_W{1'b0}};
+    assign csi1_take = fire ? w3_need_csi1 : {TAKE_W{1'b0}};
+    assign csi2_take = fire ? w3_need_csi2 : {TAKE_W{1'b0}};
+    assign data_take = fire ? w3_need_data : {TAKE_W{1'b0}};
+
+    // assembly output with a skid register, so asm_ready only loads registers
+    reg [3:0]       skid_nre;
+    reg [WIDTH-1:0] skid_layer0;
+    reg [WIDTH-1:0] skid_layer1;
+    reg             skid_last;
+    wire            asm_load = ~asm_valid | asm_pop;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            asm_valid <= 1'b0;
+            asm_skid_valid <= 1'b0;
+            asm_nre <= 4'd0;
+            asm_last <= 1'b0;
+        end else if (asm_load) begin
+            asm_valid <= asm_skid_valid | fire;
+            asm_skid_valid <= 1'b0;
+            if (asm_skid_valid) begin
+                asm_nre <= skid_nre;
+                asm_last <= skid_last;
+            end else if (fire) begin
+                asm_nre <= w3_nre;
+                asm_last <= w3_last;
+            end
+        end else if (fire) begin
+            asm_skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (asm_load) begin
+            if (asm_skid_valid) begin
+                asm_layer0 <= skid_layer0;
+                asm_layer1 <= skid_layer1;
+            end else if (fire) begin
+                asm_layer0 <= layer0_next;
+                asm_layer1 <= layer1_next;
+            end
+        end
+        if (~asm_load & fire) begin
+            skid_nre <= w3_nre;
+            skid_layer0 <= layer0_next;
+            skid_layer1 <= layer1_next;
+            skid_last <= w3_last;
+        end
+    end
+
+    // reserved-RE bits to the store, same scheme
+    reg [TAKE_W-1:0] skid_rsv_nbits;
+    reg [WIDTH-1:0]  skid_rsv_bits;
+    wire             rsv_push = fire & w3_rsv_any;
+    wire             rsv_load = ~rsv_valid | rsv_ready;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            rsv_valid <= 1'b0;
+            rsv_skid_valid <= 1'b0;
+            rsv_nbits <= {TAKE_W{1'b0}};
+        end else if (rsv_load) begin
+            rsv_valid <= rsv_skid_valid | rsv_push;
+            rsv_skid_valid <= 1'b0;
+            if (rsv_skid_valid) begin
+                rsv_nbits <= skid_rsv_nbits;
+            end else if (rsv_push) begin
+                rsv_nbits <= w3_rsv_nbits;
+            end
+        end else if (rsv_push) begin
+            rsv_skid_valid <= 1'b1;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (rsv_load) begin
+            if (rsv_skid_valid) begin
+                rsv_bits <= skid_rsv_bits;
+            end else if (rsv_push) begin
+                rsv_bits <= rsv_bits_next;
+            end
+        end
+        if (~rsv_load & rsv_push) begin
+            skid_rsv_nbits <= w3_rsv_nbits;
+            skid_rsv_bits <= rsv_bits_next;
+        end
+    end
+
+    // reserved layout for the grid controller
+    wire reserved_start = start_symbol & reserved & (plan_ack_count != 12'd0);
+    reg  first_taken;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            rsv_sym_valid <= 1'b0;
+            rsv_sym <= 4'd0;
+            rsv_count <= 12'd0;
+            rsv_step <= 12'd0;
+        end else begin
+            rsv_sym_valid <= reserved_start;
+            if (reserved_start) begin
+                rsv_sym <= plan_sym;
+                rsv_count <= plan_ack_count;
+                rsv_step <= plan_ack_step;
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            first_taken <= 1'b0;
+            rsv_first_bits <= 16'd0;
+        end else if (slot_start) begin
+            first_taken <= 1'b0;
+            rsv_first_bits <= 16'd0;
+        end else if (rsv_push & ~first_taken) begin
+            first_taken <= 1'b1;
+            rsv_first_bits <= rsv_bits_next[15:0] & first_mask[15:0];
+        end
+    end
+
+    // slot end
+    wire slot_end = slot_active & plan_finished & ~running & ~rsv_valid & ~rsv_skid_valid;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            slot_active <= 1'b0;
+            mux_done <= 1'b0;
+        end else begin
+            mux_done <= slot_end & ~slot_start;
+            if (slot_start) begin
+                slot_active <= 1'b1;
+            end else if (slot_end) begin
+                slot_active <= 1'b0;
+            end
+        end
+    end
+
+endmodule

@@ -1,0 +1,302 @@
+// Shared-channel buffer: LDPC stream in, bit window out to the multiplexer.
+// Beats pair up into 128-bit words, even words in SCH0 and odd words in SCH1,
+// circular over 512 words. The read registers of the two wrappers form a
+// 256-bit ring that the window slides over, and a half of it is read again as
+// soon as the window has left it. Words past an early sch_tlast read as zero.
+module ultx_sch_buffer #(
+    parameter LANES = 4
+) (
+    input  wire                 clk,
+    input  wire                 rst_n,
+    input  wire                 port_rst_n,
+    input  wire                 scan_en,
+    input  wire                 scan_mode,
+
+    input  wire [63:0]          sch_tdata,
+    input  wire                 sch_tlast,
+    input  wire                 sch_tvalid,
+    output reg                  sch_tready,
+
+    input  wire                 grant_accept,
+    input  wire [19:0]          cfg_g_sch,
+    input  wire                 slot_start,
+
+    output wire [63:0]          data_window,
+    output wire [6:0]           data_count,
+    input  wire [LANES/8+5:0]   data_take,
+
+    output reg                  sch_err
+);
+
+    localparam WIDTH = 8 * LANES;
+
+    localparam IDLE    = 2'd0;
+    localparam FILL    = 2'd1;
+    localparam DISCARD = 2'd2;
+
+    localparam EMPTY   = 2'd0;
+    localparam PENDING = 2'd1;
+    localparam FULL    = 2'd2;
+    localparam ZERO    = 2'd3;
+
+    wire        gated_clk;
+    reg  [1:0]  state;
+    reg         grant_waiting;
+    reg  [14:0] beats_left;
+    reg         beat_valid;
+    reg  [63:0] beat_data;
+    reg         beat_last;
+    reg         odd_beat;
+    reg  [63:0] low_half;
+    reg  [13:0] written;
+    reg         ended;
+
+    reg  [13:0] requested;
+    reg  [1:0]  half_even;
+    reg  [1:0]  half_odd;
+    reg  [7:0]  pointer;
+    reg  [1:0]  settle;
+
+    wire         even_rvalid;
+    wire         odd_rvalid;
+    wire [127:0] even_rdata;
+    wire [127:0] odd_rdata;
+
+    // write side
+    wire        beat_use = beat_valid & (state != IDLE);
+    wire        beat_keep = beat_use & (state == FILL);
+    wire        expected_last = beats_left == 15'd1;
+    wire        word_write = beat_keep & (odd_beat | beat_last | expected_last);
+    wire [14:0] beats_of_grant = cfg_g_sch[19:6] + (cfg_g_sch[5:0] != 6'd0);
+    wire        short_stream = beat_keep & beat_last & ~expected_last;
+    wire        long_stream = beat_keep & ~beat_last & expected_last;
+
+    // read side
+    wire        next_odd = requested[0];
+    wire [1:0]  next_state = next_odd ? half_odd : half_even;
+    wire        word_ready = requested < written;
+    wire        can_request = (settle == 2'd0) & (next_state == EMPTY);
+    wire        write_odd = written[0];
+    wire        read_request = can_request & word_ready & ~(word_write & (write_odd == next_odd));
+    wire        zero_request = can_request & ~word_ready & ended;
+    wire [13:0] occupancy = written - requested;
+
+    wire        discard_end = beat_use & (state == DISCARD) & beat_last;
+    wire        busy = (state != IDLE) | sch_tready | (settle != 2'd0)
+                     | (half_even == PENDING) | (half_odd == PENDING)
+                     | (can_request & (word_ready | ended)) | sch_err;
+
+    ultx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (busy | grant_accept | slot_start | (data_take != {(LANES/8+6){1'b0}}) | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // input register; sch_tvalid only loads it
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            beat_valid <= 1'b0;
+        end else if (sch_tvalid & sch_tready) begin
+            beat_valid <= 1'b1;
+        end else if (beat_use) begin
+            beat_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (sch_tvalid & sch_tready) begin
+            beat_data <= sch_tdata;
+            beat_last <= sch_tlast;
+        end
+    end
+
+    // the beat after sch_tlast may already be in flight, so ready falls for the
+    // whole next slot until its grant arrives
+    wire tready_next = rst_n & ((state == FILL) | (state == DISCARD))
+                     & ~(beat_valid & beat_last) & (occupancy < 14'd508);
+
+    always @(posedge gated_clk or negedge port_rst_n) begin
+        if (!port_rst_n) begin
+            sch_tready <= 1'b0;
+        end else begin
+            sch_tready <= tready_next;
+        end
+    end
+
+    // slot accounting
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            state <= IDLE;
+            grant_waiting <= 1'b0;
+            ended <= 1'b1;
+            sch_err <= 1'b0;
+        end else begin
+            sch_err <= short_stream | long_stream;
+            if (grant_accept) begin
+                ended <= beats_of_grant == 15'd0;
+                if ((state == DISCARD) & ~discard_end) begin
+                    grant_waiting <= 1'b1;
+                end else begin
+                    grant_waiting <= 1'b0;
+                    state <= (beats_of_grant == 15'd0) ? IDLE : FILL;
+                end
+            end else if (beat_use) begin
+                if (state == DISCARD) begin
+                    if (beat_last) begin
+                        grant_waiting <= 1'b0;
+                        if (!grant_waiting) begin
+                            state <= IDLE;
+                        end else if (beats_left == 15'd0) begin
+                            state <= IDLE;
+                            ended <= 1'b1;
+                        end else begin
+                            state <= FILL;
+                        end
+                    end
+                end else if (beat_last) begin
+                    state <= IDLE;
+                    ended <= 1'b1;
+                end else if (expected_last) begin
+                    state <= DISCARD;
+                    ended <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (grant_accept) begin
+            beats_left <= beats_of_grant;
+        end else if (beat_keep) begin
+            beats_left <= beats_left - 15'd1;
+        end
+    end
+
+    // word assembly and writes
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            odd_beat <= 1'b0;
+            written <= 14'd0;
+        end else if (grant_accept) begin
+            odd_beat <= 1'b0;
+            written <= 14'd0;
+        end else if (beat_keep) begin
+            odd_beat <= ~odd_beat & ~word_write;
+            if (word_write) begin
+                written <= written + 14'd1;
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (beat_keep & ~odd_beat) begin
+            low_half <= beat_data;
+        end
+    end
+
+    wire [127:0] write_word = odd_beat ? {beat_data, low_half} : {64'd0, beat_data};
+
+    // the stream write always wins the macro
+    ultx_sram_256x128 u_sch0 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       ((word_write & ~write_odd) | (read_request & ~next_odd)),
+        .write     (word_write & ~write_odd),
+        .addr      ((word_write & ~write_odd) ? written[8:1] : requested[8:1]),
+        .wdata     (write_word),
+        .rvalid    (even_rvalid),
+        .rdata     (even_rdata)
+    );
+
+    ultx_sram_256x128 u_sch1 (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       ((word_write & write_odd) | (read_request & next_odd)),
+        .write     (word_write & write_odd),
+        .addr      ((word_write & write_odd) ? written[8:1] : requested[8:1]),
+        .wdata     (write_word),
+        .rvalid    (odd_rvalid),
+        .rdata     (odd_rdata)
+    );
+
+    // read side; a restart waits out reads still in flight
+    wire [7:0] pointer_next = pointer + {{(2-LANES/8){1'b0}}, data_take};
+    wire       half_done = pointer_next[7] != pointer[7];
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            requested <= 14'd0;
+            half_even <= EMPTY;
+            half_odd <= EMPTY;
+            pointer <= 8'd0;
+            settle <= 2'd0;
+        end else if (grant_accept) begin
+            requested <= 14'd0;
+            half_even <= EMPTY;
+            half_odd <= EMPTY;
+            pointer <= 8'd0;
+            settle <= 2'd3;
+        end else begin
+            if (settle != 2'd0) begin
+                settle <= settle - 2'd1;
+            end
+            if (read_request | zero_request) begin
+                requested <= requested + 14'd1;
+            end
+            pointer <= pointer_next;
+
+            if (half_done & ~pointer[7]) begin
+                half_even <= EMPTY;
+            end else if ((read_request | zero_request) & ~next_odd) begin
+                half_even <= read_request ? PENDING : ZERO;
+            end else if (even_rvalid & (half_even == PENDING)) begin
+                half_even <= FULL;
+            end
+
+            if (half_done & pointer[7]) begin
+                half_odd <= EMPTY;
+            end else if ((read_request | zero_request) & next_odd) begin
+                half_odd <= read_request ? PENDING : ZERO;
+            end else if (odd_rvalid & (half_odd == PENDING)) begin
+                half_odd <= FULL;
+            end
+        end
+    end
+
+    // window over the ring, zero where a half is past the stream's end
+    wire         current_odd = pointer[7];
+    wire [1:0]   current_state = current_odd ? half_odd : half_even;
+    wire [1:0]   following_state = current_odd ? half_even : half_odd;
+    wire         current_ready = current_state[1];
+    wire         following_ready = following_state[1];
+    wire [7:0]   current_bits = 8'd128 - {1'b0, pointer[6:0]};
+    wire [255:0] ring = {odd_rdata, even_rdata};
+    wire [511:0] ring_twice = {ring, ring};
+    wire [WIDTH-1:0] window_raw = ring_twice[{pointer[7:1], 1'b0} +: WIDTH];
+
+    reg [WIDTH-1:0] window_zero;
+    integer         position;
+
+    always @(*) begin
+        for (position = 0; position < WIDTH; position = position + 1) begin
+            if (position < current_bits) begin
+                window_zero[position] = current_state == ZERO;
+            end else begin
+                window_zero[position] = following_state == ZERO;
+            end
+        end
+    end
+
+    wire [6:0] window_count = ~current_ready ? 7'd0
+                            : ((current_bits >= WIDTH) | following_ready) ? WIDTH
+                            : current_bits[6:0];
+
+    assign data_window = window_raw & ~window_zero;
+    assign data_count = window_count;
+
+endmodule
