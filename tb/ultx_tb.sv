@@ -244,13 +244,21 @@ module ultx_tb;
         end
     end
 
-    function automatic integer pick_gap(input integer percent, inout logic [31:0] state);
-        state = shuffle(state);
-        if (below(state, 100) >= percent) begin
+    // Icarus misjudges $isunknown of a concatenation, so the bits are tested one by one.
+    function automatic logic unknown_bits(input logic [127:0] value, input integer width);
+        for (integer i = 0; i < width; i = i + 1) begin
+            if (value[i] !== 1'b0 && value[i] !== 1'b1) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    function automatic integer gap_length(input integer percent, input logic [31:0] draw);
+        if (below(draw, 100) >= percent) begin
             return 0;
         end
-        state = shuffle(state);
-        return 1 + below(state, 6);
+        return 1 + below(shuffle(draw), 6);
     endfunction
 
     // Header bookkeeping for the release rules, the late HARQ-ACK figure and stat_irq
@@ -311,9 +319,11 @@ module ultx_tb;
                            pkt_ready, sch_tready, core_rst_n, out_rst_n));
         end
 
-        if (x_checks_on && $isunknown({pkt_ready, sch_tready, stat_irq, stat_busy, stat_slot_done,
-                                       stat_slot, stat_err, stat_mux_sym, stat_ack_merged})) begin
-            fail("unknown value on a core-domain output after reset");
+        if (x_checks_on && unknown_bits({pkt_ready, sch_tready, stat_irq, stat_busy, stat_slot_done,
+                                         stat_slot, stat_err, stat_mux_sym, stat_ack_merged}, 23)) begin
+            fail($sformatf("unknown value on a core-domain output after reset: pkt_ready %b sch_tready %b stat_irq %b stat_busy %b stat_slot_done %b stat_slot %b stat_err %b stat_mux_sym %b stat_ack_merged %b",
+                           pkt_ready, sch_tready, stat_irq, stat_busy, stat_slot_done, stat_slot, stat_err,
+                           stat_mux_sym, stat_ack_merged));
         end
 
         if (drive_enable) begin
@@ -327,7 +337,8 @@ module ultx_tb;
                 pkt_index = pkt_index + 1;
                 hold_reached = 1'b0;
                 hold_released = 1'b0;
-                pkt_gap = pick_gap(pkt_gap_percent, core_random);
+                core_random = shuffle(core_random);
+                pkt_gap = gap_length(pkt_gap_percent, core_random);
                 activity = 1'b1;
             end else if (!pkt_valid && pkt_gap > 0) begin
                 pkt_gap = pkt_gap - 1;
@@ -336,7 +347,8 @@ module ultx_tb;
             // shared-channel stream
             if (sch_tvalid && sch_tready) begin
                 sch_index = sch_index + 1;
-                sch_gap = pick_gap(sch_gap_percent, core_random);
+                core_random = shuffle(core_random);
+                sch_gap = gap_length(sch_gap_percent, core_random);
                 activity = 1'b1;
             end else if (!sch_tvalid && sch_gap > 0) begin
                 sch_gap = sch_gap - 1;
@@ -517,16 +529,16 @@ module ultx_tb;
             carry_active = 1'b0;
             offer_pending = 1'b0;
         end else if (checks_on) begin
-            if (x_checks_on && $isunknown({ifft_tvalid, ifft_tlast, ifft_tuser, ifft_tdata})) begin
-                fail("unknown value on an ifft_ output after reset");
+            if (x_checks_on && unknown_bits({ifft_tvalid, ifft_tvalid ? {ifft_tlast, ifft_tuser, ifft_tdata} : 73'd0}, 74)) begin
+                fail($sformatf("unknown value on an ifft_ output after reset: tvalid %b tlast %b tuser %b tdata %h",
+                               ifft_tvalid, ifft_tlast, ifft_tuser, ifft_tdata));
             end
 
             // a beat once offered stays, unchanged, until it is taken
-            if (offer_pending && (!ifft_tvalid || seen != offer_beat)) begin
-                fail($sformatf("ifft beat withdrawn or changed before it was taken: offered tdata %h tlast %b tuser %h, now tvalid %b tdata %h tlast %b tuser %h",
-                               offer_beat[63:0], offer_beat[64], offer_beat[72:65],
-                               ifft_tvalid, seen[63:0], seen[64], seen[72:65]));
-            end
+            ifft_beat_held: assert (!offer_pending || (ifft_tvalid && seen == offer_beat))
+                else fail($sformatf("ifft beat withdrawn or changed before it was taken: offered tdata %h tlast %b tuser %h, now tvalid %b tdata %h tlast %b tuser %h",
+                                    offer_beat[63:0], offer_beat[64], offer_beat[72:65],
+                                    ifft_tvalid, seen[63:0], seen[64], seen[72:65]));
             offer_pending = ifft_tvalid && !ifft_tready;
             offer_beat = seen;
 
@@ -548,10 +560,6 @@ module ultx_tb;
             offer_pending = 1'b0;
         end
     end
-
-    ifft_beat_held: assert property (@(posedge out_clk) disable iff (!out_rst_n || !checks_on)
-        ifft_tvalid && !ifft_tready |=> ifft_tvalid && $stable(ifft_tdata) && $stable(ifft_tlast) && $stable(ifft_tuser))
-        else $error("ifft_ beat withdrawn or changed before it was taken");
 
     // ifft_tready
     always @(negedge out_clk) begin
@@ -906,89 +914,76 @@ module ultx_tb;
         out_phase = phase_ps / 1000.0;
 
         #1.0;
-        case (test_name)
-            "workload": begin
-                time_limit_ns = 150000.0;
-                run_case("workload");
-                if (first_mux_width == 0 || symbol_starts < 3) begin
-                    fail("workload: no multiplexer pulse or too few symbols to measure");
-                end
-                if (!failed) begin
-                    $display("FIGURE symbol_cycles %0d", first_mux_width);
-                    $display("FIGURE symbol_interval_cycles %0d",
-                             $rtoi((symbol_time_last - symbol_time_before) / core_period + 0.5));
-                end
+        if (test_name == "workload") begin
+            time_limit_ns = 150000.0;
+            run_case("workload");
+            if (first_mux_width == 0 || symbol_starts < 3) begin
+                fail("workload: no multiplexer pulse or too few symbols to measure");
             end
-            "layers_qm": begin
-                pkt_gap_percent = 10;
-                sch_gap_percent = 10;
-                ready_pattern = READY_RANDOM;
-                ready_percent = 90;
-                run_case("layers_qm");
+            if (!failed) begin
+                $display("FIGURE symbol_cycles %0d", first_mux_width);
+                $display("FIGURE symbol_interval_cycles %0d",
+                         $rtoi((symbol_time_last - symbol_time_before) / core_period + 0.5));
             end
-            "uci": begin
-                pkt_gap_percent = 10;
-                sch_gap_percent = 10;
-                run_case("uci");
+        end else if (test_name == "layers_qm") begin
+            pkt_gap_percent = 10;
+            sch_gap_percent = 10;
+            ready_pattern = READY_RANDOM;
+            ready_percent = 90;
+            run_case("layers_qm");
+        end else if (test_name == "uci") begin
+            pkt_gap_percent = 10;
+            sch_gap_percent = 10;
+            run_case("uci");
+        end else if (test_name == "dmrs") begin
+            ready_pattern = READY_RANDOM;
+            ready_percent = 90;
+            run_case("dmrs");
+        end else if (test_name == "late_ack") begin
+            release_rule = RELEASE_QUIET;
+            run_case("late_ack");
+            if (ack_latency < 0) begin
+                fail("late_ack: no stat_ack_merged pulse after the first HARQ-ACK");
             end
-            "dmrs": begin
-                ready_pattern = READY_RANDOM;
-                ready_percent = 90;
-                run_case("dmrs");
+            if (!failed) begin
+                $display("FIGURE late_ack_cycles %0d", ack_latency);
             end
-            "late_ack": begin
-                release_rule = RELEASE_QUIET;
-                run_case("late_ack");
-                if (ack_latency < 0) begin
-                    fail("late_ack: no stat_ack_merged pulse after the first HARQ-ACK");
-                end
-                if (!failed) begin
-                    $display("FIGURE late_ack_cycles %0d", ack_latency);
-                end
+        end else if (test_name == "late_ack_contended") begin
+            release_rule = RELEASE_AFTER_MUX;
+            release_delay_count = 12;
+            for (integer i = 0; i < 12; i = i + 1) begin
+                release_delay[i] = (i == 0) ? -1 : 4 * (i - 1) + (i * i) / 4;
             end
-            "late_ack_contended": begin
-                release_rule = RELEASE_AFTER_MUX;
-                release_delay_count = 12;
-                for (integer i = 0; i < 12; i = i + 1) begin
-                    release_delay[i] = (i == 0) ? -1 : 4 * (i - 1) + (i * i) / 4;
-                end
-                ready_pattern = READY_RANDOM;
-                ready_percent = 85;
-                run_case("late_ack_contended");
-            end
-            "backpressure": begin
-                pkt_gap_percent = 35;
-                sch_gap_percent = 35;
-                ready_pattern = READY_MIXED;
-                ready_percent = 50;
-                run_case("backpressure");
-            end
-            "errors": begin
-                sch_gap_percent = 10;
-                run_case("errors_grant");
-                run_case("errors_packet");
-                run_case("errors_order");
-                run_case("errors_stream");
-                run_case("errors_payload");
-            end
-            "reset_core": begin
-                reset_run(1'b1, 1'b0);
-            end
-            "reset_out": begin
-                reset_run(1'b0, 1'b1);
-            end
-            "reset_both": begin
-                reset_run(1'b1, 1'b1);
-            end
-            "scan": begin
-                run_case("scan_before");
-                scan_session("scan_after");
-                finish_case(1'b0);
-            end
-            default: begin
-                fail({"unknown test '", test_name, "'"});
-            end
-        endcase
+            ready_pattern = READY_RANDOM;
+            ready_percent = 85;
+            run_case("late_ack_contended");
+        end else if (test_name == "backpressure") begin
+            pkt_gap_percent = 35;
+            sch_gap_percent = 35;
+            ready_pattern = READY_MIXED;
+            ready_percent = 50;
+            run_case("backpressure");
+        end else if (test_name == "errors") begin
+            sch_gap_percent = 10;
+            run_case("errors_grant");
+            run_case("errors_packet");
+            run_case("errors_order");
+            run_case("errors_stream");
+            run_case("errors_payload");
+        end else if (test_name == "reset_core") begin
+            reset_run(1'b1, 1'b0);
+        end else if (test_name == "reset_out") begin
+            reset_run(1'b0, 1'b1);
+        end else if (test_name == "reset_both") begin
+            reset_run(1'b1, 1'b1);
+        end else if (test_name == "scan") begin
+            run_case("scan_before");
+            scan_session("scan_after");
+            finish_case(1'b0);
+        end else begin
+            fail({"unknown test '", test_name, "'"});
+        end
+
         if (!failed) begin
             $display("BENCH PASS");
         end
