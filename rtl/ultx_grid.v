@@ -123,6 +123,9 @@ module ultx_grid #(
 
     wire        eng_req;
     wire        eng_write;
+    wire        eng_writes;
+    wire [127:0] write_bus0;
+    wire [127:0] write_bus1;
     wire        eng_pair;
     wire [7:0]  eng_addr;
     wire [127:0] eng_wdata0;
@@ -155,7 +158,10 @@ module ultx_grid #(
     );
 
     // packer
-    assign asm_ready = ~pk_flush & (fill_state != DONE);
+    // The merge engine owns the write data of both layers in a cycle where
+    // it writes; the packer gives way, which costs the multiplexer a cycle.
+    assign eng_writes = eng_req & eng_write;
+    assign asm_ready  = ~pk_flush & (fill_state != DONE) & ~eng_writes;
     assign beat      = asm_valid & asm_ready;
 
     ultx_grid_packer #(
@@ -164,6 +170,7 @@ module ultx_grid #(
         .clk            (gated_clk),
         .rst_n          (rst_n),
         .cfg_qm         (cfg_qm),
+        .stall          (eng_writes),
         .beat           (beat),
         .nre            (asm_nre),
         .last           (asm_last),
@@ -358,7 +365,10 @@ module ultx_grid #(
         end
     end
 
-    // bank wrappers, index = 2 * layer + pair
+    // bank wrappers, index = 2 * layer + pair, one write bus a layer
+    assign write_bus0 = eng_writes ? eng_wdata0 : pk_word0;
+    assign write_bus1 = eng_writes ? eng_wdata1 : pk_word1;
+
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_bank
@@ -368,15 +378,14 @@ module ultx_grid #(
             wire from_readout;
 
             assign layer_used   = (k < 2) | cfg_two_layers;
-            assign from_packer  = pk_write & (fill_ptr == (k % 2)) & layer_used;
-            assign from_engine  = eng_req & (eng_pair == (k % 2)) & layer_used;
-            assign from_readout = rd_req & (read_ptr == (k % 2)) & (rd_layer == (k / 2));
+            assign from_packer  = pk_write & ((k % 2 == 1) ? fill_ptr : ~fill_ptr) & layer_used;
+            assign from_engine  = eng_req & ((k % 2 == 1) ? eng_pair : ~eng_pair) & layer_used;
+            assign from_readout = rd_req & ((k % 2 == 1) ? read_ptr : ~read_ptr) & ((k / 2 == 1) ? rd_layer : ~rd_layer);
 
             assign bank_req[k]          = from_packer | from_engine | from_readout;
             assign bank_write[k]        = from_packer | (from_engine & eng_write);
             assign bank_addr[8*k +: 8]  = from_packer ? pk_addr : from_engine ? eng_addr : rd_addr;
-            assign bank_wdata[128*k +: 128] = from_packer ? ((k < 2) ? pk_word0 : pk_word1) :
-                                                            ((k < 2) ? eng_wdata0 : eng_wdata1);
+            assign bank_wdata[128*k +: 128] = (k < 2) ? write_bus0 : write_bus1;
         end
     endgenerate
 

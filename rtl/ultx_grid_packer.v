@@ -7,6 +7,7 @@ module ultx_grid_packer #(
     input  wire               clk,
     input  wire               rst_n,
     input  wire [3:0]         cfg_qm,
+    input  wire               stall,
     input  wire               beat,
     input  wire [3:0]         nre,
     input  wire               last,
@@ -20,7 +21,8 @@ module ultx_grid_packer #(
     output wire               symbol_written
 );
 
-    localparam WIDTH = 8 * LANES;
+    localparam WIDTH  = 8 * LANES;
+    localparam PLACED = WIDTH + 64;
 
     reg  [6:0]       offset;
     reg  [7:0]       addr;
@@ -34,9 +36,12 @@ module ultx_grid_packer #(
     wire [7:0]       sum;
     wire             crossing;
     wire [7:0]       sum_wrapped;
-    wire [WIDTH+126:0] shifted0;
-    wire [WIDTH+126:0] shifted1;
-    wire [127:0]     low_mask;
+    wire             upper;
+    wire [PLACED-1:0] placed0;
+    wire [PLACED-1:0] placed1;
+    wire [127:0]      spread0;
+    wire [127:0]      spread1;
+    wire [63:0]      top_mask;
     wire [127:0]     joined0;
     wire [127:0]     joined1;
     wire [127:0]     carry0;
@@ -47,29 +52,35 @@ module ultx_grid_packer #(
     assign limit       = qm6 ? 8'd126 : 8'd128;
     assign nbits       = nre * cfg_qm;
     assign sum         = {1'b0, offset} + nbits;
-    assign crossing       = (sum >= limit);
+    assign crossing    = (sum >= limit);
     assign sum_wrapped = sum - limit;
 
-    // place the beat at the word offset, which is always even
-    assign shifted0 = {{127{1'b0}}, layer0} << {offset[6:1], 1'b0};
-    assign shifted1 = {{127{1'b0}}, layer1} << {offset[6:1], 1'b0};
+    // Place the beat within the half word that holds the offset, which is
+    // always even. Outside a beat nothing is placed, so joined is acc.
+    assign upper   = offset[6];
+    assign placed0 = {64'd0, layer0 & {WIDTH{beat}}} << {offset[5:1], 1'b0};
+    assign placed1 = {64'd0, layer1 & {WIDTH{beat}}} << {offset[5:1], 1'b0};
 
-    assign low_mask = qm6 ? {2'b00, {126{1'b1}}} : {128{1'b1}};
-    assign joined0  = acc0 | (shifted0[127:0] & low_mask);
-    assign joined1  = acc1 | (shifted1[127:0] & low_mask);
+    assign top_mask = qm6 ? {2'b00, {62{1'b1}}} : {64{1'b1}};
+    assign spread0 = placed0;
+    assign spread1 = placed1;
+    assign joined0 = acc0 | (upper ? {placed0[63:0] & top_mask, 64'd0} : spread0);
+    assign joined1 = acc1 | (upper ? {placed1[63:0] & top_mask, 64'd0} : spread1);
 
-    assign carry0 = qm6 ? {{(128-WIDTH){1'b0}}, shifted0[WIDTH+125:126]} : {{(129-WIDTH){1'b0}}, shifted0[WIDTH+126:128]};
-    assign carry1 = qm6 ? {{(128-WIDTH){1'b0}}, shifted1[WIDTH+125:126]} : {{(129-WIDTH){1'b0}}, shifted1[WIDTH+126:128]};
+    // with 64QAM the REs from bit 126 on belong to the next word
+    assign carry0 = qm6 ? (spread0 >> 62) : (spread0 >> 64);
+    assign carry1 = qm6 ? (spread1 >> 62) : (spread1 >> 64);
 
     assign any_bits = (sum != 8'd0);
 
-    // write on a full word, on the last beat, and for the carry of a last beat
-    assign word_write     = flush | (beat & (crossing | (last & any_bits)));
+    // write on a full word, on the last beat, and for the carry of a last
+    // beat; no beat comes while the bank port is stalled
+    assign word_write     = (flush & ~stall) | (beat & (crossing | (last & any_bits)));
     assign word_addr      = addr;
-    assign word0          = flush ? acc0 : joined0;
-    assign word1          = flush ? acc1 : joined1;
+    assign word0          = joined0;
+    assign word1          = joined1;
     assign flush_pending  = flush;
-    assign symbol_written = flush | (beat & last & ~(crossing & (sum_wrapped != 8'd0)));
+    assign symbol_written = (flush & ~stall) | (beat & last & ~(crossing & (sum_wrapped != 8'd0)));
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -77,9 +88,11 @@ module ultx_grid_packer #(
             addr   <= 8'd0;
             flush  <= 1'b0;
         end else if (flush) begin
-            offset <= 7'd0;
-            addr   <= 8'd0;
-            flush  <= 1'b0;
+            if (~stall) begin
+                offset <= 7'd0;
+                addr   <= 8'd0;
+                flush  <= 1'b0;
+            end
         end else if (beat) begin
             if (last & ~(crossing & (sum_wrapped != 8'd0))) begin
                 offset <= 7'd0;
@@ -95,23 +108,15 @@ module ultx_grid_packer #(
     end
 
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!rst_n | (flush & ~stall) | (beat & last & ~(crossing & (sum_wrapped != 8'd0)))) begin
             acc0 <= 128'd0;
             acc1 <= 128'd0;
-        end else if (flush) begin
-            acc0 <= 128'd0;
-            acc1 <= 128'd0;
-        end else if (beat) begin
-            if (last & ~(crossing & (sum_wrapped != 8'd0))) begin
-                acc0 <= 128'd0;
-                acc1 <= 128'd0;
-            end else if (crossing) begin
-                acc0 <= carry0;
-                acc1 <= carry1;
-            end else begin
-                acc0 <= joined0;
-                acc1 <= joined1;
-            end
+        end else if (beat & crossing) begin
+            acc0 <= carry0;
+            acc1 <= carry1;
+        end else begin
+            acc0 <= joined0;
+            acc1 <= joined1;
         end
     end
 

@@ -162,12 +162,14 @@ module ultx_late_ack (
     reg          work_valid;
     reg  [7:0]   work_word;
     reg  [1:0]   next_state;
+    wire         new_word;
     wire         apply_here;
-    wire         switch_word;
+    wire         load_word;
     wire         issue_read;
-    wire         flush;
     wire         entry_free;
     wire         writeback;
+    wire [5:0]   patch_slot;
+    wire [3:0]   patch_value;
     wire [63:0]  slot_hot;
     wire [127:0] base0;
     wire [127:0] base1;
@@ -499,7 +501,7 @@ module ultx_late_ack (
     end
 
     // one punctured RE waits here for its word
-    assign entry_free = ~entry_valid | apply_here | switch_word;
+    assign entry_free = ~entry_valid | apply_here | load_word;
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -508,7 +510,7 @@ module ultx_late_ack (
             entry_valid <= 1'b0;
         end else if (walk_step & punctured) begin
             entry_valid <= 1'b1;
-        end else if (apply_here | switch_word) begin
+        end else if (apply_here | load_word) begin
             entry_valid <= 1'b0;
         end
     end
@@ -521,13 +523,15 @@ module ultx_late_ack (
         end
     end
 
-    // applier: the next word is read while the current one is patched
-    assign apply_here  = entry_valid & work_valid & (entry_word == work_word);
-    assign switch_word = entry_valid & ~apply_here & (next_state == NEXT_READY);
-    assign issue_read  = entry_valid & ~apply_here & (next_state == NEXT_NONE);
-    assign flush       = (main_state == MAIN_DRAIN) & ~entry_valid & work_valid;
-    assign writeback   = (switch_word & work_valid) | flush;
-
+    // Applier. For an RE of another word the next word is read first, the
+    // work word is written back in a later cycle, and the new word is loaded
+    // once its data has returned, patched on the way in.
+    assign new_word      = entry_valid & ~(work_valid & (entry_word == work_word));
+    assign apply_here    = entry_valid & ~new_word;
+    assign issue_read    = new_word & (next_state == NEXT_NONE);
+    assign load_word     = new_word & ~work_valid & (next_state == NEXT_READY);
+    assign writeback     = (new_word & work_valid & ~issue_read) |
+                           ((main_state == MAIN_DRAIN) & ~entry_valid & work_valid);
     assign symbol_merged = (main_state == MAIN_DRAIN) & ~entry_valid & ~work_valid & (next_state == NEXT_NONE);
 
     always @(posedge clk) begin
@@ -542,27 +546,37 @@ module ultx_late_ack (
                 next_state <= NEXT_READ;
             end else if ((next_state == NEXT_READ) & eng_rvalid) begin
                 next_state <= NEXT_READY;
-            end else if (switch_word) begin
+            end else if (load_word) begin
                 next_state <= NEXT_NONE;
             end
-            if (switch_word) begin
+            if (load_word) begin
                 work_valid <= 1'b1;
-            end else if (flush) begin
+            end else if (writeback) begin
                 work_valid <= 1'b0;
             end
         end
     end
 
+    always @(posedge clk) begin
+        if (load_word) begin
+            work_word <= entry_word;
+        end
+    end
+
+    // patch: the fast path patches slot 0 of the word read back, the applier
+    // one slot of the work word or of the word it loads
+    assign patch_slot   = fast_write ? 6'd0 : entry_slot;
+    assign patch_value  = fast_write ? re_value : entry_value;
+    assign patch_enable = fast_write | apply_here | load_word;
+    assign base0        = (fast_write | load_word) ? eng_rdata0 : work0;
+    assign base1        = (fast_write | load_word) ? eng_rdata1 : work1;
+
     genvar s;
     generate
         for (s = 0; s < 64; s = s + 1) begin : g_hot
-            assign slot_hot[s] = (entry_slot == s);
+            assign slot_hot[s] = patch_enable & (patch_slot == s);
         end
     endgenerate
-
-    assign base0        = switch_word ? eng_rdata0 : work0;
-    assign base1        = switch_word ? eng_rdata1 : work1;
-    assign patch_enable = apply_here | switch_word;
 
     genvar b;
     generate
@@ -570,44 +584,30 @@ module ultx_late_ack (
             wire hit;
             wire take_b0;
             wire take_b1;
-            assign hit = patch_enable & ((q2 & slot_hot[b / 2]) |
-                                         (q4 & slot_hot[b / 4]) |
-                                         (q6 & (b < 126) & slot_hot[b / 6]) |
-                                         (q8 & slot_hot[b / 8]));
+            assign hit = (q2 & slot_hot[b / 2]) |
+                         (q4 & slot_hot[b / 4]) |
+                         (q6 & (b < 126) & slot_hot[b / 6]) |
+                         (q8 & slot_hot[b / 8]);
             assign take_b0 = (q2 & (b % 2 == 0)) | (q4 & (b % 4 == 0)) | (q6 & (b % 6 == 0)) | (q8 & (b % 8 == 0));
             assign take_b1 = (q2 & (b % 2 == 1)) | (q4 & (b % 4 == 1)) | (q6 & (b % 6 == 1)) | (q8 & (b % 8 == 1));
-            assign patched0[b] = ~hit ? base0[b] : take_b0 ? entry_value[0] : take_b1 ? entry_value[1] : 1'b1;
-            assign patched1[b] = ~hit ? base1[b] : take_b0 ? entry_value[2] : take_b1 ? entry_value[3] : 1'b1;
+            assign patched0[b] = ~hit ? base0[b] : take_b0 ? patch_value[0] : take_b1 ? patch_value[1] : 1'b1;
+            assign patched1[b] = ~hit ? base1[b] : take_b0 ? patch_value[2] : take_b1 ? patch_value[3] : 1'b1;
         end
     endgenerate
 
+    // the work word holds its value whenever nothing is patched or loaded
     always @(posedge clk) begin
-        if (patch_enable) begin
-            work0 <= patched0;
-            work1 <= patched1;
-        end
-        if (switch_word) begin
-            work_word <= entry_word;
-        end
+        work0 <= patched0;
+        work1 <= patched1;
     end
 
     // bank port, shared by the fast path and the applier
-    wire [7:0] fast_low0;
-    wire [7:0] fast_low1;
-
-    generate
-        for (b = 0; b < 8; b = b + 1) begin : g_fast
-            assign fast_low0[b] = (b >= cfg_qm) ? eng_rdata0[b] : (b == 0) ? re_value[0] : (b == 1) ? re_value[1] : 1'b1;
-            assign fast_low1[b] = (b >= cfg_qm) ? eng_rdata1[b] : (b == 0) ? re_value[2] : (b == 1) ? re_value[3] : 1'b1;
-        end
-    endgenerate
-
     assign eng_req    = fast_read | fast_write | issue_read | writeback;
     assign eng_write  = fast_write | writeback;
     assign eng_pair   = fast_read ? first_pair : fast_write ? fast_pair : sym_pair;
     assign eng_addr   = (fast_read | fast_write) ? 8'd0 : issue_read ? entry_word : work_word;
-    assign eng_wdata0 = fast_write ? {eng_rdata0[127:8], fast_low0} : work0;
-    assign eng_wdata1 = fast_write ? {eng_rdata1[127:8], fast_low1} : work1;
+    assign eng_wdata0 = patched0;
+    assign eng_wdata1 = patched1;
 
     assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | ack_done | merge_done | stat_ack_merged |
                   (cmd_active & (target_valid | ((fast_state == FAST_WAIT) & first_ready)));

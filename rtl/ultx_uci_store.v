@@ -3,6 +3,8 @@
 // CSI memory holds part 1 from word 0 and part 2 from cfg_csi2_base. Three
 // stream readers keep up to three words each (held or in flight) so that the
 // multiplexer can draw 32 bits a cycle from any stream without a stall.
+// Since the multiplexer never takes more than 32 bits, a window shows at most
+// 32 valid bits and its upper half reads as zero.
 module ultx_uci_store #(
     parameter LANES = 4,
     parameter RSV_NBITS_WIDTH = (LANES == 8) ? 7 : 6
@@ -87,18 +89,13 @@ module ultx_uci_store #(
     reg  [63:0]  pack_bits;
     reg  [5:0]   pack_fill;
     reg  [7:0]   pack_addr;
-    reg          pend_valid;
-    reg  [63:0]  pend_bits;
-    reg  [7:0]   pend_addr;
 
     wire                    enc_ack_write;
     wire                    enc_csi_write;
     wire                    late_read;
-    wire                    late_in_flight;
-    wire                    pend_write;
+    wire                    late_on_pack;
+    wire                    pack_write;
     wire                    rsv_accept;
-    wire [RSV_WIDTH-1:0]    rsv_mask;
-    wire [RSV_WIDTH-1:0]    rsv_clean;
     wire [127:0]            rsv_shifted;
     wire [127:0]            pack_joined;
     wire [RSV_NBITS_WIDTH:0] pack_total;
@@ -111,7 +108,7 @@ module ultx_uci_store #(
     assign take_flat = {csi2_take, csi1_take, ack_take};
     assign take_any  = |take_flat;
 
-    assign store_busy = (|stream_busy) | (|ack_tag_valid) | (|csi_tag_valid) | pend_valid;
+    assign store_busy = (|stream_busy) | (|ack_tag_valid) | (|csi_tag_valid);
 
     ultx_clock_gate u_gate (
         .clk         (clk),
@@ -148,18 +145,19 @@ module ultx_uci_store #(
             wire [1:0]  level;
             wire        active;
             wire [7:0]  start_addr;
-            wire [127:0] pair;
+            wire [95:0] pair;
             wire [63:0] incoming;
 
             assign active     = (i == 0) ? ack_stream_active : csi_stream_active;
             assign start_addr = (i == 2) ? cfg_csi2_base : 8'd0;
             assign incoming   = (i == 0) ? ack_mem_rdata : csi_mem_rdata;
 
-            assign pair = {word1, word0} >> offset;
-            assign window_flat[64*i +: 64] = pair[63:0];
+            // offsets are even, since every take is a whole number of REs
+            assign pair = {word1[31:0], word0} >> {offset[5:1], 1'b0};
+            assign window_flat[64*i +: 64] = {32'd0, pair[31:0]};
             assign count_flat[7*i +: 7] = (held == 2'd0) ? 7'd0 :
-                                          (held == 2'd1) ? (7'd64 - {1'b0, offset}) :
-                                          7'd64;
+                                          ((held == 2'd1) & offset[5]) ? (7'd64 - {1'b0, offset}) :
+                                          7'd32;
 
             assign offset_sum      = {1'b0, offset} + {1'b0, take_flat[6*i +: 6]};
             assign drop            = offset_sum[6];
@@ -218,25 +216,31 @@ module ultx_uci_store #(
     assign csi1_count  = count_flat[13:7];
     assign csi2_count  = count_flat[20:14];
 
-    // ACK memory arbitration: encoder, late read, packed word, stream
-    assign enc_ack_write  = enc_we & ~enc_sel;
-    assign enc_csi_write  = enc_we & enc_sel;
-    assign late_read      = lack_req & ~enc_ack_write;
-    assign late_in_flight = |(ack_tag_valid & ack_tag_late);
+    // ACK memory arbitration: encoder, late read, packed word, stream. The
+    // encoder never writes the ACK memory while the late engine reads it,
+    // because the next grant waits for ack_done.
+    assign enc_ack_write = enc_we & ~enc_sel;
+    assign enc_csi_write = enc_we & enc_sel;
+    assign late_read     = lack_req & ~enc_ack_write;
 
-    // A packed word waits while a late read is in flight, so that a read
-    // of its address still finds it in pend_bits when the data returns.
-    assign pend_write = pend_valid & ~enc_ack_write & ~lack_req & ~late_in_flight;
+    // A word that a late read has asked for while it was still being packed
+    // is forwarded from pack_bits when the data returns, so it must not
+    // complete before then. The multiplexer waits those few cycles, and the
+    // cycle of every late read.
+    assign late_on_pack = (ack_tag_valid[0] & ack_tag_late[0] & (ack_tag_addr0 == pack_addr)) |
+                          (ack_tag_valid[1] & ack_tag_late[1] & (ack_tag_addr1 == pack_addr)) |
+                          (ack_tag_valid[2] & ack_tag_late[2] & (ack_tag_addr2 == pack_addr));
+    assign pack_write   = rsv_accept & pack_word_done;
 
-    assign stream_grant[0] = stream_want[0] & ~enc_ack_write & ~lack_req & ~pend_valid;
+    assign stream_grant[0] = stream_want[0] & ~enc_ack_write & ~lack_req;
 
-    assign ack_mem_req   = enc_ack_write | late_read | pend_write | stream_grant[0];
-    assign ack_mem_write = enc_ack_write | pend_write;
+    assign ack_mem_req   = enc_ack_write | late_read | pack_write | stream_grant[0];
+    assign ack_mem_write = enc_ack_write | pack_write;
     assign ack_mem_addr  = enc_ack_write ? enc_addr :
                            late_read     ? lack_addr :
-                           pend_write    ? pend_addr :
+                           pack_write    ? pack_addr :
                            stream_addr_flat[7:0];
-    assign ack_mem_wdata = enc_ack_write ? enc_wdata : pend_bits;
+    assign ack_mem_wdata = enc_ack_write ? enc_wdata : pack_joined[63:0];
 
     ultx_sram_256x64 u_ack (
         .clk       (clk),
@@ -271,9 +275,7 @@ module ultx_uci_store #(
 
     // late read data, with the words not yet in the macro forwarded
     assign lack_rvalid = ack_tag_valid[2] & ack_tag_late[2];
-    assign lack_rdata  = (pend_valid & (ack_tag_addr2 == pend_addr)) ? pend_bits :
-                         (ack_tag_addr2 == pack_addr)                ? pack_bits :
-                         ack_mem_rdata;
+    assign lack_rdata  = (ack_tag_addr2 == pack_addr) ? pack_bits : ack_mem_rdata;
 
     // CSI memory: encoder first, then the emptier stream
     assign csi_pick_part2  = stream_want[2] & (~stream_want[1] | (stream_level_flat[5:4] < stream_level_flat[3:2]));
@@ -312,13 +314,12 @@ module ultx_uci_store #(
     assign stream_return[1] = csi_tag_valid[2] & ~csi_tag_part2[2] & ~slot_start;
     assign stream_return[2] = csi_tag_valid[2] & csi_tag_part2[2] & ~slot_start;
 
-    // reserved-RE packing
-    assign rsv_ready  = ~pend_valid | pend_write;
+    // reserved-RE packing; bits above rsv_nbits are zero, and a completed
+    // word goes to the macro at once
+    assign rsv_ready  = ~enc_ack_write & ~lack_req & ~late_on_pack;
     assign rsv_accept = rsv_valid & rsv_ready;
 
-    assign rsv_mask    = ~({RSV_WIDTH{1'b1}} << rsv_nbits);
-    assign rsv_clean   = rsv_bits & rsv_mask;
-    assign rsv_shifted = {{(128-RSV_WIDTH){1'b0}}, rsv_clean} << pack_fill;
+    assign rsv_shifted = {{(128-RSV_WIDTH){1'b0}}, rsv_bits} << {pack_fill[5:1], 1'b0};
     assign pack_joined = {64'd0, pack_bits} | rsv_shifted;
 
     assign pack_total         = {1'b0, pack_fill} + {1'b0, rsv_nbits};
@@ -327,23 +328,14 @@ module ultx_uci_store #(
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            pack_fill  <= 6'd0;
-            pack_addr  <= 8'd0;
-            pend_valid <= 1'b0;
+            pack_fill <= 6'd0;
+            pack_addr <= 8'd0;
         end else if (slot_start) begin
-            pack_fill  <= 6'd0;
-            pack_addr  <= 8'd0;
-            pend_valid <= 1'b0;
-        end else begin
-            if (rsv_accept) begin
-                pack_fill <= pack_word_done ? pack_total_wrapped[5:0] : pack_total[5:0];
-                pack_addr <= pack_addr + {7'd0, pack_word_done};
-            end
-            if (rsv_accept & pack_word_done) begin
-                pend_valid <= 1'b1;
-            end else if (pend_write) begin
-                pend_valid <= 1'b0;
-            end
+            pack_fill <= 6'd0;
+            pack_addr <= 8'd0;
+        end else if (rsv_accept) begin
+            pack_fill <= pack_word_done ? pack_total_wrapped[5:0] : pack_total[5:0];
+            pack_addr <= pack_addr + {7'd0, pack_word_done};
         end
     end
 
@@ -354,13 +346,6 @@ module ultx_uci_store #(
             pack_bits <= 64'd0;
         end else if (rsv_accept) begin
             pack_bits <= pack_word_done ? pack_joined[127:64] : pack_joined[63:0];
-        end
-    end
-
-    always @(posedge gated_clk) begin
-        if (rsv_accept & pack_word_done) begin
-            pend_bits <= pack_joined[63:0];
-            pend_addr <= pack_addr;
         end
     end
 

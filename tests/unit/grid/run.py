@@ -322,6 +322,74 @@ def run_grid_case(binary, case, flip=False):
     return checks
 
 
+def store_bench():
+    sources = ([os.path.join(HERE, "tb_store.v")]
+               + [os.path.join(RTL, name) for name in ("ultx_uci_store.v", "ultx_sram_256x64.v", "ultx_clock_gate.v")]
+               + [os.path.join(MODELS, name) for name in ("asap7_cells.v", "fakeram_256x64.v")])
+    return compile_bench("tb_store", "tb_store", sources)
+
+
+def run_store_case(binary, name, seed, csi2_base, flip=False):
+    """Streams at full and mixed rate, then reserved-RE packing with late reads."""
+    rng = random.Random("store-%s" % name)
+    workdir = os.path.join(BUILD, "store_" + name)
+    os.makedirs(workdir, exist_ok=True)
+    ack = [rng.getrandbits(64) for _ in range(256)]
+    csi = [rng.getrandbits(64) for _ in range(256)]
+    entries = []
+    packed = []
+    total = 0
+    while total < 60 * 64:
+        nbits = 2 * rng.randrange(1, 17)
+        bits = [rng.randrange(2) for _ in range(nbits)]
+        read = rng.random() < 0.4
+        previous = read and total + nbits >= 64 and rng.random() < 0.5
+        entries.append(sum(bit << n for n, bit in enumerate(bits)) | nbits << 32 | int(previous) << 38 | int(read) << 39)
+        packed.extend(bits)
+        total += nbits
+    for file_name, words, digits in (("ack.hex", ack, 16), ("csi.hex", csi, 16), ("rsv.hex", entries, 16)):
+        with open(os.path.join(workdir, file_name), "w") as handle:
+            handle.write("\n".join("%0*x" % (digits, word) for word in words) + "\n")
+    with open(os.path.join(workdir, "options.hex"), "w") as handle:
+        handle.write("%x\n%x\n%x\n" % (csi2_base, seed, len(entries)))
+    subprocess.run(["vvp", "-n", binary, "+dir=%s" % workdir], cwd=workdir, capture_output=True, text=True,
+                   timeout=600)
+    log_path = os.path.join(workdir, "store.log")
+    lines = []
+    if os.path.exists(log_path):
+        with open(log_path) as handle:
+            lines = [line.split() for line in handle if line.strip()]
+
+    def memory_bits(words, first):
+        return [(words[(first + n // 64) % 256] >> (n % 64)) & 1 for n in range(64 * 256)]
+
+    expected = [memory_bits(ack, 0), memory_bits(csi, 0), memory_bits(csi, csi2_base)]
+    if flip:
+        expected[1][100] ^= 1
+    taken = [[], [], []]
+    for line in lines:
+        if line[0] == "T":
+            stream, count, window = int(line[1]), int(line[2]), int(line[3], 16)
+            taken[stream].extend((window >> n) & 1 for n in range(count))
+    checks = []
+    for stream, label in enumerate(("ack", "csi1", "csi2")):
+        got = taken[stream]
+        ok = len(got) > 64 * 8 and got == expected[stream][:len(got)]
+        checks.append(("store %s %s stream, %d bits" % (name, label, len(got)), ok, ""))
+    stalls = [int(line[1]) for line in lines if line[0] == "S"]
+    checks.append(("store %s no stall at 32 bits a cycle" % name, stalls == [0], str(stalls)))
+    queries = [(int(line[1]), int(line[2])) for line in lines if line[0] == "Q"]
+    reads = [int(line[1], 16) for line in lines if line[0] == "R"]
+    ok = len(queries) == len(reads) and len(reads) > 10
+    for (address, written), data in zip(queries, reads):
+        valid = min(written - 64 * address, 64)
+        want = packed[64 * address: 64 * address + valid]
+        if [(data >> n) & 1 for n in range(valid)] != want:
+            ok = False
+    checks.append(("store %s late reads of packed bits, %d reads" % (name, len(reads)), ok, ""))
+    return checks
+
+
 def cases():
     late1 = {"bits": [1], "q": 300}
     return [
@@ -382,6 +450,12 @@ def main():
     args = parser.parse_args()
 
     checks = []
+    binary = store_bench()
+    if binary is None:
+        checks.append(("store bench compiles", False, ""))
+    elif not args.only or "store" in args.only:
+        checks.extend(run_store_case(binary, "base0", 11, 0x50, flip=args.flip))
+        checks.extend(run_store_case(binary, "base7", 5, 0x07, flip=args.flip))
     binary = grid_bench()
     if binary is None:
         checks.append(("grid bench compiles", False, ""))
