@@ -831,6 +831,7 @@ module ultx_tb;
                                     input integer step);
         integer target;
         real offset;
+        string pins;
 
         start_case("reset_traffic");
         ready_pattern = READY_RANDOM;
@@ -866,9 +867,13 @@ module ultx_tb;
             end
         endcase
 
-        $display("%s reset at %0.3f ns after %0d beats and %0d packet words",
-                 (core_pin && out_pin) ? "core and output" : (core_pin ? "core" : "output"),
-                 $realtime, beats_accepted, pkt_index);
+        if (core_pin && out_pin) begin
+            pins = "core_rst_n and out_rst_n";
+        end else begin
+            pins = core_pin ? "core_rst_n" : "out_rst_n";
+        end
+        $display("%s low at %0.3f ns, after %0d beats and %0d packet words of %s",
+                 pins, $realtime, ifft_index, pkt_index, case_name);
         ready_pattern = READY_ALWAYS;
         reset_pulse(core_pin, out_pin, "reset_after", 1'b0);
         enable_x_checks();
