@@ -25,6 +25,7 @@ module ultx_grid_packer #(
     localparam PLACED = WIDTH + 64;
 
     reg  [6:0]       offset;
+    reg  [7:0]       room;
     reg  [7:0]       addr;
     reg  [127:0]     acc0;
     reg  [127:0]     acc1;
@@ -52,7 +53,7 @@ module ultx_grid_packer #(
     assign limit       = qm6 ? 8'd126 : 8'd128;
     assign nbits       = nre * cfg_qm;
     assign sum         = {1'b0, offset} + nbits;
-    assign crossing    = (sum >= limit);
+    assign crossing    = (nbits >= room);
     assign sum_wrapped = sum - limit;
 
     // Place the beat within the half word that holds the offset, which is
@@ -71,7 +72,7 @@ module ultx_grid_packer #(
     assign carry0 = qm6 ? (spread0 >> 62) : (spread0 >> 64);
     assign carry1 = qm6 ? (spread1 >> 62) : (spread1 >> 64);
 
-    assign any_bits = (sum != 8'd0);
+    assign any_bits = (offset != 7'd0) | (nbits != 8'd0);
 
     // write on a full word, on the last beat, and for the carry of a last
     // beat; no beat comes while the bank port is stalled
@@ -82,28 +83,36 @@ module ultx_grid_packer #(
     assign flush_pending  = flush;
     assign symbol_written = (flush & ~stall) | (beat & last & ~(crossing & (sum_wrapped != 8'd0)));
 
+    // room = limit - offset, kept in a register to shorten the write decision
     always @(posedge clk) begin
         if (!rst_n) begin
             offset <= 7'd0;
+            room   <= limit;
             addr   <= 8'd0;
             flush  <= 1'b0;
         end else if (flush) begin
             if (~stall) begin
                 offset <= 7'd0;
+                room   <= limit;
                 addr   <= 8'd0;
                 flush  <= 1'b0;
             end
         end else if (beat) begin
             if (last & ~(crossing & (sum_wrapped != 8'd0))) begin
                 offset <= 7'd0;
+                room   <= limit;
                 addr   <= 8'd0;
             end else if (crossing) begin
                 offset <= sum_wrapped[6:0];
+                room   <= limit - sum_wrapped;
                 addr   <= addr + 8'd1;
             end else begin
                 offset <= sum[6:0];
+                room   <= room - nbits;
             end
             flush <= last & crossing & (sum_wrapped != 8'd0);
+        end else begin
+            room <= limit - {1'b0, offset};
         end
     end
 

@@ -74,7 +74,6 @@ module ultx_late_ack (
     reg          bit_a0;
     reg          bit_a1;
     reg          two_bits;
-    reg  [15:0]  q_ack;
 
     wire         ack_take;
     wire [15:0]  q_clamped;
@@ -89,7 +88,7 @@ module ultx_late_ack (
     wire         fast_write;
 
     // slot progress
-    reg  [15:0]  done_count;
+    reg  [15:0]  remaining;
     reg  [14:0]  raw_base;
     reg  [1:0]   block_phase;
 
@@ -103,7 +102,6 @@ module ultx_late_ack (
     reg  [11:0]  divide_num;
     reg  [12:0]  divide_rem;
     reg  [3:0]   divide_left;
-    wire [15:0]  remaining;
     wire [12:0]  divide_trial;
     wire         divide_fits;
 
@@ -151,9 +149,12 @@ module ultx_late_ack (
     wire         first1;
     wire         second1;
     wire [3:0]   re_value;
+    wire [3:0]   fast_value;
 
     // applier
     reg          entry_valid;
+    reg          entry_new;
+    reg          writeback_due;
     reg  [7:0]   entry_word;
     reg  [5:0]   entry_slot;
     reg  [3:0]   entry_value;
@@ -191,7 +192,7 @@ module ultx_late_ack (
     // command capture
     assign ack_take         = ack_valid & (cfg_ack_mode == 2'd1) & (~cmd_valid | resolved);
     assign q_clamped        = (ack_q > cfg_q_ack) ? cfg_q_ack : ack_q;
-    assign nothing_to_merge = ack_absent | (q_clamped == 16'd0);
+    assign nothing_to_merge = ack_absent | (ack_q == 16'd0);
     assign cmd_active       = cmd_valid & ~cmd_next & ~resolved;
 
     always @(posedge clk) begin
@@ -199,7 +200,6 @@ module ultx_late_ack (
             bit_a0      <= ack_bits[0];
             bit_a1      <= ack_bits[1];
             two_bits    <= ack_two_bits;
-            q_ack       <= q_clamped;
             cmd_nothing <= nothing_to_merge;
         end
     end
@@ -251,7 +251,7 @@ module ultx_late_ack (
     end
 
     // HARQ-ACK coding: 2-bit blocks (c0 c1), (c2 c0), (c1 c2), c2 = a0 ^ a1
-    assign block0 = fast_write ? 2'd0 : block_phase;
+    assign block0 = block_phase;
     assign block1 = (block0 == 2'd2) ? 2'd0 : block0 + 2'd1;
 
     assign first0  = ~two_bits ? bit_a0 :
@@ -269,21 +269,27 @@ module ultx_late_ack (
                      (block1 == 2'd1) ? bit_a0 :
                      (bit_a0 ^ bit_a1);
 
+    // raw bits of the walker's RE, from the window
+    assign raw_pair  = {raw_word1, raw_word0} >> {raw_ptr[5:1], 1'b0};
+    assign raw_upper = raw_pair >> cfg_qm;
+    assign raw_l0    = raw_pair[1:0];
+    assign raw_l1    = raw_upper[1:0];
+
     // scrambling: a one-bit payload puts y in bit 1, which repeats bit 0
     assign re_value[0] = first0 ^ raw_l0[0];
     assign re_value[1] = two_bits ? (second0 ^ raw_l0[1]) : re_value[0];
     assign re_value[2] = first1 ^ raw_l1[0];
     assign re_value[3] = two_bits ? (second1 ^ raw_l1[1]) : re_value[2];
 
-    // raw bits of the fast path come from the register, later ones from the window
-    assign raw_pair    = {raw_word1, raw_word0} >> {raw_ptr[5:1], 1'b0};
-    assign raw_upper   = raw_pair >> cfg_qm;
-    assign first_upper = first_bits >> cfg_qm;
-    assign raw_l0      = fast_write ? first_bits[1:0] : raw_pair[1:0];
-    assign raw_l1      = fast_write ? first_upper[1:0] : raw_upper[1:0];
+    // the fast path's RE is the slot's first, blocks 0 and 1, raw bits from
+    // the register
+    assign first_upper   = first_bits >> cfg_qm;
+    assign fast_value[0] = bit_a0 ^ first_bits[0];
+    assign fast_value[1] = two_bits ? (bit_a1 ^ first_bits[1]) : fast_value[0];
+    assign fast_value[2] = (two_bits ? (bit_a0 ^ bit_a1) : bit_a0) ^ first_upper[0];
+    assign fast_value[3] = two_bits ? (bit_a0 ^ first_upper[1]) : fast_value[2];
 
     // slot progress and resolution
-    assign remaining   = q_ack - done_count;
     assign re_bits     = cfg_two_layers ? {cfg_qm, 1'b0} : {1'b0, cfg_qm};
     assign count_qm    = q2 ? {2'd0, sym_count, 1'b0} :
                          q4 ? {1'b0, sym_count, 2'd0} :
@@ -293,7 +299,7 @@ module ultx_late_ack (
 
     // A slot outside reserved mode is resolved from its start. The reset
     // value stands for "no slot", so that an early command waits.
-    assign slot_merged = symbol_merged & (done_count + {4'd0, punct_total} == q_ack);
+    assign slot_merged = symbol_merged & (remaining == {4'd0, punct_total});
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -311,19 +317,26 @@ module ultx_late_ack (
         end
     end
 
+    // punctured REs still to place; a command for the next slot sets it
+    // while the current slot is already resolved and leaves it alone
+    always @(posedge clk) begin
+        if (ack_take) begin
+            remaining <= q_clamped;
+        end else if (symbol_merged) begin
+            remaining <= remaining - {4'd0, punct_total};
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            done_count  <= 16'd0;
             raw_base    <= 15'd0;
             block_phase <= 2'd0;
         end else if (slot_start) begin
-            done_count  <= 16'd0;
             raw_base    <= 15'd0;
             block_phase <= 2'd0;
         end else begin
             if (symbol_merged) begin
-                done_count <= done_count + {4'd0, punct_total};
-                raw_base   <= raw_base + symbol_bits;
+                raw_base <= raw_base + symbol_bits;
             end
             if (walk_step & punctured) begin
                 if (cfg_two_layers) begin
@@ -515,33 +528,38 @@ module ultx_late_ack (
         end
     end
 
+    // whether the entry needs another word, decided as it is loaded so that
+    // the bank requests come from registers
     always @(posedge clk) begin
         if (walk_step & punctured) begin
             entry_word  <= word;
             entry_slot  <= slot[5:0];
             entry_value <= re_value;
+            entry_new   <= ~((load_word | (work_valid & ~writeback)) & (word == (load_word ? entry_word : work_word)));
         end
     end
 
     // Applier. For an RE of another word the next word is read first, the
     // work word is written back in a later cycle, and the new word is loaded
     // once its data has returned, patched on the way in.
-    assign new_word      = entry_valid & ~(work_valid & (entry_word == work_word));
-    assign apply_here    = entry_valid & ~new_word;
+    assign new_word      = entry_valid & entry_new;
+    assign apply_here    = entry_valid & ~entry_new;
     assign issue_read    = new_word & (next_state == NEXT_NONE);
     assign load_word     = new_word & ~work_valid & (next_state == NEXT_READY);
-    assign writeback     = (new_word & work_valid & ~issue_read) |
-                           ((main_state == MAIN_DRAIN) & ~entry_valid & work_valid);
+    assign writeback     = writeback_due | ((main_state == MAIN_DRAIN) & ~entry_valid & work_valid);
     assign symbol_merged = (main_state == MAIN_DRAIN) & ~entry_valid & ~work_valid & (next_state == NEXT_NONE);
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            next_state <= NEXT_NONE;
-            work_valid <= 1'b0;
+            next_state    <= NEXT_NONE;
+            work_valid    <= 1'b0;
+            writeback_due <= 1'b0;
         end else if (slot_start) begin
-            next_state <= NEXT_NONE;
-            work_valid <= 1'b0;
+            next_state    <= NEXT_NONE;
+            work_valid    <= 1'b0;
+            writeback_due <= 1'b0;
         end else begin
+            writeback_due <= issue_read & work_valid;
             if (issue_read) begin
                 next_state <= NEXT_READ;
             end else if ((next_state == NEXT_READ) & eng_rvalid) begin
@@ -566,7 +584,7 @@ module ultx_late_ack (
     // patch: the fast path patches slot 0 of the word read back, the applier
     // one slot of the work word or of the word it loads
     assign patch_slot   = fast_write ? 6'd0 : entry_slot;
-    assign patch_value  = fast_write ? re_value : entry_value;
+    assign patch_value  = fast_write ? fast_value : entry_value;
     assign patch_enable = fast_write | apply_here | load_word;
     assign base0        = (fast_write | load_word) ? eng_rdata0 : work0;
     assign base1        = (fast_write | load_word) ? eng_rdata1 : work1;

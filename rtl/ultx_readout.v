@@ -54,17 +54,19 @@ module ultx_readout (
     reg          first_entry;
     reg  [10:0]  entry;
     reg          half;
-    reg  [3:0]   subcarrier;
+    reg  [11:0]  pattern;
+    reg          symbol_dmrs;
+    reg          symbol_data;
     reg  [127:0] shift;
     reg  [6:0]   shift_left;
+    reg          shift_empty;
     reg  [1:0]   next_state;
     reg  [7:0]   read_addr;
     reg  [7:0]   lower_bits;
     reg          lower_zero;
 
-    wire         symbol_dmrs;
-    wire         symbol_data;
-    wire         dmrs_data;
+    wire         next_dmrs;
+    wire [11:0]  next_pattern;
     wire         data_re;
     wire [10:0]  layer_entries;
     wire         last_entry;
@@ -91,15 +93,15 @@ module ultx_readout (
         .gated_clk   (gated_clk)
     );
 
-    // symbol and subcarrier classes
-    assign symbol_dmrs = rd_dmrs_mask[symbol];
-    assign dmrs_data   = ~rd_dmrs_type ? ((rd_cdm_groups == 2'd1) & subcarrier[0]) :
-                         (rd_cdm_groups == 2'd1) ? ((subcarrier != 4'd0) & (subcarrier != 4'd1) & (subcarrier != 4'd6) & (subcarrier != 4'd7)) :
-                         (rd_cdm_groups == 2'd2) ? ((subcarrier == 4'd4) | (subcarrier == 4'd5) | (subcarrier == 4'd10) | (subcarrier == 4'd11)) :
-                         1'b0;
-    assign symbol_data = ~symbol_dmrs | (~rd_dmrs_type & (rd_cdm_groups == 2'd1)) |
-                         (rd_dmrs_type & ((rd_cdm_groups == 2'd1) | (rd_cdm_groups == 2'd2)));
-    assign data_re     = ~symbol_dmrs | dmrs_data;
+    // Data subcarriers of a DMRS symbol, one bit a subcarrier of the PRB.
+    // The pattern turns with every subcarrier, so bit 0 is the current one.
+    assign next_dmrs    = rd_dmrs_mask[symbol];
+    assign next_pattern = ~next_dmrs ? 12'hfff :
+                          (~rd_dmrs_type & (rd_cdm_groups == 2'd1)) ? 12'haaa :
+                          (rd_dmrs_type & (rd_cdm_groups == 2'd1))  ? 12'hf3c :
+                          (rd_dmrs_type & (rd_cdm_groups == 2'd2))  ? 12'hc30 :
+                          12'h000;
+    assign data_re      = pattern[0];
 
     assign layer_entries = {rd_prb_count, 2'b00} + {1'b0, rd_prb_count, 1'b0};
     assign last_entry    = (entry == layer_entries - 11'd1);
@@ -112,7 +114,7 @@ module ultx_readout (
 
     // one subcarrier a cycle while the output register can take the entry
     assign out_free   = ~fifo_wvalid | fifo_wready;
-    assign need_word  = data_re & (shift_left == 7'd0);
+    assign need_word  = data_re & shift_empty;
     assign produce    = (state == RUN) & (~half | out_free) & (~need_word | (next_state == NEXT_READY));
     assign entry_done = produce & half;
 
@@ -140,15 +142,17 @@ module ultx_readout (
 
     always @(posedge gated_clk) begin
         if (state == LAYER) begin
-            read_addr  <= 8'd0;
-            shift_left <= 7'd0;
+            read_addr   <= 8'd0;
+            shift_left  <= 7'd0;
+            shift_empty <= 1'b1;
         end else begin
             if (rd_req) begin
                 read_addr <= read_addr + 8'd1;
             end
             if (produce & data_re) begin
-                shift      <= source >> {rd_qm[3:1], 1'b0};
-                shift_left <= (need_word ? per_word : shift_left) - 7'd1;
+                shift       <= source >> {rd_qm[3:1], 1'b0};
+                shift_left  <= (need_word ? per_word : shift_left) - 7'd1;
+                shift_empty <= ((need_word ? per_word : shift_left) == 7'd1);
             end
         end
     end
@@ -169,7 +173,7 @@ module ultx_readout (
                     end
                 end
                 LAYER: begin
-                    state <= (symbol_data & ~layer) ? WAIT : RUN;
+                    state <= ((next_pattern != 12'h000) & ~layer) ? WAIT : RUN;
                 end
                 WAIT: begin
                     if (bank_ready) begin
@@ -228,12 +232,14 @@ module ultx_readout (
 
     always @(posedge gated_clk) begin
         if (state == LAYER) begin
-            entry      <= 11'd0;
-            half       <= 1'b0;
-            subcarrier <= 4'd0;
+            entry       <= 11'd0;
+            half        <= 1'b0;
+            pattern     <= next_pattern;
+            symbol_dmrs <= next_dmrs;
+            symbol_data <= (next_pattern != 12'h000);
         end else if (produce) begin
-            half       <= ~half;
-            subcarrier <= (subcarrier == 4'd11) ? 4'd0 : subcarrier + 4'd1;
+            half    <= ~half;
+            pattern <= {pattern[0], pattern[11:1]};
             if (half) begin
                 entry <= entry + 11'd1;
             end

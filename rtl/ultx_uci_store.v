@@ -139,7 +139,10 @@ module ultx_uci_store #(
             reg  [1:0]  in_flight;
             reg  [5:0]  offset;
             reg  [7:0]  read_addr;
+            reg  [6:0]  count;
             wire [6:0]  offset_sum;
+            wire [1:0]  held_next;
+            wire [6:0]  count_next;
             wire        drop;
             wire [1:0]  held_after_drop;
             wire [1:0]  level;
@@ -155,13 +158,18 @@ module ultx_uci_store #(
             // offsets are even, since every take is a whole number of REs
             assign pair = {word1[31:0], word0} >> {offset[5:1], 1'b0};
             assign window_flat[64*i +: 64] = {32'd0, pair[31:0]};
-            assign count_flat[7*i +: 7] = (held == 2'd0) ? 7'd0 :
-                                          ((held == 2'd1) & offset[5]) ? (7'd64 - {1'b0, offset}) :
-                                          7'd32;
+            assign count_flat[7*i +: 7] = count;
 
             assign offset_sum      = {1'b0, offset} + {1'b0, take_flat[6*i +: 6]};
             assign drop            = offset_sum[6];
             assign held_after_drop = held - {1'b0, drop};
+            assign held_next       = held_after_drop + {1'b0, stream_return[i]};
+
+            // the count is kept in a register, since the take that follows
+            // from it comes back within the same cycle
+            assign count_next = (held_next == 2'd0) ? 7'd0 :
+                                ((held_next == 2'd1) & offset_sum[5]) ? (7'd64 - {1'b0, offset_sum[5:0]}) :
+                                7'd32;
             assign level           = held + in_flight;
 
             assign stream_want[i]   = active & (level < CAPACITY);
@@ -175,16 +183,19 @@ module ultx_uci_store #(
                     in_flight <= 2'd0;
                     offset    <= 6'd0;
                     read_addr <= 8'd0;
+                    count     <= 7'd0;
                 end else if (slot_start) begin
                     held      <= 2'd0;
                     in_flight <= 2'd0;
                     offset    <= 6'd0;
                     read_addr <= start_addr;
+                    count     <= 7'd0;
                 end else begin
-                    held      <= held_after_drop + {1'b0, stream_return[i]};
+                    held      <= held_next;
                     in_flight <= in_flight + {1'b0, stream_grant[i]} - {1'b0, stream_return[i]};
                     offset    <= offset_sum[5:0];
                     read_addr <= read_addr + {7'd0, stream_grant[i]};
+                    count     <= count_next;
                 end
             end
 
