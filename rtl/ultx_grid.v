@@ -89,12 +89,12 @@ module ultx_grid #(
 
     // read tags, one stage per cycle of wrapper latency
     reg  [2:0]  rd_tag_valid;
-    reg  [2:0]  rd_tag_layer;
-    reg  [2:0]  rd_tag_pair;
+    reg  [1:0]  rd_tag_layer;
+    reg  [1:0]  rd_tag_pair;
     reg         rd_ret_layer;
     reg         rd_ret_pair;
     reg  [2:0]  eng_tag_valid;
-    reg  [2:0]  eng_tag_pair;
+    reg  [1:0]  eng_tag_pair;
     reg         eng_ret_pair;
 
     wire [1:0]  fill_state;
@@ -141,7 +141,6 @@ module ultx_grid #(
     wire [3:0]  bank_write;
     wire [31:0] bank_addr;
     wire [511:0] bank_wdata;
-    wire [3:0]  bank_rvalid;
     wire [511:0] bank_rdata;
 
     assign fill_state = fill_ptr ? state_b : state_a;
@@ -157,9 +156,8 @@ module ultx_grid #(
         .gated_clk   (gated_clk)
     );
 
-    // packer
-    // The merge engine owns the write data of both layers in a cycle where
-    // it writes; the packer gives way, which costs the multiplexer a cycle.
+    // The merge engine owns the write data of both layers in a cycle where it
+    // writes. The packer gives way, which costs the multiplexer that cycle.
     assign eng_writes = eng_req & eng_write;
     assign asm_ready  = ~pk_flush & (fill_state != DONE) & ~eng_writes;
     assign beat      = asm_valid & asm_ready;
@@ -184,14 +182,14 @@ module ultx_grid #(
         .symbol_written (pk_symbol_written)
     );
 
-    // reserved layout, attached at a beat of its symbol
+    // reserved layout
     assign cand_valid = rsv_sym_valid | next_valid;
     assign cand_sym   = rsv_sym_valid ? rsv_sym : next_sym;
     assign cand_count = rsv_sym_valid ? rsv_count : next_count;
     assign cand_step  = rsv_sym_valid ? rsv_step : next_step;
     assign attach     = beat & cand_valid & (asm_sym == cand_sym);
 
-    // a layout that comes with slot_start already belongs to the new slot
+    // A layout that comes with slot_start already belongs to the new slot.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             next_valid  <= 1'b0;
@@ -284,8 +282,8 @@ module ultx_grid #(
         end
     end
 
-    // pending merge per pair, dropped once the slot's HARQ-ACK is resolved;
-    // slot_start drops what an earlier slot left
+    // Pending merges are dropped once the slot's HARQ-ACK is resolved, and at
+    // slot_start whatever an earlier slot left.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             pending_a <= 1'b0;
@@ -303,7 +301,7 @@ module ultx_grid #(
         end
     end
 
-    // merge target: the oldest symbol still waiting for its merge
+    // oldest symbol waiting for its merge
     assign read_pending   = (read_state != FREE) & (read_ptr ? pending_b : pending_a);
     assign target_pair    = read_pending ? read_ptr : ~read_ptr;
     assign target_state   = target_pair ? state_b : state_a;
@@ -365,7 +363,7 @@ module ultx_grid #(
         end
     end
 
-    // bank wrappers, index = 2 * layer + pair, one write bus a layer
+    // bank wrappers, index 2 x layer + pair
     assign write_bus0 = eng_writes ? eng_wdata0 : pk_word0;
     assign write_bus1 = eng_writes ? eng_wdata1 : pk_word1;
 
@@ -398,7 +396,7 @@ module ultx_grid #(
         .write     (bank_write[0]),
         .addr      (bank_addr[7:0]),
         .wdata     (bank_wdata[127:0]),
-        .rvalid    (bank_rvalid[0]),
+        .rvalid    (),
         .rdata     (bank_rdata[127:0])
     );
 
@@ -411,7 +409,7 @@ module ultx_grid #(
         .write     (bank_write[1]),
         .addr      (bank_addr[15:8]),
         .wdata     (bank_wdata[255:128]),
-        .rvalid    (bank_rvalid[1]),
+        .rvalid    (),
         .rdata     (bank_rdata[255:128])
     );
 
@@ -424,7 +422,7 @@ module ultx_grid #(
         .write     (bank_write[2]),
         .addr      (bank_addr[23:16]),
         .wdata     (bank_wdata[383:256]),
-        .rvalid    (bank_rvalid[2]),
+        .rvalid    (),
         .rdata     (bank_rdata[383:256])
     );
 
@@ -437,11 +435,12 @@ module ultx_grid #(
         .write     (bank_write[3]),
         .addr      (bank_addr[31:24]),
         .wdata     (bank_wdata[511:384]),
-        .rvalid    (bank_rvalid[3]),
+        .rvalid    (),
         .rdata     (bank_rdata[511:384])
     );
 
-    // read returns; the select moves as the data arrives and holds until the next
+    // The read data select moves as the data arrives and holds until the next
+    // return, because the readout and the engine keep using the read register.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             rd_tag_valid  <= 3'd0;
@@ -453,9 +452,9 @@ module ultx_grid #(
     end
 
     always @(posedge gated_clk) begin
-        rd_tag_layer <= {rd_tag_layer[1:0], rd_layer};
-        rd_tag_pair  <= {rd_tag_pair[1:0], read_ptr};
-        eng_tag_pair <= {eng_tag_pair[1:0], eng_pair};
+        rd_tag_layer <= {rd_tag_layer[0], rd_layer};
+        rd_tag_pair  <= {rd_tag_pair[0], read_ptr};
+        eng_tag_pair <= {eng_tag_pair[0], eng_pair};
         if (rd_tag_valid[1]) begin
             rd_ret_layer <= rd_tag_layer[1];
             rd_ret_pair  <= rd_tag_pair[1];

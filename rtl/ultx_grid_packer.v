@@ -1,6 +1,6 @@
-// Grid packer: REs of one symbol into 128-bit words, both layers in step.
-// A word holds floor(128 / Qm) REs, so with 64QAM an RE that would reach bit
-// 126 starts the next word instead and the top two bits stay zero.
+// Grid packer. The REs of one symbol are packed into 128-bit words, both
+// layers in step. A word holds floor(128 / Qm) REs, so with 64QAM an RE that
+// would reach bit 126 starts the next word and the top two bits stay zero.
 module ultx_grid_packer #(
     parameter LANES = 4
 ) (
@@ -68,14 +68,14 @@ module ultx_grid_packer #(
     assign joined0 = acc0 | (upper ? {placed0[63:0] & top_mask, 64'd0} : spread0);
     assign joined1 = acc1 | (upper ? {placed1[63:0] & top_mask, 64'd0} : spread1);
 
-    // with 64QAM the REs from bit 126 on belong to the next word
+    // 64QAM REs from bit 126 on go to the next word
     assign carry0 = qm6 ? (spread0 >> 62) : (spread0 >> 64);
     assign carry1 = qm6 ? (spread1 >> 62) : (spread1 >> 64);
 
     assign any_bits = (offset != 7'd0) | (nbits != 8'd0);
 
-    // write on a full word, on the last beat, and for the carry of a last
-    // beat; no beat comes while the bank port is stalled
+    // A word is written when full, on the last beat, and for the carry of a
+    // last beat. No beat comes while the bank port is stalled.
     assign word_write     = (flush & ~stall) | (beat & (crossing | (last & any_bits)));
     assign word_addr      = addr;
     assign word0          = joined0;
@@ -83,7 +83,8 @@ module ultx_grid_packer #(
     assign flush_pending  = flush;
     assign symbol_written = (flush & ~stall) | (beat & last & ~(crossing & (sum_wrapped != 8'd0)));
 
-    // room = limit - offset, kept in a register to shorten the write decision
+    // The room left in the word is kept in a register to shorten the write
+    // decision.
     always @(posedge clk) begin
         if (!rst_n) begin
             offset <= 7'd0;

@@ -66,8 +66,7 @@ module ultx_late_ack (
     localparam NEXT_READ  = 2'd1;
     localparam NEXT_READY = 2'd2;
 
-    // command; one that arrives after the current slot is resolved belongs
-    // to the next slot and waits for its slot_start
+    // command
     reg          cmd_valid;
     reg          cmd_next;
     reg          cmd_nothing;
@@ -189,7 +188,8 @@ module ultx_late_ack (
     assign q6 = (cfg_qm == 4'd6);
     assign q8 = (cfg_qm == 4'd8);
 
-    // command capture
+    // A command that arrives once the current slot is resolved belongs to the
+    // next slot, and waits for its slot_start.
     assign ack_take         = ack_valid & (cfg_ack_mode == 2'd1) & (~cmd_valid | resolved);
     assign q_clamped        = (ack_q > cfg_q_ack) ? cfg_q_ack : ack_q;
     assign nothing_to_merge = ack_absent | (ack_q == 16'd0);
@@ -217,8 +217,7 @@ module ultx_late_ack (
         end
     end
 
-    // fast path: read word 0 in the cycle the command arrives, patch RE 0
-    // as the data returns
+    // fast path
     assign fast_read  = (fast_state == FAST_WAIT) & first_ready &
                         ((ack_take & ~nothing_to_merge & (~resolved | slot_start)) | cmd_active);
     assign fast_write = (fast_state == FAST_READ) & eng_rvalid;
@@ -241,7 +240,8 @@ module ultx_late_ack (
         end
     end
 
-    // the registered pulse marks the edge at which the write register loads
+    // The pulse is registered, so it is high in the cycle after the write
+    // register has taken the merged word.
     always @(posedge clk) begin
         if (!rst_n) begin
             stat_ack_merged <= 1'b0;
@@ -250,7 +250,7 @@ module ultx_late_ack (
         end
     end
 
-    // HARQ-ACK coding: 2-bit blocks (c0 c1), (c2 c0), (c1 c2), c2 = a0 ^ a1
+    // blocks (c0 c1), (c2 c0), (c1 c2) of a two-bit payload, c2 = a0 ^ a1
     assign block0 = block_phase;
     assign block1 = (block0 == 2'd2) ? 2'd0 : block0 + 2'd1;
 
@@ -269,27 +269,27 @@ module ultx_late_ack (
                      (block1 == 2'd1) ? bit_a0 :
                      (bit_a0 ^ bit_a1);
 
-    // raw bits of the walker's RE, from the window
+    // raw bits of the walker's RE
     assign raw_pair  = {raw_word1, raw_word0} >> {raw_ptr[5:1], 1'b0};
     assign raw_upper = raw_pair >> cfg_qm;
     assign raw_l0    = raw_pair[1:0];
     assign raw_l1    = raw_upper[1:0];
 
-    // scrambling: a one-bit payload puts y in bit 1, which repeats bit 0
+    // A one-bit payload puts the placeholder y in bit 1, which repeats the
+    // scrambled bit 0.
     assign re_value[0] = first0 ^ raw_l0[0];
     assign re_value[1] = two_bits ? (second0 ^ raw_l0[1]) : re_value[0];
     assign re_value[2] = first1 ^ raw_l1[0];
     assign re_value[3] = two_bits ? (second1 ^ raw_l1[1]) : re_value[2];
 
-    // the fast path's RE is the slot's first, blocks 0 and 1, raw bits from
-    // the register
+    // fast path RE, blocks 0 and 1
     assign first_upper   = first_bits >> cfg_qm;
     assign fast_value[0] = bit_a0 ^ first_bits[0];
     assign fast_value[1] = two_bits ? (bit_a1 ^ first_bits[1]) : fast_value[0];
     assign fast_value[2] = (two_bits ? (bit_a0 ^ bit_a1) : bit_a0) ^ first_upper[0];
     assign fast_value[3] = two_bits ? (bit_a0 ^ first_upper[1]) : fast_value[2];
 
-    // slot progress and resolution
+    // bits of the symbol's reserved REs
     assign re_bits     = cfg_two_layers ? {cfg_qm, 1'b0} : {1'b0, cfg_qm};
     assign count_qm    = q2 ? {2'd0, sym_count, 1'b0} :
                          q4 ? {1'b0, sym_count, 2'd0} :
@@ -298,7 +298,7 @@ module ultx_late_ack (
     assign symbol_bits = cfg_two_layers ? {count_qm[13:0], 1'b0} : count_qm;
 
     // A slot outside reserved mode is resolved from its start. The reset
-    // value stands for "no slot", so that an early command waits.
+    // value stands for no slot at all, so that an early command waits.
     assign slot_merged = symbol_merged & (remaining == {4'd0, punct_total});
 
     always @(posedge clk) begin
@@ -317,8 +317,8 @@ module ultx_late_ack (
         end
     end
 
-    // punctured REs still to place; a command for the next slot sets it
-    // while the current slot is already resolved and leaves it alone
+    // Punctured REs still to place. A command for the next slot sets it while
+    // the current slot, already resolved, no longer uses it.
     always @(posedge clk) begin
         if (ack_take) begin
             remaining <= q_clamped;
@@ -348,7 +348,7 @@ module ultx_late_ack (
         end
     end
 
-    // symbol sequencing
+    // symbol sequence
     assign divide_trial = {divide_rem[11:0], divide_num[11]} - {1'b0, remaining[11:0]};
     assign divide_fits  = ~divide_trial[12];
 
@@ -398,7 +398,7 @@ module ultx_late_ack (
         end
     end
 
-    // restoring division count / remaining, one quotient bit a cycle
+    // restoring division, one quotient bit a cycle
     always @(posedge clk) begin
         if (main_state == MAIN_IDLE) begin
             sym_pair  <= target_pair;
@@ -422,7 +422,7 @@ module ultx_late_ack (
         end
     end
 
-    // walker over the reserved REs of one symbol
+    // walker over reserved REs
     assign per_word  = q2 ? 7'd64 : q4 ? 7'd32 : q6 ? 7'd21 : 7'd16;
     assign normalize = (slot >= {6'd0, per_word});
     assign punctured = (skip == 12'd0);
@@ -455,7 +455,7 @@ module ultx_late_ack (
         end
     end
 
-    // raw window: two ACK words around the walker's pointer, one read in flight
+    // raw window of two ACK words
     assign raw_want    = raw_ptr[14:6];
     assign raw_aligned = (raw_want == raw_window);
     assign raw_ready   = raw_aligned & raw_valid0 & raw_valid1;
@@ -513,7 +513,7 @@ module ultx_late_ack (
         end
     end
 
-    // one punctured RE waits here for its word
+    // entry register
     assign entry_free = ~entry_valid | apply_here | load_word;
 
     always @(posedge clk) begin
@@ -528,8 +528,8 @@ module ultx_late_ack (
         end
     end
 
-    // whether the entry needs another word, decided as it is loaded so that
-    // the bank requests come from registers
+    // Whether the entry needs another word is decided as it is loaded, so
+    // that the bank requests come from registers.
     always @(posedge clk) begin
         if (walk_step & punctured) begin
             entry_word  <= word;
@@ -581,8 +581,7 @@ module ultx_late_ack (
         end
     end
 
-    // patch: the fast path patches slot 0 of the word read back, the applier
-    // one slot of the work word or of the word it loads
+    // one slot patched a cycle
     assign patch_slot   = fast_write ? 6'd0 : entry_slot;
     assign patch_value  = fast_write ? fast_value : entry_value;
     assign patch_enable = fast_write | apply_here | load_word;
@@ -613,13 +612,13 @@ module ultx_late_ack (
         end
     endgenerate
 
-    // the work word holds its value whenever nothing is patched or loaded
+    // without a patch or a load the work word keeps its value
     always @(posedge clk) begin
         work0 <= patched0;
         work1 <= patched1;
     end
 
-    // bank port, shared by the fast path and the applier
+    // bank port
     assign eng_req    = fast_read | fast_write | issue_read | writeback;
     assign eng_write  = fast_write | writeback;
     assign eng_pair   = fast_read ? first_pair : fast_write ? fast_pair : sym_pair;
@@ -627,7 +626,7 @@ module ultx_late_ack (
     assign eng_wdata0 = patched0;
     assign eng_wdata1 = patched1;
 
-    assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | ack_done | merge_done | stat_ack_merged |
+    assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | raw_in_flight | ack_done | merge_done | stat_ack_merged |
                   (cmd_active & (target_valid | ((fast_state == FAST_WAIT) & first_ready)));
 
 endmodule

@@ -112,7 +112,7 @@ module ultx_readout (
     assign qm_mask  = ~(8'hff << rd_qm);
     assign qm_code  = rd_qm[2:1] - 2'd1;
 
-    // one subcarrier a cycle while the output register can take the entry
+    // one subcarrier a cycle
     assign out_free   = ~fifo_wvalid | fifo_wready;
     assign need_word  = data_re & shift_empty;
     assign produce    = (state == RUN) & (~half | out_free) & (~need_word | (next_state == NEXT_READY));
@@ -121,7 +121,7 @@ module ultx_readout (
     assign source  = need_word ? rd_rdata : shift;
     assign re_bits = data_re ? (source[7:0] & qm_mask) : 8'd0;
 
-    // word fetch: at most one read ahead
+    // word fetch, one read ahead
     assign rd_req   = (state == RUN) & (next_state == NEXT_NONE) & symbol_data;
     assign rd_layer = layer;
     assign rd_addr  = read_addr;

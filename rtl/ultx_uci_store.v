@@ -1,10 +1,10 @@
 // Coded-UCI store. The ACK memory holds the coded HARQ-ACK, or in reserved
 // mode the raw scrambling bits of every reserved RE, packed from word 0. The
-// CSI memory holds part 1 from word 0 and part 2 from cfg_csi2_base. Three
-// stream readers keep up to three words each (held or in flight) so that the
-// multiplexer can draw 32 bits a cycle from any stream without a stall.
-// Since the multiplexer never takes more than 32 bits, a window shows at most
-// 32 valid bits and its upper half reads as zero.
+// CSI memory holds part 1 from word 0 and part 2 from cfg_csi2_base. Each of
+// the three stream readers keeps up to three words, held or in flight, so
+// that the multiplexer can draw 32 bits a cycle from any stream without a
+// stall. Since the multiplexer never takes more than 32 bits, a window shows
+// at most 32 valid bits and its upper half reads as zero.
 module ultx_uci_store #(
     parameter LANES = 4,
     parameter RSV_NBITS_WIDTH = (LANES == 8) ? 7 : 6
@@ -68,12 +68,10 @@ module ultx_uci_store #(
     wire         ack_mem_write;
     wire [7:0]   ack_mem_addr;
     wire [63:0]  ack_mem_wdata;
-    wire         ack_mem_rvalid;
     wire [63:0]  ack_mem_rdata;
     wire         csi_mem_req;
     wire         csi_mem_write;
     wire [7:0]   csi_mem_addr;
-    wire         csi_mem_rvalid;
     wire [63:0]  csi_mem_rdata;
 
     // read tags, one stage per cycle of wrapper latency
@@ -155,7 +153,7 @@ module ultx_uci_store #(
             assign start_addr = (i == 2) ? cfg_csi2_base : 8'd0;
             assign incoming   = (i == 0) ? ack_mem_rdata : csi_mem_rdata;
 
-            // offsets are even, since every take is a whole number of REs
+            // Offsets are even, since every take is a whole number of REs.
             assign pair = {word1[31:0], word0} >> {offset[5:1], 1'b0};
             assign window_flat[64*i +: 64] = {32'd0, pair[31:0]};
             assign count_flat[7*i +: 7] = count;
@@ -165,8 +163,8 @@ module ultx_uci_store #(
             assign held_after_drop = held - {1'b0, drop};
             assign held_next       = held_after_drop + {1'b0, stream_return[i]};
 
-            // the count is kept in a register, since the take that follows
-            // from it comes back within the same cycle
+            // The count is kept in a register, since the take that follows
+            // from it comes back within the same cycle.
             assign count_next = (held_next == 2'd0) ? 7'd0 :
                                 ((held_next == 2'd1) & offset_sum[5]) ? (7'd64 - {1'b0, offset_sum[5:0]}) :
                                 7'd32;
@@ -199,7 +197,7 @@ module ultx_uci_store #(
                 end
             end
 
-            // a returning word lands behind the words still held after this cycle's drop
+            // a returning word goes behind the words still held
             always @(posedge gated_clk) begin
                 if (drop) begin
                     word0 <= word1;
@@ -227,9 +225,9 @@ module ultx_uci_store #(
     assign csi1_count  = count_flat[13:7];
     assign csi2_count  = count_flat[20:14];
 
-    // ACK memory arbitration: encoder, late read, packed word, stream. The
-    // encoder never writes the ACK memory while the late engine reads it,
-    // because the next grant waits for ack_done.
+    // ACK memory order (encoder, late read, packed word, stream). The encoder
+    // never writes the ACK memory while the late engine reads it, because the
+    // next grant waits for ack_done.
     assign enc_ack_write = enc_we & ~enc_sel;
     assign enc_csi_write = enc_we & enc_sel;
     assign late_read     = lack_req & ~enc_ack_write;
@@ -262,7 +260,7 @@ module ultx_uci_store #(
         .write     (ack_mem_write),
         .addr      (ack_mem_addr),
         .wdata     (ack_mem_wdata),
-        .rvalid    (ack_mem_rvalid),
+        .rvalid    (),
         .rdata     (ack_mem_rdata)
     );
 
@@ -284,11 +282,11 @@ module ultx_uci_store #(
 
     assign stream_return[0] = ack_tag_valid[2] & ~ack_tag_late[2] & ~slot_start;
 
-    // late read data, with the words not yet in the macro forwarded
+    // late read data
     assign lack_rvalid = ack_tag_valid[2] & ack_tag_late[2];
     assign lack_rdata  = (ack_tag_addr2 == pack_addr) ? pack_bits : ack_mem_rdata;
 
-    // CSI memory: encoder first, then the emptier stream
+    // CSI memory, encoder first, then the emptier stream
     assign csi_pick_part2  = stream_want[2] & (~stream_want[1] | (stream_level_flat[5:4] < stream_level_flat[3:2]));
     assign stream_grant[1] = stream_want[1] & ~enc_csi_write & ~csi_pick_part2;
     assign stream_grant[2] = stream_want[2] & ~enc_csi_write & csi_pick_part2;
@@ -308,7 +306,7 @@ module ultx_uci_store #(
         .write     (csi_mem_write),
         .addr      (csi_mem_addr),
         .wdata     (enc_wdata),
-        .rvalid    (csi_mem_rvalid),
+        .rvalid    (),
         .rdata     (csi_mem_rdata)
     );
 
@@ -325,8 +323,8 @@ module ultx_uci_store #(
     assign stream_return[1] = csi_tag_valid[2] & ~csi_tag_part2[2] & ~slot_start;
     assign stream_return[2] = csi_tag_valid[2] & csi_tag_part2[2] & ~slot_start;
 
-    // reserved-RE packing; bits above rsv_nbits are zero, and a completed
-    // word goes to the macro at once
+    // Bits above rsv_nbits are zero, and a completed word goes to the macro
+    // at once.
     assign rsv_ready  = ~enc_ack_write & ~lack_req & ~late_on_pack;
     assign rsv_accept = rsv_valid & rsv_ready;
 

@@ -435,6 +435,16 @@ def cases():
             {"prb": 8, "symbols": 4, "qm": 2, "layers": 1, "mask": [0], "ack_mode": "none", "q_csi1": 30},
             {"prb": 6, "symbols": 6, "qm": 6, "layers": 1, "mask": [0, 3], "q_ack": 60,
              "late": {"bits": [1], "q": 33}, "ack_after_first": 2, "latency": True}]},
+        # two layers 256QAM under a slow FIFO, HARQ-ACK right after the first
+        # reserved symbol's last beat
+        {"name": "256qam_two_layers_backpressure", "ready": 30, "slots": [
+            {"prb": 10, "symbols": 6, "qm": 8, "layers": 2, "mask": [0, 4], "q_ack": 90, "q_csi1": 20,
+             "late": {"bits": [0, 1], "q": 70}, "ack_after_first": 0, "ack_delay": 0, "latency": True}]},
+        # 64QAM one layer, reserved REs spread with d > 1 and punctured with d' > 1
+        {"name": "64qam_spread", "slots": [
+            {"prb": 16, "symbols": 7, "qm": 6, "layers": 1, "mask": [0], "q_ack": 100, "q_csi1": 60,
+             "q_csi2": 30, "late": {"bits": [1], "q": 31}, "ack_after_first": 7, "latency": True,
+             "nre": [2, 3, 4]}]},
         # full 273-PRB symbol of reserved QPSK REs: the merge runs beside the readout
         {"name": "qpsk_273_prb", "ready": 100, "slots": [
             {"prb": 273, "symbols": 4, "qm": 2, "layers": 1, "mask": [0], "q_ack": 4000,
