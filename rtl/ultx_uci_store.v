@@ -86,6 +86,7 @@ module ultx_uci_store #(
     // reserved-RE packing
     reg  [63:0]  pack_bits;
     reg  [5:0]   pack_fill;
+    reg  [6:0]   pack_room;
     reg  [7:0]   pack_addr;
 
     wire                    enc_ack_write;
@@ -133,12 +134,16 @@ module ultx_uci_store #(
             reg  [63:0] word0;
             reg  [63:0] word1;
             reg  [63:0] word2;
+            reg  [2:0]  head;
             reg  [1:0]  held;
             reg  [1:0]  in_flight;
             reg  [5:0]  offset;
             reg  [7:0]  read_addr;
             reg  [6:0]  count;
+            reg  [6:0]  rest;
             wire [6:0]  offset_sum;
+            wire [6:0]  rest_take;
+            wire [6:0]  rest_next;
             wire [1:0]  held_next;
             wire [6:0]  count_next;
             wire        drop;
@@ -147,14 +152,25 @@ module ultx_uci_store #(
             wire        active;
             wire [7:0]  start_addr;
             wire [95:0] pair;
+            wire [63:0] first;
+            wire [31:0] second;
+            wire [2:0]  tail;
             wire [63:0] incoming;
 
             assign active     = (i == 0) ? ack_stream_active : csi_stream_active;
             assign start_addr = (i == 2) ? cfg_csi2_base : 8'd0;
             assign incoming   = (i == 0) ? ack_mem_rdata : csi_mem_rdata;
 
-            // Offsets are even, since every take is a whole number of REs.
-            assign pair = {word1[31:0], word0} >> {offset[5:1], 1'b0};
+            // The words form a ring from a one-hot head, so that a take only
+            // moves the head and the word registers load from the memory
+            // alone. Offsets are even, since every take is a whole number of
+            // REs.
+            assign first  = ({64{head[0]}} & word0) | ({64{head[1]}} & word1) | ({64{head[2]}} & word2);
+            assign second = ({32{head[0]}} & word1[31:0]) | ({32{head[1]}} & word2[31:0]) | ({32{head[2]}} & word0[31:0]);
+            assign tail   = (held == 2'd0) ? head :
+                            (held == 2'd1) ? {head[1:0], head[2]} :
+                            {head[0], head[2:1]};
+            assign pair   = {second, first} >> {offset[5:1], 1'b0};
             assign window_flat[64*i +: 64] = {32'd0, pair[31:0]};
             assign count_flat[7*i +: 7] = count;
 
@@ -164,9 +180,12 @@ module ultx_uci_store #(
             assign held_next       = held_after_drop + {1'b0, stream_return[i]};
 
             // The count is kept in a register, since the take that follows
-            // from it comes back within the same cycle.
+            // from it comes back within the same cycle. rest = 64 - offset
+            // gives it without a subtraction after the take.
+            assign rest_take  = rest - {1'b0, take_flat[6*i +: 6]};
+            assign rest_next  = drop ? rest_take + 7'd64 : rest_take;
             assign count_next = (held_next == 2'd0) ? 7'd0 :
-                                ((held_next == 2'd1) & offset_sum[5]) ? (7'd64 - {1'b0, offset_sum[5:0]}) :
+                                ((held_next == 2'd1) & ~rest_next[6] & ~rest_next[5]) ? rest_next :
                                 7'd32;
             assign level           = held + in_flight;
 
@@ -177,18 +196,26 @@ module ultx_uci_store #(
 
             always @(posedge gated_clk) begin
                 if (!rst_n) begin
+                    head      <= 3'b001;
                     held      <= 2'd0;
                     in_flight <= 2'd0;
                     offset    <= 6'd0;
+                    rest      <= 7'd64;
                     read_addr <= 8'd0;
                     count     <= 7'd0;
                 end else if (slot_start) begin
+                    head      <= 3'b001;
                     held      <= 2'd0;
                     in_flight <= 2'd0;
                     offset    <= 6'd0;
+                    rest      <= 7'd64;
                     read_addr <= start_addr;
                     count     <= 7'd0;
                 end else begin
+                    if (drop) begin
+                        head <= {head[1:0], head[2]};
+                    end
+                    rest      <= rest_next;
                     held      <= held_next;
                     in_flight <= in_flight + {1'b0, stream_grant[i]} - {1'b0, stream_return[i]};
                     offset    <= offset_sum[5:0];
@@ -197,22 +224,16 @@ module ultx_uci_store #(
                 end
             end
 
-            // a returning word goes behind the words still held
+            // a returning word goes behind the words held
             always @(posedge gated_clk) begin
-                if (drop) begin
-                    word0 <= word1;
-                    word1 <= word2;
+                if (stream_return[i] & tail[0]) begin
+                    word0 <= incoming;
                 end
-                if (stream_return[i]) begin
-                    if (held_after_drop == 2'd0) begin
-                        word0 <= incoming;
-                    end
-                    if (held_after_drop == 2'd1) begin
-                        word1 <= incoming;
-                    end
-                    if (held_after_drop == 2'd2) begin
-                        word2 <= incoming;
-                    end
+                if (stream_return[i] & tail[1]) begin
+                    word1 <= incoming;
+                end
+                if (stream_return[i] & tail[2]) begin
+                    word2 <= incoming;
                 end
             end
         end
@@ -332,18 +353,22 @@ module ultx_uci_store #(
     assign pack_joined = {64'd0, pack_bits} | rsv_shifted;
 
     assign pack_total         = {1'b0, pack_fill} + {1'b0, rsv_nbits};
-    assign pack_word_done     = (pack_total >= 64);
+    assign pack_word_done     = (rsv_nbits >= pack_room);
     assign pack_total_wrapped = pack_total - 64;
 
+    // the room left in the word, 64 - pack_fill, decides a completed word
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             pack_fill <= 6'd0;
+            pack_room <= 7'd64;
             pack_addr <= 8'd0;
         end else if (slot_start) begin
             pack_fill <= 6'd0;
+            pack_room <= 7'd64;
             pack_addr <= 8'd0;
         end else if (rsv_accept) begin
             pack_fill <= pack_word_done ? pack_total_wrapped[5:0] : pack_total[5:0];
+            pack_room <= pack_room - rsv_nbits + (pack_word_done ? 7'd64 : 7'd0);
             pack_addr <= pack_addr + {7'd0, pack_word_done};
         end
     end
