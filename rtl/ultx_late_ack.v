@@ -118,7 +118,7 @@ module ultx_late_ack (
     wire         walk_last;
     wire [4:0]   re_bits;
     wire [14:0]  count_qm;
-    wire [14:0]  symbol_bits;
+    reg  [14:0]  symbol_bits;
 
     // raw window
     reg  [63:0]  raw_word0;
@@ -154,6 +154,7 @@ module ultx_late_ack (
     reg          entry_valid;
     reg          entry_new;
     reg          writeback_due;
+    reg          flush_due;
     reg  [7:0]   entry_word;
     reg  [5:0]   entry_slot;
     reg  [3:0]   entry_value;
@@ -295,7 +296,6 @@ module ultx_late_ack (
                          q4 ? {1'b0, sym_count, 2'd0} :
                          q8 ? {sym_count, 3'd0} :
                          ({1'b0, sym_count, 2'd0} + {2'd0, sym_count, 1'b0});
-    assign symbol_bits = cfg_two_layers ? {count_qm[13:0], 1'b0} : count_qm;
 
     // A slot outside reserved mode is resolved from its start. The reset
     // value stands for no slot at all, so that an early command waits.
@@ -406,6 +406,7 @@ module ultx_late_ack (
             sym_step  <= target_step;
         end
         if (main_state == MAIN_SETUP) begin
+            symbol_bits <= cfg_two_layers ? {count_qm[13:0], 1'b0} : count_qm;
             divide_num  <= sym_count;
             divide_rem  <= 13'd0;
             divide_left <= 4'd11;
@@ -546,7 +547,7 @@ module ultx_late_ack (
     assign apply_here    = entry_valid & ~entry_new;
     assign issue_read    = new_word & (next_state == NEXT_NONE);
     assign load_word     = new_word & ~work_valid & (next_state == NEXT_READY);
-    assign writeback     = writeback_due | ((main_state == MAIN_DRAIN) & ~entry_valid & work_valid);
+    assign writeback     = writeback_due | flush_due;
     assign symbol_merged = (main_state == MAIN_DRAIN) & ~entry_valid & ~work_valid & (next_state == NEXT_NONE);
 
     always @(posedge clk) begin
@@ -554,12 +555,15 @@ module ultx_late_ack (
             next_state    <= NEXT_NONE;
             work_valid    <= 1'b0;
             writeback_due <= 1'b0;
+            flush_due     <= 1'b0;
         end else if (slot_start) begin
             next_state    <= NEXT_NONE;
             work_valid    <= 1'b0;
             writeback_due <= 1'b0;
+            flush_due     <= 1'b0;
         end else begin
             writeback_due <= issue_read & work_valid;
+            flush_due     <= (main_state == MAIN_DRAIN) & ~entry_valid & work_valid & ~writeback;
             if (issue_read) begin
                 next_state <= NEXT_READ;
             end else if ((next_state == NEXT_READ) & eng_rvalid) begin
