@@ -156,15 +156,19 @@ Late HARQ-ACK release
 ---------------------
 
 The model marks a late HARQ-ACK word "hold", and the run decides when to
-send it. In ``late_ack`` and by default the word goes out once no port has
-moved and ``stat_mux_sym`` has been low for 64 cycles. At that point the
-reserved symbols are in the grid and the readout waits for the merge, so
-nothing else is pending. In ``late_ack_contended`` the word of the i-th
+send it. In ``late_ack`` and by default the word goes out once the
+multiplexer has started on the slot (a rise of ``stat_mux_sym`` after the
+grant) and the block has then been still: no transfer on any port and no
+edge of ``stat_mux_sym`` for 64 cycles with the flag low, or for 512
+cycles with it high. The second form covers a multiplexer that holds the
+flag while it waits for a bank that only the merge can free. For the
+first slot of ``late_ack`` the reserved symbols are then in the grid and
+the readout waits for the merge, so nothing else is pending. In ``late_ack_contended`` the word of the i-th
 held packet is sent a set number of cycles after the first rise of
 ``stat_mux_sym`` that follows the slot's grant. The first is sent at
 once, before the multiplexer starts, and the others at 0, 5, 10, 16, 22,
 29, 36, 44, 52, 61 and 70 cycles. A held word whose condition has not
-come after 3,000 cycles is sent anyway, and the bench prints a line when
+come after 10,000 cycles is sent anyway, and the bench prints a line when
 that happens.
 
 Figures
@@ -199,8 +203,8 @@ with a 20-ns pulse of its pin or pins at a different point each time:
   layer, delayed by 0 to 5.4 ns in steps of 0.77 ns, so the pulse starts
   in each cycle of a FIFO transfer;
 * once while the multiplexer waits for a free bank, with
-  ``ifft_tready`` held low until both bank pairs are full and
-  ``stat_mux_sym`` has been low for 300 cycles;
+  ``ifft_tready`` held low until two symbols are assembled and nothing
+  has moved for 300 cycles;
 * once in the middle of the second grant packet;
 * once with the block idle after the whole case has been checked.
 

@@ -16,7 +16,8 @@ module ultx_tb;
     // A run that moves nothing for this many core cycles has hung.
     localparam integer STALL_LIMIT = 12000;
     localparam integer QUIET_CYCLES = 64;
-    localparam integer HOLD_LIMIT = 3000;
+    localparam integer PARKED_CYCLES = 512;
+    localparam integer HOLD_LIMIT = 10000;
     localparam integer CARRY_WINDOW = 40;
     localparam integer SETTLE_CYCLES = 200;
 
@@ -294,7 +295,8 @@ module ultx_tb;
             $display("held HARQ-ACK word %0d released after %0d cycles without its condition", pkt_index, HOLD_LIMIT);
             hold_released = 1'b1;
         end else if (release_rule == RELEASE_QUIET) begin
-            hold_released = (quiet_cycles >= QUIET_CYCLES);
+            hold_released = mux_rise_cycle > grant_cycle &&
+                            (quiet_cycles >= (stat_mux_sym ? PARKED_CYCLES : QUIET_CYCLES));
         end else if (delay < 0) begin
             hold_released = 1'b1;
         end else if (mux_rise_cycle > grant_cycle) begin
@@ -398,12 +400,14 @@ module ultx_tb;
                 end
                 mux_width = mux_width + 1;
                 mux_low = 0;
-                activity = 1'b1;
             end else begin
                 if (mux_before && mux_pulses == 1) begin
                     first_mux_width = mux_width;
                 end
                 mux_low = mux_low + 1;
+            end
+            if (stat_mux_sym != mux_before) begin
+                activity = 1'b1;
             end
             mux_before = stat_mux_sym;
 
@@ -847,9 +851,9 @@ module ultx_tb;
                 #(offset);
             end
             POINT_BANK_WAIT: begin
-                // the IFFT stalls until both bank pairs are full and the multiplexer's clock is idle
+                // the IFFT stalls until both bank pairs are full and the multiplexer waits
                 ready_force_low = 1'b1;
-                while (mux_pulses < 2 || mux_low < 300) begin
+                while (mux_pulses < 2 || quiet_cycles < 300) begin
                     @(negedge core_clk);
                 end
                 #(0.3);
