@@ -101,8 +101,11 @@ dmrs                 ``dmrs``                       DMRS type 1 with one and two
                                                     slot whose only DMRS symbol is its last
 late_ack             ``late_ack``                   HARQ-ACK sent when the block is quiet:     R1, R2, R3
                                                     650 reserved REs at d = 1 (the figure),
-                                                    two bits, Q'_ACK below Q'_ACK,rvd with
-                                                    CSI part 2 on reserved REs, absent, and
+                                                    one and two bits at every Qm, Q'_ACK
+                                                    below Q'_ACK,rvd with CSI part 2 on
+                                                    reserved REs, absent, Q'_ACK = 0,
+                                                    sparse reserved REs (d = 24), a HARQ-ACK
+                                                    packet ahead of the slot's payload, and
                                                     16,384 reserved bits (the ACK memory's
                                                     bound) over two symbols
 late_ack_contended   ``late_ack_contended``         HARQ-ACK sent before the multiplexer       R2
