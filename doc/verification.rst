@@ -44,7 +44,9 @@ the clock-domain crossing at other phases. ``+seed=N`` and
 a watchdog ends it after a fixed simulated time.
 
 The pins are driven on the falling edge of their clock and sampled on the
-rising edge, so the bench sees what a flop at the pin would see.
+rising edge, so the bench sees what a flop at the pin would see. The bench
+also runs in Icarus (``iverilog -g2012``), where its checks for unknown
+values have effect.
 
 Checks on every run
 -------------------
@@ -54,15 +56,16 @@ Check                                        When
 ============================================ ===================================================
 each beat equals the model's, in order,      every beat taken
 none lost, repeated or extra
-an offered beat stays, with ``tdata``,       every ``out_clk`` edge out of reset (procedural
-``tlast`` and ``tuser`` unchanged, until     check, and the same rule as an assertion)
+an offered beat stays, with ``tdata``,       every ``out_clk`` edge out of reset (an
+``tlast`` and ``tuser`` unchanged, until     immediate assertion that fails the run)
 taken
 ``pkt_ready`` and ``sch_tready`` low while   5 ps after a pin falls and at every core edge
 either reset pin is low
 ``ifft_tvalid`` low while ``out_rst_n`` is   5 ps after the pin falls and at every ``out_clk``
 low                                          edge
-no unknown value on any output               every edge after the first reset (meaningful in a
-                                             four-state simulator only)
+no unknown value on a control output, nor    every edge after the first reset (meaningful in a
+on ``ifft_`` data while ``ifft_tvalid`` is   four-state simulator only)
+high
 ``stat_slot_done`` and ``stat_ack_merged``   every core edge
 last one cycle
 final ``stat_err``, ``stat_slot`` and slot   end of each case
@@ -111,23 +114,24 @@ late_ack             ``late_ack``                   HARQ-ACK sent when the block
 late_ack_contended   ``late_ack_contended``         HARQ-ACK sent before the multiplexer       R2
                                                     starts and at 0 to 70 cycles after its
                                                     first symbol, while readout sends earlier
-                                                    symbols; the reserved REs reach the last
+                                                    symbols. The reserved REs reach the last
                                                     word of their symbols, so some arrivals
                                                     find them in the packer's open word
 backpressure         ``backpressure``               ``ifft_tready`` toggling every cycle for   R5
                                                     the first third of the beats, random for
-                                                    the second, random bursts for the last;
-                                                    gaps on ``pkt_valid`` and ``sch_tvalid``
+                                                    the second and in random bursts for the
+                                                    last, with gaps on ``pkt_valid`` and
+                                                    ``sch_tvalid``
 errors               ``errors_grant``,              grants rejected with ``stat_err[1]``       R1
                      ``errors_packet``,             (reserved set one RE above the bound,
                      ``errors_order``,              coded HARQ-ACK and CSI above their
                      ``errors_stream``,             bounds, part 2 without part 1, no DMRS,
-                     ``errors_payload``             274 PRBs, UCI that does not fit);
-                                                    malformed packets; the ordering rule;
-                                                    Q'_ACK above Q'_ACK,rvd; a second
-                                                    HARQ-ACK; a stream short by three beats
-                                                    and long by four; payload errors and a
-                                                    lost payload. A reset separates the
+                     ``errors_payload``             274 PRBs, UCI that does not fit),
+                                                    malformed packets, the ordering rule,
+                                                    Q'_ACK above Q'_ACK,rvd, a second
+                                                    HARQ-ACK, a stream short by three beats
+                                                    and one long by four, payload errors and
+                                                    a lost payload. A reset separates the
                                                     cases, so each final ``stat_err`` is
                                                     checked alone
 reset_core           ``reset_traffic``,             eleven ``core_rst_n`` pulses of 20 ns,     R6
@@ -146,7 +150,7 @@ Second-review cases:
 ================================================== ============================================
 Case                                               Run
 ================================================== ============================================
-1-bit HARQ-ACK with Q'_ACK below Q'_ACK,rvd        late_ack (slots 2 and 5), late_ack_contended
+1-bit HARQ-ACK with Q'_ACK below Q'_ACK,rvd        late_ack (slots 2, 5 and 10), late_ack_contended
 punctures only the REs of the second step
 DMRS symbol with data                              dmrs, layers_qm, reset_traffic
 reset while a unit's clock is gated off            reset runs: bank wait and idle points
@@ -166,8 +170,10 @@ edge of ``stat_mux_sym`` for 64 cycles with the flag low, or for 512
 cycles with it high. The second form covers a multiplexer that holds the
 flag while it waits for a bank that only the merge can free. For the
 first slot of ``late_ack`` the reserved symbols are then in the grid and
-the readout waits for the merge, so nothing else is pending. In ``late_ack_contended`` the word of the i-th
-held packet is sent a set number of cycles after the first rise of
+the readout waits for the merge, so nothing else is pending.
+
+In ``late_ack_contended`` the word of the i-th held packet is sent a set
+number of cycles after the first rise of
 ``stat_mux_sym`` that follows the slot's grant. The first is sent at
 once, before the multiplexer starts, and the others at 0, 5, 10, 16, 22,
 29, 36, 44, 52, 61 and 70 cycles. A held word whose condition has not
