@@ -117,11 +117,15 @@ late_ack_contended   ``late_ack_contended``         HARQ-ACK sent before the mul
                                                     symbols. The reserved REs reach the last
                                                     word of their symbols, so some arrivals
                                                     find them in the packer's open word
-backpressure         ``backpressure``               ``ifft_tready`` toggling every cycle for   R5
-                                                    the first third of the beats, random for
-                                                    the second and in random bursts for the
-                                                    last, with gaps on ``pkt_valid`` and
-                                                    ``sch_tvalid``
+backpressure         ``backpressure``,              ``ifft_tready`` toggling every cycle for   R5
+                     ``random_slots``               the first third of each case's beats,
+                                                    random for the second and in random
+                                                    bursts for the last, with gaps on
+                                                    ``pkt_valid`` and ``sch_tvalid``. The
+                                                    second case holds 24 random valid slots
+                                                    (1 to 34 PRBs, 2 to 14 symbols, every
+                                                    DMRS configuration, random masks, UCI
+                                                    parts and HARQ-ACK modes)
 errors               ``errors_grant``,              grants rejected with ``stat_err[1]``       R1
                      ``errors_packet``,             (reserved set one RE above the bound,
                      ``errors_order``,              coded HARQ-ACK and CSI above their

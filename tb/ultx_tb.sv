@@ -971,7 +971,9 @@ module ultx_tb;
             sch_gap_percent = 35;
             ready_pattern = READY_MIXED;
             ready_percent = 50;
+            time_limit_ns = 400000.0;
             run_case("backpressure");
+            run_case("random_slots");
         end else if (test_name == "errors") begin
             sch_gap_percent = 10;
             run_case("errors_grant");
