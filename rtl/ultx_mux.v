@@ -1,9 +1,9 @@
 // UCI/data multiplexer and scrambler, LANES layer-REs a cycle.
 // A planner works out each symbol's HARQ-ACK (or reserved), CSI part 1 and
-// CSI part 2 counts and steps one symbol ahead. Each window of positions then
-// passes one selection stage per step, a stage that turns the classes into
-// stream and chunk selects, and a last stage that takes the bits from the four
-// streams, scrambles them and splits them over the layers.
+// CSI part 2 counts and steps one symbol ahead, and a window of positions then
+// passes one selection stage per placement step and a stage that turns the
+// classes into stream and chunk selects. The next stage takes the bits from
+// the streams and scrambles them, and the layer split follows one register later.
 module ultx_mux #(
     parameter LANES = 4
 ) (
@@ -455,19 +455,15 @@ module ultx_mux #(
         end
     end
 
-    // take the bits, scramble, split over the layers
-    reg [WIDTH-1:0]   data_chunk;
+    // take the bits and scramble them
     reg [WIDTH-1:0]   ack_chunk;
     reg [WIDTH-1:0]   csi1_chunk;
     reg [WIDTH-1:0]   csi2_chunk;
     reg [WIDTH-1:0]   scrambler_chunk;
     reg [WIDTH-1:0]   picked;
-    reg [WIDTH-1:0]   slot_bits;
-    reg [WIDTH-1:0]   rsv_chunk;
-    reg [WIDTH-1:0]   layer0_next;
-    reg [WIDTH-1:0]   layer1_next;
-    reg [WIDTH-1:0]   rsv_bits_next;
-    reg [16:0]        first_mask;
+    reg [WIDTH-1:0]   slot_next;
+    reg [LANES-1:0]   data_slot_next;
+    reg [WIDTH-1:0]   rsv_chunk_next;
     wire [63:0]       scrambler_wide = scrambler_bits;
     integer           index;
 
@@ -485,6 +481,91 @@ module ultx_mux #(
         end
     endfunction
 
+    // coded-UCI chunks are scrambled here; a data slot keeps its scrambling
+    // bits and meets its data after the stage register, because the
+    // shared-channel window is the slowest input
+    always @(*) begin
+        for (index = 0; index < LANES; index = index + 1) begin
+            ack_chunk[8*index +: 8] = chunk_at(ack_window, qm, index);
+            csi1_chunk[8*index +: 8] = chunk_at(csi1_window, qm, index);
+            csi2_chunk[8*index +: 8] = chunk_at(csi2_window, qm, index);
+            scrambler_chunk[8*index +: 8] = chunk_at(scrambler_wide, qm, index);
+        end
+        for (index = 0; index < LANES; index = index + 1) begin
+            case (w3_stream[2*index +: 2])
+                ACK:     picked = ack_chunk;
+                CSI1:    picked = csi1_chunk;
+                CSI2:    picked = csi2_chunk;
+                default: picked = {WIDTH{1'b0}};
+            endcase
+            slot_next[8*index +: 8] = (picked[8*w3_chunk[LANE_W*index +: LANE_W] +: 8] ^ scrambler_chunk[8*index +: 8]) & {8{w3_slot_valid[index]}};
+            data_slot_next[index] = (w3_stream[2*index +: 2] == DATA) & w3_slot_valid[index];
+            rsv_chunk_next[8*index +: 8] = scrambler_chunk[8*w3_rsv_source[LANE_W*index +: LANE_W] +: 8] & {8{w3_rsv_slot_valid[index]}};
+        end
+    end
+
+    // every stream must hold this window's bits
+    reg  w4_valid;
+    wire w4_move;
+
+    wire streams_ok = (ack_count >= w3_need_ack)
+                    & (csi1_count >= w3_need_csi1)
+                    & (csi2_count >= w3_need_csi2)
+                    & (data_count >= w3_need_data);
+
+    assign fire = w3_valid & streams_ok & (~w4_valid | w4_move);
+    assign move = ~w3_valid | fire;
+
+    assign ack_take = fire ? w3_need_ack : {TAKE_W{1'b0}};
+    assign csi1_take = fire ? w3_need_csi1 : {TAKE_W{1'b0}};
+    assign csi2_take = fire ? w3_need_csi2 : {TAKE_W{1'b0}};
+    assign data_take = fire ? w3_need_data : {TAKE_W{1'b0}};
+
+    // scrambled chunks, one register before the layer split so the stream
+    // windows only have to reach this stage
+    reg              w4_last;
+    reg [3:0]        w4_nre;
+    reg [WIDTH-1:0]  w4_slots;
+    reg [LANES-1:0]  w4_data_slot;
+    reg [LANE_W*LANES-1:0] w4_chunk;
+    reg [WIDTH-1:0]  w4_data;
+    reg              w4_rsv_any;
+    reg [TAKE_W-1:0] w4_rsv_nbits;
+    reg [WIDTH-1:0]  w4_rsv_chunks;
+
+    assign w4_move = w4_valid & ~asm_skid_valid & (~w4_rsv_any | ~rsv_skid_valid);
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            w4_valid <= 1'b0;
+        end else if (fire) begin
+            w4_valid <= 1'b1;
+        end else if (w4_move) begin
+            w4_valid <= 1'b0;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (fire) begin
+            w4_last <= w3_last;
+            w4_nre <= w3_nre;
+            w4_slots <= slot_next;
+            w4_data_slot <= data_slot_next;
+            w4_chunk <= w3_chunk;
+            w4_data <= data_window[WIDTH-1:0];
+            w4_rsv_any <= w3_rsv_any;
+            w4_rsv_nbits <= w3_rsv_nbits;
+            w4_rsv_chunks <= rsv_chunk_next;
+        end
+    end
+
+    // split over the layers, pack the reserved bits
+    reg [WIDTH-1:0] layer0_next;
+    reg [WIDTH-1:0] layer1_next;
+    reg [WIDTH-1:0] rsv_bits_next;
+    reg [16:0]      first_mask;
+    integer         part;
+
     function [WIDTH-1:0] place_chunk;
         input [WIDTH-1:0] vector;
         input [7:0]       value;
@@ -501,58 +582,38 @@ module ultx_mux #(
         end
     endfunction
 
+    reg  [WIDTH-1:0] data_chunk;
+    reg  [WIDTH-1:0] merged;
+    wire [63:0]      data_wide = w4_data;
+    integer          piece;
+
     always @(*) begin
-        for (index = 0; index < LANES; index = index + 1) begin
-            data_chunk[8*index +: 8] = chunk_at(data_window, qm, index);
-            ack_chunk[8*index +: 8] = chunk_at(ack_window, qm, index);
-            csi1_chunk[8*index +: 8] = chunk_at(csi1_window, qm, index);
-            csi2_chunk[8*index +: 8] = chunk_at(csi2_window, qm, index);
-            scrambler_chunk[8*index +: 8] = chunk_at(scrambler_wide, qm, index);
+        for (piece = 0; piece < LANES; piece = piece + 1) begin
+            data_chunk[8*piece +: 8] = chunk_at(data_wide, qm, piece);
         end
-
-        for (slot = 0; slot < LANES; slot = slot + 1) begin
-            case (w3_stream[2*slot +: 2])
-                ACK:     picked = ack_chunk;
-                CSI1:    picked = csi1_chunk;
-                CSI2:    picked = csi2_chunk;
-                default: picked = data_chunk;
-            endcase
-            slot_bits[8*slot +: 8] = (picked[8*w3_chunk[LANE_W*slot +: LANE_W] +: 8] ^ scrambler_chunk[8*slot +: 8]) & {8{w3_slot_valid[slot]}};
-            rsv_chunk[8*slot +: 8] = scrambler_chunk[8*w3_rsv_source[LANE_W*slot +: LANE_W] +: 8] & {8{w3_rsv_slot_valid[slot]}};
+        for (piece = 0; piece < LANES; piece = piece + 1) begin
+            merged[8*piece +: 8] = w4_slots[8*piece +: 8] ^ (data_chunk[8*w4_chunk[LANE_W*piece +: LANE_W] +: 8] & {8{w4_data_slot[piece]}});
         end
+    end
 
+    always @(*) begin
         layer0_next = {WIDTH{1'b0}};
         layer1_next = {WIDTH{1'b0}};
         rsv_bits_next = {WIDTH{1'b0}};
-        for (slot = 0; slot < LANES; slot = slot + 1) begin
+        for (part = 0; part < LANES; part = part + 1) begin
             if (two_layers) begin
-                if (slot % 2 == 0) begin
-                    layer0_next = place_chunk(layer0_next, slot_bits[8*slot +: 8], qm, slot / 2);
+                if (part % 2 == 0) begin
+                    layer0_next = place_chunk(layer0_next, merged[8*part +: 8], qm, part / 2);
                 end else begin
-                    layer1_next = place_chunk(layer1_next, slot_bits[8*slot +: 8], qm, slot / 2);
+                    layer1_next = place_chunk(layer1_next, merged[8*part +: 8], qm, part / 2);
                 end
             end else begin
-                layer0_next = place_chunk(layer0_next, slot_bits[8*slot +: 8], qm, slot);
+                layer0_next = place_chunk(layer0_next, merged[8*part +: 8], qm, part);
             end
-            rsv_bits_next = place_chunk(rsv_bits_next, rsv_chunk[8*slot +: 8], qm, slot);
+            rsv_bits_next = place_chunk(rsv_bits_next, w4_rsv_chunks[8*part +: 8], qm, part);
         end
-
         first_mask = (17'd1 << ({1'b0, qm} << two_layers)) - 17'd1;
     end
-
-    // every stream must hold this window's bits
-    wire streams_ok = (ack_count >= w3_need_ack)
-                    & (csi1_count >= w3_need_csi1)
-                    & (csi2_count >= w3_need_csi2)
-                    & (data_count >= w3_need_data);
-
-    assign fire = w3_valid & streams_ok & ~asm_skid_valid & (~w3_rsv_any | ~rsv_skid_valid);
-    assign move = ~w3_valid | fire;
-
-    assign ack_take = fire ? w3_need_ack : {TAKE_W{1'b0}};
-    assign csi1_take = fire ? w3_need_csi1 : {TAKE_W{1'b0}};
-    assign csi2_take = fire ? w3_need_csi2 : {TAKE_W{1'b0}};
-    assign data_take = fire ? w3_need_data : {TAKE_W{1'b0}};
 
     // assembly output with a skid register, so asm_ready only loads registers
     reg [3:0]       skid_nre;
@@ -568,16 +629,16 @@ module ultx_mux #(
             asm_nre <= 4'd0;
             asm_last <= 1'b0;
         end else if (asm_load) begin
-            asm_valid <= asm_skid_valid | fire;
+            asm_valid <= asm_skid_valid | w4_move;
             asm_skid_valid <= 1'b0;
             if (asm_skid_valid) begin
                 asm_nre <= skid_nre;
                 asm_last <= skid_last;
-            end else if (fire) begin
-                asm_nre <= w3_nre;
-                asm_last <= w3_last;
+            end else if (w4_move) begin
+                asm_nre <= w4_nre;
+                asm_last <= w4_last;
             end
-        end else if (fire) begin
+        end else if (w4_move) begin
             asm_skid_valid <= 1'b1;
         end
     end
@@ -587,23 +648,23 @@ module ultx_mux #(
             if (asm_skid_valid) begin
                 asm_layer0 <= skid_layer0;
                 asm_layer1 <= skid_layer1;
-            end else if (fire) begin
+            end else if (w4_move) begin
                 asm_layer0 <= layer0_next;
                 asm_layer1 <= layer1_next;
             end
         end
-        if (~asm_load & fire) begin
-            skid_nre <= w3_nre;
+        if (~asm_load & w4_move) begin
+            skid_nre <= w4_nre;
             skid_layer0 <= layer0_next;
             skid_layer1 <= layer1_next;
-            skid_last <= w3_last;
+            skid_last <= w4_last;
         end
     end
 
     // reserved-RE bits to the store, same scheme
     reg [TAKE_W-1:0] skid_rsv_nbits;
     reg [WIDTH-1:0]  skid_rsv_bits;
-    wire             rsv_push = fire & w3_rsv_any;
+    wire             rsv_push = w4_move & w4_rsv_any;
     wire             rsv_load = ~rsv_valid | rsv_ready;
 
     always @(posedge gated_clk) begin
@@ -617,7 +678,7 @@ module ultx_mux #(
             if (rsv_skid_valid) begin
                 rsv_nbits <= skid_rsv_nbits;
             end else if (rsv_push) begin
-                rsv_nbits <= w3_rsv_nbits;
+                rsv_nbits <= w4_rsv_nbits;
             end
         end else if (rsv_push) begin
             rsv_skid_valid <= 1'b1;
@@ -633,7 +694,7 @@ module ultx_mux #(
             end
         end
         if (~rsv_load & rsv_push) begin
-            skid_rsv_nbits <= w3_rsv_nbits;
+            skid_rsv_nbits <= w4_rsv_nbits;
             skid_rsv_bits <= rsv_bits_next;
         end
     end
@@ -672,7 +733,7 @@ module ultx_mux #(
     end
 
     // slot end
-    wire slot_end = slot_active & plan_finished & ~running & ~rsv_valid & ~rsv_skid_valid;
+    wire slot_end = slot_active & plan_finished & ~running & ~w4_valid & ~rsv_valid & ~rsv_skid_valid;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin

@@ -28,26 +28,23 @@ module ultx_mux_plan (
     output reg  [11:0] csi2_step
 );
 
-    localparam IDLE      = 4'd0;
-    localparam SYMBOL    = 4'd1;
-    localparam ACK       = 4'd2;
-    localparam CSI1_SIZE = 4'd3;
-    localparam CSI1      = 4'd4;
-    localparam CSI2_SIZE = 4'd5;
-    localparam CSI2      = 4'd6;
-    localparam DIVIDE    = 4'd7;
-    localparam READY     = 4'd8;
+    localparam IDLE    = 3'd0;
+    localparam SYMBOL  = 3'd1;
+    localparam COMPARE = 3'd2;
+    localparam STEP    = 3'd3;
+    localparam SIZE    = 3'd4;
+    localparam DIVIDE  = 3'd5;
+    localparam READY   = 3'd6;
 
-    reg [3:0]  state;
-    reg [3:0]  resume;
-    reg [1:0]  target;
+    reg [2:0]  state;
+    reg [1:0]  part;
     reg [3:0]  index;
     reg        seen_dmrs;
     reg [11:0] full;
     reg [11:0] dmrs_positions;
-    reg [15:0] left_ack;
-    reg [15:0] left_csi1;
-    reg [15:0] left_csi2;
+    reg [13:0] left_ack;
+    reg [13:0] left_csi1;
+    reg [13:0] left_csi2;
     reg [11:0] span;
     reg [11:0] dividend;
     reg [11:0] divisor;
@@ -74,10 +71,38 @@ module ultx_mux_plan (
         end
     end
 
-    // shared step rule: all REs, none, or a division
-    wire [15:0] step_left = (state == CSI1) ? left_csi1 : left_csi2;
-    wire        step_none = (step_left == 16'd0) | (span == 12'd0);
-    wire        step_all = step_left >= {4'd0, span};
+    // one placement step: all REs of the span, none, or a division
+    reg  [13:0] left;
+    reg  [11:0] taken;
+
+    always @(*) begin
+        case (part)
+            2'd0:    left = left_ack;
+            2'd1:    left = left_csi1;
+            default: left = left_csi2;
+        endcase
+        case (part)
+            2'd0:    taken = ack_count;
+            default: taken = csi1_count;
+        endcase
+    end
+
+    // the comparison is registered, so the step itself is one cycle later
+    reg         step_active;
+    reg         step_all;
+
+    reg  [13:0] left_less_span;
+
+    always @(posedge clk) begin
+        step_active <= (left != 14'd0) & (span != 12'd0) & ((part != 2'd0) | seen_dmrs);
+        step_all <= left >= {2'd0, span};
+        left_less_span <= left - {2'd0, span};
+    end
+
+    wire        step_divide = step_active & ~step_all;
+    wire [11:0] step_count = ~step_active ? 12'd0 : step_all ? span : left[11:0];
+    wire [13:0] left_next = ~step_active ? left : step_all ? left_less_span : 14'd0;
+    wire [11:0] span_next = ((part == 2'd1) & ~coded ? full : span) - taken;
 
     // one quotient bit a cycle
     wire [12:0] partial = {remainder, dividend[11]};
@@ -104,43 +129,26 @@ module ultx_mux_plan (
                         valid <= 1'b1;
                         state <= READY;
                     end else if (!dmrs_mask[index]) begin
-                        state <= ACK;
+                        state <= COMPARE;
                     end
                 end
-                ACK: begin
-                    if (seen_dmrs && (left_ack != 16'd0) && (left_ack < {4'd0, full})) begin
-                        state <= DIVIDE;
-                    end else begin
-                        state <= CSI1_SIZE;
-                    end
+                COMPARE: begin
+                    state <= STEP;
                 end
-                CSI1_SIZE: begin
-                    state <= CSI1;
+                STEP: begin
+                    state <= step_divide ? DIVIDE : SIZE;
                 end
-                CSI1: begin
-                    if (!step_none && !step_all) begin
-                        state <= DIVIDE;
-                    end else begin
-                        state <= CSI2_SIZE;
-                    end
-                end
-                CSI2_SIZE: begin
-                    state <= CSI2;
-                end
-                CSI2: begin
-                    if (!step_none && !step_all) begin
-                        state <= DIVIDE;
-                    end else begin
+                SIZE: begin
+                    if (part == 2'd2) begin
                         valid <= 1'b1;
                         state <= READY;
+                    end else begin
+                        state <= COMPARE;
                     end
                 end
                 DIVIDE: begin
                     if (bit_count == 4'd11) begin
-                        state <= resume;
-                        if (resume == READY) begin
-                            valid <= 1'b1;
-                        end
+                        state <= SIZE;
                     end
                 end
                 READY: begin
@@ -156,83 +164,61 @@ module ultx_mux_plan (
         end
     end
 
-    // symbol walk and the slot's counts
+    // symbol walk, counts and steps
     always @(posedge clk) begin
         if (start) begin
             index <= 4'd0;
             seen_dmrs <= 1'b0;
             full <= prb_times_12;
             dmrs_positions <= dmrs_free;
-            left_ack <= (ack_mode != 2'd0) ? q_ack : 16'd0;
-            left_csi1 <= q_csi1;
-            left_csi2 <= q_csi2;
+            left_ack <= (ack_mode != 2'd0) ? q_ack[13:0] : 14'd0;
+            left_csi1 <= q_csi1[13:0];
+            left_csi2 <= q_csi2[13:0];
         end else begin
             case (state)
                 SYMBOL: begin
-                    if (index < symbols) begin
-                        sym <= index;
-                        if (dmrs_mask[index]) begin
-                            seen_dmrs <= 1'b1;
-                            positions <= dmrs_positions;
-                            ack_count <= 12'd0;
-                            ack_step <= 12'd1;
-                            csi1_count <= 12'd0;
-                            csi1_step <= 12'd1;
-                            csi2_count <= 12'd0;
-                            csi2_step <= 12'd1;
-                            if (dmrs_positions == 12'd0) begin
-                                index <= index + 4'd1;
-                            end
-                        end else begin
-                            positions <= full;
-                        end
-                    end
-                end
-                ACK: begin
+                    sym <= index;
+                    span <= full;
+                    part <= 2'd0;
+                    ack_count <= 12'd0;
                     ack_step <= 12'd1;
-                    if (!seen_dmrs || (left_ack == 16'd0)) begin
-                        ack_count <= 12'd0;
-                    end else if (left_ack >= {4'd0, full}) begin
-                        ack_count <= full;
-                        left_ack <= left_ack - {4'd0, full};
-                    end else begin
-                        ack_count <= left_ack[11:0];
-                        left_ack <= 16'd0;
-                    end
-                end
-                CSI1_SIZE: begin
-                    span <= full - ack_count;
-                end
-                CSI1: begin
+                    csi1_count <= 12'd0;
                     csi1_step <= 12'd1;
-                    if (step_none) begin
-                        csi1_count <= 12'd0;
-                    end else if (step_all) begin
-                        csi1_count <= span;
-                        left_csi1 <= left_csi1 - {4'd0, span};
-                    end else begin
-                        csi1_count <= left_csi1[11:0];
-                        left_csi1 <= 16'd0;
-                    end
-                end
-                CSI2_SIZE: begin
-                    span <= full - csi1_count - (coded ? ack_count : 12'd0);
-                end
-                CSI2: begin
+                    csi2_count <= 12'd0;
                     csi2_step <= 12'd1;
-                    if (step_none) begin
-                        csi2_count <= 12'd0;
-                    end else if (step_all) begin
-                        csi2_count <= span;
-                        left_csi2 <= left_csi2 - {4'd0, span};
+                    if (dmrs_mask[index]) begin
+                        seen_dmrs <= 1'b1;
+                        positions <= dmrs_positions;
+                        if (dmrs_positions == 12'd0) begin
+                            index <= index + 4'd1;
+                        end
                     end else begin
-                        csi2_count <= left_csi2[11:0];
-                        left_csi2 <= 16'd0;
+                        positions <= full;
                     end
+                end
+                STEP: begin
+                    case (part)
+                        2'd0: begin
+                            ack_count <= step_count;
+                            left_ack <= left_next;
+                        end
+                        2'd1: begin
+                            csi1_count <= step_count;
+                            left_csi1 <= left_next;
+                        end
+                        default: begin
+                            csi2_count <= step_count;
+                            left_csi2 <= left_next;
+                        end
+                    endcase
+                end
+                SIZE: begin
+                    span <= span_next;
+                    part <= part + 2'd1;
                 end
                 DIVIDE: begin
                     if (bit_count == 4'd11) begin
-                        case (target)
+                        case (part)
                             2'd0: ack_step <= quotient;
                             2'd1: csi1_step <= quotient;
                             default: csi2_step <= quotient;
@@ -252,20 +238,11 @@ module ultx_mux_plan (
 
     // divider set-up and iterations
     always @(posedge clk) begin
-        if ((state == ACK) && seen_dmrs && (left_ack != 16'd0) && (left_ack < {4'd0, full})) begin
-            dividend <= full;
-            divisor <= left_ack[11:0];
-            remainder <= 12'd0;
-            bit_count <= 4'd0;
-            target <= 2'd0;
-            resume <= CSI1_SIZE;
-        end else if (((state == CSI1) || (state == CSI2)) && !step_none && !step_all) begin
+        if ((state == STEP) && step_divide) begin
             dividend <= span;
-            divisor <= step_left[11:0];
+            divisor <= left[11:0];
             remainder <= 12'd0;
             bit_count <= 4'd0;
-            target <= (state == CSI1) ? 2'd1 : 2'd2;
-            resume <= (state == CSI1) ? CSI2_SIZE : READY;
         end else if (state == DIVIDE) begin
             dividend <= quotient;
             remainder <= fits ? reduced[11:0] : partial[11:0];

@@ -36,18 +36,21 @@ module ultx_mux_select #(
     integer            lane;
     integer            other;
     integer            value;
+    integer            spot;
 
     // pattern and wrap table for short steps
     always @(*) begin
         pattern_next = {{(LANES-1){1'b0}}, 1'b1};
         wrap_next = {(3*LANES+3){1'b0}};
         for (value = 1; value <= LANES; value = value + 1) begin
-            if (load_step == value) begin
-                for (lane = 0; lane < LANES; lane = lane + 1) begin
-                    pattern_next[lane] = (lane % value) == 0;
+            for (spot = 0; spot <= LANES; spot = spot + 1) begin
+                if (load_step == value) begin
+                    wrap_next[3*spot +: 3] = (value - (spot % value)) % value;
                 end
-                for (lane = 1; lane <= LANES; lane = lane + 1) begin
-                    wrap_next[3*lane +: 3] = (value - (lane % value)) % value;
+            end
+            for (spot = 0; spot < LANES; spot = spot + 1) begin
+                if (load_step == value) begin
+                    pattern_next[spot] = (spot % value) == 0;
                 end
             end
         end
@@ -97,7 +100,9 @@ module ultx_mux_select #(
         end
     end
 
-    // state after this window
+    // state after this window; gap + step does not wait for the count
+    wire [11:0] gap_step = gap + step;
+
     always @(*) begin
         overshoot = avail_count - gap[3:0];
         if (gap >= {8'd0, avail_count}) begin
@@ -105,7 +110,7 @@ module ultx_mux_select #(
         end else if (short_step) begin
             gap_next = {9'd0, wrap[3*overshoot +: 3]};
         end else begin
-            gap_next = gap + step - {8'd0, avail_count};
+            gap_next = gap_step - {8'd0, avail_count};
         end
         if ({8'd0, cand_count} >= left) begin
             left_next = 12'd0;

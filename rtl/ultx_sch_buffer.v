@@ -1,8 +1,8 @@
-// Shared-channel buffer: LDPC stream in, bit window out to the multiplexer.
+// Shared-channel buffer between the LDPC stream and the multiplexer.
 // Beats pair up into 128-bit words, even words in SCH0 and odd words in SCH1,
 // circular over 512 words. The read registers of the two wrappers form a
-// 256-bit ring that the window slides over, and a half of it is read again as
-// soon as the window has left it. Words past an early sch_tlast read as zero.
+// 256-bit ring that the window slides over, and a half is read again as soon as
+// the window has left it, with zeros in place of words past an early sch_tlast.
 module ultx_sch_buffer #(
     parameter LANES = 4
 ) (
@@ -48,10 +48,10 @@ module ultx_sch_buffer #(
     reg         beat_last;
     reg         odd_beat;
     reg  [63:0] low_half;
-    reg  [13:0] written;
+    reg  [9:0]  written;
     reg         ended;
 
-    reg  [13:0] requested;
+    reg  [9:0]  requested;
     reg  [1:0]  half_even;
     reg  [1:0]  half_odd;
     reg  [7:0]  pointer;
@@ -74,12 +74,16 @@ module ultx_sch_buffer #(
     // read side
     wire        next_odd = requested[0];
     wire [1:0]  next_state = next_odd ? half_odd : half_even;
-    wire        word_ready = requested < written;
+    // zero halves past an early end may take requested beyond written, which
+    // shows as a negative occupancy
+    reg  [9:0]  occupancy;
+    wire        word_ready = (occupancy != 10'd0) & ~occupancy[9];
     wire        can_request = (settle == 2'd0) & (next_state == EMPTY);
     wire        write_odd = written[0];
     wire        read_request = can_request & word_ready & ~(word_write & (write_odd == next_odd));
-    wire        zero_request = can_request & ~word_ready & ended;
-    wire [13:0] occupancy = written - requested;
+
+    // a zero half must not overtake a read still on its way
+    wire        zero_request = can_request & ~word_ready & ended & (half_even != PENDING) & (half_odd != PENDING);
 
     wire        discard_end = beat_use & (state == DISCARD) & beat_last;
     wire        busy = (state != IDLE) | sch_tready | (settle != 2'd0)
@@ -114,7 +118,7 @@ module ultx_sch_buffer #(
     // the beat after sch_tlast may already be in flight, so ready falls for the
     // whole next slot until its grant arrives
     wire tready_next = rst_n & ((state == FILL) | (state == DISCARD))
-                     & ~(beat_valid & beat_last) & (occupancy < 14'd508);
+                     & ~(beat_valid & beat_last) & (occupancy[9] | (occupancy < 10'd508));
 
     always @(posedge gated_clk or negedge port_rst_n) begin
         if (!port_rst_n) begin
@@ -173,18 +177,29 @@ module ultx_sch_buffer #(
         end
     end
 
+    // words written and not yet requested
+    always @(posedge gated_clk) begin
+        if (!rst_n | grant_accept) begin
+            occupancy <= 10'd0;
+        end else if (word_write & ~(read_request | zero_request)) begin
+            occupancy <= occupancy + 10'd1;
+        end else if (~word_write & (read_request | zero_request)) begin
+            occupancy <= occupancy - 10'd1;
+        end
+    end
+
     // word assembly and writes
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             odd_beat <= 1'b0;
-            written <= 14'd0;
+            written <= 10'd0;
         end else if (grant_accept) begin
             odd_beat <= 1'b0;
-            written <= 14'd0;
+            written <= 10'd0;
         end else if (beat_keep) begin
             odd_beat <= ~odd_beat & ~word_write;
             if (word_write) begin
-                written <= written + 14'd1;
+                written <= written + 10'd1;
             end
         end
     end
@@ -230,13 +245,13 @@ module ultx_sch_buffer #(
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            requested <= 14'd0;
+            requested <= 10'd0;
             half_even <= EMPTY;
             half_odd <= EMPTY;
             pointer <= 8'd0;
             settle <= 2'd0;
         end else if (grant_accept) begin
-            requested <= 14'd0;
+            requested <= 10'd0;
             half_even <= EMPTY;
             half_odd <= EMPTY;
             pointer <= 8'd0;
@@ -246,7 +261,7 @@ module ultx_sch_buffer #(
                 settle <= settle - 2'd1;
             end
             if (read_request | zero_request) begin
-                requested <= requested + 14'd1;
+                requested <= requested + 10'd1;
             end
             pointer <= pointer_next;
 
@@ -272,31 +287,63 @@ module ultx_sch_buffer #(
     wire         current_odd = pointer[7];
     wire [1:0]   current_state = current_odd ? half_odd : half_even;
     wire [1:0]   following_state = current_odd ? half_even : half_odd;
-    wire         current_ready = current_state[1];
-    wire         following_ready = following_state[1];
     wire [7:0]   current_bits = 8'd128 - {1'b0, pointer[6:0]};
     wire [255:0] ring = {odd_rdata, even_rdata};
-    wire [511:0] ring_twice = {ring, ring};
-    wire [WIDTH-1:0] window_raw = ring_twice[{pointer[7:1], 1'b0} +: WIDTH];
 
-    reg [WIDTH-1:0] window_zero;
-    integer         position;
+    // rotate by the pointer, largest stage first so the later stages stay
+    // narrow; the pointer is always even
+    reg  [255:0] rotated;
+    reg  [255:0] previous;
+    integer      stage;
+    integer      position;
 
     always @(*) begin
-        for (position = 0; position < WIDTH; position = position + 1) begin
-            if (position < current_bits) begin
-                window_zero[position] = current_state == ZERO;
-            end else begin
-                window_zero[position] = following_state == ZERO;
+        rotated = ring;
+        for (stage = 7; stage >= 1; stage = stage - 1) begin
+            previous = rotated;
+            for (position = 0; position < 256; position = position + 1) begin
+                if (pointer[stage]) begin
+                    rotated[position] = previous[(position + (1 << stage)) % 256];
+                end
             end
         end
     end
 
-    wire [6:0] window_count = ~current_ready ? 7'd0
-                            : ((current_bits >= WIDTH) | following_ready) ? WIDTH
-                            : current_bits[6:0];
+    wire [WIDTH-1:0] window_raw = rotated[WIDTH-1:0];
+
+    reg [WIDTH-1:0] window_zero;
+    integer         index;
+
+    always @(*) begin
+        for (index = 0; index < WIDTH; index = index + 1) begin
+            if (index < current_bits) begin
+                window_zero[index] = current_state == ZERO;
+            end else begin
+                window_zero[index] = following_state == ZERO;
+            end
+        end
+    end
 
     assign data_window = window_raw & ~window_zero;
+
+    // bits ready ahead of the pointer, kept as a register so that the
+    // multiplexer's decision does not wait for the window logic
+    reg  [8:0] available;
+    reg  [6:0] window_count;
+    wire       even_arrives = (even_rvalid & (half_even == PENDING)) | (zero_request & ~next_odd);
+    wire       odd_arrives = (odd_rvalid & (half_odd == PENDING)) | (zero_request & next_odd);
+    wire [8:0] available_next = available - {{(3-LANES/8){1'b0}}, data_take} + {even_arrives & odd_arrives, even_arrives ^ odd_arrives, 7'd0};
+
+    always @(posedge gated_clk) begin
+        if (!rst_n | grant_accept) begin
+            available <= 9'd0;
+            window_count <= 7'd0;
+        end else begin
+            available <= available_next;
+            window_count <= (available_next >= WIDTH) ? WIDTH : available_next[6:0];
+        end
+    end
+
     assign data_count = window_count;
 
 endmodule

@@ -29,20 +29,36 @@ module ultx_scrambler #(
     assign x1_run[30:0] = x1;
     assign x2_run[30:0] = x2;
 
-    genvar position;
+    genvar next;
     generate
-        for (position = 31; position <= 30 + WIDTH; position = position + 1) begin : extend
-            assign x1_run[position] = x1_run[position-28] ^ x1_run[position-31];
-            assign x2_run[position] = x2_run[position-28] ^ x2_run[position-29] ^ x2_run[position-30] ^ x2_run[position-31];
+        for (next = 31; next <= 30 + WIDTH; next = next + 1) begin : extend
+            assign x1_run[next] = x1_run[next-28] ^ x1_run[next-31];
+            assign x2_run[next] = x2_run[next-28] ^ x2_run[next-29] ^ x2_run[next-30] ^ x2_run[next-31];
         end
     endgenerate
 
     assign bits = x1_run[WIDTH-1:0] ^ x2_run[WIDTH-1:0];
 
-    // step amounts are always even, so bit 0 of the shift is dropped
-    wire [6:0]        shift = {step_bits[6:1], 1'b0};
-    wire [30+WIDTH:0] x1_moved = x1_run >> shift;
-    wire [30+WIDTH:0] x2_moved = x2_run >> shift;
+    // move on by the step, largest stage first so the later stages stay
+    // narrow; step amounts are always even, and the offset runs at full width
+    wire [6:0]        amount = (offset_left != 7'd0) ? WIDTH : step_bits;
+    reg  [30+WIDTH:0] x1_moved;
+    reg  [30+WIDTH:0] x2_moved;
+    integer           stage;
+    integer           position;
+
+    always @(*) begin
+        x1_moved = x1_run;
+        x2_moved = x2_run;
+        for (stage = 6; stage >= 1; stage = stage - 1) begin
+            for (position = 0; position <= 30 + WIDTH; position = position + 1) begin
+                if (amount[stage] && (position + (1 << stage) <= 30 + WIDTH)) begin
+                    x1_moved[position] = x1_moved[(position + (1 << stage)) % (31 + WIDTH)];
+                    x2_moved[position] = x2_moved[(position + (1 << stage)) % (31 + WIDTH)];
+                end
+            end
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -61,10 +77,7 @@ module ultx_scrambler #(
         if (start) begin
             x1 <= 31'd1;
             x2 <= c_init;
-        end else if (offset_left != 7'd0) begin
-            x1 <= x1_run[WIDTH +: 31];
-            x2 <= x2_run[WIDTH +: 31];
-        end else if (step) begin
+        end else if ((offset_left != 7'd0) | step) begin
             x1 <= x1_moved[30:0];
             x2 <= x2_moved[30:0];
         end

@@ -11,6 +11,7 @@ bit in every case, which must make every case fail.
 """
 
 import argparse
+import concurrent.futures
 import os
 import random
 import shutil
@@ -109,7 +110,7 @@ class SlotCase:
         self.layout = self.slot.layout
         self.gap = gap
 
-    def config(self, bases):
+    def config(self, bases, first_beat):
         g = self.slot.grant
         c_init = g["n_rnti"] * (1 << 15) + g["n_id"]
         sizes = self.layout.sizes
@@ -117,7 +118,7 @@ class SlotCase:
             g["prb_count"], g["symbols"], g["qm"], int(g["layers"] == 2), int(g["dmrs_type"] == 2),
             g["cdm_groups"], g["dmrs_mask"], c_init, g["ack_mode"], g["q_ack"], g["q_csi1"],
             g["q_csi2"], self.layout.g_sch, bases["ack"], bases["csi1"], bases["csi2"],
-            sizes["ack"], sizes["csi1"], sizes["csi2"], self.gap,
+            sizes["ack"], sizes["csi1"], sizes["csi2"], self.gap, first_beat,
         ]
 
     # expected results
@@ -152,13 +153,15 @@ class SlotCase:
 
 class Case:
     def __init__(self, name, slots, lanes=4, asm_ready=100, rsv_ready=100, stall=0, tvalid=100,
-                 seed=1, cycle_limit=None):
+                 seed=1, cycle_limit=None, reset_at=None):
         self.name = name
         self.slots = slots
         self.lanes = lanes
         self.knobs = {"asm_ready": asm_ready, "rsv_ready": rsv_ready, "stall": stall, "tvalid": tvalid,
                       "seed": seed}
         self.cycle_limit = cycle_limit
+        if reset_at is not None:
+            self.knobs["reset_at"] = reset_at
 
 
 def write_inputs(case, directory):
@@ -170,9 +173,11 @@ def write_inputs(case, directory):
         for name in streams:
             bases[name] = len(streams[name])
             streams[name].extend(words_of(slot.coded[name]) + [0, 0])
-        fields = slot.config(bases)
+        fields = slot.config(bases, len(beats))
         config.extend(fields + [0] * (SLOT_FIELDS - len(fields)))
         beats.extend(slot.beats)
+    config.extend([0] * (1 + SLOT_FIELDS * (len(case.slots) + 1) - len(config)))
+    config[1 + SLOT_FIELDS * len(case.slots) + 20] = sum(len(slot.beats) for slot in case.slots)
     config.extend([0] * (1000 - len(config)))
     config.append(len(beats))
     with open(os.path.join(directory, "config.hex"), "w") as handle:
@@ -316,17 +321,23 @@ def run_case(case, image, corrupt=False, keep=False):
     # split the output at every mux_done
     groups = []
     current = []
+    checked = list(case.slots)
     for fields in lines:
-        if fields[0] == "D":
+        if fields[0] == "Z":
+            checked.pop(int(fields[2]) - (len(case.slots) - len(checked)))
+            current = []
+        elif fields[0] == "D":
             current.append(fields)
             groups.append(current)
             current = []
         elif fields[0] != "B":
             current.append(fields)
-    if len(groups) != len(case.slots):
-        problems.append("%d of %d slots finished" % (len(groups), len(case.slots)))
+    if "reset_at" in case.knobs and len(checked) == len(case.slots):
+        problems.append("the reset did not fall inside a slot")
+    if len(groups) != len(checked):
+        problems.append("%d of %d slots finished" % (len(groups), len(checked)))
     figures = []
-    for index, (slot, group) in enumerate(zip(case.slots, groups)):
+    for index, (slot, group) in enumerate(zip(checked, groups)):
         found, intervals = check_slot(slot, group, case.lanes, corrupt)
         problems += ["slot %d: %s" % (index, text) for text in found]
         figures.append(intervals)
@@ -422,6 +433,12 @@ def directed_cases():
     follow = SlotCase(grant(2, 5, 2, 1, 0b1), seed=503)
     cases.append(Case("sch_stream_long_then_next_slot", [long, follow], tvalid=80))
 
+    # core reset in the middle of a slot, then the next slot from a clean start
+    aborted = SlotCase(grant(8, 14, 4, 2, mask_2_11, ack_mode="reserved", q_ack=30, q_csi1=60, q_csi2=80),
+                       seed=701)
+    after = SlotCase(grant(5, 12, 6, 1, 0b100, ack_mode="coded", q_ack=40, q_csi1=50), seed=702)
+    cases.append(Case("reset_in_mid_slot", [aborted, after], reset_at=400, tvalid=90, asm_ready=80))
+
     # 273-PRB two-layer 256QAM symbol: DMRS symbol 0 has no data, symbol 1 is measured
     big = SlotCase(grant(273, 2, 8, 2, 0b1, ack_mode="coded", q_ack=300, q_csi1=300, q_csi2=600), seed=600,
                    gap=2)
@@ -460,8 +477,11 @@ def main():
 
     passed = 0
     failed = 0
-    for case in cases:
-        problems = run_case(case, images[case.lanes], arguments.corrupt, arguments.keep)
+    workers = max(1, min(8, (os.cpu_count() or 2) - 1))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        results = list(pool.map(lambda case: run_case(case, images[case.lanes], arguments.corrupt, arguments.keep),
+                                cases))
+    for case, problems in zip(cases, results):
         if problems:
             failed += 1
             print("FAIL %s" % case.name)

@@ -31,6 +31,9 @@ module tb_mux;
     integer    sch_beats_total;
     integer    gap;
     integer    mux_start;
+    integer    reset_at;
+    integer    reset_length;
+    reg        reset_now = 1'b0;
 
     // slot parameters
     reg [8:0]  cfg_prb_count;
@@ -191,7 +194,9 @@ module tb_mux;
 
     // shared-channel source: every slot's beats back to back
     always @(posedge clk) begin
-        if (rst_n && (!sch_tvalid || sch_tready)) begin
+        if (reset_now) begin
+            sch_tvalid <= 1'b0;
+        end else if (rst_n && (!sch_tvalid || sch_tready)) begin
             if (sch_tvalid) begin
                 sch_beat = sch_beat + 1;
             end
@@ -259,6 +264,20 @@ module tb_mux;
         mux_sym_last <= stat_mux_sym;
     end
 
+    // a reset alone in mid-traffic: the stream port closes at once
+    always @(negedge port_rst_n) begin
+        #0.05;
+        if (sch_tready) begin
+            $fdisplay(out_file, "X %0d sch_tready high after port reset", cycle);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!port_rst_n && (sch_tvalid && sch_tready)) begin
+            $fdisplay(out_file, "X %0d beat accepted in reset", cycle);
+        end
+    end
+
     task load_slot;
         input integer index;
         integer base;
@@ -301,6 +320,8 @@ module tb_mux;
         if (!$value$plusargs("tvalid=%d", tvalid_percent)) tvalid_percent = 100;
         if (!$value$plusargs("timeout=%d", timeout)) timeout = 400000;
         if (!$value$plusargs("seed=%d", rng)) rng = 1;
+        if (!$value$plusargs("reset_at=%d", reset_at)) reset_at = -1;
+        if (!$value$plusargs("reset_length=%d", reset_length)) reset_length = 22;
         slots = config_words[0];
         sch_beats_total = config_words[1000];
         sch_beat = 0;
@@ -315,6 +336,13 @@ module tb_mux;
         port_rst_n <= 1'b1;
         repeat (3) @(posedge clk);
 
+        // no control output may be unknown once reset is over
+        if (^{mux_done, ack_take, csi1_take, csi2_take, data_take, rsv_valid, rsv_nbits, asm_valid, asm_sym,
+              asm_nre, asm_last, rsv_sym_valid, rsv_sym, rsv_count, rsv_step, rsv_first_bits, stat_mux_sym,
+              sch_tready, sch_err, data_count} === 1'bx) begin
+            $fdisplay(out_file, "X %0d control output unknown after reset", cycle);
+        end
+
         for (slot_index = 0; slot_index < slots; slot_index = slot_index + 1) begin
             load_slot(slot_index);
             grant_accept <= 1'b1;
@@ -326,17 +354,32 @@ module tb_mux;
             @(posedge clk);
             slot_start <= 1'b0;
             stream_restart <= 1'b0;
-            while (!mux_done && (cycle < timeout)) begin
+            while (!mux_done && (cycle < timeout) && (cycle != reset_at)) begin
                 @(posedge clk);
             end
-            if (cycle >= timeout) begin
+            if (cycle == reset_at) begin
+                // drop the rest of this slot; the next slot's beats follow
+                reset_now = 1'b1;
+                #0.2;
+                rst_n = 1'b0;
+                port_rst_n = 1'b0;
+                sch_beat = config_words[1 + (slot_index + 1) * SLOT_FIELDS + 20];
+                repeat (reset_length) @(posedge clk);
+                #0.2;
+                rst_n = 1'b1;
+                port_rst_n = 1'b1;
+                reset_now = 1'b0;
+                $fdisplay(out_file, "Z %0d %0d", cycle, slot_index);
+            end else if (cycle >= timeout) begin
                 $fdisplay(out_file, "T %0d timeout in slot %0d", cycle, slot_index);
                 $fclose(out_file);
                 $finish;
             end
-            $fdisplay(out_file, "F %h", rsv_first_bits);
-            $fdisplay(out_file, "P %0d %0d %0d", ack_position, csi1_position, csi2_position);
-            $fdisplay(out_file, "D %0d %0d", cycle, slot_index);
+            if (mux_done) begin
+                $fdisplay(out_file, "F %h", rsv_first_bits);
+                $fdisplay(out_file, "P %0d %0d %0d", ack_position, csi1_position, csi2_position);
+                $fdisplay(out_file, "D %0d %0d", cycle, slot_index);
+            end
             repeat (2) @(posedge clk);
         end
         repeat (20) @(posedge clk);
