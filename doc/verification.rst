@@ -70,8 +70,9 @@ high
 last one cycle
 final ``stat_err``, ``stat_slot`` and slot   end of each case
 count equal ``expect.hex``
-``stat_busy`` low and ``stat_irq`` as        end of each case
-enabled
+``stat_busy`` high at some time while a     during and at the end of each case
+case's slots run, low at its end, and
+``stat_irq`` as enabled
 ============================================ ===================================================
 
 Runs
@@ -247,8 +248,10 @@ Not covered
   output domain sends the aborted beat. Only the beat itself is checked.
 * The symbol and layer bits of an aborted beat's ``tuser`` are not
   checked.
-* ``stat_irq`` and ``stat_busy`` are checked only at the end of a case,
-  and the time of ``stat_slot_done`` against the beats is not checked.
+* ``stat_irq`` is checked only at the end of a case, and ``stat_busy``
+  only at the end and for having risen. The time of ``stat_slot_done``
+  against the beats, and ``stat_slot`` at each pulse but the last, are
+  not checked.
 * A sequence load that arrives while a UCI job runs is not exercised,
   because a case cannot hold the sequence in a raw packet without
   committing it.

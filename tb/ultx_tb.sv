@@ -147,6 +147,7 @@ module ultx_tb;
     integer      sch_gap = 0;
     integer      slot_done_count = 0;
     logic        slot_done_before = 1'b0;
+    logic        busy_seen = 1'b0;
     logic        ack_merged_before = 1'b0;
     integer      mux_pulses = 0;
     integer      mux_width = 0;
@@ -363,6 +364,7 @@ module ultx_tb;
 
             // status pulses, counted only out of reset
             if (core_rst_n && out_rst_n) begin
+                busy_seen = busy_seen || stat_busy;
                 if (stat_slot_done) begin
                     if (slot_done_before) begin
                         fail("stat_slot_done high for two cycles");
@@ -662,6 +664,7 @@ module ultx_tb;
         sch_index = 0;
         sch_gap = 0;
         slot_done_count = 0;
+        busy_seen = 1'b0;
         mux_pulses = 0;
         mux_low = 0;
         mux_rise_cycle = -1;
@@ -756,6 +759,9 @@ module ultx_tb;
         end
         if (stat_busy) begin
             fail($sformatf("case %s: stat_busy still high after the last slot", case_name));
+        end
+        if (expected_status[31:16] != 16'd0 && !busy_seen) begin
+            fail($sformatf("case %s: stat_busy never rose while its slots ran", case_name));
         end
         irq_expected = ((stat_err & irq_err_enable) != 8'd0) || irq_slot_pending;
         if (stat_irq != irq_expected) begin
