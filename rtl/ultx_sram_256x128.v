@@ -41,11 +41,10 @@ module ultx_sram_256x128 (
         end
     end
 
+    // loaded on every bank clock; the macro reads them only with ce_q
     always @(posedge bank_clk) begin
-        if (req) begin
-            addr_q  <= addr;
-            wdata_q <= wdata;
-        end
+        addr_q  <= addr;
+        wdata_q <= wdata;
     end
 
     // scan_mode keeps shift and capture from touching the array
