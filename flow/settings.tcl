@@ -1,0 +1,27 @@
+# Paths and views shared by the flow stages
+set flow_dir [file normalize [file dirname [info script]]]
+set build [file normalize $::env(ULTX_BUILD)]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site asap7sc7p5t
+
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt {L R SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set srams {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+set sram_lefs [lmap sram $srams {string cat $platform_dir/lef/$sram.lef}]
+
+# Liberty by corner, in the platform's order, LVT first
+set lib_dir $platform_dir/lib/NLDM
+set corner_libs {}
+foreach {corner tag} {slow SS fast FF} {
+    foreach vt {LVT RVT SLVT} {
+        foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
+            dict lappend corner_libs $corner $lib_dir/asap7sc7p5t_[format $group $vt $tag]
+        }
+    }
+    foreach sram $srams {
+        dict lappend corner_libs $corner $lib_dir/$sram.lib
+    }
+}

@@ -1,0 +1,169 @@
+# ULTX constraints for the func and shift modes (ps, fF)
+
+# Mode and corner role come from sign-off; a flow session times func with
+# the slow and fast derates together.
+if {[info exists ::SIGNOFF_MODE]} {
+    set ultx_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set ultx_mode $::env(SIGNOFF_MODE)
+} else {
+    set ultx_mode func
+}
+if {[info exists ::SIGNOFF_ROLE]} {
+    set ultx_role $::SIGNOFF_ROLE
+} elseif {[info exists ::env(SIGNOFF_ROLE)]} {
+    set ultx_role $::env(SIGNOFF_ROLE)
+} else {
+    set ultx_role flow
+}
+if {$ultx_mode ni {func shift}} {
+    error "ultx.sdc: unknown mode $ultx_mode"
+}
+
+# Clocks
+if {$ultx_mode eq "func"} {
+    set core_period 943
+    set out_period 2034
+} else {
+    set core_period 10000
+    set out_period 10000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name out_clk -period $out_period [get_ports out_clk]
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Test inputs
+if {$ultx_mode eq "func"} {
+    # Functional mode holds the scan enable low, so the scan muxes pass D
+    # and the clock gates follow their enables.
+    set_case_analysis 0 [get_ports scan_en]
+    # Functional mode holds the memory guard open, so the SRAM chip
+    # enables follow their wrappers.
+    set_case_analysis 0 [get_ports scan_mode]
+} else {
+    # Shift holds the scan enable high, so every scan flop takes SI and
+    # every clock gate is open.
+    set_case_analysis 1 [get_ports scan_en]
+    # Shift holds the memory guard, so no SRAM chip enable can rise.
+    set_case_analysis 1 [get_ports scan_mode]
+}
+
+# Drivers, loads and transitions
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+set_max_transition 75 [current_design]
+set_max_transition -clock_path 45 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Grade derates
+set sram_late 1.10
+if {$ultx_role in {slow flow}} {
+    set_timing_derate -late -cell_delay 1.10
+    set sram_late 1.15
+}
+if {$ultx_role in {fast flow}} {
+    set_timing_derate -late -clock -cell_delay 1.10
+}
+
+# SRAM views are typical only
+set sram_cells [get_lib_cells */fakeram*]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay $sram_late $sram_cells
+
+# Port budgets from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival core_clk]
+set out_reference [at_mean_arrival out_clk]
+
+set pkt_inputs [get_ports {pkt_data[*] pkt_last pkt_valid}]
+set sch_inputs [get_ports {sch_tdata[*] sch_tlast sch_tvalid}]
+set ifft_outputs [get_ports {ifft_tdata[*] ifft_tuser[*] ifft_tlast ifft_tvalid}]
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
+
+if {$ultx_mode eq "func"} {
+    # packet port
+    set_input_delay {*}$core_reference -max 520 $pkt_inputs
+    set_input_delay {*}$core_reference -min 0 $pkt_inputs
+    set_output_delay {*}$core_reference -max 520 [get_ports pkt_ready]
+    set_output_delay {*}$core_reference -min 0 [get_ports pkt_ready]
+
+    # shared-channel stream
+    set_input_delay {*}$core_reference -max 377 $sch_inputs
+    set_input_delay {*}$core_reference -min 0 $sch_inputs
+    set_output_delay {*}$core_reference -max 377 [get_ports sch_tready]
+    set_output_delay {*}$core_reference -min 0 [get_ports sch_tready]
+
+    # IFFT stream
+    set_input_delay {*}$out_reference -max 915 [get_ports ifft_tready]
+    set_input_delay {*}$out_reference -min 0 [get_ports ifft_tready]
+    set_output_delay {*}$out_reference -max 915 $ifft_outputs
+    set_output_delay {*}$out_reference -min 0 $ifft_outputs
+
+    # status
+    set_output_delay {*}$core_reference -max 470 [get_ports stat_*]
+    set_output_delay {*}$core_reference -min 0 [get_ports stat_*]
+
+    # scan ports at the default budget
+    set_input_delay {*}$core_reference -max 470 $scan_inputs
+    set_input_delay {*}$core_reference -min 0 $scan_inputs
+    set_output_delay {*}$core_reference -max 470 [get_ports {scan_out[*]}]
+    set_output_delay {*}$core_reference -min 0 [get_ports {scan_out[*]}]
+} else {
+    # every port at the shift budget
+    set shift_inputs [concat $pkt_inputs $sch_inputs $scan_inputs]
+    set shift_outputs [get_ports {pkt_ready sch_tready stat_* scan_out[*]}]
+    set_input_delay {*}$core_reference -max 3000 $shift_inputs
+    set_input_delay {*}$core_reference -min 0 $shift_inputs
+    set_output_delay {*}$core_reference -max 3000 $shift_outputs
+    set_output_delay {*}$core_reference -min 0 $shift_outputs
+    set_input_delay {*}$out_reference -max 3000 [get_ports ifft_tready]
+    set_input_delay {*}$out_reference -min 0 [get_ports ifft_tready]
+    set_output_delay {*}$out_reference -max 3000 $ifft_outputs
+    set_output_delay {*}$out_reference -min 0 $ifft_outputs
+}
+
+# Asynchronous reset pins
+set reset_ports [get_ports {core_rst_n out_rst_n}]
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock out_clk 0 [get_ports out_rst_n]
+# Both pins are asynchronous. They reach only the reset synchronizers'
+# set and clear pins, and through those the port handshake flops and the
+# synchronous resets. The bound keeps that spread within a core cycle,
+# while the synchronizers give the release its two edges.
+set_max_delay 943 -ignore_clock_latency -from $reset_ports
+# Release meets no hold window at an asynchronous pin.
+set_false_path -hold -from $reset_ports
+
+# Clock crossings
+# Every crossing ends in a two-flop synchronizer, except the FIFO's read
+# register, which takes an entry only after its write pointer has crossed.
+set into_out [get_pins u_fifo/u_write_pointer_sync/stage1*/D]
+set into_core [get_pins {u_fifo/u_read_pointer_sync/stage1*/D u_parser/u_abort_sync/stage1*/D}]
+set read_register [get_pins u_fifo/fifo_rdata*/D]
+
+# The FIFO write pointer crosses into out_clk in gray code. Its bits must
+# land within one core cycle of each other, so the synchronized pointer is
+# never more than one step off.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $into_out
+# The first synchronizer stage has no hold relation to the writing clock.
+set_false_path -hold -from [get_clocks core_clk] -to $into_out
+# The read pointer comes back under the same bound, and the layer-abort
+# flag is a level from the mapper, so only its delay needs bounding.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks out_clk] -to $into_core
+# Same for the synchronizers in the core domain.
+set_false_path -hold -from [get_clocks out_clk] -to $into_core
+# An entry is written a core cycle before the write pointer moves and is
+# read only after the pointer has crossed, so the bound of the pointer
+# also covers the entry.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $read_register
+# The entry stays put while the read side can select it.
+set_false_path -hold -from [get_clocks core_clk] -to $read_register

@@ -1,0 +1,329 @@
+# ULTX floorplan check on a placed database (ULTX_PLACED)
+set results {}
+proc report {name pass detail} {
+    global results
+    lappend results $pass
+    puts [format "%-4s %-22s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $detail]
+}
+
+read_db $::env(ULTX_PLACED)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [double [$block getDbUnitsPerMicron]]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_width [expr {[$core dx] / $dbu}]
+set core_height [expr {[$core dy] / $dbu}]
+
+proc overlap {a b} {
+    expr {max(0, min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]))
+        * max(0, min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin]))}
+}
+
+# Keep-out: a hard blockage at the north-east corner, a quarter of the
+# core wide and a third high, with routing blocked on M1 to M4
+set keepout ""
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set keepout [$blockage getBBox]
+    }
+}
+if {$keepout eq ""} {
+    report keepout_blockage 0 "no hard placement blockage"
+    set keepout [odb::Rect]
+} else {
+    set width [expr {([$core xMax] - [$keepout xMin]) / $dbu}]
+    set height [expr {([$core yMax] - [$keepout yMin]) / $dbu}]
+    set corner [expr {[$keepout xMax] >= [$core xMax] && [$keepout yMax] >= [$core yMax]}]
+    set pass [expr {$corner && abs($width - $core_width / 4) < 0.06 && abs($height - $core_height / 3) < 0.28}]
+    report keepout_blockage $pass [format "%.2f x %.2f um at the north-east corner, core %.2f x %.2f um" $width $height $core_width $core_height]
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+    set layer [[$obstruction getBBox] getTechLayer]
+    if {$layer ne "NULL" && [overlap [$obstruction getBBox] $keepout] >= [$keepout area] * 0.999} {
+        lappend blocked [$layer getName]
+    }
+}
+set missing [lmap layer {M1 M2 M3 M4} {expr {$layer in $blocked ? [continue] : $layer}}]
+report keepout_routing [expr {[llength $missing] == 0}] "blocked on [lsort $blocked][expr {[llength $missing] ? ", missing $missing" : ""}]"
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[overlap [$inst getBBox] $keepout] > 0} {
+        incr intruders
+    }
+}
+foreach row [$block getRows] {
+    if {[overlap [$row getBBox] $keepout] > 0} {
+        incr intruders
+    }
+}
+report keepout_empty [expr {$intruders == 0}] "$intruders cells or rows inside"
+
+# Utilization at the floorplan over the free area: the core less the
+# keep-out, the macros and their 2 um halos
+set halo [expr {2.0 * $dbu}]
+set macro_area 0.0
+set halo_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+        set box [$inst getBBox]
+        set macro_area [expr {$macro_area + [$box area] / $dbu / $dbu}]
+        set halo_area [expr {$halo_area + (([$box dx] + 2 * $halo) * ([$box dy] + 2 * $halo) - [$box area]) / $dbu / $dbu}]
+    }
+}
+set free [expr {[$core area] / $dbu / $dbu - [overlap $core $keepout] / $dbu / $dbu - $macro_area - $halo_area}]
+set property [odb::dbDoubleProperty_find $block ultx_floorplan_cell_area]
+if {$property eq "NULL"} {
+    report utilization 0 "the floorplan left no cell area"
+} else {
+    set utilization [expr {100.0 * [$property getValue] / $free}]
+    report utilization [expr {abs($utilization - 48.0) <= 0.5}] [format "%.1f%% of %.0f um2 free at the floorplan (target 48%%)" $utilization $free]
+}
+set placed_area 0.0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        set placed_area [expr {$placed_area + [[$inst getBBox] area] / $dbu / $dbu}]
+    }
+}
+puts [format "     placed cells, taps and buffers take %.1f%% of the free area" [expr {100.0 * $placed_area / $free}]]
+
+# Pin sides
+set sides {}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {VDD VSS}} {
+        continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x <= [$die xMin]} {
+        set side west
+    } elseif {$x >= [$die xMax]} {
+        set side east
+    } elseif {$y >= [$die yMax]} {
+        set side north
+    } elseif {$y <= [$die yMin]} {
+        set side south
+    } else {
+        set side inside
+    }
+    switch -glob -- $name {
+        pkt_* - sch_* - core_rst_n {
+            set wanted [expr {$side eq "west"}]
+        }
+        ifft_* - out_clk - out_rst_n {
+            set wanted [expr {$side eq "east" && $y < [$keepout yMin]}]
+        }
+        core_clk - stat_* - scan_* {
+            set wanted [expr {$side eq "north" && $x < [$keepout xMin]}]
+        }
+        default {
+            set wanted 0
+        }
+    }
+    if {!$wanted} {
+        lappend misplaced "$name ($side)"
+    }
+}
+report pin_sides [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ? "misplaced: [lrange $misplaced 0 5]" : "packet and stream west, IFFT east below the keep-out, clock, status and scan north"}]
+
+# Macros: nine, fixed, inside the core and clear of each other's halos,
+# south band for the 256x128 and north-west corner for the others, each
+# with its pin edge facing logic
+set problems {}
+if {[llength $macros] != 9} {
+    lappend problems "[llength $macros] macros"
+}
+set channel [expr {8.0 * $dbu}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set master [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        lappend problems "$name not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        lappend problems "$name outside the core"
+    }
+    if {[overlap $box $keepout] > 0} {
+        lappend problems "$name in the keep-out"
+    }
+    foreach other $macros {
+        set other_box [$other getBBox]
+        if {$other ne $inst && [$box xMin] - $halo < [$other_box xMax] && [$other_box xMin] < [$box xMax] + $halo
+                && [$box yMin] - $halo < [$other_box yMax] && [$other_box yMin] < [$box yMax] + $halo} {
+            lappend problems "$name within the halo of [$other getName]"
+        }
+    }
+    if {$master eq "fakeram_256x128"} {
+        if {[$box yMin] - [$core yMin] > $halo} {
+            lappend problems "$name not in the south band"
+        }
+    } elseif {[$box yMax] < [$core yMax] - $halo || [$box xMax] > ([$core xMin] + [$core xMax]) / 2} {
+        lappend problems "$name not in the north-west corner"
+    }
+    if {[$inst getOrient] ni {R0 MY MX R180}} {
+        lappend problems "$name turned [$inst getOrient], pins off the M4 tracks"
+        continue
+    }
+    # pin edge from the clock pin, then the room in front of it
+    set pin [[$inst findITerm clk] getBBox]
+    if {([$pin xMin] + [$pin xMax]) / 2 < ([$box xMin] + [$box xMax]) / 2} {
+        set front [odb::Rect_new [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
+        set room [expr {[$box xMin] - [$core xMin]}]
+    } else {
+        set front [odb::Rect_new [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
+        set room [expr {[$core xMax] - [$box xMax]}]
+    }
+    if {$room < $channel} {
+        lappend problems "$name faces the core edge"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [overlap [$other getBBox] $front] > 0} {
+            lappend problems "$name faces [$other getName]"
+        }
+    }
+}
+report macros [expr {[llength $problems] == 0}] [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : "nine fixed, clear, banded and facing their logic"}]
+
+# Layers: signal pins and wires on M1 to M7, supply pins on M9 and the
+# grid's top straps on M8 and M9
+set top_signal [[$tech findLayer M7] getRoutingLevel]
+set high {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getName] in {VDD VSS}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            if {[[$pin_box getTechLayer] getRoutingLevel] > $top_signal} {
+                lappend high [$bterm getName]
+            }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+    }
+    foreach shape [[$net getWire] getShapes] {
+        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+            lappend high [$net getName]
+            break
+        }
+    }
+}
+report signal_layers [expr {[llength $high] == 0}] [expr {[llength $high] ? "above M7: [lrange $high 0 5]" : "pins and wires on M7 or below"}]
+set supply_pins {}
+set strap_layers {}
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    foreach bpin [[$block findBTerm $name] getBPins] {
+        foreach pin_box [$bpin getBoxes] {
+            lappend supply_pins [[$pin_box getTechLayer] getName]
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {![$shape isVia]} {
+                lappend strap_layers [[$shape getTechLayer] getName]
+            }
+        }
+    }
+}
+set supply_pins [lsort -unique $supply_pins]
+set strap_layers [lsort -unique $strap_layers]
+report supply_layers [expr {$supply_pins eq "M9" && "M8" in $strap_layers && "M9" in $strap_layers}] "supply pins on $supply_pins, straps on $strap_layers"
+
+# The flow's own routing settings
+set settings {}
+foreach script [glob [file dirname [file normalize [info script]]]/../flow/*.tcl] {
+    set file [open $script]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*set_routing_layers\s+(.*)$} $line -> arguments]} {
+            lappend settings $arguments
+        }
+    }
+    close $file
+}
+set pass [expr {[llength $settings] > 0}]
+foreach arguments $settings {
+    if {![regexp -- {-signal M[12]-M7\M} $arguments] || ![regexp -- {-clock M5-M7\M} $arguments]} {
+        set pass 0
+    }
+}
+report flow_layers $pass "set_routing_layers: [lsort -unique $settings]"
+
+# Unit regions at about half density: all cells whose centre lies in a
+# unit's boxes against the boxes' area, and the unit's own share in them
+set regions {}
+foreach name [lsort [lmap property [odb::dbProperty_getProperties $block] {$property getName}]] {
+    if {[string match ultx_region_* $name]} {
+        lappend regions [string range $name 12 end] [[odb::dbStringProperty_find $block $name] getValue]
+    }
+}
+if {![llength $regions]} {
+    report regions 0 "the floorplan recorded no unit regions"
+}
+foreach {region plan} $regions {
+    lassign $plan units boxes
+    set region_area 0.0
+    foreach box $boxes {
+        lassign $box bx0 by0 bx1 by1
+        set region_area [expr {$region_area + ($bx1 - $bx0) * ($by1 - $by0)}]
+    }
+    set inside 0.0
+    set own_inside 0.0
+    set own 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        set area [expr {[$box area] / $dbu / $dbu}]
+        set member [expr {[lindex [split [$inst getName] /] 0] in $units}]
+        if {$member} {
+            set own [expr {$own + $area}]
+        }
+        foreach box $boxes {
+            lassign $box bx0 by0 bx1 by1
+            if {$x >= $bx0 && $x < $bx1 && $y >= $by0 && $y < $by1} {
+                set inside [expr {$inside + $area}]
+                if {$member} {
+                    set own_inside [expr {$own_inside + $area}]
+                }
+                break
+            }
+        }
+    }
+    set density [expr {100.0 * $inside / $region_area}]
+    report region_$region [expr {$density >= 35.0 && $density <= 65.0}] [format "%.0f%% dense over %.0f um2, holding %.0f%% of its units' %.0f um2" $density $region_area [expr {$own > 0 ? 100.0 * $own_inside / $own : 0.0}] $own]
+}
+
+# Scan flops: every flop but the asynchronous DFFASRHQN cells is SDFH
+set plain {}
+set scan 0
+set asynchronous 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+        incr scan
+    } elseif {[string match DFFASRHQN* $master]} {
+        incr asynchronous
+    } elseif {[regexp {^DFF|^SDF|^DHL|^DLL} $master]} {
+        lappend plain [$inst getName]
+    }
+}
+report scan_flops [expr {[llength $plain] == 0 && $asynchronous == 9}] "$scan scan flops, $asynchronous asynchronous, [llength $plain] plain[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"
+
+set failed [llength [lsearch -all $results 0]]
+puts "[expr {[llength $results] - $failed}] passed, $failed failed"
+exit [expr {$failed > 0}]
