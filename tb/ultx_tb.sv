@@ -13,7 +13,7 @@ module ultx_tb;
     localparam real OUT_PERIOD_NS = 2.034;
     localparam real SHIFT_PERIOD_NS = 10.0;
 
-    // A run that moves nothing for this many core cycles has hung.
+    // Waits in core cycles
     localparam integer STALL_LIMIT = 12000;
     localparam integer QUIET_CYCLES = 64;
     localparam integer PARKED_CYCLES = 512;
@@ -151,14 +151,12 @@ module ultx_tb;
     logic        ack_merged_before = 1'b0;
     integer      mux_pulses = 0;
     integer      mux_width = 0;
-    integer      mux_low = 0;
     integer      mux_rise_cycle = -1;
     integer      first_mux_width = 0;
     logic        mux_before = 1'b0;
     logic        ack_waiting = 1'b0;
     integer      ack_accept_cycle = 0;
     integer      ack_latency = -1;
-    integer      ack_merges = 0;
     integer      quiet_cycles = 0;
     integer      last_progress = 0;
     integer      beats_at_core = 0;
@@ -379,7 +377,6 @@ module ultx_tb;
                     if (ack_merged_before) begin
                         fail("stat_ack_merged high for two cycles");
                     end
-                    ack_merges = ack_merges + 1;
                     if (ack_waiting) begin
                         ack_waiting = 1'b0;
                         $display("late HARQ-ACK merged %0d cycles after its word was accepted",
@@ -401,12 +398,8 @@ module ultx_tb;
                     mux_width = 0;
                 end
                 mux_width = mux_width + 1;
-                mux_low = 0;
-            end else begin
-                if (mux_before && mux_pulses == 1) begin
-                    first_mux_width = mux_width;
-                end
-                mux_low = mux_low + 1;
+            end else if (mux_before && mux_pulses == 1) begin
+                first_mux_width = mux_width;
             end
             if (stat_mux_sym != mux_before) begin
                 activity = 1'b1;
@@ -666,12 +659,10 @@ module ultx_tb;
         slot_done_count = 0;
         busy_seen = 1'b0;
         mux_pulses = 0;
-        mux_low = 0;
         mux_rise_cycle = -1;
         first_mux_width = 0;
         ack_waiting = 1'b0;
         ack_latency = -1;
-        ack_merges = 0;
         quiet_cycles = 0;
         last_progress = core_cycle;
         irq_err_enable = 8'd0;
