@@ -481,6 +481,38 @@ module ultx_mux #(
         end
     endfunction
 
+    // a slot's chunk never lies beyond the slot itself, and a reserved chunk
+    // never before its output position
+    function [7:0] chunk_upto;
+        input [WIDTH-1:0]  chunks;
+        input [LANE_W-1:0] select;
+        input integer      limit;
+        integer            candidate;
+        begin
+            chunk_upto = chunks[7:0];
+            for (candidate = 1; candidate < LANES; candidate = candidate + 1) begin
+                if ((candidate <= limit) && (select == candidate)) begin
+                    chunk_upto = chunks[8*candidate +: 8];
+                end
+            end
+        end
+    endfunction
+
+    function [7:0] chunk_from;
+        input [WIDTH-1:0]  chunks;
+        input [LANE_W-1:0] select;
+        input integer      limit;
+        integer            candidate;
+        begin
+            chunk_from = chunks[8*limit +: 8];
+            for (candidate = 0; candidate < LANES; candidate = candidate + 1) begin
+                if ((candidate > limit) && (select == candidate)) begin
+                    chunk_from = chunks[8*candidate +: 8];
+                end
+            end
+        end
+    endfunction
+
     // coded-UCI chunks are scrambled here; a data slot keeps its scrambling
     // bits and meets its data after the stage register, because the
     // shared-channel window is the slowest input
@@ -498,9 +530,20 @@ module ultx_mux #(
                 CSI2:    picked = csi2_chunk;
                 default: picked = {WIDTH{1'b0}};
             endcase
-            slot_next[8*index +: 8] = (picked[8*w3_chunk[LANE_W*index +: LANE_W] +: 8] ^ scrambler_chunk[8*index +: 8]) & {8{w3_slot_valid[index]}};
+            slot_next[8*index +: 8] = (chunk_upto(picked, w3_chunk[LANE_W*index +: LANE_W], index) ^ scrambler_chunk[8*index +: 8]) & {8{w3_slot_valid[index]}};
             data_slot_next[index] = (w3_stream[2*index +: 2] == DATA) & w3_slot_valid[index];
-            rsv_chunk_next[8*index +: 8] = scrambler_chunk[8*w3_rsv_source[LANE_W*index +: LANE_W] +: 8] & {8{w3_rsv_slot_valid[index]}};
+            rsv_chunk_next[8*index +: 8] = chunk_from(scrambler_chunk, w3_rsv_source[LANE_W*index +: LANE_W], index) & {8{w3_rsv_slot_valid[index]}};
+        end
+    end
+
+    // reserved REs' scrambling bits go straight to their own output
+    reg [WIDTH-1:0] rsv_bits_next;
+    integer         spot;
+
+    always @(*) begin
+        rsv_bits_next = {WIDTH{1'b0}};
+        for (spot = 0; spot < LANES; spot = spot + 1) begin
+            rsv_bits_next = place_chunk(rsv_bits_next, rsv_chunk_next[8*spot +: 8], qm, spot);
         end
     end
 
@@ -513,7 +556,7 @@ module ultx_mux #(
                     & (csi2_count >= w3_need_csi2)
                     & (data_count >= w3_need_data);
 
-    assign fire = w3_valid & streams_ok & (~w4_valid | w4_move);
+    assign fire = w3_valid & streams_ok & (~w4_valid | w4_move) & (~w3_rsv_any | ~rsv_skid_valid);
     assign move = ~w3_valid | fire;
 
     assign ack_take = fire ? w3_need_ack : {TAKE_W{1'b0}};
@@ -529,11 +572,8 @@ module ultx_mux #(
     reg [LANES-1:0]  w4_data_slot;
     reg [LANE_W*LANES-1:0] w4_chunk;
     reg [WIDTH-1:0]  w4_data;
-    reg              w4_rsv_any;
-    reg [TAKE_W-1:0] w4_rsv_nbits;
-    reg [WIDTH-1:0]  w4_rsv_chunks;
 
-    assign w4_move = w4_valid & ~asm_skid_valid & (~w4_rsv_any | ~rsv_skid_valid);
+    assign w4_move = w4_valid & ~asm_skid_valid;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -553,16 +593,12 @@ module ultx_mux #(
             w4_data_slot <= data_slot_next;
             w4_chunk <= w3_chunk;
             w4_data <= data_window[WIDTH-1:0];
-            w4_rsv_any <= w3_rsv_any;
-            w4_rsv_nbits <= w3_rsv_nbits;
-            w4_rsv_chunks <= rsv_chunk_next;
         end
     end
 
     // split over the layers, pack the reserved bits
     reg [WIDTH-1:0] layer0_next;
     reg [WIDTH-1:0] layer1_next;
-    reg [WIDTH-1:0] rsv_bits_next;
     reg [16:0]      first_mask;
     integer         part;
 
@@ -592,14 +628,13 @@ module ultx_mux #(
             data_chunk[8*piece +: 8] = chunk_at(data_wide, qm, piece);
         end
         for (piece = 0; piece < LANES; piece = piece + 1) begin
-            merged[8*piece +: 8] = w4_slots[8*piece +: 8] ^ (data_chunk[8*w4_chunk[LANE_W*piece +: LANE_W] +: 8] & {8{w4_data_slot[piece]}});
+            merged[8*piece +: 8] = w4_slots[8*piece +: 8] ^ (chunk_upto(data_chunk, w4_chunk[LANE_W*piece +: LANE_W], piece) & {8{w4_data_slot[piece]}});
         end
     end
 
     always @(*) begin
         layer0_next = {WIDTH{1'b0}};
         layer1_next = {WIDTH{1'b0}};
-        rsv_bits_next = {WIDTH{1'b0}};
         for (part = 0; part < LANES; part = part + 1) begin
             if (two_layers) begin
                 if (part % 2 == 0) begin
@@ -610,7 +645,6 @@ module ultx_mux #(
             end else begin
                 layer0_next = place_chunk(layer0_next, merged[8*part +: 8], qm, part);
             end
-            rsv_bits_next = place_chunk(rsv_bits_next, w4_rsv_chunks[8*part +: 8], qm, part);
         end
         first_mask = (17'd1 << ({1'b0, qm} << two_layers)) - 17'd1;
     end
@@ -664,7 +698,7 @@ module ultx_mux #(
     // reserved-RE bits to the store, same scheme
     reg [TAKE_W-1:0] skid_rsv_nbits;
     reg [WIDTH-1:0]  skid_rsv_bits;
-    wire             rsv_push = w4_move & w4_rsv_any;
+    wire             rsv_push = fire & w3_rsv_any;
     wire             rsv_load = ~rsv_valid | rsv_ready;
 
     always @(posedge gated_clk) begin
@@ -678,7 +712,7 @@ module ultx_mux #(
             if (rsv_skid_valid) begin
                 rsv_nbits <= skid_rsv_nbits;
             end else if (rsv_push) begin
-                rsv_nbits <= w4_rsv_nbits;
+                rsv_nbits <= w3_rsv_nbits;
             end
         end else if (rsv_push) begin
             rsv_skid_valid <= 1'b1;
@@ -694,7 +728,7 @@ module ultx_mux #(
             end
         end
         if (~rsv_load & rsv_push) begin
-            skid_rsv_nbits <= w4_rsv_nbits;
+            skid_rsv_nbits <= w3_rsv_nbits;
             skid_rsv_bits <= rsv_bits_next;
         end
     end

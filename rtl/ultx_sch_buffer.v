@@ -44,10 +44,11 @@ module ultx_sch_buffer #(
     reg         grant_waiting;
     reg  [14:0] beats_left;
     reg         beat_valid;
-    reg  [63:0] beat_data;
     reg         beat_last;
-    reg         odd_beat;
+    reg         beat_odd;
+    reg         capture_odd;
     reg  [63:0] low_half;
+    reg  [63:0] high_half;
     reg  [9:0]  written;
     reg         ended;
 
@@ -66,7 +67,7 @@ module ultx_sch_buffer #(
     wire        beat_use = beat_valid & (state != IDLE);
     wire        beat_keep = beat_use & (state == FILL);
     wire        expected_last = beats_left == 15'd1;
-    wire        word_write = beat_keep & (odd_beat | beat_last | expected_last);
+    wire        word_write = beat_keep & (beat_odd | beat_last | expected_last);
     wire [14:0] beats_of_grant = cfg_g_sch[19:6] + (cfg_g_sch[5:0] != 6'd0);
     wire        short_stream = beat_keep & beat_last & ~expected_last;
     wire        long_stream = beat_keep & ~beat_last & expected_last;
@@ -97,21 +98,44 @@ module ultx_sch_buffer #(
         .gated_clk   (gated_clk)
     );
 
-    // input register; sch_tvalid only loads it
+    // input registers; sch_tvalid only loads them. Even beats land in the
+    // low half of the word and odd beats in the high half, and a slot's first
+    // beat is always even.
+    wire parity = ~(beat_valid & beat_last) & capture_odd;
+
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             beat_valid <= 1'b0;
+            capture_odd <= 1'b0;
         end else if (sch_tvalid & sch_tready) begin
             beat_valid <= 1'b1;
-        end else if (beat_use) begin
-            beat_valid <= 1'b0;
+            capture_odd <= ~parity;
+        end else begin
+            if (beat_use) begin
+                beat_valid <= 1'b0;
+            end
+            if (beat_use & beat_last) begin
+                capture_odd <= 1'b0;
+            end
         end
     end
 
     always @(posedge gated_clk) begin
         if (sch_tvalid & sch_tready) begin
-            beat_data <= sch_tdata;
             beat_last <= sch_tlast;
+            beat_odd <= parity;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (sch_tvalid & sch_tready & ~parity) begin
+            low_half <= sch_tdata;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (sch_tvalid & sch_tready & parity) begin
+            high_half <= sch_tdata;
         end
     end
 
@@ -188,29 +212,16 @@ module ultx_sch_buffer #(
         end
     end
 
-    // word assembly and writes
+    // word writes
     always @(posedge gated_clk) begin
-        if (!rst_n) begin
-            odd_beat <= 1'b0;
+        if (!rst_n | grant_accept) begin
             written <= 10'd0;
-        end else if (grant_accept) begin
-            odd_beat <= 1'b0;
-            written <= 10'd0;
-        end else if (beat_keep) begin
-            odd_beat <= ~odd_beat & ~word_write;
-            if (word_write) begin
-                written <= written + 10'd1;
-            end
+        end else if (word_write) begin
+            written <= written + 10'd1;
         end
     end
 
-    always @(posedge gated_clk) begin
-        if (beat_keep & ~odd_beat) begin
-            low_half <= beat_data;
-        end
-    end
-
-    wire [127:0] write_word = odd_beat ? {beat_data, low_half} : {64'd0, beat_data};
+    wire [127:0] write_word = {high_half & {64{beat_odd}}, low_half};
 
     // the stream write always wins the macro
     ultx_sram_256x128 u_sch0 (

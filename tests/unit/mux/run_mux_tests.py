@@ -429,6 +429,8 @@ def directed_cases():
     # shared-channel stream shorter and longer than G_SCH
     short = SlotCase(grant(3, 7, 4, 1, 0b10, q_csi1=20), sch_delta=-3, seed=501)
     cases.append(Case("sch_stream_short", [short]))
+    short_even = SlotCase(grant(3, 7, 4, 1, 0b10, q_csi1=20), sch_delta=-4, seed=504)
+    cases.append(Case("sch_stream_short_other_parity", [short_even]))
     long = SlotCase(grant(3, 7, 4, 2, 0b10, q_csi1=20), sch_delta=4, seed=502)
     follow = SlotCase(grant(2, 5, 2, 1, 0b1), seed=503)
     cases.append(Case("sch_stream_long_then_next_slot", [long, follow], tvalid=80))
