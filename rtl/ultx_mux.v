@@ -585,8 +585,10 @@ module ultx_mux #(
         end
     end
 
+    // the data registers load whenever the stage frees up, so that only the
+    // valid bit waits for the stream decision
     always @(posedge gated_clk) begin
-        if (fire) begin
+        if (~w4_valid | w4_move) begin
             w4_last <= w3_last;
             w4_nre <= w3_nre;
             w4_slots <= slot_next;
@@ -723,11 +725,11 @@ module ultx_mux #(
         if (rsv_load) begin
             if (rsv_skid_valid) begin
                 rsv_bits <= skid_rsv_bits;
-            end else if (rsv_push) begin
+            end else begin
                 rsv_bits <= rsv_bits_next;
             end
         end
-        if (~rsv_load & rsv_push) begin
+        if (~rsv_load & ~rsv_skid_valid) begin
             skid_rsv_nbits <= w3_rsv_nbits;
             skid_rsv_bits <= rsv_bits_next;
         end
