@@ -598,7 +598,7 @@ module ultx_mux #(
         end
     end
 
-    // split over the layers, pack the reserved bits
+    // split over the layers
     reg [WIDTH-1:0] layer0_next;
     reg [WIDTH-1:0] layer1_next;
     reg [16:0]      first_mask;
