@@ -10,12 +10,10 @@ module ultx_async_fifo (
     output reg         fifo_wready,
     input  wire [28:0] fifo_wdata,
 
-    output reg         fifo_rvalid,
+    output wire        fifo_rvalid,
     input  wire        fifo_rready,
-    output reg  [28:0] fifo_rdata
+    output wire [28:0] fifo_rdata
 );
-
-    reg  [28:0] entries [0:15];
 
     reg  [4:0]  write_bin;
     reg  [4:0]  write_gray;
@@ -23,6 +21,7 @@ module ultx_async_fifo (
     reg  [4:0]  read_gray;
     wire [4:0]  read_gray_sync;
     wire [4:0]  write_gray_sync;
+    wire [28:0] entry_data [0:15];
 
     wire        write_clk;
     wire        read_clk;
@@ -61,20 +60,37 @@ module ultx_async_fifo (
         end
     end
 
-    always @(posedge write_clk) begin
-        if (push) begin
-            entries[write_bin[3:0]] <= fifo_wdata;
+    // Each entry is a bank with its own clock gate, which saves a load
+    // multiplexer on every bit.
+    genvar index;
+    generate
+        for (index = 0; index < 16; index = index + 1) begin : entry
+            wire       entry_clk;
+            reg [28:0] data;
+
+            ultx_clock_gate u_gate (
+                .clk         (wr_clk),
+                .enable      (push & (write_bin[3:0] == index)),
+                .test_enable (scan_en),
+                .gated_clk   (entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                data <= fifo_wdata;
+            end
+
+            assign entry_data[index] = data;
         end
-    end
+    endgenerate
 
     // read side
-    wire        empty = read_gray == write_gray_sync;
-    wire        pop = ~empty & (~fifo_rvalid | fifo_rready);
-    wire [4:0]  read_bin_next = read_bin + 5'd1;
+    wire empty = read_gray == write_gray_sync;
+    wire pop = fifo_rvalid & fifo_rready;
+    wire [4:0] read_bin_next = read_bin + 5'd1;
 
     ultx_clock_gate u_read_gate (
         .clk         (rd_clk),
-        .enable      (~empty | fifo_rvalid | ~rd_rst_n),
+        .enable      (~empty | ~rd_rst_n),
         .test_enable (scan_en),
         .gated_clk   (read_clk)
     );
@@ -90,21 +106,14 @@ module ultx_async_fifo (
         if (!rd_rst_n) begin
             read_bin <= 5'd0;
             read_gray <= 5'd0;
-            fifo_rvalid <= 1'b0;
         end else if (pop) begin
             read_bin <= read_bin_next;
             read_gray <= read_bin_next ^ {1'b0, read_bin_next[4:1]};
-            fifo_rvalid <= 1'b1;
-        end else if (fifo_rready) begin
-            fifo_rvalid <= 1'b0;
         end
     end
 
-    // An entry is read only after its write pointer has crossed.
-    always @(posedge read_clk) begin
-        if (pop & rd_rst_n) begin
-            fifo_rdata <= entries[read_bin[3:0]];
-        end
-    end
+    // The head entry is read only once its write pointer has crossed.
+    assign fifo_rvalid = ~empty & rd_rst_n;
+    assign fifo_rdata = entry_data[read_bin[3:0]];
 
 endmodule

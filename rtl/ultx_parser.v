@@ -139,6 +139,8 @@ module ultx_parser (
 
     reg  [31:0] word_data;
     reg  [1:0]  jobs_open;
+    reg         job_setup;
+    wire        job_busy = job_valid | job_setup;
 
     reg  [1:0]  phase;
     reg  [2:0]  part_expected;
@@ -187,7 +189,7 @@ module ultx_parser (
     // clock gate
     wire pulses_active = grant_accept | slot_start | stat_slot_done;
     wire requests = pkt_valid | job_done | job_unfit | mux_done | ack_done | rd_slot_done | sch_err | (aborted_sync ^ aborted_seen);
-    wire busy = (state != ST_HEADER) | port_valid | skid_valid | ~pkt_ready | job_valid | pay_valid | seq_valid
+    wire busy = (state != ST_HEADER) | port_valid | skid_valid | ~pkt_ready | job_busy | pay_valid | seq_valid
               | (phase == PHASE_ENCODE) | rd_pending | pulses_active;
 
     ultx_clock_gate u_gate (
@@ -226,18 +228,23 @@ module ultx_parser (
     wire word_free = ~(pay_valid | seq_valid) | (pay_valid & pay_ready) | (seq_valid & seq_ready);
 
     // staged grant arithmetic
+    // REs of one symbol without DMRS and data REs of one DMRS symbol, set up
+    // while the grant words arrive so that the scan adds registered values
     wire [12:0] prb_times_four = {2'b00, grant_prb, 2'b00};
     wire [12:0] prb_times_eight = {1'b0, grant_prb, 3'b000};
-    wire [12:0] symbol_res = prb_times_eight + prb_times_four;
+    reg  [12:0] symbol_res;
     reg  [12:0] dmrs_symbol_res;
 
-    always @(*) begin
-        case ({grant_dmrs_type, grant_cdm_groups})
-            3'b0_01: dmrs_symbol_res = {3'b000, grant_prb, 1'b0} + prb_times_four;
-            3'b1_01: dmrs_symbol_res = prb_times_eight;
-            3'b1_10: dmrs_symbol_res = prb_times_four;
-            default: dmrs_symbol_res = 13'd0;
-        endcase
+    always @(posedge gated_clk) begin
+        if (state == ST_GRANT_WORDS) begin
+            symbol_res <= prb_times_eight + prb_times_four;
+            case ({grant_dmrs_type, grant_cdm_groups})
+                3'b0_01: dmrs_symbol_res <= {3'b000, grant_prb, 1'b0} + prb_times_four;
+                3'b1_01: dmrs_symbol_res <= prb_times_eight;
+                3'b1_10: dmrs_symbol_res <= prb_times_four;
+                default: dmrs_symbol_res <= 13'd0;
+            endcase
+        end
     end
 
     wire [3:0]  scan_symbol = word_count[3:0];
@@ -320,7 +327,7 @@ module ultx_parser (
                     // current slot: owed parts are encoded as zeros one by one, then
                     // the HARQ-ACK is declared absent, and then the header is decoded.
                     if (other_slot & (phase == PHASE_ENCODE) & (part_missing != 3'd0)) begin
-                        if (~job_valid) begin
+                        if (~job_busy) begin
                             zero_fill = 1'b1;
                             err_payload = 1'b1;
                         end
@@ -368,7 +375,7 @@ module ultx_parser (
                                     end else if (~part_open) begin
                                         take = 1'b1;
                                         err_payload = 1'b1;
-                                    end else if (~job_valid) begin
+                                    end else if (~job_busy) begin
                                         take = 1'b1;
                                         err_payload = 1'b1;
                                         job_load = 1'b1;
@@ -379,7 +386,7 @@ module ultx_parser (
                                     err_malformed = 1'b1;
                                     state_next = ST_DISCARD;
                                 end else if (part_open & payload_bits_ok) begin
-                                    if (~job_valid) begin
+                                    if (~job_busy) begin
                                         take = 1'b1;
                                         job_load = 1'b1;
                                         state_next = ST_PAYLOAD;
@@ -513,7 +520,7 @@ module ultx_parser (
                         take = 1'b1;
                         err_payload = 1'b1;
                         state_next = ST_HEADER;
-                    end else if (~job_valid) begin
+                    end else if (~job_busy) begin
                         take = 1'b1;
                         err_payload = 1'b1;
                         job_load = 1'b1;
@@ -790,26 +797,32 @@ module ultx_parser (
     end
 
     // UCI jobs
+    // A job is decoded in one cycle and offered in the next, once its E has
+    // been computed from the registered part.
     wire [1:0]  job_part_next = zero_fill ? missing_part : ((state == ST_LENGTH) ? held_part : payload_part);
-    reg  [15:0] job_q_next;
+    reg  [15:0] job_q;
 
     always @(*) begin
-        case (job_part_next)
-            2'd0:    job_q_next = cfg_q_ack;
-            2'd1:    job_q_next = cfg_q_csi1;
-            default: job_q_next = cfg_q_csi2;
+        case (job_part)
+            2'd0:    job_q = cfg_q_ack;
+            2'd1:    job_q = cfg_q_csi1;
+            default: job_q = cfg_q_csi2;
         endcase
     end
 
-    wire [19:0] job_e_next = times_bits({1'b0, job_q_next}, slot_qm_code, cfg_two_layers);
+    wire [19:0] job_bits = times_bits({1'b0, job_q}, slot_qm_code, cfg_two_layers);
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
+            job_setup <= 1'b0;
             job_valid <= 1'b0;
-        end else if (job_load | zero_fill) begin
-            job_valid <= 1'b1;
-        end else if (job_ready) begin
-            job_valid <= 1'b0;
+        end else begin
+            job_setup <= job_load | zero_fill;
+            if (job_setup) begin
+                job_valid <= 1'b1;
+            end else if (job_ready) begin
+                job_valid <= 1'b0;
+            end
         end
     end
 
@@ -817,9 +830,14 @@ module ultx_parser (
         if (job_load | zero_fill) begin
             job_part <= job_part_next;
             job_a <= (zero_fill | job_load_zero) ? 11'd0 : payload_bits;
-            job_e <= job_e_next[14:0];
-            job_base <= (job_part_next == 2'd2) ? cfg_csi2_base : 8'd0;
             job_zero <= zero_fill | job_load_zero;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (job_setup) begin
+            job_e <= job_bits[14:0];
+            job_base <= (job_part == 2'd2) ? cfg_csi2_base : 8'd0;
         end
     end
 
@@ -863,7 +881,7 @@ module ultx_parser (
     end
 
     // slot sequencing
-    wire parts_done = (part_started == part_expected) & ~job_valid & (jobs_open == 2'd0);
+    wire parts_done = (part_started == part_expected) & ~job_busy & (jobs_open == 2'd0);
     wire start_now = (phase == PHASE_ENCODE) & parts_done;
 
     always @(posedge gated_clk) begin
