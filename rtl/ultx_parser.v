@@ -184,13 +184,33 @@ module ultx_parser (
     reg         aborted_seen;
     wire        aborted_sync;
 
+    // decode results
+    reg [3:0] state_next;
+    reg       take;
+    reg       declare_absent;
+    reg       ack_taken;
+    reg       zero_fill;
+    reg       job_load;
+    reg       job_load_zero;
+    reg       config_apply;
+    reg       word_load;
+    reg       word_zero;
+    reg       word_last;
+    reg       staging_start;
+    reg       grant_take;
+    reg       grant_reject;
+    reg       err_malformed;
+    reg       err_payload;
+    reg       part_discard;
+
     wire        gated_clk;
 
     // clock gate
     wire pulses_active = grant_accept | slot_start | stat_slot_done;
     wire requests = pkt_valid | job_done | job_unfit | mux_done | ack_done | rd_slot_done | sch_err | (aborted_sync ^ aborted_seen);
+    wire slot_busy = (phase != PHASE_IDLE) | rd_pending | rd_slot_valid;
     wire busy = (state != ST_HEADER) | port_valid | skid_valid | ~pkt_ready | job_busy | pay_valid | seq_valid
-              | (phase == PHASE_ENCODE) | rd_pending | pulses_active;
+              | (phase == PHASE_ENCODE) | rd_pending | pulses_active | (slot_busy ^ stat_busy);
 
     ultx_clock_gate u_gate (
         .clk         (clk),
@@ -279,25 +299,6 @@ module ultx_parser (
     wire grant_bad = bad_range | bad_ack_bits | bad_fit | bad_csi_bits;
 
     wire accept_ready = (phase == PHASE_IDLE) & ~ack_unresolved & ~rd_pending;
-
-    // decode
-    reg [3:0] state_next;
-    reg       take;
-    reg       declare_absent;
-    reg       ack_taken;
-    reg       zero_fill;
-    reg       job_load;
-    reg       job_load_zero;
-    reg       config_apply;
-    reg       word_load;
-    reg       word_zero;
-    reg       word_last;
-    reg       staging_start;
-    reg       grant_take;
-    reg       grant_reject;
-    reg       err_malformed;
-    reg       err_payload;
-    reg       part_discard;
 
     always @(*) begin
         state_next = state;
@@ -569,8 +570,6 @@ module ultx_parser (
 
     always @(posedge gated_clk or negedge port_rst_n) begin
         if (!port_rst_n) begin
-            pkt_ready <= 1'b0;
-        end else if (!rst_n) begin
             pkt_ready <= 1'b0;
         end else begin
             pkt_ready <= port_free | ~(skid_valid | port_accept);
@@ -1015,7 +1014,7 @@ module ultx_parser (
             if (slot_finished) begin
                 stat_slot <= rd_slot;
             end
-            stat_busy <= (phase != PHASE_IDLE) | rd_pending | rd_slot_valid | grant_take;
+            stat_busy <= slot_busy;
         end
     end
 

@@ -268,6 +268,7 @@ class Stream:
     def quiet(self):
         self.commands.append("Q")
         self.finish_slots()
+        self.events.append("BUSY %d" % (self.current is not None and not self.slot_started))
 
     def gaps(self, gap, ready, mux_delay):
         self.commands.append("G %d %d %d" % (gap, ready, mux_delay))
@@ -379,7 +380,9 @@ def case_basic():
     rng = random.Random(11)
     s = Stream("basic")
     s.gaps(0, 100, 10)
+    s.commands.append("S")
     s.send_packets([[header(CONFIG, 0, 0x0FF)], sequence_packet(rng)])
+    s.commands.append("W 3")
     grant = Grant(1, prb=52, symbols=14, qm_code=1, ack_mode=2, mask=0x0804, q_ack=40, q_csi1=60, q_csi2=30)
     s.send_packets([grant.words()] + slot_payloads(grant, rng))
     grant = Grant(2, prb=273, symbols=14, qm_code=3, two_layers=1, dmrs_type=1, cdm=1, ack_mode=1,
@@ -554,6 +557,7 @@ def case_interrupt():
     s.send_packets([[header(CONFIG, 0, 0x201)]])
     s.quiet()
     s.send_packets([[header(CONFIG, 0, 0x100)]])
+    s.quiet()
     grant = Grant(20, prb=10, symbols=6, mask=0x2, q_csi1=10)
     s.send_packets([grant.words()] + slot_payloads(grant, rng))
     s.quiet()
@@ -607,10 +611,22 @@ def case_payload_rules():
     clear(43)
     s.send_packets([payload(43, 2, 40, rng, 1)])
     clear(43)
+    s.send_packets([payload(43, 3, 200, rng, -3)])
+    clear(43)
+    s.send_packets([payload(43, 1, 2047, rng, -60)])
+    clear(43)
     s.send_packets([payload(43, 1, 35, rng, 2), payload(43, 1, 64, rng)])
     clear(43)
     s.send_packets([payload(43, 1, 64, rng)])
     clear(43)
+    # back to back, so that each header follows a payload word in the port
+    s.gaps(0, 100, 10)
+    triple = Grant(45, prb=30, symbols=10, mask=0x2, ack_mode=2, q_ack=40, q_csi1=40, q_csi2=40)
+    s.send_packets([triple.words(), payload(45, 1, 300, rng), payload(45, 2, 2000, rng), payload(45, 0, 1, rng),
+                    triple.words(), payload(45, 2, 64, rng), payload(45, 0, 0, rng), payload(45, 1, 90, rng, 1),
+                    [header(CONFIG, 46, 0)]])
+    s.gaps(1, 60, 10)
+    clear(46)
     for mask, symbols in ((0x11, 4), (0x2001, 14), (0x8, 4), (0x10, 4)):
         grant = Grant(44, prb=3, symbols=symbols, mask=mask)
         s.send_packets([grant.words()])

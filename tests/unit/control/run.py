@@ -36,7 +36,7 @@ def simulate(binary, args, workdir):
     return result.stdout + result.stderr
 
 
-CATEGORIES = ["ACCEPT", "JOB", "SEQ", "ACK", "ERR", "START", "RD", "DONE", "RESET", "END"]
+CATEGORIES = ["ACCEPT", "JOB", "SEQ", "ACK", "ERR", "START", "RD", "DONE", "BUSY", "RESET", "END"]
 
 
 def split_events(lines, check_irq):

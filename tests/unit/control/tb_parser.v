@@ -108,6 +108,8 @@ module tb_parser;
     integer ready_percent = 70;
     integer mux_delay = 20;
     integer accept_cycle_ack = -1;
+    integer window_start = 0;
+    integer window_words = 0;
     reg     check_ack_latency = 1'b0;
 
     always @(posedge clk) begin
@@ -365,6 +367,7 @@ module tb_parser;
                 @(negedge clk);
             end
             @(posedge clk);
+            window_words = window_words + 1;
             if (data[31:28] == 4'd5) begin
                 accept_cycle_ack = cycle;
             end
@@ -377,6 +380,24 @@ module tb_parser;
                & ~enc_busy & ~mux_busy & ~rd_busy & ~rd_slot_valid & ~dut.rd_pending & ~job_done
                & ~(ack_pending & ack_received & (ack_was_absent | ack_mux_ended))
                & ~((dut.phase == 2'd1) & (dut.part_started == dut.part_expected));
+
+    // every output at its reset value
+    task check_reset_values;
+        begin
+            if ((cfg_prb_count | cfg_symbols | cfg_qm | cfg_two_layers | cfg_dmrs_type | cfg_cdm_groups | cfg_dmrs_mask
+                 | cfg_c_init | cfg_ack_mode | cfg_q_ack | cfg_q_csi1 | cfg_q_csi2 | cfg_csi2_base | cfg_g_sch | cfg_slot) != 0) begin
+                fail("slot parameters not cleared by reset");
+            end
+            if ((rd_prb_count | rd_symbols | rd_qm | rd_two_layers | rd_dmrs_type | rd_cdm_groups | rd_dmrs_mask
+                 | rd_c_init | rd_slot | rd_slot_valid) != 0) begin
+                fail("readout copy not cleared by reset");
+            end
+            if ((stat_irq | stat_busy | stat_slot_done | stat_slot | stat_err | grant_accept | slot_start | job_valid
+                 | pay_valid | seq_valid | ack_valid) != 0) begin
+                fail("status or handshake output not cleared by reset");
+            end
+        end
+    endtask
 
     task wait_quiet;
         integer stable;
@@ -412,6 +433,7 @@ module tb_parser;
                 end
             end
             @(negedge clk);
+            check_reset_values;
             pkt_valid = 1'b0;
             rst_n = 1'b1;
             $fdisplay(log_file, "RESET");
@@ -428,8 +450,8 @@ module tb_parser;
         end
     endtask
 
-    reg [8*16-1:0] command_file;
-    reg [8*16-1:0] log_name;
+    reg [8*200-1:0] command_file;
+    reg [8*200-1:0] log_name;
     integer        command;
     integer        status;
     reg [7:0]      letter;
@@ -453,6 +475,7 @@ module tb_parser;
             $finish;
         end
         repeat (5) @(negedge clk);
+        check_reset_values;
         rst_n = 1'b1;
         @(negedge clk);
         status = $fscanf(command, " %c", letter);
@@ -469,12 +492,24 @@ module tb_parser;
                     repeat (3) @(negedge clk);
                     check_ack_latency = 1'b0;
                 end
+                // words sent back to back must be taken one a cycle
+                "S": begin
+                    window_start = cycle;
+                    window_words = 0;
+                end
+                "W": begin
+                    status = $fscanf(command, " %d", argument);
+                    if (cycle - window_start > window_words + argument) begin
+                        fail("packet port slower than one word a cycle");
+                    end
+                end
                 "I": begin
                     status = $fscanf(command, " %d", argument);
                     repeat (argument) @(negedge clk);
                 end
                 "Q": begin
                     wait_quiet;
+                    $fdisplay(log_file, "BUSY %0d", stat_busy);
                 end
                 "G": begin
                     status = $fscanf(command, " %d %d %d", argument, second, mux_delay);
