@@ -87,7 +87,7 @@ module ultx_uci_store #(
     reg  [63:0]  pack_bits;
     reg  [5:0]   pack_fill;
     reg  [6:0]   pack_room;
-    reg  [7:0]   pack_addr;
+    reg  [8:0]   pack_addr;
 
     wire                    enc_ack_write;
     wire                    enc_csi_write;
@@ -257,9 +257,9 @@ module ultx_uci_store #(
     // is forwarded from pack_bits when the data returns, so it must not
     // complete before then. The multiplexer waits those few cycles, and the
     // cycle of every late read.
-    assign late_on_pack = (ack_tag_valid[0] & ack_tag_late[0] & (ack_tag_addr0 == pack_addr)) |
-                          (ack_tag_valid[1] & ack_tag_late[1] & (ack_tag_addr1 == pack_addr)) |
-                          (ack_tag_valid[2] & ack_tag_late[2] & (ack_tag_addr2 == pack_addr));
+    assign late_on_pack = (ack_tag_valid[0] & ack_tag_late[0] & ({1'b0, ack_tag_addr0} == pack_addr)) |
+                          (ack_tag_valid[1] & ack_tag_late[1] & ({1'b0, ack_tag_addr1} == pack_addr)) |
+                          (ack_tag_valid[2] & ack_tag_late[2] & ({1'b0, ack_tag_addr2} == pack_addr));
     assign pack_write   = rsv_accept & pack_word_done;
 
     assign stream_grant[0] = stream_want[0] & ~enc_ack_write & ~lack_req;
@@ -268,7 +268,7 @@ module ultx_uci_store #(
     assign ack_mem_write = enc_ack_write | pack_write;
     assign ack_mem_addr  = enc_ack_write ? enc_addr :
                            late_read     ? lack_addr :
-                           pack_write    ? pack_addr :
+                           pack_write    ? pack_addr[7:0] :
                            stream_addr_flat[7:0];
     assign ack_mem_wdata = enc_ack_write ? enc_wdata : pack_joined[63:0];
 
@@ -305,7 +305,7 @@ module ultx_uci_store #(
 
     // late read data
     assign lack_rvalid = ack_tag_valid[2] & ack_tag_late[2];
-    assign lack_rdata  = (ack_tag_addr2 == pack_addr) ? pack_bits : ack_mem_rdata;
+    assign lack_rdata  = ({1'b0, ack_tag_addr2} == pack_addr) ? pack_bits : ack_mem_rdata;
 
     // CSI memory, encoder first, then the emptier stream
     assign csi_pick_part2  = stream_want[2] & (~stream_want[1] | (stream_level_flat[5:4] < stream_level_flat[3:2]));
@@ -356,20 +356,23 @@ module ultx_uci_store #(
     assign pack_word_done     = (rsv_nbits >= pack_room);
     assign pack_total_wrapped = pack_total - 64;
 
-    // the room left in the word, 64 - pack_fill, decides a completed word
+    // The room left in the word, 64 - pack_fill, decides a completed word.
+    // pack_addr counts up to 256 rather than wrapping, because once all 256
+    // words are written a late read of word 0 must come from the macro and
+    // not from the empty pack_bits.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             pack_fill <= 6'd0;
             pack_room <= 7'd64;
-            pack_addr <= 8'd0;
+            pack_addr <= 9'd0;
         end else if (slot_start) begin
             pack_fill <= 6'd0;
             pack_room <= 7'd64;
-            pack_addr <= 8'd0;
+            pack_addr <= 9'd0;
         end else if (rsv_accept) begin
             pack_fill <= pack_word_done ? pack_total_wrapped[5:0] : pack_total[5:0];
             pack_room <= pack_room - rsv_nbits + (pack_word_done ? 7'd64 : 7'd0);
-            pack_addr <= pack_addr + {7'd0, pack_word_done};
+            pack_addr <= pack_addr + {8'd0, pack_word_done};
         end
     end
 

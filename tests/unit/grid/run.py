@@ -329,8 +329,8 @@ def store_bench():
     return compile_bench("tb_store", "tb_store", sources)
 
 
-def run_store_case(binary, name, seed, csi2_base, flip=False):
-    """Streams at full and mixed rate, then reserved-RE packing with late reads."""
+def run_store_case(binary, name, seed, csi2_base, total_bits=60 * 64, flip=False):
+    """Streams at full and mixed rate, then reserved-RE packing with late reads and a readback."""
     rng = random.Random("store-%s" % name)
     workdir = os.path.join(BUILD, "store_" + name)
     os.makedirs(workdir, exist_ok=True)
@@ -339,8 +339,8 @@ def run_store_case(binary, name, seed, csi2_base, flip=False):
     entries = []
     packed = []
     total = 0
-    while total < 60 * 64:
-        nbits = 2 * rng.randrange(1, 17)
+    while total < total_bits:
+        nbits = min(2 * rng.randrange(1, 17), total_bits - total)
         bits = [rng.randrange(2) for _ in range(nbits)]
         read = rng.random() < 0.4
         previous = read and total + nbits >= 64 and rng.random() < 0.5
@@ -351,7 +351,7 @@ def run_store_case(binary, name, seed, csi2_base, flip=False):
         with open(os.path.join(workdir, file_name), "w") as handle:
             handle.write("\n".join("%0*x" % (digits, word) for word in words) + "\n")
     with open(os.path.join(workdir, "options.hex"), "w") as handle:
-        handle.write("%x\n%x\n%x\n" % (csi2_base, seed, len(entries)))
+        handle.write("%x\n%x\n%x\n%x\n" % (csi2_base, seed, len(entries), -(-total // 64)))
     subprocess.run(["vvp", "-n", binary, "+dir=%s" % workdir], cwd=workdir, capture_output=True, text=True,
                    timeout=600)
     log_path = os.path.join(workdir, "store.log")
@@ -445,6 +445,11 @@ def cases():
             {"prb": 16, "symbols": 7, "qm": 6, "layers": 1, "mask": [0], "q_ack": 100, "q_csi1": 60,
              "q_csi2": 30, "late": {"bits": [1], "q": 31}, "ack_after_first": 7, "latency": True,
              "nre": [2, 3, 4]}]},
+        # two layers 256QAM with every word of the ACK memory reserved
+        # (16,384 raw bits), the HARQ-ACK after both reserved symbols
+        {"name": "256qam_full_ack_memory", "slots": [
+            {"prb": 43, "symbols": 3, "qm": 8, "layers": 2, "mask": [0], "q_ack": 1024,
+             "late": {"bits": [1, 1], "q": 700}, "latency": True}]},
         # full 273-PRB symbol of reserved QPSK REs: the merge runs beside the readout
         {"name": "qpsk_273_prb", "ready": 100, "slots": [
             {"prb": 273, "symbols": 4, "qm": 2, "layers": 1, "mask": [0], "q_ack": 4000,
@@ -466,6 +471,7 @@ def main():
     elif not args.only or "store" in args.only:
         checks.extend(run_store_case(binary, "base0", 11, 0x50, flip=args.flip))
         checks.extend(run_store_case(binary, "base7", 5, 0x07, flip=args.flip))
+        checks.extend(run_store_case(binary, "full", 3, 0x20, total_bits=64 * 256, flip=args.flip))
     binary = grid_bench()
     if binary is None:
         checks.append(("grid bench compiles", False, ""))

@@ -235,6 +235,15 @@ module tb_store;
                 lack_req <= 1'b0;
             end
         end
+
+        // read back every word once packing has stopped
+        for (index = 0; index < options[3]; index = index + 1) begin
+            lack_req  <= 1'b1;
+            lack_addr <= index;
+            $fdisplay(log, "Q %0d %0d", index, packed_bits);
+            @(posedge clk);
+        end
+        lack_req <= 1'b0;
         repeat (8) @(posedge clk);
         $fclose(log);
         $finish;
