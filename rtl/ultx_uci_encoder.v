@@ -1,0 +1,976 @@
+// UCI encoder: CRC, polar or Reed-Muller coding, rate matching and channel interleaving
+//
+// A polar block goes through one 1,024-bit register three times. We first
+// scan the reliability sequence from its most reliable end and set a bit for
+// every chosen information or parity-check position, then shift that mask out
+// eight positions a cycle while the payload and CRC bits (and the parity-check
+// register) fill u in index order from the top, then run the transform in two
+// passes. Four 1,024:1 selectors read the codeword in interleaved order, and the
+// bits are packed into 64-bit words for the coded-UCI store.
+module ultx_uci_encoder (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        scan_mode,
+    input  wire        seq_valid,
+    output reg         seq_ready,
+    input  wire [31:0] seq_data,
+    input  wire        seq_last,
+    input  wire        job_valid,
+    output reg         job_ready,
+    input  wire [1:0]  job_part,
+    input  wire [10:0] job_a,
+    input  wire [14:0] job_e,
+    input  wire [7:0]  job_base,
+    input  wire        job_zero,
+    input  wire        pay_valid,
+    output reg         pay_ready,
+    input  wire [31:0] pay_data,
+    output reg         job_done,
+    output reg         enc_we,
+    output reg         enc_sel,
+    output reg  [7:0]  enc_addr,
+    output reg  [63:0] enc_wdata
+);
+
+    localparam [3:0] S_IDLE   = 4'd0;
+    localparam [3:0] S_SETUP  = 4'd1;
+    localparam [3:0] S_CLEAR  = 4'd2;
+    localparam [3:0] S_SCAN   = 4'd3;
+    localparam [3:0] S_WALK   = 4'd4;
+    localparam [3:0] S_XFORM  = 4'd5;
+    localparam [3:0] S_RMWALK = 4'd6;
+    localparam [3:0] S_OUTPUT = 4'd7;
+    localparam [3:0] S_FLUSH  = 4'd8;
+    localparam [3:0] S_DONE   = 4'd9;
+
+    reg  [3:0] state;
+
+    // state kept across the unit
+    reg         hold_valid;
+    reg         load_active;
+    reg         load_write;
+    reg         scan_pending;
+
+    // the clock also runs until both ready flags have settled after a reset or a load
+    wire ready_settling = (~seq_ready & ~hold_valid) | (~job_ready & (state == S_IDLE) & ~load_active);
+    wire unit_busy = (state != S_IDLE) | load_active | hold_valid | load_write | scan_pending | job_done
+                   | ready_settling;
+
+    // unit clock gate
+    wire gated_clk;
+
+    ultx_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (unit_busy | seq_valid | job_valid | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    wire job_accept = job_valid & job_ready;
+    wire seq_accept = seq_valid & seq_ready;
+    wire pay_accept = pay_valid & pay_ready;
+
+    // job parameters
+    reg [10:0] payload_length;
+    reg [14:0] coded_length;
+    reg        zero_job;
+
+    // A polar block with fewer usable positions than it needs is sent as zeros
+    wire unfit;
+
+    always @(posedge gated_clk) begin
+        if (job_accept) begin
+            payload_length <= job_a;
+            coded_length <= job_e;
+            enc_sel <= job_part != 2'd0;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (job_accept) begin
+            zero_job <= job_zero;
+        end else if (unfit) begin
+            zero_job <= 1'b1;
+        end
+    end
+
+    // Setup derives the code parameters over thirteen cycles. Steps 0 to 4 fix
+    // segmentation, K, E_r, N and the rate-matching mode, and steps 5 to 12
+    // find the interleaver size T one bit at a time.
+    reg  [3:0]  setup_step;
+    reg         reed_muller;
+    reg         parity_check;
+    reg         crc_long;
+    reg         two_blocks;
+    reg         filler;
+    reg  [10:0] block_bits;
+    reg  [10:0] info_length;
+    reg  [14:0] block_length;
+    reg  [6:0]  words_total;
+    reg  [3:0]  log_e;
+    reg  [3:0]  log_k;
+    reg         short_n;
+    reg  [3:0]  log_n;
+    reg         repetition;
+    reg         puncture;
+    reg  [9:0]  offset;
+    reg  [10:0] frozen_limit;
+    reg  [9:0]  low_limit;
+    reg         weight_check;
+    reg  [10:0] target;
+    reg  [6:0]  walk_limit;
+    reg  [7:0]  triangle_low;
+    reg  [16:0] triangle_sum;
+
+    function [3:0] bit_length;
+        input [14:0] value;
+        integer position;
+        begin
+            bit_length = 4'd0;
+            for (position = 0; position < 15; position = position + 1) begin
+                if (value[position]) begin
+                    bit_length = position + 1;
+                end
+            end
+        end
+    endfunction
+
+    wire [10:0] a = payload_length;
+    wire [14:0] e = coded_length;
+    wire        segment_rule = (a >= 11'd1013) | ((a >= 11'd360) & (e >= 15'd1088));
+    wire [11:0] padded_length = {1'b0, a} + {11'd0, a[0]};
+    wire [14:0] block_less_one = block_length - 15'd1;
+    wire [10:0] info_less_one = info_length - 11'd1;
+    wire [18:0] block_times16 = {block_length, 4'd0};
+    wire [18:0] short_limit = 19'd9 << log_e;
+    wire [18:0] block_times9 = {4'd0, block_length} + {1'b0, block_length, 3'd0};
+    wire [18:0] block_times7 = {1'b0, block_length, 3'd0} - {4'd0, block_length};
+    wire [18:0] info_times16 = {4'd0, info_length, 4'd0};
+    wire [4:0]  wide_n1 = short_n ? ({1'b0, log_e} - 5'd1) : {1'b0, log_e};
+    wire [4:0]  wide_n2 = {1'b0, log_k} + 5'd3;
+    wire [4:0]  n_small = (wide_n1 < wide_n2) ? wide_n1 : wide_n2;
+    wire [4:0]  n_capped = (n_small > 5'd10) ? 5'd10 : n_small;
+    wire [3:0]  n_chosen = (n_capped < 5'd5) ? 4'd5 : n_capped[3:0];
+    wire [10:0] size = 11'd1 << log_n;
+    wire [14:0] size_wide = {4'd0, size};
+    wire [10:0] size_less_block = size - block_length[10:0];
+
+    // ceilings of 3N/4 - E/2 and 9N/16 - E/4 for punctured codes
+    wire [15:0] three_size = {5'd0, size} + {4'd0, size, 1'b0};
+    wire [15:0] nine_size = {5'd0, size} + {2'd0, size, 3'd0};
+    wire [15:0] quarter_top = three_size - {block_length, 1'b0} + 16'd3;
+    wire [16:0] sixteenth_top = {1'b0, nine_size} - {block_length, 2'd0} + 17'd15;
+    wire        upper_quarter = {block_length, 2'd0} >= {1'b0, three_size};
+
+    // interleaver size: the largest t with t(t+1)/2 below E_r, plus one
+    wire [3:0]  search_position = 4'd12 - setup_step;
+    wire [2:0]  search_bit = search_position[2:0];
+    reg  [16:0] search_step;
+
+    always @(*) begin
+        case (search_bit)
+            3'd7:    search_step = 17'd8256;
+            3'd6:    search_step = 17'd2080;
+            3'd5:    search_step = 17'd528;
+            3'd4:    search_step = 17'd136;
+            3'd3:    search_step = 17'd36;
+            3'd2:    search_step = 17'd10;
+            3'd1:    search_step = 17'd3;
+            default: search_step = 17'd1;
+        endcase
+    end
+
+    wire [16:0] search_sum = triangle_sum + ({9'd0, triangle_low} << search_bit) + search_step;
+    wire        search_take = search_sum < {2'd0, block_length};
+
+    always @(posedge gated_clk) begin
+        if (state == S_SETUP) begin
+            case (setup_step)
+                4'd0: begin
+                    reed_muller <= ~zero_job & (a <= 11'd11);
+                    parity_check <= ~zero_job & (a >= 11'd12) & (a <= 11'd19);
+                    crc_long <= a >= 11'd20;
+                    two_blocks <= ~zero_job & (a >= 11'd12) & segment_rule;
+                    filler <= ~zero_job & (a >= 11'd12) & segment_rule & a[0];
+                    block_bits <= (~zero_job & (a >= 11'd12) & segment_rule) ? padded_length[11:1] : a;
+                    info_length <= ((~zero_job & (a >= 11'd12) & segment_rule) ? padded_length[11:1] : a)
+                                 + ((a >= 11'd20) ? 11'd11 : 11'd6);
+                    block_length <= (~zero_job & (a >= 11'd12) & segment_rule) ? {1'b0, e[14:1]} : e;
+                    words_total <= zero_job ? 7'd0 : ({1'b0, a[10:5]} + {6'd0, |a[4:0]});
+                end
+                4'd1: begin
+                    log_e <= bit_length(block_less_one);
+                    log_k <= bit_length({4'd0, info_less_one});
+                end
+                4'd2: begin
+                    short_n <= (block_times16 <= short_limit) & (info_times16 < block_times9);
+                end
+                4'd3: begin
+                    log_n <= (reed_muller | zero_job) ? 4'd5 : n_chosen;
+                end
+                4'd4: begin
+                    repetition <= block_length >= size_wide;
+                    puncture <= ~reed_muller & (block_length < size_wide) & (info_times16 <= block_times7);
+                    offset <= ((block_length < size_wide) & (info_times16 <= block_times7) & ~reed_muller)
+                            ? size_less_block[9:0] : 10'd0;
+                    frozen_limit <= (info_times16 <= block_times7) ? size_less_block : block_length[10:0];
+                    low_limit <= upper_quarter ? quarter_top[11:2] : sixteenth_top[13:4];
+                    weight_check <= parity_check & ({1'b0, block_length} + 16'd3 > {5'd0, info_length} + 16'd192);
+                    target <= info_length + (parity_check ? 11'd3 : 11'd0);
+                    walk_limit <= size[9:3] - 7'd1;
+                    triangle_low <= 8'd0;
+                    triangle_sum <= 17'd0;
+                end
+                4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12: begin
+                    if (search_take) begin
+                        triangle_low <= triangle_low | (8'd1 << search_bit);
+                        triangle_sum <= search_sum;
+                    end
+                end
+                default: begin
+                end
+            endcase
+        end else if (unfit) begin
+            two_blocks <= 1'b0;
+            block_length <= coded_length;
+        end
+    end
+
+    wire [8:0] triangle = {1'b0, triangle_low} + 9'd1;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            setup_step <= 4'd0;
+        end else if (state == S_SETUP) begin
+            setup_step <= setup_step + 4'd1;
+        end else begin
+            setup_step <= 4'd0;
+        end
+    end
+
+    // Sequence load. A packet word holds Q_2i in bits 9:0 and Q_2i+1 in bits
+    // 25:16, which is already the memory layout: entry Q_i sits in bits 9:0
+    // of the 16-bit slot i mod 16 of word i / 16, and bits 15:10 of a slot are
+    // zero. Words are shifted a byte a cycle into the top of the polar
+    // register, so eight of them form bits 1023:768, which are then written.
+    reg  [31:0] hold;
+    reg         hold_last;
+    reg  [1:0]  hold_byte;
+    reg  [2:0]  load_word;
+    reg  [5:0]  load_address;
+    reg         load_closing;
+
+    wire load_shift = (state == S_IDLE) & hold_valid;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            hold_valid <= 1'b0;
+            hold_byte <= 2'd0;
+            load_active <= 1'b0;
+            load_write <= 1'b0;
+            load_closing <= 1'b0;
+            load_word <= 3'd0;
+            load_address <= 6'd0;
+        end else begin
+            if (seq_accept) begin
+                hold_valid <= 1'b1;
+                hold_byte <= 2'd0;
+                load_active <= 1'b1;
+            end else if (load_shift) begin
+                hold_byte <= hold_byte + 2'd1;
+                if (hold_byte == 2'd3) begin
+                    hold_valid <= 1'b0;
+                    load_word <= load_word + 3'd1;
+                    if (load_word == 3'd7) begin
+                        load_write <= 1'b1;
+                        load_closing <= hold_last;
+                    end else if (hold_last) begin
+                        load_active <= 1'b0;
+                        load_word <= 3'd0;
+                        load_address <= 6'd0;
+                    end
+                end
+            end
+
+            if (load_write) begin
+                load_write <= 1'b0;
+                load_address <= load_closing ? 6'd0 : (load_address + 6'd1);
+                if (load_closing) begin
+                    load_active <= 1'b0;
+                    load_closing <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (seq_accept) begin
+            hold <= {6'd0, seq_data[25:16], 6'd0, seq_data[9:0]};
+            hold_last <= seq_last;
+        end else if (load_shift) begin
+            hold <= {8'd0, hold[31:8]};
+        end
+    end
+
+    // payload words
+    reg  [31:0] word;
+    reg         word_valid;
+    reg  [4:0]  word_position;
+    reg  [6:0]  words_taken;
+    reg         discard;
+    reg         word_used;
+    reg  [4:0]  word_advance;
+
+    // block state
+    reg         block_index;
+    reg         generator_on;
+    reg         filler_due;
+    reg  [10:0] data_left;
+    reg  [3:0]  crc_left;
+    reg  [5:0]  crc6;
+    reg  [10:0] crc11;
+    reg  [15:0] window;
+    reg  [4:0]  window_count;
+
+    // polar register: mask, then u, then codeword
+    reg  [1023:0] polar_bits;
+
+    // CRC generators of 38.212 clause 5.1, first bit in first
+    function [5:0] crc6_step;
+        input [5:0] crc;
+        input       data;
+        begin
+            crc6_step = {crc[4:0], 1'b0} ^ ((crc[5] ^ data) ? 6'b100001 : 6'd0);
+        end
+    endfunction
+
+    function [10:0] crc11_step;
+        input [10:0] crc;
+        input        data;
+        begin
+            crc11_step = {crc[9:0], 1'b0} ^ ((crc[10] ^ data) ? 11'b11000100001 : 11'd0);
+        end
+    endfunction
+
+    // bit generator: filler, payload and CRC bits of the block into the window
+    wire [7:0] word_byte = word[{word_position[4:3], 3'b000} +: 8];
+    wire       word_bit = word[word_position];
+    wire       crc_bit = crc_long ? crc11[10] : crc6[5];
+
+    reg  [3:0] emit_count;
+    reg  [7:0] emit_bits;
+    reg        take_filler;
+    reg        take_byte;
+    reg        take_bit;
+    reg        take_crc;
+
+    always @(*) begin
+        emit_count = 4'd0;
+        emit_bits = 8'd0;
+        take_filler = 1'b0;
+        take_byte = 1'b0;
+        take_bit = 1'b0;
+        take_crc = 1'b0;
+        if (generator_on) begin
+            if (filler_due) begin
+                if (window_count <= 5'd15) begin
+                    emit_count = 4'd1;
+                    take_filler = 1'b1;
+                end
+            end else if (data_left != 11'd0) begin
+                if (word_valid & (word_position[2:0] == 3'd0) & (data_left >= 11'd8)) begin
+                    if (window_count <= 5'd8) begin
+                        emit_count = 4'd8;
+                        emit_bits = word_byte;
+                        take_byte = 1'b1;
+                    end
+                end else if (word_valid & (window_count <= 5'd15)) begin
+                    emit_count = 4'd1;
+                    emit_bits = {7'd0, word_bit};
+                    take_bit = 1'b1;
+                end
+            end else if (crc_left != 4'd0) begin
+                if (window_count <= 5'd15) begin
+                    emit_count = 4'd1;
+                    emit_bits = {7'd0, crc_bit};
+                    take_crc = 1'b1;
+                end
+            end
+        end
+    end
+
+    wire generator_idle = ~generator_on | (~filler_due & (data_left == 11'd0) & (crc_left == 4'd0));
+
+    reg [5:0]  crc6_byte;
+    reg [10:0] crc11_byte;
+    integer    crc_index;
+
+    always @(*) begin
+        crc6_byte = crc6;
+        crc11_byte = crc11;
+        for (crc_index = 0; crc_index < 8; crc_index = crc_index + 1) begin
+            crc6_byte = crc6_step(crc6_byte, word_byte[crc_index]);
+            crc11_byte = crc11_step(crc11_byte, word_byte[crc_index]);
+        end
+    end
+
+    // parity-check positions, found by the scan
+    reg  [7:0] check_first;
+    reg  [7:0] check_second;
+    reg  [7:0] check_third;
+    reg  [2:0] check_found;
+    reg  [4:0] parity;
+    reg  [6:0] walk_count;
+
+    // walk: eight positions of the mask a cycle become eight bits of u
+    wire [7:0] mask = polar_bits[7:0];
+    wire       walk_open = (walk_count[6:5] == 2'd0);
+    reg  [7:0] check_lane;
+    reg  [7:0] walk_u;
+    reg  [4:0] walk_parity;
+    reg  [3:0] walk_used;
+    integer    lane;
+
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            check_lane[lane] = walk_open & (
+                  (check_found[0] & (check_first[7:3] == walk_count[4:0]) & (check_first[2:0] == lane))
+                | (check_found[1] & (check_second[7:3] == walk_count[4:0]) & (check_second[2:0] == lane))
+                | (check_found[2] & (check_third[7:3] == walk_count[4:0]) & (check_third[2:0] == lane)));
+        end
+    end
+
+    // The cyclic register of clause 5.3.1.2 turns once per position, and a
+    // parity-check bit takes its bit 0 after the turn.
+    always @(*) begin
+        walk_parity = parity;
+        walk_used = 4'd0;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            walk_parity = {walk_parity[0], walk_parity[4:1]};
+            if (mask[lane] & check_lane[lane]) begin
+                walk_u[lane] = walk_parity[0];
+            end else if (mask[lane]) begin
+                walk_u[lane] = window[walk_used];
+                walk_parity[0] = walk_parity[0] ^ walk_u[lane];
+                walk_used = walk_used + 4'd1;
+            end else begin
+                walk_u[lane] = 1'b0;
+            end
+        end
+    end
+
+    wire walk_go = (state == S_WALK) & ((window_count >= 5'd8) | generator_idle);
+    wire walk_end = walk_go & (walk_count == walk_limit);
+
+    // Reed-Muller code, shifted in a byte a cycle
+    reg  [1:0]  rm_step;
+    wire [10:0] rm_payload = word[10:0] & ~(11'h7ff << a);
+    wire [31:0] rm_code;
+
+    ultx_enc_reed_muller u_reed_muller (
+        .bits (rm_payload),
+        .code (rm_code)
+    );
+
+    wire rm_ready = word_valid | (words_total == 7'd0);
+    wire rm_go = (state == S_RMWALK) & rm_ready;
+    wire rm_end = rm_go & (rm_step == 2'd3);
+
+    // window of generated bits
+    wire [3:0]  consume = walk_go ? walk_used : 4'd0;
+    wire [4:0]  kept = window_count - {1'b0, consume};
+    wire [31:0] window_shifted = {16'd0, window} >> consume;
+    wire [31:0] window_added = {24'd0, emit_bits} << kept;
+
+    always @(posedge gated_clk) begin
+        if (state == S_CLEAR) begin
+            window <= 16'd0;
+            window_count <= 5'd0;
+        end else begin
+            window <= window_shifted[15:0] | window_added[15:0];
+            window_count <= kept + {1'b0, emit_count};
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (state == S_CLEAR) begin
+            generator_on <= ~reed_muller & ~zero_job;
+            filler_due <= filler & ~block_index;
+            data_left <= block_bits - {10'd0, filler & ~block_index};
+            crc_left <= crc_long ? 4'd11 : 4'd6;
+            crc6 <= 6'd0;
+            crc11 <= 11'd0;
+        end else begin
+            if (generator_idle | unfit) begin
+                generator_on <= 1'b0;
+            end
+            if (take_filler) begin
+                filler_due <= 1'b0;
+                crc6 <= crc6_step(crc6, 1'b0);
+                crc11 <= crc11_step(crc11, 1'b0);
+            end
+            if (take_byte) begin
+                data_left <= data_left - 11'd8;
+                crc6 <= crc6_byte;
+                crc11 <= crc11_byte;
+            end
+            if (take_bit) begin
+                data_left <= data_left - 11'd1;
+                crc6 <= crc6_step(crc6, word_bit);
+                crc11 <= crc11_step(crc11, word_bit);
+            end
+            if (take_crc) begin
+                crc_left <= crc_left - 4'd1;
+                crc6 <= {crc6[4:0], 1'b0};
+                crc11 <= {crc11[9:0], 1'b0};
+            end
+        end
+    end
+
+    // payload word register and its handshake
+    always @(*) begin
+        word_used = rm_end | (take_byte & (word_position[4:3] == 2'd3)) | (take_bit & (word_position == 5'd31));
+        word_advance = take_byte ? 5'd8 : (take_bit ? 5'd1 : 5'd0);
+    end
+
+    wire [6:0] words_next = words_taken + {6'd0, pay_accept};
+    wire       word_valid_next = pay_accept ? ~discard : (word_valid & ~word_used);
+    wire       payload_phase = (state != S_IDLE) & (state != S_SETUP);
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            word_valid <= 1'b0;
+            pay_ready <= 1'b0;
+            words_taken <= 7'd0;
+            discard <= 1'b0;
+        end else begin
+            if (job_accept) begin
+                word_valid <= 1'b0;
+                words_taken <= 7'd0;
+                discard <= 1'b0;
+            end else begin
+                word_valid <= word_valid_next;
+                words_taken <= words_next;
+                if (state == S_FLUSH) begin
+                    discard <= 1'b1;
+                end
+            end
+            pay_ready <= ~job_accept & payload_phase & (words_next < words_total) & (~word_valid_next | discard);
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (pay_accept) begin
+            word <= pay_data;
+            word_position <= 5'd0;
+        end else begin
+            word_position <= word_position + word_advance;
+        end
+    end
+
+    // Scan. Reads run from word 63 down, and each word's entries from slot 15
+    // down, so the most reliable come first. One candidate below N is taken a
+    // cycle, and the next word is asked for when three or fewer are left, which
+    // is the wrapper's read latency.
+    wire         rel_rvalid;
+    wire [255:0] rel_rdata;
+    reg  [6:0]   scan_words_left;
+    reg  [5:0]   scan_address;
+    reg  [15:0]  scan_flags;
+    reg  [10:0]  chosen_count;
+    reg          pick_valid;
+    reg  [9:0]   pick_entry;
+    reg          set_valid;
+    reg  [9:0]   set_position;
+    reg  [3:0]   least_weight;
+
+    wire        scanning = (state == S_SCAN) & (chosen_count != target);
+    wire        fresh = rel_rvalid & (state == S_SCAN);
+    wire [9:0]  above_size = 10'h3ff << log_n;
+    reg  [15:0] below_size;
+    reg  [15:0] flags_now;
+    reg  [3:0]  pick_slot;
+    reg         pick_any;
+    reg  [4:0]  flags_total;
+
+    always @(*) begin
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            below_size[lane] = (rel_rdata[lane * 16 +: 10] & above_size) == 10'd0;
+        end
+        flags_now = fresh ? below_size : scan_flags;
+        pick_slot = 4'd0;
+        pick_any = 1'b0;
+        flags_total = 5'd0;
+        for (lane = 0; lane < 16; lane = lane + 1) begin
+            if (flags_now[lane]) begin
+                pick_slot = lane;
+                pick_any = 1'b1;
+            end
+            flags_total = flags_total + {4'd0, flags_now[lane]};
+        end
+    end
+
+    wire        pick_now = scanning & pick_any;
+    wire [4:0]  flags_left = flags_total - {4'd0, pick_now};
+    wire        scan_request = scanning & (scan_words_left != 7'd0) & (~scan_pending | fresh) & (flags_left <= 5'd2);
+    wire [15:0] pick_clear = pick_now ? (16'd1 << pick_slot) : 16'd0;
+    wire        scan_exhausted = (scan_words_left == 7'd0) & ~scan_pending & (flags_now == 16'd0) & ~pick_valid;
+    wire        scan_end = (state == S_SCAN) & ((chosen_count == target) | scan_exhausted) & ~set_valid;
+
+    assign unfit = scan_end & (chosen_count != target);
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            scan_pending <= 1'b0;
+        end else if (scan_request) begin
+            scan_pending <= 1'b1;
+        end else if (rel_rvalid) begin
+            scan_pending <= 1'b0;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (state == S_CLEAR) begin
+            scan_words_left <= 7'd64;
+            scan_address <= 6'd63;
+            scan_flags <= 16'd0;
+        end else if (state == S_SCAN) begin
+            scan_flags <= flags_now & ~pick_clear;
+            if (scan_request) begin
+                scan_words_left <= scan_words_left - 7'd1;
+                scan_address <= scan_address - 6'd1;
+            end
+        end
+    end
+
+    // candidate check: frozen by puncturing or shortening (clause 5.4.1.1)
+    wire [9:0] pick_source;
+
+    ultx_enc_subblock #(
+        .INVERSE (1)
+    ) u_source (
+        .index  (pick_entry),
+        .log_n  (log_n),
+        .mapped (pick_source)
+    );
+
+    wire frozen = puncture ? (({1'b0, pick_source} < frozen_limit) | (pick_entry < low_limit))
+                           : (~repetition & ({1'b0, pick_source} >= frozen_limit));
+    wire accept = (state == S_SCAN) & pick_valid & ~frozen & (chosen_count != target);
+
+    reg [3:0] entry_weight;
+
+    always @(*) begin
+        entry_weight = 4'd0;
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            entry_weight = entry_weight + {3'd0, pick_entry[lane]};
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            pick_valid <= 1'b0;
+            set_valid <= 1'b0;
+        end else begin
+            pick_valid <= pick_now;
+            set_valid <= accept;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (pick_now) begin
+            pick_entry <= rel_rdata[pick_slot * 16 +: 10];
+        end
+        if (accept) begin
+            set_position <= pick_entry;
+        end
+    end
+
+    // The two least reliable chosen positions are parity checks, and so is the
+    // third least reliable, or with E - K + 3 > 192 the lightest row among the
+    // K most reliable, the earliest (most reliable) one on a tie.
+    always @(posedge gated_clk) begin
+        if (state == S_CLEAR) begin
+            chosen_count <= 11'd0;
+            check_found <= 3'd0;
+            least_weight <= 4'd15;
+        end else if (accept) begin
+            chosen_count <= chosen_count + 11'd1;
+            if (parity_check) begin
+                if (weight_check & (chosen_count < info_length) & (entry_weight < least_weight)) begin
+                    least_weight <= entry_weight;
+                    check_first <= pick_entry[7:0];
+                    check_found[0] <= 1'b1;
+                end
+                if (~weight_check & (chosen_count == info_length)) begin
+                    check_first <= pick_entry[7:0];
+                    check_found[0] <= 1'b1;
+                end
+                if (chosen_count == info_length + 11'd1) begin
+                    check_second <= pick_entry[7:0];
+                    check_found[1] <= 1'b1;
+                end
+                if (chosen_count == info_length + 11'd2) begin
+                    check_third <= pick_entry[7:0];
+                    check_found[2] <= 1'b1;
+                end
+            end
+        end
+    end
+
+    // walk and transform control
+    reg transform_second;
+
+    always @(posedge gated_clk) begin
+        if (state == S_CLEAR) begin
+            walk_count <= 7'd0;
+            parity <= 5'd0;
+        end else if (walk_go) begin
+            walk_count <= walk_count + 7'd1;
+            parity <= walk_parity;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (state == S_SETUP) begin
+            rm_step <= 2'd0;
+        end else if (rm_go) begin
+            rm_step <= rm_step + 2'd1;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (state == S_XFORM) begin
+            transform_second <= ~transform_second;
+        end else begin
+            transform_second <= 1'b0;
+        end
+    end
+
+    // polar register
+    wire [1023:0] transformed;
+
+    ultx_enc_butterfly u_butterfly (
+        .data_in  (polar_bits),
+        .data_out (transformed)
+    );
+
+    wire [7:0] rm_byte = rm_code[{rm_step, 3'b000} +: 8];
+    wire [7:0] top_in = load_shift ? hold[7:0] : ((state == S_RMWALK) ? rm_byte : walk_u);
+
+    always @(posedge gated_clk) begin
+        if (load_shift | walk_go | rm_go) begin
+            polar_bits <= {top_in, polar_bits[1023:8]};
+        end else if (state == S_XFORM) begin
+            polar_bits <= transformed;
+        end else if (state == S_CLEAR) begin
+            polar_bits <= 1024'd0;
+        end else if (set_valid) begin
+            polar_bits[set_position] <= 1'b1;
+        end
+    end
+
+    // reliability memory
+    wire scan_read = scan_request;
+
+    ultx_sram_64x256 u_rel (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .scan_en   (scan_en),
+        .scan_mode (scan_mode),
+        .req       (load_write | scan_read),
+        .write     (load_write),
+        .addr      (load_write ? load_address : scan_address),
+        .wdata     (polar_bits[1023:768]),
+        .rvalid    (rel_rvalid),
+        .rdata     (rel_rdata)
+    );
+
+    // output indices
+    reg          output_start;
+    wire [3:0]   index_valid;
+    wire [39:0]  index;
+    wire         index_busy;
+
+    ultx_enc_interleaver u_interleaver (
+        .clk         (gated_clk),
+        .rst_n       (rst_n),
+        .start       (output_start),
+        .sequential  (reed_muller | zero_job),
+        .subblock    (~reed_muller & ~zero_job),
+        .length      (block_length),
+        .triangle    (triangle),
+        .offset      (offset),
+        .log_n       (log_n),
+        .index_valid (index_valid),
+        .index       (index),
+        .busy        (index_busy)
+    );
+
+    // four selectors
+    reg  [3:0] selected_bits;
+    reg  [3:0] selected_valid;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            selected_valid <= 4'd0;
+        end else begin
+            selected_valid <= index_valid;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        for (lane = 0; lane < 4; lane = lane + 1) begin
+            selected_bits[lane] <= polar_bits[index[lane * 10 +: 10]] & ~zero_job;
+        end
+    end
+
+    // Packer. While a full word is being written, enc_wdata must hold it, so
+    // bits past its end wait in the carry register for one cycle.
+    reg  [5:0] fill;
+    reg  [2:0] carry;
+    reg  [1:0] carry_count;
+    reg  [7:0] word_address;
+    reg        flush_write;
+
+    wire [2:0]  selected_count = {2'd0, selected_valid[0]} + {2'd0, selected_valid[1]}
+                               + {2'd0, selected_valid[2]} + {2'd0, selected_valid[3]};
+    wire [3:0]  selected_masked = selected_bits & selected_valid;
+    wire [63:0] pack_base = enc_we ? {61'd0, carry} : enc_wdata;
+    wire [5:0]  pack_fill = enc_we ? {4'd0, carry_count} : fill;
+    wire [67:0] pack_merged = {4'd0, pack_base} | ({64'd0, selected_masked} << pack_fill);
+    wire [6:0]  pack_total = {1'b0, pack_fill} + {4'd0, selected_count};
+    wire        pack_full = pack_total[6];
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            enc_we <= 1'b0;
+        end else begin
+            enc_we <= pack_full | flush_write;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            fill <= 6'd0;
+            carry_count <= 2'd0;
+        end else if (job_accept) begin
+            enc_wdata <= 64'd0;
+            fill <= 6'd0;
+            word_address <= job_base;
+        end else if (flush_write) begin
+            enc_addr <= word_address;
+            word_address <= word_address + 8'd1;
+        end else begin
+            enc_wdata <= pack_merged[63:0];
+            if (pack_full) begin
+                carry <= pack_merged[66:64];
+                carry_count <= pack_total[1:0];
+                fill <= 6'd0;
+                enc_addr <= word_address;
+                word_address <= word_address + 8'd1;
+            end else begin
+                fill <= pack_total[5:0];
+            end
+        end
+    end
+
+    // sequencing
+    wire output_done = ~output_start & ~index_busy;
+    wire flush_ready = (selected_valid == 4'd0) & ~enc_we & (words_taken == words_total);
+
+    always @(*) begin
+        flush_write = (state == S_FLUSH) & flush_ready & (fill != 6'd0);
+    end
+
+    reg [3:0] state_next;
+
+    always @(*) begin
+        state_next = state;
+        case (state)
+            S_IDLE: begin
+                if (job_accept) begin
+                    state_next = S_SETUP;
+                end
+            end
+            S_SETUP: begin
+                if (setup_step == 4'd12) begin
+                    if (zero_job) begin
+                        state_next = S_OUTPUT;
+                    end else if (reed_muller) begin
+                        state_next = S_RMWALK;
+                    end else begin
+                        state_next = S_CLEAR;
+                    end
+                end
+            end
+            S_CLEAR: begin
+                state_next = S_SCAN;
+            end
+            S_SCAN: begin
+                if (unfit) begin
+                    state_next = S_OUTPUT;
+                end else if (scan_end) begin
+                    state_next = S_WALK;
+                end
+            end
+            S_WALK: begin
+                if (walk_end) begin
+                    state_next = S_XFORM;
+                end
+            end
+            S_XFORM: begin
+                if (transform_second) begin
+                    state_next = S_OUTPUT;
+                end
+            end
+            S_RMWALK: begin
+                if (rm_end) begin
+                    state_next = S_OUTPUT;
+                end
+            end
+            S_OUTPUT: begin
+                if (output_done) begin
+                    state_next = (two_blocks & ~block_index) ? S_CLEAR : S_FLUSH;
+                end
+            end
+            S_FLUSH: begin
+                if (flush_ready) begin
+                    state_next = S_DONE;
+                end
+            end
+            S_DONE: begin
+                state_next = S_IDLE;
+            end
+            default: begin
+                state_next = S_IDLE;
+            end
+        endcase
+    end
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            state <= S_IDLE;
+            job_ready <= 1'b0;
+            seq_ready <= 1'b0;
+            job_done <= 1'b0;
+            output_start <= 1'b0;
+        end else begin
+            state <= state_next;
+            job_ready <= (state_next == S_IDLE) & ~(load_active | seq_accept) & ~job_accept;
+            seq_ready <= ~(hold_valid | seq_accept) | (load_shift & (hold_byte == 2'd3));
+            job_done <= state == S_DONE;
+            output_start <= (state != S_OUTPUT) & (state_next == S_OUTPUT);
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (job_accept) begin
+            block_index <= 1'b0;
+        end else if ((state == S_OUTPUT) & output_done) begin
+            block_index <= 1'b1;
+        end
+    end
+
+endmodule
