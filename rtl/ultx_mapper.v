@@ -87,7 +87,8 @@ module ultx_mapper (
     wire skid_load = load_out & ~abort_load & skid_valid & ~view_low;
     wire entry_load = load_out & ~abort_load & ~skid_valid & entry_keep;
     wire beat_load = skid_load | entry_load;
-    wire skid_valid_next = ~load_out & ~view_low & (skid_valid | entry_keep);
+    wire skid_fill = entry_keep & ~entry_load;
+    wire skid_valid_next = (skid_valid & ~skid_load & ~view_low) | skid_fill;
 
     // mapping
     wire [28:0] entry = skid_valid ? skid_entry : fifo_rdata;
@@ -109,7 +110,7 @@ module ultx_mapper (
     end
 
     always @(posedge gated_clk) begin
-        if (~load_out & entry_keep) begin
+        if (skid_fill) begin
             skid_entry <= fifo_rdata;
         end
     end

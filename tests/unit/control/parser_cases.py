@@ -697,5 +697,5 @@ def case_reset():
 def all_cases():
     cases = [case_basic(), case_grant_bounds(), case_ordering(), case_errors(), case_interrupt(), case_reset(),
              case_payload_rules()]
-    cases += [case_random(seed) for seed in (101, 102, 103, 104)]
+    cases += [case_random(seed) for seed in (101, 102, 103, 104, 105, 106, 107, 108)]
     return cases

@@ -112,10 +112,13 @@ def main():
         os.path.join(HERE, "tb_fifo.v"), os.path.join(RTL, "ultx_async_fifo.v"),
         os.path.join(RTL, "ultx_clock_gate.v"), os.path.join(RTL, "ultx_sync2.v"),
         os.path.join(RTL, "ultx_reset_sync.v")])
-    for name, args in [("fifo_rates", ["+seed=3", "+mode=0"]),
-                       ("fifo_core_reset", ["+seed=4", "+mode=1"]),
-                       ("fifo_out_reset", ["+seed=5", "+mode=2"]),
-                       ("fifo_both_resets", ["+seed=6", "+mode=3"])]:
+    fifo_runs = []
+    for seed in (3, 11):
+        fifo_runs += [("fifo_rates_%d" % seed, ["+seed=%d" % seed, "+mode=0"]),
+                      ("fifo_core_reset_%d" % seed, ["+seed=%d" % (seed + 1), "+mode=1"]),
+                      ("fifo_out_reset_%d" % seed, ["+seed=%d" % (seed + 2), "+mode=2"]),
+                      ("fifo_both_resets_%d" % seed, ["+seed=%d" % (seed + 3), "+mode=3"])]
+    for name, args in fifo_runs:
         tests.append((name, (lambda name=name, args=args: run_self_checking(name, fifo_bench, args))
                       if fifo_bench else None))
 
@@ -125,9 +128,10 @@ def main():
     table_path = os.path.join(BUILD, "mapper_expected.hex")
     os.makedirs(BUILD, exist_ok=True)
     mapper_table.write_expected(table_path)
-    for name, args in [("mapper_table", ["+mode=0"]),
-                       ("mapper_backpressure", ["+mode=1", "+seed=7"]),
-                       ("mapper_abort", ["+mode=2", "+seed=8"])]:
+    mapper_runs = [("mapper_table", ["+mode=0"])]
+    mapper_runs += [("mapper_backpressure_%d" % seed, ["+mode=1", "+seed=%d" % seed]) for seed in (7, 21)]
+    mapper_runs += [("mapper_abort_%d" % seed, ["+mode=2", "+seed=%d" % seed]) for seed in (8, 16, 19, 30, 108)]
+    for name, args in mapper_runs:
         tests.append((name, (lambda name=name, args=args: run_self_checking(
             name, mapper_bench, args + ["+table=" + table_path])) if mapper_bench else None))
 

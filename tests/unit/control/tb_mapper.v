@@ -97,9 +97,13 @@ module tb_mapper;
     reg  [7:0]  held_user;
     reg         held_last;
     reg         sent_open = 1'b0;
-    integer     abort_phase = 0;
-    reg         expect_abort = 1'b0;
-    reg  [5:0]  abort_user;
+    reg  [5:0]  last_user = 6'd0;
+    reg         abort_due = 1'b0;
+    reg         before_abort = 1'b0;
+    reg         need_first = 1'b0;
+    reg         open_after;
+    integer     flag_check = 0;
+    reg         abort_visible = 1'b0;
 
     task fail;
         input [8*80-1:0] message;
@@ -108,6 +112,20 @@ module tb_mapper;
             if (errors < 10) begin
                 $display("FAIL at %0t: %0s", $time, message);
             end
+        end
+    endtask
+
+    task check_entry;
+        begin
+            if (expect_next >= source_count) begin
+                fail("beat without an entry");
+            end else if ((ifft_tdata != mapped(source[expect_next])) | (ifft_tuser != source[expect_next][28:21])
+                         | (ifft_tlast != source[expect_next][20])) begin
+                fail("beat does not match its entry");
+                $display("  entry %0d %h: got %h user %h last %b, expected %h", expect_next,
+                         source[expect_next], ifft_tdata, ifft_tuser, ifft_tlast, mapped(source[expect_next]));
+            end
+            expect_next = expect_next + 1;
         end
     endtask
 
@@ -122,45 +140,65 @@ module tb_mapper;
         held_user <= ifft_tuser;
         held_last <= ifft_tlast;
 
-        // first edge at which the mapper sees the core reset
-        if (!core_view_n & dut.core_view_seen & rst_n) begin
-            expect_abort = ifft_tvalid ? ~ifft_tlast : sent_open;
-            abort_user = ifft_tvalid ? ifft_tuser[5:0] : abort_user;
-            abort_phase = ifft_tvalid ? 1 : (expect_abort ? 2 : 3);
-        end
-
+        // A beat loaded before the core reset is sent as it is, then the open
+        // layer is closed by the abort beat, and only a new slot follows.
         if (ifft_tvalid & ifft_tready & rst_n) begin
             beats = beats + 1;
-            if (abort_phase == 2) begin
-                if ((ifft_tdata != 64'd0) | ~ifft_tlast | (ifft_tuser != {2'b01, abort_user})) begin
+            if (abort_due & ~before_abort) begin
+                if ((ifft_tdata != 64'd0) | ~ifft_tlast | (ifft_tuser != {2'b01, last_user})) begin
                     fail("abort beat wrong");
-                    $display("  data %h last %b user %h expected user %h", ifft_tdata, ifft_tlast, ifft_tuser, {2'b01, abort_user});
+                    $display("  data %h last %b user %h expected user %h", ifft_tdata, ifft_tlast, ifft_tuser,
+                             {2'b01, last_user});
                 end
                 aborts = aborts + 1;
-                abort_phase = 3;
-            end else if (abort_phase == 3) begin
-                while ((expect_next < source_count) & ~source[expect_next][28]) begin
-                    expect_next = expect_next + 1;
-                    dropped_checks = dropped_checks + 1;
+                abort_due = 1'b0;
+            end else if (before_abort) begin
+                // this beat may itself start the slot that followed an earlier reset
+                before_abort = 1'b0;
+                if (ifft_tuser[7]) begin
+                    while ((expect_next < source_count) & ~source[expect_next][28]) begin
+                        expect_next = expect_next + 1;
+                    end
                 end
-                abort_phase = 0;
-            end
-            if ((abort_phase == 0) | (abort_phase == 1)) begin
-                if (expect_next >= source_count) begin
-                    fail("beat without an entry");
-                end else if ((ifft_tdata != mapped(source[expect_next])) | (ifft_tuser != source[expect_next][28:21])
-                             | (ifft_tlast != source[expect_next][20])) begin
-                    fail("beat does not match its entry");
-                    $display("  entry %0d %h: got %h user %h last %b, expected %h", expect_next,
-                             source[expect_next], ifft_tdata, ifft_tuser, ifft_tlast, mapped(source[expect_next]));
+                check_entry;
+            end else begin
+                if (need_first) begin
+                    if (!ifft_tuser[7]) begin
+                        fail("beat of a dropped slot after a core reset");
+                    end
+                    while ((expect_next < source_count) & ~source[expect_next][28]) begin
+                        expect_next = expect_next + 1;
+                        dropped_checks = dropped_checks + 1;
+                    end
+                    need_first = 1'b0;
                 end
-                expect_next = expect_next + 1;
-                abort_user = ifft_tuser[5:0];
-                if (abort_phase == 1) begin
-                    abort_phase = expect_abort ? 2 : 3;
-                end
+                check_entry;
             end
             sent_open = ~ifft_tlast;
+            last_user = ifft_tuser[5:0];
+        end
+
+        // the flag follows an abort beat unless another reset clears it
+        if (ifft_tvalid & ifft_tuser[6] & ~abort_visible & rst_n) begin
+            flag_check = 3;
+        end
+        abort_visible = ifft_tvalid & ifft_tuser[6];
+        if (flag_check > 0) begin
+            flag_check = flag_check - 1;
+            if ((flag_check == 0) & ~layer_aborted) begin
+                fail("abort flag not set");
+            end
+        end
+
+        // first edge at which the mapper sees the core reset
+        if (!core_view_n & dut.core_view_seen & rst_n) begin
+            flag_check = 0;
+            need_first = 1'b1;
+            if (!abort_due) begin
+                open_after = (ifft_tvalid & ~ifft_tready) ? ~ifft_tlast : sent_open;
+                abort_due = open_after;
+                before_abort = ifft_tvalid & ~ifft_tready;
+            end
         end
     end
 
@@ -221,6 +259,8 @@ module tb_mapper;
     reg [8*200-1:0] table_file;
     integer index;
     integer round;
+    integer start_beats;
+    realtime start_time;
     integer symbol;
 
     initial begin
@@ -236,6 +276,9 @@ module tb_mapper;
         rst_n = 1'b1;
         core_view_n = 1'b1;
         repeat (3) @(negedge clk);
+        if (ifft_tvalid | layer_aborted | ~fifo_rready) begin
+            fail("outputs not at their reset values");
+        end
 
         if (mode == 0) begin
             // every Q_m and bit pattern in both halves of a beat
@@ -260,6 +303,16 @@ module tb_mapper;
                 end
                 drain;
             end
+            // full rate when neither side stalls
+            ready_percent = 100;
+            valid_percent = 100;
+            add_layer(4'd0, 1'b0, 1'b1, 200);
+            start_beats = beats;
+            start_time = $time;
+            drain;
+            if (($time - start_time) > 205 * 2.034) begin
+                fail("mapper slower than one beat a cycle");
+            end
             // ready toggling every cycle
             valid_percent = 100;
             toggle_ready = 1'b1;
@@ -269,6 +322,13 @@ module tb_mapper;
         end
 
         if (mode == 2) begin
+            // a core reset with no layer open sends nothing
+            ready_percent = 100;
+            core_reset(6);
+            repeat (6) @(negedge clk);
+            if ((beats != 0) | layer_aborted) begin
+                fail("beat or abort flag after a core reset without traffic");
+            end
             ready_percent = 60;
             valid_percent = 80;
             for (round = 0; round < 40; round = round + 1) begin
@@ -290,9 +350,6 @@ module tb_mapper;
             if (aborts < 10) begin
                 fail("too few aborted layers");
             end
-            if (!layer_aborted) begin
-                fail("abort flag not set");
-            end
             // no layer open at the next core reset: the flag clears
             core_reset(4);
             repeat (4) @(negedge clk);
@@ -308,6 +365,10 @@ module tb_mapper;
             #0.01;
             if (ifft_tvalid) begin
                 fail("ifft_tvalid did not fall with the output reset");
+            end
+            repeat (3) @(negedge clk);
+            if (layer_aborted | fifo_rready) begin
+                fail("flags not cleared by the output reset");
             end
         end
 
