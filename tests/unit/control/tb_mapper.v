@@ -156,7 +156,9 @@ module tb_mapper;
                 // this beat may itself start the slot that followed an earlier reset
                 before_abort = 1'b0;
                 if (ifft_tuser[7]) begin
-                    while ((expect_next < source_count) & ~source[expect_next][28]) begin
+                    while ((expect_next < source_count) & (~source[expect_next][28]
+                           | (mapped(source[expect_next]) != ifft_tdata)
+                           | (source[expect_next][28:21] != ifft_tuser))) begin
                         expect_next = expect_next + 1;
                     end
                 end
@@ -166,7 +168,11 @@ module tb_mapper;
                     if (!ifft_tuser[7]) begin
                         fail("beat of a dropped slot after a core reset");
                     end
-                    while ((expect_next < source_count) & ~source[expect_next][28]) begin
+                    // Entries up to a slot start may have been dropped, slot
+                    // starts included, so the beat is matched to the next one.
+                    while ((expect_next < source_count) & (~source[expect_next][28]
+                           | (mapped(source[expect_next]) != ifft_tdata)
+                           | (source[expect_next][28:21] != ifft_tuser))) begin
                         expect_next = expect_next + 1;
                         dropped_checks = dropped_checks + 1;
                     end
