@@ -247,9 +247,8 @@ module ultx_parser (
     // encoder word register
     wire word_free = ~(pay_valid | seq_valid) | (pay_valid & pay_ready) | (seq_valid & seq_ready);
 
-    // staged grant arithmetic
-    // REs of one symbol without DMRS and data REs of one DMRS symbol, set up
-    // while the grant words arrive so that the scan adds registered values
+    // The REs of a symbol without DMRS, and the data REs of a DMRS symbol, are
+    // set up while the grant words arrive, so that the scan adds registers.
     wire [12:0] prb_times_four = {2'b00, grant_prb, 2'b00};
     wire [12:0] prb_times_eight = {1'b0, grant_prb, 3'b000};
     reg  [12:0] symbol_res;
