@@ -5,9 +5,11 @@
 // every chosen information or parity-check position, then shift that mask out
 // eight positions a cycle while the payload and CRC bits (and the parity-check
 // register) fill u in index order from the top, then run the transform in two
-// passes. Four 1,024:1 selectors read the codeword in interleaved order, and the
-// bits are packed into 64-bit words for the coded-UCI store.
-module ultx_uci_encoder (
+// passes. SELECTORS 1,024:1 selectors read the codeword in interleaved order,
+// and the bits are packed into 64-bit words for the coded-UCI store.
+module ultx_uci_encoder #(
+    parameter SELECTORS = 4
+) (
     input  wire        clk,
     input  wire        rst_n,
     input  wire        scan_en,
@@ -430,14 +432,15 @@ module ultx_uci_encoder (
     reg  [7:0] walk_u;
     reg  [4:0] walk_parity;
     reg  [3:0] walk_used;
-    integer    lane;
+    integer    check_index;
+    integer    walk_index;
 
     always @(*) begin
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            check_lane[lane] = walk_open & (
-                  (check_found[0] & (check_first[7:3] == walk_count[4:0]) & (check_first[2:0] == lane))
-                | (check_found[1] & (check_second[7:3] == walk_count[4:0]) & (check_second[2:0] == lane))
-                | (check_found[2] & (check_third[7:3] == walk_count[4:0]) & (check_third[2:0] == lane)));
+        for (check_index = 0; check_index < 8; check_index = check_index + 1) begin
+            check_lane[check_index] = walk_open & (
+                  (check_found[0] & (check_first[7:3] == walk_count[4:0]) & (check_first[2:0] == check_index))
+                | (check_found[1] & (check_second[7:3] == walk_count[4:0]) & (check_second[2:0] == check_index))
+                | (check_found[2] & (check_third[7:3] == walk_count[4:0]) & (check_third[2:0] == check_index)));
         end
     end
 
@@ -446,16 +449,16 @@ module ultx_uci_encoder (
     always @(*) begin
         walk_parity = parity;
         walk_used = 4'd0;
-        for (lane = 0; lane < 8; lane = lane + 1) begin
+        for (walk_index = 0; walk_index < 8; walk_index = walk_index + 1) begin
             walk_parity = {walk_parity[0], walk_parity[4:1]};
-            if (mask[lane] & check_lane[lane]) begin
-                walk_u[lane] = walk_parity[0];
-            end else if (mask[lane]) begin
-                walk_u[lane] = window[walk_used];
-                walk_parity[0] = walk_parity[0] ^ walk_u[lane];
+            if (mask[walk_index] & check_lane[walk_index]) begin
+                walk_u[walk_index] = walk_parity[0];
+            end else if (mask[walk_index]) begin
+                walk_u[walk_index] = window[walk_used];
+                walk_parity[0] = walk_parity[0] ^ walk_u[walk_index];
                 walk_used = walk_used + 4'd1;
             end else begin
-                walk_u[lane] = 1'b0;
+                walk_u[walk_index] = 1'b0;
             end
         end
     end
@@ -593,21 +596,22 @@ module ultx_uci_encoder (
     reg  [3:0]  pick_slot;
     reg         pick_any;
     reg  [4:0]  flags_total;
+    integer     slot;
 
     always @(*) begin
-        for (lane = 0; lane < 16; lane = lane + 1) begin
-            below_size[lane] = (rel_rdata[lane * 16 +: 10] & above_size) == 10'd0;
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+            below_size[slot] = (rel_rdata[slot * 16 +: 10] & above_size) == 10'd0;
         end
         flags_now = fresh ? below_size : scan_flags;
         pick_slot = 4'd0;
         pick_any = 1'b0;
         flags_total = 5'd0;
-        for (lane = 0; lane < 16; lane = lane + 1) begin
-            if (flags_now[lane]) begin
-                pick_slot = lane;
+        for (slot = 0; slot < 16; slot = slot + 1) begin
+            if (flags_now[slot]) begin
+                pick_slot = slot[3:0];
                 pick_any = 1'b1;
             end
-            flags_total = flags_total + {4'd0, flags_now[lane]};
+            flags_total = flags_total + {4'd0, flags_now[slot]};
         end
     end
 
@@ -660,11 +664,12 @@ module ultx_uci_encoder (
     wire accept = (state == S_SCAN) & pick_valid & ~frozen & (chosen_count != target);
 
     reg [3:0] entry_weight;
+    integer   weight_index;
 
     always @(*) begin
         entry_weight = 4'd0;
-        for (lane = 0; lane < 8; lane = lane + 1) begin
-            entry_weight = entry_weight + {3'd0, pick_entry[lane]};
+        for (weight_index = 0; weight_index < 8; weight_index = weight_index + 1) begin
+            entry_weight = entry_weight + {3'd0, pick_entry[weight_index]};
         end
     end
 
@@ -759,16 +764,29 @@ module ultx_uci_encoder (
     wire [7:0] rm_byte = rm_code[{rm_step, 3'b000} +: 8];
     wire [7:0] top_in = load_shift ? hold[7:0] : ((state == S_RMWALK) ? rm_byte : walk_u);
 
-    always @(posedge gated_clk) begin
-        if (load_shift | walk_go | rm_go) begin
-            polar_bits <= {top_in, polar_bits[1023:8]};
-        end else if (state == S_XFORM) begin
-            polar_bits <= transformed;
-        end else if (state == S_CLEAR) begin
-            polar_bits <= 1024'd0;
-        end else if (set_valid) begin
-            polar_bits[set_position] <= 1'b1;
+    // Each bit takes one AND-OR term per source, and a scan hit is the AND of
+    // a row and a column line. Hits come only in the scan, when the register
+    // otherwise holds.
+    wire        take_shift = load_shift | walk_go | rm_go;
+    wire        take_transform = ~take_shift & (state == S_XFORM);
+    wire        take_keep = ~take_shift & (state != S_XFORM) & (state != S_CLEAR);
+    wire [31:0] set_row = set_valid ? (32'd1 << set_position[9:5]) : 32'd0;
+    wire [31:0] set_column = 32'd1 << set_position[4:0];
+    wire [1023:0] shifted = {top_in, polar_bits[1023:8]};
+    wire [1023:0] set_hits;
+
+    genvar row;
+    generate
+        for (row = 0; row < 32; row = row + 1) begin : g_set_row
+            assign set_hits[row * 32 +: 32] = {32{set_row[row]}} & set_column;
         end
+    endgenerate
+
+    always @(posedge gated_clk) begin
+        polar_bits <= ({1024{take_shift}} & shifted)
+                    | ({1024{take_transform}} & transformed)
+                    | ({1024{take_keep}} & polar_bits)
+                    | set_hits;
     end
 
     // reliability memory
@@ -788,12 +806,14 @@ module ultx_uci_encoder (
     );
 
     // output indices
-    reg          output_start;
-    wire [3:0]   index_valid;
-    wire [39:0]  index;
-    wire         index_busy;
+    reg                          output_start;
+    wire [SELECTORS - 1:0]       index_valid;
+    wire [SELECTORS * 10 - 1:0]  index;
+    wire                         index_busy;
 
-    ultx_enc_interleaver u_interleaver (
+    ultx_enc_interleaver #(
+        .SELECTORS (SELECTORS)
+    ) u_interleaver (
         .clk         (gated_clk),
         .rst_n       (rst_n),
         .start       (output_start),
@@ -808,40 +828,60 @@ module ultx_uci_encoder (
         .busy        (index_busy)
     );
 
-    // four selectors
-    reg  [3:0] selected_bits;
-    reg  [3:0] selected_valid;
+    // selectors
+    reg  [SELECTORS - 1:0] selected_bits;
+    reg  [SELECTORS - 1:0] selected_valid;
+    reg  [3:0]             selected_count;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            selected_valid <= 4'd0;
+            selected_valid <= {SELECTORS{1'b0}};
         end else begin
             selected_valid <= index_valid;
         end
     end
 
-    always @(posedge gated_clk) begin
-        for (lane = 0; lane < 4; lane = lane + 1) begin
-            selected_bits[lane] <= polar_bits[index[lane * 10 +: 10]] & ~zero_job;
+    genvar lane;
+    generate
+        for (lane = 0; lane < SELECTORS; lane = lane + 1) begin : g_selector
+            wire bit_out;
+
+            ultx_enc_selector u_selector (
+                .data     (polar_bits),
+                .index    (index[lane * 10 +: 10]),
+                .selected (bit_out)
+            );
+
+            always @(posedge gated_clk) begin
+                selected_bits[lane] <= bit_out & ~zero_job;
+            end
+        end
+    endgenerate
+
+    // valid lanes always form a prefix
+    integer count_index;
+
+    always @(*) begin
+        selected_count = 4'd0;
+        for (count_index = 0; count_index < SELECTORS; count_index = count_index + 1) begin
+            selected_count = selected_count + {3'd0, selected_valid[count_index]};
         end
     end
 
     // Packer. While a full word is being written, enc_wdata must hold it, so
     // bits past its end wait in the carry register for one cycle.
-    reg  [5:0] fill;
-    reg  [2:0] carry;
-    reg  [1:0] carry_count;
-    reg  [7:0] word_address;
-    reg        flush_write;
+    reg  [5:0]             fill;
+    reg  [SELECTORS - 2:0] carry;
+    reg  [2:0]             carry_count;
+    reg  [7:0]             word_address;
+    reg                    flush_write;
 
-    wire [2:0]  selected_count = {2'd0, selected_valid[0]} + {2'd0, selected_valid[1]}
-                               + {2'd0, selected_valid[2]} + {2'd0, selected_valid[3]};
-    wire [3:0]  selected_masked = selected_bits & selected_valid;
-    wire [63:0] pack_base = enc_we ? {61'd0, carry} : enc_wdata;
-    wire [5:0]  pack_fill = enc_we ? {4'd0, carry_count} : fill;
-    wire [67:0] pack_merged = {4'd0, pack_base} | ({64'd0, selected_masked} << pack_fill);
-    wire [6:0]  pack_total = {1'b0, pack_fill} + {4'd0, selected_count};
-    wire        pack_full = pack_total[6];
+    wire [SELECTORS - 1:0]  selected_masked = selected_bits & selected_valid;
+    wire [63:0]             pack_base = enc_we ? {{(65 - SELECTORS){1'b0}}, carry} : enc_wdata;
+    wire [5:0]              pack_fill = enc_we ? {3'd0, carry_count} : fill;
+    wire [63 + SELECTORS:0] pack_merged = {{SELECTORS{1'b0}}, pack_base} | ({64'd0, selected_masked} << pack_fill);
+    wire [6:0]              pack_total = {1'b0, pack_fill} + {3'd0, selected_count};
+    wire                    pack_full = pack_total[6];
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -854,7 +894,7 @@ module ultx_uci_encoder (
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             fill <= 6'd0;
-            carry_count <= 2'd0;
+            carry_count <= 3'd0;
         end else if (job_accept) begin
             enc_wdata <= 64'd0;
             fill <= 6'd0;
@@ -865,8 +905,8 @@ module ultx_uci_encoder (
         end else begin
             enc_wdata <= pack_merged[63:0];
             if (pack_full) begin
-                carry <= pack_merged[66:64];
-                carry_count <= pack_total[1:0];
+                carry <= pack_merged[62 + SELECTORS:64];
+                carry_count <= pack_total[2:0];
                 fill <= 6'd0;
                 enc_addr <= word_address;
                 word_address <= word_address + 8'd1;
@@ -878,7 +918,7 @@ module ultx_uci_encoder (
 
     // sequencing
     wire output_done = ~output_start & ~index_busy;
-    wire flush_ready = (selected_valid == 4'd0) & ~enc_we & (words_taken == words_total);
+    wire flush_ready = (selected_valid == {SELECTORS{1'b0}}) & ~enc_we & (words_taken == words_total);
 
     always @(*) begin
         flush_write = (state == S_FLUSH) & flush_ready & (fill != 6'd0);

@@ -1,7 +1,9 @@
 `timescale 1ns/1ps
 
 // Unit testbench of ultx_uci_encoder against the reference model's store words
-module tb_uci_encoder;
+module tb_uci_encoder #(
+    parameter SELECTORS = 4
+);
 
     localparam integer JOB_WORDS = 65536;
     integer job_timeout;
@@ -30,7 +32,9 @@ module tb_uci_encoder;
 
     always #0.5 clk = ~clk;
 
-    ultx_uci_encoder dut (
+    ultx_uci_encoder #(
+        .SELECTORS (SELECTORS)
+    ) dut (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (1'b0),
@@ -265,12 +269,12 @@ module tb_uci_encoder;
             end
             if (errors == 0) begin
                 passed = passed + 1;
-                $display("job %0d A=%0d E=%0d part=%0d zero=%0d gaps=%0d: pass in %0d cycles",
-                         number, job_a, job_e, job_part, job_is_zero, gap_limit, done_cycle - start_cycle);
+                $display("job %0d A=%0d E=%0d part=%0d zero=%0d gaps=%0d selectors=%0d: pass in %0d cycles",
+                         number, job_a, job_e, job_part, job_is_zero, gap_limit, SELECTORS, done_cycle - start_cycle);
             end else begin
                 failed = failed + 1;
-                $display("job %0d A=%0d E=%0d part=%0d zero=%0d gaps=%0d: FAIL",
-                         number, job_a, job_e, job_part, job_is_zero, gap_limit);
+                $display("job %0d A=%0d E=%0d part=%0d zero=%0d gaps=%0d selectors=%0d: FAIL",
+                         number, job_a, job_e, job_part, job_is_zero, gap_limit, SELECTORS);
             end
             $fflush;
         end
