@@ -40,13 +40,24 @@ module ultx #(
     wire out_reset_n;
     wire core_reset_view_n;
 
-    // An output reset also drops the core's slot, so the core synchronizer
-    // takes both pins.
+    // An output reset also drops the core's slot, so the core domain has a
+    // synchronizer for each pin and is reset while either output is low.
+    wire core_pin_reset_n;
+    wire out_pin_reset_n;
+
     ultx_reset_sync u_core_reset_sync (
         .clk         (core_clk),
-        .reset_pin_n (core_rst_n & out_rst_n),
-        .rst_n       (core_reset_n)
+        .reset_pin_n (core_rst_n),
+        .rst_n       (core_pin_reset_n)
     );
+
+    ultx_reset_sync u_out_in_core_sync (
+        .clk         (core_clk),
+        .reset_pin_n (out_rst_n),
+        .rst_n       (out_pin_reset_n)
+    );
+
+    assign core_reset_n = core_pin_reset_n & out_pin_reset_n;
 
     ultx_reset_sync u_out_reset_sync (
         .clk         (out_clk),
