@@ -10,18 +10,19 @@
 module ultx_enc_interleaver #(
     parameter SELECTORS = 4
 ) (
-    input  wire                      clk,
-    input  wire                      rst_n,
-    input  wire                      start,
-    input  wire                      sequential,
-    input  wire                      subblock,
-    input  wire [14:0]               length,
-    input  wire [8:0]                triangle,
-    input  wire [9:0]                offset,
-    input  wire [3:0]                log_n,
-    output reg  [SELECTORS - 1:0]    index_valid,
+    input  wire                        clk,
+    input  wire                        rst_n,
+    input  wire                        start,
+    input  wire                        sequential,
+    input  wire                        subblock,
+    input  wire [14:0]                 length,
+    input  wire [8:0]                  triangle,
+    input  wire [9:0]                  offset,
+    input  wire [5:0]                  size_hot,
+    input  wire [9:0]                  size_mask,
+    output reg  [SELECTORS - 1:0]      index_valid,
     output reg  [SELECTORS * 10 - 1:0] index,
-    output wire                      busy
+    output wire                        busy
 );
 
     // S rows on, e grows by S * step less this, and step shrinks by S
@@ -30,23 +31,39 @@ module ultx_enc_interleaver #(
 
     // triangle walk
     reg         run;
-    reg  [8:0]  column;
+    reg  [8:0]  next_column;
     reg  [8:0]  rows_left;
-    reg  [8:0]  step;
     reg  [15:0] first;
     reg  [16:0] ahead;
     reg  [13:0] ahead_step;
+    reg  [16:0] ahead_gap;
+    reg         rows_more;
+    reg  [16:0] group_start;
+    reg  [13:0] group_step;
+    reg  [16:0] group_gap;
 
-    // ahead is the index one group on and ahead_step what it grows by after
-    // that, so the decision to stay in the column is one compare of registers
-    wire [16:0] length_wide = {2'b00, length};
-    wire        ahead_fits = ahead < length_wide;
-    wire        stay = sequential ? ahead_fits : (ahead_fits & (rows_left > SELECTORS));
-    wire [8:0]  next_column = column + 9'd1;
+    // ahead is e one group on and ahead_step what it grows by after that
+    // (SELECTORS throughout in the sequential mode).
+    // ahead_gap is ahead - E_r, so its sign says whether the next group
+    // starts inside the block, and the decision to stay in the column comes
+    // from registers.
+    wire        stay = ahead_gap[16] & (sequential | rows_more);
     wire        more_columns = (next_column < triangle) & ({6'd0, next_column} < length);
+    wire [16:0] ahead_stay = ahead + {{3{ahead_step[13]}}, ahead_step};
+    wire [16:0] gap_stay = ahead_gap + {{3{ahead_step[13]}}, ahead_step};
+    wire [16:0] ahead_column = {8'd0, next_column} + group_start;
+    wire [16:0] gap_column = {8'd0, next_column} + group_gap;
+    wire [8:0]  rows_stay = rows_left - SELECTORS;
+    wire [8:0]  rows_column = triangle - next_column;
+
+    // constants of the block, kept in registers off the walk's paths
     wire [16:0] triangle_group = {8'd0, triangle} * SELECTORS;
-    wire [16:0] column_ahead = {8'd0, next_column} + triangle_group - GROUP_BEND;
-    wire [13:0] column_step = triangle_group[13:0] - GROUP_SQUARE - GROUP_BEND;
+
+    always @(posedge clk) begin
+        group_start <= sequential ? SELECTORS : (triangle_group - GROUP_BEND);
+        group_step <= sequential ? SELECTORS : (triangle_group[13:0] - GROUP_SQUARE - GROUP_BEND);
+        group_gap <= (sequential ? SELECTORS : (triangle_group - GROUP_BEND)) - {2'b00, length};
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -60,25 +77,28 @@ module ultx_enc_interleaver #(
 
     always @(posedge clk) begin
         if (start) begin
-            column <= 9'd0;
+            next_column <= 9'd1;
             rows_left <= triangle;
-            step <= triangle;
             first <= 16'd0;
-            ahead <= sequential ? SELECTORS : (triangle_group - GROUP_BEND);
-            ahead_step <= column_step;
+            ahead <= group_start;
+            ahead_step <= group_step;
+            ahead_gap <= group_gap;
+            rows_more <= triangle > SELECTORS;
         end else if (run & stay) begin
+            rows_left <= rows_stay;
             first <= ahead[15:0];
-            ahead <= sequential ? (ahead + SELECTORS) : (ahead + {{3{ahead_step[13]}}, ahead_step});
-            ahead_step <= ahead_step - GROUP_SQUARE;
-            step <= step - SELECTORS;
-            rows_left <= rows_left - SELECTORS;
+            ahead <= ahead_stay;
+            ahead_step <= sequential ? ahead_step : (ahead_step - GROUP_SQUARE);
+            ahead_gap <= gap_stay;
+            rows_more <= rows_stay > SELECTORS;
         end else if (run) begin
-            column <= next_column;
-            rows_left <= triangle - next_column;
-            step <= triangle;
+            next_column <= next_column + 9'd1;
+            rows_left <= rows_column;
             first <= {7'd0, next_column};
-            ahead <= column_ahead;
-            ahead_step <= column_step;
+            ahead <= ahead_column;
+            ahead_step <= group_step;
+            ahead_gap <= gap_column;
+            rows_more <= rows_column > SELECTORS;
         end
     end
 
@@ -91,7 +111,6 @@ module ultx_enc_interleaver #(
     reg  [SELECTORS * 10 - 1:0] selected;
     reg         index_live;
     wire [SELECTORS * 10 - 1:0] interleaved;
-    wire [9:0]  size_mask = ~(10'h3ff << log_n);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -110,11 +129,24 @@ module ultx_enc_interleaver #(
     genvar lane;
     generate
         for (lane = 0; lane < SELECTORS; lane = lane + 1) begin : g_lane
-            wire [15:0] lane_add = sequential ? lane : ({7'd0, step} * lane - lane * (lane - 1) / 2);
+            reg  [11:0] lane_add;
+            reg  [11:0] lane_column;
+
+            always @(posedge clk) begin
+                lane_column <= sequential ? lane : ({3'd0, triangle} * lane - lane * (lane - 1) / 2);
+            end
+
+            always @(posedge clk) begin
+                if (start | (run & ~stay)) begin
+                    lane_add <= lane_column;
+                end else if (run & ~sequential) begin
+                    lane_add <= lane_add - lane * SELECTORS;
+                end
+            end
 
             always @(posedge clk) begin
                 lane_ok[lane] <= run & (sequential | (rows_left > lane));
-                lane_e[lane * 16 +: 16] <= first + lane_add;
+                lane_e[lane * 16 +: 16] <= first + {4'd0, lane_add};
             end
 
             // bit selection
@@ -127,9 +159,9 @@ module ultx_enc_interleaver #(
             ultx_enc_subblock #(
                 .INVERSE (0)
             ) u_subblock (
-                .index  (selected[lane * 10 +: 10]),
-                .log_n  (log_n),
-                .mapped (interleaved[lane * 10 +: 10])
+                .index    (selected[lane * 10 +: 10]),
+                .size_hot (size_hot),
+                .mapped   (interleaved[lane * 10 +: 10])
             );
 
             always @(posedge clk) begin

@@ -3,14 +3,23 @@ module ultx_enc_subblock #(
     parameter INVERSE = 0
 ) (
     input  wire [9:0] index,
-    input  wire [3:0] log_n,
-    output wire [9:0] mapped
+    input  wire [5:0] size_hot,
+    output reg  [9:0] mapped
 );
 
-    // move the five block bits to the top, whatever N is
-    wire [3:0] spare = 4'd10 - log_n;
-    wire [9:0] aligned = index << spare;
-    reg  [4:0] block;
+    // size_hot bit k is set for N = 2^(5 + k). The five block bits are moved
+    // to the top, permuted and moved back, with one-hot shifts.
+    reg [9:0] aligned;
+    reg [4:0] block;
+    integer   size_in;
+    integer   size_out;
+
+    always @(*) begin
+        aligned = 10'd0;
+        for (size_in = 0; size_in < 6; size_in = size_in + 1) begin
+            aligned = aligned | ({10{size_hot[size_in]}} & (index << (5 - size_in)));
+        end
+    end
 
     always @(*) begin
         if (INVERSE == 0) begin
@@ -60,8 +69,11 @@ module ultx_enc_subblock #(
         end
     end
 
-    wire [9:0] moved = {block, aligned[4:0]};
-
-    assign mapped = moved >> spare;
+    always @(*) begin
+        mapped = 10'd0;
+        for (size_out = 0; size_out < 6; size_out = size_out + 1) begin
+            mapped = mapped | ({10{size_hot[size_out]}} & ({block, aligned[4:0]} >> (5 - size_out)));
+        end
+    end
 
 endmodule

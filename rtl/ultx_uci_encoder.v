@@ -47,6 +47,13 @@ module ultx_uci_encoder #(
     localparam [3:0] S_DONE   = 4'd9;
 
     reg  [3:0] state;
+    reg  [3:0] state_next;
+
+    // copies of the state that select the polar register's sources
+    reg        idle;
+    reg        clearing;
+    reg        transforming;
+    reg        rm_walking;
 
     // state kept across the unit
     reg         hold_valid;
@@ -97,10 +104,10 @@ module ultx_uci_encoder #(
         end
     end
 
-    // Setup derives the code parameters over thirteen cycles. Steps 0 to 4 fix
-    // segmentation, K, E_r, N and the rate-matching mode, and steps 5 to 12
-    // find the interleaver size T one bit at a time.
-    reg  [3:0]  setup_step;
+    // Setup derives the code parameters in short steps. Steps 0 to 7 fix
+    // segmentation, K, E_r, N and the rate-matching mode, and steps 8 to 31
+    // find the interleaver size T.
+    reg  [4:0]  setup_step;
     reg         reed_muller;
     reg         parity_check;
     reg         crc_long;
@@ -113,7 +120,9 @@ module ultx_uci_encoder #(
     reg  [3:0]  log_e;
     reg  [3:0]  log_k;
     reg         short_n;
-    reg  [3:0]  log_n;
+    reg  [10:0] size;
+    reg  [5:0]  size_hot;
+    reg  [9:0]  size_mask;
     reg         repetition;
     reg         puncture;
     reg  [9:0]  offset;
@@ -124,6 +133,7 @@ module ultx_uci_encoder #(
     reg  [6:0]  walk_limit;
     reg  [7:0]  triangle_low;
     reg  [16:0] triangle_sum;
+    reg  [16:0] search_sum;
 
     function [3:0] bit_length;
         input [14:0] value;
@@ -140,34 +150,34 @@ module ultx_uci_encoder #(
 
     wire [10:0] a = payload_length;
     wire [14:0] e = coded_length;
+    wire        polar_job = ~zero_job & (a >= 11'd12);
     wire        segment_rule = (a >= 11'd1013) | ((a >= 11'd360) & (e >= 15'd1088));
     wire [11:0] padded_length = {1'b0, a} + {11'd0, a[0]};
-    wire [14:0] block_less_one = block_length - 15'd1;
-    wire [10:0] info_less_one = info_length - 11'd1;
+    reg  [14:0] block_before;
+    reg  [10:0] info_before;
     wire [18:0] block_times16 = {block_length, 4'd0};
     wire [18:0] short_limit = 19'd9 << log_e;
-    wire [18:0] block_times9 = {4'd0, block_length} + {1'b0, block_length, 3'd0};
-    wire [18:0] block_times7 = {1'b0, block_length, 3'd0} - {4'd0, block_length};
+    reg  [18:0] block_nine;
+    reg  [18:0] block_seven;
     wire [18:0] info_times16 = {4'd0, info_length, 4'd0};
     wire [4:0]  wide_n1 = short_n ? ({1'b0, log_e} - 5'd1) : {1'b0, log_e};
     wire [4:0]  wide_n2 = {1'b0, log_k} + 5'd3;
     wire [4:0]  n_small = (wide_n1 < wide_n2) ? wide_n1 : wide_n2;
     wire [4:0]  n_capped = (n_small > 5'd10) ? 5'd10 : n_small;
-    wire [3:0]  n_chosen = (n_capped < 5'd5) ? 4'd5 : n_capped[3:0];
-    wire [10:0] size = 11'd1 << log_n;
+    wire [3:0]  n_chosen = (reed_muller | zero_job | (n_capped < 5'd5)) ? 4'd5 : n_capped[3:0];
     wire [14:0] size_wide = {4'd0, size};
     wire [10:0] size_less_block = size - block_length[10:0];
 
     // ceilings of 3N/4 - E/2 and 9N/16 - E/4 for punctured codes
-    wire [15:0] three_size = {5'd0, size} + {4'd0, size, 1'b0};
-    wire [15:0] nine_size = {5'd0, size} + {2'd0, size, 3'd0};
+    wire [15:0] three_size = {5'd0, size} | {4'd0, size, 1'b0};
+    wire [15:0] nine_size = {5'd0, size} | {2'd0, size, 3'd0};
     wire [15:0] quarter_top = three_size - {block_length, 1'b0} + 16'd3;
     wire [16:0] sixteenth_top = {1'b0, nine_size} - {block_length, 2'd0} + 17'd15;
-    wire        upper_quarter = {block_length, 2'd0} >= {1'b0, three_size};
+    reg         upper_quarter;
 
-    // interleaver size: the largest t with t(t+1)/2 below E_r, plus one
-    wire [3:0]  search_position = 4'd12 - setup_step;
-    wire [2:0]  search_bit = search_position[2:0];
+    // interleaver size: the largest t with t(t+1)/2 below E_r, plus one,
+    // a bit every three cycles from step 8 on
+    reg  [2:0]  search_bit;
     reg  [16:0] search_step;
 
     always @(*) begin
@@ -183,54 +193,63 @@ module ultx_uci_encoder #(
         endcase
     end
 
-    wire [16:0] search_sum = triangle_sum + ({9'd0, triangle_low} << search_bit) + search_step;
-    wire        search_take = search_sum < {2'd0, block_length};
-
     always @(posedge gated_clk) begin
         if (state == S_SETUP) begin
             case (setup_step)
-                4'd0: begin
+                5'd0: begin
                     reed_muller <= ~zero_job & (a <= 11'd11);
                     parity_check <= ~zero_job & (a >= 11'd12) & (a <= 11'd19);
                     crc_long <= a >= 11'd20;
-                    two_blocks <= ~zero_job & (a >= 11'd12) & segment_rule;
-                    filler <= ~zero_job & (a >= 11'd12) & segment_rule & a[0];
-                    block_bits <= (~zero_job & (a >= 11'd12) & segment_rule) ? padded_length[11:1] : a;
-                    info_length <= ((~zero_job & (a >= 11'd12) & segment_rule) ? padded_length[11:1] : a)
-                                 + ((a >= 11'd20) ? 11'd11 : 11'd6);
-                    block_length <= (~zero_job & (a >= 11'd12) & segment_rule) ? {1'b0, e[14:1]} : e;
+                    two_blocks <= polar_job & segment_rule;
+                    filler <= polar_job & segment_rule & a[0];
                     words_total <= zero_job ? 7'd0 : ({1'b0, a[10:5]} + {6'd0, |a[4:0]});
+                    rm_mask <= ~(11'h7ff << a);
                 end
-                4'd1: begin
-                    log_e <= bit_length(block_less_one);
-                    log_k <= bit_length({4'd0, info_less_one});
+                5'd1: begin
+                    block_bits <= two_blocks ? padded_length[11:1] : a;
+                    info_length <= (two_blocks ? padded_length[11:1] : a) + (crc_long ? 11'd11 : 11'd6);
+                    block_length <= two_blocks ? {1'b0, e[14:1]} : e;
                 end
-                4'd2: begin
-                    short_n <= (block_times16 <= short_limit) & (info_times16 < block_times9);
+                5'd2: begin
+                    block_before <= block_length - 15'd1;
+                    info_before <= info_length - 11'd1;
+                    block_nine <= {4'd0, block_length} + {1'b0, block_length, 3'd0};
+                    block_seven <= {1'b0, block_length, 3'd0} - {4'd0, block_length};
                 end
-                4'd3: begin
-                    log_n <= (reed_muller | zero_job) ? 4'd5 : n_chosen;
+                5'd3: begin
+                    log_e <= bit_length(block_before);
+                    log_k <= bit_length({4'd0, info_before});
                 end
-                4'd4: begin
+                5'd4: begin
+                    short_n <= (block_times16 <= short_limit) & (info_times16 < block_nine);
+                end
+                5'd5: begin
+                    size <= 11'd1 << n_chosen;
+                    size_hot <= 6'd1 << (n_chosen - 4'd5);
+                    size_mask <= ~(10'h3ff << n_chosen);
+                    walk_limit <= (7'd1 << (n_chosen - 4'd3)) - 7'd1;
+                end
+                5'd6: begin
                     repetition <= block_length >= size_wide;
-                    puncture <= ~reed_muller & (block_length < size_wide) & (info_times16 <= block_times7);
-                    offset <= ((block_length < size_wide) & (info_times16 <= block_times7) & ~reed_muller)
-                            ? size_less_block[9:0] : 10'd0;
-                    frozen_limit <= (info_times16 <= block_times7) ? size_less_block : block_length[10:0];
-                    low_limit <= upper_quarter ? quarter_top[11:2] : sixteenth_top[13:4];
+                    upper_quarter <= {block_length, 2'd0} >= {1'b0, three_size};
+                    puncture <= ~reed_muller & (block_length < size_wide) & (info_times16 <= block_seven);
                     weight_check <= parity_check & ({1'b0, block_length} + 16'd3 > {5'd0, info_length} + 16'd192);
                     target <= info_length + (parity_check ? 11'd3 : 11'd0);
-                    walk_limit <= size[9:3] - 7'd1;
                     triangle_low <= 8'd0;
                     triangle_sum <= 17'd0;
                 end
-                4'd5, 4'd6, 4'd7, 4'd8, 4'd9, 4'd10, 4'd11, 4'd12: begin
-                    if (search_take) begin
-                        triangle_low <= triangle_low | (8'd1 << search_bit);
-                        triangle_sum <= search_sum;
-                    end
+                5'd7: begin
+                    offset <= puncture ? size_less_block[9:0] : 10'd0;
+                    frozen_limit <= puncture ? size_less_block : block_length[10:0];
+                    low_limit <= upper_quarter ? quarter_top[11:2] : sixteenth_top[13:4];
                 end
                 default: begin
+                    if (search_commit) begin
+                        if (search_take) begin
+                            triangle_low <= triangle_low | (8'd1 << search_bit);
+                            triangle_sum <= search_sum;
+                        end
+                    end
                 end
             endcase
         end else if (unfit) begin
@@ -239,15 +258,44 @@ module ultx_uci_encoder #(
         end
     end
 
-    wire [8:0] triangle = {1'b0, triangle_low} + 9'd1;
+    // search_scaled is triangle_low shifted left by search_bit, kept up to
+    // date so that the sum needs no shifter. The sum takes two cycles and
+    // the compare a third.
+    reg  [15:0] search_scaled;
+    reg  [16:0] search_partial;
+    reg  [1:0]  search_wait;
+    wire        search_commit = (state == S_SETUP) & (setup_step >= 5'd8) & (search_wait == 2'd0);
+    wire        search_take = search_sum < {2'd0, block_length};
+
+    always @(posedge gated_clk) begin
+        search_partial <= triangle_sum + {1'b0, search_scaled};
+        search_sum <= search_partial + search_step;
+        if (search_commit) begin
+            search_wait <= 2'd2;
+            search_bit <= search_bit - 3'd1;
+            search_scaled <= (search_scaled | (search_take ? (16'd1 << {search_bit, 1'b0}) : 16'd0)) >> 1;
+        end else if ((state == S_SETUP) & (setup_step >= 5'd8)) begin
+            search_wait <= search_wait - 2'd1;
+        end else begin
+            search_wait <= 2'd2;
+            search_bit <= 3'd7;
+            search_scaled <= 16'd0;
+        end
+    end
+
+    reg [8:0] triangle;
+
+    always @(posedge gated_clk) begin
+        triangle <= {1'b0, triangle_low} + 9'd1;
+    end
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            setup_step <= 4'd0;
+            setup_step <= 5'd0;
         end else if (state == S_SETUP) begin
-            setup_step <= setup_step + 4'd1;
+            setup_step <= setup_step + 5'd1;
         end else begin
-            setup_step <= 4'd0;
+            setup_step <= 5'd0;
         end
     end
 
@@ -263,7 +311,7 @@ module ultx_uci_encoder #(
     reg  [5:0]  load_address;
     reg         load_closing;
 
-    wire load_shift = (state == S_IDLE) & hold_valid;
+    wire load_shift = idle & hold_valid;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -356,8 +404,8 @@ module ultx_uci_encoder #(
     endfunction
 
     // bit generator: filler, payload and CRC bits of the block into the window
-    wire [7:0] word_byte = word[{word_position[4:3], 3'b000} +: 8];
-    wire       word_bit = word[word_position];
+    wire [7:0] word_byte = word[7:0];
+    wire       word_bit = word[0];
     wire       crc_bit = crc_long ? crc11[10] : crc6[5];
 
     reg  [3:0] emit_count;
@@ -426,49 +474,98 @@ module ultx_uci_encoder #(
     reg  [6:0] walk_count;
 
     // walk: eight positions of the mask a cycle become eight bits of u
-    wire [7:0] mask = polar_bits[7:0];
-    wire       walk_open = (walk_count[6:5] == 2'd0);
-    reg  [7:0] check_lane;
     reg  [7:0] walk_u;
     reg  [4:0] walk_parity;
     reg  [3:0] walk_used;
     integer    check_index;
     integer    walk_index;
 
+    reg        walking;
+    reg        window_ready;
+    reg        generator_finished;
+
+    // parity-check lanes of the next step
+    reg  [6:0] walk_following;
+    wire [6:0] walk_step_next = walking ? walk_following : 7'd0;
+    reg  [7:0] check_next;
+
     always @(*) begin
         for (check_index = 0; check_index < 8; check_index = check_index + 1) begin
-            check_lane[check_index] = walk_open & (
-                  (check_found[0] & (check_first[7:3] == walk_count[4:0]) & (check_first[2:0] == check_index))
-                | (check_found[1] & (check_second[7:3] == walk_count[4:0]) & (check_second[2:0] == check_index))
-                | (check_found[2] & (check_third[7:3] == walk_count[4:0]) & (check_third[2:0] == check_index)));
+            check_next[check_index] = (walk_step_next[6:5] == 2'd0) & (
+                  (check_found[0] & (check_first[7:3] == walk_step_next[4:0]) & (check_first[2:0] == check_index))
+                | (check_found[1] & (check_second[7:3] == walk_step_next[4:0]) & (check_second[2:0] == check_index))
+                | (check_found[2] & (check_third[7:3] == walk_step_next[4:0]) & (check_third[2:0] == check_index)));
         end
     end
 
-    // The cyclic register of clause 5.3.1.2 turns once per position, and a
-    // parity-check bit takes its bit 0 after the turn.
+    // Data lanes take window bits in order. Their counts are worked out the
+    // cycle before from the next mask byte, which is bits 15:8 during a walk.
+    wire [7:0]  mask_next = walking ? polar_bits[15:8] : polar_bits[7:0];
+    wire [7:0]  data_next = mask_next & ~check_next;
+    reg  [7:0]  walk_data;
+    reg  [7:0]  walk_check;
+    reg  [23:0] walk_prefix;
+    reg  [23:0] prefix_next;
+    reg  [3:0]  used_next;
+    reg  [7:0]  data_u;
+    integer     lane_index;
+
+    // ones in a byte as a balanced tree, so the counts stay shallow
+    function [3:0] ones;
+        input [7:0] bits;
+        reg   [1:0] pair0;
+        reg   [1:0] pair1;
+        reg   [1:0] pair2;
+        reg   [1:0] pair3;
+        begin
+            pair0 = {1'b0, bits[0]} + {1'b0, bits[1]};
+            pair1 = {1'b0, bits[2]} + {1'b0, bits[3]};
+            pair2 = {1'b0, bits[4]} + {1'b0, bits[5]};
+            pair3 = {1'b0, bits[6]} + {1'b0, bits[7]};
+            ones = ({2'd0, pair0} + {2'd0, pair1}) + ({2'd0, pair2} + {2'd0, pair3});
+        end
+    endfunction
+
+    always @(*) begin
+        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
+            prefix_next[lane_index * 3 +: 3] = ones(data_next & ((8'd1 << lane_index) - 8'd1));
+        end
+        used_next = ones(data_next);
+    end
+
+    always @(posedge gated_clk) begin
+        if (~walking | walk_go) begin
+            walk_data <= data_next;
+            walk_check <= mask_next & check_next;
+            walk_prefix <= prefix_next;
+            walk_used <= used_next;
+        end
+    end
+
+    always @(*) begin
+        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
+            data_u[lane_index] = walk_data[lane_index] & window[walk_prefix[lane_index * 3 +: 3]];
+        end
+    end
+
     always @(*) begin
         walk_parity = parity;
-        walk_used = 4'd0;
         for (walk_index = 0; walk_index < 8; walk_index = walk_index + 1) begin
             walk_parity = {walk_parity[0], walk_parity[4:1]};
-            if (mask[walk_index] & check_lane[walk_index]) begin
-                walk_u[walk_index] = walk_parity[0];
-            end else if (mask[walk_index]) begin
-                walk_u[walk_index] = window[walk_used];
-                walk_parity[0] = walk_parity[0] ^ walk_u[walk_index];
-                walk_used = walk_used + 4'd1;
-            end else begin
-                walk_u[walk_index] = 1'b0;
-            end
+            walk_u[walk_index] = walk_check[walk_index] ? walk_parity[0] : data_u[walk_index];
+            walk_parity[0] = walk_parity[0] ^ data_u[walk_index];
         end
     end
 
-    wire walk_go = (state == S_WALK) & ((window_count >= 5'd8) | generator_idle);
+    // walk_go fans out to the whole polar register, so it is made of flags
+    // that are registered the cycle before
+    wire walk_go = walking & (window_ready | generator_finished);
     wire walk_end = walk_go & (walk_count == walk_limit);
 
     // Reed-Muller code, shifted in a byte a cycle
     reg  [1:0]  rm_step;
-    wire [10:0] rm_payload = word[10:0] & ~(11'h7ff << a);
+    reg  [10:0] rm_mask;
+    wire [10:0] rm_payload = word[10:0] & rm_mask;
     wire [31:0] rm_code;
 
     ultx_enc_reed_muller u_reed_muller (
@@ -477,7 +574,7 @@ module ultx_uci_encoder #(
     );
 
     wire rm_ready = word_valid | (words_total == 7'd0);
-    wire rm_go = (state == S_RMWALK) & rm_ready;
+    wire rm_go = rm_walking & rm_ready;
     wire rm_end = rm_go & (rm_step == 2'd3);
 
     // window of generated bits
@@ -486,13 +583,18 @@ module ultx_uci_encoder #(
     wire [31:0] window_shifted = {16'd0, window} >> consume;
     wire [31:0] window_added = {24'd0, emit_bits} << kept;
 
+    wire [4:0] window_grown = window_count + {1'b0, emit_count};
+    wire [4:0] window_count_next = window_grown - {1'b0, consume};
+
     always @(posedge gated_clk) begin
         if (state == S_CLEAR) begin
             window <= 16'd0;
             window_count <= 5'd0;
+            window_ready <= 1'b0;
         end else begin
             window <= window_shifted[15:0] | window_added[15:0];
-            window_count <= kept + {1'b0, emit_count};
+            window_count <= window_count_next;
+            window_ready <= window_count_next >= 5'd8;
         end
     end
 
@@ -563,66 +665,74 @@ module ultx_uci_encoder #(
         end
     end
 
+    // the word shifts down as it is used, so its next bits are always at the bottom
     always @(posedge gated_clk) begin
         if (pay_accept) begin
             word <= pay_data;
             word_position <= 5'd0;
         end else begin
             word_position <= word_position + word_advance;
+            if (take_byte) begin
+                word <= {8'd0, word[31:8]};
+            end else if (take_bit) begin
+                word <= {1'b0, word[31:1]};
+            end
         end
     end
 
     // Scan. Reads run from word 63 down, and each word's entries from slot 15
-    // down, so the most reliable come first. One candidate below N is taken a
-    // cycle, and the next word is asked for when three or fewer are left, which
-    // is the wrapper's read latency.
+    // down, so the most reliable come first. A word's entries below N are
+    // flagged as it arrives, one flagged entry is taken a cycle, and the next
+    // word is asked for when three or fewer are left, which is the wrapper's
+    // read latency.
     wire         rel_rvalid;
     wire [255:0] rel_rdata;
     reg  [6:0]   scan_words_left;
     reg  [5:0]   scan_address;
     reg  [15:0]  scan_flags;
-    reg  [10:0]  chosen_count;
+    reg  [4:0]   scan_left;
+    reg  [10:0]  chosen_left;
     reg          pick_valid;
     reg  [9:0]   pick_entry;
+    reg          test_valid;
+    reg  [9:0]   test_entry;
+    reg          test_frozen;
+    reg  [3:0]   test_weight;
     reg          set_valid;
     reg  [9:0]   set_position;
     reg  [3:0]   least_weight;
 
-    wire        scanning = (state == S_SCAN) & (chosen_count != target);
+    // The flags of a new word are counted the cycle after they arrive, and
+    // scan_left reads as full meanwhile, so no read is asked for then. The
+    // count leaves out a pick made in that cycle, which only delays the next
+    // read.
+    reg         scan_recount;
+    wire        scanning = (state == S_SCAN) & (chosen_left != 11'd0);
     wire        fresh = rel_rvalid & (state == S_SCAN);
-    wire [9:0]  above_size = 10'h3ff << log_n;
     reg  [15:0] below_size;
-    reg  [15:0] flags_now;
-    reg  [3:0]  pick_slot;
-    reg         pick_any;
     reg  [4:0]  flags_total;
+    reg  [3:0]  pick_slot;
     integer     slot;
 
     always @(*) begin
-        for (slot = 0; slot < 16; slot = slot + 1) begin
-            below_size[slot] = (rel_rdata[slot * 16 +: 10] & above_size) == 10'd0;
-        end
-        flags_now = fresh ? below_size : scan_flags;
-        pick_slot = 4'd0;
-        pick_any = 1'b0;
         flags_total = 5'd0;
+        pick_slot = 4'd0;
         for (slot = 0; slot < 16; slot = slot + 1) begin
-            if (flags_now[slot]) begin
+            below_size[slot] = (rel_rdata[slot * 16 +: 10] & ~size_mask) == 10'd0;
+            flags_total = flags_total + {4'd0, scan_flags[slot]};
+            if (scan_flags[slot]) begin
                 pick_slot = slot[3:0];
-                pick_any = 1'b1;
             end
-            flags_total = flags_total + {4'd0, flags_now[slot]};
         end
     end
 
-    wire        pick_now = scanning & pick_any;
-    wire [4:0]  flags_left = flags_total - {4'd0, pick_now};
-    wire        scan_request = scanning & (scan_words_left != 7'd0) & (~scan_pending | fresh) & (flags_left <= 5'd2);
-    wire [15:0] pick_clear = pick_now ? (16'd1 << pick_slot) : 16'd0;
-    wire        scan_exhausted = (scan_words_left == 7'd0) & ~scan_pending & (flags_now == 16'd0) & ~pick_valid;
-    wire        scan_end = (state == S_SCAN) & ((chosen_count == target) | scan_exhausted) & ~set_valid;
+    wire        pick_now = scanning & (scan_flags != 16'd0) & ~rel_rvalid;
+    wire        scan_request = scanning & (scan_words_left != 7'd0) & ~scan_pending & (scan_left <= 5'd3);
+    wire        scan_exhausted = (scan_words_left == 7'd0) & ~scan_pending & (scan_flags == 16'd0)
+                               & ~pick_valid & ~source_valid & ~test_valid;
+    wire        scan_end = (state == S_SCAN) & ((chosen_left == 11'd0) | scan_exhausted) & ~set_valid;
 
-    assign unfit = scan_end & (chosen_count != target);
+    assign unfit = scan_end & (chosen_left != 11'd0);
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -639,8 +749,23 @@ module ultx_uci_encoder #(
             scan_words_left <= 7'd64;
             scan_address <= 6'd63;
             scan_flags <= 16'd0;
+            scan_left <= 5'd0;
+            scan_recount <= 1'b0;
         end else if (state == S_SCAN) begin
-            scan_flags <= flags_now & ~pick_clear;
+            scan_recount <= fresh;
+            if (fresh) begin
+                scan_flags <= below_size;
+                scan_left <= 5'd16;
+            end else begin
+                if (pick_now) begin
+                    scan_flags <= scan_flags & ~(16'd1 << pick_slot);
+                end
+                if (scan_recount) begin
+                    scan_left <= flags_total;
+                end else if (pick_now) begin
+                    scan_left <= scan_left - 5'd1;
+                end
+            end
             if (scan_request) begin
                 scan_words_left <= scan_words_left - 7'd1;
                 scan_address <= scan_address - 6'd1;
@@ -650,18 +775,21 @@ module ultx_uci_encoder #(
 
     // candidate check: frozen by puncturing or shortening (clause 5.4.1.1)
     wire [9:0] pick_source;
+    reg        source_valid;
+    reg  [9:0] source_entry;
+    reg  [9:0] source_index;
 
     ultx_enc_subblock #(
         .INVERSE (1)
     ) u_source (
-        .index  (pick_entry),
-        .log_n  (log_n),
-        .mapped (pick_source)
+        .index    (pick_entry),
+        .size_hot (size_hot),
+        .mapped   (pick_source)
     );
 
-    wire frozen = puncture ? (({1'b0, pick_source} < frozen_limit) | (pick_entry < low_limit))
-                           : (~repetition & ({1'b0, pick_source} >= frozen_limit));
-    wire accept = (state == S_SCAN) & pick_valid & ~frozen & (chosen_count != target);
+    wire frozen = puncture ? (({1'b0, source_index} < frozen_limit) | (source_entry < low_limit))
+                           : (~repetition & ({1'b0, source_index} >= frozen_limit));
+    wire accept = (state == S_SCAN) & test_valid & ~test_frozen & (chosen_left != 11'd0);
 
     reg [3:0] entry_weight;
     integer   weight_index;
@@ -669,16 +797,20 @@ module ultx_uci_encoder #(
     always @(*) begin
         entry_weight = 4'd0;
         for (weight_index = 0; weight_index < 8; weight_index = weight_index + 1) begin
-            entry_weight = entry_weight + {3'd0, pick_entry[weight_index]};
+            entry_weight = entry_weight + {3'd0, source_entry[weight_index]};
         end
     end
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             pick_valid <= 1'b0;
+            source_valid <= 1'b0;
+            test_valid <= 1'b0;
             set_valid <= 1'b0;
         end else begin
             pick_valid <= pick_now;
+            source_valid <= pick_valid & (state == S_SCAN);
+            test_valid <= source_valid & (state == S_SCAN);
             set_valid <= accept;
         end
     end
@@ -687,37 +819,47 @@ module ultx_uci_encoder #(
         if (pick_now) begin
             pick_entry <= rel_rdata[pick_slot * 16 +: 10];
         end
+        if (pick_valid) begin
+            source_entry <= pick_entry;
+            source_index <= pick_source;
+        end
+        if (source_valid) begin
+            test_entry <= source_entry;
+            test_frozen <= frozen;
+            test_weight <= entry_weight;
+        end
         if (accept) begin
-            set_position <= pick_entry;
+            set_position <= test_entry;
         end
     end
 
-    // The two least reliable chosen positions are parity checks, and so is the
-    // third least reliable, or with E - K + 3 > 192 the lightest row among the
-    // K most reliable, the earliest (most reliable) one on a tie.
+    // Counting down from K + 3, the last three chosen positions are the least
+    // reliable. The last two are parity checks, and so is the third last, or
+    // with E - K + 3 > 192 the lightest row among the K before them, the
+    // earliest (most reliable) one on a tie.
     always @(posedge gated_clk) begin
         if (state == S_CLEAR) begin
-            chosen_count <= 11'd0;
+            chosen_left <= target;
             check_found <= 3'd0;
             least_weight <= 4'd15;
         end else if (accept) begin
-            chosen_count <= chosen_count + 11'd1;
+            chosen_left <= chosen_left - 11'd1;
             if (parity_check) begin
-                if (weight_check & (chosen_count < info_length) & (entry_weight < least_weight)) begin
-                    least_weight <= entry_weight;
-                    check_first <= pick_entry[7:0];
+                if (weight_check & (chosen_left > 11'd3) & (test_weight < least_weight)) begin
+                    least_weight <= test_weight;
+                    check_first <= test_entry[7:0];
                     check_found[0] <= 1'b1;
                 end
-                if (~weight_check & (chosen_count == info_length)) begin
-                    check_first <= pick_entry[7:0];
+                if (~weight_check & (chosen_left == 11'd3)) begin
+                    check_first <= test_entry[7:0];
                     check_found[0] <= 1'b1;
                 end
-                if (chosen_count == info_length + 11'd1) begin
-                    check_second <= pick_entry[7:0];
+                if (chosen_left == 11'd2) begin
+                    check_second <= test_entry[7:0];
                     check_found[1] <= 1'b1;
                 end
-                if (chosen_count == info_length + 11'd2) begin
-                    check_third <= pick_entry[7:0];
+                if (chosen_left == 11'd1) begin
+                    check_third <= test_entry[7:0];
                     check_found[2] <= 1'b1;
                 end
             end
@@ -730,10 +872,30 @@ module ultx_uci_encoder #(
     always @(posedge gated_clk) begin
         if (state == S_CLEAR) begin
             walk_count <= 7'd0;
+            walk_following <= 7'd1;
             parity <= 5'd0;
         end else if (walk_go) begin
-            walk_count <= walk_count + 7'd1;
+            walk_count <= walk_following;
+            walk_following <= walk_following + 7'd1;
             parity <= walk_parity;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            walking <= 1'b0;
+            idle <= 1'b1;
+            clearing <= 1'b0;
+            transforming <= 1'b0;
+            rm_walking <= 1'b0;
+            generator_finished <= 1'b0;
+        end else begin
+            walking <= state_next == S_WALK;
+            idle <= state_next == S_IDLE;
+            clearing <= state_next == S_CLEAR;
+            transforming <= state_next == S_XFORM;
+            rm_walking <= state_next == S_RMWALK;
+            generator_finished <= generator_idle;
         end
     end
 
@@ -768,8 +930,8 @@ module ultx_uci_encoder #(
     // a row and a column line. Hits come only in the scan, when the register
     // otherwise holds.
     wire        take_shift = load_shift | walk_go | rm_go;
-    wire        take_transform = ~take_shift & (state == S_XFORM);
-    wire        take_keep = ~take_shift & (state != S_XFORM) & (state != S_CLEAR);
+    wire        take_transform = ~take_shift & transforming;
+    wire        take_keep = ~take_shift & ~transforming & ~clearing;
     wire [31:0] set_row = set_valid ? (32'd1 << set_position[9:5]) : 32'd0;
     wire [31:0] set_column = 32'd1 << set_position[4:0];
     wire [1023:0] shifted = {top_in, polar_bits[1023:8]};
@@ -805,7 +967,9 @@ module ultx_uci_encoder #(
         .rdata     (rel_rdata)
     );
 
-    // output indices
+    // Output indices. The interleaver keeps the block's constants in
+    // registers, so it starts a cycle after OUTPUT is entered.
+    reg                          output_enter;
     reg                          output_start;
     wire [SELECTORS - 1:0]       index_valid;
     wire [SELECTORS * 10 - 1:0]  index;
@@ -822,7 +986,8 @@ module ultx_uci_encoder #(
         .length      (block_length),
         .triangle    (triangle),
         .offset      (offset),
-        .log_n       (log_n),
+        .size_hot    (size_hot),
+        .size_mask   (size_mask),
         .index_valid (index_valid),
         .index       (index),
         .busy        (index_busy)
@@ -833,11 +998,24 @@ module ultx_uci_encoder #(
     reg  [SELECTORS - 1:0] selected_valid;
     reg  [3:0]             selected_count;
 
+    // valid lanes always form a prefix
+    reg [3:0] index_count;
+    integer   count_index;
+
+    always @(*) begin
+        index_count = 4'd0;
+        for (count_index = 0; count_index < SELECTORS; count_index = count_index + 1) begin
+            index_count = index_count + {3'd0, index_valid[count_index]};
+        end
+    end
+
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             selected_valid <= {SELECTORS{1'b0}};
+            selected_count <= 4'd0;
         end else begin
             selected_valid <= index_valid;
+            selected_count <= index_count;
         end
     end
 
@@ -857,16 +1035,6 @@ module ultx_uci_encoder #(
             end
         end
     endgenerate
-
-    // valid lanes always form a prefix
-    integer count_index;
-
-    always @(*) begin
-        selected_count = 4'd0;
-        for (count_index = 0; count_index < SELECTORS; count_index = count_index + 1) begin
-            selected_count = selected_count + {3'd0, selected_valid[count_index]};
-        end
-    end
 
     // Packer. While a full word is being written, enc_wdata must hold it, so
     // bits past its end wait in the carry register for one cycle.
@@ -917,14 +1085,12 @@ module ultx_uci_encoder #(
     end
 
     // sequencing
-    wire output_done = ~output_start & ~index_busy;
+    wire output_done = ~output_enter & ~output_start & ~index_busy;
     wire flush_ready = (selected_valid == {SELECTORS{1'b0}}) & ~enc_we & (words_taken == words_total);
 
     always @(*) begin
         flush_write = (state == S_FLUSH) & flush_ready & (fill != 6'd0);
     end
-
-    reg [3:0] state_next;
 
     always @(*) begin
         state_next = state;
@@ -935,7 +1101,7 @@ module ultx_uci_encoder #(
                 end
             end
             S_SETUP: begin
-                if (setup_step == 4'd12) begin
+                if (setup_step == 5'd31) begin
                     if (zero_job) begin
                         state_next = S_OUTPUT;
                     end else if (reed_muller) begin
@@ -995,13 +1161,15 @@ module ultx_uci_encoder #(
             job_ready <= 1'b0;
             seq_ready <= 1'b0;
             job_done <= 1'b0;
+            output_enter <= 1'b0;
             output_start <= 1'b0;
         end else begin
             state <= state_next;
             job_ready <= (state_next == S_IDLE) & ~(load_active | seq_accept) & ~job_accept;
             seq_ready <= ~(hold_valid | seq_accept) | (load_shift & (hold_byte == 2'd3));
             job_done <= state == S_DONE;
-            output_start <= (state != S_OUTPUT) & (state_next == S_OUTPUT);
+            output_enter <= (state != S_OUTPUT) & (state_next == S_OUTPUT);
+            output_start <= output_enter;
         end
     end
 
