@@ -38,6 +38,39 @@ def pack_words(bits):
     return words
 
 
+def boundary_cases(nr_coding):
+    """E at the edges of each rule: the smallest E that fits, E next to N,
+    triangular E, and the puncturing, 3N/4 and segmentation thresholds."""
+    cases = []
+    for A in (12, 15, 19, 20, 21, 63, 64, 100, 359, 360, 1012, 1013, 1706):
+        smallest = next(E for E in range(4, 40000, 2) if nr_coding.polar_fits(A, E))
+        cases += [(A, smallest), (A, smallest + 2)]
+        C = nr_coding.segments(A, smallest)
+        K = -(-A // C) + (6 if A <= 19 else 11)
+        # puncturing starts where 16 K <= 7 E_r
+        edge = -(-16 * K // 7) * C
+        cases += [(A, E) for E in (edge - 2, edge, edge + 2) if E >= smallest]
+        for N in (32, 64, 128, 256, 512, 1024):
+            for E_r in (N - 2, N, N + 2, 3 * N // 4, 3 * N // 4 + 2):
+                E = E_r * C
+                if E >= smallest and nr_coding.segments(A, E) == C and E <= 16384:
+                    cases.append((A, E))
+    # E just below and at K + 189 for every parity-check length
+    for A in range(12, 20):
+        K = A + 6
+        cases += [(A, K + 188), (A, K + 190)]
+    # triangular E_r, where the interleaver's last row is full
+    for T in (8, 11, 15, 16, 20, 24, 31, 40, 63, 64, 127, 128, 180):
+        cases.append((200, T * (T + 1) // 2 + (T * (T + 1) // 2) % 2))
+    # the segmentation thresholds of clause 6.3.2.2
+    cases += [(359, 1088), (360, 1086), (360, 1088), (1012, 1100), (1013, 1100)]
+    # Reed-Muller at every length, short and long
+    cases += [(A, E) for A in range(3, 12) for E in (2, 30, 34, 96)]
+    # E = N_L x Q_m x Q' is always even
+    cases = [(A, E + E % 2) for A, E in cases]
+    return [(A, E) for A, E in cases if nr_coding.polar_fits(A, E)]
+
+
 def random_cases(rng, nr_coding, count):
     cases = []
     while len(cases) < count:
@@ -72,6 +105,7 @@ def main():
             handle.write("%08x\n" % (noise | reliability[2 * index] | (reliability[2 * index + 1] << 16)))
 
     jobs = [(A, E, False) for A, E in FIXED_CASES]
+    jobs += [(A, E, False) for A, E in boundary_cases(nr_coding)]
     jobs += [(0, E, True) for E in ZERO_CASES]
     jobs += [(A, E, False) for A, E in random_cases(rng, nr_coding, args.random)]
     # one job that does not fit, sent as zeros

@@ -5,7 +5,7 @@ module tb_uci_encoder #(
     parameter SELECTORS = 4
 );
 
-    localparam integer JOB_WORDS = 65536;
+    localparam integer JOB_WORDS = 262144;
     integer job_timeout;
 
     reg         clk = 1'b0;
