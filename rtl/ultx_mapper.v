@@ -24,7 +24,7 @@ module ultx_mapper (
 
     // One of I or Q. The bits are b0, b2, b4, b6 for I and b1, b3, b5, b7 for
     // Q, first bit lowest.
-    function [15:0] amplitude;
+    function automatic [15:0] amplitude;
         input [1:0] qm_code;
         input [3:0] bits;
         reg   [15:0] magnitude;

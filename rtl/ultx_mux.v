@@ -467,7 +467,7 @@ module ultx_mux #(
     wire [63:0]       scrambler_wide = scrambler_bits;
     integer           index;
 
-    function [7:0] chunk_at;
+    function automatic [7:0] chunk_at;
         input [63:0]  window;
         input [3:0]   order;
         input integer position;
@@ -483,7 +483,7 @@ module ultx_mux #(
 
     // a slot's chunk never lies beyond the slot itself, and a reserved chunk
     // never before its output position
-    function [7:0] chunk_upto;
+    function automatic [7:0] chunk_upto;
         input [WIDTH-1:0]  chunks;
         input [LANE_W-1:0] select;
         input integer      limit;
@@ -498,7 +498,7 @@ module ultx_mux #(
         end
     endfunction
 
-    function [7:0] chunk_from;
+    function automatic [7:0] chunk_from;
         input [WIDTH-1:0]  chunks;
         input [LANE_W-1:0] select;
         input integer      limit;
@@ -604,7 +604,7 @@ module ultx_mux #(
     reg [16:0]      first_mask;
     integer         part;
 
-    function [WIDTH-1:0] place_chunk;
+    function automatic [WIDTH-1:0] place_chunk;
         input [WIDTH-1:0] vector;
         input [7:0]       value;
         input [3:0]       order;

@@ -109,7 +109,7 @@ module ultx_parser (
     localparam [1:0] MODE_CODED    = 2'd2;
 
     // E = N_L x Q_m x count
-    function [19:0] times_bits;
+    function automatic [19:0] times_bits;
         input [16:0] count;
         input [1:0]  qm_code;
         input        two_layers;
