@@ -117,6 +117,7 @@ module ultx_uci_encoder #(
     reg  [10:0] info_length;
     reg  [14:0] block_length;
     reg  [6:0]  words_total;
+    reg  [10:0] rm_mask;
     reg  [3:0]  log_e;
     reg  [3:0]  log_k;
     reg         short_n;
@@ -193,6 +194,15 @@ module ultx_uci_encoder #(
         endcase
     end
 
+    // search_scaled is triangle_low shifted left by search_bit, kept up to
+    // date so that the sum needs no shifter. The sum takes two cycles and
+    // the compare a third.
+    reg  [15:0] search_scaled;
+    reg  [16:0] search_partial;
+    reg  [1:0]  search_wait;
+    wire        search_commit = (state == S_SETUP) & (setup_step >= 5'd8) & (search_wait == 2'd0);
+    wire        search_take = search_sum < {2'd0, block_length};
+
     always @(posedge gated_clk) begin
         if (state == S_SETUP) begin
             case (setup_step)
@@ -257,15 +267,6 @@ module ultx_uci_encoder #(
             block_length <= coded_length;
         end
     end
-
-    // search_scaled is triangle_low shifted left by search_bit, kept up to
-    // date so that the sum needs no shifter. The sum takes two cycles and
-    // the compare a third.
-    reg  [15:0] search_scaled;
-    reg  [16:0] search_partial;
-    reg  [1:0]  search_wait;
-    wire        search_commit = (state == S_SETUP) & (setup_step >= 5'd8) & (search_wait == 2'd0);
-    wire        search_take = search_sum < {2'd0, block_length};
 
     always @(posedge gated_clk) begin
         search_partial <= triangle_sum + {1'b0, search_scaled};
@@ -484,6 +485,10 @@ module ultx_uci_encoder #(
     reg        window_ready;
     reg        generator_finished;
 
+    // walk_go fans out to the whole polar register, so it is made of flags
+    // that are registered the cycle before
+    wire walk_go = walking & (window_ready | generator_finished);
+
     // parity-check lanes of the next step
     reg  [6:0] walk_following;
     wire [6:0] walk_step_next = walking ? walk_following : 7'd0;
@@ -557,14 +562,10 @@ module ultx_uci_encoder #(
         end
     end
 
-    // walk_go fans out to the whole polar register, so it is made of flags
-    // that are registered the cycle before
-    wire walk_go = walking & (window_ready | generator_finished);
     wire walk_end = walk_go & (walk_count == walk_limit);
 
     // Reed-Muller code, shifted in a byte a cycle
     reg  [1:0]  rm_step;
-    reg  [10:0] rm_mask;
     wire [10:0] rm_payload = word[10:0] & rm_mask;
     wire [31:0] rm_code;
 
@@ -694,6 +695,9 @@ module ultx_uci_encoder #(
     reg  [10:0]  chosen_left;
     reg          pick_valid;
     reg  [9:0]   pick_entry;
+    reg          source_valid;
+    reg  [9:0]   source_entry;
+    reg  [9:0]   source_index;
     reg          test_valid;
     reg  [9:0]   test_entry;
     reg          test_frozen;
@@ -775,9 +779,6 @@ module ultx_uci_encoder #(
 
     // candidate check: frozen by puncturing or shortening (clause 5.4.1.1)
     wire [9:0] pick_source;
-    reg        source_valid;
-    reg  [9:0] source_entry;
-    reg  [9:0] source_index;
 
     ultx_enc_subblock #(
         .INVERSE (1)

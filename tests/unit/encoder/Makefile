@@ -15,7 +15,7 @@ MODELS := $(ROOT)/tb/models/asap7_cells.v $(ROOT)/tb/models/fakeram7_64x256.v
 BENCH  := $(CURDIR)/tb_uci_encoder.v
 SUMMARY := ^[0-9]+ passed, [0-9]+ failed$$
 
-.PHONY: test negative clean
+.PHONY: test negative unknown clean
 
 test: $(BUILD)/obj4/tb $(BUILD)/obj8/tb
 	rm -rf $(BUILD)/cases
@@ -33,6 +33,18 @@ negative: $(BUILD)/obj4/tb
 	@grep -E "^job 0 .*FAIL" $(BUILD)/negative.log
 	@grep -E "$(SUMMARY)" $(BUILD)/negative.log
 	@grep -qE "^[0-9]+ passed, 2 failed$$" $(BUILD)/negative.log
+
+# four-state run of the first jobs in Icarus: no handshake output may be unknown after reset
+unknown: $(BUILD)/cases/jobs.hex
+	mkdir -p $(BUILD)/icarus
+	iverilog -g2005 -o $(BUILD)/icarus/tb.vvp -s tb_uci_encoder $(BENCH) $(RTL) $(MODELS)
+	cd $(BUILD)/cases && vvp -n $(BUILD)/icarus/tb.vvp +seed=$(SEED) +jobs=12 > $(BUILD)/unknown.log
+	@grep -E "FAIL|unknown|^  " $(BUILD)/unknown.log || true
+	@grep -E "$(SUMMARY)" $(BUILD)/unknown.log
+	@grep -qE "^12 passed, 0 failed$$" $(BUILD)/unknown.log
+
+$(BUILD)/cases/jobs.hex:
+	$(PYTHON) make_cases.py --out $(BUILD)/cases --root $(ROOT) --seed $(SEED)
 
 $(BUILD)/obj%/tb: $(BENCH) $(RTL) $(MODELS)
 	mkdir -p $(BUILD)/obj$*

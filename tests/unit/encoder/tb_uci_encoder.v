@@ -181,13 +181,22 @@ module tb_uci_encoder #(
     endtask
 
     // Both sides of these ports reset on the same edge, so from the second
-    // cycle of a reset on nothing may be ready or written.
-    reg reset_seen = 1'b0;
+    // cycle of a reset on nothing may be ready or written. From then on no
+    // handshake output may be unknown, which only a four-state run can see.
+    reg     reset_seen = 1'b0;
+    reg     reset_done = 1'b0;
+    integer unknown_port = 0;
 
     always @(posedge clk) begin
         reset_seen <= ~rst_n;
+        if (reset_seen) begin
+            reset_done <= 1'b1;
+        end
         if (reset_seen & ~rst_n & (seq_ready | job_ready | pay_ready | enc_we | job_done)) begin
             bad_port = bad_port + 1;
+        end
+        if (reset_done & ((^{seq_ready, job_ready, pay_ready, enc_we, job_done}) === 1'bx)) begin
+            unknown_port = unknown_port + 1;
         end
     end
 
@@ -202,6 +211,7 @@ module tb_uci_encoder #(
     integer start_cycle;
     integer pointer;
     integer round;
+    integer short_run;
     integer job_number;
     reg [31:0] header;
     reg        job_is_zero;
@@ -372,26 +382,38 @@ module tb_uci_encoder #(
         gap_limit = 3;
         load_sequence;
 
-        // every job with gaps on the handshakes, then back to back
-        for (round = 0; round < 2; round = round + 1) begin
-            gap_limit = (round == 0) ? 3 : 0;
-            for (job_number = 0; job_number < job_total; job_number = job_number + 1) begin
+        // every job with gaps on the handshakes, then back to back; a short
+        // run (+jobs=) takes the first jobs once
+        if ($value$plusargs("jobs=%d", short_run)) begin
+            gap_limit = 1;
+            for (job_number = 0; job_number < short_run; job_number = job_number + 1) begin
                 run_job(job_number);
             end
-        end
+        end else begin
+            for (round = 0; round < 2; round = round + 1) begin
+                gap_limit = (round == 0) ? 3 : 0;
+                for (job_number = 0; job_number < job_total; job_number = job_number + 1) begin
+                    run_job(job_number);
+                end
+            end
 
-        // resets at several points of a two-block job and of a parity-check job
-        gap_limit = 1;
-        reset_during_job(48, 30);
-        reset_during_job(48, 900);
-        reset_during_job(48, 4000);
-        reset_during_job(15, 2);
-        reset_during_job(15, 120);
-        load_during_job(47);
-        run_job(24);
+            // resets at several points of a two-block job and of a parity-check job
+            gap_limit = 1;
+            reset_during_job(48, 30);
+            reset_during_job(48, 900);
+            reset_during_job(48, 4000);
+            reset_during_job(15, 2);
+            reset_during_job(15, 120);
+            load_during_job(47);
+            run_job(24);
+        end
 
         if (bad_port != 0) begin
             $display("ready or write seen during reset in %0d cycles", bad_port);
+            failed = failed + 1;
+        end
+        if (unknown_port != 0) begin
+            $display("handshake output unknown in %0d cycles", unknown_port);
             failed = failed + 1;
         end
         $display("%0d passed, %0d failed", passed, failed);
