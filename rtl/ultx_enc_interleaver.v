@@ -25,7 +25,8 @@ module ultx_enc_interleaver #(
     output wire                        busy
 );
 
-    // S rows on, e grows by S * step less this, and step shrinks by S
+    // Going S rows down a column adds S * step - GROUP_BEND to e, where step
+    // is the row length, and the next group's step is S shorter.
     localparam integer GROUP_BEND = SELECTORS * (SELECTORS - 1) / 2;
     localparam integer GROUP_SQUARE = SELECTORS * SELECTORS;
 
@@ -43,10 +44,9 @@ module ultx_enc_interleaver #(
     reg  [16:0] group_gap;
 
     // ahead is e one group on and ahead_step what it grows by after that
-    // (SELECTORS throughout in the sequential mode).
-    // ahead_gap is ahead - E_r, so its sign says whether the next group
-    // starts inside the block, and the decision to stay in the column comes
-    // from registers.
+    // (SELECTORS throughout in the sequential mode). ahead_gap is ahead - E_r,
+    // so its sign says whether the next group starts inside the block and the
+    // decision to stay in the column comes from registers.
     wire        stay = ahead_gap[16] & (sequential | rows_more);
     wire        more_columns = (next_column < triangle) & ({6'd0, next_column} < length);
     wire [16:0] ahead_stay = ahead + {{3{ahead_step[13]}}, ahead_step};

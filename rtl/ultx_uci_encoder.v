@@ -55,7 +55,7 @@ module ultx_uci_encoder #(
     reg        transforming;
     reg        rm_walking;
 
-    // state kept across the unit
+    // status that keeps the unit clock running
     reg         hold_valid;
     reg         load_active;
     reg         load_write;
@@ -707,9 +707,8 @@ module ultx_uci_encoder #(
     reg  [3:0]   least_weight;
 
     // The flags of a new word are counted the cycle after they arrive, and
-    // scan_left reads as full meanwhile, so no read is asked for then. The
-    // count leaves out a pick made in that cycle, which only delays the next
-    // read.
+    // scan_left reads as full meanwhile, so no read is asked for then. A pick
+    // in the counting cycle is not subtracted, which only delays the next read.
     reg         scan_recount;
     wire        scanning = (state == S_SCAN) & (chosen_left != 11'd0);
     wire        fresh = rel_rvalid & (state == S_SCAN);
@@ -925,7 +924,7 @@ module ultx_uci_encoder #(
     );
 
     wire [7:0] rm_byte = rm_code[{rm_step, 3'b000} +: 8];
-    wire [7:0] top_in = load_shift ? hold[7:0] : ((state == S_RMWALK) ? rm_byte : walk_u);
+    wire [7:0] top_in = load_shift ? hold[7:0] : (rm_walking ? rm_byte : walk_u);
 
     // Each bit takes one AND-OR term per source, and a scan hit is the AND of
     // a row and a column line. Hits come only in the scan, when the register
@@ -953,14 +952,12 @@ module ultx_uci_encoder #(
     end
 
     // reliability memory
-    wire scan_read = scan_request;
-
     ultx_sram_64x256 u_rel (
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
         .scan_mode (scan_mode),
-        .req       (load_write | scan_read),
+        .req       (load_write | scan_request),
         .write     (load_write),
         .addr      (load_write ? load_address : scan_address),
         .wdata     (polar_bits[1023:768]),
