@@ -25,7 +25,7 @@ FIXED_CASES = [
     (1706, 4000), (1706, 16384), (1401, 2198),
 ]
 
-ZERO_CASES = [100, 1000, 16384]
+ZERO_CASES = [0, 100, 1000, 16384]
 
 
 def pack_words(bits):
@@ -108,14 +108,14 @@ def main():
     jobs += [(A, E, False) for A, E in boundary_cases(nr_coding)]
     jobs += [(0, E, True) for E in ZERO_CASES]
     jobs += [(A, E, False) for A, E in random_cases(rng, nr_coding, args.random)]
-    # one job that does not fit, sent as zeros
-    jobs.append((40, 40, False))
+    # jobs that do not fit, sent as zeros, one of them with nothing to send
+    jobs += [(40, 40, False), (20, 0, False)]
 
     lines = []
     for number, (A, E, zero) in enumerate(jobs):
         part = rng.randint(0, 2)
-        words_needed = -(-E // 64)
-        base = 0 if words_needed > 200 else rng.randint(0, 256 - words_needed)
+        # the store address wraps after word 255
+        base = rng.randint(0, 255)
         bits = [rng.getrandbits(1) for _ in range(A)]
         if zero or not nr_coding.polar_fits(A, E):
             coded = [0] * E
