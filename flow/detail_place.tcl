@@ -1,10 +1,15 @@
-# Detailed placement and the placed timing report
+# Slew and load repair, detailed placement and the placed timing report
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
 read_db $build/3_1_global.odb
 source $flow_dir/constraints.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+estimate_parasitics -placement
+buffer_ports
+repair_design
 
 detailed_placement
 optimize_mirroring
@@ -20,10 +25,35 @@ estimate_parasitics -placement
 file mkdir $build/reports
 report_worst_slack -max -digits 1 > $build/reports/3_2_worst_slack.txt
 report_tns -max -digits 1 >> $build/reports/3_2_worst_slack.txt
-report_checks -path_delay max -corner slow -group_path_count 10 -format full_clock_expanded \
+report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
     -fields {slew cap fanout} -digits 1 > $build/reports/3_2_setup_paths.txt
 report_check_types -max_slew -max_capacitance -violators > $build/reports/3_2_electrical.txt
 report_design_area
 puts [exec cat $build/reports/3_2_worst_slack.txt]
+
+# Cells and area by unit, top-level glue and port buffers under ultx
+set counts {}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    set name [$inst getName]
+    set unit [expr {[string first / $name] > 0 ? [lindex [split $name /] 0] : "ultx"}]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[dict exists $counts $unit]} {
+        lassign [dict get $counts $unit] number total
+        dict set counts $unit [list [incr number] [expr {$total + $area}]]
+    } else {
+        dict set counts $unit [list 1 $area]
+    }
+}
+set file [open $build/reports/3_2_units.txt w]
+dict for {unit figures} [lsort -stride 2 $counts] {
+    puts $file [format "%-12s %7d cells %9.1f um2" $unit {*}$figures]
+}
+close $file
 
 write_db $build/3_2_detail.odb

@@ -93,6 +93,12 @@ foreach row [$block getRows] {
     odb::dbRow_create $block $name $site_object {*}$origin $orient HORIZONTAL $sites $spacing
 }
 
+# One tie cell for every constant pin, next to it
+foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
+    set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 # Record the sizing for the floorplan check
 odb::dbDoubleProperty_create $block ultx_floorplan_cell_area $cell_area
 puts [format "cell area %.1f um2, macros %.1f um2, halos %.1f um2" $cell_area $macro_area $halo_area]

@@ -1,6 +1,7 @@
 # ULTX physical flow through placement
 
 ULTX_BUILD ?= build/ultx
+PYTHON ?= python3
 FLOW_THREADS ?= 4
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 
@@ -80,5 +81,8 @@ floorplan-check: ci-flow
 	set -o pipefail; ULTX_BUILD=$(flow_build) ULTX_PLACED=$(flow_build)/3_1_global.odb \
 		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(flow_build)/logs/check_floorplan.log
 
+# Layout picture of a placed database
+flow-image: export IMAGE_STAGE ?= 3_2_detail
 flow-image:
-	$(flow_openroad) -gui flow/image.tcl
+	$(flow_openroad) flow/image.tcl
+	$(PYTHON) flow/image.py $(flow_build)/$(IMAGE_STAGE).boxes $(flow_build)/$(IMAGE_STAGE).png

@@ -1,18 +1,17 @@
-# Global placement with timing, and repair of slew and load
+# Global placement
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
 read_db $build/2_5_scan.odb
 source $flow_dir/constraints.tcl
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-# Signals stay on M2 to M7, and the clock trunks keep to M5 to M7
-set_routing_layers -signal M2-M7 -clock M5-M7
+# Wirelength-driven: the timing-driven mode spent over ten minutes
+# rebuffering the full netlist on four threads, against under a minute
+# without it, and the slew repair follows in the next stage.
+global_placement -density 0.62
 
-global_placement -timing_driven -density 0.6
-
-estimate_parasitics -placement
-repair_design
+# Legal positions, so that the keep-out and tap checks see real cells
+detailed_placement
 report_design_area
 
 write_db $build/3_1_global.odb

@@ -174,7 +174,7 @@ set regions [list \
     readout {u_readout u_fifo u_mapper} [list [list [expr {$l1b_x + $big_width + $halo}] $y0 $x1 [expr {$keepout_y0 - $halo}]]] \
     encoder {u_encoder} [list [list $rel_east $south_top $keepout_x0 $y1]]]
 foreach {region units boxes} $regions {
-    odb::dbStringProperty_create $block ultx_region_$region [list $units $boxes]
+    odb::dbStringProperty_create $block ultx_region_$region [list $units $boxes [area_of $units]]
     set area 0.0
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1

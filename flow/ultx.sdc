@@ -1,6 +1,6 @@
 # ULTX constraints for the func and shift modes (ps, fF)
 
-# Mode and corner role come from sign-off; a flow session times func with
+# Mode and corner role come from sign-off. A flow session times func with
 # the slow and fast derates together.
 if {[info exists ::SIGNOFF_MODE]} {
     set ultx_mode $::SIGNOFF_MODE
@@ -37,14 +37,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Test inputs
-if {$ultx_mode eq "func"} {
+# A flow session leaves both free, so that the scan enable tree and the
+# shift paths are buffered and repaired with the functional ones.
+if {$ultx_role ne "flow" && $ultx_mode eq "func"} {
     # Functional mode holds the scan enable low, so the scan muxes pass D
     # and the clock gates follow their enables.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode holds the memory guard open, so the SRAM chip
     # enables follow their wrappers.
     set_case_analysis 0 [get_ports scan_mode]
-} else {
+} elseif {$ultx_role ne "flow"} {
     # Shift holds the scan enable high, so every scan flop takes SI and
     # every clock gate is open.
     set_case_analysis 1 [get_ports scan_en]
@@ -144,11 +146,11 @@ set_max_delay 943 -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # Clock crossings
-# Every crossing ends in a two-flop synchronizer, except the FIFO's read
-# register, which takes an entry only after its write pointer has crossed.
+# Every crossing ends in a two-flop synchronizer, except the FIFO entries,
+# which the output side reads only after their write pointer has crossed.
 set into_out [get_pins u_fifo/u_write_pointer_sync/stage1*/D]
 set into_core [get_pins {u_fifo/u_read_pointer_sync/stage1*/D u_parser/u_abort_sync/stage1*/D}]
-set read_register [get_pins u_fifo/fifo_rdata*/D]
+set fifo_entries [get_pins u_fifo/entry*.data*/CLK]
 
 # The FIFO write pointer crosses into out_clk in gray code. Its bits must
 # land within one core cycle of each other, so the synchronized pointer is
@@ -163,7 +165,21 @@ set_max_delay 943 -ignore_clock_latency -from [get_clocks out_clk] -to $into_cor
 set_false_path -hold -from [get_clocks out_clk] -to $into_core
 # An entry is written a core cycle before the write pointer moves and is
 # read only after the pointer has crossed, so the bound of the pointer
-# also covers the entry.
-set_max_delay 943 -ignore_clock_latency -from [get_clocks core_clk] -to $read_register
-# The entry stays put while the read side can select it.
-set_false_path -hold -from [get_clocks core_clk] -to $read_register
+# also covers the entry's path through the read multiplexer.
+set_max_delay 943 -ignore_clock_latency -from $fifo_entries -to [get_clocks out_clk]
+# The entry stays put while the output side can select it.
+set_false_path -hold -from $fifo_entries -to [get_clocks out_clk]
+
+# Test inputs in a flow session
+if {$ultx_role eq "flow"} {
+    # The free test inputs change only at the shift clock, so the flow
+    # gives their fanout trees ten core cycles, about the 10 ns of shift.
+    set_multicycle_path 10 -setup -from $scan_inputs
+    # Hold stays at the launching edge.
+    set_multicycle_path 9 -hold -from $scan_inputs
+    # They also reach the output domain's scan flops and clock gates, with
+    # the same ten-cycle bound.
+    set_max_delay 9430 -ignore_clock_latency -from $scan_inputs -to [get_clocks out_clk]
+    # Static inputs have no hold relation to out_clk.
+    set_false_path -hold -from $scan_inputs -to [get_clocks out_clk]
+}

@@ -6,42 +6,53 @@ proc report {name pass detail} {
     puts [format "%-4s %-22s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $detail]
 }
 
+# Boxes as {x0 y0 x1 y1} lists in database units
+proc corners {box} {
+    list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+proc area {box} {
+    lassign $box x0 y0 x1 y1
+    expr {double($x1 - $x0) * ($y1 - $y0)}
+}
+proc overlap {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {max(0, min($ax1, $bx1) - max($ax0, $bx0)) * double(max(0, min($ay1, $by1) - max($ay0, $by0)))}
+}
+
 read_db $::env(ULTX_PLACED)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dbu [double [$block getDbUnitsPerMicron]]
-set die [$block getDieArea]
-set core [$block getCoreArea]
-set core_width [expr {[$core dx] / $dbu}]
-set core_height [expr {[$core dy] / $dbu}]
-
-proc overlap {a b} {
-    expr {max(0, min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin]))
-        * max(0, min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin]))}
-}
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+lassign [corners [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+set core [corners [$block getCoreArea]]
+lassign $core core_x0 core_y0 core_x1 core_y1
+set core_width [expr {($core_x1 - $core_x0) / $dbu}]
+set core_height [expr {($core_y1 - $core_y0) / $dbu}]
 
 # Keep-out: a hard blockage at the north-east corner, a quarter of the
 # core wide and a third high, with routing blocked on M1 to M4
 set keepout ""
 foreach blockage [$block getBlockages] {
     if {![$blockage isSoft]} {
-        set keepout [$blockage getBBox]
+        set keepout [corners [$blockage getBBox]]
     }
 }
 if {$keepout eq ""} {
     report keepout_blockage 0 "no hard placement blockage"
-    set keepout [odb::Rect]
+    set keepout {0 0 0 0}
 } else {
-    set width [expr {([$core xMax] - [$keepout xMin]) / $dbu}]
-    set height [expr {([$core yMax] - [$keepout yMin]) / $dbu}]
-    set corner [expr {[$keepout xMax] >= [$core xMax] && [$keepout yMax] >= [$core yMax]}]
+    lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+    set width [expr {($core_x1 - $keepout_x0) / $dbu}]
+    set height [expr {($core_y1 - $keepout_y0) / $dbu}]
+    set corner [expr {$keepout_x1 >= $core_x1 && $keepout_y1 >= $core_y1}]
     set pass [expr {$corner && abs($width - $core_width / 4) < 0.06 && abs($height - $core_height / 3) < 0.28}]
     report keepout_blockage $pass [format "%.2f x %.2f um at the north-east corner, core %.2f x %.2f um" $width $height $core_width $core_height]
 }
 set blocked {}
 foreach obstruction [$block getObstructions] {
     set layer [[$obstruction getBBox] getTechLayer]
-    if {$layer ne "NULL" && [overlap [$obstruction getBBox] $keepout] >= [$keepout area] * 0.999} {
+    if {$layer ne "NULL" && [overlap [corners [$obstruction getBBox]] $keepout] >= [area $keepout] * 0.999} {
         lappend blocked [$layer getName]
     }
 }
@@ -49,12 +60,13 @@ set missing [lmap layer {M1 M2 M3 M4} {expr {$layer in $blocked ? [continue] : $
 report keepout_routing [expr {[llength $missing] == 0}] "blocked on [lsort $blocked][expr {[llength $missing] ? ", missing $missing" : ""}]"
 set intruders 0
 foreach inst [$block getInsts] {
-    if {[overlap [$inst getBBox] $keepout] > 0} {
+    if {[overlap [corners [$inst getBBox]] $keepout] > 0} {
         incr intruders
+        puts "     inside the keep-out: [$inst getName]"
     }
 }
 foreach row [$block getRows] {
-    if {[overlap [$row getBBox] $keepout] > 0} {
+    if {[overlap [corners [$row getBBox]] $keepout] > 0} {
         incr intruders
     }
 }
@@ -69,12 +81,12 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
-        set box [$inst getBBox]
-        set macro_area [expr {$macro_area + [$box area] / $dbu / $dbu}]
-        set halo_area [expr {$halo_area + (([$box dx] + 2 * $halo) * ([$box dy] + 2 * $halo) - [$box area]) / $dbu / $dbu}]
+        lassign [corners [$inst getBBox]] x0 y0 x1 y1
+        set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+        set halo_area [expr {$halo_area + (($x1 - $x0 + 2 * $halo) * ($y1 - $y0 + 2 * $halo) - ($x1 - $x0) * ($y1 - $y0)) / $dbu / $dbu}]
     }
 }
-set free [expr {[$core area] / $dbu / $dbu - [overlap $core $keepout] / $dbu / $dbu - $macro_area - $halo_area}]
+set free [expr {([area $core] - [overlap $core $keepout]) / $dbu / $dbu - $macro_area - $halo_area}]
 set property [odb::dbDoubleProperty_find $block ultx_floorplan_cell_area]
 if {$property eq "NULL"} {
     report utilization 0 "the floorplan left no cell area"
@@ -85,7 +97,7 @@ if {$property eq "NULL"} {
 set placed_area 0.0
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
-        set placed_area [expr {$placed_area + [[$inst getBBox] area] / $dbu / $dbu}]
+        set placed_area [expr {$placed_area + [area [corners [$inst getBBox]]] / $dbu / $dbu}]
     }
 }
 puts [format "     placed cells, taps and buffers take %.1f%% of the free area" [expr {100.0 * $placed_area / $free}]]
@@ -98,16 +110,16 @@ foreach bterm [$block getBTerms] {
     if {$name in {VDD VSS}} {
         continue
     }
-    set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$x <= [$die xMin]} {
+    lassign [corners [$bterm getBBox]] x0 y0 x1 y1
+    set x [expr {($x0 + $x1) / 2}]
+    set y [expr {($y0 + $y1) / 2}]
+    if {$x0 <= $die_x0} {
         set side west
-    } elseif {$x >= [$die xMax]} {
+    } elseif {$x1 >= $die_x1} {
         set side east
-    } elseif {$y >= [$die yMax]} {
+    } elseif {$y1 >= $die_y1} {
         set side north
-    } elseif {$y <= [$die yMin]} {
+    } elseif {$y0 <= $die_y0} {
         set side south
     } else {
         set side inside
@@ -117,10 +129,10 @@ foreach bterm [$block getBTerms] {
             set wanted [expr {$side eq "west"}]
         }
         ifft_* - out_clk - out_rst_n {
-            set wanted [expr {$side eq "east" && $y < [$keepout yMin]}]
+            set wanted [expr {$side eq "east" && $y < [lindex $keepout 1]}]
         }
         core_clk - stat_* - scan_* {
-            set wanted [expr {$side eq "north" && $x < [$keepout xMin]}]
+            set wanted [expr {$side eq "north" && $x < [lindex $keepout 0]}]
         }
         default {
             set wanted 0
@@ -142,29 +154,29 @@ if {[llength $macros] != 9} {
 set channel [expr {8.0 * $dbu}]
 foreach inst $macros {
     set name [$inst getName]
-    set box [$inst getBBox]
+    set box [corners [$inst getBBox]]
+    lassign $box x0 y0 x1 y1
     set master [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend problems "$name not fixed"
     }
-    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    if {$x0 < $core_x0 || $y0 < $core_y0 || $x1 > $core_x1 || $y1 > $core_y1} {
         lappend problems "$name outside the core"
     }
     if {[overlap $box $keepout] > 0} {
         lappend problems "$name in the keep-out"
     }
     foreach other $macros {
-        set other_box [$other getBBox]
-        if {$other ne $inst && [$box xMin] - $halo < [$other_box xMax] && [$other_box xMin] < [$box xMax] + $halo
-                && [$box yMin] - $halo < [$other_box yMax] && [$other_box yMin] < [$box yMax] + $halo} {
+        lassign [corners [$other getBBox]] ox0 oy0 ox1 oy1
+        if {$other ne $inst && $x0 - $halo < $ox1 && $ox0 < $x1 + $halo && $y0 - $halo < $oy1 && $oy0 < $y1 + $halo} {
             lappend problems "$name within the halo of [$other getName]"
         }
     }
     if {$master eq "fakeram_256x128"} {
-        if {[$box yMin] - [$core yMin] > $halo} {
+        if {$y0 - $core_y0 > $halo} {
             lappend problems "$name not in the south band"
         }
-    } elseif {[$box yMax] < [$core yMax] - $halo || [$box xMax] > ([$core xMin] + [$core xMax]) / 2} {
+    } elseif {$y1 < $core_y1 - $halo || $x1 > ($core_x0 + $core_x1) / 2} {
         lappend problems "$name not in the north-west corner"
     }
     if {[$inst getOrient] ni {R0 MY MX R180}} {
@@ -172,19 +184,19 @@ foreach inst $macros {
         continue
     }
     # pin edge from the clock pin, then the room in front of it
-    set pin [[$inst findITerm clk] getBBox]
-    if {([$pin xMin] + [$pin xMax]) / 2 < ([$box xMin] + [$box xMax]) / 2} {
-        set front [odb::Rect_new [expr {[$box xMin] - $channel}] [$box yMin] [$box xMin] [$box yMax]]
-        set room [expr {[$box xMin] - [$core xMin]}]
+    lassign [corners [[$inst findITerm clk] getBBox]] px0 py0 px1 py1
+    if {$px0 + $px1 < $x0 + $x1} {
+        set front [list [expr {$x0 - $channel}] $y0 $x0 $y1]
+        set room [expr {$x0 - $core_x0}]
     } else {
-        set front [odb::Rect_new [$box xMax] [$box yMin] [expr {[$box xMax] + $channel}] [$box yMax]]
-        set room [expr {[$core xMax] - [$box xMax]}]
+        set front [list $x1 $y0 [expr {$x1 + $channel}] $y1]
+        set room [expr {$core_x1 - $x1}]
     }
     if {$room < $channel} {
         lappend problems "$name faces the core edge"
     }
     foreach other $macros {
-        if {$other ne $inst && [overlap [$other getBBox] $front] > 0} {
+        if {$other ne $inst && [overlap [corners [$other getBBox]] $front] > 0} {
             lappend problems "$name faces [$other getName]"
         }
     }
@@ -259,8 +271,10 @@ foreach arguments $settings {
 }
 report flow_layers $pass "set_routing_layers: [lsort -unique $settings]"
 
-# Unit regions at about half density: all cells whose centre lies in a
-# unit's boxes against the boxes' area, and the unit's own share in them
+# Unit regions: planned at about half density from the synthesized
+# cells, and still open after placement, whose scan flops and repair
+# buffers add about a tenth to the area. The unit's own share inside its
+# boxes is printed too.
 set regions {}
 foreach name [lsort [lmap property [odb::dbProperty_getProperties $block] {$property getName}]] {
     if {[string match ultx_region_* $name]} {
@@ -271,7 +285,7 @@ if {![llength $regions]} {
     report regions 0 "the floorplan recorded no unit regions"
 }
 foreach {region plan} $regions {
-    lassign $plan units boxes
+    lassign $plan units boxes planned_area
     set region_area 0.0
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
@@ -285,10 +299,10 @@ foreach {region plan} $regions {
         if {[$master isBlock] || [$master getType] ne "CORE"} {
             continue
         }
-        set box [$inst getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2 / $dbu}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2 / $dbu}]
-        set area [expr {[$box area] / $dbu / $dbu}]
+        lassign [corners [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2 / $dbu}]
+        set y [expr {($y0 + $y1) / 2 / $dbu}]
+        set area [expr {($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
         set member [expr {[lindex [split [$inst getName] /] 0] in $units}]
         if {$member} {
             set own [expr {$own + $area}]
@@ -304,8 +318,10 @@ foreach {region plan} $regions {
             }
         }
     }
-    set density [expr {100.0 * $inside / $region_area}]
-    report region_$region [expr {$density >= 35.0 && $density <= 65.0}] [format "%.0f%% dense over %.0f um2, holding %.0f%% of its units' %.0f um2" $density $region_area [expr {$own > 0 ? 100.0 * $own_inside / $own : 0.0}] $own]
+    set planned [expr {100.0 * $planned_area / $region_area}]
+    set placed [expr {100.0 * $inside / $region_area}]
+    set pass [expr {$planned >= 35.0 && $planned <= 65.0 && $placed >= 30.0 && $placed <= 70.0}]
+    report region_$region $pass [format "%.0f um2, planned %.0f%%, placed %.0f%% dense, with %.0f%% of its units' cells" $region_area $planned $placed [expr {$own > 0 ? 100.0 * $own_inside / $own : 0.0}]]
 }
 
 # Scan flops: every flop but the asynchronous DFFASRHQN cells is SDFH

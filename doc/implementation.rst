@@ -1,0 +1,309 @@
+ULTX implementation
+===================
+
+ULTX is placed as one flat block on ASAP7. Synthesis runs in ORFS, and
+every later stage is one of our own Tcl scripts in ``flow/``, each reading
+the previous stage's database and writing its own. This page explains the
+floorplan, the pins, the power grid, the clocks and constraints, and how
+the main sizes and margins were derived. ``make floorplan``, ``make place``
+and ``make ci-flow`` build it (see `Flow stages`_).
+
+Outline
+-------
+
+The outline is a 1.5:1 rectangle sized so that the synthesized cells take
+48% of the free area. The free area is the core less the nine macros,
+their 2 um halos and the north-east keep-out, which is a quarter of the
+width by a third of the height, so a twelfth of the core:
+
+.. math::
+
+   A_\mathrm{core} = \frac{12}{11}\left(\frac{A_\mathrm{cells}}{0.48}
+   + A_\mathrm{macros} + A_\mathrm{halos}\right)
+
+The macros are fixed by the memory map and the halos follow from them:
+
+========================= ====== ============= ===========
+Macro                     Count  Size (um)     Area (um2)
+========================= ====== ============= ===========
+fakeram_256x128           6      16.72 x 84.0  8,426.9
+fakeram_256x64            2      16.72 x 42.0  1,404.5
+fakeram7_64x256           1      33.25 x 46.8  1,556.1
+macros                    9                    11,387.5
+2 um halos                                     3,351.2
+========================= ====== ============= ===========
+
+With the current netlist (8,588 um2 of cells) this gives a core of
+35,600 um2. The height is rounded to two rows (0.54 um) and the width to
+two sites (0.108 um), which gives 231.12 x 153.90 um and 48.1% at the
+floorplan. The die adds a 1.08 um margin on every side. The script reads
+the cell area from the netlist on every run, until the outline is frozen
+with the RTL; ``ULTX_CORE_SIZE="width height"`` then fixes it.
+
+The keep-out reaches the die's north and east edges and is snapped
+outwards to whole sites and rows. It has a hard placement blockage and
+routing obstructions on M1 to M4, so only M5 and above cross it. Rows stop
+at its west edge and one row short of its south edge, because a rail on
+that row would run along the blocked M1 and M2.
+
+Macro placement
+---------------
+
+``flow/macros.tcl`` finds the nine macros by instance name, places them
+from the data flow and checks that they are inside the core, clear of the
+keep-out and of each other's halos. A fakeram has all its pins on one
+edge on M4, the west edge in R0 and the east edge in MY. We keep every
+macro upright, so the pins stay on the M4 tracks, and face each one to
+its logic. Macros of one unit stand in facing pairs around a channel that
+holds both wrappers and their hold buffers.
+
+======= ============================ ====== =========================================
+Macro   Instance                     Orient Place
+======= ============================ ====== =========================================
+SCH0    ``u_sch/u_sch0/u_macro``     MY     south band, east of the parser column
+SCH1    ``u_sch/u_sch1/u_macro``     R0     facing SCH0 across a 16 um channel
+L0A     ``u_grid/u_l0a/u_macro``     MY     south band, east of the multiplexer
+L0B     ``u_grid/u_l0b/u_macro``     R0     facing L0A across a 24 um channel
+L1A     ``u_grid/u_l1a/u_macro``     MY     back to back with L0B (4 um)
+L1B     ``u_grid/u_l1b/u_macro``     R0     facing L1A across a 24 um channel
+ACK     ``u_store/u_ack/u_macro``    MY     north-west corner
+CSI     ``u_store/u_csi/u_macro``    R0     facing ACK across a 16 um channel
+REL     ``u_encoder/u_rel/u_macro``  MY     back to back with CSI, facing the encoder
+======= ============================ ====== =========================================
+
+The south band follows the symbol's path from west to east: the stream
+enters the parser column and the stream buffer, the multiplexer reads it
+with the coded UCI, the grid banks take the scrambled words, and the
+readout drains them to the east edge. The 256x128 macros stand on the
+south edge because two of them do not fit above each other. The
+reliability memory faces the encoder, which takes the middle of the north
+half.
+
+A wrapper holds about 270 flops for a 256x128 macro, and the macro needs
+50 ps of hold on each of its 137 inputs, about five buffers an input at
+the fast corner. That is about 180 um2, or 360 um2 at half density, which
+is 4.3 um along the 84 um macro edge. A 16 um channel leaves 12 um between
+the halos for two wrappers and the unit's own logic. The grid channels
+are 24 um wide, because the grid controller, its packer and the late
+HARQ-ACK merge sit there as well.
+
+place_macro snaps each macro's pins onto the M4 tracks, upwards, so a
+macro on the north edge is stepped down one track at a time until it
+fits. Rows are then cut around the macro halos and ``tapcell`` places a
+tap every 25 um and an endcap at every row end.
+
+Unit regions
+------------
+
+Each unit has a region sized from its own cell area at about half
+density. The regions are recorded in the database for the floorplan
+check, but they are not handed to the placer. In this OpenROAD the global
+placer counted the same 3,746 um2 of fixed cells against every region,
+whatever its size, and a trial with two small regions ran for 18 minutes
+at negative target densities and then failed legalization. Without regions the units still settle
+where the plan puts them, because the macros and the pins pull them
+there. The check holds every region to 35 to 65% of planned density,
+from the synthesized cells, and to 30 to 70% once placed, since scan
+flops and repair buffers add about a tenth to the area. The multiplexer
+takes what the south band leaves, so it is the loosest region (38% with
+the current netlist), and the encoder the densest (57%).
+
+========= ================================== ===============================================
+Region    Units                              Boxes
+========= ================================== ===============================================
+parser    ``u_parser``                       west column, under the north-west macros
+store     ``u_store``                        ACK-CSI channel and the band under ACK, CSI, REL
+sch       ``u_sch``                          SCH0-SCH1 channel
+mux       ``u_mux``                          south band between SCH1 and L0A
+grid      ``u_grid``                         the L0A-L0B and L1A-L1B channels
+readout   ``u_readout u_fifo u_mapper``      east column below the keep-out
+encoder   ``u_encoder``                      north half from REL to the keep-out
+========= ================================== ===============================================
+
+The parser and readout columns are as wide as their units need at 48%,
+and never under 12 um. With the current netlist the encoder region is
+5,750 um2 for 3,300 um2 of cells.
+
+Pins
+----
+
+``flow/pins.tcl`` places the pins by edge on M4 (east and west) and M5
+(north), 4 um clear of the corners, the macros and the keep-out.
+
+============================================ ===== ==========================================
+Pins                                         Edge  Span
+============================================ ===== ==========================================
+``pkt_*``, ``sch_*``, ``core_rst_n``         west  south edge up to the ACK macro
+``ifft_*``, ``out_clk``, ``out_rst_n``       east  south edge up to the keep-out
+``core_clk``, ``stat_*``, ``scan_*``         north REL's east edge up to the keep-out
+============================================ ===== ==========================================
+
+Each reset pin sits with the stream of its own domain.
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails to M9, and the block's VDD and VSS
+pins are the M9 straps. Signals keep to M1 to M7.
+
+===== ===================== ========== ======== ===========================
+Layer Use                   Width (um) Pitch    Connects down with
+===== ===================== ========== ======== ===========================
+M1    rails                 0.018      0.54     
+M2    rails                 0.018      0.54     M1
+M5    straps                0.12       5.4      M2, and the SRAMs' M4 bars
+M6    straps                0.288      5.4      M5
+M7    straps                0.544      10.8     M6, cut pitch 0.078
+M8    straps                1.6        10.8     M7
+M9    straps and pins       1.6        10.8     M8, cut pitch 0.114
+===== ===================== ========== ======== ===========================
+
+pdngen packs V6 and V8 cuts closer than the ASAP7 deck allows, so those
+two connections get the cut pitches above. The fakeram supply pins are
+M4 bars across the whole macro, and the M5 straps over each macro drop
+onto them. M5 and M6 keep the platform's stock pitch, since M5 to M7 also
+carry the clock trunks. M8 and M9 carry power only, so they are wide.
+
+The platform gives M8 and M9 no resistance, and the grid check stops on
+that, so the stage sets the extraction rules' 8.4 and 8.9 mohm per square.
+The stage fails if any supply pin is off its net or any shape is
+unconnected. The static IR drop is judged at sign-off against the chip's
+bumps.
+
+Scan flops
+----------
+
+After the grid, ``flow/scan_swap.tcl`` replaces every DFFHQN by the SDFH
+of the same size and Vt. Both have an inverting QN (QN is not D), so the
+logic keeps its polarity. Synthesis never uses DFFHQx4, which has no scan
+twin, but a Q flop would get SDFHx4 with an inverter behind it. SE joins
+``scan_en`` at once, and SI closes on the flop's own QN until the chains
+are stitched by location after global placement. The nine DFFASRHQN flops
+(six reset synchronizer stages and the three port handshake flops) stay
+as they are.
+
+Clocks and constraints
+----------------------
+
+``flow/ultx.sdc`` serves both modes. Sign-off sets ``SIGNOFF_MODE`` and
+``SIGNOFF_ROLE``. A flow session reads it in func mode with the slow and
+fast derates together, and leaves ``scan_en`` and ``scan_mode`` free, so
+that the scan enable tree and the shift paths are buffered and repaired
+along with the functional paths. The test inputs change only at the shift
+clock, so there they get ten core cycles (about the 10 ns of shift), and
+a bound of the same length into the output domain.
+
+========== ========== ========== =========================================
+Mode       core_clk   out_clk    Case analysis
+========== ========== ========== =========================================
+func       943 ps     2,034 ps   ``scan_en`` 0, ``scan_mode`` 0
+shift      10,000 ps  10,000 ps  ``scan_en`` 1, ``scan_mode`` 1
+========== ========== ========== =========================================
+
+Setup uncertainty is 28 ps and hold 8 ps on both clocks. Data transitions
+are held to 75 ps and clock transitions to 45 ps. Inputs are driven by
+BUFx4 and outputs load 5 fF.
+
+============================== ========== ========== =========== ============
+Derate                         Early      Late       Corner      Objects
+============================== ========== ========== =========== ============
+OCV                            0.95       1.05       every       cells, nets
+grade, setup                              1.10       slow        cells
+grade, hold                               1.10       fast        clock cells
+typical-only SRAM views        0.90       1.10       every       fakeram
+SRAM with the grade                       1.15       slow        fakeram
+============================== ========== ========== =========== ============
+
+A flow session applies the slow and fast rows together: that is exact for
+setup at the slow corner and for hold at the fast corner.
+
+Port budgets count from the mean clock arrival at the port registers
+(``at_mean_arrival``), so before the tree they are plain clock-relative
+delays and after it they follow the tree.
+
+============================== ============ ============ ================
+Ports                          func max     shift max    Clock
+============================== ============ ============ ================
+``pkt_*``                      520 ps       3,000 ps     core_clk
+``sch_*``                      377 ps       3,000 ps     core_clk
+``ifft_*``                     915 ps       3,000 ps     out_clk
+``stat_*``                     470 ps       3,000 ps     core_clk
+``scan_*``                     470 ps       3,000 ps     core_clk
+============================== ============ ============ ================
+
+Every minimum is 0. The reset pins are asynchronous: they have a zero
+delay and a bound instead of a budget.
+
+=========================================== ========== ========================
+Crossing                                    Bound      Hold
+=========================================== ========== ========================
+``core_rst_n``, ``out_rst_n`` to all        943 ps     false path
+core_clk to the FIFO write-pointer sync     943 ps     false path
+out_clk to the FIFO read-pointer sync       943 ps     false path
+out_clk to the parser's layer-abort sync    943 ps     false path
+FIFO entries to out_clk                     943 ps     false path
+=========================================== ========== ========================
+
+Every bound is a ``set_max_delay -ignore_clock_latency``, and there is no
+clock group and no full false path. A gray pointer's bits must land
+within one writing cycle of each other, and 943 ps is also the limit's
+longest bound. Each stage that reads the constraints stops when a
+constraint names nothing, when ``check_setup`` finds an open endpoint or
+a missing input delay, or when any path between the two clocks ends
+without one of these bounds. A new synchronizer therefore stops the flow
+until it is named here.
+
+Flow stages
+-----------
+
+Each stage runs again only when the content of one of its inputs has
+changed: ``flow/stage.sh`` keeps a hash of the command, the tool versions
+and every input file next to the stage's database. File dates are not
+used, because a checkout is laid anew in every session and in CI.
+
+============== ======================= ==========================================
+Stage          Database                Content
+============== ======================= ==========================================
+synth          ``1_synth.v``           ORFS synthesis, slow corner, LVT flops
+floorplan      ``2_1_floorplan.odb``   outline, keep-out, rows, tracks, ties
+macros         ``2_2_macros.odb``      macros, regions, taps
+pins           ``2_3_pins.odb``        pins by edge
+pdn            ``2_4_pdn.odb``         power grid and its connectivity check
+scan           ``2_5_scan.odb``        scan flop swap
+global         ``3_1_global.odb``      global placement, legalized
+detail         ``3_2_detail.odb``      port buffers, slew repair, legal cells
+============== ======================= ==========================================
+
+The floorplan stage also gives every constant pin a tie cell of its own,
+since hierarchical synthesis leaves one tie driving buffers all over the
+block. The detail stage writes the slow-corner timing (worst slack, the
+worst paths, slew and load misses) and the cells by unit to ``reports/``.
+
+``make synth``, ``make floorplan`` and ``make place`` stop after the
+stage of their name, and ``make ci-flow`` after global placement.
+``make early`` runs sign-off's early check on the globally placed
+database, ``make floorplan-check`` runs ``scripts/check_floorplan.tcl``
+on it, and ``make flow-image`` draws the placed design. Everything goes
+to ``build/ultx/`` (``ULTX_BUILD``), with logs in ``logs/`` and reports in
+``reports/``. The runs use four threads (``FLOW_THREADS``).
+
+Global placement is driven by wirelength alone. The timing-driven mode
+rebuffered the whole netlist for over ten minutes on four threads, against
+under a minute without it, which CI cannot afford, and the slew and load
+repair follows in the detail stage anyway.
+
+Synthesis maps with ABC against the slow corner and an empty adder map,
+because the stock full-adder map gives slow carry chains at this clock.
+The flops and clock cells come from LVT, the first Vt named, and RVT and
+SLVT are open to the mapper. DFFHQx4 is on the don't-use list on make's
+command line, since the platform resets that list. Units keep their
+names (``SYNTH_HIERARCHICAL``) so that the regions and the cell count can
+be read by unit.
+
+What has been run
+-----------------
+
+The flow has been run through detailed placement on the full RTL. Clock
+tree, routing, the IR drop and sign-off have not been run yet. The timing
+after placement uses placement parasitics and the SRAMs' typical-only
+views, so every slack from it is an estimate.

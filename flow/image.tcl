@@ -1,0 +1,25 @@
+# Boxes of the placed design for flow/image.py: die, keep-out, macros, cells by unit
+source [file dirname [info script]]/settings.tcl
+
+read_db $build/$::env(IMAGE_STAGE).odb
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set file [open $build/$::env(IMAGE_STAGE).boxes w]
+proc emit {kind box} {
+    global file dbu
+    puts $file [format "%s %.3f %.3f %.3f %.3f" $kind [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+
+emit die [$block getDieArea]
+foreach blockage [$block getBlockages] {
+    emit keepout [$blockage getBBox]
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        emit macro [$inst getBBox]
+    } elseif {[$master getType] eq "CORE"} {
+        emit [lindex [split [$inst getName] /] 0] [$inst getBBox]
+    }
+}
+close $file
