@@ -8,7 +8,7 @@ module ultx_enc_butterfly (
     // two five-bit halves of the index. A second pass through the same logic
     // covers index bits 5 to 9 and swaps the halves back, which gives the
     // full transform of 38.212 clause 5.3.1.2 in two cycles.
-    function [1023:0] upper_half;
+    function automatic [1023:0] upper_half;
         input integer level;
         integer position;
         begin

@@ -6,7 +6,7 @@ module ultx_enc_reed_muller (
 
     // Rows of Table 5.3.3.3-1 as printed, M(i,0) leftmost, so the payload
     // is reversed before the masks are applied.
-    function [10:0] basis;
+    function automatic [10:0] basis;
         input [4:0] row;
         begin
             case (row)

@@ -136,7 +136,7 @@ module ultx_uci_encoder #(
     reg  [16:0] triangle_sum;
     reg  [16:0] search_sum;
 
-    function [3:0] bit_length;
+    function automatic [3:0] bit_length;
         input [14:0] value;
         integer position;
         begin
@@ -388,7 +388,7 @@ module ultx_uci_encoder #(
     reg  [1023:0] polar_bits;
 
     // CRC generators of 38.212 clause 5.1, first bit in first
-    function [5:0] crc6_step;
+    function automatic [5:0] crc6_step;
         input [5:0] crc;
         input       data;
         begin
@@ -396,7 +396,7 @@ module ultx_uci_encoder #(
         end
     endfunction
 
-    function [10:0] crc11_step;
+    function automatic [10:0] crc11_step;
         input [10:0] crc;
         input        data;
         begin
@@ -516,7 +516,7 @@ module ultx_uci_encoder #(
     integer     lane_index;
 
     // ones in a byte as a balanced tree, so the counts stay shallow
-    function [3:0] ones;
+    function automatic [3:0] ones;
         input [7:0] bits;
         reg   [1:0] pair0;
         reg   [1:0] pair1;
