@@ -100,9 +100,9 @@ density. The regions are recorded in the database for the floorplan
 check, but they are not handed to the placer. In this OpenROAD the global
 placer counted the same 3,746 um2 of fixed cells against every region,
 whatever its size, and a trial with two small regions ran for 18 minutes
-at negative target densities and then failed legalization. Without regions the units still settle
-where the plan puts them, because the macros and the pins pull them
-there. The check holds every region to 35 to 65% of planned density,
+at negative target densities and then failed legalization. Without
+regions the units still settle where the plan puts them, because the
+macros and the pins pull them there. The check holds every region to 35 to 65% of planned density,
 from the synthesized cells, and to 30 to 70% once placed, since scan
 flops and repair buffers add about a tenth to the area. The multiplexer
 takes what the south band leaves, so it is the loosest region (38% with
@@ -174,8 +174,8 @@ Scan flops
 ----------
 
 After the grid, ``flow/scan_swap.tcl`` replaces every DFFHQN by the SDFH
-of the same size and Vt. Both have an inverting QN (QN is not D), so the
-logic keeps its polarity. Synthesis never uses DFFHQx4, which has no scan
+of the same size and Vt. Both have an inverting QN, so the logic keeps
+its polarity. Synthesis never uses DFFHQx4, which has no scan
 twin, but a Q flop would get SDFHx4 with an inverter behind it. SE joins
 ``scan_en`` at once, and SI closes on the flop's own QN until the chains
 are stitched by location after global placement. The nine DFFASRHQN flops
@@ -214,8 +214,11 @@ typical-only SRAM views        0.90       1.10       every       fakeram
 SRAM with the grade                       1.15       slow        fakeram
 ============================== ========== ========== =========== ============
 
-A flow session applies the slow and fast rows together: that is exact for
-setup at the slow corner and for hold at the fast corner.
+A flow session applies the slow and fast rows together, which is exact
+for setup at the slow corner and for hold at the fast corner. A
+register-to-register path at the slow corner then has 915 ps, less the
+capture flop's setup and the clock skew, at a 10% late cell derate. That
+leaves about 750 ps of logic at the library's own delays.
 
 Port budgets count from the mean clock arrival at the port registers
 (``at_mean_arrival``), so before the tree they are plain clock-relative
@@ -231,7 +234,7 @@ Ports                          func max     shift max    Clock
 ``scan_*``                     470 ps       3,000 ps     core_clk
 ============================== ============ ============ ================
 
-Every minimum is 0. The reset pins are asynchronous: they have a zero
+Every minimum is 0. The reset pins are asynchronous, so they have a zero
 delay and a bound instead of a budget.
 
 =========================================== ========== ========================
@@ -257,7 +260,7 @@ Flow stages
 -----------
 
 Each stage runs again only when the content of one of its inputs has
-changed: ``flow/stage.sh`` keeps a hash of the command, the tool versions
+changed. ``flow/stage.sh`` keeps a hash of the command, the tool versions
 and every input file next to the stage's database. File dates are not
 used, because a checkout is laid anew in every session and in CI.
 

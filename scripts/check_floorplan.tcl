@@ -324,21 +324,23 @@ foreach {region plan} $regions {
     report region_$region $pass [format "%.0f um2, planned %.0f%%, placed %.0f%% dense, with %.0f%% of its units' cells" $region_area $planned $placed [expr {$own > 0 ? 100.0 * $own_inside / $own : 0.0}]]
 }
 
-# Scan flops: every flop but the asynchronous DFFASRHQN cells is SDFH
+# Scan flops: every flop is SDFH but the DFFASRHQN cells of the reset
+# synchronizers and the three port handshake flops
 set plain {}
 set scan 0
 set asynchronous 0
 foreach inst [$block getInsts] {
+    set name [$inst getName]
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         incr scan
-    } elseif {[string match DFFASRHQN* $master]} {
+    } elseif {[string match DFFASRHQN* $master] && [regexp {_sync/u_(first|second)$|/(pkt_ready|sch_tready|ifft_tvalid)\M} $name]} {
         incr asynchronous
     } elseif {[regexp {^DFF|^SDF|^DHL|^DLL} $master]} {
-        lappend plain [$inst getName]
+        lappend plain $name
     }
 }
-report scan_flops [expr {[llength $plain] == 0 && $asynchronous == 9}] "$scan scan flops, $asynchronous asynchronous, [llength $plain] plain[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"
+report scan_flops [expr {[llength $plain] == 0}] "$scan scan flops, $asynchronous reset synchronizer and handshake flops, [llength $plain] others[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"
 
 set failed [llength [lsearch -all $results 0]]
 puts "[expr {[llength $results] - $failed}] passed, $failed failed"
