@@ -29,6 +29,7 @@ module ultx_uci_encoder #(
     output reg         pay_ready,
     input  wire [31:0] pay_data,
     output reg         job_done,
+    output reg         job_unfit,
     output reg         enc_we,
     output reg         enc_sel,
     output reg  [7:0]  enc_addr,
@@ -64,7 +65,7 @@ module ultx_uci_encoder #(
     // the clock also runs until both ready flags have settled after a reset or a load
     wire ready_settling = (~seq_ready & ~hold_valid) | (~job_ready & (state == S_IDLE) & ~load_active);
     wire unit_busy = (state != S_IDLE) | load_active | hold_valid | load_write | scan_pending | job_done
-                   | ready_settling;
+                   | job_unfit | ready_settling;
 
     // unit clock gate
     wire gated_clk;
@@ -96,11 +97,16 @@ module ultx_uci_encoder #(
         end
     end
 
+    // the parser flags such a payload, so job_unfit comes with job_done
+    reg unfit_seen;
+
     always @(posedge gated_clk) begin
         if (job_accept) begin
             zero_job <= job_zero;
+            unfit_seen <= 1'b0;
         end else if (unfit) begin
             zero_job <= 1'b1;
+            unfit_seen <= 1'b1;
         end
     end
 
@@ -1159,6 +1165,7 @@ module ultx_uci_encoder #(
             job_ready <= 1'b0;
             seq_ready <= 1'b0;
             job_done <= 1'b0;
+            job_unfit <= 1'b0;
             output_enter <= 1'b0;
             output_start <= 1'b0;
         end else begin
@@ -1166,6 +1173,7 @@ module ultx_uci_encoder #(
             job_ready <= (state_next == S_IDLE) & ~(load_active | seq_accept) & ~job_accept;
             seq_ready <= ~(hold_valid | seq_accept) | (load_shift & (hold_byte == 2'd3));
             job_done <= state == S_DONE;
+            job_unfit <= (state == S_DONE) & unfit_seen;
             output_enter <= (state != S_OUTPUT) & (state_next == S_OUTPUT);
             output_start <= output_enter;
         end

@@ -117,7 +117,8 @@ def main():
         # the store address wraps after word 255
         base = rng.randint(0, 255)
         bits = [rng.getrandbits(1) for _ in range(A)]
-        if zero or not nr_coding.polar_fits(A, E):
+        unfit = not zero and not nr_coding.polar_fits(A, E)
+        if zero or unfit:
             coded = [0] * E
         else:
             coded = nr_coding.uci_encode(bits, E, reliability)
@@ -134,7 +135,7 @@ def main():
             payload.append(value)
         expected = pack_words(coded)
 
-        lines.append("%08x" % (A | (part << 12) | (int(zero) << 15) | (base << 16)))
+        lines.append("%08x" % (A | (part << 12) | (int(unfit) << 14) | (int(zero) << 15) | (base << 16)))
         lines.append("%08x" % E)
         lines.append("%08x" % len(payload))
         lines.extend("%08x" % value for value in payload)

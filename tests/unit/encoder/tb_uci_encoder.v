@@ -25,6 +25,7 @@ module tb_uci_encoder #(
     wire        pay_ready;
     reg  [31:0] pay_data = 32'd0;
     wire        job_done;
+    wire        job_unfit;
     wire        enc_we;
     wire        enc_sel;
     wire [7:0]  enc_addr;
@@ -54,6 +55,7 @@ module tb_uci_encoder #(
         .pay_ready (pay_ready),
         .pay_data  (pay_data),
         .job_done  (job_done),
+        .job_unfit (job_unfit),
         .enc_we    (enc_we),
         .enc_sel   (enc_sel),
         .enc_addr  (enc_addr),
@@ -71,6 +73,8 @@ module tb_uci_encoder #(
     integer     writes [0:511];
     integer     write_count;
     integer     done_count;
+    integer     unfit_count;
+    integer     unfit_alone;
     integer     last_write_cycle;
     integer     done_cycle;
     integer     cycle;
@@ -94,6 +98,12 @@ module tb_uci_encoder #(
         if (rst_n & job_done) begin
             done_count <= done_count + 1;
             done_cycle <= cycle;
+        end
+        if (rst_n & job_unfit) begin
+            unfit_count <= unfit_count + 1;
+            if (!job_done) begin
+                unfit_alone <= unfit_alone + 1;
+            end
         end
     end
 
@@ -192,10 +202,10 @@ module tb_uci_encoder #(
         if (reset_seen) begin
             reset_done <= 1'b1;
         end
-        if (reset_seen & ~rst_n & (seq_ready | job_ready | pay_ready | enc_we | job_done)) begin
+        if (reset_seen & ~rst_n & (seq_ready | job_ready | pay_ready | enc_we | job_done | job_unfit)) begin
             bad_port = bad_port + 1;
         end
-        if (reset_done & ((^{seq_ready, job_ready, pay_ready, enc_we, job_done}) === 1'bx)) begin
+        if (reset_done & ((^{seq_ready, job_ready, pay_ready, enc_we, job_done, job_unfit}) === 1'bx)) begin
             unknown_port = unknown_port + 1;
         end
     end
@@ -215,6 +225,7 @@ module tb_uci_encoder #(
     integer job_number;
     reg [31:0] header;
     reg        job_is_zero;
+    reg        unfit_expected;
 
     // set up the ports and expected words of job number from the case file
     task prepare_job;
@@ -226,6 +237,7 @@ module tb_uci_encoder #(
             job_part = header[13:12];
             job_is_zero = header[15];
             job_zero = header[15];
+            unfit_expected = header[14];
             job_base = header[23:16];
             job_e = job_words[pointer + 1];
             word_count = job_words[pointer + 2];
@@ -243,6 +255,8 @@ module tb_uci_encoder #(
             end
             write_count = 0;
             done_count = 0;
+            unfit_count = 0;
+            unfit_alone = 0;
             start_cycle = cycle;
         end
     endtask
@@ -275,6 +289,10 @@ module tb_uci_encoder #(
                 errors = errors + 1;
             end else if ((word_count > 0) && (done_cycle <= last_write_cycle)) begin
                 $display("  job_done before the last write");
+                errors = errors + 1;
+            end
+            if ((unfit_count != (unfit_expected ? 1 : 0)) || (unfit_alone != 0)) begin
+                $display("  job_unfit pulsed %0d times, %0d without job_done", unfit_count, unfit_alone);
                 errors = errors + 1;
             end
             if (errors == 0) begin
@@ -354,6 +372,8 @@ module tb_uci_encoder #(
         bad_port = 0;
         write_count = 0;
         done_count = 0;
+        unfit_count = 0;
+        unfit_alone = 0;
         passed = 0;
         failed = 0;
         if (!$value$plusargs("seed=%d", seed)) begin
