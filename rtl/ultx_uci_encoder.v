@@ -8,6 +8,7 @@
 // passes. SELECTORS 1,024:1 selectors read the codeword in interleaved order,
 // and the bits are packed into 64-bit words for the coded-UCI store.
 module ultx_uci_encoder #(
+    // 2, 4 or 8 selectors, each about 900 cells with its index lane
     parameter SELECTORS = 4
 ) (
     input  wire        clk,
