@@ -87,6 +87,7 @@ module ultx #(
     wire        pay_ready;
     wire [31:0] pay_data;
     wire        job_done;
+    wire        job_unfit;
 
     // encoder and store
     wire        enc_we;
@@ -257,7 +258,7 @@ module ultx #(
         .ack_bits       (ack_bits),
         .ack_q          (ack_q),
         .ack_done       (ack_done),
-        .job_unfit      (1'b0),
+        .job_unfit      (job_unfit),
         .sch_err        (sch_err),
         .layer_aborted  (layer_aborted),
         .stat_irq       (stat_irq),
@@ -287,6 +288,7 @@ module ultx #(
         .pay_ready (pay_ready),
         .pay_data  (pay_data),
         .job_done  (job_done),
+        .job_unfit (job_unfit),
         .enc_we    (enc_we),
         .enc_sel   (enc_sel),
         .enc_addr  (enc_addr),
