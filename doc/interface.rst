@@ -38,7 +38,8 @@ stat_slot       out   8      core_clk  tag of the last slot completed
 stat_err        out   8      core_clk  sticky error flags
 stat_mux_sym    out   1      core_clk  high while the multiplexer assembles a
                                        symbol, from its first multiplexer cycle
-                                       to its last grid write
+                                       to its last transfer to the grid, which
+                                       writes the last word within 3 cycles
 stat_ack_merged out   1      core_clk  one-cycle pulse when the first merged
                                        word of a late HARQ-ACK enters the grid
                                        wrapper's write register
@@ -170,13 +171,17 @@ Shared-channel stream
 The stream carries the LDPC encoder's rate-matched bits of one slot in
 transmission order, 64 a beat, bit 0 first. The slot's bit count is
 G_SCH = N_L x Q_m x (data REs of the slot), which the block derives from
-the grant. A slot with G_SCH = 0 takes no beats. ``sch_tlast`` marks the beat that holds the last bit, and the
-bits above it in that beat are ignored. The block accepts beats ahead of
-the symbol it assembles, up to 32,768 bits (two buffer macros). A
-``sch_tlast`` before the expected beat ends the slot's data early: the
-missing bits are taken as 0 and ``stat_err[4]`` is set. Beats beyond the
-expected count are discarded up to the next ``sch_tlast``, with
-``stat_err[4]`` set.
+the grant. A slot with G_SCH = 0 takes no beats. ``sch_tlast`` marks the
+beat that holds the last bit, and the bits above it in that beat are
+ignored. The block accepts beats ahead of the symbol it assembles, up to
+65,536 bits (two buffer macros). A ``sch_tlast`` before the expected beat
+ends the slot's data early: that beat's bits are used and the missing
+bits are taken as 0, and ``stat_err[4]`` is set. If the expected last beat
+comes without ``sch_tlast``, ``stat_err[4]`` is set and the beats after it
+are discarded up to the next ``sch_tlast``. A grant that arrives while
+beats are discarded waits for that ``sch_tlast``. After a slot's last beat
+the block takes at most one beat of the next slot and holds it until that
+slot's grant.
 
 IFFT stream
 -----------

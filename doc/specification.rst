@@ -100,11 +100,17 @@ The encoder streams the payload words through the CRC into the
 information positions. It finds those positions by reading the
 reliability sequence from its most reliable end, 16 entries a memory
 word, and skipping entries at or above N and those frozen by puncturing or
-shortening. The 1,024-bit transform is ten butterfly stages with a
-register after stage 5 and after stage 10. Rate matching and the
-interleaver read the codeword through eight 1,024:1 selectors, so a block
-of E_r bits takes about E_r / 8 cycles, and a whole job about
-N / 8 + E_r / 8 + 100 cycles per block.
+shortening. One 1,024-bit register holds the information mask, then u,
+then the codeword. The transform runs as five butterfly stages and a swap
+of the two five-bit index halves, done twice, so it is registered after
+stage 5 and after stage 10 and takes two cycles with 2,560 XORs. Rate
+matching and the interleaver read the codeword through four 1,024:1
+selectors (the ``SELECTORS`` parameter, 2, 4 or 8). Four were chosen for
+area: eight would cost about 4,000 cells more. A job then takes about
+32 cycles of setup, one cycle per candidate position of the reliability
+scan, N / 8 cycles to place u, two for the transform and E_r / 4 for the
+output, per block. For example A = 12 with E = 300 takes 332 cycles and
+A = 1,012 with E = 1,087 takes 1,758.
 
 Per-symbol distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -190,16 +196,22 @@ Reserved REs lie in symbols without DMRS, where the layer-RE index equals
 the subcarrier index. R(l) is fixed by its count n(l) and step d(l), which
 the multiplexer hands to the grid controller at each symbol's start. The
 punctured subset and the HARQ-ACK bits of each punctured RE follow from
-the payload and those registers. The raw scrambling bits of the first
-reserved RE of each layer, and the first grid word's address, are kept
-in registers, so the merge can start without a table read.
+the payload and those registers. The first reserved RE of a slot is
+always RE 0 of word 0 of symbol l1, so its raw scrambling bits are kept
+in a register and the first merge needs no table read and no address
+arithmetic.
 
 Once a symbol with reserved REs has been written completely and the
 HARQ-ACK is known, the grid controller merges it word by word: every
-punctured RE of one word is merged in one read-modify-write, and words
-stream through a pipeline with forwarding between words in flight. The
+punctured RE of one word is merged in one read-modify-write, and the next
+word is read while the current one is patched. Word 0 of symbol l1 is the
+exception. A fast path patches its RE 0 alone, because the rest of that
+word's punctured set needs the second step's division, which is not done
+by edge 3; the word then gets its full read-modify-write in order. The
 merge of a symbol never starts before its last word has been written, so
-it never meets the packer's open word. Uncontended, counting from the
+it never meets the packer's open word, and no two words in flight are the
+same, so no forwarding is needed. A reserved set may fill the whole ACK
+memory (16,384 raw bits). Uncontended, counting from the
 edge at which the HARQ-ACK word is accepted (edge 0):
 
 ===== ===========================================================
@@ -268,7 +280,10 @@ job_base            8     first word in the target memory
 job_zero            1     write E zero bits, read no payload
 pay_valid/ready     1     payload word, ceil(A / 32) of them
 pay_data            32    payload word
-job_done            1     pulse: the last coded word is written
+job_done            1     pulse, the cycle after the last coded word is
+                          written
+job_unfit           1     with job_done: a polar block had too few usable
+                          positions, and E zero bits were written
 =================== ===== ================================================
 
 UCI encoder to coded-UCI store
@@ -297,7 +312,8 @@ Signal              Width Meaning
 X_window            64    the next bits of the stream, next bit at bit 0
 X_count             7     valid bits in the window, 0 to 64
 X_take              6     bits the multiplexer consumes this cycle, at most
-                          X_count and at most 32 (combinational)
+                          X_count and at most 8 x ``LANES``
+                          (combinational); 7 bits at ``LANES`` = 8
 =================== ===== ================================================
 
 The streams restart at ``slot_start``: HARQ-ACK from word 0 of the ACK
@@ -306,7 +322,7 @@ CSI memory. The shared-channel buffer gives zero bits past an early
 ``sch_tlast``.
 
 Reserved-RE scrambling bits, multiplexer to store
-   ``rsv_valid``, ``rsv_nbits`` (6 bits) and ``rsv_bits`` (``8*LANES``
+   ``rsv_valid``, ``rsv_nbits`` (6 bits, 7 at ``LANES`` = 8) and ``rsv_bits`` (``8*LANES``
    bits, packed from bit 0). The store packs them into 64-bit words of the
    ACK memory from word 0. ``rsv_ready`` (combinational) may stall the
    multiplexer.
