@@ -297,8 +297,10 @@ repair follows in the detail stage anyway.
 
 Synthesis maps with ABC against the slow corner and an empty adder map,
 because the stock full-adder map gives slow carry chains at this clock.
-The flops and clock cells come from LVT, the first Vt named, and RVT and
-SLVT are open to the mapper. DFFHQx4 is on the don't-use list on make's
+The flops and clock cells come from LVT, the first Vt named, and RVT is
+open to the mapper as well. SLVT is left out of synthesis and of the slew
+repair, because with it ABC made 31% of the cells SLVT against the
+specification's 28%, so it is kept for repair by slack. DFFHQx4 is on the don't-use list on make's
 command line, since the platform resets that list. Units keep their
 names (``SYNTH_HIERARCHICAL``) so that the regions and the cell count can
 be read by unit.

@@ -14,8 +14,9 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# Flops and clock cells come from the first Vt named
-export ASAP7_USE_VT = LVT RVT SLVT
+# Flops and clock cells come from the first Vt named. SLVT is kept for
+# repair by slack, under the specification's 28% of cells.
+export ASAP7_USE_VT = LVT RVT
 
 # SRAM views from the platform
 SRAMS = fakeram_256x128 fakeram_256x64 fakeram7_64x256

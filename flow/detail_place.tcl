@@ -5,7 +5,7 @@ source $flow_dir/liberty.tcl
 read_db $build/3_1_global.odb
 source $flow_dir/constraints.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
 estimate_parasitics -placement
 buffer_ports
