@@ -40,7 +40,7 @@ set core_area [expr {$needed * 12.0 / 11.0}]
 set width_grid 0.108
 set height_grid 0.54
 set die_margin 1.08
-if {[info exists ::env(ULTX_CORE_SIZE)]} {
+if {[info exists ::env(ULTX_CORE_SIZE)] && $::env(ULTX_CORE_SIZE) ne ""} {
     lassign $::env(ULTX_CORE_SIZE) core_width core_height
 } else {
     set core_height [expr {sqrt($core_area / $aspect)}]

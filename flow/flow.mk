@@ -4,6 +4,8 @@ ULTX_BUILD ?= build/ultx
 PYTHON ?= python3
 FLOW_THREADS ?= 4
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
+# "width height" in um fixes the core once the RTL is frozen
+ULTX_CORE_SIZE ?=
 
 flow_build := $(abspath $(ULTX_BUILD))
 flow_stage := flow/stage.sh
@@ -24,7 +26,7 @@ flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-detail
 
 synth:
-	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
+	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk flow/flow.mk \
 		-- $(MAKE) --no-print-directory flow-synth
 
 flow-synth:
@@ -34,7 +36,7 @@ flow-synth:
 
 floorplan: synth
 	$(flow_stage) floorplan $(flow_build)/2_1_floorplan.odb $(flow_build)/1_synth.v flow/floorplan.tcl $(flow_common) \
-		-- $(MAKE) --no-print-directory flow-floorplan
+		-- $(MAKE) --no-print-directory flow-floorplan ULTX_CORE_SIZE="$(ULTX_CORE_SIZE)"
 	$(flow_stage) macros $(flow_build)/2_2_macros.odb $(flow_build)/2_1_floorplan.odb flow/macros.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-macros
 	$(flow_stage) pins $(flow_build)/2_3_pins.odb $(flow_build)/2_2_macros.odb flow/pins.tcl flow/settings.tcl \
