@@ -137,7 +137,8 @@ def subblock_indices(N):
 def polar_size(K, E, n_max=POLAR_N_MAX):
     """Mother code length N of 38.212 clause 5.3.1."""
     log_e = (E - 1).bit_length()
-    if 8 * E <= 9 * (1 << (log_e - 1)) and 16 * K < 9 * E:
+    # 8 E <= 9 x 2^(log_e - 1), written without the negative shift of E = 1
+    if 16 * E <= 9 * (1 << log_e) and 16 * K < 9 * E:
         n1 = log_e - 1
     else:
         n1 = log_e
