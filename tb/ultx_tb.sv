@@ -20,6 +20,7 @@ module ultx_tb;
     localparam integer HOLD_LIMIT = 10000;
     localparam integer CARRY_WINDOW = 40;
     localparam integer SETTLE_CYCLES = 200;
+    localparam integer READY_WAIT = 8;
 
     // ifft_tready patterns
     localparam integer READY_ALWAYS = 0;
@@ -126,6 +127,7 @@ module ultx_tb;
     integer      release_rule = RELEASE_QUIET;
     integer      release_delay [0:15];
     integer      release_delay_count = 1;
+    logic        idle_after_reset = 1'b0;
     logic        ready_force_low = 1'b0;
     logic        drive_enable = 1'b0;
     logic        scan_drive = 1'b0;
@@ -700,6 +702,7 @@ module ultx_tb;
         load_case(next_case);
         @(negedge core_clk);
         restart_core_side();
+        drive_enable = !idle_after_reset;
         ready_force_low = 1'b0;
 
         if (scan_exit) begin
@@ -716,10 +719,21 @@ module ultx_tb;
         x_checks_on = 1'b1;
     endtask
 
+    // With idle_after_reset the ports stay quiet for a few cycles after the pins rise, and the
+    // packet port must then be ready by itself, since its skid buffer is empty.
     task automatic start_case(input string name);
         @(negedge core_clk);
         run_active = 1'b0;
         reset_pulse(1'b1, 1'b1, name, 1'b0);
+        if (idle_after_reset) begin
+            repeat (READY_WAIT) @(negedge core_clk);
+            if (pkt_ready !== 1'b1) begin
+                fail($sformatf("case %s: pkt_ready %b %0d cycles after the reset pins rose, with nothing offered",
+                               name, pkt_ready, READY_WAIT));
+            end
+            last_progress = core_cycle;
+            drive_enable = 1'b1;
+        end
         enable_x_checks();
     endtask
 
@@ -973,6 +987,7 @@ module ultx_tb;
             run_case("random_slots");
         end else if (test_name == "errors") begin
             sch_gap_percent = 10;
+            idle_after_reset = 1'b1;
             run_case("errors_grant");
             run_case("errors_packet");
             run_case("errors_order");
