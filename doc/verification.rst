@@ -70,9 +70,11 @@ high
 last one cycle
 final ``stat_err``, ``stat_slot`` and slot   end of each case
 count equal ``expect.hex``
-``stat_busy`` high at some time while a     during and at the end of each case
+``stat_busy`` high at some time while a      during and at the end of each case
 case's slots run, low at its end, and
 ``stat_irq`` as enabled
+``pkt_ready`` high 8 cycles after the reset  errors run, after each reset, with nothing offered
+pins rise
 ============================================ ===================================================
 
 Runs
@@ -98,7 +100,9 @@ uci                  ``uci``                        A from 12 to 19 with E on ea
                                                     from A = 20, segmentation by A (1,013)
                                                     and by A and E (360 and 1,088, and 359
                                                     unsegmented), an odd segmented A, slots
-                                                    with and without each part
+                                                    with and without each part, and a CSI
+                                                    part 1 of A = 65 at N = 1,024 and
+                                                    E = 1,104 (repetition)
 dmrs                 ``dmrs``                       DMRS type 1 with one and two CDM groups,
                                                     type 2 with one, two and three, DMRS in
                                                     mid-slot, a double DMRS symbol and a
@@ -135,10 +139,15 @@ errors               ``errors_grant``,              grants rejected with ``stat_
                                                     malformed packets, the ordering rule,
                                                     Q'_ACK above Q'_ACK,rvd, a second
                                                     HARQ-ACK, a stream short by three beats
-                                                    and one long by four, payload errors and
-                                                    a lost payload. A reset separates the
+                                                    and one long by four, payload errors, a
+                                                    lost payload and a segmented payload
+                                                    with E_r = 1. The last slot gets both
+                                                    CSI parts with A out of range and no
+                                                    later packet, so only their zero jobs
+                                                    can start it. A reset separates the
                                                     cases, so each final ``stat_err`` is
-                                                    checked alone
+                                                    checked alone, and the ports stay idle
+                                                    for 8 cycles after it
 reset_core           ``reset_traffic``,             eleven ``core_rst_n`` pulses of 20 ns,     R6
                      ``reset_after``                each followed by a whole slot checked
                                                     against the model (see Resets)
@@ -220,7 +229,10 @@ with a 20-ns pulse of its pin or pins at a different point each time:
   ``ifft_tready`` held low until two symbols are assembled and nothing
   has moved for 300 cycles;
 * once in the middle of the second grant packet;
-* once with the block idle after the whole case has been checked.
+* once with the block idle after the whole case has been checked. The
+  case ends with a slot of twelve beats, so the FIFO's entries still hold
+  a first beat of a slot (``tuser[7]``), which must not come out again
+  after the reset.
 
 ``ifft_tready`` is random (80%) during the traffic. From the pulse on it
 is held high, and the next case, ``reset_after``, is offered from the
@@ -239,6 +251,25 @@ and releases the pins. The RTL has no scan chains, so this run checks that
 the wrappers keep the memories shut while ``scan_mode`` is 1 and that the
 exit leaves the block clean. Shifting through the chains of the netlist is
 a separate script.
+
+Mutants that no test can catch
+------------------------------
+
+Sign-off draws mutants of the RTL and requires the runs to catch most of
+them. A few change nothing at the pins, and we answer them here rather
+than with a test:
+
+* a grid bank that also reads while the readout reads the other bank of
+  its layer. The extra read only reloads the wrapper's read register,
+  which every user samples exactly three cycles after its own request,
+  and the multiplexer's write or the merge keeps the address whenever it
+  uses the bank;
+* the packer clearing its accumulator one case less, when the last beat
+  of a symbol fills a word exactly. The accumulator then takes the beat's
+  bits above the word, and the multiplexer drives those lanes as zero;
+* a clock gate held open, or its test pin stuck at 1. A unit's registers
+  only load on their own conditions, so the extra edges cost power and
+  nothing else.
 
 Not covered
 -----------
