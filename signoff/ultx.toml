@@ -1,0 +1,52 @@
+include = "signoff/ultx.limits.toml"
+design = "design.json"
+patience = 4
+
+[[mode]]
+name = "func"
+sdc = ["flow/ultx.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/ultx.sdc"]
+
+[files]
+synth = "build/ultx/1_synth.v"
+odb = "build/ultx/final.odb"
+gds = "build/ultx/final.gds"
+
+# macro models for simulation; the kit ships no model of fakeram7_64x256
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+# scan chains are stitched after global placement; the RTL has the ports only
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and chained after global placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "out_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, released through DFFASRHQN synchronizers in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.write_gray", "u_fifo.read_gray", "u_fifo.read_bin[4]", "u_mapper.layer_aborted"]
+reason = "FIFO gray pointers both ways (synthesis keeps the read pointer's top gray bit as read_bin[4]), and the mapper's layer-abort level into the parser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry[*].data"]
+reason = "an entry is read only after its write pointer has crossed"
