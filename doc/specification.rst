@@ -427,5 +427,11 @@ Sizing
 ------
 
 ``LANES`` sets the multiplexer's and the scrambler's width and is 2, 4 or
-8. It is chosen at the first synthesis to come nearest 50,000 placed
-cells; the count by unit is in the run records.
+8. At the first synthesis of the full RTL (flat Yosys and ABC at 943 ps on
+RVT cells), ``LANES`` = 4 gave 48,636 cells and ``LANES`` = 2 gave 45,984,
+so the lanes move the count by only 5%: the encoder, the grid and the
+store dominate it. ``LANES`` = 2 would double a symbol's assembly to about
+3,300 cycles, past the goal of 1,722, so ``LANES`` is 4. The flow's own
+synthesis, which buffers for speed and maps each flop with its output
+inverter, gives more cells; the placed counts by unit are in the run
+records.

@@ -1,0 +1,13 @@
+Runs
+====
+
+One row a run that decided something. WNS and TNS are setup at the slow
+corner, hold at the fast corner. A dash is a figure the run did not reach.
+
+===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
+Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
+===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
+R01   d20e4d6    RTL bench      \-        \-         \-     \-       \-    \-           r01-bench-integration.rst
+R02   1747b79    synthesis      \-        \-         \-     \-       \-    6,500        r02-lanes.rst
+R03   675a62c    detail place   -1,617    -1,370     \-     \-       \-    22,029       r03-first-placement.rst
+===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
