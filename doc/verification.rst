@@ -100,9 +100,10 @@ uci                  ``uci``                        A from 12 to 19 with E on ea
                                                     from A = 20, segmentation by A (1,013)
                                                     and by A and E (360 and 1,088, and 359
                                                     unsegmented), an odd segmented A, slots
-                                                    with and without each part, and a CSI
-                                                    part 1 of A = 65 at N = 1,024 and
-                                                    E = 1,104 (repetition)
+                                                    with and without each part, a CSI part 1
+                                                    of A = 65 at N = 1,024 and E = 1,104
+                                                    (repetition), and a punctured CSI part 2
+                                                    of A = 265 and E = 636 at N = 1,024
 dmrs                 ``dmrs``                       DMRS type 1 with one and two CDM groups,
                                                     type 2 with one, two and three, DMRS in
                                                     mid-slot, a double DMRS symbol and a
@@ -113,9 +114,12 @@ late_ack             ``late_ack``                   HARQ-ACK sent when the block
                                                     below Q'_ACK,rvd with CSI part 2 on
                                                     reserved REs, absent, Q'_ACK = 0,
                                                     sparse reserved REs (d = 24), a HARQ-ACK
-                                                    packet ahead of the slot's payload, and
+                                                    packet ahead of the slot's payload,
                                                     16,384 reserved bits (the ACK memory's
-                                                    bound) over two symbols
+                                                    bound) over two symbols, reserved REs in
+                                                    word 32 of both bank pairs, and a DMRS
+                                                    symbol with data between two reserved
+                                                    symbols, which the merge must leave alone
 late_ack_contended   ``late_ack_contended``         HARQ-ACK sent before the multiplexer       R2
                                                     starts and at 0 to 70 cycles after its
                                                     first symbol, while readout sends earlier
@@ -136,18 +140,20 @@ errors               ``errors_grant``,              grants rejected with ``stat_
                      ``errors_order``,              coded HARQ-ACK and CSI above their
                      ``errors_stream``,             bounds, part 2 without part 1, no DMRS,
                      ``errors_payload``             274 PRBs, UCI that does not fit),
-                                                    malformed packets, the ordering rule,
-                                                    Q'_ACK above Q'_ACK,rvd, a second
+                                                    malformed packets (among them payloads
+                                                    one and three words short), the ordering
+                                                    rule, Q'_ACK above Q'_ACK,rvd, a second
                                                     HARQ-ACK, a stream short by three beats
                                                     and one long by four, payload errors, a
-                                                    lost payload and a segmented payload
-                                                    with E_r = 1. The last slot gets both
-                                                    CSI parts with A out of range and no
-                                                    later packet, so only their zero jobs
-                                                    can start it. A reset separates the
-                                                    cases, so each final ``stat_err`` is
-                                                    checked alone, and the ports stay idle
-                                                    for 8 cycles after it
+                                                    lost payload and a segmented payload with
+                                                    E_r = 1. The last slot gets both CSI
+                                                    parts with A out of range and no later
+                                                    packet, so only their zero jobs can start
+                                                    it. A reset separates the cases, so each
+                                                    final ``stat_err`` is checked alone, and
+                                                    the ports stay idle for 8 cycles after it
+
+
 reset_core           ``reset_traffic``,             eleven ``core_rst_n`` pulses of 20 ns,     R6
                      ``reset_after``                each followed by a whole slot checked
                                                     against the model (see Resets)
@@ -267,9 +273,13 @@ than with a test:
 * the packer clearing its accumulator one case less, when the last beat
   of a symbol fills a word exactly. The accumulator then takes the beat's
   bits above the word, and the multiplexer drives those lanes as zero;
-* a clock gate held open, or its test pin stuck at 1. A unit's registers
-  only load on their own conditions, so the extra edges cost power and
-  nothing else.
+* a clock gate held open, or its test pin stuck at 1, or an unconnected
+  read-valid flag of a memory wrapper stuck at 1, which only holds the
+  wrapper's gate open. A unit's registers only load on their own
+  conditions, so the extra edges cost power and nothing else;
+* the first stage of a reset synchronizer that is no longer set by its
+  pin. The domain then leaves reset one cycle sooner, and the interface
+  does not fix that latency.
 
 Not covered
 -----------
