@@ -150,6 +150,7 @@ module ultx_tb;
     integer      slot_done_count = 0;
     logic        slot_done_before = 1'b0;
     logic        busy_seen = 1'b0;
+    logic        abort_flag_seen = 1'b0;
     logic        ack_merged_before = 1'b0;
     integer      mux_pulses = 0;
     integer      mux_width = 0;
@@ -365,6 +366,7 @@ module ultx_tb;
             // status pulses, counted only out of reset
             if (core_rst_n && out_rst_n) begin
                 busy_seen = busy_seen || stat_busy;
+                abort_flag_seen = abort_flag_seen || stat_err[6];
                 if (stat_slot_done) begin
                     if (slot_done_before) begin
                         fail("stat_slot_done high for two cycles");
@@ -660,6 +662,7 @@ module ultx_tb;
         sch_gap = 0;
         slot_done_count = 0;
         busy_seen = 1'b0;
+        abort_flag_seen = 1'b0;
         mux_pulses = 0;
         mux_rise_cycle = -1;
         first_mux_width = 0;
@@ -738,9 +741,8 @@ module ultx_tb;
     endtask
 
     // Wait for every word, beat and slot of the case, then compare the status
-    task automatic finish_case(input logic abort_allowed);
-        logic [7:0] mask;
-        logic       irq_expected;
+    task automatic finish_case();
+        logic irq_expected;
 
         while (ifft_index < ifft_count || pkt_index < pkt_count || sch_index < sch_count ||
                slot_done_count < expected_status[31:16] || carry_active) begin
@@ -757,9 +759,13 @@ module ultx_tb;
             fail($sformatf("case %s: stat_slot %0d, expected %0d", case_name, stat_slot, expected_status[15:8]));
         end
 
-        // stat_err[6] may be set or clear once a core reset has cut a layer
-        mask = (abort_allowed && abort_seen) ? 8'hbf : 8'hff;
-        if ((stat_err & mask) != (expected_status[7:0] & mask)) begin
+        // The model knows nothing of resets, so stat_err[6] is checked against the aborted beat. The
+        // flag is set once the core leaves the reset that cut the layer, and the case clears it later.
+        if (abort_flag_seen != abort_seen) begin
+            fail($sformatf("case %s: stat_err[6] %s after the reset, but %s aborted beat was seen", case_name,
+                           abort_flag_seen ? "set" : "never set", abort_seen ? "an" : "no"));
+        end
+        if (stat_err != expected_status[7:0]) begin
             fail($sformatf("case %s: stat_err %b, expected %b", case_name, stat_err, expected_status[7:0]));
         end
         if (stat_busy) begin
@@ -780,7 +786,7 @@ module ultx_tb;
 
     task automatic run_case(input string name);
         start_case(name);
-        finish_case(1'b0);
+        finish_case();
     endtask
 
     // Scan entry, shift and capture, and exit in the specification's order
@@ -877,7 +883,7 @@ module ultx_tb;
                 #(0.2);
             end
             default: begin
-                finish_case(1'b0);
+                finish_case();
                 repeat (20) @(negedge core_clk);
             end
         endcase
@@ -892,7 +898,7 @@ module ultx_tb;
         ready_pattern = READY_ALWAYS;
         reset_pulse(core_pin, out_pin, "reset_after", 1'b0);
         enable_x_checks();
-        finish_case(core_pin && !out_pin);
+        finish_case();
     endtask
 
     task automatic reset_run(input logic core_pin, input logic out_pin);
@@ -1002,7 +1008,7 @@ module ultx_tb;
         end else if (test_name == "scan") begin
             run_case("scan_before");
             scan_session("scan_after");
-            finish_case(1'b0);
+            finish_case();
         end else begin
             fail({"unknown test '", test_name, "'"});
         end
