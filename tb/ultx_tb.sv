@@ -21,6 +21,8 @@ module ultx_tb;
     localparam integer CARRY_WINDOW = 40;
     localparam integer SETTLE_CYCLES = 200;
     localparam integer READY_WAIT = 8;
+    localparam integer SCAN_LOAD_LIMIT = 4000;
+    localparam integer SEQ_WORDS = 512;
 
     // ifft_tready patterns
     localparam integer READY_ALWAYS = 0;
@@ -131,6 +133,7 @@ module ultx_tb;
     logic        ready_force_low = 1'b0;
     logic        drive_enable = 1'b0;
     logic        scan_drive = 1'b0;
+    integer      scan_load_word = SEQ_WORDS + 1;
     logic        checks_on = 1'b0;
     logic        x_checks_on = 1'b0;
     logic        run_active = 1'b0;
@@ -317,6 +320,10 @@ module ultx_tb;
         core_cycle = core_cycle + 1;
         activity = 1'b0;
 
+        if (scan_drive && scan_load_word <= SEQ_WORDS && pkt_valid && pkt_ready) begin
+            scan_load_word = scan_load_word + 1;
+        end
+
         // no transfer while the core domain is in reset
         if (checks_on && (!core_rst_n || !out_rst_n) && (pkt_ready || sch_tready)) begin
             fail($sformatf("pkt_ready %b sch_tready %b while core_rst_n %b out_rst_n %b",
@@ -439,6 +446,15 @@ module ultx_tb;
             sch_tlast <= core_random[13];
             sch_tdata <= {core_random, shuffle(core_random ^ 32'h0ff0f00f)};
             scan_in <= core_random[31:12];
+            if (scan_load_word <= SEQ_WORDS) begin
+                pkt_valid <= 1'b1;
+                pkt_last <= (scan_load_word == SEQ_WORDS);
+                if (scan_load_word == 0) begin
+                    pkt_data <= 32'h20000000;
+                end else begin
+                    pkt_data <= {6'd0, 10'(2 * scan_load_word - 1), 6'd0, 10'(2 * scan_load_word - 2)};
+                end
+            end
         end else if (drive_enable) begin
             if (pkt_index < pkt_count && pkt_gap == 0 && (!pkt_mem[pkt_index][33] || hold_released)) begin
                 pkt_valid <= 1'b1;
@@ -799,9 +815,21 @@ module ultx_tb;
         scan_mode = 1'b1;
         repeat (2) @(negedge core_clk);
         scan_en = 1'b1;
+        scan_load_word = 0;
         scan_drive = 1'b1;
         core_period = SHIFT_PERIOD_NS;
         out_period = SHIFT_PERIOD_NS;
+
+        // The RTL has no chains, so its parser and encoder run on during shift. A sequence load
+        // of wrong entries then reaches the encoder, and only the wrapper's scan_mode gate keeps
+        // it out of the reliability memory, which the polar slot after the exit relies on.
+        for (integer cycle = 0; cycle < SCAN_LOAD_LIMIT && scan_load_word <= SEQ_WORDS; cycle = cycle + 1) begin
+            @(negedge core_clk);
+        end
+        $display("sequence load of wrong entries during scan: %0d of %0d words accepted",
+                 (scan_load_word > SEQ_WORDS) ? SEQ_WORDS + 1 : scan_load_word, SEQ_WORDS + 1);
+        scan_load_word = SEQ_WORDS + 1;
+
         for (integer burst = 0; burst < 6; burst = burst + 1) begin
             repeat (40) @(negedge core_clk);
             scan_en = 1'b0;
