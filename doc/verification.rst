@@ -100,10 +100,12 @@ uci                  ``uci``                        A from 12 to 19 with E on ea
                                                     from A = 20, segmentation by A (1,013)
                                                     and by A and E (360 and 1,088, and 359
                                                     unsegmented), an odd segmented A, slots
-                                                    with and without each part, a CSI part 1
-                                                    of A = 65 at N = 1,024 and E = 1,104
-                                                    (repetition), and a punctured CSI part 2
-                                                    of A = 265 and E = 636 at N = 1,024
+                                                    with and without each part, and at
+                                                    N = 1,024 a CSI part 1 of A = 65 and
+                                                    E = 1,104 (repetition), a punctured CSI
+                                                    part 2 of A = 265 and E = 636, and a
+                                                    shortened CSI part 1 of A = 690 and
+                                                    E = 704
 dmrs                 ``dmrs``                       DMRS type 1 with one and two CDM groups,
                                                     type 2 with one, two and three, DMRS in
                                                     mid-slot, a double DMRS symbol and a
@@ -159,10 +161,12 @@ reset_core           ``reset_traffic``,             eleven ``core_rst_n`` pulses
                                                     against the model (see Resets)
 reset_out            same                           the same with ``out_rst_n`` alone          R6
 reset_both           same                           the same with both pins together           R6
-scan                 ``scan_before``,               scan entry, shift and capture with random  R7
-                     ``scan_after``                 inputs, exit in the specification's
-                                                    order, then a polar-coded slot without a
-                                                    new sequence load
+scan                 ``scan_before``,               scan entry, a sequence load of wrong       R7
+                     ``scan_after``                 entries sent while ``scan_mode`` is 1,
+                                                    shift and capture with random inputs,
+                                                    exit in the specification's order, then
+                                                    a polar-coded slot without a new
+                                                    sequence load
 ==================== ============================== ========================================= ==========
 
 Second-review cases:
@@ -249,14 +253,25 @@ the layer that was open. Otherwise the open layer must end, within 40
 ``out_clk`` cycles of the pin rising, with one beat of zero data, ``tlast``
 and ``tuser[6]``. After ``out_rst_n`` no aborted beat may appear.
 
+The core reset clears ``stat_err`` while the output domain sends the
+aborted beat, so we take the rule that ``stat_err[6]`` is set once the core
+domain has left that reset. The bench requires the flag to rise during
+``reset_after`` exactly when an aborted beat was seen. ``reset_after`` ends
+with a configuration packet that clears ``stat_err``, and the flag must then
+stay clear, since the abort happened only once.
+
 The scan run raises ``scan_mode``, then ``scan_en``, and runs both clocks
-at 10 ns for six shift bursts of 40 cycles with a capture cycle after
-each, while every input toggles at random. It then lowers ``scan_en``,
-holds both reset pins low for 20 ns, lowers ``scan_mode`` halfway through,
-and releases the pins. The RTL has no scan chains, so this run checks that
-the wrappers keep the memories shut while ``scan_mode`` is 1 and that the
-exit leaves the block clean. Shifting through the chains of the netlist is
-a separate script.
+at 10 ns. The RTL has no scan chains, so its parser and encoder keep
+working, and the bench first sends a whole sequence load with wrong
+entries (entry k = k) on ``pkt_``. Six shift bursts of 40 cycles follow,
+each with a capture cycle after it, while every input toggles at random.
+The bench then lowers ``scan_en``, holds both reset pins low for 20 ns,
+lowers ``scan_mode`` halfway through, and releases the pins. The polar
+slot that follows only matches the model if the reliability memory still
+holds the sequence loaded before the scan, so this run checks that the
+wrappers keep the memories shut while ``scan_mode`` is 1 and that the exit
+leaves the block clean. Shifting through the chains of the netlist is a
+separate script.
 
 Mutants that no test can catch
 ------------------------------
@@ -279,14 +294,16 @@ than with a test:
   conditions, so the extra edges cost power and nothing else;
 * the first stage of a reset synchronizer that is no longer set by its
   pin. The domain then leaves reset one cycle sooner, and the interface
-  does not fix that latency.
+  does not fix that latency;
+* a register that is not reset but is loaded at every slot start before
+  it is used, such as the multiplexer's copy of the layer count;
+* a bit of the late merge's raw-bit offset that is zero for every symbol
+  but a slot's last reserved one, whose offset is never used. Every
+  earlier reserved symbol holds all 12 x ``prb_count`` of its REs.
 
 Not covered
 -----------
 
-* The value of ``stat_err[6]`` after a core reset that cuts a layer is
-  not checked, because the core reset clears ``stat_err`` while the
-  output domain sends the aborted beat. Only the beat itself is checked.
 * The symbol and layer bits of an aborted beat's ``tuser`` are not
   checked.
 * ``stat_irq`` is checked only at the end of a case, and ``stat_busy``
