@@ -285,9 +285,10 @@ than with a test:
   which every user samples exactly three cycles after its own request,
   and the multiplexer's write or the merge keeps the address whenever it
   uses the bank;
-* the packer clearing its accumulator one case less, when the last beat
-  of a symbol fills a word exactly. The accumulator then takes the beat's
-  bits above the word, and the multiplexer drives those lanes as zero;
+* the packer keeping its accumulator, instead of clearing it, when the
+  last beat of a symbol fills a word exactly. The accumulator then takes
+  the beat's bits above the word, which are zero because the multiplexer
+  drives its unused lanes as zero;
 * a clock gate held open, or its test pin stuck at 1, or an unconnected
   read-valid flag of a memory wrapper stuck at 1, which only holds the
   wrapper's gate open. A unit's registers only load on their own
