@@ -15,11 +15,11 @@ SIGNOFF_CONFIG := signoff/ultx.toml
 model-check:
 	$(PYTHON) model/check_independent.py
 
-# lock, design and bench (and mutants once the bench passes)
+# lock, design, bench, coverage and mutants
 function-ci: vectors
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS)
 
-CI_FUNCTION_CHECKS ?= lock,design,bench
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 unit:
 	$(MAKE) -C tests/unit/encoder

@@ -283,7 +283,10 @@ running. The pins may be asserted together or alone.
   the whole core domain as well, so the slot in progress is dropped and
   software sends it again.
 
-While a domain is in reset, its ports accept nothing: ``pkt_ready`` and
+After the pins rise, ``pkt_ready`` and ``sch_tready`` are high again
+within 8 core cycles, and a ``stat_err[6]`` raised by the reset's aborted
+beat is set once the core domain has left the reset. While a domain is in
+reset, its ports accept nothing: ``pkt_ready`` and
 ``sch_tready`` fall, or ``ifft_tvalid`` falls, as soon as the pin falls.
 The reliability memory keeps its contents through either reset and through
 a scan test, and software reloads the sequence only after power-up. All
