@@ -5,7 +5,7 @@
 // that slot has left the multiplexer, its late HARQ-ACK is resolved and the
 // readout has taken its copy. UCI payloads become encoder jobs, the slot starts
 // when every expected part is encoded, and the HARQ-ACK word goes to the grid
-// controller straight from the port register.
+// controller through a register in the cycle after its decode.
 module ultx_parser (
     input  wire        clk,
     input  wire        rst_n,
@@ -65,11 +65,11 @@ module ultx_parser (
     output reg         rd_slot_valid,
     input  wire        rd_slot_done,
 
-    output wire        ack_valid,
-    output wire        ack_absent,
-    output wire        ack_two_bits,
-    output wire [1:0]  ack_bits,
-    output wire [15:0] ack_q,
+    output reg         ack_valid,
+    output reg         ack_absent,
+    output reg         ack_two_bits,
+    output reg  [1:0]  ack_bits,
+    output reg  [15:0] ack_q,
     input  wire        ack_done,
 
     input  wire        job_unfit,
@@ -210,7 +210,7 @@ module ultx_parser (
     wire requests = pkt_valid | job_done | job_unfit | mux_done | ack_done | rd_slot_done | sch_err | (aborted_sync ^ aborted_seen);
     wire slot_busy = (phase != PHASE_IDLE) | rd_pending | rd_slot_valid;
     wire busy = (state != ST_HEADER) | port_valid | skid_valid | ~pkt_ready | job_busy | pay_valid | seq_valid
-              | (phase == PHASE_ENCODE) | rd_pending | pulses_active | (slot_busy ^ stat_busy);
+              | (phase == PHASE_ENCODE) | rd_pending | pulses_active | ack_valid | (slot_busy ^ stat_busy);
 
     ultx_clock_gate u_gate (
         .clk         (clk),
@@ -556,14 +556,30 @@ module ultx_parser (
         endcase
     end
 
-    // late HARQ-ACK to the grid, straight from the port register
-    assign ack_valid = declare_absent | ack_taken;
-    assign ack_absent = declare_absent | port_data[19] | (ack_q_field == 16'd0);
-    assign ack_two_bits = port_data[18];
-    assign ack_bits = port_data[17:16];
-    assign ack_q = ack_q_over ? cfg_q_ack : ack_q_field;
+    // late HARQ-ACK to the grid, registered because the grid is far away
+    wire ack_event = declare_absent | ack_taken;
+    wire ack_nothing = declare_absent | port_data[19] | (ack_q_field == 16'd0);
 
-    // port skid buffer
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            ack_valid <= 1'b0;
+        end else begin
+            ack_valid <= ack_event;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (ack_event) begin
+            ack_absent <= ack_nothing;
+            ack_two_bits <= port_data[18];
+            ack_bits <= port_data[17:16];
+            ack_q <= ack_q_over ? cfg_q_ack : ack_q_field;
+        end
+    end
+
+    // Port skid buffer. The data registers load whether or not a word is
+    // offered, so that pkt_valid, which arrives late, only reaches the two
+    // valid flags, pkt_ready and the clock gate.
     wire port_free = ~port_valid | take;
     wire port_accept = pkt_valid & pkt_ready;
 
@@ -588,17 +604,14 @@ module ultx_parser (
     end
 
     always @(posedge gated_clk) begin
-        if (port_free & skid_valid) begin
-            port_data <= skid_data;
-            port_last <= skid_last;
-        end else if (port_free & port_accept) begin
-            port_data <= pkt_data;
-            port_last <= pkt_last;
+        if (port_free) begin
+            port_data <= skid_valid ? skid_data : pkt_data;
+            port_last <= skid_valid ? skid_last : pkt_last;
         end
     end
 
     always @(posedge gated_clk) begin
-        if (~port_free & port_accept) begin
+        if (~port_free & ~skid_valid) begin
             skid_data <= pkt_data;
             skid_last <= pkt_last;
         end
@@ -921,7 +934,7 @@ module ultx_parser (
         end else begin
             if (grant_take) begin
                 ack_awaited <= grant_ack_mode == MODE_RESERVED;
-            end else if (ack_valid) begin
+            end else if (ack_event) begin
                 ack_awaited <= 1'b0;
             end
             if (grant_take) begin
@@ -979,7 +992,7 @@ module ultx_parser (
                           err_payload | job_unfit,
                           sch_err,
                           declare_absent,
-                          ack_taken & ~ack_absent & ack_q_over,
+                          ack_taken & ~ack_nothing & ack_q_over,
                           grant_reject,
                           err_malformed};
 

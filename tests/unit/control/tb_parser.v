@@ -341,9 +341,11 @@ module tb_parser;
         if (stat_slot_done) begin
             $fdisplay(log_file, "DONE %0d", stat_slot);
         end
+        // the decode takes the cycle after the accepting edge and the
+        // command register the next
         if (ack_valid & ~ack_absent & (accept_cycle_ack >= 0)) begin
-            if (check_ack_latency & (cycle - accept_cycle_ack != 1)) begin
-                fail("late HARQ-ACK not seen in the cycle after its word was accepted");
+            if (check_ack_latency & (cycle - accept_cycle_ack != 2)) begin
+                fail("late HARQ-ACK not seen two cycles after its word was accepted");
             end
         end
     end
