@@ -3,7 +3,8 @@
 // A symbol that holds reserved REs is offered to the readout only after the
 // late HARQ-ACK engine has merged it or the slot's HARQ-ACK has been resolved
 // without it. Each bank is used by exactly one of the packer, the merge
-// engine or the readout at a time, so the wrapper requests need no arbiter.
+// engine or the readout at a time, so the wrapper requests need no arbiter,
+// and the packer and the engine write their own registers to the wrappers.
 module ultx_grid #(
     parameter LANES = 4
 ) (
@@ -13,7 +14,7 @@ module ultx_grid #(
     input  wire               scan_mode,
 
     input  wire               asm_valid,
-    output wire               asm_ready,
+    output reg                asm_ready,
     input  wire [3:0]         asm_sym,
     input  wire [3:0]         asm_nre,
     input  wire [8*LANES-1:0] asm_layer0,
@@ -87,19 +88,21 @@ module ultx_grid #(
     reg         first_taken;
     reg  [15:0] first_bits;
 
-    // read tags, one stage per cycle of wrapper latency
+    // readout tags, one stage per cycle of wrapper latency
     reg  [2:0]  rd_tag_valid;
     reg  [1:0]  rd_tag_layer;
     reg  [1:0]  rd_tag_pair;
     reg         rd_ret_layer;
     reg         rd_ret_pair;
-    reg  [2:0]  eng_tag_valid;
-    reg  [1:0]  eng_tag_pair;
-    reg         eng_ret_pair;
 
     wire [1:0]  fill_state;
     wire [1:0]  read_state;
     wire        beat;
+    wire        first_beat;
+    wire [1:0]  state_a_next;
+    wire [1:0]  state_b_next;
+    wire        fill_ptr_next;
+    wire [1:0]  fill_state_next;
     wire        cand_valid;
     wire [3:0]  cand_sym;
     wire [11:0] cand_count;
@@ -116,21 +119,20 @@ module ultx_grid #(
 
     wire        pk_write;
     wire [7:0]  pk_addr;
+    wire        pk_pair;
     wire [127:0] pk_word0;
     wire [127:0] pk_word1;
     wire        pk_flush;
+    wire        pk_flush_next;
     wire        pk_symbol_written;
 
     wire        eng_req;
     wire        eng_write;
-    wire        eng_writes;
-    wire [127:0] write_bus0;
-    wire [127:0] write_bus1;
     wire        eng_pair;
     wire [7:0]  eng_addr;
     wire [127:0] eng_wdata0;
     wire [127:0] eng_wdata1;
-    wire        eng_rvalid;
+    wire        eng_ret_pair;
     wire [127:0] eng_rdata0;
     wire [127:0] eng_rdata1;
     wire        merge_done;
@@ -146,7 +148,7 @@ module ultx_grid #(
     assign fill_state = fill_ptr ? state_b : state_a;
     assign read_state = read_ptr ? state_b : state_a;
 
-    assign grid_busy = late_busy | pk_flush | (|rd_tag_valid) | (|eng_tag_valid) | next_valid |
+    assign grid_busy = late_busy | pk_flush | pk_write | (|rd_tag_valid) | next_valid |
                        (bank_ready != bank_ready_next) | (bank_sym != (read_ptr ? sym_b : sym_a));
 
     ultx_clock_gate u_gate (
@@ -156,11 +158,8 @@ module ultx_grid #(
         .gated_clk   (gated_clk)
     );
 
-    // The merge engine owns the write data of both layers in a cycle where it
-    // writes. The packer gives way, which costs the multiplexer that cycle.
-    assign eng_writes = eng_req & eng_write;
-    assign asm_ready  = ~pk_flush & (fill_state != DONE) & ~eng_writes;
-    assign beat      = asm_valid & asm_ready;
+    assign beat       = asm_valid & asm_ready;
+    assign first_beat = beat & (fill_state == FREE);
 
     ultx_grid_packer #(
         .LANES (LANES)
@@ -168,7 +167,7 @@ module ultx_grid #(
         .clk            (gated_clk),
         .rst_n          (rst_n),
         .cfg_qm         (cfg_qm),
-        .stall          (eng_writes),
+        .fill_pair      (fill_ptr),
         .beat           (beat),
         .nre            (asm_nre),
         .last           (asm_last),
@@ -176,9 +175,11 @@ module ultx_grid #(
         .layer1         (asm_layer1),
         .word_write     (pk_write),
         .word_addr      (pk_addr),
+        .word_pair      (pk_pair),
         .word0          (pk_word0),
         .word1          (pk_word1),
-        .flush_pending  (pk_flush),
+        .flush          (pk_flush),
+        .flush_next     (pk_flush_next),
         .symbol_written (pk_symbol_written)
     );
 
@@ -230,7 +231,19 @@ module ultx_grid #(
         end
     end
 
-    // pair states
+    // Pair states. A release wins over a finished symbol, which wins over
+    // the first beat.
+    assign state_a_next = (bank_release & ~read_ptr) ? FREE :
+                          (pk_symbol_written & ~fill_ptr) ? DONE :
+                          (first_beat & ~fill_ptr) ? FILL :
+                          state_a;
+    assign state_b_next = (bank_release & read_ptr) ? FREE :
+                          (pk_symbol_written & fill_ptr) ? DONE :
+                          (first_beat & fill_ptr) ? FILL :
+                          state_b;
+    assign fill_ptr_next   = fill_ptr ^ pk_symbol_written;
+    assign fill_state_next = fill_ptr_next ? state_b_next : state_a_next;
+
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             state_a  <= FREE;
@@ -238,38 +251,30 @@ module ultx_grid #(
             fill_ptr <= 1'b0;
             read_ptr <= 1'b0;
         end else begin
-            if (beat & (fill_state == FREE) & ~fill_ptr) begin
-                state_a <= FILL;
-            end
-            if (beat & (fill_state == FREE) & fill_ptr) begin
-                state_b <= FILL;
-            end
-            if (pk_symbol_written & ~fill_ptr) begin
-                state_a <= DONE;
-            end
-            if (pk_symbol_written & fill_ptr) begin
-                state_b <= DONE;
-            end
-            if (bank_release & ~read_ptr) begin
-                state_a <= FREE;
-            end
-            if (bank_release & read_ptr) begin
-                state_b <= FREE;
-            end
-            if (pk_symbol_written) begin
-                fill_ptr <= ~fill_ptr;
-            end
+            state_a  <= state_a_next;
+            state_b  <= state_b_next;
+            fill_ptr <= fill_ptr_next;
             if (bank_release) begin
                 read_ptr <= ~read_ptr;
             end
         end
     end
 
+    // The ready is registered, so it is decided from the state after this
+    // edge: no flush and a pair that can take beats.
     always @(posedge gated_clk) begin
-        if (beat & (fill_state == FREE) & ~fill_ptr) begin
+        if (!rst_n) begin
+            asm_ready <= 1'b0;
+        end else begin
+            asm_ready <= ~pk_flush_next & (fill_state_next != DONE);
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (first_beat & ~fill_ptr) begin
             sym_a <= asm_sym;
         end
-        if (beat & (fill_state == FREE) & fill_ptr) begin
+        if (first_beat & fill_ptr) begin
             sym_b <= asm_sym;
         end
         if (attach & ~fill_ptr) begin
@@ -339,7 +344,7 @@ module ultx_grid #(
         .eng_addr        (eng_addr),
         .eng_wdata0      (eng_wdata0),
         .eng_wdata1      (eng_wdata1),
-        .eng_rvalid      (eng_rvalid),
+        .eng_ret_pair    (eng_ret_pair),
         .eng_rdata0      (eng_rdata0),
         .eng_rdata1      (eng_rdata1),
         .lack_req        (lack_req),
@@ -363,10 +368,8 @@ module ultx_grid #(
         end
     end
 
-    // bank wrappers, index 2 x layer + pair
-    assign write_bus0 = eng_writes ? eng_wdata0 : pk_word0;
-    assign write_bus1 = eng_writes ? eng_wdata1 : pk_word1;
-
+    // Bank wrappers, index 2 x layer + pair. Every request and write word
+    // comes from a register of the packer, the engine or the readout.
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_bank
@@ -376,14 +379,15 @@ module ultx_grid #(
             wire from_readout;
 
             assign layer_used   = (k < 2) | cfg_two_layers;
-            assign from_packer  = pk_write & ((k % 2 == 1) ? fill_ptr : ~fill_ptr) & layer_used;
+            assign from_packer  = pk_write & ((k % 2 == 1) ? pk_pair : ~pk_pair) & layer_used;
             assign from_engine  = eng_req & ((k % 2 == 1) ? eng_pair : ~eng_pair) & layer_used;
             assign from_readout = rd_req & ((k % 2 == 1) ? read_ptr : ~read_ptr) & ((k / 2 == 1) ? rd_layer : ~rd_layer);
 
-            assign bank_req[k]          = from_packer | from_engine | from_readout;
-            assign bank_write[k]        = from_packer | (from_engine & eng_write);
-            assign bank_addr[8*k +: 8]  = from_packer ? pk_addr : from_engine ? eng_addr : rd_addr;
-            assign bank_wdata[128*k +: 128] = (k < 2) ? write_bus0 : write_bus1;
+            assign bank_req[k]              = from_packer | from_engine | from_readout;
+            assign bank_write[k]            = from_packer | (from_engine & eng_write);
+            assign bank_addr[8*k +: 8]      = from_packer ? pk_addr : from_engine ? eng_addr : rd_addr;
+            assign bank_wdata[128*k +: 128] = from_packer ? ((k < 2) ? pk_word0 : pk_word1) :
+                                                            ((k < 2) ? eng_wdata0 : eng_wdata1);
         end
     endgenerate
 
@@ -440,33 +444,26 @@ module ultx_grid #(
     );
 
     // The read data select moves as the data arrives and holds until the next
-    // return, because the readout and the engine keep using the read register.
+    // return, because the readout keeps using the read register.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            rd_tag_valid  <= 3'd0;
-            eng_tag_valid <= 3'd0;
+            rd_tag_valid <= 3'd0;
         end else begin
-            rd_tag_valid  <= {rd_tag_valid[1:0], rd_req};
-            eng_tag_valid <= {eng_tag_valid[1:0], eng_req & ~eng_write};
+            rd_tag_valid <= {rd_tag_valid[1:0], rd_req};
         end
     end
 
     always @(posedge gated_clk) begin
         rd_tag_layer <= {rd_tag_layer[0], rd_layer};
         rd_tag_pair  <= {rd_tag_pair[0], read_ptr};
-        eng_tag_pair <= {eng_tag_pair[0], eng_pair};
         if (rd_tag_valid[1]) begin
             rd_ret_layer <= rd_tag_layer[1];
             rd_ret_pair  <= rd_tag_pair[1];
-        end
-        if (eng_tag_valid[1]) begin
-            eng_ret_pair <= eng_tag_pair[1];
         end
     end
 
     assign rd_rvalid  = rd_tag_valid[2];
     assign rd_rdata   = bank_rdata[128 * {rd_ret_layer, rd_ret_pair} +: 128];
-    assign eng_rvalid = eng_tag_valid[2];
     assign eng_rdata0 = eng_ret_pair ? bank_rdata[255:128] : bank_rdata[127:0];
     assign eng_rdata1 = eng_ret_pair ? bank_rdata[511:384] : bank_rdata[383:256];
 

@@ -1,10 +1,11 @@
 // Late HARQ-ACK merge. A fast path patches the slot's first punctured RE
 // (RE 0 of the first reserved symbol) from registers, so that its write
-// reaches the macro five edges after the HARQ-ACK word. The main path then
+// reaches the macro seven edges after the HARQ-ACK word. The main path then
 // walks the reserved REs of each symbol in order, picks the punctured ones
 // (step 6 of the distribution, which needs a division per symbol), fetches
 // their raw scrambling bits from the ACK memory and patches every punctured
-// RE of a grid word in a work register between one read and one write.
+// RE of a grid word in a work register between one read and one write. Bank
+// and ACK memory requests leave from registers.
 module ultx_late_ack (
     input  wire         clk,
     input  wire         rst_n,
@@ -33,18 +34,18 @@ module ultx_late_ack (
     output reg          ack_done,
     output reg          stat_ack_merged,
 
-    output wire         eng_req,
-    output wire         eng_write,
-    output wire         eng_pair,
-    output wire [7:0]   eng_addr,
+    output reg          eng_req,
+    output reg          eng_write,
+    output reg          eng_pair,
+    output reg  [7:0]   eng_addr,
     output wire [127:0] eng_wdata0,
     output wire [127:0] eng_wdata1,
-    input  wire         eng_rvalid,
+    output reg          eng_ret_pair,
     input  wire [127:0] eng_rdata0,
     input  wire [127:0] eng_rdata1,
 
-    output wire         lack_req,
-    output wire [7:0]   lack_addr,
+    output reg          lack_req,
+    output reg  [7:0]   lack_addr,
     input  wire         lack_rvalid,
     input  wire [63:0]  lack_rdata,
 
@@ -62,20 +63,17 @@ module ultx_late_ack (
     localparam MAIN_WALK   = 3'd4;
     localparam MAIN_DRAIN  = 3'd5;
 
-    localparam NEXT_NONE  = 2'd0;
-    localparam NEXT_READ  = 2'd1;
-    localparam NEXT_READY = 2'd2;
-
     // command
     reg          cmd_valid;
     reg          cmd_next;
     reg          cmd_nothing;
+    reg          cmd_loaded;
+    reg  [15:0]  cmd_q;
     reg          bit_a0;
     reg          bit_a1;
     reg          two_bits;
 
     wire         ack_take;
-    wire [15:0]  q_clamped;
     wire         nothing_to_merge;
     wire         cmd_active;
     wire         slot_merged;
@@ -85,6 +83,13 @@ module ultx_late_ack (
     reg          fast_pair;
     wire         fast_read;
     wire         fast_write;
+
+    // bank port and read tags
+    reg          eng_fast;
+    reg  [2:0]   tag_valid;
+    reg  [2:0]   tag_fast;
+    reg  [2:0]   tag_pair;
+    wire         main_return;
 
     // slot progress
     reg  [15:0]  remaining;
@@ -153,6 +158,7 @@ module ultx_late_ack (
     // applier
     reg          entry_valid;
     reg          entry_new;
+    reg          entry_read;
     reg          writeback_due;
     reg          flush_due;
     reg  [7:0]   entry_word;
@@ -162,20 +168,19 @@ module ultx_late_ack (
     reg  [127:0] work1;
     reg          work_valid;
     reg  [7:0]   work_word;
-    reg  [1:0]   next_state;
-    wire         new_word;
     wire         apply_here;
     wire         load_word;
     wire         issue_read;
     wire         entry_free;
     wire         writeback;
-    wire [5:0]   patch_slot;
     wire [3:0]   patch_value;
     wire [63:0]  slot_hot;
     wire [127:0] base0;
     wire [127:0] base1;
     wire [127:0] patched0;
     wire [127:0] patched1;
+    wire [7:0]   fast_low0;
+    wire [7:0]   fast_low1;
     wire         patch_enable;
     wire         symbol_merged;
 
@@ -192,7 +197,6 @@ module ultx_late_ack (
     // A command that arrives once the current slot is resolved belongs to the
     // next slot, and waits for its slot_start.
     assign ack_take         = ack_valid & (cfg_ack_mode == 2'd1) & (~cmd_valid | resolved);
-    assign q_clamped        = (ack_q > cfg_q_ack) ? cfg_q_ack : ack_q;
     assign nothing_to_merge = ack_absent | (ack_q == 16'd0);
     assign cmd_active       = cmd_valid & ~cmd_next & ~resolved;
 
@@ -202,26 +206,31 @@ module ultx_late_ack (
             bit_a1      <= ack_bits[1];
             two_bits    <= ack_two_bits;
             cmd_nothing <= nothing_to_merge;
+            cmd_q       <= ack_q;
         end
     end
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            cmd_valid <= 1'b0;
-            cmd_next  <= 1'b0;
-        end else if (ack_take) begin
-            cmd_valid <= 1'b1;
-            cmd_next  <= resolved & ~slot_start;
-        end else if (slot_start) begin
-            cmd_valid <= cmd_valid & cmd_next;
-            cmd_next  <= 1'b0;
+            cmd_valid  <= 1'b0;
+            cmd_next   <= 1'b0;
+            cmd_loaded <= 1'b0;
+        end else begin
+            cmd_loaded <= ack_take;
+            if (ack_take) begin
+                cmd_valid <= 1'b1;
+                cmd_next  <= resolved & ~slot_start;
+            end else if (slot_start) begin
+                cmd_valid <= cmd_valid & cmd_next;
+                cmd_next  <= 1'b0;
+            end
         end
     end
 
-    // fast path
-    assign fast_read  = (fast_state == FAST_WAIT) & first_ready &
-                        ((ack_take & ~nothing_to_merge & (~resolved | slot_start)) | cmd_active);
-    assign fast_write = (fast_state == FAST_READ) & eng_rvalid;
+    // fast path, never in a slot_start cycle
+    assign fast_read  = (fast_state == FAST_WAIT) & first_ready & ~slot_start &
+                        ((ack_take & ~nothing_to_merge & ~resolved) | cmd_active);
+    assign fast_write = (fast_state == FAST_READ) & tag_valid[1] & tag_fast[1];
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -241,13 +250,13 @@ module ultx_late_ack (
         end
     end
 
-    // The pulse is registered, so it is high in the cycle after the write
-    // register has taken the merged word.
+    // The pulse is registered from the request register, so it is high in
+    // the cycle after the write register has taken the merged word.
     always @(posedge clk) begin
         if (!rst_n) begin
             stat_ack_merged <= 1'b0;
         end else begin
-            stat_ack_merged <= fast_write;
+            stat_ack_merged <= eng_req & eng_write & eng_fast;
         end
     end
 
@@ -317,11 +326,13 @@ module ultx_late_ack (
         end
     end
 
-    // Punctured REs still to place. A command for the next slot sets it while
-    // the current slot, already resolved, no longer uses it.
+    // Punctured REs still to place, clamped to the reserved count in the
+    // cycle after the command. The merge cannot start before then, and a
+    // command for the next slot sets it while the current slot, already
+    // resolved, no longer uses it.
     always @(posedge clk) begin
-        if (ack_take) begin
-            remaining <= q_clamped;
+        if (cmd_loaded) begin
+            remaining <= (cmd_q > cfg_q_ack) ? cfg_q_ack : cmd_q;
         end else if (symbol_merged) begin
             remaining <= remaining - {4'd0, punct_total};
         end
@@ -456,7 +467,8 @@ module ultx_late_ack (
         end
     end
 
-    // raw window of two ACK words
+    // Raw window of two ACK words. The read request is registered, and the
+    // word comes back three cycles after it.
     assign raw_want    = raw_ptr[14:6];
     assign raw_aligned = (raw_want == raw_window);
     assign raw_ready   = raw_aligned & raw_valid0 & raw_valid1;
@@ -465,8 +477,19 @@ module ultx_late_ack (
     assign raw_issue   = ((main_state == MAIN_WALK) | (main_state == MAIN_START)) &
                          ~raw_in_flight & raw_aligned & ~(raw_valid0 & raw_valid1);
 
-    assign lack_req  = raw_issue;
-    assign lack_addr = raw_valid0 ? raw_window[7:0] + 8'd1 : raw_window[7:0];
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lack_req <= 1'b0;
+        end else begin
+            lack_req <= raw_issue;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (raw_issue) begin
+            lack_addr <= raw_valid0 ? raw_window[7:0] + 8'd1 : raw_window[7:0];
+        end
+    end
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -536,41 +559,40 @@ module ultx_late_ack (
             entry_word  <= word;
             entry_slot  <= slot[5:0];
             entry_value <= re_value;
-            entry_new   <= ~((load_word | (work_valid & ~writeback)) & (word == (load_word ? entry_word : work_word)));
+            entry_new   <= ~((load_word | work_valid) & (word == (load_word ? entry_word : work_word)));
         end
     end
 
-    // Applier. For an RE of another word the next word is read first, the
-    // work word is written back in a later cycle, and the new word is loaded
-    // once its data has returned, patched on the way in.
-    assign new_word      = entry_valid & entry_new;
+    always @(posedge clk) begin
+        if (walk_step & punctured) begin
+            entry_read <= 1'b0;
+        end else if (issue_read) begin
+            entry_read <= 1'b1;
+        end
+    end
+
+    // Applier. For an RE of another word the next word is read first and
+    // the work word is written back in the following cycle. The new word is
+    // loaded as its data returns, patched on the way in, by which time the
+    // write has left the work register.
     assign apply_here    = entry_valid & ~entry_new;
-    assign issue_read    = new_word & (next_state == NEXT_NONE);
-    assign load_word     = new_word & ~work_valid & (next_state == NEXT_READY);
+    assign issue_read    = entry_valid & entry_new & ~entry_read;
+    assign load_word     = main_return;
     assign writeback     = writeback_due | flush_due;
-    assign symbol_merged = (main_state == MAIN_DRAIN) & ~entry_valid & ~work_valid & (next_state == NEXT_NONE);
+    assign symbol_merged = (main_state == MAIN_DRAIN) & ~entry_valid & ~work_valid;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            next_state    <= NEXT_NONE;
             work_valid    <= 1'b0;
             writeback_due <= 1'b0;
             flush_due     <= 1'b0;
         end else if (slot_start) begin
-            next_state    <= NEXT_NONE;
             work_valid    <= 1'b0;
             writeback_due <= 1'b0;
             flush_due     <= 1'b0;
         end else begin
             writeback_due <= issue_read & work_valid;
             flush_due     <= (main_state == MAIN_DRAIN) & ~entry_valid & work_valid & ~writeback;
-            if (issue_read) begin
-                next_state <= NEXT_READ;
-            end else if ((next_state == NEXT_READ) & eng_rvalid) begin
-                next_state <= NEXT_READY;
-            end else if (load_word) begin
-                next_state <= NEXT_NONE;
-            end
             if (load_word) begin
                 work_valid <= 1'b1;
             end else if (writeback) begin
@@ -586,16 +608,15 @@ module ultx_late_ack (
     end
 
     // one slot patched a cycle
-    assign patch_slot   = fast_write ? 6'd0 : entry_slot;
-    assign patch_value  = fast_write ? fast_value : entry_value;
-    assign patch_enable = fast_write | apply_here | load_word;
-    assign base0        = (fast_write | load_word) ? eng_rdata0 : work0;
-    assign base1        = (fast_write | load_word) ? eng_rdata1 : work1;
+    assign patch_value  = entry_value;
+    assign patch_enable = apply_here | load_word;
+    assign base0        = load_word ? eng_rdata0 : work0;
+    assign base1        = load_word ? eng_rdata1 : work1;
 
     genvar s;
     generate
         for (s = 0; s < 64; s = s + 1) begin : g_hot
-            assign slot_hot[s] = patch_enable & (patch_slot == s);
+            assign slot_hot[s] = patch_enable & (entry_slot == s);
         end
     endgenerate
 
@@ -622,15 +643,62 @@ module ultx_late_ack (
         work1 <= patched1;
     end
 
-    // bank port
-    assign eng_req    = fast_read | fast_write | issue_read | writeback;
-    assign eng_write  = fast_write | writeback;
-    assign eng_pair   = fast_read ? first_pair : fast_write ? fast_pair : sym_pair;
-    assign eng_addr   = (fast_read | fast_write) ? 8'd0 : issue_read ? entry_word : work_word;
-    assign eng_wdata0 = patched0;
-    assign eng_wdata1 = patched1;
+    // The fast write patches RE 0 of the word as it returns, so only the
+    // low Qm bits of each layer pass a multiplexer.
+    generate
+        for (b = 0; b < 8; b = b + 1) begin : g_fast
+            wire in_re;
+            assign in_re        = (b < cfg_qm);
+            assign fast_low0[b] = ~in_re ? eng_rdata0[b] : (b == 0) ? fast_value[0] : (b == 1) ? fast_value[1] : 1'b1;
+            assign fast_low1[b] = ~in_re ? eng_rdata1[b] : (b == 0) ? fast_value[2] : (b == 1) ? fast_value[3] : 1'b1;
+        end
+    endgenerate
 
-    assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | raw_in_flight | ack_done | merge_done | stat_ack_merged |
-                  (cmd_active & (target_valid | ((fast_state == FAST_WAIT) & first_ready)));
+    // Bank port. Requests are mutually exclusive: the main path starts
+    // after the fast write, and a writeback follows its read by a cycle.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            eng_req   <= 1'b0;
+            eng_write <= 1'b0;
+            eng_fast  <= 1'b0;
+        end else begin
+            eng_req   <= fast_read | fast_write | issue_read | writeback;
+            eng_write <= fast_write | writeback;
+            eng_fast  <= fast_read | fast_write;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (fast_read | fast_write | issue_read | writeback) begin
+            eng_pair <= fast_read ? first_pair : fast_write ? fast_pair : sym_pair;
+            eng_addr <= (fast_read | fast_write) ? 8'd0 : issue_read ? entry_word : work_word;
+        end
+    end
+
+    assign eng_wdata0 = eng_fast ? {eng_rdata0[127:8], fast_low0} : work0;
+    assign eng_wdata1 = eng_fast ? {eng_rdata1[127:8], fast_low1} : work1;
+
+    // Read tags follow the wrapper: a request in cycle t returns in t + 3.
+    // The return select holds until the next return.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            tag_valid <= 3'd0;
+        end else begin
+            tag_valid <= {tag_valid[1:0], eng_req & ~eng_write};
+        end
+    end
+
+    always @(posedge clk) begin
+        tag_fast <= {tag_fast[1:0], eng_fast};
+        tag_pair <= {tag_pair[1:0], eng_pair};
+        if (tag_valid[1]) begin
+            eng_ret_pair <= tag_pair[1];
+        end
+    end
+
+    assign main_return = tag_valid[2] & ~tag_fast[2];
+
+    assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | raw_in_flight | lack_req | eng_req |
+                  (|tag_valid) | cmd_loaded | ack_done | merge_done | stat_ack_merged | (cmd_valid & ~resolved);
 
 endmodule

@@ -1,9 +1,9 @@
 // Readout, core side. Every PUSCH symbol of the slot is sent layer by layer,
 // one subcarrier a cycle, so one FIFO entry of two REs every two cycles. Data
 // REs come from the symbol's bank through a shift register that is refilled
-// from the wrapper's read register, which holds the next word until the
-// following read returns. DMRS subcarriers, and whole symbols without data,
-// are sent as zero REs without a bank.
+// from a next-word register, loaded straight from the bank's read data one
+// read ahead. DMRS subcarriers, and whole symbols without data, are sent as
+// zero REs without a bank.
 module ultx_readout (
     input  wire         clk,
     input  wire         rst_n,
@@ -58,6 +58,7 @@ module ultx_readout (
     reg          symbol_dmrs;
     reg          symbol_data;
     reg  [127:0] shift;
+    reg  [127:0] next_word;
     reg  [6:0]   shift_left;
     reg          shift_empty;
     reg  [1:0]   next_state;
@@ -118,7 +119,7 @@ module ultx_readout (
     assign produce    = (state == RUN) & (~half | out_free) & (~need_word | (next_state == NEXT_READY));
     assign entry_done = produce & half;
 
-    assign source  = need_word ? rd_rdata : shift;
+    assign source  = need_word ? next_word : shift;
     assign re_bits = data_re ? (source[7:0] & qm_mask) : 8'd0;
 
     // word fetch, one read ahead
@@ -137,6 +138,14 @@ module ultx_readout (
             next_state <= NEXT_NONE;
         end else if (state == LAYER) begin
             next_state <= NEXT_NONE;
+        end
+    end
+
+    // The grid's read data select is far from the shift register, so the
+    // word is registered as it returns and used from the next cycle on.
+    always @(posedge gated_clk) begin
+        if (rd_rvalid) begin
+            next_word <= rd_rdata;
         end
     end
 

@@ -25,8 +25,8 @@ SETTING_COLUMNS = 20
 EARLY = 0xFFFF
 
 # uncontended merge: HARQ-ACK word accepted at edge 0, first punctured RE
-# written by the macro at edge 5 (ULTX specification, Late HARQ-ACK)
-LATE_ACK_CYCLES = 5
+# written by the macro at edge 7 (ULTX specification, Late HARQ-ACK)
+LATE_ACK_CYCLES = 7
 LATE_ACK_LIMIT = 8
 
 

@@ -2,6 +2,8 @@
 // core side. The runner writes one line of slot settings per slot and one
 // line per multiplexer cycle; the bench plays them, sends the late HARQ-ACK
 // where a slot asks for it and logs every FIFO entry and the merge timing.
+// The HARQ-ACK command is driven as the parser's registers give it, one edge
+// after the word's accepting edge, and that edge is what the log reports.
 `timescale 1ns / 1ps
 
 module tb_grid;
@@ -257,7 +259,7 @@ module tb_grid;
             ack_bits     <= setting[20 * slot + 13];
             ack_q        <= setting[20 * slot + 14];
             ack_sent     <= 1'b1;
-            $fdisplay(events_file, "ACKSENT %0d %0d", slot, cycle);
+            $fdisplay(events_file, "ACKSENT %0d %0d", slot, cycle - 1);
         end
     endtask
 
@@ -333,7 +335,7 @@ module tb_grid;
             $fdisplay(events_file, "MERGED %0d %0d", slot, cycle);
         end
         if (ack_valid) begin
-            ack_edge <= cycle - 1;
+            ack_edge <= cycle - 2;
             write_seen <= 1'b0;
         end
         if (ack_edge >= 0 && !write_seen && u_grid.first_seen &&
