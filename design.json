@@ -10,6 +10,7 @@
     "rtl/ultx_enc_selector.v",
     "rtl/ultx_enc_subblock.v",
     "rtl/ultx_grid.v",
+    "rtl/ultx_grid_lane.v",
     "rtl/ultx_grid_packer.v",
     "rtl/ultx_late_ack.v",
     "rtl/ultx_mapper.v",

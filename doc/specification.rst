@@ -207,27 +207,33 @@ punctured RE of one word is merged in one read-modify-write, and the next
 word is read while the current one is patched. Word 0 of symbol l1 is the
 exception. A fast path patches its RE 0 alone, because the rest of that
 word's punctured set needs the second step's division, which is not done
-by edge 3; the word then gets its full read-modify-write in order. The
+by edge 5; the word then gets its full read-modify-write in order. The
 merge of a symbol never starts before its last word has been written, so
 it never meets the packer's open word, and no two words in flight are the
 same, so no forwarding is needed. A reserved set may fill the whole ACK
-memory (16,384 raw bits). Uncontended, counting from the
-edge at which the HARQ-ACK word is accepted (edge 0):
+memory (16,384 raw bits).
+
+The parser's ``ack_`` outputs and the engine's bank requests are
+registers, because the parser sits far from the grid banks and a bank
+request also opens the wrapper's clock gate. Uncontended, counting from
+the edge at which the HARQ-ACK word is accepted (edge 0):
 
 ===== ===========================================================
 Edge  Step
 ===== ===========================================================
 0     the HARQ-ACK word is accepted into the port register
-1     the parser decodes it and the grid wrapper's address register
-      is loaded with the first reserved word
-2     the macro reads
-3     the read register holds the word
-4     the merged word enters the wrapper's write register
+1     the parser's ``ack_`` registers take the decoded word
+2     the engine's bank request register takes the read of word 0
+      of the first reserved symbol
+3     the grid wrapper's address register is loaded
+4     the macro reads
+5     the read register holds the word
+6     the merged word enters the wrapper's write register
       (``stat_ack_merged``)
-5     the macro writes
+7     the macro writes
 ===== ===========================================================
 
-So ``late_ack_cycles`` is 5, against the specification's limit of 8.
+So ``late_ack_cycles`` is 7, against the specification's limit of 8.
 Readout of a symbol with reserved REs waits until its merge is done or
 the HARQ-ACK is declared absent.
 

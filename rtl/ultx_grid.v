@@ -3,8 +3,9 @@
 // A symbol that holds reserved REs is offered to the readout only after the
 // late HARQ-ACK engine has merged it or the slot's HARQ-ACK has been resolved
 // without it. Each bank is used by exactly one of the packer, the merge
-// engine or the readout at a time, so the wrapper requests need no arbiter,
-// and the packer and the engine write their own registers to the wrappers.
+// engine or the readout at a time, so the wrapper requests need no arbiter.
+// Each layer's datapath is a lane beside its two banks, and the beats from
+// the multiplexer pass an input register first.
 module ultx_grid #(
     parameter LANES = 4
 ) (
@@ -64,6 +65,16 @@ module ultx_grid #(
 
     wire        gated_clk;
 
+    // slot settings, copied beside the logic that uses them
+    reg  [3:0]  qm;
+    reg         two_layers;
+
+    // input register
+    reg         in_valid;
+    reg  [3:0]  in_nre;
+    reg         in_last;
+    reg  [3:0]  in_sym;
+
     // bank pairs, index 0 is A
     reg  [1:0]  state_a;
     reg  [1:0]  state_b;
@@ -97,16 +108,17 @@ module ultx_grid #(
 
     wire [1:0]  fill_state;
     wire [1:0]  read_state;
-    wire        beat;
+    wire        take;
+    wire        stall;
+    wire        consume;
+    wire        in_valid_next;
+    wire        stall_next;
+    wire        ready_next;
     wire        first_beat;
     wire [1:0]  state_a_next;
     wire [1:0]  state_b_next;
     wire        fill_ptr_next;
     wire [1:0]  fill_state_next;
-    wire        cand_valid;
-    wire [3:0]  cand_sym;
-    wire [11:0] cand_count;
-    wire [11:0] cand_step;
     wire        attach;
     wire        read_pending;
     wire        target_pair;
@@ -120,21 +132,24 @@ module ultx_grid #(
     wire        pk_write;
     wire [7:0]  pk_addr;
     wire        pk_pair;
-    wire [127:0] pk_word0;
-    wire [127:0] pk_word1;
     wire        pk_flush;
     wire        pk_flush_next;
     wire        pk_symbol_written;
+    wire [6:0]  pk_offset_next;
+    wire [1:0]  pk_base_next;
+    wire [1:0]  pk_select_next;
 
     wire        eng_req;
     wire        eng_write;
     wire        eng_pair;
     wire [7:0]  eng_addr;
-    wire [127:0] eng_wdata0;
-    wire [127:0] eng_wdata1;
-    wire        eng_ret_pair;
-    wire [127:0] eng_rdata0;
-    wire [127:0] eng_rdata1;
+    wire        lane_load_next;
+    wire        lane_fast_next;
+    wire        lane_apply_next;
+    wire [5:0]  lane_slot_next;
+    wire [3:0]  lane_value_next;
+    wire [3:0]  lane_fast_value;
+    wire        lane_pair_next;
     wire        merge_done;
     wire        resolved;
     wire        late_busy;
@@ -148,7 +163,7 @@ module ultx_grid #(
     assign fill_state = fill_ptr ? state_b : state_a;
     assign read_state = read_ptr ? state_b : state_a;
 
-    assign grid_busy = late_busy | pk_flush | pk_write | (|rd_tag_valid) | next_valid |
+    assign grid_busy = late_busy | in_valid | pk_flush | pk_write | (|rd_tag_valid) | next_valid |
                        (bank_ready != bank_ready_next) | (bank_sym != (read_ptr ? sym_b : sym_a));
 
     ultx_clock_gate u_gate (
@@ -158,50 +173,75 @@ module ultx_grid #(
         .gated_clk   (gated_clk)
     );
 
-    assign beat       = asm_valid & asm_ready;
-    assign first_beat = beat & (fill_state == FREE);
+    // The settings change only between slots, long before the first beat,
+    // so a copy one edge late is safe.
+    always @(posedge gated_clk) begin
+        qm         <= cfg_qm;
+        two_layers <= cfg_two_layers;
+    end
 
-    ultx_grid_packer #(
-        .LANES (LANES)
-    ) u_packer (
+    // Input register. A beat waits there while the packer flushes or its
+    // pair is not free, and asm_ready, a register, is decided from the
+    // state after this edge so that no beat is taken while one waits.
+    assign take          = asm_valid & asm_ready;
+    assign stall         = pk_flush | (fill_state == DONE);
+    assign consume       = in_valid & ~stall;
+    assign in_valid_next = take | (in_valid & stall);
+    assign stall_next    = pk_flush_next | (fill_state_next == DONE);
+    assign ready_next    = ~(in_valid_next & stall_next);
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            in_valid  <= 1'b0;
+            asm_ready <= 1'b0;
+        end else begin
+            in_valid  <= in_valid_next;
+            asm_ready <= ready_next;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (asm_ready) begin
+            in_nre  <= asm_nre;
+            in_last <= asm_last;
+            in_sym  <= asm_sym;
+        end
+    end
+
+    ultx_grid_packer u_packer (
         .clk            (gated_clk),
         .rst_n          (rst_n),
-        .cfg_qm         (cfg_qm),
+        .qm             (qm),
         .fill_pair      (fill_ptr),
-        .beat           (beat),
-        .nre            (asm_nre),
-        .last           (asm_last),
-        .layer0         (asm_layer0),
-        .layer1         (asm_layer1),
+        .consume        (consume),
+        .nre            (in_nre),
+        .last           (in_last),
         .word_write     (pk_write),
         .word_addr      (pk_addr),
         .word_pair      (pk_pair),
-        .word0          (pk_word0),
-        .word1          (pk_word1),
         .flush          (pk_flush),
         .flush_next     (pk_flush_next),
-        .symbol_written (pk_symbol_written)
+        .symbol_written (pk_symbol_written),
+        .offset_next    (pk_offset_next),
+        .base_next      (pk_base_next),
+        .select_next    (pk_select_next)
     );
 
-    // reserved layout
-    assign cand_valid = rsv_sym_valid | next_valid;
-    assign cand_sym   = rsv_sym_valid ? rsv_sym : next_sym;
-    assign cand_count = rsv_sym_valid ? rsv_count : next_count;
-    assign cand_step  = rsv_sym_valid ? rsv_step : next_step;
-    assign attach     = beat & cand_valid & (asm_sym == cand_sym);
+    // Reserved layout. It is taken when the multiplexer offers it, one
+    // cycle ahead of the beat that it belongs to, and a layout that comes
+    // with slot_start already belongs to the new slot.
+    assign first_beat = consume & (fill_state == FREE);
+    assign attach     = consume & next_valid & (in_sym == next_sym);
 
-    // A layout that comes with slot_start already belongs to the new slot.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             next_valid  <= 1'b0;
             first_seen  <= 1'b0;
             first_taken <= 1'b0;
         end else begin
-            if (attach) begin
-                next_valid <= 1'b0;
-            end else if (rsv_sym_valid) begin
+            if (rsv_sym_valid) begin
                 next_valid <= 1'b1;
-            end else if (slot_start) begin
+            end else if (attach | slot_start) begin
                 next_valid <= 1'b0;
             end
             if (attach) begin
@@ -260,30 +300,20 @@ module ultx_grid #(
         end
     end
 
-    // The ready is registered, so it is decided from the state after this
-    // edge: no flush and a pair that can take beats.
-    always @(posedge gated_clk) begin
-        if (!rst_n) begin
-            asm_ready <= 1'b0;
-        end else begin
-            asm_ready <= ~pk_flush_next & (fill_state_next != DONE);
-        end
-    end
-
     always @(posedge gated_clk) begin
         if (first_beat & ~fill_ptr) begin
-            sym_a <= asm_sym;
+            sym_a <= in_sym;
         end
         if (first_beat & fill_ptr) begin
-            sym_b <= asm_sym;
+            sym_b <= in_sym;
         end
         if (attach & ~fill_ptr) begin
-            count_a <= cand_count;
-            step_a  <= cand_step;
+            count_a <= next_count;
+            step_a  <= next_step;
         end
         if (attach & fill_ptr) begin
-            count_b <= cand_count;
-            step_b  <= cand_step;
+            count_b <= next_count;
+            step_b  <= next_step;
         end
     end
 
@@ -318,8 +348,8 @@ module ultx_grid #(
         .clk             (gated_clk),
         .rst_n           (rst_n),
         .slot_start      (slot_start),
-        .cfg_qm          (cfg_qm),
-        .cfg_two_layers  (cfg_two_layers),
+        .cfg_qm          (qm),
+        .cfg_two_layers  (two_layers),
         .cfg_ack_mode    (cfg_ack_mode),
         .cfg_q_ack       (cfg_q_ack),
         .ack_valid       (ack_valid),
@@ -342,11 +372,13 @@ module ultx_grid #(
         .eng_write       (eng_write),
         .eng_pair        (eng_pair),
         .eng_addr        (eng_addr),
-        .eng_wdata0      (eng_wdata0),
-        .eng_wdata1      (eng_wdata1),
-        .eng_ret_pair    (eng_ret_pair),
-        .eng_rdata0      (eng_rdata0),
-        .eng_rdata1      (eng_rdata1),
+        .lane_load_next  (lane_load_next),
+        .lane_fast_next  (lane_fast_next),
+        .lane_apply_next (lane_apply_next),
+        .lane_slot_next  (lane_slot_next),
+        .lane_value_next (lane_value_next),
+        .lane_fast_value (lane_fast_value),
+        .lane_pair_next  (lane_pair_next),
         .lack_req        (lack_req),
         .lack_addr       (lack_addr),
         .lack_rvalid     (lack_rvalid),
@@ -368,8 +400,59 @@ module ultx_grid #(
         end
     end
 
-    // Bank wrappers, index 2 x layer + pair. Every request and write word
-    // comes from a register of the packer, the engine or the readout.
+    // one lane a layer, index 2 x layer + pair for the banks
+    ultx_grid_lane #(
+        .LANES (LANES)
+    ) u_lane0 (
+        .clk              (gated_clk),
+        .rst_n            (rst_n),
+        .qm               (qm),
+        .ready_next       (ready_next),
+        .layer_in         (asm_layer0),
+        .beat_next        (in_valid_next & ~stall_next),
+        .offset_next      (pk_offset_next),
+        .base_next        (pk_base_next),
+        .select_next      (pk_select_next),
+        .load_next        (lane_load_next),
+        .fast_next        (lane_fast_next),
+        .apply_next       (lane_apply_next),
+        .slot_next        (lane_slot_next),
+        .value_next       (lane_value_next[1:0]),
+        .fast_value       (lane_fast_value[1:0]),
+        .return_pair_next (lane_pair_next),
+        .rdata_a          (bank_rdata[127:0]),
+        .rdata_b          (bank_rdata[255:128]),
+        .wdata_a          (bank_wdata[127:0]),
+        .wdata_b          (bank_wdata[255:128])
+    );
+
+    ultx_grid_lane #(
+        .LANES (LANES)
+    ) u_lane1 (
+        .clk              (gated_clk),
+        .rst_n            (rst_n),
+        .qm               (qm),
+        .ready_next       (ready_next),
+        .layer_in         (asm_layer1),
+        .beat_next        (in_valid_next & ~stall_next),
+        .offset_next      (pk_offset_next),
+        .base_next        (pk_base_next),
+        .select_next      (pk_select_next),
+        .load_next        (lane_load_next),
+        .fast_next        (lane_fast_next),
+        .apply_next       (lane_apply_next),
+        .slot_next        (lane_slot_next),
+        .value_next       (lane_value_next[3:2]),
+        .fast_value       (lane_fast_value[3:2]),
+        .return_pair_next (lane_pair_next),
+        .rdata_a          (bank_rdata[383:256]),
+        .rdata_b          (bank_rdata[511:384]),
+        .wdata_a          (bank_wdata[383:256]),
+        .wdata_b          (bank_wdata[511:384])
+    );
+
+    // Bank requests. Every request comes from a register of the packer,
+    // the engine or the readout, through a few gates.
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_bank
@@ -378,16 +461,14 @@ module ultx_grid #(
             wire from_engine;
             wire from_readout;
 
-            assign layer_used   = (k < 2) | cfg_two_layers;
+            assign layer_used   = (k < 2) | two_layers;
             assign from_packer  = pk_write & ((k % 2 == 1) ? pk_pair : ~pk_pair) & layer_used;
             assign from_engine  = eng_req & ((k % 2 == 1) ? eng_pair : ~eng_pair) & layer_used;
             assign from_readout = rd_req & ((k % 2 == 1) ? read_ptr : ~read_ptr) & ((k / 2 == 1) ? rd_layer : ~rd_layer);
 
-            assign bank_req[k]              = from_packer | from_engine | from_readout;
-            assign bank_write[k]            = from_packer | (from_engine & eng_write);
-            assign bank_addr[8*k +: 8]      = from_packer ? pk_addr : from_engine ? eng_addr : rd_addr;
-            assign bank_wdata[128*k +: 128] = from_packer ? ((k < 2) ? pk_word0 : pk_word1) :
-                                                            ((k < 2) ? eng_wdata0 : eng_wdata1);
+            assign bank_req[k]         = from_packer | from_engine | from_readout;
+            assign bank_write[k]       = from_packer | (from_engine & eng_write);
+            assign bank_addr[8*k +: 8] = from_packer ? pk_addr : from_engine ? eng_addr : rd_addr;
         end
     endgenerate
 
@@ -444,7 +525,7 @@ module ultx_grid #(
     );
 
     // The read data select moves as the data arrives and holds until the next
-    // return, because the readout keeps using the read register.
+    // return, because the readout registers the word a cycle later.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             rd_tag_valid <= 3'd0;
@@ -462,9 +543,7 @@ module ultx_grid #(
         end
     end
 
-    assign rd_rvalid  = rd_tag_valid[2];
-    assign rd_rdata   = bank_rdata[128 * {rd_ret_layer, rd_ret_pair} +: 128];
-    assign eng_rdata0 = eng_ret_pair ? bank_rdata[255:128] : bank_rdata[127:0];
-    assign eng_rdata1 = eng_ret_pair ? bank_rdata[511:384] : bank_rdata[383:256];
+    assign rd_rvalid = rd_tag_valid[2];
+    assign rd_rdata  = bank_rdata[128 * {rd_ret_layer, rd_ret_pair} +: 128];
 
 endmodule

@@ -1,126 +1,117 @@
-// Grid packer. The REs of one symbol are packed into 128-bit words, both
-// layers in step, and a finished word is written from the accumulator in the
-// next cycle. A word holds floor(128 / Qm) REs, so with 64QAM an RE that
-// would reach bit 126 starts the next word and the top two bits stay zero.
-module ultx_grid_packer #(
-    parameter LANES = 4
-) (
-    input  wire               clk,
-    input  wire               rst_n,
-    input  wire [3:0]         cfg_qm,
-    input  wire               fill_pair,
-    input  wire               beat,
-    input  wire [3:0]         nre,
-    input  wire               last,
-    input  wire [8*LANES-1:0] layer0,
-    input  wire [8*LANES-1:0] layer1,
-    output reg                word_write,
-    output reg  [7:0]         word_addr,
-    output reg                word_pair,
-    output wire [127:0]       word0,
-    output wire [127:0]       word1,
-    output reg                flush,
-    output wire               flush_next,
-    output wire               symbol_written
+// Grid packer control. It counts the REs of one symbol into 128-bit words,
+// both layers in step, and tells the two lanes where each beat goes and
+// when a finished word is written from their accumulators. A word holds
+// floor(128 / Qm) REs, so with 64QAM the top two bits stay zero. The word
+// is counted in REs rather than bits, so a beat's fit needs no multiply.
+module ultx_grid_packer (
+    input  wire       clk,
+    input  wire       rst_n,
+    input  wire [3:0] qm,
+    input  wire       fill_pair,
+    input  wire       consume,
+    input  wire [3:0] nre,
+    input  wire       last,
+    output reg        word_write,
+    output reg  [7:0] word_addr,
+    output reg        word_pair,
+    output reg        flush,
+    output wire       flush_next,
+    output wire       symbol_written,
+    output wire [6:0] offset_next,
+    output wire [1:0] base_next,
+    output wire [1:0] select_next
 );
 
-    localparam WIDTH  = 8 * LANES;
-    localparam PLACED = WIDTH + 64;
+    localparam BASE_ZERO  = 2'd0;
+    localparam BASE_ACC   = 2'd1;
+    localparam BASE_CARRY = 2'd2;
 
-    reg  [6:0]        offset;
-    reg  [7:0]        room;
-    reg  [7:0]        addr;
-    reg  [127:0]      acc0;
-    reg  [127:0]      acc1;
-    reg  [WIDTH-1:0]  carry0;
-    reg  [WIDTH-1:0]  carry1;
+    reg  [6:0] fill;
+    reg  [6:0] room;
+    reg  [6:0] offset;
+    reg  [7:0] addr;
 
-    wire              qm6;
-    wire [7:0]        limit;
-    wire [7:0]        nbits;
-    wire [7:0]        sum;
-    wire              crossing;
-    wire [7:0]        sum_wrapped;
-    wire              spill;
-    wire              upper;
-    wire [127:0]      base0;
-    wire [127:0]      base1;
-    wire [PLACED-1:0] placed0;
-    wire [PLACED-1:0] placed1;
-    wire [127:0]      spread0;
-    wire [127:0]      spread1;
-    wire [63:0]       top_mask;
-    wire [127:0]      joined0;
-    wire [127:0]      joined1;
-    wire [127:0]      over0;
-    wire [127:0]      over1;
-    wire              any_bits;
-    wire              symbol_end;
+    wire       q2;
+    wire       q4;
+    wire       q6;
+    wire [6:0] per_word;
+    wire [6:0] count;
+    wire       crossing;
+    wire [6:0] over;
+    wire       spill;
+    wire       symbol_end;
+    wire       write_next;
+    wire [6:0] count_bits;
+    wire [6:0] over_bits;
 
-    assign qm6         = (cfg_qm == 4'd6);
-    assign limit       = qm6 ? 8'd126 : 8'd128;
-    assign nbits       = nre * cfg_qm;
-    assign sum         = {1'b0, offset} + nbits;
-    assign crossing    = (nbits >= room);
-    assign sum_wrapped = sum - limit;
-    assign spill       = crossing & (sum_wrapped != 8'd0);
+    // x times Qm, for the few bits of a beat
+    function automatic [6:0] times_qm;
+        input [6:0] x;
+        input       is2;
+        input       is4;
+        input       is6;
+        begin
+            times_qm = is2 ? {x[5:0], 1'b0} :
+                       is4 ? {x[4:0], 2'b00} :
+                       is6 ? ({x[4:0], 2'b00} + {x[5:0], 1'b0}) :
+                       {x[3:0], 3'b000};
+        end
+    endfunction
 
-    // While the accumulator holds a finished word, the open word is the
-    // carry of the beat that finished it.
-    assign base0 = word_write ? {{(128-WIDTH){1'b0}}, carry0} : acc0;
-    assign base1 = word_write ? {{(128-WIDTH){1'b0}}, carry1} : acc1;
+    assign q2       = (qm == 4'd2);
+    assign q4       = (qm == 4'd4);
+    assign q6       = (qm == 4'd6);
+    assign per_word = q2 ? 7'd64 : q4 ? 7'd32 : q6 ? 7'd21 : 7'd16;
 
-    // Place the beat within the half word that holds the offset, which is
-    // always even. Outside a beat nothing is placed, so joined is base.
-    assign upper   = offset[6];
-    assign placed0 = {64'd0, layer0 & {WIDTH{beat}}} << {offset[5:1], 1'b0};
-    assign placed1 = {64'd0, layer1 & {WIDTH{beat}}} << {offset[5:1], 1'b0};
-
-    assign top_mask = qm6 ? {2'b00, {62{1'b1}}} : {64{1'b1}};
-    assign spread0  = placed0;
-    assign spread1  = placed1;
-    assign joined0  = base0 | (upper ? {placed0[63:0] & top_mask, 64'd0} : spread0);
-    assign joined1  = base1 | (upper ? {placed1[63:0] & top_mask, 64'd0} : spread1);
-
-    // 64QAM REs from bit 126 on go to the next word
-    assign over0 = qm6 ? (spread0 >> 62) : (spread0 >> 64);
-    assign over1 = qm6 ? (spread1 >> 62) : (spread1 >> 64);
-
-    assign any_bits   = (offset != 7'd0) | (nbits != 8'd0);
-    assign symbol_end = beat & last & ~spill;
+    assign count      = {3'd0, nre};
+    assign crossing   = (count >= room);
+    assign over       = count - room;
+    assign spill      = crossing & (over != 7'd0);
+    assign symbol_end = consume & last & ~spill;
 
     // A word is written when full, on the last beat, and for the carry of a
     // last beat, which costs the multiplexer one cycle.
-    assign flush_next     = beat & last & spill;
+    assign flush_next     = consume & last & spill;
     assign symbol_written = flush | symbol_end;
-    assign word0          = acc0;
-    assign word1          = acc1;
+    assign write_next     = flush | (consume & (crossing | (last & ((fill != 7'd0) | (nre != 4'd0)))));
+    assign select_next    = {write_next & fill_pair, write_next & ~fill_pair};
 
-    // The room left in the word is kept in a register to shorten the write
-    // decision.
+    assign count_bits  = times_qm(count, q2, q4, q6);
+    assign over_bits   = times_qm(over, q2, q4, q6);
+    assign offset_next = (flush | symbol_end) ? 7'd0 :
+                         (consume & crossing) ? over_bits :
+                         consume ? offset + count_bits :
+                         offset;
+
+    // what the lanes' accumulators start from in the next cycle
+    assign base_next = (flush | symbol_end) ? BASE_ZERO :
+                       (consume & crossing) ? BASE_CARRY :
+                       BASE_ACC;
+
     always @(posedge clk) begin
         if (!rst_n) begin
+            fill   <= 7'd0;
+            room   <= per_word;
             offset <= 7'd0;
-            room   <= limit;
             addr   <= 8'd0;
             flush  <= 1'b0;
-        end else if (flush | symbol_end) begin
-            offset <= 7'd0;
-            room   <= limit;
-            addr   <= 8'd0;
-            flush  <= 1'b0;
-        end else if (beat) begin
-            if (crossing) begin
-                offset <= sum_wrapped[6:0];
-                room   <= limit - sum_wrapped;
-                addr   <= addr + 8'd1;
-            end else begin
-                offset <= sum[6:0];
-                room   <= room - nbits;
-            end
-            flush <= flush_next;
         end else begin
-            room <= limit - {1'b0, offset};
+            offset <= offset_next;
+            flush  <= flush_next;
+            if (flush | symbol_end) begin
+                fill <= 7'd0;
+                room <= per_word;
+                addr <= 8'd0;
+            end else if (consume & crossing) begin
+                fill <= over;
+                room <= per_word - over;
+                addr <= addr + 8'd1;
+            end else if (consume) begin
+                fill <= fill + count;
+                room <= room - count;
+            end else begin
+                room <= per_word - fill;
+            end
         end
     end
 
@@ -129,35 +120,14 @@ module ultx_grid_packer #(
         if (!rst_n) begin
             word_write <= 1'b0;
         end else begin
-            word_write <= flush | (beat & (crossing | (last & any_bits)));
+            word_write <= write_next;
         end
     end
 
     always @(posedge clk) begin
-        if (flush | beat) begin
+        if (flush | consume) begin
             word_addr <= addr;
             word_pair <= fill_pair;
-        end
-    end
-
-    // accumulator and carry
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            acc0 <= 128'd0;
-            acc1 <= 128'd0;
-        end else begin
-            acc0 <= joined0;
-            acc1 <= joined1;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (!rst_n | flush | symbol_end) begin
-            carry0 <= {WIDTH{1'b0}};
-            carry1 <= {WIDTH{1'b0}};
-        end else if (beat & crossing) begin
-            carry0 <= over0[WIDTH-1:0];
-            carry1 <= over1[WIDTH-1:0];
         end
     end
 

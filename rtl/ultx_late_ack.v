@@ -1,11 +1,12 @@
-// Late HARQ-ACK merge. A fast path patches the slot's first punctured RE
-// (RE 0 of the first reserved symbol) from registers, so that its write
-// reaches the macro seven edges after the HARQ-ACK word. The main path then
-// walks the reserved REs of each symbol in order, picks the punctured ones
-// (step 6 of the distribution, which needs a division per symbol), fetches
-// their raw scrambling bits from the ACK memory and patches every punctured
-// RE of a grid word in a work register between one read and one write. Bank
-// and ACK memory requests leave from registers.
+// Late HARQ-ACK merge control. A fast path patches the slot's first
+// punctured RE (RE 0 of the first reserved symbol) from registers, so that
+// its write reaches the macro seven edges after the HARQ-ACK word. The main
+// path then walks the reserved REs of each symbol in order, picks the
+// punctured ones (step 6 of the distribution, which needs a division per
+// symbol), fetches their raw scrambling bits from the ACK memory and has the
+// lanes patch every punctured RE of a grid word in their work registers
+// between one read and one write. Bank and ACK memory requests leave from
+// registers, and the lanes copy the patch controls from their next values.
 module ultx_late_ack (
     input  wire         clk,
     input  wire         rst_n,
@@ -38,11 +39,14 @@ module ultx_late_ack (
     output reg          eng_write,
     output reg          eng_pair,
     output reg  [7:0]   eng_addr,
-    output wire [127:0] eng_wdata0,
-    output wire [127:0] eng_wdata1,
-    output reg          eng_ret_pair,
-    input  wire [127:0] eng_rdata0,
-    input  wire [127:0] eng_rdata1,
+
+    output wire         lane_load_next,
+    output wire         lane_fast_next,
+    output wire         lane_apply_next,
+    output wire [5:0]   lane_slot_next,
+    output wire [3:0]   lane_value_next,
+    output wire [3:0]   lane_fast_value,
+    output wire         lane_pair_next,
 
     output reg          lack_req,
     output reg  [7:0]   lack_addr,
@@ -89,6 +93,7 @@ module ultx_late_ack (
     reg  [2:0]   tag_valid;
     reg  [2:0]   tag_fast;
     reg  [2:0]   tag_pair;
+    reg          return_pair;
     wire         main_return;
 
     // slot progress
@@ -164,8 +169,6 @@ module ultx_late_ack (
     reg  [7:0]   entry_word;
     reg  [5:0]   entry_slot;
     reg  [3:0]   entry_value;
-    reg  [127:0] work0;
-    reg  [127:0] work1;
     reg          work_valid;
     reg  [7:0]   work_word;
     wire         apply_here;
@@ -173,15 +176,11 @@ module ultx_late_ack (
     wire         issue_read;
     wire         entry_free;
     wire         writeback;
-    wire [3:0]   patch_value;
-    wire [63:0]  slot_hot;
-    wire [127:0] base0;
-    wire [127:0] base1;
-    wire [127:0] patched0;
-    wire [127:0] patched1;
-    wire [7:0]   fast_low0;
-    wire [7:0]   fast_low1;
-    wire         patch_enable;
+    wire         entry_load;
+    wire         entry_valid_next;
+    wire         entry_new_next;
+    wire [5:0]   entry_slot_next;
+    wire [3:0]   entry_value_next;
     wire         symbol_merged;
 
     wire         q2;
@@ -537,34 +536,35 @@ module ultx_late_ack (
         end
     end
 
-    // entry register
-    assign entry_free = ~entry_valid | apply_here | load_word;
+    // Entry register. Whether the entry needs another word is decided as it
+    // is loaded, so that the bank requests come from registers. The lanes
+    // keep copies of its slot, value and state.
+    assign entry_free       = ~entry_valid | apply_here | load_word;
+    assign entry_load       = walk_step & punctured;
+    assign entry_valid_next = ~slot_start & (entry_load | (entry_valid & ~(apply_here | load_word)));
+    assign entry_new_next   = entry_load ? ~((load_word | work_valid) & (word == (load_word ? entry_word : work_word))) : entry_new;
+    assign entry_slot_next  = entry_load ? slot[5:0] : entry_slot;
+    assign entry_value_next = entry_load ? re_value : entry_value;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 1'b0;
-        end else if (slot_start) begin
-            entry_valid <= 1'b0;
-        end else if (walk_step & punctured) begin
-            entry_valid <= 1'b1;
-        end else if (apply_here | load_word) begin
-            entry_valid <= 1'b0;
-        end
-    end
-
-    // Whether the entry needs another word is decided as it is loaded, so
-    // that the bank requests come from registers.
-    always @(posedge clk) begin
-        if (walk_step & punctured) begin
-            entry_word  <= word;
-            entry_slot  <= slot[5:0];
-            entry_value <= re_value;
-            entry_new   <= ~((load_word | work_valid) & (word == (load_word ? entry_word : work_word)));
+        end else begin
+            entry_valid <= entry_valid_next;
         end
     end
 
     always @(posedge clk) begin
-        if (walk_step & punctured) begin
+        entry_new   <= entry_new_next;
+        entry_slot  <= entry_slot_next;
+        entry_value <= entry_value_next;
+        if (entry_load) begin
+            entry_word <= word;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (entry_load) begin
             entry_read <= 1'b0;
         end else if (issue_read) begin
             entry_read <= 1'b1;
@@ -607,53 +607,6 @@ module ultx_late_ack (
         end
     end
 
-    // one slot patched a cycle
-    assign patch_value  = entry_value;
-    assign patch_enable = apply_here | load_word;
-    assign base0        = load_word ? eng_rdata0 : work0;
-    assign base1        = load_word ? eng_rdata1 : work1;
-
-    genvar s;
-    generate
-        for (s = 0; s < 64; s = s + 1) begin : g_hot
-            assign slot_hot[s] = patch_enable & (entry_slot == s);
-        end
-    endgenerate
-
-    genvar b;
-    generate
-        for (b = 0; b < 128; b = b + 1) begin : g_patch
-            wire hit;
-            wire take_b0;
-            wire take_b1;
-            assign hit = (q2 & slot_hot[b / 2]) |
-                         (q4 & slot_hot[b / 4]) |
-                         (q6 & (b < 126) & slot_hot[b / 6]) |
-                         (q8 & slot_hot[b / 8]);
-            assign take_b0 = (q2 & (b % 2 == 0)) | (q4 & (b % 4 == 0)) | (q6 & (b % 6 == 0)) | (q8 & (b % 8 == 0));
-            assign take_b1 = (q2 & (b % 2 == 1)) | (q4 & (b % 4 == 1)) | (q6 & (b % 6 == 1)) | (q8 & (b % 8 == 1));
-            assign patched0[b] = ~hit ? base0[b] : take_b0 ? patch_value[0] : take_b1 ? patch_value[1] : 1'b1;
-            assign patched1[b] = ~hit ? base1[b] : take_b0 ? patch_value[2] : take_b1 ? patch_value[3] : 1'b1;
-        end
-    endgenerate
-
-    // without a patch or a load the work word keeps its value
-    always @(posedge clk) begin
-        work0 <= patched0;
-        work1 <= patched1;
-    end
-
-    // The fast write patches RE 0 of the word as it returns, so only the
-    // low Qm bits of each layer pass a multiplexer.
-    generate
-        for (b = 0; b < 8; b = b + 1) begin : g_fast
-            wire in_re;
-            assign in_re        = (b < cfg_qm);
-            assign fast_low0[b] = ~in_re ? eng_rdata0[b] : (b == 0) ? fast_value[0] : (b == 1) ? fast_value[1] : 1'b1;
-            assign fast_low1[b] = ~in_re ? eng_rdata1[b] : (b == 0) ? fast_value[2] : (b == 1) ? fast_value[3] : 1'b1;
-        end
-    endgenerate
-
     // Bank port. Requests are mutually exclusive: the main path starts
     // after the fast write, and a writeback follows its read by a cycle.
     always @(posedge clk) begin
@@ -675,9 +628,6 @@ module ultx_late_ack (
         end
     end
 
-    assign eng_wdata0 = eng_fast ? {eng_rdata0[127:8], fast_low0} : work0;
-    assign eng_wdata1 = eng_fast ? {eng_rdata1[127:8], fast_low1} : work1;
-
     // Read tags follow the wrapper: a request in cycle t returns in t + 3.
     // The return select holds until the next return.
     always @(posedge clk) begin
@@ -691,12 +641,19 @@ module ultx_late_ack (
     always @(posedge clk) begin
         tag_fast <= {tag_fast[1:0], eng_fast};
         tag_pair <= {tag_pair[1:0], eng_pair};
-        if (tag_valid[1]) begin
-            eng_ret_pair <= tag_pair[1];
-        end
+        return_pair <= lane_pair_next;
     end
 
     assign main_return = tag_valid[2] & ~tag_fast[2];
+
+    // lane controls for the next cycle
+    assign lane_load_next  = tag_valid[1] & ~tag_fast[1];
+    assign lane_fast_next  = tag_valid[1] & tag_fast[1];
+    assign lane_apply_next = entry_valid_next & ~entry_new_next;
+    assign lane_slot_next  = entry_slot_next;
+    assign lane_value_next = entry_value_next;
+    assign lane_fast_value = fast_value;
+    assign lane_pair_next  = tag_valid[1] ? tag_pair[1] : return_pair;
 
     assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | raw_in_flight | lack_req | eng_req |
                   (|tag_valid) | cmd_loaded | ack_done | merge_done | stat_ack_merged | (cmd_valid & ~resolved);

@@ -18,7 +18,7 @@ import ultx_model  # noqa: E402
 LANES = 4
 RTL = os.path.join(ROOT, "rtl")
 MODELS = os.path.join(ROOT, "tb", "models")
-GRID_SOURCES = ["ultx_uci_store.v", "ultx_grid.v", "ultx_grid_packer.v", "ultx_late_ack.v", "ultx_readout.v",
+GRID_SOURCES = ["ultx_uci_store.v", "ultx_grid.v", "ultx_grid_lane.v", "ultx_grid_packer.v", "ultx_late_ack.v", "ultx_readout.v",
                 "ultx_sram_256x128.v", "ultx_sram_256x64.v", "ultx_clock_gate.v"]
 MODEL_SOURCES = ["asap7_cells.v", "fakeram_256x128.v", "fakeram_256x64.v"]
 SETTING_COLUMNS = 20
