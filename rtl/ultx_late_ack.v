@@ -6,7 +6,8 @@
 // symbol), fetches their raw scrambling bits from the ACK memory and has the
 // lanes patch every punctured RE of a grid word in their work registers
 // between one read and one write. Bank and ACK memory requests leave from
-// registers, and the lanes copy the patch controls from their next values.
+// registers. The lanes apply each patch one cycle after the entry register
+// holds it, from copies of that register.
 module ultx_late_ack (
     input  wire         clk,
     input  wire         rst_n,
@@ -121,9 +122,11 @@ module ultx_late_ack (
     reg  [11:0]  punct_index;
     reg  [11:0]  skip;
     reg  [14:0]  raw_ptr;
+    reg          normalize;
+    reg          punctured;
     wire [6:0]   per_word;
-    wire         normalize;
-    wire         punctured;
+    wire [12:0]  slot_added;
+    wire [12:0]  slot_reduced;
     wire         walk_step;
     wire         walk_last;
     wire [4:0]   re_bits;
@@ -177,10 +180,6 @@ module ultx_late_ack (
     wire         entry_free;
     wire         writeback;
     wire         entry_load;
-    wire         entry_valid_next;
-    wire         entry_new_next;
-    wire [5:0]   entry_slot_next;
-    wire [3:0]   entry_value_next;
     wire         symbol_merged;
 
     wire         q2;
@@ -433,34 +432,42 @@ module ultx_late_ack (
         end
     end
 
-    // walker over reserved REs
-    assign per_word  = q2 ? 7'd64 : q4 ? 7'd32 : q6 ? 7'd21 : 7'd16;
-    assign normalize = (slot >= {6'd0, per_word});
-    assign punctured = (skip == 12'd0);
-    assign walk_step = (main_state == MAIN_WALK) & ~normalize & (~punctured | (raw_ready & entry_free));
-    assign walk_last = (punctured & (punct_index + 12'd1 == punct_total)) | (rsv_index + 12'd1 == sym_count);
+    // Walker over reserved REs. Whether the slot has left the word and
+    // whether the RE is punctured are kept in registers beside the slot and
+    // the skip count, so a step is decided from registers.
+    assign per_word     = q2 ? 7'd64 : q4 ? 7'd32 : q6 ? 7'd21 : 7'd16;
+    assign slot_added   = slot + {1'b0, sym_step};
+    assign slot_reduced = slot - {6'd0, per_word};
+    assign walk_step    = (main_state == MAIN_WALK) & ~normalize & (~punctured | (raw_ready & entry_free));
+    assign walk_last    = (punctured & (punct_index + 12'd1 == punct_total)) | (rsv_index + 12'd1 == sym_count);
 
     always @(posedge clk) begin
         if (main_state == MAIN_SETUP) begin
             slot        <= 13'd0;
+            normalize   <= 1'b0;
             word        <= 8'd0;
             rsv_index   <= 12'd0;
             punct_index <= 12'd0;
             skip        <= 12'd0;
+            punctured   <= 1'b1;
             raw_ptr     <= raw_base;
         end else if (main_state == MAIN_WALK) begin
             if (normalize) begin
-                slot <= slot - {6'd0, per_word};
-                word <= word + 8'd1;
+                slot      <= slot_reduced;
+                normalize <= (slot_reduced >= {6'd0, per_word});
+                word      <= word + 8'd1;
             end else if (walk_step) begin
-                slot      <= slot + {1'b0, sym_step};
+                slot      <= slot_added;
+                normalize <= (slot_added >= {6'd0, per_word});
                 rsv_index <= rsv_index + 12'd1;
                 raw_ptr   <= raw_ptr + {10'd0, re_bits};
                 if (punctured) begin
                     punct_index <= punct_index + 12'd1;
                     skip        <= stride - 12'd1;
+                    punctured   <= (stride == 12'd1);
                 end else begin
-                    skip <= skip - 12'd1;
+                    skip      <= skip - 12'd1;
+                    punctured <= (skip == 12'd1);
                 end
             end
         end
@@ -537,29 +544,28 @@ module ultx_late_ack (
     end
 
     // Entry register. Whether the entry needs another word is decided as it
-    // is loaded, so that the bank requests come from registers. The lanes
-    // keep copies of its slot, value and state.
-    assign entry_free       = ~entry_valid | apply_here | load_word;
-    assign entry_load       = walk_step & punctured;
-    assign entry_valid_next = ~slot_start & (entry_load | (entry_valid & ~(apply_here | load_word)));
-    assign entry_new_next   = entry_load ? ~((load_word | work_valid) & (word == (load_word ? entry_word : work_word))) : entry_new;
-    assign entry_slot_next  = entry_load ? slot[5:0] : entry_slot;
-    assign entry_value_next = entry_load ? re_value : entry_value;
+    // is loaded, so that the bank requests come from registers.
+    assign entry_free = ~entry_valid | apply_here | load_word;
+    assign entry_load = walk_step & punctured;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 1'b0;
-        end else begin
-            entry_valid <= entry_valid_next;
+        end else if (slot_start) begin
+            entry_valid <= 1'b0;
+        end else if (entry_load) begin
+            entry_valid <= 1'b1;
+        end else if (apply_here | load_word) begin
+            entry_valid <= 1'b0;
         end
     end
 
     always @(posedge clk) begin
-        entry_new   <= entry_new_next;
-        entry_slot  <= entry_slot_next;
-        entry_value <= entry_value_next;
         if (entry_load) begin
-            entry_word <= word;
+            entry_word  <= word;
+            entry_slot  <= slot[5:0];
+            entry_value <= re_value;
+            entry_new   <= ~((load_word | work_valid) & (word == (load_word ? entry_word : work_word)));
         end
     end
 
@@ -646,12 +652,17 @@ module ultx_late_ack (
 
     assign main_return = tag_valid[2] & ~tag_fast[2];
 
-    // lane controls for the next cycle
+    // Lane controls for the next cycle. A load or a fast write happens in
+    // the lanes in the same cycle as here. A patch into the work word
+    // happens a cycle later, which is safe because the entry that a load
+    // patches has waited at least three cycles, a writeback comes two cycles
+    // after the last patch of its word, and the read data of a load holds
+    // until the next read returns, three cycles after the next request.
     assign lane_load_next  = tag_valid[1] & ~tag_fast[1];
     assign lane_fast_next  = tag_valid[1] & tag_fast[1];
-    assign lane_apply_next = entry_valid_next & ~entry_new_next;
-    assign lane_slot_next  = entry_slot_next;
-    assign lane_value_next = entry_value_next;
+    assign lane_apply_next = apply_here;
+    assign lane_slot_next  = entry_slot;
+    assign lane_value_next = entry_value;
     assign lane_fast_value = fast_value;
     assign lane_pair_next  = tag_valid[1] ? tag_pair[1] : return_pair;
 

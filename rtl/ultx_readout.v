@@ -52,7 +52,7 @@ module ultx_readout (
     reg  [3:0]   symbol;
     reg          layer;
     reg          first_entry;
-    reg  [10:0]  entry;
+    reg  [10:0]  entries_left;
     reg          half;
     reg  [11:0]  pattern;
     reg          symbol_dmrs;
@@ -104,8 +104,9 @@ module ultx_readout (
                           12'h000;
     assign data_re      = pattern[0];
 
+    // entries of a layer, 6 a PRB, counted down to the last
     assign layer_entries = {rd_prb_count, 2'b00} + {1'b0, rd_prb_count, 1'b0};
-    assign last_entry    = (entry == layer_entries - 11'd1);
+    assign last_entry    = (entries_left == 11'd0);
     assign last_layer    = ~rd_two_layers | layer;
     assign last_symbol   = (symbol == rd_symbols - 4'd1);
 
@@ -241,16 +242,16 @@ module ultx_readout (
 
     always @(posedge gated_clk) begin
         if (state == LAYER) begin
-            entry       <= 11'd0;
-            half        <= 1'b0;
-            pattern     <= next_pattern;
-            symbol_dmrs <= next_dmrs;
-            symbol_data <= (next_pattern != 12'h000);
+            entries_left <= layer_entries - 11'd1;
+            half         <= 1'b0;
+            pattern      <= next_pattern;
+            symbol_dmrs  <= next_dmrs;
+            symbol_data  <= (next_pattern != 12'h000);
         end else if (produce) begin
             half    <= ~half;
             pattern <= {pattern[0], pattern[11:1]};
             if (half) begin
-                entry <= entry + 11'd1;
+                entries_left <= entries_left - 11'd1;
             end
         end
     end
