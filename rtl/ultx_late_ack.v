@@ -122,6 +122,8 @@ module ultx_late_ack (
     reg  [11:0]  punct_index;
     reg  [11:0]  skip;
     reg  [14:0]  raw_ptr;
+    reg  [5:0]   raw_upper_pair;
+    wire [14:0]  raw_ptr_next;
     reg          normalize;
     reg          punctured;
     wire [6:0]   per_word;
@@ -147,7 +149,8 @@ module ultx_late_ack (
     wire         raw_shift;
     wire         raw_jump;
     wire         raw_issue;
-    wire [127:0] raw_pair;
+    wire [127:0] raw_pairs;
+    wire [127:0] raw_lower;
     wire [127:0] raw_upper;
     wire [15:0]  first_upper;
     wire [1:0]   raw_l0;
@@ -277,10 +280,13 @@ module ultx_late_ack (
                      (block1 == 2'd1) ? bit_a0 :
                      (bit_a0 ^ bit_a1);
 
-    // raw bits of the walker's RE
-    assign raw_pair  = {raw_word1, raw_word0} >> {raw_ptr[5:1], 1'b0};
-    assign raw_upper = raw_pair >> cfg_qm;
-    assign raw_l0    = raw_pair[1:0];
+    // Raw bits of the walker's RE. Layer 1's two bits start Qm bits after
+    // layer 0's, and that bit pair's index is kept in a register beside the
+    // pointer, so both are picked by one multiplexer each.
+    assign raw_pairs = {raw_word1, raw_word0};
+    assign raw_lower = raw_pairs >> {raw_ptr[5:1], 1'b0};
+    assign raw_upper = raw_pairs >> {raw_upper_pair, 1'b0};
+    assign raw_l0    = raw_lower[1:0];
     assign raw_l1    = raw_upper[1:0];
 
     // A one-bit payload puts the placeholder y in bit 1, which repeats the
@@ -441,6 +447,14 @@ module ultx_late_ack (
     assign walk_step    = (main_state == MAIN_WALK) & ~normalize & (~punctured | (raw_ready & entry_free));
     assign walk_last    = (punctured & (punct_index + 12'd1 == punct_total)) | (rsv_index + 12'd1 == sym_count);
 
+    assign raw_ptr_next = (main_state == MAIN_SETUP) ? raw_base : raw_ptr + {10'd0, re_bits};
+
+    always @(posedge clk) begin
+        if ((main_state == MAIN_SETUP) | walk_step) begin
+            raw_upper_pair <= {1'b0, raw_ptr_next[5:1]} + {3'd0, cfg_qm[3:1]};
+        end
+    end
+
     always @(posedge clk) begin
         if (main_state == MAIN_SETUP) begin
             slot        <= 13'd0;
@@ -450,7 +464,7 @@ module ultx_late_ack (
             punct_index <= 12'd0;
             skip        <= 12'd0;
             punctured   <= 1'b1;
-            raw_ptr     <= raw_base;
+            raw_ptr     <= raw_ptr_next;
         end else if (main_state == MAIN_WALK) begin
             if (normalize) begin
                 slot      <= slot_reduced;
@@ -460,7 +474,7 @@ module ultx_late_ack (
                 slot      <= slot_added;
                 normalize <= (slot_added >= {6'd0, per_word});
                 rsv_index <= rsv_index + 12'd1;
-                raw_ptr   <= raw_ptr + {10'd0, re_bits};
+                raw_ptr   <= raw_ptr_next;
                 if (punctured) begin
                     punct_index <= punct_index + 12'd1;
                     skip        <= stride - 12'd1;

@@ -72,7 +72,7 @@ module ultx_readout (
     wire [10:0]  layer_entries;
     wire         last_entry;
     wire         last_layer;
-    wire         last_symbol;
+    reg          last_symbol;
     wire         out_free;
     wire         need_word;
     wire         produce;
@@ -108,7 +108,6 @@ module ultx_readout (
     assign layer_entries = {rd_prb_count, 2'b00} + {1'b0, rd_prb_count, 1'b0};
     assign last_entry    = (entries_left == 11'd0);
     assign last_layer    = ~rd_two_layers | layer;
-    assign last_symbol   = (symbol == rd_symbols - 4'd1);
 
     assign per_word = (rd_qm == 4'd2) ? 7'd64 : (rd_qm == 4'd4) ? 7'd32 : (rd_qm == 4'd6) ? 7'd21 : 7'd16;
     assign qm_mask  = ~(8'hff << rd_qm);
@@ -225,16 +224,19 @@ module ultx_readout (
         end
     end
 
+    // The last symbol is flagged in a register as the symbol count moves.
     always @(posedge gated_clk) begin
         if (state == IDLE) begin
             symbol      <= 4'd0;
+            last_symbol <= (rd_symbols == 4'd1);
             layer       <= 1'b0;
             first_entry <= 1'b1;
         end else if ((state == CLOSE) & (next_state != NEXT_READ) & ~last_layer) begin
             layer <= 1'b1;
         end else if (((state == CLOSE) & (next_state != NEXT_READ) & ~symbol_data) | (state == RELEASE)) begin
-            layer  <= 1'b0;
-            symbol <= symbol + 4'd1;
+            layer       <= 1'b0;
+            symbol      <= symbol + 4'd1;
+            last_symbol <= (symbol + 4'd2 == rd_symbols);
         end else if (entry_done) begin
             first_entry <= 1'b0;
         end
