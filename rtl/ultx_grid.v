@@ -4,6 +4,8 @@
 // late HARQ-ACK engine has merged it or the slot's HARQ-ACK has been resolved
 // without it. Each bank is used by exactly one of the packer, the merge
 // engine or the readout at a time, so the wrapper requests need no arbiter.
+// Each layer's datapath is a lane beside its two banks, and the beats from
+// the multiplexer pass an input register first.
 module ultx_grid #(
     parameter LANES = 4
 ) (
@@ -13,7 +15,7 @@ module ultx_grid #(
     input  wire               scan_mode,
 
     input  wire               asm_valid,
-    output wire               asm_ready,
+    output reg                asm_ready,
     input  wire [3:0]         asm_sym,
     input  wire [3:0]         asm_nre,
     input  wire [8*LANES-1:0] asm_layer0,
@@ -63,6 +65,16 @@ module ultx_grid #(
 
     wire        gated_clk;
 
+    // slot settings, copied beside the logic that uses them
+    reg  [3:0]  qm;
+    reg         two_layers;
+
+    // input register
+    reg         in_valid;
+    reg  [3:0]  in_nre;
+    reg         in_last;
+    reg  [3:0]  in_sym;
+
     // bank pairs, index 0 is A
     reg  [1:0]  state_a;
     reg  [1:0]  state_b;
@@ -87,23 +99,26 @@ module ultx_grid #(
     reg         first_taken;
     reg  [15:0] first_bits;
 
-    // read tags, one stage per cycle of wrapper latency
+    // readout tags, one stage per cycle of wrapper latency
     reg  [2:0]  rd_tag_valid;
     reg  [1:0]  rd_tag_layer;
     reg  [1:0]  rd_tag_pair;
     reg         rd_ret_layer;
     reg         rd_ret_pair;
-    reg  [2:0]  eng_tag_valid;
-    reg  [1:0]  eng_tag_pair;
-    reg         eng_ret_pair;
 
     wire [1:0]  fill_state;
     wire [1:0]  read_state;
-    wire        beat;
-    wire        cand_valid;
-    wire [3:0]  cand_sym;
-    wire [11:0] cand_count;
-    wire [11:0] cand_step;
+    wire        take;
+    wire        stall;
+    wire        consume;
+    wire        in_valid_next;
+    wire        stall_next;
+    wire        ready_next;
+    wire        first_beat;
+    wire [1:0]  state_a_next;
+    wire [1:0]  state_b_next;
+    wire        fill_ptr_next;
+    wire [1:0]  fill_state_next;
     wire        attach;
     wire        read_pending;
     wire        target_pair;
@@ -116,23 +131,25 @@ module ultx_grid #(
 
     wire        pk_write;
     wire [7:0]  pk_addr;
-    wire [127:0] pk_word0;
-    wire [127:0] pk_word1;
+    wire        pk_pair;
     wire        pk_flush;
+    wire        pk_flush_next;
     wire        pk_symbol_written;
+    wire [6:0]  pk_offset_next;
+    wire [1:0]  pk_base_next;
+    wire [1:0]  pk_select_next;
 
     wire        eng_req;
     wire        eng_write;
-    wire        eng_writes;
-    wire [127:0] write_bus0;
-    wire [127:0] write_bus1;
     wire        eng_pair;
     wire [7:0]  eng_addr;
-    wire [127:0] eng_wdata0;
-    wire [127:0] eng_wdata1;
-    wire        eng_rvalid;
-    wire [127:0] eng_rdata0;
-    wire [127:0] eng_rdata1;
+    wire        lane_load_next;
+    wire        lane_fast_next;
+    wire        lane_apply_next;
+    wire [5:0]  lane_slot_next;
+    wire [3:0]  lane_value_next;
+    wire [3:0]  lane_fast_value;
+    wire        lane_pair_next;
     wire        merge_done;
     wire        resolved;
     wire        late_busy;
@@ -146,7 +163,7 @@ module ultx_grid #(
     assign fill_state = fill_ptr ? state_b : state_a;
     assign read_state = read_ptr ? state_b : state_a;
 
-    assign grid_busy = late_busy | pk_flush | (|rd_tag_valid) | (|eng_tag_valid) | next_valid |
+    assign grid_busy = late_busy | in_valid | pk_flush | pk_write | (|rd_tag_valid) | next_valid |
                        (bank_ready != bank_ready_next) | (bank_sym != (read_ptr ? sym_b : sym_a));
 
     ultx_clock_gate u_gate (
@@ -156,51 +173,75 @@ module ultx_grid #(
         .gated_clk   (gated_clk)
     );
 
-    // The merge engine owns the write data of both layers in a cycle where it
-    // writes. The packer gives way, which costs the multiplexer that cycle.
-    assign eng_writes = eng_req & eng_write;
-    assign asm_ready  = ~pk_flush & (fill_state != DONE) & ~eng_writes;
-    assign beat      = asm_valid & asm_ready;
+    // The settings change only between slots, long before the first beat,
+    // so a copy one edge late is safe.
+    always @(posedge gated_clk) begin
+        qm         <= cfg_qm;
+        two_layers <= cfg_two_layers;
+    end
 
-    ultx_grid_packer #(
-        .LANES (LANES)
-    ) u_packer (
+    // Input register. A beat waits there while the packer flushes or its
+    // pair is not free, and asm_ready, a register, is decided from the
+    // state after this edge so that no beat is taken while one waits.
+    assign take          = asm_valid & asm_ready;
+    assign stall         = pk_flush | (fill_state == DONE);
+    assign consume       = in_valid & ~stall;
+    assign in_valid_next = take | (in_valid & stall);
+    assign stall_next    = pk_flush_next | (fill_state_next == DONE);
+    assign ready_next    = ~(in_valid_next & stall_next);
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            in_valid  <= 1'b0;
+            asm_ready <= 1'b0;
+        end else begin
+            in_valid  <= in_valid_next;
+            asm_ready <= ready_next;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (asm_ready) begin
+            in_nre  <= asm_nre;
+            in_last <= asm_last;
+            in_sym  <= asm_sym;
+        end
+    end
+
+    ultx_grid_packer u_packer (
         .clk            (gated_clk),
         .rst_n          (rst_n),
-        .cfg_qm         (cfg_qm),
-        .stall          (eng_writes),
-        .beat           (beat),
-        .nre            (asm_nre),
-        .last           (asm_last),
-        .layer0         (asm_layer0),
-        .layer1         (asm_layer1),
+        .qm             (qm),
+        .fill_pair      (fill_ptr),
+        .consume        (consume),
+        .nre            (in_nre),
+        .last           (in_last),
         .word_write     (pk_write),
         .word_addr      (pk_addr),
-        .word0          (pk_word0),
-        .word1          (pk_word1),
-        .flush_pending  (pk_flush),
-        .symbol_written (pk_symbol_written)
+        .word_pair      (pk_pair),
+        .flush          (pk_flush),
+        .flush_next     (pk_flush_next),
+        .symbol_written (pk_symbol_written),
+        .offset_next    (pk_offset_next),
+        .base_next      (pk_base_next),
+        .select_next    (pk_select_next)
     );
 
-    // reserved layout
-    assign cand_valid = rsv_sym_valid | next_valid;
-    assign cand_sym   = rsv_sym_valid ? rsv_sym : next_sym;
-    assign cand_count = rsv_sym_valid ? rsv_count : next_count;
-    assign cand_step  = rsv_sym_valid ? rsv_step : next_step;
-    assign attach     = beat & cand_valid & (asm_sym == cand_sym);
+    // Reserved layout. It is taken when the multiplexer offers it, one
+    // cycle ahead of the beat that it belongs to, and a layout that comes
+    // with slot_start already belongs to the new slot.
+    assign first_beat = consume & (fill_state == FREE);
+    assign attach     = consume & next_valid & (in_sym == next_sym);
 
-    // A layout that comes with slot_start already belongs to the new slot.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             next_valid  <= 1'b0;
             first_seen  <= 1'b0;
             first_taken <= 1'b0;
         end else begin
-            if (attach) begin
-                next_valid <= 1'b0;
-            end else if (rsv_sym_valid) begin
+            if (rsv_sym_valid) begin
                 next_valid <= 1'b1;
-            end else if (slot_start) begin
+            end else if (attach | slot_start) begin
                 next_valid <= 1'b0;
             end
             if (attach) begin
@@ -230,7 +271,19 @@ module ultx_grid #(
         end
     end
 
-    // pair states
+    // Pair states. A release wins over a finished symbol, which wins over
+    // the first beat.
+    assign state_a_next = (bank_release & ~read_ptr) ? FREE :
+                          (pk_symbol_written & ~fill_ptr) ? DONE :
+                          (first_beat & ~fill_ptr) ? FILL :
+                          state_a;
+    assign state_b_next = (bank_release & read_ptr) ? FREE :
+                          (pk_symbol_written & fill_ptr) ? DONE :
+                          (first_beat & fill_ptr) ? FILL :
+                          state_b;
+    assign fill_ptr_next   = fill_ptr ^ pk_symbol_written;
+    assign fill_state_next = fill_ptr_next ? state_b_next : state_a_next;
+
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             state_a  <= FREE;
@@ -238,27 +291,9 @@ module ultx_grid #(
             fill_ptr <= 1'b0;
             read_ptr <= 1'b0;
         end else begin
-            if (beat & (fill_state == FREE) & ~fill_ptr) begin
-                state_a <= FILL;
-            end
-            if (beat & (fill_state == FREE) & fill_ptr) begin
-                state_b <= FILL;
-            end
-            if (pk_symbol_written & ~fill_ptr) begin
-                state_a <= DONE;
-            end
-            if (pk_symbol_written & fill_ptr) begin
-                state_b <= DONE;
-            end
-            if (bank_release & ~read_ptr) begin
-                state_a <= FREE;
-            end
-            if (bank_release & read_ptr) begin
-                state_b <= FREE;
-            end
-            if (pk_symbol_written) begin
-                fill_ptr <= ~fill_ptr;
-            end
+            state_a  <= state_a_next;
+            state_b  <= state_b_next;
+            fill_ptr <= fill_ptr_next;
             if (bank_release) begin
                 read_ptr <= ~read_ptr;
             end
@@ -266,19 +301,19 @@ module ultx_grid #(
     end
 
     always @(posedge gated_clk) begin
-        if (beat & (fill_state == FREE) & ~fill_ptr) begin
-            sym_a <= asm_sym;
+        if (first_beat & ~fill_ptr) begin
+            sym_a <= in_sym;
         end
-        if (beat & (fill_state == FREE) & fill_ptr) begin
-            sym_b <= asm_sym;
+        if (first_beat & fill_ptr) begin
+            sym_b <= in_sym;
         end
         if (attach & ~fill_ptr) begin
-            count_a <= cand_count;
-            step_a  <= cand_step;
+            count_a <= next_count;
+            step_a  <= next_step;
         end
         if (attach & fill_ptr) begin
-            count_b <= cand_count;
-            step_b  <= cand_step;
+            count_b <= next_count;
+            step_b  <= next_step;
         end
     end
 
@@ -313,8 +348,8 @@ module ultx_grid #(
         .clk             (gated_clk),
         .rst_n           (rst_n),
         .slot_start      (slot_start),
-        .cfg_qm          (cfg_qm),
-        .cfg_two_layers  (cfg_two_layers),
+        .cfg_qm          (qm),
+        .cfg_two_layers  (two_layers),
         .cfg_ack_mode    (cfg_ack_mode),
         .cfg_q_ack       (cfg_q_ack),
         .ack_valid       (ack_valid),
@@ -337,11 +372,13 @@ module ultx_grid #(
         .eng_write       (eng_write),
         .eng_pair        (eng_pair),
         .eng_addr        (eng_addr),
-        .eng_wdata0      (eng_wdata0),
-        .eng_wdata1      (eng_wdata1),
-        .eng_rvalid      (eng_rvalid),
-        .eng_rdata0      (eng_rdata0),
-        .eng_rdata1      (eng_rdata1),
+        .lane_load_next  (lane_load_next),
+        .lane_fast_next  (lane_fast_next),
+        .lane_apply_next (lane_apply_next),
+        .lane_slot_next  (lane_slot_next),
+        .lane_value_next (lane_value_next),
+        .lane_fast_value (lane_fast_value),
+        .lane_pair_next  (lane_pair_next),
         .lack_req        (lack_req),
         .lack_addr       (lack_addr),
         .lack_rvalid     (lack_rvalid),
@@ -363,10 +400,59 @@ module ultx_grid #(
         end
     end
 
-    // bank wrappers, index 2 x layer + pair
-    assign write_bus0 = eng_writes ? eng_wdata0 : pk_word0;
-    assign write_bus1 = eng_writes ? eng_wdata1 : pk_word1;
+    // one lane a layer, index 2 x layer + pair for the banks
+    ultx_grid_lane #(
+        .LANES (LANES)
+    ) u_lane0 (
+        .clk              (gated_clk),
+        .rst_n            (rst_n),
+        .qm               (qm),
+        .ready_next       (ready_next),
+        .layer_in         (asm_layer0),
+        .beat_next        (in_valid_next & ~stall_next),
+        .offset_next      (pk_offset_next),
+        .base_next        (pk_base_next),
+        .select_next      (pk_select_next),
+        .load_next        (lane_load_next),
+        .fast_next        (lane_fast_next),
+        .apply_next       (lane_apply_next),
+        .slot_next        (lane_slot_next),
+        .value_next       (lane_value_next[1:0]),
+        .fast_value       (lane_fast_value[1:0]),
+        .return_pair_next (lane_pair_next),
+        .rdata_a          (bank_rdata[127:0]),
+        .rdata_b          (bank_rdata[255:128]),
+        .wdata_a          (bank_wdata[127:0]),
+        .wdata_b          (bank_wdata[255:128])
+    );
 
+    ultx_grid_lane #(
+        .LANES (LANES)
+    ) u_lane1 (
+        .clk              (gated_clk),
+        .rst_n            (rst_n),
+        .qm               (qm),
+        .ready_next       (ready_next),
+        .layer_in         (asm_layer1),
+        .beat_next        (in_valid_next & ~stall_next),
+        .offset_next      (pk_offset_next),
+        .base_next        (pk_base_next),
+        .select_next      (pk_select_next),
+        .load_next        (lane_load_next),
+        .fast_next        (lane_fast_next),
+        .apply_next       (lane_apply_next),
+        .slot_next        (lane_slot_next),
+        .value_next       (lane_value_next[3:2]),
+        .fast_value       (lane_fast_value[3:2]),
+        .return_pair_next (lane_pair_next),
+        .rdata_a          (bank_rdata[383:256]),
+        .rdata_b          (bank_rdata[511:384]),
+        .wdata_a          (bank_wdata[383:256]),
+        .wdata_b          (bank_wdata[511:384])
+    );
+
+    // Bank requests. Every request comes from a register of the packer,
+    // the engine or the readout, through a few gates.
     genvar k;
     generate
         for (k = 0; k < 4; k = k + 1) begin : g_bank
@@ -375,15 +461,14 @@ module ultx_grid #(
             wire from_engine;
             wire from_readout;
 
-            assign layer_used   = (k < 2) | cfg_two_layers;
-            assign from_packer  = pk_write & ((k % 2 == 1) ? fill_ptr : ~fill_ptr) & layer_used;
+            assign layer_used   = (k < 2) | two_layers;
+            assign from_packer  = pk_write & ((k % 2 == 1) ? pk_pair : ~pk_pair) & layer_used;
             assign from_engine  = eng_req & ((k % 2 == 1) ? eng_pair : ~eng_pair) & layer_used;
             assign from_readout = rd_req & ((k % 2 == 1) ? read_ptr : ~read_ptr) & ((k / 2 == 1) ? rd_layer : ~rd_layer);
 
-            assign bank_req[k]          = from_packer | from_engine | from_readout;
-            assign bank_write[k]        = from_packer | (from_engine & eng_write);
-            assign bank_addr[8*k +: 8]  = from_packer ? pk_addr : from_engine ? eng_addr : rd_addr;
-            assign bank_wdata[128*k +: 128] = (k < 2) ? write_bus0 : write_bus1;
+            assign bank_req[k]         = from_packer | from_engine | from_readout;
+            assign bank_write[k]       = from_packer | (from_engine & eng_write);
+            assign bank_addr[8*k +: 8] = from_packer ? pk_addr : from_engine ? eng_addr : rd_addr;
         end
     endgenerate
 
@@ -440,34 +525,25 @@ module ultx_grid #(
     );
 
     // The read data select moves as the data arrives and holds until the next
-    // return, because the readout and the engine keep using the read register.
+    // return, because the readout registers the word a cycle later.
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            rd_tag_valid  <= 3'd0;
-            eng_tag_valid <= 3'd0;
+            rd_tag_valid <= 3'd0;
         end else begin
-            rd_tag_valid  <= {rd_tag_valid[1:0], rd_req};
-            eng_tag_valid <= {eng_tag_valid[1:0], eng_req & ~eng_write};
+            rd_tag_valid <= {rd_tag_valid[1:0], rd_req};
         end
     end
 
     always @(posedge gated_clk) begin
         rd_tag_layer <= {rd_tag_layer[0], rd_layer};
         rd_tag_pair  <= {rd_tag_pair[0], read_ptr};
-        eng_tag_pair <= {eng_tag_pair[0], eng_pair};
         if (rd_tag_valid[1]) begin
             rd_ret_layer <= rd_tag_layer[1];
             rd_ret_pair  <= rd_tag_pair[1];
         end
-        if (eng_tag_valid[1]) begin
-            eng_ret_pair <= eng_tag_pair[1];
-        end
     end
 
-    assign rd_rvalid  = rd_tag_valid[2];
-    assign rd_rdata   = bank_rdata[128 * {rd_ret_layer, rd_ret_pair} +: 128];
-    assign eng_rvalid = eng_tag_valid[2];
-    assign eng_rdata0 = eng_ret_pair ? bank_rdata[255:128] : bank_rdata[127:0];
-    assign eng_rdata1 = eng_ret_pair ? bank_rdata[511:384] : bank_rdata[383:256];
+    assign rd_rvalid = rd_tag_valid[2];
+    assign rd_rdata  = bank_rdata[128 * {rd_ret_layer, rd_ret_pair} +: 128];
 
 endmodule

@@ -1,9 +1,9 @@
 // Readout, core side. Every PUSCH symbol of the slot is sent layer by layer,
 // one subcarrier a cycle, so one FIFO entry of two REs every two cycles. Data
 // REs come from the symbol's bank through a shift register that is refilled
-// from the wrapper's read register, which holds the next word until the
-// following read returns. DMRS subcarriers, and whole symbols without data,
-// are sent as zero REs without a bank.
+// from a next-word register, loaded straight from the bank's read data one
+// read ahead. DMRS subcarriers, and whole symbols without data, are sent as
+// zero REs without a bank.
 module ultx_readout (
     input  wire         clk,
     input  wire         rst_n,
@@ -52,12 +52,13 @@ module ultx_readout (
     reg  [3:0]   symbol;
     reg          layer;
     reg          first_entry;
-    reg  [10:0]  entry;
+    reg  [10:0]  entries_left;
     reg          half;
     reg  [11:0]  pattern;
     reg          symbol_dmrs;
     reg          symbol_data;
     reg  [127:0] shift;
+    reg  [127:0] next_word;
     reg  [6:0]   shift_left;
     reg          shift_empty;
     reg  [1:0]   next_state;
@@ -71,7 +72,7 @@ module ultx_readout (
     wire [10:0]  layer_entries;
     wire         last_entry;
     wire         last_layer;
-    wire         last_symbol;
+    reg          last_symbol;
     wire         out_free;
     wire         need_word;
     wire         produce;
@@ -103,10 +104,10 @@ module ultx_readout (
                           12'h000;
     assign data_re      = pattern[0];
 
+    // entries of a layer, 6 a PRB, counted down to the last
     assign layer_entries = {rd_prb_count, 2'b00} + {1'b0, rd_prb_count, 1'b0};
-    assign last_entry    = (entry == layer_entries - 11'd1);
+    assign last_entry    = (entries_left == 11'd0);
     assign last_layer    = ~rd_two_layers | layer;
-    assign last_symbol   = (symbol == rd_symbols - 4'd1);
 
     assign per_word = (rd_qm == 4'd2) ? 7'd64 : (rd_qm == 4'd4) ? 7'd32 : (rd_qm == 4'd6) ? 7'd21 : 7'd16;
     assign qm_mask  = ~(8'hff << rd_qm);
@@ -118,7 +119,7 @@ module ultx_readout (
     assign produce    = (state == RUN) & (~half | out_free) & (~need_word | (next_state == NEXT_READY));
     assign entry_done = produce & half;
 
-    assign source  = need_word ? rd_rdata : shift;
+    assign source  = need_word ? next_word : shift;
     assign re_bits = data_re ? (source[7:0] & qm_mask) : 8'd0;
 
     // word fetch, one read ahead
@@ -137,6 +138,14 @@ module ultx_readout (
             next_state <= NEXT_NONE;
         end else if (state == LAYER) begin
             next_state <= NEXT_NONE;
+        end
+    end
+
+    // The grid's read data select is far from the shift register, so the
+    // word is registered as it returns and used from the next cycle on.
+    always @(posedge gated_clk) begin
+        if (rd_rvalid) begin
+            next_word <= rd_rdata;
         end
     end
 
@@ -215,16 +224,19 @@ module ultx_readout (
         end
     end
 
+    // The last symbol is flagged in a register as the symbol count moves.
     always @(posedge gated_clk) begin
         if (state == IDLE) begin
             symbol      <= 4'd0;
+            last_symbol <= (rd_symbols == 4'd1);
             layer       <= 1'b0;
             first_entry <= 1'b1;
         end else if ((state == CLOSE) & (next_state != NEXT_READ) & ~last_layer) begin
             layer <= 1'b1;
         end else if (((state == CLOSE) & (next_state != NEXT_READ) & ~symbol_data) | (state == RELEASE)) begin
-            layer  <= 1'b0;
-            symbol <= symbol + 4'd1;
+            layer       <= 1'b0;
+            symbol      <= symbol + 4'd1;
+            last_symbol <= (symbol + 4'd2 == rd_symbols);
         end else if (entry_done) begin
             first_entry <= 1'b0;
         end
@@ -232,16 +244,16 @@ module ultx_readout (
 
     always @(posedge gated_clk) begin
         if (state == LAYER) begin
-            entry       <= 11'd0;
-            half        <= 1'b0;
-            pattern     <= next_pattern;
-            symbol_dmrs <= next_dmrs;
-            symbol_data <= (next_pattern != 12'h000);
+            entries_left <= layer_entries - 11'd1;
+            half         <= 1'b0;
+            pattern      <= next_pattern;
+            symbol_dmrs  <= next_dmrs;
+            symbol_data  <= (next_pattern != 12'h000);
         end else if (produce) begin
             half    <= ~half;
             pattern <= {pattern[0], pattern[11:1]};
             if (half) begin
-                entry <= entry + 11'd1;
+                entries_left <= entries_left - 11'd1;
             end
         end
     end
