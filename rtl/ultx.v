@@ -136,21 +136,23 @@ module ultx #(
     wire [15:0] ack_q;
     wire        ack_done;
 
-    // Eight lanes can take 64 bits of a stream in one cycle.
+    // Eight lanes can take 64 bits of a stream in one cycle, and a count
+    // covers two cycles of takes.
     localparam TAKE_WIDTH = LANES / 8 + 6;
+    localparam COUNT_WIDTH = TAKE_WIDTH + 1;
 
     // bit streams to the multiplexer
     wire [63:0]           ack_window;
-    wire [6:0]            ack_count;
+    wire [COUNT_WIDTH-1:0] ack_count;
     wire [TAKE_WIDTH-1:0] ack_take;
     wire [63:0]           csi1_window;
-    wire [6:0]            csi1_count;
+    wire [COUNT_WIDTH-1:0] csi1_count;
     wire [TAKE_WIDTH-1:0] csi1_take;
     wire [63:0]           csi2_window;
-    wire [6:0]            csi2_count;
+    wire [COUNT_WIDTH-1:0] csi2_count;
     wire [TAKE_WIDTH-1:0] csi2_take;
     wire [63:0]           data_window;
-    wire [6:0]            data_count;
+    wire [COUNT_WIDTH-1:0] data_count;
     wire [TAKE_WIDTH-1:0] data_take;
 
     // reserved-RE scrambling bits, and their reads for the late HARQ-ACK

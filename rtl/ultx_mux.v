@@ -2,8 +2,11 @@
 // A planner works out each symbol's HARQ-ACK (or reserved), CSI part 1 and
 // CSI part 2 counts and steps one symbol ahead, and a window of positions then
 // passes one selection stage per placement step and a stage that turns the
-// classes into stream and chunk selects. The next stage takes the bits from
-// the streams and scrambles them, and the layer split follows one register later.
+// classes into stream and chunk selects. Windows wait in a two-entry queue
+// until every stream they use has two cycles of takes in hand, because the
+// take leaves in a register and the sources see it a cycle late. The cycle
+// after a take cuts and scrambles the bits, and the layer split follows one
+// register later.
 module ultx_mux #(
     parameter LANES = 4
 ) (
@@ -29,17 +32,17 @@ module ultx_mux #(
 
     // bit streams
     input  wire [63:0]          ack_window,
-    input  wire [6:0]           ack_count,
-    output wire [LANES/8+5:0]   ack_take,
+    input  wire [LANES/8+6:0]   ack_count,
+    output reg  [LANES/8+5:0]   ack_take,
     input  wire [63:0]          csi1_window,
-    input  wire [6:0]           csi1_count,
-    output wire [LANES/8+5:0]   csi1_take,
+    input  wire [LANES/8+6:0]   csi1_count,
+    output reg  [LANES/8+5:0]   csi1_take,
     input  wire [63:0]          csi2_window,
-    input  wire [6:0]           csi2_count,
-    output wire [LANES/8+5:0]   csi2_take,
+    input  wire [LANES/8+6:0]   csi2_count,
+    output reg  [LANES/8+5:0]   csi2_take,
     input  wire [63:0]          data_window,
-    input  wire [6:0]           data_count,
-    output wire [LANES/8+5:0]   data_take,
+    input  wire [LANES/8+6:0]   data_count,
+    output reg  [LANES/8+5:0]   data_take,
 
     // reserved-RE scrambling bits
     output reg                  rsv_valid,
@@ -75,6 +78,21 @@ module ultx_mux #(
     localparam ACK  = 2'd1;
     localparam CSI1 = 2'd2;
     localparam CSI2 = 2'd3;
+
+    // fields of a queued window
+    localparam E_LAST       = 0;
+    localparam E_NRE        = 1;
+    localparam E_STREAM     = 5;
+    localparam E_CHUNK      = E_STREAM + 2 * LANES;
+    localparam E_VALID      = E_CHUNK + LANE_W * LANES;
+    localparam E_NEED       = E_VALID + LANES;
+    localparam E_USES       = E_NEED + 4 * TAKE_W;
+    localparam E_SCRAMBLE   = E_USES + 4;
+    localparam E_RSV_ANY    = E_SCRAMBLE + 7;
+    localparam E_RSV_SOURCE = E_RSV_ANY + 1;
+    localparam E_RSV_VALID  = E_RSV_SOURCE + LANE_W * LANES;
+    localparam E_RSV_NBITS  = E_RSV_VALID + LANES;
+    localparam ENTRY_W      = E_RSV_NBITS + TAKE_W;
 
     wire gated_clk;
     reg  slot_active;
@@ -145,12 +163,11 @@ module ultx_mux #(
         .csi2_step  (plan_csi2_step)
     );
 
-    // scrambler
-    wire             scrambler_ready;
-    wire [WIDTH-1:0] scrambler_bits;
-    reg  [TAKE_W-1:0] w3_need_scrambler;
-    wire [6:0]       scrambler_step = w3_need_scrambler;
-    wire             fire;
+    // scrambler, stepped by the window in the cut stage
+    reg                x_valid;
+    reg  [ENTRY_W-1:0] x_entry;
+    wire               scrambler_ready;
+    wire [WIDTH-1:0]   scrambler_bits;
 
     ultx_scrambler #(
         .LANES (LANES)
@@ -159,28 +176,39 @@ module ultx_mux #(
         .rst_n     (rst_n),
         .start     (slot_start),
         .c_init    (cfg_c_init),
-        .step_bits (scrambler_step),
-        .step      (fire),
+        .step_bits (x_entry[E_SCRAMBLE +: 7]),
+        .step      (x_valid),
         .ready     (scrambler_ready),
         .bits      (scrambler_bits)
     );
 
     // symbol sequencing
-    reg         running;
-    reg         generating;
-    reg  [3:0]  symbol;
-    reg  [11:0] remaining;
-    reg         asm_skid_valid;
-    reg         rsv_skid_valid;
-    wire        move;
-    wire        asm_pop = asm_valid & asm_ready;
+    reg              running;
+    reg              generating;
+    reg  [3:0]       symbol;
+    reg  [11:0]      remaining;
+    reg  [LANES-1:0] window_mask;
+    reg              window_last;
+    wire             advance;
+    wire             asm_pop = asm_valid & asm_ready;
 
     wire [3:0]  per_cycle = two_layers ? HALF : LANES;
-    wire        window_last = remaining <= {8'd0, per_cycle};
+    wire [11:0] remaining_after = remaining - {8'd0, per_cycle};
 
     assign start_symbol = slot_active & ~running & plan_valid & scrambler_ready;
     assign stat_mux_sym = running;
     assign asm_sym = symbol;
+
+    function automatic [LANES-1:0] mask_of;
+        input [11:0] positions;
+        input [3:0]  width;
+        integer      index;
+        begin
+            for (index = 0; index < LANES; index = index + 1) begin
+                mask_of[index] = (index < width) & (index < positions);
+            end
+        end
+    endfunction
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -195,27 +223,31 @@ module ultx_mux #(
             if (asm_pop & asm_last) begin
                 running <= 1'b0;
             end
-            if (move & generating & window_last) begin
+            if (advance & generating & window_last) begin
                 generating <= 1'b0;
             end
+        end
+    end
+
+    // The mask of the next window is registered with the count, so the first
+    // selection stage starts from a register.
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            window_mask <= {LANES{1'b0}};
+        end else if (start_symbol) begin
+            window_mask <= mask_of(plan_positions, per_cycle);
+        end else if (advance & generating) begin
+            window_mask <= window_last ? {LANES{1'b0}} : mask_of(remaining_after, per_cycle);
         end
     end
 
     always @(posedge gated_clk) begin
         if (start_symbol) begin
             remaining <= plan_positions;
-        end else if (move & generating) begin
-            remaining <= remaining - {8'd0, per_cycle};
-        end
-    end
-
-    reg [LANES-1:0] window_mask;
-    integer         lane;
-    integer         other;
-
-    always @(*) begin
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            window_mask[lane] = generating & (lane < per_cycle) & (lane < remaining);
+            window_last <= plan_positions <= {8'd0, per_cycle};
+        end else if (advance & generating) begin
+            remaining <= remaining_after;
+            window_last <= remaining_after <= {8'd0, per_cycle};
         end
     end
 
@@ -249,7 +281,7 @@ module ultx_mux #(
         .load       (start_symbol),
         .load_count (plan_ack_count),
         .load_step  (plan_ack_step),
-        .advance    (move & generating),
+        .advance    (advance & generating),
         .avail      (window_mask),
         .hit        (hit_ack)
     );
@@ -263,7 +295,7 @@ module ultx_mux #(
         .load       (start_symbol),
         .load_count (plan_csi1_count),
         .load_step  (plan_csi1_step),
-        .advance    (move & w0_valid),
+        .advance    (advance & w0_valid),
         .avail      (w0_mask & ~w0_ack),
         .hit        (hit_csi1)
     );
@@ -277,7 +309,7 @@ module ultx_mux #(
         .load       (start_symbol),
         .load_count (plan_csi2_count),
         .load_step  (plan_csi2_step),
-        .advance    (move & w1_valid),
+        .advance    (advance & w1_valid),
         .avail      (w1_mask & ~w1_csi1 & ~(w1_ack & {LANES{coded}})),
         .hit        (hit_csi2)
     );
@@ -287,7 +319,7 @@ module ultx_mux #(
             w0_valid <= 1'b0;
             w1_valid <= 1'b0;
             w2_valid <= 1'b0;
-        end else if (move) begin
+        end else if (advance) begin
             w0_valid <= generating;
             w1_valid <= w0_valid;
             w2_valid <= w1_valid;
@@ -295,7 +327,7 @@ module ultx_mux #(
     end
 
     always @(posedge gated_clk) begin
-        if (move) begin
+        if (advance) begin
             w0_last <= window_last;
             w0_mask <= window_mask;
             w0_ack <= hit_ack;
@@ -326,6 +358,8 @@ module ultx_mux #(
     reg [LANE_W*LANES-1:0] rsv_source_next;
     reg [LANES-1:0]        rsv_valid_next;
     reg [3:0]              found;
+    integer                lane;
+    integer                other;
     integer                kind;
     integer                slot;
 
@@ -406,66 +440,111 @@ module ultx_mux #(
         end
     end
 
+    wire [3:0] data_chunks = class_total[4*DATA +: 4] << two_layers;
     wire [3:0] ack_chunks = class_total[4*ACK +: 4] << two_layers;
     wire [3:0] csi1_chunks = class_total[4*CSI1 +: 4] << two_layers;
     wire [3:0] csi2_chunks = class_total[4*CSI2 +: 4] << two_layers;
-    wire [3:0] data_chunks = class_total[4*DATA +: 4] << two_layers;
     wire [3:0] all_chunks = window_count << two_layers;
     wire [3:0] rsv_chunks = reserved_total << two_layers;
 
-    reg                    w3_valid;
-    reg                    w3_last;
-    reg [3:0]              w3_nre;
-    reg [2*LANES-1:0]      w3_stream;
-    reg [LANE_W*LANES-1:0] w3_chunk;
-    reg [LANES-1:0]        w3_slot_valid;
-    reg [TAKE_W-1:0]       w3_need_ack;
-    reg [TAKE_W-1:0]       w3_need_csi1;
-    reg [TAKE_W-1:0]       w3_need_csi2;
-    reg [TAKE_W-1:0]       w3_need_data;
-    reg                    w3_rsv_any;
-    reg [LANE_W*LANES-1:0] w3_rsv_source;
-    reg [LANES-1:0]        w3_rsv_slot_valid;
-    reg [TAKE_W-1:0]       w3_rsv_nbits;
+    wire [6:0]        scramble_bits = all_chunks * qm;
+    wire [TAKE_W-1:0] data_need = data_chunks * qm;
+    wire [TAKE_W-1:0] ack_need = ack_chunks * qm;
+    wire [TAKE_W-1:0] csi1_need = csi1_chunks * qm;
+    wire [TAKE_W-1:0] csi2_need = csi2_chunks * qm;
+    wire [TAKE_W-1:0] rsv_need = rsv_chunks * qm;
+
+    wire [3:0] uses_next;
+
+    assign uses_next[DATA] = class_total[4*DATA +: 4] != 4'd0;
+    assign uses_next[ACK] = class_total[4*ACK +: 4] != 4'd0;
+    assign uses_next[CSI1] = class_total[4*CSI1 +: 4] != 4'd0;
+    assign uses_next[CSI2] = class_total[4*CSI2 +: 4] != 4'd0;
+
+    wire [ENTRY_W-1:0] entry_next = {rsv_need, rsv_valid_next, rsv_source_next, reserved_lane != {LANES{1'b0}},
+                                     scramble_bits, uses_next, csi2_need, csi1_need, ack_need, data_need,
+                                     slot_valid_next, chunk_next, stream_next, window_count,
+                                     w2_last};
+
+    // Two-entry window queue. The front stops on a registered full flag, so
+    // the stream decision below only drives the queue's read side and the
+    // take registers.
+    reg  [ENTRY_W-1:0] entry0;
+    reg  [ENTRY_W-1:0] entry1;
+    reg                write_slot;
+    reg                read_slot;
+    reg  [1:0]         queued;
+    wire               fire;
+    wire               push = advance & w2_valid;
+    wire [ENTRY_W-1:0] head = read_slot ? entry1 : entry0;
+
+    assign advance = queued != 2'd2;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            w3_valid <= 1'b0;
-        end else if (move) begin
-            w3_valid <= w2_valid;
+            write_slot <= 1'b0;
+            read_slot <= 1'b0;
+            queued <= 2'd0;
+        end else begin
+            write_slot <= write_slot ^ push;
+            read_slot <= read_slot ^ fire;
+            queued <= queued + {1'b0, push} - {1'b0, fire};
         end
     end
 
     always @(posedge gated_clk) begin
-        if (move) begin
-            w3_last <= w2_last;
-            w3_nre <= window_count;
-            w3_stream <= stream_next;
-            w3_chunk <= chunk_next;
-            w3_slot_valid <= slot_valid_next;
-            w3_need_ack <= ack_chunks * qm;
-            w3_need_csi1 <= csi1_chunks * qm;
-            w3_need_csi2 <= csi2_chunks * qm;
-            w3_need_data <= data_chunks * qm;
-            w3_need_scrambler <= all_chunks * qm;
-            w3_rsv_any <= reserved_lane != {LANES{1'b0}};
-            w3_rsv_source <= rsv_source_next;
-            w3_rsv_slot_valid <= rsv_valid_next;
-            w3_rsv_nbits <= rsv_chunks * qm;
+        if (push & ~write_slot) begin
+            entry0 <= entry_next;
+        end
+        if (push & write_slot) begin
+            entry1 <= entry_next;
         end
     end
 
-    // take the bits and scramble them
-    reg [WIDTH-1:0]   ack_chunk;
-    reg [WIDTH-1:0]   csi1_chunk;
-    reg [WIDTH-1:0]   csi2_chunk;
-    reg [WIDTH-1:0]   scrambler_chunk;
-    reg [WIDTH-1:0]   picked;
-    reg [WIDTH-1:0]   slot_next;
-    reg [LANES-1:0]   data_slot_next;
-    reg [WIDTH-1:0]   rsv_chunk_next;
-    wire [63:0]       scrambler_wide = scrambler_bits;
-    integer           index;
+    // A stream is ready when its count covers this cycle's take and the
+    // next, so only the top bits of the counts reach the decision. The
+    // output queues are counted the same way, from registers only.
+    reg  [2:0] asm_tokens;
+    reg  [1:0] rsv_tokens;
+    wire [3:0] stream_ready;
+
+    assign stream_ready[DATA] = data_count >= 2 * WIDTH;
+    assign stream_ready[ACK] = ack_count >= 2 * WIDTH;
+    assign stream_ready[CSI1] = csi1_count >= 2 * WIDTH;
+    assign stream_ready[CSI2] = csi2_count >= 2 * WIDTH;
+
+    wire streams_ok = &(stream_ready | ~head[E_USES +: 4]);
+    wire asm_room = asm_tokens != 3'd4;
+    wire rsv_room = ~head[E_RSV_ANY] | (rsv_tokens != 2'd3);
+
+    assign fire = (queued != 2'd0) & streams_ok & asm_room & rsv_room;
+
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            data_take <= {TAKE_W{1'b0}};
+            ack_take <= {TAKE_W{1'b0}};
+            csi1_take <= {TAKE_W{1'b0}};
+            csi2_take <= {TAKE_W{1'b0}};
+        end else begin
+            data_take <= head[E_NEED + TAKE_W*DATA +: TAKE_W] & {TAKE_W{fire}};
+            ack_take <= head[E_NEED + TAKE_W*ACK +: TAKE_W] & {TAKE_W{fire}};
+            csi1_take <= head[E_NEED + TAKE_W*CSI1 +: TAKE_W] & {TAKE_W{fire}};
+            csi2_take <= head[E_NEED + TAKE_W*CSI2 +: TAKE_W] & {TAKE_W{fire}};
+        end
+    end
+
+    // cut stage, in the cycle the takes are shown
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            x_valid <= 1'b0;
+        end else begin
+            x_valid <= fire;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        x_entry <= head;
+    end
 
     function automatic [7:0] chunk_at;
         input [63:0]  window;
@@ -477,6 +556,22 @@ module ultx_mux #(
                 4'd4:    chunk_at = {4'd0, window[4*position +: 4]};
                 4'd6:    chunk_at = {2'd0, window[6*position +: 6]};
                 default: chunk_at = window[8*position +: 8];
+            endcase
+        end
+    endfunction
+
+    function automatic [WIDTH-1:0] place_chunk;
+        input [WIDTH-1:0] vector;
+        input [7:0]       value;
+        input [3:0]       order;
+        input integer     position;
+        begin
+            place_chunk = vector;
+            case (order)
+                4'd2:    place_chunk[2*position +: 2] = value[1:0];
+                4'd4:    place_chunk[4*position +: 4] = value[3:0];
+                4'd6:    place_chunk[6*position +: 6] = value[5:0];
+                default: place_chunk[8*position +: 8] = value;
             endcase
         end
     endfunction
@@ -513,126 +608,76 @@ module ultx_mux #(
         end
     endfunction
 
-    // coded-UCI chunks are scrambled here; a data slot keeps its scrambling
-    // bits and meets its data after the stage register, because the
-    // shared-channel window is the slowest input
+    // cut the chunks from the stream windows and scramble them
+    reg [WIDTH-1:0] data_chunk;
+    reg [WIDTH-1:0] ack_chunk;
+    reg [WIDTH-1:0] csi1_chunk;
+    reg [WIDTH-1:0] csi2_chunk;
+    reg [WIDTH-1:0] scrambler_chunk;
+    reg [WIDTH-1:0] picked;
+    reg [WIDTH-1:0] slot_next;
+    reg [WIDTH-1:0] rsv_chunk_next;
+    reg [WIDTH-1:0] rsv_bits_next;
+    wire [63:0]     scrambler_wide = scrambler_bits;
+    integer         index;
+
     always @(*) begin
         for (index = 0; index < LANES; index = index + 1) begin
+            data_chunk[8*index +: 8] = chunk_at(data_window, qm, index);
             ack_chunk[8*index +: 8] = chunk_at(ack_window, qm, index);
             csi1_chunk[8*index +: 8] = chunk_at(csi1_window, qm, index);
             csi2_chunk[8*index +: 8] = chunk_at(csi2_window, qm, index);
             scrambler_chunk[8*index +: 8] = chunk_at(scrambler_wide, qm, index);
         end
         for (index = 0; index < LANES; index = index + 1) begin
-            case (w3_stream[2*index +: 2])
+            case (x_entry[E_STREAM + 2*index +: 2])
                 ACK:     picked = ack_chunk;
                 CSI1:    picked = csi1_chunk;
                 CSI2:    picked = csi2_chunk;
-                default: picked = {WIDTH{1'b0}};
+                default: picked = data_chunk;
             endcase
-            slot_next[8*index +: 8] = (chunk_upto(picked, w3_chunk[LANE_W*index +: LANE_W], index) ^ scrambler_chunk[8*index +: 8]) & {8{w3_slot_valid[index]}};
-            data_slot_next[index] = (w3_stream[2*index +: 2] == DATA) & w3_slot_valid[index];
-            rsv_chunk_next[8*index +: 8] = chunk_from(scrambler_chunk, w3_rsv_source[LANE_W*index +: LANE_W], index) & {8{w3_rsv_slot_valid[index]}};
+            slot_next[8*index +: 8] = (chunk_upto(picked, x_entry[E_CHUNK + LANE_W*index +: LANE_W], index) ^ scrambler_chunk[8*index +: 8])
+                                      & {8{x_entry[E_VALID + index]}};
+            rsv_chunk_next[8*index +: 8] = chunk_from(scrambler_chunk, x_entry[E_RSV_SOURCE + LANE_W*index +: LANE_W], index)
+                                           & {8{x_entry[E_RSV_VALID + index]}};
         end
-    end
-
-    // reserved REs' scrambling bits go straight to their own output
-    reg [WIDTH-1:0] rsv_bits_next;
-    integer         spot;
-
-    always @(*) begin
         rsv_bits_next = {WIDTH{1'b0}};
-        for (spot = 0; spot < LANES; spot = spot + 1) begin
-            rsv_bits_next = place_chunk(rsv_bits_next, rsv_chunk_next[8*spot +: 8], qm, spot);
+        for (index = 0; index < LANES; index = index + 1) begin
+            rsv_bits_next = place_chunk(rsv_bits_next, rsv_chunk_next[8*index +: 8], qm, index);
         end
     end
 
-    // every stream must hold this window's bits
-    reg  w4_valid;
-    wire w4_move;
-
-    wire streams_ok = (ack_count >= w3_need_ack)
-                    & (csi1_count >= w3_need_csi1)
-                    & (csi2_count >= w3_need_csi2)
-                    & (data_count >= w3_need_data);
-
-    assign fire = w3_valid & streams_ok & (~w4_valid | w4_move) & (~w3_rsv_any | ~rsv_skid_valid);
-    assign move = ~w3_valid | fire;
-
-    assign ack_take = fire ? w3_need_ack : {TAKE_W{1'b0}};
-    assign csi1_take = fire ? w3_need_csi1 : {TAKE_W{1'b0}};
-    assign csi2_take = fire ? w3_need_csi2 : {TAKE_W{1'b0}};
-    assign data_take = fire ? w3_need_data : {TAKE_W{1'b0}};
-
-    // scrambled chunks, one register before the layer split so the stream
-    // windows only have to reach this stage
-    reg              w4_last;
-    reg [3:0]        w4_nre;
-    reg [WIDTH-1:0]  w4_slots;
-    reg [LANES-1:0]  w4_data_slot;
-    reg [LANE_W*LANES-1:0] w4_chunk;
-    reg [WIDTH-1:0]  w4_data;
-
-    assign w4_move = w4_valid & ~asm_skid_valid;
+    // scrambled chunks, one register before the layer split
+    reg             y_valid;
+    reg             y_last;
+    reg [3:0]       y_nre;
+    reg [WIDTH-1:0] y_slots;
+    reg [1:0]       skid_count;
+    wire            asm_full = asm_valid & (skid_count == 2'd2);
+    wire            y_move = y_valid & ~asm_full;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            w4_valid <= 1'b0;
-        end else if (fire) begin
-            w4_valid <= 1'b1;
-        end else if (w4_move) begin
-            w4_valid <= 1'b0;
+            y_valid <= 1'b0;
+        end else if (x_valid) begin
+            y_valid <= 1'b1;
+        end else if (y_move) begin
+            y_valid <= 1'b0;
         end
     end
 
-    // the data registers load whenever the stage frees up, so that only the
-    // valid bit waits for the stream decision
     always @(posedge gated_clk) begin
-        if (~w4_valid | w4_move) begin
-            w4_last <= w3_last;
-            w4_nre <= w3_nre;
-            w4_slots <= slot_next;
-            w4_data_slot <= data_slot_next;
-            w4_chunk <= w3_chunk;
-            w4_data <= data_window[WIDTH-1:0];
+        if (x_valid) begin
+            y_last <= x_entry[E_LAST];
+            y_nre <= x_entry[E_NRE +: 4];
+            y_slots <= slot_next;
         end
     end
 
     // split over the layers
     reg [WIDTH-1:0] layer0_next;
     reg [WIDTH-1:0] layer1_next;
-    reg [16:0]      first_mask;
     integer         part;
-
-    function automatic [WIDTH-1:0] place_chunk;
-        input [WIDTH-1:0] vector;
-        input [7:0]       value;
-        input [3:0]       order;
-        input integer     position;
-        begin
-            place_chunk = vector;
-            case (order)
-                4'd2:    place_chunk[2*position +: 2] = value[1:0];
-                4'd4:    place_chunk[4*position +: 4] = value[3:0];
-                4'd6:    place_chunk[6*position +: 6] = value[5:0];
-                default: place_chunk[8*position +: 8] = value;
-            endcase
-        end
-    endfunction
-
-    reg  [WIDTH-1:0] data_chunk;
-    reg  [WIDTH-1:0] merged;
-    wire [63:0]      data_wide = w4_data;
-    integer          piece;
-
-    always @(*) begin
-        for (piece = 0; piece < LANES; piece = piece + 1) begin
-            data_chunk[8*piece +: 8] = chunk_at(data_wide, qm, piece);
-        end
-        for (piece = 0; piece < LANES; piece = piece + 1) begin
-            merged[8*piece +: 8] = w4_slots[8*piece +: 8] ^ (chunk_upto(data_chunk, w4_chunk[LANE_W*piece +: LANE_W], piece) & {8{w4_data_slot[piece]}});
-        end
-    end
 
     always @(*) begin
         layer0_next = {WIDTH{1'b0}};
@@ -640,104 +685,138 @@ module ultx_mux #(
         for (part = 0; part < LANES; part = part + 1) begin
             if (two_layers) begin
                 if (part % 2 == 0) begin
-                    layer0_next = place_chunk(layer0_next, merged[8*part +: 8], qm, part / 2);
+                    layer0_next = place_chunk(layer0_next, y_slots[8*part +: 8], qm, part / 2);
                 end else begin
-                    layer1_next = place_chunk(layer1_next, merged[8*part +: 8], qm, part / 2);
+                    layer1_next = place_chunk(layer1_next, y_slots[8*part +: 8], qm, part / 2);
                 end
             end else begin
-                layer0_next = place_chunk(layer0_next, merged[8*part +: 8], qm, part);
+                layer0_next = place_chunk(layer0_next, y_slots[8*part +: 8], qm, part);
             end
         end
-        first_mask = (17'd1 << ({1'b0, qm} << two_layers)) - 17'd1;
     end
 
-    // assembly output with a skid register, so asm_ready only loads registers
-    reg [3:0]       skid_nre;
-    reg [WIDTH-1:0] skid_layer0;
-    reg [WIDTH-1:0] skid_layer1;
-    reg             skid_last;
-    wire            asm_load = ~asm_valid | asm_pop;
+    // Assembly output: the output register and two skid entries, so that
+    // asm_ready only loads registers. Every window in flight from the take
+    // onwards holds a token, and a take needs a free one.
+    localparam SKID_W = 2 * WIDTH + 5;
+
+    reg  [SKID_W-1:0] skid0;
+    reg  [SKID_W-1:0] skid1;
+    reg               skid_read;
+    reg               skid_write;
+    wire [SKID_W-1:0] incoming = {y_last, y_nre, layer1_next, layer0_next};
+    wire [SKID_W-1:0] skid_head = skid_read ? skid1 : skid0;
+    wire              asm_load = ~asm_valid | asm_ready;
+    wire              skid_any = skid_count != 2'd0;
+    wire              from_skid = asm_load & skid_any;
+    wire              to_skid = y_move & ~(asm_load & ~skid_any);
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             asm_valid <= 1'b0;
-            asm_skid_valid <= 1'b0;
             asm_nre <= 4'd0;
             asm_last <= 1'b0;
-        end else if (asm_load) begin
-            asm_valid <= asm_skid_valid | w4_move;
-            asm_skid_valid <= 1'b0;
-            if (asm_skid_valid) begin
-                asm_nre <= skid_nre;
-                asm_last <= skid_last;
-            end else if (w4_move) begin
-                asm_nre <= w4_nre;
-                asm_last <= w4_last;
+            skid_count <= 2'd0;
+            skid_read <= 1'b0;
+            skid_write <= 1'b0;
+            asm_tokens <= 3'd0;
+        end else begin
+            if (asm_load) begin
+                asm_valid <= skid_any | y_move;
+                if (skid_any) begin
+                    asm_nre <= skid_head[2*WIDTH +: 4];
+                    asm_last <= skid_head[2*WIDTH+4];
+                end else if (y_move) begin
+                    asm_nre <= y_nre;
+                    asm_last <= y_last;
+                end
             end
-        end else if (w4_move) begin
-            asm_skid_valid <= 1'b1;
+            skid_count <= skid_count + {1'b0, to_skid} - {1'b0, from_skid};
+            skid_read <= skid_read ^ from_skid;
+            skid_write <= skid_write ^ to_skid;
+            asm_tokens <= asm_tokens + {2'd0, fire} - {2'd0, asm_pop};
         end
     end
 
     always @(posedge gated_clk) begin
         if (asm_load) begin
-            if (asm_skid_valid) begin
-                asm_layer0 <= skid_layer0;
-                asm_layer1 <= skid_layer1;
-            end else if (w4_move) begin
+            if (skid_any) begin
+                asm_layer0 <= skid_head[WIDTH-1:0];
+                asm_layer1 <= skid_head[WIDTH +: WIDTH];
+            end else if (y_move) begin
                 asm_layer0 <= layer0_next;
                 asm_layer1 <= layer1_next;
             end
         end
-        if (~asm_load & w4_move) begin
-            skid_nre <= w4_nre;
-            skid_layer0 <= layer0_next;
-            skid_layer1 <= layer1_next;
-            skid_last <= w4_last;
+        if (to_skid & ~skid_write) begin
+            skid0 <= incoming;
+        end
+        if (to_skid & skid_write) begin
+            skid1 <= incoming;
         end
     end
 
-    // reserved-RE bits to the store, same scheme
-    reg [TAKE_W-1:0] skid_rsv_nbits;
-    reg [WIDTH-1:0]  skid_rsv_bits;
-    wire             rsv_push = fire & w3_rsv_any;
-    wire             rsv_load = ~rsv_valid | rsv_ready;
+    // reserved-RE bits to the store, the same way from the cut stage
+    localparam RSV_SKID_W = WIDTH + TAKE_W;
+
+    reg  [RSV_SKID_W-1:0] rsv_skid0;
+    reg  [RSV_SKID_W-1:0] rsv_skid1;
+    reg  [1:0]            rsv_skid_count;
+    reg                   rsv_skid_read;
+    reg                   rsv_skid_write;
+    wire [RSV_SKID_W-1:0] rsv_incoming = {x_entry[E_RSV_NBITS +: TAKE_W], rsv_bits_next};
+    wire [RSV_SKID_W-1:0] rsv_skid_head = rsv_skid_read ? rsv_skid1 : rsv_skid0;
+    wire                  rsv_push = x_valid & x_entry[E_RSV_ANY];
+    wire                  rsv_pop = rsv_valid & rsv_ready;
+    wire                  rsv_load = ~rsv_valid | rsv_ready;
+    wire                  rsv_skid_any = rsv_skid_count != 2'd0;
+    wire                  rsv_from_skid = rsv_load & rsv_skid_any;
+    wire                  rsv_to_skid = rsv_push & ~(rsv_load & ~rsv_skid_any);
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             rsv_valid <= 1'b0;
-            rsv_skid_valid <= 1'b0;
             rsv_nbits <= {TAKE_W{1'b0}};
-        end else if (rsv_load) begin
-            rsv_valid <= rsv_skid_valid | rsv_push;
-            rsv_skid_valid <= 1'b0;
-            if (rsv_skid_valid) begin
-                rsv_nbits <= skid_rsv_nbits;
-            end else if (rsv_push) begin
-                rsv_nbits <= w3_rsv_nbits;
+            rsv_skid_count <= 2'd0;
+            rsv_skid_read <= 1'b0;
+            rsv_skid_write <= 1'b0;
+            rsv_tokens <= 2'd0;
+        end else begin
+            if (rsv_load) begin
+                rsv_valid <= rsv_skid_any | rsv_push;
+                if (rsv_skid_any) begin
+                    rsv_nbits <= rsv_skid_head[WIDTH +: TAKE_W];
+                end else if (rsv_push) begin
+                    rsv_nbits <= x_entry[E_RSV_NBITS +: TAKE_W];
+                end
             end
-        end else if (rsv_push) begin
-            rsv_skid_valid <= 1'b1;
+            rsv_skid_count <= rsv_skid_count + {1'b0, rsv_to_skid} - {1'b0, rsv_from_skid};
+            rsv_skid_read <= rsv_skid_read ^ rsv_from_skid;
+            rsv_skid_write <= rsv_skid_write ^ rsv_to_skid;
+            rsv_tokens <= rsv_tokens + {1'b0, fire & head[E_RSV_ANY]} - {1'b0, rsv_pop};
         end
     end
 
     always @(posedge gated_clk) begin
         if (rsv_load) begin
-            if (rsv_skid_valid) begin
-                rsv_bits <= skid_rsv_bits;
+            if (rsv_skid_any) begin
+                rsv_bits <= rsv_skid_head[WIDTH-1:0];
             end else begin
                 rsv_bits <= rsv_bits_next;
             end
         end
-        if (~rsv_load & ~rsv_skid_valid) begin
-            skid_rsv_nbits <= w3_rsv_nbits;
-            skid_rsv_bits <= rsv_bits_next;
+        if (rsv_to_skid & ~rsv_skid_write) begin
+            rsv_skid0 <= rsv_incoming;
+        end
+        if (rsv_to_skid & rsv_skid_write) begin
+            rsv_skid1 <= rsv_incoming;
         end
     end
 
     // reserved layout for the grid controller
-    wire reserved_start = start_symbol & reserved & (plan_ack_count != 12'd0);
-    reg  first_taken;
+    wire        reserved_start = start_symbol & reserved & (plan_ack_count != 12'd0);
+    wire [16:0] first_mask = (17'd1 << ({1'b0, qm} << two_layers)) - 17'd1;
+    reg         first_taken;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -769,7 +848,7 @@ module ultx_mux #(
     end
 
     // slot end
-    wire slot_end = slot_active & plan_finished & ~running & ~w4_valid & ~rsv_valid & ~rsv_skid_valid;
+    wire slot_end = slot_active & plan_finished & ~running & (asm_tokens == 3'd0) & (rsv_tokens == 2'd0);
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin

@@ -1,10 +1,15 @@
 // Shared-channel buffer between the LDPC stream and the multiplexer.
 // Beats pair up into 128-bit words, even words in SCH0 and odd words in SCH1,
 // circular over 512 words. The read registers of the two wrappers form a
-// 256-bit ring that the window slides over, and a half is read again as soon as
-// the window has left it, with zeros in place of words past an early sch_tlast.
+// 256-bit ring that a registered window slides over. Once the window is in the
+// upper half of a word, that half is copied aside and the word's wrapper reads
+// the word after next, which gives the refill the two cycles that the
+// multiplexer's registered take costs. Words past an early sch_tlast read as
+// zeros.
 module ultx_sch_buffer #(
-    parameter LANES = 4
+    parameter LANES = 4,
+    parameter TAKE_WIDTH = LANES / 8 + 6,
+    parameter COUNT_WIDTH = LANES / 8 + 7
 ) (
     input  wire                 clk,
     input  wire                 rst_n,
@@ -21,14 +26,15 @@ module ultx_sch_buffer #(
     input  wire [19:0]          cfg_g_sch,
     input  wire                 slot_start,
 
-    output wire [63:0]          data_window,
-    output wire [6:0]           data_count,
-    input  wire [LANES/8+5:0]   data_take,
+    output wire [63:0]            data_window,
+    output wire [COUNT_WIDTH-1:0] data_count,
+    input  wire [TAKE_WIDTH-1:0]  data_take,
 
     output reg                  sch_err
 );
 
     localparam WIDTH = 8 * LANES;
+    localparam COUNT_MAX = 2 * WIDTH;
 
     localparam IDLE    = 2'd0;
     localparam FILL    = 2'd1;
@@ -55,7 +61,11 @@ module ultx_sch_buffer #(
     reg  [9:0]  requested;
     reg  [1:0]  half_even;
     reg  [1:0]  half_odd;
+    reg  [1:0]  even_age;
+    reg  [1:0]  odd_age;
     reg  [7:0]  pointer;
+    reg         tail;
+    reg  [63:0] tail_bits;
     reg  [1:0]  settle;
 
     wire         even_rvalid;
@@ -75,11 +85,14 @@ module ultx_sch_buffer #(
     // read side
     wire        next_odd = requested[0];
     wire [1:0]  next_state = next_odd ? half_odd : half_even;
+    wire        current_odd = pointer[7];
     // zero halves past an early end may take requested beyond written, which
     // shows as a negative occupancy
     reg  [9:0]  occupancy;
     wire        word_ready = (occupancy != 10'd0) & ~occupancy[9];
-    wire        can_request = (settle == 2'd0) & (next_state == EMPTY);
+    wire        next_held = (next_state == FULL) | (next_state == ZERO);
+    wire        reuse_current = (next_odd == current_odd) & ~tail & pointer[6] & next_held;
+    wire        can_request = (settle == 2'd0) & ((next_state == EMPTY) | reuse_current);
     wire        write_odd = written[0];
     wire        read_request = can_request & word_ready & ~(word_write & (write_odd == next_odd));
 
@@ -87,13 +100,14 @@ module ultx_sch_buffer #(
     wire        zero_request = can_request & ~word_ready & ended & (half_even != PENDING) & (half_odd != PENDING);
 
     wire        discard_end = beat_use & (state == DISCARD) & beat_last;
+    reg         refresh;
     wire        busy = (state != IDLE) | sch_tready | (settle != 2'd0)
-                     | (half_even == PENDING) | (half_odd == PENDING)
+                     | (half_even == PENDING) | (half_odd == PENDING) | refresh
                      | (can_request & (word_ready | ended)) | sch_err;
 
     ultx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (busy | grant_accept | slot_start | (data_take != {(LANES/8+6){1'b0}}) | ~rst_n),
+        .enable      (busy | grant_accept | slot_start | (data_take != {TAKE_WIDTH{1'b0}}) | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
@@ -251,8 +265,12 @@ module ultx_sch_buffer #(
     );
 
     // read side; a restart waits out reads still in flight
-    wire [7:0] pointer_next = pointer + {{(2-LANES/8){1'b0}}, data_take};
+    wire [7:0] pointer_next = pointer + {{(8-TAKE_WIDTH){1'b0}}, data_take};
     wire       half_done = pointer_next[7] != pointer[7];
+    wire       even_request = (read_request | zero_request) & ~next_odd;
+    wire       odd_request = (read_request | zero_request) & next_odd;
+    wire       even_arrives = (half_even == PENDING) & (even_age == 2'd2);
+    wire       odd_arrives = (half_odd == PENDING) & (odd_age == 2'd2);
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -260,12 +278,14 @@ module ultx_sch_buffer #(
             half_even <= EMPTY;
             half_odd <= EMPTY;
             pointer <= 8'd0;
+            tail <= 1'b0;
             settle <= 2'd0;
         end else if (grant_accept) begin
             requested <= 10'd0;
             half_even <= EMPTY;
             half_odd <= EMPTY;
             pointer <= 8'd0;
+            tail <= 1'b0;
             settle <= 2'd3;
         end else begin
             if (settle != 2'd0) begin
@@ -276,37 +296,70 @@ module ultx_sch_buffer #(
             end
             pointer <= pointer_next;
 
-            if (half_done & ~pointer[7]) begin
-                half_even <= EMPTY;
-            end else if ((read_request | zero_request) & ~next_odd) begin
+            // a half whose upper part went aside keeps its new word
+            if (half_done) begin
+                tail <= 1'b0;
+            end else if (reuse_current & (read_request | zero_request)) begin
+                tail <= 1'b1;
+            end
+
+            if (even_request) begin
                 half_even <= read_request ? PENDING : ZERO;
-            end else if (even_rvalid & (half_even == PENDING)) begin
+            end else if (half_done & ~pointer[7] & ~tail) begin
+                half_even <= EMPTY;
+            end else if (even_arrives) begin
                 half_even <= FULL;
             end
 
-            if (half_done & pointer[7]) begin
-                half_odd <= EMPTY;
-            end else if ((read_request | zero_request) & next_odd) begin
+            if (odd_request) begin
                 half_odd <= read_request ? PENDING : ZERO;
-            end else if (odd_rvalid & (half_odd == PENDING)) begin
+            end else if (half_done & pointer[7] & ~tail) begin
+                half_odd <= EMPTY;
+            end else if (odd_arrives) begin
                 half_odd <= FULL;
             end
         end
     end
 
-    // window over the ring, zero where a half is past the stream's end
-    wire         current_odd = pointer[7];
-    wire [1:0]   current_state = current_odd ? half_odd : half_even;
-    wire [1:0]   following_state = current_odd ? half_even : half_odd;
-    wire [7:0]   current_bits = 8'd128 - {1'b0, pointer[6:0]};
-    wire [255:0] ring = {odd_rdata, even_rdata};
+    // cycles since each read, so that a word is counted the cycle before
+    // its data shows in the wrapper's read register
+    always @(posedge gated_clk) begin
+        if (even_request) begin
+            even_age <= 2'd1;
+        end else if (even_age != 2'd3) begin
+            even_age <= even_age + 2'd1;
+        end
+        if (odd_request) begin
+            odd_age <= 2'd1;
+        end else if (odd_age != 2'd3) begin
+            odd_age <= odd_age + 2'd1;
+        end
+    end
 
-    // rotate by the pointer, largest stage first so the later stages stay
-    // narrow; the pointer is always even
-    reg  [255:0] rotated;
-    reg  [255:0] previous;
-    integer      stage;
-    integer      position;
+    // ring of the two read registers, zero halves masked and the current
+    // word's upper part taken from the copy once its register is reused
+    wire [127:0] even_word = (half_even == ZERO) ? 128'd0 : even_rdata;
+    wire [127:0] odd_word = (half_odd == ZERO) ? 128'd0 : odd_rdata;
+    wire [63:0]  even_upper = (tail & ~current_odd) ? tail_bits : even_word[127:64];
+    wire [63:0]  odd_upper = (tail & current_odd) ? tail_bits : odd_word[127:64];
+    wire [255:0] ring = {odd_upper, odd_word[63:0], even_upper, even_word[63:0]};
+
+    always @(posedge gated_clk) begin
+        if (reuse_current & (read_request | zero_request) & ~half_done) begin
+            tail_bits <= next_odd ? odd_word[127:64] : even_word[127:64];
+        end
+    end
+
+    // The next window rotates by the registered pointer first and shifts by
+    // the take last, so the take only passes the final narrow stages. The
+    // pointer and every take are even.
+    reg  [255:0]       rotated;
+    reg  [255:0]       previous;
+    wire [2*WIDTH-1:0] ahead = rotated[2*WIDTH-1:0];
+    wire [2*WIDTH-1:0] moved = ahead >> {data_take[TAKE_WIDTH-1:1], 1'b0};
+    reg  [WIDTH-1:0]   window;
+    integer            stage;
+    integer            position;
 
     always @(*) begin
         rotated = ring;
@@ -320,38 +373,28 @@ module ultx_sch_buffer #(
         end
     end
 
-    wire [WIDTH-1:0] window_raw = rotated[WIDTH-1:0];
-
-    reg [WIDTH-1:0] window_zero;
-    integer         index;
-
-    always @(*) begin
-        for (index = 0; index < WIDTH; index = index + 1) begin
-            if (index < current_bits) begin
-                window_zero[index] = current_state == ZERO;
-            end else begin
-                window_zero[index] = following_state == ZERO;
-            end
-        end
+    always @(posedge gated_clk) begin
+        window <= moved[WIDTH-1:0];
     end
 
-    assign data_window = window_raw & ~window_zero;
+    assign data_window = {{(64-WIDTH){1'b0}}, window};
 
-    // bits ready ahead of the pointer, kept as a register so that the
-    // multiplexer's decision does not wait for the window logic
-    reg  [8:0] available;
-    reg  [6:0] window_count;
-    wire       even_arrives = (even_rvalid & (half_even == PENDING)) | (zero_request & ~next_odd);
-    wire       odd_arrives = (odd_rvalid & (half_odd == PENDING)) | (zero_request & next_odd);
-    wire [8:0] available_next = available - {{(3-LANES/8){1'b0}}, data_take} + {even_arrives & odd_arrives, even_arrives ^ odd_arrives, 7'd0};
+    // Bits counted ahead of the pointer. A read counts from the cycle before
+    // its data shows, because the window loads from the ring one edge later.
+    reg  [8:0]             available;
+    reg  [COUNT_WIDTH-1:0] window_count;
+    wire [8:0]             available_next = available - {{(9-TAKE_WIDTH){1'b0}}, data_take}
+                                          + {even_arrives | odd_arrives | zero_request, 7'd0};
 
     always @(posedge gated_clk) begin
         if (!rst_n | grant_accept) begin
             available <= 9'd0;
-            window_count <= 7'd0;
+            window_count <= {COUNT_WIDTH{1'b0}};
+            refresh <= 1'b0;
         end else begin
             available <= available_next;
-            window_count <= (available_next >= WIDTH) ? WIDTH : available_next[6:0];
+            window_count <= (available_next >= COUNT_MAX) ? COUNT_MAX : available_next[COUNT_WIDTH-1:0];
+            refresh <= even_arrives | odd_arrives | zero_request;
         end
     end
 

@@ -1,13 +1,14 @@
 // Coded-UCI store. The ACK memory holds the coded HARQ-ACK, or in reserved
 // mode the raw scrambling bits of every reserved RE, packed from word 0. The
-// CSI memory holds part 1 from word 0 and part 2 from cfg_csi2_base. Each of
-// the three stream readers keeps up to three words, held or in flight, so
-// that the multiplexer can draw 32 bits a cycle from any stream without a
-// stall. Since the multiplexer never takes more than 32 bits, a window shows
-// at most 32 valid bits and its upper half reads as zero.
+// CSI memory holds part 1 from word 0 and part 2 from cfg_csi2_base. Each
+// stream reader keeps a small ring of memory words and a registered window
+// cut from it. The multiplexer's take is a register too, so it commits each
+// take a cycle ahead and relies on the count covering two cycles of takes.
 module ultx_uci_store #(
     parameter LANES = 4,
-    parameter RSV_NBITS_WIDTH = (LANES == 8) ? 7 : 6
+    parameter TAKE_WIDTH = LANES / 8 + 6,
+    parameter COUNT_WIDTH = LANES / 8 + 7,
+    parameter RSV_NBITS_WIDTH = TAKE_WIDTH
 ) (
     input  wire                       clk,
     input  wire                       rst_n,
@@ -24,14 +25,14 @@ module ultx_uci_store #(
     input  wire [7:0]                 cfg_csi2_base,
 
     output wire [63:0]                ack_window,
-    output wire [6:0]                 ack_count,
-    input  wire [5:0]                 ack_take,
+    output wire [COUNT_WIDTH-1:0]     ack_count,
+    input  wire [TAKE_WIDTH-1:0]      ack_take,
     output wire [63:0]                csi1_window,
-    output wire [6:0]                 csi1_count,
-    input  wire [5:0]                 csi1_take,
+    output wire [COUNT_WIDTH-1:0]     csi1_count,
+    input  wire [TAKE_WIDTH-1:0]      csi1_take,
     output wire [63:0]                csi2_window,
-    output wire [6:0]                 csi2_count,
-    input  wire [5:0]                 csi2_take,
+    output wire [COUNT_WIDTH-1:0]     csi2_count,
+    input  wire [TAKE_WIDTH-1:0]      csi2_take,
 
     input  wire                       rsv_valid,
     input  wire [RSV_NBITS_WIDTH-1:0] rsv_nbits,
@@ -44,21 +45,29 @@ module ultx_uci_store #(
     output wire [63:0]                lack_rdata
 );
 
+    localparam WIDTH     = 8 * LANES;
     localparam RSV_WIDTH = 8 * LANES;
-    localparam CAPACITY  = 3;
+
+    // Four words keep a stream at 32 bits a cycle with the two-cycle take
+    // margin and the four cycles from a freed word to its refill. Eight lanes
+    // draw a word a cycle and need six.
+    localparam DEPTH     = (LANES == 8) ? 6 : 4;
+    localparam LEVEL_W   = (LANES == 8) ? 4 : 3;
+    localparam AVAIL_W   = (LANES == 8) ? 10 : 9;
+    localparam COUNT_MAX = 2 * WIDTH;
 
     wire gated_clk;
 
     // stream ports, index 0 ACK, 1 CSI part 1, 2 CSI part 2
-    wire [191:0] window_flat;
-    wire [20:0]  count_flat;
-    wire [17:0]  take_flat;
-    wire [2:0]   stream_want;
-    wire [2:0]   stream_grant;
-    wire [2:0]   stream_return;
-    wire [2:0]   stream_busy;
-    wire [23:0]  stream_addr_flat;
-    wire [5:0]   stream_level_flat;
+    wire [3*WIDTH-1:0]       window_flat;
+    wire [3*COUNT_WIDTH-1:0] count_flat;
+    wire [3*TAKE_WIDTH-1:0]  take_flat;
+    wire [2:0]               stream_want;
+    wire [2:0]               stream_grant;
+    wire [2:0]               stream_return;
+    wire [2:0]               stream_busy;
+    wire [23:0]              stream_addr_flat;
+    wire [3*LEVEL_W-1:0]     stream_level_flat;
 
     reg          ack_stream_active;
     reg          csi_stream_active;
@@ -107,7 +116,11 @@ module ultx_uci_store #(
     assign take_flat = {csi2_take, csi1_take, ack_take};
     assign take_any  = |take_flat;
 
-    assign store_busy = (|stream_busy) | (|ack_tag_valid) | (|csi_tag_valid);
+    // A returned word reaches the window one edge after the word registers,
+    // so the clock stays on for that edge.
+    reg [2:0] refresh;
+
+    assign store_busy = (|stream_busy) | (|ack_tag_valid) | (|csi_tag_valid) | (|refresh);
 
     ultx_clock_gate u_gate (
         .clk         (clk),
@@ -127,124 +140,137 @@ module ultx_uci_store #(
         end
     end
 
+    always @(posedge gated_clk) begin
+        if (!rst_n) begin
+            refresh <= 3'd0;
+        end else begin
+            refresh <= stream_return;
+        end
+    end
+
     // stream readers
     genvar i;
+    genvar slot;
     generate
         for (i = 0; i < 3; i = i + 1) begin : g_stream
-            reg  [63:0] word0;
-            reg  [63:0] word1;
-            reg  [63:0] word2;
-            reg  [2:0]  head;
-            reg  [1:0]  held;
-            reg  [1:0]  in_flight;
-            reg  [5:0]  offset;
-            reg  [7:0]  read_addr;
-            reg  [6:0]  count;
-            reg  [6:0]  rest;
-            wire [6:0]  offset_sum;
-            wire [6:0]  rest_take;
-            wire [6:0]  rest_next;
-            wire [1:0]  held_next;
-            wire [6:0]  count_next;
-            wire        drop;
-            wire [1:0]  held_after_drop;
-            wire [1:0]  level;
-            wire        active;
-            wire [7:0]  start_addr;
-            wire [95:0] pair;
-            wire [63:0] first;
-            wire [31:0] second;
-            wire [2:0]  tail;
-            wire [63:0] incoming;
+            reg  [64*DEPTH-1:0]    words;
+            reg  [DEPTH-1:0]       head;
+            reg  [LEVEL_W-1:0]     held;
+            reg  [LEVEL_W-1:0]     in_flight;
+            reg  [5:0]             offset;
+            reg  [AVAIL_W-1:0]     avail;
+            reg  [7:0]             read_addr;
+            reg  [COUNT_WIDTH-1:0] count;
+            reg  [WIDTH-1:0]       window;
+            wire [TAKE_WIDTH-1:0]  take;
+            wire [6:0]             offset_sum;
+            wire                   drop;
+            wire [LEVEL_W-1:0]     held_next;
+            wire [AVAIL_W-1:0]     avail_next;
+            wire [DEPTH-1:0]       tail;
+            wire [LEVEL_W-1:0]     level;
+            wire                   active;
+            wire [7:0]             start_addr;
+            wire [63:0]            incoming;
+            reg  [63:0]            first;
+            reg  [63:0]            second;
+            reg  [63:0]            third;
+            wire [191:0]           run;
+            wire [2*WIDTH-1:0]     ahead;
+            wire [2*WIDTH-1:0]     moved;
+            integer                position;
 
             assign active     = (i == 0) ? ack_stream_active : csi_stream_active;
             assign start_addr = (i == 2) ? cfg_csi2_base : 8'd0;
             assign incoming   = (i == 0) ? ack_mem_rdata : csi_mem_rdata;
+            assign take       = take_flat[TAKE_WIDTH*i +: TAKE_WIDTH];
 
             // The words form a ring from a one-hot head, so that a take only
             // moves the head and the word registers load from the memory
-            // alone. Offsets are even, since every take is a whole number of
-            // REs.
-            assign first  = ({64{head[0]}} & word0) | ({64{head[1]}} & word1) | ({64{head[2]}} & word2);
-            assign second = ({32{head[0]}} & word1[31:0]) | ({32{head[1]}} & word2[31:0]) | ({32{head[2]}} & word0[31:0]);
-            assign tail   = (held == 2'd0) ? head :
-                            (held == 2'd1) ? {head[1:0], head[2]} :
-                            {head[0], head[2:1]};
-            assign pair   = {second, first} >> {offset[5:1], 1'b0};
-            assign window_flat[64*i +: 64] = {32'd0, pair[31:0]};
-            assign count_flat[7*i +: 7] = count;
-
-            assign offset_sum      = {1'b0, offset} + {1'b0, take_flat[6*i +: 6]};
-            assign drop            = offset_sum[6];
-            assign held_after_drop = held - {1'b0, drop};
-            assign held_next       = held_after_drop + {1'b0, stream_return[i]};
-
-            // The count is kept in a register, since the take that follows
-            // from it comes back within the same cycle. rest = 64 - offset
-            // gives it without a subtraction after the take.
-            assign rest_take  = rest - {1'b0, take_flat[6*i +: 6]};
-            assign rest_next  = drop ? rest_take + 7'd64 : rest_take;
-            assign count_next = (held_next == 2'd0) ? 7'd0 :
-                                ((held_next == 2'd1) & ~rest_next[6] & ~rest_next[5]) ? rest_next :
-                                7'd32;
-            assign level           = held + in_flight;
-
-            assign stream_want[i]   = active & (level < CAPACITY);
-            assign stream_busy[i]   = stream_want[i] | (in_flight != 2'd0);
-            assign stream_addr_flat[8*i +: 8] = read_addr;
-            assign stream_level_flat[2*i +: 2] = level;
-
-            always @(posedge gated_clk) begin
-                if (!rst_n) begin
-                    head      <= 3'b001;
-                    held      <= 2'd0;
-                    in_flight <= 2'd0;
-                    offset    <= 6'd0;
-                    rest      <= 7'd64;
-                    read_addr <= 8'd0;
-                    count     <= 7'd0;
-                end else if (slot_start) begin
-                    head      <= 3'b001;
-                    held      <= 2'd0;
-                    in_flight <= 2'd0;
-                    offset    <= 6'd0;
-                    rest      <= 7'd64;
-                    read_addr <= start_addr;
-                    count     <= 7'd0;
-                end else begin
-                    if (drop) begin
-                        head <= {head[1:0], head[2]};
-                    end
-                    rest      <= rest_next;
-                    held      <= held_next;
-                    in_flight <= in_flight + {1'b0, stream_grant[i]} - {1'b0, stream_return[i]};
-                    offset    <= offset_sum[5:0];
-                    read_addr <= read_addr + {7'd0, stream_grant[i]};
-                    count     <= count_next;
+            // alone.
+            always @(*) begin
+                first  = 64'd0;
+                second = 64'd0;
+                third  = 64'd0;
+                for (position = 0; position < DEPTH; position = position + 1) begin
+                    first  = first  | ({64{head[position]}} & words[64*position +: 64]);
+                    second = second | ({64{head[position]}} & words[64*((position + 1) % DEPTH) +: 64]);
+                    third  = third  | ({64{head[position]}} & words[64*((position + 2) % DEPTH) +: 64]);
                 end
             end
 
-            // a returning word goes behind the words held
+            // The next window shifts by the registered offset first and by the
+            // take last, so the take only passes the final narrow stages.
+            // Offsets and takes are even, since every take is whole REs.
+            assign run   = {third, second, first};
+            assign ahead = run >> {offset[5:1], 1'b0};
+            assign moved = ahead >> {take[TAKE_WIDTH-1:1], 1'b0};
+
+            assign offset_sum = {1'b0, offset} + {{(7-TAKE_WIDTH){1'b0}}, take};
+            assign drop       = offset_sum[6];
+            assign held_next  = held - {{(LEVEL_W-1){1'b0}}, drop} + {{(LEVEL_W-1){1'b0}}, stream_return[i]};
+            assign avail_next = avail - {{(AVAIL_W-TAKE_WIDTH){1'b0}}, take} + {{(AVAIL_W-7){1'b0}}, stream_return[i], 6'd0};
+            assign tail       = (head << held) | (head >> (DEPTH - held));
+            assign level      = held + in_flight;
+
+            assign stream_want[i]   = active & (level < DEPTH);
+            assign stream_busy[i]   = stream_want[i] | (in_flight != 0);
+            assign stream_addr_flat[8*i +: 8] = read_addr;
+            assign stream_level_flat[LEVEL_W*i +: LEVEL_W] = level;
+            assign window_flat[WIDTH*i +: WIDTH] = window;
+            assign count_flat[COUNT_WIDTH*i +: COUNT_WIDTH] = count;
+
             always @(posedge gated_clk) begin
-                if (stream_return[i] & tail[0]) begin
-                    word0 <= incoming;
+                if (!rst_n | slot_start) begin
+                    head      <= {{(DEPTH-1){1'b0}}, 1'b1};
+                    held      <= {LEVEL_W{1'b0}};
+                    in_flight <= {LEVEL_W{1'b0}};
+                    offset    <= 6'd0;
+                    avail     <= {AVAIL_W{1'b0}};
+                    count     <= {COUNT_WIDTH{1'b0}};
+                end else begin
+                    if (drop) begin
+                        head <= {head[DEPTH-2:0], head[DEPTH-1]};
+                    end
+                    held      <= held_next;
+                    in_flight <= in_flight + {{(LEVEL_W-1){1'b0}}, stream_grant[i]} - {{(LEVEL_W-1){1'b0}}, stream_return[i]};
+                    offset    <= offset_sum[5:0];
+                    avail     <= avail_next;
+                    count     <= (avail_next >= COUNT_MAX) ? COUNT_MAX : avail_next[COUNT_WIDTH-1:0];
                 end
-                if (stream_return[i] & tail[1]) begin
-                    word1 <= incoming;
+            end
+
+            always @(posedge gated_clk) begin
+                if (!rst_n) begin
+                    read_addr <= 8'd0;
+                end else if (slot_start) begin
+                    read_addr <= start_addr;
+                end else begin
+                    read_addr <= read_addr + {7'd0, stream_grant[i]};
                 end
-                if (stream_return[i] & tail[2]) begin
-                    word2 <= incoming;
+            end
+
+            always @(posedge gated_clk) begin
+                window <= moved[WIDTH-1:0];
+            end
+
+            // a returning word goes behind the words held
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_word
+                always @(posedge gated_clk) begin
+                    if (stream_return[i] & tail[slot]) begin
+                        words[64*slot +: 64] <= incoming;
+                    end
                 end
             end
         end
     endgenerate
 
-    assign ack_window  = window_flat[63:0];
-    assign csi1_window = window_flat[127:64];
-    assign csi2_window = window_flat[191:128];
-    assign ack_count   = count_flat[6:0];
-    assign csi1_count  = count_flat[13:7];
-    assign csi2_count  = count_flat[20:14];
+    assign ack_window  = {{(64-WIDTH){1'b0}}, window_flat[WIDTH-1:0]};
+    assign csi1_window = {{(64-WIDTH){1'b0}}, window_flat[2*WIDTH-1:WIDTH]};
+    assign csi2_window = {{(64-WIDTH){1'b0}}, window_flat[3*WIDTH-1:2*WIDTH]};
+    assign ack_count   = count_flat[COUNT_WIDTH-1:0];
+    assign csi1_count  = count_flat[2*COUNT_WIDTH-1:COUNT_WIDTH];
+    assign csi2_count  = count_flat[3*COUNT_WIDTH-1:2*COUNT_WIDTH];
 
     // ACK memory order (encoder, late read, packed word, stream). The encoder
     // never writes the ACK memory while the late engine reads it, because the
@@ -308,7 +334,7 @@ module ultx_uci_store #(
     assign lack_rdata  = ({1'b0, ack_tag_addr2} == pack_addr) ? pack_bits : ack_mem_rdata;
 
     // CSI memory, encoder first, then the emptier stream
-    assign csi_pick_part2  = stream_want[2] & (~stream_want[1] | (stream_level_flat[5:4] < stream_level_flat[3:2]));
+    assign csi_pick_part2  = stream_want[2] & (~stream_want[1] | (stream_level_flat[3*LEVEL_W-1:2*LEVEL_W] < stream_level_flat[2*LEVEL_W-1:LEVEL_W]));
     assign stream_grant[1] = stream_want[1] & ~enc_csi_write & ~csi_pick_part2;
     assign stream_grant[2] = stream_want[2] & ~enc_csi_write & csi_pick_part2;
 

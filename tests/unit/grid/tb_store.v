@@ -1,7 +1,5 @@
 // Unit bench of the coded-UCI store's streams, reserved-RE packing and late
-// read port. The runner gives the memory contents; the bench logs every bit
-// taken from each stream and every late read, and counts stalls in the
-// phases where one stream is drawn at 32 bits a cycle.
+// read port
 `timescale 1ns / 1ps
 
 module tb_store;
@@ -23,9 +21,9 @@ module tb_store;
     reg         slot_start;
     reg  [1:0]  cfg_ack_mode;
     reg  [7:0]  cfg_csi2_base;
-    reg  [5:0]  ack_take;
-    reg  [5:0]  csi1_take;
-    reg  [5:0]  csi2_take;
+    reg  [5:0]  ack_take = 6'd0;
+    reg  [5:0]  csi1_take = 6'd0;
+    reg  [5:0]  csi2_take = 6'd0;
     reg         rsv_valid;
     reg  [5:0]  rsv_nbits;
     reg  [31:0] rsv_bits;
@@ -89,6 +87,9 @@ module tb_store;
     integer read_count;
     integer seed;
     reg     accepted;
+    reg [5:0] split_ack;
+    reg [5:0] split_csi1;
+    reg [5:0] split_csi2;
 
     function [5:0] even_take;
         input integer limit;
@@ -100,39 +101,53 @@ module tb_store;
         end
     endfunction
 
-    // takes are combinational on the multiplexer side, so they are set on
-    // the falling edge from this cycle's counts
-    always @(negedge clk) begin
-        ack_take  = 6'd0;
-        csi1_take = 6'd0;
-        csi2_take = 6'd0;
+    // The multiplexer registers its takes and commits each one a cycle
+    // ahead, so the next take must fit in what the count leaves after this
+    // cycle's take. The bits are logged in the cycle the take is shown.
+    integer ack_room;
+    integer csi1_room;
+    integer csi2_room;
+
+    always @(posedge clk) begin
+        ack_room  = ack_count - ack_take;
+        csi1_room = csi1_count - csi1_take;
+        csi2_room = csi2_count - csi2_take;
+        ack_take  <= 6'd0;
+        csi1_take <= 6'd0;
+        csi2_take <= 6'd0;
         if (phase == 1) begin
-            if (ack_count < 32 && cycle_count - phase_start > 12) begin
+            if (ack_room < 32 && cycle_count - phase_start > 12) begin
                 stalls = stalls + 1;
-                $fdisplay(log, "STALL 1 %0d", ack_count);
+                $fdisplay(log, "STALL 1 %0d", ack_room);
             end
-            ack_take = even_take(32, ack_count);
+            ack_take <= even_take(32, ack_room);
         end else if (phase == 2) begin
-            if (csi1_count < 32 && cycle_count - phase_start > 12) begin
+            if (csi1_room < 32 && cycle_count - phase_start > 12) begin
                 stalls = stalls + 1;
-                $fdisplay(log, "STALL 2 %0d", csi1_count);
+                $fdisplay(log, "STALL 2 %0d", csi1_room);
             end
-            csi1_take = even_take(32, csi1_count);
+            csi1_take <= even_take(32, csi1_room);
         end else if (phase == 3) begin
-            if (csi2_count < 32 && cycle_count - phase_start > 12) begin
+            if (csi2_room < 32 && cycle_count - phase_start > 12) begin
                 stalls = stalls + 1;
-                $fdisplay(log, "STALL 3 %0d", csi2_count);
+                $fdisplay(log, "STALL 3 %0d", csi2_room);
             end
-            csi2_take = even_take(32, csi2_count);
+            csi2_take <= even_take(32, csi2_room);
         end else if (phase == 4) begin
-            // random split of at most 32 bits over the two CSI parts
+            // random split of at most 32 bits over the three streams
             want = ($random(seed) % 17 + 17) % 17 * 2;
             share = ($random(seed) % 33 + 33) % 33;
             share = share > want ? want : share;
-            csi1_take = even_take(share, csi1_count);
-            csi2_take = even_take(want - csi1_take, csi2_count);
-            ack_take = even_take(32 - csi1_take - csi2_take, ack_count) & {6{($random(seed) % 2) == 0}};
+            split_csi1 = even_take(share, csi1_room);
+            split_csi2 = even_take(want - split_csi1, csi2_room);
+            split_ack = even_take(32 - split_csi1 - split_csi2, ack_room) & {6{($random(seed) % 2) == 0}};
+            csi1_take <= split_csi1;
+            csi2_take <= split_csi2;
+            ack_take <= split_ack;
         end
+    end
+
+    always @(negedge clk) begin
         if (ack_take != 0) begin
             $fdisplay(log, "T 0 %0d %016x", ack_take, ack_window);
         end

@@ -6,6 +6,7 @@ module tb_mux;
     parameter LANES = 4;
     localparam WIDTH = 8 * LANES;
     localparam TAKE_W = LANES / 8 + 6;
+    localparam COUNT_W = TAKE_W + 1;
     localparam SLOT_FIELDS = 24;
 
     reg clk = 1'b0;
@@ -55,23 +56,20 @@ module tb_mux;
     reg [31:0] ack_base;
     reg [31:0] csi1_base;
     reg [31:0] csi2_base;
-    reg [31:0] ack_bits;
-    reg [31:0] csi1_bits;
-    reg [31:0] csi2_bits;
 
     // interconnect
     wire              mux_done;
     wire [63:0]       ack_window;
-    wire [6:0]        ack_count;
+    wire [COUNT_W-1:0] ack_count;
     wire [TAKE_W-1:0] ack_take;
     wire [63:0]       csi1_window;
-    wire [6:0]        csi1_count;
+    wire [COUNT_W-1:0] csi1_count;
     wire [TAKE_W-1:0] csi1_take;
     wire [63:0]       csi2_window;
-    wire [6:0]        csi2_count;
+    wire [COUNT_W-1:0] csi2_count;
     wire [TAKE_W-1:0] csi2_take;
     wire [63:0]       data_window;
-    wire [6:0]        data_count;
+    wire [COUNT_W-1:0] data_count;
     wire [TAKE_W-1:0] data_take;
     wire              rsv_valid;
     wire [TAKE_W-1:0] rsv_nbits;
@@ -174,20 +172,20 @@ module tb_mux;
         .sch_err      (sch_err)
     );
 
-    tb_bit_stream #(.FILE ("ack.hex"), .TAKE_W (TAKE_W), .SEED (11)) ack_stream (
-        .clk (clk), .restart (stream_restart), .base_word (ack_base), .total_bits (ack_bits),
+    tb_bit_stream #(.FILE ("ack.hex"), .TAKE_W (TAKE_W), .COUNT_W (COUNT_W), .COUNT_MAX (2 * WIDTH), .SEED (11)) ack_stream (
+        .clk (clk), .restart (stream_restart), .base_word (ack_base),
         .stall_percent (stall_percent), .take (ack_take), .window (ack_window),
         .count (ack_count), .position (ack_position), .error (ack_error)
     );
 
-    tb_bit_stream #(.FILE ("csi1.hex"), .TAKE_W (TAKE_W), .SEED (23)) csi1_stream (
-        .clk (clk), .restart (stream_restart), .base_word (csi1_base), .total_bits (csi1_bits),
+    tb_bit_stream #(.FILE ("csi1.hex"), .TAKE_W (TAKE_W), .COUNT_W (COUNT_W), .COUNT_MAX (2 * WIDTH), .SEED (23)) csi1_stream (
+        .clk (clk), .restart (stream_restart), .base_word (csi1_base),
         .stall_percent (stall_percent), .take (csi1_take), .window (csi1_window),
         .count (csi1_count), .position (csi1_position), .error (csi1_error)
     );
 
-    tb_bit_stream #(.FILE ("csi2.hex"), .TAKE_W (TAKE_W), .SEED (37)) csi2_stream (
-        .clk (clk), .restart (stream_restart), .base_word (csi2_base), .total_bits (csi2_bits),
+    tb_bit_stream #(.FILE ("csi2.hex"), .TAKE_W (TAKE_W), .COUNT_W (COUNT_W), .COUNT_MAX (2 * WIDTH), .SEED (37)) csi2_stream (
+        .clk (clk), .restart (stream_restart), .base_word (csi2_base),
         .stall_percent (stall_percent), .take (csi2_take), .window (csi2_window),
         .count (csi2_count), .position (csi2_position), .error (csi2_error)
     );
@@ -299,9 +297,6 @@ module tb_mux;
             ack_base = config_words[base + 13];
             csi1_base = config_words[base + 14];
             csi2_base = config_words[base + 15];
-            ack_bits = config_words[base + 16];
-            csi1_bits = config_words[base + 17];
-            csi2_bits = config_words[base + 18];
             gap = config_words[base + 19];
         end
     endtask
