@@ -106,6 +106,7 @@ module ultx_mux #(
 
     // slot settings
     reg [3:0] qm;
+    reg [3:0] qm_code;
     reg       two_layers;
     reg       coded;
     reg       reserved;
@@ -113,11 +114,13 @@ module ultx_mux #(
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             qm <= 4'd2;
+            qm_code <= 4'b0001;
             two_layers <= 1'b0;
             coded <= 1'b0;
             reserved <= 1'b0;
         end else if (slot_start) begin
             qm <= cfg_qm;
+            qm_code <= {cfg_qm == 4'd8, cfg_qm == 4'd6, cfg_qm == 4'd4, cfg_qm == 4'd2};
             two_layers <= cfg_two_layers;
             coded <= cfg_ack_mode == 2'd2;
             reserved <= cfg_ack_mode == 2'd1;
@@ -345,13 +348,14 @@ module ultx_mux #(
 
     // classes, ranks and selects of a window
     reg [4*LANES-1:0]      member;
-    reg [2*LANES-1:0]      class_of;
+    reg [4*(LANES+1)*4-1:0] class_below;
     reg [4*LANES-1:0]      rank;
     reg [15:0]             class_total;
     reg [LANES-1:0]        reserved_lane;
     reg [4*LANES-1:0]      reserved_rank;
     reg [3:0]              reserved_total;
     reg [3:0]              window_count;
+    reg [2*LANES-1:0]      class_of;
     reg [2*LANES-1:0]      stream_next;
     reg [LANE_W*LANES-1:0] chunk_next;
     reg [LANES-1:0]        slot_valid_next;
@@ -366,35 +370,33 @@ module ultx_mux #(
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             member[ACK*LANES + lane] = coded & w2_ack[lane];
-            member[CSI1*LANES + lane] = w2_csi1[lane];
-            member[CSI2*LANES + lane] = w2_csi2[lane];
+            member[CSI1*LANES + lane] = ~(coded & w2_ack[lane]) & w2_csi1[lane];
+            member[CSI2*LANES + lane] = ~(coded & w2_ack[lane]) & ~w2_csi1[lane] & w2_csi2[lane];
             member[DATA*LANES + lane] = w2_mask[lane] & ~(coded & w2_ack[lane]) & ~w2_csi1[lane] & ~w2_csi2[lane];
             reserved_lane[lane] = reserved & w2_ack[lane];
-            if (coded & w2_ack[lane]) begin
-                class_of[2*lane +: 2] = ACK;
-            end else if (w2_csi1[lane]) begin
-                class_of[2*lane +: 2] = CSI1;
-            end else if (w2_csi2[lane]) begin
-                class_of[2*lane +: 2] = CSI2;
-            end else begin
-                class_of[2*lane +: 2] = DATA;
-            end
+            class_of[2*lane] = member[ACK*LANES + lane] | member[CSI2*LANES + lane];
+            class_of[2*lane+1] = member[CSI1*LANES + lane] | member[CSI2*LANES + lane];
         end
 
-        // counts below each lane, per class
+        // members of each class below every lane; a lane's rank is the count
+        // of its own class
         for (kind = 0; kind < 4; kind = kind + 1) begin
-            class_total[4*kind +: 4] = 4'd0;
+            class_below[4*(LANES+1)*kind +: 4] = 4'd0;
             for (lane = 0; lane < LANES; lane = lane + 1) begin
-                class_total[4*kind +: 4] = class_total[4*kind +: 4] + member[kind*LANES + lane];
+                class_below[4*(LANES+1)*kind + 4*(lane+1) +: 4] = class_below[4*(LANES+1)*kind + 4*lane +: 4]
+                                                                 + member[kind*LANES + lane];
             end
+            class_total[4*kind +: 4] = class_below[4*(LANES+1)*kind + 4*LANES +: 4];
         end
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             rank[4*lane +: 4] = 4'd0;
+            for (kind = 0; kind < 4; kind = kind + 1) begin
+                rank[4*lane +: 4] = rank[4*lane +: 4] | ({4{member[kind*LANES + lane]}} & class_below[4*(LANES+1)*kind + 4*lane +: 4]);
+            end
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
             reserved_rank[4*lane +: 4] = 4'd0;
             for (other = 0; other < lane; other = other + 1) begin
-                if (class_of[2*other +: 2] == class_of[2*lane +: 2]) begin
-                    rank[4*lane +: 4] = rank[4*lane +: 4] + w2_mask[other];
-                end
                 reserved_rank[4*lane +: 4] = reserved_rank[4*lane +: 4] + reserved_lane[other];
             end
         end
@@ -440,6 +442,21 @@ module ultx_mux #(
         end
     end
 
+    // Bits of a count of chunks, from a one-hot Qm, so that no multiplier
+    // follows the counts.
+    function automatic [6:0] bits_of;
+        input [3:0] chunks;
+        input [3:0] order;
+        reg   [6:0] double;
+        reg   [6:0] quad;
+        begin
+            double = {2'd0, chunks, 1'b0};
+            quad = {1'b0, chunks, 2'b00};
+            bits_of = ({7{order[0]}} & double) | ({7{order[1]}} & quad) | ({7{order[2]}} & (quad + double))
+                    | ({7{order[3]}} & {chunks, 3'b000});
+        end
+    endfunction
+
     wire [3:0] data_chunks = class_total[4*DATA +: 4] << two_layers;
     wire [3:0] ack_chunks = class_total[4*ACK +: 4] << two_layers;
     wire [3:0] csi1_chunks = class_total[4*CSI1 +: 4] << two_layers;
@@ -447,19 +464,19 @@ module ultx_mux #(
     wire [3:0] all_chunks = window_count << two_layers;
     wire [3:0] rsv_chunks = reserved_total << two_layers;
 
-    wire [6:0]        scramble_bits = all_chunks * qm;
-    wire [TAKE_W-1:0] data_need = data_chunks * qm;
-    wire [TAKE_W-1:0] ack_need = ack_chunks * qm;
-    wire [TAKE_W-1:0] csi1_need = csi1_chunks * qm;
-    wire [TAKE_W-1:0] csi2_need = csi2_chunks * qm;
-    wire [TAKE_W-1:0] rsv_need = rsv_chunks * qm;
+    wire [6:0]        scramble_bits = bits_of(all_chunks, qm_code);
+    wire [TAKE_W-1:0] data_need = bits_of(data_chunks, qm_code);
+    wire [TAKE_W-1:0] ack_need = bits_of(ack_chunks, qm_code);
+    wire [TAKE_W-1:0] csi1_need = bits_of(csi1_chunks, qm_code);
+    wire [TAKE_W-1:0] csi2_need = bits_of(csi2_chunks, qm_code);
+    wire [TAKE_W-1:0] rsv_need = bits_of(rsv_chunks, qm_code);
 
     wire [3:0] uses_next;
 
-    assign uses_next[DATA] = class_total[4*DATA +: 4] != 4'd0;
-    assign uses_next[ACK] = class_total[4*ACK +: 4] != 4'd0;
-    assign uses_next[CSI1] = class_total[4*CSI1 +: 4] != 4'd0;
-    assign uses_next[CSI2] = class_total[4*CSI2 +: 4] != 4'd0;
+    assign uses_next[DATA] = member[DATA*LANES +: LANES] != {LANES{1'b0}};
+    assign uses_next[ACK] = member[ACK*LANES +: LANES] != {LANES{1'b0}};
+    assign uses_next[CSI1] = member[CSI1*LANES +: LANES] != {LANES{1'b0}};
+    assign uses_next[CSI2] = member[CSI2*LANES +: LANES] != {LANES{1'b0}};
 
     wire [ENTRY_W-1:0] entry_next = {rsv_need, rsv_valid_next, rsv_source_next, reserved_lane != {LANES{1'b0}},
                                      scramble_bits, uses_next, csi2_need, csi1_need, ack_need, data_need,
@@ -697,7 +714,9 @@ module ultx_mux #(
 
     // Assembly output: the output register and two skid entries, so that
     // asm_ready only loads registers. Every window in flight from the take
-    // onwards holds a token, and a take needs a free one.
+    // onwards holds a token, and a take needs a free one. The tokens also
+    // make sure the skid entry under the write pointer is free, so it is
+    // written on every push whether or not the push stays there.
     localparam SKID_W = 2 * WIDTH + 5;
 
     reg  [SKID_W-1:0] skid0;
@@ -748,10 +767,10 @@ module ultx_mux #(
                 asm_layer1 <= layer1_next;
             end
         end
-        if (to_skid & ~skid_write) begin
+        if (y_move & ~skid_write) begin
             skid0 <= incoming;
         end
-        if (to_skid & skid_write) begin
+        if (y_move & skid_write) begin
             skid1 <= incoming;
         end
     end
@@ -805,10 +824,10 @@ module ultx_mux #(
                 rsv_bits <= rsv_bits_next;
             end
         end
-        if (rsv_to_skid & ~rsv_skid_write) begin
+        if (rsv_push & ~rsv_skid_write) begin
             rsv_skid0 <= rsv_incoming;
         end
-        if (rsv_to_skid & rsv_skid_write) begin
+        if (rsv_push & rsv_skid_write) begin
             rsv_skid1 <= rsv_incoming;
         end
     end

@@ -2,6 +2,9 @@
 // We track the gap (in available positions) to the next chosen RE and the REs
 // left, so a window never needs the absolute index. Steps of at most LANES use
 // a precomputed pattern and wrap table, larger steps hit at most once a window.
+// Everything that depends only on the state is worked out for each possible
+// window count while the window's own ranks are counted, and the two meet in
+// the last few gates.
 module ultx_mux_select #(
     parameter LANES = 4
 ) (
@@ -18,30 +21,28 @@ module ultx_mux_select #(
     reg  [11:0]        gap;
     reg  [11:0]        left;
     reg  [11:0]        step;
+    reg  [7:0]         step_high_less;
     reg                short_step;
     reg  [LANES-1:0]   pattern;
     reg  [3*LANES+2:0] wrap;
+    reg  [4*LANES+3:0] below;
 
     reg  [LANES-1:0]   pattern_next;
     reg  [3*LANES+2:0] wrap_next;
-    reg  [3:0]         avail_count;
-    reg  [4*LANES-1:0] rank;
-    reg  [LANES-1:0]   rank_hit;
-    reg  [LANES-1:0]   cand;
-    reg  [3:0]         earlier;
-    reg  [3:0]         cand_count;
-    reg  [11:0]        gap_next;
-    reg  [11:0]        left_next;
-    reg  [3:0]         overshoot;
+    reg  [4*LANES+3:0] below_next;
     integer            lane;
     integer            other;
     integer            value;
     integer            spot;
 
-    // pattern and wrap table for short steps
+    // Pattern and wrap table for short steps, and the chosen REs among the
+    // first t positions from the gap, ceil(t / step), for any step.
     always @(*) begin
         pattern_next = {{(LANES-1){1'b0}}, 1'b1};
         wrap_next = {(3*LANES+3){1'b0}};
+        for (spot = 0; spot <= LANES; spot = spot + 1) begin
+            below_next[4*spot +: 4] = (spot != 0);
+        end
         for (value = 1; value <= LANES; value = value + 1) begin
             for (spot = 0; spot <= LANES; spot = spot + 1) begin
                 if (load_step == value) begin
@@ -53,10 +54,74 @@ module ultx_mux_select #(
                     pattern_next[spot] = (spot % value) == 0;
                 end
             end
+            for (spot = 0; spot <= LANES; spot = spot + 1) begin
+                if (load_step == value) begin
+                    below_next[4*spot +: 4] = (spot + value - 1) / value;
+                end
+            end
         end
     end
 
-    // ranks of the available positions
+    // State side, worked out for every possible count of available
+    // positions k: the REs chosen below rank k, and the next gap and REs left.
+    // The window only picks one of them by its count.
+    wire             gap_high = gap[11:4] != 8'd0;
+    wire             left_high = left[11:4] != 8'd0;
+    wire [7:0]       gap_high_less = gap[11:4] - 8'd1;
+    wire [7:0]       left_high_less = left[11:4] - 8'd1;
+    reg  [LANES-1:0] chosen;
+    reg  [LANES-1:0] kept;
+    reg  [4*(LANES+1)-1:0]  chosen_below;
+    reg  [12*(LANES+1)-1:0] gap_after;
+    reg  [12*(LANES+1)-1:0] left_after;
+    reg  [3:0]       over;
+    reg  [4:0]       gap_low;
+    reg  [4:0]       left_low;
+    reg  [4:0]       step_low;
+    reg              passed;
+
+    always @(*) begin
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            chosen[lane] = 1'b0;
+            for (other = 0; other <= lane; other = other + 1) begin
+                if (!gap_high && (gap[3:0] == other)) begin
+                    chosen[lane] = pattern[lane-other];
+                end
+            end
+        end
+        for (spot = 0; spot <= LANES; spot = spot + 1) begin
+            passed = ~gap_high & (gap[3:0] < spot);
+            over = spot - gap[3:0];
+            chosen_below[4*spot +: 4] = passed ? below[4*over +: 4] : 4'd0;
+
+            gap_low = {1'b0, gap[3:0]} - spot;
+            step_low = {1'b0, step[3:0]} - {1'b0, over};
+            if (!passed) begin
+                gap_after[12*spot +: 12] = {gap_low[4] ? gap_high_less : gap[11:4], gap_low[3:0]};
+            end else if (short_step) begin
+                gap_after[12*spot +: 12] = {9'd0, wrap[3*over +: 3]};
+            end else begin
+                gap_after[12*spot +: 12] = {step_low[4] ? step_high_less : step[11:4], step_low[3:0]};
+            end
+
+            left_low = {1'b0, left[3:0]} - {1'b0, chosen_below[4*spot +: 4]};
+            if (!left_high && left_low[4]) begin
+                left_after[12*spot +: 12] = 12'd0;
+            end else begin
+                left_after[12*spot +: 12] = {left_low[4] ? left_high_less : left[11:4], left_low[3:0]};
+            end
+        end
+        for (lane = 0; lane < LANES; lane = lane + 1) begin
+            kept[lane] = chosen[lane] & (left_high | (chosen_below[4*lane +: 4] < left[3:0]));
+        end
+    end
+
+    // window side: rank of every available position
+    reg [4*LANES-1:0] rank;
+    reg [3:0]         avail_count;
+    reg [11:0]        gap_next;
+    reg [11:0]        left_next;
+
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             rank[4*lane +: 4] = 4'd0;
@@ -68,54 +133,16 @@ module ultx_mux_select #(
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             avail_count = avail_count + avail[lane];
         end
-    end
-
-    // ranks that fall on a chosen RE
-    always @(*) begin
-        rank_hit = {LANES{1'b0}};
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            for (other = 0; other <= lane; other = other + 1) begin
-                if (gap == other) begin
-                    rank_hit[lane] = pattern[lane-other];
-                end
+            hit[lane] = avail[lane] & kept[rank[4*lane +: 4]];
+        end
+        gap_next = gap_after[11:0];
+        left_next = left_after[11:0];
+        for (spot = 1; spot <= LANES; spot = spot + 1) begin
+            if (avail_count == spot) begin
+                gap_next = gap_after[12*spot +: 12];
+                left_next = left_after[12*spot +: 12];
             end
-        end
-    end
-
-    // chosen lanes, capped by the REs left
-    always @(*) begin
-        cand_count = 4'd0;
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            cand[lane] = avail[lane] & rank_hit[rank[4*lane +: 4]];
-            if (lane < avail_count) begin
-                cand_count = cand_count + rank_hit[lane];
-            end
-        end
-        for (lane = 0; lane < LANES; lane = lane + 1) begin
-            earlier = 4'd0;
-            for (other = 0; other < lane; other = other + 1) begin
-                earlier = earlier + cand[other];
-            end
-            hit[lane] = cand[lane] & ({8'd0, earlier} < left);
-        end
-    end
-
-    // state after this window; gap + step does not wait for the count
-    wire [11:0] gap_step = gap + step;
-
-    always @(*) begin
-        overshoot = avail_count - gap[3:0];
-        if (gap >= {8'd0, avail_count}) begin
-            gap_next = gap - {8'd0, avail_count};
-        end else if (short_step) begin
-            gap_next = {9'd0, wrap[3*overshoot +: 3]};
-        end else begin
-            gap_next = gap_step - {8'd0, avail_count};
-        end
-        if ({8'd0, cand_count} >= left) begin
-            left_next = 12'd0;
-        end else begin
-            left_next = left - {8'd0, cand_count};
         end
     end
 
@@ -133,9 +160,11 @@ module ultx_mux_select #(
         if (load) begin
             gap <= 12'd0;
             step <= load_step;
+            step_high_less <= load_step[11:4] - 8'd1;
             short_step <= load_step <= LANES;
             pattern <= pattern_next;
             wrap <= wrap_next;
+            below <= below_next;
         end else if (advance) begin
             gap <= gap_next;
         end

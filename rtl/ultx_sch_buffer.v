@@ -76,7 +76,7 @@ module ultx_sch_buffer #(
     // write side
     wire        beat_use = beat_valid & (state != IDLE);
     wire        beat_keep = beat_use & (state == FILL);
-    wire        expected_last = beats_left == 15'd1;
+    reg         expected_last;
     wire        word_write = beat_keep & (beat_odd | beat_last | expected_last);
     wire [14:0] beats_of_grant = cfg_g_sch[19:6] + (cfg_g_sch[5:0] != 6'd0);
     wire        short_stream = beat_keep & beat_last & ~expected_last;
@@ -210,8 +210,10 @@ module ultx_sch_buffer #(
     always @(posedge gated_clk) begin
         if (grant_accept) begin
             beats_left <= beats_of_grant;
+            expected_last <= beats_of_grant == 15'd1;
         end else if (beat_keep) begin
             beats_left <= beats_left - 15'd1;
+            expected_last <= beats_left == 15'd2;
         end
     end
 
@@ -265,8 +267,9 @@ module ultx_sch_buffer #(
     );
 
     // read side; a restart waits out reads still in flight
-    wire [7:0] pointer_next = pointer + {{(8-TAKE_WIDTH){1'b0}}, data_take};
-    wire       half_done = pointer_next[7] != pointer[7];
+    wire [7:0] pointer_sum = {1'b0, pointer[6:0]} + {{(8-TAKE_WIDTH){1'b0}}, data_take};
+    wire       half_done = pointer_sum[7];
+    wire [7:0] pointer_next = {pointer[7] ^ half_done, pointer_sum[6:0]};
     wire       even_request = (read_request | zero_request) & ~next_odd;
     wire       odd_request = (read_request | zero_request) & next_odd;
     wire       even_arrives = (half_even == PENDING) & (even_age == 2'd2);
@@ -336,42 +339,49 @@ module ultx_sch_buffer #(
         end
     end
 
-    // ring of the two read registers, zero halves masked and the current
-    // word's upper part taken from the copy once its register is reused
-    wire [127:0] even_word = (half_even == ZERO) ? 128'd0 : even_rdata;
-    wire [127:0] odd_word = (half_odd == ZERO) ? 128'd0 : odd_rdata;
-    wire [63:0]  even_upper = (tail & ~current_odd) ? tail_bits : even_word[127:64];
-    wire [63:0]  odd_upper = (tail & current_odd) ? tail_bits : odd_word[127:64];
-    wire [255:0] ring = {odd_upper, odd_word[63:0], even_upper, even_word[63:0]};
-
+    // Copy of a word's upper half, taken when its register is reused
     always @(posedge gated_clk) begin
-        if (reuse_current & (read_request | zero_request) & ~half_done) begin
-            tail_bits <= next_odd ? odd_word[127:64] : even_word[127:64];
-        end
-    end
-
-    // The next window rotates by the registered pointer first and shifts by
-    // the take last, so the take only passes the final narrow stages. The
-    // pointer and every take are even.
-    reg  [255:0]       rotated;
-    reg  [255:0]       previous;
-    wire [2*WIDTH-1:0] ahead = rotated[2*WIDTH-1:0];
-    wire [2*WIDTH-1:0] moved = ahead >> {data_take[TAKE_WIDTH-1:1], 1'b0};
-    reg  [WIDTH-1:0]   window;
-    integer            stage;
-    integer            position;
-
-    always @(*) begin
-        rotated = ring;
-        for (stage = 7; stage >= 1; stage = stage - 1) begin
-            previous = rotated;
-            for (position = 0; position < 256; position = position + 1) begin
-                if (pointer[stage]) begin
-                    rotated[position] = previous[(position + (1 << stage)) % 256];
-                end
+        if (reuse_current & (read_request | zero_request)) begin
+            if (next_state == ZERO) begin
+                tail_bits <= 64'd0;
+            end else begin
+                tail_bits <= next_odd ? odd_rdata[127:64] : even_rdata[127:64];
             end
         end
     end
+
+    // The window is cut from the 64-bit blocks from the pointer's block on,
+    // with the zero halves and the copied half folded into one-hot block
+    // selects. It shifts by the registered pointer first and by the take
+    // last, so the take only passes the final narrow stages. The pointer and
+    // every take are even.
+    localparam SPAN = (2 * WIDTH + 125) / 64;
+
+    wire [255:0]       blocks = {odd_rdata, even_rdata};
+    wire [3:0]         block_live = {{2{half_odd != ZERO}}, {2{half_even != ZERO}}};
+    reg  [4*SPAN-1:0]  block_select;
+    reg  [64*SPAN-1:0] span;
+    integer            part;
+    integer            block;
+
+    always @(*) begin
+        for (part = 0; part < SPAN; part = part + 1) begin
+            for (block = 0; block < 4; block = block + 1) begin
+                block_select[4*part + block] = (pointer[7:6] == ((block - part + 4) % 4)) & block_live[block]
+                                               & ((part != 0) | ~tail);
+            end
+        end
+        for (part = 0; part < SPAN; part = part + 1) begin
+            span[64*part +: 64] = {64{(part == 0) & tail}} & tail_bits;
+            for (block = 0; block < 4; block = block + 1) begin
+                span[64*part +: 64] = span[64*part +: 64] | ({64{block_select[4*part + block]}} & blocks[64*block +: 64]);
+            end
+        end
+    end
+
+    wire [2*WIDTH-1:0] ahead = span >> {pointer[5:1], 1'b0};
+    wire [2*WIDTH-1:0] moved = ahead >> {data_take[TAKE_WIDTH-1:1], 1'b0};
+    reg  [WIDTH-1:0]   window;
 
     always @(posedge gated_clk) begin
         window <= moved[WIDTH-1:0];
@@ -381,10 +391,17 @@ module ultx_sch_buffer #(
 
     // Bits counted ahead of the pointer. A read counts from the cycle before
     // its data shows, because the window loads from the ring one edge later.
+    // The take meets only the low bits, and the rest is prepared in parallel.
+    localparam LOW_W = (LANES == 8) ? 7 : (LANES == 4) ? 6 : 5;
+
     reg  [8:0]             available;
     reg  [COUNT_WIDTH-1:0] window_count;
-    wire [8:0]             available_next = available - {{(9-TAKE_WIDTH){1'b0}}, data_take}
-                                          + {even_arrives | odd_arrives | zero_request, 7'd0};
+    wire                   arrives = even_arrives | odd_arrives | zero_request;
+    wire [8:0]             available_in = available + {arrives, 7'd0};
+    wire [LOW_W:0]         available_low = {1'b0, available_in[LOW_W-1:0]} - {{(LOW_W+1-TAKE_WIDTH){1'b0}}, data_take};
+    wire [8-LOW_W:0]       available_high = available_in[8:LOW_W];
+    wire [8:0]             available_next = {available_low[LOW_W] ? available_high - 1'b1 : available_high, available_low[LOW_W-1:0]};
+    wire                   count_full = available_low[LOW_W] ? (available_high > 1) : (available_high != 0);
 
     always @(posedge gated_clk) begin
         if (!rst_n | grant_accept) begin
@@ -393,8 +410,8 @@ module ultx_sch_buffer #(
             refresh <= 1'b0;
         end else begin
             available <= available_next;
-            window_count <= (available_next >= COUNT_MAX) ? COUNT_MAX : available_next[COUNT_WIDTH-1:0];
-            refresh <= even_arrives | odd_arrives | zero_request;
+            window_count <= count_full ? COUNT_MAX : {{(COUNT_WIDTH-LOW_W){1'b0}}, available_low[LOW_W-1:0]};
+            refresh <= arrives;
         end
     end
 

@@ -55,6 +55,7 @@ module ultx_uci_store #(
     localparam LEVEL_W   = (LANES == 8) ? 4 : 3;
     localparam AVAIL_W   = (LANES == 8) ? 10 : 9;
     localparam COUNT_MAX = 2 * WIDTH;
+    localparam LOW_W     = (LANES == 8) ? 7 : (LANES == 4) ? 6 : 5;
 
     wire gated_clk;
 
@@ -165,8 +166,14 @@ module ultx_uci_store #(
             wire [TAKE_WIDTH-1:0]  take;
             wire [6:0]             offset_sum;
             wire                   drop;
+            wire [LEVEL_W-1:0]     held_keep;
+            wire [LEVEL_W-1:0]     held_less;
             wire [LEVEL_W-1:0]     held_next;
+            wire [AVAIL_W-1:0]     avail_in;
+            wire [LOW_W:0]         avail_low;
+            wire [AVAIL_W-LOW_W-1:0] avail_high;
             wire [AVAIL_W-1:0]     avail_next;
+            wire                   count_full;
             wire [DEPTH-1:0]       tail;
             wire [LEVEL_W-1:0]     level;
             wire                   active;
@@ -206,10 +213,18 @@ module ultx_uci_store #(
             assign ahead = run >> {offset[5:1], 1'b0};
             assign moved = ahead >> {take[TAKE_WIDTH-1:1], 1'b0};
 
+            // The take meets only the low bits of each sum, and the rest is
+            // prepared from registers in parallel.
             assign offset_sum = {1'b0, offset} + {{(7-TAKE_WIDTH){1'b0}}, take};
             assign drop       = offset_sum[6];
-            assign held_next  = held - {{(LEVEL_W-1){1'b0}}, drop} + {{(LEVEL_W-1){1'b0}}, stream_return[i]};
-            assign avail_next = avail - {{(AVAIL_W-TAKE_WIDTH){1'b0}}, take} + {{(AVAIL_W-7){1'b0}}, stream_return[i], 6'd0};
+            assign held_keep  = held + {{(LEVEL_W-1){1'b0}}, stream_return[i]};
+            assign held_less  = held_keep - {{(LEVEL_W-1){1'b0}}, 1'b1};
+            assign held_next  = drop ? held_less : held_keep;
+            assign avail_in   = avail + {{(AVAIL_W-7){1'b0}}, stream_return[i], 6'd0};
+            assign avail_low  = {1'b0, avail_in[LOW_W-1:0]} - {{(LOW_W+1-TAKE_WIDTH){1'b0}}, take};
+            assign avail_high = avail_in[AVAIL_W-1:LOW_W];
+            assign avail_next = {avail_low[LOW_W] ? avail_high - 1'b1 : avail_high, avail_low[LOW_W-1:0]};
+            assign count_full = avail_low[LOW_W] ? (avail_high > 1) : (avail_high != 0);
             assign tail       = (head << held) | (head >> (DEPTH - held));
             assign level      = held + in_flight;
 
@@ -236,7 +251,7 @@ module ultx_uci_store #(
                     in_flight <= in_flight + {{(LEVEL_W-1){1'b0}}, stream_grant[i]} - {{(LEVEL_W-1){1'b0}}, stream_return[i]};
                     offset    <= offset_sum[5:0];
                     avail     <= avail_next;
-                    count     <= (avail_next >= COUNT_MAX) ? COUNT_MAX : avail_next[COUNT_WIDTH-1:0];
+                    count     <= count_full ? COUNT_MAX : {{(COUNT_WIDTH-LOW_W){1'b0}}, avail_low[LOW_W-1:0]};
                 end
             end
 
