@@ -20,8 +20,12 @@ module ultx_mux_select #(
 
     reg  [11:0]        gap;
     reg  [11:0]        left;
+    reg                gap_high;
+    reg                left_high;
     reg  [11:0]        step;
     reg  [7:0]         step_high_less;
+    reg                step_high;
+    reg                step_two;
     reg                short_step;
     reg  [LANES-1:0]   pattern;
     reg  [3*LANES+2:0] wrap;
@@ -65,15 +69,17 @@ module ultx_mux_select #(
     // State side, worked out for every possible count of available
     // positions k: the REs chosen below rank k, and the next gap and REs left.
     // The window only picks one of them by its count.
-    wire             gap_high = gap[11:4] != 8'd0;
-    wire             left_high = left[11:4] != 8'd0;
     wire [7:0]       gap_high_less = gap[11:4] - 8'd1;
     wire [7:0]       left_high_less = left[11:4] - 8'd1;
+    wire             gap_two = gap[11:5] != 7'd0;
+    wire             left_two = left[11:5] != 7'd0;
     reg  [LANES-1:0] chosen;
     reg  [LANES-1:0] kept;
     reg  [4*(LANES+1)-1:0]  chosen_below;
     reg  [12*(LANES+1)-1:0] gap_after;
     reg  [12*(LANES+1)-1:0] left_after;
+    reg  [LANES:0]          gap_high_after;
+    reg  [LANES:0]          left_high_after;
     reg  [3:0]       over;
     reg  [4:0]       gap_low;
     reg  [4:0]       left_low;
@@ -110,6 +116,14 @@ module ultx_mux_select #(
             end else begin
                 left_after[12*spot +: 12] = {left_low[4] ? left_high_less : left[11:4], left_low[3:0]};
             end
+            if (!passed) begin
+                gap_high_after[spot] = gap_low[4] ? gap_two : gap_high;
+            end else if (short_step) begin
+                gap_high_after[spot] = 1'b0;
+            end else begin
+                gap_high_after[spot] = step_low[4] ? step_two : step_high;
+            end
+            left_high_after[spot] = left_low[4] ? left_two : left_high;
         end
         for (lane = 0; lane < LANES; lane = lane + 1) begin
             kept[lane] = chosen[lane] & (left_high | (chosen_below[4*lane +: 4] < left[3:0]));
@@ -121,6 +135,8 @@ module ultx_mux_select #(
     reg [3:0]         avail_count;
     reg [11:0]        gap_next;
     reg [11:0]        left_next;
+    reg               gap_high_next;
+    reg               left_high_next;
 
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
@@ -138,10 +154,14 @@ module ultx_mux_select #(
         end
         gap_next = gap_after[11:0];
         left_next = left_after[11:0];
+        gap_high_next = gap_high_after[0];
+        left_high_next = left_high_after[0];
         for (spot = 1; spot <= LANES; spot = spot + 1) begin
             if (avail_count == spot) begin
                 gap_next = gap_after[12*spot +: 12];
                 left_next = left_after[12*spot +: 12];
+                gap_high_next = gap_high_after[spot];
+                left_high_next = left_high_after[spot];
             end
         end
     end
@@ -149,24 +169,31 @@ module ultx_mux_select #(
     always @(posedge clk) begin
         if (!rst_n) begin
             left <= 12'd0;
+            left_high <= 1'b0;
         end else if (load) begin
             left <= load_count;
+            left_high <= load_count[11:4] != 8'd0;
         end else if (advance) begin
             left <= left_next;
+            left_high <= left_high_next;
         end
     end
 
     always @(posedge clk) begin
         if (load) begin
             gap <= 12'd0;
+            gap_high <= 1'b0;
             step <= load_step;
             step_high_less <= load_step[11:4] - 8'd1;
+            step_high <= load_step[11:4] != 8'd0;
+            step_two <= load_step[11:4] > 8'd1;
             short_step <= load_step <= LANES;
             pattern <= pattern_next;
             wrap <= wrap_next;
             below <= below_next;
         end else if (advance) begin
             gap <= gap_next;
+            gap_high <= gap_high_next;
         end
     end
 

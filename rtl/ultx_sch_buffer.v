@@ -217,14 +217,18 @@ module ultx_sch_buffer #(
         end
     end
 
-    // words written and not yet requested
+    // words written and not yet requested; both neighbours are ready
+    // before the late request decides between them
+    wire [9:0] occupancy_up = occupancy + 10'd1;
+    wire [9:0] occupancy_down = occupancy - 10'd1;
+
     always @(posedge gated_clk) begin
         if (!rst_n | grant_accept) begin
             occupancy <= 10'd0;
         end else if (word_write & ~(read_request | zero_request)) begin
-            occupancy <= occupancy + 10'd1;
+            occupancy <= occupancy_up;
         end else if (~word_write & (read_request | zero_request)) begin
-            occupancy <= occupancy - 10'd1;
+            occupancy <= occupancy_down;
         end
     end
 
@@ -267,9 +271,15 @@ module ultx_sch_buffer #(
     );
 
     // read side; a restart waits out reads still in flight
-    wire [7:0] pointer_sum = {1'b0, pointer[6:0]} + {{(8-TAKE_WIDTH){1'b0}}, data_take};
-    wire       half_done = pointer_sum[7];
-    wire [7:0] pointer_next = {pointer[7] ^ half_done, pointer_sum[6:0]};
+    // The take only meets comparators against thresholds from the pointer
+    // register: it crosses into the upper quarter of a word or into the next
+    // word.
+    wire [7:0] take_wide = {{(8-TAKE_WIDTH){1'b0}}, data_take};
+    wire [7:0] quarter_rest = 8'd64 - {2'd0, pointer[5:0]};
+    wire [7:0] half_rest = 8'd128 - {1'b0, pointer[6:0]};
+    wire       half_done = take_wide >= half_rest;
+    wire       upper_next = (pointer[6] | (take_wide >= quarter_rest)) & ~half_done;
+    wire [1:0] quarter_next = {pointer[7] ^ half_done, upper_next};
     wire       even_request = (read_request | zero_request) & ~next_odd;
     wire       odd_request = (read_request | zero_request) & next_odd;
     wire       even_arrives = (half_even == PENDING) & (even_age == 2'd2);
@@ -297,7 +307,7 @@ module ultx_sch_buffer #(
             if (read_request | zero_request) begin
                 requested <= requested + 10'd1;
             end
-            pointer <= pointer_next;
+            pointer <= pointer + take_wide;
 
             // a half whose upper part went aside keeps its new word
             if (half_done) begin
@@ -352,14 +362,20 @@ module ultx_sch_buffer #(
 
     // The window is cut from the 64-bit blocks from the pointer's block on,
     // with the zero halves and the copied half folded into one-hot block
-    // selects. It shifts by the registered pointer first and by the take
-    // last, so the take only passes the final narrow stages. The pointer and
-    // every take are even.
+    // selects, which are registered from the next pointer and states. The
+    // window shifts by the registered pointer first and by the take last, so
+    // the take only passes the final narrow stages. The pointer and every
+    // take are even.
     localparam SPAN = (2 * WIDTH + 125) / 64;
 
     wire [255:0]       blocks = {odd_rdata, even_rdata};
-    wire [3:0]         block_live = {{2{half_odd != ZERO}}, {2{half_even != ZERO}}};
+    wire               even_zero_next = even_request ? zero_request : (half_even == ZERO) & ~(half_done & ~pointer[7] & ~tail);
+    wire               odd_zero_next = odd_request ? zero_request : (half_odd == ZERO) & ~(half_done & pointer[7] & ~tail);
+    wire               tail_next = ~half_done & (tail | (reuse_current & (read_request | zero_request)));
+    wire [3:0]         live_next = {~odd_zero_next, ~odd_zero_next, ~even_zero_next, ~even_zero_next};
     reg  [4*SPAN-1:0]  block_select;
+    reg  [4*SPAN-1:0]  block_select_next;
+    reg  [4*SPAN-1:0]  block_select_start;
     reg  [64*SPAN-1:0] span;
     integer            part;
     integer            block;
@@ -367,10 +383,22 @@ module ultx_sch_buffer #(
     always @(*) begin
         for (part = 0; part < SPAN; part = part + 1) begin
             for (block = 0; block < 4; block = block + 1) begin
-                block_select[4*part + block] = (pointer[7:6] == ((block - part + 4) % 4)) & block_live[block]
-                                               & ((part != 0) | ~tail);
+                block_select_next[4*part + block] = (quarter_next == ((block - part + 4) % 4)) & live_next[block]
+                                                    & ((part != 0) | ~tail_next);
+                block_select_start[4*part + block] = block == part;
             end
         end
+    end
+
+    always @(posedge gated_clk) begin
+        if (!rst_n | grant_accept) begin
+            block_select <= block_select_start;
+        end else begin
+            block_select <= block_select_next;
+        end
+    end
+
+    always @(*) begin
         for (part = 0; part < SPAN; part = part + 1) begin
             span[64*part +: 64] = {64{(part == 0) & tail}} & tail_bits;
             for (block = 0; block < 4; block = block + 1) begin
@@ -389,29 +417,34 @@ module ultx_sch_buffer #(
 
     assign data_window = {{(64-WIDTH){1'b0}}, window};
 
-    // Bits counted ahead of the pointer. A read counts from the cycle before
-    // its data shows, because the window loads from the ring one edge later.
-    // The take meets only the low bits, and the rest is prepared in parallel.
-    localparam LOW_W = (LANES == 8) ? 7 : (LANES == 4) ? 6 : 5;
-
-    reg  [8:0]             available;
+    // Bits held from the pointer: the halves counted ahead, a read from the
+    // cycle before its data shows because the window loads from the ring one
+    // edge later. The count is all or nothing, against thresholds worked out
+    // from registers for every take.
+    wire       even_counted = (half_even == FULL) | (half_even == ZERO) | even_arrives;
+    wire       odd_counted = (half_odd == FULL) | (half_odd == ZERO) | odd_arrives;
+    wire       current_counted = tail | (current_odd ? odd_counted : even_counted);
+    wire       following_counted = current_odd ? even_counted : odd_counted;
+    wire       reused_counted = tail & (current_odd ? odd_counted : even_counted);
+    wire [1:0] halves = {1'b0, current_counted} + {1'b0, following_counted} + {1'b0, reused_counted};
+    wire [8:0] held_bits = {halves, 7'd0} - {2'd0, pointer[6:0]};
+    reg  [WIDTH/2:0]       enough;
     reg  [COUNT_WIDTH-1:0] window_count;
-    wire                   arrives = even_arrives | odd_arrives | zero_request;
-    wire [8:0]             available_in = available + {arrives, 7'd0};
-    wire [LOW_W:0]         available_low = {1'b0, available_in[LOW_W-1:0]} - {{(LOW_W+1-TAKE_WIDTH){1'b0}}, data_take};
-    wire [8-LOW_W:0]       available_high = available_in[8:LOW_W];
-    wire [8:0]             available_next = {available_low[LOW_W] ? available_high - 1'b1 : available_high, available_low[LOW_W-1:0]};
-    wire                   count_full = available_low[LOW_W] ? (available_high > 1) : (available_high != 0);
+    integer                amount;
+
+    always @(*) begin
+        for (amount = 0; amount <= WIDTH / 2; amount = amount + 1) begin
+            enough[amount] = held_bits >= COUNT_MAX + 2 * amount;
+        end
+    end
 
     always @(posedge gated_clk) begin
         if (!rst_n | grant_accept) begin
-            available <= 9'd0;
             window_count <= {COUNT_WIDTH{1'b0}};
             refresh <= 1'b0;
         end else begin
-            available <= available_next;
-            window_count <= count_full ? COUNT_MAX : {{(COUNT_WIDTH-LOW_W){1'b0}}, available_low[LOW_W-1:0]};
-            refresh <= arrives;
+            window_count <= enough[data_take[TAKE_WIDTH-1:1]] ? COUNT_MAX : {COUNT_WIDTH{1'b0}};
+            refresh <= even_arrives | odd_arrives | zero_request;
         end
     end
 

@@ -53,9 +53,9 @@ module ultx_uci_store #(
     // draw a word a cycle and need six.
     localparam DEPTH     = (LANES == 8) ? 6 : 4;
     localparam LEVEL_W   = (LANES == 8) ? 4 : 3;
-    localparam AVAIL_W   = (LANES == 8) ? 10 : 9;
+    localparam AVAIL_W   = LEVEL_W + 6;
     localparam COUNT_MAX = 2 * WIDTH;
-    localparam LOW_W     = (LANES == 8) ? 7 : (LANES == 4) ? 6 : 5;
+    localparam RUN       = (LANES == 8) ? 3 : 2;
 
     wire gated_clk;
 
@@ -159,33 +159,25 @@ module ultx_uci_store #(
             reg  [LEVEL_W-1:0]     held;
             reg  [LEVEL_W-1:0]     in_flight;
             reg  [5:0]             offset;
-            reg  [AVAIL_W-1:0]     avail;
             reg  [7:0]             read_addr;
             reg  [COUNT_WIDTH-1:0] count;
             reg  [WIDTH-1:0]       window;
             wire [TAKE_WIDTH-1:0]  take;
-            wire [6:0]             offset_sum;
+            wire [6:0]             rest;
             wire                   drop;
             wire [LEVEL_W-1:0]     held_keep;
-            wire [LEVEL_W-1:0]     held_less;
-            wire [LEVEL_W-1:0]     held_next;
-            wire [AVAIL_W-1:0]     avail_in;
-            wire [LOW_W:0]         avail_low;
-            wire [AVAIL_W-LOW_W-1:0] avail_high;
-            wire [AVAIL_W-1:0]     avail_next;
-            wire                   count_full;
             wire [DEPTH-1:0]       tail;
+            wire [AVAIL_W-1:0]     avail;
+            reg  [WIDTH/2:0]       enough;
             wire [LEVEL_W-1:0]     level;
             wire                   active;
             wire [7:0]             start_addr;
             wire [63:0]            incoming;
-            reg  [63:0]            first;
-            reg  [63:0]            second;
-            reg  [63:0]            third;
-            wire [191:0]           run;
-            wire [2*WIDTH-1:0]     ahead;
-            wire [2*WIDTH-1:0]     moved;
+            reg  [64*RUN-1:0]      run;
+            wire [6:0]             shift;
+            wire [64*RUN-1:0]      moved;
             integer                position;
+            integer                amount;
 
             assign active     = (i == 0) ? ack_stream_active : csi_stream_active;
             assign start_addr = (i == 2) ? cfg_csi2_base : 8'd0;
@@ -194,39 +186,35 @@ module ultx_uci_store #(
 
             // The words form a ring from a one-hot head, so that a take only
             // moves the head and the word registers load from the memory
-            // alone.
+            // alone. The next window is cut at the offset plus the take,
+            // both even because every take is whole REs.
             always @(*) begin
-                first  = 64'd0;
-                second = 64'd0;
-                third  = 64'd0;
+                run = {(64*RUN){1'b0}};
                 for (position = 0; position < DEPTH; position = position + 1) begin
-                    first  = first  | ({64{head[position]}} & words[64*position +: 64]);
-                    second = second | ({64{head[position]}} & words[64*((position + 1) % DEPTH) +: 64]);
-                    third  = third  | ({64{head[position]}} & words[64*((position + 2) % DEPTH) +: 64]);
+                    for (amount = 0; amount < RUN; amount = amount + 1) begin
+                        run[64*amount +: 64] = run[64*amount +: 64]
+                                               | ({64{head[position]}} & words[64*((position + amount) % DEPTH) +: 64]);
+                    end
                 end
             end
 
-            // The next window shifts by the registered offset first and by the
-            // take last, so the take only passes the final narrow stages.
-            // Offsets and takes are even, since every take is whole REs.
-            assign run   = {third, second, first};
-            assign ahead = run >> {offset[5:1], 1'b0};
-            assign moved = ahead >> {take[TAKE_WIDTH-1:1], 1'b0};
+            assign shift = {1'b0, offset} + {{(7-TAKE_WIDTH){1'b0}}, take};
+            assign moved = run >> {shift[6:1], 1'b0};
 
-            // The take meets only the low bits of each sum, and the rest is
-            // prepared from registers in parallel.
-            assign offset_sum = {1'b0, offset} + {{(7-TAKE_WIDTH){1'b0}}, take};
-            assign drop       = offset_sum[6];
-            assign held_keep  = held + {{(LEVEL_W-1){1'b0}}, stream_return[i]};
-            assign held_less  = held_keep - {{(LEVEL_W-1){1'b0}}, 1'b1};
-            assign held_next  = drop ? held_less : held_keep;
-            assign avail_in   = avail + {{(AVAIL_W-7){1'b0}}, stream_return[i], 6'd0};
-            assign avail_low  = {1'b0, avail_in[LOW_W-1:0]} - {{(LOW_W+1-TAKE_WIDTH){1'b0}}, take};
-            assign avail_high = avail_in[AVAIL_W-1:LOW_W];
-            assign avail_next = {avail_low[LOW_W] ? avail_high - 1'b1 : avail_high, avail_low[LOW_W-1:0]};
-            assign count_full = avail_low[LOW_W] ? (avail_high > 1) : (avail_high != 0);
-            assign tail       = (head << held) | (head >> (DEPTH - held));
-            assign level      = held + in_flight;
+            // The word count and the count's thresholds come from registers,
+            // so the take only meets a comparator and a select there.
+            assign rest      = 7'd64 - {1'b0, offset};
+            assign drop      = {{(7-TAKE_WIDTH){1'b0}}, take} >= rest;
+            assign held_keep = held + {{(LEVEL_W-1){1'b0}}, stream_return[i]};
+            assign avail     = {held_keep, 6'd0} - {{(AVAIL_W-6){1'b0}}, offset};
+            assign tail      = (head << held) | (head >> (DEPTH - held));
+            assign level     = held + in_flight;
+
+            always @(*) begin
+                for (amount = 0; amount <= WIDTH / 2; amount = amount + 1) begin
+                    enough[amount] = avail >= COUNT_MAX + 2 * amount;
+                end
+            end
 
             assign stream_want[i]   = active & (level < DEPTH);
             assign stream_busy[i]   = stream_want[i] | (in_flight != 0);
@@ -241,17 +229,15 @@ module ultx_uci_store #(
                     held      <= {LEVEL_W{1'b0}};
                     in_flight <= {LEVEL_W{1'b0}};
                     offset    <= 6'd0;
-                    avail     <= {AVAIL_W{1'b0}};
                     count     <= {COUNT_WIDTH{1'b0}};
                 end else begin
                     if (drop) begin
                         head <= {head[DEPTH-2:0], head[DEPTH-1]};
                     end
-                    held      <= held_next;
+                    held      <= drop ? held_keep - 1'b1 : held_keep;
                     in_flight <= in_flight + {{(LEVEL_W-1){1'b0}}, stream_grant[i]} - {{(LEVEL_W-1){1'b0}}, stream_return[i]};
-                    offset    <= offset_sum[5:0];
-                    avail     <= avail_next;
-                    count     <= count_full ? COUNT_MAX : {{(COUNT_WIDTH-LOW_W){1'b0}}, avail_low[LOW_W-1:0]};
+                    offset    <= shift[5:0];
+                    count     <= enough[take[TAKE_WIDTH-1:1]] ? COUNT_MAX : {COUNT_WIDTH{1'b0}};
                 end
             end
 
