@@ -4,7 +4,6 @@
     "rtl/ultx.v",
     "rtl/ultx_async_fifo.v",
     "rtl/ultx_clock_gate.v",
-    "rtl/ultx_enc_butterfly.v",
     "rtl/ultx_enc_interleaver.v",
     "rtl/ultx_enc_reed_muller.v",
     "rtl/ultx_enc_selector.v",

@@ -4,9 +4,10 @@
 // scan the reliability sequence from its most reliable end and set a bit for
 // every chosen information or parity-check position, then shift that mask out
 // eight positions a cycle while the payload and CRC bits (and the parity-check
-// register) fill u in index order from the top, then run the transform in two
-// passes. SELECTORS 1,024:1 selectors read the codeword in interleaved order,
-// and the bits are packed into 64-bit words for the coded-UCI store.
+// register) fill u in index order from the top, then run the transform as ten
+// passes of one butterfly stage. SELECTORS 1,024:1 selectors read the
+// codeword in interleaved order, and the bits are packed into 64-bit words
+// for the coded-UCI store.
 module ultx_uci_encoder #(
     // 2, 4 or 8 selectors, each about 900 cells with its index lane
     parameter SELECTORS = 4
@@ -51,11 +52,22 @@ module ultx_uci_encoder #(
     reg  [3:0] state;
     reg  [3:0] state_next;
 
-    // copies of the state that select the polar register's sources
+    // one-hot copies of the state, so that no datapath enable decodes it
     reg        idle;
+    reg        setup;
     reg        clearing;
+    reg        scanning;
+    reg        walking;
     reg        transforming;
     reg        rm_walking;
+    reg        outputting;
+    reg        flushing;
+    reg        finishing;
+
+    // The block reset arrives late after its long tree, so we register it
+    // once here. Only the handshake outputs and the clock gate take it
+    // directly, and the rest of the unit resets one cycle later.
+    reg        local_rst_n;
 
     // status that keeps the unit clock running
     reg         hold_valid;
@@ -64,34 +76,39 @@ module ultx_uci_encoder #(
     reg         scan_pending;
 
     // the clock also runs until both ready flags have settled after a reset or a load
-    wire ready_settling = (~seq_ready & ~hold_valid) | (~job_ready & (state == S_IDLE) & ~load_active);
-    wire unit_busy = (state != S_IDLE) | load_active | hold_valid | load_write | scan_pending | job_done
+    wire ready_settling = (~seq_ready & ~hold_valid) | (~job_ready & idle & ~load_active);
+    wire unit_busy = ~idle | load_active | hold_valid | load_write | scan_pending | job_done
                    | job_unfit | ready_settling;
 
-    // unit clock gate
+    // unit clock gate, held open while either reset is low
     wire gated_clk;
 
     ultx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (unit_busy | seq_valid | job_valid | ~rst_n),
+        .enable      (unit_busy | seq_valid | job_valid | ~local_rst_n | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
+
+    always @(posedge gated_clk) begin
+        local_rst_n <= rst_n;
+    end
 
     wire job_accept = job_valid & job_ready;
     wire seq_accept = seq_valid & seq_ready;
     wire pay_accept = pay_valid & pay_ready;
 
-    // job parameters
+    // Job parameters. They are loaded in every idle cycle, which includes
+    // the accepting one, so the wide enables come from a register.
     reg [10:0] payload_length;
     reg [14:0] coded_length;
     reg        zero_job;
 
     // A polar block with fewer usable positions than it needs is sent as zeros
-    wire unfit;
+    reg unfit;
 
     always @(posedge gated_clk) begin
-        if (job_accept) begin
+        if (idle) begin
             payload_length <= job_a;
             coded_length <= job_e;
             enc_sel <= job_part != 2'd0;
@@ -102,7 +119,7 @@ module ultx_uci_encoder #(
     reg unfit_seen;
 
     always @(posedge gated_clk) begin
-        if (job_accept) begin
+        if (idle) begin
             zero_job <= job_zero;
             unfit_seen <= 1'b0;
         end else if (unfit) begin
@@ -111,10 +128,12 @@ module ultx_uci_encoder #(
         end
     end
 
-    // Setup derives the code parameters in short steps. Steps 0 to 7 fix
-    // segmentation, K, E_r, N and the rate-matching mode, and steps 8 to 31
+    // Setup derives the code parameters in short steps. Steps 0 to 8 fix
+    // segmentation, K, E_r, N and the rate-matching mode, and steps 9 to 32
     // find the interleaver size T.
-    reg  [4:0]  setup_step;
+    localparam [5:0] SETUP_LAST = 6'd32;
+
+    reg  [5:0]  setup_step;
     reg         reed_muller;
     reg         parity_check;
     reg         crc_long;
@@ -123,11 +142,12 @@ module ultx_uci_encoder #(
     reg  [10:0] block_bits;
     reg  [10:0] info_length;
     reg  [14:0] block_length;
-    reg  [6:0]  words_total;
+    reg  [6:0]  words_left;
     reg  [10:0] rm_mask;
     reg  [3:0]  log_e;
     reg  [3:0]  log_k;
     reg         short_n;
+    reg  [3:0]  log_size;
     reg  [10:0] size;
     reg  [5:0]  size_hot;
     reg  [9:0]  size_mask;
@@ -183,10 +203,76 @@ module ultx_uci_encoder #(
     wire [16:0] sixteenth_top = {1'b0, nine_size} - {block_length, 2'd0} + 17'd15;
     reg         upper_quarter;
 
-    // interleaver size: the largest t with t(t+1)/2 below E_r, plus one,
-    // a bit every three cycles from step 8 on
+    always @(posedge gated_clk) begin
+        if (setup) begin
+            case (setup_step)
+                6'd0: begin
+                    reed_muller <= ~zero_job & (a <= 11'd11);
+                    parity_check <= ~zero_job & (a >= 11'd12) & (a <= 11'd19);
+                    crc_long <= a >= 11'd20;
+                    two_blocks <= polar_job & segment_rule;
+                    filler <= polar_job & segment_rule & a[0];
+                    rm_mask <= ~(11'h7ff << a);
+                end
+                6'd1: begin
+                    block_bits <= two_blocks ? padded_length[11:1] : a;
+                    info_length <= (two_blocks ? padded_length[11:1] : a) + (crc_long ? 11'd11 : 11'd6);
+                    block_length <= two_blocks ? {1'b0, e[14:1]} : e;
+                end
+                6'd2: begin
+                    block_before <= block_length - 15'd1;
+                    info_before <= info_length - 11'd1;
+                    block_nine <= {4'd0, block_length} + {1'b0, block_length, 3'd0};
+                    block_seven <= {1'b0, block_length, 3'd0} - {4'd0, block_length};
+                end
+                6'd3: begin
+                    log_e <= bit_length(block_before);
+                    log_k <= bit_length({4'd0, info_before});
+                end
+                6'd4: begin
+                    short_n <= (block_times16 <= short_limit) & (info_times16 < block_nine);
+                end
+                6'd5: begin
+                    log_size <= n_chosen;
+                end
+                6'd6: begin
+                    size <= 11'd1 << log_size;
+                    size_hot <= 6'd1 << (log_size - 4'd5);
+                    size_mask <= ~(10'h3ff << log_size);
+                    walk_limit <= (7'd1 << (log_size - 4'd3)) - 7'd1;
+                end
+                6'd7: begin
+                    repetition <= block_length >= size_wide;
+                    upper_quarter <= {block_length, 2'd0} >= {1'b0, three_size};
+                    puncture <= ~reed_muller & (block_length < size_wide) & (info_times16 <= block_seven);
+                    weight_check <= parity_check & ({1'b0, block_length} + 16'd3 > {5'd0, info_length} + 16'd192);
+                    target <= info_length + (parity_check ? 11'd3 : 11'd0);
+                end
+                6'd8: begin
+                    offset <= puncture ? size_less_block[9:0] : 10'd0;
+                    frozen_limit <= puncture ? size_less_block : block_length[10:0];
+                    low_limit <= upper_quarter ? quarter_top[11:2] : sixteenth_top[13:4];
+                end
+                default: begin
+                end
+            endcase
+        end else if (unfit) begin
+            two_blocks <= 1'b0;
+            block_length <= coded_length;
+        end
+    end
+
+    // Interleaver size: the largest t with t(t+1)/2 below E_r, plus one, a
+    // bit every three cycles. search_scaled is triangle_low shifted left by
+    // search_bit, kept up to date so that the sum needs no shifter. The sum
+    // and the compare against E_r less the step each take a cycle.
     reg  [2:0]  search_bit;
     reg  [16:0] search_step;
+    reg  [15:0] search_scaled;
+    reg  [16:0] search_partial;
+    reg  [17:0] search_limit;
+    reg         search_less;
+    reg         search_commit;
 
     always @(*) begin
         case (search_bit)
@@ -201,93 +287,34 @@ module ultx_uci_encoder #(
         endcase
     end
 
-    // search_scaled is triangle_low shifted left by search_bit, kept up to
-    // date so that the sum needs no shifter. The sum takes two cycles and
-    // the compare a third.
-    reg  [15:0] search_scaled;
-    reg  [16:0] search_partial;
-    reg  [1:0]  search_wait;
-    wire        search_commit = (state == S_SETUP) & (setup_step >= 5'd8) & (search_wait == 2'd0);
-    wire        search_take = search_sum < {2'd0, block_length};
-
     always @(posedge gated_clk) begin
-        if (state == S_SETUP) begin
-            case (setup_step)
-                5'd0: begin
-                    reed_muller <= ~zero_job & (a <= 11'd11);
-                    parity_check <= ~zero_job & (a >= 11'd12) & (a <= 11'd19);
-                    crc_long <= a >= 11'd20;
-                    two_blocks <= polar_job & segment_rule;
-                    filler <= polar_job & segment_rule & a[0];
-                    words_total <= zero_job ? 7'd0 : ({1'b0, a[10:5]} + {6'd0, |a[4:0]});
-                    rm_mask <= ~(11'h7ff << a);
-                end
-                5'd1: begin
-                    block_bits <= two_blocks ? padded_length[11:1] : a;
-                    info_length <= (two_blocks ? padded_length[11:1] : a) + (crc_long ? 11'd11 : 11'd6);
-                    block_length <= two_blocks ? {1'b0, e[14:1]} : e;
-                end
-                5'd2: begin
-                    block_before <= block_length - 15'd1;
-                    info_before <= info_length - 11'd1;
-                    block_nine <= {4'd0, block_length} + {1'b0, block_length, 3'd0};
-                    block_seven <= {1'b0, block_length, 3'd0} - {4'd0, block_length};
-                end
-                5'd3: begin
-                    log_e <= bit_length(block_before);
-                    log_k <= bit_length({4'd0, info_before});
-                end
-                5'd4: begin
-                    short_n <= (block_times16 <= short_limit) & (info_times16 < block_nine);
-                end
-                5'd5: begin
-                    size <= 11'd1 << n_chosen;
-                    size_hot <= 6'd1 << (n_chosen - 4'd5);
-                    size_mask <= ~(10'h3ff << n_chosen);
-                    walk_limit <= (7'd1 << (n_chosen - 4'd3)) - 7'd1;
-                end
-                5'd6: begin
-                    repetition <= block_length >= size_wide;
-                    upper_quarter <= {block_length, 2'd0} >= {1'b0, three_size};
-                    puncture <= ~reed_muller & (block_length < size_wide) & (info_times16 <= block_seven);
-                    weight_check <= parity_check & ({1'b0, block_length} + 16'd3 > {5'd0, info_length} + 16'd192);
-                    target <= info_length + (parity_check ? 11'd3 : 11'd0);
-                    triangle_low <= 8'd0;
-                    triangle_sum <= 17'd0;
-                end
-                5'd7: begin
-                    offset <= puncture ? size_less_block[9:0] : 10'd0;
-                    frozen_limit <= puncture ? size_less_block : block_length[10:0];
-                    low_limit <= upper_quarter ? quarter_top[11:2] : sixteenth_top[13:4];
-                end
-                default: begin
-                    if (search_commit) begin
-                        if (search_take) begin
-                            triangle_low <= triangle_low | (8'd1 << search_bit);
-                            triangle_sum <= search_sum;
-                        end
-                    end
-                end
-            endcase
-        end else if (unfit) begin
-            two_blocks <= 1'b0;
-            block_length <= coded_length;
-        end
+        search_partial <= triangle_sum + {1'b0, search_scaled};
+        search_limit <= {3'd0, block_length} - {1'b0, search_step};
+        search_sum <= search_partial + search_step;
+        search_less <= ~search_limit[17] & ({1'b0, search_partial} < search_limit);
+    end
+
+    // a bit is decided in steps 11, 14 and so on to step 32
+    always @(posedge gated_clk) begin
+        case (setup_step)
+            6'd10, 6'd13, 6'd16, 6'd19, 6'd22, 6'd25, 6'd28, 6'd31: search_commit <= setup;
+            default: search_commit <= 1'b0;
+        endcase
     end
 
     always @(posedge gated_clk) begin
-        search_partial <= triangle_sum + {1'b0, search_scaled};
-        search_sum <= search_partial + search_step;
-        if (search_commit) begin
-            search_wait <= 2'd2;
-            search_bit <= search_bit - 3'd1;
-            search_scaled <= (search_scaled | (search_take ? (16'd1 << {search_bit, 1'b0}) : 16'd0)) >> 1;
-        end else if ((state == S_SETUP) & (setup_step >= 5'd8)) begin
-            search_wait <= search_wait - 2'd1;
-        end else begin
-            search_wait <= 2'd2;
+        if (idle) begin
             search_bit <= 3'd7;
             search_scaled <= 16'd0;
+            triangle_low <= 8'd0;
+            triangle_sum <= 17'd0;
+        end else if (search_commit) begin
+            search_bit <= search_bit - 3'd1;
+            search_scaled <= (search_scaled | (search_less ? (16'd1 << {search_bit, 1'b0}) : 16'd0)) >> 1;
+            if (search_less) begin
+                triangle_low <= triangle_low | (8'd1 << search_bit);
+                triangle_sum <= search_sum;
+            end
         end
     end
 
@@ -298,12 +325,12 @@ module ultx_uci_encoder #(
     end
 
     always @(posedge gated_clk) begin
-        if (!rst_n) begin
-            setup_step <= 5'd0;
-        end else if (state == S_SETUP) begin
-            setup_step <= setup_step + 5'd1;
+        if (!local_rst_n) begin
+            setup_step <= 6'd0;
+        end else if (setup) begin
+            setup_step <= setup_step + 6'd1;
         end else begin
-            setup_step <= 5'd0;
+            setup_step <= 6'd0;
         end
     end
 
@@ -320,9 +347,10 @@ module ultx_uci_encoder #(
     reg         load_closing;
 
     wire load_shift = idle & hold_valid;
+    wire hold_valid_next = seq_accept | (hold_valid & ~(load_shift & (hold_byte == 2'd3)));
 
     always @(posedge gated_clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
             hold_valid <= 1'b0;
             hold_byte <= 2'd0;
             load_active <= 1'b0;
@@ -331,14 +359,13 @@ module ultx_uci_encoder #(
             load_word <= 3'd0;
             load_address <= 6'd0;
         end else begin
+            hold_valid <= hold_valid_next;
             if (seq_accept) begin
-                hold_valid <= 1'b1;
                 hold_byte <= 2'd0;
                 load_active <= 1'b1;
             end else if (load_shift) begin
                 hold_byte <= hold_byte + 2'd1;
                 if (hold_byte == 2'd3) begin
-                    hold_valid <= 1'b0;
                     load_word <= load_word + 3'd1;
                     if (load_word == 3'd7) begin
                         load_write <= 1'b1;
@@ -375,7 +402,6 @@ module ultx_uci_encoder #(
     reg  [31:0] word;
     reg         word_valid;
     reg  [4:0]  word_position;
-    reg  [6:0]  words_taken;
     reg         discard;
     reg         word_used;
     reg  [4:0]  word_advance;
@@ -488,7 +514,6 @@ module ultx_uci_encoder #(
     integer    check_index;
     integer    walk_index;
 
-    reg        walking;
     reg        window_ready;
     reg        generator_finished;
 
@@ -571,7 +596,8 @@ module ultx_uci_encoder #(
 
     wire walk_end = walk_go & (walk_count == walk_limit);
 
-    // Reed-Muller code, shifted in a byte a cycle
+    // Reed-Muller code, shifted in a byte a cycle. A Reed-Muller job always
+    // has one payload word, since A is at least 3.
     reg  [1:0]  rm_step;
     wire [10:0] rm_payload = word[10:0] & rm_mask;
     wire [31:0] rm_code;
@@ -581,8 +607,7 @@ module ultx_uci_encoder #(
         .code (rm_code)
     );
 
-    wire rm_ready = word_valid | (words_total == 7'd0);
-    wire rm_go = rm_walking & rm_ready;
+    wire rm_go = rm_walking & word_valid;
     wire rm_end = rm_go & (rm_step == 2'd3);
 
     // window of generated bits
@@ -595,7 +620,7 @@ module ultx_uci_encoder #(
     wire [4:0] window_count_next = window_grown - {1'b0, consume};
 
     always @(posedge gated_clk) begin
-        if (state == S_CLEAR) begin
+        if (clearing) begin
             window <= 16'd0;
             window_count <= 5'd0;
             window_ready <= 1'b0;
@@ -607,7 +632,7 @@ module ultx_uci_encoder #(
     end
 
     always @(posedge gated_clk) begin
-        if (state == S_CLEAR) begin
+        if (clearing) begin
             generator_on <= ~reed_muller & ~zero_job;
             filler_due <= filler & ~block_index;
             data_left <= block_bits - {10'd0, filler & ~block_index};
@@ -647,29 +672,38 @@ module ultx_uci_encoder #(
         word_advance = take_byte ? 5'd8 : (take_bit ? 5'd1 : 5'd0);
     end
 
-    wire [6:0] words_next = words_taken + {6'd0, pay_accept};
-    wire       word_valid_next = pay_accept ? ~discard : (word_valid & ~word_used);
-    wire       payload_phase = (state != S_IDLE) & (state != S_SETUP);
+    wire word_valid_next = pay_accept ? ~discard : (word_valid & ~word_used);
+    wire payload_phase = ~idle & ~setup;
+    wire words_remain = pay_accept ? (words_left[6:1] != 6'd0) : (words_left != 7'd0);
+
+    always @(posedge gated_clk) begin
+        if (!local_rst_n) begin
+            word_valid <= 1'b0;
+            discard <= 1'b0;
+        end else if (idle) begin
+            word_valid <= 1'b0;
+            discard <= 1'b0;
+        end else begin
+            word_valid <= word_valid_next;
+            if (flushing) begin
+                discard <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (setup & (setup_step == 6'd0)) begin
+            words_left <= zero_job ? 7'd0 : ({1'b0, a[10:5]} + {6'd0, |a[4:0]});
+        end else if (pay_accept) begin
+            words_left <= words_left - 7'd1;
+        end
+    end
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
-            word_valid <= 1'b0;
             pay_ready <= 1'b0;
-            words_taken <= 7'd0;
-            discard <= 1'b0;
         end else begin
-            if (job_accept) begin
-                word_valid <= 1'b0;
-                words_taken <= 7'd0;
-                discard <= 1'b0;
-            end else begin
-                word_valid <= word_valid_next;
-                words_taken <= words_next;
-                if (state == S_FLUSH) begin
-                    discard <= 1'b1;
-                end
-            end
-            pay_ready <= ~job_accept & payload_phase & (words_next < words_total) & (~word_valid_next | discard);
+            pay_ready <= payload_phase & words_remain & (~word_valid_next | discard);
         end
     end
 
@@ -700,6 +734,7 @@ module ultx_uci_encoder #(
     reg  [15:0]  scan_flags;
     reg  [4:0]   scan_left;
     reg  [10:0]  chosen_left;
+    reg          choosing;
     reg          pick_valid;
     reg  [9:0]   pick_entry;
     reg          source_valid;
@@ -717,35 +752,53 @@ module ultx_uci_encoder #(
     // scan_left reads as full meanwhile, so no read is asked for then. A pick
     // in the counting cycle is not subtracted, which only delays the next read.
     reg         scan_recount;
-    wire        scanning = (state == S_SCAN) & (chosen_left != 11'd0);
-    wire        fresh = rel_rvalid & (state == S_SCAN);
+    wire        picking = scanning & choosing;
+    wire        fresh = rel_rvalid & scanning;
     reg  [15:0] below_size;
     reg  [4:0]  flags_total;
-    reg  [3:0]  pick_slot;
+    reg  [15:0] pick_hot;
+    reg  [9:0]  pick_next;
+    reg  [15:0] flags_above;
     integer     slot;
 
+    // the highest flagged slot is the most reliable
     always @(*) begin
         flags_total = 5'd0;
-        pick_slot = 4'd0;
+        flags_above[15] = 1'b0;
+        for (slot = 14; slot >= 0; slot = slot - 1) begin
+            flags_above[slot] = flags_above[slot + 1] | scan_flags[slot + 1];
+        end
+        pick_next = 10'd0;
         for (slot = 0; slot < 16; slot = slot + 1) begin
             below_size[slot] = (rel_rdata[slot * 16 +: 10] & ~size_mask) == 10'd0;
             flags_total = flags_total + {4'd0, scan_flags[slot]};
-            if (scan_flags[slot]) begin
-                pick_slot = slot[3:0];
-            end
+            pick_hot[slot] = scan_flags[slot] & ~flags_above[slot];
+            pick_next = pick_next | ({10{pick_hot[slot]}} & rel_rdata[slot * 16 +: 10]);
         end
     end
 
-    wire        pick_now = scanning & (scan_flags != 16'd0) & ~rel_rvalid;
-    wire        scan_request = scanning & (scan_words_left != 7'd0) & ~scan_pending & (scan_left <= 5'd3);
+    wire        pick_now = picking & (scan_flags != 16'd0) & ~rel_rvalid;
+    wire        scan_request = picking & (scan_words_left != 7'd0) & ~scan_pending & (scan_left <= 5'd3);
     wire        scan_exhausted = (scan_words_left == 7'd0) & ~scan_pending & (scan_flags == 16'd0)
                                & ~pick_valid & ~source_valid & ~test_valid;
-    wire        scan_end = (state == S_SCAN) & ((chosen_left == 11'd0) | scan_exhausted) & ~set_valid;
+    wire        scan_end = scanning & (~choosing | scan_exhausted) & ~set_valid;
 
-    assign unfit = scan_end & (chosen_left != 11'd0);
+    // The end of the scan is registered before the sequencer sees it. Nothing
+    // moves in the scan once it has ended, so the extra cycle is idle.
+    reg         scan_done;
 
     always @(posedge gated_clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
+            scan_done <= 1'b0;
+            unfit <= 1'b0;
+        end else begin
+            scan_done <= scan_end & ~scan_done;
+            unfit <= scan_end & ~scan_done & choosing;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (!local_rst_n) begin
             scan_pending <= 1'b0;
         end else if (scan_request) begin
             scan_pending <= 1'b1;
@@ -755,20 +808,20 @@ module ultx_uci_encoder #(
     end
 
     always @(posedge gated_clk) begin
-        if (state == S_CLEAR) begin
+        if (clearing) begin
             scan_words_left <= 7'd64;
             scan_address <= 6'd63;
             scan_flags <= 16'd0;
             scan_left <= 5'd0;
             scan_recount <= 1'b0;
-        end else if (state == S_SCAN) begin
+        end else if (scanning) begin
             scan_recount <= fresh;
             if (fresh) begin
                 scan_flags <= below_size;
                 scan_left <= 5'd16;
             end else begin
                 if (pick_now) begin
-                    scan_flags <= scan_flags & ~(16'd1 << pick_slot);
+                    scan_flags <= scan_flags & ~pick_hot;
                 end
                 if (scan_recount) begin
                     scan_left <= flags_total;
@@ -796,7 +849,7 @@ module ultx_uci_encoder #(
 
     wire frozen = puncture ? (({1'b0, source_index} < frozen_limit) | (source_entry < low_limit))
                            : (~repetition & ({1'b0, source_index} >= frozen_limit));
-    wire accept = (state == S_SCAN) & test_valid & ~test_frozen & (chosen_left != 11'd0);
+    wire accept = scanning & test_valid & ~test_frozen & choosing;
 
     reg [3:0] entry_weight;
     integer   weight_index;
@@ -809,22 +862,22 @@ module ultx_uci_encoder #(
     end
 
     always @(posedge gated_clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
             pick_valid <= 1'b0;
             source_valid <= 1'b0;
             test_valid <= 1'b0;
             set_valid <= 1'b0;
         end else begin
             pick_valid <= pick_now;
-            source_valid <= pick_valid & (state == S_SCAN);
-            test_valid <= source_valid & (state == S_SCAN);
+            source_valid <= pick_valid & scanning;
+            test_valid <= source_valid & scanning;
             set_valid <= accept;
         end
     end
 
     always @(posedge gated_clk) begin
         if (pick_now) begin
-            pick_entry <= rel_rdata[pick_slot * 16 +: 10];
+            pick_entry <= pick_next;
         end
         if (pick_valid) begin
             source_entry <= pick_entry;
@@ -844,13 +897,18 @@ module ultx_uci_encoder #(
     // reliable. The last two are parity checks, and so is the third last, or
     // with E - K + 3 > 192 the lightest row among the K before them, the
     // earliest (most reliable) one on a tie.
+    wire [10:0] chosen_next = clearing ? target : (chosen_left - {10'd0, accept});
+
     always @(posedge gated_clk) begin
-        if (state == S_CLEAR) begin
-            chosen_left <= target;
+        chosen_left <= chosen_next;
+        choosing <= chosen_next != 11'd0;
+    end
+
+    always @(posedge gated_clk) begin
+        if (clearing) begin
             check_found <= 3'd0;
             least_weight <= 4'd15;
         end else if (accept) begin
-            chosen_left <= chosen_left - 11'd1;
             if (parity_check) begin
                 if (weight_check & (chosen_left > 11'd3) & (test_weight < least_weight)) begin
                     least_weight <= test_weight;
@@ -874,10 +932,10 @@ module ultx_uci_encoder #(
     end
 
     // walk and transform control
-    reg transform_second;
+    reg [3:0] transform_count;
 
     always @(posedge gated_clk) begin
-        if (state == S_CLEAR) begin
+        if (clearing) begin
             walk_count <= 7'd0;
             walk_following <= 7'd1;
             parity <= 5'd0;
@@ -889,25 +947,15 @@ module ultx_uci_encoder #(
     end
 
     always @(posedge gated_clk) begin
-        if (!rst_n) begin
-            walking <= 1'b0;
-            idle <= 1'b1;
-            clearing <= 1'b0;
-            transforming <= 1'b0;
-            rm_walking <= 1'b0;
+        if (!local_rst_n) begin
             generator_finished <= 1'b0;
         end else begin
-            walking <= state_next == S_WALK;
-            idle <= state_next == S_IDLE;
-            clearing <= state_next == S_CLEAR;
-            transforming <= state_next == S_XFORM;
-            rm_walking <= state_next == S_RMWALK;
             generator_finished <= generator_idle;
         end
     end
 
     always @(posedge gated_clk) begin
-        if (state == S_SETUP) begin
+        if (setup) begin
             rm_step <= 2'd0;
         end else if (rm_go) begin
             rm_step <= rm_step + 2'd1;
@@ -915,34 +963,53 @@ module ultx_uci_encoder #(
     end
 
     always @(posedge gated_clk) begin
-        if (state == S_XFORM) begin
-            transform_second <= ~transform_second;
+        if (transforming) begin
+            transform_count <= transform_count + 4'd1;
         end else begin
-            transform_second <= 1'b0;
+            transform_count <= 4'd0;
         end
     end
 
-    // polar register
+    // Transform pass. Each pass XORs bit i + 1 into bit i for every even i,
+    // which is the butterfly of index bit 0, and rotates the index right by
+    // one place, so the next pass works on the next index bit. After ten
+    // passes every index bit has had its stage and the index is back in
+    // order, which gives the transform of 38.212 clause 5.3.1.2.
     wire [1023:0] transformed;
 
-    ultx_enc_butterfly u_butterfly (
-        .data_in  (polar_bits),
-        .data_out (transformed)
-    );
+    genvar pair;
+    generate
+        for (pair = 0; pair < 512; pair = pair + 1) begin : g_pair
+            assign transformed[pair] = polar_bits[2 * pair] ^ polar_bits[2 * pair + 1];
+            assign transformed[512 + pair] = polar_bits[2 * pair + 1];
+        end
+    endgenerate
 
     wire [7:0] rm_byte = rm_code[{rm_step, 3'b000} +: 8];
     wire [7:0] top_in = load_shift ? hold[7:0] : (rm_walking ? rm_byte : walk_u);
 
-    // Each bit takes one AND-OR term per source, and a scan hit is the AND of
-    // a row and a column line. Hits come only in the scan, when the register
-    // otherwise holds.
-    wire        take_shift = load_shift | walk_go | rm_go;
-    wire        take_transform = ~take_shift & transforming;
-    wire        take_keep = ~take_shift & ~transforming & ~clearing;
-    wire [31:0] set_row = set_valid ? (32'd1 << set_position[9:5]) : 32'd0;
-    wire [31:0] set_column = 32'd1 << set_position[4:0];
+    // The shift select reaches all 1,024 bits, so it has a register of its
+    // own. It is load_shift | walk_go | rm_go, worked out a cycle early from
+    // the next values of the flags that make them up.
+    reg polar_shift;
+
+    always @(posedge gated_clk) begin
+        if (!local_rst_n) begin
+            polar_shift <= 1'b0;
+        end else begin
+            polar_shift <= ((state_next == S_IDLE) & hold_valid_next)
+                         | ((state_next == S_WALK) & ((window_count_next >= 5'd8) | generator_idle))
+                         | ((state_next == S_RMWALK) & word_valid_next);
+        end
+    end
+
+    // A scan hit is the AND of a row and a column line, and hits come only
+    // in the scan.
+    wire [31:0]   set_row = set_valid ? (32'd1 << set_position[9:5]) : 32'd0;
+    wire [31:0]   set_column = 32'd1 << set_position[4:0];
     wire [1023:0] shifted = {top_in, polar_bits[1023:8]};
     wire [1023:0] set_hits;
+    wire [1023:0] settled;
 
     genvar row;
     generate
@@ -951,17 +1018,16 @@ module ultx_uci_encoder #(
         end
     endgenerate
 
+    assign settled = transforming ? transformed : (({1024{~clearing}} & polar_bits) | set_hits);
+
     always @(posedge gated_clk) begin
-        polar_bits <= ({1024{take_shift}} & shifted)
-                    | ({1024{take_transform}} & transformed)
-                    | ({1024{take_keep}} & polar_bits)
-                    | set_hits;
+        polar_bits <= polar_shift ? shifted : settled;
     end
 
     // reliability memory
     ultx_sram_64x256 u_rel (
         .clk       (clk),
-        .rst_n     (rst_n),
+        .rst_n     (local_rst_n),
         .scan_en   (scan_en),
         .scan_mode (scan_mode),
         .req       (load_write | scan_request),
@@ -976,18 +1042,23 @@ module ultx_uci_encoder #(
     // registers, so it starts a cycle after OUTPUT is entered.
     reg                          output_enter;
     reg                          output_start;
+    reg                          index_sequential;
     wire [SELECTORS - 1:0]       index_valid;
     wire [SELECTORS * 10 - 1:0]  index;
     wire                         index_busy;
+
+    always @(posedge gated_clk) begin
+        index_sequential <= reed_muller | zero_job;
+    end
 
     ultx_enc_interleaver #(
         .SELECTORS (SELECTORS)
     ) u_interleaver (
         .clk         (gated_clk),
-        .rst_n       (rst_n),
+        .rst_n       (local_rst_n),
         .start       (output_start),
-        .sequential  (reed_muller | zero_job),
-        .subblock    (~reed_muller & ~zero_job),
+        .sequential  (index_sequential),
+        .subblock    (~index_sequential),
         .length      (block_length),
         .triangle    (triangle),
         .offset      (offset),
@@ -1001,28 +1072,6 @@ module ultx_uci_encoder #(
     // selectors
     reg  [SELECTORS - 1:0] selected_bits;
     reg  [SELECTORS - 1:0] selected_valid;
-    reg  [3:0]             selected_count;
-
-    // valid lanes always form a prefix
-    reg [3:0] index_count;
-    integer   count_index;
-
-    always @(*) begin
-        index_count = 4'd0;
-        for (count_index = 0; count_index < SELECTORS; count_index = count_index + 1) begin
-            index_count = index_count + {3'd0, index_valid[count_index]};
-        end
-    end
-
-    always @(posedge gated_clk) begin
-        if (!rst_n) begin
-            selected_valid <= {SELECTORS{1'b0}};
-            selected_count <= 4'd0;
-        end else begin
-            selected_valid <= index_valid;
-            selected_count <= index_count;
-        end
-    end
 
     genvar lane;
     generate
@@ -1041,61 +1090,105 @@ module ultx_uci_encoder #(
         end
     endgenerate
 
-    // Packer. While a full word is being written, enc_wdata must hold it, so
-    // bits past its end wait in the carry register for one cycle.
-    reg  [5:0]             fill;
+    // Packer. The word position of each group is counted a stage early,
+    // from the index lanes, so every select of the packer comes from a
+    // register. A full word moves on to enc_wdata in the next cycle while the
+    // bits past its end start the next word from the carry register. The
+    // output registers sit by the store, and only plain register transfers
+    // reach them.
+    reg  [3:0]             index_count;
+    reg  [5:0]             pack_fill;
+    reg  [5:0]             selected_fill;
+    reg                    selected_full;
+    reg                    carry_due;
     reg  [SELECTORS - 2:0] carry;
-    reg  [2:0]             carry_count;
+    reg  [63:0]            pack_word;
+    reg                    word_ready;
     reg  [7:0]             word_address;
-    reg                    flush_write;
+    reg                    flush_go;
+    integer                count_index;
+
+    // valid lanes always form a prefix
+    always @(*) begin
+        index_count = 4'd0;
+        for (count_index = 0; count_index < SELECTORS; count_index = count_index + 1) begin
+            index_count = index_count + {3'd0, index_valid[count_index]};
+        end
+    end
+
+    wire [6:0] pack_total = {1'b0, pack_fill} + {3'd0, index_count};
+
+    always @(posedge gated_clk) begin
+        selected_fill <= pack_fill;
+        if (idle) begin
+            pack_fill <= 6'd0;
+        end else begin
+            pack_fill <= pack_total[5:0];
+        end
+    end
 
     wire [SELECTORS - 1:0]  selected_masked = selected_bits & selected_valid;
-    wire [63:0]             pack_base = enc_we ? {{(65 - SELECTORS){1'b0}}, carry} : enc_wdata;
-    wire [5:0]              pack_fill = enc_we ? {3'd0, carry_count} : fill;
-    wire [63 + SELECTORS:0] pack_merged = {{SELECTORS{1'b0}}, pack_base} | ({64'd0, selected_masked} << pack_fill);
-    wire [6:0]              pack_total = {1'b0, pack_fill} + {3'd0, selected_count};
-    wire                    pack_full = pack_total[6];
+    wire [63:0]             pack_base = carry_due ? {{(65 - SELECTORS){1'b0}}, carry} : pack_word;
+    wire [63 + SELECTORS:0] pack_merged = {{SELECTORS{1'b0}}, pack_base} | ({64'd0, selected_masked} << selected_fill);
+
+    always @(posedge gated_clk) begin
+        if (idle) begin
+            pack_word <= 64'd0;
+            carry <= {(SELECTORS - 1){1'b0}};
+        end else begin
+            pack_word <= pack_merged[63:0];
+            if (selected_full) begin
+                carry <= pack_merged[62 + SELECTORS:64];
+            end
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (idle) begin
+            word_address <= job_base;
+        end else if (word_ready) begin
+            word_address <= word_address + 8'd1;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (word_ready) begin
+            enc_wdata <= pack_word;
+            enc_addr <= word_address;
+        end
+    end
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             enc_we <= 1'b0;
         end else begin
-            enc_we <= pack_full | flush_write;
+            enc_we <= word_ready;
         end
     end
 
+    // Flush. Once the output has ended, the last bits are through the
+    // selectors and every payload word is taken, a partial word is written.
+    wire drained = (selected_valid == {SELECTORS{1'b0}}) & (words_left == 7'd0);
+    wire flush_now = flushing & drained & ~flush_go;
+
     always @(posedge gated_clk) begin
-        if (!rst_n) begin
-            fill <= 6'd0;
-            carry_count <= 3'd0;
-        end else if (job_accept) begin
-            enc_wdata <= 64'd0;
-            fill <= 6'd0;
-            word_address <= job_base;
-        end else if (flush_write) begin
-            enc_addr <= word_address;
-            word_address <= word_address + 8'd1;
+        if (!local_rst_n) begin
+            selected_valid <= {SELECTORS{1'b0}};
+            selected_full <= 1'b0;
+            carry_due <= 1'b0;
+            word_ready <= 1'b0;
+            flush_go <= 1'b0;
         end else begin
-            enc_wdata <= pack_merged[63:0];
-            if (pack_full) begin
-                carry <= pack_merged[62 + SELECTORS:64];
-                carry_count <= pack_total[2:0];
-                fill <= 6'd0;
-                enc_addr <= word_address;
-                word_address <= word_address + 8'd1;
-            end else begin
-                fill <= pack_total[5:0];
-            end
+            selected_valid <= index_valid;
+            selected_full <= pack_total[6];
+            carry_due <= selected_full;
+            word_ready <= selected_full | (flush_now & (pack_fill != 6'd0));
+            flush_go <= flush_now;
         end
     end
 
     // sequencing
     wire output_done = ~output_enter & ~output_start & ~index_busy;
-    wire flush_ready = (selected_valid == {SELECTORS{1'b0}}) & ~enc_we & (words_taken == words_total);
-
-    always @(*) begin
-        flush_write = (state == S_FLUSH) & flush_ready & (fill != 6'd0);
-    end
 
     always @(*) begin
         state_next = state;
@@ -1106,7 +1199,7 @@ module ultx_uci_encoder #(
                 end
             end
             S_SETUP: begin
-                if (setup_step == 5'd31) begin
+                if (setup_step == SETUP_LAST) begin
                     if (zero_job) begin
                         state_next = S_OUTPUT;
                     end else if (reed_muller) begin
@@ -1122,7 +1215,7 @@ module ultx_uci_encoder #(
             S_SCAN: begin
                 if (unfit) begin
                     state_next = S_OUTPUT;
-                end else if (scan_end) begin
+                end else if (scan_done) begin
                     state_next = S_WALK;
                 end
             end
@@ -1132,7 +1225,7 @@ module ultx_uci_encoder #(
                 end
             end
             S_XFORM: begin
-                if (transform_second) begin
+                if (transform_count == 4'd9) begin
                     state_next = S_OUTPUT;
                 end
             end
@@ -1147,7 +1240,7 @@ module ultx_uci_encoder #(
                 end
             end
             S_FLUSH: begin
-                if (flush_ready) begin
+                if (flush_go) begin
                     state_next = S_DONE;
                 end
             end
@@ -1161,29 +1254,56 @@ module ultx_uci_encoder #(
     end
 
     always @(posedge gated_clk) begin
-        if (!rst_n) begin
+        if (!local_rst_n) begin
             state <= S_IDLE;
-            job_ready <= 1'b0;
-            seq_ready <= 1'b0;
-            job_done <= 1'b0;
-            job_unfit <= 1'b0;
+            idle <= 1'b1;
+            setup <= 1'b0;
+            clearing <= 1'b0;
+            scanning <= 1'b0;
+            walking <= 1'b0;
+            transforming <= 1'b0;
+            rm_walking <= 1'b0;
+            outputting <= 1'b0;
+            flushing <= 1'b0;
+            finishing <= 1'b0;
             output_enter <= 1'b0;
             output_start <= 1'b0;
         end else begin
             state <= state_next;
-            job_ready <= (state_next == S_IDLE) & ~(load_active | seq_accept) & ~job_accept;
-            seq_ready <= ~(hold_valid | seq_accept) | (load_shift & (hold_byte == 2'd3));
-            job_done <= state == S_DONE;
-            job_unfit <= (state == S_DONE) & unfit_seen;
-            output_enter <= (state != S_OUTPUT) & (state_next == S_OUTPUT);
+            idle <= state_next == S_IDLE;
+            setup <= state_next == S_SETUP;
+            clearing <= state_next == S_CLEAR;
+            scanning <= state_next == S_SCAN;
+            walking <= state_next == S_WALK;
+            transforming <= state_next == S_XFORM;
+            rm_walking <= state_next == S_RMWALK;
+            outputting <= state_next == S_OUTPUT;
+            flushing <= state_next == S_FLUSH;
+            finishing <= state_next == S_DONE;
+            output_enter <= ~outputting & (state_next == S_OUTPUT);
             output_start <= output_enter;
         end
     end
 
+    // handshake outputs, cleared in the first cycle of a reset
     always @(posedge gated_clk) begin
-        if (job_accept) begin
+        if (!rst_n) begin
+            job_ready <= 1'b0;
+            seq_ready <= 1'b0;
+            job_done <= 1'b0;
+            job_unfit <= 1'b0;
+        end else begin
+            job_ready <= (idle | finishing) & ~job_accept & ~load_active & ~seq_accept;
+            seq_ready <= ~(hold_valid | seq_accept) | (load_shift & (hold_byte == 2'd3));
+            job_done <= finishing;
+            job_unfit <= finishing & unfit_seen;
+        end
+    end
+
+    always @(posedge gated_clk) begin
+        if (idle) begin
             block_index <= 1'b0;
-        end else if ((state == S_OUTPUT) & output_done) begin
+        end else if (outputting & output_done) begin
             block_index <= 1'b1;
         end
     end
