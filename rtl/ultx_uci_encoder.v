@@ -1047,8 +1047,10 @@ module ultx_uci_encoder #(
     wire [SELECTORS * 10 - 1:0]  index;
     wire                         index_busy;
 
+    // This takes unfit as well as zero_job, so that the interleaver's
+    // constants are settled when a block that did not fit starts its output.
     always @(posedge gated_clk) begin
-        index_sequential <= reed_muller | zero_job;
+        index_sequential <= reed_muller | zero_job | unfit;
     end
 
     ultx_enc_interleaver #(

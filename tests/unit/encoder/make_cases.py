@@ -109,7 +109,8 @@ def main():
     jobs += [(0, E, True) for E in ZERO_CASES]
     jobs += [(A, E, False) for A, E in random_cases(rng, nr_coding, args.random)]
     # jobs that do not fit, sent as zeros, one of them with nothing to send
-    jobs += [(40, 40, False), (20, 0, False)]
+    # and two long enough to fill several words, one of them segmented
+    jobs += [(40, 40, False), (20, 0, False), (200, 150, False), (1013, 1000, False)]
 
     lines = []
     for number, (A, E, zero) in enumerate(jobs):
