@@ -64,4 +64,21 @@ dict for {unit figures} [lsort -stride 2 $counts] {
 }
 close $file
 
+# SLVT share of the standard cells
+set slvt 0
+set standard 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    incr standard
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set file [open $build/reports/3_2_vt.txt w]
+puts $file [format "SLVT %d of %d cells, %.2f%%" $slvt $standard [expr {100.0 * $slvt / $standard}]]
+close $file
+
 write_db $build/3_2_detail.odb
