@@ -13,6 +13,14 @@ repair_design
 
 detailed_placement
 optimize_mirroring
+
+# Setup repair by sizing and buffering. SLVT is allowed here only, by
+# slack, so its share stays far under the 28% limit.
+estimate_parasitics -placement
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+detailed_placement
 utl::teeStringBegin
 check_placement -verbose
 set placement_log [utl::teeStringEnd]
@@ -54,6 +62,23 @@ set file [open $build/reports/3_2_units.txt w]
 dict for {unit figures} [lsort -stride 2 $counts] {
     puts $file [format "%-12s %7d cells %9.1f um2" $unit {*}$figures]
 }
+close $file
+
+# SLVT share of the standard cells
+set slvt 0
+set standard 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+        continue
+    }
+    incr standard
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set file [open $build/reports/3_2_vt.txt w]
+puts $file [format "SLVT %d of %d cells, %.2f%%" $slvt $standard [expr {100.0 * $slvt / $standard}]]
 close $file
 
 write_db $build/3_2_detail.odb
