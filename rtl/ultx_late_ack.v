@@ -131,7 +131,8 @@ module ultx_late_ack (
     wire [12:0]  slot_reduced;
     wire         walk_step;
     wire         walk_last;
-    wire [4:0]   re_bits;
+    reg  [4:0]   re_bits;
+    reg  [2:0]   qm_half;
     wire [14:0]  count_qm;
     reg  [14:0]  symbol_bits;
 
@@ -303,8 +304,13 @@ module ultx_late_ack (
     assign fast_value[2] = (two_bits ? (bit_a0 ^ bit_a1) : bit_a0) ^ first_upper[0];
     assign fast_value[3] = two_bits ? (bit_a0 ^ first_upper[1]) : fast_value[2];
 
-    // bits of the symbol's reserved REs
-    assign re_bits     = cfg_two_layers ? {cfg_qm, 1'b0} : {1'b0, cfg_qm};
+    // Bits of the symbol's reserved REs. The settings hold through the
+    // slot, so local copies keep their wide fanout off the raw pointer.
+    always @(posedge clk) begin
+        re_bits <= cfg_two_layers ? {cfg_qm, 1'b0} : {1'b0, cfg_qm};
+        qm_half <= cfg_qm[3:1];
+    end
+
     assign count_qm    = q2 ? {2'd0, sym_count, 1'b0} :
                          q4 ? {1'b0, sym_count, 2'd0} :
                          q8 ? {sym_count, 3'd0} :
@@ -451,7 +457,7 @@ module ultx_late_ack (
 
     always @(posedge clk) begin
         if ((main_state == MAIN_SETUP) | walk_step) begin
-            raw_upper_pair <= {1'b0, raw_ptr_next[5:1]} + {3'd0, cfg_qm[3:1]};
+            raw_upper_pair <= {1'b0, raw_ptr_next[5:1]} + {3'd0, qm_half};
         end
     end
 
