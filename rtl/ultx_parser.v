@@ -663,8 +663,9 @@ module ultx_parser (
         end
     end
 
-    // staged grant words
-    wire grant_word_take = (state == ST_GRANT_WORDS) & take;
+    // Staged grant words. In this state every offered word is taken, so the
+    // enables skip the header decode.
+    wire grant_word_take = (state == ST_GRANT_WORDS) & port_valid;
 
     always @(posedge gated_clk) begin
         if (staging_start) begin
