@@ -166,6 +166,7 @@ module ultx_late_ack (
     wire         second1;
     wire [3:0]   re_value;
     wire [3:0]   fast_value;
+    reg  [3:0]   fast_value_held;
 
     // applier
     reg          entry_valid;
@@ -303,6 +304,12 @@ module ultx_late_ack (
     assign fast_value[1] = two_bits ? (bit_a1 ^ first_bits[1]) : fast_value[0];
     assign fast_value[2] = (two_bits ? (bit_a0 ^ bit_a1) : bit_a0) ^ first_upper[0];
     assign fast_value[3] = two_bits ? (bit_a0 ^ first_upper[1]) : fast_value[2];
+
+    // The command bits settle at the edge after ack_take, three edges before
+    // the fast write, so the value reaches the lanes through a register.
+    always @(posedge clk) begin
+        fast_value_held <= fast_value;
+    end
 
     // Bits of the symbol's reserved REs. The settings hold through the
     // slot, so local copies keep their wide fanout off the raw pointer.
@@ -683,7 +690,7 @@ module ultx_late_ack (
     assign lane_apply_next = apply_here;
     assign lane_slot_next  = entry_slot;
     assign lane_value_next = entry_value;
-    assign lane_fast_value = fast_value;
+    assign lane_fast_value = fast_value_held;
     assign lane_pair_next  = tag_valid[1] ? tag_pair[1] : return_pair;
 
     assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | raw_in_flight | lack_req | eng_req |
