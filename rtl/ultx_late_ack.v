@@ -93,7 +93,7 @@ module ultx_late_ack (
     reg          eng_fast;
     reg  [2:0]   tag_valid;
     reg  [2:0]   tag_fast;
-    reg  [2:0]   tag_pair;
+    reg  [1:0]   tag_pair;
     reg          return_pair;
     wire         main_return;
 
@@ -673,7 +673,7 @@ module ultx_late_ack (
 
     always @(posedge clk) begin
         tag_fast <= {tag_fast[1:0], eng_fast};
-        tag_pair <= {tag_pair[1:0], eng_pair};
+        tag_pair <= {tag_pair[0], eng_pair};
         return_pair <= lane_pair_next;
     end
 
