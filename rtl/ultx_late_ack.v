@@ -93,7 +93,7 @@ module ultx_late_ack (
     reg          eng_fast;
     reg  [2:0]   tag_valid;
     reg  [2:0]   tag_fast;
-    reg  [2:0]   tag_pair;
+    reg  [1:0]   tag_pair;
     reg          return_pair;
     wire         main_return;
 
@@ -131,7 +131,8 @@ module ultx_late_ack (
     wire [12:0]  slot_reduced;
     wire         walk_step;
     wire         walk_last;
-    wire [4:0]   re_bits;
+    reg  [4:0]   re_bits;
+    reg  [2:0]   qm_half;
     wire [14:0]  count_qm;
     reg  [14:0]  symbol_bits;
 
@@ -165,6 +166,7 @@ module ultx_late_ack (
     wire         second1;
     wire [3:0]   re_value;
     wire [3:0]   fast_value;
+    reg  [3:0]   fast_value_held;
 
     // applier
     reg          entry_valid;
@@ -303,8 +305,19 @@ module ultx_late_ack (
     assign fast_value[2] = (two_bits ? (bit_a0 ^ bit_a1) : bit_a0) ^ first_upper[0];
     assign fast_value[3] = two_bits ? (bit_a0 ^ first_upper[1]) : fast_value[2];
 
-    // bits of the symbol's reserved REs
-    assign re_bits     = cfg_two_layers ? {cfg_qm, 1'b0} : {1'b0, cfg_qm};
+    // The command bits settle at the edge after ack_take, three edges before
+    // the fast write, so the value reaches the lanes through a register.
+    always @(posedge clk) begin
+        fast_value_held <= fast_value;
+    end
+
+    // Bits of the symbol's reserved REs. The settings hold through the
+    // slot, so local copies keep their wide fanout off the raw pointer.
+    always @(posedge clk) begin
+        re_bits <= cfg_two_layers ? {cfg_qm, 1'b0} : {1'b0, cfg_qm};
+        qm_half <= cfg_qm[3:1];
+    end
+
     assign count_qm    = q2 ? {2'd0, sym_count, 1'b0} :
                          q4 ? {1'b0, sym_count, 2'd0} :
                          q8 ? {sym_count, 3'd0} :
@@ -451,7 +464,7 @@ module ultx_late_ack (
 
     always @(posedge clk) begin
         if ((main_state == MAIN_SETUP) | walk_step) begin
-            raw_upper_pair <= {1'b0, raw_ptr_next[5:1]} + {3'd0, cfg_qm[3:1]};
+            raw_upper_pair <= {1'b0, raw_ptr_next[5:1]} + {3'd0, qm_half};
         end
     end
 
@@ -660,7 +673,7 @@ module ultx_late_ack (
 
     always @(posedge clk) begin
         tag_fast <= {tag_fast[1:0], eng_fast};
-        tag_pair <= {tag_pair[1:0], eng_pair};
+        tag_pair <= {tag_pair[0], eng_pair};
         return_pair <= lane_pair_next;
     end
 
@@ -677,7 +690,7 @@ module ultx_late_ack (
     assign lane_apply_next = apply_here;
     assign lane_slot_next  = entry_slot;
     assign lane_value_next = entry_value;
-    assign lane_fast_value = fast_value;
+    assign lane_fast_value = fast_value_held;
     assign lane_pair_next  = tag_valid[1] ? tag_pair[1] : return_pair;
 
     assign busy = (fast_state == FAST_READ) | (main_state != MAIN_IDLE) | raw_in_flight | lack_req | eng_req |
