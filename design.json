@@ -14,6 +14,7 @@
     "rtl/ultx_late_ack.v",
     "rtl/ultx_mapper.v",
     "rtl/ultx_mux.v",
+    "rtl/ultx_mux_data.v",
     "rtl/ultx_mux_plan.v",
     "rtl/ultx_mux_select.v",
     "rtl/ultx_parser.v",

@@ -151,9 +151,9 @@ module ultx #(
     wire [63:0]           csi2_window;
     wire [COUNT_WIDTH-1:0] csi2_count;
     wire [TAKE_WIDTH-1:0] csi2_take;
-    wire [63:0]           data_window;
-    wire [COUNT_WIDTH-1:0] data_count;
-    wire [TAKE_WIDTH-1:0] data_take;
+    wire [63:0]           data_block;
+    wire                  data_block_valid;
+    wire                  data_block_done;
 
     // reserved-RE scrambling bits, and their reads for the late HARQ-ACK
     wire                  rsv_valid;
@@ -330,76 +330,75 @@ module ultx #(
         .lack_rdata    (lack_rdata)
     );
 
-    ultx_sch_buffer #(
-        .LANES (LANES)
-    ) u_sch (
-        .clk          (core_clk),
-        .rst_n        (core_reset_n),
-        .port_rst_n   (core_reset_n),
-        .scan_en      (scan_en),
-        .scan_mode    (scan_mode),
-        .sch_tdata    (sch_tdata),
-        .sch_tlast    (sch_tlast),
-        .sch_tvalid   (sch_tvalid),
-        .sch_tready   (sch_tready),
-        .cfg_g_sch    (cfg_g_sch),
-        .grant_accept (grant_accept),
-        .slot_start   (slot_start),
-        .data_window  (data_window),
-        .data_count   (data_count),
-        .data_take    (data_take),
-        .sch_err      (sch_err)
+    ultx_sch_buffer u_sch (
+        .clk              (core_clk),
+        .rst_n            (core_reset_n),
+        .port_rst_n       (core_reset_n),
+        .scan_en          (scan_en),
+        .scan_mode        (scan_mode),
+        .sch_tdata        (sch_tdata),
+        .sch_tlast        (sch_tlast),
+        .sch_tvalid       (sch_tvalid),
+        .sch_tready       (sch_tready),
+        .cfg_g_sch        (cfg_g_sch),
+        .grant_accept     (grant_accept),
+        .slot_start       (slot_start),
+        .data_block       (data_block),
+        .data_block_valid (data_block_valid),
+        .data_block_done  (data_block_done),
+        .sch_err          (sch_err)
     );
 
     ultx_mux #(
         .LANES (LANES)
     ) u_mux (
-        .clk            (core_clk),
-        .rst_n          (core_reset_n),
-        .scan_en        (scan_en),
-        .cfg_prb_count  (cfg_prb_count),
-        .cfg_symbols    (cfg_symbols),
-        .cfg_qm         (cfg_qm),
-        .cfg_two_layers (cfg_two_layers),
-        .cfg_dmrs_type  (cfg_dmrs_type),
-        .cfg_cdm_groups (cfg_cdm_groups),
-        .cfg_dmrs_mask  (cfg_dmrs_mask),
-        .cfg_c_init     (cfg_c_init),
-        .cfg_ack_mode   (cfg_ack_mode),
-        .cfg_q_ack      (cfg_q_ack),
-        .cfg_q_csi1     (cfg_q_csi1),
-        .cfg_q_csi2     (cfg_q_csi2),
-        .slot_start     (slot_start),
-        .mux_done       (mux_done),
-        .ack_window     (ack_window),
-        .ack_count      (ack_count),
-        .ack_take       (ack_take),
-        .csi1_window    (csi1_window),
-        .csi1_count     (csi1_count),
-        .csi1_take      (csi1_take),
-        .csi2_window    (csi2_window),
-        .csi2_count     (csi2_count),
-        .csi2_take      (csi2_take),
-        .data_window    (data_window),
-        .data_count     (data_count),
-        .data_take      (data_take),
-        .rsv_valid      (rsv_valid),
-        .rsv_nbits      (rsv_nbits),
-        .rsv_bits       (rsv_bits),
-        .rsv_ready      (rsv_ready),
-        .asm_valid      (asm_valid),
-        .asm_ready      (asm_ready),
-        .asm_sym        (asm_sym),
-        .asm_nre        (asm_nre),
-        .asm_layer0     (asm_layer0),
-        .asm_layer1     (asm_layer1),
-        .asm_last       (asm_last),
-        .rsv_sym_valid  (rsv_sym_valid),
-        .rsv_sym        (rsv_sym),
-        .rsv_count      (rsv_count),
-        .rsv_step       (rsv_step),
-        .rsv_first_bits (rsv_first_bits),
-        .stat_mux_sym   (stat_mux_sym)
+        .clk              (core_clk),
+        .rst_n            (core_reset_n),
+        .scan_en          (scan_en),
+        .cfg_prb_count    (cfg_prb_count),
+        .cfg_symbols      (cfg_symbols),
+        .cfg_qm           (cfg_qm),
+        .cfg_two_layers   (cfg_two_layers),
+        .cfg_dmrs_type    (cfg_dmrs_type),
+        .cfg_cdm_groups   (cfg_cdm_groups),
+        .cfg_dmrs_mask    (cfg_dmrs_mask),
+        .cfg_c_init       (cfg_c_init),
+        .cfg_ack_mode     (cfg_ack_mode),
+        .cfg_q_ack        (cfg_q_ack),
+        .cfg_q_csi1       (cfg_q_csi1),
+        .cfg_q_csi2       (cfg_q_csi2),
+        .grant_accept     (grant_accept),
+        .slot_start       (slot_start),
+        .mux_done         (mux_done),
+        .ack_window       (ack_window),
+        .ack_count        (ack_count),
+        .ack_take         (ack_take),
+        .csi1_window      (csi1_window),
+        .csi1_count       (csi1_count),
+        .csi1_take        (csi1_take),
+        .csi2_window      (csi2_window),
+        .csi2_count       (csi2_count),
+        .csi2_take        (csi2_take),
+        .data_block       (data_block),
+        .data_block_valid (data_block_valid),
+        .data_block_done  (data_block_done),
+        .rsv_valid        (rsv_valid),
+        .rsv_nbits        (rsv_nbits),
+        .rsv_bits         (rsv_bits),
+        .rsv_ready        (rsv_ready),
+        .asm_valid        (asm_valid),
+        .asm_ready        (asm_ready),
+        .asm_sym          (asm_sym),
+        .asm_nre          (asm_nre),
+        .asm_layer0       (asm_layer0),
+        .asm_layer1       (asm_layer1),
+        .asm_last         (asm_last),
+        .rsv_sym_valid    (rsv_sym_valid),
+        .rsv_sym          (rsv_sym),
+        .rsv_count        (rsv_count),
+        .rsv_step         (rsv_step),
+        .rsv_first_bits   (rsv_first_bits),
+        .stat_mux_sym     (stat_mux_sym)
     );
 
     ultx_grid #(

@@ -6,7 +6,8 @@
 // until every stream they use has two cycles of takes in hand, because the
 // take leaves in a register and the sources see it a cycle late. The cycle
 // after a take cuts and scrambles the bits, and the layer split follows one
-// register later.
+// register later. The shared-channel window is kept here, fed with blocks
+// from the buffer.
 module ultx_mux #(
     parameter LANES = 4
 ) (
@@ -27,6 +28,7 @@ module ultx_mux #(
     input  wire [15:0]          cfg_q_ack,
     input  wire [15:0]          cfg_q_csi1,
     input  wire [15:0]          cfg_q_csi2,
+    input  wire                 grant_accept,
     input  wire                 slot_start,
     output reg                  mux_done,
 
@@ -40,9 +42,9 @@ module ultx_mux #(
     input  wire [63:0]          csi2_window,
     input  wire [LANES/8+6:0]   csi2_count,
     output reg  [LANES/8+5:0]   csi2_take,
-    input  wire [63:0]          data_window,
-    input  wire [LANES/8+6:0]   data_count,
-    output reg  [LANES/8+5:0]   data_take,
+    input  wire [63:0]          data_block,
+    input  wire                 data_block_valid,
+    output wire                 data_block_done,
 
     // reserved-RE scrambling bits
     output reg                  rsv_valid,
@@ -99,14 +101,13 @@ module ultx_mux #(
 
     ultx_clock_gate u_gate (
         .clk         (clk),
-        .enable      (slot_active | mux_done | slot_start | ~rst_n),
+        .enable      (slot_active | mux_done | slot_start | grant_accept | data_block_valid | ~rst_n),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
     );
 
     // slot settings
     reg [3:0] qm;
-    reg [3:0] qm_code;
     reg       two_layers;
     reg       coded;
     reg       reserved;
@@ -114,13 +115,11 @@ module ultx_mux #(
     always @(posedge gated_clk) begin
         if (!rst_n) begin
             qm <= 4'd2;
-            qm_code <= 4'b0001;
             two_layers <= 1'b0;
             coded <= 1'b0;
             reserved <= 1'b0;
         end else if (slot_start) begin
             qm <= cfg_qm;
-            qm_code <= {cfg_qm == 4'd8, cfg_qm == 4'd6, cfg_qm == 4'd4, cfg_qm == 4'd2};
             two_layers <= cfg_two_layers;
             coded <= cfg_ack_mode == 2'd2;
             reserved <= cfg_ack_mode == 2'd1;
@@ -263,11 +262,13 @@ module ultx_mux #(
     reg             w1_last;
     reg [LANES-1:0] w1_mask;
     reg [LANES-1:0] w1_ack;
+    reg [LANES-1:0] w1_reserved;
     reg [LANES-1:0] w1_csi1;
     reg             w2_valid;
     reg             w2_last;
     reg [LANES-1:0] w2_mask;
     reg [LANES-1:0] w2_ack;
+    reg [LANES-1:0] w2_reserved;
     reg [LANES-1:0] w2_csi1;
     reg [LANES-1:0] w2_csi2;
 
@@ -313,7 +314,7 @@ module ultx_mux #(
         .load_count (plan_csi2_count),
         .load_step  (plan_csi2_step),
         .advance    (advance & w1_valid),
-        .avail      (w1_mask & ~w1_csi1 & ~(w1_ack & {LANES{coded}})),
+        .avail      (w1_mask & ~w1_csi1 & ~w1_ack),
         .hit        (hit_csi2)
     );
 
@@ -336,11 +337,13 @@ module ultx_mux #(
             w0_ack <= hit_ack;
             w1_last <= w0_last;
             w1_mask <= w0_mask;
-            w1_ack <= w0_ack;
+            w1_ack <= w0_ack & {LANES{coded}};
+            w1_reserved <= w0_ack & {LANES{reserved}};
             w1_csi1 <= hit_csi1;
             w2_last <= w1_last;
             w2_mask <= w1_mask;
             w2_ack <= w1_ack;
+            w2_reserved <= w1_reserved;
             w2_csi1 <= w1_csi1;
             w2_csi2 <= hit_csi2;
         end
@@ -369,11 +372,11 @@ module ultx_mux #(
 
     always @(*) begin
         for (lane = 0; lane < LANES; lane = lane + 1) begin
-            member[ACK*LANES + lane] = coded & w2_ack[lane];
-            member[CSI1*LANES + lane] = ~(coded & w2_ack[lane]) & w2_csi1[lane];
-            member[CSI2*LANES + lane] = ~(coded & w2_ack[lane]) & ~w2_csi1[lane] & w2_csi2[lane];
-            member[DATA*LANES + lane] = w2_mask[lane] & ~(coded & w2_ack[lane]) & ~w2_csi1[lane] & ~w2_csi2[lane];
-            reserved_lane[lane] = reserved & w2_ack[lane];
+            member[ACK*LANES + lane] = w2_ack[lane];
+            member[CSI1*LANES + lane] = ~w2_ack[lane] & w2_csi1[lane];
+            member[CSI2*LANES + lane] = ~w2_ack[lane] & ~w2_csi1[lane] & w2_csi2[lane];
+            member[DATA*LANES + lane] = w2_mask[lane] & ~w2_ack[lane] & ~w2_csi1[lane] & ~w2_csi2[lane];
+            reserved_lane[lane] = w2_reserved[lane];
             class_of[2*lane] = member[ACK*LANES + lane] | member[CSI2*LANES + lane];
             class_of[2*lane+1] = member[CSI1*LANES + lane] | member[CSI2*LANES + lane];
         end
@@ -442,34 +445,23 @@ module ultx_mux #(
         end
     end
 
-    // Bits of a count of chunks, from a one-hot Qm, so that no multiplier
-    // follows the counts.
-    function automatic [6:0] bits_of;
-        input [3:0] chunks;
-        input [3:0] order;
-        reg   [6:0] double;
-        reg   [6:0] quad;
-        begin
-            double = {2'd0, chunks, 1'b0};
-            quad = {1'b0, chunks, 2'b00};
-            bits_of = ({7{order[0]}} & double) | ({7{order[1]}} & quad) | ({7{order[2]}} & (quad + double))
-                    | ({7{order[3]}} & {chunks, 3'b000});
+    // Bits taken for every count of REs, kept in registers for the slot,
+    // so that no multiplier follows the counts
+    reg [7*(LANES+1)-1:0] need_of;
+    integer               count;
+
+    always @(posedge gated_clk) begin
+        for (count = 0; count <= LANES; count = count + 1) begin
+            need_of[7*count +: 7] <= (count * qm) << two_layers;
         end
-    endfunction
+    end
 
-    wire [3:0] data_chunks = class_total[4*DATA +: 4] << two_layers;
-    wire [3:0] ack_chunks = class_total[4*ACK +: 4] << two_layers;
-    wire [3:0] csi1_chunks = class_total[4*CSI1 +: 4] << two_layers;
-    wire [3:0] csi2_chunks = class_total[4*CSI2 +: 4] << two_layers;
-    wire [3:0] all_chunks = window_count << two_layers;
-    wire [3:0] rsv_chunks = reserved_total << two_layers;
-
-    wire [6:0]        scramble_bits = bits_of(all_chunks, qm_code);
-    wire [TAKE_W-1:0] data_need = bits_of(data_chunks, qm_code);
-    wire [TAKE_W-1:0] ack_need = bits_of(ack_chunks, qm_code);
-    wire [TAKE_W-1:0] csi1_need = bits_of(csi1_chunks, qm_code);
-    wire [TAKE_W-1:0] csi2_need = bits_of(csi2_chunks, qm_code);
-    wire [TAKE_W-1:0] rsv_need = bits_of(rsv_chunks, qm_code);
+    wire [6:0]        scramble_bits = need_of[7*window_count +: 7];
+    wire [TAKE_W-1:0] data_need = need_of[7*class_total[4*DATA +: 4] +: 7];
+    wire [TAKE_W-1:0] ack_need = need_of[7*class_total[4*ACK +: 4] +: 7];
+    wire [TAKE_W-1:0] csi1_need = need_of[7*class_total[4*CSI1 +: 4] +: 7];
+    wire [TAKE_W-1:0] csi2_need = need_of[7*class_total[4*CSI2 +: 4] +: 7];
+    wire [TAKE_W-1:0] rsv_need = need_of[7*reserved_total +: 7];
 
     wire [3:0] uses_next;
 
@@ -524,8 +516,9 @@ module ultx_mux #(
     reg  [2:0] asm_tokens;
     reg  [1:0] rsv_tokens;
     wire [3:0] stream_ready;
+    wire       data_ready;
 
-    assign stream_ready[DATA] = data_count >= 2 * WIDTH;
+    assign stream_ready[DATA] = data_ready;
     assign stream_ready[ACK] = ack_count >= 2 * WIDTH;
     assign stream_ready[CSI1] = csi1_count >= 2 * WIDTH;
     assign stream_ready[CSI2] = csi2_count >= 2 * WIDTH;
@@ -535,6 +528,8 @@ module ultx_mux #(
     wire rsv_room = ~head[E_RSV_ANY] | (rsv_tokens != 2'd3);
 
     assign fire = (queued != 2'd0) & streams_ok & asm_room & rsv_room;
+
+    reg [TAKE_W-1:0] data_take;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin
@@ -549,6 +544,23 @@ module ultx_mux #(
             csi2_take <= head[E_NEED + TAKE_W*CSI2 +: TAKE_W] & {TAKE_W{fire}};
         end
     end
+
+    // shared-channel window
+    wire [WIDTH-1:0] data_window;
+
+    ultx_mux_data #(
+        .LANES (LANES)
+    ) u_data (
+        .clk         (gated_clk),
+        .rst_n       (rst_n),
+        .flush       (grant_accept),
+        .block       (data_block),
+        .block_valid (data_block_valid),
+        .take        (data_take),
+        .window      (data_window),
+        .ready       (data_ready),
+        .done        (data_block_done)
+    );
 
     // cut stage, in the cycle the takes are shown
     always @(posedge gated_clk) begin
@@ -640,7 +652,7 @@ module ultx_mux #(
 
     always @(*) begin
         for (index = 0; index < LANES; index = index + 1) begin
-            data_chunk[8*index +: 8] = chunk_at(data_window, qm, index);
+            data_chunk[8*index +: 8] = chunk_at({{(64-WIDTH){1'b0}}, data_window}, qm, index);
             ack_chunk[8*index +: 8] = chunk_at(ack_window, qm, index);
             csi1_chunk[8*index +: 8] = chunk_at(csi1_window, qm, index);
             csi2_chunk[8*index +: 8] = chunk_at(csi2_window, qm, index);

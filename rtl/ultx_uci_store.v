@@ -174,8 +174,8 @@ module ultx_uci_store #(
             wire [7:0]             start_addr;
             wire [63:0]            incoming;
             reg  [64*RUN-1:0]      run;
-            wire [6:0]             shift;
-            wire [64*RUN-1:0]      moved;
+            wire [2*WIDTH-1:0]     ahead;
+            wire [2*WIDTH-1:0]     moved;
             integer                position;
             integer                amount;
 
@@ -186,8 +186,10 @@ module ultx_uci_store #(
 
             // The words form a ring from a one-hot head, so that a take only
             // moves the head and the word registers load from the memory
-            // alone. The next window is cut at the offset plus the take,
-            // both even because every take is whole REs.
+            // alone. The next window shifts by the registered offset first and
+            // by the take last, so the take only passes the final narrow
+            // stages. Offsets and takes are even, since every take is whole
+            // REs.
             always @(*) begin
                 run = {(64*RUN){1'b0}};
                 for (position = 0; position < DEPTH; position = position + 1) begin
@@ -198,8 +200,8 @@ module ultx_uci_store #(
                 end
             end
 
-            assign shift = {1'b0, offset} + {{(7-TAKE_WIDTH){1'b0}}, take};
-            assign moved = run >> {shift[6:1], 1'b0};
+            assign ahead = run >> {offset[5:1], 1'b0};
+            assign moved = ahead >> {take[TAKE_WIDTH-1:1], 1'b0};
 
             // The word count and the count's thresholds come from registers,
             // so the take only meets a comparator and a select there.
@@ -236,7 +238,7 @@ module ultx_uci_store #(
                     end
                     held      <= drop ? held_keep - 1'b1 : held_keep;
                     in_flight <= in_flight + {{(LEVEL_W-1){1'b0}}, stream_grant[i]} - {{(LEVEL_W-1){1'b0}}, stream_return[i]};
-                    offset    <= shift[5:0];
+                    offset    <= offset + take[5:0];
                     count     <= enough[take[TAKE_WIDTH-1:1]] ? COUNT_MAX : {COUNT_WIDTH{1'b0}};
                 end
             end

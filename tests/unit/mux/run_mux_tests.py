@@ -33,6 +33,7 @@ SOURCES = [
     "tests/unit/mux/tb_mux.v",
     "tests/unit/mux/tb_bit_stream.v",
     "rtl/ultx_mux.v",
+    "rtl/ultx_mux_data.v",
     "rtl/ultx_mux_plan.v",
     "rtl/ultx_mux_select.v",
     "rtl/ultx_scrambler.v",

@@ -68,9 +68,9 @@ module tb_mux;
     wire [63:0]       csi2_window;
     wire [COUNT_W-1:0] csi2_count;
     wire [TAKE_W-1:0] csi2_take;
-    wire [63:0]       data_window;
-    wire [COUNT_W-1:0] data_count;
-    wire [TAKE_W-1:0] data_take;
+    wire [63:0]       data_block;
+    wire              data_block_valid;
+    wire              data_block_done;
     wire              rsv_valid;
     wire [TAKE_W-1:0] rsv_nbits;
     wire [WIDTH-1:0]  rsv_bits;
@@ -118,6 +118,7 @@ module tb_mux;
         .cfg_q_ack       (cfg_q_ack),
         .cfg_q_csi1      (cfg_q_csi1),
         .cfg_q_csi2      (cfg_q_csi2),
+        .grant_accept    (grant_accept),
         .slot_start      (slot_start),
         .mux_done        (mux_done),
         .ack_window      (ack_window),
@@ -129,9 +130,9 @@ module tb_mux;
         .csi2_window     (csi2_window),
         .csi2_count      (csi2_count),
         .csi2_take       (csi2_take),
-        .data_window     (data_window),
-        .data_count      (data_count),
-        .data_take       (data_take),
+        .data_block      (data_block),
+        .data_block_valid (data_block_valid),
+        .data_block_done (data_block_done),
         .rsv_valid       (rsv_valid),
         .rsv_nbits       (rsv_nbits),
         .rsv_bits        (rsv_bits),
@@ -151,9 +152,7 @@ module tb_mux;
         .stat_mux_sym    (stat_mux_sym)
     );
 
-    ultx_sch_buffer #(
-        .LANES (LANES)
-    ) dut_buffer (
+    ultx_sch_buffer dut_buffer (
         .clk          (clk),
         .rst_n        (rst_n),
         .port_rst_n   (port_rst_n),
@@ -166,9 +165,9 @@ module tb_mux;
         .grant_accept (grant_accept),
         .cfg_g_sch    (cfg_g_sch),
         .slot_start   (slot_start),
-        .data_window  (data_window),
-        .data_count   (data_count),
-        .data_take    (data_take),
+        .data_block       (data_block),
+        .data_block_valid (data_block_valid),
+        .data_block_done  (data_block_done),
         .sch_err      (sch_err)
     );
 
@@ -332,9 +331,9 @@ module tb_mux;
         repeat (3) @(posedge clk);
 
         // no control output may be unknown once reset is over
-        if (^{mux_done, ack_take, csi1_take, csi2_take, data_take, rsv_valid, rsv_nbits, asm_valid, asm_sym,
+        if (^{mux_done, ack_take, csi1_take, csi2_take, data_block_done, rsv_valid, rsv_nbits, asm_valid, asm_sym,
               asm_nre, asm_last, rsv_sym_valid, rsv_sym, rsv_count, rsv_step, rsv_first_bits, stat_mux_sym,
-              sch_tready, sch_err, data_count} === 1'bx) begin
+              sch_tready, sch_err, data_block_valid} === 1'bx) begin
             $fdisplay(out_file, "X %0d control output unknown after reset", cycle);
         end
 
