@@ -14,7 +14,6 @@
     "rtl/ultx_late_ack.v",
     "rtl/ultx_mapper.v",
     "rtl/ultx_mux.v",
-    "rtl/ultx_mux_data.v",
     "rtl/ultx_mux_plan.v",
     "rtl/ultx_mux_select.v",
     "rtl/ultx_parser.v",
@@ -25,6 +24,7 @@
     "rtl/ultx_sram_256x128.v",
     "rtl/ultx_sram_256x64.v",
     "rtl/ultx_sram_64x256.v",
+    "rtl/ultx_stream_window.v",
     "rtl/ultx_sync2.v",
     "rtl/ultx_uci_encoder.v",
     "rtl/ultx_uci_store.v"

@@ -545,21 +545,24 @@ module ultx_mux #(
         end
     end
 
-    // shared-channel window
+    // Shared-channel window, kept here rather than in the buffer's narrow
+    // channel. Each word the window leaves returns a credit to the buffer.
     wire [WIDTH-1:0] data_window;
 
-    ultx_mux_data #(
-        .LANES (LANES)
+    ultx_stream_window #(
+        .LANES (LANES),
+        .DEPTH ((LANES == 8) ? 6 : 4)
     ) u_data (
-        .clk         (gated_clk),
-        .rst_n       (rst_n),
-        .flush       (grant_accept),
-        .block       (data_block),
-        .block_valid (data_block_valid),
-        .take        (data_take),
-        .window      (data_window),
-        .ready       (data_ready),
-        .done        (data_block_done)
+        .clk        (gated_clk),
+        .rst_n      (rst_n),
+        .flush      (grant_accept),
+        .word       (data_block),
+        .word_valid (data_block_valid),
+        .take       (data_take),
+        .window     (data_window),
+        .ready      (data_ready),
+        .done       (data_block_done),
+        .held       ()
     );
 
     // cut stage, in the cycle the takes are shown

@@ -53,9 +53,7 @@ module ultx_uci_store #(
     // draw a word a cycle and need six.
     localparam DEPTH     = (LANES == 8) ? 6 : 4;
     localparam LEVEL_W   = (LANES == 8) ? 4 : 3;
-    localparam AVAIL_W   = LEVEL_W + 6;
     localparam COUNT_MAX = 2 * WIDTH;
-    localparam RUN       = (LANES == 8) ? 3 : 2;
 
     wire gated_clk;
 
@@ -151,95 +149,47 @@ module ultx_uci_store #(
 
     // stream readers
     genvar i;
-    genvar slot;
     generate
         for (i = 0; i < 3; i = i + 1) begin : g_stream
-            reg  [64*DEPTH-1:0]    words;
-            reg  [DEPTH-1:0]       head;
-            reg  [LEVEL_W-1:0]     held;
-            reg  [LEVEL_W-1:0]     in_flight;
-            reg  [5:0]             offset;
+            reg  [3:0]             in_flight;
             reg  [7:0]             read_addr;
-            reg  [COUNT_WIDTH-1:0] count;
-            reg  [WIDTH-1:0]       window;
-            wire [TAKE_WIDTH-1:0]  take;
-            wire [6:0]             rest;
-            wire                   drop;
-            wire [LEVEL_W-1:0]     held_keep;
-            wire [DEPTH-1:0]       tail;
-            wire [AVAIL_W-1:0]     avail;
-            reg  [WIDTH/2:0]       enough;
-            wire [LEVEL_W-1:0]     level;
+            wire [3:0]             held;
+            wire [3:0]             level;
+            wire                   ready;
             wire                   active;
             wire [7:0]             start_addr;
-            wire [63:0]            incoming;
-            reg  [64*RUN-1:0]      run;
-            wire [2*WIDTH-1:0]     ahead;
-            wire [2*WIDTH-1:0]     moved;
-            integer                position;
-            integer                amount;
 
             assign active     = (i == 0) ? ack_stream_active : csi_stream_active;
             assign start_addr = (i == 2) ? cfg_csi2_base : 8'd0;
-            assign incoming   = (i == 0) ? ack_mem_rdata : csi_mem_rdata;
-            assign take       = take_flat[TAKE_WIDTH*i +: TAKE_WIDTH];
+            assign level      = held + in_flight;
 
-            // The words form a ring from a one-hot head, so that a take only
-            // moves the head and the word registers load from the memory
-            // alone. The next window shifts by the registered offset first and
-            // by the take last, so the take only passes the final narrow
-            // stages. Offsets and takes are even, since every take is whole
-            // REs.
-            always @(*) begin
-                run = {(64*RUN){1'b0}};
-                for (position = 0; position < DEPTH; position = position + 1) begin
-                    for (amount = 0; amount < RUN; amount = amount + 1) begin
-                        run[64*amount +: 64] = run[64*amount +: 64]
-                                               | ({64{head[position]}} & words[64*((position + amount) % DEPTH) +: 64]);
-                    end
-                end
-            end
-
-            assign ahead = run >> {offset[5:1], 1'b0};
-            assign moved = ahead >> {take[TAKE_WIDTH-1:1], 1'b0};
-
-            // The word count and the count's thresholds come from registers,
-            // so the take only meets a comparator and a select there.
-            assign rest      = 7'd64 - {1'b0, offset};
-            assign drop      = {{(7-TAKE_WIDTH){1'b0}}, take} >= rest;
-            assign held_keep = held + {{(LEVEL_W-1){1'b0}}, stream_return[i]};
-            assign avail     = {held_keep, 6'd0} - {{(AVAIL_W-6){1'b0}}, offset};
-            assign tail      = (head << held) | (head >> (DEPTH - held));
-            assign level     = held + in_flight;
-
-            always @(*) begin
-                for (amount = 0; amount <= WIDTH / 2; amount = amount + 1) begin
-                    enough[amount] = avail >= COUNT_MAX + 2 * amount;
-                end
-            end
+            ultx_stream_window #(
+                .LANES (LANES),
+                .DEPTH (DEPTH)
+            ) u_window (
+                .clk        (gated_clk),
+                .rst_n      (rst_n),
+                .flush      (slot_start),
+                .word       ((i == 0) ? ack_mem_rdata : csi_mem_rdata),
+                .word_valid (stream_return[i]),
+                .take       (take_flat[TAKE_WIDTH*i +: TAKE_WIDTH]),
+                .window     (window_flat[WIDTH*i +: WIDTH]),
+                .ready      (ready),
+                .done       (),
+                .held       (held)
+            );
 
             assign stream_want[i]   = active & (level < DEPTH);
-            assign stream_busy[i]   = stream_want[i] | (in_flight != 0);
+            assign stream_busy[i]   = stream_want[i] | (in_flight != 4'd0);
             assign stream_addr_flat[8*i +: 8] = read_addr;
-            assign stream_level_flat[LEVEL_W*i +: LEVEL_W] = level;
-            assign window_flat[WIDTH*i +: WIDTH] = window;
-            assign count_flat[COUNT_WIDTH*i +: COUNT_WIDTH] = count;
+            assign stream_level_flat[LEVEL_W*i +: LEVEL_W] = level[LEVEL_W-1:0];
+            assign count_flat[COUNT_WIDTH*i +: COUNT_WIDTH] = ready ? COUNT_MAX : {COUNT_WIDTH{1'b0}};
 
             always @(posedge gated_clk) begin
                 if (!rst_n | slot_start) begin
-                    head      <= {{(DEPTH-1){1'b0}}, 1'b1};
-                    held      <= {LEVEL_W{1'b0}};
-                    in_flight <= {LEVEL_W{1'b0}};
-                    offset    <= 6'd0;
-                    count     <= {COUNT_WIDTH{1'b0}};
+                    in_flight <= 4'd0;
                 end else begin
-                    if (drop) begin
-                        head <= {head[DEPTH-2:0], head[DEPTH-1]};
-                    end
-                    held      <= drop ? held_keep - 1'b1 : held_keep;
-                    in_flight <= in_flight + {{(LEVEL_W-1){1'b0}}, stream_grant[i]} - {{(LEVEL_W-1){1'b0}}, stream_return[i]};
-                    offset    <= offset + take[5:0];
-                    count     <= enough[take[TAKE_WIDTH-1:1]] ? COUNT_MAX : {COUNT_WIDTH{1'b0}};
+                    in_flight <= in_flight + {3'd0, stream_grant[i]} - {3'd0, stream_return[i]};
                 end
             end
 
@@ -250,19 +200,6 @@ module ultx_uci_store #(
                     read_addr <= start_addr;
                 end else begin
                     read_addr <= read_addr + {7'd0, stream_grant[i]};
-                end
-            end
-
-            always @(posedge gated_clk) begin
-                window <= moved[WIDTH-1:0];
-            end
-
-            // a returning word goes behind the words held
-            for (slot = 0; slot < DEPTH; slot = slot + 1) begin : g_word
-                always @(posedge gated_clk) begin
-                    if (stream_return[i] & tail[slot]) begin
-                        words[64*slot +: 64] <= incoming;
-                    end
                 end
             end
         end

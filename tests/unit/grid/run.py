@@ -18,8 +18,8 @@ import ultx_model  # noqa: E402
 LANES = 4
 RTL = os.path.join(ROOT, "rtl")
 MODELS = os.path.join(ROOT, "tb", "models")
-GRID_SOURCES = ["ultx_uci_store.v", "ultx_grid.v", "ultx_grid_packer.v", "ultx_late_ack.v", "ultx_readout.v",
-                "ultx_sram_256x128.v", "ultx_sram_256x64.v", "ultx_clock_gate.v"]
+GRID_SOURCES = ["ultx_uci_store.v", "ultx_stream_window.v", "ultx_grid.v", "ultx_grid_packer.v", "ultx_late_ack.v",
+                "ultx_readout.v", "ultx_sram_256x128.v", "ultx_sram_256x64.v", "ultx_clock_gate.v"]
 MODEL_SOURCES = ["asap7_cells.v", "fakeram_256x128.v", "fakeram_256x64.v"]
 SETTING_COLUMNS = 20
 EARLY = 0xFFFF
@@ -324,7 +324,8 @@ def run_grid_case(binary, case, flip=False):
 
 def store_bench():
     sources = ([os.path.join(HERE, "tb_store.v")]
-               + [os.path.join(RTL, name) for name in ("ultx_uci_store.v", "ultx_sram_256x64.v", "ultx_clock_gate.v")]
+               + [os.path.join(RTL, name) for name in ("ultx_uci_store.v", "ultx_stream_window.v", "ultx_sram_256x64.v",
+                                                "ultx_clock_gate.v")]
                + [os.path.join(MODELS, name) for name in ("asap7_cells.v", "fakeram_256x64.v")])
     return compile_bench("tb_store", "tb_store", sources)
 

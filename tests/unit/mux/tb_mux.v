@@ -103,72 +103,72 @@ module tb_mux;
     ultx_mux #(
         .LANES (LANES)
     ) dut_mux (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .scan_en         (1'b0),
-        .cfg_prb_count   (cfg_prb_count),
-        .cfg_symbols     (cfg_symbols),
-        .cfg_qm          (cfg_qm),
-        .cfg_two_layers  (cfg_two_layers),
-        .cfg_dmrs_type   (cfg_dmrs_type),
-        .cfg_cdm_groups  (cfg_cdm_groups),
-        .cfg_dmrs_mask   (cfg_dmrs_mask),
-        .cfg_c_init      (cfg_c_init),
-        .cfg_ack_mode    (cfg_ack_mode),
-        .cfg_q_ack       (cfg_q_ack),
-        .cfg_q_csi1      (cfg_q_csi1),
-        .cfg_q_csi2      (cfg_q_csi2),
-        .grant_accept    (grant_accept),
-        .slot_start      (slot_start),
-        .mux_done        (mux_done),
-        .ack_window      (ack_window),
-        .ack_count       (ack_count),
-        .ack_take        (ack_take),
-        .csi1_window     (csi1_window),
-        .csi1_count      (csi1_count),
-        .csi1_take       (csi1_take),
-        .csi2_window     (csi2_window),
-        .csi2_count      (csi2_count),
-        .csi2_take       (csi2_take),
-        .data_block      (data_block),
-        .data_block_valid (data_block_valid),
-        .data_block_done (data_block_done),
-        .rsv_valid       (rsv_valid),
-        .rsv_nbits       (rsv_nbits),
-        .rsv_bits        (rsv_bits),
-        .rsv_ready       (rsv_ready),
-        .asm_valid       (asm_valid),
-        .asm_ready       (asm_ready),
-        .asm_sym         (asm_sym),
-        .asm_nre         (asm_nre),
-        .asm_layer0      (asm_layer0),
-        .asm_layer1      (asm_layer1),
-        .asm_last        (asm_last),
-        .rsv_sym_valid   (rsv_sym_valid),
-        .rsv_sym         (rsv_sym),
-        .rsv_count       (rsv_count),
-        .rsv_step        (rsv_step),
-        .rsv_first_bits  (rsv_first_bits),
-        .stat_mux_sym    (stat_mux_sym)
-    );
-
-    ultx_sch_buffer dut_buffer (
-        .clk          (clk),
-        .rst_n        (rst_n),
-        .port_rst_n   (port_rst_n),
-        .scan_en      (1'b0),
-        .scan_mode    (1'b0),
-        .sch_tdata    (sch_tdata),
-        .sch_tlast    (sch_tlast),
-        .sch_tvalid   (sch_tvalid),
-        .sch_tready   (sch_tready),
-        .grant_accept (grant_accept),
-        .cfg_g_sch    (cfg_g_sch),
-        .slot_start   (slot_start),
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .scan_en          (1'b0),
+        .cfg_prb_count    (cfg_prb_count),
+        .cfg_symbols      (cfg_symbols),
+        .cfg_qm           (cfg_qm),
+        .cfg_two_layers   (cfg_two_layers),
+        .cfg_dmrs_type    (cfg_dmrs_type),
+        .cfg_cdm_groups   (cfg_cdm_groups),
+        .cfg_dmrs_mask    (cfg_dmrs_mask),
+        .cfg_c_init       (cfg_c_init),
+        .cfg_ack_mode     (cfg_ack_mode),
+        .cfg_q_ack        (cfg_q_ack),
+        .cfg_q_csi1       (cfg_q_csi1),
+        .cfg_q_csi2       (cfg_q_csi2),
+        .grant_accept     (grant_accept),
+        .slot_start       (slot_start),
+        .mux_done         (mux_done),
+        .ack_window       (ack_window),
+        .ack_count        (ack_count),
+        .ack_take         (ack_take),
+        .csi1_window      (csi1_window),
+        .csi1_count       (csi1_count),
+        .csi1_take        (csi1_take),
+        .csi2_window      (csi2_window),
+        .csi2_count       (csi2_count),
+        .csi2_take        (csi2_take),
         .data_block       (data_block),
         .data_block_valid (data_block_valid),
         .data_block_done  (data_block_done),
-        .sch_err      (sch_err)
+        .rsv_valid        (rsv_valid),
+        .rsv_nbits        (rsv_nbits),
+        .rsv_bits         (rsv_bits),
+        .rsv_ready        (rsv_ready),
+        .asm_valid        (asm_valid),
+        .asm_ready        (asm_ready),
+        .asm_sym          (asm_sym),
+        .asm_nre          (asm_nre),
+        .asm_layer0       (asm_layer0),
+        .asm_layer1       (asm_layer1),
+        .asm_last         (asm_last),
+        .rsv_sym_valid    (rsv_sym_valid),
+        .rsv_sym          (rsv_sym),
+        .rsv_count        (rsv_count),
+        .rsv_step         (rsv_step),
+        .rsv_first_bits   (rsv_first_bits),
+        .stat_mux_sym     (stat_mux_sym)
+    );
+
+    ultx_sch_buffer dut_buffer (
+        .clk              (clk),
+        .rst_n            (rst_n),
+        .port_rst_n       (port_rst_n),
+        .scan_en          (1'b0),
+        .scan_mode        (1'b0),
+        .sch_tdata        (sch_tdata),
+        .sch_tlast        (sch_tlast),
+        .sch_tvalid       (sch_tvalid),
+        .sch_tready       (sch_tready),
+        .grant_accept     (grant_accept),
+        .cfg_g_sch        (cfg_g_sch),
+        .slot_start       (slot_start),
+        .data_block       (data_block),
+        .data_block_valid (data_block_valid),
+        .data_block_done  (data_block_done),
+        .sch_err          (sch_err)
     );
 
     tb_bit_stream #(.FILE ("ack.hex"), .TAKE_W (TAKE_W), .COUNT_W (COUNT_W), .COUNT_MAX (2 * WIDTH), .SEED (11)) ack_stream (
@@ -226,6 +226,21 @@ module tb_mux;
         end
         if (ack_error | csi1_error | csi2_error) begin
             $fdisplay(out_file, "X %0d take above count", cycle);
+        end
+    end
+
+    // the buffer sends a block only against one of the multiplexer's four
+    // free places
+    integer blocks_out = 0;
+
+    always @(posedge clk) begin
+        if (!rst_n || grant_accept) begin
+            blocks_out = 0;
+        end else begin
+            blocks_out = blocks_out + data_block_valid - data_block_done;
+            if (blocks_out > 4 || blocks_out < 0) begin
+                $fdisplay(out_file, "X %0d %0d data blocks outstanding", cycle, blocks_out);
+            end
         end
     end
 
