@@ -303,29 +303,72 @@ Bit-stream ports
 ~~~~~~~~~~~~~~~~
 
 The coded-UCI store gives the multiplexer three streams, ``ack_``,
-``csi1_`` and ``csi2_``, and the shared-channel buffer gives one,
-``data_``, each through the same port. The window is combinational from the unit's registers.
+``csi1_`` and ``csi2_``, through window ports, and the shared-channel
+buffer gives it the data stream through a block port. Every signal of
+these ports is driven by a register, so no path crosses between the units
+through logic.
 
 =================== ===== ================================================
 Signal              Width Meaning
 =================== ===== ================================================
-X_window            64    the next bits of the stream, next bit at bit 0
-X_count             7     valid bits in the window, 0 to 64
-X_take              6     bits the multiplexer consumes this cycle, at most
-                          X_count and at most 8 x ``LANES``
-                          (combinational); 7 bits at ``LANES`` = 8
+X_window            64    the next bits of the stream, next bit at bit 0;
+                          the low 8 x ``LANES`` bits are valid
+X_count             7     16 x ``LANES`` when the store holds at least that
+                          many bits from the window's first bit, 0
+                          otherwise; 8 bits at ``LANES`` = 8
+X_take              6     bits the multiplexer consumes from this cycle's
+                          window, at most 8 x ``LANES``; 7 bits at
+                          ``LANES`` = 8
 =================== ===== ================================================
+
+The window of the next cycle starts ``X_take`` bits further on. The
+multiplexer decides a take one cycle before it shows it, from its own
+registers and ``X_count``, which does not yet reflect the take being shown.
+A take therefore never exceeds the previous cycle's ``X_count`` less the
+previous cycle's take, and the multiplexer takes from a stream only in a
+cycle after the count showed 16 x ``LANES``, which covers both takes. In
+cycle t the multiplexer sees ``csi1_count`` at 64 and commits 32 bits,
+for example. In cycle t + 1 it shows ``csi1_take`` = 32 and cuts the 32
+bits from ``csi1_window``, and in cycle t + 2 the window starts 32 bits
+later.
+
+Each store stream keeps four words (six at ``LANES`` = 8) read or being
+read ahead of its window, which keeps its count at 16 x ``LANES`` while
+the multiplexer takes 8 x ``LANES`` bits every cycle. The
+multiplexer waits for a full count even for the last take of a part, so
+the store reads on past the part's last word rather than let the count
+fall.
+
+=================== ===== ================================================
+Signal              Width Meaning
+=================== ===== ================================================
+data_block          64    the next 64 bits of the data stream, next bit at
+                          bit 0
+data_block_valid    1     ``data_block`` holds a block in this cycle
+data_block_done     1     from the multiplexer: its window has left one
+                          block, whose place is free again
+=================== ===== ================================================
+
+The multiplexer keeps the data window itself, in a ring of four blocks
+that it reads by the same rule as a window port, because the buffer sits in
+the narrow channel between its two macros. The buffer starts with four
+credits, sends a block only while it holds one and gains one with every
+``data_block_done``, so no block waits on a handshake. A word's wrapper
+reads again once both its blocks are sent. The buffer sends zero blocks
+past the slot's last beat and past an early ``sch_tlast``, so the data
+stream never runs dry either. At most four blocks are ever out, counting
+those in the ring and the one in ``data_block``.
 
 The streams restart at ``slot_start``: HARQ-ACK from word 0 of the ACK
 memory, part 1 from word 0 and part 2 from word ``cfg_csi2_base`` of the
-CSI memory. The shared-channel buffer gives zero bits past an early
-``sch_tlast``.
+CSI memory. The data stream restarts at ``grant_accept``, so that the
+buffer fills the multiplexer's ring while the UCI is encoded.
 
 Reserved-RE scrambling bits, multiplexer to store
-   ``rsv_valid``, ``rsv_nbits`` (6 bits, 7 at ``LANES`` = 8) and ``rsv_bits`` (``8*LANES``
-   bits, packed from bit 0). The store packs them into 64-bit words of the
-   ACK memory from word 0. ``rsv_ready`` (combinational) may stall the
-   multiplexer.
+   ``rsv_valid``, ``rsv_nbits`` (6 bits, 7 at ``LANES`` = 8) and
+   ``rsv_bits`` (``8*LANES`` bits, packed from bit 0). The store packs them
+   into 64-bit words of the ACK memory from word 0. ``rsv_ready``
+   (combinational) may stall the multiplexer.
 
 Slot parameters, parser to the other units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,11 +3,9 @@
 // CSI part 2 counts and steps one symbol ahead, and a window of positions then
 // passes one selection stage per placement step and a stage that turns the
 // classes into stream and chunk selects. Windows wait in a two-entry queue
-// until every stream they use has two cycles of takes in hand, because the
-// take leaves in a register and the sources see it a cycle late. The cycle
-// after a take cuts and scrambles the bits, and the layer split follows one
-// register later. The shared-channel window is kept here, fed with blocks
-// from the buffer.
+// until every stream they use holds two cycles of takes, because each take
+// leaves in a register. The next cycle cuts and scrambles the bits, and the
+// layer split follows one register later.
 module ultx_mux #(
     parameter LANES = 4
 ) (
@@ -475,9 +473,7 @@ module ultx_mux #(
                                      slot_valid_next, chunk_next, stream_next, window_count,
                                      w2_last};
 
-    // Two-entry window queue. The front stops on a registered full flag, so
-    // the stream decision below only drives the queue's read side and the
-    // take registers.
+    // Two-entry window queue; the front stops on a registered full flag
     reg  [ENTRY_W-1:0] entry0;
     reg  [ENTRY_W-1:0] entry1;
     reg                write_slot;
@@ -511,8 +507,8 @@ module ultx_mux #(
     end
 
     // A stream is ready when its count covers this cycle's take and the
-    // next, so only the top bits of the counts reach the decision. The
-    // output queues are counted the same way, from registers only.
+    // next. The output queues are counted from registers too, so the
+    // decision only drives the queue's read side and the take registers.
     reg  [2:0] asm_tokens;
     reg  [1:0] rsv_tokens;
     wire [3:0] stream_ready;

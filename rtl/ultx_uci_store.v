@@ -102,6 +102,7 @@ module ultx_uci_store #(
     wire                    late_read;
     wire                    late_on_pack;
     wire                    pack_write;
+    wire                    rsv_free;
     wire                    rsv_accept;
     wire [127:0]            rsv_shifted;
     wire [127:0]            pack_joined;
@@ -230,12 +231,17 @@ module ultx_uci_store #(
 
     assign stream_grant[0] = stream_want[0] & ~enc_ack_write & ~lack_req;
 
-    assign ack_mem_req   = enc_ack_write | late_read | pack_write | stream_grant[0];
+    // The late read comes late from the grid controller, so the packed word
+    // and the stream are chosen between without it, and lack_req only
+    // drives the last select.
+    wire       pack_first = rsv_valid & rsv_free & pack_word_done;
+    wire [7:0] other_addr = pack_first ? pack_addr[7:0] : stream_addr_flat[7:0];
+
+    assign ack_mem_req   = enc_ack_write | lack_req | pack_write | stream_grant[0];
     assign ack_mem_write = enc_ack_write | pack_write;
     assign ack_mem_addr  = enc_ack_write ? enc_addr :
-                           late_read     ? lack_addr :
-                           pack_write    ? pack_addr[7:0] :
-                           stream_addr_flat[7:0];
+                           lack_req      ? lack_addr :
+                           other_addr;
     assign ack_mem_wdata = enc_ack_write ? enc_wdata : pack_joined[63:0];
 
     ultx_sram_256x64 u_ack (
@@ -312,7 +318,8 @@ module ultx_uci_store #(
 
     // Bits above rsv_nbits are zero, and a completed word goes to the macro
     // at once.
-    assign rsv_ready  = ~enc_ack_write & ~lack_req & ~late_on_pack;
+    assign rsv_free   = ~enc_ack_write & ~late_on_pack;
+    assign rsv_ready  = rsv_free & ~lack_req;
     assign rsv_accept = rsv_valid & rsv_ready;
 
     assign rsv_shifted = {{(128-RSV_WIDTH){1'b0}}, rsv_bits} << {pack_fill[5:1], 1'b0};
