@@ -24,6 +24,7 @@
     "rtl/ultx_sram_256x128.v",
     "rtl/ultx_sram_256x64.v",
     "rtl/ultx_sram_64x256.v",
+    "rtl/ultx_stream_window.v",
     "rtl/ultx_sync2.v",
     "rtl/ultx_uci_encoder.v",
     "rtl/ultx_uci_store.v"

@@ -37,6 +37,7 @@ SOURCES = [
     "rtl/ultx_mux_select.v",
     "rtl/ultx_scrambler.v",
     "rtl/ultx_sch_buffer.v",
+    "rtl/ultx_stream_window.v",
     "rtl/ultx_sram_256x128.v",
     "rtl/ultx_clock_gate.v",
     "tb/models/asap7_cells.v",
