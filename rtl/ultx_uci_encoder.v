@@ -347,7 +347,6 @@ module ultx_uci_encoder #(
     reg         load_closing;
 
     wire load_shift = idle & hold_valid;
-    wire hold_valid_next = seq_accept | (hold_valid & ~(load_shift & (hold_byte == 2'd3)));
 
     always @(posedge gated_clk) begin
         if (!local_rst_n) begin
@@ -359,13 +358,14 @@ module ultx_uci_encoder #(
             load_word <= 3'd0;
             load_address <= 6'd0;
         end else begin
-            hold_valid <= hold_valid_next;
             if (seq_accept) begin
+                hold_valid <= 1'b1;
                 hold_byte <= 2'd0;
                 load_active <= 1'b1;
             end else if (load_shift) begin
                 hold_byte <= hold_byte + 2'd1;
                 if (hold_byte == 2'd3) begin
+                    hold_valid <= 1'b0;
                     load_word <= load_word + 3'd1;
                     if (load_word == 3'd7) begin
                         load_write <= 1'b1;
@@ -521,23 +521,46 @@ module ultx_uci_encoder #(
     // that are registered the cycle before
     wire walk_go = walking & (window_ready | generator_finished);
 
-    // parity-check lanes of the next step
+    // The polar register shifts one cycle after the step that asks for it,
+    // from a register holding the incoming byte. Its top bits sit by the
+    // reliability memory and the walk sits by the payload port, so only
+    // register transfers cross between them. polar_shift marks the cycle
+    // in which a shift is pending.
+    reg        polar_shift;
+    reg  [7:0] top_byte;
+
+    // Parity-check lanes of the next step. Whether each parity-check
+    // position lies in step 0 or in the step after the current one is
+    // registered, the latter as the step counter moves. The positions settle
+    // in the scan, several cycles before the walk reads them.
     reg  [6:0] walk_following;
-    wire [6:0] walk_step_next = walking ? walk_following : 7'd0;
+    wire [6:0] following_next = clearing ? 7'd1 : (walk_go ? (walk_following + 7'd1) : walk_following);
+    reg  [2:0] check_start;
+    reg  [2:0] check_later;
+    wire [2:0] check_step = walking ? check_later : check_start;
     reg  [7:0] check_next;
+
+    always @(posedge gated_clk) begin
+        check_start[0] <= check_found[0] & (check_first[7:3] == 5'd0);
+        check_start[1] <= check_found[1] & (check_second[7:3] == 5'd0);
+        check_start[2] <= check_found[2] & (check_third[7:3] == 5'd0);
+        check_later[0] <= check_found[0] & ({2'd0, check_first[7:3]} == following_next);
+        check_later[1] <= check_found[1] & ({2'd0, check_second[7:3]} == following_next);
+        check_later[2] <= check_found[2] & ({2'd0, check_third[7:3]} == following_next);
+    end
 
     always @(*) begin
         for (check_index = 0; check_index < 8; check_index = check_index + 1) begin
-            check_next[check_index] = (walk_step_next[6:5] == 2'd0) & (
-                  (check_found[0] & (check_first[7:3] == walk_step_next[4:0]) & (check_first[2:0] == check_index))
-                | (check_found[1] & (check_second[7:3] == walk_step_next[4:0]) & (check_second[2:0] == check_index))
-                | (check_found[2] & (check_third[7:3] == walk_step_next[4:0]) & (check_third[2:0] == check_index)));
+            check_next[check_index] = (check_step[0] & (check_first[2:0] == check_index))
+                                    | (check_step[1] & (check_second[2:0] == check_index))
+                                    | (check_step[2] & (check_third[2:0] == check_index));
         end
     end
 
     // Data lanes take window bits in order. Their counts are worked out the
-    // cycle before from the next mask byte, which is bits 15:8 during a walk.
-    wire [7:0]  mask_next = walking ? polar_bits[15:8] : polar_bits[7:0];
+    // cycle before from the next mask byte, which is bits 15:8 during a walk,
+    // or bits 23:16 while the last step's shift is pending.
+    wire [7:0]  mask_next = walking ? (polar_shift ? polar_bits[23:16] : polar_bits[15:8]) : polar_bits[7:0];
     wire [7:0]  data_next = mask_next & ~check_next;
     reg  [7:0]  walk_data;
     reg  [7:0]  walk_check;
@@ -962,11 +985,14 @@ module ultx_uci_encoder #(
         end
     end
 
+    // a pass waits while the walk's last shift is pending
+    wire transform_pass = transforming & ~polar_shift;
+
     always @(posedge gated_clk) begin
-        if (transforming) begin
-            transform_count <= transform_count + 4'd1;
-        end else begin
+        if (~transforming) begin
             transform_count <= 4'd0;
+        end else if (transform_pass) begin
+            transform_count <= transform_count + 4'd1;
         end
     end
 
@@ -988,26 +1014,23 @@ module ultx_uci_encoder #(
     wire [7:0] rm_byte = rm_code[{rm_step, 3'b000} +: 8];
     wire [7:0] top_in = load_shift ? hold[7:0] : (rm_walking ? rm_byte : walk_u);
 
-    // The shift select reaches all 1,024 bits, so it has a register of its
-    // own. It is load_shift | walk_go | rm_go, worked out a cycle early from
-    // the next values of the flags that make them up.
-    reg polar_shift;
-
     always @(posedge gated_clk) begin
         if (!local_rst_n) begin
             polar_shift <= 1'b0;
         end else begin
-            polar_shift <= ((state_next == S_IDLE) & hold_valid_next)
-                         | ((state_next == S_WALK) & ((window_count_next >= 5'd8) | generator_idle))
-                         | ((state_next == S_RMWALK) & word_valid_next);
+            polar_shift <= load_shift | walk_go | rm_go;
         end
+    end
+
+    always @(posedge gated_clk) begin
+        top_byte <= top_in;
     end
 
     // A scan hit is the AND of a row and a column line, and hits come only
     // in the scan.
     wire [31:0]   set_row = set_valid ? (32'd1 << set_position[9:5]) : 32'd0;
     wire [31:0]   set_column = 32'd1 << set_position[4:0];
-    wire [1023:0] shifted = {top_in, polar_bits[1023:8]};
+    wire [1023:0] shifted = {top_byte, polar_bits[1023:8]};
     wire [1023:0] set_hits;
     wire [1023:0] settled;
 
@@ -1024,7 +1047,8 @@ module ultx_uci_encoder #(
         polar_bits <= polar_shift ? shifted : settled;
     end
 
-    // reliability memory
+    // Reliability memory. A load writes in the cycle in which its last byte's
+    // shift is pending, so the write data is the register as it will be.
     ultx_sram_64x256 u_rel (
         .clk       (clk),
         .rst_n     (local_rst_n),
@@ -1033,7 +1057,7 @@ module ultx_uci_encoder #(
         .req       (load_write | scan_request),
         .write     (load_write),
         .addr      (load_write ? load_address : scan_address),
-        .wdata     (polar_bits[1023:768]),
+        .wdata     ({top_byte, polar_bits[1023:776]}),
         .rvalid    (rel_rvalid),
         .rdata     (rel_rdata)
     );
@@ -1227,7 +1251,7 @@ module ultx_uci_encoder #(
                 end
             end
             S_XFORM: begin
-                if (transform_count == 4'd9) begin
+                if (transform_pass & (transform_count == 4'd9)) begin
                     state_next = S_OUTPUT;
                 end
             end
