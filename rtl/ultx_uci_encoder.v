@@ -417,8 +417,12 @@ module ultx_uci_encoder #(
     reg  [15:0] window;
     reg  [4:0]  window_count;
 
-    // polar register: mask, then u, then codeword
-    reg  [1023:0] polar_bits;
+    // Polar register: mask, then u, then codeword. It holds the bits
+    // inverted. Flops map to DFFHQN, so the QN output then drives the true
+    // value into the selectors and the memory, which saves an inverter on
+    // each bit.
+    reg  [1023:0] polar_inverted;
+    wire [1023:0] polar_bits = ~polar_inverted;
 
     // CRC generators of 38.212 clause 5.1, first bit in first
     function automatic [5:0] crc6_step;
@@ -517,16 +521,16 @@ module ultx_uci_encoder #(
     reg        window_ready;
     reg        generator_finished;
 
-    // walk_go fans out to the whole polar register, so it is made of flags
-    // that are registered the cycle before
+    // a step goes once the window holds eight bits or the generator is done
     wire walk_go = walking & (window_ready | generator_finished);
 
     // The polar register shifts one cycle after the step that asks for it,
     // from a register holding the incoming byte. Its top bits sit by the
     // reliability memory and the walk sits by the payload port, so only
-    // register transfers cross between them. polar_shift marks the cycle
-    // in which a shift is pending.
+    // register transfers cross between them. polar_shift drives only the
+    // register, and walk_pending marks a walk step's shift for the walk.
     reg        polar_shift;
+    reg        walk_pending;
     reg  [7:0] top_byte;
 
     // Parity-check lanes of the next step. Whether each parity-check
@@ -557,16 +561,15 @@ module ultx_uci_encoder #(
         end
     end
 
-    // Data lanes take window bits in order. Their counts are worked out the
-    // cycle before from the next mask byte, which is bits 15:8 during a walk,
-    // or bits 23:16 while the last step's shift is pending.
-    wire [7:0]  mask_next = walking ? (polar_shift ? polar_bits[23:16] : polar_bits[15:8]) : polar_bits[7:0];
-    wire [7:0]  data_next = mask_next & ~check_next;
-    reg  [7:0]  walk_data;
+    // Data lanes take window bits in order. The next mask byte and its
+    // parity-check lanes are registered as they are, and the lane counts are
+    // worked out in the step. The next byte is bits 15:8 during a walk, or
+    // bits 23:16 while the last step's shift is pending.
+    wire [7:0]  mask_next = walking ? (walk_pending ? polar_bits[23:16] : polar_bits[15:8]) : polar_bits[7:0];
+    reg  [7:0]  walk_mask;
     reg  [7:0]  walk_check;
+    wire [7:0]  walk_data = walk_mask & ~walk_check;
     reg  [23:0] walk_prefix;
-    reg  [23:0] prefix_next;
-    reg  [3:0]  used_next;
     reg  [7:0]  data_u;
     integer     lane_index;
 
@@ -586,20 +589,18 @@ module ultx_uci_encoder #(
         end
     endfunction
 
-    always @(*) begin
-        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
-            prefix_next[lane_index * 3 +: 3] = ones(data_next & ((8'd1 << lane_index) - 8'd1));
-        end
-        used_next = ones(data_next);
-    end
-
     always @(posedge gated_clk) begin
         if (~walking | walk_go) begin
-            walk_data <= data_next;
+            walk_mask <= mask_next;
             walk_check <= mask_next & check_next;
-            walk_prefix <= prefix_next;
-            walk_used <= used_next;
         end
+    end
+
+    always @(*) begin
+        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
+            walk_prefix[lane_index * 3 +: 3] = ones(walk_data & ((8'd1 << lane_index) - 8'd1));
+        end
+        walk_used = ones(walk_data);
     end
 
     always @(*) begin
@@ -986,7 +987,7 @@ module ultx_uci_encoder #(
     end
 
     // a pass waits while the walk's last shift is pending
-    wire transform_pass = transforming & ~polar_shift;
+    wire transform_pass = transforming & ~walk_pending;
 
     always @(posedge gated_clk) begin
         if (~transforming) begin
@@ -1017,8 +1018,10 @@ module ultx_uci_encoder #(
     always @(posedge gated_clk) begin
         if (!local_rst_n) begin
             polar_shift <= 1'b0;
+            walk_pending <= 1'b0;
         end else begin
             polar_shift <= load_shift | walk_go | rm_go;
+            walk_pending <= walk_go;
         end
     end
 
@@ -1044,7 +1047,7 @@ module ultx_uci_encoder #(
     assign settled = transforming ? transformed : (({1024{~clearing}} & polar_bits) | set_hits);
 
     always @(posedge gated_clk) begin
-        polar_bits <= polar_shift ? shifted : settled;
+        polar_inverted <= ~(polar_shift ? shifted : settled);
     end
 
     // Reliability memory. A load writes in the cycle in which its last byte's
