@@ -347,7 +347,6 @@ module ultx_uci_encoder #(
     reg         load_closing;
 
     wire load_shift = idle & hold_valid;
-    wire hold_valid_next = seq_accept | (hold_valid & ~(load_shift & (hold_byte == 2'd3)));
 
     always @(posedge gated_clk) begin
         if (!local_rst_n) begin
@@ -359,13 +358,14 @@ module ultx_uci_encoder #(
             load_word <= 3'd0;
             load_address <= 6'd0;
         end else begin
-            hold_valid <= hold_valid_next;
             if (seq_accept) begin
+                hold_valid <= 1'b1;
                 hold_byte <= 2'd0;
                 load_active <= 1'b1;
             end else if (load_shift) begin
                 hold_byte <= hold_byte + 2'd1;
                 if (hold_byte == 2'd3) begin
+                    hold_valid <= 1'b0;
                     load_word <= load_word + 3'd1;
                     if (load_word == 3'd7) begin
                         load_write <= 1'b1;
@@ -417,8 +417,12 @@ module ultx_uci_encoder #(
     reg  [15:0] window;
     reg  [4:0]  window_count;
 
-    // polar register: mask, then u, then codeword
-    reg  [1023:0] polar_bits;
+    // Polar register: mask, then u, then codeword. It holds the bits
+    // inverted. Flops map to DFFHQN, so the QN output then drives the true
+    // value into the selectors and the memory, which saves an inverter on
+    // each bit.
+    reg  [1023:0] polar_inverted;
+    wire [1023:0] polar_bits = ~polar_inverted;
 
     // CRC generators of 38.212 clause 5.1, first bit in first
     function automatic [5:0] crc6_step;
@@ -517,33 +521,55 @@ module ultx_uci_encoder #(
     reg        window_ready;
     reg        generator_finished;
 
-    // walk_go fans out to the whole polar register, so it is made of flags
-    // that are registered the cycle before
+    // a step goes once the window holds eight bits or the generator is done
     wire walk_go = walking & (window_ready | generator_finished);
 
-    // parity-check lanes of the next step
+    // The polar register shifts one cycle after the step that asks for it,
+    // from a register holding the incoming byte. Its top bits sit by the
+    // reliability memory and the walk sits by the payload port, so only
+    // register transfers cross between them. polar_shift drives only the
+    // register, and walk_pending marks a walk step's shift for the walk.
+    reg        polar_shift;
+    reg        walk_pending;
+    reg  [7:0] top_byte;
+
+    // Parity-check lanes of the next step. Whether each parity-check
+    // position lies in step 0 or in the step after the current one is
+    // registered, the latter as the step counter moves. The positions settle
+    // in the scan, several cycles before the walk reads them.
     reg  [6:0] walk_following;
-    wire [6:0] walk_step_next = walking ? walk_following : 7'd0;
+    wire [6:0] following_next = clearing ? 7'd1 : (walk_go ? (walk_following + 7'd1) : walk_following);
+    reg  [2:0] check_start;
+    reg  [2:0] check_later;
+    wire [2:0] check_step = walking ? check_later : check_start;
     reg  [7:0] check_next;
+
+    always @(posedge gated_clk) begin
+        check_start[0] <= check_found[0] & (check_first[7:3] == 5'd0);
+        check_start[1] <= check_found[1] & (check_second[7:3] == 5'd0);
+        check_start[2] <= check_found[2] & (check_third[7:3] == 5'd0);
+        check_later[0] <= check_found[0] & ({2'd0, check_first[7:3]} == following_next);
+        check_later[1] <= check_found[1] & ({2'd0, check_second[7:3]} == following_next);
+        check_later[2] <= check_found[2] & ({2'd0, check_third[7:3]} == following_next);
+    end
 
     always @(*) begin
         for (check_index = 0; check_index < 8; check_index = check_index + 1) begin
-            check_next[check_index] = (walk_step_next[6:5] == 2'd0) & (
-                  (check_found[0] & (check_first[7:3] == walk_step_next[4:0]) & (check_first[2:0] == check_index))
-                | (check_found[1] & (check_second[7:3] == walk_step_next[4:0]) & (check_second[2:0] == check_index))
-                | (check_found[2] & (check_third[7:3] == walk_step_next[4:0]) & (check_third[2:0] == check_index)));
+            check_next[check_index] = (check_step[0] & (check_first[2:0] == check_index))
+                                    | (check_step[1] & (check_second[2:0] == check_index))
+                                    | (check_step[2] & (check_third[2:0] == check_index));
         end
     end
 
-    // Data lanes take window bits in order. Their counts are worked out the
-    // cycle before from the next mask byte, which is bits 15:8 during a walk.
-    wire [7:0]  mask_next = walking ? polar_bits[15:8] : polar_bits[7:0];
-    wire [7:0]  data_next = mask_next & ~check_next;
-    reg  [7:0]  walk_data;
+    // Data lanes take window bits in order. The next mask byte and its
+    // parity-check lanes are registered as they are, and the lane counts are
+    // worked out in the step. The next byte is bits 15:8 during a walk, or
+    // bits 23:16 while the last step's shift is pending.
+    wire [7:0]  mask_next = walking ? (walk_pending ? polar_bits[23:16] : polar_bits[15:8]) : polar_bits[7:0];
+    reg  [7:0]  walk_mask;
     reg  [7:0]  walk_check;
+    wire [7:0]  walk_data = walk_mask & ~walk_check;
     reg  [23:0] walk_prefix;
-    reg  [23:0] prefix_next;
-    reg  [3:0]  used_next;
     reg  [7:0]  data_u;
     integer     lane_index;
 
@@ -563,20 +589,18 @@ module ultx_uci_encoder #(
         end
     endfunction
 
-    always @(*) begin
-        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
-            prefix_next[lane_index * 3 +: 3] = ones(data_next & ((8'd1 << lane_index) - 8'd1));
-        end
-        used_next = ones(data_next);
-    end
-
     always @(posedge gated_clk) begin
         if (~walking | walk_go) begin
-            walk_data <= data_next;
+            walk_mask <= mask_next;
             walk_check <= mask_next & check_next;
-            walk_prefix <= prefix_next;
-            walk_used <= used_next;
         end
+    end
+
+    always @(*) begin
+        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
+            walk_prefix[lane_index * 3 +: 3] = ones(walk_data & ((8'd1 << lane_index) - 8'd1));
+        end
+        walk_used = ones(walk_data);
     end
 
     always @(*) begin
@@ -962,11 +986,14 @@ module ultx_uci_encoder #(
         end
     end
 
+    // a pass waits while the walk's last shift is pending
+    wire transform_pass = transforming & ~walk_pending;
+
     always @(posedge gated_clk) begin
-        if (transforming) begin
-            transform_count <= transform_count + 4'd1;
-        end else begin
+        if (~transforming) begin
             transform_count <= 4'd0;
+        end else if (transform_pass) begin
+            transform_count <= transform_count + 4'd1;
         end
     end
 
@@ -988,26 +1015,25 @@ module ultx_uci_encoder #(
     wire [7:0] rm_byte = rm_code[{rm_step, 3'b000} +: 8];
     wire [7:0] top_in = load_shift ? hold[7:0] : (rm_walking ? rm_byte : walk_u);
 
-    // The shift select reaches all 1,024 bits, so it has a register of its
-    // own. It is load_shift | walk_go | rm_go, worked out a cycle early from
-    // the next values of the flags that make them up.
-    reg polar_shift;
-
     always @(posedge gated_clk) begin
         if (!local_rst_n) begin
             polar_shift <= 1'b0;
+            walk_pending <= 1'b0;
         end else begin
-            polar_shift <= ((state_next == S_IDLE) & hold_valid_next)
-                         | ((state_next == S_WALK) & ((window_count_next >= 5'd8) | generator_idle))
-                         | ((state_next == S_RMWALK) & word_valid_next);
+            polar_shift <= load_shift | walk_go | rm_go;
+            walk_pending <= walk_go;
         end
+    end
+
+    always @(posedge gated_clk) begin
+        top_byte <= top_in;
     end
 
     // A scan hit is the AND of a row and a column line, and hits come only
     // in the scan.
     wire [31:0]   set_row = set_valid ? (32'd1 << set_position[9:5]) : 32'd0;
     wire [31:0]   set_column = 32'd1 << set_position[4:0];
-    wire [1023:0] shifted = {top_in, polar_bits[1023:8]};
+    wire [1023:0] shifted = {top_byte, polar_bits[1023:8]};
     wire [1023:0] set_hits;
     wire [1023:0] settled;
 
@@ -1021,10 +1047,11 @@ module ultx_uci_encoder #(
     assign settled = transforming ? transformed : (({1024{~clearing}} & polar_bits) | set_hits);
 
     always @(posedge gated_clk) begin
-        polar_bits <= polar_shift ? shifted : settled;
+        polar_inverted <= ~(polar_shift ? shifted : settled);
     end
 
-    // reliability memory
+    // Reliability memory. A load writes in the cycle in which its last byte's
+    // shift is pending, so the write data is the register as it will be.
     ultx_sram_64x256 u_rel (
         .clk       (clk),
         .rst_n     (local_rst_n),
@@ -1033,7 +1060,7 @@ module ultx_uci_encoder #(
         .req       (load_write | scan_request),
         .write     (load_write),
         .addr      (load_write ? load_address : scan_address),
-        .wdata     (polar_bits[1023:768]),
+        .wdata     ({top_byte, polar_bits[1023:776]}),
         .rvalid    (rel_rvalid),
         .rdata     (rel_rdata)
     );
@@ -1227,7 +1254,7 @@ module ultx_uci_encoder #(
                 end
             end
             S_XFORM: begin
-                if (transform_count == 4'd9) begin
+                if (transform_pass & (transform_count == 4'd9)) begin
                     state_next = S_OUTPUT;
                 end
             end
