@@ -122,7 +122,8 @@ module ultx_late_ack (
     reg  [11:0]  punct_index;
     reg  [11:0]  skip;
     reg  [14:0]  raw_ptr;
-    reg  [5:0]   raw_upper_pair;
+    reg  [31:0]  lower_select;
+    reg  [35:0]  upper_select;
     wire [14:0]  raw_ptr_next;
     reg          normalize;
     reg          punctured;
@@ -150,9 +151,11 @@ module ultx_late_ack (
     wire         raw_shift;
     wire         raw_jump;
     wire         raw_issue;
-    wire [127:0] raw_pairs;
-    wire [127:0] raw_lower;
-    wire [127:0] raw_upper;
+    wire [71:0]  raw_pairs;
+    wire [31:0]  lower_even;
+    wire [31:0]  lower_odd;
+    wire [35:0]  upper_even;
+    wire [35:0]  upper_odd;
     wire [15:0]  first_upper;
     wire [1:0]   raw_l0;
     wire [1:0]   raw_l1;
@@ -283,13 +286,24 @@ module ultx_late_ack (
                      (bit_a0 ^ bit_a1);
 
     // Raw bits of the walker's RE. Layer 1's two bits start Qm bits after
-    // layer 0's, and that bit pair's index is kept in a register beside the
-    // pointer, so both are picked by one multiplexer each.
-    assign raw_pairs = {raw_word1, raw_word0};
-    assign raw_lower = raw_pairs >> {raw_ptr[5:1], 1'b0};
-    assign raw_upper = raw_pairs >> {raw_upper_pair, 1'b0};
-    assign raw_l0    = raw_lower[1:0];
-    assign raw_l1    = raw_upper[1:0];
+    // layer 0's. Both bit pairs are chosen by one-hot registers that follow
+    // the pointer, so the pick is an AND-OR without a select tree.
+    assign raw_pairs = {raw_word1[7:0], raw_word0};
+
+    genvar p;
+    generate
+        for (p = 0; p < 32; p = p + 1) begin : g_lower
+            assign lower_even[p] = raw_word0[2 * p] & lower_select[p];
+            assign lower_odd[p]  = raw_word0[2 * p + 1] & lower_select[p];
+        end
+        for (p = 0; p < 36; p = p + 1) begin : g_upper
+            assign upper_even[p] = raw_pairs[2 * p] & upper_select[p];
+            assign upper_odd[p]  = raw_pairs[2 * p + 1] & upper_select[p];
+        end
+    endgenerate
+
+    assign raw_l0 = {|lower_odd, |lower_even};
+    assign raw_l1 = {|upper_odd, |upper_even};
 
     // A one-bit payload puts the placeholder y in bit 1, which repeats the
     // scrambled bit 0.
@@ -464,7 +478,8 @@ module ultx_late_ack (
 
     always @(posedge clk) begin
         if ((main_state == MAIN_SETUP) | walk_step) begin
-            raw_upper_pair <= {1'b0, raw_ptr_next[5:1]} + {3'd0, qm_half};
+            lower_select <= 32'd1 << raw_ptr_next[5:1];
+            upper_select <= 36'd1 << ({1'b0, raw_ptr_next[5:1]} + {3'd0, qm_half});
         end
     end
 
