@@ -417,12 +417,8 @@ module ultx_uci_encoder #(
     reg  [15:0] window;
     reg  [4:0]  window_count;
 
-    // Polar register: mask, then u, then codeword. It holds the bits
-    // inverted. Flops map to DFFHQN, so the QN output then drives the true
-    // value into the selectors and the memory, which saves an inverter on
-    // each bit.
-    reg  [1023:0] polar_inverted;
-    wire [1023:0] polar_bits = ~polar_inverted;
+    // polar register: mask, then u, then codeword
+    reg  [1023:0] polar_bits;
 
     // CRC generators of 38.212 clause 5.1, first bit in first
     function automatic [5:0] crc6_step;
@@ -521,17 +517,19 @@ module ultx_uci_encoder #(
     reg        window_ready;
     reg        generator_finished;
 
-    // a step goes once the window holds eight bits or the generator is done
-    wire walk_go = walking & (window_ready | generator_finished);
-
     // The polar register shifts one cycle after the step that asks for it,
-    // from a register holding the incoming byte. Its top bits sit by the
+    // from a register holding the incoming byte. Its ends sit by the
     // reliability memory and the walk sits by the payload port, so only
-    // register transfers cross between them. polar_shift drives only the
-    // register, and walk_pending marks a walk step's shift for the walk.
+    // short logic or register transfers cross between them. polar_shift
+    // drives only the register, and walk_pending marks a walk step's shift.
     reg        polar_shift;
     reg        walk_pending;
     reg  [7:0] top_byte;
+
+    // A step goes once the window holds eight bits or the generator is
+    // done, and at most every other cycle, because its lane counts are
+    // registered from its mask byte in the cycle after that byte arrives.
+    wire walk_go = walking & ~walk_pending & (window_ready | generator_finished);
 
     // Parity-check lanes of the next step. Whether each parity-check
     // position lies in step 0 or in the step after the current one is
@@ -561,15 +559,20 @@ module ultx_uci_encoder #(
         end
     end
 
-    // Data lanes take window bits in order. The next mask byte and its
-    // parity-check lanes are registered as they are, and the lane counts are
-    // worked out in the step. The next byte is bits 15:8 during a walk, or
-    // bits 23:16 while the last step's shift is pending.
-    wire [7:0]  mask_next = walking ? (walk_pending ? polar_bits[23:16] : polar_bits[15:8]) : polar_bits[7:0];
+    // Data lanes take window bits in order. A step loads the next mask byte
+    // as it is, which is bits 15:8 during a walk since the last shift is
+    // done by then, and bits 7:0 before it. mask_low selects between them
+    // and has no other load, so it sits by the register's low bits.
+    reg         mask_low;
+    wire [7:0]  mask_next = mask_low ? polar_bits[7:0] : polar_bits[15:8];
     reg  [7:0]  walk_mask;
+    reg  [7:0]  walk_marks;
+    wire [7:0]  data_next = walk_mask & ~walk_marks;
+    reg  [7:0]  walk_data;
     reg  [7:0]  walk_check;
-    wire [7:0]  walk_data = walk_mask & ~walk_check;
     reg  [23:0] walk_prefix;
+    reg  [23:0] prefix_next;
+    reg  [3:0]  used_next;
     reg  [7:0]  data_u;
     integer     lane_index;
 
@@ -589,18 +592,26 @@ module ultx_uci_encoder #(
         end
     endfunction
 
+    always @(*) begin
+        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
+            prefix_next[lane_index * 3 +: 3] = ones(data_next & ((8'd1 << lane_index) - 8'd1));
+        end
+        used_next = ones(data_next);
+    end
+
     always @(posedge gated_clk) begin
         if (~walking | walk_go) begin
             walk_mask <= mask_next;
-            walk_check <= mask_next & check_next;
+            walk_marks <= check_next;
         end
     end
 
-    always @(*) begin
-        for (lane_index = 0; lane_index < 8; lane_index = lane_index + 1) begin
-            walk_prefix[lane_index * 3 +: 3] = ones(walk_data & ((8'd1 << lane_index) - 8'd1));
-        end
-        walk_used = ones(walk_data);
+    // the counts follow the mask byte a cycle later, and hold through a step
+    always @(posedge gated_clk) begin
+        walk_data <= data_next;
+        walk_check <= walk_mask & walk_marks;
+        walk_prefix <= prefix_next;
+        walk_used <= used_next;
     end
 
     always @(*) begin
@@ -621,8 +632,12 @@ module ultx_uci_encoder #(
     wire walk_end = walk_go & (walk_count == walk_limit);
 
     // Reed-Muller code, shifted in a byte a cycle. A Reed-Muller job always
-    // has one payload word, since A is at least 3.
+    // has one payload word, since A is at least 3. The code is registered a
+    // cycle after the word arrives, so the byte into the polar register
+    // comes from a flop.
     reg  [1:0]  rm_step;
+    reg  [31:0] rm_bits;
+    reg         rm_ready;
     wire [10:0] rm_payload = word[10:0] & rm_mask;
     wire [31:0] rm_code;
 
@@ -631,7 +646,12 @@ module ultx_uci_encoder #(
         .code (rm_code)
     );
 
-    wire rm_go = rm_walking & word_valid;
+    always @(posedge gated_clk) begin
+        rm_bits <= rm_code;
+        rm_ready <= rm_walking & word_valid;
+    end
+
+    wire rm_go = rm_walking & rm_ready;
     wire rm_end = rm_go & (rm_step == 2'd3);
 
     // window of generated bits
@@ -1012,7 +1032,7 @@ module ultx_uci_encoder #(
         end
     endgenerate
 
-    wire [7:0] rm_byte = rm_code[{rm_step, 3'b000} +: 8];
+    wire [7:0] rm_byte = rm_bits[{rm_step, 3'b000} +: 8];
     wire [7:0] top_in = load_shift ? hold[7:0] : (rm_walking ? rm_byte : walk_u);
 
     always @(posedge gated_clk) begin
@@ -1047,7 +1067,7 @@ module ultx_uci_encoder #(
     assign settled = transforming ? transformed : (({1024{~clearing}} & polar_bits) | set_hits);
 
     always @(posedge gated_clk) begin
-        polar_inverted <= ~(polar_shift ? shifted : settled);
+        polar_bits <= polar_shift ? shifted : settled;
     end
 
     // Reliability memory. A load writes in the cycle in which its last byte's
@@ -1285,6 +1305,7 @@ module ultx_uci_encoder #(
     always @(posedge gated_clk) begin
         if (!local_rst_n) begin
             state <= S_IDLE;
+            mask_low <= 1'b1;
             idle <= 1'b1;
             setup <= 1'b0;
             clearing <= 1'b0;
@@ -1299,6 +1320,7 @@ module ultx_uci_encoder #(
             output_start <= 1'b0;
         end else begin
             state <= state_next;
+            mask_low <= state_next != S_WALK;
             idle <= state_next == S_IDLE;
             setup <= state_next == S_SETUP;
             clearing <= state_next == S_CLEAR;
