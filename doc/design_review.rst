@@ -49,9 +49,11 @@ First review
      - With the grid address read from the ACK memory first, the first
        grid write lands at cycle 9, over the limit of 8.
      - high
-     - The first reserved word's address and raw scrambling bits are held
-       in registers and the merge loads the wrapper's write register: the
-       macro writes at edge 5.
+     - The first reserved RE's raw scrambling bits are held in a
+       register and its word is always word 0, so no table is read. The
+       plan's 5 edges did not fit 943 ps after placement (2.5 ns from the
+       parser to the grid), so the command and the bank request are
+       registered: the macro writes at edge 7, within the limit of 8.
      - ``late_ack`` prints ``FIGURE late_ack_cycles``.
    * - R4
      - A = 12, CRC6, K = 18, E = 600, N = 256: three parity-check bits

@@ -115,13 +115,17 @@ parser    ``u_parser``                       west column, under the north-west m
 store     ``u_store``                        ACK-CSI channel and the band under ACK, CSI, REL
 sch       ``u_sch``                          SCH0-SCH1 channel
 mux       ``u_mux``                          south band between SCH1 and L0A
-grid      ``u_grid``                         the L0A-L0B and L1A-L1B channels
-readout   ``u_readout u_fifo u_mapper``      east column below the keep-out
+grid      ``u_grid u_readout``               the L0A-L0B and L1A-L1B channels
+readout   ``u_fifo u_mapper``                east column below the keep-out
 encoder   ``u_encoder``                      north half from REL to the keep-out
 ========= ================================== ===============================================
 
 The parser and readout columns are as wide as their units need at 48%,
-and never under 12 um. With the current netlist the encoder region is
+and never under 12 um, so that their rows keep their taps. The readout's
+core side reads the layer-1 banks and sits in their channel, so it is
+planned with the grid. The east column then holds only the FIFO and the
+mapper and stays at 12 um, below 35% planned density, and the floorplan
+check applies only the upper density bounds to it. With the current netlist the encoder region is
 5,750 um2 for 3,300 um2 of cells.
 
 Pins

@@ -66,8 +66,8 @@ UCI encoder         CRC, polar or small-block coding, rate matching,  reliabilit
                     channel interleaving
 coded-UCI store     coded HARQ-ACK and CSI, reserved-RE scrambling    ACK and CSI, 256x64 each
                     bits, bit-stream prefetch
-shared-channel      LDPC stream into 128-bit words, bit-stream        SCH0 and SCH1, 256x128 each
-buffer              prefetch
+shared-channel      LDPC stream into 128-bit words, 64-bit blocks     SCH0 and SCH1, 256x128 each
+buffer              on credits to the multiplexer
 multiplexer         per-symbol distribution of 38.212 clause 6.2.7,   none
                     ``LANES`` layer-REs a cycle, scrambler
 grid controller     packer, bank ping-pong, late HARQ-ACK merge       L0A, L0B, L1A, L1B,
@@ -101,16 +101,17 @@ information positions. It finds those positions by reading the
 reliability sequence from its most reliable end, 16 entries a memory
 word, and skipping entries at or above N and those frozen by puncturing or
 shortening. One 1,024-bit register holds the information mask, then u,
-then the codeword. The transform runs as five butterfly stages and a swap
-of the two five-bit index halves, done twice, so it is registered after
-stage 5 and after stage 10 and takes two cycles with 2,560 XORs. Rate
-matching and the interleaver read the codeword through four 1,024:1
-selectors (the ``SELECTORS`` parameter, 2, 4 or 8). Four were chosen for
-area: eight would cost about 4,000 cells more. A job then takes about
-32 cycles of setup, one cycle per candidate position of the reliability
-scan, N / 8 cycles to place u, two for the transform and E_r / 4 for the
-output, per block. For example A = 12 with E = 300 takes 332 cycles and
-A = 1,012 with E = 1,087 takes 1,758.
+then the codeword. The transform runs as ten passes of one butterfly
+stage: bit i + 1 is added into bit i for every even i, and the ten-bit
+index is then rotated right by one, so the same 512 XORs serve every
+stage and the transform takes ten cycles. Rate matching and the
+interleaver read the codeword through four 1,024:1 selectors (the
+``SELECTORS`` parameter, 2, 4 or 8). Four were chosen for area: eight
+would cost about 4,000 cells more. A job then takes about 33 cycles of
+setup, one cycle per candidate position of the reliability scan, up to
+N / 4 cycles to place u, about 11 for the transform and E_r / 4 for the
+output, per block. For example A = 12 with E = 300 takes 375 cycles and
+A = 1,012 with E = 1,087 takes 1,771.
 
 Per-symbol distribution
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -265,7 +266,10 @@ reset ``rst_n`` of its domain and ``scan_en``, and gates its own clock
 through ``ultx_clock_gate``. A gate is enabled while its unit is busy,
 while any request input is active, and while ``rst_n`` is low, so a reset
 always reaches a unit whose clock was off. Units that hold an SRAM wrapper
-also take ``scan_mode``. Every signal below is driven by a register unless
+also take ``scan_mode``. The encoder registers ``rst_n`` once, because
+the reset reaches it from across the block: its handshake outputs and its
+clock gate take ``rst_n`` directly, and the rest of it resets one cycle
+later, which the minimum reset length covers. Every signal below is driven by a register unless
 it is marked combinational. All handshakes are valid/ready; a transfer
 happens on an edge where both are high.
 

@@ -94,7 +94,9 @@ set north_bottom [expr {$y1 - [dict get $height ack]}]
 set parser_height [expr {$north_bottom - $halo - $y0}]
 set parser_width [expr {max(12.0, [area_of u_parser] / $density / $parser_height)}]
 set readout_height [expr {$keepout_y0 - $y0}]
-set readout_width [expr {max(12.0, [area_of {u_readout u_fifo u_mapper}] / $density / $readout_height)}]
+# The readout's core side reads the layer-1 banks and sits in their
+# channel with the grid; only the FIFO and the mapper need the east column.
+set readout_width [expr {max(12.0, [area_of {u_fifo u_mapper}] / $density / $readout_height)}]
 
 set sch0_x [expr {$x0 + $parser_width + $halo}]
 set sch1_x [expr {$sch0_x + $big_width + $pair_channel}]
@@ -168,13 +170,15 @@ set regions [list \
         [list [expr {$x0 + $parser_width}] $south_top $rel_east [expr {$y1 - [dict get $height rel] - $halo}]]] \
     sch {u_sch} [list [list [expr {$sch0_x + $big_width + $halo}] $y0 [expr {$sch1_x - $halo}] $south_top]] \
     mux {u_mux} [list [list [expr {$sch1_x + $big_width + $halo}] $y0 [expr {$l0a_x - $halo}] $south_top]] \
-    grid {u_grid} [list \
+    grid {u_grid u_readout} [list \
         [list [expr {$l0a_x + $big_width + $halo}] $y0 [expr {$l0b_x - $halo}] $south_top] \
         [list [expr {$l1a_x + $big_width + $halo}] $y0 [expr {$l1b_x - $halo}] $south_top]] \
-    readout {u_readout u_fifo u_mapper} [list [list [expr {$l1b_x + $big_width + $halo}] $y0 $x1 [expr {$keepout_y0 - $halo}]]] \
+    readout {u_fifo u_mapper} [list [list [expr {$l1b_x + $big_width + $halo}] $y0 $x1 [expr {$keepout_y0 - $halo}]]] \
     encoder {u_encoder} [list [list $rel_east $south_top $keepout_x0 $y1]]]
 foreach {region units boxes} $regions {
-    odb::dbStringProperty_create $block ultx_region_$region [list $units $boxes [area_of $units]]
+    # a column held at its 12 um minimum cannot shrink to its logic
+    set narrow [expr {$region eq "readout" && $readout_width <= 12.0}]
+    odb::dbStringProperty_create $block ultx_region_$region [list $units $boxes [area_of $units] $narrow]
     set area 0.0
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1

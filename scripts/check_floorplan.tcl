@@ -285,7 +285,7 @@ if {![llength $regions]} {
     report regions 0 "the floorplan recorded no unit regions"
 }
 foreach {region plan} $regions {
-    lassign $plan units boxes planned_area
+    lassign $plan units boxes planned_area narrow
     set region_area 0.0
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
@@ -320,8 +320,17 @@ foreach {region plan} $regions {
     }
     set planned [expr {100.0 * $planned_area / $region_area}]
     set placed [expr {100.0 * $inside / $region_area}]
-    set pass [expr {$planned >= 35.0 && $planned <= 65.0 && $placed >= 30.0 && $placed <= 70.0}]
-    report region_$region $pass [format "%.0f um2, planned %.0f%%, placed %.0f%% dense, with %.0f%% of its units' cells" $region_area $planned $placed [expr {$own > 0 ? 100.0 * $own_inside / $own : 0.0}]]
+    # The lower bounds catch a region drawn larger than its logic. A column
+    # held at the minimum width for its rows' taps cannot be smaller, so
+    # only the upper bounds, which guard routability, apply to it.
+    if {$narrow eq "1"} {
+        set pass [expr {$planned <= 65.0 && $placed <= 70.0}]
+        set note ", at the minimum width, upper bounds only"
+    } else {
+        set pass [expr {$planned >= 35.0 && $planned <= 65.0 && $placed >= 30.0 && $placed <= 70.0}]
+        set note ""
+    }
+    report region_$region $pass [format "%.0f um2, planned %.0f%%, placed %.0f%% dense, with %.0f%% of its units' cells%s" $region_area $planned $placed [expr {$own > 0 ? 100.0 * $own_inside / $own : 0.0}] $note]
 }
 
 # Scan flops: every flop is SDFH but the DFFASRHQN cells of the reset
