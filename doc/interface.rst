@@ -39,7 +39,7 @@ stat_err        out   8      core_clk  sticky error flags
 stat_mux_sym    out   1      core_clk  high while the multiplexer assembles a
                                        symbol, from its first multiplexer cycle
                                        to its last transfer to the grid, which
-                                       writes the last word within 3 cycles
+                                       writes the last word within 4 cycles
 stat_ack_merged out   1      core_clk  one-cycle pulse when the first merged
                                        word of a late HARQ-ACK enters the grid
                                        wrapper's write register

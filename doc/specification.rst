@@ -396,13 +396,13 @@ eight fields and the slot tag, for the slot it sends, with
 ``rd_slot_valid``, and answers with ``rd_slot_done``.
 
 Late HARQ-ACK, parser to grid controller
-   ``ack_valid`` (combinational from the parser's port register, so high
-   in the cycle after the HARQ-ACK word's accepting edge), ``ack_absent``, ``ack_two_bits``, ``ack_bits`` (2), ``ack_q``
-   (16). ``ack_done`` pulses once the merge of every reserved symbol is
+   ``ack_valid`` (a register, high after the edge that follows the
+   HARQ-ACK word's accepting edge), ``ack_absent``, ``ack_two_bits``,
+   ``ack_bits`` (2), ``ack_q`` (16). ``ack_done`` pulses once the merge of every reserved symbol is
    done, or at once when absent.
 
 Multiplexer to grid controller
-   ``asm_valid``, ``asm_ready`` (combinational), ``asm_sym`` (4),
+   ``asm_valid``, ``asm_ready`` (a register), ``asm_sym`` (4),
    ``asm_nre`` (4, REs per layer this cycle), ``asm_layer0`` and
    ``asm_layer1`` (``8*LANES`` each, Q_m-bit REs packed from bit 0, already
    scrambled) and ``asm_last`` (the symbol's last REs). At each reserved

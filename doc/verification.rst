@@ -222,8 +222,8 @@ Figure                         How it is measured
 
 The late HARQ-ACK figure counts from the accepting edge (edge 0) to the
 first edge at which ``stat_ack_merged`` is sampled high. With the
-specification's pipeline the flag is set at edge 4 and sampled high at
-edge 5, the edge of the macro write, so the figure is 5. Every other
+specification's pipeline the flag is set at edge 6 and sampled high at
+edge 7, the edge of the macro write, so the figure is 7. Every other
 merge in a run prints its own count on a plain line.
 
 Resets

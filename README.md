@@ -48,7 +48,7 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
-word a few cycles later, and those cycles are not in the figure.
+word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
