@@ -337,6 +337,13 @@ def base_cell(cell):
     return VT_SUFFIX.sub("", cell)
 
 
+def describe_driver(netlist, driver):
+    if driver[0] == "port":
+        return driver[1] if driver[2] is None else f"{driver[1]}[{driver[2]}]"
+    cell, path, _ = netlist.cells[driver[0]]
+    return f"{cell} {'/'.join(path)} pin {driver[1]}"
+
+
 def trace_chain(netlist, chain):
     """Walk back from scan_out[chain]; returns the elements from the scan_in side."""
     net = netlist.port_net("scan_out", chain)
@@ -349,14 +356,15 @@ def trace_chain(netlist, chain):
             raise NetlistError(f"chain {chain} runs in a loop")
         seen.add(net)
         if net[0] == "const":
-            raise NetlistError(f"chain {chain} runs into a constant {net[1]} after "
-                               f"{len(elements)} flops from scan_out[{chain}]")
+            raise NetlistError(f"chain {chain} runs into a constant {net[1]}, "
+                               f"{len(elements)} flops before scan_out[{chain}]")
         drivers = netlist.drivers.get(net, [])
         if len(drivers) != 1:
-            where = f"after {len(elements)} flops from scan_out[{chain}]"
+            where = f"{len(elements)} flops before scan_out[{chain}]" if elements else f"at scan_out[{chain}]"
             if not drivers:
                 raise NetlistError(f"chain {chain} reaches a net without a driver {where}")
-            raise NetlistError(f"chain {chain} reaches a net with {len(drivers)} drivers {where}")
+            names = ", ".join(describe_driver(netlist, driver) for driver in drivers)
+            raise NetlistError(f"chain {chain} reaches a net with {len(drivers)} drivers {where}: {names}")
         driver = drivers[0]
         if driver[0] == "port":
             if driver[1] == "scan_in" and driver[2] == chain:
@@ -380,8 +388,8 @@ def trace_chain(netlist, chain):
             inversions ^= 1
             net = pins["A"][0]
         else:
-            raise NetlistError(f"chain {chain} runs into {cell} {'/'.join(path)} pin {pin} "
-                               f"after {len(elements)} flops from scan_out[{chain}]")
+            raise NetlistError(f"chain {chain} runs into {cell} {'/'.join(path)} pin {pin}, "
+                               f"{len(elements)} flops before scan_out[{chain}]")
     elements.reverse()
     for element in elements:
         # parity from scan_in to this flop's QN
@@ -519,7 +527,7 @@ def main():
                 owner[name] = chain["index"]
         unchained = sorted("/".join(path) for cell, path, _ in netlist.cells
                            if base_cell(cell).startswith("SDF") and "/".join(path) not in owner)
-        if unchained:
+        if unchained and len(chains) == args.chains:
             problems.append(f"{len(unchained)} scan flops are on no chain, first {unchained[0]}")
 
         memories = []
