@@ -83,8 +83,8 @@ module scan_shift_tb;
     localparam real STROBE_NS = 4.0;
     localparam real REST_NS = 5.5;
 
-    reg [2*MAX_LENGTH-1:0] stream [0:CHAIN_COUNT-1];
-    reg [MAX_LENGTH:0]     unload [0:CHAIN_COUNT-1];
+    reg [2*MAX_LENGTH-1:0] load_bits [0:CHAIN_COUNT-1];
+    reg [MAX_LENGTH:0]     unload_bits [0:CHAIN_COUNT-1];
     reg [FLOP_COUNT-1:0]   loaded;
     reg [FLOP_COUNT-1:0]   captured;
     integer seed;
@@ -98,22 +98,8 @@ module scan_shift_tb;
     integer changed;
     integer captured_unknown;
     integer memory_changes;
+    integer exit_changes;
     reg     expected;
-
-    task note_error;
-        input [8*48-1:0] what;
-        input integer chain_index;
-        input integer where;
-        input integer actual;
-        input integer wanted;
-        begin
-            errors = errors + 1;
-            if (errors <= REPORT_LIMIT) begin
-                $display("scan-shift: %0s, chain %0d, %0d: got %b, expected %b",
-                         what, chain_index, where, actual[0], wanted[0]);
-            end
-        end
-    endtask
 
     // Every flop against the logical bit it should hold
     task check_flops;
@@ -125,9 +111,9 @@ module scan_shift_tb;
                 offset = chain_offset[chain];
                 for (element = 0; element < chain_length[chain]; element = element + 1) begin
                     if (pattern == 0) begin
-                        expected = stream[chain][shifts - 1 - element] ^ flop_parity[offset + element];
+                        expected = load_bits[chain][shifts - 1 - element] ^ flop_parity[offset + element];
                     end else begin
-                        expected = unload[chain][shifts - 1 - element] ^ flop_parity[offset + element];
+                        expected = unload_bits[chain][shifts - 1 - element] ^ flop_parity[offset + element];
                     end
                     if (flop_state[offset + element] !== expected) begin
                         errors = errors + 1;
@@ -153,7 +139,11 @@ module scan_shift_tb;
                     $display("scan-shift: scan_out[%0d] is %b at bit %0d", chain_index, scan_out[chain_index], where);
                 end
             end else if (scan_out[chain_index] !== wanted) begin
-                note_error("scan_out mismatch", chain_index, where, scan_out[chain_index], wanted);
+                errors = errors + 1;
+                if (errors <= REPORT_LIMIT) begin
+                    $display("scan-shift: scan_out[%0d] is %b at bit %0d, expected %b",
+                             chain_index, scan_out[chain_index], where, wanted);
+                end
             end
         end
     endtask
@@ -169,10 +159,10 @@ module scan_shift_tb;
         end
         for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1) begin
             for (step = 0; step < 2 * MAX_LENGTH; step = step + 1) begin
-                stream[chain][step] = $random(seed);
+                load_bits[chain][step] = $random(seed);
             end
             for (step = 0; step <= MAX_LENGTH; step = step + 1) begin
-                unload[chain][step] = $random(seed);
+                unload_bits[chain][step] = $random(seed);
             end
         end
 
@@ -195,13 +185,13 @@ module scan_shift_tb;
         for (step = 0; step < 2 * MAX_LENGTH; step = step + 1) begin
             #DRIVE_NS;
             for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1) begin
-                scan_in[chain] = stream[chain][step];
+                scan_in[chain] = load_bits[chain][step];
             end
             #STROBE_NS;
             for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1) begin
                 length = chain_length[chain];
                 if (step >= length) begin
-                    strobe_out(chain, stream[chain][step - length] ^ chain_parity[chain], step - length);
+                    strobe_out(chain, load_bits[chain][step - length] ^ chain_parity[chain], step - length);
                 end
             end
             if (step == MAX_LENGTH) begin
@@ -215,7 +205,7 @@ module scan_shift_tb;
         #STROBE_NS;
         for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1) begin
             length = chain_length[chain];
-            strobe_out(chain, stream[chain][2 * MAX_LENGTH - length] ^ chain_parity[chain], 2 * MAX_LENGTH - length);
+            strobe_out(chain, load_bits[chain][2 * MAX_LENGTH - length] ^ chain_parity[chain], 2 * MAX_LENGTH - length);
         end
         check_flops("before capture", 2 * MAX_LENGTH, 0);
         loaded = flop_state;
@@ -226,7 +216,7 @@ module scan_shift_tb;
             #DRIVE_NS;
             scan_en = 1'b1;
             for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1) begin
-                scan_in[chain] = unload[chain][step];
+                scan_in[chain] = unload_bits[chain][step];
             end
             #STROBE_NS;
             if (step == 0) begin
@@ -252,7 +242,7 @@ module scan_shift_tb;
                     strobe_out(chain, captured[offset + element] ^ flop_parity[offset + element] ^ chain_parity[chain],
                                element);
                 end else begin
-                    strobe_out(chain, unload[chain][step - length] ^ chain_parity[chain], step - length);
+                    strobe_out(chain, unload_bits[chain][step - length] ^ chain_parity[chain], step - length);
                 end
             end
             #REST_NS;
@@ -275,23 +265,22 @@ module scan_shift_tb;
         core_rst_n = 1'b1;
         out_rst_n = 1'b1;
         repeat (SETTLE_CYCLES) @(negedge core_clk);
-        check_memories(step);
-        memory_changes = memory_changes + step;
+        check_memories(exit_changes);
 
         // Verdict
         for (chain = 0; chain < CHAIN_COUNT; chain = chain + 1) begin
             $display("scan-shift: chain %0d, %0d flops", chain, chain_length[chain]);
         end
-        $display("scan-shift: %0d flops shifted, %0d took a new value in capture, %0d memory words changed",
-                 FLOP_COUNT, changed, memory_changes);
+        $display("scan-shift: %0d flops shifted, %0d took a new value in capture", FLOP_COUNT, changed);
+        $display("scan-shift: %0d memory words changed by shift and capture, %0d after the exit",
+                 memory_changes, exit_changes);
         if (changed == 0) begin
             $display("scan-shift: the capture edge changed no flop");
         end
-        if (errors == 0 && changed > 0 && memory_changes == 0) begin
+        if (errors == 0 && changed > 0 && memory_changes == 0 && exit_changes == 0) begin
             $display("scan-shift: PASS");
         end else begin
-            $display("scan-shift: FAIL, %0d mismatches (%0d unknown at scan_out), %0d memory words changed",
-                     errors, unknowns, memory_changes);
+            $display("scan-shift: FAIL, %0d mismatches, %0d of them unknown at scan_out", errors, unknowns);
         end
         $finish;
     end
