@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
-read_db $build/3_1_global.odb
+read_db $build/3_2_chains.odb
 source $flow_dir/constraints.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
@@ -31,13 +31,13 @@ if {[regexp -line {(ERROR|WARNING).*$} $placement_log problem]} {
 # Slow-corner timing with scan flops, clock gates, derates and uncertainty
 estimate_parasitics -placement
 file mkdir $build/reports
-report_worst_slack -max -digits 1 > $build/reports/3_2_worst_slack.txt
-report_tns -max -digits 1 >> $build/reports/3_2_worst_slack.txt
+report_worst_slack -max -digits 1 > $build/reports/3_3_worst_slack.txt
+report_tns -max -digits 1 >> $build/reports/3_3_worst_slack.txt
 report_checks -path_delay max -corner slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $build/reports/3_2_setup_paths.txt
-report_check_types -max_slew -max_capacitance -violators > $build/reports/3_2_electrical.txt
+    -fields {slew cap fanout} -digits 1 > $build/reports/3_3_setup_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/3_3_electrical.txt
 report_design_area
-puts [exec cat $build/reports/3_2_worst_slack.txt]
+puts [exec cat $build/reports/3_3_worst_slack.txt]
 
 # Cells and area by unit, top-level glue and port buffers under ultx
 set counts {}
@@ -58,7 +58,7 @@ foreach inst [$block getInsts] {
         dict set counts $unit [list 1 $area]
     }
 }
-set file [open $build/reports/3_2_units.txt w]
+set file [open $build/reports/3_3_units.txt w]
 dict for {unit figures} [lsort -stride 2 $counts] {
     puts $file [format "%-12s %7d cells %9.1f um2" $unit {*}$figures]
 }
@@ -77,8 +77,8 @@ foreach inst [$block getInsts] {
         incr slvt
     }
 }
-set file [open $build/reports/3_2_vt.txt w]
+set file [open $build/reports/3_3_vt.txt w]
 puts $file [format "SLVT %d of %d cells, %.2f%%" $slvt $standard [expr {100.0 * $slvt / $standard}]]
 close $file
 
-write_db $build/3_2_detail.odb
+write_db $build/3_3_detail.odb

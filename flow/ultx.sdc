@@ -55,7 +55,11 @@ if {$ultx_role ne "flow" && $ultx_mode eq "func"} {
 }
 
 # Drivers, loads and transitions
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing model for the hand-off is written without the driver, which
+# would add its delay to every arc of the clock port.
+if {![info exists ::ULTX_TIMING_MODEL]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 set_max_transition 75 [current_design]
 set_max_transition -clock_path 45 [all_clocks]
@@ -169,6 +173,26 @@ set_false_path -hold -from [get_clocks out_clk] -to $into_core
 set_max_delay 943 -ignore_clock_latency -from $fifo_entries -to [get_clocks out_clk]
 # The entry stays put while the output side can select it.
 set_false_path -hold -from $fifo_entries -to [get_clocks out_clk]
+
+# Scan lockup latches
+# The out_clk flops form one stretch inside the last scan chain, entered
+# and left through lockup latches on the launching clock. Shift runs both
+# clocks in phase at 100 MHz, and in functional mode scan_en deselects the
+# scan input behind each latch, so a latch output gets the crossing bound
+# of one core cycle. The latches are placed after global placement, so
+# earlier stages find none.
+set into_out_lockups [get_cells -quiet scan_lockup_to_out_*]
+set into_core_lockups [get_cells -quiet scan_lockup_to_core_*]
+if {[llength $into_out_lockups] > 0} {
+    set_max_delay 943 -ignore_clock_latency -from $into_out_lockups -to [get_clocks out_clk]
+    # The latch holds its bit for half a launching cycle, past any hold window.
+    set_false_path -hold -from $into_out_lockups -to [get_clocks out_clk]
+}
+if {[llength $into_core_lockups] > 0} {
+    set_max_delay 943 -ignore_clock_latency -from $into_core_lockups -to [get_clocks core_clk]
+    # Same half-cycle hold as above.
+    set_false_path -hold -from $into_core_lockups -to [get_clocks core_clk]
+}
 
 # Test inputs in a flow session
 if {$ultx_role eq "flow"} {

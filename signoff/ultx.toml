@@ -50,3 +50,8 @@ reason = "FIFO gray pointers both ways (synthesis keeps the read pointer's top g
 scheme = "qualified"
 from = ["u_fifo.entry[*].data"]
 reason = "an entry is read only after its write pointer has crossed"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch on core_clk where a scan chain passes into out_clk flops"
