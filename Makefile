@@ -8,8 +8,10 @@ SIGNOFF_CONFIG := signoff/ultx.toml
 
 -include tb/bench.mk
 -include flow/flow.mk
+-include scripts/checks.mk
+-include scripts/sims.mk
 
-.PHONY: ci model-check function-ci unit
+.PHONY: ci model-check function-ci unit signoff
 
 # model against independent implementations
 model-check:
@@ -28,3 +30,14 @@ unit:
 	$(MAKE) -C tests/unit/control
 
 ci: model-check function-ci ci-flow early floorplan-check
+
+# Whole sign-off from a clean checkout: layout to GDS, the sign-off command
+# in both modes at every corner, then the project's own checks. Each part
+# runs even when one before it fails.
+signoff: gds views vectors
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	exit $$status

@@ -4,8 +4,9 @@ ULTX_BUILD ?= build/ultx
 PYTHON ?= python3
 FLOW_THREADS ?= 4
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
-# "width height" in um fixes the core once the RTL is frozen
-ULTX_CORE_SIZE ?=
+# Core in um, fixed at RTL freeze from 48% of the free area (the
+# specification's Outline); empty sizes it from the netlist
+ULTX_CORE_SIZE ?= 235.332 157.14
 
 flow_build := $(abspath $(ULTX_BUILD))
 flow_stage := flow/stage.sh
@@ -16,18 +17,20 @@ flow_openroad = set -o pipefail; mkdir -p $(flow_build)/logs; \
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, and the
 # platform resets this list, so it goes on the command line.
 flow_dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_DONT_USE ?= $(flow_dont_use)
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk ULTX_ROOT=$(CURDIR) \
 	WORK_HOME=$(flow_build)/orfs NUM_CORES=$(FLOW_THREADS) \
-	VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(flow_dont_use)"
+	VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
-.PHONY: synth floorplan place ci-flow early floorplan-check flow-image
-.PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-detail
+.PHONY: synth floorplan place cts route final gds views ci-flow early floorplan-check flow-image
+.PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
+.PHONY: flow-cts flow-grt flow-drt flow-final flow-gds flow-views
 
 synth:
-	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk flow/flow.mk \
-		-- $(MAKE) --no-print-directory flow-synth
+	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
+		-- $(MAKE) --no-print-directory flow-synth FLOW_DONT_USE="$(flow_dont_use)"
 
 flow-synth:
 	$(flow_orfs) clean_synth
@@ -64,27 +67,88 @@ flow-scan:
 ci-flow: floorplan
 	$(flow_stage) global $(flow_build)/3_1_global.odb $(flow_build)/2_5_scan.odb flow/global_place.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-global
+	$(flow_stage) chains $(flow_build)/3_2_chains.odb $(flow_build)/3_1_global.odb flow/scan_chains.tcl flow/settings.tcl \
+		-- $(MAKE) --no-print-directory flow-chains
 
 flow-global:
 	$(flow_openroad) flow/global_place.tcl 2>&1 | tee $(flow_build)/logs/3_1_global.log
 
+flow-chains:
+	$(flow_openroad) flow/scan_chains.tcl 2>&1 | tee $(flow_build)/logs/3_2_chains.log
+
 place: ci-flow
-	$(flow_stage) detail $(flow_build)/3_2_detail.odb $(flow_build)/3_1_global.odb flow/detail_place.tcl $(flow_common) \
+	$(flow_stage) detail $(flow_build)/3_3_detail.odb $(flow_build)/3_2_chains.odb flow/detail_place.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-detail
 
 flow-detail:
-	$(flow_openroad) flow/detail_place.tcl 2>&1 | tee $(flow_build)/logs/3_2_detail.log
+	$(flow_openroad) flow/detail_place.tcl 2>&1 | tee $(flow_build)/logs/3_3_detail.log
+
+cts: place
+	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/3_3_detail.odb flow/clock_tree.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-cts
+
+flow-cts:
+	$(flow_openroad) flow/clock_tree.tcl 2>&1 | tee $(flow_build)/logs/4_cts.log
+
+route: cts
+	$(flow_stage) grt $(flow_build)/5_1_grt.odb $(flow_build)/4_cts.odb flow/global_route.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-grt
+	$(flow_stage) drt $(flow_build)/5_2_route.odb $(flow_build)/5_1_grt.odb flow/detail_route.tcl flow/settings.tcl \
+		-- $(MAKE) --no-print-directory flow-drt
+
+flow-grt:
+	$(flow_openroad) flow/global_route.tcl 2>&1 | tee $(flow_build)/logs/5_1_grt.log
+
+flow-drt:
+	$(flow_openroad) flow/detail_route.tcl 2>&1 | tee $(flow_build)/logs/5_2_route.log
+
+final: route
+	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_2_route.odb flow/final.tcl flow/settings.tcl \
+		-- $(MAKE) --no-print-directory flow-final
+
+flow-final:
+	$(flow_openroad) flow/final.tcl 2>&1 | tee $(flow_build)/logs/6_final.log
+
+# GDS from the final DEF, with the technology's LEF paths counted from the
+# DEF's own folder, or the stream loses its vias with only a warning
+flow_gds_files := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: final
+	$(flow_stage) gds $(flow_build)/final.gds $(flow_build)/final.def flow/flow.mk \
+		-- $(MAKE) --no-print-directory flow-gds
+
+flow-gds:
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+		--template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+		--output $(flow_build)/klayout.lyt \
+		--lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+			$(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+			$(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(sram).lef) \
+		--reference-dir $(flow_build)
+	set -o pipefail; GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ultx \
+		-rd in_def=$(flow_build)/final.def -rd in_files="$(flow_gds_files)" -rd seal_file="" \
+		-rd out_file=$(flow_build)/final.gds -rd tech_file=$(flow_build)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(flow_build)/logs/6_gds.log
+
+# Hand-off views: abstract, timing models by corner, netlist, parasitics
+views: gds
+	$(flow_stage) views $(flow_build)/views/ultx_fast.lib $(flow_build)/final.odb $(flow_build)/final.gds flow/views.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-views
+
+flow-views:
+	export ULTX_VIEW_CORNER=slow; $(flow_openroad) flow/views.tcl 2>&1 | tee $(flow_build)/logs/6_views_slow.log
+	export ULTX_VIEW_CORNER=fast; $(flow_openroad) flow/views.tcl 2>&1 | tee $(flow_build)/logs/6_views_fast.log
+	cp $(flow_build)/final.v $(flow_build)/final.spef $(flow_build)/final.gds $(flow_build)/views/
 
 # Constraints and taps against the locked limits, before routing
 early: ci-flow
-	signoff run signoff/ultx.toml --early $(ULTX_BUILD)/3_1_global.odb
+	signoff run signoff/ultx.toml --early $(ULTX_BUILD)/3_2_chains.odb
 
 floorplan-check: ci-flow
-	set -o pipefail; ULTX_BUILD=$(flow_build) ULTX_PLACED=$(flow_build)/3_1_global.odb \
+	set -o pipefail; ULTX_BUILD=$(flow_build) ULTX_PLACED=$(flow_build)/3_2_chains.odb \
 		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(flow_build)/logs/check_floorplan.log
 
 # Layout picture of a placed database
-flow-image: export IMAGE_STAGE ?= 3_2_detail
+flow-image: export IMAGE_STAGE ?= 3_3_detail
 flow-image:
 	$(flow_openroad) flow/image.tcl
 	$(PYTHON) flow/image.py $(flow_build)/$(IMAGE_STAGE).boxes $(flow_build)/$(IMAGE_STAGE).png

@@ -1,0 +1,140 @@
+# Clock tree, SRAM clock buffers and timing repair with propagated clocks
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/liberty.tcl
+
+read_db $build/3_3_detail.odb
+source $flow_dir/constraints.tcl
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set_dont_use $dont_use
+
+# The tree is routed on M5 to M7, whose resistance is far below the
+# platform's estimate for clock wires, so the builder sizes for M5.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins come off the tree here and get their own buffers after
+# it. On the register tree the builder clocked them up to 150 ps early.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend sram_clocks $inst [$pin getNet]
+        $pin disconnect
+    }
+}
+
+# Tree in LVT buffers, leaves clustered to hold 45 ps at the slow corner
+clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -sink_clustering_size 16 \
+    -sink_clustering_max_diameter 40 \
+    -balance_levels \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# Each SRAM clock pin gets its own buffer, tapped on the net that feeds
+# the leaf buffer of one of its wrapper's registers, one level above it.
+set wrapper_register {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set wrapper [file dirname [$inst getName]]
+        if {![dict exists $wrapper_register $wrapper]} {
+            dict set wrapper_register $wrapper $inst
+        }
+    }
+}
+set sram_buffers 0
+foreach {sram gated_net} $sram_clocks {
+    set wrapper [file dirname [$sram getName]]
+    set register [dict get $wrapper_register $wrapper]
+    set leaf_net [[$register findITerm CLK] getNet]
+    set tap_net $leaf_net
+    foreach iterm [$leaf_net getITerms] {
+        set leaf [$iterm getInst]
+        if {[$iterm isOutputSignal] && [string match BUF* [[$leaf getMaster] getName]]} {
+            set tap_net [[$leaf findITerm A] getNet]
+        }
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] [string map {/ _} $wrapper]_sram_clock_buffer]
+    set buffer_net [odb::dbNet_create $block [string map {/ _} $wrapper]_sram_clock]
+    $buffer_net setSigType CLOCK
+    [$buffer findITerm A] connect $tap_net
+    [$buffer findITerm Y] connect $buffer_net
+    [$sram findITerm clk] connect $buffer_net
+
+    # Next to the clock pin, outside the halo; legalized below
+    set pin_box [[$sram findITerm clk] getBBox]
+    $buffer setLocation [expr {[$pin_box xMin] - round(3.0 * $dbu)}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+}
+puts "$sram_buffers SRAM clock buffers"
+global_connect
+detailed_placement
+
+# Trunks above the leaves get double spacing on M5 to M7
+create_ndr -name clock_trunk -width *1 -spacing {M1 *1 M2 *1 M3 *1 M4 *1 M5 *2 M6 *2 M7 *2 M8 *1 M9 *1}
+set trunks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || [$master isSequential]} {
+                set leaf 1
+                break
+            }
+        }
+    }
+    if {!$leaf} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        incr trunks
+    }
+}
+puts "$trunks clock trunk nets under the double-spacing rule"
+
+# Port budgets and latencies follow the built tree
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
+estimate_parasitics -placement
+
+# Setup, then hold at both corners, with the slow corner's late derate
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+detailed_placement
+utl::teeStringBegin
+check_placement -verbose
+set placement_log [utl::teeStringEnd]
+if {[regexp -line {(ERROR|WARNING).*$} $placement_log problem]} {
+    error "placement: $problem"
+}
+
+# Reports with propagated clocks
+estimate_parasitics -placement
+file mkdir $build/reports
+report_worst_slack -max -digits 1 > $build/reports/4_cts_slack.txt
+report_tns -max -digits 1 >> $build/reports/4_cts_slack.txt
+report_worst_slack -min -digits 1 >> $build/reports/4_cts_slack.txt
+report_tns -min -digits 1 >> $build/reports/4_cts_slack.txt
+report_clock_skew -digits 1 > $build/reports/4_cts_skew.txt
+report_clock_latency -digits 1 >> $build/reports/4_cts_skew.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/4_cts_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/4_cts_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/4_cts_electrical.txt
+report_design_area
+puts [exec cat $build/reports/4_cts_slack.txt]
+
+write_db $build/4_cts.odb

@@ -1,0 +1,52 @@
+# Global route and timing repair on its parasitics
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/liberty.tcl
+
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+
+# Signals on M2 to M7, trunks above the leaf buffers on M5 to M7
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+file mkdir $build/reports
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Slew and load on routed estimates, then setup and hold
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing to repair
+check_antennas -report_file $build/reports/5_1_antennas.txt
+
+# Reports on global-route parasitics
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1 > $build/reports/5_1_slack.txt
+report_tns -max -digits 1 >> $build/reports/5_1_slack.txt
+report_worst_slack -min -digits 1 >> $build/reports/5_1_slack.txt
+report_tns -min -digits 1 >> $build/reports/5_1_slack.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/5_1_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $build/reports/5_1_hold_paths.txt
+report_check_types -max_slew -max_capacitance -violators > $build/reports/5_1_electrical.txt
+report_design_area
+puts [exec cat $build/reports/5_1_slack.txt]
+
+write_db $build/5_1_grt.odb
