@@ -311,7 +311,7 @@ class Netlist:
             self.cells.append((cell, path, connections))
 
     def resolve(self):
-        """Driver of every net, and the loads that matter to the chains."""
+        """Driver of every net, and each cell's pins on merged nets."""
         self.drivers = {}
         self.pins = []
         for number, (cell, path, connections) in enumerate(self.cells):

@@ -280,7 +280,8 @@ module scan_shift_tb;
         if (errors == 0 && changed > 0 && memory_changes == 0 && exit_changes == 0) begin
             $display("scan-shift: PASS");
         end else begin
-            $display("scan-shift: FAIL, %0d mismatches, %0d of them unknown at scan_out", errors, unknowns);
+            $display("scan-shift: FAIL, %0d mismatches (%0d unknown at scan_out), %0d memory words changed",
+                     errors, unknowns, memory_changes + exit_changes);
         end
         $finish;
     end
