@@ -281,7 +281,7 @@ module scan_shift_tb;
             $display("scan-shift: PASS");
         end else begin
             $display("scan-shift: FAIL, %0d mismatches (%0d unknown at scan_out), %0d memory words changed",
-                     errors, unknowns, memory_changes + exit_changes);
+                     errors, unknowns, (exit_changes > memory_changes) ? exit_changes : memory_changes);
         end
         $finish;
     end
