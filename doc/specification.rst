@@ -488,3 +488,33 @@ store dominate it. ``LANES`` = 2 would double a symbol's assembly to about
 synthesis, which buffers for speed and maps each flop with its output
 inverter, gives more cells; the placed counts by unit are in the run
 records.
+
+Outline
+-------
+
+The outline was fixed at RTL freeze from the starting utilization of 48%,
+taken over the area that the macros, their 2 um halos and the keep-out
+leave free. The frozen netlist (flow synthesis of the RTL at freeze) has
+9,173.0 um2 of standard cells. The nine macros take 11,387.5 um2 and their
+halos 3,351.2 um2, and the keep-out is a twelfth of the core, so
+
+.. math::
+
+   A_\mathrm{core} = \frac{12}{11}\left(\frac{9{,}173.0}{0.48}
+   + 11{,}387.5 + 3{,}351.2\right) = 36{,}926.3\ \mathrm{um^2}
+
+At 1.5:1 this is 156.90 um by 235.35 um, which snaps to 291 rows of
+0.54 um and 2,179 sites of 0.108 um:
+
+=====================  ==========================  ==============
+Item                   Size (um)                   Area (um2)
+=====================  ==========================  ==============
+Core                   235.332 x 157.14            36,980.1
+Die                    237.492 x 159.30            37,832.5
+Keep-out (north-east)  58.86 x 52.38               3,083.1
+Free area              core less keep-out, macros  19,158.3
+                       and halos
+=====================  ==========================  ==============
+
+The cells then fill 47.9% of the free area. Scan flops, the clock tree and
+timing repair add to that share after the floorplan; the outline stays.

@@ -296,6 +296,9 @@ than with a test:
 * the first stage of a reset synchronizer that is no longer set by its
   pin. The domain then leaves reset one cycle sooner, and the interface
   does not fix that latency;
+* the parser's ``~pkt_ready`` term of its clock gate enable stuck at 0.
+  ``pkt_ready`` falls only when a word waits in the skid buffer, and
+  ``skid_valid`` holds the gate open then by itself;
 * a register that is not reset but is loaded at every slot start before
   it is used, such as the multiplexer's copy of the layer count;
 * a bit of the late merge's raw-bit offset that is zero for every symbol

@@ -207,7 +207,7 @@ module ultx_parser (
 
     // clock gate
     wire pulses_active = grant_accept | slot_start | stat_slot_done;
-    wire requests = pkt_valid | job_done | job_unfit | mux_done | ack_done | rd_slot_done | sch_err | (aborted_sync ^ aborted_seen);
+    wire requests = job_done | job_unfit | mux_done | ack_done | rd_slot_done | sch_err | (aborted_sync ^ aborted_seen);
     wire slot_busy = (phase != PHASE_IDLE) | rd_pending | rd_slot_valid;
     wire busy = (state != ST_HEADER) | port_valid | skid_valid | ~pkt_ready | job_busy | pay_valid | seq_valid
               | (phase == PHASE_ENCODE) | rd_pending | pulses_active | ack_valid | (slot_busy ^ stat_busy);
@@ -577,13 +577,16 @@ module ultx_parser (
         end
     end
 
-    // Port skid buffer. The data registers load whether or not a word is
-    // offered, so that pkt_valid, which arrives late, only reaches the two
-    // valid flags, pkt_ready and the clock gate.
+    // Port skid buffer. It runs on the free clock, so that pkt_valid, which
+    // arrives late, never reaches the clock gate, whose clock is early. A
+    // word taken at edge t opens the gate through port_valid for edge t + 1,
+    // so the rest of the parser sees it when it did with a gated port. The
+    // data registers load whether or not a word is offered, so that
+    // pkt_valid only reaches the two valid flags and pkt_ready.
     wire port_free = ~port_valid | take;
     wire port_accept = pkt_valid & pkt_ready;
 
-    always @(posedge gated_clk or negedge port_rst_n) begin
+    always @(posedge clk or negedge port_rst_n) begin
         if (!port_rst_n) begin
             pkt_ready <= 1'b0;
         end else begin
@@ -591,7 +594,7 @@ module ultx_parser (
         end
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge clk) begin
         if (!rst_n) begin
             port_valid <= 1'b0;
             skid_valid <= 1'b0;
@@ -603,14 +606,14 @@ module ultx_parser (
         end
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge clk) begin
         if (port_free) begin
             port_data <= skid_valid ? skid_data : pkt_data;
             port_last <= skid_valid ? skid_last : pkt_last;
         end
     end
 
-    always @(posedge gated_clk) begin
+    always @(posedge clk) begin
         if (~port_free & ~skid_valid) begin
             skid_data <= pkt_data;
             skid_last <= pkt_last;
