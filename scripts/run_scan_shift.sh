@@ -23,8 +23,9 @@ if ! python3 "$root/scripts/scan_chains.py" "$netlist" --models "$kit" "$root"/t
 fi
 
 # Kit models under every Vt suffix
-# Flop and latch outputs get 10 ps, because a flop behind a clock gate sees
-# its edge some delta cycles late and would take its neighbour's new value.
+# Flop and latch outputs get 10 ps, because a flop behind a clock gate or a
+# tree buffer sees its edge some delta cycles late and could take its
+# neighbour's new value.
 cells=$work/asap7_cells.v
 for vt in R L SL; do
     for file in "$kit"/asap7sc7p5t_{SEQ,AO,INVBUF,OA,SIMPLE}_RVT_*.v "$kit"/empty.v; do
