@@ -272,7 +272,7 @@ Resets
 ------
 
 Each reset pin is asynchronous at assertion and must be held low for at
-least 20 ns (10 out_clk cycles and 22 core_clk cycles) with both clocks
+least 20 ns (9.8 out_clk cycles and 21.2 core_clk cycles) with both clocks
 running. The pins may be asserted together or alone.
 
 * ``core_rst_n`` resets the core domain and empties the output FIFO. If the
@@ -283,8 +283,10 @@ running. The pins may be asserted together or alone.
   the whole core domain as well, so the slot in progress is dropped and
   software sends it again.
 
-After the pins rise, ``pkt_ready`` and ``sch_tready`` are high again
-within 8 core cycles, and a ``stat_err[6]`` raised by the reset's aborted
+After the pins rise, ``pkt_ready`` is high again within 8 core cycles.
+``sch_tready`` stays low until the next slot's grant has been accepted,
+because the shared-channel buffer takes beats only for a granted slot, and
+a ``stat_err[6]`` raised by the reset's aborted
 beat is set once the core domain has left the reset. While a domain is in
 reset, its ports accept nothing: ``pkt_ready`` and
 ``sch_tready`` fall, or ``ifft_tvalid`` falls, as soon as the pin falls.

@@ -466,7 +466,7 @@ chains: the eight synchronizer stages and the three handshake flops.
 
 The minimum reset length of 20 ns covers the other domain's synchronizer
 (three cycles), the clock gates' opening (one cycle) and two reset edges
-in the slower domain, with margin: 10 ``out_clk`` cycles and 22
+in the slower domain, with margin: 9.8 ``out_clk`` cycles and 21.2
 ``core_clk`` cycles.
 
 Clock gates are ICG cells behind ``ultx_clock_gate``, one per unit and per

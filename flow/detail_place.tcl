@@ -14,12 +14,13 @@ repair_design
 detailed_placement
 optimize_mirroring
 
-# Setup repair by sizing and buffering. SLVT is allowed here only, by
-# slack, so its share stays far under the 28% limit.
+# Setup repair by sizing and buffering. SLVT is allowed only in setup
+# repair, by slack, so its share stays far under the 28% limit.
 estimate_parasitics -placement
+unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+set_dont_use {*_ASAP7_75t_SL}
 detailed_placement
 utl::teeStringBegin
 check_placement -verbose

@@ -160,6 +160,31 @@ proc port_net {block name} {
     }
     return $bterm
 }
+# A net left without loads goes, with the cells that drove only it
+proc remove_unloaded {block net} {
+    if {[llength [$net getBTerms]] > 0} {
+        return
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            return
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set inputs {}
+        foreach pin [$inst getITerms] {
+            if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+                lappend inputs [$pin getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach input $inputs {
+            remove_unloaded $block $input
+        }
+    }
+    odb::dbNet_destroy $net
+}
 set lockups 0
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_L]
 set report {}
@@ -200,20 +225,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         incr length
     }
 
-    # Drop the tie cell that held the output low
+    # Drop the tie cell and the buffer that held the output low
     set out_port [port_net $block "scan_out\[$chain\]"]
     set tie_net [$out_port getNet]
     if {$tie_net ne "NULL"} {
         $out_port disconnect
-        foreach iterm [$tie_net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$tie_net getITerms]] == 0 && [llength [$tie_net getBTerms]] == 0} {
-            odb::dbNet_destroy $tie_net
-        }
+        remove_unloaded $block $tie_net
     }
     $out_port connect $previous_net
     lappend report [format "chain %2d  %4d flops  first %s  last %s" $chain $length \
