@@ -204,7 +204,7 @@ foreach name [lsort [dict keys $trunks]] {
             set upper [expr {$upper + [dict get $lengths $layer]}]
         }
     }
-    if {$upper == 0.0} {
+    if {$upper == 0.0 && $off == 0} {
         lappend access_only $name
     }
     say $row
@@ -223,6 +223,6 @@ foreach entry [lrange [concat $unrouted $missed_nets] 0 19] {
     say "     $entry"
 }
 if {[llength $access_only]} {
-    say "     [llength $access_only] nets join pins so close together that they have no wire on M5 to M7, such as [lindex $access_only 0]"
+    say "     [llength $access_only] nets pass with no wire on M5 to M7, since all of it lies within the allowance, such as [lindex $access_only 0]"
 }
 exit [expr {!$pass}]
