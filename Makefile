@@ -36,7 +36,7 @@ ci: model-check function-ci ci-flow early floorplan-check
 # runs even when one before it fails.
 signoff: gds views vectors
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(ULTX_BUILD) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \

@@ -182,8 +182,8 @@ of the same size and Vt. Both have an inverting QN, so the logic keeps
 its polarity. Synthesis never uses DFFHQx4, which has no scan
 twin, but a Q flop would get SDFHx4 with an inverter behind it. SE joins
 ``scan_en`` at once, and SI closes on the flop's own QN until the chains
-are stitched by location after global placement. The nine DFFASRHQN flops
-(six reset synchronizer stages and the three port handshake flops) stay
+are stitched by location after global placement. The eleven DFFASRHQN flops
+(eight reset synchronizer stages and the three port handshake flops) stay
 as they are.
 
 Clocks and constraints
@@ -260,6 +260,69 @@ a missing input delay, or when any path between the two clocks ends
 without one of these bounds. A new synchronizer therefore stops the flow
 until it is named here.
 
+Scan chains
+-----------
+
+``flow/scan_chains.tcl`` stitches the chains after global placement, when
+every flop has a place. The 20 chains are cut from one order of all scan
+flops, with lengths that differ by one flop at most. The core_clk flops
+are sorted from west to east into 20 columns of equal count, and each
+chain runs down its column's west half and up its east half, so that it
+starts and ends near the scan pins on the north edge. Each scan output is
+a functional path in func mode with the 470 ps output budget, so a chain
+that ended at the south edge would need a 150 um wire inside that budget.
+
+The 128 out_clk flops (the FIFO's read side and the mapper) sit in the
+east column. They go into the last chain at its south turn, entered
+through a lockup latch (DLLx1, open while its clock is low) on core_clk
+and left through another on out_clk. Every chain then starts and ends on
+core_clk, like the scan ports' budgets. A synchronizer's second stage
+follows its first in the chain, so a first stage drives nothing but its
+partner, and a cut never falls between the two. The eleven DFFASRHQN
+flops (eight reset synchronizer stages and the three port handshake
+flops) stay out of the chains, and the stage lists them in
+``reports/3_2_chains.txt``. Each scan output loses the tie cell and buffer
+that held it low in the RTL.
+
+Clock tree
+----------
+
+``flow/clock_tree.tcl`` builds one tree for each clock from its port,
+through the clock gates, in LVT buffers (BUFx4 to BUFx12f). The SRAM clock
+pins are taken off the tree first, because the builder puts them on the
+register tree and clocks them far too early. After the tree, each SRAM
+pin gets a BUFx12f of its own, tapped on the net that feeds the leaf
+buffer of one of its wrapper's registers (review R9). The builder sizes
+for M5, whose resistance is 19 ohm/um against the platform's 51 ohm/um
+for clock wires, and every estimate after the tree uses M5 as well.
+
+Every clock net that drives no register or SRAM pin is a trunk. The trunks
+get a non-default rule with double spacing on M5 to M7, and global routing
+keeps clock nets on M5 to M7. The SDC is then read again with
+``clock_tree_built`` set, so that the port budgets follow the tree, and
+setup and hold are repaired with the slow and fast derates together.
+Setup repair may use SLVT by slack, and hold repair uses a 10 ps margin.
+
+Routing and final views
+-----------------------
+
+Global routing uses M2 to M7 for signals at the platform's 25% capacity
+adjustment. Slew and load are repaired on its parasitics, then setup and
+hold, each followed by legal placement and incremental routing. Nets that
+cross the keep-out get buffers inside it, so the legalizer may move a
+cell up to 81 um. ASAP7's technology LEF has no antenna rules, so the
+antenna check runs but has nothing to repair. Detailed routing runs with a
+fixed seed and thread count, so that its wires repeat.
+
+The final stage fills the rows with plain filler cells (decap cells placed
+after routing can break spacing to wires), writes the database, the DEF
+and the netlist, and only then extracts the parasitics, which drops the
+router's patches. The GDS is streamed by KLayout from the final DEF with
+the kit's cell layouts. The SRAM views have no layout, so the GDS holds
+them as empty cells. ``make views`` writes the abstract LEF, a timing
+model for each corner in a session of its own, and copies the netlist,
+SPEF and GDS beside them.
+
 Flow stages
 -----------
 
@@ -278,21 +341,33 @@ pins           ``2_3_pins.odb``        pins by edge
 pdn            ``2_4_pdn.odb``         power grid and its connectivity check
 scan           ``2_5_scan.odb``        scan flop swap
 global         ``3_1_global.odb``      global placement, legalized
-detail         ``3_2_detail.odb``      port buffers, slew repair, legal cells
+chains         ``3_2_chains.odb``      scan chains and lockup latches
+detail         ``3_3_detail.odb``      port buffers, slew repair, legal cells
+cts            ``4_cts.odb``           clock tree, SRAM clock buffers, repair
+grt            ``5_1_grt.odb``         global route and repair
+drt            ``5_2_route.odb``       detailed route
+final          ``final.odb``           fill, DEF, netlist, SPEF
+gds            ``final.gds``           GDS stream
+views          ``views/``              LEF, timing models, hand-off copies
 ============== ======================= ==========================================
 
 The floorplan stage also gives every constant pin a tie cell of its own,
 since hierarchical synthesis leaves one tie driving buffers all over the
-block. The detail stage writes the slow-corner timing (worst slack, the
-worst paths, slew and load misses) and the cells by unit to ``reports/``.
+block. The detail, cts and grt stages write the timing (worst slack, the
+worst paths, slew and load misses) to ``reports/``, and the detail stage
+also the cells by unit and the SLVT share.
 
-``make synth``, ``make floorplan`` and ``make place`` stop after the
-stage of their name, and ``make ci-flow`` after global placement.
-``make early`` runs sign-off's early check on the globally placed
-database, ``make floorplan-check`` runs ``scripts/check_floorplan.tcl``
-on it, and ``make flow-image`` draws the placed design. Everything goes
-to ``build/ultx/`` (``ULTX_BUILD``), with logs in ``logs/`` and reports in
-``reports/``. The runs use four threads (``FLOW_THREADS``).
+``make synth``, ``make floorplan``, ``make place``, ``make cts``,
+``make route``, ``make final``, ``make gds`` and ``make views`` stop after
+the stage of their name, and ``make ci-flow`` after the scan chains.
+``make early`` runs sign-off's early check on the database with the
+chains, ``make floorplan-check`` runs ``scripts/check_floorplan.tcl`` on
+it, and ``make flow-image`` draws the placed design. ``make signoff``
+builds everything to the views, runs the sign-off command and then the
+project's own checks. Everything goes to ``build/ultx/`` (``ULTX_BUILD``),
+with logs in ``logs/`` and reports in ``reports/``. The runs use four
+threads (``FLOW_THREADS``) unless told otherwise, and repeat exactly at a
+given thread count.
 
 Global placement is driven by wirelength alone. The timing-driven mode
 rebuffered the whole netlist for over ten minutes on four threads, against

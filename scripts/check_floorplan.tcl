@@ -334,10 +334,12 @@ foreach {region plan} $regions {
 }
 
 # Scan flops: every flop is SDFH but the DFFASRHQN cells of the reset
-# synchronizers and the three port handshake flops
+# synchronizers and the three port handshake flops, and the only latches
+# are the chains' lockup latches
 set plain {}
 set scan 0
 set asynchronous 0
+set lockups 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
@@ -345,11 +347,13 @@ foreach inst [$block getInsts] {
         incr scan
     } elseif {[string match DFFASRHQN* $master] && [regexp {_sync/u_(first|second)$|/(pkt_ready|sch_tready|ifft_tvalid)\M} $name]} {
         incr asynchronous
+    } elseif {[string match DLL* $master] && [string match scan_lockup_* $name]} {
+        incr lockups
     } elseif {[regexp {^DFF|^SDF|^DHL|^DLL} $master]} {
         lappend plain $name
     }
 }
-report scan_flops [expr {[llength $plain] == 0}] "$scan scan flops, $asynchronous reset synchronizer and handshake flops, [llength $plain] others[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"
+report scan_flops [expr {[llength $plain] == 0}] "$scan scan flops, $asynchronous reset synchronizer and handshake flops, $lockups lockup latches, [llength $plain] others[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"
 
 set failed [llength [lsearch -all $results 0]]
 puts "[expr {[llength $results] - $failed}] passed, $failed failed"

@@ -10,10 +10,14 @@ sdc = ["flow/ultx.sdc"]
 name = "shift"
 sdc = ["flow/ultx.sdc"]
 
+# the flow's build folder, ULTX_BUILD
+[vars]
+build = "build/ultx"
+
 [files]
-synth = "build/ultx/1_synth.v"
-odb = "build/ultx/final.odb"
-gds = "build/ultx/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 # macro models for simulation; the kit ships no model of fakeram7_64x256
 [[macro]]
