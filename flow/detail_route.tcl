@@ -6,9 +6,8 @@ read_db $build/5_1_grt.odb
 file mkdir $build/reports
 
 # A fixed seed and thread count give the same wires on every run
+set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -or_seed 42 \
     -droute_end_iter 64 \
     -output_drc $build/reports/5_2_route_drc.rpt \
