@@ -495,26 +495,28 @@ Outline
 The outline was fixed at RTL freeze from the starting utilization of 48%,
 taken over the area that the macros, their 2 um halos and the keep-out
 leave free. The frozen netlist (flow synthesis of the RTL at freeze) has
-9,173.0 um2 of standard cells. The nine macros take 11,387.5 um2 and their
-halos 3,351.2 um2, and the keep-out is a twelfth of the core, so
+9,180.3 um2 of standard cells. The nine macros take 11,387.5 um2. They
+sit on the core's edges, so only 2,861.7 um2 of their halo rings lie
+inside the core. The keep-out is a twelfth of the core, so
 
 .. math::
 
-   A_\mathrm{core} = \frac{12}{11}\left(\frac{9{,}173.0}{0.48}
-   + 11{,}387.5 + 3{,}351.2\right) = 36{,}926.3\ \mathrm{um^2}
+   A_\mathrm{core} = \frac{12}{11}\left(\frac{9{,}180.3}{0.48}
+   + 11{,}387.5 + 2{,}861.7\right) = 36{,}408.9\ \mathrm{um^2}
 
-At 1.5:1 this is 156.90 um by 235.35 um, which snaps to 291 rows of
-0.54 um and 2,179 sites of 0.108 um:
+At 1.5:1 this is 155.80 um by 233.69 um, which rounds to 289 rows of
+0.54 um and 2,164 sites of 0.108 um:
 
 =====================  ==========================  ==============
 Item                   Size (um)                   Area (um2)
 =====================  ==========================  ==============
-Core                   235.332 x 157.14            36,980.1
-Die                    237.492 x 159.30            37,832.5
-Keep-out (north-east)  58.86 x 52.38               3,083.1
-Free area              core less keep-out, macros  19,158.3
+Core                   233.712 x 156.06            36,473.1
+Die                    235.872 x 158.22            37,319.7
+Keep-out (north-east)  58.428 x 52.11              3,044.7
+Free area              core less keep-out, macros  19,179
                        and halos
 =====================  ==========================  ==============
 
 The cells then fill 47.9% of the free area. Scan flops, the clock tree and
-timing repair add to that share after the floorplan; the outline stays.
+timing repair add to that share after the floorplan, and the outline
+stays.

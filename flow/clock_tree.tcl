@@ -11,7 +11,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_dont_use $dont_use
 
 # The tree is routed on M5 to M7, whose resistance is far below the
-# platform's estimate for clock wires, so the builder sizes for M5.
+# platform's estimate for clock wires, so the builder and every estimate
+# after it use M5. The platform's setting comes back with the SDC.
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 
@@ -33,7 +34,7 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 16 \
     -sink_clustering_max_diameter 40 \
-    -balance_levels \
+    -distance_between_buffers 40 \
     -apply_ndr none \
     -repair_clock_nets
 
@@ -60,7 +61,7 @@ foreach {sram gated_net} $sram_clocks {
             set tap_net [[$leaf findITerm A] getNet]
         }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_L] [string map {/ _} $wrapper]_sram_clock_buffer]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] [string map {/ _} $wrapper]_sram_clock_buffer]
     set buffer_net [odb::dbNet_create $block [string map {/ _} $wrapper]_sram_clock]
     $buffer_net setSigType CLOCK
     [$buffer findITerm A] connect $tap_net
@@ -74,6 +75,123 @@ foreach {sram gated_net} $sram_clocks {
     incr sram_buffers
 }
 puts "$sram_buffers SRAM clock buffers"
+
+# The gates' own output drives the root of each gated tree, so each gate
+# is sized up from the RTL's ICGx1.
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster ICGx3_ASAP7_75t_L]
+    }
+}
+
+# The builder leaves some clock nets too long or too loaded for 45 ps at
+# the slow corner. Such a net's loads are split in two at the median of
+# the longer side of their box, and each half gets a buffer at its centre.
+# Loads within a 20 um box share one buffer, and a lone load more than
+# 30 um away gets one halfway. Each round is judged at 38 ps on M5
+# estimates.
+proc clock_net_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        }
+    }
+    return $worst
+}
+proc driver_place {net} {
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+}
+proc centre {loads} {
+    set x 0.0
+    set y 0.0
+    foreach load $loads {
+        set x [expr {$x + [lindex $load 0]}]
+        set y [expr {$y + [lindex $load 1]}]
+    }
+    return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+}
+set box_limit [expr {20.0 * $dbu}]
+set split_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set slow_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [clock_net_slew $net] > 38.0} {
+            lappend slow_nets $net
+        }
+    }
+    puts "clock slew round $round: [llength $slow_nets] nets over 38 ps"
+    if {[llength $slow_nets] == 0} {
+        break
+    }
+    foreach net $slow_nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+                    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        set xs [lsort -real [lmap load $loads {lindex $load 0}]]
+        set ys [lsort -real [lmap load $loads {lindex $load 1}]]
+        set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+        set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+        if {[llength $loads] == 1 || max($width, $height) <= $box_limit} {
+            set groups [list $loads]
+        } else {
+            set axis [expr {$width >= $height ? 0 : 1}]
+            set sorted [lsort -real -index $axis $loads]
+            set half [expr {[llength $sorted] / 2}]
+            set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+        }
+        lassign [driver_place $net] driver_x driver_y
+        foreach group $groups {
+            lassign [centre $group] x y
+
+            # A lone load gets its buffer halfway from the driver, or none
+            # when it is near
+            if {[llength $group] == 1} {
+                if {abs($x - $driver_x) + abs($y - $driver_y) < 1.5 * $box_limit} {
+                    continue
+                }
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+            }
+            set name clock_split_${round}_$split_buffers
+            set pins {}
+            foreach load $group {
+                lappend pins [get_pins [lindex $load 2]]
+            }
+            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name $name
+            incr split_buffers
+        }
+    }
+    foreach net [$block getNets] {
+        if {[string match clock_split_* [$net getName]]} {
+            $net setSigType CLOCK
+        }
+    }
+    global_connect
+    detailed_placement -max_displacement {1500 300}
+
+    # The timer keeps the old slews of moved loads unless told
+    sta::network_changed
+    sta::delays_invalid
+}
+puts "$split_buffers clock buffers added for slew"
 global_connect
 detailed_placement
 
@@ -88,7 +206,7 @@ foreach net [$block getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
             set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || [$master isSequential]} {
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
                 set leaf 1
                 break
             }
@@ -104,6 +222,7 @@ puts "$trunks clock trunk nets under the double-spacing rule"
 # Port budgets and latencies follow the built tree
 set ::clock_tree_built 1
 source $flow_dir/constraints.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # Setup, then hold at both corners, with the slow corner's late derate

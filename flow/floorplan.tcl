@@ -34,7 +34,10 @@ foreach inst [$block getInsts] {
 }
 
 # The keep-out is a twelfth of the core, so the free area is 11/12 of the
-# core less the macros and their halos.
+# core less the macros and their halos. The macros sit on the core's
+# edges, where part of each halo ring lies outside the core, so this first
+# estimate counts whole rings and sizes the core a little large. The
+# frozen outline is given in ULTX_CORE_SIZE instead.
 set needed [expr {$cell_area / $utilization + $macro_area + $halo_area}]
 set core_area [expr {$needed * 12.0 / 11.0}]
 set width_grid 0.108
@@ -104,7 +107,7 @@ odb::dbDoubleProperty_create $block ultx_floorplan_cell_area $cell_area
 puts [format "cell area %.1f um2, macros %.1f um2, halos %.1f um2" $cell_area $macro_area $halo_area]
 puts [format "core %.2f x %.2f um (%.0f um2), keep-out from (%.2f %.2f)" $core_width $core_height [expr {$core_width * $core_height}] $keepout_x0 $keepout_y0]
 set free [expr {$core_width * $core_height - ($core_x1 - $keepout_x0) * ($core_y1 - $keepout_y0) - $macro_area - $halo_area}]
-puts [format "utilization over the free area %.1f%%" [expr {100.0 * $cell_area / $free}]]
+puts [format "utilization over the free area with whole halo rings %.1f%%" [expr {100.0 * $cell_area / $free}]]
 
 # Constraints must hold on the netlist before any placement
 source $flow_dir/constraints.tcl

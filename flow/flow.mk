@@ -6,7 +6,7 @@ FLOW_THREADS ?= 4
 FLOW_RTL ?= $(sort $(wildcard rtl/*.v))
 # Core in um, fixed at RTL freeze from 48% of the free area (the
 # specification's Outline); empty sizes it from the netlist
-ULTX_CORE_SIZE ?= 235.332 157.14
+ULTX_CORE_SIZE ?= 233.712 156.06
 
 flow_build := $(abspath $(ULTX_BUILD))
 flow_stage := flow/stage.sh

@@ -73,7 +73,7 @@ foreach row [$block getRows] {
 report keepout_empty [expr {$intruders == 0}] "$intruders cells or rows inside"
 
 # Utilization at the floorplan over the free area: the core less the
-# keep-out, the macros and their 2 um halos
+# keep-out, the macros and the parts of their 2 um halos inside the core
 set halo [expr {2.0 * $dbu}]
 set macro_area 0.0
 set halo_area 0.0
@@ -83,7 +83,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
         lassign [corners [$inst getBBox]] x0 y0 x1 y1
         set macro_area [expr {$macro_area + ($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
-        set halo_area [expr {$halo_area + (($x1 - $x0 + 2 * $halo) * ($y1 - $y0 + 2 * $halo) - ($x1 - $x0) * ($y1 - $y0)) / $dbu / $dbu}]
+        set grown [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+        set halo_area [expr {$halo_area + ([overlap $grown $core] - ($x1 - $x0) * ($y1 - $y0)) / $dbu / $dbu}]
     }
 }
 set free [expr {([area $core] - [overlap $core $keepout]) / $dbu / $dbu - $macro_area - $halo_area}]
