@@ -224,11 +224,22 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} {
         continue
     }
-    foreach shape [[$net getWire] getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
-            lappend high [$net getName]
-            break
+    set paths [odb::dbWirePathItr]
+    $paths begin [$net getWire]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set above 0
+    while {!$above && [$paths getNextPath $path]} {
+        while {[$paths getNextShape $path_shape]} {
+            set shape [$path_shape cget -shape]
+            if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal} {
+                set above 1
+                break
+            }
         }
+    }
+    if {$above} {
+        lappend high [$net getName]
     }
 }
 report signal_layers [expr {[llength $high] == 0}] [expr {[llength $high] ? "above M7: [lrange $high 0 5]" : "pins and wires on M7 or below"}]
