@@ -496,15 +496,15 @@ The outline was fixed at RTL freeze from the starting utilization of 48%,
 taken over the area that the macros, their 2 um halos and the keep-out
 leave free. The frozen netlist (flow synthesis of the RTL at freeze) has
 9,180.3 um2 of standard cells. The nine macros take 11,387.5 um2. They
-sit on the core's edges, so only 2,861.7 um2 of their halo rings lie
+sit on the core's edges, so only 2,862.9 um2 of their halo rings lie
 inside the core. The keep-out is a twelfth of the core, so
 
 .. math::
 
    A_\mathrm{core} = \frac{12}{11}\left(\frac{9{,}180.3}{0.48}
-   + 11{,}387.5 + 2{,}861.7\right) = 36{,}408.9\ \mathrm{um^2}
+   + 11{,}387.5 + 2{,}862.9\right) = 36{,}410.2\ \mathrm{um^2}
 
-At 1.5:1 this is 155.80 um by 233.69 um, which rounds to 289 rows of
+At 1.5:1 this is 155.80 um by 233.70 um, which rounds to 289 rows of
 0.54 um and 2,164 sites of 0.108 um:
 
 =====================  ==========================  ==============
@@ -513,7 +513,7 @@ Item                   Size (um)                   Area (um2)
 Core                   233.712 x 156.06            36,473.1
 Die                    235.872 x 158.22            37,319.7
 Keep-out (north-east)  58.428 x 52.11              3,044.7
-Free area              core less keep-out, macros  19,179
+Free area              core less keep-out, macros  19,178
                        and halos
 =====================  ==========================  ==============
 
