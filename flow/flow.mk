@@ -146,6 +146,7 @@ early: ci-flow
 floorplan-check: ci-flow
 	set -o pipefail; ULTX_BUILD=$(flow_build) ULTX_PLACED=$(flow_build)/3_2_chains.odb \
 		openroad -no_init -exit scripts/check_floorplan.tcl 2>&1 | tee $(flow_build)/logs/check_floorplan.log
+	$(MAKE) --no-print-directory check-targets CHECKS_LAYOUT=$(flow_build)/3_2_chains.odb
 
 # Layout picture of a placed database
 flow-image: export IMAGE_STAGE ?= 3_3_detail
