@@ -17,10 +17,12 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Slew and load on routed estimates, then setup and hold
+# Slew and load on routed estimates, then setup and hold. Nets that cross
+# the keep-out get buffers inside it, which the legalizer must carry past
+# its default window of 27 um.
 repair_design
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
 unset_dont_use {*_ASAP7_75t_SL}
@@ -29,7 +31,7 @@ repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 10 -max_buffer_percent 20
 global_route -start_incremental
-detailed_placement
+detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
 
 # ASAP7's technology LEF has no antenna rules, so this finds nothing to repair
