@@ -4,8 +4,13 @@ source $flow_dir/liberty.tcl
 
 read_db $build/5_2_route.odb
 
-# Plain fill only: decap cells placed after routing can break spacing to wires
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fill only, in each Vt so that every implant gap closes. Decap
+# cells placed after routing can break spacing to wires.
+set fillers {}
+foreach vt {L R SL} {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fillers
 global_connect
 utl::teeStringBegin
 check_placement -verbose
