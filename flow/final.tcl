@@ -2,7 +2,7 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_3_eco.odb
 
 # Plain fill only, in each Vt so that every implant gap closes. Decap
 # cells placed after routing can break spacing to wires.

@@ -24,9 +24,9 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
-.PHONY: synth floorplan place cts route final gds views ci-flow early floorplan-check flow-image
+.PHONY: synth floorplan place cts route eco final gds views ci-flow early floorplan-check flow-image
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
-.PHONY: flow-cts flow-grt flow-drt flow-final flow-gds flow-views
+.PHONY: flow-cts flow-grt flow-drt flow-extract flow-eco flow-final flow-gds flow-views
 
 synth:
 	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
@@ -102,8 +102,20 @@ flow-grt:
 flow-drt:
 	$(flow_openroad) flow/detail_route.tcl 2>&1 | tee $(flow_build)/logs/5_2_route.log
 
-final: route
-	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_2_route.odb flow/final.tcl flow/settings.tcl \
+eco: route
+	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_route.odb flow/extract.tcl flow/settings.tcl \
+		-- $(MAKE) --no-print-directory flow-extract
+	$(flow_stage) eco $(flow_build)/5_3_eco.odb $(flow_build)/5_2_route.odb $(flow_build)/route.spef flow/eco.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-eco
+
+flow-extract:
+	$(flow_openroad) flow/extract.tcl 2>&1 | tee $(flow_build)/logs/5_3_extract.log
+
+flow-eco:
+	$(flow_openroad) flow/eco.tcl 2>&1 | tee $(flow_build)/logs/5_3_eco.log
+
+final: eco
+	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_3_eco.odb flow/final.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-final
 
 flow-final:

@@ -1,0 +1,65 @@
+# ECO on the routed database: slew, setup and hold repaired on the
+# extracted parasitics, then only the touched nets routed again
+source [file dirname [info script]]/settings.tcl
+source $flow_dir/liberty.tcl
+
+read_db $build/5_2_route.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $flow_dir/constraints.tcl
+read_spef $build/route.spef
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+file mkdir $build/reports
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -violators -format slack_only
+
+# Places and masters before the repair, to find the nets it touches
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Slew first, then setup with SLVT by slack, then hold
+global_route -start_incremental
+repair_design
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+detailed_placement -max_displacement {1500 300}
+
+# A net whose pins were moved, resized or added loses its wires, so the
+# router takes it again. Supply and clock trunk wires stay.
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+detailed_route \
+    -or_seed 42 \
+    -droute_end_iter 64 \
+    -output_drc $build/reports/5_3_eco_drc.rpt \
+    -verbose 1
+check_antennas -report_file $build/reports/5_3_eco_antennas.txt
+
+write_db $build/5_3_eco.odb

@@ -11,16 +11,21 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Placed ultx](runs/r04-placement.png)
+![Routed ultx](runs/r05-route.png)
 
-*Placed design, run R04 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R05 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off.** The RTL, the reference model, the
-self-checking bench, coverage and mutants pass, and the placed design is
-within the placement-stage timing goal. Clock tree, scan stitching,
-routing, GDS, hand-off views and the whole sign-off run are still to
-come. The figures below come from commit 922207d (RTL) and the flow of
-the commit that adds run R04.
+**Status: not signed off.** The layout is routed to GDS with no router
+violation, and the whole sign-off run has been made on it (run R05): DRC,
+LVS, routing, equivalence, crossings, IR drop, power, the bench, coverage
+and the constraint checks pass. Slack, slew, clock and gate-level checks
+miss, each listed in `signoff/pending` with its figure. The figures below
+come from the RTL of commit f6ad3e0 and the runs named in the table.
+
+**RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
+it (233.712 x 156.06 um core, the specification's Outline). A later RTL
+change needs a reason from a report, a review or a failing test, and is
+listed here.
 
 ## Targets
 
@@ -29,22 +34,25 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps; -47 ps or better after placement, 0 at sign-off | WNS -5.5 ps, TNS -30 ps after placement and setup repair | R04 |
-| Hold at FF | >= 0 | not run yet | |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC | `flow/ultx.sdc` |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; `signoff run --early` passes sdc, constrained, exceptions | CI |
-| Transition | 75 ps data, 45 ps clock | in the SDC; the clock tree is not built yet | |
-| Clock wire above leaf level on M5 to M7 | every trunk | set for the router, tree not built yet | |
-| SLVT share | <= 28% | 0% after placement | R04 |
-| Starting utilization | 48% | 47.9% of the free area at the floorplan, 52.8% placed | R04 |
-| Static IR drop | <= 2% per rail | not run yet | |
-| Scan | 20 chains within 5% | 10,597 flops swapped to SDFH, chains not stitched yet | R04 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | WNS -46.5 ps, 8 endpoints (sign-off, func, SS) | R05 |
+| Hold at FF | >= 0 | -3.7 ps, 7 endpoints (scan_in[19] to FIFO SI) | R05 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R05 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup -14 ps at scan_out[16] | R05 |
+| Port register skew | 5% of the period | 57 ps against 47 ps, 39 of 263 port registers | R05 |
+| Data transition | 75 ps | 2,824 pins over at SS, worst 188 ps | R05 |
+| Clock transition | 45 ps at every tree pin | 151 pins over at SS, worst 127 ps (own check) | R05 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 116 of 235 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R05 |
+| SLVT share | <= 28% | 0.00% | R05 |
+| Starting utilization | 48% | 47.9% of the free area (frozen outline); R05's first outline gave 46.7% | floorplan check |
+| Static IR drop | <= 2% per rail | passes (ir) | R05 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%), shift simulation passes | R05 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | passed, 4 survivors argued in the test plan | CI |
-| Coverage | 90% of lines and branches | about 98% | CI |
-| Size | about 50,000 placed cells | 86,349 placed | R04 |
+| Mutants | 26 of 30, 14 of 20 | passed, survivors argued in the test plan | CI |
+| Coverage | 90% of lines and branches | 97.4% of lines, 97.6% of branches | CI |
+| DRC, LVS | no marker beyond a stock block's | pass | R05 |
+| Size | about 50,000 placed cells | 87,111 placed | R05 |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -55,42 +63,61 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 Closed: specification and interface (`doc/`), the design review table,
 the reference model with independent checks against py3gpp, the
 full-size RTL at `LANES` = 4, the top-level bench (12 runs, all pass),
-coverage and mutants in CI, constraints for both modes, and the flow
-through detailed placement within the placement-stage timing goal, with
-the floorplan check.
+coverage and mutants in CI, constraints for both modes, the flow from
+synthesis to GDS and hand-off views (scan chains, clock tree with SRAM
+clock buffers, routing, fill, GDS), the project's own checks and
+simulations in `make signoff`, and the floorplan and chain checks in CI.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 
-- size: 86,349 placed cells against about 50,000 (R02, R04); the flow's
-  mapping and the stream windows that closed timing account for most of
-  it (`signoff/pending`, key `size_cells`);
-- clock tree, scan stitching, routing, GDS, hand-off views, the project's
-  own sign-off scripts and the whole sign-off run;
+- gate-level simulation: three runs fail from one random start state on
+  both netlists, with one RE off inside a beat after a reset;
+- setup at SS (-46.5 ps), hold at FF (-3.7 ps), 2,824 data pins over
+  75 ps, port register skew (57 ps) and clock slew (sign-off's 57 ps at
+  TT, and the own check's 127 ps at SS on R05's tree);
+- clock layers: the router leaves short M2 to M4 pieces on about half the
+  trunks beyond the 0.5 um that the own check allows at a pin;
+- size: 87,111 placed cells against about 50,000; the flow's mapping and
+  the stream windows that closed timing account for most of it
+  (`size_cells`);
 - the floorplan check's region rule passes the parser's region with none
-  of the parser's own cells inside it (the placer spreads the parser
-  through the middle band); the rule judges density, not membership;
+  of the parser's own cells inside it; the rule judges density, not
+  membership;
 - a payload that is both short and too large for its E sets `stat_err[5]`
   as well as `stat_err[0]` in the RTL, and only `stat_err[0]` in the
-  model; no case covers it yet.
+  model; no case covers it yet;
+- the late HARQ-ACK run prints one merge as 0 cycles after its word, so
+  the bench pairs at least one merge with the wrong word; the figure,
+  taken from the first merge, is not affected.
 
 ## Using it
 
 Tools the project needs, all installed on the build machine: the
 `signoff` command (the project's sign-off; only its SIGNOFF PASS counts),
-OpenROAD-flow-scripts with OpenROAD and Yosys, the ASAP7 kit, Verilator,
-Icarus Verilog and Python 3 with numpy and py3gpp (installed by
-`.ci/run`).
+OpenROAD-flow-scripts with OpenROAD and Yosys, KLayout, the ASAP7 kit,
+Verilator, Icarus Verilog and Python 3 with numpy and py3gpp (installed
+by `.ci/run`).
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
 It checks the model against py3gpp, builds the bench vectors, runs
-`signoff run signoff/ultx.toml --only lock,design,bench`, the flow through
-global placement, `signoff run --early` on the placed database and the
-floorplan check. Other targets: `make vectors`, `make synth`,
-`make floorplan`, `make place`, `make flow-image`, `make unit` (unit
-benches of each RTL unit).
+`signoff run signoff/ultx.toml --only lock,design,bench,coverage,mutants`,
+the flow through the scan chains, `signoff run --early` on the stitched
+database, the floorplan check and the chain and utilization check.
+
+    make signoff
+
+builds the layout from a clean checkout to GDS and the hand-off views,
+runs `signoff run signoff/ultx.toml` in both modes at every corner, then
+the project's own checks (`make own-checks`: clock slew at every tree
+pin, clock layers, SLVT, utilization and chains, the late HARQ-ACK
+figure) and simulations (`make scan-shift`, `make four-state`). It takes
+about three hours on eight threads (`FLOW_THREADS=8`). Other targets:
+`make vectors`, `make synth`, `make place`, `make cts`, `make route`,
+`make eco`, `make final`, `make gds`, `make views`, `make flow-image`,
+`make unit` (unit benches of each RTL unit).
 
 ## Layout of the repository
 
@@ -101,7 +128,7 @@ benches of each RTL unit).
 | `tests/cases/` | bench case files; `tests/unit/` unit benches |
 | `model/` | Python reference model and vector writer |
 | `flow/` | SDC, ORFS synthesis settings and the Tcl stages |
-| `scripts/` | floorplan check of the placed design |
+| `scripts/` | floorplan check, the own sign-off checks and the scan and four-state simulations |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, design review, implementation, verification, model, integration |
 | `runs/` | run table and records |
