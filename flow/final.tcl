@@ -2,7 +2,12 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
-read_db $build/5_3_eco.odb
+# The ECO's database, or another stage's where a run leaves the ECO out
+set source_stage 5_3_eco
+if {[info exists ::env(ULTX_FINAL_SOURCE)]} {
+    set source_stage $::env(ULTX_FINAL_SOURCE)
+}
+read_db $build/$source_stage.odb
 
 # Plain fill only, in each Vt so that every implant gap closes. Decap
 # cells placed after routing can break spacing to wires.
