@@ -387,7 +387,15 @@ be read by unit.
 What has been run
 -----------------
 
-The flow has been run through detailed placement on the full RTL. Clock
-tree, routing, the IR drop and sign-off have not been run yet. The timing
-after placement uses placement parasitics and the SRAMs' typical-only
-views, so every slack from it is an estimate.
+The flow has been run from synthesis to GDS on the frozen RTL, and the
+whole sign-off run has been made on the first routed layout (run R05).
+The ECO stage was written after R05 and has been run on R05's database
+only. Every slack rests on the SRAMs' typical-only views and is an
+estimate. The run records in ``runs/`` give the figures.
+
+Sign-off's ``rtl`` check, which compares the final netlist with the RTL,
+fails on R05: synthesis recodes the state machines of the encoder and of
+the multiplexer's planner, 240 registers of the RTL find no partner, and
+14 registers of the planner are seen to differ. ``equiv`` (final netlist
+against the synthesized one) passes. Synthesis without state-machine
+recoding is the next step, so that each register keeps its partner.

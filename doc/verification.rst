@@ -273,6 +273,31 @@ wrappers keep the memories shut while ``scan_mode`` is 1 and that the exit
 leaves the block clean. Shifting through the chains of the netlist is a
 separate script.
 
+Simulations of the netlists
+---------------------------
+
+Sign-off runs the bench on the synthesized and the final netlist from
+three random start states and from all ones. Two more simulations of our
+own run in ``make signoff``, since sign-off makes neither:
+
+* The scan shift simulation (``scripts/run_scan_shift.sh``) traces the 20
+  chains from the netlist itself, through lockup latches, buffers and
+  inverters, with each flop's inversion (SDFH has only QN). It raises
+  ``scan_mode`` and then ``scan_en``, loads a random pattern, unloads it
+  while loading a second, captures once and unloads again, comparing every
+  bit at every ``scan_out`` and failing on any unknown bit. Every SRAM
+  model is filled before and compared after shift, capture and the scan
+  exit (review R7).
+* The four-state simulation (``scripts/run_four_state.sh``, Icarus) starts
+  from unknown state with idle inputs, holds both resets low for 20 ns,
+  and fails if any control output (``pkt_ready``, ``sch_tready``, the
+  ``stat_*`` outputs, ``ifft_tvalid``, ``ifft_tlast``, ``ifft_tuser``) is
+  X or Z from 8 core cycles after the release for 400 core cycles.
+
+Each was seen to fail on a bad netlist: one SI skipping a flop, one SE
+tied low, a scan output tied low, an expected bit flipped, an SRAM
+written during shift, and a control output's flop fed an X.
+
 Mutants that no test can catch
 ------------------------------
 
@@ -324,3 +349,10 @@ Not covered
   would then hold a partial sequence that software must reload.
 * R9, R10 and R11 are physical findings and are covered by the flow's
   own checks, not by the bench.
+* On the netlists, ``dmrs``, ``reset_out`` and ``reset_both`` fail from one
+  of the three random start states (run R05), with one RE off inside a
+  beat after a reset. The RTL bench starts from zeros and passes, so some
+  state that a reset leaves alone reaches the stream. The cause is open.
+* The late HARQ-ACK run prints one merge as 0 cycles after its word was
+  accepted, so the bench pairs at least one merge pulse with the wrong
+  word. ``late_ack_cycles`` comes from the first merge and is not affected.
