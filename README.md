@@ -19,7 +19,8 @@ slow corner under an AEC-Q100 Grade 2, 15-year profile.
 violation, and the whole sign-off run has been made on it (run R05): DRC,
 LVS, routing, equivalence, crossings, IR drop, power, the bench, coverage
 and the constraint checks pass. Slack, slew, clock and gate-level checks
-miss, each listed in `signoff/pending` with its figure. The figures below
+miss, as does the RTL-to-netlist proof, each listed in `signoff/pending`
+with its figure. The figures below
 come from the RTL of commit f6ad3e0 and the runs named in the table.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
@@ -72,6 +73,9 @@ Open (each in `signoff/pending` with its figure):
 
 - gate-level simulation: three runs fail from one random start state on
   both netlists, with one RE off inside a beat after a reset;
+- RTL against the final netlist (`rtl`): synthesis recodes two state
+  machines, so 240 registers find no partner and 14 are seen to differ;
+  the final netlist equals the synthesized one (`equiv` passes);
 - setup at SS (-46.5 ps), hold at FF (-3.7 ps), 2,824 data pins over
   75 ps, port register skew (57 ps) and clock slew (sign-off's 57 ps at
   TT, and the own check's 127 ps at SS on R05's tree);
