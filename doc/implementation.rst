@@ -309,8 +309,9 @@ Routing and final views
 Global routing uses M2 to M7 for signals at the platform's 25% capacity
 adjustment. Slew and load are repaired on its parasitics, then setup and
 hold, each followed by legal placement and incremental routing. Nets that
-cross the keep-out get buffers inside it, so the legalizer may move a
-cell up to 81 um. ASAP7's technology LEF has no antenna rules, so the
+cross the keep-out get buffers inside it, more than the legalizer's
+default 27 um from a free site, so its window is opened to the whole
+block. ASAP7's technology LEF has no antenna rules, so the
 antenna check runs but has nothing to repair. Detailed routing runs with a
 fixed seed and thread count, so that its wires repeat.
 

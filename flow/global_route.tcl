@@ -19,7 +19,7 @@ report_worst_slack -min -digits 1
 
 # Slew and load on routed estimates, then setup and hold. Nets that cross
 # the keep-out get buffers inside it, which the legalizer must carry past
-# its default window of 27 um.
+# its default window of 27 um, so the window is opened to the block.
 repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
