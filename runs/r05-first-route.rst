@@ -29,7 +29,7 @@ wire                         592,404 um, 1,078,624 vias
 The first global route of this series stopped in legalization: repair
 buffers on nets that cross the keep-out landed inside it, more than the
 legalizer's 27 um window from a free site (DPL-0036 on three buffers). The
-stage now lets the legalizer move a cell up to 81 um. Detailed routing
+stage now opens that window to the whole block. Detailed routing
 first stopped because the router no longer takes its layer options
 (DRT-0509), and the final stage found no RVT filler (DPL-0050). Both were
 fixed before this run finished.
