@@ -675,18 +675,26 @@ module ultx_uci_encoder #(
         end
     end
 
+    // A Reed-Muller or zero job skips CLEAR, so the generator must be off
+    // from the reset on, or it would shift that job's payload word away.
+    always @(posedge gated_clk) begin
+        if (!local_rst_n) begin
+            generator_on <= 1'b0;
+        end else if (clearing) begin
+            generator_on <= ~reed_muller & ~zero_job;
+        end else if (generator_idle | unfit) begin
+            generator_on <= 1'b0;
+        end
+    end
+
     always @(posedge gated_clk) begin
         if (clearing) begin
-            generator_on <= ~reed_muller & ~zero_job;
             filler_due <= filler & ~block_index;
             data_left <= block_bits - {10'd0, filler & ~block_index};
             crc_left <= crc_long ? 4'd11 : 4'd6;
             crc6 <= 6'd0;
             crc11 <= 11'd0;
         end else begin
-            if (generator_idle | unfit) begin
-                generator_on <= 1'b0;
-            end
             if (take_filler) begin
                 filler_due <= 1'b0;
                 crc6 <= crc6_step(crc6, 1'b0);
