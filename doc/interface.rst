@@ -291,8 +291,9 @@ beat is set once the core domain has left the reset. While a domain is in
 reset, its ports accept nothing: ``pkt_ready`` and
 ``sch_tready`` fall, or ``ifft_tvalid`` falls, as soon as the pin falls.
 The reliability memory keeps its contents through either reset and through
-a scan test, and software reloads the sequence only after power-up. All
-other state is cleared.
+a scan test, and software reloads the sequence only after power-up. Every
+other register whose value can reach a port before it is next loaded is
+cleared.
 
 Scan
 ----

@@ -349,10 +349,21 @@ Not covered
   would then hold a partial sequence that software must reload.
 * R9, R10 and R11 are physical findings and are covered by the flow's
   own checks, not by the bench.
-* On the netlists, ``dmrs``, ``reset_out`` and ``reset_both`` fail from one
-  of the three random start states (run R05), with one RE off inside a
-  beat after a reset. The RTL bench starts from zeros and passes, so some
-  state that a reset leaves alone reaches the stream. The cause is open.
+* On the netlists of run R05, ``dmrs``, ``reset_out`` and ``reset_both``
+  failed from one of the three random start states. The UCI encoder's
+  ``generator_on`` had no reset, and a Reed-Muller or zero job, which
+  skips the CLEAR state, found the bit generator still on and shifted its
+  payload word away. The flag is now reset. On a flow synthesis of the
+  fixed RTL the twelve runs pass from ten random starts and from all ones,
+  against six failures before. The routed layouts so far predate the fix.
+* A reset in the middle of a polar job's bit generation followed by a
+  Reed-Muller job hit the same fault from a zero start. No case covers
+  that order.
+* The RTL bench cannot start from random values as it stands: the three
+  handshake flops with an asynchronous reset in the RTL (``pkt_ready``,
+  ``sch_tready``, ``ifft_tvalid``) see no reset edge when their
+  synchronizer starts asserted, and keep their start value in an RTL
+  simulation. The cells clear them.
 * The late HARQ-ACK run prints one merge as 0 cycles after its word was
   accepted, so the bench pairs at least one merge pulse with the wrong
   word. ``late_ack_cycles`` comes from the first merge and is not affected.

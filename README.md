@@ -26,7 +26,11 @@ come from the RTL of commit f6ad3e0 and the runs named in the table.
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
 change needs a reason from a report, a review or a failing test, and is
-listed here.
+listed here:
+
+- commit ff4f498 resets the UCI encoder's `generator_on`, whose start
+  value broke Reed-Muller jobs after a reset (gate-level bench from random
+  starts, run R05). The routed layouts R05 and R06 predate it.
 
 ## Targets
 
@@ -71,8 +75,10 @@ simulations in `make signoff`, and the floorplan and chain checks in CI.
 
 Open (each in `signoff/pending` with its figure):
 
-- gate-level simulation: three runs fail from one random start state on
-  both netlists, with one RE off inside a beat after a reset;
+- gate-level simulation: three runs failed from one random start state
+  on both netlists of R05; the cause (an unreset flag in the UCI encoder)
+  is fixed in the RTL and passes on its synthesized netlist, but no layout
+  of the fixed RTL has been routed yet;
 - RTL against the final netlist (`rtl`): synthesis recodes two state
   machines, so 240 registers find no partner and 14 are seen to differ;
   the final netlist equals the synthesized one (`equiv` passes);
