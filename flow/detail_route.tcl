@@ -11,6 +11,7 @@ detailed_route \
     -or_seed 42 \
     -droute_end_iter 64 \
     -output_drc $build/reports/5_2_route_drc.rpt \
+    -drc_report_iter_step 4 \
     -verbose 1
 
 check_antennas -report_file $build/reports/5_2_antennas.txt
