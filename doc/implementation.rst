@@ -390,8 +390,10 @@ What has been run
 
 The flow has been run from synthesis to GDS on the frozen RTL, and the
 whole sign-off run has been made on the first routed layout (run R05).
-The ECO stage was written after R05 and has been run on R05's database
-only. Every slack rests on the SRAMs' typical-only views and is an
+Run R06 repeated it with the frozen outline and the clock slew repair,
+and its detailed route was stopped at about 200 markers when it no longer
+converged. The ECO stage was written after R05, and its run on R05's
+database was stopped in the router's first passes, so it is untried. Every slack rests on the SRAMs' typical-only views and is an
 estimate. The run records in ``runs/`` give the figures.
 
 Sign-off's ``rtl`` check, which compares the final netlist with the RTL,

@@ -84,7 +84,13 @@ Open (each in `signoff/pending` with its figure):
   the final netlist equals the synthesized one (`equiv` passes);
 - setup at SS (-46.5 ps), hold at FF (-3.7 ps), 2,824 data pins over
   75 ps, port register skew (57 ps) and clock slew (sign-off's 57 ps at
-  TT, and the own check's 127 ps at SS on R05's tree);
+  TT, and the own check's 127 ps at SS on R05's tree). The tree stage now
+  splits slow clock nets (run R06: no net over 38 ps on its estimates),
+  and an ECO stage repairs slew, setup and hold on the routed database;
+  neither has been measured on a routed layout yet;
+- detailed routing of R06 (frozen outline, clock slew repair) stopped
+  converging at about 200 markers after 16 passes, against none after 12
+  for R05; the cause is not known yet;
 - clock layers: the router leaves short M2 to M4 pieces on about half the
   trunks beyond the 0.5 um that the own check allows at a pin;
 - size: 87,111 placed cells against about 50,000; the flow's mapping and
