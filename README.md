@@ -20,8 +20,9 @@ violation, and the whole sign-off run has been made on it (run R05): DRC,
 LVS, routing, equivalence, crossings, IR drop, power, the bench, coverage
 and the constraint checks pass. Slack, slew, clock and gate-level checks
 miss, as does the RTL-to-netlist proof, each listed in `signoff/pending`
-with its figure. The figures below
-come from the RTL of commit f6ad3e0 and the runs named in the table.
+with its figure. R05 was routed on the first outline (235.332 x 157.14 um
+core), before the outline was frozen. The figures below come from the RTL
+of commit f6ad3e0 and the runs named in the table.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
