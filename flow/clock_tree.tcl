@@ -27,13 +27,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Tree in LVT buffers, leaves clustered to hold 45 ps at the slow corner
+# Tree in LVT buffers, leaves clustered to hold 45 ps at the slow corner.
+# A leaf net runs on M2 to M4, so its cluster is kept to 20 um across: at
+# 40 um, a run of an earlier version clustered five planner flops 26 um
+# from the other eleven, and that leaf read 247 ps of slew at global route.
 clock_tree_synthesis \
     -root_buf BUFx12f_ASAP7_75t_L \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
     -sink_clustering_enable \
     -sink_clustering_size 16 \
-    -sink_clustering_max_diameter 40 \
+    -sink_clustering_max_diameter 20 \
     -distance_between_buffers 40 \
     -apply_ndr none \
     -repair_clock_nets
@@ -89,7 +92,9 @@ foreach inst [$block getInsts] {
 # the longer side of their box, and each half gets a buffer at its centre.
 # Loads within a 20 um box share one buffer, and a lone load more than
 # 30 um away gets one halfway. Each round is judged at 38 ps on M5
-# estimates.
+# estimates. A leaf net (one that clocks a register or an SRAM) is routed
+# below M5, where the M5 estimate reads it too fast, so a leaf net whose
+# loads span more than 24 um is split as well.
 proc clock_net_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -99,6 +104,34 @@ proc clock_net_slew {net} {
         }
     }
     return $worst
+}
+proc is_leaf_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+proc load_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [expr {max([lindex $xs end] - [lindex $xs 0], [lindex $ys end] - [lindex $ys 0])}]
 }
 proc driver_place {net} {
     foreach bterm [$net getBTerms] {
@@ -122,16 +155,20 @@ proc centre {loads} {
     return [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
 }
 set box_limit [expr {20.0 * $dbu}]
+set leaf_span_limit [expr {24.0 * $dbu}]
 set split_buffers 0
 for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
     set slow_nets {}
     foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [clock_net_slew $net] > 38.0} {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        if {[clock_net_slew $net] > 38.0 || ([is_leaf_net $net] && [load_span $net] > $leaf_span_limit)} {
             lappend slow_nets $net
         }
     }
-    puts "clock slew round $round: [llength $slow_nets] nets over 38 ps"
+    puts "clock slew round $round: [llength $slow_nets] nets over 38 ps or wide leaves"
     if {[llength $slow_nets] == 0} {
         break
     }

@@ -20,7 +20,10 @@ report_worst_slack -min -digits 1
 # Slew and load on routed estimates, then setup and hold. Nets that cross
 # the keep-out get buffers inside it, which the legalizer must carry past
 # its default window of 27 um, so the window is opened to the block.
-repair_design
+# Run R05's extracted slews read far above the global-route estimate (2,824
+# pins over 75 ps against 456), so slew and load are repaired with 20% in
+# hand.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt

@@ -84,6 +84,8 @@ module ultx_late_ack (
     wire         slot_merged;
 
     // fast path
+    // kept in its binary code, so that sign-off pairs it with the RTL
+    (* fsm_encoding = "none" *)
     reg  [1:0]   fast_state;
     reg          fast_pair;
     wire         fast_read;

@@ -36,6 +36,9 @@ module ultx_mux_plan (
     localparam DIVIDE  = 3'd5;
     localparam READY   = 3'd6;
 
+    // kept in its binary code: a recoded state machine leaves registers that
+    // sign-off cannot pair with the RTL (the rtl check of run R05)
+    (* fsm_encoding = "none" *)
     reg [2:0]  state;
     reg [1:0]  part;
     reg [3:0]  index;

@@ -61,6 +61,8 @@ module ultx_readout (
     reg  [127:0] next_word;
     reg  [6:0]   shift_left;
     reg          shift_empty;
+    // kept in its binary code, so that sign-off pairs it with the RTL
+    (* fsm_encoding = "none" *)
     reg  [1:0]   next_state;
     reg  [7:0]   read_addr;
     reg  [7:0]   lower_bits;

@@ -49,6 +49,9 @@ module ultx_uci_encoder #(
     localparam [3:0] S_FLUSH  = 4'd8;
     localparam [3:0] S_DONE   = 4'd9;
 
+    // kept in its binary code: a recoded state machine leaves registers that
+    // sign-off cannot pair with the RTL (the rtl check of run R05)
+    (* fsm_encoding = "none" *)
     reg  [3:0] state;
     reg  [3:0] state_next;
 
