@@ -232,6 +232,9 @@ puts "$split_buffers clock buffers added for slew"
 global_connect
 detailed_placement
 
+# Port registers to within 25 ps of their clock's mean arrival
+source $flow_dir/port_skew.tcl
+
 # Trunks above the leaves get double spacing on M5 to M7
 create_ndr -name clock_trunk -width *1 -spacing {M1 *1 M2 *1 M3 *1 M4 *1 M5 *2 M6 *2 M7 *2 M8 *1 M9 *1}
 set trunks 0
