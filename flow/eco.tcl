@@ -7,7 +7,10 @@ read_db $build/5_2_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $flow_dir/constraints.tcl
-read_spef $build/route.spef
+# One SPEF for each corner: read once, the fast corner's hold was seen a
+# few ps off sign-off's
+read_spef -corner slow $build/route.spef
+read_spef -corner fast $build/route.spef
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 file mkdir $build/reports
 report_worst_slack -max -digits 1
@@ -28,7 +31,23 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 set_dont_use {*_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# Only new and resized cells are legalized: every other cell is locked
+# where it stands, then placed again
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement -max_displacement {1500 300}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
 
 # A net whose pins were moved, resized or added loses its wires, so the
 # router takes it again. Supply and clock trunk wires stay.
