@@ -10,7 +10,7 @@
 # register is late or no buffer can move (a clock gate, a port or a root
 # buffer above it).
 #
-# Needs: the design's constraints, and ::clock_arrival from the SDC.
+# Sourced by the clock tree stage; ::clock_arrival comes with the SDC.
 
 set port_skew_limit 25.0
 
@@ -78,6 +78,10 @@ proc net_driver_inst {net} {
     return NULL
 }
 
+# The constraints are read again first: after the slew splits' calls to
+# sta::network_changed, the timer found no path and no clock arrival.
+source $flow_dir/constraints.tcl
+set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set port_regs [port_registers]
 set block [ord::get_db_block]
