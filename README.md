@@ -32,6 +32,11 @@ listed here:
 - commit ff4f498 resets the UCI encoder's `generator_on`, whose start
   value broke Reed-Muller jobs after a reset (gate-level bench from random
   starts, run R05). The routed layouts R05 and R06 predate it.
+- commit 3afe9c2 keeps four state registers (the UCI encoder's, the
+  readout's, the planner's and the late HARQ-ACK fast path's) in their
+  binary code with `fsm_encoding = "none"`, which changes no function: the
+  sign-off `rtl` check of run R05 found 254 registers without a proved
+  partner around the recoded state machines.
 
 ## Targets
 
