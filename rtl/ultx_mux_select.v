@@ -27,9 +27,14 @@ module ultx_mux_select #(
     reg                step_high;
     reg                step_two;
     reg                short_step;
-    reg  [LANES-1:0]   pattern;
+    // Rank 0 is always chosen and one RE lies below rank 1 for every step,
+    // so pattern[0] and below[7:0] are the constants 1 and 8'h10; only the
+    // other bits are registers, each with a partner in the netlist.
+    reg  [LANES-1:1]   pattern_high;
+    wire [LANES-1:0]   pattern = {pattern_high, 1'b1};
     reg  [3*LANES+2:0] wrap;
-    reg  [4*LANES+3:0] below;
+    reg  [4*LANES+3:8] below_high;
+    wire [4*LANES+3:0] below = {below_high, 8'h10};
 
     reg  [LANES-1:0]   pattern_next;
     reg  [3*LANES+2:0] wrap_next;
@@ -188,9 +193,9 @@ module ultx_mux_select #(
             step_high <= load_step[11:4] != 8'd0;
             step_two <= load_step[11:4] > 8'd1;
             short_step <= load_step <= LANES;
-            pattern <= pattern_next;
+            pattern_high <= pattern_next[LANES-1:1];
             wrap <= wrap_next;
-            below <= below_next;
+            below_high <= below_next[4*LANES+3:8];
         end else if (advance) begin
             gap <= gap_next;
             gap_high <= gap_high_next;
