@@ -89,12 +89,18 @@ foreach inst [$block getInsts] {
 
 # The builder leaves some clock nets too long or too loaded for 45 ps at
 # the slow corner. Such a net's loads are split in two at the median of
-# the longer side of their box, and each half gets a buffer at its centre.
-# Loads within a 20 um box share one buffer, and a lone load more than
-# 30 um away gets one halfway. Each round is judged at 38 ps on M5
+# the longer side of their box. Where a clock buffer drives the net, it
+# drives the first half from that half's centre and a copy of it the
+# other. Behind a clock gate or the port, a new buffer next to the driver
+# takes all loads, and later rounds split its net. Loads within a 20 um
+# box share one buffer, and a lone load more than 30 um from its clock
+# buffer gets a new one halfway. Each round is judged at 38 ps on M5
 # estimates. A leaf net (one that clocks a register or an SRAM) is routed
 # below M5, where the M5 estimate reads it too fast, so a leaf net whose
-# loads span more than 24 um is split as well.
+# loads span more than 24 um is split as well, and so is any clock net
+# whose loads span more than 50 um: a copy made in a late round read
+# 102 ps over 134 um in a fresh session but passed the round's own
+# estimate.
 proc clock_net_slew {net} {
     set worst 0.0
     foreach iterm [$net getITerms] {
@@ -156,15 +162,17 @@ proc centre {loads} {
 }
 set box_limit [expr {20.0 * $dbu}]
 set leaf_span_limit [expr {24.0 * $dbu}]
+set trunk_span_limit [expr {50.0 * $dbu}]
 set split_buffers 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set slow_nets {}
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} {
             continue
         }
-        if {[clock_net_slew $net] > 38.0 || ([is_leaf_net $net] && [load_span $net] > $leaf_span_limit)} {
+        set span [load_span $net]
+        if {[clock_net_slew $net] > 38.0 || $span > $trunk_span_limit || ([is_leaf_net $net] && $span > $leaf_span_limit)} {
             lappend slow_nets $net
         }
     }
@@ -178,7 +186,7 @@ for {set round 0} {$round < 4} {incr round} {
             if {[$iterm isInputSignal]} {
                 set box [[$iterm getInst] getBBox]
                 lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
-                    [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+                    [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $iterm]
             }
         }
         set xs [lsort -real [lmap load $loads {lindex $load 0}]]
@@ -194,25 +202,84 @@ for {set round 0} {$round < 4} {incr round} {
             set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
         }
         lassign [driver_place $net] driver_x driver_y
+
+        # A net driven by a clock buffer is split without a new level: the
+        # buffer moves to the first group's centre and a copy of it, fed
+        # from the same net, drives the second group. Every added level
+        # made the free clock's port registers later than the mean.
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set clonable [expr {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]}]
+        if {$clonable && [llength [lindex $groups 0]] > 1} {
+            set index 0
+            foreach group $groups {
+                lassign [centre $group] x y
+                set x [expr {round($x - [[$driver getMaster] getWidth] / 2)}]
+                set y [expr {round($y)}]
+                if {$index == 0} {
+                    $driver setLocation $x $y
+                } else {
+                    set name clock_split_${round}_$split_buffers
+                    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+                    set copy_net [odb::dbNet_create $block $name]
+                    $copy_net setSigType CLOCK
+                    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+                    [$copy findITerm Y] connect $copy_net
+                    foreach load $group {
+                        set iterm [lindex $load 3]
+                        $iterm disconnect
+                        $iterm connect $copy_net
+                    }
+                    $copy setLocation $x $y
+                    $copy setPlacementStatus PLACED
+                    incr split_buffers
+                }
+                incr index
+            }
+            continue
+        }
+
+        # Behind a clock gate or the clock port, one buffer next to the
+        # driver takes every load; a later round splits its net by copies
+        if {!$clonable} {
+            set groups [list $loads]
+        }
+
         foreach group $groups {
             lassign [centre $group] x y
+            if {!$clonable} {
+                set x $driver_x
+                set y $driver_y
+            }
 
             # A lone load gets its buffer halfway from the driver, or none
             # when it is near
-            if {[llength $group] == 1} {
+            if {$clonable && [llength $group] == 1} {
                 if {abs($x - $driver_x) + abs($y - $driver_y) < 1.5 * $box_limit} {
                     continue
                 }
                 set x [expr {($x + $driver_x) / 2}]
                 set y [expr {($y + $driver_y) / 2}]
             }
+            # by odb, like the copies above: the resizer's insert_buffer
+            # after odb's edits stopped on its parasitics (EST-0104)
             set name clock_split_${round}_$split_buffers
-            set pins {}
+            set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
+            set buffer_net [odb::dbNet_create $block $name]
+            $buffer_net setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $buffer_net
             foreach load $group {
-                lappend pins [get_pins [lindex $load 2]]
+                set iterm [lindex $load 3]
+                $iterm disconnect
+                $iterm connect $buffer_net
             }
-            insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
-                -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $name -net_name $name
+            $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2)}] [expr {round($y)}]
+            $buffer setPlacementStatus PLACED
             incr split_buffers
         }
     }

@@ -4,11 +4,11 @@
 # of its clock's mean arrival at each corner. The tree builder leaves the
 # free clock's registers later than the gated ones, which are most of the
 # registers. A leaf buffer that clocks a port register more than
-# port_skew_limit late is moved one level up the tree: its input is taken
-# from the net that feeds its driver, which saves that driver's delay. A
-# round moves each such buffer once, and the rounds stop when no port
-# register is late or no buffer can move (a clock gate, a port or a root
-# buffer above it).
+# port_skew_limit late is moved up the tree: its input is taken from the
+# net that feeds an ancestor buffer, the highest one whose saved delay
+# leaves the register no more than 20 ps early at the slow corner. Clock
+# gates and the clock port stop the climb. A buffer left without a load
+# goes. The rounds stop when no port register is late or nothing moves.
 #
 # Sourced by the clock tree stage; ::clock_arrival comes with the SDC.
 
@@ -85,69 +85,125 @@ set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set port_regs [port_registers]
 set block [ord::get_db_block]
+
+# The slow corner's clock arrival at a pin, in ps
+proc slow_arrival {inst term} {
+    set pin [get_pins -quiet [$inst getName]/$term]
+    if {$pin eq ""} {
+        error "port skew: no pin [$inst getName]/$term in the timer"
+    }
+    dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+        if {[dict exists $corners slow]} {
+            return [expr {[dict get $corners slow] * 1e12}]
+        }
+    }
+    error "port skew: no clock arrival at [$inst getName]/$term"
+}
+
+proc is_buffer {inst} {
+    return [expr {$inst ne "NULL" && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
 set moved_buffers 0
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
     estimate_parasitics -placement
-    set late {}
     set worst 0.0
     set offsets [port_offsets $port_regs]
     if {[llength $offsets] == 0} {
         error "port skew: no clock arrival at a port register"
     }
+
+    # Each late register's leaf buffer, with the latest offset it clocks
+    set leaves {}
+    set late 0
     foreach entry $offsets {
         lassign $entry clock pin offset
         set worst [expr {max($worst, abs($offset))}]
-        if {$offset > $port_skew_limit} {
-            lappend late $pin
+        if {$offset <= $port_skew_limit} {
+            continue
+        }
+        incr late
+        set leaf [net_driver_inst [[sta::sta_to_db_pin $pin] getNet]]
+        if {![is_buffer $leaf]} {
+            continue
+        }
+        set name [$leaf getName]
+        if {![dict exists $leaves $name] || [lindex [dict get $leaves $name] 1] < $offset} {
+            dict set leaves $name [list $leaf $offset]
         }
     }
     puts [format "port skew round %d: %d of %d port registers over %.0f ps late, worst offset %.1f ps" \
-        $round [llength $late] [llength $offsets] $port_skew_limit $worst]
-    if {[llength $late] == 0} {
+        $round $late [llength $offsets] $port_skew_limit $worst]
+    if {$late == 0} {
         break
     }
-    set leaves {}
-    foreach pin $late {
-        set iterm [sta::sta_to_db_pin $pin]
-        set leaf [net_driver_inst [$iterm getNet]]
-        if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
-            dict set leaves [$leaf getName] $leaf
+
+    # Each leaf's new input net, chosen on this round's arrivals
+    set plans {}
+    dict for {name entry} $leaves {
+        lassign $entry leaf offset
+        set start [slow_arrival $leaf A]
+        set net [[$leaf findITerm A] getNet]
+        set target ""
+        set passed {}
+        while 1 {
+            set driver [net_driver_inst $net]
+            if {![is_buffer $driver]} {
+                break
+            }
+            set upper [[$driver findITerm A] getNet]
+            if {[net_driver_inst $upper] eq "NULL"} {
+                break
+            }
+            set gain [expr {$start - [slow_arrival $driver A]}]
+            if {$offset - $gain < -20.0} {
+                break
+            }
+            lappend passed [$driver getName]
+            set target $upper
+            set net $upper
+        }
+        if {$target ne ""} {
+            lappend plans [list $leaf $target $passed]
         }
     }
+
     set moves 0
-    set parents {}
-    dict for {name leaf} $leaves {
+    foreach plan $plans {
+        lassign $plan leaf target passed
         set input [$leaf findITerm A]
-        set parent [net_driver_inst [$input getNet]]
-        if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
-            continue
-        }
-        set upper [[$parent findITerm A] getNet]
-        if {[net_driver_inst $upper] eq "NULL"} {
-            # the parent hangs on the clock port itself
-            continue
-        }
         $input disconnect
-        $input connect $upper
-        dict set parents [$parent getName] $parent
+        $input connect $target
         incr moves
     }
 
-    # A buffer left with no load goes
-    dict for {name parent} $parents {
-        set output [[$parent findITerm Y] getNet]
-        set loads 0
-        foreach iterm [$output getITerms] {
-            if {[$iterm isInputSignal]} {
-                incr loads
+    # Buffers on the old ways that now drive nothing go, lowest first
+    set removed 0
+    set gone {}
+    foreach plan $plans {
+        foreach name [lindex $plan 2] {
+            # by name: a buffer that two ways share may be gone already
+            if {[dict exists $gone $name]} {
+                continue
             }
-        }
-        if {$loads == 0 && [llength [$output getBTerms]] == 0} {
-            odb::dbInst_destroy $parent
+            set driver [$block findInst $name]
+            set output [[$driver findITerm Y] getNet]
+            set loads 0
+            foreach iterm [$output getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads > 0 || [llength [$output getBTerms]] > 0} {
+                break
+            }
+            dict set gone $name 1
+            odb::dbInst_destroy $driver
             odb::dbNet_destroy $output
+            incr removed
         }
     }
-    puts "port skew round $round: $moves leaf buffers moved up a level"
+    puts "port skew round $round: $moves leaf buffers moved up, $removed buffers left without load removed"
     incr moved_buffers $moves
     if {$moves == 0} {
         break
