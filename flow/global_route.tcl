@@ -20,10 +20,10 @@ report_worst_slack -min -digits 1
 # Slew and load on routed estimates, then setup and hold. Nets that cross
 # the keep-out get buffers inside it, which the legalizer must carry past
 # its default window of 27 um, so the window is opened to the block.
-# Run R05's extracted slews read far above the global-route estimate (2,824
-# pins over 75 ps against 456), so slew and load are repaired with 20% in
-# hand.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and load at the limits: with 20% in hand (run R07) the resizer
+# inserted 8,775 buffers in 4,450 nets and setup fell to -536 ps. The
+# slews that extraction adds are left to the ECO stage.
+repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
