@@ -33,10 +33,12 @@ ci: model-check function-ci ci-flow early floorplan-check
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # in both modes at every corner, then the project's own checks. Each part
-# runs even when one before it fails.
+# runs even when one before it fails. SIGNOFF_ARGS=--record writes the
+# run's figures to runs/signoff.csv, to be committed.
+SIGNOFF_ARGS ?=
 signoff: gds views vectors
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(ULTX_BUILD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(ULTX_BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
