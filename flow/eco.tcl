@@ -73,12 +73,39 @@ dict for {name net} $touched {
 puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/5_3_eco_congestion.rpt
 
+# On a routed database the router can stop with DRT-1231 (a pin without
+# an access point) on a net the repair did not touch. That net loses its
+# wires too and the router runs again, twice at most.
 set_routing_layers -signal M2-M7 -clock M5-M7
-detailed_route \
-    -or_seed 42 \
-    -droute_end_iter 64 \
-    -output_drc $build/reports/5_3_eco_drc.rpt \
-    -verbose 1
+for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -or_seed 42 \
+            -droute_end_iter 64 \
+            -output_drc $build/reports/5_3_eco_drc.rpt \
+            -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline {No access point for (\S+)/([^/\s]+) \(} $route_log]
+    if {$attempt >= 2 || [llength $pins] == 0} {
+        error "ECO route: $message"
+    }
+    foreach {match inst_name pin_name} $pins {
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "ECO route: no instance $inst_name for DRT-1231"
+        }
+        set net [[$inst findITerm $pin_name] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            puts "ECO: [$net getName] loses its wires after DRT-1231"
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 check_antennas -report_file $build/reports/5_3_eco_antennas.txt
 
 write_db $build/5_3_eco.odb
