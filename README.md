@@ -37,6 +37,12 @@ listed here:
   binary code with `fsm_encoding = "none"`, which changes no function: the
   sign-off `rtl` check of run R05 found 254 registers without a proved
   partner around the recoded state machines.
+- commit 7574f1d keeps only the varying bits of each multiplexer
+  selector's `pattern` and `below` tables as registers; `pattern[0]` and
+  `below[7:0]` are the constants 1 and 8'h10 they always held. The `rtl`
+  check on the placed netlist of 3afe9c2 found 51 registers unproved, all
+  behind those bits, which synthesis had tied off (run R07's record). No
+  function changes; the multiplexer unit bench passes.
 
 ## Targets
 
