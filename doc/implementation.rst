@@ -294,7 +294,29 @@ register tree and clocks them far too early. After the tree, each SRAM
 pin gets a BUFx12f of its own, tapped on the net that feeds the leaf
 buffer of one of its wrapper's registers (review R9). The builder sizes
 for M5, whose resistance is 19 ohm/um against the platform's 51 ohm/um
-for clock wires, and every estimate after the tree uses M5 as well.
+for clock wires, and every estimate after the tree uses M5 as well. Leaf
+clusters are kept to 20 um across, because a leaf net runs on M2 to M4.
+
+The builder leaves some nets too slow for 45 ps at the slow corner. In
+up to eight rounds, every clock net over 38 ps on the estimates, every
+leaf whose loads span more than 24 um and every net whose loads span more
+than 50 um is split: its loads are halved at the median of the longer
+side of their box. Where a clock buffer drives the net, the buffer moves
+to the first half's centre and a copy of it, fed from the same net,
+drives the second half, so that no level is added. Behind a clock gate or
+the port, a new buffer next to the driver takes the loads, and a later
+round splits its net. The clock gates are sized from ICGx1 to ICGx3.
+
+Sign-off holds every register on a port path to 5% of the period (47 ps)
+of its clock's mean arrival. The free clock's port registers in the parser
+come out late, because the builder balances the small free tree against
+the deep gated ones with a string of delay buffers. ``flow/port_skew.tcl``
+moves each leaf buffer that clocks a port register more than 25 ps late to
+the highest ancestor net whose measured delay leaves it at most 20 ps
+early, removes buffers left without a load, and repeats until none is
+late. Every clock edit is made through odb: the resizer's
+``insert_buffer`` after odb's own edits stopped on its parasitics
+(EST-0104).
 
 Every clock net that drives no register or SRAM pin is a trunk. The trunks
 get a non-default rule with double spacing on M5 to M7, and global routing
@@ -311,9 +333,20 @@ adjustment. Slew and load are repaired on its parasitics, then setup and
 hold, each followed by legal placement and incremental routing. Nets that
 cross the keep-out get buffers inside it, more than the legalizer's
 default 27 um from a free site, so its window is opened to the whole
-block. ASAP7's technology LEF has no antenna rules, so the
-antenna check runs but has nothing to repair. Detailed routing runs with a
-fixed seed and thread count, so that its wires repeat.
+block. Slew is repaired at the limit: with 20% in hand (run R07) the
+resizer buffered one net in twenty and setup fell to -536 ps. ASAP7's
+technology LEF has no antenna rules, so the antenna check runs but has
+nothing to repair. Detailed routing runs with a fixed seed and thread
+count, so that its wires repeat, and writes its marker report every four
+passes.
+
+The ECO stage reads the routed database with its extracted parasitics for
+each corner, repairs slew, then setup (with SLVT by slack) and hold at a
+5 ps margin, legalizes only new and resized cells (the others are locked
+meanwhile), connects their supplies, takes the wires of every net whose
+pins changed, and routes those incrementally. Where the router stops on a
+pin without an access point (DRT-1231), that net loses its wires too and
+the router runs again.
 
 The final stage fills the rows with plain filler cells (decap cells placed
 after routing can break spacing to wires), writes the database, the DEF
@@ -397,8 +430,8 @@ database was stopped in the router's first passes, so it is untried. Every slack
 estimate. The run records in ``runs/`` give the figures.
 
 Sign-off's ``rtl`` check, which compares the final netlist with the RTL,
-fails on R05: synthesis recodes the state machines of the encoder and of
-the multiplexer's planner, 240 registers of the RTL find no partner, and
-14 registers of the planner are seen to differ. ``equiv`` (final netlist
-against the synthesized one) passes. Synthesis without state-machine
-recoding is the next step, so that each register keeps its partner.
+failed on R05: synthesis recoded four state machines, and 254 registers
+had no proved partner. The four state registers now carry
+``fsm_encoding = "none"``, and the selectors hold only the varying bits of
+their tables as registers; on the placed netlist of run R09 the check
+passes (run R07's record).
