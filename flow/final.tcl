@@ -8,6 +8,24 @@ if {[info exists ::env(ULTX_FINAL_SOURCE)]} {
     set source_stage $::env(ULTX_FINAL_SOURCE)
 }
 read_db $build/$source_stage.odb
+set block [ord::get_db_block]
+
+# A net named like an instance breaks the Verilog netlist (a signal and a
+# cell of one name). The clock tree stage of run R09 gave its split nets
+# their buffers' names; such a net is renamed here.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        set new ${name}_net
+        while {[$block findNet $new] ne "NULL" || [$block findInst $new] ne "NULL"} {
+            append new _
+        }
+        $net rename $new
+        incr renamed
+    }
+}
+puts "$renamed nets renamed apart from instances"
 
 # Plain fill only, in each Vt so that every implant gap closes. Decap
 # cells placed after routing can break spacing to wires.
