@@ -225,7 +225,7 @@ for {set round 0} {$round < 8} {incr round} {
                 } else {
                     set name clock_split_${round}_$split_buffers
                     set copy [odb::dbInst_create $block [$driver getMaster] $name]
-                    set copy_net [odb::dbNet_create $block $name]
+                    set copy_net [odb::dbNet_create $block ${name}_net]
                     $copy_net setSigType CLOCK
                     [$copy findITerm A] connect [[$driver findITerm A] getNet]
                     [$copy findITerm Y] connect $copy_net
@@ -269,7 +269,7 @@ for {set round 0} {$round < 8} {incr round} {
             # after odb's edits stopped on its parasitics (EST-0104)
             set name clock_split_${round}_$split_buffers
             set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] $name]
-            set buffer_net [odb::dbNet_create $block $name]
+            set buffer_net [odb::dbNet_create $block ${name}_net]
             $buffer_net setSigType CLOCK
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $buffer_net
