@@ -17,14 +17,21 @@ set port_skew_limit 25.0
 # Registers on a path from an input port or to an output port
 proc port_registers {} {
     set regs {}
-    set inputs [get_ports -quiet {pkt_data[*] pkt_last pkt_valid sch_tdata[*] sch_tlast sch_tvalid ifft_tready}]
+    # Every input but the clocks: in run R09 sign-off also counted the
+    # FIFO pointer synchronizers, which this step had left out
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni {core_clk out_clk}} {
+            lappend inputs $port
+        }
+    }
     foreach path_end [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
         set inst [[[$path_end vertex] pin] instance]
         if {$inst ne "NULL"} {
             dict set regs [get_full_name $inst] 1
         }
     }
-    set outputs [get_ports -quiet {pkt_ready sch_tready stat_* ifft_tdata[*] ifft_tuser[*] ifft_tlast ifft_tvalid}]
+    set outputs [all_outputs]
     sta::redirect_string_begin
     report_checks -to $outputs -group_path_count 100000 -endpoint_path_count 1 -format summary
     set text [sta::redirect_string_end]
