@@ -421,13 +421,16 @@ be read by unit.
 What has been run
 -----------------
 
-The flow has been run from synthesis to GDS on the frozen RTL, and the
-whole sign-off run has been made on the first routed layout (run R05).
-Run R06 repeated it with the frozen outline and the clock slew repair,
-and its detailed route was stopped at about 200 markers when it no longer
-converged. The ECO stage was written after R05, and its run on R05's
-database was stopped in the router's first passes, so it is untried. Every slack rests on the SRAMs' typical-only views and is an
-estimate. The run records in ``runs/`` give the figures.
+The flow has been run from synthesis to GDS on the RTL with every
+post-freeze change (run R09), and the whole sign-off run has been made on
+that layout: its detailed route reached no marker, and the final stage
+read it directly. The ECO stage ran its repairs on R09 (setup and hold met
+on its own extraction) but its route was stopped at 5,348 markers after
+nine passes, so it has no result yet. Run R06's detailed route had been
+stopped at about 200 markers; R09's markers gathered in the same place,
+the encoder's selectors, and reached none after 17 passes. Every slack
+rests on the SRAMs' typical-only views and is an estimate. The run
+records in ``runs/`` give the figures.
 
 Sign-off's ``rtl`` check, which compares the final netlist with the RTL,
 failed on R05: synthesis recoded four state machines, and 254 registers

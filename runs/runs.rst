@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05), else from the
+Figures come from sign-off where the run reached it (R05, R09), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair).
@@ -18,4 +18,5 @@ R04   922207d    detail place   -5.5      -0.030     \-     \-       \-    22,79
 R05   9c725a7    sign-off       -46.5     -0.142     -3.7   0        0     23,821       r05-first-route.rst
 R06   9dec1dd    detail route   -8.4      -0.021     +9.8   0        201   23,802       r06-frozen-outline.rst
 R07   3afe9c2    global route   -536.3    -37.2      -34.8  0        \-    \-           r07-state-encoding.rst
+R09   7574f1d    sign-off       -20.9     -0.072     +5.1   0        0     23,755       r09-routed-fixed-rtl.rst
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================

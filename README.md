@@ -11,18 +11,23 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r05-route.png)
+![Routed ultx](runs/r09-route.png)
 
-*Routed design, run R05 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R09 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off.** The layout is routed to GDS with no router
-violation, and the whole sign-off run has been made on it (run R05): DRC,
-LVS, routing, equivalence, crossings, IR drop, power, the bench, coverage
-and the constraint checks pass. Slack, slew, clock and gate-level checks
-miss, as does the RTL-to-netlist proof, each listed in `signoff/pending`
-with its figure. R05 was routed on the first outline (235.332 x 157.14 um
-core), before the outline was frozen. The figures below come from the RTL
-of commit f6ad3e0 and the runs named in the table.
+**Status: not signed off.** The RTL with every post-freeze change is
+routed to GDS with no router violation (run R09), and the whole sign-off
+run has been made on it: 23 checks pass, among them rtl, equiv, gatesim's
+runs, DRC, LVS, routing, parasitics, IR drop, power, the bench, coverage
+and mutants, and hold at every corner. Setup at SS (-20.9 ps, 8
+endpoints), data slew (2,997 pins over 75 ps at SS) and port register
+skew (128.5 ps on the FIFO's read pointer synchronizer) miss, each listed
+in `signoff/pending` with its figure, as do the own clock slew and clock
+layer checks. R09's layout is its detailed route: the ECO stage, which
+repairs slew, setup and hold on the extracted parasitics, met setup and
+hold on its own extraction, but its incremental route was stopped at
+5,348 markers. The figures below come from the runs named in the table;
+the README's text is of commit a014f38 and later.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -51,25 +56,25 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | WNS -46.5 ps, 8 endpoints (sign-off, func, SS) | R05 |
-| Hold at FF | >= 0 | -3.7 ps, 7 endpoints (scan_in[19] to FIFO SI) | R05 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R05 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup -14 ps at scan_out[16] | R05 |
-| Port register skew | 5% of the period | 57 ps against 47 ps, 39 of 263 port registers | R05 |
-| Data transition | 75 ps | 2,824 pins over at SS, worst 188 ps | R05 |
-| Clock transition | 45 ps at every tree pin | 151 pins over at SS, worst 127 ps (own check) | R05 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 116 of 235 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R05 |
-| SLVT share | <= 28% | 0.00% | R05 |
-| Starting utilization | 48% | 47.9% of the free area (frozen outline); R05's first outline gave 46.7% | floorplan check |
-| Static IR drop | <= 2% per rail | passes (ir) | R05 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%), shift simulation passes | R05 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | WNS -20.9 ps, 8 endpoints, interleaver to selected bits (sign-off, func, SS) | R09 |
+| Hold at FF | >= 0 | +5.1 ps (sign-off, every corner and mode passes) | R09 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R09 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R09 |
+| Port register skew | 5% of the period (47 ps) | 128.5 ps at SS, 2 of 263 port registers (the FIFO read pointer synchronizer); the parser's port registers now pass | R09 |
+| Data transition | 75 ps | 2,997 pins over at SS, worst 254.5 ps (no ECO stage) | R09 |
+| Clock transition | 45 ps at every tree pin | 17 pins over at SS, worst 153.4 ps (own check); sign-off's clock pin slew passes | R09 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 152 of 320 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R09 |
+| SLVT share | <= 28% | 0.07% of logic cells | R09 |
+| Starting utilization | 48% | 47.7% of the free area at the floorplan | R09 |
+| Static IR drop | <= 2% per rail | 0.47% (ir passes) | R09 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation: see R09's record | R09 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | passed, survivors argued in the test plan | CI |
-| Coverage | 90% of lines and branches | 97.4% of lines, 97.6% of branches | CI |
-| DRC, LVS | no marker beyond a stock block's | pass | R05 |
-| Size | about 50,000 placed cells | 87,111 placed | R05 |
+| Mutants | 26 of 30, 14 of 20 | 93% and 85% killed, survivors argued in the test plan | R09 |
+| Coverage | 90% of lines and branches | 98.1% of lines, 98.4% of branches | R09 |
+| DRC, LVS | no marker beyond a stock block's | pass | R09 |
+| Size | about 50,000 placed cells | 99,008 placed, 66,691 logic cells | R09 |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -87,27 +92,33 @@ simulations in `make signoff`, and the floorplan and chain checks in CI.
 
 Open (each in `signoff/pending` with its figure):
 
-- gate-level simulation: three runs failed from one random start state
-  on both netlists of R05; the cause (an unreset flag in the UCI encoder)
-  is fixed in the RTL and passes on its synthesized netlist, but no layout
-  of the fixed RTL has been routed yet;
-- RTL against the final netlist (`rtl`): synthesis recodes two state
-  machines, so 240 registers find no partner and 14 are seen to differ;
-  the final netlist equals the synthesized one (`equiv` passes);
-- setup at SS (-46.5 ps), hold at FF (-3.7 ps), 2,824 data pins over
-  75 ps, port register skew (57 ps) and clock slew (sign-off's 57 ps at
-  TT, and the own check's 127 ps at SS on R05's tree). The tree stage now
-  splits slow clock nets (run R06: no net over 38 ps on its estimates),
-  and an ECO stage repairs slew, setup and hold on the routed database;
-  neither has been measured on a routed layout yet;
-- detailed routing of R06 (frozen outline, clock slew repair) stopped
-  converging at about 200 markers after 16 passes, against none after 12
-  for R05; the cause is not known yet;
-- clock layers: the router leaves short M2 to M4 pieces on about half the
-  trunks beyond the 0.5 um that the own check allows at a pin;
-- size: 87,111 placed cells against about 50,000; the flow's mapping and
-  the stream windows that closed timing account for most of it
-  (`size_cells`);
+- setup at SS: -20.9 ps on 8 interleaver-to-selector endpoints, and
+  2,997 data pins over 75 ps at SS (R09). The ECO stage repairs both on
+  the extracted parasitics (on R09: setup +0.044 ps, hold +5.0 ps, 495
+  slew nets buffered), but its incremental route started again from the
+  whole die and was stopped at 5,348 markers after nine passes; why it
+  does not stay incremental is not known yet;
+- port register skew: 128.5 ps at SS on two registers of the FIFO's read
+  pointer synchronizer, on the free clock, which the tree builder delays
+  with fifteen buffers; the clock stage's port skew step did not count
+  them as port registers (it now takes every input but the clocks, not
+  yet run);
+- clock slew: 17 tree pins over 45 ps at SS (own check), worst 153.4 ps,
+  on trunks that the clock stage's M5 estimate passed; sign-off's clock
+  pin slew passes;
+- clock layers: 152 of 320 trunks have M2 to M4 pieces beyond the 0.5 um
+  that the own check allows at a pin;
+- `record`: runs/signoff.csv is written by a run with
+  `SIGNOFF_ARGS=--record`; see R09's record for whether it landed;
+- the detailed router's markers gather in the encoder's selectors and fall
+  slowly after the fourth pass (R06 stopped at about 200; R09 reached none
+  after 17 passes);
+- size: 99,008 placed cells (66,691 logic cells) against about 50,000;
+  the flow's mapping, the registered stream windows and the repair
+  buffers account for most of it (`size_cells`);
+- the clock stage's scripts changed after R09 (net names apart from their
+  buffers, the port skew step's port list), so a `make signoff` at the
+  current commit rebuilds from the clock tree on and has not been run;
 - the floorplan check's region rule passes the parser's region with none
   of the parser's own cells inside it; the rule judges density, not
   membership;
