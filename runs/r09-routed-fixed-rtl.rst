@@ -74,7 +74,11 @@ parasitics, bench, coverage, mutants, crossings, ir and power. The rest:
    ERROR record    runs/signoff.csv has no row for ultx
 
 gatesim, hold, output setup and clock slew failed only on their pending
-rows from R05, which are gone. A first sign-off run on this layout had
+rows from R05, which are gone. A second whole run on the same layout with
+the pending list of commit a014f38 and ``--record`` ended
+``SIGNOFF OPEN ultx (not signed off): 24 passed; open: slack, clocks,
+electrical``: every miss is on the pending list, gatesim passes all 24
+items, and the run wrote ``runs/signoff.csv``. A first sign-off run on this layout had
 found the netlist unreadable: the clock stage's split nets carried their
 buffers' names, so the Verilog had a signal and a cell of one name, and
 rtl, equiv, structure, crossings, power, ir and gatesim stopped while 132
@@ -98,6 +102,9 @@ clock layers                    fail: 152 of 320 trunk nets with M2 to M4 pieces
 SLVT share                      pass: 0.07% of 99,008 logic cells
 utilization                     pass: 47.7% at the floorplan over 19,178 um2 free
 chains                          pass: 20 of 529 to 530 flops (0.19%)
+scan shift simulation           pass: 10,582 flops shifted, 2,641 took a new value in capture, no memory word changed
+four-state simulation           pass on the synthesized and the final netlist
+late HARQ-ACK figure            pass: 7 core cycles (limit 8)
 =============================== ============================================
 
 The worst clock pins sit on a trunk whose loads span about 22 x 45 um

@@ -20,3 +20,9 @@ R06   9dec1dd    detail route   -8.4      -0.021     +9.8   0        201   23,80
 R07   3afe9c2    global route   -536.3    -37.2      -34.8  0        \-    \-           r07-state-encoding.rst
 R09   7574f1d    sign-off       -20.9     -0.072     +5.1   0        0     23,755       r09-routed-fixed-rtl.rst
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
+
+``signoff.csv`` holds the main figures of the last whole sign-off run,
+written by ``signoff run --record`` (``make signoff
+SIGNOFF_ARGS=--record``); it is R09's, from the layout of
+r09-routed-fixed-rtl.rst. Sign-off's ``record`` check compares later runs
+with it.

@@ -17,9 +17,9 @@ slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
 **Status: not signed off.** The RTL with every post-freeze change is
 routed to GDS with no router violation (run R09), and the whole sign-off
-run has been made on it: 23 checks pass, among them rtl, equiv, gatesim's
-runs, DRC, LVS, routing, parasitics, IR drop, power, the bench, coverage
-and mutants, and hold at every corner. Setup at SS (-20.9 ps, 8
+run has been made on it: `SIGNOFF OPEN`, 24 checks pass, among them rtl,
+equiv, gatesim, DRC, LVS, routing, parasitics, IR drop, power, the bench,
+coverage and mutants, and hold at every corner. Setup at SS (-20.9 ps, 8
 endpoints), data slew (2,997 pins over 75 ps at SS) and port register
 skew (128.5 ps on the FIFO's read pointer synchronizer) miss, each listed
 in `signoff/pending` with its figure, as do the own clock slew and clock
@@ -67,7 +67,7 @@ layout rest on the SRAMs' typical-only views and are estimates.
 | SLVT share | <= 28% | 0.07% of logic cells | R09 |
 | Starting utilization | 48% | 47.7% of the free area at the floorplan | R09 |
 | Static IR drop | <= 2% per rail | 0.47% (ir passes) | R09 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation: see R09's record | R09 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R09 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
@@ -82,7 +82,11 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed: specification and interface (`doc/`), the design review table,
+Closed on R09's layout: rtl, equiv and gatesim against the final
+netlist, hold at every corner, DRC, LVS, IR drop, the scan shift and
+four-state simulations, sign-off's clock pin slew, and the figures in
+`runs/signoff.csv` (written by `make signoff SIGNOFF_ARGS=--record`, that
+is `signoff run --record`). Also closed: specification and interface (`doc/`), the design review table,
 the reference model with independent checks against py3gpp, the
 full-size RTL at `LANES` = 4, the top-level bench (12 runs, all pass),
 coverage and mutants in CI, constraints for both modes, the flow from
@@ -108,8 +112,6 @@ Open (each in `signoff/pending` with its figure):
   pin slew passes;
 - clock layers: 152 of 320 trunks have M2 to M4 pieces beyond the 0.5 um
   that the own check allows at a pin;
-- `record`: runs/signoff.csv is written by a run with
-  `SIGNOFF_ARGS=--record`; see R09's record for whether it landed;
 - the detailed router's markers gather in the encoder's selectors and fall
   slowly after the fourth pass (R06 stopped at about 200; R09 reached none
   after 17 passes);
@@ -152,8 +154,13 @@ builds the layout from a clean checkout to GDS and the hand-off views,
 runs `signoff run signoff/ultx.toml` in both modes at every corner, then
 the project's own checks (`make own-checks`: clock slew at every tree
 pin, clock layers, SLVT, utilization and chains, the late HARQ-ACK
-figure) and simulations (`make scan-shift`, `make four-state`). It takes
-about three hours on eight threads (`FLOW_THREADS=8`). Other targets:
+figure) and simulations (`make scan-shift`, `make four-state`). With
+`SIGNOFF_ARGS=--record` it also writes `runs/signoff.csv`, to be
+committed after a change that moves the figures. In run R09 synthesis
+to detailed route took about two hours on eight threads
+(`FLOW_THREADS=8`), the ECO stage's route more than half an hour before
+it was stopped, and a whole sign-off run about 12 minutes. Other
+targets:
 `make vectors`, `make synth`, `make place`, `make cts`, `make route`,
 `make eco`, `make final`, `make gds`, `make views`, `make flow-image`,
 `make unit` (unit benches of each RTL unit).
