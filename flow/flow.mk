@@ -26,7 +26,7 @@ flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
 .PHONY: synth floorplan place cts route eco final gds views ci-flow early floorplan-check flow-image
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
-.PHONY: flow-cts flow-grt flow-drt flow-extract flow-eco flow-final flow-gds flow-views
+.PHONY: flow-cts flow-grt flow-drt flow-extract flow-eco flow-vt flow-final flow-gds flow-views
 
 synth:
 	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
@@ -120,6 +120,12 @@ final: eco
 
 flow-final:
 	$(flow_openroad) flow/final.tcl 2>&1 | tee $(flow_build)/logs/6_final.log
+
+# Setup ECO without new wires: cells on failing paths to SLVT, on a routed
+# stage (ULTX_VT_SOURCE) and its parasitics (ULTX_VT_SPEF); the final stage
+# then reads it with ULTX_FINAL_SOURCE=5_4_vt. Not yet in the stage chain.
+flow-vt:
+	$(flow_openroad) flow/vt_swap.tcl 2>&1 | tee $(flow_build)/logs/5_4_vt.log
 
 # GDS from the final DEF, with the technology's LEF paths counted from the
 # DEF's own folder, or the stream loses its vias with only a warning
