@@ -24,8 +24,9 @@ file mkdir $build/reports
 # Cells on paths within the margin of failing move to SLVT, the worst
 # paths first, until setup is met with the margin or nothing is left. The
 # flow's session times both corners at once and read R09's route 16 ps
-# better than sign-off's slow corner, so the margin is 20 ps.
-set margin 20.0
+# better than sign-off's slow corner; with a margin of 20 ps, sign-off
+# still read -2.1 ps on an input path, so the margin is 30 ps.
+set margin 30.0
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set swapped 0
 for {set round 0} {$round < 12} {incr round} {
@@ -47,8 +48,10 @@ for {set round 0} {$round < 12} {incr round} {
             if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $cell -> base flavour]} {
                 continue
             }
-            # clock buffers and gates keep their flavour
-            if {[regexp {^(ICG|DLL)} $cell] || [string match clk* [get_full_name $inst]] \
+            # Registers, latches, clock buffers and gates keep their
+            # flavour: a faster register in R09 broke hold by 0.012 ps on
+            # the scan path it launches
+            if {[regexp {^(ICG|DLL|DHL|DFF|SDF|ASYNC)} $cell] || [string match clk* [get_full_name $inst]] \
                     || [string match clock_* [get_full_name $inst]] || [string match *delaybuf* [get_full_name $inst]]} {
                 continue
             }
