@@ -348,6 +348,17 @@ pins changed, and routes those incrementally. Where the router stops on a
 pin without an access point (DRT-1231), that net loses its wires too and
 the router runs again.
 
+A metal-free setup ECO, ``flow/vt_swap.tcl`` (``make flow-vt``), moves
+the cells on setup paths within 30 ps of failing to their SLVT flavour,
+which has the same footprint and pins, so no wire changes. Registers,
+latches and clock cells keep their flavour, because a faster register
+broke hold on the scan path it launches. The flow's session times both
+corners at once and reads setup better and hold worse than sign-off's
+one corner a session, hence the margin, and hold is judged against the
+session's own start. On run R09 it moved 828 cells and closed setup. It
+is not yet in the stage chain: the final stage reads it with
+``ULTX_FINAL_SOURCE=5_4_vt``.
+
 The final stage fills the rows with plain filler cells (decap cells placed
 after routing can break spacing to wires), writes the database, the DEF
 and the netlist, and only then extracts the parasitics, which drops the

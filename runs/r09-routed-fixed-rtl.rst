@@ -92,6 +92,34 @@ string of fifteen buffers to balance it against the gated trees. The step
 now takes every input but the clocks; which port path sign-off finds to
 that synchronizer is not known yet.
 
+SLVT swap
+---------
+
+A metal-free setup ECO (``flow/vt_swap.tcl``, raw target ``flow-vt``)
+then moved cells on the failing setup paths to their SLVT flavour, which
+has the same footprint and pins, on R09's detailed route and its own
+extraction. The flow's session, which times both corners at once, read
+setup -4.8 ps there against sign-off's -20.9 ps, and hold -25.5 ps against
+sign-off's +5.1 ps, so the swap keeps a setup margin and judges hold
+against its own start.
+
+=================================== =========== =============== ================
+Try                                 Cells moved Setup at SS     Hold at FF
+=================================== =========== =============== ================
+20 ps margin, registers included    590         -2.1 ps, 1 path  -0.012 ps, 1 path
+30 ps margin, combinational only    828         +3.9 ps          +2.3 ps
+=================================== =========== =============== ================
+
+The first try's setup miss was an input path (pkt_data[30] to the
+parser's port register), and its hold miss a scan path launched by a
+register made faster. The second try's layout (final stage from
+``5_4_vt``, build folder ``r09d``) passed setup and hold in both modes at
+every corner; its sign-off run failed slack only on the pending row of
+setup, which is gone, and record, whose figures it then wrote with
+``--record`` (see below). SLVT is 0.91% of the logic cells. The swap is
+not yet in the stage chain: ``make signoff`` still ends at the ECO
+stage's database.
+
 The project's own checks on this layout:
 
 =============================== ============================================

@@ -19,10 +19,11 @@ R05   9c725a7    sign-off       -46.5     -0.142     -3.7   0        0     23,82
 R06   9dec1dd    detail route   -8.4      -0.021     +9.8   0        201   23,802       r06-frozen-outline.rst
 R07   3afe9c2    global route   -536.3    -37.2      -34.8  0        \-    \-           r07-state-encoding.rst
 R09   7574f1d    sign-off       -20.9     -0.072     +5.1   0        0     23,755       r09-routed-fixed-rtl.rst
+R09+  855e912    sign-off       +3.9      0          +2.3   0        0     23,755       r09-routed-fixed-rtl.rst (SLVT swap)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``); it is R09's, from the layout of
-r09-routed-fixed-rtl.rst. Sign-off's ``record`` check compares later runs
+SIGNOFF_ARGS=--record``); it is R09's after the SLVT swap (R09+), from the
+layout of r09-routed-fixed-rtl.rst. Sign-off's ``record`` check compares later runs
 with it.

@@ -17,16 +17,17 @@ slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
 **Status: not signed off.** The RTL with every post-freeze change is
 routed to GDS with no router violation (run R09), and the whole sign-off
-run has been made on it: `SIGNOFF OPEN`, 24 checks pass, among them rtl,
-equiv, gatesim, DRC, LVS, routing, parasitics, IR drop, power, the bench,
-coverage and mutants, and hold at every corner. Setup at SS (-20.9 ps, 8
-endpoints), data slew (2,997 pins over 75 ps at SS) and port register
-skew (128.5 ps on the FIFO's read pointer synchronizer) miss, each listed
-in `signoff/pending` with its figure, as do the own clock slew and clock
-layer checks. R09's layout is its detailed route: the ECO stage, which
-repairs slew, setup and hold on the extracted parasitics, met setup and
-hold on its own extraction, but its incremental route was stopped at
-5,348 markers. The figures below come from the runs named in the table;
+run has been made on it. After a metal-free ECO that moved 828 cells on
+failing paths to SLVT, setup (+3.9 ps at SS) and hold (+2.3 ps at FF)
+pass in both modes at every corner, with rtl, equiv, gatesim, DRC, LVS,
+routing, parasitics, IR drop, power, the bench, coverage and mutants.
+Data slew (2,964 pins over 75 ps at SS) and port register skew (128.5 ps
+on the FIFO's read pointer synchronizer) miss, each listed in
+`signoff/pending` with its figure, as do the own clock slew and clock
+layer checks. R09's layout is its detailed route plus that swap: the ECO
+stage, which repairs slew, setup and hold on the extracted parasitics,
+met setup and hold on its own extraction, but its incremental route was
+stopped at 5,348 markers. The figures below come from the runs named in the table;
 the README's text is of commit a014f38 and later.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
@@ -56,15 +57,15 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | WNS -20.9 ps, 8 endpoints, interleaver to selected bits (sign-off, func, SS) | R09 |
-| Hold at FF | >= 0 | +5.1 ps (sign-off, every corner and mode passes) | R09 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +3.9 ps after the SLVT swap (sign-off, both modes); -20.9 ps on 8 endpoints before it | R09 |
+| Hold at FF | >= 0 | +2.3 ps after the SLVT swap (+5.1 ps before); every corner and mode passes | R09 |
 | Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R09 |
 | Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R09 |
 | Port register skew | 5% of the period (47 ps) | 128.5 ps at SS, 2 of 263 port registers (the FIFO read pointer synchronizer); the parser's port registers now pass | R09 |
-| Data transition | 75 ps | 2,997 pins over at SS, worst 254.5 ps (no ECO stage) | R09 |
+| Data transition | 75 ps | 2,964 pins over at SS, worst 254.5 ps (no ECO stage) | R09 |
 | Clock transition | 45 ps at every tree pin | 17 pins over at SS, worst 153.4 ps (own check); sign-off's clock pin slew passes | R09 |
 | Clock wire above leaf level on M5 to M7 | every trunk | 152 of 320 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R09 |
-| SLVT share | <= 28% | 0.07% of logic cells | R09 |
+| SLVT share | <= 28% | 0.91% of logic cells after the SLVT swap | R09 |
 | Starting utilization | 48% | 47.7% of the free area at the floorplan | R09 |
 | Static IR drop | <= 2% per rail | 0.47% (ir passes) | R09 |
 | Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R09 |
@@ -96,12 +97,13 @@ simulations in `make signoff`, and the floorplan and chain checks in CI.
 
 Open (each in `signoff/pending` with its figure):
 
-- setup at SS: -20.9 ps on 8 interleaver-to-selector endpoints, and
-  2,997 data pins over 75 ps at SS (R09). The ECO stage repairs both on
-  the extracted parasitics (on R09: setup +0.044 ps, hold +5.0 ps, 495
-  slew nets buffered), but its incremental route started again from the
-  whole die and was stopped at 5,348 markers after nine passes; why it
-  does not stay incremental is not known yet;
+- data slew: 2,964 pins over 75 ps at SS (R09). The ECO stage repairs
+  slew, setup and hold on the extracted parasitics (on R09: 495 slew
+  nets buffered, setup +0.044 ps, hold +5.0 ps), but its incremental
+  route started again from the whole die and was stopped at 5,348
+  markers after nine passes; why it does not stay incremental is not
+  known yet. Setup on R09 was closed by the SLVT swap instead, which is
+  a raw target (`make flow-vt`) and not yet in the stage chain;
 - port register skew: 128.5 ps at SS on two registers of the FIFO's read
   pointer synchronizer, on the free clock, which the tree builder delays
   with fifteen buffers; the clock stage's port skew step did not count
