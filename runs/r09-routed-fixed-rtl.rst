@@ -115,8 +115,19 @@ parser's port register), and its hold miss a scan path launched by a
 register made faster. The second try's layout (final stage from
 ``5_4_vt``, build folder ``r09d``) passed setup and hold in both modes at
 every corner; its sign-off run failed slack only on the pending row of
-setup, which is gone, and record, whose figures it then wrote with
-``--record`` (see below). SLVT is 0.91% of the logic cells. The swap is
+setup, which is gone, and record. A second run on it with the pending
+list of commit e795530 and ``--record`` ended:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed, 297 s
+   OPEN  clocks       13 of 16 items passed, 525 s
+   SIGNOFF OPEN ultx (not signed off): 25 passed; open: clocks, electrical;
+   not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+and wrote ``runs/signoff.csv``. Scan shift (10,582 flops, no memory word
+changed), four-state (both netlists) and the utilization, chain and SLVT
+checks pass on this layout too. SLVT is 0.91% of the logic cells. The swap is
 not yet in the stage chain: ``make signoff`` still ends at the ECO
 stage's database.
 

@@ -7,11 +7,11 @@ ultx,core_area_um2,36473.1
 ultx,die_area_um2,37319.7
 ultx,excepted_endpoints,512
 ultx,exceptions,16
-ultx,hold_slack_ns,0.005122
+ultx,hold_slack_ns,0.002345
 ultx,max_delays_ns,0.943
 ultx,period_ns,0.943
-ultx,power_mw,36.1798
-ultx,setup_slack_ns,-0.020894
+ultx,power_mw,36.1965
+ultx,setup_slack_ns,0.003857
 ultx,synth_cells,73636
 ultx,timed_endpoints,45107
 ultx,wire_length_um,611335

@@ -17,7 +17,8 @@ slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
 **Status: not signed off.** The RTL with every post-freeze change is
 routed to GDS with no router violation (run R09), and the whole sign-off
-run has been made on it. After a metal-free ECO that moved 828 cells on
+run has been made on it, ending `SIGNOFF OPEN` (25 checks pass, every
+miss on the pending list). After a metal-free ECO that moved 828 cells on
 failing paths to SLVT, setup (+3.9 ps at SS) and hold (+2.3 ps at FF)
 pass in both modes at every corner, with rtl, equiv, gatesim, DRC, LVS,
 routing, parasitics, IR drop, power, the bench, coverage and mutants.
