@@ -28,7 +28,9 @@ on the FIFO's read pointer synchronizer) miss, each listed in
 layer checks. R09's layout is its detailed route plus that swap: the ECO
 stage, which repairs slew, setup and hold on the extracted parasitics,
 met setup and hold on its own extraction, but its incremental route was
-
+stopped at 5,348 markers. The figures below come from the runs named in
+the table: R09 is the RTL of commit 7574f1d through the flow of commit
+c1ddd63, and its SLVT swap that of commit 855e912 (`runs/`).
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
