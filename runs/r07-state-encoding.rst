@@ -14,7 +14,7 @@ skew step had been rewritten. Both are recorded here, as is the sign-off
 Why the changes
 ---------------
 
-A run of the fixed RTL in the previous session, stopped in detailed
+An earlier run of the fixed RTL (build folder ``ultx-d``), stopped in detailed
 route, read hold -28.7 ps at global route. Its worst hold path ended on a
 planner register whose clock pin read 247 ps of slew: the tree builder had
 clustered five of the planner's registers 26 um from the other eleven on
