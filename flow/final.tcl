@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
 # The ECO's database, or another stage's where a run leaves the ECO out
-set source_stage 5_3_eco
+set source_stage 5_4_vt
 if {[info exists ::env(ULTX_FINAL_SOURCE)]} {
     set source_stage $::env(ULTX_FINAL_SOURCE)
 }

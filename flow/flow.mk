@@ -24,7 +24,7 @@ flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	VERILOG_FILES="$(abspath $(FLOW_RTL))" DONT_USE_CELLS="$(FLOW_DONT_USE)"
 flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
-.PHONY: synth floorplan place cts route eco final gds views ci-flow early floorplan-check flow-image
+.PHONY: synth floorplan place cts route vt final gds views ci-flow early floorplan-check flow-image
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
 .PHONY: flow-cts flow-grt flow-drt flow-extract flow-eco flow-vt flow-final flow-gds flow-views
 
@@ -102,30 +102,33 @@ flow-grt:
 flow-drt:
 	$(flow_openroad) flow/detail_route.tcl 2>&1 | tee $(flow_build)/logs/5_2_route.log
 
-eco: route
+# Parasitics of the routed database, then the metal-free SLVT swap on
+# them; the final stage reads its database
+vt: route
 	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_route.odb flow/extract.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-extract
-	$(flow_stage) eco $(flow_build)/5_3_eco.odb $(flow_build)/5_2_route.odb $(flow_build)/route.spef flow/eco.tcl $(flow_common) \
-		-- $(MAKE) --no-print-directory flow-eco
+	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_route.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-vt
 
 flow-extract:
 	$(flow_openroad) flow/extract.tcl 2>&1 | tee $(flow_build)/logs/5_3_extract.log
 
-flow-eco:
-	$(flow_openroad) flow/eco.tcl 2>&1 | tee $(flow_build)/logs/5_3_eco.log
+flow-vt:
+	$(flow_openroad) flow/vt_swap.tcl 2>&1 | tee $(flow_build)/logs/5_4_vt.log
 
-final: eco
-	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_3_eco.odb flow/final.tcl flow/settings.tcl \
+final: vt
+	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_4_vt.odb flow/final.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-final
 
 flow-final:
 	$(flow_openroad) flow/final.tcl 2>&1 | tee $(flow_build)/logs/6_final.log
 
-# Setup ECO without new wires: cells on failing paths to SLVT, on a routed
-# stage (ULTX_VT_SOURCE) and its parasitics (ULTX_VT_SPEF); the final stage
-# then reads it with ULTX_FINAL_SOURCE=5_4_vt. Not yet in the stage chain.
-flow-vt:
-	$(flow_openroad) flow/vt_swap.tcl 2>&1 | tee $(flow_build)/logs/5_4_vt.log
+# Trial, outside the stage chain: slew, setup and hold repair on the
+# extracted route with new cells, and the touched nets routed again
+# (flow/eco.tcl, writing 5_3_eco.odb). Its route has not converged (run
+# R09), so no stage reads it.
+flow-eco:
+	$(flow_openroad) flow/eco.tcl 2>&1 | tee $(flow_build)/logs/5_3_eco.log
 
 # GDS from the final DEF, with the technology's LEF paths counted from the
 # DEF's own folder, or the stream loses its vias with only a warning

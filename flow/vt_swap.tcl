@@ -1,16 +1,17 @@
-# Metal-free setup ECO on a routed database: cells on the failing setup
-# paths at the slow corner move to their SLVT flavour, which has the same
-# footprint and pins, so no wire changes. Reads ULTX_VT_SOURCE (a stage
-# database in the build folder) and its extracted parasitics
-# (ULTX_VT_SPEF), and writes 5_4_vt.odb.
+# Metal-free ECO on the routed database: cells on failing setup paths,
+# then the drivers of nets over the slew limit, move to their SLVT
+# flavour, which has the same footprint and pins, so no wire changes.
+# Reads the detailed route (or ULTX_VT_SOURCE, a stage database in the
+# build folder) and its extracted parasitics (or ULTX_VT_SPEF), and
+# writes 5_4_vt.odb, which the final stage reads.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
-set source_stage 5_3_eco
+set source_stage 5_2_route
 if {[info exists ::env(ULTX_VT_SOURCE)]} {
     set source_stage $::env(ULTX_VT_SOURCE)
 }
-set spef $build/eco.spef
+set spef $build/route.spef
 if {[info exists ::env(ULTX_VT_SPEF)]} {
     set spef $::env(ULTX_VT_SPEF)
 }
@@ -21,22 +22,56 @@ read_spef -corner slow $spef
 read_spef -corner fast $spef
 file mkdir $build/reports
 
-# Cells on paths within the margin of failing move to SLVT, the worst
-# paths first, until setup is met with the margin or nothing is left. The
-# flow's session times both corners at once and read R09's route 16 ps
-# better than sign-off's slow corner; with a margin of 20 ps, sign-off
-# still read -2.1 ps on an input path, so the margin is 30 ps.
-set margin 30.0
+# Registers, latches, clock buffers and gates keep their flavour: a
+# faster register in R09 broke hold by 0.012 ps on the scan path it
+# launches. Returns the SLVT cell for another, or "".
+proc slvt_twin {inst} {
+    set cell [[$inst cell] name]
+    if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $cell -> base flavour]} {
+        return ""
+    }
+    set name [get_full_name $inst]
+    if {[regexp {^(ICG|DLL|DHL|DFF|SDF|ASYNC)} $cell] || [string match clk* $name]
+            || [string match clock_* $name] || [string match *delaybuf* $name]} {
+        return ""
+    }
+    return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
+}
+
+# Each round's swaps are kept only while hold stays at its start: the
+# session reads hold below sign-off's (R09: -25.5 ps here, +5.1 ps at
+# sign-off's fast corner), so hold is judged against its own start, and a
+# round that lowers it by more than 0.5 ps is put back and ends the step.
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set swapped 0
+proc keep_round {step round swaps} {
+    global hold_before
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    if {$hold >= $hold_before - 0.5} {
+        return 1
+    }
+    foreach {inst cell} $swaps {
+        replace_cell $inst $cell
+    }
+    puts [format "vt swap %s round %d: hold fell to %.1f ps, %d cells put back" $step $round $hold \
+        [expr {[llength $swaps] / 2}]]
+    return 0
+}
+
+# Setup: cells on paths within the margin of failing move to SLVT, the
+# worst paths first, until setup is met with the margin or nothing is
+# left. The flow's session times both corners at once and read R09's
+# route 16 ps better than sign-off's slow corner; with a margin of 20 ps,
+# sign-off still read -2.1 ps on an input path, so the margin is 30 ps.
+set margin 30.0
+set setup_swapped 0
 for {set round 0} {$round < 12} {incr round} {
     set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    puts [format "vt swap round %d: setup WNS %.1f ps, hold WNS %.1f ps" $round $worst \
+    puts [format "vt swap setup round %d: setup WNS %.1f ps, hold WNS %.1f ps" $round $worst \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]]
     if {$worst >= $margin} {
         break
     }
-    set moves 0
+    set swaps {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
             -slack_max $margin -sort_by_slack] {
         foreach pin [[$path_end path] pins] {
@@ -44,44 +79,87 @@ for {set round 0} {$round < 12} {incr round} {
             if {$inst eq "NULL"} {
                 continue
             }
-            set cell [[$inst cell] name]
-            if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $cell -> base flavour]} {
-                continue
-            }
-            # Registers, latches, clock buffers and gates keep their
-            # flavour: a faster register in R09 broke hold by 0.012 ps on
-            # the scan path it launches
-            if {[regexp {^(ICG|DLL|DHL|DFF|SDF|ASYNC)} $cell] || [string match clk* [get_full_name $inst]] \
-                    || [string match clock_* [get_full_name $inst]] || [string match *delaybuf* [get_full_name $inst]]} {
-                continue
-            }
-            set fast_cell [get_lib_cells -quiet */${base}_ASAP7_75t_SL]
+            set fast_cell [slvt_twin $inst]
             if {$fast_cell eq ""} {
                 continue
             }
-            replace_cell $inst [lindex $fast_cell 0]
-            incr moves
+            lappend swaps $inst [$inst cell]
+            replace_cell $inst $fast_cell
         }
     }
-    puts "vt swap round $round: $moves cells to SLVT"
-    incr swapped $moves
-    if {$moves == 0} {
+    puts "vt swap setup round $round: [expr {[llength $swaps] / 2}] cells to SLVT"
+    if {[llength $swaps] == 0 || ![keep_round setup $round $swaps]} {
         break
     }
+    incr setup_swapped [expr {[llength $swaps] / 2}]
 }
-puts "$swapped cells moved to SLVT"
+puts "$setup_swapped cells moved to SLVT for setup"
+
+# Slew: the driver of each net with a pin over the SDC's limit at the
+# slow corner moves to SLVT, whose stronger drive sharpens its edges.
+# Sign-off read 2,964 such pins on R09, against 456 at global route.
+proc slew_violators {} {
+    global build
+    set report $build/reports/5_4_vt_slew_round.txt
+    report_check_types -max_slew -violators -no_line_splits > $report
+    set pins {}
+    set flagged 0
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        incr flagged
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+ \(VIOLATED\)} $line -> name]} {
+            error "vt swap: cannot read the slew report line '$line'"
+        }
+        dict set pins $name 1
+    }
+    close $stream
+    puts "vt swap: $flagged slew lines, [dict size $pins] pins"
+    return [dict keys $pins]
+}
+set slew_swapped 0
+for {set round 0} {$round < 3} {incr round} {
+    set violators [slew_violators]
+    puts "vt swap slew round $round: [llength $violators] pins over the slew limit at the slow corner"
+    set swaps {}
+    set seen {}
+    foreach pin $violators {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net] {
+            if {[get_property $driver direction] ne "output"} {
+                continue
+            }
+            set inst [$driver instance]
+            if {$inst eq "NULL" || [dict exists $seen $inst]} {
+                continue
+            }
+            dict set seen $inst 1
+            set fast_cell [slvt_twin $inst]
+            if {$fast_cell eq ""} {
+                continue
+            }
+            lappend swaps $inst [$inst cell]
+            replace_cell $inst $fast_cell
+        }
+    }
+    puts "vt swap slew round $round: [expr {[llength $swaps] / 2}] drivers to SLVT"
+    if {[llength $swaps] == 0 || ![keep_round slew $round $swaps]} {
+        break
+    }
+    incr slew_swapped [expr {[llength $swaps] / 2}]
+}
+puts "$slew_swapped cells moved to SLVT for slew"
+puts "[llength [slew_violators]] pins over the slew limit at the slow corner after the swap"
 
 report_worst_slack -max -digits 1 > $build/reports/5_4_vt_slack.txt
 report_tns -max -digits 1 >> $build/reports/5_4_vt_slack.txt
 report_worst_slack -min -digits 1 >> $build/reports/5_4_vt_slack.txt
 report_tns -min -digits 1 >> $build/reports/5_4_vt_slack.txt
 puts [exec cat $build/reports/5_4_vt_slack.txt]
-
-# A swap that worsens hold stops the stage. The session's hold reads
-# below sign-off's (R09: -25.5 ps here, +5.1 ps at sign-off's fast
-# corner), so hold is judged against its own start.
-set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-if {$hold_after < $hold_before - 0.5} {
-    error [format "vt swap: hold fell from %.1f to %.1f ps" $hold_before $hold_after]
-}
+report_check_types -max_slew -violators > $build/reports/5_4_vt_slew.txt
 write_db $build/5_4_vt.odb
