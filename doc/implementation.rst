@@ -340,24 +340,35 @@ nothing to repair. Detailed routing runs with a fixed seed and thread
 count, so that its wires repeat, and writes its marker report every four
 passes.
 
-The ECO stage reads the routed database with its extracted parasitics for
-each corner, repairs slew, then setup (with SLVT by slack) and hold at a
-5 ps margin, legalizes only new and resized cells (the others are locked
-meanwhile), connects their supplies, takes the wires of every net whose
-pins changed, and routes those incrementally. Where the router stops on a
-pin without an access point (DRT-1231), that net loses its wires too and
-the router runs again.
+The SLVT stage is a metal-free ECO on the detailed route and its
+extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths
+within 30 ps of failing move to their SLVT flavour, which has the same
+footprint and pins, so no wire changes. Then the driver of every net with
+a pin over the 75 ps slew limit at the slow corner moves to SLVT as well,
+whose stronger drive sharpens the net's edges. Registers, latches and
+clock cells keep their flavour, because a faster register broke hold on
+the scan path it launches. The flow's session times both corners at once
+and reads setup better and hold worse than sign-off's one corner a
+session, hence the setup margin; each round of swaps is kept only while
+the session's hold stays within 0.5 ps of its own start, and is put back
+otherwise. On run R09's route and parasitics the setup rounds moved 828
+cells (setup -4.8 to +31.4 ps in the session), and the slew round 444
+drivers, which took the pins over the limit from 2,963 to 794; hold did
+not move. What is left needs stronger cells or buffers, that is new
+wires.
 
-A metal-free setup ECO, ``flow/vt_swap.tcl`` (``make flow-vt``), moves
-the cells on setup paths within 30 ps of failing to their SLVT flavour,
-which has the same footprint and pins, so no wire changes. Registers,
-latches and clock cells keep their flavour, because a faster register
-broke hold on the scan path it launches. The flow's session times both
-corners at once and reads setup better and hold worse than sign-off's
-one corner a session, hence the margin, and hold is judged against the
-session's own start. On run R09 it moved 828 cells and closed setup. It
-is not yet in the stage chain: the final stage reads it with
-``ULTX_FINAL_SOURCE=5_4_vt``.
+The ECO stage, ``flow/eco.tcl`` (raw target ``make flow-eco``), is not in
+the stage chain. It reads the routed database with its extracted
+parasitics for each corner, repairs slew, then setup (with SLVT by slack)
+and hold at a 5 ps margin, legalizes only new and resized cells (the
+others are locked meanwhile), connects their supplies, takes the wires of
+every net whose pins changed, and routes again. Where the router stops on
+a pin without an access point (DRT-1231), that net loses its wires too
+and the router runs again. On run R09 its repair met setup and hold on
+its own extraction, but the detailed router ran track assignment and its
+first pass over the whole die, like a fresh route, and then converged
+more slowly than the first route (7,581 markers after four passes against
+1,505), so it was stopped at 5,348 after nine.
 
 The final stage fills the rows with plain filler cells (decap cells placed
 after routing can break spacing to wires), writes the database, the DEF
@@ -391,6 +402,8 @@ detail         ``3_3_detail.odb``      port buffers, slew repair, legal cells
 cts            ``4_cts.odb``           clock tree, SRAM clock buffers, repair
 grt            ``5_1_grt.odb``         global route and repair
 drt            ``5_2_route.odb``       detailed route
+extract        ``route.spef``          parasitics of the detailed route
+vt             ``5_4_vt.odb``          SLVT swap for setup and slew
 final          ``final.odb``           fill, DEF, netlist, SPEF
 gds            ``final.gds``           GDS stream
 views          ``views/``              LEF, timing models, hand-off copies
@@ -403,7 +416,7 @@ worst paths, slew and load misses) to ``reports/``, and the detail stage
 also the cells by unit and the SLVT share.
 
 ``make synth``, ``make floorplan``, ``make place``, ``make cts``,
-``make route``, ``make final``, ``make gds`` and ``make views`` stop after
+``make route``, ``make vt``, ``make final``, ``make gds`` and ``make views`` stop after
 the stage of their name, and ``make ci-flow`` after the scan chains.
 ``make early`` runs sign-off's early check on the database with the
 chains, ``make floorplan-check`` runs ``scripts/check_floorplan.tcl`` on

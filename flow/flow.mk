@@ -84,7 +84,7 @@ flow-detail:
 	$(flow_openroad) flow/detail_place.tcl 2>&1 | tee $(flow_build)/logs/3_3_detail.log
 
 cts: place
-	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/3_3_detail.odb flow/clock_tree.tcl flow/port_skew.tcl $(flow_common) \
+	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/3_3_detail.odb flow/clock_tree.tcl flow/clock_split.tcl flow/port_skew.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-cts
 
 flow-cts:

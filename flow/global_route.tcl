@@ -7,9 +7,16 @@ set ::clock_tree_built 1
 source $flow_dir/constraints.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 
-# Signals on M2 to M7, trunks above the leaf buffers on M5 to M7
+# Signals on M2 to M7, trunks above the leaf buffers on M5 to M7. The
+# platform's 25% capacity adjustment stays on M2 to M4 only: with it on M5
+# to M7 too, global routes of R09's tree took trunks under the
+# double-spacing rule on detours, a 51 um net to 205 um of wire and 202 ps
+# of slew (154 ps in sign-off's extraction), while M5 to M7 were 13%, 18%
+# and 1.5% used. Without it there, the same tree's longest detour went
+# and its worst trunk slew fell from 202 to 69 ps at global route.
 set_routing_layers -signal M2-M7 -clock M5-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.0
 file mkdir $build/reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose

@@ -17,11 +17,16 @@ set port_skew_limit 25.0
 # Registers on a path from an input port or to an output port
 proc port_registers {} {
     set regs {}
-    # Every input but the clocks: in run R09 sign-off also counted the
-    # FIFO pointer synchronizers, which this step had left out
+    # Every input but the clocks and the scan controls: in run R09
+    # sign-off also counted the FIFO pointer synchronizers, which this
+    # step had left out (the first flops of scan chains, fed from
+    # scan_in). The flow leaves scan_en and scan_mode free, so that shift
+    # paths get hold repair, and scan_en then reaches every flop (R11:
+    # 10,593 port registers, against sign-off's 263 in the func mode,
+    # which holds both at 0; the shift mode allows 500 ps).
     set inputs {}
     foreach port [all_inputs] {
-        if {[get_full_name $port] ni {core_clk out_clk}} {
+        if {[get_full_name $port] ni {core_clk out_clk scan_en scan_mode}} {
             lappend inputs $port
         }
     }
