@@ -351,11 +351,16 @@ the scan path it launches. The flow's session times both corners at once
 and reads setup better and hold worse than sign-off's one corner a
 session, hence the setup margin; each round of swaps is kept only while
 the session's hold stays within 0.5 ps of its own start, and is put back
-otherwise. On run R09's route and parasitics the setup rounds moved 828
-cells (setup -4.8 to +31.4 ps in the session), and the slew round 444
-drivers, which took the pins over the limit from 2,963 to 794; hold did
-not move. What is left needs stronger cells or buffers, that is new
-wires.
+otherwise. A cell whose output has less than 15 ps of hold slack in the
+session keeps its flavour: without that test, run R11's stage moved
+1,246 cells on setup paths and the session's hold fell from -1.1 to
+-8.5 ps (sign-off then read -2.9 ps at FF on one input path), and its
+put-back, which handed replace_cell cell objects, left every cell
+swapped. With the test, on R11's route and parasitics, the setup rounds
+moved 1,288 cells (setup -40.9 to +30.5 ps in the session) and the slew
+round 426 drivers (3,006 to 805 pins over the limit), with the session's
+hold unchanged at -1.1 ps. What is left of the slew needs stronger cells
+or buffers, that is new wires.
 
 The ECO stage, ``flow/eco.tcl`` (raw target ``make flow-eco``), is not in
 the stage chain. It reads the routed database with its extracted

@@ -38,11 +38,55 @@ proc slvt_twin {inst} {
     return [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_SL] 0]
 }
 
-# Each round's swaps are kept only while hold stays at its start: the
-# session reads hold below sign-off's (R09: -25.5 ps here, +5.1 ps at
-# sign-off's fast corner), so hold is judged against its own start, and a
-# round that lowers it by more than 0.5 ps is put back and ends the step.
+# A swap speeds every path through the cell, hold paths too, so a cell
+# whose output has less than hold_room ps of hold slack in this session
+# keeps its flavour. Each round's swaps are then kept only while the
+# session's worst hold stays within 0.5 ps of its start, and are put back
+# otherwise, by the cell names saved before the swap. The session reads
+# hold below sign-off's (R09: -25.5 ps here, +5.1 ps at sign-off's fast
+# corner), so hold is judged against the session's own start. Run R11
+# swapped 1,246 cells on its setup paths without the per-cell test, and
+# hold fell from -1.1 to -8.5 ps here; its put-back took cell objects
+# that replace_cell did not apply.
+set hold_room 15.0
+if {[info exists ::env(ULTX_VT_HOLD_ROOM)]} {
+    # for a trial of the put-back
+    set hold_room $::env(ULTX_VT_HOLD_ROOM)
+}
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+proc hold_slack_out {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst] {
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack]} {
+            set worst [expr {min($worst, $slack)}]
+        }
+    }
+    return $worst
+}
+
+# Swaps the candidates that have a twin and hold room, every slack read
+# before the first swap; returns {instance cell-before} pairs
+proc swap_to_slvt {candidates} {
+    global hold_room
+    set chosen {}
+    foreach inst $candidates {
+        set fast_cell [slvt_twin $inst]
+        if {$fast_cell ne "" && [hold_slack_out $inst] >= $hold_room} {
+            lappend chosen $inst $fast_cell
+        }
+    }
+    set swaps {}
+    foreach {inst fast_cell} $chosen {
+        lappend swaps $inst [get_name [$inst liberty_cell]]
+        replace_cell $inst $fast_cell
+    }
+    return $swaps
+}
+
 proc keep_round {step round swaps} {
     global hold_before
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -50,10 +94,18 @@ proc keep_round {step round swaps} {
         return 1
     }
     foreach {inst cell} $swaps {
-        replace_cell $inst $cell
+        set original [lindex [get_lib_cells */$cell] 0]
+        if {$original eq ""} {
+            error "vt swap: no cell $cell to put back on [get_full_name $inst]"
+        }
+        replace_cell $inst $original
     }
-    puts [format "vt swap %s round %d: hold fell to %.1f ps, %d cells put back" $step $round $hold \
-        [expr {[llength $swaps] / 2}]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    puts [format "vt swap %s round %d: hold fell, %d cells put back, hold %.1f ps again" $step $round \
+        [expr {[llength $swaps] / 2}] $hold]
+    if {$hold < $hold_before - 0.5} {
+        error [format "vt swap: hold %.1f ps after putting back, against %.1f ps at the start" $hold $hold_before]
+    }
     return 0
 }
 
@@ -71,22 +123,17 @@ for {set round 0} {$round < 12} {incr round} {
     if {$worst >= $margin} {
         break
     }
-    set swaps {}
+    set candidates {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
             -slack_max $margin -sort_by_slack] {
         foreach pin [[$path_end path] pins] {
             set inst [$pin instance]
-            if {$inst eq "NULL"} {
-                continue
+            if {$inst ne "NULL"} {
+                dict set candidates $inst 1
             }
-            set fast_cell [slvt_twin $inst]
-            if {$fast_cell eq ""} {
-                continue
-            }
-            lappend swaps $inst [$inst cell]
-            replace_cell $inst $fast_cell
         }
     }
+    set swaps [swap_to_slvt [dict keys $candidates]]
     puts "vt swap setup round $round: [expr {[llength $swaps] / 2}] cells to SLVT"
     if {[llength $swaps] == 0 || ![keep_round setup $round $swaps]} {
         break
@@ -123,30 +170,19 @@ set slew_swapped 0
 for {set round 0} {$round < 3} {incr round} {
     set violators [slew_violators]
     puts "vt swap slew round $round: [llength $violators] pins over the slew limit at the slow corner"
-    set swaps {}
-    set seen {}
+    set candidates {}
     foreach pin $violators {
         set net [get_nets -quiet -of_objects [get_pins $pin]]
         if {$net eq ""} {
             continue
         }
         foreach driver [get_pins -quiet -of_objects $net] {
-            if {[get_property $driver direction] ne "output"} {
-                continue
+            if {[get_property $driver direction] eq "output" && [$driver instance] ne "NULL"} {
+                dict set candidates [$driver instance] 1
             }
-            set inst [$driver instance]
-            if {$inst eq "NULL" || [dict exists $seen $inst]} {
-                continue
-            }
-            dict set seen $inst 1
-            set fast_cell [slvt_twin $inst]
-            if {$fast_cell eq ""} {
-                continue
-            }
-            lappend swaps $inst [$inst cell]
-            replace_cell $inst $fast_cell
         }
     }
+    set swaps [swap_to_slvt [dict keys $candidates]]
     puts "vt swap slew round $round: [expr {[llength $swaps] / 2}] drivers to SLVT"
     if {[llength $swaps] == 0 || ![keep_round slew $round $swaps]} {
         break
