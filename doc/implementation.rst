@@ -306,6 +306,8 @@ to the first half's centre and a copy of it, fed from the same net,
 drives the second half, so that no level is added. Behind a clock gate or
 the port, a new buffer next to the driver takes the loads, and a later
 round splits its net. The clock gates are sized from ICGx1 to ICGx3.
+The split (``flow/clock_split.tcl``) runs once after the builder and
+once more after the port skew step below, whose moves load ancestor nets.
 
 Sign-off holds every register on a port path to 5% of the period (47 ps)
 of its clock's mean arrival. The free clock's port registers in the parser
@@ -314,7 +316,15 @@ the deep gated ones with a string of delay buffers. ``flow/port_skew.tcl``
 moves each leaf buffer that clocks a port register more than 25 ps late to
 the highest ancestor net whose measured delay leaves it at most 20 ps
 early, removes buffers left without a load, and repeats until none is
-late. Every clock edit is made through odb: the resizer's
+late. Its port registers are those on paths from every input but the
+clocks, ``scan_en`` and ``scan_mode``: the flow leaves the two scan
+controls free, so that shift paths get hold repair, and ``scan_en`` would
+make every flop a port register (run R11), where sign-off's func mode
+holds it at 0. The first flops of the scan chains stay port registers,
+fed from ``scan_in``. A leaf behind the builder's string of delay buffers
+cannot climb past them, so the FIFO read pointer synchronizer's first
+stage, the first flop of a chain, stays late (run R13). Every clock edit
+is made through odb: the resizer's
 ``insert_buffer`` after odb's own edits stopped on its parasitics
 (EST-0104).
 
@@ -328,8 +338,12 @@ Setup repair may use SLVT by slack, and hold repair uses a 10 ps margin.
 Routing and final views
 -----------------------
 
-Global routing uses M2 to M7 for signals at the platform's 25% capacity
-adjustment. Slew and load are repaired on its parasitics, then setup and
+Global routing uses M2 to M7 for signals, with the platform's 25%
+capacity adjustment on M2 to M4 only. With it on M5 to M7 as well, the
+trunks under their double-spacing rule took detours (a 51 um net of run
+R09 in 205 um of wire, 154 ps of slew at sign-off) while M5 to M7 were
+under a fifth used; without it there, the own clock slew check passed at
+sign-off for the first time (run R13, worst 37.6 ps). Slew and load are repaired on its parasitics, then setup and
 hold, each followed by legal placement and incremental routing. Nets that
 cross the keep-out get buffers inside it, more than the legalizer's
 default 27 um from a free site, so its window is opened to the whole

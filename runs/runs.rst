@@ -3,10 +3,11 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05, R09), else from the
+Figures come from sign-off where the run reached it (R05, R09, R11, R13), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
-at global route, where it was stopped, and hold before repair).
+at global route, where it was stopped, and hold before repair; R12: the
+router's markers when it was stopped).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -20,10 +21,13 @@ R06   9dec1dd    detail route   -8.4      -0.021     +9.8   0        201   23,80
 R07   3afe9c2    global route   -536.3    -37.2      -34.8  0        \-    \-           r07-state-encoding.rst
 R09   7574f1d    sign-off       -20.9     -0.072     +5.1   0        0     23,755       r09-routed-fixed-rtl.rst
 R09+  855e912    sign-off       +3.9      0          +2.3   0        0     23,755       r09-routed-fixed-rtl.rst (SLVT swap)
+R11   1809c8c    sign-off       +7.6      0          -2.9   0        0     23,783       r11-one-command.rst
+R12   d02eb79    detail route   \-        \-         \-     0        196   \-           r13-clean-trunks.rst (stopped)
+R13   7344c48    sign-off       +20.0     0          -1.5   0        0     23,654       r13-clean-trunks.rst
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``); it is R09's after the SLVT swap (R09+), from the
-layout of r09-routed-fixed-rtl.rst. Sign-off's ``record`` check compares later runs
-with it.
+SIGNOFF_ARGS=--record``); it is R13's, one ``make signoff`` from a clean
+clone of commit 7344c48 (record r13-clean-trunks.rst). Sign-off's
+``record`` check compares later runs with it.

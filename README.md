@@ -11,26 +11,25 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r09-route.png)
+![Routed ultx](runs/r13-route.png)
 
-*Routed design, run R09 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R13 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off.** The RTL with every post-freeze change is
-routed to GDS with no router violation (run R09), and the whole sign-off
-run has been made on it, ending `SIGNOFF OPEN` (25 checks pass, every
-miss on the pending list). After a metal-free ECO that moved 828 cells on
-failing paths to SLVT, setup (+3.9 ps at SS) and hold (+2.3 ps at FF)
-pass in both modes at every corner, with rtl, equiv, gatesim, DRC, LVS,
-routing, parasitics, IR drop, power, the bench, coverage and mutants.
-Data slew (2,964 pins over 75 ps at SS) and port register skew (128.5 ps
-on the FIFO's read pointer synchronizer) miss, each listed in
-`signoff/pending` with its figure, as do the own clock slew and clock
-layer checks. R09's layout is its detailed route plus that swap: the ECO
-stage, which repairs slew, setup and hold on the extracted parasitics,
-met setup and hold on its own extraction, but its incremental route was
-stopped at 5,348 markers. The figures below come from the runs named in
-the table: R09 is the RTL of commit 7574f1d through the flow of commit
-c1ddd63, and its SLVT swap that of commit 855e912 (`runs/`).
+**Status: not signed off.** One `make signoff` from a clean checkout
+(run R13, commit 7344c48, seven threads) built the layout from the RTL to
+GDS and the hand-off views with no router violation, ran the whole
+sign-off in both modes at every corner, and then the project's own checks
+and simulations. Sign-off ends `SIGNOFF FAIL` on hold: two scan paths
+into the parser miss by 1.5 ps at FF. Setup passes at every corner
+(+20.0 ps at SS), as do rtl, equiv, gatesim, DRC, LVS, routing,
+parasitics, IR drop, power, the bench, coverage and mutants, and the own
+clock slew check now passes (worst 37.6 ps). Port register skew (82.5 ps
+against 47 ps), data slew (705 pins over 75 ps at SS) and the clock layer
+check (160 of 337 trunks) miss. Every miss, the hold one too, is listed in
+`signoff/pending` with its figure. The figures below come from the runs
+named in the table; R13's are in `runs/signoff.csv` and its record
+`runs/r13-clean-trunks.rst`. Commits after 7344c48 change only the
+documents and run records.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -59,25 +58,25 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +3.9 ps after the SLVT swap (sign-off, both modes); -20.9 ps on 8 endpoints before it | R09 |
-| Hold at FF | >= 0 | +2.3 ps after the SLVT swap (+5.1 ps before); every corner and mode passes | R09 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R09 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R09 |
-| Port register skew | 5% of the period (47 ps) | 128.5 ps at SS, 2 of 263 port registers (the FIFO read pointer synchronizer); the parser's port registers now pass | R09 |
-| Data transition | 75 ps | 2,964 pins over at SS, worst 254.5 ps (no ECO stage) | R09 |
-| Clock transition | 45 ps at every tree pin | 17 pins over at SS, worst 153.4 ps (own check); sign-off's clock pin slew passes | R09 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 152 of 320 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R09 |
-| SLVT share | <= 28% | 0.91% of logic cells after the SLVT swap | R09 |
-| Starting utilization | 48% | 47.7% of the free area at the floorplan | R09 |
-| Static IR drop | <= 2% per rail | 0.47% (ir passes) | R09 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R09 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +20.0 ps at SS after the SLVT stage (sign-off, both modes); -39.3 ps before it in the flow's session | R13 |
+| Hold at FF | >= 0 | -1.5 ps at FF on 2 scan paths into the parser's port registers (both modes); TT and SS pass | R13 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R13 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R13 |
+| Port register skew | 5% of the period (47 ps) | 82.5 ps at SS, 10 of 263 port registers, worst the FIFO read pointer synchronizer's first stage | R13 |
+| Data transition | 75 ps | 705 pins over at SS, worst 119 ps (after 407 slew drivers moved to SLVT) | R13 |
+| Clock transition | 45 ps at every tree pin | worst 37.6 ps at SS, none over (own check); sign-off's clock pin slew passes | R13 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 160 of 337 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R13 |
+| SLVT share | <= 28% | 1.48% of logic cells | R13 |
+| Starting utilization | 48% | 47.7% of the free area at the floorplan | R13 |
+| Static IR drop | <= 2% per rail | 0.47% (ir passes) | R13 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R13 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 93% and 85% killed, survivors argued in the test plan | R09 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 98.4% of branches | R09 |
-| DRC, LVS | no marker beyond a stock block's | pass | R09 |
-| Size | about 50,000 placed cells | 99,008 placed, 66,691 logic cells | R09 |
+| Mutants | 26 of 30, 14 of 20 | 93% and 85% killed, survivors argued in the test plan | R13 |
+| Coverage | 90% of lines and branches | 98.1% of lines, 98.4% of branches | R13 |
+| DRC, LVS | no marker beyond a stock block's | pass | R13 |
+| Size | about 50,000 placed cells | 97,980 placed, 66,691 logic cells | R13 |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -85,46 +84,47 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R09's layout: rtl, equiv and gatesim against the final
-netlist, hold at every corner, DRC, LVS, IR drop, the scan shift and
+Closed on R13's layout, one `make signoff` from a clean checkout: setup
+at every corner, rtl, equiv and gatesim against the final netlist, DRC,
+LVS, routing, IR drop, power, the own clock slew check, SLVT share,
+utilization, chains, the late HARQ-ACK figure, the scan shift and
 four-state simulations, sign-off's clock pin slew, and the figures in
 `runs/signoff.csv` (written by `make signoff SIGNOFF_ARGS=--record`, that
-is `signoff run --record`). Also closed: specification and interface (`doc/`), the design review table,
-the reference model with independent checks against py3gpp, the
-full-size RTL at `LANES` = 4, the top-level bench (12 runs, all pass),
-coverage and mutants in CI, constraints for both modes, the flow from
-synthesis to GDS and hand-off views (scan chains, clock tree with SRAM
-clock buffers, routing, fill, GDS), the project's own checks and
-simulations in `make signoff`, and the floorplan and chain checks in CI.
+is `signoff run --record`). Also closed: specification and interface
+(`doc/`), the design review table, the reference model with independent
+checks against py3gpp, the full-size RTL at `LANES` = 4, the top-level
+bench (12 runs, all pass), coverage and mutants in CI, constraints for
+both modes, the flow from synthesis to GDS and hand-off views (scan
+chains, clock tree with SRAM clock buffers, routing, SLVT stage, fill,
+GDS), the project's own checks and simulations in `make signoff`, and
+the floorplan and chain checks in CI.
 
 Open (each in `signoff/pending` with its figure):
 
-- data slew: 2,964 pins over 75 ps at SS (R09). The ECO stage repairs
-  slew, setup and hold on the extracted parasitics (on R09: 495 slew
-  nets buffered, setup +0.044 ps, hold +5.0 ps), but its incremental
-  route started again from the whole die and was stopped at 5,348
-  markers after nine passes; why it does not stay incremental is not
-  known yet. Setup on R09 was closed by the SLVT swap instead, which is
-  a raw target (`make flow-vt`) and not yet in the stage chain;
-- port register skew: 128.5 ps at SS on two registers of the FIFO's read
-  pointer synchronizer, on the free clock, which the tree builder delays
-  with fifteen buffers; the clock stage's port skew step did not count
-  them as port registers (it now takes every input but the clocks, not
-  yet run);
-- clock slew: 17 tree pins over 45 ps at SS (own check), worst 153.4 ps,
-  on trunks that the clock stage's M5 estimate passed; sign-off's clock
-  pin slew passes;
-- clock layers: 152 of 320 trunks have M2 to M4 pieces beyond the 0.5 um
-  that the own check allows at a pin;
-- the detailed router's markers gather in the encoder's selectors and fall
-  slowly after the fourth pass (R06 stopped at about 200; R09 reached none
-  after 17 passes);
-- size: 99,008 placed cells (66,691 logic cells) against about 50,000;
+- hold: -1.5 ps at FF on two scan paths from the grid's gated clock into
+  the parser's port registers, whose free clock comes 54 ps later through
+  the tree builder's fifteen delay buffers; global route's hold repair
+  left them at +10 ps on its own estimate. A hold fix needs a buffer, so
+  new wires (R13);
+- port register skew: 82.5 ps at SS, 10 of 263 port registers, worst
+  the FIFO read pointer synchronizer's first stage, which is also the
+  first flop of a scan chain, on the free clock behind the same delay
+  buffers; the port skew step cannot move its leaf above them (R13);
+- data slew: 705 pins over 75 ps at SS, worst 119 ps (R13). The SLVT
+  stage moves the drivers of slow nets to SLVT (2,814 to 705 pins); what
+  is left needs stronger cells or buffers, so new wires. The ECO stage
+  that repairs with new cells (`make flow-eco`) stays outside the chain:
+  on R09 its detailed route ran over the whole die like a fresh one and
+  fell more slowly (5,348 markers after nine passes when stopped);
+- clock layers: 160 of 337 trunks have M2 to M4 pieces beyond the 0.5 um
+  that the own check allows at a pin (R13);
+- the detailed router's markers gather in the encoder's selectors and the
+  reliability memory's wrapper (97% of a 10 um square full); R13 took 23
+  passes to reach none, R11 14, and R12, whose route R13 repeated pass for
+  pass, was stopped at 196 after 14;
+- size: 97,980 placed cells (66,691 logic cells) against about 50,000;
   the flow's mapping, the registered stream windows and the repair
   buffers account for most of it (`size_cells`);
-- the clock stage's scripts changed after R09 (net names apart from their
-  buffers, the port skew step's port list), so a `make signoff` at the
-  current commit rebuilds from the clock tree on and has not been run;
 - the floorplan check's region rule passes the parser's region with none
   of the parser's own cells inside it; the rule judges density, not
   membership;
@@ -160,13 +160,16 @@ the project's own checks (`make own-checks`: clock slew at every tree
 pin, clock layers, SLVT, utilization and chains, the late HARQ-ACK
 figure) and simulations (`make scan-shift`, `make four-state`). With
 `SIGNOFF_ARGS=--record` it also writes `runs/signoff.csv`, to be
-committed after a change that moves the figures. In run R09 synthesis
-to detailed route took about two hours on eight threads
-(`FLOW_THREADS=8`), the ECO stage's route more than half an hour before
-it was stopped, and a whole sign-off run about 12 minutes. Other
+committed after a change that moves the figures. Run R11, one such
+command from a clean clone on eight threads (`FLOW_THREADS=8`), took 1
+hour 45 minutes from synthesis to the views (global route 33 minutes,
+detailed route 53), then 21 minutes for the sign-off run and a few more
+for the own checks. Run R13, the same on seven threads beside other runs,
+took 2 hours 16 minutes to the views and 13 minutes for sign-off. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make cts`, `make route`,
-`make eco`, `make final`, `make gds`, `make views`, `make flow-image`,
+`make vt`, `make final`, `make gds`, `make views`, `make flow-image`,
+`make flow-eco` (the ECO stage outside the chain, on trial),
 `make unit` (unit benches of each RTL unit).
 
 ## Layout of the repository
