@@ -1,5 +1,5 @@
 R11: the first whole ``make signoff`` from a clean checkout
-==========================================================
+===========================================================
 
 R11 is one ``make signoff FLOW_THREADS=8 SIGNOFF_ARGS=--record`` in a
 clean clone of commit 1809c8c, which put the SLVT swap into the stage
