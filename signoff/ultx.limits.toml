@@ -97,3 +97,10 @@ max = 1722
 [[goal]]
 figure = "bench_late_ack_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: core 233.712 x 156.06 um (1.5:1) from 48%
+# utilization over the area left free by macros, halos and the keep-out,
+# plus a 1.08 um margin on every side: die 235.872 x 158.22 um
+[[goal]]
+figure = "die_area_um2"
+max = 37320
