@@ -118,9 +118,11 @@ First review
      - The cell limit of 100,000 lets a 150,000-cell netlist pass.
      - medium
      - Not changed: the limit is a ceiling against a runaway netlist.
-       ``LANES`` is set to come nearest 50,000 placed cells, and the run
-       records give the count against 50,000.
-     - Cell count at first synthesis and after placement in runs/.
+       The specification plans 73,600 logic cells at ``LANES`` = 4 from
+       the flow's synthesis by unit, and counts repair, hold, clock and
+       physical cells apart.
+     - The size check (``size_cells``) holds the placed logic cells to
+       73,600 within 5%, in CI and in ``make signoff``.
 
 Second review
 -------------

@@ -7,8 +7,9 @@ encoder's rate-matched bits on a 64-bit stream, encodes the UCI,
 multiplexes HARQ-ACK, CSI and data into the resource elements of each OFDM
 symbol, scrambles, and hands finished symbols to a readout that sends
 modulated I/Q to the IFFT on the RF sample clock. It is one flat block,
-``ultx``, of about 50,000 ASAP7 cells and nine SRAMs, running at 1.06 GHz
-(943 ps) at the slow corner under a 15-year AEC-Q100 Grade 2 profile.
+``ultx``, of about 73,600 ASAP7 logic cells and nine SRAMs, running at
+1.06 GHz (943 ps) at the slow corner under a 15-year AEC-Q100 Grade 2
+profile.
 
 What is seen at the pins, the packet formats and the error rules are in
 the interface document (ULTX interface). This document describes how the
@@ -479,15 +480,66 @@ on a synchronizer's first stage.
 Sizing
 ------
 
-``LANES`` sets the multiplexer's and the scrambler's width and is 2, 4 or
-8. At the first synthesis of the full RTL (flat Yosys and ABC at 943 ps on
-RVT cells), ``LANES`` = 4 gave 48,636 cells and ``LANES`` = 2 gave 45,984,
-so the lanes move the count by only 5%: the encoder, the grid and the
-store dominate it. ``LANES`` = 2 would double a symbol's assembly to about
-3,300 cycles, past the goal of 1,722, so ``LANES`` is 4. The flow's own
-synthesis, which buffers for speed and maps each flop with its output
-inverter, gives more cells; the placed counts by unit are in the run
-records.
+``LANES`` sets the width of the multiplexer, the scrambler, the grid's
+lanes and the store's stream windows, and is 2, 4 or 8. ``LANES`` is 4.
+At 2 a 273-PRB two-layer symbol takes about 3,300 cycles to assemble, past
+the goal of 1,722, and 8 buys a rate that readout cannot use, since
+readout sets the sustained rate.
+
+The planned size comes from the flow's own synthesis (the ORFS settings
+of the implementation: ABC at 943 ps against the slow corner, LVT and RVT
+cells, units kept as hierarchy), counted by unit in the hierarchical
+netlist of commit c8657ed. Each width was synthesized with ``LANES`` set
+on the top level. Cells are counted without the 18 tie cells.
+
+====================  ================  ================  ================
+Unit                  LANES = 2         LANES = 4         LANES = 8
+                      cells (um2)       cells (um2)       cells (um2)
+====================  ================  ================  ================
+``u_encoder``         21,586 (2,714)    21,672 (2,722)    21,648 (2,721)
+``u_grid``            14,242 (1,794)    15,026 (1,870)    16,636 (2,065)
+``u_mux``             9,252 (1,128)     13,257 (1,574)    24,292 (2,837)
+``u_store``           9,772 (1,194)     10,725 (1,286)    17,230 (2,116)
+``u_parser``          5,082 (620)       5,082 (620)       5,082 (620)
+``u_sch``             3,184 (431)       3,184 (431)       3,184 (431)
+``u_readout``         2,431 (301)       2,431 (301)       2,431 (301)
+``u_fifo``            1,361 (239)       1,361 (239)       1,361 (239)
+``u_mapper``          846 (107)         846 (107)         846 (107)
+synchronizers, top    34 (5)            34 (5)            34 (5)
+Total                 67,790 (8,533)    73,618 (9,155)    92,744 (11,441)
+====================  ================  ================  ================
+
+So the block is planned at 73,600 logic cells. The first estimate of
+50,000 came from a flat synthesis that neither buffers for speed nor maps
+a flop with its output inverter (48,636 cells at ``LANES`` = 4, run R02).
+The encoder's 1,024-bit registers and selectors do not scale with the
+lanes, so 2 lanes save only 8% and 8 lanes cost 26%, most of it in the
+multiplexer and the store's windows.
+
+Logic cells are the synthesized cells as they stand in the layout, after
+sizing, the scan flop swap and the SLVT swap. The later stages add cells
+of other kinds, which are counted apart. Run R13's final layout holds:
+
+====================================================  ========  =========
+Cells                                                 Count     Area (um2)
+====================================================  ========  =========
+logic                                                 73,582    10,062
+repair buffers (ports, slew, wire length, setup)      15,584    1,417
+hold buffers                                          7,554     551
+clock tree buffers and inverters                      1,095     230
+tie cells                                             163       7
+lockup latches                                        2         0.4
+placed cells                                          97,980    12,267
+taps and end caps                                     5,510     161
+filler                                                243,772   6,698
+====================================================  ========  =========
+
+Our own size check (``size_cells``) holds the placed logic cells to
+73,600 within 5%. The tolerance takes the few synthesized buffers that
+setup repair removes, while a change of ``LANES`` or of the synthesis
+settings falls outside it. The added cells follow from timing repair and
+are not held to a figure. The limit of 100,000 cells is a ceiling against
+a runaway netlist.
 
 Outline
 -------

@@ -14,6 +14,7 @@ Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 R01   d20e4d6    RTL bench      \-        \-         \-     \-       \-    \-           r01-bench-integration.rst
 R02   1747b79    synthesis      \-        \-         \-     \-       \-    6,500        r02-lanes.rst
+R02+  c8657ed    synthesis      \-        \-         \-     \-       \-    9,155        r02-flow-synthesis.rst
 R03   675a62c    detail place   -1,617    -1,370     \-     \-       \-    22,029       r03-first-placement.rst
 R04   922207d    detail place   -5.5      -0.030     \-     \-       \-    22,794       r04-registered-ports.rst
 R05   9c725a7    sign-off       -46.5     -0.142     -3.7   0        0     23,821       r05-first-route.rst

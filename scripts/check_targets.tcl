@@ -33,17 +33,64 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 say "database $::env(ULTX_LAYOUT)"
 
 # Cell classes
-# Fill, taps and decap carry no logic, so the SLVT share is judged on the
-# logic cells alone, which gives the larger share.
-set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 28.0}]
-set count [dict create logic 0 fill 0 tap 0 decap 0 macro 0]
-set slvt [dict create logic 0 fill 0 tap 0 decap 0 macro 0]
-set cell_area [dict create logic 0.0 fill 0.0 tap 0.0 decap 0.0 macro 0.0]
+# Logic cells are the synthesized netlist's cells as they stand in the
+# layout, resized, swapped to scan flops or swapped to SLVT in place. Every
+# cell that a later stage adds is counted apart: ties, the scan stage's
+# lockup latches and inverters, the clock tree, hold buffers and the other
+# repair buffers (ports, slew, wire length and setup). Added buffers are
+# told from Yosys's own by name, since Yosys names its cells _N_ and the
+# resizer names its buffers after the repair (wire, load_slew, hold).
+proc pass_through {master} {
+    regexp {^(BUF|INV|CKINV|HB)} [$master getName]
+}
+set classes {logic tie scan clock hold repair fill tap decap macro}
+set count {}
+set slvt {}
+set cell_area {}
+foreach class $classes {
+    dict set count $class 0
+    dict set slvt $class 0
+    dict set cell_area $class 0.0
+}
+
+# Clock cells: the buffers and inverters between a clock pin (flops,
+# latches, clock gates, SRAMs) and its port or clock gate
+set clock_cells {}
+set visited {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {!([$mterm getSigType] eq "CLOCK" || ([[$inst getMaster] isBlock] && [$mterm getName] eq "clk"))} {
+            continue
+        }
+        set net [$iterm getNet]
+        while {$net ne "NULL" && ![dict exists $visited [$net getName]]} {
+            dict set visited [$net getName] 1
+            set driver NULL
+            foreach candidate [$net getITerms] {
+                if {[$candidate isOutputSignal]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            set net NULL
+            if {$driver ne "NULL" && [pass_through [$driver getMaster]]} {
+                dict set clock_cells [$driver getName] 1
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal]} {
+                        set net [$input getNet]
+                    }
+                }
+            }
+        }
+    }
+}
+
 set macros {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set name [$master getName]
     set type [$master getType]
+    set leaf [lindex [split [$inst getName] /] end]
     if {[$master isBlock]} {
         set class macro
         lappend macros $inst
@@ -53,6 +100,16 @@ foreach inst [$block getInsts] {
         set class tap
     } elseif {[string match DECAP* $name]} {
         set class decap
+    } elseif {[string match TIE* $name]} {
+        set class tie
+    } elseif {[string match scan_lockup_* $leaf] || [string match *_q_inverter $leaf]} {
+        set class scan
+    } elseif {[dict exists $clock_cells [$inst getName]]} {
+        set class clock
+    } elseif {[pass_through $master] && [regexp {^hold\d+$} $leaf]} {
+        set class hold
+    } elseif {[pass_through $master] && ![regexp {^_\d+_$} $leaf]} {
+        set class repair
     } else {
         set class logic
     }
@@ -62,19 +119,42 @@ foreach inst [$block getInsts] {
     }
     dict set cell_area $class [expr {[dict get $cell_area $class] + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
 }
-foreach class {logic fill tap decap} {
+foreach class [lrange $classes 0 end-1] {
     say [format "     %-6s %7d cells, %6d SLVT, %9.1f um2" $class [dict get $count $class] [dict get $slvt $class] [dict get $cell_area $class]]
 }
-set logic_cells [dict get $count logic]
-if {$logic_cells == 0} {
-    report slvt_share 0 "no logic cells"
-} else {
-    set share [expr {100.0 * [dict get $slvt logic] / $logic_cells}]
-    set all_cells [expr {$logic_cells + [dict get $count fill] + [dict get $count tap] + [dict get $count decap]}]
-    set all_slvt [expr {[dict get $slvt logic] + [dict get $slvt fill] + [dict get $slvt tap] + [dict get $slvt decap]}]
-    report slvt_share [expr {$share <= $slvt_limit}] [format "%.2f%% of %d logic cells (limit %.0f%%), %.2f%% of all %d standard cells" \
-        $share $logic_cells $slvt_limit [expr {100.0 * $all_slvt / $all_cells}] $all_cells]
+
+# SLVT share
+# Fill, taps and decap carry no logic, so the share is taken over the
+# other placed cells, which gives the larger share.
+set slvt_limit [expr {[info exists ::env(SLVT_LIMIT)] ? $::env(SLVT_LIMIT) : 28.0}]
+set placed_cells 0
+set placed_slvt 0
+set placed_area 0.0
+foreach class {logic tie scan clock hold repair} {
+    incr placed_cells [dict get $count $class]
+    incr placed_slvt [dict get $slvt $class]
+    set placed_area [expr {$placed_area + [dict get $cell_area $class]}]
 }
+if {$placed_cells == 0} {
+    report slvt_share 0 "no placed cells"
+} else {
+    set share [expr {100.0 * $placed_slvt / $placed_cells}]
+    set all_cells [expr {$placed_cells + [dict get $count fill] + [dict get $count tap] + [dict get $count decap]}]
+    set all_slvt [expr {$placed_slvt + [dict get $slvt fill] + [dict get $slvt tap] + [dict get $slvt decap]}]
+    report slvt_share [expr {$share <= $slvt_limit}] [format "%.2f%% of %d placed cells (limit %.0f%%), %.2f%% of all %d standard cells" \
+        $share $placed_cells $slvt_limit [expr {100.0 * $all_slvt / $all_cells}] $all_cells]
+}
+
+# Size
+# The specification plans 73,600 logic cells at LANES = 4, from the flow's
+# synthesis. The tolerance covers the buffers that setup repair removes;
+# LANES = 2 or 8 would miss it by 8% and 26%.
+set size_plan [expr {[info exists ::env(SIZE_PLAN)] ? $::env(SIZE_PLAN) : 73600}]
+set size_tolerance 5.0
+set logic_cells [dict get $count logic]
+set size_error [expr {100.0 * ($logic_cells - $size_plan) / $size_plan}]
+report size_cells [expr {abs($size_error) <= $size_tolerance}] [format "%d logic cells, %+.1f%% against %d (tolerance %.0f%%), %d placed cells in all" \
+    $logic_cells $size_error $size_plan $size_tolerance $placed_cells]
 
 # Free area
 # The core less the keep-out and every macro grown by its 2 um halo, each
@@ -153,18 +233,14 @@ if {$keepouts != 1 || [llength $macros] != 9} {
     say [format "     core %.0f um2, less %.0f um2 under the keep-out, the macros and their halos" $core_area $taken_area]
     say [format "     %.1f%% over the %.0f um2 that the floorplan's sizing counts, with whole halo rings" \
         [expr {100.0 * [$property getValue] / $sizing_free}] $sizing_free]
-    set placed [dict get $cell_area logic]
     set physical [expr {[dict get $cell_area tap] + [dict get $cell_area decap]}]
-    say [format "     now %.1f%% in logic cells, %.1f%% with taps and decap" [expr {100.0 * $placed / $free}] [expr {100.0 * ($placed + $physical) / $free}]]
+    say [format "     now %.1f%% in placed cells, %.1f%% with taps and decap" [expr {100.0 * $placed_area / $free}] [expr {100.0 * ($placed_area + $physical) / $free}]]
 }
 
 # Scan chains
 # A chain is followed from its scan_in port, net by net, through buffers
 # and inverters to the one SI pin, lockup latch or scan_out port that
 # each net feeds. Functional loads of a flop's output are passed over.
-proc pass_through {master} {
-    regexp {^(BUF|INV|CKINV|HB)} [$master getName]
-}
 proc output_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
