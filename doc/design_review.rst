@@ -112,7 +112,8 @@ First review
      - medium
      - Regions are sized at about 50% local density, the encoder at about
        6,000 um2 in the middle of the north half, and the floorplan
-       script checks region densities.
+       script checks each region's density and that at least 80% of its
+       unit's cell area lies inside it.
      - The floorplan check in CI and the placement's congestion map.
    * - R11
      - The cell limit of 100,000 lets a 150,000-cell netlist pass.

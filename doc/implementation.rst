@@ -95,38 +95,83 @@ tap every 25 um and an endcap at every row end.
 Unit regions
 ------------
 
-Each unit has a region sized from its own cell area at about half
-density. The regions are recorded in the database for the floorplan
-check, but they are not handed to the placer. In this OpenROAD the global
-placer counted the same 3,746 um2 of fixed cells against every region,
-whatever its size, and a trial with two small regions ran for 18 minutes
-at negative target densities and then failed legalization. Without
-regions the units still settle where the plan puts them, because the
-macros and the pins pull them there. The check holds every region to 35 to 65% of planned density,
-from the synthesized cells, and to 30 to 70% once placed, since scan
-flops and repair buffers add about a tenth to the area. The multiplexer
-takes what the south band leaves, so it is the loosest region (38% with
-the current netlist), and the encoder the densest (57%).
+Each unit has a region, recorded in the database for the floorplan check
+but not handed to the placer. In this OpenROAD the global placer counted
+the same 3,746 um2 of fixed cells against every region, whatever its
+size, and a trial with two small regions ran for 18 minutes at negative
+target densities and then failed legalization. Without regions the units
+settle where their connections and the macro pins pull them, so the
+region map is drawn from the data flow and confirmed on the placement.
 
-========= ================================== ===============================================
-Region    Units                              Boxes
-========= ================================== ===============================================
-parser    ``u_parser``                       west column, under the north-west macros
-store     ``u_store``                        ACK-CSI channel and the band under ACK, CSI, REL
-sch       ``u_sch``                          SCH0-SCH1 channel
-mux       ``u_mux``                          south band between SCH1 and L0A
-grid      ``u_grid u_readout``               the L0A-L0B and L1A-L1B channels
-readout   ``u_fifo u_mapper``                east column below the keep-out
-encoder   ``u_encoder``                      north half from REL to the keep-out
-========= ================================== ===============================================
+The floorplan check measures membership. At least 80% of a unit's cell
+area must lie inside its own region. A unit is a top-level instance or a
+path below one (``u_grid/u_late``), and a cell belongs to the longest
+path that names it. The check also holds each region to 35 to 65% of
+planned density, from the synthesized cells, and to at most 70% once
+placed, which guards routing. An earlier form of the check held the
+placed density between 30 and 70% over every cell in the region, and so
+passed the parser's region with none of the parser's cells inside it.
 
-The parser and readout columns are as wide as their units need at 48%,
-and never under 12 um, so that their rows keep their taps. The readout's
-core side reads the layer-1 banks and sits in their channel, so it is
-planned with the grid. The east column then holds only the FIFO and the
-mapper and stays at 12 um, below 35% planned density, and the floorplan
-check applies only the upper density bounds to it. With the current netlist the encoder region is
-5,750 um2 for 3,300 um2 of cells.
+========= ==================== ===============================================================
+Region    Units                Boxes
+========= ==================== ===============================================================
+parser    ``u_parser``         band above the multiplexer, L0A and the L0A-L0B channel
+store     ``u_store``          ACK-CSI channel, the band west of the parser, and the north
+                               halves of the west column and the SCH0-SCH1 channel
+sch       ``u_sch``            south halves of the west column and the SCH0-SCH1 channel
+mux       ``u_mux``            south band between SCH1 and L0A
+grid      ``u_grid u_readout`` the L0A-L0B and L1A-L1B channels
+late      ``u_grid/u_late``    the band under the north macros and both grid channels
+readout   ``u_fifo u_mapper``  east column below the keep-out, and the strip over L1B
+encoder   ``u_encoder``        north half from REL to the keep-out, the band east of the
+                               parser, and the strip over L1A under the keep-out
+========= ==================== ===============================================================
+
+The band is the 21 um between the south macros' halos and REL's. The
+west column and the SCH0-SCH1 channel are split at half the column's
+height. Both of the stream buffer's boxes and the readout's column are
+held at their minimum widths (12 um for the rows' taps, and the channel
+between two macros), so only the upper density bounds apply to them. The
+late HARQ-ACK merge shares its boxes with other regions and is judged on
+membership alone.
+
+The first floorplan put the parser in the west column beside its packet
+port, but the parser is the block's hub. It drives 105 nets into the
+encoder, 116 into the multiplexer, 56 into the grid and 36 into the
+readout, against 34 from the ``pkt_`` pins and 19 to the ``stat_`` pins
+on the north edge. Placement puts it in the band between the encoder and
+the multiplexer (x 81 to 124 um, y 90 to 107 um, tenth to ninetieth
+percentile), which also keeps the late HARQ-ACK command short on its way
+to the grid. The freed column then holds the stream buffer's port logic
+and wrappers in its south half, next to the ``sch_`` pins, and the
+store's stream windows in its north half. The windows run from the ACK
+and CSI memories to the multiplexer's data window, and SCH0 and SCH1 lie
+between, so the windows pass around them through the west column and the
+north half of the SCH0-SCH1 channel. The late HARQ-ACK merge reads the
+ACK memory's scrambling bits, takes the parser's command and writes all
+four grid banks, so it lies along the band from x 33 to 183 um rather
+than in the grid channels. The FIFO's entries and synchronizers reach
+over L1B next to the keep-out, a strip that no region held.
+
+Share of each unit's cell area inside its region on the placement of
+commit c8657ed (``3_2_chains.odb``, the database that CI checks):
+
+========= ============= =============
+Region    First plan    This plan
+========= ============= =============
+parser    0%            93%
+store     55%           88%
+sch       47%           85%
+mux       82%           82%
+grid      75%           89%
+late                    88%
+readout   79%           100%
+encoder   87%           91%
+========= ============= =============
+
+The macros stage (``flow/macros.tcl``) still records the first plan, so
+the check reports the five regions that miss as open, each listed in
+``signoff/pending``, until that record follows the table above.
 
 Pins
 ----

@@ -1,9 +1,35 @@
 # ULTX floorplan check on a placed database (ULTX_PLACED)
+
+# A miss listed in signoff/pending is reported open and does not fail the
+# check. A listed item that passes says so, since its row can then go.
+set listed {}
+set pending_file [file join [file dirname [file normalize [info script]]] .. signoff pending]
+if {![file readable $pending_file]} {
+    puts "FAIL pending               cannot read $pending_file"
+    exit 1
+}
+set file [open $pending_file]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} {
+        dict set listed $key 1
+    }
+}
+close $file
+
 set results {}
 proc report {name pass detail} {
-    global results
+    global results listed
+    if {![dict exists $listed $name]} {
+        set state [expr {$pass ? "PASS" : "FAIL"}]
+    } elseif {$pass} {
+        set state PASS
+        append detail " (passes, but is listed in signoff/pending)"
+    } else {
+        set state OPEN
+        set pass open
+    }
     lappend results $pass
-    puts [format "%-4s %-22s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $detail]
+    puts [format "%-4s %-22s %s" $state $name $detail]
 }
 
 # Boxes as {x0 y0 x1 y1} lists in database units
@@ -283,10 +309,15 @@ foreach arguments $settings {
 }
 report flow_layers $pass "set_routing_layers: [lsort -unique $settings]"
 
-# Unit regions: planned at about half density from the synthesized
-# cells, and still open after placement, whose scan flops and repair
-# buffers add about a tenth to the area. The unit's own share inside its
-# boxes is printed too.
+# Unit regions
+# The placer is given no regions, so this is where a unit that has left
+# its region shows. A unit is a top-level instance or a path below one, and
+# a cell belongs to the unit whose path is the longest prefix of its name.
+# At least 80% of a unit's cell area must lie inside its own region's
+# boxes. The planned density, from the synthesized cells, keeps a region
+# sized for its logic, and the placed density, over every cell inside,
+# guards routing. A region whose boxes are shared with other regions is
+# judged on membership alone.
 set regions {}
 foreach name [lsort [lmap property [odb::dbProperty_getProperties $block] {$property getName}]] {
     if {[string match ultx_region_* $name]} {
@@ -296,26 +327,43 @@ foreach name [lsort [lmap property [odb::dbProperty_getProperties $block] {$prop
 if {![llength $regions]} {
     report regions 0 "the floorplan recorded no unit regions"
 }
+set paths {}
 foreach {region plan} $regions {
-    lassign $plan units boxes planned_area narrow
+    foreach unit [lindex $plan 0] {
+        lappend paths [list $unit $region]
+    }
+}
+set paths [lsort -decreasing -command {apply {{a b} {expr {[string length [lindex $a 0]] - [string length [lindex $b 0]]}}}} $paths]
+set cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+        continue
+    }
+    set name [$inst getName]
+    set owner ""
+    foreach entry $paths {
+        if {[string match [lindex $entry 0]/* $name]} {
+            set owner [lindex $entry 1]
+            break
+        }
+    }
+    lassign [corners [$inst getBBox]] x0 y0 x1 y1
+    lappend cells [list $owner [expr {($x0 + $x1) / 2 / $dbu}] [expr {($y0 + $y1) / 2 / $dbu}] [expr {($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]]
+}
+foreach {region plan} $regions {
+    lassign $plan units boxes planned_area mode
     set region_area 0.0
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
         set region_area [expr {$region_area + ($bx1 - $bx0) * ($by1 - $by0)}]
     }
     set inside 0.0
-    set own_inside 0.0
     set own 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master getType] ne "CORE"} {
-            continue
-        }
-        lassign [corners [$inst getBBox]] x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2 / $dbu}]
-        set y [expr {($y0 + $y1) / 2 / $dbu}]
-        set area [expr {($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
-        set member [expr {[lindex [split [$inst getName] /] 0] in $units}]
+    set own_inside 0.0
+    foreach cell $cells {
+        lassign $cell owner x y area
+        set member [expr {$owner eq $region}]
         if {$member} {
             set own [expr {$own + $area}]
         }
@@ -330,19 +378,27 @@ foreach {region plan} $regions {
             }
         }
     }
+    set share [expr {$own > 0 ? 100.0 * $own_inside / $own : 0.0}]
     set planned [expr {100.0 * $planned_area / $region_area}]
     set placed [expr {100.0 * $inside / $region_area}]
-    # The lower bounds catch a region drawn larger than its logic. A column
-    # held at the minimum width for its rows' taps cannot be smaller, so
-    # only the upper bounds, which guard routability, apply to it.
-    if {$narrow eq "1"} {
-        set pass [expr {$planned <= 65.0 && $placed <= 70.0}]
-        set note ", at the minimum width, upper bounds only"
-    } else {
-        set pass [expr {$planned >= 35.0 && $planned <= 65.0 && $placed >= 30.0 && $placed <= 70.0}]
-        set note ""
+    # A column held at the minimum width for its rows' taps cannot be
+    # smaller, so only the upper density bounds apply to it.
+    switch -- $mode {
+        shared {
+            set pass [expr {$share >= 80.0}]
+            set note ", boxes shared, membership only"
+        }
+        1 {
+            set pass [expr {$share >= 80.0 && $planned <= 65.0 && $placed <= 70.0}]
+            set note ", at the minimum width, upper bounds only"
+        }
+        default {
+            set pass [expr {$share >= 80.0 && $planned >= 35.0 && $planned <= 65.0 && $placed <= 70.0}]
+            set note ""
+        }
     }
-    report region_$region $pass [format "%.0f um2, planned %.0f%%, placed %.0f%% dense, with %.0f%% of its units' cells%s" $region_area $planned $placed [expr {$own > 0 ? 100.0 * $own_inside / $own : 0.0}] $note]
+    report region_$region $pass [format "%.0f%% of %.0f um2 of its cells inside, %.0f um2, planned %.0f%%, placed %.0f%% dense%s" \
+        $share $own $region_area $planned $placed $note]
 }
 
 # Scan flops: every flop is SDFH but the DFFASRHQN cells of the reset
@@ -368,5 +424,6 @@ foreach inst [$block getInsts] {
 report scan_flops [expr {[llength $plain] == 0}] "$scan scan flops, $asynchronous reset synchronizer and handshake flops, $lockups lockup latches, [llength $plain] others[expr {[llength $plain] ? ": [lrange $plain 0 3]" : ""}]"
 
 set failed [llength [lsearch -all $results 0]]
-puts "[expr {[llength $results] - $failed}] passed, $failed failed"
+set open [llength [lsearch -all $results open]]
+puts "[expr {[llength $results] - $failed - $open}] passed, $open open, $failed failed"
 exit [expr {$failed > 0}]

@@ -122,9 +122,13 @@ Open (each in `signoff/pending` with its figure):
   reliability memory's wrapper (97% of a 10 um square full); R13 took 23
   passes to reach none, R11 14, and R12, whose route R13 repeated pass for
   pass, was stopped at 196 after 14;
-- the floorplan check's region rule passes the parser's region with none
-  of the parser's own cells inside it; the rule judges density, not
-  membership;
+- unit regions: the floorplan check now holds at least 80% of each
+  unit's cell area inside its region, and five units miss on the
+  placement of commit c8657ed (parser 0%, stream buffer 47%, store 55%,
+  grid 75%, FIFO and mapper 79%). The placement follows the data flow
+  better than the first plan did, so the implementation notes redraw
+  those regions, and the macros stage still records the old ones
+  (`region_*`);
 - a payload that is both short and too large for its E sets `stat_err[5]`
   as well as `stat_err[0]` in the RTL, and only `stat_err[0]` in the
   model; no case covers it yet;
