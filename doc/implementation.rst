@@ -60,7 +60,7 @@ holds both wrappers and their hold buffers.
 ======= ============================ ====== =========================================
 Macro   Instance                     Orient Place
 ======= ============================ ====== =========================================
-SCH0    ``u_sch/u_sch0/u_macro``     MY     south band, east of the parser column
+SCH0    ``u_sch/u_sch0/u_macro``     MY     south band, east of the west column
 SCH1    ``u_sch/u_sch1/u_macro``     R0     facing SCH0 across a 16 um channel
 L0A     ``u_grid/u_l0a/u_macro``     MY     south band, east of the multiplexer
 L0B     ``u_grid/u_l0b/u_macro``     R0     facing L0A across a 24 um channel
@@ -72,7 +72,7 @@ REL     ``u_encoder/u_rel/u_macro``  MY     back to back with CSI, facing the en
 ======= ============================ ====== =========================================
 
 The south band follows the symbol's path from west to east: the stream
-enters the parser column and the stream buffer, the multiplexer reads it
+enters the west column and the stream buffer, the multiplexer reads it
 with the coded UCI, the grid banks take the scrambled words, and the
 readout drains them to the east edge. The 256x128 macros stand on the
 south edge because two of them do not fit above each other. The
