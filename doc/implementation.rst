@@ -154,7 +154,10 @@ than in the grid channels. The FIFO's entries and synchronizers reach
 over L1B next to the keep-out, a strip that no region held.
 
 Share of each unit's cell area inside its region on the placement of
-commit c8657ed (``3_2_chains.odb``, the database that CI checks):
+commit c8657ed (``3_2_chains.odb``, the database that CI checks). The
+second column comes from this plan's boxes written into a copy of that
+database. On the clock tree's database (``4_cts.odb``), after the hold
+buffers, the stream buffer's share under this plan falls to 81%.
 
 ========= ============= =============
 Region    First plan    This plan
