@@ -59,6 +59,9 @@ foreach inst [$block getInsts] {
         continue
     }
     set unit [lindex [split [$inst getName] /] 0]
+    if {[string match u_grid/u_late/* [$inst getName]]} {
+        set unit u_grid/u_late
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     if {[dict exists $unit_area $unit]} {
         set area [expr {$area + [dict get $unit_area $unit]}]
@@ -158,27 +161,54 @@ foreach key [dict keys $macro] {
     puts [format "%-5s %-28s %8.3f %8.3f %s" $key [$inst getName] [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
 }
 
-# Unit regions, recorded for the floorplan check. The store takes its
-# channel and the band under the north-west macros, and the encoder the
-# middle of the north half, east of the reliability memory.
+# Unit regions, recorded for the floorplan check
+# The parser feeds every unit, so it takes the middle of the block, above
+# the multiplexer and the first grid channel. The west column and the
+# SCH0-SCH1 channel are split at half the column's height: the stream
+# buffer's port logic and wrappers below, the store's stream windows on
+# their way to the multiplexer above. The late HARQ-ACK merge runs from
+# the ACK memory to the grid banks, along the band under the north macros
+# and into the grid channels, which other regions hold as well.
 set south_top [expr {$y0 + $big_height + $halo}]
+set band_top [expr {$y1 - [dict get $height rel] - $halo}]
 set rel_east [expr {$rel_x + [dict get $width rel] + $halo}]
+set middle [expr {($y0 + $north_bottom - $halo) / 2}]
+set column_east [expr {$x0 + $parser_width}]
+set sch_channel_west [expr {$sch0_x + $big_width + $halo}]
+set sch_channel_east [expr {$sch1_x - $halo}]
+set mux_west [expr {$sch1_x + $big_width + $halo}]
+set grid_channels [list \
+    [list [expr {$l0a_x + $big_width + $halo}] $y0 [expr {$l0b_x - $halo}] $south_top] \
+    [list [expr {$l1a_x + $big_width + $halo}] $y0 [expr {$l1b_x - $halo}] $south_top]]
 set regions [list \
-    parser {u_parser} [list [list $x0 $y0 [expr {$x0 + $parser_width}] [expr {$north_bottom - $halo}]]] \
+    parser {u_parser} [list [list $mux_west $south_top [expr {$l0b_x - $halo}] $band_top]] \
     store {u_store} [list \
         [list [expr {$ack_x + [dict get $width ack] + $halo}] [expr {$north_bottom - $halo}] [expr {$csi_x - $halo}] $y1] \
-        [list [expr {$x0 + $parser_width}] $south_top $rel_east [expr {$y1 - [dict get $height rel] - $halo}]]] \
-    sch {u_sch} [list [list [expr {$sch0_x + $big_width + $halo}] $y0 [expr {$sch1_x - $halo}] $south_top]] \
-    mux {u_mux} [list [list [expr {$sch1_x + $big_width + $halo}] $y0 [expr {$l0a_x - $halo}] $south_top]] \
-    grid {u_grid u_readout} [list \
-        [list [expr {$l0a_x + $big_width + $halo}] $y0 [expr {$l0b_x - $halo}] $south_top] \
-        [list [expr {$l1a_x + $big_width + $halo}] $y0 [expr {$l1b_x - $halo}] $south_top]] \
-    readout {u_fifo u_mapper} [list [list [expr {$l1b_x + $big_width + $halo}] $y0 $x1 [expr {$keepout_y0 - $halo}]]] \
-    encoder {u_encoder} [list [list $rel_east $south_top $keepout_x0 $y1]]]
+        [list $column_east $south_top $mux_west $band_top] \
+        [list $x0 $middle $column_east [expr {$north_bottom - $halo}]] \
+        [list $sch_channel_west $middle $sch_channel_east $south_top]] \
+    sch {u_sch} [list \
+        [list $x0 $y0 $column_east $middle] \
+        [list $sch_channel_west $y0 $sch_channel_east $middle]] \
+    mux {u_mux} [list [list $mux_west $y0 [expr {$l0a_x - $halo}] $south_top]] \
+    grid {u_grid u_readout} $grid_channels \
+    late {u_grid/u_late} [concat [list [list $column_east $south_top $keepout_x0 $band_top]] $grid_channels] \
+    readout {u_fifo u_mapper} [list \
+        [list [expr {$l1b_x + $big_width + $halo}] $y0 $x1 [expr {$keepout_y0 - $halo}]] \
+        [list [expr {$l1b_x - $halo}] $south_top [expr {$l1b_x + $big_width + $halo}] [expr {$keepout_y0 - $halo}]]] \
+    encoder {u_encoder} [list \
+        [list $rel_east $band_top $keepout_x0 $y1] \
+        [list [expr {$l0b_x - $halo}] $south_top $keepout_x0 $band_top] \
+        [list $keepout_x0 $south_top [expr {$l1b_x - $halo}] [expr {$keepout_y0 - $halo}]]]]
 foreach {region units boxes} $regions {
-    # a column held at its 12 um minimum cannot shrink to its logic
-    set narrow [expr {$region eq "readout" && $readout_width <= 12.0}]
-    odb::dbStringProperty_create $block ultx_region_$region [list $units $boxes [area_of $units] $narrow]
+    # The readout's and the stream buffer's boxes are columns and channels
+    # at their minimum widths, so they cannot shrink to their logic.
+    if {$region eq "late"} {
+        set mode shared
+    } else {
+        set mode [expr {($region eq "readout" && $readout_width <= 12.0) || $region eq "sch"}]
+    }
+    odb::dbStringProperty_create $block ultx_region_$region [list $units $boxes [area_of $units] $mode]
     set area 0.0
     foreach box $boxes {
         lassign $box bx0 by0 bx1 by1
