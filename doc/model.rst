@@ -83,12 +83,18 @@ Vector files
 File         Digits    Line contents
 ============ ========= =====================================================
 pkt.hex      9         [31:0] word, [32] pkt_last, [33] hold (every word of a
-                       HARQ-ACK packet that the bench sends when it chooses)
+                       HARQ-ACK packet that the bench sends when it chooses),
+                       [34] merge (a HARQ-ACK packet that punctures REs of a
+                       slot that is assembled, so it gets one
+                       ``stat_ack_merged`` pulse)
 sch.hex      17        [63:0] sch_tdata, [64] sch_tlast
 ifft.hex     19        [63:0] ifft_tdata, [64] ifft_tlast, [72:65] ifft_tuser
 expect.hex   8         [7:0] final stat_err, [15:8] stat_slot of the last
                        completed slot, [31:16] slots completed
 sizes.hex    8         line counts of pkt.hex, sch.hex and ifft.hex
+slots.hex    8         one line for each accepted grant in order: [31] the
+                       slot completes, [23:8] the line of its last beat in
+                       ifft.hex, [7:0] its tag
 grid.txt     text      slot number, symbol, layer, bank pair (0 for A), word
                        address, word before and after the merge, all in hex
 ============ ========= =====================================================
@@ -127,7 +133,12 @@ Payloads
    received, sets ``stat_err[5]`` and changes nothing else. A payload for
    an expected part is encoded as zeros with ``stat_err[5]`` when A is
    outside 3 to 1,706, or when a polar code block has fewer usable
-   positions than K plus its parity-check bits (a very small E).
+   positions than K plus its parity-check bits (a very small E). A payload
+   of the wrong length sets ``stat_err[0]`` and leaves its part owed. When
+   it has at least one payload word, its part is open and A is in range,
+   it also sets ``stat_err[5]`` if its polar code block does not fit,
+   because the parser starts the job at the header and the job reports the
+   misfit whatever the packet's length (ULTX interface, UCI payload).
 
 Waits that never end
    At the header of a packet with another slot tag, or of any grant, the

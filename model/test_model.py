@@ -276,6 +276,26 @@ def malformed_and_clear():
 
 
 @test
+def wrong_length_payload_job():
+    # A = 100 does not fit E = 80; A = 20 does
+    full = packets.payload_packet(5, 1, [1] * 100).words
+    fitting = packets.payload_packet(5, 1, [1] * 20)
+    cases = [(full[:3], 1 << 0 | 1 << 5), (full + [0], 1 << 0 | 1 << 5), (full[:1], 1 << 0),
+             (packets.payload_packet(5, 1, [1] * 40).words[:2], 1 << 0)]
+    for words, flags in cases:
+        block = block_run([grant_of(q_csi1=40), packets.Packet(words), fitting])
+        assert block.stat_err == flags and block.completed == 1, (len(words), block.stat_err)
+
+
+@test
+def merge_expected():
+    block = block_run([grant_of(ack_mode="reserved", q_ack=4), packets.harq_ack_packet(5, [1], q=0),
+                       grant_of(slot=6, ack_mode="reserved", q_ack=4), packets.harq_ack_packet(6, [1], q=2),
+                       packets.harq_ack_packet(6, [1], q=2)])
+    assert [record.tag for packet, record in block.merges] == [6]
+
+
+@test
 def missing_payload_at_next_slot():
     block = block_run([grant_of(q_csi1=4), grant_of(slot=6)])
     assert block.stat_err == 1 << 5 and block.completed == 2
@@ -315,7 +335,8 @@ def vectors_files():
         assert sizes == [len(lines["pkt"]), len(lines["sch"]), len(lines["ifft"])]
         assert sizes[2] == 6 * 2 * 24
         assert open(os.path.join(outdir, "expect.hex")).read().strip() == "00010010"
-        assert int(lines["pkt"][-1], 16) >> 32 == 1
+        assert int(lines["pkt"][-1], 16) >> 32 == 0b101
+        assert open(os.path.join(outdir, "slots.hex")).read().split() == ["80011f00"]
 
 
 @test

@@ -460,6 +460,7 @@ class Block:
         self.current = None
         self.sch_beats = []
         self.notes = []
+        self.merges = []
 
     def error(self, bit, note):
         self.stat_err |= 1 << bit
@@ -496,6 +497,8 @@ class Block:
         length = packets.expected_length(words[0])
         if length is None or length != len(words):
             self.error(ERR_MALFORMED, "packet type %d with %d words" % (kind, len(words)))
+            if kind == packets.TYPE_PAYLOAD and len(words) > 1:
+                self.discarded_payload((words[0] >> 18) & 0x3, words[0] & 0x7FF)
             return
 
         if kind == packets.TYPE_CONFIG:
@@ -511,8 +514,8 @@ class Block:
             self.grant(packets.decode_grant(words), packet.origin, sch_source)
         elif kind == packets.TYPE_PAYLOAD:
             self.payload(*packets.decode_payload(words))
-        else:
-            self.harq_ack(packets.decode_harq_ack(words[0]))
+        elif self.harq_ack(packets.decode_harq_ack(words[0])):
+            self.merges.append((packet, self.current))
 
     def grant(self, grant, origin, sch_source):
         reason = check_grant(grant)
@@ -556,16 +559,33 @@ class Block:
             return
         record.coded[part] = nr_coding.uci_encode(bits, E, self.reliability)
 
+    def discarded_payload(self, part, A):
+        """A payload of the wrong length with at least one payload word.
+
+        Its job starts at the header when its part is open and A is in range,
+        and the packet is only found malformed at its end. The part is owed
+        again, but a job whose polar code block does not fit has already set
+        stat_err[5].
+        """
+        record = self.current
+        if record is None or part not in record.expected or part in record.coded:
+            return
+        if MIN_PAYLOAD <= A <= MAX_PAYLOAD and not nr_coding.polar_fits(A, record.expected[part]):
+            self.error(ERR_PAYLOAD, "slot %d part %d with A = %d, E = %d, discarded, and its job did not fit"
+                       % (record.tag, part, A, record.expected[part]))
+
     def harq_ack(self, late):
+        """True when the HARQ-ACK punctures REs, so the grid pulses stat_ack_merged for it."""
         record = self.current
         if record is None or not record.awaiting_ack:
             self.error(ERR_MALFORMED, "HARQ-ACK packet not expected")
-            return
+            return False
         record.awaiting_ack = False
         if not late["absent"] and late["q"] > record.grant["q_ack"]:
             self.error(ERR_ACK_OVER, "slot %d Q'_ACK %d above %d" % (record.tag, late["q"], record.grant["q_ack"]))
             late = dict(late, q=record.grant["q_ack"])
         record.late_ack = late
+        return not late["absent"] and late["q"] > 0
 
     def finish(self):
         """Build every started slot; the readout stops at the first slot it cannot finish."""

@@ -220,11 +220,14 @@ def write_vectors(case, outdir):
     block = ultx_model.Block().run(packet_list, sch_source_for(case))
     os.makedirs(outdir, exist_ok=True)
 
+    # a HARQ-ACK word whose slot is assembled and that punctures REs gets one stat_ack_merged pulse
+    merging = {id(packet) for packet, record in block.merges if record.slot is not None}
     pkt_lines = []
     for packet in packet_list:
+        merge = id(packet) in merging
         for number, word in enumerate(packet.words):
             last = number == len(packet.words) - 1
-            pkt_lines.append("%09x" % (word | int(last) << 32 | int(packet.hold) << 33))
+            pkt_lines.append("%09x" % (word | int(last) << 32 | int(packet.hold) << 33 | int(merge) << 34))
     sch_lines = ["%017x" % (data | last << 64) for data, last in block.sch_beats]
     ifft_lines = ["%019x" % (tdata | tlast << 64 | tuser << 65) for tdata, tlast, tuser in block.beats]
 
@@ -232,6 +235,17 @@ def write_vectors(case, outdir):
               write_lines(os.path.join(outdir, "sch.hex"), sch_lines),
               write_lines(os.path.join(outdir, "ifft.hex"), ifft_lines)]
     write_lines(os.path.join(outdir, "expect.hex"), ["%08x" % block.expect_word])
+
+    # every accepted grant: [31] completes, [23:8] index of its last beat in ifft.hex, [7:0] tag
+    slot_lines = []
+    end = 0
+    for number, record in enumerate(block.records):
+        word = record.tag
+        if number < block.completed:
+            end += record.beat_count
+            word |= 1 << 31 | (end - 1) << 8
+        slot_lines.append("%08x" % word)
+    write_lines(os.path.join(outdir, "slots.hex"), slot_lines)
     write_lines(os.path.join(outdir, "sizes.hex"), ["%08x" % count for count in counts])
 
     # grid words: slot, symbol, layer, bank pair (0 A, 1 B), address, before and after the merge
