@@ -142,6 +142,16 @@ UCI payload (type 4, 1 + ceil(A/32) words)
    usable positions than K plus its parity-check bits, is encoded as all
    zeros with ``stat_err[5]`` set, so that the slot keeps its length.
 
+   A payload of the wrong length is discarded with ``stat_err[0]``, and its
+   part is owed again. When the part is expected and not yet received and
+   A is in range, the packet has already started the part's job at its
+   header, and the job runs to its end on the words received, with zeros
+   for missing ones. If that job finds the polar code block too small, it
+   sets ``stat_err[5]`` as well. For example, A = 100 against E = 80 sent
+   with two of its four payload words sets both flags, while A = 40 sent
+   one word short sets only ``stat_err[0]``. A payload whose ``pkt_last``
+   comes with its header starts no job and sets only ``stat_err[0]``.
+
 HARQ-ACK (type 5, one word)
    The late HARQ-ACK of a grant in reserved mode. ``[19]`` absent: the
    reserved REs keep the data and CSI part 2 placed on them. ``[18]`` two
@@ -217,6 +227,9 @@ tuser bit Meaning
 7         first beat of the slot
 ========= ========================================================
 
+An aborted beat keeps bits 5:0 of the beat before it, so it names the
+symbol, layer and DMRS flag of the layer it closes, and its bit 7 is 0.
+
 ``ifft_tvalid`` stays high until the beat is taken. ``ifft_tready`` may fall
 in any cycle, and no beat is lost or repeated.
 
@@ -237,9 +250,22 @@ stat_err   Set by
 ========== ============================================================
 
 ``stat_irq`` is high while any enabled ``stat_err`` bit is set, or after an
-enabled slot completion until the next clear. ``stat_slot_done`` pulses for
-one cycle when a slot's last IFFT entry has been handed to the output FIFO,
-and ``stat_slot`` then shows that slot's tag.
+enabled slot completion until the next clear. It follows the flag or the
+``stat_slot_done`` pulse that sets it in the same cycle. A configuration
+packet takes effect when the parser decodes its header, which can be long
+after the port took it, but always before the port accepts the second word
+after it.
+
+``stat_slot_done`` pulses for one cycle when a slot's last IFFT entry has
+been handed to the output FIFO, and ``stat_slot`` shows that slot's tag from
+the same cycle. At that point the slot's last beat has not been taken yet,
+and at most 18 of its beats are still to come: 16 in the FIFO, one in the
+mapper's skid register and one in the output register.
+
+``stat_busy`` rises when a grant is accepted. It stays high while the slot is
+encoded, assembled and read out, including the cycle of its
+``stat_slot_done``, and falls in the next cycle unless a later slot is
+already in progress.
 
 Where requests meet
 -------------------
@@ -283,11 +309,12 @@ running. The pins may be asserted together or alone.
   the whole core domain as well, so the slot in progress is dropped and
   software sends it again.
 
-After the pins rise, ``pkt_ready`` is high again within 8 core cycles.
+After the pins rise, ``pkt_ready`` returns at a fixed core_clk edge, and
 ``sch_tready`` stays low until the next slot's grant has been accepted,
-because the shared-channel buffer takes beats only for a granted slot, and
-a ``stat_err[6]`` raised by the reset's aborted
-beat is set once the core domain has left the reset. While a domain is in
+because the shared-channel buffer takes beats only for a granted slot. The
+ULTX specification gives both latencies (Clocks, resets and test). A
+``stat_err[6]`` raised by the reset's aborted beat is set once the core
+domain has left the reset. While a domain is in
 reset, its ports accept nothing: ``pkt_ready`` and
 ``sch_tready`` fall, or ``ifft_tvalid`` falls, as soon as the pin falls.
 The reliability memory keeps its contents through either reset and through

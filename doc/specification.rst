@@ -469,6 +469,63 @@ The minimum reset length of 20 ns covers the other domain's synchronizer
 in the slower domain, with margin: 9.8 ``out_clk`` cycles and 21.2
 ``core_clk`` cycles.
 
+Release latency
+~~~~~~~~~~~~~~~
+
+We count the edges of ``core_clk`` after a reset pin rises, the first
+being edge 1. The core domain's synchronizer of that pin passes the release
+on at edge 2, ``pkt_ready`` is loaded at edge 3, and the first word on
+``pkt_`` is accepted at edge 4. This holds for ``core_rst_n`` and, through
+the core domain's own synchronizer of that pin, for ``out_rst_n``.
+``sch_tready`` waits for a grant. When a grant is the first packet and its
+six words are offered from edge 1 without gaps, they are accepted at edges
+4 to 9, and the first beat on ``sch_`` is accepted at edge 33.
+
+The output domain leaves reset at the second ``out_clk`` edge after
+``out_rst_n`` rises, but nothing reaches its FIFO until the core has
+assembled a symbol, hundreds of core cycles after the core's own release.
+The first beat on ``ifft_`` therefore depends on the slot and on the
+phase between the clocks, and its latency is not fixed. In silicon a pin
+that rises within a synchronizer's resolution window can add one edge to
+each figure above.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each unit's gate is enabled by the terms below, and also while its reset
+is asserted. In any other cycle the unit's clock is off. With no packet or
+beat offered, no slot in progress and the FIFO empty, every gate closes
+within a few cycles and stays closed.
+
+==================== =====================================================
+Gate                 Enabled while
+==================== =====================================================
+parser               a packet word is held or being decoded, a UCI job or
+                     payload word is open, a slot is in progress, a
+                     HARQ-ACK command or status pulse is pending, or a
+                     unit reports back (job done, multiplexing done, merge
+                     done, slot read out, stream error, layer abort)
+UCI encoder          a job or a sequence load runs or is offered
+coded-UCI store      a stream is read or taken from, the encoder writes,
+                     reserved-RE bits arrive, the late path reads, or a
+                     slot starts
+shared-channel       the buffer takes or sends beats or blocks, or a grant
+buffer               is accepted, a slot starts or a block is released
+multiplexer          a slot is being assembled, or a grant, slot start or
+                     data block arrives
+grid controller      a symbol is packed or merged, or an assembly,
+                     reserved symbol, HARQ-ACK, read or release request
+                     arrives
+readout              a symbol is read or a slot is loaded for readout
+FIFO write side      an entry is offered or the FIFO is full
+FIFO entry           its own entry is written
+FIFO read side       the FIFO holds an entry
+mapper               an entry is offered or held, a beat is offered, or
+                     the core reset's view changes or closes a layer
+SRAM wrapper (each)  a request, or its macro access or read data, is in
+                     flight
+==================== =====================================================
+
 Clock gates are ICG cells behind ``ultx_clock_gate``, one per unit and per
 memory bank, with ``scan_en`` on the test enable. Flops are mapped to
 DFFHQN, swapped to SDFH after the floorplan and stitched by location
