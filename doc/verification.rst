@@ -30,6 +30,11 @@ does the following:
   taken with the next line of ``ifft.hex`` (``tdata``, ``tlast`` and
   ``tuser``). On a mismatch it prints the beat index, the expected and
   the seen beat, and then ``BENCH FAIL``.
+* It follows the status outputs at every core edge: each
+  ``stat_slot_done`` against the slot list in ``slots.hex``, each
+  ``stat_ack_merged`` against the HARQ-ACK words that ``pkt.hex`` marks as
+  merging, and ``stat_irq`` and ``stat_busy`` against the rules of the
+  ULTX interface (Status).
 * Once every word, beat and slot is through, it waits 200 cycles and
   compares ``stat_err``, ``stat_slot`` and the number of
   ``stat_slot_done`` pulses with ``expect.hex``. It also checks that
@@ -75,6 +80,27 @@ case's slots run, low at its end, and
 ``stat_irq`` as enabled
 ``pkt_ready`` high 8 cycles after the reset  errors run, after each reset, with nothing offered
 pins rise
+``pkt_ready`` first high at core edge 4      every reset pulse
+after the reset pins rise
+first ``sch_`` beat at core edge 33 after    every reset pulse whose next case starts with a
+the reset pins rise                          grant and runs without gaps
+``stat_irq`` equal to the enabled            every core edge out of reset; while a
+``stat_err`` bits or a pending slot          configuration word waits in the port, the old or
+completion                                   the new enables
+``stat_busy`` high from a slot's first beat  every core edge out of reset
+to its ``stat_slot_done``, and low from the
+edge after the last slot's pulse when no
+later grant was accepted
+``stat_slot`` equal to the slot's tag, the   every ``stat_slot_done`` pulse
+slot's last beat not yet taken, at most 18
+of its beats still to come
+one ``stat_ack_merged`` for each HARQ-ACK    every pulse, and at the end of each case
+word marked as merging, paired in order,
+and none without one
+uncontended merge within 8 core edges of     every merge of a word held back and sent by the
+its word                                     quiet rule
+aborted beat with ``tuser[5:0]`` of the      every aborted beat
+beat before it and ``tuser[7]`` low
 ============================================ ===================================================
 
 Runs
@@ -141,9 +167,9 @@ errors               ``errors_grant``,              grants rejected with ``stat_
                      ``errors_packet``,             (reserved set one RE above the bound,
                      ``errors_order``,              coded HARQ-ACK and CSI above their
                      ``errors_stream``,             bounds, part 2 without part 1, no DMRS,
-                     ``errors_payload``             274 PRBs, UCI that does not fit),
-                                                    malformed packets (among them payloads
-                                                    one and three words short), the ordering
+                     ``errors_payload``,            274 PRBs, UCI that does not fit),
+                     ``errors_length_short``,       malformed packets (among them payloads
+                     ``errors_length_long``         one and three words short), the ordering
                                                     rule, Q'_ACK above Q'_ACK,rvd, a second
                                                     HARQ-ACK, a stream short by three beats
                                                     and one long by four, payload errors, a
@@ -151,9 +177,16 @@ errors               ``errors_grant``,              grants rejected with ``stat_
                                                     E_r = 1. The last slot gets both CSI
                                                     parts with A out of range and no later
                                                     packet, so only their zero jobs can start
-                                                    it. A reset separates the cases, so each
-                                                    final ``stat_err`` is checked alone, and
-                                                    the ports stay idle for 8 cycles after it
+                                                    it. A payload too large for its E, sent
+                                                    one word short and then one word long,
+                                                    each in a case of its own, must set
+                                                    ``stat_err[0]`` and ``stat_err[5]``.
+                                                    Each case enables other interrupts, and
+                                                    ``errors_packet`` checks that a two-word
+                                                    configuration packet changes none. A
+                                                    reset separates the cases, so each final
+                                                    ``stat_err`` is checked alone, and the
+                                                    ports stay idle for 8 cycles after it
 
 
 reset_core           ``reset_traffic``,             eleven ``core_rst_n`` pulses of 20 ns,     R6
@@ -204,6 +237,18 @@ once, before the multiplexer starts, and the others at 0, 5, 10, 16, 22,
 come after 10,000 cycles is sent anyway, and the bench prints a line when
 that happens.
 
+The model marks every HARQ-ACK word that punctures REs of a slot it
+assembles (``pkt.hex`` bit 34), and the bench queues the accepting edge of
+each such word. A ``stat_ack_merged`` pulse takes the oldest queued word,
+a pulse with none queued fails the run, and so does a word still queued at
+the end of its case. A word accepted in the same cycle as a pulse is
+queued after it, because its own merge is at least 7 edges away. The bench
+prints the count for every merge. A word held back and sent by the quiet
+rule meets no contention, so its merge is judged against the limit of 8.
+The others (every word of ``late_ack_contended``, and a HARQ-ACK sent
+before its slot's symbols are assembled) wait for the multiplexer by
+design and are printed with "contended, not judged".
+
 Figures
 -------
 
@@ -223,8 +268,11 @@ Figure                         How it is measured
 The late HARQ-ACK figure counts from the accepting edge (edge 0) to the
 first edge at which ``stat_ack_merged`` is sampled high. With the
 specification's pipeline the flag is set at edge 6 and sampled high at
-edge 7, the edge of the macro write, so the figure is 7. Every other
-merge in a run prints its own count on a plain line.
+edge 7, the edge of the macro write, so the figure is 7. The figure is
+the first judged merge of ``late_ack``, and every judged merge of every
+run must also be within the limit. In ``late_ack`` all ten judged merges
+take 7 edges, and the HARQ-ACK sent ahead of its slot's payload merges
+532 edges after its word, once its symbol is written.
 
 Resets
 ------
@@ -246,7 +294,14 @@ with a 20-ns pulse of its pin or pins at a different point each time:
 
 ``ifft_tready`` is random (80%) during the traffic. From the pulse on it
 is held high, and the next case, ``reset_after``, is offered from the
-first cycle after the pins rise. That slot must come out from symbol 0,
+first cycle after the pins rise. The bench checks the release latency of
+the ULTX specification (Clocks, resets and test) after every pulse:
+``pkt_ready`` is first sampled high at core edge 4, and the first beat of
+``reset_after`` is accepted at edge 33. The reset that starts every case
+is checked the same way, with the beat's edge only where the case starts
+with a grant and runs without gaps. A one-pin run is needed for each of
+the core domain's two synchronizers, since with both pins low the other
+one also holds the domain in reset. That slot must come out from symbol 0,
 layer 0 and match the model, so the reliability memory has survived the
 reset. After ``core_rst_n`` alone, beats already on their way may finish
 the layer that was open. Otherwise the open layer must end, within 40
@@ -302,8 +357,9 @@ Mutants that no test can catch
 ------------------------------
 
 Sign-off draws mutants of the RTL and requires the runs to catch most of
-them. A few change nothing at the pins, and we answer them here rather
-than with a test:
+them. The current draw leaves 2 of the 30 over all modules and 3 of the 20
+in control logic, and each is of a kind below. These change nothing at
+the pins, and we answer them here rather than with a test:
 
 * a grid bank that also reads while the readout reads the other bank of
   its layer. The extra read only reloads the wrapper's read register,
@@ -314,13 +370,21 @@ than with a test:
   last beat of a symbol fills a word exactly. The accumulator then takes
   the beat's bits above the word, which are zero because the multiplexer
   drives its unused lanes as zero;
-* a clock gate held open, or its test pin stuck at 1, or an unconnected
+* a clock gate held open, or its test pin stuck at 1, or a term of a
+  gate's enable stuck at 1 (the shared-channel buffer's, or the late
+  path's busy flag, which opens the grid's gate), or an unconnected
   read-valid flag of a memory wrapper stuck at 1, which only holds the
   wrapper's gate open. A unit's registers only load on their own
-  conditions, so the extra edges cost power and nothing else;
-* the first stage of a reset synchronizer that is no longer set by its
-  pin. The domain then leaves reset one cycle sooner, and the interface
-  does not fix that latency;
+  conditions, so the extra edges cost power and nothing else. The ULTX
+  specification states when each gate is off (Clock gating), but the
+  sign-off bench may read only the pins, so no run sees a gated clock;
+* the first stage of the output domain's reset synchronizer, or of the
+  one that brings the core reset into it, no longer set by its pin. That
+  domain then leaves reset one ``out_clk`` edge sooner, which no port
+  shows, because nothing reaches the FIFO until hundreds of core cycles
+  after any reset, and the aborted beat is sent while the pin is still
+  low. The same mutant in either core-domain synchronizer makes
+  ``pkt_ready`` rise at edge 3, and the release latency check catches it;
 * the parser's ``~pkt_ready`` term of its clock gate enable stuck at 0.
   ``pkt_ready`` falls only when a word waits in the skid buffer, and
   ``skid_valid`` holds the gate open then by itself;
@@ -333,18 +397,23 @@ than with a test:
 Not covered
 -----------
 
-* The symbol and layer bits of an aborted beat's ``tuser`` are not
-  checked.
-* ``stat_irq`` is checked only at the end of a case, and ``stat_busy``
-  only at the end and for having risen. The time of ``stat_slot_done``
-  against the beats, and ``stat_slot`` at each pulse but the last, are
-  not checked.
+* The clock gates are not checked during idle time, because the sign-off
+  bench may read only the pins. The mutants that hold a gate open survive
+  for that reason (see above).
+* ``stat_busy`` is checked from a slot's first beat on, not from the
+  acceptance of its grant, which the pins do not show.
+* ``stat_irq`` is checked against either the old or the new enables while
+  a configuration word waits in the port. Two configuration words waiting
+  at once are not modelled, and no case sends them.
+* The first beat on ``ifft_`` after a reset has no fixed latency, so only
+  ``pkt_`` and ``sch_`` are checked exactly.
 * A sequence load that arrives while a UCI job runs is not exercised,
   because a case cannot hold the sequence in a raw packet without
   committing it.
 * ``LANES`` of 2 or 8, other ``out_clk`` frequencies and clock jitter are
   not simulated. The bench uses the design's default parameters.
-* The latency of a contended late HARQ-ACK is printed but not judged.
+* The latency of a contended late HARQ-ACK, and of one sent before its
+  slot's symbols are assembled, is printed but not judged.
 * A reset during the sequence load is not exercised, since the memory
   would then hold a partial sequence that software must reload.
 * R9, R10 and R11 are physical findings and are covered by the flow's
@@ -364,6 +433,8 @@ Not covered
   ``sch_tready``, ``ifft_tvalid``) see no reset edge when their
   synchronizer starts asserted, and keep their start value in an RTL
   simulation. The cells clear them.
-* The late HARQ-ACK run prints one merge as 0 cycles after its word was
-  accepted, so the bench pairs at least one merge pulse with the wrong
-  word. ``late_ack_cycles`` comes from the first merge and is not affected.
+* Earlier bench revisions paired each merge with the last HARQ-ACK word
+  accepted, so in ``late_ack`` the merge of slot 7, whose pulse came in
+  the cycle that accepted slot 8's early HARQ-ACK, printed 0 cycles, and
+  slot 8's own merge was not printed. ``late_ack_cycles`` came from the
+  first merge and was 7 then as now.

@@ -8,6 +8,7 @@ module ultx_tb;
     localparam integer SCH_DEPTH = 65536;
     localparam integer IFFT_DEPTH = 65536;
     localparam integer CARRY_DEPTH = 64;
+    localparam integer SLOT_DEPTH = 64;
 
     localparam real RESET_NS = 20.0;
     localparam real OUT_PERIOD_NS = 2.034;
@@ -23,6 +24,14 @@ module ultx_tb;
     localparam integer READY_WAIT = 8;
     localparam integer SCAN_LOAD_LIMIT = 4000;
     localparam integer SEQ_WORDS = 512;
+    localparam integer LATE_ACK_LIMIT = 8;
+    localparam integer MERGE_DEPTH = 16;
+    localparam integer PKT_RELEASE_EDGE = 4;
+    localparam integer SCH_RELEASE_EDGE = 33;
+
+    // Beats of a slot that may still wait beyond the core at its stat_slot_done: 16 FIFO
+    // entries, the mapper's skid register and its output register
+    localparam integer BEATS_PAST_CORE = 18;
 
     // ifft_tready patterns
     localparam integer READY_ALWAYS = 0;
@@ -109,6 +118,8 @@ module ultx_tb;
     logic [31:0] size_mem [0:2];
     logic [31:0] expect_mem [0:0];
     logic [72:0] carry_mem [0:CARRY_DEPTH-1];
+    logic [31:0] slot_mem [0:SLOT_DEPTH-1];
+    integer      slot_records = 0;
     string       case_name = "";
     integer      pkt_count = 0;
     integer      sch_count = 0;
@@ -138,6 +149,12 @@ module ultx_tb;
     logic        x_checks_on = 1'b0;
     logic        run_active = 1'b0;
 
+    // Release of the last reset pulse
+    integer      release_cycle = 0;
+    logic        pkt_release_open = 1'b0;
+    logic        sch_release_open = 1'b0;
+    logic        sch_release_exact = 1'b0;
+
     // Core-side state
     integer      core_cycle = 0;
     integer      pkt_index = 0;
@@ -145,6 +162,7 @@ module ultx_tb;
     logic        pkt_first_word = 1'b1;
     logic        hold_reached = 1'b0;
     logic        hold_released = 1'b0;
+    logic        hold_forced = 1'b0;
     integer      hold_reach_cycle = 0;
     integer      held_words = 0;
     integer      grant_cycle = -1;
@@ -160,8 +178,10 @@ module ultx_tb;
     integer      mux_rise_cycle = -1;
     integer      first_mux_width = 0;
     logic        mux_before = 1'b0;
-    logic        ack_waiting = 1'b0;
-    integer      ack_accept_cycle = 0;
+    integer      merge_accept [0:MERGE_DEPTH-1];
+    logic        merge_judged [0:MERGE_DEPTH-1];
+    integer      merge_head = 0;
+    integer      merge_count = 0;
     integer      ack_latency = -1;
     integer      quiet_cycles = 0;
     integer      last_progress = 0;
@@ -169,11 +189,22 @@ module ultx_tb;
     logic [7:0]  irq_err_enable = 8'd0;
     logic        irq_slot_enable = 1'b0;
     logic        irq_slot_pending = 1'b0;
+    integer      slots_started = 0;
+    integer      busy_low_cycle = -1;
+
+    // A configuration packet takes effect when the parser decodes it, which may be long after
+    // the port took it, so until then stat_irq may follow the old or the new enables.
+    logic        config_waiting = 1'b0;
+    integer      config_word = 0;
+    logic [7:0]  next_err_enable = 8'd0;
+    logic        next_slot_enable = 1'b0;
+    logic        next_slot_pending = 1'b0;
 
     // Output-side state
     integer      ifft_index = 0;
     integer      beats_accepted = 0;
     logic        layer_open = 1'b0;
+    logic [7:0]  last_tuser = 8'd0;
     logic        carry_active = 1'b0;
     integer      carry_index = 0;
     integer      carry_count = 0;
@@ -267,26 +298,36 @@ module ultx_tb;
         return 1 + below(shuffle(draw), 6);
     endfunction
 
-    // Header bookkeeping for the release rules, the late HARQ-ACK figure and stat_irq
-    task automatic note_header(input logic [31:0] word);
+    // Header bookkeeping for the release rules and stat_irq
+    task automatic note_header(input logic [31:0] word, input logic last);
         case (word[31:28])
             4'd1: begin
-                irq_err_enable = word[7:0];
-                irq_slot_enable = word[8];
-                if (word[9]) begin
-                    irq_slot_pending = 1'b0;
+                if (last) begin
+                    if (config_waiting) begin
+                        apply_config();
+                    end
+                    config_waiting = 1'b1;
+                    config_word = pkt_index;
+                    next_err_enable = word[7:0];
+                    next_slot_enable = word[8];
+                    next_slot_pending = irq_slot_pending && !word[9];
                 end
             end
             4'd3: begin
                 grant_cycle = core_cycle;
             end
-            4'd5: begin
-                ack_accept_cycle = core_cycle;
-                ack_waiting = !word[19];
-            end
             default: begin
             end
         endcase
+    endtask
+
+    task automatic apply_config();
+        if (config_waiting) begin
+            config_waiting = 1'b0;
+            irq_err_enable = next_err_enable;
+            irq_slot_enable = next_slot_enable;
+            irq_slot_pending = next_slot_pending;
+        end
     endtask
 
     task automatic try_release();
@@ -299,6 +340,7 @@ module ultx_tb;
         if (core_cycle - hold_reach_cycle > HOLD_LIMIT) begin
             $display("held HARQ-ACK word %0d released after %0d cycles without its condition", pkt_index, HOLD_LIMIT);
             hold_released = 1'b1;
+            hold_forced = 1'b1;
         end else if (release_rule == RELEASE_QUIET) begin
             hold_released = mux_rise_cycle > grant_cycle &&
                             (quiet_cycles >= (stat_mux_sym ? PARKED_CYCLES : QUIET_CYCLES));
@@ -312,13 +354,86 @@ module ultx_tb;
         end
     endtask
 
+    // The k-th stat_slot_done belongs to the k-th slot that the model completes
+    task automatic take_slot_done();
+        logic [31:0] record;
+        integer last_beat;
+
+        if (slot_done_count >= slot_records || !slot_mem[slot_done_count][31]) begin
+            fail($sformatf("case %s: stat_slot_done pulse %0d, but the model completes only %0d slots",
+                           case_name, slot_done_count + 1, expected_status[31:16]));
+        end
+        record = slot_mem[slot_done_count];
+        last_beat = integer'(record[23:8]);
+        if (stat_slot != record[7:0]) begin
+            fail($sformatf("case %s: stat_slot %0d with the pulse of slot %0d, expected tag %0d",
+                           case_name, stat_slot, slot_done_count, record[7:0]));
+        end
+        if (!stat_busy) begin
+            fail($sformatf("case %s: stat_busy low with the stat_slot_done pulse of slot %0d", case_name, slot_done_count));
+        end
+        if (ifft_index > last_beat) begin
+            fail($sformatf("case %s: stat_slot_done of slot %0d after its last beat %0d was taken",
+                           case_name, slot_done_count, last_beat));
+        end
+        if (last_beat + 1 - ifft_index > BEATS_PAST_CORE) begin
+            fail($sformatf("case %s: stat_slot_done of slot %0d with %0d of its beats still to come, more than the FIFO holds",
+                           case_name, slot_done_count, last_beat + 1 - ifft_index));
+        end
+        slot_done_count = slot_done_count + 1;
+        if (slot_done_count == slot_records) begin
+            busy_low_cycle = core_cycle + 1;
+        end
+    endtask
+
+    task automatic check_irq();
+        logic now;
+        logic next;
+
+        now = ((stat_err & irq_err_enable) != 8'd0) || irq_slot_pending;
+        next = ((stat_err & next_err_enable) != 8'd0) || next_slot_pending;
+        if (stat_irq !== now && !(config_waiting && stat_irq === next)) begin
+            fail($sformatf("stat_irq %b, expected %b (stat_err %b, enables %b, slot %b%s)",
+                           stat_irq, now, stat_err, irq_err_enable, irq_slot_enable,
+                           config_waiting ? ", or the new configuration's" : ""));
+        end
+    endtask
+
+    // Each stat_ack_merged pulse belongs to the oldest HARQ-ACK word that the model expects to merge
+    task automatic take_merge();
+        integer latency;
+
+        if (merge_count == 0) begin
+            fail("stat_ack_merged without a HARQ-ACK word that punctures REs");
+        end
+        latency = core_cycle - merge_accept[merge_head];
+        if (merge_judged[merge_head]) begin
+            $display("late HARQ-ACK merged %0d cycles after its word was accepted", latency);
+            if (latency > LATE_ACK_LIMIT) begin
+                fail($sformatf("late HARQ-ACK merged %0d cycles after its word was accepted, limit %0d",
+                               latency, LATE_ACK_LIMIT));
+            end
+            if (ack_latency < 0) begin
+                ack_latency = latency;
+            end
+        end else begin
+            $display("late HARQ-ACK merged %0d cycles after its word was accepted (contended, not judged)", latency);
+        end
+        merge_head = (merge_head + 1) % MERGE_DEPTH;
+        merge_count = merge_count - 1;
+    endtask
+
     // Core clock: port checks, handshakes and status
     always @(posedge core_clk) begin
         logic activity;
         logic [35:0] word;
+        logic merge_taken;
+        logic merge_uncontended;
 
         core_cycle = core_cycle + 1;
         activity = 1'b0;
+        merge_taken = 1'b0;
+        merge_uncontended = 1'b0;
 
         if (scan_drive && scan_load_word <= SEQ_WORDS && pkt_valid && pkt_ready) begin
             scan_load_word = scan_load_word + 1;
@@ -337,17 +452,50 @@ module ultx_tb;
                            stat_mux_sym, stat_ack_merged));
         end
 
+        // release latency, counted in core edges from the pins rising
+        if (pkt_release_open && core_rst_n && out_rst_n &&
+            (pkt_ready || core_cycle - release_cycle >= PKT_RELEASE_EDGE)) begin
+            pkt_release_open = 1'b0;
+            if (!pkt_ready || core_cycle - release_cycle != PKT_RELEASE_EDGE) begin
+                fail($sformatf("pkt_ready %b at edge %0d after the reset pins rose, expected first high at edge %0d",
+                               pkt_ready, core_cycle - release_cycle, PKT_RELEASE_EDGE));
+            end
+        end
+        if (sch_release_open && core_rst_n && out_rst_n &&
+            ((sch_tvalid && sch_tready) || core_cycle - release_cycle >= SCH_RELEASE_EDGE)) begin
+            sch_release_open = 1'b0;
+            if (sch_release_exact && !(sch_tvalid && sch_tready)) begin
+                fail($sformatf("no sch_ beat accepted by edge %0d after the reset pins rose", SCH_RELEASE_EDGE));
+            end
+            if (sch_release_exact && core_cycle - release_cycle != SCH_RELEASE_EDGE) begin
+                fail($sformatf("first sch_ beat after the reset accepted at edge %0d, expected at edge %0d",
+                               core_cycle - release_cycle, SCH_RELEASE_EDGE));
+            end
+        end
+
         if (drive_enable) begin
             // packet port
             if (pkt_valid && pkt_ready) begin
                 word = pkt_mem[pkt_index];
                 if (pkt_first_word) begin
-                    note_header(word[31:0]);
+                    note_header(word[31:0], word[32]);
                 end
+
+                // The port holds at most two words, so the parser has applied a configuration
+                // word by the time the second word after it is accepted.
+                if (config_waiting && pkt_index >= config_word + 2) begin
+                    apply_config();
+                end
+
+                // A held word sent by the quiet rule meets no contention, so its merge is judged.
+                merge_taken = word[34];
+                merge_uncontended = word[33] && release_rule == RELEASE_QUIET && !hold_forced;
+
                 pkt_first_word = word[32];
                 pkt_index = pkt_index + 1;
                 hold_reached = 1'b0;
                 hold_released = 1'b0;
+                hold_forced = 1'b0;
                 core_random = shuffle(core_random);
                 pkt_gap = gap_length(pkt_gap_percent, core_random);
                 activity = 1'b1;
@@ -378,25 +526,43 @@ module ultx_tb;
                     if (slot_done_before) begin
                         fail("stat_slot_done high for two cycles");
                     end
-                    slot_done_count = slot_done_count + 1;
+                    take_slot_done();
                     if (irq_slot_enable) begin
                         irq_slot_pending = 1'b1;
                     end
+                    if (next_slot_enable) begin
+                        next_slot_pending = 1'b1;
+                    end
                     activity = 1'b1;
                 end
+
+                // stat_busy while a slot is on its way out, and low once the last one is done
+                if (slots_started > slot_done_count && !stat_busy) begin
+                    fail($sformatf("stat_busy low while slot %0d is being sent (%0d beats of %0d taken)",
+                                   slot_done_count, ifft_index, ifft_count));
+                end
+                if (busy_low_cycle >= 0 && core_cycle >= busy_low_cycle && stat_busy) begin
+                    fail($sformatf("stat_busy high %0d cycles after the last slot of case %s was done",
+                                   core_cycle - busy_low_cycle + 1, case_name));
+                end
+
+                check_irq();
                 if (stat_ack_merged) begin
                     if (ack_merged_before) begin
                         fail("stat_ack_merged high for two cycles");
                     end
-                    if (ack_waiting) begin
-                        ack_waiting = 1'b0;
-                        $display("late HARQ-ACK merged %0d cycles after its word was accepted",
-                                 core_cycle - ack_accept_cycle);
-                        if (ack_latency < 0) begin
-                            ack_latency = core_cycle - ack_accept_cycle;
-                        end
-                    end
+                    take_merge();
                 end
+            end
+
+            // a word accepted in this cycle is younger than any merge seen in it
+            if (merge_taken && core_rst_n && out_rst_n) begin
+                if (merge_count == MERGE_DEPTH) begin
+                    fail("more HARQ-ACK words awaiting their merge than the bench can track");
+                end
+                merge_accept[(merge_head + merge_count) % MERGE_DEPTH] = core_cycle;
+                merge_judged[(merge_head + merge_count) % MERGE_DEPTH] = merge_uncontended;
+                merge_count = merge_count + 1;
             end
             slot_done_before = stat_slot_done;
             ack_merged_before = stat_ack_merged;
@@ -497,6 +663,10 @@ module ultx_tb;
                 fail($sformatf("aborted beat must carry zero data and tlast, seen tdata %h tlast %b",
                                seen[63:0], seen[64]));
             end
+            if (seen[72] || seen[70:65] != last_tuser[5:0]) begin
+                fail($sformatf("aborted beat tuser %h, expected %h: the cut layer's symbol, layer and DMRS bits",
+                               seen[72:65], {2'b01, last_tuser[5:0]}));
+            end
             abort_seen = 1'b1;
             layer_open = 1'b0;
             carry_active = 1'b0;
@@ -510,6 +680,7 @@ module ultx_tb;
                                seen[63:0], seen[64], seen[72:65]));
             end
             carry_index = carry_index + 1;
+            last_tuser = seen[72:65];
             layer_open = !seen[64];
             if (seen[64]) begin
                 carry_active = 1'b0;
@@ -532,7 +703,11 @@ module ultx_tb;
             symbol_time_last = $realtime;
             symbol_starts = symbol_starts + 1;
         end
+        if (seen[72]) begin
+            slots_started = slots_started + 1;
+        end
         ifft_index = ifft_index + 1;
+        last_tuser = seen[72:65];
         layer_open = !seen[64];
     endtask
 
@@ -639,6 +814,14 @@ module ultx_tb;
             $readmemh({folder, "ifft.hex"}, ifft_mem, 0, size_mem[2] - 1);
         end
         $readmemh({folder, "expect.hex"}, expect_mem);
+        foreach (slot_mem[i]) begin
+            slot_mem[i] = 32'hffffffff;
+        end
+        $readmemh({folder, "slots.hex"}, slot_mem);
+        slot_records = 0;
+        while (slot_records < SLOT_DEPTH && slot_mem[slot_records] != 32'hffffffff) begin
+            slot_records = slot_records + 1;
+        end
         case_name = name;
         pkt_count = size_mem[0];
         sch_count = size_mem[1];
@@ -664,6 +847,7 @@ module ultx_tb;
         end
         ifft_index = 0;
         symbol_starts = 0;
+        slots_started = 0;
     endtask
 
     task automatic restart_core_side();
@@ -672,6 +856,7 @@ module ultx_tb;
         pkt_first_word = 1'b1;
         hold_reached = 1'b0;
         hold_released = 1'b0;
+        hold_forced = 1'b0;
         held_words = 0;
         grant_cycle = core_cycle;
         sch_index = 0;
@@ -682,13 +867,19 @@ module ultx_tb;
         mux_pulses = 0;
         mux_rise_cycle = -1;
         first_mux_width = 0;
-        ack_waiting = 1'b0;
+        merge_head = 0;
+        merge_count = 0;
         ack_latency = -1;
         quiet_cycles = 0;
         last_progress = core_cycle;
         irq_err_enable = 8'd0;
         irq_slot_enable = 1'b0;
         irq_slot_pending = 1'b0;
+        config_waiting = 1'b0;
+        next_err_enable = 8'd0;
+        next_slot_enable = 1'b0;
+        next_slot_pending = 1'b0;
+        busy_low_cycle = -1;
         drive_enable = 1'b1;
         run_active = 1'b1;
     endtask
@@ -724,6 +915,10 @@ module ultx_tb;
         drive_enable = !idle_after_reset;
         ready_force_low = 1'b0;
 
+        // the beat latency is fixed only for a grant offered first and at once, without gaps
+        sch_release_exact = pkt_count > 0 && pkt_mem[0][31:28] == 4'd3 && sch_count > 0 &&
+                            !idle_after_reset && pkt_gap_percent == 0 && sch_gap_percent == 0;
+
         if (scan_exit) begin
             #(start + RESET_NS / 2.0 - $realtime);
             scan_mode = 1'b0;
@@ -731,6 +926,9 @@ module ultx_tb;
         #(start + RESET_NS - $realtime);
         core_rst_n = 1'b1;
         out_rst_n = 1'b1;
+        release_cycle = core_cycle;
+        pkt_release_open = 1'b1;
+        sch_release_open = 1'b1;
     endtask
 
     task automatic enable_x_checks();
@@ -766,10 +964,15 @@ module ultx_tb;
         end
         repeat (SETTLE_CYCLES) @(negedge core_clk);
         run_active = 1'b0;
+        apply_config();
 
         if (slot_done_count != expected_status[31:16]) begin
             fail($sformatf("case %s: %0d stat_slot_done pulses, expected %0d",
                            case_name, slot_done_count, expected_status[31:16]));
+        end
+        if (merge_count != 0) begin
+            fail($sformatf("case %s: %0d HARQ-ACK words that puncture REs got no stat_ack_merged pulse",
+                           case_name, merge_count));
         end
         if (stat_slot != expected_status[15:8]) begin
             fail($sformatf("case %s: stat_slot %0d, expected %0d", case_name, stat_slot, expected_status[15:8]));
@@ -1027,6 +1230,8 @@ module ultx_tb;
             run_case("errors_order");
             run_case("errors_stream");
             run_case("errors_payload");
+            run_case("errors_length_short");
+            run_case("errors_length_long");
         end else if (test_name == "reset_core") begin
             reset_run(1'b1, 1'b0);
         end else if (test_name == "reset_out") begin
