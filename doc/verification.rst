@@ -332,8 +332,13 @@ Simulations of the netlists
 ---------------------------
 
 Sign-off runs the bench on the synthesized and the final netlist from
-three random start states and from all ones. Two more simulations of our
-own run in ``make signoff``, since sign-off makes neither:
+three random start states and from all ones. Its power check takes the
+switching activity from the ``workload`` run on the final netlist, the
+run it picks by name because the sign-off configuration names no other.
+It needs the activity of 95% of the pins, clock pins included, and the
+reports of run R09 give 100% of 331,314 pins at 36.2 mW (TT).
+Two more simulations of our own run in ``make signoff``, since sign-off
+makes neither:
 
 * The scan shift simulation (``scripts/run_scan_shift.sh``) traces the 20
   chains from the netlist itself, through lockup latches, buffers and
