@@ -28,6 +28,7 @@ unit:
 	$(MAKE) -C tests/unit/mux
 	$(MAKE) -C tests/unit/grid
 	$(MAKE) -C tests/unit/control
+	$(MAKE) gate-idle
 
 ci: model-check function-ci ci-flow early floorplan-check
 
@@ -42,4 +43,5 @@ signoff: gds views vectors
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory gate-idle || status=1; \
 	exit $$status

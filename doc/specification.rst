@@ -493,9 +493,10 @@ Clock gating
 ~~~~~~~~~~~~
 
 Each unit's gate is enabled by the terms below, and also while its reset
-is asserted. In any other cycle the unit's clock is off. With no packet or
-beat offered, no slot in progress and the FIFO empty, every gate closes
-within a few cycles and stays closed.
+is asserted. In any other cycle the unit's clock is off. Once both resets
+are high, test mode is off, nothing is offered on ``pkt_``, ``sch_`` or
+``ifft_`` and ``stat_busy`` is low, every gate is closed within 16 core
+cycles and stays closed while that lasts.
 
 ==================== =====================================================
 Gate                 Enabled while

@@ -358,6 +358,27 @@ Each was seen to fail on a bad netlist: one SI skipping a flop, one SE
 tied low, a scan output tied low, an expected bit flipped, an SRAM
 written during shift, and a control output's flop fed an X.
 
+Clock gates during idle time
+----------------------------
+
+The sign-off bench may read only the pins, and a clock gate that is open
+when it should be off changes nothing there. ``make gate-idle``
+(``scripts/run_gate_idle.sh``, also part of ``make unit`` and
+``make signoff``) therefore builds the bench on the RTL with a monitor
+(``tb/gate_monitor.sv``) bound into it, which watches the output of every
+``ultx_clock_gate``, 35 in all. After 16 core cycles with both resets
+high, scan off, no valid on any port and ``stat_busy`` low, an edge on
+any gated clock fails the run, as the ULTX specification's clock gating
+rule requires. Each of the twelve runs must pass and must have watched
+some idle time. They watch 184 to 2,246 idle cycles, mostly the 200
+cycles that close every case.
+
+The monitor was seen to fail on the RTL with the 256x128 wrappers' test
+enable tied to 1, with the shared-channel buffer's gate enable tied to 1
+and with the late path's busy flag stuck at 1, which keeps the grid's
+gate open. With the test enable of every gate tied to 1 the bench itself
+fails, because each FIFO entry is loaded by its own gated clock.
+
 Mutants that no test can catch
 ------------------------------
 
@@ -379,10 +400,11 @@ the pins, and we answer them here rather than with a test:
   gate's enable stuck at 1 (the shared-channel buffer's, or the late
   path's busy flag, which opens the grid's gate), or an unconnected
   read-valid flag of a memory wrapper stuck at 1, which only holds the
-  wrapper's gate open. A unit's registers only load on their own
-  conditions, so the extra edges cost power and nothing else. The ULTX
-  specification states when each gate is off (Clock gating), but the
-  sign-off bench may read only the pins, so no run sees a gated clock;
+  wrapper's gate open. Outside the FIFO a unit's registers only load on
+  their own conditions, so the extra edges cost power and nothing else,
+  and the sign-off bench, which reads only the pins, cannot see them. Our
+  own idle-gate simulation catches these (see Clock gates during idle
+  time), but sign-off counts only its bench, so they stay survivors;
 * the first stage of the output domain's reset synchronizer, or of the
   one that brings the core reset into it, no longer set by its pin. That
   domain then leaves reset one ``out_clk`` edge sooner, which no port
@@ -402,9 +424,9 @@ the pins, and we answer them here rather than with a test:
 Not covered
 -----------
 
-* The clock gates are not checked during idle time, because the sign-off
-  bench may read only the pins. The mutants that hold a gate open survive
-  for that reason (see above).
+* The clock gates are checked only in idle time, by our own simulation,
+  and not while the block works, where an open gate would only cost
+  power.
 * ``stat_busy`` is checked from a slot's first beat on, not from the
   acceptance of its grant, which the pins do not show.
 * ``stat_irq`` is checked against either the old or the new enables while

@@ -11,3 +11,8 @@ vectors: $(BENCH_VECTORS)
 tb/vectors/%/sizes.hex: tests/cases/%.json $(wildcard model/*.py)
 	rm -f $@
 	$(PYTHON) model/vectors.py $< tb/vectors/$* > /dev/null
+
+# Clock gates during idle time: every bench run on the RTL with a monitor bound in
+.PHONY: gate-idle
+gate-idle: vectors
+	PYTHON=$(PYTHON) scripts/run_gate_idle.sh build/sims/gate_idle
