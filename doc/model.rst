@@ -91,7 +91,8 @@ sch.hex      17        [63:0] sch_tdata, [64] sch_tlast
 ifft.hex     19        [63:0] ifft_tdata, [64] ifft_tlast, [72:65] ifft_tuser
 expect.hex   8         [7:0] final stat_err, [15:8] stat_slot of the last
                        completed slot, [31:16] slots completed
-sizes.hex    8         line counts of pkt.hex, sch.hex and ifft.hex
+sizes.hex    8         line counts of pkt.hex, sch.hex, ifft.hex and
+                       slots.hex
 slots.hex    8         one line for each accepted grant in order: [31] the
                        slot completes, [23:8] the line of its last beat in
                        ifft.hex, [7:0] its tag

@@ -332,7 +332,7 @@ def vectors_files():
         for name, width in (("pkt", 9), ("sch", 17), ("ifft", 19)):
             lines[name] = open(os.path.join(outdir, name + ".hex")).read().split()
             assert all(len(line) == width for line in lines[name])
-        assert sizes == [len(lines["pkt"]), len(lines["sch"]), len(lines["ifft"])]
+        assert sizes == [len(lines["pkt"]), len(lines["sch"]), len(lines["ifft"]), 1]
         assert sizes[2] == 6 * 2 * 24
         assert open(os.path.join(outdir, "expect.hex")).read().strip() == "00010010"
         assert int(lines["pkt"][-1], 16) >> 32 == 0b101

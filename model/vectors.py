@@ -245,7 +245,7 @@ def write_vectors(case, outdir):
             end += record.beat_count
             word |= 1 << 31 | (end - 1) << 8
         slot_lines.append("%08x" % word)
-    write_lines(os.path.join(outdir, "slots.hex"), slot_lines)
+    counts.append(write_lines(os.path.join(outdir, "slots.hex"), slot_lines))
     write_lines(os.path.join(outdir, "sizes.hex"), ["%08x" % count for count in counts])
 
     # grid words: slot, symbol, layer, bank pair (0 A, 1 B), address, before and after the merge
@@ -285,7 +285,8 @@ def main(argv):
                                                       "" if record.slot.complete else ", stops at a reserved symbol"))
     for note in block.notes:
         print(note)
-    print("pkt %d, sch %d, ifft %d lines, expect %08x" % (counts[0], counts[1], counts[2], block.expect_word))
+    print("pkt %d, sch %d, ifft %d, slots %d lines, expect %08x" % (counts[0], counts[1], counts[2], counts[3],
+                                                                    block.expect_word))
     return 0
 
 

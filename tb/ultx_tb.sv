@@ -115,7 +115,7 @@ module ultx_tb;
     logic [35:0] pkt_mem [0:PKT_DEPTH-1];
     logic [67:0] sch_mem [0:SCH_DEPTH-1];
     logic [75:0] ifft_mem [0:IFFT_DEPTH-1];
-    logic [31:0] size_mem [0:2];
+    logic [31:0] size_mem [0:3];
     logic [31:0] expect_mem [0:0];
     logic [72:0] carry_mem [0:CARRY_DEPTH-1];
     logic [31:0] slot_mem [0:SLOT_DEPTH-1];
@@ -800,9 +800,10 @@ module ultx_tb;
         end
         $fclose(file);
         $readmemh({folder, "sizes.hex"}, size_mem);
-        if (size_mem[0] > PKT_DEPTH || size_mem[1] > SCH_DEPTH || size_mem[2] > IFFT_DEPTH) begin
-            fail($sformatf("case %s is larger than the bench's memories: %0d %0d %0d",
-                           name, size_mem[0], size_mem[1], size_mem[2]));
+        if (size_mem[0] > PKT_DEPTH || size_mem[1] > SCH_DEPTH || size_mem[2] > IFFT_DEPTH ||
+            size_mem[3] > SLOT_DEPTH) begin
+            fail($sformatf("case %s is larger than the bench's memories: %0d %0d %0d %0d",
+                           name, size_mem[0], size_mem[1], size_mem[2], size_mem[3]));
         end
         if (size_mem[0] > 0) begin
             $readmemh({folder, "pkt.hex"}, pkt_mem, 0, size_mem[0] - 1);
@@ -814,14 +815,10 @@ module ultx_tb;
             $readmemh({folder, "ifft.hex"}, ifft_mem, 0, size_mem[2] - 1);
         end
         $readmemh({folder, "expect.hex"}, expect_mem);
-        foreach (slot_mem[i]) begin
-            slot_mem[i] = 32'hffffffff;
+        if (size_mem[3] > 0) begin
+            $readmemh({folder, "slots.hex"}, slot_mem, 0, size_mem[3] - 1);
         end
-        $readmemh({folder, "slots.hex"}, slot_mem);
-        slot_records = 0;
-        while (slot_records < SLOT_DEPTH && slot_mem[slot_records] != 32'hffffffff) begin
-            slot_records = slot_records + 1;
-        end
+        slot_records = size_mem[3];
         case_name = name;
         pkt_count = size_mem[0];
         sch_count = size_mem[1];
