@@ -294,19 +294,20 @@ with a 20-ns pulse of its pin or pins at a different point each time:
 
 ``ifft_tready`` is random (80%) during the traffic. From the pulse on it
 is held high, and the next case, ``reset_after``, is offered from the
-first cycle after the pins rise. The bench checks the release latency of
-the ULTX specification (Clocks, resets and test) after every pulse:
-``pkt_ready`` is first sampled high at core edge 4, and the first beat of
-``reset_after`` is accepted at edge 33. The reset that starts every case
-is checked the same way, with the beat's edge only where the case starts
-with a grant and runs without gaps. A one-pin run is needed for each of
-the core domain's two synchronizers, since with both pins low the other
-one also holds the domain in reset. That slot must come out from symbol 0,
+first cycle after the pins rise. That slot must come out from symbol 0,
 layer 0 and match the model, so the reliability memory has survived the
 reset. After ``core_rst_n`` alone, beats already on their way may finish
 the layer that was open. Otherwise the open layer must end, within 40
 ``out_clk`` cycles of the pin rising, with one beat of zero data, ``tlast``
 and ``tuser[6]``. After ``out_rst_n`` no aborted beat may appear.
+
+The bench checks the release latency of the ULTX specification (Clocks,
+resets and test) after every pulse. ``pkt_ready`` must first be sampled
+high at core edge 4, and the first beat of ``reset_after`` must be
+accepted at edge 33. The reset that starts every case is checked the same
+way, the beat only where the case starts with a grant and runs without
+gaps. Each of the core domain's two synchronizers needs its one-pin run,
+since with both pins low the other one also holds the domain in reset.
 
 The core reset clears ``stat_err`` while the output domain sends the
 aborted beat, so we take the rule that ``stat_err[6]`` is set once the core
@@ -409,8 +410,8 @@ the pins, and we answer them here rather than with a test:
   one that brings the core reset into it, no longer set by its pin. That
   domain then leaves reset one ``out_clk`` edge sooner, which no port
   shows, because nothing reaches the FIFO until hundreds of core cycles
-  after any reset, and the aborted beat is sent while the pin is still
-  low. The same mutant in either core-domain synchronizer makes
+  after any reset, and the aborted beat is decided while the pin is
+  still low. The same mutant in either core-domain synchronizer makes
   ``pkt_ready`` rise at edge 3, and the release latency check catches it;
 * the parser's ``~pkt_ready`` term of its clock gate enable stuck at 0.
   ``pkt_ready`` falls only when a word waits in the skid buffer, and
@@ -460,8 +461,3 @@ Not covered
   ``sch_tready``, ``ifft_tvalid``) see no reset edge when their
   synchronizer starts asserted, and keep their start value in an RTL
   simulation. The cells clear them.
-* Earlier bench revisions paired each merge with the last HARQ-ACK word
-  accepted, so in ``late_ack`` the merge of slot 7, whose pulse came in
-  the cycle that accepted slot 8's early HARQ-ACK, printed 0 cycles, and
-  slot 8's own merge was not printed. ``late_ack_cycles`` came from the
-  first merge and was 7 then as now.
