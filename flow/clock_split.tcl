@@ -67,6 +67,23 @@ proc driver_place {net} {
         }
     }
 }
+proc input_loads {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
 proc centre {loads} {
     set x 0.0
     set y 0.0
@@ -94,6 +111,12 @@ for {set round 0} {$round < 8} {incr round} {
     puts "clock slew round $round after the $split_pass: [llength $slow_nets] nets over 38 ps or wide leaves"
     if {[llength $slow_nets] == 0} {
         break
+    }
+    if {[llength $slow_nets] <= 10} {
+        foreach net $slow_nets {
+            puts [format "  %s: %.1f ps, %d loads over %.1f um" [$net getName] [clock_net_slew $net] \
+                [input_loads $net] [expr {[load_span $net] / double($dbu)}]]
+        }
     }
     foreach net $slow_nets {
         set loads {}
@@ -158,6 +181,34 @@ for {set round 0} {$round < 8} {incr round} {
             continue
         }
 
+        # A lone far load at the end of a chain of single-load buffers (the
+        # builder's delay chain, placed at its root) gets the chain spread
+        # evenly along the way to it. A buffer halfway added a level in each
+        # round: R13's free registers sat behind 15 delay buffers and then
+        # 8 such levels.
+        if {$clonable && [llength $loads] == 1} {
+            set chain [list $driver]
+            set upper [[$driver findITerm A] getNet]
+            while {[input_loads $upper] == 1 && [set above [net_driver $upper]] ne "NULL"
+                    && [string match BUF* [[$above getMaster] getName]]} {
+                set chain [linsert $chain 0 $above]
+                set upper [[$above findITerm A] getNet]
+            }
+            if {[llength $chain] >= 2} {
+                lassign [driver_place $upper] start_x start_y
+                lassign [lindex $loads 0] end_x end_y
+                set steps [expr {[llength $chain] + 1}]
+                set index 1
+                foreach buffer $chain {
+                    set x [expr {$start_x + ($end_x - $start_x) * $index / double($steps)}]
+                    set y [expr {$start_y + ($end_y - $start_y) * $index / double($steps)}]
+                    $buffer setLocation [expr {round($x - [[$buffer getMaster] getWidth] / 2)}] [expr {round($y)}]
+                    incr index
+                }
+                continue
+            }
+        }
+
         # Behind a clock gate or the clock port, one buffer next to the
         # driver takes every load; a later round splits its net by copies
         if {!$clonable} {
@@ -172,9 +223,13 @@ for {set round 0} {$round < 8} {incr round} {
             }
 
             # A lone load gets its buffer halfway from the driver, or none
-            # when it is near
+            # when it is near or when the net is only wide, not slow. A
+            # net flagged for its span alone kept its two loads 60 um
+            # apart through every round, because each halfway buffer was
+            # legalized beside the last: R13's encoder data window
+            # registers sat behind 16 of them, 130 ps late.
             if {$clonable && [llength $group] == 1} {
-                if {abs($x - $driver_x) + abs($y - $driver_y) < 1.5 * $box_limit} {
+                if {abs($x - $driver_x) + abs($y - $driver_y) < 1.5 * $box_limit || [clock_net_slew $net] <= 38.0} {
                     continue
                 }
                 set x [expr {($x + $driver_x) / 2}]

@@ -26,7 +26,7 @@ flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
 .PHONY: synth floorplan place cts route vt final gds views ci-flow early floorplan-check flow-image
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
-.PHONY: flow-cts flow-grt flow-drt flow-extract flow-eco flow-vt flow-final flow-gds flow-views
+.PHONY: tree flow-tree flow-cts flow-grt flow-drt flow-extract flow-eco flow-vt flow-final flow-gds flow-views
 
 synth:
 	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
@@ -83,12 +83,19 @@ place: ci-flow
 flow-detail:
 	$(flow_openroad) flow/detail_place.tcl 2>&1 | tee $(flow_build)/logs/3_3_detail.log
 
-cts: place
-	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/3_3_detail.odb flow/clock_tree.tcl flow/clock_split.tcl flow/port_skew.tcl $(flow_common) \
+tree: place
+	$(flow_stage) tree $(flow_build)/4_1_tree.odb $(flow_build)/3_3_detail.odb flow/clock_tree.tcl flow/clock_split.tcl flow/clock_latency.tcl flow/clock_report.tcl flow/port_skew.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-tree
+
+flow-tree:
+	$(flow_openroad) flow/clock_tree.tcl 2>&1 | tee $(flow_build)/logs/4_1_tree.log
+
+cts: tree
+	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/4_1_tree.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_report.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-cts
 
 flow-cts:
-	$(flow_openroad) flow/clock_tree.tcl 2>&1 | tee $(flow_build)/logs/4_cts.log
+	$(flow_openroad) flow/clock_repair.tcl 2>&1 | tee $(flow_build)/logs/4_cts.log
 
 route: cts
 	$(flow_stage) grt $(flow_build)/5_1_grt.odb $(flow_build)/4_cts.odb flow/global_route.tcl $(flow_common) \

@@ -27,10 +27,12 @@ report_worst_slack -min -digits 1
 # Slew and load on routed estimates, then setup and hold. Nets that cross
 # the keep-out get buffers inside it, which the legalizer must carry past
 # its default window of 27 um, so the window is opened to the block.
-# Slew and load at the limits: with 20% in hand (run R07) the resizer
-# inserted 8,775 buffers in 4,450 nets and setup fell to -536 ps. The
-# slews that extraction adds are left to the ECO stage.
-repair_design
+# Slew is repaired to 20% under the limit: of R13's 705 pins over 75 ps
+# after extraction, 600 had read 60 to 75 ps here, and extraction read
+# them up to 1.3 times slower (1.0 to 1.2 for 560 of them). Load stays
+# at the limit: with 20% on both (run R07) the resizer inserted 8,775
+# buffers in 4,450 nets and setup fell to -536 ps.
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
@@ -39,7 +41,14 @@ unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 set_dont_use {*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+# Hold to 15 ps: R13's two worst hold paths read +10 ps here and -1.5 ps
+# in sign-off's extraction at the fast corner
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+
+# Setup repair's new buffers and moves can leave slews over the limit
+# again: R13's worst, a port buffer's input, read 128 ps at the end of
+# this stage
+repair_design -slew_margin 20
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
