@@ -335,15 +335,65 @@ that held it low in the RTL.
 Clock tree
 ----------
 
-``flow/clock_tree.tcl`` builds one tree for each clock from its port,
-through the clock gates, in LVT buffers (BUFx4 to BUFx12f). The SRAM clock
-pins are taken off the tree first, because the builder puts them on the
-register tree and clocks them far too early. After the tree, each SRAM
-pin gets a BUFx12f of its own, tapped on the net that feeds the leaf
-buffer of one of its wrapper's registers (review R9). The builder sizes
-for M5, whose resistance is 19 ohm/um against the platform's 51 ohm/um
-for clock wires, and every estimate after the tree uses M5 as well. Leaf
-clusters are kept to 20 um across, because a leaf net runs on M2 to M4.
+The clock stage runs in two steps. ``flow/clock_tree.tcl`` builds the
+trees and sets their arrivals (``4_1_tree.odb``), and
+``flow/clock_repair.tcl`` orders the scan chains by clock leaf and
+repairs setup and hold (``4_cts.odb``).
+
+The builder makes one tree for each clock from its port, through the
+clock gates, in LVT buffers (BUFx4 to BUFx12f). It sizes for M5, whose
+resistance is 19 ohm/um against the platform's 51 ohm/um for clock
+wires, and every estimate after it uses M5 as well. Leaf clusters are
+kept to 20 um across, because a leaf net runs on M2 to M4. The SRAM
+clock pins are taken off the tree first, because the builder puts them
+on the register tree and clocks them far too early, and each gets a
+BUFx12f of its own after the tree (review R9). The clock gates are sized
+from ICGx1 to ICGx3.
+
+Target arrivals
+~~~~~~~~~~~~~~~
+
+Every register of a clock, free or gated, should see its edge at one
+arrival, the mean of the gated registers, because the gated units hold
+nearly all of them (10,400 of 10,500 core_clk flops). The SRAMs come
+earlier, as below. Sign-off holds each port register to within 5% of
+the period (47 ps) of its clock's mean, which sets the spread that the
+free registers and the port registers can use.
+
+=========================== ============================== ======================
+Sink group                  Target                         Run t4, slow (fast)
+=========================== ============================== ======================
+core_clk gated registers    their own mean                 group means 346 to 410
+                                                           ps (211 to 249)
+core_clk free registers     gated mean, within half a      365 ps (223), 6.5 ps
+                            chain buffer (9 ps)            under the gated mean
+SRAM clock pins             60 ps ahead of their wrapper's 339 ps (207), 30 to 50
+                            registers at the fast corner   ps ahead at slow
+out_clk registers           one mean, free and gated       150 to 160 ps (88 to 96)
+=========================== ============================== ======================
+
+The SRAM lead comes from the macro's hold. Each input needs 50 ps of hold
+against the SRAM's clock, plus 8 ps of uncertainty and the derates on
+the unshared part of the two clock paths (about 6 ps on 40 ps at the fast
+corner), while a wrapper register's clock-to-Q gives about 25 ps. A lead
+of about 60 ps at the fast corner leaves the inputs without hold buffers.
+The write side pays the same lead at the slow corner, about 100 ps, out
+of the 600 ps or more that its register-to-macro paths have to spare,
+and the read side gains it. The lead cannot exceed the gated tree below
+the bank's clock gate, because the macro stays behind its gate, so each
+SRAM buffer is tapped on the ancestor net of its wrapper's registers
+whose arrival comes nearest the target, at most on the gate's output.
+All nine end there, 12 to 34 ps short of the target at the fast corner.
+
+The builder balances the free registers against the gated trees with a
+chain of delay buffers (15 on core_clk), which came out 53 ps late
+once the slew splits below had run. ``flow/clock_latency.tcl`` measures
+the free and gated means and takes whole chain buffers out of the free
+branch, or puts copies in, until the free mean is within half a buffer
+(about 9 ps) of the gated one. In run t4 it took three out.
+
+Slew splits
+~~~~~~~~~~~
 
 The builder leaves some nets too slow for 45 ps at the slow corner. In
 up to eight rounds, every clock net over 38 ps on the estimates, every
@@ -353,35 +403,65 @@ side of their box. Where a clock buffer drives the net, the buffer moves
 to the first half's centre and a copy of it, fed from the same net,
 drives the second half, so that no level is added. Behind a clock gate or
 the port, a new buffer next to the driver takes the loads, and a later
-round splits its net. The clock gates are sized from ICGx1 to ICGx3.
+round splits its net. A lone load far from its driver gets a buffer
+halfway only when its net is slow, not when it is only wide: in R13 a
+net of two loads 60 um apart got a new halfway buffer in every round,
+each legalized beside the last, and the encoder's data window registers
+ended behind 16 of them, 130 ps late. A lone far load at the end of a
+chain of single-load buffers has the chain spread evenly along the way.
 The split (``flow/clock_split.tcl``) runs once after the builder and
 once more after the port skew step below, whose moves load ancestor nets.
 
-Sign-off holds every register on a port path to 5% of the period (47 ps)
-of its clock's mean arrival. The free clock's port registers in the parser
-come out late, because the builder balances the small free tree against
-the deep gated ones with a string of delay buffers. ``flow/port_skew.tcl``
-moves each leaf buffer that clocks a port register more than 25 ps late to
-the highest ancestor net whose measured delay leaves it at most 20 ps
-early, removes buffers left without a load, and repeats until none is
-late. Its port registers are those on paths from every input but the
-clocks, ``scan_en`` and ``scan_mode``: the flow leaves the two scan
-controls free, so that shift paths get hold repair, and ``scan_en`` would
-make every flop a port register (run R11), where sign-off's func mode
-holds it at 0. The first flops of the scan chains stay port registers,
-fed from ``scan_in``. A leaf behind the builder's string of delay buffers
-cannot climb past them, so the FIFO read pointer synchronizer's first
-stage, the first flop of a chain, stays late (run R13). Every clock edit
-is made through odb: the resizer's
-``insert_buffer`` after odb's own edits stopped on its parasitics
-(EST-0104).
+Port registers
+~~~~~~~~~~~~~~
+
+``flow/port_skew.tcl`` moves each leaf buffer that clocks a port register
+more than 25 ps late to the highest ancestor net whose measured delay
+leaves it at most 20 ps early, removes buffers left without a load, and
+repeats until none is late. Its port registers are those on paths from
+every input but the clocks, ``scan_en`` and ``scan_mode``: the flow
+leaves the two scan controls free, so that shift paths get hold repair,
+and ``scan_en`` would make every flop a port register (run R11), where
+sign-off's func mode holds it at 0. The first flops of the scan chains
+stay port registers, fed from ``scan_in``. Every clock edit is made
+through odb: the resizer's ``insert_buffer`` after odb's own edits
+stopped on its parasitics (EST-0104).
 
 Every clock net that drives no register or SRAM pin is a trunk. The trunks
 get a non-default rule with double spacing on M5 to M7, and global routing
-keeps clock nets on M5 to M7. The SDC is then read again with
-``clock_tree_built`` set, so that the port budgets follow the tree, and
-setup and hold are repaired with the slow and fast derates together.
-Setup repair may use SLVT by slack, and hold repair uses a 10 ps margin.
+keeps clock nets on M5 to M7.
+
+Scan order and repair
+~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched before the tree exists, so neighbours in a chain
+often hang on different leaves. A shift hop from QN to SI has no logic,
+and where the two clocks part high in the tree, the OCV and grade derates
+on the unshared branches exceed it. ``flow/scan_reorder.tcl`` keeps
+each chain's flops, its ends, its lockup latches and their neighbours,
+and regroups the flops between them by leaf net, each group in the order
+of its first flop along the old chain. A synchronizer's two stages move
+as one unit. In run t3 this cut the leaf changes along the chains from
+5,351 to 1,301.
+
+The SDC is then read again with ``clock_tree_built`` set, so that the
+port budgets follow the tree, and setup and hold are repaired with the
+slow and fast derates together. Setup repair may use SLVT by slack, and
+hold repair uses a 10 ps margin. ``flow/clock_report.tcl`` writes the
+arrival of each sink group and the hold buffers by class
+(``reports/4_cts_clock_groups.txt`` and ``4_cts_hold_buffers.txt``).
+
+=================== ============== ============ ==============
+Hold buffers        R13            t3           t4
+=================== ============== ============ ==============
+Scan inputs         3,413          795          775
+SRAM inputs         1,236          18           19
+Data                2,824          1,493        1,386
+All                 7,473          2,306        2,180
+=================== ============== ============ ==============
+
+Runs t3 and t4 are trials from the placement of the commit that brought
+these steps in: t3 without the halfway-buffer rule, t4 with it.
 
 Routing and final views
 -----------------------
@@ -391,12 +471,24 @@ capacity adjustment on M2 to M4 only. With it on M5 to M7 as well, the
 trunks under their double-spacing rule took detours (a 51 um net of run
 R09 in 205 um of wire, 154 ps of slew at sign-off) while M5 to M7 were
 under a fifth used; without it there, the own clock slew check passed at
-sign-off for the first time (run R13, worst 37.6 ps). Slew and load are repaired on its parasitics, then setup and
-hold, each followed by legal placement and incremental routing. Nets that
-cross the keep-out get buffers inside it, more than the legalizer's
+sign-off for the first time (run R13, worst 37.6 ps). The 15 gcell rows
+under the M6 strap pairs lose M6 altogether. The global router still saw
+one or two free M6 tracks there, but none is usable once spacing counts,
+and in R13 the detailed router ran the trunk pieces guided there on M4
+below the straps, up to 14.8 um of them.
+
+Slew and load are repaired on the global route's parasitics, then setup
+and hold, each followed by legal placement and incremental routing. Nets
+that cross the keep-out get buffers inside it, more than the legalizer's
 default 27 um from a free site, so its window is opened to the whole
-block. Slew is repaired at the limit: with 20% in hand (run R07) the
-resizer buffered one net in twenty and setup fell to -536 ps. ASAP7's
+block. Slew is repaired to 20% under the limit (60 ps), once before
+timing repair and once after it, because setup repair can leave new
+slews behind. Of R13's 705 pins over 75 ps at sign-off, 600 had read 60
+to 75 ps at this stage, and extraction read 560 of them 1.0 to 1.2 times
+slower. Load stays at the limit: with 20% on both (run R07) the resizer
+buffered one net in twenty and setup fell to -536 ps. Hold is repaired
+to 15 ps here, because R13's two worst hold paths read +10 ps at this
+stage and -1.5 ps at sign-off's fast corner. ASAP7's
 technology LEF has no antenna rules, so the antenna check runs but has
 nothing to repair. Detailed routing runs with a fixed seed and thread
 count, so that its wires repeat, and writes its marker report every four
@@ -466,7 +558,8 @@ scan           ``2_5_scan.odb``        scan flop swap
 global         ``3_1_global.odb``      global placement, legalized
 chains         ``3_2_chains.odb``      scan chains and lockup latches
 detail         ``3_3_detail.odb``      port buffers, slew repair, legal cells
-cts            ``4_cts.odb``           clock tree, SRAM clock buffers, repair
+tree           ``4_1_tree.odb``        clock tree, SRAM clock buffers, arrivals
+cts            ``4_cts.odb``           scan order by clock leaf, repair
 grt            ``5_1_grt.odb``         global route and repair
 drt            ``5_2_route.odb``       detailed route
 extract        ``route.spef``          parasitics of the detailed route

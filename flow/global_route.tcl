@@ -17,9 +17,79 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.0
+
+# M6 rows under the strap pairs
+# A gcell row under an M6 strap pair still shows one or two M6 tracks to
+# the global router, but none is usable once spacing counts, and none at
+# the trunks' double spacing. In R13 16 trunk guides (69.5 um) lay in such
+# rows, and the detailed router ran those pieces on M4 below the straps,
+# up to 14.8 um of it. Every M6 track in those rows is taken away here.
+# The adjustment acts only on gcell rows that lie wholly inside its
+# region, so each region reaches half a row past its row on both sides.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set strap_spans {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m6} {
+                lappend strap_spans [list [$wire yMin] [$wire yMax]]
+            }
+        }
+    }
+}
+set keep_off [expr {[$m6 getWidth] / 2 + 2 * [$m6 getSpacing]}]
+set track_ys [[$block findTrackGrid $m6] getGridY]
+# The router's gcells (0.57 um from the die's origin in R13) exist only
+# once it has run, so the rows are laid out here and compared after it.
+set gcell_size [expr {round(0.57 * $dbu)}]
+set die [$block getDieArea]
+set row_ys {}
+for {set y [$die yMin]} {$y <= [$die yMax]} {incr y $gcell_size} {
+    lappend row_ys $y
+}
+set blocked_rows 0
+for {set row 0} {$row < [llength $row_ys] - 1} {incr row} {
+    set row_bottom [lindex $row_ys $row]
+    set row_top [lindex $row_ys [expr {$row + 1}]]
+    set free 0
+    set tracks 0
+    foreach track $track_ys {
+        if {$track < $row_bottom || $track >= $row_top} {
+            continue
+        }
+        incr tracks
+        set clear 1
+        foreach span $strap_spans {
+            if {$track > [lindex $span 0] - $keep_off && $track < [lindex $span 1] + $keep_off} {
+                set clear 0
+                break
+            }
+        }
+        incr free $clear
+    }
+    if {$tracks > 0 && $free == 0} {
+        set half [expr {($row_top - $row_bottom) / 2}]
+        set_global_routing_region_adjustment [list [expr {[$die xMin] / double($dbu)}] [expr {($row_bottom - $half) / double($dbu)}] \
+            [expr {[$die xMax] / double($dbu)}] [expr {($row_top + $half) / double($dbu)}]] -layer M6 -adjustment 1.0
+        incr blocked_rows
+    }
+}
+puts "$blocked_rows gcell rows without a usable M6 track taken off M6"
+if {$blocked_rows == 0} {
+    error "global route: no M6 strap row found"
+}
 file mkdir $build/reports
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $build/reports/5_1_congestion.rpt -verbose
+set grid_ys [[$block getGCellGrid] getGridY]
+if {[lindex $grid_ys 0] != [$die yMin] || [lindex $grid_ys 1] - [lindex $grid_ys 0] != $gcell_size} {
+    error "global route: gcell rows start at [lindex $grid_ys 0] with a pitch of [expr {[lindex $grid_ys 1] - [lindex $grid_ys 0]}] dbu, not as the M6 strap rows assumed"
+}
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
