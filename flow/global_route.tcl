@@ -94,18 +94,28 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Slew and load on routed estimates, then setup and hold. Nets that cross
-# the keep-out get buffers inside it, which the legalizer must carry past
-# its default window of 27 um, so the window is opened to the block.
-# Slew is repaired to 20% under the limit: of R13's 705 pins over 75 ps
-# after extraction, 600 had read 60 to 75 ps here, and extraction read
-# them up to 1.3 times slower (1.0 to 1.2 for 560 of them). Load stays
-# at the limit: with 20% on both (run R07) the resizer inserted 8,775
-# buffers in 4,450 nets and setup fell to -536 ps.
-repair_design -slew_margin 20
+# Slew and load, then setup and hold. Nets that cross the keep-out get
+# buffers inside it, which the legalizer must carry past its default
+# window of 27 um, so the window is opened to the block.
+# Slew is first repaired to 25% under the limit on placement estimates:
+# of R13's 705 pins over 75 ps after extraction, 600 had read 60 to 75 ps
+# on this stage's routed estimates, and extraction read them up to 1.3
+# times slower (1.0 to 1.2 for 560 of them). On routed estimates the same
+# margin took over half an hour without ending, because every repeater
+# routes its nets again. Load stays at the limit: with 20% on both (run
+# R07) the resizer inserted 8,775 buffers in 4,450 nets and setup fell to
+# -536 ps. Then slew and load are repaired at the limit on routed
+# estimates.
+estimate_parasitics -placement
+repair_design -slew_margin 25
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement -max_displacement {1500 300}
+global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_routed.rpt
 estimate_parasitics -global_routing
 unset_dont_use {*_ASAP7_75t_SL}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -118,7 +128,7 @@ repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 # Setup repair's new buffers and moves can leave slews over the limit
 # again: R13's worst, a port buffer's input, read 128 ps at the end of
 # this stage
-repair_design -slew_margin 20
+repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
