@@ -481,11 +481,15 @@ Slew and load are repaired on the global route's parasitics, then setup
 and hold, each followed by legal placement and incremental routing. Nets
 that cross the keep-out get buffers inside it, more than the legalizer's
 default 27 um from a free site, so its window is opened to the whole
-block. Slew is repaired to 20% under the limit (60 ps), once before
-timing repair and once after it, because setup repair can leave new
+block. Slew is first repaired to 25% under the limit (56 ps) on
+placement estimates, then at the limit on the routed ones, and once more
+at the limit after timing repair, because setup repair can leave new
 slews behind. Of R13's 705 pins over 75 ps at sign-off, 600 had read 60
-to 75 ps at this stage, and extraction read 560 of them 1.0 to 1.2 times
-slower. Load stays at the limit: with 20% on both (run R07) the resizer
+to 75 ps on this stage's routed estimates, and extraction read 560 of
+them 1.0 to 1.2 times slower. The margin is taken on placement estimates
+because on routed ones every repeater routes its nets again: a trial
+with 20% there ran over half an hour without ending. Load stays at the
+limit: with 20% on both (run R07) the resizer
 buffered one net in twenty and setup fell to -536 ps. Hold is repaired
 to 15 ps here, because R13's two worst hold paths read +10 ps at this
 stage and -1.5 ps at sign-off's fast corner. ASAP7's
