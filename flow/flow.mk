@@ -150,15 +150,23 @@ flow-gds:
 		-rd out_file=$(flow_build)/final.gds -rd tech_file=$(flow_build)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(flow_build)/logs/6_gds.log
 
-# Hand-off views: abstract, timing models by corner, netlist, parasitics
+# Hand-off views: the abstract, then the constraints and a timing model
+# for each corner and mode, each in an openroad session of its own, and
+# copies of the routed database, GDS, netlist and parasitics
+flow_view_sessions := $(foreach corner,slow fast,$(foreach mode,func shift,$(foreach view,constraints model,$(view):$(mode):$(corner))))
 views: gds
-	$(flow_stage) views $(flow_build)/views/ultx_fast.lib $(flow_build)/final.odb $(flow_build)/final.gds flow/views.tcl $(flow_common) \
+	$(flow_stage) views $(flow_build)/views/ultx_shift_fast.lib $(flow_build)/final.odb $(flow_build)/final.spef $(flow_build)/final.gds \
+		flow/abstract.tcl flow/views.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-views
 
 flow-views:
-	export ULTX_VIEW_CORNER=slow; $(flow_openroad) flow/views.tcl 2>&1 | tee $(flow_build)/logs/6_views_slow.log
-	export ULTX_VIEW_CORNER=fast; $(flow_openroad) flow/views.tcl 2>&1 | tee $(flow_build)/logs/6_views_fast.log
-	cp $(flow_build)/final.v $(flow_build)/final.spef $(flow_build)/final.gds $(flow_build)/views/
+	$(flow_openroad) flow/abstract.tcl 2>&1 | tee $(flow_build)/logs/6_abstract.log
+	for session in $(flow_view_sessions); do \
+		IFS=: read view mode corner <<< "$$session"; \
+		export ULTX_VIEW=$$view ULTX_VIEW_MODE=$$mode ULTX_VIEW_CORNER=$$corner; \
+		$(flow_openroad) flow/views.tcl 2>&1 | tee $(flow_build)/logs/6_views_$${view}_$${mode}_$${corner}.log || exit 1; \
+	done
+	cp $(flow_build)/final.odb $(flow_build)/final.gds $(flow_build)/final.v $(flow_build)/final.spef $(flow_build)/views/
 
 # Constraints and taps against the locked limits, before routing
 early: ci-flow

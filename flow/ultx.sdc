@@ -56,7 +56,8 @@ if {$ultx_role ne "flow" && $ultx_mode eq "func"} {
 
 # Drivers, loads and transitions
 # A timing model for the hand-off is written without the driver, which
-# would add its delay to every arc of the clock port.
+# would add its delay to every arc of the clock port, and so its inputs
+# switch with an ideal edge.
 if {![info exists ::ULTX_TIMING_MODEL]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
@@ -95,7 +96,15 @@ set sch_inputs [get_ports {sch_tdata[*] sch_tlast sch_tvalid}]
 set ifft_outputs [get_ports {ifft_tdata[*] ifft_tuser[*] ifft_tlast ifft_tvalid}]
 set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
 
-if {$ultx_mode eq "func"} {
+if {[info exists ::ULTX_TIMING_MODEL]} {
+    # A timing model's arcs count from the clock ports, so a session that
+    # writes or checks one gives every port a zero delay on its own clock.
+    set core_ports [concat $pkt_inputs $sch_inputs $scan_inputs]
+    set_input_delay -clock core_clk 0 $core_ports
+    set_output_delay -clock core_clk 0 [get_ports {pkt_ready sch_tready stat_* scan_out[*]}]
+    set_input_delay -clock out_clk 0 [get_ports ifft_tready]
+    set_output_delay -clock out_clk 0 $ifft_outputs
+} elseif {$ultx_mode eq "func"} {
     # packet port
     set_input_delay {*}$core_reference -max 520 $pkt_inputs
     set_input_delay {*}$core_reference -min 0 $pkt_inputs
