@@ -25,3 +25,27 @@ foreach {corner tag} {slow SS fast FF} {
         dict lappend corner_libs $corner $lib_dir/$sram.lib
     }
 }
+
+# A clock gate held open (ENA or SE at 1) passes no rising edge in
+# OpenSTA, because the condition on its falling-only arc also disables the
+# default arc. Sessions that time the final layout read a copy of each
+# sequential Liberty without that condition, as sign-off does.
+proc timing_liberty {lib} {
+    global build
+    if {![string match *SEQ_* [file tail $lib]]} {
+        return $lib
+    }
+    set source [open $lib]
+    set text [read $source]
+    close $source
+    set count [regsub -all {(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+        return $lib
+    }
+    file mkdir $build/liberty
+    set copy $build/liberty/[file tail $lib]
+    set target [open $copy w]
+    puts -nonewline $target $text
+    close $target
+    return $copy
+}

@@ -11,7 +11,7 @@ file mkdir $views
 # slow corner's clock-to-output delays.
 define_corners $corner
 foreach lib [dict get $corner_libs $corner] {
-    read_liberty $lib
+    read_liberty [timing_liberty $lib]
 }
 read_db $build/final.odb
 
