@@ -28,13 +28,10 @@ if {$view eq "constraints"} {
 }
 
 # Timing model
-# The SDC and the first load of the model's tables come before the
-# parasitics, because a load set after them is timed wrongly until they
-# are read again.
+# The SDC comes before the parasitics, because a load set after them is
+# timed wrongly until they are read again.
 set ::ULTX_TIMING_MODEL 1
 read_sdc $flow_dir/ultx.sdc
-set loads {1.44 5.76 23.04 92.16}
-set_load [lindex $loads 0] [all_outputs]
 read_spef $build/final.spef
 set_cmd_units -time ps -capacitance fF
 
@@ -106,12 +103,13 @@ foreach clock [all_clocks] {
 # Clock-to-output at each load of the model's tables. The slow model
 # carries the latest arrival, for setup at the chip, and the fast model
 # the earliest, for hold.
+# write_timing_model has set loads of its own on the outputs, so the
+# parasitics are read again for each load, the first too.
 set output_side [dict get {slow max fast min} $corner]
+set loads {1.44 5.76 23.04 92.16}
 foreach load $loads {
-    if {$load != [lindex $loads 0]} {
-        set_load $load [all_outputs]
-        read_spef $build/final.spef
-    }
+    set_load $load [all_outputs]
+    read_spef $build/final.spef
     foreach port [all_outputs] {
         set name [get_full_name $port]
         foreach data_edge {rise fall} {
@@ -126,7 +124,9 @@ foreach load $loads {
 
 # Rewrite the raw model with the measured values. A table that has no
 # measured value, or a measured arc that the raw model lacks, stops the
-# view.
+# view. The timer adds an output pin's own capacitance to the load that
+# it looks up, so the clock-to-output tables are indexed by the measured
+# load plus that capacitance.
 set table_edges {
     rise_constraint rise fall_constraint fall cell_rise rise cell_fall fall
 }
@@ -144,6 +144,9 @@ while {[gets $source line] >= 0} {
         set line "library (ultx_${mode}_${corner}) \{"
     } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set arc_pin $pin
+        set pin_capacitance 0.0
+    } elseif {[regexp {^\s*capacitance\s*:\s*([0-9.eE+-]+)} $line -> capacitance]} {
+        set pin_capacitance $capacitance
     } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type]} {
         if {[string match *clock_tree_path $type]} {
@@ -164,7 +167,7 @@ while {[gets $source line] >= 0} {
                     error "views: [llength $values] loads measured for $key"
                 }
                 puts $target $line
-                puts $target "$indent  index_1(\"[join $loads {, }]\");"
+                puts $target "$indent  index_1(\"[join [lmap load $loads {format %.5f [expr {$load + $pin_capacitance}]}] {, }]\");"
                 puts $target "$indent  values(\"[join [lmap value $values {format %.5f $value}] {, }]\");"
                 set skip_table 1
                 continue
