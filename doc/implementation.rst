@@ -394,9 +394,12 @@ after routing can break spacing to wires), writes the database, the DEF
 and the netlist, and only then extracts the parasitics, which drops the
 router's patches. The GDS is streamed by KLayout from the final DEF with
 the kit's cell layouts. The SRAM views have no layout, so the GDS holds
-them as empty cells. ``make views`` writes the abstract LEF, a timing
-model for each corner in a session of its own, and copies the netlist,
-SPEF and GDS beside them.
+them as empty cells. ``make views`` writes the abstract LEF, the
+constraints and a derated timing model for each corner and mode, each in
+a session of its own, and copies the routed database, netlist, SPEF and
+GDS beside them. ``write_timing_model`` drops the derates, so
+``flow/views.tcl`` measures every value of its model again on the
+derated full timing. The integration notes describe the views.
 
 Flow stages
 -----------
@@ -425,7 +428,8 @@ extract        ``route.spef``          parasitics of the detailed route
 vt             ``5_4_vt.odb``          SLVT swap for setup and slew
 final          ``final.odb``           fill, DEF, netlist, SPEF
 gds            ``final.gds``           GDS stream
-views          ``views/``              LEF, timing models, hand-off copies
+views          ``views/``              LEF, SDC and timing models by corner and
+                                       mode, hand-off copies
 ============== ======================= ==========================================
 
 The floorplan stage also gives every constant pin a tie cell of its own,

@@ -158,7 +158,8 @@ builds the layout from a clean checkout to GDS and the hand-off views,
 runs `signoff run signoff/ultx.toml` in both modes at every corner, then
 the project's own checks (`make own-checks`: clock slew at every tree
 pin, clock layers, SLVT, utilization and chains, the late HARQ-ACK
-figure) and simulations (`make scan-shift`, `make four-state`). With
+figure, the abstract LEF and the timing models against the layout) and
+simulations (`make scan-shift`, `make four-state`). With
 `SIGNOFF_ARGS=--record` it also writes `runs/signoff.csv`, to be
 committed after a change that moves the figures. Run R11, one such
 command from a clean clone on eight threads (`FLOW_THREADS=8`), took 1
