@@ -102,9 +102,9 @@ foreach clock [all_clocks] {
 
 # Clock-to-output at each load of the model's tables. The slow model
 # carries the latest arrival, for setup at the chip, and the fast model
-# the earliest, for hold.
-# write_timing_model has set loads of its own on the outputs, so the
-# parasitics are read again for each load, the first too.
+# the earliest, for hold. write_timing_model has left loads of its own on
+# the outputs, so the parasitics are read again for every load, the first
+# too.
 set output_side [dict get {slow max fast min} $corner]
 set loads {1.44 5.76 23.04 92.16}
 foreach load $loads {
