@@ -106,9 +106,12 @@ report_worst_slack -min -digits 1
 # R07) the resizer inserted 8,775 buffers in 4,450 nets and setup fell to
 # -536 ps. Then slew and load are repaired at the limit on routed
 # estimates.
+# The incremental session opens first, so that the router follows the
+# new buffers' nets: opened after a repair on placement estimates, it
+# crashed in the legalizer's moves (signal 11 in addDirtyNet).
+global_route -start_incremental
 estimate_parasitics -placement
 repair_design -slew_margin 25
-global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
