@@ -128,10 +128,17 @@ set_dont_use {*_ASAP7_75t_SL}
 # in sign-off's extraction at the fast corner
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 
-# Setup repair's new buffers and moves can leave slews over the limit
-# again: R13's worst, a port buffer's input, read 128 ps at the end of
-# this stage
+# Setup repair's unbuffering leaves slews over the limit again (R13's
+# worst, a port buffer's input, read 128 ps at the end of this stage),
+# and their repair costs setup: in trial t4 its 81 buffers in 39 nets
+# took setup from +0.05 to -72.6 ps. Setup is then repaired once more
+# without unbuffering, which would undo them, and hold after it.
 repair_design
+unset_dont_use {*_ASAP7_75t_SL}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+repair_timing -setup -sequence "sizeup,swap,buffer" -max_passes 200
+set_dont_use {*_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 15 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement -max_displacement {1500 300}
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_timing.rpt
