@@ -407,7 +407,7 @@ round splits its net. A lone load far from its driver gets a buffer
 halfway only when its net is slow, not when it is only wide: in R13 a
 net of two loads 60 um apart got a new halfway buffer in every round,
 each legalized beside the last, and the encoder's data window registers
-ended behind 16 of them, 130 ps late. A lone far load at the end of a
+ended behind 16 of them, about 140 ps. A lone far load at the end of a
 chain of single-load buffers has the chain spread evenly along the way.
 The split (``flow/clock_split.tcl``) runs once after the builder and
 once more after the port skew step below, whose moves load ancestor nets.
