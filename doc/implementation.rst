@@ -531,7 +531,13 @@ and the router runs again. On run R09 its repair met setup and hold on
 its own extraction, but the detailed router ran track assignment and its
 first pass over the whole die, like a fresh route, and then converged
 more slowly than the first route (7,581 markers after four passes against
-1,505), so it was stopped at 5,348 after nine.
+1,505), so it was stopped at 5,348 after nine. A probe on R13's detailed
+route, with the wires of 90 signal nets taken and nothing else changed,
+shows that the router keeps every other net's wires: its first pass
+still visits the whole die (12 minutes on four threads) but ends with 135
+markers. So the router does not start afresh; R09's 35,712 more likely
+came from the ECO's own edits, 959 new or resized cells placed among
+existing wires and 1,941 nets that lost theirs. That is not yet tested.
 
 The final stage fills the rows with plain filler cells (decap cells placed
 after routing can break spacing to wires), writes the database, the DEF

@@ -122,19 +122,29 @@ Open (each in `signoff/pending` with its figure):
   reliability memory's wrapper (97% of a 10 um square full); R13 took 23
   passes to reach none, R11 14, and R12, whose route R13 repeated pass for
   pass, was stopped at 196 after 14;
-- unit regions: the floorplan check now holds at least 80% of each
-  unit's cell area inside its region, and five units miss on the
-  placement of commit c8657ed (parser 0%, stream buffer 47%, store 55%,
-  grid 75%, FIFO and mapper 79%). The placement follows the data flow
-  better than the first plan did, so the implementation notes redraw
-  those regions, and the macros stage still records the old ones
-  (`region_*`);
-- a payload that is both short and too large for its E sets `stat_err[5]`
-  as well as `stat_err[0]` in the RTL, and only `stat_err[0]` in the
-  model; no case covers it yet;
-- the late HARQ-ACK run prints one merge as 0 cycles after its word, so
-  the bench pairs at least one merge with the wrong word; the figure,
-  taken from the first merge, is not affected.
+- the ECO stage that repairs with new cells (`make flow-eco`) stays
+  outside the chain; on R09 its detailed route ran over the whole die
+  like a fresh one.
+
+Closed since R13, on the committed flow and bench:
+
+- unit regions: the floorplan check holds at least 80% of each unit's
+  cell area inside its region, and the macros stage records the regions
+  redrawn from the placement's data flow (parser 93%, stream buffer 85%,
+  store 88%, grid 89%, FIFO and mapper 100% on the CI placement of commit
+  e328cd4);
+- a payload that is both short and too large for its E sets
+  `stat_err[5]` and `stat_err[0]`; the interface states the rule, the
+  model follows it, and the errors run covers it;
+- the late HARQ-ACK run pairs each merge with its own word and judges
+  every uncontended merge against 8 cycles (all ten at 7);
+- the reset release latency (pkt_ at core edge 4, sch_ at edge 33) is
+  stated in the specification and checked exactly after every reset, and
+  a monitor bound into the RTL bench (`make gate-idle`) checks that every
+  clock gate is closed after 16 idle cycles;
+- hand-off views: derated timing models for each corner and mode, SDC for
+  both modes and an abstract LEF, each with an own check against the
+  layout (`check-models`, `check-abstract`, run on R13's layout).
 
 ## Using it
 
