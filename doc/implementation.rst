@@ -535,7 +535,7 @@ more slowly than the first route (7,581 markers after four passes against
 route, with the wires of 90 signal nets taken and nothing else changed,
 shows that the router keeps every other net's wires: its first pass
 still visits the whole die (12 minutes on four threads) but ends with 135
-markers. So the router does not start afresh; R09's 35,712 more likely
+markers, and the next two leave 5 and then none. So the router does not start afresh; R09's 35,712 more likely
 came from the ECO's own edits, 959 new or resized cells placed among
 existing wires and 1,941 nets that lost theirs. That is not yet tested.
 

@@ -153,3 +153,17 @@ about 15. Blocking M6 in the strap rows removed the detours in a
 trunk-only route and 3 failing nets. The detailed router of this
 OpenROAD has no layer range for a net, and a trunk-only route with pin
 access from M1 only failed (150 DRT-0255 in 90 s).
+
+ECO route probe
+---------------
+
+R09's ECO stage started its detailed route from 35,712 markers, like a
+fresh route. A probe on R13's detailed route (``5_2_route.odb``) took
+the wires of every thousandth signal net, 90 in all, changed nothing
+else, and ran the detailed router for three passes on four threads
+beside R15. Its first pass still visited the whole die, in 12 minutes,
+but ended with 135 markers; the next two left 5 and none, 24 minutes in
+all. The router keeps untouched nets' wires, so R09's start more likely
+came from its ECO's own edits (959 new or resized cells among existing
+wires, 1,941 nets unrouted). The probe's script is not in the
+repository.
