@@ -15,21 +15,25 @@ slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
 *Routed design, run R13 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off.** One `make signoff` from a clean checkout
-(run R13, commit 7344c48, seven threads) built the layout from the RTL to
-GDS and the hand-off views with no router violation, ran the whole
-sign-off in both modes at every corner, and then the project's own checks
-and simulations. Sign-off ends `SIGNOFF FAIL` on hold: two scan paths
-into the parser miss by 1.5 ps at FF. Setup passes at every corner
-(+20.0 ps at SS), as do rtl, equiv, gatesim, DRC, LVS, routing,
-parasitics, IR drop, power, the bench, coverage and mutants, and the own
-clock slew check now passes (worst 37.6 ps). Port register skew (82.5 ps
-against 47 ps), data slew (705 pins over 75 ps at SS) and the clock layer
-check (160 of 337 trunks) miss. Every miss, the hold one too, is listed in
-`signoff/pending` with its figure. The figures below come from the runs
-named in the table; R13's are in `runs/signoff.csv` and its record
-`runs/r13-clean-trunks.rst`. Commits after 7344c48 change only the
-documents and run records.
+**Status: not signed off.** The last complete sign-off is run R13
+(commit 7344c48): one `make signoff` from a clean checkout, from the RTL
+to GDS and the hand-off views with no router violation, then the whole
+sign-off in both modes at every corner and the project's own checks and
+simulations. It ended `SIGNOFF FAIL` on hold (two scan paths into the
+parser, -1.5 ps at FF), with port register skew (82.5 ps against 47 ps),
+data slew (705 pins over 75 ps at SS) and the clock layer check (160 of
+337 trunks) open. Setup passed at every corner (+20.0 ps at SS), as did
+rtl, equiv, gatesim, DRC, LVS, routing, parasitics, IR drop, power, the
+bench, coverage, mutants and the own clock slew check. R13's figures are
+in `runs/signoff.csv` and `runs/r13-clean-trunks.rst`.
+
+Since R13 the clock stage sets each sink group's arrival to a written
+target, orders the scan chains by clock leaf, taps the SRAM clocks at
+their bank gates, and global route repairs slew with a margin (commit
+e328cd4). At the clock stage this cut the hold buffers from 7,473 to
+2,180 and brought the free registers to the gated mean (run R15, record
+`runs/r15-clock-targets.rst`). R15's detailed route was still running when this commit was made; its
+sign-off figures are not in.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -102,29 +106,31 @@ the floorplan and chain checks in CI.
 Open (each in `signoff/pending` with its figure):
 
 - hold: -1.5 ps at FF on two scan paths from the grid's gated clock into
-  the parser's port registers, whose free clock comes 54 ps later through
-  the tree builder's fifteen delay buffers; global route's hold repair
-  left them at +10 ps on its own estimate. A hold fix needs a buffer, so
-  new wires (R13);
-- port register skew: 82.5 ps at SS, 10 of 263 port registers, worst
-  the FIFO read pointer synchronizer's first stage, which is also the
-  first flop of a scan chain, on the free clock behind the same delay
-  buffers; the port skew step cannot move its leaf above them (R13);
-- data slew: 705 pins over 75 ps at SS, worst 119 ps (R13). The SLVT
-  stage moves the drivers of slow nets to SLVT (2,814 to 705 pins); what
-  is left needs stronger cells or buffers, so new wires. The ECO stage
-  that repairs with new cells (`make flow-eco`) stays outside the chain:
-  on R09 its detailed route ran over the whole die like a fresh one and
-  fell more slowly (5,348 markers after nine passes when stopped);
+  the parser's port registers, whose free clock came 54 ps later through
+  the tree builder's delay buffers (R13). The free registers now meet
+  the gated mean, the scan chains follow the clock leaves, and global
+  route repairs hold to 15 ps; not yet confirmed by a sign-off run;
+- port register skew: 82.5 ps at SS, worst the FIFO read pointer
+  synchronizer's first stage on the free clock (R13). The port skew step
+  now leaves the worst port register 36.8 ps late on its own estimate
+  (R15's clock stage, against 37.7 ps in R13);
+- data slew: 705 pins over 75 ps at SS, worst 119 ps (R13): 531 on the
+  encoder selectors' synthesized buffers with ten loads, 124 on scan
+  flop outputs, 29 on nets across a macro. Global route now repairs slew
+  to 25% under the limit on placement estimates (8,052 buffers in R15);
 - clock layers: 160 of 337 trunks have M2 to M4 pieces beyond the 0.5 um
-  that the own check allows at a pin (R13);
-- the detailed router's markers gather in the encoder's selectors and the
-  reliability memory's wrapper (97% of a 10 um square full); R13 took 23
-  passes to reach none, R11 14, and R12, whose route R13 repeated pass for
-  pass, was stopped at 196 after 14;
+  that the own check allows at a pin (R13). They are pin stubs, links
+  between pins a few um apart and short jogs that the detailed router
+  chooses, and it has no layer range for a net; global route now keeps
+  trunks out of the M6 strap rows, which removes the longest pieces;
+- the detailed router's markers gather in the encoder's selectors (x 120
+  to 160 um, y 120 to 160 um). R13 took 23 passes to reach none; R15's
+  route fell more slowly (964 markers after ten passes against 485);
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
-  outside the chain; on R09 its detailed route ran over the whole die
-  like a fresh one.
+  outside the chain. A probe on R13's route showed that the detailed
+  router keeps untouched nets' wires and reached no marker in three
+  passes with 90 nets unrouted, so R09's slow ECO route more likely came
+  from its many edits.
 
 Closed since R13, on the committed flow and bench:
 
