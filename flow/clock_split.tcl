@@ -10,7 +10,9 @@
 # other. Behind a clock gate or the port, a new buffer next to the driver
 # takes all loads, and later rounds split its net. Loads within a 20 um
 # box share one buffer, and a lone load more than 30 um from its clock
-# buffer gets a new one halfway. Each round is judged at 38 ps on M5
+# buffer on a slow net gets a new one halfway, or, at the end of a chain
+# of single-load buffers, has the chain spread towards it. Each round is
+# judged at 38 ps on M5
 # estimates. A leaf net (one that clocks a register or an SRAM) is routed
 # below M5, where the M5 estimate reads it too fast, so a leaf net whose
 # loads span more than 24 um is split as well, and so is any clock net
@@ -227,7 +229,7 @@ for {set round 0} {$round < 8} {incr round} {
             # net flagged for its span alone kept its two loads 60 um
             # apart through every round, because each halfway buffer was
             # legalized beside the last: R13's encoder data window
-            # registers sat behind 16 of them, 130 ps late.
+            # registers sat behind 16 of them, about 140 ps.
             if {$clonable && [llength $group] == 1} {
                 if {abs($x - $driver_x) + abs($y - $driver_y) < 1.5 * $box_limit || [clock_net_slew $net] <= 38.0} {
                     continue
