@@ -116,6 +116,34 @@ setup repair had removed. In a session on t4's database, a setup repair
 without unbuffering then brought it back to +0.05 ps with 255 resized
 cells and 69 buffers, and hold repair added 47 buffers.
 
+Layout
+------
+
+============================ ============================== ==============================
+Stage                        R13                            R15
+============================ ============================== ==============================
+clock repair (4)             WNS -3.0 ps, hold +9.8 ps,     WNS -0.1 ps, hold +9.7 ps,
+                             7,473 hold buffers, 23,691 um2 2,180 hold buffers, 23,289 um2
+global route, before repair  no overflow, WNS -35.4 ps,     no overflow, WNS -41.0 ps,
+                             hold +1.4 ps                   hold +6.7 ps
+slew repair                  1,441 buffers in 780 nets      8,052 buffers in 3,637 nets
+                                                            (margin), 11 in 6 (limit)
+timing repair                +0.6 ps, 81 hold buffers       +0.05 ps, 629 hold buffers;
+                                                            after the last slew repair
+                                                            +0.15 ps, 2 more
+end of global route          WNS -2.1 ps, hold +10.0 ps,    WNS -26.2 ps, TNS -76.8 ps,
+                             23,815 um2                     hold +15.0 ps, 24,012 um2
+============================ ============================== ==============================
+
+R15's setup loss at the end of the stage comes from its last legal
+placement and incremental route, after the repairs; R13 lost 2.7 ps
+there. The SLVT stage after the detailed route repairs setup again.
+
+The encoder's selector window (x and y 120 to 160 um) holds 64% of its
+area in cells at the end of global route, against 62% in R13, and its
+densest 10 um tile 82% against 80%: the margin added about 250 repair
+buffers there, to some 5,600 logic cells and 2,200 earlier buffers.
+
 Slew misses of R13
 ------------------
 
