@@ -195,3 +195,27 @@ all. The router keeps untouched nets' wires, so R09's start more likely
 came from its ECO's own edits (959 new or resized cells among existing
 wires, 1,941 nets unrouted). The probe's script is not in the
 repository.
+
+Trunk rule trials
+-----------------
+
+Routes of the 337 trunks alone, on R13's global route redone with the M6
+strap rows blocked and every other net's guides removed, tried changes
+to the trunks' non-default rule (three threads, 14 to 15 minutes each,
+no marker left unless stated):
+
+================================================ ======== =========================
+Rule                                             Failing  Nets with stub/link/jog
+================================================ ======== =========================
+today's (spacing x2 on M5 to M7)                 142      76 / 48 / 42
+spacing x2 also on M2 to M4                      138      76 / 36 / 49
+spacing x1 on M5                                 128      76 / 47 / 23
+spacing x2 on M2 to M4 and x1 on M5              119      77 / 38 / 22
+width x2 on M2 to M4 (stopped after 3 passes)    261      2,046 markers, RECTONLY
+================================================ ======== =========================
+
+The double spacing on M5 drives the short M5 to M4 to M5 jogs, and a
+wider rule on M2 to M4 breaks the technology's rectangle-only rule. No
+rule changes the pin stubs (76 nets), 53 of whose 82 pieces reach 0.6 um
+or less, so no rule alone can pass the check. Changing the router's seed
+gave the same wires. None of these changes is in the flow.
