@@ -7,7 +7,8 @@ Figures come from sign-off where the run reached it (R05, R09, R11, R13), else f
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
-router's markers when it was stopped).
+router's markers when it was stopped; R15: global route's own estimate,
+and the router's markers when the session ended).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -25,6 +26,7 @@ R09+  855e912    sign-off       +3.9      0          +2.3   0        0     23,75
 R11   1809c8c    sign-off       +7.6      0          -2.9   0        0     23,783       r11-one-command.rst
 R12   d02eb79    detail route   \-        \-         \-     0        196   \-           r13-clean-trunks.rst (stopped)
 R13   7344c48    sign-off       +20.0     0          -1.5   0        0     23,654       r13-clean-trunks.rst
+R15   e328cd4    detail route   -26.2     -0.077     +15.0  0        42    24,012       r15-clock-targets.rst (stopped)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
