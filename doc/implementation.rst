@@ -377,9 +377,10 @@ against the SRAM's clock, plus 8 ps of uncertainty and the derates on
 the unshared part of the two clock paths (about 6 ps on 40 ps at the fast
 corner), while a wrapper register's clock-to-Q gives about 25 ps. A lead
 of about 60 ps at the fast corner leaves the inputs without hold buffers.
-The write side pays the same lead at the slow corner, about 100 ps, out
-of the 600 ps or more that its register-to-macro paths have to spare,
-and the read side gains it. The lead cannot exceed the gated tree below
+The write side pays the same lead at the slow corner, about 100 ps,
+and the read side gains it. With the leads R15 reached, the worst setup
+slack at an SRAM input was still 436 ps (the reliability memory's chip
+enable, at the slow corner on placement estimates after global route). The SRAM lead cannot exceed the gated tree below
 the bank's clock gate, because the macro stays behind its gate, so each
 SRAM buffer is tapped on the ancestor net of its wrapper's registers
 whose arrival comes nearest the target, at most on the gate's output.
