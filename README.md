@@ -187,7 +187,7 @@ detailed route 53), then 21 minutes for the sign-off run and a few more
 for the own checks. Run R13, the same on seven threads beside other runs,
 took 2 hours 16 minutes to the views and 13 minutes for sign-off. Other
 targets:
-`make vectors`, `make synth`, `make place`, `make cts`, `make route`,
+`make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route`,
 `make vt`, `make final`, `make gds`, `make views`, `make flow-image`,
 `make flow-eco` (the ECO stage outside the chain, on trial),
 `make unit` (unit benches of each RTL unit).
