@@ -153,13 +153,14 @@ The router's markers by pass, on seven threads beside trials:
 
    R15  41,743  13,560  12,900  3,728  2,475  2,124  1,876  1,575  1,351  964
         739  523  506  380  311  181  140  140  91  76  48  44  44  43  43  43  42
+        41  41  13  13  12  12  12  12
    R13  43,101  13,099  13,215  3,506  1,835  1,237  966  795  567  485
         336  307  264  196  132  101  55  55  20  12  11  11  0
 
-R15 fell more slowly than R13 from the fifth pass on and stalled at 42 to
-44 markers from pass 22; it was still routing after 27 passes (2 hours
-20 minutes) when the session ended, so it has no routed database, no
-sign-off run and no own checks. The report after pass 24 put all 43
+R15 fell more slowly than R13 from the fifth pass on, stalled at 41 to
+44 markers from pass 22 to 29 and at 12 from pass 32; it was still
+routing after 35 passes (2 hours 38 minutes) when the session ended, so
+it has no routed database, no sign-off run and no own checks. The report after pass 24 put all 43
 markers in the encoder's selector window (x 120 to 150 um, y 130 to
 150 um), mostly spacing and end-of-line rules on M2 and M3. The clusters
 are the same as R13's, and the selector window carries about 250 more

@@ -26,7 +26,7 @@ R09+  855e912    sign-off       +3.9      0          +2.3   0        0     23,75
 R11   1809c8c    sign-off       +7.6      0          -2.9   0        0     23,783       r11-one-command.rst
 R12   d02eb79    detail route   \-        \-         \-     0        196   \-           r13-clean-trunks.rst (stopped)
 R13   7344c48    sign-off       +20.0     0          -1.5   0        0     23,654       r13-clean-trunks.rst
-R15   e328cd4    detail route   -26.2     -0.077     +15.0  0        42    24,012       r15-clock-targets.rst (stopped)
+R15   e328cd4    detail route   -26.2     -0.077     +15.0  0        12    24,012       r15-clock-targets.rst (stopped)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,

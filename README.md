@@ -32,9 +32,9 @@ target, orders the scan chains by clock leaf, taps the SRAM clocks at
 their bank gates, and global route repairs slew with a margin (commit
 e328cd4). At the clock stage this cut the hold buffers from 7,473 to
 2,180 and brought the free registers to the gated mean (run R15, record
-`runs/r15-clock-targets.rst`). R15's detailed route stalled at 42 markers in the encoder's selectors and
-was still running after 27 passes when the session ended, so the new flow
-has no sign-off figures yet.
+`runs/r15-clock-targets.rst`). R15's detailed route stalled in the encoder's selectors, at 12 markers
+after 35 passes when the session ended, so the new flow has no sign-off
+figures yet.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -126,8 +126,9 @@ Open (each in `signoff/pending` with its figure):
   trunks out of the M6 strap rows, which removes the longest pieces;
 - the detailed router's markers gather in the encoder's selectors (x 120
   to 160 um, y 120 to 160 um, 64% cell area at global route). R13 took
-  23 passes to reach none; R15's route fell more slowly and stalled at
-  42 to 44 markers there from pass 22 to 27;
+  23 passes to reach none; R15's route fell more slowly and stalled
+  there, at 41 to 44 markers from pass 22 to 29 and at 12 from pass 32
+  to 35;
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
   outside the chain. A probe on R13's route showed that the detailed
   router keeps untouched nets' wires and reached no marker in three
