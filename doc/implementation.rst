@@ -497,7 +497,13 @@ stage and -1.5 ps at sign-off's fast corner. ASAP7's
 technology LEF has no antenna rules, so the antenna check runs but has
 nothing to repair. Detailed routing runs with a fixed seed and thread
 count, so that its wires repeat, and writes its marker report every four
-passes.
+passes. It stops after 40 passes: R13 reached no marker after 23, while
+R15 spent its passes 22 to 35 on 12 to 44 markers, all in the encoder's
+selectors (x 120 to 160 um, y 120 to 157 um), at about four minutes a
+pass. Markers left then are taken in at most two rounds: the signal nets
+that the report names lose their wires, keep their global-route guides,
+and are routed again among the finished wires in up to 20 passes. What
+is left after that stays for sign-off's DRC to report.
 
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths
