@@ -529,22 +529,28 @@ or buffers, that is new wires.
 
 The ECO stage, ``flow/eco.tcl`` (raw target ``make flow-eco``), is not in
 the stage chain. It reads the routed database with its extracted
-parasitics for each corner, repairs slew, then setup (with SLVT by slack)
-and hold at a 5 ps margin, legalizes only new and resized cells (the
-others are locked meanwhile), connects their supplies, takes the wires of
-every net whose pins changed, and routes again. Where the router stops on
-a pin without an access point (DRT-1231), that net loses its wires too
-and the router runs again. On run R09 its repair met setup and hold on
-its own extraction, but the detailed router ran track assignment and its
-first pass over the whole die, like a fresh route, and then converged
-more slowly than the first route (7,581 markers after four passes against
-1,505), so it was stopped at 5,348 after nine. A probe on R13's detailed
-route, with the wires of 90 signal nets taken and nothing else changed,
-shows that the router keeps every other net's wires: its first pass
-still visits the whole die (12 minutes on four threads) but ends with 135
-markers, and the next two leave 5 and then none. So the router does not start afresh; R09's 35,712 more likely
-came from the ECO's own edits, 959 new or resized cells placed among
-existing wires and 1,941 nets that lost theirs. That is not yet tested.
+parasitics for each corner, repairs slew and load to 10% under the limit
+and then hold at a 5 ps margin, with scan flops allowed to grow from
+SDFHx1, and leaves setup to the SLVT stage. It legalizes only new and
+resized cells (the others are locked meanwhile), connects their
+supplies, takes the wires of every net whose pins changed, and routes
+again. Where the router stops on a pin without an access point
+(DRT-1231), that net loses its wires too and the router runs again.
+
+Its size decides its route. A probe on R13's detailed route, with the
+wires of 90 signal nets taken and nothing else changed, showed that the
+router keeps every other net's wires: its first pass still visits the
+whole die (12 minutes on four threads) but ends with 135 markers, and the
+next two leave 5 and then none. The stage itself, run on R13's route,
+found 1,781 nets over its margin, resized 934 cells and inserted 1,850
+buffers, so 5,543 nets lost their wires, and the router's first pass
+ended with 50,487 markers, more than R13's fresh route (43,101). It was
+stopped there (record ``r16-route-rounds.rst``). Run R09's earlier form,
+which also repaired setup, had likewise converged more slowly than its
+first route (7,581 markers after four passes against 1,505) and was
+stopped at 5,348 after nine. An ECO that serves as the last step must
+touch a few hundred nets at most, so slew has to be met before the
+detailed route.
 
 The final stage fills the rows with plain filler cells (decap cells placed
 after routing can break spacing to wires), writes the database, the DEF

@@ -1,5 +1,7 @@
-# ECO on the routed database: slew, setup and hold repaired on the
-# extracted parasitics, then only the touched nets routed again
+# ECO on the routed database: slew and load repaired on the extracted
+# parasitics, then hold, and only the touched nets routed again. Setup is
+# left to the metal-free SLVT stage that follows. Reads the detailed route
+# and its parasitics, writes 5_3_eco.odb.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
@@ -11,11 +13,18 @@ source $flow_dir/constraints.tcl
 # few ps off sign-off's
 read_spef -corner slow $build/route.spef
 read_spef -corner fast $build/route.spef
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL}
+# Scan flops may be sized here: R13's sign-off found 124 of its 705 slew
+# misses on SDFHx1 outputs, which the earlier stages, barred from SDF*,
+# could only buffer. SDFHx2 to x4 have the same pins.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* SDFHx1* ICG* DFFHQx4* *_ASAP7_75t_SL}
 file mkdir $build/reports
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -violators -format slack_only
+report_check_types -max_slew -max_capacitance -violators
+set eco_slew_margin 10
+if {[info exists ::env(ULTX_ECO_SLEW_MARGIN)]} {
+    set eco_slew_margin $::env(ULTX_ECO_SLEW_MARGIN)
+}
 
 # Places and masters before the repair, to find the nets it touches
 set before {}
@@ -23,14 +32,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Slew first, then setup with SLVT by slack, then hold
+# Slew and load with a margin for sign-off's own extraction, then hold.
+# Setup repair stays out: its unbuffering and sizing moved thousands of
+# cells in R09, whose ECO route did not converge.
 global_route -start_incremental
-repair_design
-unset_dont_use {*_ASAP7_75t_SL}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
-set_dont_use {*_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_design -slew_margin $eco_slew_margin
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # Only new and resized cells are legalized: every other cell is locked
 # where it stands, then placed again
