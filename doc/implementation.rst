@@ -503,7 +503,14 @@ selectors (x 120 to 160 um, y 120 to 157 um), at about four minutes a
 pass. Markers left then are taken in at most two rounds: the signal nets
 that the report names lose their wires, keep their global-route guides,
 and are routed again among the finished wires in up to 20 passes. What
-is left after that stays for sign-off's DRC to report.
+is left after that goes to the fix stage (``flow/route_fix.tcl``). In
+R16 the same three shorts came back at the same places through both
+rounds, two between selector nets on M2 and one against a VDD via on M3,
+so the pins' access was their cause, not the wires. The fix stage takes
+the route's last report, picks for each marker the cell whose pin lies
+nearest it, moves that cell along its row to the nearest free place 3 to
+12 sites away, leaves every other cell where it is, and routes the moved
+cells' nets again. With no marker left it only copies the database.
 
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths
@@ -588,6 +595,8 @@ tree           ``4_1_tree.odb``        clock tree, SRAM clock buffers, arrivals
 cts            ``4_cts.odb``           scan order by clock leaf, repair
 grt            ``5_1_grt.odb``         global route and repair
 drt            ``5_2_route.odb``       detailed route
+fix            ``5_2_fixed.odb``       cells at the route's last markers moved,
+                                       their nets routed again
 extract        ``route.spef``          parasitics of the detailed route
 vt             ``5_4_vt.odb``          SLVT swap for setup and slew
 final          ``final.odb``           fill, DEF, netlist, SPEF

@@ -5,7 +5,7 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
-read_db $build/5_2_route.odb
+read_db $build/5_2_fixed.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $flow_dir/constraints.tcl

@@ -26,7 +26,7 @@ flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
 .PHONY: synth floorplan place cts route vt final gds views ci-flow early floorplan-check flow-image
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
-.PHONY: tree flow-tree flow-cts flow-grt flow-drt flow-extract flow-eco flow-vt flow-final flow-gds flow-views
+.PHONY: tree flow-tree flow-cts flow-grt flow-drt flow-fix flow-extract flow-eco flow-vt flow-final flow-gds flow-views
 
 synth:
 	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
@@ -102,6 +102,8 @@ route: cts
 		-- $(MAKE) --no-print-directory flow-grt
 	$(flow_stage) drt $(flow_build)/5_2_route.odb $(flow_build)/5_1_grt.odb flow/detail_route.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-drt
+	$(flow_stage) fix $(flow_build)/5_2_fixed.odb $(flow_build)/5_2_route.odb flow/route_fix.tcl flow/settings.tcl \
+		-- $(MAKE) --no-print-directory flow-fix
 
 flow-grt:
 	$(flow_openroad) flow/global_route.tcl 2>&1 | tee $(flow_build)/logs/5_1_grt.log
@@ -109,12 +111,15 @@ flow-grt:
 flow-drt:
 	$(flow_openroad) flow/detail_route.tcl 2>&1 | tee $(flow_build)/logs/5_2_route.log
 
+flow-fix:
+	$(flow_openroad) flow/route_fix.tcl 2>&1 | tee $(flow_build)/logs/5_2_fixed.log
+
 # Parasitics of the routed database, then the metal-free SLVT swap on
 # them; the final stage reads its database
 vt: route
-	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_route.odb flow/extract.tcl flow/settings.tcl \
+	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_fixed.odb flow/extract.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-extract
-	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_route.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
+	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_fixed.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-vt
 
 flow-extract:
