@@ -98,6 +98,7 @@ proc centre {loads} {
 set box_limit [expr {20.0 * $dbu}]
 set leaf_span_limit [expr {24.0 * $dbu}]
 set trunk_span_limit [expr {50.0 * $dbu}]
+set split_buffers_before $split_buffers
 for {set round 0} {$round < 8} {incr round} {
     estimate_parasitics -placement
     set slow_nets {}
@@ -267,4 +268,6 @@ for {set round 0} {$round < 8} {incr round} {
     sta::network_changed
     sta::delays_invalid
 }
-puts "$split_buffers clock buffers added for slew after the $split_pass"
+# The count is this pass's own: R16's log gave the running total (132
+# after the port skew step, of which 12 were that pass's)
+puts "[expr {$split_buffers - $split_buffers_before}] clock buffers added for slew after the $split_pass"

@@ -3,12 +3,13 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05, R09, R11, R13), else from the
+Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
 router's markers when it was stopped; R15: global route's own estimate,
-and the router's markers when the session ended).
+and the router's markers when the session ended; R16: DRC is the router's
+markers left, of which sign-off saw one short).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -27,10 +28,13 @@ R11   1809c8c    sign-off       +7.6      0          -2.9   0        0     23,78
 R12   d02eb79    detail route   \-        \-         \-     0        196   \-           r13-clean-trunks.rst (stopped)
 R13   7344c48    sign-off       +20.0     0          -1.5   0        0     23,654       r13-clean-trunks.rst
 R15   e328cd4    detail route   -26.2     -0.077     +15.0  0        12    24,012       r15-clock-targets.rst (stopped)
+R16   d61630e    sign-off       +23.0     0          +3.4   0        3     23,852       r16-route-rounds.rst
+R16b  f8cb47d    sign-off       +23.0     0          +3.4   0        0     23,852       r16-route-rounds.rst (fix stage)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``); it is R13's, one ``make signoff`` from a clean
-clone of commit 7344c48 (record r13-clean-trunks.rst). Sign-off's
+SIGNOFF_ARGS=--record``); it is R16b's: R16's build, one ``make signoff``
+from a clean clone of commit d61630e, carried on from the fix stage at
+commit f8cb47d (record r16-route-rounds.rst). Sign-off's
 ``record`` check compares later runs with it.

@@ -11,30 +11,33 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r13-route.png)
+![Routed ultx](runs/r16-route.png)
 
-*Routed design, run R13 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R16b (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off.** The last complete sign-off is run R13
-(commit 7344c48): one `make signoff` from a clean checkout, from the RTL
-to GDS and the hand-off views with no router violation, then the whole
-sign-off in both modes at every corner and the project's own checks and
-simulations. It ended `SIGNOFF FAIL` on hold (two scan paths into the
-parser, -1.5 ps at FF), with port register skew (82.5 ps against 47 ps),
-data slew (705 pins over 75 ps at SS) and the clock layer check (160 of
-337 trunks) open. Setup passed at every corner (+20.0 ps at SS), as did
-rtl, equiv, gatesim, DRC, LVS, routing, parasitics, IR drop, power, the
-bench, coverage, mutants and the own clock slew check. R13's figures are
-in `runs/signoff.csv` and `runs/r13-clean-trunks.rst`.
+**Status: not signed off.** The last sign-off is run R16b (commit
+f8cb47d, record `runs/r16-route-rounds.rst`): R16, one `make signoff`
+from a clean clone of commit d61630e on 12 threads, carried on from its
+detailed route by the fix stage that moves the cells at the route's last
+markers. It ended `SIGNOFF FAIL` only
+because the pending row for hold had nothing left under it: hold passes
+at every corner. This commit takes that row out. What else failed is
+port register skew and data slew, both on the pending list and reported
+open; sign-off has not been run again with the new list. The own clock
+layer check fails. Every other sign-off check passed, with no router
+marker, and so did the other own checks and the simulations. R13's earlier figures are in
+`runs/r13-clean-trunks.rst`.
 
-Since R13 the clock stage sets each sink group's arrival to a written
-target, orders the scan chains by clock leaf, taps the SRAM clocks at
-their bank gates, and global route repairs slew with a margin (commit
-e328cd4). At the clock stage this cut the hold buffers from 7,473 to
-2,180 and brought the free registers to the gated mean (run R15, record
-`runs/r15-clock-targets.rst`). R15's detailed route stalled in the encoder's selectors, at 12 markers
-after 35 passes when the session ended, so the new flow has no sign-off
-figures yet.
+Against R13, the last sign-off before it: hold at FF went from -1.5 ps
+to +3.4 ps, data slew from 705 pins over 75 ps to 4, port register skew
+from 82.5 to 53.9 ps (47.15 ps allowed), setup at SS from +20.0 to +23.0
+ps, and the clock layer check from 160 of 337 trunks to 156 of 317. The
+changes that did it: the clock stage sets each sink group's arrival to a
+written target, orders the scan chains by clock leaf and taps the SRAM
+clocks at their bank gates; global route repairs slew with a 25% margin;
+and the fix stage moves the cells whose pins the router could not reach
+(the detailed route's own rounds, which route the nets at its last
+markers again, left the same three shorts).
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -63,25 +66,25 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +20.0 ps at SS after the SLVT stage (sign-off, both modes); -39.3 ps before it in the flow's session | R13 |
-| Hold at FF | >= 0 | -1.5 ps at FF on 2 scan paths into the parser's port registers (both modes); TT and SS pass | R13 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R13 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R13 |
-| Port register skew | 5% of the period (47 ps) | 82.5 ps at SS, 10 of 263 port registers, worst the FIFO read pointer synchronizer's first stage | R13 |
-| Data transition | 75 ps | 705 pins over at SS, worst 119 ps (after 407 slew drivers moved to SLVT) | R13 |
-| Clock transition | 45 ps at every tree pin | worst 37.6 ps at SS, none over (own check); sign-off's clock pin slew passes | R13 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 160 of 337 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R13 |
-| SLVT share | <= 28% | 1.48% of placed cells | R13 |
-| Starting utilization | 48% | 47.7% of the free area at the floorplan | R13 |
-| Static IR drop | <= 2% per rail | 0.47% (ir passes) | R13 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R13 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +23.0 ps at SS after the SLVT stage (sign-off, both modes); -26.2 ps at the end of global route on its own estimate | R16b |
+| Hold at FF | >= 0 | +3.4 ps at FF, a scan path into the parser's port registers (both modes); TT and SS pass | R16b |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R16b |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R16b |
+| Port register skew | 5% of the period (47 ps) | 53.9 ps at SS, 8 of 263 port registers, all in the parser; TT and FF pass | R16b |
+| Data transition | 75 ps | 4 pins over at SS, worst 77.8 ps (after 37 slew drivers moved to SLVT); TT and FF pass | R16b |
+| Clock transition | 45 ps at every tree pin | worst 37.8 ps at SS, none over (own check); sign-off's clock pin slew passes | R16b |
+| Clock wire above leaf level on M5 to M7 | every trunk | 156 of 317 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R16b |
+| SLVT share | <= 28% | 1.42% of placed cells | R16b |
+| Starting utilization | 48% | 47.7% of the free area at the floorplan | R16b |
+| Static IR drop | <= 2% per rail | 0.46% (ir passes) | R16b |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R16b |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 93% and 85% killed, survivors argued in the test plan | R13 |
-| Coverage | 90% of lines and branches | 98.1% of lines, 98.4% of branches | R13 |
-| DRC, LVS | no marker beyond a stock block's | pass | R13 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,582 logic cells; 97,980 placed with 15,584 repair, 7,554 hold and 1,095 clock cells (the size check run afterwards on R13's final database) | R13 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R16b |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R16b |
+| DRC, LVS | no marker beyond a stock block's | pass, no router marker after the fix stage (R16 without it: one short to VDD in LVS and routing) | R16b |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,561 logic cells; 99,801 placed with 22,189 repair, 2,811 hold and 1,075 clock cells | R16b |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -89,51 +92,47 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R13's layout, one `make signoff` from a clean checkout: setup
-at every corner, rtl, equiv and gatesim against the final netlist, DRC,
-LVS, routing, IR drop, power, the own clock slew check, SLVT share,
-utilization, chains, the late HARQ-ACK figure, the scan shift and
-four-state simulations, sign-off's clock pin slew, and the figures in
-`runs/signoff.csv` (written by `make signoff SIGNOFF_ARGS=--record`, that
-is `signoff run --record`). Also closed: specification and interface
-(`doc/`), the design review table, the reference model with independent
-checks against py3gpp, the full-size RTL at `LANES` = 4, the top-level
-bench (12 runs, all pass), coverage and mutants in CI, constraints for
-both modes, the flow from synthesis to GDS and hand-off views (scan
-chains, clock tree with SRAM clock buffers, routing, SLVT stage, fill,
+Closed on R16b's layout: setup at every corner, hold at every corner
+(+3.4 ps at FF, the first passing hold), rtl, equiv and gatesim against
+the final netlist, DRC, LVS, routing (no marker), parasitics, IR drop,
+power, the own clock slew check, SLVT share, size, utilization, chains,
+the late HARQ-ACK figure, the abstract and timing model checks, the scan
+shift, four-state and clock-gate idle simulations, sign-off's clock pin
+slew, and the figures in `runs/signoff.csv` (written by `make signoff
+SIGNOFF_ARGS=--record`, that is `signoff run --record`). Also closed:
+specification and interface (`doc/`), the design review table, the
+reference model with independent checks against py3gpp, the full-size
+RTL at `LANES` = 4, the top-level bench (12 runs, all pass), coverage
+and mutants in CI, constraints for both modes, the flow from synthesis
+to GDS and hand-off views (scan chains, clock tree with SRAM clock
+buffers, routing with its marker rounds and fix stage, SLVT stage, fill,
 GDS), the project's own checks and simulations in `make signoff`, and
 the floorplan and chain checks in CI.
 
 Open (each in `signoff/pending` with its figure):
 
-- hold: -1.5 ps at FF on two scan paths from the grid's gated clock into
-  the parser's port registers, whose free clock came 54 ps later through
-  the tree builder's delay buffers (R13). The free registers now meet
-  the gated mean, the scan chains follow the clock leaves, and global
-  route repairs hold to 15 ps; not yet confirmed by a sign-off run;
-- port register skew: 82.5 ps at SS, worst the FIFO read pointer
-  synchronizer's first stage on the free clock (R13). The port skew step
-  now leaves the worst port register 36.8 ps late on its own estimate
-  (R15's clock stage, against 37.7 ps in R13);
-- data slew: 705 pins over 75 ps at SS, worst 119 ps (R13): 531 on the
-  encoder selectors' synthesized buffers with ten loads, 124 on scan
-  flop outputs, 29 on nets across a macro. Global route now repairs slew
-  to 25% under the limit on placement estimates (8,052 buffers in R15);
-- clock layers: 160 of 337 trunks have M2 to M4 pieces beyond the 0.5 um
-  that the own check allows at a pin (R13). They are pin stubs, links
-  between pins a few um apart and short jogs that the detailed router
-  chooses, and it has no layer range for a net; global route now keeps
-  trunks out of the M6 strap rows, which removes the longest pieces;
-- the detailed router's markers gather in the encoder's selectors (x 120
-  to 160 um, y 120 to 160 um, 64% cell area at global route). R13 took
-  23 passes to reach none; R15's route fell more slowly and stalled
-  there, at 41 to 44 markers from pass 22 to 29 and at 12 from pass 32
-  to 35;
+- port register skew: 53.9 ps at SS against 47.15 ps, 8 of 263 port
+  registers, all in the parser; TT and FF pass (R16b). The slew splits
+  that run after the port skew step put a buffer on the branch above
+  them, east of both its driver and its load, after the step had
+  measured them;
+- data slew: 4 pins over 75 ps at SS, worst 77.8 ps at a port output
+  buffer's input, the other three loads of one encoder selector net
+  (R16b; R13 had 705). They need new or larger cells;
+- clock layers: 156 of 317 (R16b; R13 had 160 of 337) trunks have M2 to M4 pieces beyond
+  the 0.5 um that the own check allows at a pin. They are pin stubs,
+  links between pins a few um apart and short jogs that the detailed
+  router chooses, and it has no layer range for a net;
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
-  outside the chain. A probe on R13's route showed that the detailed
-  router keeps untouched nets' wires and reached no marker in three
-  passes with 90 nets unrouted, so R09's slow ECO route more likely came
-  from its many edits.
+  outside the chain: tried on R13's route it touched 5,543 nets, and the
+  router's first pass read more markers than a fresh route;
+- the detailed route takes over three hours on 12 threads, most of it in
+  the encoder's selectors (x 120 to 160 um, y 120 to 157 um), where every
+  marker after pass 12 lies; none of the three placement changes tried
+  there (record `runs/r16-route-rounds.rst`) acted;
+- R16b is R16's build carried on by the fix stage, which ran apart on 8
+  threads and was put into the build folder with its stage stamp; the
+  chain from a clean checkout of f8cb47d has not been run as one command.
 
 Closed since R13, on the committed flow and bench:
 
@@ -153,7 +152,8 @@ Closed since R13, on the committed flow and bench:
   clock gate is closed after 16 idle cycles;
 - hand-off views: derated timing models for each corner and mode, SDC for
   both modes and an abstract LEF, each with an own check against the
-  layout (`check-models`, `check-abstract`, run on R13's layout).
+  layout (`check-models`, `check-abstract`, run on R13's and R16b's
+  layouts; both pass on R16b).
 
 ## Using it
 
@@ -186,11 +186,16 @@ command from a clean clone on eight threads (`FLOW_THREADS=8`), took 1
 hour 45 minutes from synthesis to the views (global route 33 minutes,
 detailed route 53), then 21 minutes for the sign-off run and a few more
 for the own checks. Run R13, the same on seven threads beside other runs,
-took 2 hours 16 minutes to the views and 13 minutes for sign-off. Other
+took 2 hours 16 minutes to the views and 13 minutes for sign-off. Run
+R16 on twelve threads took 33 minutes to the end of global route, 3
+hours 5 minutes in detailed route (2 hours 27 minutes of main passes and
+38 of marker rounds), 22 minutes to the views and 14 for sign-off; the
+fix stage took 30 minutes on eight threads. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route`,
 `make vt`, `make final`, `make gds`, `make views`, `make flow-image`,
 `make flow-eco` (the ECO stage outside the chain, on trial),
+`make flow-fix` (the marker fix stage alone),
 `make unit` (unit benches of each RTL unit).
 
 ## Layout of the repository
