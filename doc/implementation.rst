@@ -552,7 +552,7 @@ next two leave 5 and then none. The stage itself, run on R13's route,
 found 1,781 nets over its margin, resized 934 cells and inserted 1,850
 buffers, so 5,543 nets lost their wires, and the router's first pass
 ended with 50,487 markers, more than R13's fresh route (43,101). It was
-stopped there (record ``r16-route-rounds.rst``). Run R09's earlier form,
+stopped there (record "R16 and R16b: detailed route in 40 passes, marker rounds, fix stage"). Run R09's earlier form,
 which also repaired setup, had likewise converged more slowly than its
 first route (7,581 markers after four passes against 1,505) and was
 stopped at 5,348 after nine. An ECO that serves as the last step must

@@ -9,11 +9,14 @@ edge. Its own signals use M1 to M7, and M8 and M9 carry its power grid,
 whose M9 straps are the supply pins. A keep-out in the north-east corner
 is left to the chip for its aging and thermal monitor.
 
-The block is not signed off. Sign-off run R13 (record "R13: one
-``make signoff`` from a clean checkout, trunks without detours") passed
-setup at every corner and failed hold by 1.5 ps at FF on two internal scan
-paths. It also missed port register skew (82.5 ps against 47 ps), data
-slew and the clock layer rule. The block's own documents list the misses.
+The block is not signed off. The latest sign-off, run R16b (record "R16
+and R16b: detailed route in 40 passes, marker rounds, fix stage"),
+passed setup and hold at every corner, DRC, LVS and routing, and missed
+port register skew (53.9 ps against 47 ps at SS), data slew on 4 pins
+(77.8 ps at worst against 75 ps) and the clock layer rule. The block's
+own documents list the misses. The tables below that name run R13 were
+taken from R13's views and have not been redone on R16b's layout; they
+are kept as R13's figures.
 Every timing figure here rests on the SRAMs' typical-only views and is an
 estimate.
 
