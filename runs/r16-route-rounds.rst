@@ -174,7 +174,10 @@ simulations pass.
 
 The hold row is taken out of the pending list in the commit that lands
 this record. The other failures, port skew and slew, were on the list
-and reported open; sign-off has not been run again with the new list.
+and reported open. With the new list, ``signoff run --only
+slack,clocks,electrical`` in R16b's clone read slack PASS (48 of 48
+items), clocks and electrical OPEN, verdict SIGNOFF PARTIAL as ``--only``
+gives; the whole sign-off has not been run again.
 The clock layer check is the own check's, outside sign-off's verdict.
 
 Port register skew, read on R16's final database

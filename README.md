@@ -23,7 +23,9 @@ markers. It ended `SIGNOFF FAIL` only
 because the pending row for hold had nothing left under it: hold passes
 at every corner. This commit takes that row out. What else failed is
 port register skew and data slew, both on the pending list and reported
-open; sign-off has not been run again with the new list. The own clock
+open. With the new list, `signoff run --only slack,clocks,electrical`
+on R16b's build read slack PASS (48 of 48) and the two others OPEN; the
+whole sign-off has not been run again. The own clock
 layer check fails. Every other sign-off check passed, with no router
 marker, and so did the other own checks and the simulations. R13's earlier figures are in
 `runs/r13-clean-trunks.rst`.
