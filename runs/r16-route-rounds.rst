@@ -195,7 +195,11 @@ running total of both passes (120 after the tree builder), which the
 clock stage now reports per pass. That step had measured these
 registers before the buffer came, so the next change is to run the port
 skew step after the last split, or keep the splits off port register
-branches.
+branches. A trial of the first (t5: the clock stage on R16's placement,
+four threads, with the port skew step sourced once more after the last
+split) stopped there: the step reads the constraints again, and the
+second reading failed on ``pkt_data[31]``, whose input delay has a
+reference pin that OpenSTA can neither replace nor unset.
 
 Not done in this run
 --------------------
