@@ -2,8 +2,8 @@
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
-# The ECO's database, or another stage's where a run leaves the ECO out
-set source_stage 5_4_vt
+# The slew ECO's database, or another stage's where a run leaves it out
+set source_stage 5_5_resize
 if {[info exists ::env(ULTX_FINAL_SOURCE)]} {
     set source_stage $::env(ULTX_FINAL_SOURCE)
 }

@@ -26,7 +26,7 @@ flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
 .PHONY: synth floorplan place cts route vt final gds views ci-flow early floorplan-check flow-image
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
-.PHONY: tree flow-tree flow-cts flow-grt flow-drt flow-fix flow-extract flow-eco flow-vt flow-final flow-gds flow-views
+.PHONY: tree flow-tree flow-cts flow-grt flow-drt flow-fix flow-extract flow-eco flow-vt flow-resize flow-final flow-gds flow-views
 
 synth:
 	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
@@ -91,7 +91,7 @@ flow-tree:
 	$(flow_openroad) flow/clock_tree.tcl 2>&1 | tee $(flow_build)/logs/4_1_tree.log
 
 cts: tree
-	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/4_1_tree.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_report.tcl $(flow_common) \
+	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/4_1_tree.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_report.tcl flow/port_skew.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-cts
 
 flow-cts:
@@ -114,13 +114,16 @@ flow-drt:
 flow-fix:
 	$(flow_openroad) flow/route_fix.tcl 2>&1 | tee $(flow_build)/logs/5_2_fixed.log
 
-# Parasitics of the routed database, then the metal-free SLVT swap on
-# them; the final stage reads its database
+# Parasitics of the routed database, the metal-free SLVT swap on them,
+# then the slew ECO that sizes up the drivers the swap left over the
+# limit and routes their nets again; the final stage reads its database
 vt: route
 	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_fixed.odb flow/extract.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-extract
 	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_fixed.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-vt
+	$(flow_stage) resize $(flow_build)/5_5_resize.odb $(flow_build)/5_4_vt.odb $(flow_build)/route.spef flow/slew_resize.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-resize
 
 flow-extract:
 	$(flow_openroad) flow/extract.tcl 2>&1 | tee $(flow_build)/logs/5_3_extract.log
@@ -128,8 +131,11 @@ flow-extract:
 flow-vt:
 	$(flow_openroad) flow/vt_swap.tcl 2>&1 | tee $(flow_build)/logs/5_4_vt.log
 
+flow-resize:
+	$(flow_openroad) flow/slew_resize.tcl 2>&1 | tee $(flow_build)/logs/5_5_resize.log
+
 final: vt
-	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_4_vt.odb flow/final.tcl flow/settings.tcl \
+	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_5_resize.odb flow/final.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-final
 
 flow-final:

@@ -10,7 +10,9 @@
 # gates and the clock port stop the climb. A buffer left without a load
 # goes. The rounds stop when no port register is late or nothing moves.
 #
-# Sourced by the clock tree stage; ::clock_arrival comes with the SDC.
+# Sourced by the clock tree stage after the tree builder's slew splits,
+# and by the clock repair stage on the finished tree, after the last
+# splits; ::clock_arrival comes with the SDC.
 
 set port_skew_limit 25.0
 
@@ -91,8 +93,14 @@ proc net_driver_inst {net} {
 }
 
 # The constraints are read again first: after the slew splits' calls to
-# sta::network_changed, the timer found no path and no clock arrival.
-source $flow_dir/constraints.tcl
+# sta::network_changed, the timer found no path and no clock arrival. A
+# stage that has read them itself sets ::port_skew_constraints_read: the
+# constraints cannot be read twice once the port delays name a reference
+# pin (their clock is made anew, and the reference delay is neither
+# replaced nor unset).
+if {![info exists ::port_skew_constraints_read]} {
+    source $flow_dir/constraints.tcl
+}
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
 set port_regs [port_registers]

@@ -3,7 +3,7 @@
 # flavour, which has the same footprint and pins, so no wire changes.
 # Reads the detailed route after its marker fix (or ULTX_VT_SOURCE, a stage database in the
 # build folder) and its extracted parasitics (or ULTX_VT_SPEF), and
-# writes 5_4_vt.odb, which the final stage reads.
+# writes 5_4_vt.odb, which the slew ECO (flow/slew_resize.tcl) reads.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
