@@ -428,6 +428,23 @@ stay port registers, fed from ``scan_in``. Every clock edit is made
 through odb: the resizer's ``insert_buffer`` after odb's own edits
 stopped on its parasitics (EST-0104).
 
+The step runs twice. The tree stage runs it after the builder's slew
+splits, and the splits that follow it can lengthen a port register's
+branch again: in R16 one copy (``clock_split_1_131``), added after the
+step and placed at x 173 um, east of both its driver (x 166 um) and its
+load (x 133 um), sat on the branch above the parser's free port
+registers, which read 42.9 ps late on the finished tree (sign-off: 53.9
+ps at SS). So the clock repair stage runs the step again on the finished
+tree, before its repair. It must run there, in a session of its own: the
+tree stage cannot read the constraints a fourth time, because after the
+tree the port delays name a reference pin, the new reading makes their
+clock anew, and such a delay can be neither replaced nor unset (run t5),
+while without a new reading the timer, after the splits'
+``sta::network_changed``, finds no path at all (run t6). On R16's tree
+the second step moved three leaf buffers up and removed one buffer; the
+worst late port register went from 42.9 to 24.1 ps and the parser's
+from 42.9 to 21.0 ps on the placement estimate (run t7).
+
 Every clock net that drives no register or SRAM pin is a trunk. The trunks
 get a non-default rule with double spacing on M5 to M7, and global routing
 keeps clock nets on M5 to M7.
@@ -534,6 +551,25 @@ round 426 drivers (3,006 to 805 pins over the limit), with the session's
 hold unchanged at -1.1 ps. What is left of the slew needs stronger cells
 or buffers, that is new wires.
 
+The slew ECO stage (``flow/slew_resize.tcl``) takes what the SLVT stage
+leaves over the limit. Sign-off's slew equals the session's on a net that
+keeps its wires (R16b: 77.78 ps at ``output393/A`` in both), so only nets
+over the limit are taken, not the 192 pins of R16b between 72 and 75 ps.
+Each such net's driver becomes the smallest cell of its function and
+flavour that brings its own net to 72 ps, leaves 3 ps for the new route,
+keeps the nets on its inputs at 74 ps or less, hold within 0.5 ps of the
+session's start and setup at the smaller of its start and 25 ps; each
+size is judged on the extracted parasitics. The wider cell goes to the
+nearest place on its own row, within 12 sites, where it covers no other
+cell, and only the nets on its pins lose their wires and are routed again
+after an incremental global route. Where no size reaches 72 ps, the
+size that comes nearest is taken if it brings the net under the limit;
+a driver that no size brings under the limit, or whose larger cell finds
+no place, is left as it is and named in the log, for sign-off to judge. On R16b's route and parasitics (run rs1) it
+sized two drivers (``wire12906`` BUFx2 to BUFx3, 60.0 ps; a selector
+buffer BUFx6f to BUFx10, 68.4 ps), both in place, and routed four nets
+again.
+
 The ECO stage, ``flow/eco.tcl`` (raw target ``make flow-eco``), is not in
 the stage chain. It reads the routed database with its extracted
 parasitics for each corner, repairs slew and load to 10% under the limit
@@ -592,13 +628,16 @@ global         ``3_1_global.odb``      global placement, legalized
 chains         ``3_2_chains.odb``      scan chains and lockup latches
 detail         ``3_3_detail.odb``      port buffers, slew repair, legal cells
 tree           ``4_1_tree.odb``        clock tree, SRAM clock buffers, arrivals
-cts            ``4_cts.odb``           scan order by clock leaf, repair
+cts            ``4_cts.odb``           scan order by clock leaf, port skew step
+                                       on the finished tree, repair
 grt            ``5_1_grt.odb``         global route and repair
 drt            ``5_2_route.odb``       detailed route
 fix            ``5_2_fixed.odb``       cells at the route's last markers moved,
                                        their nets routed again
 extract        ``route.spef``          parasitics of the detailed route
 vt             ``5_4_vt.odb``          SLVT swap for setup and slew
+resize         ``5_5_resize.odb``      drivers of nets still over the slew
+                                       limit sized up, their nets routed again
 final          ``final.odb``           fill, DEF, netlist, SPEF
 gds            ``final.gds``           GDS stream
 views          ``views/``              LEF, SDC and timing models by corner and

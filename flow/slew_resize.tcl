@@ -131,9 +131,12 @@ puts "slew resize: [dict size $drivers] drivers with a net over $slew_limit ps"
 # target and keeps hold within 0.5 ps of the start and setup at or above
 # the smaller of its start and 25 ps; chosen one by one on the SPEF
 set plans {}
+set left_over 0
 dict for {name inst} $drivers {
     set original [$inst liberty_cell]
     set chosen ""
+    set best ""
+    set best_slew 1e30
     foreach candidate [larger_cells $original] {
         replace_cell $inst $candidate
         set worst_driven 0.0
@@ -149,15 +152,31 @@ dict for {name inst} $drivers {
         set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
         puts [format "slew resize: %s as %s: %.1f ps on its net, %.1f ps on its inputs' nets, setup %.1f, hold %.1f" \
             $name [get_name $candidate] $worst_driven $worst_input $setup $hold]
-        if {$worst_driven <= $slew_target && $worst_input <= $input_target
-                && $hold >= $hold_before - 0.5 && $setup >= min($setup_before, 25.0)} {
+        if {$worst_input > $input_target || $hold < $hold_before - 0.5 || $setup < min($setup_before, 25.0)} {
+            continue
+        }
+        if {$worst_driven <= $slew_target} {
             set chosen $candidate
             break
         }
+        if {$worst_driven < $best_slew} {
+            set best_slew $worst_driven
+            set best $candidate
+        }
     }
     replace_cell $inst $original
+    # Where no size reaches the target, the size that comes nearest, if it
+    # takes the net under the limit; else the driver is left, reported,
+    # for sign-off to judge
+    if {$chosen eq "" && $best ne "" && $best_slew <= $slew_limit} {
+        puts [format "slew resize: no size brings %s to %.1f ps; %s gives %.1f ps" $name $slew_target \
+            [get_name $best] $best_slew]
+        set chosen $best
+    }
     if {$chosen eq ""} {
-        error "slew resize: no larger cell brings $name within $slew_target ps"
+        puts "slew resize: no size brings $name under $slew_limit ps; left as it is"
+        incr left_over
+        continue
     }
     lappend plans $inst $chosen
 }
@@ -181,6 +200,7 @@ if {[llength $plans] > 0} {
 
     global_route -start_incremental
     set touched {}
+    set sized 0
     foreach {inst cell} $plans {
         set db_inst [sta::sta_to_db_inst $inst]
         set name [$db_inst getName]
@@ -216,7 +236,9 @@ if {[llength $plans] > 0} {
             }
         }
         if {!$placed} {
-            error "slew resize: no place within 12 sites for $name as [get_name $cell]"
+            puts "slew resize: no place within 12 sites for $name as [get_name $cell]; left as it is"
+            incr left_over
+            continue
         }
         set before [get_name [$inst liberty_cell]]
         replace_cell $inst $cell
@@ -230,6 +252,7 @@ if {[llength $plans] > 0} {
             }
         }
         dict set row_cells $y $cells
+        incr sized
         puts [format "slew resize: %s %s to %s, moved %.3f um" $name $before [get_name $cell] \
             [expr {($nx - $x) / double($dbu)}]]
         foreach iterm [$db_inst getITerms] {
@@ -244,9 +267,10 @@ if {[llength $plans] > 0} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "slew resize: [expr {[llength $plans] / 2}] cells sized up, [dict size $touched] nets routed again"
+    puts "slew resize: $sized cells sized up, [dict size $touched] nets routed again, $left_over drivers left"
     global_route -end_incremental
-
+}
+if {[llength $plans] > 0 && $sized > 0} {
     set_routing_layers -signal M2-M7 -clock M5-M7
     detailed_route \
         -or_seed 42 \
