@@ -568,7 +568,9 @@ a driver that no size brings under the limit, or whose larger cell finds
 no place, is left as it is and named in the log, for sign-off to judge. On R16b's route and parasitics (run rs1) it
 sized two drivers (``wire12906`` BUFx2 to BUFx3, 60.0 ps; a selector
 buffer BUFx6f to BUFx10, 68.4 ps), both in place, and routed four nets
-again.
+again with no marker left. Extracted again, the four pins read 49.1 to
+51.2 ps, lower than the stage's own figures, which keep the old wires,
+and no pin of the block was over 75 ps at the slow corner.
 
 The ECO stage, ``flow/eco.tcl`` (raw target ``make flow-eco``), is not in
 the stage chain. It reads the routed database with its extracted

@@ -117,10 +117,19 @@ Open (each in `signoff/pending` with its figure):
   registers, all in the parser; TT and FF pass (R16b). The slew splits
   that run after the port skew step put a buffer on the branch above
   them, east of both its driver and its load, after the step had
-  measured them;
+  measured them. Since commit 1b8cc0e the clock repair stage runs the
+  step again on the finished tree; on R16's tree that leaves the parser's
+  worst 21.0 ps late on the placement estimate (trial t7), not yet signed
+  off;
 - data slew: 4 pins over 75 ps at SS, worst 77.8 ps at a port output
   buffer's input, the other three loads of one encoder selector net
-  (R16b; R13 had 705). They need new or larger cells;
+  (R16b; R13 had 705). They need larger cells. Since commit 1b8cc0e the
+  slew ECO stage sizes up such drivers on the routed database and routes
+  only their nets again; on R16b's route it sized both drivers in place
+  and routed four nets again with no marker left (trials rs1 and rs3).
+  Extracted again, the four pins read 49.1 to 51.2 ps and no pin in the
+  block is over 75 ps at SS, with setup and hold unchanged (+30.0 and
+  +3.4 ps in the flow's session); not yet signed off;
 - clock layers: 156 of 317 (R16b; R13 had 160 of 337) trunks have M2 to M4 pieces beyond
   the 0.5 um that the own check allows at a pin. They are pin stubs,
   links between pins a few um apart and short jogs that the detailed
@@ -195,7 +204,7 @@ hours 5 minutes in detailed route (2 hours 27 minutes of main passes and
 fix stage took 30 minutes on eight threads. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route`,
-`make vt`, `make final`, `make gds`, `make views`, `make flow-image`,
+`make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
 `make flow-eco` (the ECO stage outside the chain, on trial),
 `make flow-fix` (the marker fix stage alone),
 `make unit` (unit benches of each RTL unit).
