@@ -1,6 +1,7 @@
 # Marker ECO on the detailed route: where the router's last report still
 # has markers, the cell whose pin lies nearest each marker moves a few
-# sites along its row, every other cell stays where it is, the moved
+# sites along its row, or to the row above or below where its own row has
+# no room, every other cell stays where it is, the moved
 # cells' nets lose their wires and are routed again. In R16 the same three
 # shorts (two between selector nets on M2, one against a VDD via on M3)
 # came back at the same places through both of the route's rounds, which
@@ -52,12 +53,11 @@ close $source
 puts "route fix: [llength $markers] markers"
 
 if {[llength $markers] > 0} {
-    # For each marker, the movable cell with the pin nearest its centre
-    set chosen {}
+    # For each marker, the movable cells on its nets, nearest pin first
+    set marker_cells {}
     foreach marker $markers {
         lassign $marker mx my marker_nets
-        set best ""
-        set best_distance 1e30
+        set ranked {}
         foreach net $marker_nets {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
@@ -67,20 +67,18 @@ if {[llength $markers] > 0} {
                 set box [$iterm getBBox]
                 set dx [expr {max(0, max([$box xMin] - $mx, $mx - [$box xMax]))}]
                 set dy [expr {max(0, max([$box yMin] - $my, $my - [$box yMax]))}]
-                if {$dx + $dy < $best_distance} {
-                    set best_distance [expr {$dx + $dy}]
-                    set best $inst
-                }
+                lappend ranked [list [expr {$dx + $dy}] [$inst getName] $inst]
             }
         }
-        if {$best eq ""} {
+        if {[llength $ranked] == 0} {
             error "route fix: no movable cell at the marker at [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]"
         }
-        dict set chosen [$best getName] $best
+        lappend marker_cells [lsort -integer -index 0 $ranked]
     }
 
     # Cells by row, to find a free place beside each chosen cell
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set row_cells {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getType] ne "CORE"} {
@@ -90,65 +88,107 @@ if {[llength $markers] > 0} {
         dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
     }
     set rows {}
+    set row_orient {}
     foreach row [$block getRows] {
         set box [$row getBBox]
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+        dict set row_orient [$box yMin] [$row getOrient]
     }
 
-    global_route -start_incremental
-    set touched {}
-    dict for {name inst} $chosen {
-        set box [$inst getBBox]
-        set width [expr {[$box xMax] - [$box xMin]}]
-        set x [$box xMin]
-        set y [$box yMin]
-        set moved 0
-        # Nearest shift of 3 to 12 sites, right first, that stays in a row
-        # and on no other cell
-        foreach step {3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12} {
-            set nx [expr {$x + $step * $site_width}]
-            set inside 0
-            foreach span [dict get $rows $y] {
-                if {$nx >= [lindex $span 0] && $nx + $width <= [lindex $span 1]} {
-                    set inside 1
-                }
-            }
-            if {!$inside} {
+    # A free place for a cell of the given width: its own row first, 3 to
+    # 12 sites away, right first, then the rows above and below it
+    proc free_place {name x y width} {
+        upvar rows rows row_cells row_cells site_width site_width row_height row_height
+        foreach dy [list 0 $row_height -$row_height] {
+            set ny [expr {$y + $dy}]
+            if {![dict exists $rows $ny]} {
                 continue
             }
-            set free 1
-            foreach cell [dict get $row_cells $y] {
-                lassign $cell cx0 cx1 cname
-                if {$cname ne $name && $cx0 < $nx + $width && $cx1 > $nx} {
-                    set free 0
-                    break
-                }
+            if {$dy == 0} {
+                set steps {3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12}
+            } else {
+                set steps {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 12 -12}
             }
-            if {$free} {
-                $inst setLocation $nx $y
-                set moved 1
-                puts "route fix: $name moved [expr {$step * $site_width / double($dbu)}] um"
-                # the row list follows the move, so a later cell sees it
-                set cells {}
-                foreach cell [dict get $row_cells $y] {
-                    if {[lindex $cell 2] eq $name} {
-                        lappend cells [list $nx [expr {$nx + $width}] $name]
-                    } else {
-                        lappend cells $cell
+            foreach step $steps {
+                set nx [expr {$x + $step * $site_width}]
+                set inside 0
+                foreach span [dict get $rows $ny] {
+                    if {$nx >= [lindex $span 0] && $nx + $width <= [lindex $span 1]} {
+                        set inside 1
                     }
                 }
-                dict set row_cells $y $cells
+                if {!$inside} {
+                    continue
+                }
+                set free 1
+                if {[dict exists $row_cells $ny]} {
+                    foreach cell [dict get $row_cells $ny] {
+                        lassign $cell cx0 cx1 cname
+                        if {$cname ne $name && $cx0 < $nx + $width && $cx1 > $nx} {
+                            set free 0
+                            break
+                        }
+                    }
+                }
+                if {$free} {
+                    return [list $nx $ny]
+                }
+            }
+        }
+        return {}
+    }
+
+    # Each marker moves its nearest cell that has room; a cell that has
+    # none stays and the next is tried. R17 stopped here on a selector cell
+    # with no free place within 12 sites on its own row.
+    global_route -start_incremental
+    set touched {}
+    set chosen {}
+    foreach ranked $marker_cells {
+        set moved 0
+        foreach entry $ranked {
+            lassign $entry distance name inst
+            if {[dict exists $chosen $name]} {
+                set moved 1
                 break
             }
+            set box [$inst getBBox]
+            set width [expr {[$box xMax] - [$box xMin]}]
+            set x [$box xMin]
+            set y [$box yMin]
+            set place [free_place $name $x $y $width]
+            if {[llength $place] == 0} {
+                puts "route fix: no free place near $name, trying the next cell"
+                continue
+            }
+            lassign $place nx ny
+            $inst setLocation $nx $ny
+            if {$ny != $y} {
+                $inst setOrient [dict get $row_orient $ny]
+            }
+            dict set chosen $name $inst
+            set moved 1
+            puts [format "route fix: %s moved %.3f um across, %.3f um up" $name \
+                [expr {($nx - $x) / double($dbu)}] [expr {($ny - $y) / double($dbu)}]]
+            # the row lists follow the move, so a later cell sees it
+            set cells {}
+            foreach cell [dict get $row_cells $y] {
+                if {[lindex $cell 2] ne $name} {
+                    lappend cells $cell
+                }
+            }
+            dict set row_cells $y $cells
+            dict lappend row_cells $ny [list $nx [expr {$nx + $width}] $name]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+            break
         }
         if {!$moved} {
-            error "route fix: no free place within 12 sites for $name"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
-            }
+            puts "route fix: no cell of a marker could move; it is left to the router"
         }
     }
     dict for {name net} $touched {
