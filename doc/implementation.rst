@@ -527,7 +527,12 @@ so the pins' access was their cause, not the wires. The fix stage takes
 the route's last report, picks for each marker the cell whose pin lies
 nearest it, moves that cell along its row to the nearest free place 3 to
 12 sites away, leaves every other cell where it is, and routes the moved
-cells' nets again. With no marker left it only copies the database.
+cells' nets again. With no marker left it only copies the database. A
+cell with no room within 12 sites gives way to the next nearest cell on
+the marker's nets, and the rows above and below are tried after its own:
+in R17 the first form stopped on a selector cell with no room, and the
+second moved four cells, each 3 sites along its own row, after passing
+over five that had none.
 
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths

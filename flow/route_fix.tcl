@@ -53,6 +53,20 @@ close $source
 puts "route fix: [llength $markers] markers"
 
 if {[llength $markers] > 0} {
+    # A cell on a wide net (scan enable, a clock leaf, a reset) stays: its
+    # move would take the whole net's wires, and in R17 the new route of
+    # scan_en, with its thousands of pins, stopped on pins far away that
+    # had no access point (DRT-1231).
+    proc on_small_nets {inst} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [llength [$net getITerms]] > 32} {
+                return 0
+            }
+        }
+        return 1
+    }
+
     # For each marker, the movable cells on its nets, nearest pin first
     set marker_cells {}
     foreach marker $markers {
@@ -61,7 +75,7 @@ if {[llength $markers] > 0} {
         foreach net $marker_nets {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
-                if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+                if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE" || ![on_small_nets $inst]} {
                     continue
                 }
                 set box [$iterm getBBox]
@@ -71,7 +85,8 @@ if {[llength $markers] > 0} {
             }
         }
         if {[llength $ranked] == 0} {
-            error "route fix: no movable cell at the marker at [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]"
+            puts "route fix: no cell on small nets at the marker at [expr {$mx / double($dbu)}] [expr {$my / double($dbu)}]; it is left to the router"
+            continue
         }
         lappend marker_cells [lsort -integer -index 0 $ranked]
     }
