@@ -215,11 +215,40 @@ if {[llength $markers] > 0} {
     global_route -end_incremental
 
     set_routing_layers -signal M2-M7 -clock M5-M7
-    detailed_route \
-        -or_seed 42 \
-        -droute_end_iter 20 \
-        -output_drc $build/reports/5_2_fixed_drc.rpt \
-        -verbose 1
+    # The router can stop on a pin without an access point (DRT-1231) on
+    # a net that no move touched, as R17's did on two scan enable pins far
+    # from every moved cell. That net loses its wires too and the router
+    # runs again, twice at most, as in the ECO stage.
+    for {set attempt 0} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -or_seed 42 \
+                -droute_end_iter 20 \
+                -output_drc $build/reports/5_2_fixed_drc.rpt \
+                -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+        if {$attempt >= 2 || [llength $pins] == 0} {
+            error "route fix: $message"
+        }
+        foreach {match pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "route fix: no instance for $pin after DRT-1231"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+                puts "route fix: [$net getName] loses its wires after DRT-1231 on $pin"
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
     set left 0
     set source [open $build/reports/5_2_fixed_drc.rpt]
     while {[gets $source line] >= 0} {
