@@ -532,7 +532,13 @@ cell with no room within 12 sites gives way to the next nearest cell on
 the marker's nets, and the rows above and below are tried after its own:
 in R17 the first form stopped on a selector cell with no room, and the
 second moved four cells, each 3 sites along its own row, after passing
-over five that had none.
+over five that had none. Only cells whose nets have at most 32 pins are
+moved, so that a move never takes the wires of a scan enable, reset or
+clock net. Where the router stops on a pin without an access point
+(DRT-1231), that pin's net loses its wires and the router runs again,
+twice at most. R17's fix stopped so on the scan enable pins of two flops
+far from every moved cell, on nets of 8 and 10 pins that the moves did
+not touch.
 
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths
