@@ -535,10 +535,12 @@ second moved four cells, each 3 sites along its own row, after passing
 over five that had none. Only cells whose nets have at most 32 pins are
 moved, so that a move never takes the wires of a scan enable, reset or
 clock net. Where the router stops on a pin without an access point
-(DRT-1231), that pin's net loses its wires and the router runs again,
-twice at most. R17's fix stopped so on the scan enable pins of two flops
-far from every moved cell, on nets of 8 and 10 pins that the moves did
-not touch.
+(DRT-1231), the attempt lists the pin and ends, and the next attempt, in
+a session of its own, routes that pin's net again as well, up to three
+attempts. R17's fix stopped so on the scan enable pins of two flops far
+from every moved cell, on nets of 8 and 10 pins that the moves did not
+touch. A second call of the router in the same session, after the error,
+read 1,681 markers after its first pass and was still at 700 after ten.
 
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths

@@ -111,8 +111,15 @@ flow-grt:
 flow-drt:
 	$(flow_openroad) flow/detail_route.tcl 2>&1 | tee $(flow_build)/logs/5_2_route.log
 
+# A fix attempt that stops on pins without an access point (DRT-1231)
+# lists them, and the next attempt, in a session of its own, routes their
+# nets again as well
 flow-fix:
-	$(flow_openroad) flow/route_fix.tcl 2>&1 | tee $(flow_build)/logs/5_2_fixed.log
+	rm -f $(flow_build)/reports/5_2_fixed_access.txt
+	for attempt in 1 2 3; do \
+		if ( $(flow_openroad) flow/route_fix.tcl 2>&1 | tee $(flow_build)/logs/5_2_fixed_$$attempt.log ); then exit 0; fi; \
+		grep -q "DRT-1231" $(flow_build)/logs/5_2_fixed_$$attempt.log || exit 1; \
+	done; exit 1
 
 # Parasitics of the routed database, the metal-free SLVT swap on them,
 # then the slew ECO that sizes up the drivers the swap left over the

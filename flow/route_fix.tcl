@@ -206,6 +206,27 @@ if {[llength $markers] > 0} {
             puts "route fix: no cell of a marker could move; it is left to the router"
         }
     }
+    # Nets of pins on which an earlier attempt's router found no access
+    # point (DRT-1231) are routed again too. R17's fix stopped so on the
+    # scan enable pins of two flops far from every moved cell, on nets of 8
+    # and 10 pins that no move touched. A second call of the router in the
+    # same session, after the error, found hundreds of markers it could not
+    # clear, so each attempt is a session of its own (flow/flow.mk).
+    set access_file $build/reports/5_2_fixed_access.txt
+    if {[file exists $access_file]} {
+        set stream [open $access_file]
+        foreach pin [split [string trim [read $stream]] \n] {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "route fix: no instance for $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            dict set touched [$net getName] $net
+            puts "route fix: [$net getName] routed again for $pin"
+        }
+        close $stream
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -215,39 +236,25 @@ if {[llength $markers] > 0} {
     global_route -end_incremental
 
     set_routing_layers -signal M2-M7 -clock M5-M7
-    # The router can stop on a pin without an access point (DRT-1231) on
-    # a net that no move touched, as R17's did on two scan enable pins far
-    # from every moved cell. That net loses its wires too and the router
-    # runs again, twice at most, as in the ECO stage.
-    for {set attempt 0} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -or_seed 42 \
-                -droute_end_iter 20 \
-                -output_drc $build/reports/5_2_fixed_drc.rpt \
-                -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -or_seed 42 \
+            -droute_end_iter 20 \
+            -output_drc $build/reports/5_2_fixed_drc.rpt \
+            -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
         set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
-        if {$attempt >= 2 || [llength $pins] == 0} {
-            error "route fix: $message"
-        }
-        foreach {match pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            if {$inst eq "NULL"} {
-                error "route fix: no instance for $pin after DRT-1231"
+        if {[llength $pins] > 0} {
+            set stream [open $access_file a]
+            foreach {match pin} $pins {
+                puts $stream $pin
             }
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-                puts "route fix: [$net getName] loses its wires after DRT-1231 on $pin"
-                odb::dbWire_destroy [$net getWire]
-            }
+            close $stream
         }
+        error "route fix: $message"
     }
     set left 0
     set source [open $build/reports/5_2_fixed_drc.rpt]
