@@ -30,6 +30,17 @@ layer check fails. Every other sign-off check passed, with no router
 marker, and so did the other own checks and the simulations. R13's earlier figures are in
 `runs/r13-clean-trunks.rst`.
 
+Run R17 (one `make signoff` in a clean clone of commit 7bf1867, twelve
+threads, with the second port skew step and the slew ECO stage) routed
+to 3 markers after 40 passes, 6 after its two rounds, all in the
+encoder's selectors by a column of supply vias at x 142 um. Its fix
+stage stopped three times, first on a cell with no room, then on pins
+without an access point (DRT-1231) far from the moved cells; the fix
+stage was changed for each (commits e57bead, 8114b81, 7c6c92e and
+44b0329) and the clone was moved forward to them, keeping every earlier
+stage by its stamp. The figures in this README are still R16b's until
+R17's record lands.
+
 Against R13, the last sign-off before it: hold at FF went from -1.5 ps
 to +3.4 ps, data slew from 705 pins over 75 ps to 4, port register skew
 from 82.5 to 53.9 ps (47.15 ps allowed), setup at SS from +20.0 to +23.0
