@@ -139,7 +139,11 @@ flow-vt:
 	$(flow_openroad) flow/vt_swap.tcl 2>&1 | tee $(flow_build)/logs/5_4_vt.log
 
 flow-resize:
-	$(flow_openroad) flow/slew_resize.tcl 2>&1 | tee $(flow_build)/logs/5_5_resize.log
+	rm -f $(flow_build)/reports/5_5_resize_access.txt
+	for attempt in 1 2 3; do \
+		if ( $(flow_openroad) flow/slew_resize.tcl 2>&1 | tee $(flow_build)/logs/5_5_resize_$$attempt.log ); then exit 0; fi; \
+		grep -q "DRT-1231" $(flow_build)/logs/5_5_resize_$$attempt.log || exit 1; \
+	done; exit 1
 
 final: vt
 	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_5_resize.odb flow/final.tcl flow/settings.tcl \

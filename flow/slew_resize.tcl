@@ -262,6 +262,28 @@ if {[llength $plans] > 0} {
             }
         }
     }
+    # Pins on which the fix stage's router or an earlier attempt here
+    # found no access point (DRT-1231) have their nets routed again too:
+    # R17's fix listed a scan enable pin, and this stage's router, in a
+    # fresh session, stopped on the same pin.
+    set access_file $build/reports/5_5_resize_access.txt
+    foreach listed [list $build/reports/5_2_fixed_access.txt $access_file] {
+        if {![file exists $listed]} {
+            continue
+        }
+        set stream [open $listed]
+        foreach pin [split [string trim [read $stream]] \n] {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            if {$inst eq "NULL"} {
+                error "slew resize: no instance for $pin"
+            }
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            dict set touched [$net getName] $net
+            puts "slew resize: [$net getName] routed again for $pin"
+        }
+        close $stream
+    }
     dict for {name net} $touched {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -272,11 +294,26 @@ if {[llength $plans] > 0} {
 }
 if {[llength $plans] > 0 && $sized > 0} {
     set_routing_layers -signal M2-M7 -clock M5-M7
-    detailed_route \
-        -or_seed 42 \
-        -droute_end_iter 20 \
-        -output_drc $build/reports/5_5_resize_drc.rpt \
-        -verbose 1
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -or_seed 42 \
+            -droute_end_iter 20 \
+            -output_drc $build/reports/5_5_resize_drc.rpt \
+            -verbose 1
+    } message]
+    set route_log [utl::teeStringEnd]
+    if {$failed} {
+        set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] > 0} {
+            set stream [open $access_file a]
+            foreach {match pin} $pins {
+                puts $stream $pin
+            }
+            close $stream
+        }
+        error "slew resize: $message"
+    }
     set left 0
     set source [open $build/reports/5_5_resize_drc.rpt]
     while {[gets $source line] >= 0} {
