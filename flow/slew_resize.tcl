@@ -186,7 +186,8 @@ if {[llength $plans] > 0} {
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     set row_cells {}
     foreach db_inst [$block getInsts] {
-        if {[[$db_inst getMaster] getType] ne "CORE"} {
+        # every cell on the rows, tap cells included
+        if {[[$db_inst getMaster] isBlock]} {
             continue
         }
         set box [$db_inst getBBox]
