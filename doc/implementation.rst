@@ -578,7 +578,21 @@ cell, and only the nets on its pins lose their wires and are routed again
 after an incremental global route. Where no size reaches 72 ps, the
 size that comes nearest is taken if it brings the net under the limit;
 a driver that no size brings under the limit, or whose larger cell finds
-no place, is left as it is and named in the log, for sign-off to judge. On R16b's route and parasitics (run rs1) it
+no place, is left as it is and named in the log, for sign-off to judge.
+The search for room counts every cell on the rows, tap cells included
+(R17's first form put a sized buffer on a tap cell, and its placement
+check stopped it). The nets of pins that the fix stage listed for
+DRT-1231 are routed again here too, since a new router session stopped
+on the same pin, and this stage lists and retries its own the same way.
+
+In R17 the stage found six drivers over the limit, sized four and left
+two without room, and sign-off then read 30 pins over 75 ps (worst
+93.4 ps), against 39 after the SLVT stage. The worst is the input of a
+sized buffer: its input net, routed again, read 93.4 ps where the stage
+had judged 66.9 ps on the old wires. The stage must judge a touched net
+again after its new route, or keep the wires of nets it does not need to
+route again, and it should search the rows above and below for room as
+the fix stage does. On R16b's route and parasitics (run rs1) it
 sized two drivers (``wire12906`` BUFx2 to BUFx3, 60.0 ps; a selector
 buffer BUFx6f to BUFx10, 68.4 ps), both in place, and routed four nets
 again with no marker left. Extracted again, the four pins read 49.1 to

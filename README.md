@@ -11,46 +11,33 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r16-route.png)
+![Routed ultx](runs/r17-route.png)
 
-*Routed design, run R16b (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R17 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off.** The last sign-off is run R16b (commit
-f8cb47d, record `runs/r16-route-rounds.rst`): R16, one `make signoff`
-from a clean clone of commit d61630e on 12 threads, carried on from its
-detailed route by the fix stage that moves the cells at the route's last
-markers. It ended `SIGNOFF FAIL` only
-because the pending row for hold had nothing left under it: hold passes
-at every corner. This commit takes that row out. What else failed is
-port register skew and data slew, both on the pending list and reported
-open. With the new list, `signoff run --only slack,clocks,electrical`
-on R16b's build read slack PASS (48 of 48) and the two others OPEN; the
-whole sign-off has not been run again. The own clock
-layer check fails. Every other sign-off check passed, with no router
-marker, and so did the other own checks and the simulations. R13's earlier figures are in
-`runs/r13-clean-trunks.rst`.
+**Status: not signed off.** The last sign-off is run R17 (record
+`runs/r17-port-skew-resize.rst`): one `make signoff` on 12 threads in a
+clean clone of commit 7bf1867, moved forward to commit 0cdd2dc through
+the changes that its fix and slew ECO stages needed, with every earlier
+stage kept by its stamp. It ended `SIGNOFF OPEN`: 26 checks passed and
+only data slew is open, on the pending list. Port register skew passes
+at every corner for the first time (33.9 ps at SS against 47.15 ps), and
+so do setup (+31.1 ps at SS), hold (+1.4 ps at FF), DRC, LVS, routing,
+IR, power, coverage, mutants and the rest. Data slew reads 30 pins over
+75 ps at SS, worst 93.4 ps, all on the encoder's selector nets. The own
+clock layer check still fails. R16b's and R13's figures are in their
+records.
 
-Run R17 (one `make signoff` in a clean clone of commit 7bf1867, twelve
-threads, with the second port skew step and the slew ECO stage) routed
-to 3 markers after 40 passes, 6 after its two rounds, all in the
-encoder's selectors by a column of supply vias at x 142 um. Its fix
-stage stopped three times, first on a cell with no room, then on pins
-without an access point (DRT-1231) far from the moved cells; the fix
-stage was changed for each (commits e57bead, 8114b81, 7c6c92e and
-44b0329) and the clone was moved forward to them, keeping every earlier
-stage by its stamp. The figures in this README are still R16b's until
-R17's record lands.
-
-Against R13, the last sign-off before it: hold at FF went from -1.5 ps
-to +3.4 ps, data slew from 705 pins over 75 ps to 4, port register skew
-from 82.5 to 53.9 ps (47.15 ps allowed), setup at SS from +20.0 to +23.0
-ps, and the clock layer check from 160 of 337 trunks to 156 of 317. The
-changes that did it: the clock stage sets each sink group's arrival to a
-written target, orders the scan chains by clock leaf and taps the SRAM
-clocks at their bank gates; global route repairs slew with a 25% margin;
-and the fix stage moves the cells whose pins the router could not reach
-(the detailed route's own rounds, which route the nets at its last
-markers again, left the same three shorts).
+Against R16b: port register skew went from 53.9 to 33.9 ps, because the
+clock repair stage runs the port skew step again on the finished tree;
+setup from +23.0 to +31.1 ps; hold from +3.4 to +1.4 ps; data slew from 4
+pins to 30. The new slew ECO stage, which cleared R16b's four pins in
+trials, made part of R17's: one sized buffer's input net, routed again,
+came out at 93.4 ps, and two drivers found no room for their larger
+size. The fix stage now moves the next cell where the nearest has no
+room, and both it and the slew ECO stage route again the nets of pins
+that the router finds without an access point (DRT-1231) in a new
+session.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -79,24 +66,24 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +23.0 ps at SS after the SLVT stage (sign-off, both modes); -26.2 ps at the end of global route on its own estimate | R16b |
-| Hold at FF | >= 0 | +3.4 ps at FF, a scan path into the parser's port registers (both modes); TT and SS pass | R16b |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R16b |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R16b |
-| Port register skew | 5% of the period (47 ps) | 53.9 ps at SS, 8 of 263 port registers, all in the parser; TT and FF pass | R16b |
-| Data transition | 75 ps | 4 pins over at SS, worst 77.8 ps (after 37 slew drivers moved to SLVT); TT and FF pass | R16b |
-| Clock transition | 45 ps at every tree pin | worst 37.8 ps at SS, none over (own check); sign-off's clock pin slew passes | R16b |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +31.1 ps at SS after the SLVT and slew ECO stages (sign-off, both modes); -26.8 ps at the end of global route on its own estimate | R17 |
+| Hold at FF | >= 0 | +1.4 ps at FF, a scan path into the parser's port registers (both modes); TT and SS pass | R17 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R17 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R17 |
+| Port register skew | 5% of the period (47 ps) | 33.9 ps at SS, 26.1 ps at TT, 23.1 ps at FF, none of 263 port registers over | R17 |
+| Data transition | 75 ps | 30 pins over at SS, worst 93.4 ps, all on encoder selector nets (after 47 slew drivers moved to SLVT and 4 sized up); TT and FF pass | R17 |
+| Clock transition | 45 ps at every tree pin | worst 41.3 ps at SS, none over (own check); sign-off's clock pin slew passes | R17 |
 | Clock wire above leaf level on M5 to M7 | every trunk | 156 of 317 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R16b |
 | SLVT share | <= 28% | 1.42% of placed cells | R16b |
 | Starting utilization | 48% | 47.7% of the free area at the floorplan | R16b |
-| Static IR drop | <= 2% per rail | 0.46% (ir passes) | R16b |
+| Static IR drop | <= 2% per rail | 0.46% (ir passes) | R17 |
 | Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R16b |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R16b |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R16b |
-| DRC, LVS | no marker beyond a stock block's | pass, no router marker after the fix stage (R16 without it: one short to VDD in LVS and routing) | R16b |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R17 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R17 |
+| DRC, LVS | no marker beyond a stock block's | pass, no router marker after the slew ECO stage's route (the fix stage left 2 shorts, which that route cleared) | R17 |
 | Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,561 logic cells; 99,801 placed with 22,189 repair, 2,811 hold and 1,075 clock cells | R16b |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
@@ -105,56 +92,54 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R16b's layout: setup at every corner, hold at every corner
-(+3.4 ps at FF, the first passing hold), rtl, equiv and gatesim against
+Closed on R17's layout: setup and hold at every corner, port register
+skew at every corner (the first time), rtl, equiv and gatesim against
 the final netlist, DRC, LVS, routing (no marker), parasitics, IR drop,
-power, the own clock slew check, SLVT share, size, utilization, chains,
-the late HARQ-ACK figure, the abstract and timing model checks, the scan
-shift, four-state and clock-gate idle simulations, sign-off's clock pin
-slew, and the figures in `runs/signoff.csv` (written by `make signoff
+power, sign-off's clock pin slew, the own clock slew check, and the
+figures in `runs/signoff.csv` (written by `make signoff
 SIGNOFF_ARGS=--record`, that is `signoff run --record`). Also closed:
 specification and interface (`doc/`), the design review table, the
 reference model with independent checks against py3gpp, the full-size
 RTL at `LANES` = 4, the top-level bench (12 runs, all pass), coverage
 and mutants in CI, constraints for both modes, the flow from synthesis
 to GDS and hand-off views (scan chains, clock tree with SRAM clock
-buffers, routing with its marker rounds and fix stage, SLVT stage, fill,
-GDS), the project's own checks and simulations in `make signoff`, and
-the floorplan and chain checks in CI.
+buffers, routing with its marker rounds and fix stage, SLVT stage, slew
+ECO stage, fill, GDS), the project's own checks and simulations in
+`make signoff`, and the floorplan and chain checks in CI.
 
 Open (each in `signoff/pending` with its figure):
 
-- port register skew: 53.9 ps at SS against 47.15 ps, 8 of 263 port
-  registers, all in the parser; TT and FF pass (R16b). The slew splits
-  that run after the port skew step put a buffer on the branch above
-  them, east of both its driver and its load, after the step had
-  measured them. Since commit 1b8cc0e the clock repair stage runs the
-  step again on the finished tree; on R16's tree that leaves the parser's
-  worst 21.0 ps late on the placement estimate (trial t7), not yet signed
-  off;
-- data slew: 4 pins over 75 ps at SS, worst 77.8 ps at a port output
-  buffer's input, the other three loads of one encoder selector net
-  (R16b; R13 had 705). They need larger cells. Since commit 1b8cc0e the
-  slew ECO stage sizes up such drivers on the routed database and routes
-  only their nets again; on R16b's route it sized both drivers in place
-  and routed four nets again with no marker left (trials rs1 and rs3).
-  Extracted again, the four pins read 49.1 to 51.2 ps and no pin in the
-  block is over 75 ps at SS, with setup and hold unchanged (+30.0 and
-  +3.4 ps in the flow's session); not yet signed off;
-- clock layers: 156 of 317 (R16b; R13 had 160 of 337) trunks have M2 to M4 pieces beyond
-  the 0.5 um that the own check allows at a pin. They are pin stubs,
-  links between pins a few um apart and short jogs that the detailed
-  router chooses, and it has no layer range for a net;
+- data slew: 30 pins over 75 ps at SS, worst 93.4 ps, all on the
+  encoder's selector nets; TT and FF pass (R17). The SLVT stage left 39
+  pins on six nets. The slew ECO stage sized four drivers, but it judges
+  a sized driver's input net on the old wires, and one such net, routed
+  again, read 93.4 ps against the stage's 66.9 ps; two drivers found no
+  room for their larger size within 12 sites of their row (the stage
+  does not yet search the rows above and below, as the fix stage does).
+  R16b had 4 pins, which the same stage cleared in trials on its route;
+- clock layers (own check): 156 of 317 trunks on R16b have M2 to M4
+  pieces beyond the 0.5 um that the check allows at a pin. They are pin
+  stubs, links between pins a few um apart and short jogs that the
+  detailed router chooses: the global route guides keep M1 to M4 inside
+  pin gcells, but the detailed router leaves them, and it has no layer
+  range for a net;
+- R17's fix stage stopped four times (a cell with no room, then
+  DRT-1231 on two scan enable pins far from every moved cell, twice, then
+  a second router call in the failed session that could not converge)
+  and its slew ECO stage twice (the same DRT-1231 pin, then a sized cell
+  on a tap cell). Each was changed and the clone moved forward, keeping
+  every earlier stage by its stamp, so R17 is not one command from one
+  commit. Why a new router session finds no access point on pins that no
+  change touched is not known; both stages route those nets again;
+- the fix stage's search for room, like the slew ECO stage's first form,
+  does not count tap cells (no harm in R17);
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
   outside the chain: tried on R13's route it touched 5,543 nets, and the
   router's first pass read more markers than a fresh route;
-- the detailed route takes over three hours on 12 threads, most of it in
-  the encoder's selectors (x 120 to 160 um, y 120 to 157 um), where every
-  marker after pass 12 lies; none of the three placement changes tried
-  there (record `runs/r16-route-rounds.rst`) acted;
-- R16b is R16's build carried on by the fix stage, which ran apart on 8
-  threads and was put into the build folder with its stage stamp; the
-  chain from a clean checkout of f8cb47d has not been run as one command.
+- the detailed route takes about three hours on 12 threads, most of it
+  in the encoder's selectors (x 120 to 160 um, y 120 to 157 um), where
+  every late marker lies; none of the three placement changes tried
+  there (record `runs/r16-route-rounds.rst`) acted.
 
 Closed since R13, on the committed flow and bench:
 
@@ -212,7 +197,11 @@ took 2 hours 16 minutes to the views and 13 minutes for sign-off. Run
 R16 on twelve threads took 33 minutes to the end of global route, 3
 hours 5 minutes in detailed route (2 hours 27 minutes of main passes and
 38 of marker rounds), 22 minutes to the views and 14 for sign-off; the
-fix stage took 30 minutes on eight threads. Other
+fix stage took 30 minutes on eight threads. Run R17 on twelve threads
+took 36 minutes to the end of global route and 2 hours 55 minutes in
+detailed route with its rounds; after its restarts, the fix stage's two
+attempts took 44 minutes, the slew ECO stage 19, the views 17 and
+sign-off 15. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route`,
 `make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
