@@ -96,7 +96,8 @@ if {[llength $markers] > 0} {
     set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
     set row_cells {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getType] ne "CORE"} {
+        # every cell on the rows, tap cells included
+        if {[[$inst getMaster] isBlock]} {
             continue
         }
         set box [$inst getBBox]
