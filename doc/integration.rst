@@ -9,14 +9,15 @@ edge. Its own signals use M1 to M7, and M8 and M9 carry its power grid,
 whose M9 straps are the supply pins. A keep-out in the north-east corner
 is left to the chip for its aging and thermal monitor.
 
-The block is not signed off. The latest sign-off, run R16b (record "R16
-and R16b: detailed route in 40 passes, marker rounds, fix stage"),
-passed setup and hold at every corner, DRC, LVS and routing, and missed
-port register skew (53.9 ps against 47 ps at SS), data slew on 4 pins
-(77.8 ps at worst against 75 ps) and the clock layer rule. The block's
-own documents list the misses. The tables below that name run R13 were
-taken from R13's views and have not been redone on R16b's layout; they
-are kept as R13's figures.
+The block is not signed off. The latest sign-off, run R17 (record "R17:
+port skew step on the finished tree, slew ECO stage, fix stage
+hardened"), passed setup, hold and port register skew at every corner,
+DRC, LVS and routing, and missed data slew on 30 pins of the encoder's
+selector nets (93.4 ps at worst against 75 ps at SS) and the clock layer
+rule. The block's own documents list the misses. The tables below come
+from R17's views and sign-off, except the pin spans, which the floorplan
+fixes; they were read on R13's LEF, and R17's gives the same spans to
+0.1 um.
 Every timing figure here rests on the SRAMs' typical-only views and is an
 estimate.
 
@@ -83,14 +84,14 @@ outputs. The transition tables are OpenROAD's own, which derates do not
 change.
 
 The clock pins carry the insertion delay to the registers, earliest and
-latest, for the chip's clock tree. From the models of run R13's layout
+latest, for the chip's clock tree. From the models of run R17's layout
 (rising edge):
 
 ========== ============ ============ ============ ============
 Clock      SS earliest  SS latest    FF earliest  FF latest
 ========== ============ ============ ============ ============
-core_clk   266.4 ps     595.9 ps     166.2 ps     363.1 ps
-out_clk    112.1 ps     161.0 ps     68.7 ps      99.1 ps
+core_clk   253.1 ps     442.8 ps     157.6 ps     270.7 ps
+out_clk    112.1 ps     162.0 ps     69.0 ps      99.1 ps
 ========== ============ ============ ============ ============
 
 The latest arrivals include the grade's derate on the clock cells at FF
@@ -211,20 +212,20 @@ Ports                               Clock    Direction func (ps)  shift (ps)
 
 The minimum delays are 0 on every port. The budgets assume a BUFx4 driver
 on each input, 5 fF on each output, 28 ps of setup and 8 ps of hold
-uncertainty, and the derates above. In run R13 the mean arrival was:
+uncertainty, and the derates above. In run R17 the mean arrival was:
 
 ========== ======== ======== ========
 Clock      SS (ps)  TT (ps)  FF (ps)
 ========== ======== ======== ========
-core_clk   347.7    255.1    211.5
-out_clk    147.5    106.2    87.0
+core_clk   346.6    254.2    210.6
+out_clk    148.0    106.6    87.3
 ========== ======== ======== ========
 
 An input of the packet port, for example, may therefore arrive at the pin
 up to 520 ps after the clock edge at the port registers, or about
-520 + 347.7 = 868 ps after the edge at the ``core_clk`` pin at SS, and
+520 + 346.6 = 867 ps after the edge at the ``core_clk`` pin at SS, and
 the block uses the other 423 ps of the cycle. Port
-registers spread around the mean (82.5 ps at most in R13 against the
+registers spread around the mean (33.9 ps at most in R17 against the
 specification's 47 ps), which the models carry port by port, so the chip
 should time the ports against the models and use the budgets to plan.
 ``ifft_tready`` drives the output register's load enable inside the
@@ -232,17 +233,17 @@ block, so the IFFT must drive it from a flop.
 
 Seen from the clock pin, the port registers sit behind the clock tree, so
 the inputs' hold requirement is large and their setup requirement small.
-On run R13's layout the models give these requirements, setup before and
+On run R17's layout the models give these requirements, setup before and
 hold after the edge at the pin, the worst of each group, without
 uncertainty (ps):
 
 ============ =========== ========== =========== ==========
 Inputs       SS setup    SS hold    FF setup    FF hold
 ============ =========== ========== =========== ==========
-``pkt_``     -6.8        271.1      -49.0       176.3
-``sch_``     131.9       230.5      22.6        161.6
-``ifft_``    303.7       49.6       128.0       42.9
-``scan_in``  -28.2       250.8      -49.1       167.8
+``pkt_``     -33.5       232.8      -55.2       164.0
+``sch_``     29.4        250.8      -12.4       162.2
+``ifft_``    361.6       12.9       156.1       22.8
+``scan_in``  -38.7       251.8      -43.2       164.3
 ============ =========== ========== =========== ==========
 
 The chip's clock tree must therefore be balanced to the block's insertion
@@ -271,9 +272,9 @@ block's own straps under them.
 ====================== ================= =======================================
 Figure                 Value             Source
 ====================== ================= =======================================
-power, TT, workload    36.2 mW           R13 sign-off, of which SRAMs 26.0 mW
-static IR drop, VDD    0.32% (2.27 mV)   R13 sign-off, ideal supply at the straps
-static IR drop, VSS    0.47% (3.29 mV)   R13 sign-off, ideal supply at the straps
+power, TT, workload    36.1 mW           R17 sign-off, of which SRAMs 26.0 mW
+static IR drop, VDD    0.33% (2.28 mV)   R17 sign-off, ideal supply at the straps
+static IR drop, VSS    0.46% (3.25 mV)   R17 sign-off, ideal supply at the straps
 ====================== ================= =======================================
 
 These drops are the block's own, from an ideal supply on every M9 strap.

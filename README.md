@@ -73,9 +73,9 @@ layout rest on the SRAMs' typical-only views and are estimates.
 | Port register skew | 5% of the period (47 ps) | 33.9 ps at SS, 26.1 ps at TT, 23.1 ps at FF, none of 263 port registers over | R17 |
 | Data transition | 75 ps | 30 pins over at SS, worst 93.4 ps, all on encoder selector nets (after 47 slew drivers moved to SLVT and 4 sized up); TT and FF pass | R17 |
 | Clock transition | 45 ps at every tree pin | worst 41.3 ps at SS, none over (own check); sign-off's clock pin slew passes | R17 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 156 of 317 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R16b |
-| SLVT share | <= 28% | 1.42% of placed cells | R16b |
-| Starting utilization | 48% | 47.7% of the free area at the floorplan | R16b |
+| Clock wire above leaf level on M5 to M7 | every trunk | 143 of 316 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R17 |
+| SLVT share | <= 28% | 1.48% of placed cells | R17 |
+| Starting utilization | 48% | 47.7% of the free area at the floorplan | R17 |
 | Static IR drop | <= 2% per rail | 0.46% (ir passes) | R17 |
 | Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R16b |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
@@ -84,7 +84,7 @@ layout rest on the SRAMs' typical-only views and are estimates.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R17 |
 | Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R17 |
 | DRC, LVS | no marker beyond a stock block's | pass, no router marker after the slew ECO stage's route (the fix stage left 2 shorts, which that route cleared) | R17 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,561 logic cells; 99,801 placed with 22,189 repair, 2,811 hold and 1,075 clock cells | R16b |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,562 logic cells; 99,790 placed with 22,180 repair, 2,809 hold and 1,074 clock cells | R17 |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -117,8 +117,8 @@ Open (each in `signoff/pending` with its figure):
   room for their larger size within 12 sites of their row (the stage
   does not yet search the rows above and below, as the fix stage does).
   R16b had 4 pins, which the same stage cleared in trials on its route;
-- clock layers (own check): 156 of 317 trunks on R16b have M2 to M4
-  pieces beyond the 0.5 um that the check allows at a pin. They are pin
+- clock layers (own check): 143 of 316 trunks on R17 (R16b: 156 of 317)
+  have M2 to M4 pieces beyond the 0.5 um that the check allows at a pin. They are pin
   stubs, links between pins a few um apart and short jogs that the
   detailed router chooses: the global route guides keep M1 to M4 inside
   pin gcells, but the detailed router leaves them, and it has no layer
