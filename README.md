@@ -131,8 +131,8 @@ Open (each in `signoff/pending` with its figure):
   every earlier stage by its stamp, so R17 is not one command from one
   commit. Why a new router session finds no access point on pins that no
   change touched is not known; both stages route those nets again;
-- the fix stage's search for room, like the slew ECO stage's first form,
-  does not count tap cells (no harm in R17);
+- the fix stage's search for room did not count tap cells either (no
+  harm in R17); commit 64bf383 makes it count them, and has not been run;
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
   outside the chain: tried on R13's route it touched 5,543 nets, and the
   router's first pass read more markers than a fresh route;
