@@ -297,7 +297,7 @@ outputs for setup at SS and for hold at FF. A difference over 2 ps fails.
 The 5 fF load falls between two points of the clock-to-output tables, so
 the check also covers their interpolation, but only at that load.
 
-On run R13's layout both checks pass. The models are within 0.01 ps of
-the full timing at the inputs and 0.16 ps at the outputs, where
-``write_timing_model``'s own model, without the derates, was 17 to 55 ps
-optimistic at SS. Neither check has been run on a later layout.
+Both checks pass on the layouts of runs R13, R16b and R17. On R17's the
+models are within 0.01 ps of the full timing at the inputs and 0.15 ps
+at the outputs. On R13's, ``write_timing_model``'s own model, without
+the derates, was 17 to 55 ps optimistic at SS.
