@@ -25,8 +25,10 @@ at every corner for the first time (33.9 ps at SS against 47.15 ps), and
 so do setup (+31.1 ps at SS), hold (+1.4 ps at FF), DRC, LVS, routing,
 IR, power, coverage, mutants and the rest. Data slew reads 30 pins over
 75 ps at SS, worst 93.4 ps, all on the encoder's selector nets. The own
-clock layer check still fails. R16b's and R13's figures are in their
-records.
+clock layer check still fails (143 of 316 trunks). The other own checks
+(clock slew, SLVT, size, utilization, chains, late HARQ-ACK, abstract
+and timing models) and the scan shift, four-state and clock-gate idle
+simulations pass. R16b's and R13's figures are in their records.
 
 Against R16b: port register skew went from 53.9 to 33.9 ps, because the
 clock repair stage runs the port skew step again on the finished tree;
@@ -77,7 +79,7 @@ layout rest on the SRAMs' typical-only views and are estimates.
 | SLVT share | <= 28% | 1.48% of placed cells | R17 |
 | Starting utilization | 48% | 47.7% of the free area at the floorplan | R17 |
 | Static IR drop | <= 2% per rail | 0.46% (ir passes) | R17 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R16b |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R17 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
@@ -159,8 +161,8 @@ Closed since R13, on the committed flow and bench:
   clock gate is closed after 16 idle cycles;
 - hand-off views: derated timing models for each corner and mode, SDC for
   both modes and an abstract LEF, each with an own check against the
-  layout (`check-models`, `check-abstract`, run on R13's and R16b's
-  layouts; both pass on R16b).
+  layout (`check-models`, `check-abstract`, run on R13's, R16b's and
+  R17's layouts; both pass on R17).
 
 ## Using it
 
