@@ -107,6 +107,14 @@ of the two drivers that found no room (81 to 85 ps before the ECO). The
 hold margin at FF fell from 3.4 to 1.4 ps, on the same scan path into
 the parser's port registers.
 
+The own checks after it: clock slew at every tree pin 41.3 ps at SS
+(pass), clock layers 143 of 316 trunks with M2 to M4 pieces beyond 0.5 um
+of their pins (fail; R16 156 of 317), SLVT 1.48%, 73,562 logic cells,
+utilization 47.7%, chains, late HARQ-ACK 7 cycles, the abstract LEF and
+the timing models (within 0.15 ps) pass, and so do the scan shift,
+four-state and clock-gate idle simulations. ``make signoff`` exits 1 on
+the clock layer check.
+
 Open after R17
 --------------
 
