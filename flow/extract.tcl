@@ -1,7 +1,15 @@
-# Parasitics of the routed database for the ECO. The database is not
-# written here, because extraction drops the router's patches.
+# Parasitics of a routed database: the detailed route's (5_2_fixed.odb to
+# route.spef), or, with ULTX_EXTRACT_DB and ULTX_EXTRACT_SPEF, a slew ECO
+# round's, for the next round to judge. The database is not written here,
+# because extraction drops the router's patches.
 source [file dirname [info script]]/settings.tcl
 
-read_db $build/5_2_fixed.odb
+set source_db $build/5_2_fixed.odb
+set target_spef $build/route.spef
+if {[info exists ::env(ULTX_EXTRACT_DB)]} {
+    set source_db $::env(ULTX_EXTRACT_DB)
+    set target_spef $::env(ULTX_EXTRACT_SPEF)
+}
+read_db $source_db
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/route.spef
+write_spef $target_spef

@@ -123,13 +123,15 @@ flow-fix:
 
 # Parasitics of the routed database, the metal-free SLVT swap on them,
 # then the slew ECO that sizes up the drivers the swap left over the
-# limit and routes their nets again; the final stage reads its database
+# limit and routes their nets again, in rounds with an extraction between
+# them (flow/resize_rounds.sh); the final stage reads its database
 vt: route
 	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_fixed.odb flow/extract.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-extract
 	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_fixed.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-vt
-	$(flow_stage) resize $(flow_build)/5_5_resize.odb $(flow_build)/5_4_vt.odb $(flow_build)/route.spef flow/slew_resize.tcl $(flow_common) \
+	$(flow_stage) resize $(flow_build)/5_5_resize.odb $(flow_build)/5_4_vt.odb $(flow_build)/route.spef \
+		flow/resize_rounds.sh flow/slew_resize.tcl flow/extract.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-resize
 
 flow-extract:
@@ -139,11 +141,7 @@ flow-vt:
 	$(flow_openroad) flow/vt_swap.tcl 2>&1 | tee $(flow_build)/logs/5_4_vt.log
 
 flow-resize:
-	rm -f $(flow_build)/reports/5_5_resize_access.txt
-	for attempt in 1 2 3; do \
-		if ( $(flow_openroad) flow/slew_resize.tcl 2>&1 | tee $(flow_build)/logs/5_5_resize_$$attempt.log ); then exit 0; fi; \
-		grep -q "DRT-1231" $(flow_build)/logs/5_5_resize_$$attempt.log || exit 1; \
-	done; exit 1
+	flow/resize_rounds.sh $(flow_build) $(FLOW_THREADS)
 
 final: vt
 	$(flow_stage) final $(flow_build)/final.odb $(flow_build)/5_5_resize.odb flow/final.tcl flow/settings.tcl \

@@ -1,23 +1,45 @@
 # Slew ECO on the routed database: after the SLVT stage, the driver of
-# each net with a pin over slew_target at the slow corner is sized up to
-# the smallest cell of its function and flavour that brings every pin of
-# the net within the target, placed where its wider footprint fits on its
-# own row, and only the nets on its pins are routed again. In R16b the
-# SLVT stage left 4 pins over 75 ps, each driver already SLVT: a BUFx2
-# repeater before a port output buffer (77.8 ps) and one selector net
-# with three loads (75.2 to 75.5 ps). The repair with new cells on the
-# whole route (flow/eco.tcl) touched 5,543 nets of R13 and its route
-# began like a fresh one, so this stage touches only the sized drivers'
-# nets. Writes 5_5_resize.odb, a copy of the SLVT stage's database when
-# no pin is over the target.
+# each net with a pin over the limit (75 ps) at the slow corner is sized
+# up to the smallest cell of its function and flavour that brings every
+# pin of the net within the target, placed at the nearest spot where its
+# wider footprint fits (its own row or up to three rows away), and only
+# the nets on its pins are routed again. In R16b the SLVT stage left 4
+# pins over 75 ps, each driver already SLVT: a BUFx2 repeater before a
+# port output buffer (77.8 ps) and one selector net with three loads (75.2
+# to 75.5 ps). The repair with new cells on the whole route (flow/eco.tcl)
+# touched 5,543 nets of R13 and its route began like a fresh one, so this
+# stage touches only the sized drivers' nets.
+#
+# The stage runs in rounds (flow/flow.mk), each a session of its own that
+# reads the previous round's database and its fresh extraction: in R17 one
+# sized buffer's input net, routed again, read 93.4 ps against the 66.9 ps
+# judged on its old wires, and nets beside the new wires rose past the
+# limit, so only a fresh extraction judges a round. Round 1 reads the SLVT
+# stage's database and route.spef and writes 5_5_resize.odb; a later round
+# takes its files from ULTX_RESIZE_DB, ULTX_RESIZE_SPEF and ULTX_RESIZE_OUT.
+# Each round writes reports/5_5_resize_round<N>.status: "clean" when no
+# pin is over the limit (the database is then written unchanged), "sized
+# <count>" when cells were sized and their nets routed again, "stuck" when
+# pins are over the limit and no driver could be sized.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
-read_db $build/5_4_vt.odb
+set round 1
+set source_db $build/5_4_vt.odb
+set source_spef $build/route.spef
+set target_db $build/5_5_resize.odb
+if {[info exists ::env(ULTX_RESIZE_ROUND)]} {
+    set round $::env(ULTX_RESIZE_ROUND)
+    set source_db $::env(ULTX_RESIZE_DB)
+    set source_spef $::env(ULTX_RESIZE_SPEF)
+    set target_db $::env(ULTX_RESIZE_OUT)
+}
+puts "slew resize: round $round reads $source_db and $source_spef"
+read_db $source_db
 set ::clock_tree_built 1
 source $flow_dir/constraints.tcl
-read_spef -corner slow $build/route.spef
-read_spef -corner fast $build/route.spef
+read_spef -corner slow $source_spef
+read_spef -corner fast $source_spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -86,7 +108,7 @@ puts [format "slew resize: setup WNS %.1f ps, hold WNS %.1f ps at the start" $se
 
 # Drivers of signal nets with a pin over the limit, read from the
 # timer's slew report; clock nets are the clock stage's
-set report $build/reports/5_5_resize_slew.txt
+set report $build/reports/5_5_resize_slew_round$round.txt
 report_check_types -max_slew -violators -no_line_splits > $report
 set drivers {}
 set driven {}
@@ -194,9 +216,183 @@ if {[llength $plans] > 0} {
         dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] [$db_inst getName]]
     }
     set rows {}
+    set row_orient {}
     foreach row [$block getRows] {
         set box [$row getBBox]
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+        dict set row_orient [$box yMin] [$row getOrient]
+    }
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+    # The free place nearest the cell for its wider footprint, counted in
+    # um across plus um up: on its own row or up to three rows above or
+    # below, up to 40 sites (2.16 um) either way. Its own footprint counts
+    # as free. In R17 two drivers had no room within 12 sites on their own
+    # row, and a trial on R17's result (round 2) found three with no room
+    # within 12 sites on the rows beside theirs either: the selectors'
+    # rows are nearly full there.
+    proc free_place {name x y width} {
+        upvar rows rows row_cells row_cells site_width site_width row_height row_height
+        set best {}
+        set best_distance 1e30
+        foreach rows_away {0 1 -1 2 -2 3 -3} {
+            set ny [expr {$y + $rows_away * $row_height}]
+            if {![dict exists $rows $ny]} {
+                continue
+            }
+            set others {}
+            if {[dict exists $row_cells $ny]} {
+                foreach other [dict get $row_cells $ny] {
+                    if {[lindex $other 2] ne $name} {
+                        lappend others $other
+                    }
+                }
+            }
+            for {set step -40} {$step <= 40} {incr step} {
+                set nx [expr {$x + $step * $site_width}]
+                set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+                if {$distance >= $best_distance} {
+                    continue
+                }
+                set inside 0
+                foreach span [dict get $rows $ny] {
+                    if {$nx >= [lindex $span 0] && $nx + $width <= [lindex $span 1]} {
+                        set inside 1
+                    }
+                }
+                if {!$inside} {
+                    continue
+                }
+                set free 1
+                foreach other $others {
+                    lassign $other cx0 cx1
+                    if {$cx0 < $nx + $width && $cx1 > $nx} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best [list $nx $ny]
+                    set best_distance $distance
+                }
+            }
+        }
+        return $best
+    }
+
+    # A neighbour may be pushed along its row when it is a plain placed
+    # cell whose nets are all small signal nets: moving a flop or a cell on
+    # a wide net (scan enable, a reset) would take a clock net's or a wide
+    # net's wires
+    proc movable {inst} {
+        if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE"} {
+            return 0
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} {
+                continue
+            }
+            if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 32} {
+                return 0
+            }
+        }
+        return 1
+    }
+
+    # Room in place: the wider cell keeps its left edge, or grows to the
+    # left, or both, and the cells in its way on its own row are pushed
+    # along into the nearest gaps. Returns {new x, pushes {name x}} with
+    # the fewest pushed cells (then the shortest total push), eight at
+    # most, or {} where no split fits. Tap cells and unmovable cells stay.
+    proc push_place {name x y width new_width} {
+        upvar rows rows row_cells row_cells site_width site_width block block
+        set extra [expr {$new_width - $width}]
+        set span {}
+        foreach candidate [dict get $rows $y] {
+            if {$x >= [lindex $candidate 0] && $x + $width <= [lindex $candidate 1]} {
+                set span $candidate
+            }
+        }
+        if {$span eq ""} {
+            return {}
+        }
+        set left {}
+        set right {}
+        foreach other [dict get $row_cells $y] {
+            lassign $other cx0 cx1 cname
+            if {$cname eq $name} {
+                continue
+            }
+            if {$cx1 <= $x} {
+                lappend left $other
+            } elseif {$cx0 >= $x + $width} {
+                lappend right $other
+            } else {
+                return {}
+            }
+        }
+        set left [lsort -integer -decreasing -index 0 $left]
+        set right [lsort -integer -index 0 $right]
+        set best {}
+        set best_cost {1e30 1e30}
+        for {set grow_left 0} {$grow_left <= $extra} {incr grow_left $site_width} {
+            set grow_right [expr {$extra - $grow_left}]
+            set pushes {}
+            set shifted 0
+            set fits 1
+            # rightwards from the new right edge
+            set edge [expr {$x + $width + $grow_right}]
+            foreach other $right {
+                lassign $other cx0 cx1 cname
+                if {$cx0 >= $edge} {
+                    break
+                }
+                set shift [expr {$edge - $cx0}]
+                if {![movable [$block findInst $cname]]} {
+                    set fits 0
+                    break
+                }
+                lappend pushes $cname [expr {$cx0 + $shift}]
+                incr shifted $shift
+                set edge [expr {$cx1 + $shift}]
+            }
+            if {$edge > [lindex $span 1]} {
+                set fits 0
+            }
+            # leftwards from the new left edge
+            set edge [expr {$x - $grow_left}]
+            foreach other $left {
+                if {!$fits} {
+                    break
+                }
+                lassign $other cx0 cx1 cname
+                if {$cx1 <= $edge} {
+                    break
+                }
+                set shift [expr {$cx1 - $edge}]
+                if {![movable [$block findInst $cname]]} {
+                    set fits 0
+                    break
+                }
+                lappend pushes $cname [expr {$cx0 - $shift}]
+                incr shifted $shift
+                set edge [expr {$cx0 - $shift}]
+            }
+            if {$edge < [lindex $span 0]} {
+                set fits 0
+            }
+            if {!$fits || [llength $pushes] / 2 > 8} {
+                continue
+            }
+            set cost [list [expr {[llength $pushes] / 2}] $shifted]
+            if {[lindex $cost 0] < [lindex $best_cost 0] ||
+                ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+                set best [list [expr {$x - $grow_left}] $pushes]
+                set best_cost $cost
+            }
+        }
+        return $best
     }
 
     global_route -start_incremental
@@ -208,54 +404,64 @@ if {[llength $plans] > 0} {
         set box [$db_inst getBBox]
         set x [$box xMin]
         set y [$box yMin]
-        set width [[$db findMaster [get_name $cell]] getWidth]
-        # The nearest place on its own row, within 12 sites, where the
-        # wider cell covers no other cell
-        set placed 0
-        foreach step {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -8 8 -10 10 -12 12} {
-            set nx [expr {$x + $step * $site_width}]
-            set inside 0
-            foreach span [dict get $rows $y] {
-                if {$nx >= [lindex $span 0] && $nx + $width <= [lindex $span 1]} {
-                    set inside 1
-                }
-            }
-            if {!$inside} {
+        set width [$box getDX]
+        set width_new [[$db findMaster [get_name $cell]] getWidth]
+        # Room in place, by pushing neighbours along the row; else the
+        # nearest place where the wider cell covers no other cell
+        set pushes {}
+        set place [push_place $name $x $y $width $width_new]
+        if {[llength $place] > 0} {
+            lassign $place nx pushes
+            set ny $y
+        } else {
+            set place [free_place $name $x $y $width_new]
+            if {[llength $place] == 0} {
+                puts "slew resize: no room in place or within 40 sites and 3 rows for $name as [get_name $cell]; left as it is"
+                incr left_over
                 continue
             }
-            set free 1
-            foreach other [dict get $row_cells $y] {
-                lassign $other cx0 cx1 cname
-                if {$cname ne $name && $cx0 < $nx + $width && $cx1 > $nx} {
-                    set free 0
-                    break
-                }
-            }
-            if {$free} {
-                set placed 1
-                break
-            }
-        }
-        if {!$placed} {
-            puts "slew resize: no place within 12 sites for $name as [get_name $cell]; left as it is"
-            incr left_over
-            continue
+            lassign $place nx ny
         }
         set before [get_name [$inst liberty_cell]]
         replace_cell $inst $cell
-        $db_inst setLocation $nx $y
-        set cells {}
-        foreach other [dict get $row_cells $y] {
-            if {[lindex $other 2] eq $name} {
-                lappend cells [list $nx [expr {$nx + $width}] $name]
-            } else {
-                lappend cells $other
+        $db_inst setLocation $nx $ny
+        if {$ny != $y} {
+            $db_inst setOrient [dict get $row_orient $ny]
+        }
+        # the row lists follow the moves, so a later cell sees them
+        set moved [dict create $name [list $nx [expr {$nx + $width_new}] $ny]]
+        foreach {pushed px} $pushes {
+            set pushed_inst [$block findInst $pushed]
+            set pushed_box [$pushed_inst getBBox]
+            set pushed_from [$pushed_box xMin]
+            set pushed_width [$pushed_box getDX]
+            $pushed_inst setLocation $px $y
+            dict set moved $pushed [list $px [expr {$px + $pushed_width}] $y]
+            puts [format "slew resize: %s pushed %.3f um along its row" $pushed \
+                [expr {($px - $pushed_from) / double($dbu)}]]
+            foreach iterm [$pushed_inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
             }
         }
-        dict set row_cells $y $cells
+        foreach row_y [lsort -unique [list $y $ny]] {
+            set cells {}
+            foreach other [dict get $row_cells $row_y] {
+                if {![dict exists $moved [lindex $other 2]]} {
+                    lappend cells $other
+                }
+            }
+            dict set row_cells $row_y $cells
+        }
+        dict for {moved_name moved_place} $moved {
+            lassign $moved_place mx0 mx1 my
+            dict lappend row_cells $my [list $mx0 $mx1 $moved_name]
+        }
         incr sized
-        puts [format "slew resize: %s %s to %s, moved %.3f um" $name $before [get_name $cell] \
-            [expr {($nx - $x) / double($dbu)}]]
+        puts [format "slew resize: %s %s to %s, moved %.3f um across, %.3f um up, %d neighbours pushed" $name $before \
+            [get_name $cell] [expr {($nx - $x) / double($dbu)}] [expr {($ny - $y) / double($dbu)}] [expr {[llength $pushes] / 2}]]
         foreach iterm [$db_inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && ![$net isSpecial]} {
@@ -263,12 +469,13 @@ if {[llength $plans] > 0} {
             }
         }
     }
-    # Pins on which the fix stage's router or an earlier attempt here
-    # found no access point (DRT-1231) have their nets routed again too:
-    # R17's fix listed a scan enable pin, and this stage's router, in a
-    # fresh session, stopped on the same pin.
-    set access_file $build/reports/5_5_resize_access.txt
-    foreach listed [list $build/reports/5_2_fixed_access.txt $access_file] {
+    # Pins on which the fix stage's router or an earlier attempt or round
+    # here found no access point (DRT-1231) have their nets routed again
+    # too: R17's fix listed a scan enable pin, and this stage's router, in
+    # a fresh session, stopped on the same pin.
+    set access_file $build/reports/5_5_resize_access_round$round.txt
+    foreach listed [concat [list $build/reports/5_2_fixed_access.txt] \
+            [lsort [glob -nocomplain $build/reports/5_5_resize_access_round*.txt]]] {
         if {![file exists $listed]} {
             continue
         }
@@ -300,7 +507,7 @@ if {[llength $plans] > 0 && $sized > 0} {
         detailed_route \
             -or_seed 42 \
             -droute_end_iter 20 \
-            -output_drc $build/reports/5_5_resize_drc.rpt \
+            -output_drc $build/reports/5_5_resize_drc_round$round.rpt \
             -verbose 1
     } message]
     set route_log [utl::teeStringEnd]
@@ -316,7 +523,7 @@ if {[llength $plans] > 0 && $sized > 0} {
         error "slew resize: $message"
     }
     set left 0
-    set source [open $build/reports/5_5_resize_drc.rpt]
+    set source [open $build/reports/5_5_resize_drc_round$round.rpt]
     while {[gets $source line] >= 0} {
         if {[string match "violation type:*" $line]} {
             incr left
@@ -332,4 +539,13 @@ if {[llength $plans] > 0 && $sized > 0} {
     }
 }
 
-write_db $build/5_5_resize.odb
+write_db $target_db
+set status [open $build/reports/5_5_resize_round$round.status w]
+if {[dict size $drivers] == 0} {
+    puts $status clean
+} elseif {[llength $plans] > 0 && $sized > 0} {
+    puts $status "sized $sized"
+} else {
+    puts $status stuck
+}
+close $status
