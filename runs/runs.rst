@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17), else from the
+Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
@@ -31,12 +31,14 @@ R15   e328cd4    detail route   -26.2     -0.077     +15.0  0        12    24,01
 R16   d61630e    sign-off       +23.0     0          +3.4   0        3     23,852       r16-route-rounds.rst
 R16b  f8cb47d    sign-off       +23.0     0          +3.4   0        0     23,852       r16-route-rounds.rst (fix stage)
 R17   0cdd2dc    sign-off       +31.1     0          +1.4   0        0     23,851       r17-port-skew-resize.rst
+R18   a511951    sign-off       +31.1     0          +1.4   0        0     23,851       r18-slew-rounds.rst
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``); it is R17's: one ``make signoff`` in a clean
-clone of commit 7bf1867, moved forward to commit 0cdd2dc through the fix
-and slew ECO stages' changes with every earlier stage kept by its stamp
-(record r17-port-skew-resize.rst). Sign-off's
-``record`` check compares later runs with it.
+SIGNOFF_ARGS=--record``); it is R18's: ``make signoff`` in a clean clone
+of commit 8ab000e, started with a copy of R17's build folder (stages to
+detailed route kept by their stamps), moved forward to commit a511951
+(pending list only) before its sign-off step (record
+r18-slew-rounds.rst). Sign-off's ``record`` check compares later runs
+with it.
