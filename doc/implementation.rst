@@ -572,32 +572,59 @@ Each such net's driver becomes the smallest cell of its function and
 flavour that brings its own net to 72 ps, leaves 3 ps for the new route,
 keeps the nets on its inputs at 74 ps or less, hold within 0.5 ps of the
 session's start and setup at the smaller of its start and 25 ps; each
-size is judged on the extracted parasitics. The wider cell goes to the
-nearest place on its own row, within 12 sites, where it covers no other
-cell, and only the nets on its pins lose their wires and are routed again
-after an incremental global route. Where no size reaches 72 ps, the
-size that comes nearest is taken if it brings the net under the limit;
-a driver that no size brings under the limit, or whose larger cell finds
-no place, is left as it is and named in the log, for sign-off to judge.
-The search for room counts every cell on the rows, tap cells included
-(R17's first form put a sized buffer on a tap cell, and its placement
-check stopped it). The nets of pins that the fix stage listed for
-DRT-1231 are routed again here too, since a new router session stopped
-on the same pin, and this stage lists and retries its own the same way.
+size is judged on the extracted parasitics. Room for the wider cell is
+made in place where it can be: the cells in its way on its own row are
+pushed along into the nearest gaps, eight at most, fewest first, and only
+plain cells whose nets are small signal nets move (no flop, no tap cell,
+no cell on a net of more than 32 pins, so no clock or scan enable net
+loses its wires). Where no push fits, the cell goes to the nearest place
+within 40 sites (2.16 um) and three rows where it covers no other cell.
+Only the nets on the sized and the pushed cells' pins lose their wires
+and are routed again after an incremental global route. Where no size
+reaches 72 ps, the size that comes nearest is taken if it brings the net
+under the limit; a driver that no size brings under the limit, or whose
+larger cell finds no room, is left as it is and named in the log, for
+sign-off to judge. The search for room counts every cell on the rows,
+tap cells included (R17's first form put a sized buffer on a tap cell,
+and its placement check stopped it). The nets of pins that the fix stage
+listed for DRT-1231 are routed again here too, since a new router
+session stopped on the same pin, and this stage lists and retries its
+own the same way.
 
-In R17 the stage found six drivers over the limit, sized four and left
-two without room, and sign-off then read 30 pins over 75 ps (worst
-93.4 ps), against 39 after the SLVT stage. The worst is the input of a
-sized buffer: its input net, routed again, read 93.4 ps where the stage
-had judged 66.9 ps on the old wires. The stage must judge a touched net
-again after its new route, or keep the wires of nets it does not need to
-route again, and it should search the rows above and below for room as
-the fix stage does. On R16b's route and parasitics (run rs1) it
-sized two drivers (``wire12906`` BUFx2 to BUFx3, 60.0 ps; a selector
-buffer BUFx6f to BUFx10, 68.4 ps), both in place, and routed four nets
-again with no marker left. Extracted again, the four pins read 49.1 to
-51.2 ps, lower than the stage's own figures, which keep the old wires,
-and no pin of the block was over 75 ps at the slow corner.
+The stage runs in rounds (``flow/resize_rounds.sh``), each an openroad
+session of its own that reads the last round's database and a fresh
+extraction of it, four rounds at most. A round that finds no pin over the
+limit, or no driver it can size, ends the stage. The rounds exist because
+a round can only judge wires it has not touched: in R17, with one round,
+the stage found six drivers over the limit, sized four and left two
+without room (its search then looked only along the cell's own row,
+within 12 sites), and sign-off read 30 pins over 75 ps (worst 93.4 ps),
+against 39 after the SLVT stage. The worst was the input of a sized
+buffer: its input net, routed again, read 93.4 ps where the stage had
+judged 66.9 ps on the old wires, and three other selector nets, under
+the limit when the stage began, read 75.1 to 76.1 ps after its route. A dry run of the pushing form
+on R17's result placed all six drivers over the limit (the worst, an
+AND3x2 to AND3x4 of seven more sites, by pushing eight neighbours up to
+0.216 um), where the search along rows found room for three.
+
+In R18 the stage ran all four rounds on R17's SLVT database: 39, 14, 7
+and 10 pins over the limit at the start of rounds 1 to 4 (worst 91.7,
+93.1, 90.4 and 81.6 ps), 13 cells sized in all, 31 neighbours pushed,
+no cell moved off its row, and no router marker left after rounds 2 to
+4 (round 1 left 4 shorts, which round 2's router cleared). Sign-off then
+found no pin over 75 ps at any corner. It did not converge by itself,
+though: each round's route made some selector nets slower than the stage
+had judged them (a sized buffer's net rose from 16.6 to 21.4 fF when
+routed again), and round 4's two nets belonged to cells that round 3 had
+pushed, whose nets are routed again without being judged first. Round 4
+was not judged by the stage; only sign-off judged it. The stage took 2
+hours 43 minutes on 12 threads. Sizing to a lower target where a net is
+routed again in the selectors, and judging a neighbour's nets before
+pushing it, would likely save rounds; neither has been tried. On R16b's
+route and parasitics (run rs1) the first form sized two drivers
+(``wire12906`` BUFx2 to BUFx3, 60.0 ps; a selector buffer BUFx6f to
+BUFx10, 68.4 ps), both in place, and routed four nets again with no
+marker left; extracted again, the four pins read 49.1 to 51.2 ps.
 
 The ECO stage, ``flow/eco.tcl`` (raw target ``make flow-eco``), is not in
 the stage chain. It reads the routed database with its extracted
@@ -666,7 +693,8 @@ fix            ``5_2_fixed.odb``       cells at the route's last markers moved,
 extract        ``route.spef``          parasitics of the detailed route
 vt             ``5_4_vt.odb``          SLVT swap for setup and slew
 resize         ``5_5_resize.odb``      drivers of nets still over the slew
-                                       limit sized up, their nets routed again
+                                       limit sized up, their nets routed again,
+                                       in rounds with extraction between
 final          ``final.odb``           fill, DEF, netlist, SPEF
 gds            ``final.gds``           GDS stream
 views          ``views/``              LEF, SDC and timing models by corner and

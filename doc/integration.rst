@@ -9,15 +9,18 @@ edge. Its own signals use M1 to M7, and M8 and M9 carry its power grid,
 whose M9 straps are the supply pins. A keep-out in the north-east corner
 is left to the chip for its aging and thermal monitor.
 
-The block is not signed off. The latest sign-off, run R17 (record "R17:
-port skew step on the finished tree, slew ECO stage, fix stage
-hardened"), passed setup, hold and port register skew at every corner,
-DRC, LVS and routing, and missed data slew on 30 pins of the encoder's
-selector nets (93.4 ps at worst against 75 ps at SS) and the clock layer
-rule. The block's own documents list the misses. The tables below come
-from R17's views and sign-off, except the pin spans, which the floorplan
-fixes; they were read on R13's LEF, and R17's gives the same spans to
-0.1 um.
+The latest sign-off, run R18 (record "R18: slew ECO in rounds, room by
+pushing neighbours"), reads SIGNOFF PASS: setup, hold, port register
+skew and data slew at every corner, DRC, LVS and routing. The block is
+not released, because the project's own clock layer check still fails
+(143 of 316 trunks with M2 to M4 pieces); its own documents list what
+is open. The tables below come from R17's views and sign-off, except the
+pin spans, which the floorplan fixes; they were read on R13's LEF, and
+R17's gives the same spans to 0.1 um. R18's layout differs from R17's
+only in the cells that its slew ECO stage sized and pushed: its
+models' timing at the ports lies within 0.02 ps of R17's, and its
+sign-off reads the same skew, arrivals, power and IR drop to the digits
+shown here.
 Every timing figure here rests on the SRAMs' typical-only views and is an
 estimate.
 
@@ -297,7 +300,7 @@ outputs for setup at SS and for hold at FF. A difference over 2 ps fails.
 The 5 fF load falls between two points of the clock-to-output tables, so
 the check also covers their interpolation, but only at that load.
 
-Both checks pass on the layouts of runs R13, R16b and R17. On R17's the
+Both checks pass on the layouts of runs R13, R16b, R17 and R18. On R17's and R18's the
 models are within 0.01 ps of the full timing at the inputs and 0.15 ps
 at the outputs. On R13's, ``write_timing_model``'s own model, without
 the derates, was 17 to 55 ps optimistic at SS.

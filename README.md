@@ -11,35 +11,34 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r17-route.png)
+![Routed ultx](runs/r18-route.png)
 
-*Routed design, run R17 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R18 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off.** The last sign-off is run R17 (record
-`runs/r17-port-skew-resize.rst`): one `make signoff` on 12 threads in a
-clean clone of commit 7bf1867, moved forward to commit 0cdd2dc through
-the changes that its fix and slew ECO stages needed, with every earlier
-stage kept by its stamp. It ended `SIGNOFF OPEN`: 26 checks passed and
-only data slew is open, on the pending list. Port register skew passes
-at every corner for the first time (33.9 ps at SS against 47.15 ps), and
-so do setup (+31.1 ps at SS), hold (+1.4 ps at FF), DRC, LVS, routing,
-IR, power, coverage, mutants and the rest. Data slew reads 30 pins over
-75 ps at SS, worst 93.4 ps, all on the encoder's selector nets. The own
-clock layer check still fails (143 of 316 trunks). The other own checks
-(clock slew, SLVT, size, utilization, chains, late HARQ-ACK, abstract
-and timing models) and the scan shift, four-state and clock-gate idle
-simulations pass. R16b's and R13's figures are in their records.
+**Status: `SIGNOFF PASS`, not released.** The last sign-off is run R18
+(record `runs/r18-slew-rounds.rst`): `make signoff FLOW_THREADS=12
+SIGNOFF_ARGS=--record` in a clean clone of commit 8ab000e, started with
+a copy of R17's build folder, so that synthesis to detailed route kept
+R17's databases by their stamps (same inputs) and the fix stage and
+everything after it ran again. The clone was moved forward to commit
+a511951 (the pending list without its data slew row, no flow input)
+before the sign-off step, which then ran again with every stage kept by
+its stamp. It ended `SIGNOFF PASS`: 27 checks passed, and lock, frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge (lock
+because the clone had no lock folder beside it; CI compares the lock).
+Setup +31.1 ps at SS, hold +1.4 ps at FF, port register skew 33.9 ps at
+SS, no data pin over 75 ps at any corner (worst 74.86 ps at SS, a margin
+of 0.14 ps), DRC, LVS and routing pass. The project's own clock layer
+check still fails (143 of 316 trunks, on the pending list), so the block
+is not released and the release run has not been made.
 
-Against R16b: port register skew went from 53.9 to 33.9 ps, because the
-clock repair stage runs the port skew step again on the finished tree;
-setup from +23.0 to +31.1 ps; hold from +3.4 to +1.4 ps; data slew from 4
-pins to 30. The new slew ECO stage, which cleared R16b's four pins in
-trials, made part of R17's: one sized buffer's input net, routed again,
-came out at 93.4 ps, and two drivers found no room for their larger
-size. The fix stage now moves the next cell where the nearest has no
-room, and both it and the slew ECO stage route again the nets of pins
-that the router finds without an access point (DRT-1231) in a new
-session.
+Against R17 only the slew ECO stage changed: it now runs in rounds, each
+judged on a fresh extraction of the last one's route, and makes room for
+a wider cell by pushing neighbours along its row. R17 read 30 pins over
+75 ps (worst 93.4 ps); R18 ran four rounds (39, 14, 7 and 10 pins over
+at their starts) and sign-off found none. The rounds did not converge by
+themselves: each route made some selector nets slower than judged, and
+the fourth round's result was judged only by sign-off.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -68,25 +67,25 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +31.1 ps at SS after the SLVT and slew ECO stages (sign-off, both modes); -26.8 ps at the end of global route on its own estimate | R17 |
-| Hold at FF | >= 0 | +1.4 ps at FF, a scan path into the parser's port registers (both modes); TT and SS pass | R17 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R17 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R17 |
-| Port register skew | 5% of the period (47 ps) | 33.9 ps at SS, 26.1 ps at TT, 23.1 ps at FF, none of 263 port registers over | R17 |
-| Data transition | 75 ps | 30 pins over at SS, worst 93.4 ps, all on encoder selector nets (after 47 slew drivers moved to SLVT and 4 sized up); TT and FF pass | R17 |
-| Clock transition | 45 ps at every tree pin | worst 41.3 ps at SS, none over (own check); sign-off's clock pin slew passes | R17 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 143 of 316 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check) | R17 |
-| SLVT share | <= 28% | 1.48% of placed cells | R17 |
-| Starting utilization | 48% | 47.7% of the free area at the floorplan | R17 |
-| Static IR drop | <= 2% per rail | 0.46% (ir passes) | R17 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R17 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +31.1 ps at SS after the SLVT and slew ECO stages (sign-off, both modes); -26.8 ps at the end of global route on its own estimate (R17, same stages) | R18 |
+| Hold at FF | >= 0 | +1.4 ps at FF, a scan path into the parser's port registers (both modes); TT +21.5 ps, SS +32.0 ps | R18 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R18 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R18 |
+| Port register skew | 5% of the period (47 ps) | 33.9 ps at SS, 26.1 ps at TT, 23.1 ps at FF, none of 263 port registers over | R18 |
+| Data transition | 75 ps | none over at any corner; worst 74.86 ps at SS (a selector net the ECO did not size), 65.0 ps at TT, 62.5 ps at FF; after the SLVT stage and four slew ECO rounds that sized 13 drivers | R18 |
+| Clock transition | 45 ps at every tree pin | worst 41.3 ps at SS, none over (own check); sign-off's clock pin slew passes (30.6 ps at TT) | R18 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 143 of 316 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check fails) | R18 |
+| SLVT share | <= 28% | 1.48% of placed cells | R18 |
+| Starting utilization | 48% | 47.7% of the free area at the floorplan | R18 |
+| Static IR drop | <= 2% per rail | 0.46% on VSS, 0.33% on VDD (ir passes) | R18 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R18 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R17 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R17 |
-| DRC, LVS | no marker beyond a stock block's | pass, no router marker after the slew ECO stage's route (the fix stage left 2 shorts, which that route cleared) | R17 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,562 logic cells; 99,790 placed with 22,180 repair, 2,809 hold and 1,074 clock cells | R17 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R18 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R18 |
+| DRC, LVS | no marker beyond a stock block's | pass, no router marker after the slew ECO stage's last round (the fix stage left 2 shorts and round 1 four, which later rounds cleared) | R18 |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,562 logic cells; 99,790 placed (R17: 22,180 repair, 2,809 hold and 1,074 clock cells; the slew ECO adds none) | R18 |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -94,9 +93,10 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R17's layout: setup and hold at every corner, port register
-skew at every corner (the first time), rtl, equiv and gatesim against
-the final netlist, DRC, LVS, routing (no marker), parasitics, IR drop,
+Closed on R18's layout: `SIGNOFF PASS` with setup and hold at every
+corner, port register skew at every corner, data slew at every corner
+(worst 74.86 ps at SS against 75 ps), rtl, equiv and gatesim against the
+final netlist, DRC, LVS, routing (no marker), parasitics, IR drop,
 power, sign-off's clock pin slew, the own clock slew check, and the
 figures in `runs/signoff.csv` (written by `make signoff
 SIGNOFF_ARGS=--record`, that is `signoff run --record`). Also closed:
@@ -106,42 +106,46 @@ RTL at `LANES` = 4, the top-level bench (12 runs, all pass), coverage
 and mutants in CI, constraints for both modes, the flow from synthesis
 to GDS and hand-off views (scan chains, clock tree with SRAM clock
 buffers, routing with its marker rounds and fix stage, SLVT stage, slew
-ECO stage, fill, GDS), the project's own checks and simulations in
-`make signoff`, and the floorplan and chain checks in CI.
+ECO stage in rounds, fill, GDS), the project's own checks and
+simulations in `make signoff`, and the floorplan and chain checks in CI.
 
-Open (each in `signoff/pending` with its figure):
+Open:
 
-- data slew: 30 pins over 75 ps at SS, worst 93.4 ps, all on the
-  encoder's selector nets; TT and FF pass (R17). The SLVT stage left 39
-  pins on six nets. The slew ECO stage sized four drivers, but it judges
-  a sized driver's input net on the old wires, and one such net, routed
-  again, read 93.4 ps against the stage's 66.9 ps; two drivers found no
-  room for their larger size within 12 sites of their row (the stage
-  does not yet search the rows above and below, as the fix stage does).
-  R16b had 4 pins, which the same stage cleared in trials on its route;
-- clock layers (own check): 143 of 316 trunks on R17 (R16b: 156 of 317)
-  have M2 to M4 pieces beyond the 0.5 um that the check allows at a pin. They are pin
-  stubs, links between pins a few um apart and short jogs that the
-  detailed router chooses: the global route guides keep M1 to M4 inside
-  pin gcells, but the detailed router leaves them, and it has no layer
-  range for a net;
-- R17's fix stage stopped four times (a cell with no room, then
-  DRT-1231 on two scan enable pins far from every moved cell, twice, then
-  a second router call in the failed session that could not converge)
-  and its slew ECO stage twice (the same DRT-1231 pin, then a sized cell
-  on a tap cell). Each was changed and the clone moved forward, keeping
-  every earlier stage by its stamp, so R17 is not one command from one
-  commit. Why a new router session finds no access point on pins that no
-  change touched is not known; both stages route those nets again;
-- the fix stage's search for room did not count tap cells either (no
-  harm in R17); commit 64bf383 makes it count them, and has not been run;
+- clock layers (own check, in `signoff/pending`): 143 of 316 trunks on
+  R18 and R17 (R16b: 156 of 317) have M2 to M4 pieces beyond the 0.5 um
+  that the check allows at a pin. They are pin stubs, links between pins
+  a few um apart and short jogs that the detailed router chooses: the
+  global route guides keep M1 to M4 inside pin gcells, but the detailed
+  router leaves them, and it has no layer range for a net. Trunk-only
+  route trials of non-default rules (best 119 of 337, R15) and global
+  route keeping M6 off the strap rows (R16: 156 of 317) each left the
+  count above 100. `make signoff` exits 1 on this
+  check, so the block is not released;
+- the release run (`signoff run --release`) waits for the clock layer
+  check;
+- data slew passes by 0.14 ps at SS. The slew ECO stage needed all four
+  rounds and its last round was judged only by sign-off: its routes make
+  some selector nets slower than it judged them, and a pushed
+  neighbour's nets are routed again unjudged. A change anywhere before
+  it can leave a pin over the limit again;
+- R18 is not one command from one commit: it began with a copy of R17's
+  build folder (stages to detailed route kept by their stamps, R17 being
+  one `make signoff` from a clean clone of 7bf1867 moved forward through
+  fix and slew ECO changes), and its clone moved from 8ab000e to a511951
+  (pending list only) before the sign-off step. A full rebuild from a
+  clean checkout takes about seven and a half hours on 12 threads and has not been
+  made at a511951;
+- why a new router session finds no access point (DRT-1231) on pins
+  that no change touched is not known; the fix and slew ECO stages route
+  those nets again;
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
   outside the chain: tried on R13's route it touched 5,543 nets, and the
   router's first pass read more markers than a fresh route;
 - the detailed route takes about three hours on 12 threads, most of it
   in the encoder's selectors (x 120 to 160 um, y 120 to 157 um), where
-  every late marker lies; none of the three placement changes tried
-  there (record `runs/r16-route-rounds.rst`) acted.
+  every late marker and every slew miss lies; none of the three
+  placement changes tried there (record `runs/r16-route-rounds.rst`)
+  acted.
 
 Closed since R13, on the committed flow and bench:
 
@@ -161,8 +165,8 @@ Closed since R13, on the committed flow and bench:
   clock gate is closed after 16 idle cycles;
 - hand-off views: derated timing models for each corner and mode, SDC for
   both modes and an abstract LEF, each with an own check against the
-  layout (`check-models`, `check-abstract`, run on R13's, R16b's and
-  R17's layouts; both pass on R17).
+  layout (`check-models`, `check-abstract`, run on R13's, R16b's, R17's
+  and R18's layouts; both pass on R17 and R18).
 
 ## Using it
 
@@ -203,7 +207,9 @@ fix stage took 30 minutes on eight threads. Run R17 on twelve threads
 took 36 minutes to the end of global route and 2 hours 55 minutes in
 detailed route with its rounds; after its restarts, the fix stage's two
 attempts took 44 minutes, the slew ECO stage 19, the views 17 and
-sign-off 15. Other
+sign-off 15. Run R18's fix stage again took 44 minutes, its slew ECO
+stage 2 hours 43 minutes in four rounds, the views 17 minutes and
+sign-off 14. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route`,
 `make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
