@@ -60,6 +60,27 @@ listed here:
   behind those bits, which synthesis had tied off (run R07's record). No
   function changes; the multiplexer unit bench passes.
 
+## Release 1.0
+
+**Not released.** Release 1.0 needs one `make signoff
+SIGNOFF_ARGS=--record` and `make views` from a clean checkout of the
+release commit with nothing open, then `signoff run signoff/ultx.toml
+--release`. That run has not been made, because one item is still open:
+
+- the own clock layer check: 143 of 316 clock trunks carry M2 to M4
+  pieces beyond 0.5 um of their pins (run R18; cause under "What is
+  closed and what is open").
+
+The nearest candidate is run R18 at commit a511951: `SIGNOFF PASS` (27
+passed), its figures in `runs/signoff.csv`. Its build made every view
+(built, never committed): the abstract LEF (`ultx.lef`), the SDC and a
+derated timing model for each mode (func, shift) at the slow (SS) and
+fast (FF) corners (`ultx_<mode>_<corner>.sdc`, `.lib`), and copies of
+the routed database, GDS, final netlist and SPEF. The own checks of the
+LEF against the layout and of the models against the full timing (within
+0.15 ps) pass on it. R18 is not one command from a clean checkout (see
+below), so it is not the release run either.
+
 ## Targets
 
 Measured figures name their run (records in `runs/`). Figures from the
