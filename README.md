@@ -15,7 +15,9 @@ slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
 *Routed design, run R18 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: `SIGNOFF PASS`, not released.** The last sign-off is run R18
+**Status: sign-off reads `SIGNOFF PASS`, but the design is not signed
+off: the own clock layer check fails, and it is not released.** The last
+sign-off is run R18
 (record `runs/r18-slew-rounds.rst`): `make signoff FLOW_THREADS=12
 SIGNOFF_ARGS=--record` in a clean clone of commit 8ab000e, started with
 a copy of R17's build folder, so that synthesis to detailed route kept
@@ -162,7 +164,10 @@ Open:
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
   outside the chain: tried on R13's route it touched 5,543 nets, and the
   router's first pass read more markers than a fresh route;
-- the detailed route takes about three hours on 12 threads, most of it
+- routability: the detailed route of R17 and R18 (one route, kept by
+  stamp) needed its 40 passes, two marker rounds and the fix stage to
+  reach no marker, against R13's 23 passes, so the route has not become
+  faster to close; it takes about three hours on 12 threads, most of it
   in the encoder's selectors (x 120 to 160 um, y 120 to 157 um), where
   every late marker and every slew miss lies; none of the three
   placement changes tried there (record `runs/r16-route-rounds.rst`)
