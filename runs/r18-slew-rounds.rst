@@ -47,8 +47,9 @@ Round  Pins over Worst (ps) Drivers Sized (nets Neighbours Markers left
 ====== ========= ========== ======= =========== ========== ==============
 
 The stage took 2 hours 43 minutes on 12 threads: round 1 about 68
-minutes, round 2 about 45, rounds 3 and 4 about 23 each, with about 5
-minutes of extraction between rounds. No cell left its row.
+minutes, round 2 about 44, round 3 about 21 and round 4 about 27, with
+under a minute of extraction between rounds (file times). No cell left
+its row.
 
 Round 1 sized all six of R17's drivers, the two that R17 left without
 room included (``_1055_`` BUFx3 to BUFx4 with two neighbours pushed one
