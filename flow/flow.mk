@@ -13,6 +13,7 @@ flow_stage := flow/stage.sh
 flow_common := flow/settings.tcl flow/liberty.tcl flow/constraints.tcl flow/ultx.sdc
 flow_openroad = set -o pipefail; mkdir -p $(flow_build)/logs; \
 	ULTX_BUILD=$(flow_build) openroad -no_init -threads $(FLOW_THREADS) -exit
+flow_openroad_views = ULTX_BUILD=$(flow_build) openroad -no_init -threads 2 -exit
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin, and the
 # platform resets this list, so it goes on the command line.
@@ -186,13 +187,20 @@ views: gds
 		flow/abstract.tcl flow/views.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-views
 
+# The eight view sessions are independent and run side by side, each on
+# two threads (about 20 minutes one after the other in run R18); each
+# writes its own log, and any that fails fails the stage.
 flow-views:
 	$(flow_openroad) flow/abstract.tcl 2>&1 | tee $(flow_build)/logs/6_abstract.log
+	pids=""; \
 	for session in $(flow_view_sessions); do \
 		IFS=: read view mode corner <<< "$$session"; \
-		export ULTX_VIEW=$$view ULTX_VIEW_MODE=$$mode ULTX_VIEW_CORNER=$$corner; \
-		$(flow_openroad) flow/views.tcl 2>&1 | tee $(flow_build)/logs/6_views_$${view}_$${mode}_$${corner}.log || exit 1; \
-	done
+		( export ULTX_VIEW=$$view ULTX_VIEW_MODE=$$mode ULTX_VIEW_CORNER=$$corner; \
+		  $(flow_openroad_views) flow/views.tcl > $(flow_build)/logs/6_views_$${view}_$${mode}_$${corner}.log 2>&1 ) & \
+		pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	if [ $$status != 0 ]; then grep -l -E "Error|ERROR" $(flow_build)/logs/6_views_*.log; exit 1; fi
 	cp $(flow_build)/final.odb $(flow_build)/final.gds $(flow_build)/final.v $(flow_build)/final.spef $(flow_build)/views/
 
 # Constraints and taps against the locked limits, before routing

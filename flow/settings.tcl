@@ -42,10 +42,14 @@ proc timing_liberty {lib} {
     if {$count == 0} {
         return $lib
     }
+    # Written under a name of its own and renamed, so that sessions side
+    # by side (the views) never read a copy half written
     file mkdir $build/liberty
     set copy $build/liberty/[file tail $lib]
-    set target [open $copy w]
+    set partial $copy.[pid]
+    set target [open $partial w]
     puts -nonewline $target $text
     close $target
+    file rename -force $partial $copy
     return $copy
 }
