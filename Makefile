@@ -11,7 +11,7 @@ SIGNOFF_CONFIG := signoff/ultx.toml
 -include scripts/checks.mk
 -include scripts/sims.mk
 
-.PHONY: ci model-check function-ci unit signoff
+.PHONY: ci model-check function-ci unit signoff flow-unit
 
 # model against independent implementations
 model-check:
@@ -30,7 +30,11 @@ unit:
 	$(MAKE) -C tests/unit/control
 	$(MAKE) gate-idle
 
-ci: model-check function-ci ci-flow early floorplan-check
+# the slew ECO rounds' resume rule, with a stand-in for openroad
+flow-unit:
+	tests/flow/resize_rounds_test.sh
+
+ci: model-check function-ci flow-unit ci-flow early floorplan-check
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # in both modes at every corner, then the project's own checks. Each part

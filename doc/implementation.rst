@@ -594,7 +594,15 @@ own the same way.
 The stage runs in rounds (``flow/resize_rounds.sh``), each an openroad
 session of its own that reads the last round's database and a fresh
 extraction of it, four rounds at most. A round that finds no pin over the
-limit, or no driver it can size, ends the stage. The rounds exist because
+limit, or no driver it can size, ends the stage. Each finished round
+leaves a stamp of its inputs' content (the database and parasitics it
+read, the pins listed for DRT-1231 before it, the scripts, the thread
+count and the tool), so that a run stopped in this stage goes on from
+its last finished round with the same command; a round whose stamp does
+not match is made again with every round after it. The rule was seen at
+work with a stand-in for the tool: a run stopped in round 3 went on from
+round 3, a second call made nothing again, and a changed SLVT database
+made every round again. The rounds exist because
 a round can only judge wires it has not touched: in R17, with one round,
 the stage found six drivers over the limit, sized four and left two
 without room (its search then looked only along the cell's own row,
@@ -659,7 +667,13 @@ the kit's cell layouts. The SRAM views have no layout, so the GDS holds
 them as empty cells. ``make views`` writes the abstract LEF, the
 constraints and a derated timing model for each corner and mode, each in
 a session of its own, and copies the routed database, netlist, SPEF and
-GDS beside them. ``write_timing_model`` drops the derates, so
+GDS beside them. The eight sessions run side by side on two threads each
+(on R18's layout: 6 minutes against 20 one after the other, with the
+same files). Each session that reads a register library writes its
+edited copy (``timing_liberty`` in ``flow/settings.tcl``) under a name
+of its own and renames it into place: the first side-by-side trial,
+which wrote the copy in place, stopped one session on a syntax error in
+a copy that another was still writing. ``write_timing_model`` drops the derates, so
 ``flow/views.tcl`` measures every value of its model again on the
 derated full timing. The integration notes describe the views.
 

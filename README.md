@@ -208,7 +208,8 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the model against py3gpp, builds the bench vectors, runs
 `signoff run signoff/ultx.toml --only lock,design,bench,coverage,mutants`,
-the flow through the scan chains, `signoff run --early` on the stitched
+the slew ECO rounds' resume rule against a stand-in for openroad
+(`tests/flow/resize_rounds_test.sh`), the flow through the scan chains, `signoff run --early` on the stitched
 database, the floorplan check and the size, chain and utilization check.
 
     make signoff
