@@ -517,7 +517,13 @@ count, so that its wires repeat, and writes its marker report every four
 passes. It stops after 40 passes: R13 reached no marker after 23, while
 R15 spent its passes 22 to 35 on 12 to 44 markers, all in the encoder's
 selectors (x 120 to 160 um, y 120 to 157 um), at about four minutes a
-pass. Markers left then are taken in at most two rounds: the signal nets
+pass. That window, where the four selectors overlap, carries the block's
+most routed wire on every layer at an ordinary cell density, three
+quarters of it the selectors' own nets; a trial that spreads them at
+global placement under a partial blockage, taken away before
+legalization, cut the router's markers after each of passes 3 to 11 to
+a quarter to a tenth of R17's, but it is not in the flow (record "Trials
+t19 and t20: the selector window's routing demand"). Markers left then are taken in at most two rounds: the signal nets
 that the report names lose their wires, keep their global-route guides,
 and are routed again among the finished wires in up to 20 passes. What
 is left after that goes to the fix stage (``flow/route_fix.tcl``). In

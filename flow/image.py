@@ -32,6 +32,8 @@ for kind, *box in rows[1:]:
         fill(box, (250, 215, 215))
     elif kind == "macro":
         fill(box, (150, 150, 150))
+    elif kind == "highlight":
+        fill(box, (0, 0, 0))
     else:
         fill(box, colours.get(kind, (200, 200, 200)))
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = 0

@@ -1,5 +1,7 @@
-# Boxes of the placed design for flow/image.py: die, keep-out, macros, cells by unit
+# Boxes of the placed design for flow/image.py: die, keep-out, macros, cells by unit.
+# IMAGE_HIGHLIGHT, a glob on instance names, draws the cells it matches in black.
 source [file dirname [info script]]/settings.tcl
+set highlight [expr {[info exists ::env(IMAGE_HIGHLIGHT)] ? $::env(IMAGE_HIGHLIGHT) : ""}]
 
 read_db $build/$::env(IMAGE_STAGE).odb
 set block [ord::get_db_block]
@@ -19,7 +21,11 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         emit macro [$inst getBBox]
     } elseif {[$master getType] eq "CORE"} {
-        emit [lindex [split [$inst getName] /] 0] [$inst getBBox]
+        if {$highlight ne "" && [string match $highlight [$inst getName]]} {
+            emit highlight [$inst getBBox]
+        } else {
+            emit [lindex [split [$inst getName] /] 0] [$inst getBBox]
+        }
     }
 }
 close $file

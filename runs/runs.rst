@@ -9,7 +9,10 @@ router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
 router's markers when it was stopped; R15: global route's own estimate,
 and the router's markers when the session ended; R16: DRC is the router's
-markers left, of which sign-off saw one short).
+markers left, of which sign-off saw one short; R19: global route's own
+estimate and the router's markers after its two rounds, when it was
+stopped; t20, a trial with a placement change that is not in the flow:
+the SLVT stage's session and the router's markers).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -32,6 +35,8 @@ R16   d61630e    sign-off       +23.0     0          +3.4   0        3     23,85
 R16b  f8cb47d    sign-off       +23.0     0          +3.4   0        0     23,852       r16-route-rounds.rst (fix stage)
 R17   0cdd2dc    sign-off       +31.1     0          +1.4   0        0     23,851       r17-port-skew-resize.rst
 R18   a511951    sign-off       +31.1     0          +1.4   0        0     23,851       r18-slew-rounds.rst
+R19   3a272e6    fix            -26.8     -0.081     +14.8  0        6     \-           r19-clean-run.rst (stopped, goes on)
+t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,

@@ -1,0 +1,189 @@
+Trials t19 and t20: the selector window's routing demand
+=========================================================
+
+Since R15 the detailed router spends most of its passes in one window of
+the encoder, where its four selectors overlap: R17's markers after pass
+4, 12 and 40 lay in x 110 to 150 um, y 130 to 150 um (2,561 of 2,641,
+541 of 543 and all 3). R16's record tried three ways of thinning the window at
+global placement (the placer's routability mode, cell padding and a
+partial blockage kept through legalization), and none acted. These
+trials measure what the window holds, repeat those three on the present
+flow, and try the one form not tried: a partial blockage that the placer
+honours and that is taken away before legalization (t20, taken on
+through detailed route and the SLVT stage). They ran beside the
+clean run R19 on the three cores it left free, from R17's (and R19's
+identical) stages up to the scan swap; none of their changes is in the
+flow.
+
+What the window holds
+---------------------
+
+Figures per 10 um square ("bin"); wire lengths from R18's final DEF,
+cell areas from R17's databases.
+
+- Routed wire: the window's bins carry the block's most wire on every
+  layer from M2 to M7, about 1,100 um of M2, 1,650 of M3, 1,600 of M4,
+  1,200 of M5, 1,050 of M6 and 300 of M7 per bin; the bin with the
+  block's densest cells (91%, at x 90-100, y 130-140 um), which has no
+  marker, carries 480, 1,390, 1,184, 730, 214 and 10. On M4 that is about 75 to 80% of the tracks
+  (pitch 48 nm). In the window, 75% of the M4 wire and 68% of the M6
+  wire belong to the selectors' own nets.
+- Cells: not dense. At global placement the window's bins hold 45 to 52%
+  cell area, less than the encoder around them (53 to 60%); after the
+  detail stage's repair (the selectors grow from 4,196 to about 5,170
+  cells) 53 to 72%.
+
+So the window's trouble is wire demand, not cell area: four selectors of
+about 1,300 cells each, each a constant-table multiplexer whose
+synthesized BUFx3 and BUFx2 drive ten loads, laid over one another in
+about 44 x 16 um (each selector's cells from its 10th to its 90th
+percentile). The slew misses that the SLVT and slew ECO stages
+chase sit on the same nets (R18's record).
+
+Trials
+------
+
+All at global placement unless said otherwise, judged by the window's
+bin densities and the placer's own figures. t19a to g4 repeat R16's
+trials with the same outcome.
+
+========= ========================================= ===================================================
+Trial     Change                                    Result
+========= ========================================= ===================================================
+t19b      padding of one site on each side of       the placer ignores instance padding (its HPWL
+          every selector cell                       before legalization is R17's, 416,401.1 um); only
+                                                    legalization applies it, and after the repair the
+                                                    window's bins differ from R17's by under 1%
+                                                    (stopped at global route)
+t19a      the same, kept through the detail stage's the same as t19b within 1% (stopped at the clock
+          repair                                    stage)
+t19c, g2, routability mode of the placer, target    the placer's estimate puts the top 0.5% of its
+g3        0.72 or 0.75, density 0.62, 0.66 or 0.70  tiles at 0.80 to 0.82; its inflation rounds did
+                                                    not lower that and were put back (0.00%
+                                                    inflation in every trial)
+g1        routability mode at its default target,   nothing to do (0.80 under 1.01); t19a's first
+          density 0.70                              form, at 0.62, the same
+g4        partial placement blockage of 40% over    the placer honours it (fixed area +692 um2), but
+          x 106-154, y 128-152 um, kept through     legalization takes it as a full blockage and
+          legalization                              empties the window (0.5% left, taps only)
+g5        the same blockage, removed before         window bins at 18 to 21% after global placement,
+          legalization                              the selectors over x 105-158, y 123-146 um;
+                                                    HPWL +5.5%
+t20       a 50% blockage, removed before            window bins at 28 to 39% after the repair (R17:
+          legalization, then the flow through       53 to 72%); HPWL +4.2%; on to detailed route,
+          global and detailed route (3 threads)     below
+========= ========================================= ===================================================
+
+t20 at global route
+-------------------
+
+Global-route guides on M2 to M7, um per bin (M1 pin guides left out):
+
+================================= ======== ========
+Figure                            R17      t20
+================================= ======== ========
+densest bin                       10,388   9,100
+mean of the eight densest         9,570    8,263
+window x 110-150, y 130-150 um    76,497   51,760
+x 100-160, y 120-150 um           140,185  125,794
+whole block                       915,967  948,391
+setup at the end of global route  -26.8 ps -8.1 ps
+hold at the end of global route   +14.8 ps +14.5 ps
+================================= ======== ========
+
+The blockage thins the window by a third, but the selectors spread to
+its lower edge, where the densest bins now lie (y 120 to 140 um), and
+the peak falls by 12% only; the block's guides grow by 3.5%.
+
+The pictures show the selectors' cells in black at global route, R17
+(``t19-selectors-r17.png``) and t20 (``t19-selectors-t20.png``), drawn by
+``make flow-image IMAGE_STAGE=5_1_grt IMAGE_HIGHLIGHT='u_encoder/g_selector*'``.
+
+t20 at detailed route
+---------------------
+
+t20's router ran on three threads (R17's on twelve, so the two routes are
+not the same route, only the same router on the same kind of input).
+Markers after each pass (R17 then went on to two marker rounds and the
+fix stage; t20 stopped with none after pass 19):
+
+====== ======== ========
+Pass   R17      t20
+====== ======== ========
+0      41,931   39,753
+1      13,744   9,736
+2      13,032   8,467
+3      4,164    1,093
+4      2,641    366
+5      1,968    256
+6      1,595    199
+7      1,294    161
+8      1,214    146
+9      1,091    65
+10     838      62
+11     641      62
+12     543      17
+13     413      17
+14     227      3
+15     207      3
+16     143      1
+17     143      1
+18     122      1
+19     103      0
+20     97       \-
+40     3        \-
+====== ======== ========
+
+From pass 3 on, t20 has a fourth to a tenth of R17's markers after the
+same pass, and fewer still later; it reached no marker after pass 19,
+where R17 needed its 40 passes, two marker rounds and the fix stage, and
+R13 23 passes. Its route took 2 hours 44 minutes on three threads (7 h
+33 min of processor time; R17's 40 passes 9 h 18 min on twelve), and its
+fix stage found nothing to do. Its markers sat at the blockage's lower
+edge, where the guides are densest: after pass 4, 332 of 366 in x 120 to 160 um, y 120 to 130 um; after pass 8,
+145 of 146 there (32 shorts, 63 end-of-line keep-outs, 21 metal spacing,
+19 end-of-line spacing, 11 cut spacing).
+
+t20 after extraction and the SLVT stage
+---------------------------------------
+
+t20 then ran the extraction and the SLVT stage of the flow (three
+threads) and was stopped in the slew ECO's first round:
+
+================================= ============= =============
+Figure (the SLVT stage's session) R17           t20
+================================= ============= =============
+setup at SS before any swap       -49.5 ps      -32.8 ps
+hold before any swap              +1.4 ps       +3.0 ps
+setup swaps kept                  1,417 cells,  none: the first
+                                  four rounds   round's 1,780 cells
+                                                lowered hold by more
+                                                than 0.5 ps and were
+                                                put back
+setup at SS after the stage       +31.1 ps      -32.8 ps
+pins over 75 ps before the slew   262           130
+round
+pins over 75 ps after it          39            6
+================================= ============= =============
+
+So the spread placement leaves far less for the slew ECO (6 pins against
+39), but the SLVT stage's rule, which puts a whole round back when
+the session's hold falls by more than 0.5 ps, kept none of its setup
+swaps and left setup at -32.8 ps. Taking the blockage into the flow
+needs the put-back to work cell by cell (or by halves of a round)
+first.
+
+What it means
+-------------
+
+The window's trouble is the selectors' own wire demand, and spreading
+their cells at global placement, with a blockage the placer honours but
+legalization never sees, cuts the router's work by an order of magnitude
+in the passes measured. The blockage's box and strength here were set by
+hand from R17's markers; the hot band they leave at the lower edge says
+the box should cover the selectors' whole extent, or be drawn from it.
+Setup at the end of global route improved (-8.1 against -26.8 ps) and
+the slew left after the SLVT stage fell from 39 pins to 6, but the SLVT
+stage kept none of its setup swaps; port skew and sign-off were not
+reached. It is not in the flow: the clean run R19 runs the flow of commit
+3a272e6, and a change to placement makes every later stage new.

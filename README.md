@@ -34,6 +34,19 @@ of 0.14 ps), DRC, LVS and routing pass. The project's own clock layer
 check still fails (143 of 316 trunks, on the pending list), so the block
 is not released and the release run has not been made.
 
+**Clean run R19, in progress.** Run R19 (record
+`runs/r19-clean-run.rst`) is the one command from a clean checkout that
+R18 was not: `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a
+clean clone of commit 3a272e6 with an empty build folder. It was
+stopped in its fix stage, after detailed route; up to there every
+stage's reports are R17's, byte for byte (detailed route: the same markers after every
+pass). The same command in the same build folder goes on from the first
+stage without a stamp. It has no sign-off figure yet, so the figures
+below are still R18's. Commit 3a272e6 differs from R18's flow only in
+three changes that leave every result as it was (views side by side,
+the Liberty copy renamed into place, the slew ECO's rounds kept by their
+stamps).
+
 Against R17 only the slew ECO stage changed: it now runs in rounds, each
 judged on a fresh extraction of the last one's route, and makes room for
 a wider cell by pushing neighbours along its row. R17 read 30 pins over
@@ -81,7 +94,8 @@ fast (FF) corners (`ultx_<mode>_<corner>.sdc`, `.lib`), and copies of
 the routed database, GDS, final netlist and SPEF. The own checks of the
 LEF against the layout and of the models against the full timing (within
 0.15 ps) pass on it. R18 is not one command from a clean checkout (see
-below), so it is not the release run either.
+below), so it is not the release run either; R19 at commit 3a272e6 is
+meant to be, and has not finished.
 
 ## Targets
 
@@ -152,26 +166,38 @@ Open:
   neighbour's nets are routed again unjudged. A change anywhere before
   it can leave a pin over the limit again;
 - R18 is not one command from one commit: it began with a copy of R17's
-  build folder (stages to detailed route kept by their stamps, R17 being
-  one `make signoff` from a clean clone of 7bf1867 moved forward through
-  fix and slew ECO changes), and its clone moved from 8ab000e to a511951
-  (pending list only) before the sign-off step. A full rebuild from a
-  clean checkout takes about seven and a half hours on 12 threads and has not been
-  made at a511951;
+  build folder (stages to detailed route kept by their stamps), and its
+  clone moved from 8ab000e to a511951 (pending list only) before the
+  sign-off step. The clean run R19 at commit 3a272e6 was stopped in its
+  fix stage and has no sign-off yet. A whole run takes about nine
+  hours on 12 threads (R17's stages to the fix, R18's four slew ECO
+  rounds of 2 hours 43 minutes, then views and sign-off);
 - why a new router session finds no access point (DRT-1231) on pins
   that no change touched is not known; the fix and slew ECO stages route
   those nets again;
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
   outside the chain: tried on R13's route it touched 5,543 nets, and the
   router's first pass read more markers than a fresh route;
-- routability: the detailed route of R17 and R18 (one route, kept by
-  stamp) needed its 40 passes, two marker rounds and the fix stage to
-  reach no marker, against R13's 23 passes, so the route has not become
-  faster to close; it takes about three hours on 12 threads, most of it
-  in the encoder's selectors (x 120 to 160 um, y 120 to 157 um), where
-  every late marker and every slew miss lies; none of the three
-  placement changes tried there (record `runs/r16-route-rounds.rst`)
-  acted.
+- routability: the detailed route of R17, R18 and R19 (the same route)
+  needs its 40 passes, two marker rounds and the fix stage to reach no
+  marker, against R13's 23 passes; it takes about three hours on 12
+  threads, most of it in the window where the encoder's four selectors
+  overlap (x 110 to 150 um, y 130 to 150 um), where every late marker
+  and every slew miss lies. That window carries the block's most routed
+  wire on every layer (M4 at 75 to 80% of its tracks), three quarters of
+  it the selectors' own nets, at an unremarkable cell density. Trial t20
+  (record `runs/t19-selector-window.rst`) spreads the selectors at global
+  placement with a partial blockage that is taken away before
+  legalization: its router read a quarter to a tenth of R17's markers
+  after each of passes 3 to 11 (146 against 1,214 after pass 8) and none
+  after pass 19, with nothing for the fix stage, and after the SLVT
+  stage 6 pins were over 75 ps against R17's 39. It is not in the flow:
+  its SLVT stage kept none of its setup swaps (the first round lowered
+  hold by more than the 0.5 ps the stage allows and was put back whole),
+  leaving setup at -32.8 ps, so the put-back must work cell by cell
+  first. The three placement changes that R16
+  tried and t19 repeated (the placer's routability mode, cell padding, a
+  blockage kept through legalization) did not act.
 
 Closed since R13, on the committed flow and bench:
 
