@@ -39,13 +39,15 @@ is not released and the release run has not been made.
 R18 was not: `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a
 clean clone of commit 3a272e6 with an empty build folder. It was
 stopped in its fix stage, after detailed route; up to there every
-stage's reports are R17's, byte for byte (detailed route: the same markers after every
-pass). The same command in the same build folder goes on from the first
+stage's reports are R17's, byte for byte (detailed route: the same
+markers after every pass). The same command in the same build folder goes on from the first
 stage without a stamp. It has no sign-off figure yet, so the figures
-below are still R18's. Commit 3a272e6 differs from R18's flow only in
-three changes that leave every result as it was (views side by side,
-the Liberty copy renamed into place, the slew ECO's rounds kept by their
-stamps).
+below are still R18's (commit a511951). Commit 3a272e6 differs from
+R18's flow only in three changes meant to leave every result as it was:
+the views side by side (the same files on R18's layout), the Liberty
+copy renamed into place (the stages to detailed route give R17's
+reports), and the slew ECO's rounds kept by their stamps (tested with a
+stand-in for the tool only).
 
 Against R17 only the slew ECO stage changed: it now runs in rounds, each
 judged on a fresh extraction of the last one's route, and makes room for
@@ -169,9 +171,10 @@ Open:
   build folder (stages to detailed route kept by their stamps), and its
   clone moved from 8ab000e to a511951 (pending list only) before the
   sign-off step. The clean run R19 at commit 3a272e6 was stopped in its
-  fix stage and has no sign-off yet. A whole run takes about nine
-  hours on 12 threads (R17's stages to the fix, R18's four slew ECO
-  rounds of 2 hours 43 minutes, then views and sign-off);
+  fix stage and has no sign-off yet. A whole run takes about eight
+  and a half hours on 12 threads (R17's stages to the fix stage about
+  four and a half, R18's four slew ECO rounds 2 hours 43 minutes, then
+  the views and sign-off about an hour);
 - why a new router session finds no access point (DRT-1231) on pins
   that no change touched is not known; the fix and slew ECO stages route
   those nets again;
