@@ -1,5 +1,5 @@
-Trials t19 and t20: the selector window's routing demand
-=========================================================
+Trials t19 to t21: the selector window's routing demand
+=======================================================
 
 Since R15 the detailed router spends most of its passes in one window of
 the encoder, where its four selectors overlap: R17's markers after pass
@@ -187,3 +187,71 @@ the slew left after the SLVT stage fell from 39 pins to 6, but the SLVT
 stage kept none of its setup swaps; port skew and sign-off were not
 reached. It is not in the flow: the clean run R19 runs the flow of commit
 3a272e6, and a change to placement makes every later stage new.
+
+t21: t20 with the SLVT stage's put-back cell by cell
+----------------------------------------------------
+
+t21 is t20's routed database taken on through the SLVT stage again, with
+the stage's put-back changed, and then through the slew ECO, the final
+stages, the views and ``make signoff`` (three threads, beside R19). The
+change to ``flow/vt_swap.tcl``: when a round lowers the session's worst
+hold by more than 0.5 ps, the swapped cells that lie on hold paths below
+that line are put back, the worst 200 paths at a time, until hold is
+within it again, and those cells are refused in later rounds; the rest of
+the round stays. Where no round lowers hold, as in R17 and R19, the
+stage does what it did before.
+
+=============================================== ============== ==============
+Figure                                          R19 (R17's     t21
+                                                route)
+=============================================== ============== ==============
+SLVT stage, setup round 0                       1,353 swapped, 1,780 swapped,
+                                                kept           15 put back
+                                                               (hold 3.0 ps
+                                                               again)
+setup in the SLVT stage's session at its end    +31.1 ps       +30.9 ps
+cells to SLVT (setup, slew)                     1,417, 47      1,835, 36
+pins over 75 ps after the SLVT stage            39             6
+slew ECO rounds until none over                 4 (R18)        1 (2 drivers
+                                                               sized, 14 nets
+                                                               routed again;
+                                                               markers 115,
+                                                               20, 16, 0)
+slew ECO stage time                             2 h 43 min     1 h 2 min on
+                                                (R18, 12       3 threads
+                                                threads)
+=============================================== ============== ==============
+
+Sign-off on t21 (not recorded; the trial's folder has no lock beside it):
+``SIGNOFF FAIL``, 26 passed, failed ``clocks`` and ``record``.
+
+- Setup +20.1 ps at SS (an input path into the parser's port register
+  ``port_data[17]``), hold +5.6 ps at FF (a scan path between the
+  parser's port registers), both modes; data slew none over at any
+  corner, worst 74.7 ps at SS (``u_mux/wire1161/A``); DRC, LVS, routing,
+  IR, gate simulation and the rest pass.
+- ``clocks`` fails on port register skew at SS in the func mode: 59.4 ps
+  against 47.15, 11 of 263 port registers over, the worst
+  ``u_parser/port_data[9]`` clocked 59 ps *before* the mean (TT 43.0 ps
+  and FF 34.8 ps pass). The flow's port skew step at the clock tree stage
+  reported it (worst offset 78.3 ps) and left it, since it only moves up
+  the leaf buffers of registers that are late; R17's tree had no early
+  register that far out (worst offset 36.4 ps after the step).
+- ``record`` fails on wire length: 598,310 um against R18's recorded
+  572,770 um (tolerance 11,500 um), the 4.2% longer placement.
+- Own checks: clock layers fail with 158 of 322 trunks (R19's flow: 143
+  of 316); clock slew (worst 36.0 ps), SLVT share (1.92%), size (73,551
+  logic cells, 101,473 placed), chains, late HARQ-ACK, abstract LEF and
+  timing models pass; scan shift, four-state and gate-idle simulations
+  pass.
+
+``t21-route.png`` is its final layout (``make flow-image
+IMAGE_STAGE=final``).
+
+So the spread placement with the put-back cell by cell reaches every
+setup, hold and slew figure that R18 reached, with a route of a third of
+R17's passes and a single slew ECO round, but its tree leaves early port
+registers that the port skew step does not treat. Before the blockage
+goes into the flow, that step needs an early side: a register clocked
+more than the limit before the mean gets a later leaf (a buffer added on
+its clock pin, or a move to a deeper leaf).
