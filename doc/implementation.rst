@@ -558,8 +558,15 @@ clock cells keep their flavour, because a faster register broke hold on
 the scan path it launches. The flow's session times both corners at once
 and reads setup better and hold worse than sign-off's one corner a
 session, hence the setup margin; each round of swaps is kept only while
-the session's hold stays within 0.5 ps of its own start, and is put back
-otherwise. A cell whose output has less than 15 ps of hold slack in the
+the session's hold stays within 0.5 ps of its own start; otherwise the
+round's swapped cells on the hold paths below that line are put back,
+the worst paths first, until hold is within it again, and are refused in
+later rounds. (Until commit 3a272e6 the whole round went back: on trial
+t20's spread placement that kept none of 1,780 setup swaps and left
+setup at -32.8 ps; putting back only those on hold paths put back 15 and
+reached +30.9 ps in the session, trial t21. On R19's route no round
+lowers hold, and the stage's log lines and reports are the same with
+either rule.) A cell whose output has less than 15 ps of hold slack in the
 session keeps its flavour: without that test, run R11's stage moved
 1,246 cells on setup paths and the session's hold fell from -1.1 to
 -8.5 ps (sign-off then read -2.9 ps at FF on one input path), and its

@@ -40,9 +40,9 @@ proc slvt_twin {inst} {
 
 # A swap speeds every path through the cell, hold paths too, so a cell
 # whose output has less than hold_room ps of hold slack in this session
-# keeps its flavour. Each round's swaps are then kept only while the
-# session's worst hold stays within 0.5 ps of its start, and are put back
-# otherwise, by the cell names saved before the swap. The session reads
+# keeps its flavour. A round's swaps then stay while the session's worst
+# hold stays within 0.5 ps of its start; otherwise those on the hold
+# paths below that line are put back (keep_round below). The session reads
 # hold below sign-off's (R09: -25.5 ps here, +5.1 ps at sign-off's fast
 # corner), so hold is judged against the session's own start. Run R11
 # swapped 1,246 cells on its setup paths without the per-cell test, and
@@ -71,9 +71,12 @@ proc hold_slack_out {inst} {
 # Swaps the candidates that have a twin and hold room, every slack read
 # before the first swap; returns {instance cell-before} pairs
 proc swap_to_slvt {candidates} {
-    global hold_room
+    global hold_room refused
     set chosen {}
     foreach inst $candidates {
+        if {[dict exists $refused [get_full_name $inst]]} {
+            continue
+        }
         set fast_cell [slvt_twin $inst]
         if {$fast_cell ne "" && [hold_slack_out $inst] >= $hold_room} {
             lappend chosen $inst $fast_cell
@@ -87,26 +90,63 @@ proc swap_to_slvt {candidates} {
     return $swaps
 }
 
+# A round's swaps are kept while the session's worst hold stays within
+# 0.5 ps of its start. Otherwise the swapped cells on the hold paths
+# below that line are put back, the worst paths first, until hold is
+# within it again; those cells are refused in later rounds. Returns the
+# number of swaps kept. The former rule put a whole round back: on trial
+# t20's spread placement it kept none of 1,780 setup swaps (setup
+# -32.8 ps), where this one puts back 15 (t21: setup +30.9 ps). Where no
+# round lowers hold, as on R19's route, both give the same swaps.
+set refused [dict create]
 proc keep_round {step round swaps} {
-    global hold_before
+    global hold_before refused
+    set limit [expr {$hold_before - 0.5}]
     set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    if {$hold >= $hold_before - 0.5} {
-        return 1
+    if {$hold >= $limit} {
+        return [expr {[llength $swaps] / 2}]
     }
+    set swapped [dict create]
     foreach {inst cell} $swaps {
-        set original [lindex [get_lib_cells */$cell] 0]
-        if {$original eq ""} {
-            error "vt swap: no cell $cell to put back on [get_full_name $inst]"
-        }
-        replace_cell $inst $original
+        dict set swapped [get_full_name $inst] [list $inst $cell]
     }
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "vt swap %s round %d: hold fell, %d cells put back, hold %.1f ps again" $step $round \
-        [expr {[llength $swaps] / 2}] $hold]
-    if {$hold < $hold_before - 0.5} {
+    set put_back 0
+    while {$hold < $limit} {
+        set found 0
+        foreach path_end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $limit] {
+            foreach pin [[$path_end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL"} {
+                    continue
+                }
+                set name [get_full_name $inst]
+                if {![dict exists $swapped $name]} {
+                    continue
+                }
+                lassign [dict get $swapped $name] inst cell
+                set original [lindex [get_lib_cells */$cell] 0]
+                if {$original eq ""} {
+                    error "vt swap: no cell $cell to put back on $name"
+                }
+                replace_cell $inst $original
+                dict unset swapped $name
+                dict set refused $name 1
+                incr put_back
+                set found 1
+            }
+        }
+        set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        if {!$found} {
+            break
+        }
+    }
+    puts [format "vt swap %s round %d: hold fell, %d of %d cells put back, hold %.1f ps" $step $round \
+        $put_back [expr {[llength $swaps] / 2}] $hold]
+    if {$hold < $limit} {
         error [format "vt swap: hold %.1f ps after putting back, against %.1f ps at the start" $hold $hold_before]
     }
-    return 0
+    return [dict size $swapped]
 }
 
 # Setup: cells on paths within the margin of failing move to SLVT, the
@@ -135,10 +175,14 @@ for {set round 0} {$round < 12} {incr round} {
     }
     set swaps [swap_to_slvt [dict keys $candidates]]
     puts "vt swap setup round $round: [expr {[llength $swaps] / 2}] cells to SLVT"
-    if {[llength $swaps] == 0 || ![keep_round setup $round $swaps]} {
+    if {[llength $swaps] == 0} {
         break
     }
-    incr setup_swapped [expr {[llength $swaps] / 2}]
+    set kept [keep_round setup $round $swaps]
+    incr setup_swapped $kept
+    if {$kept == 0} {
+        break
+    }
 }
 puts "$setup_swapped cells moved to SLVT for setup"
 
@@ -184,10 +228,14 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set swaps [swap_to_slvt [dict keys $candidates]]
     puts "vt swap slew round $round: [expr {[llength $swaps] / 2}] drivers to SLVT"
-    if {[llength $swaps] == 0 || ![keep_round slew $round $swaps]} {
+    if {[llength $swaps] == 0} {
         break
     }
-    incr slew_swapped [expr {[llength $swaps] / 2}]
+    set kept [keep_round slew $round $swaps]
+    incr slew_swapped $kept
+    if {$kept == 0} {
+        break
+    }
 }
 puts "$slew_swapped cells moved to SLVT for slew"
 puts "[llength [slew_violators]] pins over the slew limit at the slow corner after the swap"
