@@ -13,7 +13,9 @@ markers left, of which sign-off saw one short; R19: global route's own
 estimate and the router's markers after its two rounds, when it was
 stopped; t20, a trial with a placement change that is not in the flow:
 the SLVT stage's session and the router's markers; t21, t20 with a
-changed SLVT stage: sign-off, which failed on port register skew).
+changed SLVT stage: sign-off, which failed on port register skew; t22,
+t21 with an early side to the port skew step: global route's own
+estimate).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -39,6 +41,7 @@ R18   a511951    sign-off       +31.1     0          +1.4   0        0     23,85
 R19   3a272e6    fix            -26.8     -0.081     +14.8  0        6     \-           r19-clean-run.rst (stopped, goes on)
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
+t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,

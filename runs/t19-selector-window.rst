@@ -1,4 +1,4 @@
-Trials t19 to t21: the selector window's routing demand
+Trials t19 to t22: the selector window's routing demand
 =======================================================
 
 Since R15 the detailed router spends most of its passes in one window of
@@ -255,3 +255,47 @@ registers that the port skew step does not treat. Before the blockage
 goes into the flow, that step needs an early side: a register clocked
 more than the limit before the mean gets a later leaf (a buffer added on
 its clock pin, or a move to a deeper leaf).
+
+t22: an early side for the port skew step
+-----------------------------------------
+
+t22 is t20's placement (stages to the detail stage kept by their
+stamps) with the flow of commit 82f426b and one more change: after the
+port skew step has moved up the leaf buffers of late port registers, the
+registers clocked more than 25 ps *before* their clock's mean get a
+later clock. The early registers of each leaf net are moved behind one
+new BUFx4 at their centroid, in rounds while they stay early. It ran the
+clock tree, clock repair and global route stages on three threads
+(beside R19) and was left going in detailed route.
+
+=================================== ============= =============
+Figure                              t20           t22
+=================================== ============= =============
+port registers early by over 25 ps  18 (left)     18, then 15,
+at the tree stage, worst                          11 and none;
+                                                  worst -78.5,
+                                                  -54.3, -29.6
+                                                  ps
+buffers added for them              \-            17 (about 24
+                                                  ps each at SS)
+worst port register offset after    78.3 ps       23.1 ps
+the clock repair stage's step       (early)
+hold buffers at the clock repair    2,885         2,829
+stage
+setup after clock repair            -2.8 ps       +0.2 ps
+setup, hold at the end of global    -8.1, +14.5   -8.3, +14.2
+route                               ps            ps
+global route wire                   748,237 um    747,790 um
+=================================== ============= =============
+
+The step takes the port register offsets at the clock tree stages within
+25 ps on both sides at no cost in setup, hold or wire at global route.
+Whether sign-off's port skew then passes at SS is not measured: t22 did
+not reach sign-off in this session.
+
+``t22-flow.patch`` holds t22's changes against commit 82f426b (the
+blockage in ``flow/global_place.tcl`` and the early side in
+``flow/port_skew.tcl``), for the next whole run; ``git apply
+runs/t22-flow.patch`` applies it. Neither is in the flow: each changes
+every stage from global placement on, and the run of record, R19, was
+made without them.
