@@ -199,7 +199,9 @@ hold by more than 0.5 ps, the swapped cells that lie on hold paths below
 that line are put back, the worst 200 paths at a time, until hold is
 within it again, and those cells are refused in later rounds; the rest of
 the round stays. Where no round lowers hold, as in R17 and R19, the
-stage does what it did before.
+stage does what it did before. The change is in the flow since commit
+82f426b; on R19's database the SLVT stage's log lines and reports are
+the same with it.
 
 =============================================== ============== ==============
 Figure                                          R19 (R17's     t21
