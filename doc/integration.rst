@@ -9,15 +9,17 @@ edge. Its own signals use M1 to M7, and M8 and M9 carry its power grid,
 whose M9 straps are the supply pins. A keep-out in the north-east corner
 is left to the chip for its aging and thermal monitor.
 
-The latest sign-off, run R18 (record "R18: slew ECO in rounds, room by
-pushing neighbours"), reads SIGNOFF PASS: setup, hold, port register
-skew and data slew at every corner, DRC, LVS and routing. The block is
-not released, because the project's own clock layer check still fails
-(143 of 316 trunks with M2 to M4 pieces); its own documents list what
-is open. The tables below come from R17's views and sign-off, except the
-pin spans, which the floorplan fixes; they were read on R13's LEF, and
-R17's gives the same spans to 0.1 um. R18's layout differs from R17's
-only in the cells that its slew ECO stage sized and pushed: its
+The latest sign-off, run R19 (record "R19: one make signoff from a clean
+checkout"), reads SIGNOFF PASS: setup, hold, port register skew and
+data slew at every corner, DRC, LVS and routing. The block is not
+released, because the project's own clock layer check still fails (143
+of 316 trunks with M2 to M4 pieces); its own documents list what is
+open. R19's final DEF, netlist, timing models, SDC and abstract LEF are
+those of the earlier run R18, byte for byte (its SPEF differs only in
+its date line). The tables below come from R17's views and sign-off,
+except the pin spans, which the floorplan fixes; they were read on R13's
+LEF, and R17's gives the same spans to 0.1 um. R18's layout differs from
+R17's only in the cells that its slew ECO stage sized and pushed: its
 models' timing at the ports lies within 0.02 ps of R17's, and its
 sign-off reads the same skew, arrivals, power and IR drop to the digits
 shown here.
@@ -300,7 +302,7 @@ outputs for setup at SS and for hold at FF. A difference over 2 ps fails.
 The 5 fF load falls between two points of the clock-to-output tables, so
 the check also covers their interpolation, but only at that load.
 
-Both checks pass on the layouts of runs R13, R16b, R17 and R18. On R17's and R18's the
+Both checks pass on the layouts of runs R13, R16b, R17, R18 and R19. On R17's, R18's and R19's the
 models are within 0.01 ps of the full timing at the inputs and 0.15 ps
 at the outputs. On R13's, ``write_timing_model``'s own model, without
 the derates, was 17 to 55 ps optimistic at SS.

@@ -109,7 +109,7 @@ verdict                              OPEN (electrical)  PASS
 setup, SS                            +31.1 ps           +31.1 ps
 hold, FF                             +1.4 ps            +1.4 ps
 port register skew, SS (TT, FF)      33.9 ps (26.1,     33.9 ps (26.1,
-                                     23.1)              23.1)
+                                     23.1)              23.0)
 data slew, SS                        30 pins, 93.4 ps   none, 74.86 ps
 data slew, TT / FF                   pass               65.0 / 62.5 ps
 clock pin slew, TT                   30.6 ps            30.6 ps

@@ -3,15 +3,13 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18), else from the
+Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
 router's markers when it was stopped; R15: global route's own estimate,
 and the router's markers when the session ended; R16: DRC is the router's
-markers left, of which sign-off saw one short; R19: global route's own
-estimate and the router's markers after its two rounds, when it was
-stopped; t20, a trial with a placement change that is not in the flow:
+markers left, of which sign-off saw one short; t20, a trial with a placement change that is not in the flow:
 the SLVT stage's session and the router's markers; t21, t20 with a
 changed SLVT stage: sign-off, which failed on port register skew; t22,
 t21 with an early side to the port skew step: global route's own
@@ -38,7 +36,7 @@ R16   d61630e    sign-off       +23.0     0          +3.4   0        3     23,85
 R16b  f8cb47d    sign-off       +23.0     0          +3.4   0        0     23,852       r16-route-rounds.rst (fix stage)
 R17   0cdd2dc    sign-off       +31.1     0          +1.4   0        0     23,851       r17-port-skew-resize.rst
 R18   a511951    sign-off       +31.1     0          +1.4   0        0     23,851       r18-slew-rounds.rst
-R19   3a272e6    fix            -26.8     -0.081     +14.8  0        6     \-           r19-clean-run.rst (stopped, goes on)
+R19   3a272e6    sign-off       +31.1     0          +1.4   0        0     23,851       r19-clean-run.rst
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
@@ -46,9 +44,8 @@ t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-   
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``); it is R18's: ``make signoff`` in a clean clone
-of commit 8ab000e, started with a copy of R17's build folder (stages to
-detailed route kept by their stamps), moved forward to commit a511951
-(pending list only) before its sign-off step (record
-r18-slew-rounds.rst). Sign-off's ``record`` check compares later runs
+SIGNOFF_ARGS=--record``). It is R19's: ``make signoff`` in a clean clone
+of commit 3a272e6 with an empty build folder (record
+r19-clean-run.rst), whose file is the same, byte for byte, as the one
+R18 wrote before it. Sign-off's ``record`` check compares later runs
 with it.

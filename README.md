@@ -11,51 +11,41 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r18-route.png)
+![Routed ultx](runs/r19-route.png)
 
-*Routed design, run R18 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R19 (macros grey, keep-out pink, one colour a unit).*
 
 **Status: sign-off reads `SIGNOFF PASS`, but the design is not signed
-off: the own clock layer check fails, and it is not released.** The last
-sign-off is run R18
-(record `runs/r18-slew-rounds.rst`): `make signoff FLOW_THREADS=12
-SIGNOFF_ARGS=--record` in a clean clone of commit 8ab000e, started with
-a copy of R17's build folder, so that synthesis to detailed route kept
-R17's databases by their stamps (same inputs) and the fix stage and
-everything after it ran again. The clone was moved forward to commit
-a511951 (the pending list without its data slew row, no flow input)
-before the sign-off step, which then ran again with every stage kept by
-its stamp. It ended `SIGNOFF PASS`: 27 checks passed, and lock, frozen,
-antenna, rebuilt, levels, faults and record had nothing to judge (lock
-because the clone had no lock folder beside it; CI compares the lock).
-Setup +31.1 ps at SS, hold +1.4 ps at FF, port register skew 33.9 ps at
-SS, no data pin over 75 ps at any corner (worst 74.86 ps at SS, a margin
-of 0.14 ps), DRC, LVS and routing pass. The project's own clock layer
-check still fails (143 of 316 trunks, on the pending list), so the block
-is not released and the release run has not been made.
+off: the own clock layer check fails, and it is not released.** The run
+of record is R19 (record `runs/r19-clean-run.rst`): one `make signoff
+FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
+3a272e6 with an empty build folder and the specification's lock folder
+beside it. It was stopped once by the end of a session, after detailed
+route, and the same command in the same folder went on from the fix
+stage, every earlier stage kept by its stamp. It ended `SIGNOFF PASS`:
+28 checks passed (lock included), and frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge. Setup +31.1 ps at SS, hold
++1.4 ps at FF, port register skew 33.9 ps at SS, no data pin over 75 ps
+at any corner (worst 74.86 ps at SS, a margin of 0.14 ps), DRC, LVS,
+routing and IR drop pass. Its figures are R18's, every one: the
+`runs/signoff.csv` it wrote is R18's byte for byte. The project's own
+clock layer check fails (143 of 316 trunks, on the pending list), so
+`make signoff` exits 1 and the block is not released. Every figure below
+comes from R19 at commit 3a272e6 unless it names another run.
 
-**Clean run R19, in progress.** Run R19 (record
-`runs/r19-clean-run.rst`) is the one command from a clean checkout that
-R18 was not: `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a
-clean clone of commit 3a272e6 with an empty build folder. It was
-stopped in its fix stage, after detailed route; up to there every
-stage's reports are R17's, byte for byte (detailed route: the same
-markers after every pass). The same command in the same build folder goes on from the first
-stage without a stamp. It has no sign-off figure yet, so the figures
-below are still R18's (commit a511951). Commit 3a272e6 differs from
-R18's flow only in three changes meant to leave every result as it was:
-the views side by side (the same files on R18's layout), the Liberty
-copy renamed into place (the stages to detailed route give R17's
-reports), and the slew ECO's rounds kept by their stamps (tested with a
-stand-in for the tool only).
+The flow at the head differs from 3a272e6 in one script: the SLVT stage
+puts back only the swaps on failing hold paths where a round lowers hold
+(commit 82f426b). On R19's database it gives the same log lines and
+reports (no round there lowers hold); no whole run has been made with it.
 
-Against R17 only the slew ECO stage changed: it now runs in rounds, each
-judged on a fresh extraction of the last one's route, and makes room for
-a wider cell by pushing neighbours along its row. R17 read 30 pins over
-75 ps (worst 93.4 ps); R18 ran four rounds (39, 14, 7 and 10 pins over
-at their starts) and sign-off found none. The rounds did not converge by
-themselves: each route made some selector nets slower than judged, and
-the fourth round's result was judged only by sign-off.
+Against R17, R18 and R19 changed only the slew ECO stage: it runs in
+rounds, each judged on a fresh extraction of the last one's route, and
+makes room for a wider cell by pushing neighbours along its row. R17
+read 30 pins over 75 ps (worst 93.4 ps); R18 and R19 ran four rounds (39,
+14, 7 and 10 pins over at their starts) and sign-off found none. The
+rounds did not converge by themselves: each route made some selector
+nets slower than judged, and the fourth round's result was judged only
+by sign-off.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -79,25 +69,27 @@ listed here:
 
 ## Release 1.0
 
-**Not released.** Release 1.0 needs one `make signoff
-SIGNOFF_ARGS=--record` and `make views` from a clean checkout of the
-release commit with nothing open, then `signoff run signoff/ultx.toml
---release`. That run has not been made, because one item is still open:
+**Not released, not signed off.** The release run is R19: one `make
+signoff SIGNOFF_ARGS=--record` (which builds `make views` on the way)
+from a clean checkout of commit 3a272e6. Its verdict is `SIGNOFF PASS`
+(28 passed), its figures are in `runs/signoff.csv`, and its record is
+`runs/r19-clean-run.rst`. `signoff run signoff/ultx.toml --release` was
+not run, because one item is still open:
 
 - the own clock layer check: 143 of 316 clock trunks carry M2 to M4
-  pieces beyond 0.5 um of their pins (run R18; cause under "What is
-  closed and what is open").
+  pieces beyond 0.5 um of their pins (run R19; best figure 119 of 337 in
+  trial R15, which routed the trunks alone; cause under "What is closed
+  and what is open").
 
-The nearest candidate is run R18 at commit a511951: `SIGNOFF PASS` (27
-passed), its figures in `runs/signoff.csv`. Its build made every view
-(built, never committed): the abstract LEF (`ultx.lef`), the SDC and a
-derated timing model for each mode (func, shift) at the slow (SS) and
-fast (FF) corners (`ultx_<mode>_<corner>.sdc`, `.lib`), and copies of
-the routed database, GDS, final netlist and SPEF. The own checks of the
-LEF against the layout and of the models against the full timing (within
-0.15 ps) pass on it. R18 is not one command from a clean checkout (see
-below), so it is not the release run either; R19 at commit 3a272e6 is
-meant to be, and has not finished.
+R19's build made every view (built, never committed): the routed
+database, GDS, final netlist and SPEF of the final layout, the abstract
+LEF (`ultx.lef`), and the SDC and a derated timing model for each mode
+(func, shift) at the slow (SS) and fast (FF) corners
+(`ultx_<mode>_<corner>.sdc`, `.lib`), each model written in a session
+with only its corner loaded. The own checks of the LEF against the
+layout and of the models against the full timing (within 0.15 ps at the
+outputs and 0.01 ps at the inputs; the check allows 2 ps) pass
+on it.
 
 ## Targets
 
@@ -106,25 +98,25 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +31.1 ps at SS after the SLVT and slew ECO stages (sign-off, both modes); -26.8 ps at the end of global route on its own estimate (R17, same stages) | R18 |
-| Hold at FF | >= 0 | +1.4 ps at FF, a scan path into the parser's port registers (both modes); TT +21.5 ps, SS +32.0 ps | R18 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R18 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R18 |
-| Port register skew | 5% of the period (47 ps) | 33.9 ps at SS, 26.1 ps at TT, 23.1 ps at FF, none of 263 port registers over | R18 |
-| Data transition | 75 ps | none over at any corner; worst 74.86 ps at SS (a selector net the ECO did not size), 65.0 ps at TT, 62.5 ps at FF; after the SLVT stage and four slew ECO rounds that sized 13 drivers | R18 |
-| Clock transition | 45 ps at every tree pin | worst 41.3 ps at SS, none over (own check); sign-off's clock pin slew passes (30.6 ps at TT) | R18 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 143 of 316 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check fails) | R18 |
-| SLVT share | <= 28% | 1.48% of placed cells | R18 |
-| Starting utilization | 48% | 47.7% of the free area at the floorplan | R18 |
-| Static IR drop | <= 2% per rail | 0.46% on VSS, 0.33% on VDD (ir passes) | R18 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R18 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +31.1 ps at SS after the SLVT and slew ECO stages (sign-off, both modes); -26.8 ps at the end of global route on its own estimate (R19, as R17) | R19 |
+| Hold at FF | >= 0 | +1.4 ps at FF, a scan path into the parser's port registers (both modes); TT +21.5 ps, SS +32.0 ps | R19 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R19 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R19 |
+| Port register skew | 5% of the period (47 ps) | 33.9 ps at SS, 26.1 ps at TT, 23.0 ps at FF, none of 263 port registers over | R19 |
+| Data transition | 75 ps | none over at any corner; worst 74.86 ps at SS (a selector net the ECO did not size), 65.0 ps at TT, 62.5 ps at FF; after the SLVT stage and four slew ECO rounds that sized 13 drivers | R19 |
+| Clock transition | 45 ps at every tree pin | worst 41.3 ps at SS, none over (own check); sign-off's clock pin slew passes (30.6 ps at TT) | R19 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 143 of 316 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check fails) | R19 |
+| SLVT share | <= 28% | 1.48% of placed cells | R19 |
+| Starting utilization | 48% | 47.7% of the free area at the floorplan | R19 |
+| Static IR drop | <= 2% per rail | 0.46% on VSS, 0.33% on VDD (ir passes) | R19 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R19 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R18 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R18 |
-| DRC, LVS | no marker beyond a stock block's | pass, no router marker after the slew ECO stage's last round (the fix stage left 2 shorts and round 1 four, which later rounds cleared) | R18 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,562 logic cells; 99,790 placed (R17: 22,180 repair, 2,809 hold and 1,074 clock cells; the slew ECO adds none) | R18 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R19 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R19 |
+| DRC, LVS | no marker beyond a stock block's | pass, no router marker after the slew ECO stage's last round (the fix stage left 2 shorts and round 1 four, which later rounds cleared) | R19 |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,562 logic cells; 99,790 placed (R17: 22,180 repair, 2,809 hold and 1,074 clock cells; the slew ECO adds none) | R19 |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -132,7 +124,7 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R18's layout: `SIGNOFF PASS` with setup and hold at every
+Closed on R19's layout (the same as R18's): `SIGNOFF PASS` with setup and hold at every
 corner, port register skew at every corner, data slew at every corner
 (worst 74.86 ps at SS against 75 ps), rtl, equiv and gatesim against the
 final netlist, DRC, LVS, routing (no marker), parasitics, IR drop,
@@ -151,7 +143,7 @@ simulations in `make signoff`, and the floorplan and chain checks in CI.
 Open:
 
 - clock layers (own check, in `signoff/pending`): 143 of 316 trunks on
-  R18 and R17 (R16b: 156 of 317) have M2 to M4 pieces beyond the 0.5 um
+  R19, R18 and R17 (R16b: 156 of 317) have M2 to M4 pieces beyond the 0.5 um
   that the check allows at a pin. They are pin stubs, links between pins
   a few um apart and short jogs that the detailed router chooses: the
   global route guides keep M1 to M4 inside pin gcells, but the detailed
@@ -167,14 +159,11 @@ Open:
   some selector nets slower than it judged them, and a pushed
   neighbour's nets are routed again unjudged. A change anywhere before
   it can leave a pin over the limit again;
-- R18 is not one command from one commit: it began with a copy of R17's
-  build folder (stages to detailed route kept by their stamps), and its
-  clone moved from 8ab000e to a511951 (pending list only) before the
-  sign-off step. The clean run R19 at commit 3a272e6 was stopped in its
-  fix stage and has no sign-off yet. A whole run takes about eight
-  and a half hours on 12 threads (R17's stages to the fix stage about
-  four and a half, R18's four slew ECO rounds 2 hours 43 minutes, then
-  the views and sign-off about an hour);
+- a whole run is long: R19 took about eight hours and fifty-five
+  minutes on 12 threads (4 hours 31 minutes to the end of detailed
+  route, the fix stage 63 minutes, four slew ECO rounds 2 hours 59
+  minutes, the views 4 minutes, sign-off 12, the own checks and
+  simulations about 20), with trials beside it;
 - why a new router session finds no access point (DRT-1231) on pins
   that no change touched is not known; the fix and slew ECO stages route
   those nets again;
@@ -188,19 +177,24 @@ Open:
   overlap (x 110 to 150 um, y 130 to 150 um), where every late marker
   and every slew miss lies. That window carries the block's most routed
   wire on every layer (M4 at 75 to 80% of its tracks), three quarters of
-  it the selectors' own nets, at an unremarkable cell density. Trial t20
-  (record `runs/t19-selector-window.rst`) spreads the selectors at global
-  placement with a partial blockage that is taken away before
-  legalization: its router read a quarter to a tenth of R17's markers
-  after each of passes 3 to 11 (146 against 1,214 after pass 8) and none
-  after pass 19, with nothing for the fix stage, and after the SLVT
-  stage 6 pins were over 75 ps against R17's 39. It is not in the flow:
-  its SLVT stage kept none of its setup swaps (the first round lowered
-  hold by more than the 0.5 ps the stage allows and was put back whole),
-  leaving setup at -32.8 ps, so the put-back must work cell by cell
-  first. The three placement changes that R16
-  tried and t19 repeated (the placer's routability mode, cell padding, a
-  blockage kept through legalization) did not act.
+  it the selectors' own nets, at an unremarkable cell density. Trials
+  t20 to t22 (record `runs/t19-selector-window.rst`) spread the
+  selectors at global placement with a partial blockage that is taken
+  away before legalization. t20's router read a quarter to a tenth of
+  R17's markers after each of passes 3 to 11 and none after pass 19,
+  with nothing for the fix stage. With the SLVT stage's put-back cell by
+  cell (t21, now in the flow), 6 pins were left over 75 ps after the
+  SLVT stage (R19: 39), one slew ECO round cleared them, and sign-off
+  passed setup (+20.1 ps), hold (+5.6 ps), data slew (74.7 ps), DRC and
+  LVS, but failed port register skew at SS (59.4 ps): the spread tree
+  clocks some parser port registers early, and the flow's port skew
+  step only treats late ones. An early side to that step (t22) took the
+  offsets at the tree stages within 25 ps at no cost at global route;
+  t22 has not reached sign-off. The blockage and the early side are
+  kept as `runs/t22-flow.patch` for the next whole run and are not in
+  the flow. The three placement changes that R16 tried and t19 repeated
+  (the placer's routability mode, cell padding, a blockage kept through
+  legalization) did not act.
 
 Closed since R13, on the committed flow and bench:
 
@@ -220,8 +214,8 @@ Closed since R13, on the committed flow and bench:
   clock gate is closed after 16 idle cycles;
 - hand-off views: derated timing models for each corner and mode, SDC for
   both modes and an abstract LEF, each with an own check against the
-  layout (`check-models`, `check-abstract`, run on R13's, R16b's, R17's
-  and R18's layouts; both pass on R17 and R18).
+  layout (`check-models`, `check-abstract`, run on R13's, R16b's, R17's,
+  R18's and R19's layouts; both pass on R17, R18 and R19).
 
 ## Using it
 
@@ -265,7 +259,11 @@ detailed route with its rounds; after its restarts, the fix stage's two
 attempts took 44 minutes, the slew ECO stage 19, the views 17 and
 sign-off 15. Run R18's fix stage again took 44 minutes, its slew ECO
 stage 2 hours 43 minutes in four rounds, the views 17 minutes and
-sign-off 14. Other
+sign-off 14. Run R19, the whole command from a clean clone on twelve
+threads with trials beside it, took 4 hours 31 minutes to the end of
+detailed route, 63 minutes in the fix stage, 2 hours 59 minutes in the
+slew ECO rounds, 4 minutes for the views (eight sessions side by side),
+12 for sign-off and about 20 for the own checks and simulations. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route`,
 `make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
