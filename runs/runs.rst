@@ -40,6 +40,8 @@ R19   3a272e6    sign-off       +31.1     0          +1.4   0        0     23,85
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
+t23   08af7fb+   global place   \-        \-         \-     \-       \-    \-           t19-selector-window.rst (trials, floorplan check)
+t24   08af7fb+   global place   \-        \-         \-     \-       \-    \-           t19-selector-window.rst (trial, stopped)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,

@@ -1,4 +1,4 @@
-Trials t19 to t22: the selector window's routing demand
+Trials t19 to t24: the selector window's routing demand
 =======================================================
 
 Since R15 the detailed router spends most of its passes in one window of
@@ -268,7 +268,9 @@ registers clocked more than 25 ps *before* their clock's mean get a
 later clock. The early registers of each leaf net are moved behind one
 new BUFx4 at their centroid, in rounds while they stay early. It ran the
 clock tree, clock repair and global route stages on three threads
-(beside R19) and was left going in detailed route.
+(beside R19) and was left going in detailed route, where it read
+32,136 markers after pass 0, 8,950 after pass 1 and 7,931 after pass 2
+(t20: 39,753, 9,736 and 8,467) before it was stopped.
 
 =================================== ============= =============
 Figure                              t20           t22
@@ -295,9 +297,65 @@ The step takes the port register offsets at the clock tree stages within
 Whether sign-off's port skew then passes at SS is not measured: t22 did
 not reach sign-off in this session.
 
+The floorplan check of ``make ci`` (``make floorplan-check``), run on
+t20's placement (t22's is the same), fails: the blockage pushes other
+units' cells out of their regions. The multiplexer keeps 74% of its
+cell area inside its region, the parser 64% and the scheduler buffer
+75%, against the 80% the check asks (R17's placement: parser 93%); the
+encoder keeps 85%, the store 82%, the grid 88%. The early parser port
+registers that t21's tree left are the same displacement seen from the
+clock. So the blockage cannot go into the flow as it stands: it (or the
+regions) must be drawn so that the units stay in their regions, and
+``make ci`` would fail on it today.
+
 ``t22-flow.patch`` holds t22's changes against commit 82f426b (the
 blockage in ``flow/global_place.tcl`` and the early side in
 ``flow/port_skew.tcl``), for the next whole run; ``git apply
 runs/t22-flow.patch`` applies it. Neither is in the flow: each changes
 every stage from global placement on, and the run of record, R19, was
 made without them.
+
+t23: the blockage against the unit regions
+------------------------------------------
+
+Three forms of the blockage, each judged by ``make floorplan-check`` on
+its global placement and scan chains (four threads each, side by side),
+against the placement without a blockage (CI's run of commit 08af7fb,
+which is R19's). Each figure is the share of the unit's cell area inside
+its region:
+
+======================== ====== ====== ====== ====== ====== ========
+Unit                     none   t20    t23a   t23b   t23c   asked
+======================== ====== ====== ====== ====== ====== ========
+encoder                  91%    85%    87%    91%    87%    80%
+multiplexer              82%    74%    76%    79%    75%    80%
+parser                   93%    64%    73%    86%    71%    80%
+scheduler buffer         85%    75%    73%    65%    73%    80%
+readout                  100%   100%   100%   61%    100%   80%
+store                    88%    82%    83%    84%    82%    80%
+======================== ====== ====== ====== ====== ====== ========
+
+- t20: 50% over x 106-154, y 128-152 um, placement density 0.62;
+- t23a: the same box at 65%;
+- t23b: the same box at 50%, placement density 0.70;
+- t23c: 50% over the window alone, x 110-150, y 130-150 um.
+
+Every form fails the check, a weaker or smaller blockage included, and
+the scheduler buffer, far from the window in the south-west, moves as
+much as the parser beside it: the global placer, which knows nothing of
+the regions, settles anywhere once the window is perturbed, and the
+multiplexer's 82% leaves little room at any change. A blockage needs
+the regions to be held in global placement as well (the units' cells
+kept near their regions), or the regions drawn again from a placement
+made with it; neither has been tried.
+
+t24, a first try at holding the regions: t20's blockage with the
+parser's, multiplexer's and scheduler buffer's cells in INCLUSIVE
+regions (``odb::dbRegion_create`` with the boxes the macros stage
+records, and a group of the unit's cells) during global placement, the
+regions taken away before legalization. The placer diverged (GPL-0305,
+the scheduler buffer's region, whose two boxes are 12 um wide, at an
+overflow of 3.2); with the parser and the multiplexer alone, the two
+regions' overflow stayed at 1.75 and 4.82 for 4,350 iterations while
+the rest moved, and the run was stopped. How the placer counts a
+region's capacity here was not read further.

@@ -190,9 +190,13 @@ Open:
   clocks some parser port registers early, and the flow's port skew
   step only treats late ones. An early side to that step (t22) took the
   offsets at the tree stages within 25 ps at no cost at global route;
-  t22 has not reached sign-off. The blockage and the early side are
-  kept as `runs/t22-flow.patch` for the next whole run and are not in
-  the flow. The three placement changes that R16 tried and t19 repeated
+  t22 has not reached sign-off. The blockage fails the floorplan check
+  of `make ci`: it pushes the parser (64% of its cells inside its
+  region), the multiplexer (74%) and the scheduler buffer (75%) out of
+  their regions, against the 80% asked, and so did three weaker or
+  smaller forms of it (t23), so the regions must be held in global
+  placement, or drawn again, before it can go into the flow. The blockage and the early side are kept as
+  `runs/t22-flow.patch` and are not in the flow. The three placement changes that R16 tried and t19 repeated
   (the placer's routability mode, cell padding, a blockage kept through
   legalization) did not act.
 
