@@ -232,3 +232,53 @@ for {set round 0} {$round < 4} {incr round} {
     # sta::network_changed here left it with no clock arrival at all.
 }
 puts "$moved_buffers leaf buffers moved up for port skew"
+
+# Early side (trial t22): a port register clocked more than
+# port_skew_limit before its clock's mean gets a later clock: the early
+# registers of each leaf net are moved behind one new BUFx4 at their
+# centroid, and again in the next round while they stay early (t22: 18
+# registers, worst -78.5 ps, to none in three rounds, about 24 ps a
+# buffer at the slow corner).
+set early_buffers 0
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set groups {}
+    set early 0
+    set worst 0.0
+    foreach entry [port_offsets $port_regs] {
+        lassign $entry clock pin offset
+        if {$offset >= -$port_skew_limit} {
+            continue
+        }
+        incr early
+        set worst [expr {min($worst, $offset)}]
+        dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+    }
+    puts [format "port skew early round %d: %d port registers over %.0f ps early, worst offset %.1f ps" \
+        $round $early $port_skew_limit $worst]
+    if {$early == 0} {
+        break
+    }
+    dict for {net_name pins} $groups {
+        set xs 0
+        set ys 0
+        foreach pin $pins {
+            set box [[sta::sta_to_db_pin $pin] getBBox]
+            incr xs [$box xMin]
+            incr ys [$box yMin]
+        }
+        set dbu [$block getDbUnitsPerMicron]
+        set x [expr {double($xs) / [llength $pins] / $dbu}]
+        set y [expr {double($ys) / [llength $pins] / $dbu}]
+        set name port_skew_late_${round}_$early_buffers
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+            -buffer_name $name -net_name $name
+        foreach net [$block getNets] {
+            if {[string match ${name}* [$net getName]]} {
+                $net setSigType CLOCK
+            }
+        }
+        incr early_buffers
+    }
+}
+puts "$early_buffers buffers added for early port registers"
