@@ -428,6 +428,17 @@ stay port registers, fed from ``scan_in``. Every clock edit is made
 through odb: the resizer's ``insert_buffer`` after odb's own edits
 stopped on its parasitics (EST-0104).
 
+The step has an early side as well. A port register clocked more than
+25 ps before its clock's mean gets a later clock: the early registers of
+each leaf net are moved behind one new BUFx4 at their centroid, about
+24 ps at the slow corner, and again in the next round while they stay
+early, up to four rounds. Without it, a placement that moves the parser
+a little leaves its port registers early and nothing treats them: trial
+t21's tree had 18 of them, the worst 78.5 ps before the mean, and
+sign-off read 59.4 ps of port register skew at SS. With it (trial t22)
+none was left after three rounds, at no cost in setup, hold or wire at
+global route.
+
 The step runs twice. The tree stage runs it after the builder's slew
 splits, and the splits that follow it can lengthen a port register's
 branch again: in R16 one copy (``clock_split_1_131``), added after the
@@ -519,11 +530,11 @@ R15 spent its passes 22 to 35 on 12 to 44 markers, all in the encoder's
 selectors (x 120 to 160 um, y 120 to 157 um), at about four minutes a
 pass. That window, where the four selectors overlap, carries the block's
 most routed wire on every layer at an ordinary cell density, three
-quarters of it the selectors' own nets; a trial that spreads them at
+quarters of it the selectors' own nets; spreading them at
 global placement under a partial blockage, taken away before
 legalization, cut the router's markers after each of passes 3 to 11 to
-a quarter to a tenth of R17's, but it is not in the flow (record "Trials
-t19 and t20: the selector window's routing demand"). Markers left then are taken in at most two rounds: the signal nets
+a quarter to a tenth of R17's in trial t20, and global placement now
+does so (below). Markers left then are taken in at most two rounds: the signal nets
 that the report names lose their wires, keep their global-route guides,
 and are routed again among the finished wires in up to 20 passes. What
 is left after that goes to the fix stage (``flow/route_fix.tcl``). In
@@ -750,6 +761,25 @@ Global placement is driven by wirelength alone. The timing-driven mode
 rebuffered the whole netlist for over ten minutes on four threads, against
 under a minute without it, which CI cannot afford, and the slew and load
 repair follows in the detail stage anyway.
+
+A second pass of global placement spreads the selector window. It starts
+from the first pass's placement with a partial blockage of 50% over x
+106 to 154 um, y 128 to 152 um, and with the density penalty started at
+0.3, a weight at which the cells stay near where they are while the
+window's cells leave it; the blockage is taken away before legalization,
+which would take it as a full blockage. After legalization the 10 um
+bins of x 110 to 150 um, y 130 to 150 um hold 23 to 27% cell area
+(without the pass 46 to 52%), and the band of x 100 to 160 um, y 120
+to 130 um below them 45 to 53% (55 to 58%), for 6% more wire before
+legalization. A placement made
+with the blockage from the start (trials t20 to t23) spreads the window
+as well, but settles the parser, the multiplexer and the scheduler
+buffer anywhere: the parser kept 64% of its cells in its region and the
+floorplan check failed. The second pass keeps every unit at 83% or more
+(trial t25, record "Trials t19 to t25: the selector window's routing
+demand"). The penalty was chosen among four: at the default and at
+8e-4 the cells first gather, as from a fresh start, and scatter again
+(parser 69 to 70%), and at 2 and 16 the wire grew by 8% and 17%.
 
 Synthesis maps with ABC against the slow corner and an empty adder map,
 because the stock full-adder map gives slow carry chains at this clock.

@@ -9,11 +9,11 @@ router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
 router's markers when it was stopped; R15: global route's own estimate,
 and the router's markers when the session ended; R16: DRC is the router's
-markers left, of which sign-off saw one short; t20, a trial with a placement change that is not in the flow:
+markers left, of which sign-off saw one short; t20, a trial with a placement change that the flow took in t25's form:
 the SLVT stage's session and the router's markers; t21, t20 with a
 changed SLVT stage: sign-off, which failed on port register skew; t22,
 t21 with an early side to the port skew step: global route's own
-estimate).
+estimate; t23 to t25: global placement and the floorplan check only).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -42,6 +42,7 @@ t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,00
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
 t23   08af7fb+   global place   \-        \-         \-     \-       \-    \-           t19-selector-window.rst (trials, floorplan check)
 t24   08af7fb+   global place   \-        \-         \-     \-       \-    \-           t19-selector-window.rst (trial, stopped)
+t25   ee80cf8+   global place   \-        \-         \-     \-       \-    \-           t19-selector-window.rst (trials, floorplan check)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,

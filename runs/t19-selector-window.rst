@@ -1,4 +1,4 @@
-Trials t19 to t24: the selector window's routing demand
+Trials t19 to t25: the selector window's routing demand
 =======================================================
 
 Since R15 the detailed router spends most of its passes in one window of
@@ -308,12 +308,10 @@ clock. So the blockage cannot go into the flow as it stands: it (or the
 regions) must be drawn so that the units stay in their regions, and
 ``make ci`` would fail on it today.
 
-``t22-flow.patch`` holds t22's changes against commit 82f426b (the
-blockage in ``flow/global_place.tcl`` and the early side in
-``flow/port_skew.tcl``), for the next whole run; ``git apply
-runs/t22-flow.patch`` applies it. Neither is in the flow: each changes
-every stage from global placement on, and the run of record, R19, was
-made without them.
+t22's changes (the blockage in ``flow/global_place.tcl`` and the early
+side in ``flow/port_skew.tcl``) were kept apart from the flow until t25
+below; the early side is in the flow since commit ccf2b53, the blockage
+in t25's form.
 
 t23: the blockage against the unit regions
 ------------------------------------------
@@ -359,3 +357,52 @@ overflow of 3.2); with the parser and the multiplexer alone, the two
 regions' overflow stayed at 1.75 and 4.82 for 4,350 iterations while
 the rest moved, and the run was stopped. How the placer counts a
 region's capacity here was not read further.
+
+t25: a second pass of global placement
+--------------------------------------
+
+t23 and t24 show that the placer, started afresh under the blockage,
+settles anywhere. t25 keeps the first pass as it is and adds a second:
+from the first pass's placement, the blockage (t20's, 50% over x 106 to
+154 um, y 128 to 152 um) is made, ``global_placement -density 0.62
+-skip_initial_place`` runs again, and the blockage is taken away before
+legalization. Each variant ran the global placement and scan chain
+stages and ``make floorplan-check`` from R19's scan stage (commit
+ee80cf8 with t22's changes), on four threads, t25h on twelve. Shares of
+each unit's cell area inside its region, HPWL before legalization
+(R19's placement: 416,401 um), and the 10 um bins of the window (x 110
+to 150 um, y 130 to 150 um) and of the band below it (x 100 to 160 um,
+y 120 to 130 um) after legalization:
+
+=========== ============ ====== ====== ====== ====== ======== ========== ==========
+Variant     density      parser mux    sch    store  HPWL     window     band
+            penalty at                                         bins       bins
+            the start
+=========== ============ ====== ====== ====== ====== ======== ========== ==========
+none        \-           93%    82%    85%    88%    416,401  46-52%     55-58%
+t25a        -incremental (the placer found every cell placed and skipped the pass)
+t25b        default      69%    75%    73%    83%    \-       \-         \-
+t25c        8e-4         70%    75%    68%    82%    \-       \-         \-
+t25d        8e-3         86%    85%    75%    83%    425,891  \-         \-
+t25e        2            88%    83%    85%    86%    449,775  23-26%     44-52%
+t25f        16           89%    83%    88%    86%    485,566  23-27%     43-52%
+t25g, h     0.3          87%    83%    85%    86%    441,526  23-27%     45-53%
+=========== ============ ====== ====== ====== ====== ======== ========== ==========
+
+The encoder keeps 83 to 85% in every variant (91% without the
+pass), the grid 83 to 89%, the readout 98 to 100%. The second pass
+starts from a spread placement (overflow 0.17 to 0.18), but with the
+penalty far below the weight the first pass ended at, the cells first
+gather as from a fresh start and then scatter again: the overflow rose
+to 0.66 after 20 iterations at 8e-3 (and the scheduler buffer left its
+region), to 0.34 at 0.3 and 0.17 at 2, and at the default and 8e-4 the
+regions fail as in t23. From 0.3 up every region passes, and 0.3 gives
+the least wire of those. Its window bins (23 to 27%) lie near g5's (18
+to 21%, a 40% blockage from the start), and the band below, where t20's
+markers lay, is thinner than without the pass. t25h (the flow's change,
+twelve threads) gave t25g's HPWL and shares to the digit, so the pass
+repeats across thread counts.
+
+The change is in the flow since commit ccf2b53, with t22's early side
+for the port skew step. Whether the route keeps t20's gain is the whole
+run R20's to show.

@@ -33,10 +33,15 @@ clock layer check fails (143 of 316 trunks, on the pending list), so
 `make signoff` exits 1 and the block is not released. Every figure below
 comes from R19 at commit 3a272e6 unless it names another run.
 
-The flow at the head differs from 3a272e6 in one script: the SLVT stage
-puts back only the swaps on failing hold paths where a round lowers hold
-(commit 82f426b). On R19's database it gives the same log lines and
-reports (no round there lowers hold); no whole run has been made with it.
+The flow at the head differs from 3a272e6 in three scripts. The SLVT
+stage puts back only the swaps on failing hold paths where a round lowers
+hold (commit 82f426b); on R19's database it gives the same log lines and
+reports (no round there lowers hold). Global placement spreads the
+selector window in a second pass, and the port skew step gives port
+registers clocked over 25 ps early a later leaf buffer (commit ccf2b53,
+trials t22 and t25): every stage from global placement on is new, so
+R19's figures do not hold for the head until a whole run (R20) has been
+made with it.
 
 Against R17, R18 and R19 changed only the slew ECO stage: it runs in
 rounds, each judged on a fresh extraction of the last one's route, and
@@ -190,13 +195,17 @@ Open:
   clocks some parser port registers early, and the flow's port skew
   step only treats late ones. An early side to that step (t22) took the
   offsets at the tree stages within 25 ps at no cost at global route;
-  t22 has not reached sign-off. The blockage fails the floorplan check
-  of `make ci`: it pushes the parser (64% of its cells inside its
-  region), the multiplexer (74%) and the scheduler buffer (75%) out of
-  their regions, against the 80% asked, and so did three weaker or
-  smaller forms of it (t23), so the regions must be held in global
-  placement, or drawn again, before it can go into the flow. The blockage and the early side are kept as
-  `runs/t22-flow.patch` and are not in the flow. The three placement changes that R16 tried and t19 repeated
+  t22 has not reached sign-off. The blockage, made for the whole of
+  global placement, fails the floorplan check of `make ci`: it pushes
+  the parser (64% of its cells inside its region), the multiplexer
+  (74%) and the scheduler buffer (75%) out of their regions, against
+  the 80% asked, and so did three weaker or smaller forms of it (t23).
+  Made only for a second pass that starts from the first pass's
+  placement with a high density penalty (t25), it spreads the window
+  nearly as much (its bins at 23 to 27% of cell area, against 18 to 21%)
+  and keeps every unit at 83% or more; that form and t22's early
+  side are in the flow since commit ccf2b53, and no whole run has
+  finished with them yet. The three placement changes that R16 tried and t19 repeated
   (the placer's routability mode, cell padding, a blockage kept through
   legalization) did not act.
 
