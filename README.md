@@ -155,7 +155,11 @@ Open:
   router leaves them, and it has no layer range for a net. Trunk-only
   route trials of non-default rules (best 119 of 337, R15) and global
   route keeping M6 off the strap rows (R16: 156 of 317) each left the
-  count above 100. `make signoff` exits 1 on this
+  count above 100. Routed alone on R19's guides, with no other signal
+  wire on the die (trial t26), the trunks carried the same 450 um on M2
+  to M4 as among all the other nets, so congestion is not the cause; the
+  router's layer range for all nets bars the vias that the M1 pins need
+  (no path to M5 for trunks all over the block). `make signoff` exits 1 on this
   check, so the block is not released;
 - the release run (`signoff run --release`) waits for the clock layer
   check;
