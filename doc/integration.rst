@@ -9,20 +9,14 @@ edge. Its own signals use M1 to M7, and M8 and M9 carry its power grid,
 whose M9 straps are the supply pins. A keep-out in the north-east corner
 is left to the chip for its aging and thermal monitor.
 
-The latest sign-off, run R19 (record "R19: one make signoff from a clean
-checkout"), reads SIGNOFF PASS: setup, hold, port register skew and
-data slew at every corner, DRC, LVS and routing. The block is not
-released, because the project's own clock layer check still fails (143
-of 316 trunks with M2 to M4 pieces); its own documents list what is
-open. R19's final DEF, netlist, timing models, SDC and abstract LEF are
-those of the earlier run R18, byte for byte (its SPEF differs only in
-its date line). The tables below come from R17's views and sign-off,
-except the pin spans, which the floorplan fixes; they were read on R13's
-LEF, and R17's gives the same spans to 0.1 um. R18's layout differs from
-R17's only in the cells that its slew ECO stage sized and pushed: its
-models' timing at the ports lies within 0.02 ps of R17's, and its
-sign-off reads the same skew, arrivals, power and IR drop to the digits
-shown here.
+The latest sign-off, run R20 (record "R20: the spread selector window,
+one make signoff from a clean checkout"), reads SIGNOFF PASS: setup,
+hold, port register skew and data slew at every corner, DRC, LVS and
+routing. The block is not released, because the project's own clock
+layer check still fails (147 of 326 trunks with M2 to M4 pieces); its
+own documents list what is open. The tables below come from R20's views
+and sign-off, except the pin spans, which the floorplan fixes; they were
+read on R13's LEF, and R20's gives the same spans to 0.1 um.
 Every timing figure here rests on the SRAMs' typical-only views and is an
 estimate.
 
@@ -89,14 +83,14 @@ outputs. The transition tables are OpenROAD's own, which derates do not
 change.
 
 The clock pins carry the insertion delay to the registers, earliest and
-latest, for the chip's clock tree. From the models of run R17's layout
+latest, for the chip's clock tree. From the models of run R20's layout
 (rising edge):
 
 ========== ============ ============ ============ ============
 Clock      SS earliest  SS latest    FF earliest  FF latest
 ========== ============ ============ ============ ============
-core_clk   253.1 ps     442.8 ps     157.6 ps     270.7 ps
-out_clk    112.1 ps     162.0 ps     69.0 ps      99.1 ps
+core_clk   258.1 ps     500.8 ps     159.2 ps     309.9 ps
+out_clk    99.1 ps      136.5 ps     61.0 ps      84.8 ps
 ========== ============ ============ ============ ============
 
 The latest arrivals include the grade's derate on the clock cells at FF
@@ -217,20 +211,20 @@ Ports                               Clock    Direction func (ps)  shift (ps)
 
 The minimum delays are 0 on every port. The budgets assume a BUFx4 driver
 on each input, 5 fF on each output, 28 ps of setup and 8 ps of hold
-uncertainty, and the derates above. In run R17 the mean arrival was:
+uncertainty, and the derates above. In run R20 the mean arrival was:
 
 ========== ======== ======== ========
 Clock      SS (ps)  TT (ps)  FF (ps)
 ========== ======== ======== ========
-core_clk   346.6    254.2    210.6
-out_clk    148.0    106.6    87.3
+core_clk   371.6    272.7    226.0
+out_clk    131.9    95.1     78.0
 ========== ======== ======== ========
 
 An input of the packet port, for example, may therefore arrive at the pin
 up to 520 ps after the clock edge at the port registers, or about
-520 + 346.6 = 867 ps after the edge at the ``core_clk`` pin at SS, and
+520 + 371.6 = 892 ps after the edge at the ``core_clk`` pin at SS, and
 the block uses the other 423 ps of the cycle. Port
-registers spread around the mean (33.9 ps at most in R17 against the
+registers spread around the mean (37.6 ps at most in R20 against the
 specification's 47 ps), which the models carry port by port, so the chip
 should time the ports against the models and use the budgets to plan.
 ``ifft_tready`` drives the output register's load enable inside the
@@ -238,17 +232,17 @@ block, so the IFFT must drive it from a flop.
 
 Seen from the clock pin, the port registers sit behind the clock tree, so
 the inputs' hold requirement is large and their setup requirement small.
-On run R17's layout the models give these requirements, setup before and
+On run R20's layout the models give these requirements, setup before and
 hold after the edge at the pin, the worst of each group, without
 uncertainty (ps):
 
 ============ =========== ========== =========== ==========
 Inputs       SS setup    SS hold    FF setup    FF hold
 ============ =========== ========== =========== ==========
-``pkt_``     -33.5       232.8      -55.2       164.0
-``sch_``     29.4        250.8      -12.4       162.2
-``ifft_``    361.6       12.9       156.1       22.8
-``scan_in``  -38.7       251.8      -43.2       164.3
+``pkt_``     -39.5       281.2      -65.4       188.0
+``sch_``     36.4        266.2      -13.4       175.3
+``ifft_``    440.5       -6.5       202.2       12.2
+``scan_in``  -76.1       263.4      -63.3       179.4
 ============ =========== ========== =========== ==========
 
 The chip's clock tree must therefore be balanced to the block's insertion
@@ -277,9 +271,9 @@ block's own straps under them.
 ====================== ================= =======================================
 Figure                 Value             Source
 ====================== ================= =======================================
-power, TT, workload    36.1 mW           R17 sign-off, of which SRAMs 26.0 mW
-static IR drop, VDD    0.33% (2.28 mV)   R17 sign-off, ideal supply at the straps
-static IR drop, VSS    0.46% (3.25 mV)   R17 sign-off, ideal supply at the straps
+power, TT, workload    36.2 mW           R20 sign-off, of which SRAMs 26.0 mW
+static IR drop, VDD    0.47% (3.29 mV)   R20 sign-off, ideal supply at the straps
+static IR drop, VSS    0.51% (3.56 mV)   R20 sign-off, ideal supply at the straps
 ====================== ================= =======================================
 
 These drops are the block's own, from an ideal supply on every M9 strap.
@@ -302,7 +296,8 @@ outputs for setup at SS and for hold at FF. A difference over 2 ps fails.
 The 5 fF load falls between two points of the clock-to-output tables, so
 the check also covers their interpolation, but only at that load.
 
-Both checks pass on the layouts of runs R13, R16b, R17, R18 and R19. On R17's, R18's and R19's the
-models are within 0.01 ps of the full timing at the inputs and 0.15 ps
-at the outputs. On R13's, ``write_timing_model``'s own model, without
+Both checks pass on the layouts of runs R13, R16b, R17, R18, R19 and
+R20. On R17's, R18's and R19's the models are within 0.01 ps of the full
+timing at the inputs and 0.15 ps at the outputs, on R20's within 0.05
+ps. On R13's, ``write_timing_model``'s own model, without
 the derates, was 17 to 55 ps optimistic at SS.

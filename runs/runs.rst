@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19), else from the
+Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19, R20), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
@@ -38,6 +38,7 @@ R16b  f8cb47d    sign-off       +23.0     0          +3.4   0        0     23,85
 R17   0cdd2dc    sign-off       +31.1     0          +1.4   0        0     23,851       r17-port-skew-resize.rst
 R18   a511951    sign-off       +31.1     0          +1.4   0        0     23,851       r18-slew-rounds.rst
 R19   3a272e6    sign-off       +31.1     0          +1.4   0        0     23,851       r19-clean-run.rst
+R20   ccf2b53    sign-off       +28.2     0          +5.0   0        0     23,959       r20-clean-run.rst
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
@@ -49,8 +50,7 @@ t26   3a272e6+   detail route   \-        \-         \-     \-       \-    \-   
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``). It is R19's: ``make signoff`` in a clean clone
-of commit 3a272e6 with an empty build folder (record
-r19-clean-run.rst), whose file is the same, byte for byte, as the one
-R18 wrote before it. Sign-off's ``record`` check compares later runs
-with it.
+SIGNOFF_ARGS=--record``). It is R20's: ``make signoff`` in a clean clone
+of commit ccf2b53 with an empty build folder (record
+r20-clean-run.rst). Sign-off's ``record`` check compares later runs with
+it.

@@ -368,9 +368,9 @@ from the first pass's placement, the blockage (t20's, 50% over x 106 to
 -skip_initial_place`` runs again, and the blockage is taken away before
 legalization. Each variant ran the global placement and scan chain
 stages and ``make floorplan-check`` from R19's scan stage (commit
-ee80cf8 with t22's changes), on four threads, t25h on twelve. Shares of
-each unit's cell area inside its region, HPWL before legalization
-(R19's placement: 416,401 um), and the 10 um bins of the window (x 110
+ee80cf8 with t22's changes), on four threads, t25a and t25h on twelve.
+Shares of each unit's cell area inside its region, HPWL before
+legalization, and the 10 um bins of the window (x 110
 to 150 um, y 130 to 150 um) and of the band below it (x 100 to 160 um,
 y 120 to 130 um) after legalization:
 
@@ -379,8 +379,7 @@ Variant     density      parser mux    sch    store  HPWL     window     band
             penalty at                                         bins       bins
             the start
 =========== ============ ====== ====== ====== ====== ======== ========== ==========
-none        \-           93%    82%    85%    88%    416,401  46-52%     55-58%
-t25a        -incremental (the placer found every cell placed and skipped the pass)
+t25a        -incremental 93%    82%    85%    88%    416,401  46-52%     55-58%
 t25b        default      69%    75%    73%    83%    \-       \-         \-
 t25c        8e-4         70%    75%    68%    82%    \-       \-         \-
 t25d        8e-3         86%    85%    75%    83%    425,891  \-         \-
@@ -389,7 +388,9 @@ t25f        16           89%    83%    88%    86%    485,566  23-27%     43-52%
 t25g, h     0.3          87%    83%    85%    86%    441,526  23-27%     45-53%
 =========== ============ ====== ====== ====== ====== ======== ========== ==========
 
-The encoder keeps 83 to 85% in every variant (91% without the
+t25a's ``-incremental`` found every cell placed and skipped the pass, so
+its figures are those of the first pass alone, R19's placement. The
+encoder keeps 83 to 85% in every other variant (91% without the
 pass), the grid 83 to 89%, the readout 98 to 100%. The second pass
 starts from a spread placement (overflow 0.17 to 0.18), but with the
 penalty far below the weight the first pass ended at, the cells first
@@ -404,5 +405,5 @@ twelve threads) gave t25g's HPWL and shares to the digit, so the pass
 repeats across thread counts.
 
 The change is in the flow since commit ccf2b53, with t22's early side
-for the port skew step. Whether the route keeps t20's gain is the whole
-run R20's to show.
+for the port skew step. The whole run R20 made with it (record
+``r20-clean-run.rst``) reached no router marker after pass 10.

@@ -11,46 +11,38 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r19-route.png)
+![Routed ultx](runs/r20-route.png)
 
-*Routed design, run R19 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R20 (macros grey, keep-out pink, one colour a unit).*
 
 **Status: sign-off reads `SIGNOFF PASS`, but the design is not signed
 off: the own clock layer check fails, and it is not released.** The run
-of record is R19 (record `runs/r19-clean-run.rst`): one `make signoff
+of record is R20 (record `runs/r20-clean-run.rst`): one `make signoff
 FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
-3a272e6 with an empty build folder and the specification's lock folder
-beside it. It was stopped once by the end of a session, after detailed
-route, and the same command in the same folder went on from the fix
-stage, every earlier stage kept by its stamp. It ended `SIGNOFF PASS`:
-28 checks passed (lock included), and frozen, antenna, rebuilt, levels,
-faults and record had nothing to judge. Setup +31.1 ps at SS, hold
-+1.4 ps at FF, port register skew 33.9 ps at SS, no data pin over 75 ps
-at any corner (worst 74.86 ps at SS, a margin of 0.14 ps), DRC, LVS,
-routing and IR drop pass. Its figures are R18's, every one: the
-`runs/signoff.csv` it wrote is R18's byte for byte. The project's own
-clock layer check fails (143 of 316 trunks, on the pending list), so
-`make signoff` exits 1 and the block is not released. Every figure below
-comes from R19 at commit 3a272e6 unless it names another run.
+ccf2b53 with an empty build folder and the specification's lock folder
+beside it, in 2 hours 14 minutes from synthesis to the last own check.
+It ended `SIGNOFF PASS`: 28 checks passed (lock included), and frozen,
+antenna, rebuilt, levels, faults and record had nothing to judge. Setup
++28.2 ps at SS, hold +5.0 ps at FF, port register skew 37.6 ps at SS, no
+data pin over 75 ps at any corner (worst 74.89 ps at SS, a margin of
+0.11 ps), DRC, LVS, routing and IR drop pass, and the detailed router
+reached no marker after pass 10 (R19: 40 passes, two marker rounds and
+the fix stage). The project's own clock layer check fails (147 of 326
+trunks, on the pending list), so `make signoff` exits 1 and the block is
+not released. Every figure below comes from R20 at commit ccf2b53 unless
+it names another run; the commits after ccf2b53 change records and
+documents only, not the flow, the RTL or the checks.
 
-The flow at the head differs from 3a272e6 in three scripts. The SLVT
-stage puts back only the swaps on failing hold paths where a round lowers
-hold (commit 82f426b); on R19's database it gives the same log lines and
-reports (no round there lowers hold). Global placement spreads the
-selector window in a second pass, and the port skew step gives port
-registers clocked over 25 ps early a later leaf buffer (commit ccf2b53,
-trials t22 and t25): every stage from global placement on is new, so
-R19's figures do not hold for the head until a whole run (R20) has been
-made with it.
-
-Against R17, R18 and R19 changed only the slew ECO stage: it runs in
-rounds, each judged on a fresh extraction of the last one's route, and
-makes room for a wider cell by pushing neighbours along its row. R17
-read 30 pins over 75 ps (worst 93.4 ps); R18 and R19 ran four rounds (39,
-14, 7 and 10 pins over at their starts) and sign-off found none. The
-rounds did not converge by themselves: each route made some selector
-nets slower than judged, and the fourth round's result was judged only
-by sign-off.
+Against R19 (commit 3a272e6), R20's flow has three changes, each from a
+trial: global placement spreads the selector window, where the encoder's
+four selectors overlap, in a second pass from the first pass's placement
+(trial t25); the port skew step gives port registers clocked over 25 ps
+early a later leaf buffer (t22); and the SLVT stage puts back only the
+swaps on failing hold paths (t21). The slew ECO stage runs in rounds,
+each judged on a fresh extraction of the last one's route: R20 needed
+two (12 and 1 pins over at their starts, 5 drivers sized) and a third
+that found none, where R18 and R19 ran all four and left the last one
+judged only by sign-off.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -74,27 +66,26 @@ listed here:
 
 ## Release 1.0
 
-**Not released, not signed off.** The release run is R19: one `make
+**Not released, not signed off.** The release run is R20: one `make
 signoff SIGNOFF_ARGS=--record` (which builds `make views` on the way)
-from a clean checkout of commit 3a272e6. Its verdict is `SIGNOFF PASS`
+from a clean checkout of commit ccf2b53. Its verdict is `SIGNOFF PASS`
 (28 passed), its figures are in `runs/signoff.csv`, and its record is
-`runs/r19-clean-run.rst`. `signoff run signoff/ultx.toml --release` was
+`runs/r20-clean-run.rst`. `signoff run signoff/ultx.toml --release` was
 not run, because one item is still open:
 
-- the own clock layer check: 143 of 316 clock trunks carry M2 to M4
-  pieces beyond 0.5 um of their pins (run R19; best figure 119 of 337 in
+- the own clock layer check: 147 of 326 clock trunks carry M2 to M4
+  pieces beyond 0.5 um of their pins (run R20; best figure 119 of 337 in
   trial R15, which routed the trunks alone; cause under "What is closed
   and what is open").
 
-R19's build made every view (built, never committed): the routed
+R20's build made every view (built, never committed): the routed
 database, GDS, final netlist and SPEF of the final layout, the abstract
 LEF (`ultx.lef`), and the SDC and a derated timing model for each mode
 (func, shift) at the slow (SS) and fast (FF) corners
 (`ultx_<mode>_<corner>.sdc`, `.lib`), each model written in a session
 with only its corner loaded. The own checks of the LEF against the
-layout and of the models against the full timing (within 0.15 ps at the
-outputs and 0.01 ps at the inputs; the check allows 2 ps) pass
-on it.
+layout and of the models against the full timing (within 0.05 ps; the
+check allows 2 ps) pass on it.
 
 ## Targets
 
@@ -103,25 +94,25 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +31.1 ps at SS after the SLVT and slew ECO stages (sign-off, both modes); -26.8 ps at the end of global route on its own estimate (R19, as R17) | R19 |
-| Hold at FF | >= 0 | +1.4 ps at FF, a scan path into the parser's port registers (both modes); TT +21.5 ps, SS +32.0 ps | R19 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R19 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R19 |
-| Port register skew | 5% of the period (47 ps) | 33.9 ps at SS, 26.1 ps at TT, 23.0 ps at FF, none of 263 port registers over | R19 |
-| Data transition | 75 ps | none over at any corner; worst 74.86 ps at SS (a selector net the ECO did not size), 65.0 ps at TT, 62.5 ps at FF; after the SLVT stage and four slew ECO rounds that sized 13 drivers | R19 |
-| Clock transition | 45 ps at every tree pin | worst 41.3 ps at SS, none over (own check); sign-off's clock pin slew passes (30.6 ps at TT) | R19 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 143 of 316 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check fails) | R19 |
-| SLVT share | <= 28% | 1.48% of placed cells | R19 |
-| Starting utilization | 48% | 47.7% of the free area at the floorplan | R19 |
-| Static IR drop | <= 2% per rail | 0.46% on VSS, 0.33% on VDD (ir passes) | R19 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R19 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +28.2 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +146.0 ps); -9.3 ps at the end of global route on its own estimate | R20 |
+| Hold at FF | >= 0 | +5.0 ps at FF, a scan path into the parser's port registers (both modes); TT +22.2 ps, SS +29.7 ps | R20 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R20 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R20 |
+| Port register skew | 5% of the period (47 ps) | 37.6 ps at SS, 31.0 ps at TT, 29.0 ps at FF, none of 263 port registers over | R20 |
+| Data transition | 75 ps | none over at any corner; worst 74.89 ps at SS (a selector net), 62.9 ps at TT, 62.6 ps at FF; after the SLVT stage and two slew ECO rounds that sized 5 drivers | R20 |
+| Clock transition | 45 ps at every tree pin | worst 40.3 ps at SS, none over (own check); sign-off's clock pin slew passes (29.6 ps at TT) | R20 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 147 of 326 trunks with M2 to M4 pieces beyond 0.5 um of their pins (own check fails) | R20 |
+| SLVT share | <= 28% | 1.34% of placed cells | R20 |
+| Starting utilization | 48% | 47.7% of the free area at the floorplan | R20 |
+| Static IR drop | <= 2% per rail | 0.51% on VSS, 0.47% on VDD (ir passes) | R20 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R20 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R19 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R19 |
-| DRC, LVS | no marker beyond a stock block's | pass, no router marker after the slew ECO stage's last round (the fix stage left 2 shorts and round 1 four, which later rounds cleared) | R19 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,562 logic cells; 99,790 placed (R17: 22,180 repair, 2,809 hold and 1,074 clock cells; the slew ECO adds none) | R19 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R20 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R20 |
+| DRC, LVS | no marker beyond a stock block's | pass; no router marker after detailed route's pass 10 (the fix stage had nothing to do) and none after each slew ECO round | R20 |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,552 logic cells; 100,707 placed (23,016 repair, 2,885 hold and 1,089 clock cells; the slew ECO adds none) | R20 |
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -129,9 +120,9 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R19's layout (the same as R18's): `SIGNOFF PASS` with setup and hold at every
+Closed on R20's layout: `SIGNOFF PASS` with setup and hold at every
 corner, port register skew at every corner, data slew at every corner
-(worst 74.86 ps at SS against 75 ps), rtl, equiv and gatesim against the
+(worst 74.89 ps at SS against 75 ps), rtl, equiv and gatesim against the
 final netlist, DRC, LVS, routing (no marker), parasitics, IR drop,
 power, sign-off's clock pin slew, the own clock slew check, and the
 figures in `runs/signoff.csv` (written by `make signoff
@@ -141,77 +132,59 @@ reference model with independent checks against py3gpp, the full-size
 RTL at `LANES` = 4, the top-level bench (12 runs, all pass), coverage
 and mutants in CI, constraints for both modes, the flow from synthesis
 to GDS and hand-off views (scan chains, clock tree with SRAM clock
-buffers, routing with its marker rounds and fix stage, SLVT stage, slew
-ECO stage in rounds, fill, GDS), the project's own checks and
-simulations in `make signoff`, and the floorplan and chain checks in CI.
+buffers, port skew step on both sides, routing with its marker rounds
+and fix stage, SLVT stage, slew ECO stage in rounds, fill, GDS), the
+project's own checks and simulations in `make signoff`, and the
+floorplan and chain checks in CI.
+
+Routability, closed by R20: the detailed route of R17, R18 and R19 (the
+same route) needed 40 passes, two marker rounds and the fix stage to
+reach no marker, against R13's 23 passes, most of it in the window where
+the encoder's four selectors overlap (x 110 to 150 um, y 130 to 150 um).
+That window carries the block's most routed wire on every layer, three
+quarters of it the selectors' own nets, at an unremarkable cell density
+(record `runs/t19-selector-window.rst`). A partial blockage there, taken
+away before legalization, spreads the selectors (t20: no marker after
+19 passes), but made for the whole of global placement it pushed the
+parser, the multiplexer and the scheduler buffer out of their regions
+(t23: parser 64% against the floorplan check's 80%). Made only for a
+second pass from the first pass's placement, with the density penalty
+started high (t25), it keeps every unit at 83% or more. R20, with it,
+reached no marker after pass 10 in 35 minutes (R19: 3 hours 47 minutes
+and 63 in the fix stage), for 5.2% more wire and 2.9 ps of setup slack;
+the early side of the port skew step (t22) keeps the port registers of
+the moved parser within 37.6 ps at SS.
 
 Open:
 
-- clock layers (own check, in `signoff/pending`): 143 of 316 trunks on
-  R19, R18 and R17 (R16b: 156 of 317) have M2 to M4 pieces beyond the 0.5 um
-  that the check allows at a pin. They are pin stubs, links between pins
-  a few um apart and short jogs that the detailed router chooses: the
-  global route guides keep M1 to M4 inside pin gcells, but the detailed
-  router leaves them, and it has no layer range for a net. Trunk-only
-  route trials of non-default rules (best 119 of 337, R15) and global
-  route keeping M6 off the strap rows (R16: 156 of 317) each left the
-  count above 100. Routed alone on R19's guides, with no other signal
-  wire on the die (trial t26), the trunks carried the same 450 um on M2
-  to M4 as among all the other nets, so congestion is not the cause; the
-  router's layer range for all nets bars the vias that the M1 pins need
-  (no path to M5 for trunks all over the block). `make signoff` exits 1 on this
+- clock layers (own check, in `signoff/pending`): 147 of 326 trunks on
+  R20 (R17 to R19: 143 of 316; R16b: 156 of 317) have M2 to M4 pieces
+  beyond the 0.5 um that the check allows at a pin. They are pin stubs,
+  links between pins a few um apart and short jogs that the detailed
+  router chooses: the global route guides keep M1 to M4 inside pin
+  gcells, but the detailed router leaves them, and it has no layer range
+  for a net. Trunk-only route trials of non-default rules (best 119 of
+  337, R15) and global route keeping M6 off the strap rows (R16: 156 of
+  317) each left the count above 100. Routed alone on R19's guides, with
+  no other signal wire on the die (trial t26), the trunks carried the
+  same 450 um on M2 to M4 as among all the other nets, so congestion is
+  not the cause; the router's layer range for all nets bars the vias
+  that the M1 pins need (no path to M5 for trunks all over the block).
+  The thinner selector window of R20 did not change it. What is left to
+  try is the trunks' guides themselves. `make signoff` exits 1 on this
   check, so the block is not released;
 - the release run (`signoff run --release`) waits for the clock layer
   check;
-- data slew passes by 0.14 ps at SS. The slew ECO stage needed all four
-  rounds and its last round was judged only by sign-off: its routes make
-  some selector nets slower than it judged them, and a pushed
-  neighbour's nets are routed again unjudged. A change anywhere before
-  it can leave a pin over the limit again;
-- a whole run is long: R19 took about eight hours and fifty-five
-  minutes on 12 threads (4 hours 31 minutes to the end of detailed
-  route, the fix stage 63 minutes, four slew ECO rounds 2 hours 59
-  minutes, the views 4 minutes, sign-off 12, the own checks and
-  simulations about 20), with trials beside it;
+- data slew passes by 0.11 ps at SS (R20), by 0.14 ps on R19. The slew
+  ECO stage judges each round on a fresh extraction, but its routes can
+  make a net slower than judged, and a change anywhere before it can
+  leave a pin over the limit again;
 - why a new router session finds no access point (DRT-1231) on pins
   that no change touched is not known; the fix and slew ECO stages route
-  those nets again;
+  those nets again (R20 did not meet it);
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
   outside the chain: tried on R13's route it touched 5,543 nets, and the
-  router's first pass read more markers than a fresh route;
-- routability: the detailed route of R17, R18 and R19 (the same route)
-  needs its 40 passes, two marker rounds and the fix stage to reach no
-  marker, against R13's 23 passes; it takes about three hours on 12
-  threads, most of it in the window where the encoder's four selectors
-  overlap (x 110 to 150 um, y 130 to 150 um), where every late marker
-  and every slew miss lies. That window carries the block's most routed
-  wire on every layer (M4 at 75 to 80% of its tracks), three quarters of
-  it the selectors' own nets, at an unremarkable cell density. Trials
-  t20 to t22 (record `runs/t19-selector-window.rst`) spread the
-  selectors at global placement with a partial blockage that is taken
-  away before legalization. t20's router read a quarter to a tenth of
-  R17's markers after each of passes 3 to 11 and none after pass 19,
-  with nothing for the fix stage. With the SLVT stage's put-back cell by
-  cell (t21, now in the flow), 6 pins were left over 75 ps after the
-  SLVT stage (R19: 39), one slew ECO round cleared them, and sign-off
-  passed setup (+20.1 ps), hold (+5.6 ps), data slew (74.7 ps), DRC and
-  LVS, but failed port register skew at SS (59.4 ps): the spread tree
-  clocks some parser port registers early, and the flow's port skew
-  step only treats late ones. An early side to that step (t22) took the
-  offsets at the tree stages within 25 ps at no cost at global route;
-  t22 has not reached sign-off. The blockage, made for the whole of
-  global placement, fails the floorplan check of `make ci`: it pushes
-  the parser (64% of its cells inside its region), the multiplexer
-  (74%) and the scheduler buffer (75%) out of their regions, against
-  the 80% asked, and so did three weaker or smaller forms of it (t23).
-  Made only for a second pass that starts from the first pass's
-  placement with a high density penalty (t25), it spreads the window
-  nearly as much (its bins at 23 to 27% of cell area, against 18 to 21%)
-  and keeps every unit at 83% or more; that form and t22's early
-  side are in the flow since commit ccf2b53, and no whole run has
-  finished with them yet. The three placement changes that R16 tried and t19 repeated
-  (the placer's routability mode, cell padding, a blockage kept through
-  legalization) did not act.
+  router's first pass read more markers than a fresh route.
 
 Closed since R13, on the committed flow and bench:
 
@@ -232,7 +205,7 @@ Closed since R13, on the committed flow and bench:
 - hand-off views: derated timing models for each corner and mode, SDC for
   both modes and an abstract LEF, each with an own check against the
   layout (`check-models`, `check-abstract`, run on R13's, R16b's, R17's,
-  R18's and R19's layouts; both pass on R17, R18 and R19).
+  R18's, R19's and R20's layouts; both pass on R17 to R20).
 
 ## Using it
 
@@ -280,7 +253,12 @@ sign-off 14. Run R19, the whole command from a clean clone on twelve
 threads with trials beside it, took 4 hours 31 minutes to the end of
 detailed route, 63 minutes in the fix stage, 2 hours 59 minutes in the
 slew ECO rounds, 4 minutes for the views (eight sessions side by side),
-12 for sign-off and about 20 for the own checks and simulations. Other
+12 for sign-off and about 20 for the own checks and simulations. Run
+R20, the same from a clean clone of ccf2b53 on twelve threads, took 36
+minutes to the end of global route, 39 in detailed route with the fix
+stage, 30 for the SLVT stage and three slew ECO rounds, 5 for the final
+stages and the views, 10 for sign-off and 14 for the own checks and
+simulations: 2 hours 14 minutes in all. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route`,
 `make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
