@@ -14,7 +14,7 @@ the SLVT stage's session and the router's markers; t21, t20 with a
 changed SLVT stage: sign-off, which failed on port register skew; t22,
 t21 with an early side to the port skew step: global route's own
 estimate; t23 to t25: global placement and the floorplan check only;
-t26: the clock trunks routed alone, no other figure).
+t26 and t27: the clock trunks routed alone, no other figure).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -46,6 +46,7 @@ t23   08af7fb+   global place   \-        \-         \-     \-       \-    \-   
 t24   08af7fb+   global place   \-        \-         \-     \-       \-    \-           t19-selector-window.rst (trial, stopped)
 t25   ee80cf8+   global place   \-        \-         \-     \-       \-    \-           t19-selector-window.rst (trials, floorplan check)
 t26   3a272e6+   detail route   \-        \-         \-     \-       \-    \-           t26-trunks-alone.rst (trial, clock trunks alone)
+t27   ccf2b53+   detail route   \-        \-         \-     \-       \-    \-           t26-trunks-alone.rst (trial, padded trunk cells)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,

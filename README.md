@@ -170,8 +170,11 @@ Open:
   same 450 um on M2 to M4 as among all the other nets, so congestion is
   not the cause; the router's layer range for all nets bars the vias
   that the M1 pins need (no path to M5 for trunks all over the block).
-  The thinner selector window of R20 did not change it. What is left to
-  try is the trunks' guides themselves. `make signoff` exits 1 on this
+  The thinner selector window of R20 did not change it, and neither did
+  four sites of room beside every trunk cell (t27: M2 to M4 wire 451
+  against 473 um with the trunks routed alone). On R20, 35 of the 147
+  nets miss by 0.1 um or less, and the far pieces are M4 jogs between
+  M5 tracks. What is left to try is the trunks' guides themselves. `make signoff` exits 1 on this
   check, so the block is not released;
 - the release run (`signoff run --release`) waits for the clock layer
   check;
