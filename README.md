@@ -172,8 +172,8 @@ Open:
   that the M1 pins need (no path to M5 for trunks all over the block).
   The thinner selector window of R20 did not change it, and neither did
   four sites of room beside every trunk cell (t27: M2 to M4 wire 451
-  against 473 um with the trunks routed alone). On R20, 35 of the 147
-  nets miss by 0.1 um or less, and the far pieces are M4 jogs between
+  against 473 um with the trunks routed alone). On R20, about 35 of the
+  147 nets miss by 0.1 um or less, and the far pieces are M4 jogs between
   M5 tracks. What is left to try is the trunks' guides themselves. `make signoff` exits 1 on this
   check, so the block is not released;
 - the release run (`signoff run --release`) waits for the clock layer
