@@ -193,9 +193,11 @@ Closed since R13, on the committed flow and bench:
 
 - unit regions: the floorplan check holds at least 80% of each unit's
   cell area inside its region, and the macros stage records the regions
-  redrawn from the placement's data flow (parser 93%, stream buffer 85%,
-  store 88%, grid 89%, FIFO and mapper 100% on the CI placement of commit
-  e328cd4);
+  redrawn from the placement's data flow (parser 87%, multiplexer 83%,
+  encoder 83%, stream buffer 85%, store 86%, grid 86%, FIFO and mapper
+  100% on the placement of commit ccf2b53, R20's and CI's, with the
+  selector window's second pass; 93%, 82%, 91%, 85%, 88%, 89% and 100%
+  without it);
 - a payload that is both short and too large for its E sets
   `stat_err[5]` and `stat_err[0]`; the interface states the rule, the
   model follows it, and the errors run covers it;
