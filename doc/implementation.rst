@@ -159,22 +159,23 @@ second column comes from this plan's boxes written into a copy of that
 database. On the clock tree's database (``4_cts.odb``), after the hold
 buffers, the stream buffer's share under this plan falls to 81%.
 
-========= ============= =============
-Region    First plan    This plan
-========= ============= =============
-parser    0%            93%
-store     55%           88%
-sch       47%           85%
-mux       82%           82%
-grid      75%           89%
-late                    88%
-readout   79%           100%
-encoder   87%           91%
-========= ============= =============
+========= ============= ============= =============
+Region    First plan    This plan     Second pass
+========= ============= ============= =============
+parser    0%            93%           87%
+store     55%           88%           86%
+sch       47%           85%           85%
+mux       82%           82%           83%
+grid      75%           89%           86%
+late                    88%           85%
+readout   79%           100%          100%
+encoder   87%           91%           83%
+========= ============= ============= =============
 
-The macros stage (``flow/macros.tcl``) still records the first plan, so
-the check reports the five regions that miss as open, each listed in
-``signoff/pending``, until that record follows the table above.
+The macros stage (``flow/macros.tcl``) records this plan. The third
+column is CI's placement of commit ccf2b53, the first with the selector
+window's second pass of global placement (below), which moves the units
+a little; every region still holds 80% or more of its unit.
 
 Pins
 ----
