@@ -114,6 +114,14 @@ layout rest on the SRAMs' typical-only views and are estimates.
 | DRC, LVS | no marker beyond a stock block's | pass; no router marker after detailed route's pass 10 (the fix stage had nothing to do) and none after each slew ECO round | R20 |
 | Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,552 logic cells; 100,707 placed (23,016 repair, 2,885 hold and 1,089 clock cells; the slew ECO adds none) | R20 |
 
+Power, which has no limit of its own: 36.24 mW at TT in the func mode
+(R20); 23.4 mW of it are the specification's figures for the nine SRAMs
+(3.0 mW per 256x128, 1.8 mW per 256x64 or 64x256), counted on top of
+the 2.6 mW that their models give. Its
+activity comes from the bench's sustained workload run
+(`test=workload`, one symbol per 7,066 cycles), whose switching
+annotated 100% of the final netlist's 334,713 pins.
+
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
 word 3 or 4 cycles later, and those cycles are not in the figure.
