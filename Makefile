@@ -13,6 +13,15 @@ SIGNOFF_CONFIG := signoff/ultx.toml
 
 .PHONY: ci model-check function-ci unit signoff flow-unit
 
+# make signoff builds the bench vectors with the model after the layout:
+# find out before the layout starts that the model's packages are missing
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+python_packages := $(shell $(PYTHON) -c 'import numpy, py3gpp' >/dev/null 2>&1 && echo ok)
+ifneq ($(python_packages),ok)
+$(error $(PYTHON) cannot import numpy and py3gpp, which make signoff needs for the bench vectors after the layout; make a virtual environment with them and pass PYTHON=, as README "Using it" says)
+endif
+endif
+
 # model against independent implementations
 model-check:
 	$(PYTHON) model/check_independent.py

@@ -12,9 +12,9 @@ is left to the chip for its aging and thermal monitor.
 The latest sign-off, run R20 (record "R20: the spread selector window,
 one make signoff from a clean checkout"), reads SIGNOFF PASS: setup,
 hold, port register skew and data slew at every corner, DRC, LVS and
-routing. The block is not released, because the project's own clock
-layer check still fails (147 of 326 trunks with M2 to M4 pieces); its
-own documents list what is open. The tables below come from R20's views
+routing. Release 1.0 is R20's views at commit ccf2b53, not signed off,
+because the project's own clock layer check still fails (147 of 326
+trunks with M2 to M4 pieces); its own documents list what is open. The tables below come from R20's views
 and sign-off, except the pin spans, which the floorplan fixes; they were
 read on R13's LEF, and R20's gives the same spans to 0.1 um.
 Every timing figure here rests on the SRAMs' typical-only views and is an

@@ -16,7 +16,8 @@ slow corner under an AEC-Q100 Grade 2, 15-year profile.
 *Routed design, run R20 (macros grey, keep-out pink, one colour a unit).*
 
 **Status: sign-off reads `SIGNOFF PASS`, but the design is not signed
-off: the own clock layer check fails, and it is not released.** The run
+off: the own clock layer check fails. Release 1.0 is R20 with that item
+open (see "Release 1.0").** The run
 of record is R20 (record `runs/r20-clean-run.rst`): one `make signoff
 FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
 ccf2b53 with an empty build folder and the specification's lock folder
@@ -28,8 +29,8 @@ data pin over 75 ps at any corner (worst 74.89 ps at SS, a margin of
 0.11 ps), DRC, LVS, routing and IR drop pass, and the detailed router
 reached no marker after pass 10 (R19: 40 passes, two marker rounds and
 the fix stage). The project's own clock layer check fails (147 of 326
-trunks, on the pending list), so `make signoff` exits 1 and the block is
-not released. Every figure below comes from R20 at commit ccf2b53 unless
+trunks, on the pending list), so `make signoff` exits 1; release 1.0
+goes out from R20 with the item listed, not signed off. Every figure below comes from R20 at commit ccf2b53 unless
 it names another run; the commits after ccf2b53 change records and
 documents only, not the flow, the RTL or the checks.
 
@@ -66,26 +67,47 @@ listed here:
 
 ## Release 1.0
 
-**Not released, not signed off.** The release run is R20: one `make
-signoff SIGNOFF_ARGS=--record` (which builds `make views` on the way)
-from a clean checkout of commit ccf2b53. Its verdict is `SIGNOFF PASS`
-(28 passed), its figures are in `runs/signoff.csv`, and its record is
-`runs/r20-clean-run.rst`. `signoff run signoff/ultx.toml --release` was
-not run, because one item is still open:
+**Release 1.0 is run R20 at commit ccf2b53, released from the best
+routed database with one item open; it is not signed off.** The
+specification lets a release go on from the best routed database with
+its open items listed, and this one has one.
 
-- the own clock layer check: 147 of 326 clock trunks carry M2 to M4
-  pieces beyond 0.5 um of their pins (run R20; best figure 119 of 337 in
-  trial R15, which routed the trunks alone; cause under "What is closed
-  and what is open").
+- Commit: ccf2b53 (the commits after it change records, documents and
+  the check that `make signoff` makes of Python at its start, not the
+  flow, the RTL or the checks).
+- Run: R20, one `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`
+  (which builds `make views` on the way) from a clean clone of ccf2b53
+  with an empty build folder and the specification's lock folder beside
+  it; record `runs/r20-clean-run.rst`, figures `runs/signoff.csv`.
+- Verdict: `SIGNOFF PASS`, 28 checks passed (lock included; frozen,
+  antenna, rebuilt, levels, faults and record had nothing to judge).
+  `signoff run signoff/ultx.toml --release` was not run, since a row of
+  `signoff/pending` is open.
+- Open item: the own clock layer check fails. 147 of 326 clock trunks
+  carry M2 to M4 pieces beyond 0.5 um of their pins (run R20; best
+  figure 119 of 337, trial R15). Cause as read: the detailed router's
+  pin access stubs and short M4 jogs between M5 tracks, which it chooses
+  inside the guides it is given; trunks routed alone keep the same M2 to
+  M4 wire (trial t26), so crowding is not the cause (more under "What is
+  closed and what is open").
 
-R20's build made every view (built, never committed): the routed
-database, GDS, final netlist and SPEF of the final layout, the abstract
-LEF (`ultx.lef`), and the SDC and a derated timing model for each mode
-(func, shift) at the slow (SS) and fast (FF) corners
-(`ultx_<mode>_<corner>.sdc`, `.lib`), each model written in a session
-with only its corner loaded. The own checks of the LEF against the
-layout and of the models against the full timing (within 0.05 ps; the
-check allows 2 ps) pass on it.
+Views of release 1.0, built by R20 in `build/ultx/views/` (never
+committed; `make views` rebuilds them from the commit):
+
+| View | File | Mode | Corner |
+|---|---|---|---|
+| Routed database | `final.odb` | both | all |
+| Layout | `final.gds` | both | all |
+| Final netlist | `final.v` | both | all |
+| Parasitics | `final.spef` | both | all |
+| Abstract | `ultx.lef` | both | all |
+| Constraints | `ultx_func_slow.sdc`, `ultx_func_fast.sdc`, `ultx_shift_slow.sdc`, `ultx_shift_fast.sdc` | func, shift | SS (slow), FF (fast) |
+| Derated timing models | `ultx_func_slow.lib`, `ultx_func_fast.lib`, `ultx_shift_slow.lib`, `ultx_shift_fast.lib` | func, shift | SS (slow), FF (fast) |
+
+Each timing model was written in a session with only its corner loaded.
+The own checks of the abstract LEF against the layout (outline, 246 pins
+by edge and layer, keep-out, obstructions) and of the models against
+the full timing (within 0.05 ps; the check allows 2 ps) pass on R20.
 
 ## Targets
 
@@ -183,7 +205,8 @@ Open:
   against 473 um with the trunks routed alone). On R20, about 35 of the
   147 nets miss by 0.1 um or less, and the far pieces are M4 jogs between
   M5 tracks. What is left to try is the trunks' guides themselves. `make signoff` exits 1 on this
-  check, so the block is not released;
+  check, so the block is not signed off; release 1.0 goes out from R20
+  with it listed;
 - the release run (`signoff run --release`) waits for the clock layer
   check;
 - data slew passes by 0.11 ps at SS (R20), by 0.14 ps on R19. The slew
@@ -240,7 +263,17 @@ database, the floorplan check and the size, chain and utilization check.
 
     make signoff
 
-builds the layout from a clean checkout to GDS and the hand-off views,
+needs the same Python packages for the bench vectors, which it builds
+after the layout, and checks at its start that `$(PYTHON)` (default
+`python3`) imports numpy and py3gpp; without them it stops before
+synthesis with a message. Where the machine's Python lacks them, make a
+virtual environment as `.ci/run` does for `make ci` and pass it:
+
+    python3 -m venv /tmp/ultx-venv
+    /tmp/ultx-venv/bin/pip install numpy py3gpp
+    make signoff PYTHON=/tmp/ultx-venv/bin/python
+
+It builds the layout from a clean checkout to GDS and the hand-off views,
 runs `signoff run signoff/ultx.toml` in both modes at every corner, then
 the project's own checks (`make own-checks`: clock slew at every tree
 pin, clock layers, SLVT, size, utilization and chains, the late HARQ-ACK
