@@ -105,6 +105,9 @@ route: cts
 		-- $(MAKE) --no-print-directory flow-drt
 	$(flow_stage) fix $(flow_build)/5_2_fixed.odb $(flow_build)/5_2_route.odb flow/route_fix.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-fix
+	$(flow_stage) trunks $(flow_build)/5_2_trunks.odb $(flow_build)/5_2_fixed.odb flow/trunk_rounds.sh flow/trunk_reroute.tcl \
+		scripts/check_clock_layers.tcl flow/settings.tcl \
+		-- $(MAKE) --no-print-directory flow-trunks
 
 flow-grt:
 	$(flow_openroad) flow/global_route.tcl 2>&1 | tee $(flow_build)/logs/5_1_grt.log
@@ -122,14 +125,19 @@ flow-fix:
 		grep -q "DRT-1231" $(flow_build)/logs/5_2_fixed_$$attempt.log || exit 1; \
 	done; exit 1
 
+# Clock trunk reroute rounds: the trunks that the clock layer check fails
+# are routed again with new guides (flow/trunk_rounds.sh)
+flow-trunks:
+	flow/trunk_rounds.sh $(flow_build) $(FLOW_THREADS)
+
 # Parasitics of the routed database, the metal-free SLVT swap on them,
 # then the slew ECO that sizes up the drivers the swap left over the
 # limit and routes their nets again, in rounds with an extraction between
 # them (flow/resize_rounds.sh); the final stage reads its database
 vt: route
-	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_fixed.odb flow/extract.tcl flow/settings.tcl \
+	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_trunks.odb flow/extract.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-extract
-	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_fixed.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
+	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_trunks.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-vt
 	$(flow_stage) resize $(flow_build)/5_5_resize.odb $(flow_build)/5_4_vt.odb $(flow_build)/route.spef \
 		flow/resize_rounds.sh flow/slew_resize.tcl flow/extract.tcl $(flow_common) \

@@ -31,7 +31,7 @@ round_stamp() {
         # the pins without an access point that the fix stage and the
         # earlier rounds listed, whose nets each round routes again
         local listed
-        for listed in "$build/reports/5_2_fixed_access.txt" \
+        for listed in "$build/reports/5_2_fixed_access.txt" "$build"/reports/5_2_trunks_access_round*.txt \
             $(seq -f "$build/reports/5_5_resize_access_round%g.txt" 1 $(($1 - 1))); do
             if [ -f "$listed" ]; then sha256sum < "$listed"; else echo "no $(basename "$listed")"; fi
         done

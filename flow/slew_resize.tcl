@@ -469,12 +469,13 @@ if {[llength $plans] > 0} {
             }
         }
     }
-    # Pins on which the fix stage's router or an earlier attempt or round
-    # here found no access point (DRT-1231) have their nets routed again
+    # Pins on which the fix stage's router, the trunk reroute rounds' or an
+    # earlier attempt or round here found no access point (DRT-1231) have their nets routed again
     # too: R17's fix listed a scan enable pin, and this stage's router, in
     # a fresh session, stopped on the same pin.
     set access_file $build/reports/5_5_resize_access_round$round.txt
     foreach listed [concat [list $build/reports/5_2_fixed_access.txt] \
+            [lsort [glob -nocomplain $build/reports/5_2_trunks_access_round*.txt]] \
             [lsort [glob -nocomplain $build/reports/5_5_resize_access_round*.txt]]] {
         if {![file exists $listed]} {
             continue
