@@ -560,6 +560,29 @@ from every moved cell, on nets of 8 and 10 pins that the moves did not
 touch. A second call of the router in the same session, after the error,
 read 1,681 markers after its first pass and was still at 700 after ten.
 
+The trunk reroute rounds (``flow/trunk_rounds.sh``,
+``flow/trunk_reroute.tcl``) come next. Each round runs the project's
+clock layer check on the round's source database; the trunks it fails
+lose their wires, keep M1 to M4 guides only on their pins' global-route
+cells, get M5 to M7 guides over their whole footprint (every guide grown
+by one cell), and are routed again among the finished wires in up to 20
+passes. Up to three rounds run, and the check runs once more on the last
+round's database for the record; a round that leaves a router marker is
+dropped and the rounds stop on the database before it. DRT-1231 is met
+as in the fix stage. The global router gives a trunk M1 to M4 guides on
+every pin's cell and M5 or M6 guides only along its own path, so that a
+jog between two M5 tracks with no M6 guide beside it is off its guides
+on M4 and on M6 alike; the new guides cure that, but trial t28 showed
+that the detailed router still joins a branch to a pin's via stack on
+M4 with one via rather than step on M6 with another, routed alone or
+among all nets, so the rounds lower the count without reaching zero. On
+R20's route one round took the check from 147 to 110 failing trunks in
+16 minutes on six threads (t28b). In run R21, on R20's route, three
+rounds took it to 110, 95 and 86 of 326, 12 minutes a round on twelve
+threads (9 of them routing), and no round left a marker; setup, hold,
+port register skew and data slew at sign-off stayed within 0.6 ps of
+R20's.
+
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths
 within 30 ps of failing move to their SLVT flavour, which has the same
@@ -729,6 +752,8 @@ grt            ``5_1_grt.odb``         global route and repair
 drt            ``5_2_route.odb``       detailed route
 fix            ``5_2_fixed.odb``       cells at the route's last markers moved,
                                        their nets routed again
+trunks         ``5_2_trunks.odb``      trunks that the clock layer check fails
+                                       routed again with new guides, in rounds
 extract        ``route.spef``          parasitics of the detailed route
 vt             ``5_4_vt.odb``          SLVT swap for setup and slew
 resize         ``5_5_resize.odb``      drivers of nets still over the slew

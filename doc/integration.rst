@@ -9,12 +9,17 @@ edge. Its own signals use M1 to M7, and M8 and M9 carry its power grid,
 whose M9 straps are the supply pins. A keep-out in the north-east corner
 is left to the chip for its aging and thermal monitor.
 
-The latest sign-off, run R20 (record "R20: the spread selector window,
-one make signoff from a clean checkout"), reads SIGNOFF PASS: setup,
-hold, port register skew and data slew at every corner, DRC, LVS and
-routing. Release 1.0 is R20's views at commit ccf2b53, not signed off,
+Release 1.0 is run R20's views at commit ccf2b53 (record "R20: the
+spread selector window, one make signoff from a clean checkout"), whose
+sign-off reads SIGNOFF PASS: setup, hold, port register skew and data
+slew at every corner, DRC, LVS and routing. It is not signed off,
 because the project's own clock layer check still fails (147 of 326
-trunks with M2 to M4 pieces); its own documents list what is open. The tables below come from R20's views
+trunks with M2 to M4 pieces); its own documents list what is open. The
+later run R21 (record "R21: the trunk reroute rounds in the flow")
+routes the failing trunks again (86 of 326 left) and also reads SIGNOFF
+PASS; its views are not a release, and its interface timing differs from
+R20's by 2.72 ps at most (the packet input's hold requirement at SS,
+-286.44 against -289.16 ps). The tables below come from R20's views
 and sign-off, except the pin spans, which the floorplan fixes; they were
 read on R13's LEF, and R20's gives the same spans to 0.1 um.
 Every timing figure here rests on the SRAMs' typical-only views and is an

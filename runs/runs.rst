@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19, R20), else from the
+Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19, R20, R21), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
@@ -14,7 +14,8 @@ the SLVT stage's session and the router's markers; t21, t20 with a
 changed SLVT stage: sign-off, which failed on port register skew; t22,
 t21 with an early side to the port skew step: global route's own
 estimate; t23 to t25: global placement and the floorplan check only;
-t26 and t27: the clock trunks routed alone, no other figure).
+t26 and t27: the clock trunks routed alone, no other figure; t28: the
+router's markers at the end of each form that ran to its end).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -39,6 +40,7 @@ R17   0cdd2dc    sign-off       +31.1     0          +1.4   0        0     23,85
 R18   a511951    sign-off       +31.1     0          +1.4   0        0     23,851       r18-slew-rounds.rst
 R19   3a272e6    sign-off       +31.1     0          +1.4   0        0     23,851       r19-clean-run.rst
 R20   ccf2b53    sign-off       +28.2     0          +5.0   0        0     23,959       r20-clean-run.rst
+R21   decd47e    sign-off       +28.3     0          +5.6   0        0     23,959       r21-trunk-rounds.rst
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
@@ -47,11 +49,14 @@ t24   08af7fb+   global place   \-        \-         \-     \-       \-    \-   
 t25   ee80cf8+   global place   \-        \-         \-     \-       \-    \-           t19-selector-window.rst (trials, floorplan check)
 t26   3a272e6+   detail route   \-        \-         \-     \-       \-    \-           t26-trunks-alone.rst (trial, clock trunks alone)
 t27   ccf2b53+   detail route   \-        \-         \-     \-       \-    \-           t26-trunks-alone.rst (trial, padded trunk cells)
+t28   ccf2b53+   detail route   \-        \-         \-     \-       0     \-           t28-trunk-guides.rst (trials t28a to t28i, trunk guides)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``). It is R20's: ``make signoff`` in a clean clone
-of commit ccf2b53 with an empty build folder (record
-r20-clean-run.rst). Sign-off's ``record`` check compares later runs with
+SIGNOFF_ARGS=--record``). It is R21's: ``make signoff`` in a clean clone
+of commit decd47e with R20's build folder copied in, so that the stages
+to the marker fix were kept and the rest ran again (record
+r21-trunk-rounds.rst). R20's, from an empty build folder at commit
+ccf2b53, is the file as committed up to 2398001. Sign-off's ``record`` check compares later runs with
 it.
