@@ -33,11 +33,13 @@ The guides read
 So for this net the guides explain the jog: where a trunk steps between
 two M5 tracks and no M6 guide lies beside the step, an M4 jog is off its
 guides exactly as an M6 one would be. ``clknet_0_u_fifo\/entry\[13\].entry_clk``
-(25 pieces) and ``clknet_4_14__leaf_u_encoder\/gated_clk`` (11) show
-the second kind: from the driver's M1 pin the router runs M3 up 0.7 um
-and M4 west 0.85 um to the next column's M5 instead of rising at the
-pin and stepping on M6; those M4 pieces lie inside the pin's own M1 to
-M4 guide cell.
+(25 pieces, the most of any net) shows a second kind at its driver: from
+the driver's M1 pin (x 230.30 to 230.94, y 72.39 to 72.60) the router
+runs M3 up to y 73.32 and M4 west to the next column's M5 at x 229.84,
+instead of rising at the pin and stepping on M6; the M4 piece starts in
+the pin's own M1 to M4 guide cell and runs 0.46 um beyond it.
+``clknet_4_14__leaf_u_encoder\/gated_clk`` (11 pieces) was read for its
+guides only, which are of the same form.
 
 The forms
 ---------
