@@ -12,7 +12,8 @@ form ran in an openroad session of its own on pinned cores with a fixed
 thread count and ``detailed_route -or_seed 42``; every count is the
 project's clock layer check on the written database (t28h and t28i,
 where the leaf nets are gone and the check finds no tree, are counted
-by the same rule over R20's 326 trunk names). Only t28b is in the flow,
+by the same rule over R20's 326 trunk names, or the names routed so far
+in t28j). Only t28b is in the flow,
 as the trunk reroute rounds that run R21 carries.
 
 The guides read
@@ -77,6 +78,12 @@ t28h   clock nets alone: every data net destroyed,  8        4,831 / 925 / 306 /
 t28i   trunks alone (leaf nets destroyed too), M2   8        570 / 10 / 2 / 0, 8 min          80       158     147
        to M4 obstructed everywhere but within 0.45
        um of any trunk pin
+t28j   trunks alone in groups whose pins stand 1 um 7        group 0 (100 trunks): 0 markers; 18 of    28      81
+       apart (twelve groups; the last nine merged            group 1 (94): 1,039 markers      194
+       into one), each routed under its own M2 to            after 10 passes; stopped
+       M4 obstruction that leaves 0.45 um round the
+       group's pins and 0.1 um round the trunk wire
+       already drawn below M5
 ====== ============================================ ======== ================================ ======== ======= =====
 
 Trunk wire on the lower layers, um (the check's table, or the same sum
@@ -143,12 +150,22 @@ What the trials show
   which the obstruction had to leave open. The router has no layer range
   or obstruction for one net, so this holds only where trunk pins stand
   apart.
+- Per-net obstruction, approximated by groups (t28j): the first group of
+  100 trunks, routed alone under an obstruction that leaves open only
+  its own pins' allowance, left no marker and 6 of them failing, where
+  R20 has 43 of the same 100 failing. The second group of 94, routed
+  with the first group's wires in place and an obstruction cut round
+  them, could not reach its pins: 1,039 markers after ten passes (948
+  of them shorts of a single net against the obstruction), and 18 of
+  the 194 failing (R20: 81). The form was stopped there. The
+  obstruction holds the router where it leaves room; with wires already
+  drawn round the pins it leaves too little.
 - Routing the failing trunks again among the finished wires (t28b)
   passes 37 of 147 at once, in 16 minutes on six threads: a new draw of
   the same nets, with the passing ones kept. That is the trunk reroute
   rounds stage (flow/trunk_rounds.sh), run in R21.
 
-Not tried: routing the trunks in groups whose pins stand apart, each
-group under its own lower-layer obstruction, and carrying their wires
-into the full route. t28g was stopped when R21 started; its second round
-is R21's.
+Not tried: carrying trunk wires routed apart into the full route, and
+an obstruction in the full design, which would have to leave every
+other net's wires and pins open. t28g was stopped when R21 started; its
+second round is R21's.

@@ -227,10 +227,12 @@ Open:
   (t28b: 110). M2 to M4 obstructed everywhere but within 0.45 um of a
   trunk pin holds the router (t28i: no marker, 80 failing, 149 of the
   158 pieces inside another trunk's pin allowance), but the router has no
-  obstruction or layer range for one net; routing the trunks in groups
-  whose pins stand apart (about twelve at a 1 um separation), each
-  under its own obstruction, and carrying them into the full route is
-  the next thing to try. `make signoff` exits 1 on this check, so the
+  obstruction or layer range for one net. Routed in groups whose pins
+  stand 1 um apart, each under its own obstruction (t28j), the first
+  100 trunks left 6 failing (R20: 43 of them) and no marker, but the
+  next group, with the first one's wires in place, could not reach its
+  pins (1,039 markers). An obstruction in the full design, which must
+  leave every other net's wires and pins open, is not tried. `make signoff` exits 1 on this check, so the
   block is not signed off; release 1.0 goes out from R20 with it listed;
 - the release run (`signoff run --release`) waits for the clock layer
   check;
