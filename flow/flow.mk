@@ -106,7 +106,7 @@ route: cts
 	$(flow_stage) fix $(flow_build)/5_2_fixed.odb $(flow_build)/5_2_route.odb flow/route_fix.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-fix
 	$(flow_stage) trunks $(flow_build)/5_2_trunks.odb $(flow_build)/5_2_fixed.odb flow/trunk_rounds.sh flow/trunk_reroute.tcl \
-		scripts/check_clock_layers.tcl flow/settings.tcl \
+		flow/trunk_repair.tcl scripts/check_clock_layers.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-trunks
 
 flow-grt:

@@ -1,9 +1,11 @@
 #!/usr/bin/env bash
 # Clock trunk reroute rounds on the detailed route (after its marker fix).
 # Each round runs the project's clock layer check on the round's source
-# database; the trunks it fails lose their wires, get guides that keep
-# M1 to M4 at their pins, and are routed again among the finished wires
-# (flow/trunk_reroute.tcl). Stops when the check passes or after the last
+# database; the trunks it fails lose their wires and are routed again
+# among the finished wires, which are held, with M2 to M4 closed to them
+# outside their pins' via stacks (flow/trunk_reroute.tcl). Where that
+# route leaves markers, the router runs once more with every net free
+# (flow/trunk_repair.tcl). Stops when the check passes or after the last
 # round (whose database is checked once more, for the record), and copies the last database to 5_2_trunks.odb, which extraction
 # and the SLVT stage read. A round that stops on pins without an access
 # point (DRT-1231) is tried again in a fresh session that routes their
@@ -67,6 +69,22 @@ for round in $(seq 1 $((rounds + 1))); do
     done
     [ "$done_round" = 1 ] || { echo "trunk rounds: round $round failed in three attempts"; exit 1; }
     markers=$(cat "$build/reports/5_2_trunks_round$round.status")
+    if [ "$markers" != 0 ]; then
+        # the held route's markers: the router once more, every net free
+        echo "trunk rounds: round $round: the held route left $markers markers; repair route"
+        done_repair=0
+        for attempt in 1 2 3; do
+            log=$build/logs/5_2_trunks_repair_round${round}_$attempt.log
+            if ULTX_BUILD=$build ULTX_TRUNKS_ROUND=$round ULTX_TRUNKS_OUT=$target_db \
+                openroad -no_init -threads "$threads" -exit flow/trunk_repair.tcl 2>&1 | tee "$log"; then
+                done_repair=1
+                break
+            fi
+            grep -q "DRT-1231" "$log" || exit 1
+        done
+        [ "$done_repair" = 1 ] || { echo "trunk rounds: round $round: repair route failed in three attempts"; exit 1; }
+        markers=$(cat "$build/reports/5_2_trunks_round$round.status")
+    fi
     if [ "$markers" != 0 ]; then
         # a round that leaves router markers is dropped
         echo "trunk rounds: round $round left $markers markers; keeping $(basename "$source_db")"
