@@ -136,7 +136,7 @@ proc stack_piece {kind object x y box level} {
         return
     }
     if {$kind eq "via"} {
-        set tech_via [expr {[$object getObjectType] eq "dbTechVia" ? $object : [$object getTechVia]}]
+        set tech_via [expr {[string match *dbTechVia* $object] ? $object : [$object getTechVia]}]
         foreach via_box [$tech_via getBoxes] {
             set layer [$via_box getTechLayer]
             set via_level [$layer getRoutingLevel]
