@@ -11,15 +11,16 @@
 # wires to make room. So every other routed net is held for the round: its
 # wire is copied into special wiring, which the router neither moves nor
 # routes, and its guides are set aside. The obstruction then covers M2 to
-# M4 over the trunks' footprints, and stops only at each trunk's own pin
-# stacks (the pieces within the check's 0.5 um of a pin, grown by the
-# spacing that the obstruction needs) and at a window round each pin that
-# has no stack. After the route, the obstruction and the special copies go
-# and the held nets get their guides back; their own wires were never
-# touched (they are detached while the router runs). Where the held
-# route leaves markers, flow/trunk_rounds.sh runs the router once more in
-# a session of its own (flow/trunk_repair.tcl), free to move any net; a
-# second route in this session ran out of memory (trial t29c).
+# M4 over the whole die, and stops only at each trunk's own pin stacks
+# (the pieces within the check's 0.5 um of a pin, grown by the spacing
+# that the obstruction needs and kept within that allowance) and at a
+# window round each pin that has no stack. After the route, the
+# obstruction and the special copies go and the held nets get their
+# guides back; their own wires were never touched (they are detached
+# while the router runs). Where the held route leaves markers,
+# flow/trunk_rounds.sh runs the router once more in a session of its own
+# (flow/trunk_repair.tcl), free to move any net; a second route in this
+# session ran out of memory (trial t29c).
 source [file dirname [info script]]/settings.tcl
 
 set round $::env(ULTX_TRUNKS_ROUND)
@@ -162,7 +163,7 @@ if {[llength $names] == 0} {
 set failing {}
 set stackless {}
 set all_pins {}
-set region {}
+set all_allowances {}
 set holes {M2 {} M3 {} M4 {}}
 set stacked 0
 set windows 0
@@ -188,6 +189,7 @@ foreach name $names {
         lassign $pin a b c d
         list [expr {$a - $access}] [expr {$b - $access}] [expr {$c + $access}] [expr {$d + $access}]
     }]
+    lappend all_allowances {*}$allowances
     set stack_boxes {}
     set stack_tops {}
     if {[$net getWire] ne "NULL"} {
@@ -231,7 +233,6 @@ foreach name $names {
         error "trunk reroute: $name has no M1 guide at its pins"
     }
     set footprint [lsort -unique $footprint]
-    lappend region {*}$footprint
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
@@ -338,8 +339,13 @@ foreach net [$block getNets] {
 }
 puts "trunk reroute: [dict size $held] nets held"
 
-# The obstruction on M2 to M4: the footprints, less the stack pieces grown
-# by the spacing and the windows
+# The obstruction on M2 to M4: the whole die, since every other net is
+# held, less the stack pieces grown by the spacing and kept within the
+# pins' allowance, and less the windows. On the trunks' footprints alone,
+# a trunk that ran off them came down to M4 there (run R22,
+# clock_split_0_15_net, an M4 step 1.9 um from its pin); and a stack
+# piece's grown opening let an M4 to M5 via stand 0.501 um from its pin
+# (trials t29c to t29e), which clipping to the allowance ended (t29f).
 proc rect_set {boxes} {
     set set ""
     foreach box $boxes {
@@ -349,7 +355,8 @@ proc rect_set {boxes} {
     }
     return $set
 }
-set region_set [rect_set [lsort -unique $region]]
+set die_set [odb::newSetFromRect [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+set allowance_set [rect_set [lsort -unique $all_allowances]]
 set obstructions {}
 foreach layer {M2 M3 M4} {
     set pieces {}
@@ -361,9 +368,10 @@ foreach layer {M2 M3 M4} {
             lappend pieces $box
         }
     }
-    set blocked $region_set
+    set blocked $die_set
     if {[llength $pieces]} {
-        set blocked [odb::subtractSet $blocked [odb::bloatSet [rect_set [lsort -unique $pieces]] [dict get $grow $layer]]]
+        set stacks [odb::bloatSet [rect_set [lsort -unique $pieces]] [dict get $grow $layer]]
+        set blocked [odb::subtractSet $blocked [odb::andSet $stacks $allowance_set]]
     }
     if {[llength $open]} {
         set blocked [odb::subtractSet $blocked [rect_set [lsort -unique $open]]]
