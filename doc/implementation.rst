@@ -561,27 +561,52 @@ touch. A second call of the router in the same session, after the error,
 read 1,681 markers after its first pass and was still at 700 after ten.
 
 The trunk reroute rounds (``flow/trunk_rounds.sh``,
-``flow/trunk_reroute.tcl``) come next. Each round runs the project's
-clock layer check on the round's source database; the trunks it fails
-lose their wires, keep M1 to M4 guides only on their pins' global-route
-cells, get M5 to M7 guides over their whole footprint (every guide grown
-by one cell), and are routed again among the finished wires in up to 20
-passes. Up to three rounds run, and the check runs once more on the last
-round's database for the record; a round that leaves a router marker is
-dropped and the rounds stop on the database before it. DRT-1231 is met
-as in the fix stage. The global router gives a trunk M1 to M4 guides on
-every pin's cell and M5 or M6 guides only along its own path, so that a
-jog between two M5 tracks with no M6 guide beside it is off its guides
-on M4 and on M6 alike; the new guides cure that, but trial t28 showed
-that the detailed router still joins a branch to a pin's via stack on
-M4 with one via rather than step on M6 with another, routed alone or
-among all nets, so the rounds lower the count without reaching zero. On
-R20's route one round took the check from 147 to 110 failing trunks in
-16 minutes on six threads (t28b). In run R21, on R20's route, three
-rounds took it to 110, 95 and 86 of 326, 12 minutes a round on twelve
-threads (9 of them routing), and no round left a marker; setup, hold,
-port register skew and data slew at sign-off stayed within 0.6 ps of
-R20's.
+``flow/trunk_reroute.tcl``, ``flow/trunk_repair.tcl``) come next. Each
+round runs the project's clock layer check on the round's source
+database, and the trunks it fails are routed again with M2 to M4 closed
+to them alone:
+
+- Each failing trunk keeps note of its stack pieces (its own wire on M2
+  to M4, the router's patches included, lying wholly within the check's
+  0.5 um of one of its pins) and of which pins have a via stack to M5
+  there; then it loses its wire, and gets M1 to M4 guides on its pins'
+  global-route cells and M5 to M7 guides over its footprint (every guide
+  grown by one cell).
+- Every other routed net is held: its wire is copied into special
+  wiring, which the router neither moves nor routes, its own wire is
+  detached and its guides are set aside.
+- M2 to M4 are obstructed over the whole die, except at the failing
+  trunks' stack pieces, grown by the spacing the obstruction needs
+  (0.080 um on M4, where the router counts the obstruction as wide, and
+  0.040 um on M2 and M3) and kept within their pins' 0.5 um allowance,
+  and at a window round each pin without a stack:
+  0.45 um, but no wider than half the gap to the next pin of a trunk in
+  the round, less 0.04 um, and no narrower than 0.1 um.
+- The router routes the failing trunks alone, with the access points
+  that the detailed route stored (its own pin access crashes on the held
+  nets' pins), in up to 20 passes. Then the obstruction and the special
+  copies go, and the held nets get their wires and guides back.
+- Where that route leaves markers, the router runs once more in a
+  session of its own with every net free, in up to 20 passes.
+
+Up to three rounds run, and the check runs once more on the last round's
+database for the record; a round that leaves a router marker is dropped
+and the rounds stop on the database before it. DRT-1231 is met as in the
+fix stage. Why the rounds hold the other nets: the detailed router joins
+a branch to a pin's via stack on M4 with one via rather than step on M6
+with another, and no guide outweighs that (trial t28); an obstruction
+holds it, but an obstruction that must leave the other nets' wires open
+leaves the free tracks between them open too (trial t29a: 86 to 51 on
+R21's database), while held nets let it be solid (t29c: 23; with the
+narrowed windows t29d: 3 before its repair route and 9 after it; two
+rounds more, the last with the openings clipped, 0, t29f). Run R21's
+rounds, which only gave the trunks new guides, took the check from 147
+to 110, 95 and 86 of 326. Run R22's, with the obstruction over the
+failing trunks' footprints alone and the openings not clipped (commit
+9e0d7f4), took it to 17, 2 and 1, no round leaving a marker; its last
+trunk stepped on M4 outside the footprints. The whole-die obstruction
+and the clipped openings (commit 7e09478) took R22's trunk database to
+0 of 326 in one round (trial t29g); no whole run carries them yet.
 
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths
@@ -753,7 +778,8 @@ drt            ``5_2_route.odb``       detailed route
 fix            ``5_2_fixed.odb``       cells at the route's last markers moved,
                                        their nets routed again
 trunks         ``5_2_trunks.odb``      trunks that the clock layer check fails
-                                       routed again with new guides, in rounds
+                                       routed again with M2 to M4 closed to
+                                       them and every other net held, in rounds
 extract        ``route.spef``          parasitics of the detailed route
 vt             ``5_4_vt.odb``          SLVT swap for setup and slew
 resize         ``5_5_resize.odb``      drivers of nets still over the slew

@@ -19,7 +19,9 @@ later run R21 (record "R21: the trunk reroute rounds in the flow")
 routes the failing trunks again (86 of 326 left) and also reads SIGNOFF
 PASS; its views are not a release, and its interface timing differs from
 R20's by 2.72 ps at most (the packet input's hold requirement at SS,
--286.44 against -289.16 ps). The tables below come from R20's views
+-286.44 against -289.16 ps). Run R22 (record "R22: trunk rounds with
+the other nets held") leaves 1 of 326 failing; its views are not a
+release either and were not compared with R20's table by table. The tables below come from R20's views
 and sign-off, except the pin spans, which the floorplan fixes; they were
 read on R13's LEF, and R20's gives the same spans to 0.1 um.
 Every timing figure here rests on the SRAMs' typical-only views and is an

@@ -2,16 +2,16 @@ name,figure,value
 ultx,bench_late_ack_cycles,7
 ultx,bench_symbol_cycles,1645
 ultx,bench_symbol_interval_cycles,7066
-ultx,cell_area_um2,12572
+ultx,cell_area_um2,12571.9
 ultx,core_area_um2,36473.1
 ultx,die_area_um2,37319.7
 ultx,excepted_endpoints,512
 ultx,exceptions,16
-ultx,hold_slack_ns,0.005587
+ultx,hold_slack_ns,0.005798
 ultx,max_delays_ns,0.943
 ultx,period_ns,0.943
-ultx,power_mw,36.2391
-ultx,setup_slack_ns,0.02827
+ultx,power_mw,36.2374
+ultx,setup_slack_ns,0.027665
 ultx,synth_cells,73636
 ultx,timed_endpoints,45107
-ultx,wire_length_um,602463
+ultx,wire_length_um,602492

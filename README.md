@@ -11,56 +11,56 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r21-route.png)
+![Routed ultx](runs/r22-route.png)
 
-*Routed design, run R21 (macros grey, keep-out pink, one colour a unit;
-black: the cells on the 86 trunks that the clock layer check fails).*
+*Routed design, run R22 (macros grey, keep-out pink, one colour a unit;
+black: the cells on the one trunk that the clock layer check fails).*
 
 **Status: sign-off reads `SIGNOFF PASS`, but the design is not signed
-off: the own clock layer check fails (86 of 326 trunks on R21). Release
+off: the own clock layer check fails (1 of 326 trunks on R22). Release
 1.0 is R20 with that item open (see "Release 1.0").**
 
-The latest run is R21 (record `runs/r21-trunk-rounds.rst`): `make
-signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of
-commit decd47e with the specification's lock folder beside it and R20's
-build folder copied in, so that the stages up to the detailed route's
-marker fix, whose inputs are R20's, were kept by their content stamps
-and everything from the new trunk reroute rounds on ran again (1 hour
-38 minutes). It ended `SIGNOFF PASS`: 28 checks passed (lock included),
-and frozen, antenna, rebuilt, levels, faults and record had nothing to
-judge. Setup +28.3 ps at SS, hold +5.6 ps at FF, port register skew
-37.8 ps at SS, no data pin over 75 ps at any corner (worst 74.89 ps at
-SS, a margin of 0.11 ps), DRC, LVS, routing and IR drop pass. The trunk
-reroute rounds took the clock layer check from 147 to 86 failing trunks
-of 326 in three rounds; it still fails (on the pending list), so `make
-signoff` exits 1. Every figure below comes from R21 at commit decd47e
-unless it names another run; the commits after decd47e change records
-and documents only, not the flow, the RTL or the checks.
+The latest run is R22 (record `runs/r22-held-trunks.rst`): `make
+signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone with an
+empty build folder and the specification's lock folder beside it. It
+ran from commit 5b74fa4 through the detailed route's marker fix, where
+its trunk stage stopped on a fault of its script; `make signoff` again
+in the same folder at commit 9e0d7f4, which mends that line, kept every
+stage up to the fix by its content stamps and ran the rest (05:21 to
+06:38, then 06:46 to 08:57). It ended `SIGNOFF PASS`: 28 checks
+passed (lock included), and frozen, antenna, rebuilt, levels, faults
+and record had nothing to judge. Setup +27.7 ps at SS, hold +5.8 ps at
+FF, port register skew 37.0 ps at SS, no data pin over 75 ps at any
+corner (worst 74.47 ps at SS, a margin of 0.53 ps, against R21's 0.11),
+DRC, LVS, routing and IR drop pass.
+The trunk rounds took the clock layer check from 147 to 17, 2 and 1
+failing trunk of 326; it still fails (on the pending list), so `make
+signoff` fails on it alone. Every figure below comes from R22 unless it names
+another run.
 
-The run from an empty build folder is R20 (record
-`runs/r20-clean-run.rst`): one `make signoff FLOW_THREADS=12
-SIGNOFF_ARGS=--record` in a clean clone of commit ccf2b53, 2 hours 14
-minutes from synthesis to the last own check, `SIGNOFF PASS` with 28
-checks, setup +28.2 ps, hold +5.0 ps, clock layers 147 of 326. Its
-detailed router reached no marker after pass 10 (R19: 40 passes, two
-marker rounds and the fix stage); R21 kept that route.
+Against R21, R22's flow has one change, from trial t29 (record
+`runs/t29-trunks-held.rst`): each trunk reroute round holds every other
+routed net as special wiring (its own wire detached, its guides set
+aside), obstructs M2 to M4 over the failing trunks' footprints except at
+their pin stacks and at windows round pins without one, routes the
+failing trunks alone, gives the held nets back, and runs the router once
+more with every net free where markers are left. Its last failing trunk
+stepped on M4 outside the footprints; the head's flow (commit 7e09478)
+obstructs the whole die and keeps each stack opening within its pins'
+0.5 um allowance, and that stage took R22's trunk database to 0 of 326
+in one round (trial t29g), but no whole run carries it yet. The
+commits after 7e09478 change records and documents only.
 
-Against R20, R21's flow has one change, from trial t28: after the
-detailed route's marker fix, the trunks that the clock layer check
-fails are routed again with new guides, in up to three rounds, ahead of
-extraction, so that the SLVT and slew ECO stages judge the final
-trunks; R21's slew ECO stage needed two rounds (12 and 7 pins over at
-their starts, 6 drivers sized) and a third that found none. Against R19
-(commit 3a272e6), R20's flow has three changes, each from a
-trial: global placement spreads the selector window, where the encoder's
-four selectors overlap, in a second pass from the first pass's placement
-(trial t25); the port skew step gives port registers clocked over 25 ps
-early a later leaf buffer (t22); and the SLVT stage puts back only the
-swaps on failing hold paths (t21). The slew ECO stage runs in rounds,
-each judged on a fresh extraction of the last one's route: R20 needed
-two (12 and 1 pins over at their starts, 5 drivers sized) and a third
-that found none, where R18 and R19 ran all four and left the last one
-judged only by sign-off.
+R21's flow had added the trunk reroute rounds with new guides only (147
+to 86). Against R19 (commit 3a272e6), R20's flow has three changes,
+each from a trial: global placement spreads the selector window, where
+the encoder's four selectors overlap, in a second pass from the first
+pass's placement (trial t25); the port skew step gives port registers
+clocked over 25 ps early a later leaf buffer (t22); and the SLVT stage
+puts back only the swaps on failing hold paths (t21). The slew ECO
+stage runs in rounds, each judged on a fresh extraction of the last
+one's route: R22 needed two (12 and 1 pins over at their starts, 5
+drivers sized) and a third that found none.
 
 **RTL freeze.** The RTL is frozen at commit f6ad3e0, and the outline with
 it (233.712 x 156.06 um core, the specification's Outline). A later RTL
@@ -92,25 +92,26 @@ its open items listed, and this one has one.
 - Commit: ccf2b53. The commits after it up to 2398001 change records,
   documents and the check that `make signoff` makes of Python at its
   start; commit 1a98d4b then adds the trunk reroute rounds to the flow
-  (run R21), which are not part of release 1.0. Its views are rebuilt
+  (runs R21 and R22), which are not part of release 1.0. Its views are rebuilt
   from ccf2b53 itself (`git checkout ccf2b53`, then `make views`).
 - Run: R20, one `make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record`
   (which builds `make views` on the way) from a clean clone of ccf2b53
   with an empty build folder and the specification's lock folder beside
   it; record `runs/r20-clean-run.rst`, figures in `runs/signoff.csv` as
-  committed up to 2398001 (later commits hold R21's).
+  committed up to 2398001 (later commits hold R21's, then R22's).
 - Verdict: `SIGNOFF PASS`, 28 checks passed (lock included; frozen,
   antenna, rebuilt, levels, faults and record had nothing to judge).
   `signoff run signoff/ultx.toml --release` was not run, since a row of
   `signoff/pending` is open.
 - Open item: the own clock layer check fails. 147 of 326 clock trunks
   carry M2 to M4 pieces beyond 0.5 um of their pins on R20; the best
-  figure since is 86 of 326 (R21, with the trunk reroute rounds). Cause
-  as read (trial t28): the detailed router joins a branch to a pin's via
-  stack on M4 at the cost of one via, where a step on M6 costs another,
-  and its guides do not outweigh that; the trunks routed alone fail as
-  often (trials t26, t28h), so crowding is not the cause (more under
-  "What is closed and what is open").
+  figure of a whole run since is 1 of 326 (R22, with the trunk rounds
+  that hold the other nets). Cause as read (trial t28): the detailed
+  router joins a branch to a pin's via stack on M4 at the cost of one
+  via, where a step on M6 costs another, and its guides do not outweigh
+  that; the trunks routed alone fail as often (trials t26, t28h), so
+  crowding is not the cause (more under "What is closed and what is
+  open").
 
 Views of release 1.0, built by R20 in `build/ultx/views/` (never
 committed; `make views` at ccf2b53 rebuilds them):
@@ -137,28 +138,28 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +28.3 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +146.0 ps); -9.3 ps at the end of global route on its own estimate (R20's stage, kept) | R21 |
-| Hold at FF | >= 0 | +5.6 ps at FF, a scan path into the parser's port registers (both modes); TT +22.2 ps, SS +29.1 ps | R21 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R21 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R21 |
-| Port register skew | 5% of the period (47 ps) | 37.8 ps at SS, 31.1 ps at TT, 29.1 ps at FF, none of 263 port registers over | R21 |
-| Data transition | 75 ps | none over at any corner; worst 74.89 ps at SS (a selector net), 62.9 ps at TT, 62.6 ps at FF; after the SLVT stage and two slew ECO rounds that sized 6 drivers | R21 |
-| Clock transition | 45 ps at every tree pin | worst 40.1 ps at SS, none over (own check); sign-off's clock pin slew passes (29.6 ps at TT) | R21 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 86 of 326 trunks with M2 to M4 pieces beyond 0.5 um of their pins after three trunk reroute rounds (own check fails; 147 before them, R20) | R21 |
-| SLVT share | <= 28% | 1.34% of placed cells | R21 |
-| Starting utilization | 48% | 47.7% of the free area at the floorplan | R21 (R20's stage, kept) |
-| Static IR drop | <= 2% per rail | 0.51% on VSS, 0.47% on VDD (ir passes) | R21 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R21 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +27.7 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +146.1 ps); -9.3 ps at the end of global route on its own estimate | R22 |
+| Hold at FF | >= 0 | +5.8 ps at FF, a scan path into the parser's port registers (both modes); TT +22.3 ps, SS +30.9 ps | R22 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R22 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R22 |
+| Port register skew | 5% of the period (47 ps) | 37.0 ps at SS, 30.4 ps at TT, 28.5 ps at FF, none of 263 port registers over | R22 |
+| Data transition | 75 ps | none over at any corner; worst 74.47 ps at SS (the input of a repair buffer in the grid), 67.9 ps at TT, 67.4 ps at FF; after the SLVT stage and two slew ECO rounds that sized 5 drivers | R22 |
+| Clock transition | 45 ps at every tree pin | worst 40.1 ps at SS, none over (own check; 34.3 ps at FF); sign-off's clock pin slew passes (29.6 ps at TT) | R22 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 1 of 326 trunks with M2 to M4 pieces beyond 0.5 um of its pins after three trunk reroute rounds with the other nets held (own check fails; 147 before them, as R20; R21 86) | R22 |
+| SLVT share | <= 28% | 1.33% of placed cells | R22 |
+| Starting utilization | 48% | 47.7% of the free area at the floorplan | R22 (as R20) |
+| Static IR drop | <= 2% per rail | 0.51% on VSS, 0.47% on VDD (ir passes) | R22 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R22 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R21 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R21 |
-| DRC, LVS | no marker beyond a stock block's | pass; no router marker after the detailed route's pass 10 (R20's route, kept), after each trunk reroute round and after each slew ECO round | R21 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,552 logic cells; 100,707 placed (23,016 repair, 2,885 hold and 1,089 clock cells; the trunk rounds and the slew ECO add none) | R21 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R22 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R22 |
+| DRC, LVS | no marker beyond a stock block's | pass; no router marker after the detailed route's pass 10 (as R20), after each trunk reroute round and after each slew ECO round | R22 |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,552 logic cells; 100,707 placed (23,016 repair, 2,885 hold and 1,089 clock cells; the trunk rounds and the slew ECO add none) | R22 |
 
 Power, which has no limit of its own: 36.24 mW at TT in the func mode
-(R21, as R20); 23.4 mW of it are the specification's figures for the nine SRAMs
+(R22, as R20 and R21); 23.4 mW of it are the specification's figures for the nine SRAMs
 (3.0 mW per 256x128, 1.8 mW per 256x64 or 64x256), counted on top of
 the 2.6 mW that their models give. Its
 activity comes from the bench's sustained workload run
@@ -171,9 +172,9 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R21's layout, as on R20's: `SIGNOFF PASS` with setup and hold at every
+Closed on R22's layout, as on R20's and R21's: `SIGNOFF PASS` with setup and hold at every
 corner, port register skew at every corner, data slew at every corner
-(worst 74.89 ps at SS against 75 ps), rtl, equiv and gatesim against the
+(worst 74.47 ps at SS against 75 ps), rtl, equiv and gatesim against the
 final netlist, DRC, LVS, routing (no marker), parasitics, IR drop,
 power, sign-off's clock pin slew, the own clock slew check, and the
 figures in `runs/signoff.csv` (written by `make signoff
@@ -208,41 +209,39 @@ the moved parser within 37.6 ps at SS.
 
 Open:
 
-- clock layers (own check, in `signoff/pending`): 86 of 326 trunks on
-  R21 have M2 to M4 pieces beyond the 0.5 um that the check allows at a
-  pin (R20: 147 of 326; R17 to R19: 143 of 316). The trunk reroute
-  rounds, three in R21, route the failing trunks again among the
-  finished wires with M1 to M4 guides only on their pins' cells and M5
-  to M7 guides over their footprint: 147, 110, 95, then 86. Trial t28
-  (record `runs/t28-trunk-guides.rst`) read the cause: the global
-  router's guides left cells where a step between two M5 tracks had no
-  M6 guide, so that an M4 jog there was off its guides as an M6 one
-  would be, but with new guides over a whole route 146 trunks still fail
-  (t28a), and with every data net destroyed 147 (t28h). The detailed
-  router joins a branch to a pin's via stack on M4 at the cost of one
-  via, where a step on M6 costs another, and being off its guides does
-  not outweigh that; double spacing on M4 (t28d: 124) or on M2 to M4
-  (t28e: no convergence) and halved global-route cells (t28f: 102 nets
-  but twice the pieces) did no better than one round of rerouting
-  (t28b: 110). M2 to M4 obstructed everywhere but within 0.45 um of a
-  trunk pin holds the router (t28i: no marker, 80 failing, 149 of the
-  158 pieces inside another trunk's pin allowance), but the router has no
-  obstruction or layer range for one net. Routed in groups whose pins
-  stand 1 um apart, each under its own obstruction (t28j), the first
-  100 trunks left 6 failing (R20: 43 of them) and no marker, but the
-  next group, with the first one's wires in place, could not reach its
-  pins (1,039 markers). An obstruction in the full design, which must
-  leave every other net's wires and pins open, is not tried. `make signoff` exits 1 on this check, so the
-  block is not signed off; release 1.0 goes out from R20 with it listed;
+- clock layers (own check, in `signoff/pending`): 1 of 326 trunks on
+  R22 has M2 to M4 pieces beyond the 0.5 um that the check allows at a
+  pin (R21: 86; R20: 147; R17 to R19: 143 of 316). Trial t28 (record
+  `runs/t28-trunk-guides.rst`) read the cause: the detailed router joins
+  a branch to a pin's via stack on M4 at the cost of one via, where a
+  step on M6 costs another, and no guide outweighs that (new guides over
+  a whole route: 146; every data net destroyed: 147); an obstruction
+  holds it, but the router has no obstruction for one net. Trial t29
+  (record `runs/t29-trunks-held.rst`) closes M2 to M4 to the failing
+  trunks alone: cut round every other net's wires, an obstruction leaves
+  the free tracks between them open (t29a: 86 to 51 on R21's database);
+  with every other net held as special wiring it can be solid (t29c: 23;
+  with windows narrowed so that two pins' openings do not meet, t29d: 3,
+  and 9 after the repair route that clears its markers). Two more
+  rounds on R21's database, the last with each stack opening clipped to
+  its pins' allowance, reached 0 of 326 (t29f). R22's trunk rounds
+  (holding, footprint obstruction, no clipping) took R20's route from
+  147 to 17, 2 and 1, no round leaving a marker; the last trunk
+  (`clock_split_0_15_net`) stepped on M4 outside the footprints. The
+  head's flow (commit 7e09478) obstructs the whole die and clips the
+  openings; run on R22's trunk database it passed in one round (t29g),
+  but no whole run carries it yet. `make signoff` fails on this
+  check, so the block is not signed off; release 1.0 goes out from R20
+  with it listed;
 - the release run (`signoff run --release`) waits for the clock layer
   check;
-- data slew passes by 0.11 ps at SS (R21 and R20), by 0.14 ps on R19. The slew
+- data slew passes by 0.53 ps at SS (R22; R21 and R20 0.11 ps), by 0.14 ps on R19. The slew
   ECO stage judges each round on a fresh extraction, but its routes can
   make a net slower than judged, and a change anywhere before it can
   leave a pin over the limit again;
 - why a new router session finds no access point (DRT-1231) on pins
   that no change touched is not known; the fix and slew ECO stages route
-  those nets again (R20 and R21 did not meet it);
+  those nets again (R20 to R22 did not meet it);
 - the ECO stage that repairs with new cells (`make flow-eco`) stays
   outside the chain: tried on R13's route it touched 5,543 nets, and the
   router's first pass read more markers than a fresh route.
@@ -268,7 +267,7 @@ Closed since R13, on the committed flow and bench:
 - hand-off views: derated timing models for each corner and mode, SDC for
   both modes and an abstract LEF, each with an own check against the
   layout (`check-models`, `check-abstract`, run on R13's, R16b's, R17's,
-  R18's, R19's, R20's and R21's layouts; both pass on R17 to R21).
+  R18's, R19's, R20's, R21's and R22's layouts; both pass on R17 to R22).
 
 ## Using it
 
@@ -336,7 +335,13 @@ the fix stage kept, took 36 minutes in three trunk reroute rounds (9
 minutes of routing each, the rest the clock layer check and the
 router's pin access), 31 for extraction, the SLVT stage and three slew
 ECO rounds, 5 for the final stages and the views, 12 for sign-off and
-14 for the own checks and simulations. Other
+14 for the own checks and simulations. Run R22, on twelve threads from
+an empty build folder, took 77 minutes to the end of the fix stage (as
+R20's), 72 in three trunk reroute rounds with the other nets held (each
+a held route of 1 to 18 minutes and a repair route of 9 to 11), 31 for
+extraction, the SLVT stage and three slew ECO rounds, 5 for the final
+stages and the views, 10 for sign-off and 13 for the own checks
+and simulations. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route` (global and detailed route, marker fix, trunk reroute rounds),
 `make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
