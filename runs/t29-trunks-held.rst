@@ -158,8 +158,9 @@ database as the flow's do.
   above shows M2 to M4 trunk wire 360.6 um against R21's 458.1 um, and M7
   808.1 um against 711.1 um.
 
-So Form A reaches 0 on R21's database in three rounds, the last one with
-the clipped openings.
+So closing M2 to M4 to the failing trunks alone, with every other net
+held, reaches 0 on R21's database in three rounds, the last one with the
+clipped openings.
 
 In the flow
 -----------
@@ -181,6 +182,6 @@ database: its one failing trunk was routed again with no marker in 27
 seconds of routing, and the check passed, 0 of 326, in the first round.
 No whole run carries this form yet.
 
-Form B of the plan (the trunks routed before the data nets and held
-through their global and detailed route) was not tried, since Form A
-reached 0 on R21's database.
+Not tried: routing the trunks before the data nets and holding them
+through the data nets' global and detailed route, since the held
+reroute reached 0 on R21's database.
