@@ -8,9 +8,10 @@ obstruction holds it, but only where the obstruction leaves no room
 (t28i, t28j). t29 closes M2 to M4 to the failing trunks without closing
 them to the other nets. Every form starts from R21's trunk database
 (``5_2_trunks.odb`` of R21, commit decd47e: 86 of 326 trunks failing,
-the list of its last check), runs in an openroad session of its own on
-pinned cores with a fixed thread count and ``detailed_route -or_seed
-42 -droute_end_iter 20``, and is counted by the project's clock layer
+the list of its last check), runs in an openroad session of its own with
+a fixed thread count (on pinned cores up to t29d's held route; its
+repair route and t29e to t29g on cores shared with run R22) and
+``detailed_route -or_seed 42 -droute_end_iter 20``, and is counted by the project's clock layer
 check on the written database. The failing trunks lose their wires and
 get the guides of the trunk reroute rounds (M1 to M4 on their pins'
 global-route cells, M5 to M7 over their footprint grown by one cell).
