@@ -150,10 +150,13 @@ if {[info exists ::ULTX_TIMING_MODEL]} {
 set reset_ports [get_ports {core_rst_n out_rst_n}]
 set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_input_delay -clock out_clk 0 [get_ports out_rst_n]
-# Both pins are asynchronous. They reach only the reset synchronizers'
-# set and clear pins, and through those the port handshake flops and the
-# synchronous resets. The bound keeps that spread within a core cycle,
-# while the synchronizers give the release its two edges.
+# Both pins are asynchronous. They reach the reset synchronizers' set and
+# clear pins, and through those the port handshake flops and the
+# synchronous resets, and core_rst_n also reaches the first stage of the
+# two-flop synchronizer that brings it into out_clk as data. The bound
+# keeps the resets' spread within a core cycle, and puts the view's first
+# stage ahead of the FIFO write pointer, which returns to 0 two core
+# cycles after the pin at the earliest.
 set_max_delay 943 -ignore_clock_latency -from $reset_ports
 # Release meets no hold window at an asynchronous pin.
 set_false_path -hold -from $reset_ports
@@ -176,9 +179,10 @@ set_false_path -hold -from [get_clocks core_clk] -to $into_out
 set_max_delay 943 -ignore_clock_latency -from [get_clocks out_clk] -to $into_core
 # Same for the synchronizers in the core domain.
 set_false_path -hold -from [get_clocks out_clk] -to $into_core
-# An entry is written a core cycle before the write pointer moves and is
-# read only after the pointer has crossed, so the bound of the pointer
-# also covers the entry's path through the read multiplexer.
+# An entry and the write pointer load on the same core edge, and the
+# entry is read only after the pointer has passed both synchronizer
+# stages, so a bound of one core cycle on the entry's path through the
+# read multiplexer leaves it settled by then.
 set_max_delay 943 -ignore_clock_latency -from $fifo_entries -to [get_clocks out_clk]
 # The entry stays put while the output side can select it.
 set_false_path -hold -from $fifo_entries -to [get_clocks out_clk]

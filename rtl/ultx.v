@@ -65,11 +65,30 @@ module ultx #(
         .rst_n       (out_reset_n)
     );
 
-    ultx_reset_sync u_core_view_sync (
-        .clk         (out_clk),
-        .reset_pin_n (core_rst_n),
-        .rst_n       (core_reset_view_n)
+    // The output domain's view of the core reset is data there: it starts
+    // the aborted beat, stops the mapper and empties the FIFO's read side.
+    // Both its edges cross through a two-flop synchronizer, so that every
+    // flop of the domain sees it at the same edge.
+    ultx_sync2 #(
+        .WIDTH (1)
+    ) u_core_view_sync (
+        .clk   (out_clk),
+        .rst_n (out_reset_n),
+        .d     (core_rst_n),
+        .q     (core_reset_view_n)
     );
+
+    // The FIFO's write side is reset two core_clk edges after the rest of
+    // the core domain. Its write pointer then returns to 0 at least two core
+    // cycles after the pin falls, later than the pin's bound of one core
+    // cycle to the view's synchronizer, so the read side is held in reset
+    // by the view before the pointer's return can reach it, and never
+    // reads an entry from a pointer that went back.
+    reg  [1:0] fifo_write_reset_n;
+
+    always @(posedge core_clk) begin
+        fifo_write_reset_n <= {fifo_write_reset_n[0], core_reset_n};
+    end
 
     // parser and encoder
     wire        seq_valid;
@@ -479,7 +498,7 @@ module ultx #(
     // The read side empties on either reset, as seen in the output domain.
     ultx_async_fifo u_fifo (
         .wr_clk      (core_clk),
-        .wr_rst_n    (core_reset_n),
+        .wr_rst_n    (fifo_write_reset_n[1]),
         .rd_clk      (out_clk),
         .rd_rst_n    (out_reset_n & core_reset_view_n),
         .scan_en     (scan_en),

@@ -108,6 +108,8 @@ module ultx_grid #(
 
     wire [1:0]  fill_state;
     wire [1:0]  read_state;
+    wire        settings_idle;
+    wire        settings_stale_next;
     wire        take;
     wire        stall;
     wire        consume;
@@ -173,11 +175,20 @@ module ultx_grid #(
         .gated_clk   (gated_clk)
     );
 
-    // The settings change only between slots, long before the first beat,
-    // so a copy one edge late is safe.
+    // The settings change when the next grant is accepted, which follows
+    // the multiplexer's hand-over of its last beat. That beat may still wait
+    // in the input register for its pair, or be written, so the copy follows
+    // the settings only while no beat or word is in hand, and no beat is
+    // taken while the copy is behind. The late HARQ-ACK engine uses the copy
+    // too: the next grant waits until the slot's HARQ-ACK is resolved.
+    assign settings_idle       = ~in_valid & ~pk_flush & ~pk_write;
+    assign settings_stale_next = ~settings_idle & ((qm != cfg_qm) | (two_layers != cfg_two_layers));
+
     always @(posedge gated_clk) begin
-        qm         <= cfg_qm;
-        two_layers <= cfg_two_layers;
+        if (settings_idle) begin
+            qm         <= cfg_qm;
+            two_layers <= cfg_two_layers;
+        end
     end
 
     // Input register. A beat waits there while the packer flushes or its
@@ -188,7 +199,7 @@ module ultx_grid #(
     assign consume       = in_valid & ~stall;
     assign in_valid_next = take | (in_valid & stall);
     assign stall_next    = pk_flush_next | (fill_state_next == DONE);
-    assign ready_next    = ~(in_valid_next & stall_next);
+    assign ready_next    = ~(in_valid_next & stall_next) & ~settings_stale_next;
 
     always @(posedge gated_clk) begin
         if (!rst_n) begin

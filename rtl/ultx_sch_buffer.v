@@ -75,10 +75,10 @@ module ultx_sch_buffer (
     // read side
     wire        next_odd = requested[0];
     wire [1:0]  next_state = next_odd ? half_odd : half_even;
-    // zero halves past an early end may take requested beyond written, which
-    // shows as a negative occupancy
+    // words written and not yet read; zero halves past an early end are not
+    // counted, however many the slot still needs
     reg  [9:0]  occupancy;
-    wire        word_ready = (occupancy != 10'd0) & ~occupancy[9];
+    wire        word_ready = occupancy != 10'd0;
     wire        can_request = (settle == 2'd0) & (next_state == EMPTY);
     wire        write_odd = written[0];
     wire        read_request = can_request & word_ready & ~(word_write & (write_odd == next_odd));
@@ -143,7 +143,7 @@ module ultx_sch_buffer (
     // the beat after sch_tlast may already be in flight, so ready falls for the
     // whole next slot until its grant arrives
     wire tready_next = rst_n & ((state == FILL) | (state == DISCARD))
-                     & ~(beat_valid & beat_last) & (occupancy[9] | (occupancy < 10'd508));
+                     & ~(beat_valid & beat_last) & (occupancy < 10'd508);
 
     always @(posedge gated_clk or negedge port_rst_n) begin
         if (!port_rst_n) begin
@@ -204,17 +204,17 @@ module ultx_sch_buffer (
         end
     end
 
-    // words written and not yet requested; both neighbours are ready
-    // before the late request decides between them
+    // words written and not yet read from the macros; both neighbours are
+    // ready before the late request decides between them
     wire [9:0] occupancy_up = occupancy + 10'd1;
     wire [9:0] occupancy_down = occupancy - 10'd1;
 
     always @(posedge gated_clk) begin
         if (!rst_n | grant_accept) begin
             occupancy <= 10'd0;
-        end else if (word_write & ~(read_request | zero_request)) begin
+        end else if (word_write & ~read_request) begin
             occupancy <= occupancy_up;
-        end else if (~word_write & (read_request | zero_request)) begin
+        end else if (~word_write & read_request) begin
             occupancy <= occupancy_down;
         end
     end

@@ -42,8 +42,9 @@ reason = "scan flops are swapped after the floorplan and chained after global pl
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "out_rst_n"]
+to = ["u_core_reset_sync.u_first", "u_core_reset_sync.u_second", "u_out_in_core_sync.u_first", "u_out_in_core_sync.u_second", "u_out_reset_sync.u_first", "u_out_reset_sync.u_second", "u_core_view_sync.stage1"]
 modes = ["func"]
-reason = "asynchronous reset pins, released through DFFASRHQN synchronizers in each domain"
+reason = "asynchronous reset pins, released through DFFASRHQN synchronizers in each domain; the output domain uses the core reset as data, so its view crosses through a plain two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"

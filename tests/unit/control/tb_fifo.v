@@ -20,7 +20,10 @@ module tb_fifo;
     // reset wiring of the top level
     ultx_reset_sync u_core_sync (.clk (core_clk), .reset_pin_n (core_pin_n & out_pin_n), .rst_n (core_reset_n));
     ultx_reset_sync u_out_sync (.clk (out_clk), .reset_pin_n (out_pin_n), .rst_n (out_reset_n));
-    ultx_reset_sync u_view_sync (.clk (out_clk), .reset_pin_n (core_pin_n), .rst_n (core_view_n));
+    ultx_sync2 #(.WIDTH (1)) u_view_sync (.clk (out_clk), .rst_n (out_reset_n), .d (core_pin_n), .q (core_view_n));
+
+    reg  [1:0] write_reset_n;
+    always @(posedge core_clk) write_reset_n <= {write_reset_n[0], core_reset_n};
 
     wire read_reset_n = out_reset_n & core_view_n;
 
@@ -32,7 +35,7 @@ module tb_fifo;
     wire [28:0] fifo_rdata;
 
     ultx_async_fifo dut (
-        .wr_clk (core_clk), .wr_rst_n (core_reset_n), .rd_clk (out_clk), .rd_rst_n (read_reset_n),
+        .wr_clk (core_clk), .wr_rst_n (write_reset_n[1]), .rd_clk (out_clk), .rd_rst_n (read_reset_n),
         .scan_en (1'b0),
         .fifo_wvalid (fifo_wvalid), .fifo_wready (fifo_wready), .fifo_wdata (fifo_wdata),
         .fifo_rvalid (fifo_rvalid), .fifo_rready (fifo_rready), .fifo_rdata (fifo_rdata)
