@@ -231,8 +231,8 @@ of the same size and Vt. Both have an inverting QN, so the logic keeps
 its polarity. Synthesis never uses DFFHQx4, which has no scan
 twin, but a Q flop would get SDFHx4 with an inverter behind it. SE joins
 ``scan_en`` at once, and SI closes on the flop's own QN until the chains
-are stitched by location after global placement. The eleven DFFASRHQN flops
-(eight reset synchronizer stages and the three port handshake flops) stay
+are stitched by location after global placement. The nine DFFASRHQN flops
+(six reset synchronizer stages and the three port handshake flops) stay
 as they are.
 
 Clocks and constraints
@@ -321,14 +321,14 @@ starts and ends near the scan pins on the north edge. Each scan output is
 a functional path in func mode with the 470 ps output budget, so a chain
 that ended at the south edge would need a 150 um wire inside that budget.
 
-The 128 out_clk flops (the FIFO's read side and the mapper) sit in the
+The 130 out_clk flops (the FIFO's read side and the mapper) sit in the
 east column. They go into the last chain at its south turn, entered
 through a lockup latch (DLLx1, open while its clock is low) on core_clk
 and left through another on out_clk. Every chain then starts and ends on
 core_clk, like the scan ports' budgets. A synchronizer's second stage
 follows its first in the chain, so a first stage drives nothing but its
-partner, and a cut never falls between the two. The eleven DFFASRHQN
-flops (eight reset synchronizer stages and the three port handshake
+partner, and a cut never falls between the two. The nine DFFASRHQN
+flops (six reset synchronizer stages and the three port handshake
 flops) stay out of the chains, and the stage lists them in
 ``reports/3_2_chains.txt``. Each scan output loses the tie cell and buffer
 that held it low in the RTL.

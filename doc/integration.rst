@@ -188,7 +188,7 @@ The block has 20 chains from ``scan_in`` to ``scan_out``, shifted at
    still low, then release the resets.
 
 In functional mode ``scan_en`` and ``scan_mode`` must be held at 0. The
-eight reset synchronizer stages and the three port handshake flops are
+six reset synchronizer stages and the three port handshake flops are
 not on the chains.
 
 Port budgets

@@ -454,16 +454,22 @@ Clocks, resets and test
 is the FIFO: gray pointers through two-flop synchronizers, and the entry
 read on the output side only after its pointer has been synchronized.
 
-Four reset synchronizers of two DFFASRHQN cells each assert
+Three reset synchronizers of two DFFASRHQN cells each assert
 asynchronously and release on their own clock. Two are in the core
 domain, one for each pin, and the core domain is reset while either
 output is low, so an output reset also aborts the core's slot. The output
-domain has one fed by ``out_rst_n``, and one for the core reset's view,
-which empties the FIFO's read side and lets the mapper close an open
-layer with an aborted beat. The synchronizer outputs clear
-``pkt_ready``, ``sch_tready`` and ``ifft_tvalid`` asynchronously and reset
-everything else synchronously. These are the only flops outside the scan
-chains: the eight synchronizer stages and the three handshake flops.
+domain has one fed by ``out_rst_n``. Their outputs clear ``pkt_ready``,
+``sch_tready`` and ``ifft_tvalid`` asynchronously and reset everything
+else synchronously. These are the only flops outside the scan chains:
+the six synchronizer stages and the three handshake flops.
+
+The output domain uses the core reset as data. Its view empties the
+FIFO's read side and lets the mapper close an open layer with an aborted
+beat, so it comes through a plain two-flop synchronizer of ``core_rst_n``
+on ``out_clk`` and every flop of the domain sees it at the same edge.
+The FIFO's write side is reset two core edges after the rest of the core
+domain. Its write pointer then returns to 0 only after the view has
+reached the read side, which is held empty from then on.
 
 The minimum reset length of 20 ns covers the other domain's synchronizer
 (three cycles), the clock gates' opening (one cycle) and two reset edges

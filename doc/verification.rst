@@ -406,9 +406,9 @@ the pins, and we answer them here rather than with a test:
   and the sign-off bench, which reads only the pins, cannot see them. Our
   own idle-gate simulation catches these (see Clock gates during idle
   time), but sign-off counts only its bench, so they stay survivors;
-* the first stage of the output domain's reset synchronizer, or of the
-  one that brings the core reset into it, no longer set by its pin. That
-  domain then leaves reset one ``out_clk`` edge sooner, which no port
+* the first stage of the output domain's reset synchronizer no longer
+  set by its pin. That domain then leaves reset one ``out_clk`` edge
+  sooner, which no port
   shows, because nothing reaches the FIFO until hundreds of core cycles
   after any reset, and the aborted beat is decided while the pin is
   still low. The same mutant in either core-domain synchronizer makes

@@ -81,6 +81,20 @@ listed here:
   check on the placed netlist of 3afe9c2 found 51 registers unproved, all
   behind those bits, which synthesis had tied off (run R07's record). No
   function changes; the multiplexer unit bench passes.
+- commit fbe1242 mends three faults found at the ports. The grid's copy
+  of the slot settings follows them only while no beat or word is in
+  hand, and no beat is taken while it is behind: at LANES = 8 a
+  one-beat last symbol that waited for its bank pair was written with
+  the next grant's settings. The shared-channel buffer no longer counts
+  zero words in its occupancy: more than 65,536 bits after an early
+  `sch_tlast`, it wrapped and sent old words. The core reset's view in
+  the output domain, used there as data, crosses through a plain
+  two-flop synchronizer instead of a reset synchronizer whose assertion
+  reached about 110 flops unsynchronized, and the FIFO's write side is
+  reset two core edges later so that its pointer's return never
+  overtakes the view. The reset crossing entry in `signoff/ultx.toml`
+  now lists the synchronizers the pins may reach. Every layout before
+  run R24 predates this commit.
 
 ## Release 1.0
 
