@@ -37,9 +37,11 @@ stat_slot_done  out   1      core_clk  one-cycle pulse when a slot's last beat
 stat_slot       out   8      core_clk  tag of the last slot completed
 stat_err        out   8      core_clk  sticky error flags
 stat_mux_sym    out   1      core_clk  high while the multiplexer assembles a
-                                       symbol, from its first multiplexer cycle
-                                       to its last transfer to the grid, which
-                                       writes the last word within 4 cycles
+                                       symbol, from its first multiplexer
+                                       cycle, cycles spent waiting for a free
+                                       bank pair included, to its last
+                                       transfer to the grid, which writes the
+                                       last word within 4 cycles
 stat_ack_merged out   1      core_clk  one-cycle pulse when the first merged
                                        word of a late HARQ-ACK enters the grid
                                        wrapper's write register
@@ -60,7 +62,8 @@ Packet port
 -----------
 
 A packet is one or more 32-bit words, ended by ``pkt_last``. Word 0 is the
-header.
+header. With no slot in progress and no packet in the parser, ``pkt_ready``
+is high.
 
 =========== ============ =================================================
 Header bits Field        Meaning
@@ -96,7 +99,7 @@ Grant (type 3, 6 words)
    Word   Bits    Field          Meaning
    ====== ======= ============== ===========================================
    1      8:0     prb_count      allocated PRBs, 1 to 273
-   1      17:9    prb_start      first PRB, passed on for the IFFT's use
+   1      17:9    prb_start      first PRB, not used by the block
    1      21:18   symbols        PUSCH symbols in the slot, 1 to 14
    1      23:22   qm_code        0 QPSK, 1 16QAM, 2 64QAM, 3 256QAM
    1      24      two_layers     0 one layer, 1 two layers
@@ -142,15 +145,16 @@ UCI payload (type 4, 1 + ceil(A/32) words)
    usable positions than K plus its parity-check bits, is encoded as all
    zeros with ``stat_err[5]`` set, so that the slot keeps its length.
 
-   A payload of the wrong length is discarded with ``stat_err[0]``, and its
-   part is owed again. When the part is expected and not yet received and
-   A is in range, the packet has already started the part's job at its
-   header, and the job runs to its end on the words received, with zeros
-   for missing ones. If that job finds the polar code block too small, it
-   sets ``stat_err[5]`` as well. For example, A = 100 against E = 80 sent
-   with two of its four payload words sets both flags, while A = 40 sent
-   one word short sets only ``stat_err[0]``. A payload whose ``pkt_last``
-   comes with its header starts no job and sets only ``stat_err[0]``.
+   A payload of the wrong length is discarded with ``stat_err[0]`` and no
+   other flag, except as follows, and an owed part is owed again. When the
+   part is expected and not yet received and A is in range, the packet has
+   already started the part's job at its header, and the job runs to its
+   end on the words received, with zeros for missing ones. If that job
+   finds the polar code block too small, it sets ``stat_err[5]`` as well.
+   For example, A = 100 against E = 80 sent with two of its four payload
+   words sets both flags, while A = 40 sent one word short sets only
+   ``stat_err[0]``. A payload whose ``pkt_last`` comes with its header,
+   while A is not 0, starts no job and sets only ``stat_err[0]``.
 
 HARQ-ACK (type 5, one word)
    The late HARQ-ACK of a grant in reserved mode. ``[19]`` absent: the
@@ -184,7 +188,7 @@ G_SCH = N_L x Q_m x (data REs of the slot), which the block derives from
 the grant. A slot with G_SCH = 0 takes no beats. ``sch_tlast`` marks the
 beat that holds the last bit, and the bits above it in that beat are
 ignored. The block accepts beats ahead of the symbol it assembles, up to
-65,536 bits (two buffer macros). A ``sch_tlast`` before the expected beat
+1,026 beats (65,664 bits). A ``sch_tlast`` before the expected beat
 ends the slot's data early: that beat's bits are used and the missing
 bits are taken as 0, and ``stat_err[4]`` is set. If the expected last beat
 comes without ``sch_tlast``, ``stat_err[4]`` is set and the beats after it
@@ -254,7 +258,12 @@ enabled slot completion until the next clear. It follows the flag or the
 ``stat_slot_done`` pulse that sets it in the same cycle. A configuration
 packet takes effect when the parser decodes its header, which can be long
 after the port took it, but always before the port accepts the second word
-after it.
+after it. A flag raised by a packet is set within 64 core cycles after the
+port accepts the second word after the word that raises it.
+``stat_err[4]`` and a job's ``stat_err[5]`` are set within 64 core cycles
+after the later of the slot's ``stat_slot_done`` and the beat that shows
+the stream error. ``stat_err[6]`` is set within 200 core cycles after the
+later of the aborted beat and the core domain's release.
 
 ``stat_slot_done`` pulses for one cycle when a slot's last IFFT entry has
 been handed to the output FIFO, and ``stat_slot`` shows that slot's tag from
@@ -262,8 +271,11 @@ the same cycle. At that point the slot's last beat has not been taken yet,
 and at most 18 of its beats are still to come: 16 in the FIFO, one in the
 mapper's skid register and one in the output register.
 
-``stat_busy`` rises when a grant is accepted. It stays high while the slot is
-encoded, assembled and read out, including the cycle of its
+``stat_busy`` rises 22 core cycles after the edge that accepts the grant's
+last word (edge 31 in the release latency example of the ULTX
+specification, Clocks, resets and test), unless the grant waits for the
+previous slot. A rejected grant leaves it low. It stays high while the
+slot is encoded, assembled and read out, including the cycle of its
 ``stat_slot_done``, and falls in the next cycle unless a later slot is
 already in progress.
 
@@ -301,10 +313,12 @@ Each reset pin is asynchronous at assertion and must be held low for at
 least 20 ns (9.8 out_clk cycles and 21.2 core_clk cycles) with both clocks
 running. The pins may be asserted together or alone.
 
-* ``core_rst_n`` resets the core domain and empties the output FIFO. If the
-  IFFT stream has a layer open, the output domain then closes it with one
-  beat of zero data with ``ifft_tlast`` and ``ifft_tuser[6]`` set, and sends
-  nothing more until a new slot starts at its symbol 0, layer 0.
+* ``core_rst_n`` resets the core domain and empties the output FIFO. Beats
+  that the output domain has loaded before the reset has crossed into it,
+  at most 4, still leave in order. If a layer is still open after them,
+  the output domain closes it with one aborted beat of zero data with
+  ``ifft_tlast`` and ``ifft_tuser[6]`` set, and sends nothing more until a
+  new slot starts at its symbol 0, layer 0.
 * ``out_rst_n`` resets the output domain and, through its synchronizer,
   the whole core domain as well, so the slot in progress is dropped and
   software sends it again.
@@ -314,8 +328,8 @@ After the pins rise, ``pkt_ready`` returns at a fixed core_clk edge, and
 because the shared-channel buffer takes beats only for a granted slot. The
 ULTX specification gives both latencies (Clocks, resets and test). A
 ``stat_err[6]`` raised by the reset's aborted beat is set once the core
-domain has left the reset. While a domain is in
-reset, its ports accept nothing: ``pkt_ready`` and
+domain has left the reset, unless ``out_rst_n`` falls before then. While a
+domain is in reset, its ports accept nothing: ``pkt_ready`` and
 ``sch_tready`` fall, or ``ifft_tvalid`` falls, as soon as the pin falls.
 The reliability memory keeps its contents through either reset and through
 a scan test, and software reloads the sequence only after power-up. Every

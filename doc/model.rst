@@ -135,11 +135,12 @@ Payloads
    an expected part is encoded as zeros with ``stat_err[5]`` when A is
    outside 3 to 1,706, or when a polar code block has fewer usable
    positions than K plus its parity-check bits (a very small E). A payload
-   of the wrong length sets ``stat_err[0]`` and leaves its part owed. When
-   it has at least one payload word, its part is open and A is in range,
-   it also sets ``stat_err[5]`` if its polar code block does not fit,
-   because the parser starts the job at the header and the job reports the
-   misfit whatever the packet's length (ULTX interface, UCI payload).
+   of the wrong length sets ``stat_err[0]`` and no other flag, except as
+   follows, and an owed part stays owed. When it has at least one payload
+   word, its part is open and A is in range, it also sets ``stat_err[5]``
+   if its polar code block does not fit, because the parser starts the job
+   at the header and the job reports the misfit whatever the packet's
+   length (ULTX interface, UCI payload).
 
 Waits that never end
    At the header of a packet with another slot tag, or of any grant, the

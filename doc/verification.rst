@@ -311,10 +311,11 @@ since with both pins low the other one also holds the domain in reset.
 
 The core reset clears ``stat_err`` while the output domain sends the
 aborted beat, so we take the rule that ``stat_err[6]`` is set once the core
-domain has left that reset. The bench requires the flag to rise during
-``reset_after`` exactly when an aborted beat was seen. ``reset_after`` ends
-with a configuration packet that clears ``stat_err``, and the flag must then
-stay clear, since the abort happened only once.
+domain has left that reset, unless ``out_rst_n`` falls before then, which
+no run does. The bench requires the flag to rise during ``reset_after``
+exactly when an aborted beat was seen. ``reset_after`` ends with a
+configuration packet that clears ``stat_err``, and the flag must then stay
+clear, since the abort happened only once.
 
 The scan run raises ``scan_mode``, then ``scan_en``, and runs both clocks
 at 10 ns. The RTL has no scan chains, so its parser and encoder keep
