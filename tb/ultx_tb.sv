@@ -1226,6 +1226,7 @@ module ultx_tb;
             run_case("errors_packet");
             run_case("errors_order");
             run_case("errors_stream");
+            run_case("errors_stream_zeros");
             run_case("errors_payload");
             run_case("errors_length_short");
             run_case("errors_length_long");
