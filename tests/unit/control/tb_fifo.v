@@ -82,9 +82,11 @@ module tb_fifo;
 
     reg write_reset_last = 1'b0;
 
+    // The write side leaves reset two core edges after the writer's domain,
+    // and a writer never offers while its own domain is in reset.
     always @(posedge core_clk) begin
-        write_reset_last <= ~core_reset_n;
-        if (!core_reset_n) begin
+        write_reset_last <= ~write_reset_n[1];
+        if (!write_reset_n[1]) begin
             if (write_reset_last & fifo_wready) begin
                 fail("fifo_wready high in reset");
             end
