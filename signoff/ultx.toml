@@ -60,3 +60,13 @@ reason = "an entry is read only after its write pointer has crossed"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch on core_clk where a scan chain passes into out_clk flops"
+
+# the three mends after RTL freeze, each undone in a copy
+[[fault]]
+patch = "tests/cases/faults/sch_zero_words_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/core_view_unsynchronized.patch"
+build = "make floorplan FLOW_THREADS=4 && cp build/ultx/2_5_scan.odb build/ultx/final.odb"
+fails = "crossings"
