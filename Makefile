@@ -43,7 +43,7 @@ unit:
 flow-unit:
 	tests/flow/resize_rounds_test.sh
 
-ci: model-check function-ci flow-unit ci-flow early floorplan-check
+ci: model-check function-ci bench-lanes8 flow-unit ci-flow early floorplan-check
 
 # Whole sign-off from a clean checkout: layout to GDS, the sign-off command
 # in both modes at every corner, then the project's own checks. Each part

@@ -220,6 +220,28 @@ one domain alone reset in mid-layer                reset_core, reset_out
 leaving scan mode in the specification's order     scan
 ================================================== ============================================
 
+Build at LANES = 8
+------------------
+
+Sign-off builds the bench at the default LANES = 4. ``make bench-lanes8``
+builds it again with the define ``ULTX_TB_LANES`` set to 8, which the
+bench passes to ``dut`` as LANES, and runs ``+test=lanes_tail``, which is
+not among sign-off's runs. CI runs it as part of ``make ci``.
+
+The run plays ``lanes_tail_pair`` and then ``lanes_tail_random``, with
+``ifft_tready`` always high and no gaps. Their two-layer slots have one
+PRB and end in a DMRS type 2 symbol with two CDM groups, so the last
+symbol holds four data REs a layer and takes one multiplexer cycle at
+LANES = 8. With three or more symbols that beat waits in the grid's input
+register for a bank pair that the readout still holds, while the parser
+already accepts the next grant, which the bench offers right after the
+slot's words. The beat must still be written with its own slot's Qm and
+layer count. ``lanes_tail_pair`` is a QPSK slot of three symbols (tag
+194) followed by a one-layer 256QAM slot (tag 195). ``lanes_tail_random``
+holds 32 such pairs with a random Qm and 3 to 6 symbols, each followed by
+a random slot, 19 of which have one layer. Both cases also pass at
+LANES = 4.
+
 Late HARQ-ACK release
 ---------------------
 

@@ -80,7 +80,12 @@ module ultx_tb;
     logic [19:0] scan_in = 20'd0;
     wire  [19:0] scan_out;
 
-    ultx dut (
+    // LANES keeps its default unless the build sets ULTX_TB_LANES (make bench-lanes8)
+    ultx
+`ifdef ULTX_TB_LANES
+        #(.LANES (`ULTX_TB_LANES))
+`endif
+        dut (
         .core_clk        (core_clk),
         .out_clk         (out_clk),
         .core_rst_n      (core_rst_n),
@@ -1236,6 +1241,9 @@ module ultx_tb;
             reset_run(1'b0, 1'b1);
         end else if (test_name == "reset_both") begin
             reset_run(1'b1, 1'b1);
+        end else if (test_name == "lanes_tail") begin
+            run_case("lanes_tail_pair");
+            run_case("lanes_tail_random");
         end else if (test_name == "scan") begin
             run_case("scan_before");
             scan_session("scan_after");

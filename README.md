@@ -297,6 +297,7 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the model against py3gpp, builds the bench vectors, runs
 `signoff run signoff/ultx.toml --only lock,design,bench,coverage,mutants`,
+the bench's `lanes_tail` run on a build at LANES = 8 (`make bench-lanes8`),
 the slew ECO rounds' resume rule against a stand-in for openroad
 (`tests/flow/resize_rounds_test.sh`), the flow through the scan chains, `signoff run --early` on the stitched
 database, the floorplan check and the size, chain and utilization check.
