@@ -70,3 +70,9 @@ fails = "bench"
 patch = "tests/cases/faults/core_view_unsynchronized.patch"
 build = "make floorplan FLOW_THREADS=4 && cp build/ultx/2_5_scan.odb build/ultx/final.odb"
 fails = "crossings"
+
+# the bench at LANES = 8 has vectors of its own, made before sign-off
+[[fault]]
+patch = "tests/cases/faults/grid_settings_every_edge.patch"
+command = "make -o tb/vectors/lanes_tail_pair/sizes.hex -o tb/vectors/lanes_tail_random/sizes.hex bench-lanes8"
+says = "expected tdata"
