@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19, R20, R21, R22), else from the
+Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19, R20, R21, R22, R24), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
@@ -42,6 +42,7 @@ R19   3a272e6    sign-off       +31.1     0          +1.4   0        0     23,85
 R20   ccf2b53    sign-off       +28.2     0          +5.0   0        0     23,959       r20-clean-run.rst
 R21   decd47e    sign-off       +28.3     0          +5.6   0        0     23,959       r21-trunk-rounds.rst
 R22   9e0d7f4    sign-off       +27.7     0          +5.8   0        0     23,959       r22-held-trunks.rst
+R24   fbe1242    sign-off       +31.5     0          +3.1   0        0     24,007       r24-rtl-mends.rst (fails on clock slew)
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
@@ -56,11 +57,9 @@ t29   decd47e+   detail route   \-        \-         \-     \-       0     \-   
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``). It is R22's: ``make signoff`` in a clean clone
-with an empty build folder, at commit 5b74fa4 up to the marker fix and,
-after its trunk stage stopped on a script fault, again at commit 9e0d7f4
-in the same folder, which kept those stages and ran the rest (record
-r22-held-trunks.rst). R21's is the file as committed up to 7e09478, and
-R20's, from an empty build folder at commit ccf2b53, as committed up to
-2398001. Sign-off's ``record`` check compares later runs with
-it.
+SIGNOFF_ARGS=--record``). It is R24's: ``make signoff`` in a clean clone
+of commit fbe1242 with an empty build folder (record r24-rtl-mends.rst),
+which ended ``SIGNOFF FAIL`` on clock slew. R22's is the file as
+committed up to 757f32e, R21's up to 7e09478, and R20's, from an empty
+build folder at commit ccf2b53, up to 2398001. Sign-off's ``record``
+check compares later runs with it.

@@ -11,46 +11,39 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r22-route.png)
+![Routed ultx](runs/r24-route.png)
 
-*Routed design, run R22 (macros grey, keep-out pink, one colour a unit;
-black: the cells on the one trunk that the clock layer check fails).*
+*Routed design, run R24 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: sign-off reads `SIGNOFF PASS`, but the design is not signed
-off: the own clock layer check fails (1 of 326 trunks on R22). Release
-1.0 is R20 with that item open (see "Release 1.0").**
+**Status: not signed off. The latest run, R24, ends `SIGNOFF FAIL` on
+clock slew: four clock trunk buffer inputs are over the 75 ps limit at
+SS (worst 80.2 ps), and the own clock slew check fails on the same
+trunks. The own clock layer check passes for the first time in a whole
+run (0 of 321 trunks). Release 1.0 is R20 with the clock layer item open
+(see "Release 1.0"); release 1.1 is not made.**
 
-The latest run is R22 (record `runs/r22-held-trunks.rst`): `make
-signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone with an
-empty build folder and the specification's lock folder beside it. It
-ran from commit 5b74fa4 through the detailed route's marker fix, where
-its trunk stage stopped on a fault of its script; `make signoff` again
-in the same folder at commit 9e0d7f4, which mends that line, kept every
-stage up to the fix by its content stamps and ran the rest (05:21 to
-06:38, then 06:46 to 08:57). It ended `SIGNOFF PASS`: 28 checks
-passed (lock included), and frozen, antenna, rebuilt, levels, faults
-and record had nothing to judge. Setup +27.7 ps at SS, hold +5.8 ps at
-FF, port register skew 37.0 ps at SS, no data pin over 75 ps at any
-corner (worst 74.47 ps at SS, a margin of 0.53 ps, against R21's 0.11),
-DRC, LVS, routing and IR drop pass.
-The trunk rounds took the clock layer check from 147 to 17, 2 and 1
-failing trunk of 326; it still fails (on the pending list), so `make
-signoff` fails on it alone. Every figure below comes from R22 unless it names
-another run.
+The latest run is R24 (record `runs/r24-rtl-mends.rst`): `make signoff
+FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
+fbe1242 with an empty build folder and the specification's lock folder
+beside it, 19:44 to 23:41. It carries the three RTL mends listed under
+"RTL freeze" and the flow of commit 7e09478, whose trunk reroute rounds
+hold every other net and obstruct M2 to M4 over the whole die. The
+rounds took the clock layer check from 157 to 10 and then 0 of 321
+trunks. Sign-off: 28 checks passed, among them faults (the three mends,
+each undone in a copy, are caught by the bench, the crossing check and
+the LANES = 8 bench) and setup +31.5 ps at SS, hold +3.1 ps at FF, port
+register skew 35.2 ps at SS, DRC, LVS, routing and IR drop; electrical
+fails on slew at SS in both modes. Cause as read: the trunks now run on
+M5 to M7 with longer paths than the tree was sized for, and the slew ECO
+stage after the rounds sizes data drivers only. The three items are on
+the pending list (`signoff/pending`). Every figure below comes from R24
+unless it names another run; the commits after fbe1242 change tests,
+the faults that sign-off plants, records and documents only.
 
-Against R21, R22's flow has one change, from trial t29 (record
-`runs/t29-trunks-held.rst`): each trunk reroute round holds every other
-routed net as special wiring (its own wire detached, its guides set
-aside), obstructs M2 to M4 over the failing trunks' footprints except at
-their pin stacks and at windows round pins without one, routes the
-failing trunks alone, gives the held nets back, and runs the router once
-more with every net free where markers are left. Its last failing trunk
-stepped on M4 outside the footprints; the head's flow (commit 7e09478)
-obstructs the whole die and keeps each stack opening within its pins'
-0.5 um allowance, and that stage took R22's trunk database to 0 of 326
-in one round (trial t29g), but no whole run carries it yet. The
-commits after 7e09478 change records and documents only.
-
+R22's flow (record `runs/r22-held-trunks.rst`) obstructed only the
+failing trunks' footprints and ended at 1 of 326 failing trunks with
+`SIGNOFF PASS`; the head's whole-die obstruction was first tried on
+R22's database (trial t29g, record `runs/t29-trunks-held.rst`).
 R21's flow had added the trunk reroute rounds with new guides only (147
 to 86). Against R19 (commit 3a272e6), R20's flow has three changes,
 each from a trial: global placement spreads the selector window, where
@@ -152,33 +145,34 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +27.7 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +146.1 ps); -9.3 ps at the end of global route on its own estimate | R22 |
-| Hold at FF | >= 0 | +5.8 ps at FF, a scan path into the parser's port registers (both modes); TT +22.3 ps, SS +30.9 ps | R22 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R22 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R22 |
-| Port register skew | 5% of the period (47 ps) | 37.0 ps at SS, 30.4 ps at TT, 28.5 ps at FF, none of 263 port registers over | R22 |
-| Data transition | 75 ps | none over at any corner; worst 74.47 ps at SS (the input of a repair buffer in the grid), 67.9 ps at TT, 67.4 ps at FF; after the SLVT stage and two slew ECO rounds that sized 5 drivers | R22 |
-| Clock transition | 45 ps at every tree pin | worst 40.1 ps at SS, none over (own check; 34.3 ps at FF); sign-off's clock pin slew passes (29.6 ps at TT) | R22 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 1 of 326 trunks with M2 to M4 pieces beyond 0.5 um of its pins after three trunk reroute rounds with the other nets held (own check fails; 147 before them, as R20; R21 86) | R22 |
-| SLVT share | <= 28% | 1.33% of placed cells | R22 |
-| Starting utilization | 48% | 47.7% of the free area at the floorplan | R22 (as R20) |
-| Static IR drop | <= 2% per rail | 0.51% on VSS, 0.47% on VDD (ir passes) | R22 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R22 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +31.5 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +86.2 ps); -14.1 ps at the end of global route on its own estimate | R24 |
+| Hold at FF | >= 0 | +3.1 ps at FF, a packet input into the parser's skid register (shift +3.1 ps); TT +21.8 ps, SS +23.4 ps | R24 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R24 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R24 |
+| Port register skew | 5% of the period (47 ps) | 35.2 ps at SS, 28.8 ps at TT, 27.0 ps at FF, none of 263 port registers over | R24 |
+| Data transition | 75 ps | fails at SS: 4 clock trunk buffer inputs over (worst `clock_split_0_7/A` 80.2 ps), on the pending list; TT 71.3 ps and FF 69.3 ps, none over; no data pin over at any corner | R24 |
+| Clock transition | 45 ps at every tree pin | fails: 8 tree pins over at SS (worst 80.2 ps), 6 at FF (69.3 ps), all on trunks that the rounds moved to M5 to M7 (own check, pending; R22 40.1 ps); sign-off's clock pin slew passes (32.6 ps at TT) | R24 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 0 of 321 trunks with M2 to M4 pieces beyond 0.5 um of their pins after two trunk reroute rounds (157, then 10, then 0; own check passes) | R24 |
+| SLVT share | <= 28% | 1.53% of placed cells | R24 |
+| Starting utilization | 48% | 47.8% of the free area at the floorplan | R24 |
+| Static IR drop | <= 2% per rail | 0.41% on VSS, 0.40% on VDD (ir passes) | R24 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R24 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R22 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.5% of branches | R22 |
-| DRC, LVS | no marker beyond a stock block's | pass; no router marker after the detailed route's pass 10 (as R20), after each trunk reroute round and after each slew ECO round | R22 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,552 logic cells; 100,707 placed (23,016 repair, 2,885 hold and 1,089 clock cells; the trunk rounds and the slew ECO add none) | R22 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R24 |
+| Coverage | 90% of lines and branches | 98.2% of lines, 98.5% of branches | R24 |
+| DRC, LVS | no marker beyond a stock block's | pass; no router marker after the detailed route's pass 12, after each trunk reroute round and after each slew ECO round | R24 |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,666 logic cells; 101,451 placed (22,943 repair, 3,594 hold and 1,086 clock cells) | R24 |
 
-Power, which has no limit of its own: 36.24 mW at TT in the func mode
-(R22, as R20 and R21); 23.4 mW of it are the specification's figures for the nine SRAMs
+Power, which has no limit of its own: 36.18 mW at TT in the func mode
+(R24; R22 36.24 mW); 23.4 mW of it are the specification's figures for the nine SRAMs
 (3.0 mW per 256x128, 1.8 mW per 256x64 or 64x256), counted on top of
 the 2.6 mW that their models give. Its
 activity comes from the bench's sustained workload run
 (`test=workload`, one symbol per 7,066 cycles), whose switching
-annotated 100% of the final netlist's 334,713 pins.
+annotated every pin of R22's final netlist (334,713 pins; R24's
+annotation was not read out).
 
 `symbol_cycles` is the width of the `stat_mux_sym` pulse, which ends at
 the multiplexer's last transfer to the grid; the grid writes that last
@@ -186,11 +180,11 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R22's layout, as on R20's and R21's: `SIGNOFF PASS` with setup and hold at every
-corner, port register skew at every corner, data slew at every corner
-(worst 74.47 ps at SS against 75 ps), rtl, equiv and gatesim against the
-final netlist, DRC, LVS, routing (no marker), parasitics, IR drop,
-power, sign-off's clock pin slew, the own clock slew check, and the
+Closed on R24's layout: setup and hold at every corner, port register
+skew at every corner, the clock layer check (0 of 321), rtl, equiv,
+crossings, faults and gatesim against the final netlist, DRC, LVS,
+routing (no marker), parasitics, IR drop, power, sign-off's clock pin
+slew, and the
 figures in `runs/signoff.csv` (written by `make signoff
 SIGNOFF_ARGS=--record`, that is `signoff run --record`). Also closed:
 specification and interface (`doc/`), the design review table, the
@@ -223,36 +217,30 @@ the moved parser within 37.6 ps at SS.
 
 Open:
 
-- clock layers (own check, in `signoff/pending`): 1 of 326 trunks on
-  R22 has M2 to M4 pieces beyond the 0.5 um that the check allows at a
-  pin (R21: 86; R20: 147; R17 to R19: 143 of 316). Trial t28 (record
-  `runs/t28-trunk-guides.rst`) read the cause: the detailed router joins
-  a branch to a pin's via stack on M4 at the cost of one via, where a
-  step on M6 costs another, and no guide outweighs that (new guides over
-  a whole route: 146; every data net destroyed: 147); an obstruction
-  holds it, but the router has no obstruction for one net. Trial t29
-  (record `runs/t29-trunks-held.rst`) closes M2 to M4 to the failing
-  trunks alone: cut round every other net's wires, an obstruction leaves
-  the free tracks between them open (t29a: 86 to 51 on R21's database);
-  with every other net held as special wiring it can be solid (t29c: 23;
-  with windows narrowed so that two pins' openings do not meet, t29d: 3,
-  and 9 after the repair route that clears its markers). Two more
-  rounds on R21's database, the last with each stack opening clipped to
-  its pins' allowance, reached 0 of 326 (t29f). R22's trunk rounds
-  (holding, footprint obstruction, no clipping) took R20's route from
-  147 to 17, 2 and 1, no round leaving a marker; the last trunk
-  (`clock_split_0_15_net`) stepped on M4 outside the footprints. The
-  head's flow (commit 7e09478) obstructs the whole die and clips the
-  openings; run on R22's trunk database it passed in one round (t29g),
-  but no whole run carries it yet. `make signoff` fails on this
-  check, so the block is not signed off; release 1.0 goes out from R20
-  with it listed;
-- the release run (`signoff run --release`) waits for the clock layer
-  check;
-- data slew passes by 0.53 ps at SS (R22; R21 and R20 0.11 ps), by 0.14 ps on R19. The slew
-  ECO stage judges each round on a fresh extraction, but its routes can
-  make a net slower than judged, and a change anywhere before it can
-  leave a pin over the limit again;
+- clock slew (sign-off electrical at SS in both modes, and the own
+  clock slew check, three rows in `signoff/pending`): on R24 four clock
+  trunk buffer inputs are over 75 ps at SS (worst `clock_split_0_7/A`
+  80.2 ps) and eight tree pins over the own 45 ps (69.3 ps at FF). The
+  trunk reroute rounds move the trunks onto M5 to M7 with longer paths
+  than the tree was sized for, and the slew ECO stage after them sizes
+  data drivers only. Not yet tried: sizing the trunk drivers, or
+  re-placing them, after the rounds and before the SLVT stage. `make
+  signoff` fails on these items, so the block is not signed off;
+- clock layers now pass (0 of 321 trunks on R24, after rounds that took
+  157 to 10 to 0). The way there (records `runs/t28-trunk-guides.rst`
+  and `runs/t29-trunks-held.rst`): the detailed router joins a branch to
+  a pin's via stack on M4 at the cost of one via where a step on M6
+  costs another, and no guide outweighs that, so each trunk round holds
+  every other net as special wiring, obstructs M2 to M4 over the whole
+  die except each pin's stack opening within its 0.5 um allowance and
+  windows at pins without a stack, and routes the failing trunks alone;
+- the release run (`signoff run --release`) and release 1.1 wait for the
+  clock slew items;
+- R24's data pins: none over 75 ps at any corner at sign-off; the slew
+  ECO stage left one grid driver (`u_grid/wire3987`) that it could not
+  grow for lack of room, which sign-off's extraction passes. The stage
+  judges each round on a fresh extraction, but its routes can make a net
+  slower than judged;
 - why a new router session finds no access point (DRT-1231) on pins
   that no change touched is not known; the fix and slew ECO stages route
   those nets again (R20 to R22 did not meet it);
