@@ -168,24 +168,29 @@ errors               ``errors_grant``,              grants rejected with ``stat_
                      ``errors_order``,              coded HARQ-ACK and CSI above their
                      ``errors_stream``,             bounds, part 2 without part 1, no DMRS,
                      ``errors_stream_zeros``,       274 PRBs, UCI that does not fit),
-                     ``errors_payload``,            malformed packets (among them payloads
-                     ``errors_length_short``,       one and three words short), the ordering
-                     ``errors_length_long``         rule, Q'_ACK above Q'_ACK,rvd, a second
-                                                    HARQ-ACK, a stream short by three beats
+                     ``errors_stream_wait``,        malformed packets (among them payloads
+                     ``errors_payload``,            one and three words short), the ordering
+                     ``errors_length_short``,       rule, Q'_ACK above Q'_ACK,rvd, a second
+                     ``errors_length_long``         HARQ-ACK, a stream short by three beats
                                                     and one long by four, a stream that ends
                                                     after 2 of 1,092 beats with 69,760 bits
                                                     missing (more than the buffer's 512
                                                     words), which must all go out as zeros
-                                                    after a slot of random data, payload
-                                                    errors, a lost payload and a segmented
-                                                    payload with E_r = 1. The last slot gets
-                                                    both CSI parts with A out of range and
-                                                    no later packet, so only their zero jobs
-                                                    can start it. A payload too large for its
-                                                    E, sent one word short and then one word
-                                                    long, each in a case of its own, must set
-                                                    ``stat_err[0]`` and ``stat_err[5]``.
-                                                    Each case enables other interrupts, and
+                                                    after a slot of random data, a stream 300
+                                                    beats too long whose next grant is
+                                                    accepted while the extra beats are still
+                                                    being discarded, so the grant waits for
+                                                    their ``sch_tlast`` and the beat after it
+                                                    starts the new slot, payload errors, a
+                                                    lost payload and a segmented payload with
+                                                    E_r = 1. The last slot gets both CSI
+                                                    parts with A out of range and no later
+                                                    packet, so only their zero jobs can start
+                                                    it. A payload too large for its E, sent
+                                                    one word short and then one word long,
+                                                    each in a case of its own, must set
+                                                    ``stat_err[0]`` and ``stat_err[5]``. Each
+                                                    case enables other interrupts, and
                                                     ``errors_packet`` checks that a two-word
                                                     configuration packet changes none. A
                                                     reset separates the cases, so each final

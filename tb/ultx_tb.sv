@@ -1232,6 +1232,7 @@ module ultx_tb;
             run_case("errors_order");
             run_case("errors_stream");
             run_case("errors_stream_zeros");
+            run_case("errors_stream_wait");
             run_case("errors_payload");
             run_case("errors_length_short");
             run_case("errors_length_long");
