@@ -121,8 +121,8 @@ workload             ``workload``                   273 PRBs, two layers, 256QAM
 layers_qm            ``layers_qm``                  one and two layers at every Qm, DMRS       R5
                                                     symbols with and without data, random
                                                     ``ifft_tready`` (90%)
-uci                  ``uci``                        A from 12 to 19 with E on each side of     R4
-                                                    K + 189, Reed-Muller A = 3 to 11, CRC11
+uci                  ``uci``,                       A from 12 to 19 with E on each side of     R4
+                     ``uci_spans``                  K + 189, Reed-Muller A = 3 to 11, CRC11
                                                     from A = 20, segmentation by A (1,013)
                                                     and by A and E (360 and 1,088, and 359
                                                     unsegmented), an odd segmented A, slots
@@ -131,7 +131,14 @@ uci                  ``uci``                        A from 12 to 19 with E on ea
                                                     E = 1,104 (repetition), a punctured CSI
                                                     part 2 of A = 265 and E = 636, and a
                                                     shortened CSI part 1 of A = 690 and
-                                                    E = 704
+                                                    E = 704. The second case has placement
+                                                    steps whose span is one RE, or none with
+                                                    REs still to place. CSI part 1 takes the
+                                                    last RE of a symbol after a coded
+                                                    HARQ-ACK on one and on two PRBs and
+                                                    after 11 reserved REs, and CSI part 2
+                                                    the last RE after the HARQ-ACK and CSI
+                                                    part 1 and after CSI part 1 alone
 dmrs                 ``dmrs``                       DMRS type 1 with one and two CDM groups,
                                                     type 2 with one, two and three, DMRS in
                                                     mid-slot, a double DMRS symbol and a

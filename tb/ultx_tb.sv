@@ -1194,6 +1194,7 @@ module ultx_tb;
             pkt_gap_percent = 10;
             sch_gap_percent = 10;
             run_case("uci");
+            run_case("uci_spans");
         end else if (test_name == "dmrs") begin
             ready_pattern = READY_RANDOM;
             ready_percent = 90;
