@@ -76,3 +76,12 @@ fails = "crossings"
 patch = "tests/cases/faults/grid_settings_every_edge.patch"
 command = "make -o tb/vectors/lanes_tail_pair/sizes.hex -o tb/vectors/lanes_tail_random/sizes.hex bench-lanes8"
 says = "expected tdata"
+
+# one-line faults that only the errors_stream_wait and uci_spans cases catch
+[[fault]]
+patch = "tests/cases/faults/sch_discard_grant_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/mux_one_re_step_skipped.patch"
+fails = "bench"
