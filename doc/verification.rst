@@ -477,8 +477,19 @@ Not covered
 * A sequence load that arrives while a UCI job runs is not exercised,
   because a case cannot hold the sequence in a raw packet without
   committing it.
-* ``LANES`` of 2 or 8, other ``out_clk`` frequencies and clock jitter are
-  not simulated. The bench uses the design's default parameters.
+* ``LANES`` of 2, other ``out_clk`` frequencies and clock jitter are not
+  simulated. At ``LANES`` = 8 only the ``lanes_tail`` run is simulated
+  (see Build at LANES = 8); every other run uses the default parameters.
+* ``errors_stream_wait`` catches a grant lost in DISCARD only while the
+  next grant is accepted before the extra beats end. On the current RTL
+  that takes 65 or more extra beats and the case sends 300 (the grant
+  is accepted about 95 cycles into them), so a change that delays the
+  acceptance past the last extra beat would let the case pass on a
+  faulty buffer. A grant with no shared-channel beats that
+  waits in DISCARD is not sent by any case.
+* A placement step with a span of 0 and REs still to place takes no RE
+  and starts no division whether or not it counts as active, so the pins
+  cannot show which it is. ``uci_spans`` has such steps.
 * The latency of a contended late HARQ-ACK, and of one sent before its
   slot's symbols are assembled, is printed but not judged.
 * A reset during the sequence load is not exercised, since the memory
