@@ -608,6 +608,37 @@ trunk stepped on M4 outside the footprints. The whole-die obstruction
 and the clipped openings (commit 7e09478) took R22's trunk database to
 0 of 326 in one round (trial t29g); no whole run carries them yet.
 
+The clock slew stage (``flow/clock_rounds.sh``, ``flow/clock_resize.tcl``)
+comes after the trunk rounds. Each round extracts its database and times
+the tree at the slow corner. The driver of each tree net with a pin over
+40 ps (the limit is 45 ps) becomes the smallest larger buffer that brings
+its net to 40 ps, judged on the extraction, with the net on its input at
+42 ps or no worse than before, hold within 0.5 ps and setup within 2 ps
+of the session's start. Where no size does it and the driver is a buffer
+with more than one load, the loads are cut in two at the widest gap
+along the longer side of their box, and the group farther from the
+buffer goes to a copy of it. The copy is fed from the buffer's own input
+net and stands by that net's pin nearest the group, so the input net
+barely grows and the tree keeps its depth. The sized and copied cells
+find room as in the slew ECO stage below, their nets are routed again,
+and the trunk rounds then run on that database in a folder of their own,
+so that the new trunks too stay on M5 to M7. A round is dropped when its
+route leaves a marker, when the trunks then fail the clock layer check,
+or when hold at the next round's start lies more than 0.5 ps below the
+first round's start. There are two rounds at most, and a last session
+after them tests hold only. The copy's timing can only be judged on its routed wires, hence
+the test in the next round.
+
+The stage exists because of one net. In R24 and R25 the port skew step
+at the clock stage moved the inputs of four buffers that clock parser
+port registers up to ``clock_split_1_149_net``, whose driver stands
+60 to 90 um east of them, and the net already had three loads 28 to 57 um
+to the east. No slew split runs after that step, so the net went to
+routing with 191 um of wire (mostly M6) and seven loads, and read 76.4 ps
+at its far loads at SS on R25's detailed route, before any trunk round.
+Sizing its BUFx12f to BUFx24 only takes it to 66.5 ps, since the wire
+dominates. The trunk rounds did not cause it, as R24's record had read.
+
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths
 within 30 ps of failing move to their SLVT flavour, which has the same
@@ -780,6 +811,9 @@ fix            ``5_2_fixed.odb``       cells at the route's last markers moved,
 trunks         ``5_2_trunks.odb``      trunks that the clock layer check fails
                                        routed again with M2 to M4 closed to
                                        them and every other net held, in rounds
+clock          ``5_2_clock.odb``       drivers of clock nets over 40 ps sized
+                                       up or copied, their trunks routed again
+                                       and held to M5 to M7, in rounds
 extract        ``route.spef``          parasitics of the detailed route
 vt             ``5_4_vt.odb``          SLVT swap for setup and slew
 resize         ``5_5_resize.odb``      drivers of nets still over the slew

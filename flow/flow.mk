@@ -27,7 +27,7 @@ flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
 .PHONY: synth floorplan place cts route vt final gds views ci-flow early floorplan-check flow-image
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
-.PHONY: tree flow-tree flow-cts flow-grt flow-drt flow-fix flow-extract flow-eco flow-vt flow-resize flow-final flow-gds flow-views
+.PHONY: tree flow-tree flow-cts flow-grt flow-drt flow-fix flow-trunks flow-clock flow-extract flow-eco flow-vt flow-resize flow-final flow-gds flow-views
 
 synth:
 	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
@@ -108,6 +108,10 @@ route: cts
 	$(flow_stage) trunks $(flow_build)/5_2_trunks.odb $(flow_build)/5_2_fixed.odb flow/trunk_rounds.sh flow/trunk_reroute.tcl \
 		flow/trunk_repair.tcl scripts/check_clock_layers.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-trunks
+	$(flow_stage) clock $(flow_build)/5_2_clock.odb $(flow_build)/5_2_trunks.odb flow/clock_rounds.sh flow/clock_resize.tcl \
+		flow/resize_common.tcl flow/extract.tcl flow/trunk_rounds.sh flow/trunk_reroute.tcl flow/trunk_repair.tcl \
+		scripts/check_clock_layers.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-clock
 
 flow-grt:
 	$(flow_openroad) flow/global_route.tcl 2>&1 | tee $(flow_build)/logs/5_1_grt.log
@@ -130,17 +134,23 @@ flow-fix:
 flow-trunks:
 	flow/trunk_rounds.sh $(flow_build) $(FLOW_THREADS)
 
+# Clock slew rounds: the drivers of clock nets that the trunk rounds left
+# over the clock limit are sized up and their trunks routed again
+# (flow/clock_rounds.sh)
+flow-clock:
+	flow/clock_rounds.sh $(flow_build) $(FLOW_THREADS)
+
 # Parasitics of the routed database, the metal-free SLVT swap on them,
 # then the slew ECO that sizes up the drivers the swap left over the
 # limit and routes their nets again, in rounds with an extraction between
 # them (flow/resize_rounds.sh); the final stage reads its database
 vt: route
-	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_trunks.odb flow/extract.tcl flow/settings.tcl \
+	$(flow_stage) extract $(flow_build)/route.spef $(flow_build)/5_2_clock.odb flow/extract.tcl flow/settings.tcl \
 		-- $(MAKE) --no-print-directory flow-extract
-	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_trunks.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
+	$(flow_stage) vt $(flow_build)/5_4_vt.odb $(flow_build)/5_2_clock.odb $(flow_build)/route.spef flow/vt_swap.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-vt
 	$(flow_stage) resize $(flow_build)/5_5_resize.odb $(flow_build)/5_4_vt.odb $(flow_build)/route.spef \
-		flow/resize_rounds.sh flow/slew_resize.tcl flow/extract.tcl $(flow_common) \
+		flow/resize_rounds.sh flow/slew_resize.tcl flow/resize_common.tcl flow/extract.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-resize
 
 flow-extract:

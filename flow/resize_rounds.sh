@@ -26,7 +26,7 @@ round_stamp() {
     {
         printf 'round %s threads %s\n' "$1" "$threads"
         openroad -version
-        sha256sum "$2" "$3" flow/slew_resize.tcl flow/extract.tcl flow/settings.tcl flow/liberty.tcl \
+        sha256sum "$2" "$3" flow/slew_resize.tcl flow/resize_common.tcl flow/extract.tcl flow/settings.tcl flow/liberty.tcl \
             flow/constraints.tcl flow/ultx.sdc | cut -d' ' -f1
         # the pins without an access point that the fix stage and the
         # earlier rounds listed, whose nets each round routes again

@@ -1,14 +1,14 @@
 # Metal-free ECO on the routed database: cells on failing setup paths,
 # then the drivers of nets over the slew limit, move to their SLVT
 # flavour, which has the same footprint and pins, so no wire changes.
-# Reads the detailed route after its marker fix and the trunk reroute
-# rounds (or ULTX_VT_SOURCE, a stage database in the
+# Reads the detailed route after its marker fix, the trunk reroute
+# rounds and the clock slew rounds (or ULTX_VT_SOURCE, a stage database in the
 # build folder) and its extracted parasitics (or ULTX_VT_SPEF), and
 # writes 5_4_vt.odb, which the slew ECO (flow/slew_resize.tcl) reads.
 source [file dirname [info script]]/settings.tcl
 source $flow_dir/liberty.tcl
 
-set source_stage 5_2_trunks
+set source_stage 5_2_clock
 if {[info exists ::env(ULTX_VT_SOURCE)]} {
     set source_stage $::env(ULTX_VT_SOURCE)
 }

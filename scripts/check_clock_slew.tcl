@@ -42,7 +42,7 @@ if {[llength $missing]} {
 # each pair.
 if {![info exists ::env(CLOCK_SLEW_SESSION)]} {
     set failed {}
-    foreach corner {slow fast} {
+    foreach corner {slow typical fast} {
         foreach mode {func shift} {
             set ::env(CLOCK_SLEW_SESSION) "$corner $mode"
             if {[catch {exec openroad -no_init -no_splash -threads [ord::thread_count] -exit $script >@ stdout 2>@ stderr}]} {
@@ -55,21 +55,27 @@ if {![info exists ::env(CLOCK_SLEW_SESSION)]} {
         say "FAIL clock slew over [format %.0f $limit] ps or not measured in: [join $failed {, }]"
         exit 1
     }
-    say "PASS clock slew within [format %.0f $limit] ps at both corners in both modes"
+    say "PASS clock slew within [format %.0f $limit] ps at the three corners in both modes"
     exit 0
 }
 
 source $root/flow/settings.tcl
 lassign $::env(CLOCK_SLEW_SESSION) corner mode
 say "== $corner corner, $mode mode"
-foreach library [dict get $corner_libs $corner] {
+# The typical corner's Liberty has the slow corner's names with TT for SS
+if {$corner eq "typical"} {
+    set libraries [lmap library [dict get $corner_libs slow] {string map {_SS_ _TT_} $library}]
+} else {
+    set libraries [dict get $corner_libs $corner]
+}
+foreach library $libraries {
     read_liberty $library
 }
 read_db $::env(ULTX_LAYOUT)
 read_spef $::env(ULTX_SPEF)
 
 # Mode and role as sign-off sets them, with the tree built
-foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_ROLE $corner SIGNOFF_CORNER [dict get {slow SS fast FF} $corner]] {
+foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_ROLE $corner SIGNOFF_CORNER [dict get {slow SS typical TT fast FF} $corner]] {
     set ::$name $value
     set ::env($name) $value
 }
