@@ -55,6 +55,8 @@ set slew_limit 75.0
 set slew_target 72.0
 set input_target 74.0
 
+set stage "slew resize"
+set stage_reports 5_5_resize
 source $flow_dir/resize_common.tcl
 
 
