@@ -637,7 +637,22 @@ to the east. No slew split runs after that step, so the net went to
 routing with 191 um of wire (mostly M6) and seven loads, and read 76.4 ps
 at its far loads at SS on R25's detailed route, before any trunk round.
 Sizing its BUFx12f to BUFx24 only takes it to 66.5 ps, since the wire
-dominates. The trunk rounds did not cause it, as R24's record had read.
+dominates. The trunk rounds did not cause it, as R24's record had read;
+they only took it from 76.4 to 80.2 ps.
+
+In R25 the stage's first round copied the buffer, and the copy took the
+four western loads from beside ``clock_split_1_149``'s other load on its
+input net. After the round's trunk rounds (one trunk failed, then none)
+the four loads read 26.5 to 31.1 ps and the three eastern ones 53.4 to
+56.3 ps. But their port registers now see the clock 5 to 20 ps earlier,
+which lowers the mean clock arrival at the port registers, to which the
+input delays are referenced, by 3.9 ps at FF. The packet inputs into the
+parser's skid register, whose clock did not move, then lost the same
+3.9 ps of hold (4.1 to 0.2 ps in the flow's session), so the stage went
+back to the trunk rounds' database, as its hold test requires. No copy
+size keeps both the old arrival and 45 ps: a BUFx3 copy keeps the
+arrival (409 against 408 ps) at 73 ps, and a BUFx8 gives 40 ps at 9 ps
+earlier. The remedy belongs before the hold repair, at the clock stage.
 
 The SLVT stage is a metal-free ECO on the detailed route and its
 extracted parasitics (``flow/vt_swap.tcl``). First, cells on setup paths

@@ -3,7 +3,7 @@ Runs
 
 One row a run that decided something. WNS and TNS are setup at the slow
 corner, hold at the fast corner. A dash is a figure the run did not reach.
-Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19, R20, R21, R22, R24), else from the
+Figures come from sign-off where the run reached it (R05, R09, R11, R13, R16, R16b, R17, R18, R19, R20, R21, R22, R24, R25), else from the
 last stage's own estimate (R06: global route; its DRC count is the
 router's markers when it was stopped; R07: the first pass of setup repair
 at global route, where it was stopped, and hold before repair; R12: the
@@ -15,7 +15,8 @@ changed SLVT stage: sign-off, which failed on port register skew; t22,
 t21 with an early side to the port skew step: global route's own
 estimate; t23 to t25: global placement and the floorplan check only;
 t26 and t27: the clock trunks routed alone, no other figure; t28 and
-t29: the router's markers at the end of each form that ran to its end).
+t29: the router's markers at the end of each form that ran to its end;
+t30: the clock repair stage's own estimate).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -43,6 +44,7 @@ R20   ccf2b53    sign-off       +28.2     0          +5.0   0        0     23,95
 R21   decd47e    sign-off       +28.3     0          +5.6   0        0     23,959       r21-trunk-rounds.rst
 R22   9e0d7f4    sign-off       +27.7     0          +5.8   0        0     23,959       r22-held-trunks.rst
 R24   fbe1242    sign-off       +31.5     0          +3.1   0        0     24,007       r24-rtl-mends.rst (fails on clock slew)
+R25   5157b2d    sign-off       +31.5     0          +3.1   0        0     24,007       r25-clock-copy.rst (fails on clock slew; to the trunk rounds at 4e8f63e)
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
@@ -53,13 +55,16 @@ t26   3a272e6+   detail route   \-        \-         \-     \-       \-    \-   
 t27   ccf2b53+   detail route   \-        \-         \-     \-       \-    \-           t26-trunks-alone.rst (trial, padded trunk cells)
 t28   ccf2b53+   detail route   \-        \-         \-     \-       0     \-           t28-trunk-guides.rst (trials t28a to t28i, trunk guides)
 t29   decd47e+   detail route   \-        \-         \-     \-       0     \-           t29-trunks-held.rst (trials t29a to t29g, trunks with the other nets held)
+t30   5157b2d+   clock repair   -0.7      \-         +9.7   \-       \-    \-           r25-clock-copy.rst (trial, port skew moves refused onto slow nets; estimate)
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``). It is R24's: ``make signoff`` in a clean clone
-of commit fbe1242 with an empty build folder (record r24-rtl-mends.rst),
-which ended ``SIGNOFF FAIL`` on clock slew. R22's is the file as
-committed up to 757f32e, R21's up to 7e09478, and R20's, from an empty
+SIGNOFF_ARGS=--record``). It is R25's (record r25-clock-copy.rst), which
+ended ``SIGNOFF OPEN`` with the clock slew items pending, and holds the
+same figures as R24's, from ``make signoff`` in a clean clone of commit
+fbe1242 with an empty build folder (record r24-rtl-mends.rst), which
+ended ``SIGNOFF FAIL`` on clock slew. R22's is the file as committed up
+to 757f32e, R21's up to 7e09478, and R20's, from an empty
 build folder at commit ccf2b53, up to 2398001. Sign-off's ``record``
 check compares later runs with it.

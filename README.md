@@ -11,34 +11,36 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r24-route.png)
+![Routed ultx](runs/r25-route.png)
 
-*Routed design, run R24 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R25 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off. The latest run, R24, ends `SIGNOFF FAIL` on
-clock slew: four clock trunk buffer inputs are over the 75 ps limit at
-SS (worst 80.2 ps), and the own clock slew check fails on the same
-trunks. The own clock layer check passes for the first time in a whole
-run (0 of 321 trunks). Release 1.0 is R20 with the clock layer item open
-(see "Release 1.0"); release 1.1 is not made.**
+**Status: not signed off. The latest run, R25, ends `SIGNOFF FAIL` on
+clock slew, as R24 did: four clock buffer inputs on one net,
+`clock_split_1_149_net`, are over the 75 ps limit at SS (worst 80.2 ps),
+and the own clock slew check fails on the same net at every corner
+against the specification's 45 ps. The own clock layer check passes (0
+of 321 trunks). Release 1.0 is R20 with the clock layer item open (see
+"Release 1.0"); release 1.1 is not made.**
 
-The latest run is R24 (record `runs/r24-rtl-mends.rst`): `make signoff
+The latest run is R25 (record `runs/r25-clock-copy.rst`): `make signoff
 FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
-fbe1242 with an empty build folder and the specification's lock folder
-beside it, 19:44 to 23:41. It carries the three RTL mends listed under
-"RTL freeze" and the flow of commit 7e09478, whose trunk reroute rounds
-hold every other net and obstruct M2 to M4 over the whole die. The
-rounds took the clock layer check from 157 to 10 and then 0 of 321
-trunks. Sign-off: 28 checks passed, among them faults (the three mends,
-each undone in a copy, are caught by the bench, the crossing check and
-the LANES = 8 bench) and setup +31.5 ps at SS, hold +3.1 ps at FF, port
-register skew 35.2 ps at SS, DRC, LVS, routing and IR drop; electrical
-fails on slew at SS in both modes. Cause as read: the trunks now run on
-M5 to M7 with longer paths than the tree was sized for, and the slew ECO
-stage after the rounds sizes data drivers only. The three items are on
-the pending list (`signoff/pending`). Every figure below comes from R24
-unless it names another run; the commits after fbe1242 change tests,
-the faults that sign-off plants, records and documents only.
+4e8f63e with an empty build folder and the specification's lock folder
+beside it, from 14:28, stopped once its trunk stage had finished; the
+clone was brought to commit 5157b2d and the same command ran again in
+the same folder, which kept every stage up to the trunk rounds by their
+content stamps and ran the rest (17:05 to 18:41). Its layout is R24's:
+the new clock slew stage copied the slow net's buffer, which brought its
+loads to 26.5 to 56.3 ps, but the copy cost 3.9 ps of hold and the
+stage's own test took it back. The cause of the slow net, read on R25's
+detailed route before any trunk round, is the port skew step at the
+clock repair stage, which moved four buffers that clock parser port
+registers onto a net whose driver stands 60 to 90 um away, with no slew
+split after it: 191 um of wire and seven loads. R24's record had put it
+on the trunk rounds, which only took it from 76.4 to 80.2 ps. The SS
+items and the own check are on the pending list (`signoff/pending`); the
+TT and FF items are under "Known issues". Every figure below comes from
+R25 unless it names another run.
 
 R22's flow (record `runs/r22-held-trunks.rst`) obstructed only the
 failing trunks' footprints and ended at 1 of 326 failing trunks with
@@ -145,28 +147,28 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +31.5 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +86.2 ps); -14.1 ps at the end of global route on its own estimate | R24 |
-| Hold at FF | >= 0 | +3.1 ps at FF, a packet input into the parser's skid register (shift +3.1 ps); TT +21.8 ps, SS +23.4 ps | R24 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R24 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R24 |
-| Port register skew | 5% of the period (47 ps) | 35.2 ps at SS, 28.8 ps at TT, 27.0 ps at FF, none of 263 port registers over | R24 |
-| Data transition | 75 ps | fails at SS: 4 clock trunk buffer inputs over (worst `clock_split_0_7/A` 80.2 ps), on the pending list; TT 71.3 ps and FF 69.3 ps, none over; no data pin over at any corner | R24 |
-| Clock transition | 45 ps at every tree pin | fails: 8 tree pins over at SS (worst 80.2 ps), 6 at FF (69.3 ps), all on trunks that the rounds moved to M5 to M7 (own check, pending; R22 40.1 ps); sign-off's clock pin slew passes (32.6 ps at TT) | R24 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 0 of 321 trunks with M2 to M4 pieces beyond 0.5 um of their pins after two trunk reroute rounds (157, then 10, then 0; own check passes) | R24 |
-| SLVT share | <= 28% | 1.53% of placed cells | R24 |
-| Starting utilization | 48% | 47.8% of the free area at the floorplan | R24 |
-| Static IR drop | <= 2% per rail | 0.41% on VSS, 0.40% on VDD (ir passes) | R24 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R24 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +31.5 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +86.2 ps); -14.1 ps at the end of global route on its own estimate | R25 |
+| Hold at FF | >= 0 | +3.1 ps at FF, a packet input into the parser's skid register (shift +3.1 ps); TT +21.8 ps, SS +23.4 ps | R25 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R25 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R25 |
+| Port register skew | 5% of the period (47 ps) | 35.2 ps at SS, 28.8 ps at TT, 27.0 ps at FF, none of 263 port registers over | R25 |
+| Data transition | 75 ps | fails at SS: 4 clock buffer inputs over (worst `clock_split_0_7/A` 80.2 ps), on the pending list; TT 71.3 ps and FF 69.3 ps, none over 75 ps; no data pin over at any corner | R25 |
+| Clock transition | 45 ps at every tree pin | fails: 8 tree pins over at SS (worst 80.2 ps), 7 at TT (71.3 ps), 6 at FF (69.3 ps), all loads of `clock_split_1_149_net` (own check, pending; TT and FF under Known issues; R22 40.1 ps at SS); sign-off's clock pin slew passes (32.6 ps at TT) | R25 |
+| Clock wire above leaf level on M5 to M7 | every trunk | 0 of 321 trunks with M2 to M4 pieces beyond 0.5 um of their pins after two trunk reroute rounds (157, then 10, then 0; own check passes) | R25 |
+| SLVT share | <= 28% | 1.53% of placed cells | R25 |
+| Starting utilization | 48% | 47.8% of the free area at the floorplan | R25 |
+| Static IR drop | <= 2% per rail | 0.41% on VSS, 0.40% on VDD (ir passes) | R25 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R25 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R24 |
-| Coverage | 90% of lines and branches | 98.2% of lines, 98.5% of branches | R24 |
-| DRC, LVS | no marker beyond a stock block's | pass; no router marker after the detailed route's pass 12, after each trunk reroute round and after each slew ECO round | R24 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,666 logic cells; 101,451 placed (22,943 repair, 3,594 hold and 1,086 clock cells) | R24 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R25 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.6% of branches | R25 |
+| DRC, LVS | no marker beyond a stock block's | pass; no router marker after the detailed route's pass 12, after each trunk reroute round and after each slew ECO round | R25 |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,666 logic cells; 101,451 placed (22,943 repair, 3,594 hold and 1,086 clock cells) | R25 |
 
 Power, which has no limit of its own: 36.18 mW at TT in the func mode
-(R24; R22 36.24 mW); 23.4 mW of it are the specification's figures for the nine SRAMs
+(R25 and R24; R22 36.24 mW); 23.4 mW of it are the specification's figures for the nine SRAMs
 (3.0 mW per 256x128, 1.8 mW per 256x64 or 64x256), counted on top of
 the 2.6 mW that their models give. Its
 activity comes from the bench's sustained workload run
@@ -180,7 +182,7 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R24's layout: setup and hold at every corner, port register
+Closed on R25's layout (R24's): setup and hold at every corner, port register
 skew at every corner, the clock layer check (0 of 321), rtl, equiv,
 crossings, faults and gatesim against the final netlist, DRC, LVS,
 routing (no marker), parasitics, IR drop, power, sign-off's clock pin
@@ -193,7 +195,7 @@ RTL at `LANES` = 4, the top-level bench (12 runs, all pass), coverage
 and mutants in CI, constraints for both modes, the flow from synthesis
 to GDS and hand-off views (scan chains, clock tree with SRAM clock
 buffers, port skew step on both sides, routing with its marker rounds,
-fix stage and trunk reroute rounds, SLVT stage, slew ECO stage in rounds, fill, GDS), the
+fix stage, trunk reroute rounds and clock slew rounds, SLVT stage, slew ECO stage in rounds, fill, GDS), the
 project's own checks and simulations in `make signoff`, and the
 floorplan and chain checks in CI.
 
@@ -218,16 +220,24 @@ the moved parser within 37.6 ps at SS.
 Open:
 
 - clock slew (sign-off electrical at SS in both modes, and the own
-  clock slew check, three rows in `signoff/pending`): on R24 four clock
-  trunk buffer inputs are over 75 ps at SS (worst `clock_split_0_7/A`
-  80.2 ps) and eight tree pins over the own 45 ps (69.3 ps at FF). The
-  trunk reroute rounds move the trunks onto M5 to M7 with longer paths
-  than the tree was sized for, and the slew ECO stage after them sizes
-  data drivers only. Not yet tried: sizing the trunk drivers, or
-  re-placing them, after the rounds and before the SLVT stage. `make
-  signoff` fails on these items, so the block is not signed off;
-- clock layers now pass (0 of 321 trunks on R24, after rounds that took
-  157 to 10 to 0). The way there (records `runs/t28-trunk-guides.rst`
+  clock slew check, three rows in `signoff/pending`): on R25, as on R24,
+  four clock buffer inputs on `clock_split_1_149_net` are over 75 ps at
+  SS (worst `clock_split_0_7/A` 80.2 ps), and eight tree pins of that
+  net are over the own 45 ps at SS, seven at TT (71.3 ps) and six at FF
+  (69.3 ps). The port skew step at the clock repair stage moved four
+  buffers onto that net from 60 to 90 um away, and no slew split
+  follows it there. The clock slew stage after the trunk rounds fixes
+  the slew with a copy of the driver, but the copy clocks the port
+  registers below it up to 20 ps earlier, which lowers the mean arrival
+  that the input delays are referenced to and costs the packet input
+  paths 3.9 ps of hold, so the stage takes it back. Trial t30, which
+  refused such moves in the port skew step, left 8 port registers up to
+  44.2 ps late on the clock stage's estimate. Not yet tried: a slew split
+  after the port skew step at the clock repair stage, ahead of its hold
+  repair. `make signoff` fails on these items, so the block is not
+  signed off;
+- clock layers pass (0 of 321 trunks on R24 and R25, after rounds that
+  took 157 to 10 to 0). The way there (records `runs/t28-trunk-guides.rst`
   and `runs/t29-trunks-held.rst`): the detailed router joins a branch to
   a pin's via stack on M4 at the cost of one via where a step on M6
   costs another, and no guide outweighs that, so each trunk round holds
@@ -236,7 +246,7 @@ Open:
   windows at pins without a stack, and routes the failing trunks alone;
 - the release run (`signoff run --release`) and release 1.1 wait for the
   clock slew items;
-- R24's data pins: none over 75 ps at any corner at sign-off; the slew
+- R25's data pins: none over 75 ps at any corner at sign-off; the slew
   ECO stage left one grid driver (`u_grid/wire3987`) that it could not
   grow for lack of room, which sign-off's extraction passes. The stage
   judges each round on a fresh extraction, but its routes can make a net
@@ -248,8 +258,29 @@ Open:
   outside the chain: tried on R13's route it touched 5,543 nets, and the
   router's first pass read more markers than a fresh route.
 
+Known issues. These break the specification's 45 ps limit on clock
+nets, which the sign-off command judges against its 75 ps at TT and FF
+and so passes; the own clock slew check fails on them (run R25, the
+same pins as R24):
+
+- `ultx:electrical:slew/func/TT`: 7 pins over 45 ps, worst
+  `clock_split_0_7/A` 71.3 ps, `clkbuf_3_4__f_core_clk_regs/A` 71.1 ps;
+- `ultx:electrical:slew/func/FF`: 6 pins over 45 ps, worst
+  `clock_split_0_7/A` 69.3 ps, `clkbuf_3_4__f_core_clk_regs/A` 69.1 ps;
+- `ultx:electrical:slew/shift/TT`: the same 7 pins as func at TT;
+- `ultx:electrical:slew/shift/FF`: the same 6 pins as func at FF.
+
+All are loads of `clock_split_1_149_net`, with the cause given above
+under the clock slew item.
+
 Closed since R13, on the committed flow and bench:
 
+- two one-line faults that passed every test: a grant accepted while a
+  stream's extra beats are discarded leaving the shared-channel buffer
+  idle, and a UCI placement step of one RE placing nothing. The errors
+  run's `errors_stream_wait` and the uci run's `uci_spans` now catch
+  them (the first by a hang, the second by a data mismatch at `ifft_`
+  beat 11), and sign-off plants both as faults (R25: 5 of 5 caught);
 - unit regions: the floorplan check holds at least 80% of each unit's
   cell area inside its region, and the macros stage records the regions
   redrawn from the placement's data flow (parser 87%, multiplexer 83%,
@@ -305,7 +336,7 @@ virtual environment as `.ci/run` does for `make ci` and pass it:
 It builds the layout from a clean checkout to GDS and the hand-off views,
 runs `signoff run signoff/ultx.toml` in both modes at every corner, then
 the project's own checks (`make own-checks`: clock slew at every tree
-pin, clock layers, SLVT, size, utilization and chains, the late HARQ-ACK
+pin at SS, TT and FF, clock layers, SLVT, size, utilization and chains, the late HARQ-ACK
 figure, the abstract LEF and the timing models against the layout) and
 simulations (`make scan-shift`, `make four-state`). With
 `SIGNOFF_ARGS=--record` it also writes `runs/signoff.csv`, to be
@@ -346,7 +377,7 @@ extraction, the SLVT stage and three slew ECO rounds, 5 for the final
 stages and the views, 10 for sign-off and 13 for the own checks
 and simulations. Other
 targets:
-`make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route` (global and detailed route, marker fix, trunk reroute rounds),
+`make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route` (global and detailed route, marker fix, trunk reroute rounds, clock slew rounds),
 `make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
 `make flow-eco` (the ECO stage outside the chain, on trial),
 `make flow-fix` (the marker fix stage alone),
