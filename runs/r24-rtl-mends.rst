@@ -76,7 +76,10 @@ SS:
    67.1 clock_split_1_92/A, 62.2 clock_split_3_151/A, 54.5 clock_split_1_149/Y (ps)
 
 R22, whose last trunks stayed partly on M2 to M4, had 40.1 ps at SS on the
-own check. The drivers of these nets must be sized, or the trunks'
+own check. (This reading was wrong: run R25 found the same pins at 76.4 ps on the
+detailed route before any trunk round, all loads of one net that the
+port skew step at the clock repair stage had made; see the record
+r25-clock-copy.rst.) The drivers of these nets must be sized, or the trunks'
 drivers re-placed, after the rounds and before the SLVT stage. That was
 not tried in this session; the three items stand on the pending list.
 
