@@ -27,7 +27,7 @@ flow_results := $(flow_build)/orfs/results/asap7/ultx/base
 
 .PHONY: synth floorplan place cts route vt final gds views ci-flow early floorplan-check flow-image
 .PHONY: flow-synth flow-floorplan flow-macros flow-pins flow-pdn flow-scan flow-global flow-chains flow-detail
-.PHONY: tree flow-tree flow-cts flow-grt flow-drt flow-fix flow-trunks flow-clock flow-extract flow-eco flow-vt flow-resize flow-final flow-gds flow-views
+.PHONY: tree flow-tree flow-skew flow-split flow-cts flow-grt flow-drt flow-fix flow-trunks flow-clock flow-extract flow-eco flow-vt flow-resize flow-final flow-gds flow-views
 
 synth:
 	$(flow_stage) synth $(flow_build)/1_synth.v $(FLOW_RTL) flow/config.mk \
@@ -91,9 +91,22 @@ tree: place
 flow-tree:
 	$(flow_openroad) flow/clock_tree.tcl 2>&1 | tee $(flow_build)/logs/4_1_tree.log
 
+# Port skew step on the finished tree, the splits of the nets it made slow
+# or wide, then timing repair in a session that reads the constraints on
+# the split tree
 cts: tree
-	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/4_1_tree.odb flow/clock_repair.tcl flow/scan_reorder.tcl flow/clock_report.tcl flow/port_skew.tcl $(flow_common) \
+	$(flow_stage) skew $(flow_build)/4_2_skew.odb $(flow_build)/4_1_tree.odb flow/clock_skew.tcl flow/scan_reorder.tcl flow/port_skew.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-skew
+	$(flow_stage) split $(flow_build)/4_3_split.odb $(flow_build)/4_2_skew.odb flow/clock_resplit.tcl flow/clock_split.tcl flow/port_skew.tcl $(flow_common) \
+		-- $(MAKE) --no-print-directory flow-split
+	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/4_3_split.odb flow/clock_repair.tcl flow/clock_report.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-cts
+
+flow-skew:
+	$(flow_openroad) flow/clock_skew.tcl 2>&1 | tee $(flow_build)/logs/4_2_skew.log
+
+flow-split:
+	$(flow_openroad) flow/clock_resplit.tcl 2>&1 | tee $(flow_build)/logs/4_3_split.log
 
 flow-cts:
 	$(flow_openroad) flow/clock_repair.tcl 2>&1 | tee $(flow_build)/logs/4_cts.log

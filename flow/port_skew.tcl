@@ -11,10 +11,13 @@
 # goes. The rounds stop when no port register is late or nothing moves.
 #
 # Sourced by the clock tree stage after the tree builder's slew splits,
-# and by the clock repair stage on the finished tree, after the last
-# splits; ::clock_arrival comes with the SDC.
+# and by the clock skew stage on the finished tree; ::clock_arrival comes
+# with the SDC. With ::port_skew_report_only set (the clock split stage,
+# after its splits) it only reports each side's first round and moves
+# nothing.
 
 set port_skew_limit 25.0
+set port_skew_moves [expr {![info exists ::port_skew_report_only]}]
 
 # Registers on a path from an input port or to an output port
 proc port_registers {} {
@@ -154,7 +157,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     puts [format "port skew round %d: %d of %d port registers over %.0f ps late, worst offset %.1f ps" \
         $round $late [llength $offsets] $port_skew_limit $worst]
-    if {$late == 0} {
+    if {$late == 0 || !$port_skew_moves} {
         break
     }
 
@@ -256,7 +259,7 @@ for {set round 0} {$round < 4} {incr round} {
     }
     puts [format "port skew early round %d: %d port registers over %.0f ps early, worst offset %.1f ps" \
         $round $early $port_skew_limit $worst]
-    if {$early == 0} {
+    if {$early == 0 || !$port_skew_moves} {
         break
     }
     dict for {net_name pins} $groups {
