@@ -91,13 +91,13 @@ tree: place
 flow-tree:
 	$(flow_openroad) flow/clock_tree.tcl 2>&1 | tee $(flow_build)/logs/4_1_tree.log
 
-# Port skew step on the finished tree, the splits of the nets it made slow
-# or wide, then timing repair in a session that reads the constraints on
+# Port skew step on the finished tree, copies of the buffers of the nets it
+# made slow, then timing repair in a session that reads the constraints on
 # the split tree
 cts: tree
 	$(flow_stage) skew $(flow_build)/4_2_skew.odb $(flow_build)/4_1_tree.odb flow/clock_skew.tcl flow/scan_reorder.tcl flow/port_skew.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-skew
-	$(flow_stage) split $(flow_build)/4_3_split.odb $(flow_build)/4_2_skew.odb flow/clock_resplit.tcl flow/clock_split.tcl flow/port_skew.tcl $(flow_common) \
+	$(flow_stage) split $(flow_build)/4_3_split.odb $(flow_build)/4_2_skew.odb flow/clock_resplit.tcl flow/port_skew.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-split
 	$(flow_stage) cts $(flow_build)/4_cts.odb $(flow_build)/4_3_split.odb flow/clock_repair.tcl flow/clock_report.tcl $(flow_common) \
 		-- $(MAKE) --no-print-directory flow-cts
