@@ -336,10 +336,14 @@ that held it low in the RTL.
 Clock tree
 ----------
 
-The clock stage runs in two steps. ``flow/clock_tree.tcl`` builds the
-trees and sets their arrivals (``4_1_tree.odb``), and
-``flow/clock_repair.tcl`` orders the scan chains by clock leaf and
-repairs setup and hold (``4_cts.odb``).
+The clock stage runs in four steps, each an openroad session of its
+own. ``flow/clock_tree.tcl`` builds the trees and sets their arrivals
+(``4_1_tree.odb``); ``flow/clock_skew.tcl`` orders the scan chains by
+clock leaf and runs the port skew step on the finished tree
+(``4_2_skew.odb``); ``flow/clock_resplit.tcl`` splits the clock nets
+that step made slow (``4_3_split.odb``); and ``flow/clock_repair.tcl``
+reads the constraints on the split tree and repairs setup and hold
+(``4_cts.odb``).
 
 The builder makes one tree for each clock from its port, through the
 clock gates, in LVT buffers (BUFx4 to BUFx12f). It sizes for M5, whose
@@ -446,8 +450,8 @@ branch again: in R16 one copy (``clock_split_1_131``), added after the
 step and placed at x 173 um, east of both its driver (x 166 um) and its
 load (x 133 um), sat on the branch above the parser's free port
 registers, which read 42.9 ps late on the finished tree (sign-off: 53.9
-ps at SS). So the clock repair stage runs the step again on the finished
-tree, before its repair. It must run there, in a session of its own: the
+ps at SS). So the clock skew stage runs the step again on the finished
+tree, before any repair. It must run in a session of its own: the
 tree stage cannot read the constraints a fourth time, because after the
 tree the port delays name a reference pin, the new reading makes their
 clock anew, and such a delay can be neither replaced nor unset (run t5),
@@ -456,6 +460,35 @@ while without a new reading the timer, after the splits'
 the second step moved three leaf buffers up and removed one buffer; the
 worst late port register went from 42.9 to 24.1 ps and the parser's
 from 42.9 to 21.0 ps on the placement estimate (run t7).
+
+The second step's moves can make a trunk slow in turn. In R24 and R25 it
+moved four leaf buffers that clock the parser's port registers (x 79 to
+109 um) and two more up onto ``clock_split_1_149_net``, whose driver
+stands at x 167 um: seven loads over 185 um, 101.7 ps on the estimate,
+and after routing 80.2 ps at SS, 71.3 ps at TT and 69.3 ps at FF at its
+loads, against the 45 ps limit on clock nets. The clock split stage
+(``flow/clock_resplit.tcl``) follows the step for that reason. In up to
+six rounds, every clock net over 38 ps on the estimate that a buffer
+drives is cut at the widest gap between its loads along the longer side
+of their box; the group nearer the driver stays on it, and a copy of
+the buffer, fed from the buffer's own input net, drives the other group,
+so that no level is added. The copy stands at that group's centre where
+the parent net's driver is nearer to the group than the buffer is, and
+beside the buffer otherwise, so that the parent net gets no long branch.
+A slow net with one load gets a larger buffer (BUFx16f or BUFx24)
+instead, where that lowers its slew. The tree stage's median splits are
+not used here: tried on R26's tree, they moved the slow net's driver,
+left its parent net with three loads far apart, and then added two
+levels above the parser's port registers, which read up to 67.4 ps late.
+The stage reads the constraints as the tree stage does, with no
+reference pin, reports the port registers' offsets without moving
+anything, and gives new trunks the double-spacing rule; the clock repair
+stage then reads the constraints afresh, so that its port budgets and
+hold repair see the split tree. On R26's tree it made five copies and
+one BUFx24 in four rounds: ``clock_split_1_149_net`` went from 101.7 ps
+to under 38 ps, one copy's net with a lone load 93 um away stayed at
+51.6 ps on the estimate, and no port register was more than 25 ps late
+(worst 23.3 ps; 28.9 ps before the split).
 
 Every clock net that drives no register or SRAM pin is a trunk. The trunks
 get a non-default rule with double spacing on M5 to M7, and global routing
@@ -817,8 +850,11 @@ global         ``3_1_global.odb``      global placement, legalized
 chains         ``3_2_chains.odb``      scan chains and lockup latches
 detail         ``3_3_detail.odb``      port buffers, slew repair, legal cells
 tree           ``4_1_tree.odb``        clock tree, SRAM clock buffers, arrivals
-cts            ``4_cts.odb``           scan order by clock leaf, port skew step
-                                       on the finished tree, repair
+skew           ``4_2_skew.odb``        scan order by clock leaf, port skew step
+                                       on the finished tree
+split          ``4_3_split.odb``       copies of the buffers of clock nets that
+                                       step made slow
+cts            ``4_cts.odb``           setup and hold repair
 grt            ``5_1_grt.odb``         global route and repair
 drt            ``5_2_route.odb``       detailed route
 fix            ``5_2_fixed.odb``       cells at the route's last markers moved,

@@ -23,9 +23,9 @@ estimate_parasitics -placement
 # late at the clock repair stage and 53.9 ps late at sign-off's slow
 # corner. The step only moves leaf buffers' inputs up the tree, so
 # nothing is placed anew, and the clock split stage then splits the nets
-# it has made slow or wide. It runs in this fresh session because a
-# second reading of the constraints in the tree stage's is refused
-# (flow/port_skew.tcl).
+# it has made slow (flow/clock_resplit.tcl). It runs in this fresh
+# session because a second reading of the constraints in the tree
+# stage's is refused (flow/port_skew.tcl).
 set ::port_skew_constraints_read 1
 source $flow_dir/port_skew.tcl
 

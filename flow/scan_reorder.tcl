@@ -9,7 +9,7 @@
 # latches, and the flops between them are regrouped by leaf net, the
 # groups in the order of their first flop along the old chain.
 #
-# Sourced by the clock tree repair stage, with $block set.
+# Sourced by the clock skew stage, with $block set.
 
 proc scan_loads {net} {
     set found {}

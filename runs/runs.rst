@@ -16,7 +16,9 @@ t21 with an early side to the port skew step: global route's own
 estimate; t23 to t25: global placement and the floorplan check only;
 t26 and t27: the clock trunks routed alone, no other figure; t28 and
 t29: the router's markers at the end of each form that ran to its end;
-t30: the clock repair stage's own estimate).
+t30: the clock repair stage's own estimate; R26: global route's own
+estimate and the router's markers, as the run had not reached sign-off
+when it was stopped).
 
 ===== ========== ============== ========= ========== ====== ======== ===== ============ =============================
 Run   Commit     Stage reached  WNS (ps)  TNS (ns)   Hold   Overflow DRC   Area (um2)   Record
@@ -45,6 +47,7 @@ R21   decd47e    sign-off       +28.3     0          +5.6   0        0     23,95
 R22   9e0d7f4    sign-off       +27.7     0          +5.8   0        0     23,959       r22-held-trunks.rst
 R24   fbe1242    sign-off       +31.5     0          +3.1   0        0     24,007       r24-rtl-mends.rst (fails on clock slew)
 R25   5157b2d    sign-off       +31.5     0          +3.1   0        0     24,007       r25-clock-copy.rst (fails on clock slew; to the trunk rounds at 4e8f63e)
+R26   3632b6f    trunk rounds   -14.4     -0.044     +14.7  0        0     24,173       r26-clock-split.rst (clock split stage; stopped in the trunk rounds; global route estimate)
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)

@@ -15,15 +15,20 @@ slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
 *Routed design, run R25 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off. The latest run, R25, ends `SIGNOFF FAIL` on
-clock slew, as R24 did: four clock buffer inputs on one net,
+**Status: not signed off. The latest whole run, R25, ends `SIGNOFF
+FAIL` on clock slew, as R24 did: four clock buffer inputs on one net,
 `clock_split_1_149_net`, are over the 75 ps limit at SS (worst 80.2 ps),
 and the own clock slew check fails on the same net at every corner
 against the specification's 45 ps. The own clock layer check passes (0
-of 321 trunks). Release 1.0 is R20 with the clock layer item open (see
-"Release 1.0"); release 1.1 is not made.**
+of 321 trunks). The flow now splits that net at the clock tree, in a
+clock split stage after the port skew step (commit 3632b6f). Run R26,
+with it, did not finish: on its detailed route the own
+clock slew check passes at every corner (worst 37.0 ps at SS, 33.9 ps
+at TT, 33.5 ps at FF) before its trunk reroute rounds, but it was
+stopped in the first of those rounds, so sign-off has not judged it.
+Release 1.0 is R20 with the clock layer item open (see "Release 1.0"); release 1.1 is not made.**
 
-The latest run is R25 (record `runs/r25-clock-copy.rst`): `make signoff
+The latest whole run is R25 (record `runs/r25-clock-copy.rst`): `make signoff
 FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
 4e8f63e with an empty build folder and the specification's lock folder
 beside it, from 14:28, stopped once its trunk stage had finished; the
@@ -41,6 +46,14 @@ on the trunk rounds, which only took it from 76.4 to 80.2 ps. The SS
 items and the own check are on the pending list (`signoff/pending`); the
 TT and FF items are under "Known issues". Every figure below comes from
 R25 unless it names another run.
+
+Run R26 (record `runs/r26-clock-split.rst`) is the same command in a
+clean clone with an empty build folder. It ran synthesis to the tree
+stage on inputs equal to commit 3632b6f's, and the clock split stage
+and what follows at 3632b6f, from 15:49. It was stopped at landing,
+in its first trunk reroute round (163 of 326 trunks with wire off M5 to
+M7 before it, the held route done with 219 markers, the repair route
+running). No figure below comes from R26 unless it names R26.
 
 R22's flow (record `runs/r22-held-trunks.rst`) obstructed only the
 failing trunks' footprints and ended at 1 of 326 failing trunks with
@@ -153,7 +166,7 @@ layout rest on the SRAMs' typical-only views and are estimates.
 | Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R25 |
 | Port register skew | 5% of the period (47 ps) | 35.2 ps at SS, 28.8 ps at TT, 27.0 ps at FF, none of 263 port registers over | R25 |
 | Data transition | 75 ps | fails at SS: 4 clock buffer inputs over (worst `clock_split_0_7/A` 80.2 ps), on the pending list; TT 71.3 ps and FF 69.3 ps, none over 75 ps; no data pin over at any corner | R25 |
-| Clock transition | 45 ps at every tree pin | fails: 8 tree pins over at SS (worst 80.2 ps), 7 at TT (71.3 ps), 6 at FF (69.3 ps), all loads of `clock_split_1_149_net` (own check, pending; TT and FF under Known issues; R22 40.1 ps at SS); sign-off's clock pin slew passes (32.6 ps at TT) | R25 |
+| Clock transition | 45 ps at every tree pin | fails: 8 tree pins over at SS (worst 80.2 ps), 7 at TT (71.3 ps), 6 at FF (69.3 ps), all loads of `clock_split_1_149_net` (own check, pending; TT and FF under Known issues; R22 40.1 ps at SS); sign-off's clock pin slew passes (32.6 ps at TT). R26's detailed route, before its trunk rounds and not signed off: 37.0 ps at SS, 33.9 ps at TT, 33.5 ps at FF, none over (own check) | R25, R26 |
 | Clock wire above leaf level on M5 to M7 | every trunk | 0 of 321 trunks with M2 to M4 pieces beyond 0.5 um of their pins after two trunk reroute rounds (157, then 10, then 0; own check passes) | R25 |
 | SLVT share | <= 28% | 1.53% of placed cells | R25 |
 | Starting utilization | 48% | 47.8% of the free area at the floorplan | R25 |
@@ -194,7 +207,7 @@ reference model with independent checks against py3gpp, the full-size
 RTL at `LANES` = 4, the top-level bench (12 runs, all pass), coverage
 and mutants in CI, constraints for both modes, the flow from synthesis
 to GDS and hand-off views (scan chains, clock tree with SRAM clock
-buffers, port skew step on both sides, routing with its marker rounds,
+buffers, port skew step on both sides, clock split stage, routing with its marker rounds,
 fix stage, trunk reroute rounds and clock slew rounds, SLVT stage, slew ECO stage in rounds, fill, GDS), the
 project's own checks and simulations in `make signoff`, and the
 floorplan and chain checks in CI.
@@ -224,18 +237,23 @@ Open:
   four clock buffer inputs on `clock_split_1_149_net` are over 75 ps at
   SS (worst `clock_split_0_7/A` 80.2 ps), and eight tree pins of that
   net are over the own 45 ps at SS, seven at TT (71.3 ps) and six at FF
-  (69.3 ps). The port skew step at the clock repair stage moved four
+  (69.3 ps). The port skew step on the finished tree moved four
   buffers onto that net from 60 to 90 um away, and no slew split
-  follows it there. The clock slew stage after the trunk rounds fixes
-  the slew with a copy of the driver, but the copy clocks the port
-  registers below it up to 20 ps earlier, which lowers the mean arrival
-  that the input delays are referenced to and costs the packet input
-  paths 3.9 ps of hold, so the stage takes it back. Trial t30, which
-  refused such moves in the port skew step, left 8 port registers up to
-  44.2 ps late on the clock stage's estimate. Not yet tried: a slew split
-  after the port skew step at the clock repair stage, ahead of its hold
-  repair. `make signoff` fails on these items, so the block is not
-  signed off;
+  followed it. The flow now runs that step in a clock skew stage and
+  follows it with a clock split stage (`flow/clock_resplit.tcl`,
+  implementation "Clock tree"): each clock net over 38 ps on the
+  estimate is split by a copy of its buffer fed from the same input
+  net, so no level is added, and a slow net with one load gets a larger
+  buffer; the clock repair stage then reads the constraints on the split
+  tree, so hold repair sees its arrivals. On R26's tree it made five
+  copies and one BUFx24, took the net from 101.7 ps to under 38 ps on
+  the estimate (one lone net stays at 51.6 ps), and left no port register
+  over 25 ps late (worst 23.3 ps). R26's detailed route reads 37.0 ps at
+  SS, 33.9 ps at TT and 33.5 ps at FF on the own check, none over
+  45 ps, before the trunk rounds. The trunk rounds, which took R24's
+  slow net from 76.4 to 80.2 ps, have not finished on it. No whole run with the stage
+  has reached sign-off, so the rows stay on the pending list and
+  `make signoff` has not passed;
 - clock layers pass (0 of 321 trunks on R24 and R25, after rounds that
   took 157 to 10 to 0). The way there (records `runs/t28-trunk-guides.rst`
   and `runs/t29-trunks-held.rst`): the detailed router joins a branch to
@@ -261,7 +279,8 @@ Open:
 Known issues. These break the specification's 45 ps limit on clock
 nets, which the sign-off command judges against its 75 ps at TT and FF
 and so passes; the own clock slew check fails on them (run R25, the
-same pins as R24):
+same pins as R24; R26, which has the clock split stage, has not reached
+sign-off, so they stay listed):
 
 - `ultx:electrical:slew/func/TT`: 7 pins over 45 ps, worst
   `clock_split_0_7/A` 71.3 ps, `clkbuf_3_4__f_core_clk_regs/A` 71.1 ps;
@@ -270,8 +289,8 @@ same pins as R24):
 - `ultx:electrical:slew/shift/TT`: the same 7 pins as func at TT;
 - `ultx:electrical:slew/shift/FF`: the same 6 pins as func at FF.
 
-All are loads of `clock_split_1_149_net`, with the cause given above
-under the clock slew item.
+All are loads of `clock_split_1_149_net`, with the cause and the clock
+split stage given above under the clock slew item.
 
 Closed since R13, on the committed flow and bench:
 
@@ -375,9 +394,11 @@ R20's), 72 in three trunk reroute rounds with the other nets held (each
 a held route of 1 to 18 minutes and a repair route of 9 to 11), 31 for
 extraction, the SLVT stage and three slew ECO rounds, 5 for the final
 stages and the views, 10 for sign-off and 13 for the own checks
-and simulations. Other
+and simulations. Run R26, on twelve threads, took 5 minutes in the
+clock split stage, 4 in the clock repair stage, 29 in global route and
+84 in detailed route (22 passes to no marker). Other
 targets:
-`make vectors`, `make synth`, `make place`, `make tree`, `make cts`, `make route` (global and detailed route, marker fix, trunk reroute rounds, clock slew rounds),
+`make vectors`, `make synth`, `make place`, `make tree`, `make cts` (clock skew, clock split and repair stages), `make route` (global and detailed route, marker fix, trunk reroute rounds, clock slew rounds),
 `make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
 `make flow-eco` (the ECO stage outside the chain, on trial),
 `make flow-fix` (the marker fix stage alone),
