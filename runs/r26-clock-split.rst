@@ -13,7 +13,7 @@ brought to commit 3632b6f and the same command ran again in the same
 folder from 15:49: it kept synthesis to the clock skew stage by their
 stamps and ran the clock split stage and everything after it.
 
-Verdict: none. The run was stopped at 19:50, in its first trunk reroute
+Verdict: none. The run was stopped at 20:21, in its first trunk reroute
 round, for lack of time, so neither the trunk
 rounds, the clock slew stage, the SLVT and slew ECO stages, the views
 nor sign-off ran on this layout. What it shows is the clock split
@@ -118,8 +118,8 @@ Trunk rounds
 The first trunk round found 163 of 326 trunks with wire off M5 to M7
 beyond 0.5 um of their pins (R24: 157 of 321; the five new copies'
 nets add five trunks). Its held route ended with 219 markers (R24: 185)
-and its repair route was at 80 markers after its first pass when the
-run was stopped.
+and its repair route reached 0 markers in its sixth pass (81, 80, 80,
+15, 15, 0); the run was stopped before that round's clock layer check.
 
 Not measured
 ------------

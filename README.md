@@ -52,8 +52,8 @@ clean clone with an empty build folder. It ran synthesis to the tree
 stage on inputs equal to commit 3632b6f's, and the clock split stage
 and what follows at 3632b6f, from 15:49. It was stopped at landing,
 in its first trunk reroute round (163 of 326 trunks with wire off M5 to
-M7 before it, the held route done with 219 markers, the repair route
-running). No figure below comes from R26 unless it names R26.
+M7 before it, the held route done with 219 markers, the repair route at 0
+markers, the round's clock layer check not run). No figure below comes from R26 unless it names R26.
 
 R22's flow (record `runs/r22-held-trunks.rst`) obstructed only the
 failing trunks' footprints and ended at 1 of 326 failing trunks with
