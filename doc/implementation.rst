@@ -488,7 +488,11 @@ hold repair see the split tree. On R26's tree it made five copies and
 one BUFx24 in four rounds: ``clock_split_1_149_net`` went from 101.7 ps
 to under 38 ps, one copy's net with a lone load 93 um away stayed at
 51.6 ps on the estimate, and no port register was more than 25 ps late
-(worst 23.3 ps; 28.9 ps before the split).
+(worst 23.3 ps; 28.9 ps before the split). Run R27, which carries R26's
+tree through the trunk rounds and sign-off, reads at most 37.0 ps at
+SS, 33.9 ps at TT and 33.5 ps at FF on every tree pin of the finished
+layout (own clock slew check), and the clock slew stage after the trunk
+rounds finds no clock net over 40 ps.
 
 Every clock net that drives no register or SRAM pin is a trunk. The trunks
 get a non-default rule with double spacing on M5 to M7, and global routing

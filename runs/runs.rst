@@ -48,6 +48,7 @@ R22   9e0d7f4    sign-off       +27.7     0          +5.8   0        0     23,95
 R24   fbe1242    sign-off       +31.5     0          +3.1   0        0     24,007       r24-rtl-mends.rst (fails on clock slew)
 R25   5157b2d    sign-off       +31.5     0          +3.1   0        0     24,007       r25-clock-copy.rst (fails on clock slew; to the trunk rounds at 4e8f63e)
 R26   3632b6f    trunk rounds   -14.4     -0.044     +14.7  0        0     24,173       r26-clock-split.rst (clock split stage; stopped in the trunk rounds; global route estimate)
+R27   a724e75    sign-off       +30.5     0          +2.2   0        0     24,013       r27-clock-split-signoff.rst (open: data slew at SS, clock layers 1 of 326)
 t20   3a272e6+   SLVT           -32.8     -0.114     +3.0   0        0     \-           t19-selector-window.rst (trial)
 t21   3a272e6+   sign-off       +20.1     0          +5.6   0        0     24,008       t19-selector-window.rst (trial)
 t22   82f426b+   global route   -8.3      -0.140     +14.2  0        \-    \-           t19-selector-window.rst (trial)
@@ -63,11 +64,9 @@ t30   5157b2d+   clock repair   -0.7      \-         +9.7   \-       \-    \-   
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``). It is R25's (record r25-clock-copy.rst), which
-ended ``SIGNOFF OPEN`` with the clock slew items pending, and holds the
-same figures as R24's, from ``make signoff`` in a clean clone of commit
-fbe1242 with an empty build folder (record r24-rtl-mends.rst), which
-ended ``SIGNOFF FAIL`` on clock slew. R22's is the file as committed up
-to 757f32e, R21's up to 7e09478, and R20's, from an empty
-build folder at commit ccf2b53, up to 2398001. Sign-off's ``record``
+SIGNOFF_ARGS=--record``). It is R27's (record r27-clock-split-signoff.rst),
+which ended ``SIGNOFF OPEN`` with one data pin's slew at SS pending.
+R25's, which held the same figures as R24's, is the file as committed
+up to a724e75; R22's up to 757f32e, R21's up to 7e09478, and R20's,
+from an empty build folder at commit ccf2b53, up to 2398001. Sign-off's ``record``
 check compares later runs with it.

@@ -11,49 +11,39 @@ clock, including a late HARQ-ACK merged into finished symbols. It is one
 flat block, `ultx`, on ASAP7 with nine SRAMs, at 1.06 GHz (943 ps) at the
 slow corner under an AEC-Q100 Grade 2, 15-year profile.
 
-![Routed ultx](runs/r25-route.png)
+![Routed ultx](runs/r27-final.png)
 
-*Routed design, run R25 (macros grey, keep-out pink, one colour a unit).*
+*Routed design, run R27 (macros grey, keep-out pink, one colour a unit).*
 
-**Status: not signed off. The latest whole run, R25, ends `SIGNOFF
-FAIL` on clock slew, as R24 did: four clock buffer inputs on one net,
-`clock_split_1_149_net`, are over the 75 ps limit at SS (worst 80.2 ps),
-and the own clock slew check fails on the same net at every corner
-against the specification's 45 ps. The own clock layer check passes (0
-of 321 trunks). The flow now splits that net at the clock tree, in a
-clock split stage after the port skew step (commit 3632b6f). Run R26,
-with it, did not finish: on its detailed route the own
-clock slew check passes at every corner (worst 37.0 ps at SS, 33.9 ps
-at TT, 33.5 ps at FF) before its trunk reroute rounds, but it was
-stopped in the first of those rounds, so sign-off has not judged it.
-Release 1.0 is R20 with the clock layer item open (see "Release 1.0"); release 1.1 is not made.**
+**Status: not signed off. The latest whole run, R27, ends `SIGNOFF
+OPEN` with two open items, and the own clock layer check fails. The
+clock slew items of R24 and R25 are closed: the own clock slew check
+passes at every corner (worst 37.0 ps at SS, 33.9 ps at TT, 33.5 ps at
+FF, against 45 ps), and no clock pin is over sign-off's 75 ps. What
+stays open: sign-off's slew at SS in both modes fails on one data pin,
+`u_grid/wire3986/A` at 76.96 ps, whose driver the slew ECO stage found
+no room to grow; and one clock trunk of 326, `clock_split_0_50_net`,
+keeps 2.2 um on M3 after the flow's three trunk reroute rounds. Both
+are on the pending list (`signoff/pending`). Release 1.0 is R20 with
+the clock layer item open (see "Release 1.0"); release 1.1 is not
+made.**
 
-The latest whole run is R25 (record `runs/r25-clock-copy.rst`): `make signoff
-FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of commit
-4e8f63e with an empty build folder and the specification's lock folder
-beside it, from 14:28, stopped once its trunk stage had finished; the
-clone was brought to commit 5157b2d and the same command ran again in
-the same folder, which kept every stage up to the trunk rounds by their
-content stamps and ran the rest (17:05 to 18:41). Its layout is R24's:
-the new clock slew stage copied the slow net's buffer, which brought its
-loads to 26.5 to 56.3 ps, but the copy cost 3.9 ps of hold and the
-stage's own test took it back. The cause of the slow net, read on R25's
-detailed route before any trunk round, is the port skew step at the
-clock repair stage, which moved four buffers that clock parser port
-registers onto a net whose driver stands 60 to 90 um away, with no slew
-split after it: 191 um of wire and seven loads. R24's record had put it
-on the trunk rounds, which only took it from 76.4 to 80.2 ps. The SS
-items and the own check are on the pending list (`signoff/pending`); the
-TT and FF items are under "Known issues". Every figure below comes from
-R25 unless it names another run.
+The latest whole run is R27 (record `runs/r27-clock-split-signoff.rst`):
+`make signoff FLOW_THREADS=12 SIGNOFF_ARGS=--record` in a clean clone of
+commit a724e75, in R26's build folder, from 21:41. The content stamps
+kept every stage up to the marker fix stage, whose inputs equal R26's
+(the clock skew stage ran again and wrote the same database), so its
+layout up to the detailed route is R26's (record
+`runs/r26-clock-split.rst`, which has the clock split stage's figures).
+The trunk rounds and everything after them ran at a724e75. Every figure
+below comes from R27 unless it names another run.
 
-Run R26 (record `runs/r26-clock-split.rst`) is the same command in a
-clean clone with an empty build folder. It ran synthesis to the tree
-stage on inputs equal to commit 3632b6f's, and the clock split stage
-and what follows at 3632b6f, from 15:49. It was stopped at landing,
-in its first trunk reroute round (163 of 326 trunks with wire off M5 to
-M7 before it, the held route done with 219 markers, the repair route at 0
-markers, the round's clock layer check not run). No figure below comes from R26 unless it names R26.
+R24 and R25 (records `runs/r24-rtl-mends.rst`, `runs/r25-clock-copy.rst`)
+failed on clock slew: the port skew step on the finished tree had moved
+four leaf buffers onto `clock_split_1_149_net`, 60 to 90 um from its
+driver, with no slew split after it (80.2 ps at SS). The flow since
+commit 3632b6f runs that step in a clock skew stage and follows it with
+a clock split stage, which R26 and R27 carry.
 
 R22's flow (record `runs/r22-held-trunks.rst`) obstructed only the
 failing trunks' footprints and ended at 1 of 326 failing trunks with
@@ -160,28 +150,28 @@ layout rest on the SRAMs' typical-only views and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 943 ps, slack >= 0 | +31.5 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +86.2 ps); -14.1 ps at the end of global route on its own estimate | R25 |
-| Hold at FF | >= 0 | +3.1 ps at FF, a packet input into the parser's skid register (shift +3.1 ps); TT +21.8 ps, SS +23.4 ps | R25 |
-| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R25 |
-| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R25 |
-| Port register skew | 5% of the period (47 ps) | 35.2 ps at SS, 28.8 ps at TT, 27.0 ps at FF, none of 263 port registers over | R25 |
-| Data transition | 75 ps | fails at SS: 4 clock buffer inputs over (worst `clock_split_0_7/A` 80.2 ps), on the pending list; TT 71.3 ps and FF 69.3 ps, none over 75 ps; no data pin over at any corner | R25 |
-| Clock transition | 45 ps at every tree pin | fails: 8 tree pins over at SS (worst 80.2 ps), 7 at TT (71.3 ps), 6 at FF (69.3 ps), all loads of `clock_split_1_149_net` (own check, pending; TT and FF under Known issues; R22 40.1 ps at SS); sign-off's clock pin slew passes (32.6 ps at TT). R26's detailed route, before its trunk rounds and not signed off: 37.0 ps at SS, 33.9 ps at TT, 33.5 ps at FF, none over (own check) | R25, R26 |
-| Clock wire above leaf level on M5 to M7 | every trunk | 0 of 321 trunks with M2 to M4 pieces beyond 0.5 um of their pins after two trunk reroute rounds (157, then 10, then 0; own check passes) | R25 |
-| SLVT share | <= 28% | 1.53% of placed cells | R25 |
-| Starting utilization | 48% | 47.8% of the free area at the floorplan | R25 |
-| Static IR drop | <= 2% per rail | 0.41% on VSS, 0.40% on VDD (ir passes) | R25 |
-| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R25 |
+| Core clock, setup at SS | 943 ps, slack >= 0 | +30.5 ps at SS after the SLVT and slew ECO stages (sign-off, func; shift +79.6 ps); -14.4 ps at the end of global route on its own estimate | R27 (global route R26) |
+| Hold at FF | >= 0 | +2.2 ps at FF, the packet input `pkt_data[10]` into the parser's skid register (shift +2.2 ps; the flow's own extraction reads -0.5 ps on it); TT +22.2 ps, SS +30.4 ps | R27 |
+| Setup and hold uncertainty | 28 ps / 8 ps | in the SDC; sign-off's sdc check passes | R27 |
+| Port budgets | pkt 520, sch 377, ifft 915 of 2,034, stat 470 ps | in the SDC; sdc and constrained pass; output setup passes | R27 |
+| Port register skew | 5% of the period (47 ps) | 27.4 ps at SS, 21.6 ps at TT, 19.8 ps at FF, none of 263 port registers over | R27 |
+| Data transition | 75 ps | fails at SS: 1 data pin over, `u_grid/wire3986/A` 77.0 ps, whose driver the slew ECO stage could not grow for lack of room (pending list); TT 66.1 ps and FF 66.3 ps, none over | R27 |
+| Clock transition | 45 ps at every tree pin | passes: 37.0 ps at SS, 33.9 ps at TT, 33.5 ps at FF, none of 13,062 tree pins over (own check, both modes); sign-off's clock pin slew 33.9 ps at TT | R27 |
+| Clock wire above leaf level on M5 to M7 | every trunk | fails: 1 of 326 trunks (`clock_split_0_50_net`, 2.2 um on M3) with M2 to M4 pieces beyond 0.5 um of its pins after three trunk reroute rounds (163, 12, 3, then 1; own check, pending); R24 and R25 0 of 321 | R27 |
+| SLVT share | <= 28% | 1.34% of placed cells | R27 |
+| Starting utilization | 48% | 47.8% of the free area at the floorplan | R27 |
+| Static IR drop | <= 2% per rail | 0.41% on VSS, 0.40% on VDD (ir passes) | R27 |
+| Scan | 20 chains within 5% | 20 chains of 529 to 530 flops (0.19%); shift simulation passes | R27 |
 | Late HARQ-ACK | <= 8 core cycles | 7 (`late_ack_cycles`) | bench |
 | Symbol assembly | <= 1,722 cycles | 1,645 (`symbol_cycles`, see the note below) | bench |
 | Sustained symbol interval | one symbol per 7,068 core cycles | 7,066 | bench |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R25 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 98.6% of branches | R25 |
-| DRC, LVS | no marker beyond a stock block's | pass; no router marker after the detailed route's pass 12, after each trunk reroute round and after each slew ECO round | R25 |
-| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,666 logic cells; 101,451 placed (22,943 repair, 3,594 hold and 1,086 clock cells) | R25 |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30 and 17 of 20 killed, survivors argued in the test plan | R27 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 98.6% of branches | R27 |
+| DRC, LVS | no marker beyond a stock block's | pass; no router marker after the detailed route's pass 21 (R26), after each trunk reroute round's repair route and after each slew ECO round | R27 |
+| Size | 73,600 logic cells within 5% (at `LANES` = 4) | 73,671 logic cells; 101,504 placed (22,927 repair, 3,653 hold and 1,091 clock cells) | R27 |
 
-Power, which has no limit of its own: 36.18 mW at TT in the func mode
-(R25 and R24; R22 36.24 mW); 23.4 mW of it are the specification's figures for the nine SRAMs
+Power, which has no limit of its own: 36.21 mW at TT in the func mode
+(R27; R25 and R24 36.18 mW); 23.4 mW of it are the specification's figures for the nine SRAMs
 (3.0 mW per 256x128, 1.8 mW per 256x64 or 64x256), counted on top of
 the 2.6 mW that their models give. Its
 activity comes from the bench's sustained workload run
@@ -195,11 +185,11 @@ word 3 or 4 cycles later, and those cycles are not in the figure.
 
 ## What is closed and what is open
 
-Closed on R25's layout (R24's): setup and hold at every corner, port register
-skew at every corner, the clock layer check (0 of 321), rtl, equiv,
-crossings, faults and gatesim against the final netlist, DRC, LVS,
-routing (no marker), parasitics, IR drop, power, sign-off's clock pin
-slew, and the
+Closed on R27's layout: setup and hold at every corner, port register
+skew at every corner, clock slew (the own check at 45 ps and sign-off's
+clock pin slew, at every corner), rtl,
+equiv, crossings, faults and gatesim against the final netlist, DRC, LVS,
+routing (no marker), parasitics, IR drop, power, and the
 figures in `runs/signoff.csv` (written by `make signoff
 SIGNOFF_ARGS=--record`, that is `signoff run --record`). Also closed:
 specification and interface (`doc/`), the design review table, the
@@ -232,43 +222,33 @@ the moved parser within 37.6 ps at SS.
 
 Open:
 
-- clock slew (sign-off electrical at SS in both modes, and the own
-  clock slew check, three rows in `signoff/pending`): on R25, as on R24,
-  four clock buffer inputs on `clock_split_1_149_net` are over 75 ps at
-  SS (worst `clock_split_0_7/A` 80.2 ps), and eight tree pins of that
-  net are over the own 45 ps at SS, seven at TT (71.3 ps) and six at FF
-  (69.3 ps). The port skew step on the finished tree moved four
-  buffers onto that net from 60 to 90 um away, and no slew split
-  followed it. The flow now runs that step in a clock skew stage and
-  follows it with a clock split stage (`flow/clock_resplit.tcl`,
-  implementation "Clock tree"): each clock net over 38 ps on the
-  estimate is split by a copy of its buffer fed from the same input
-  net, so no level is added, and a slow net with one load gets a larger
-  buffer; the clock repair stage then reads the constraints on the split
-  tree, so hold repair sees its arrivals. On R26's tree it made five
-  copies and one BUFx24, took the net from 101.7 ps to under 38 ps on
-  the estimate (one lone net stays at 51.6 ps), and left no port register
-  over 25 ps late (worst 23.3 ps). R26's detailed route reads 37.0 ps at
-  SS, 33.9 ps at TT and 33.5 ps at FF on the own check, none over
-  45 ps, before the trunk rounds. The trunk rounds, which took R24's
-  slow net from 76.4 to 80.2 ps, have not finished on it. No whole run with the stage
-  has reached sign-off, so the rows stay on the pending list and
-  `make signoff` has not passed;
-- clock layers pass (0 of 321 trunks on R24 and R25, after rounds that
-  took 157 to 10 to 0). The way there (records `runs/t28-trunk-guides.rst`
+- data slew at SS (sign-off electrical at SS in both modes, two rows in
+  `signoff/pending`): one data pin, `u_grid/wire3986/A`, reads 76.96 ps
+  against 75 ps. Its driver `u_grid/wire3987` (BUFx2, SLVT) would reach
+  60.8 ps as a BUFx3 on the slew ECO stage's estimate, but the stage
+  found no room in place or within 40 sites and 3 rows in either of its
+  rounds. R25's sign-off passed the same driver; the stage judges on the
+  flow's extraction, and its other candidate, `u_grid/wire4001`, was
+  sized;
+- clock layers (the own clock layer check, pending row `clock_layers`):
+  1 of 326 trunks, `clock_split_0_50_net`, keeps 2.2 um on M3 after the
+  flow's three trunk reroute rounds (163, 12, 3, then 1). R24 and R25
+  reached 0 of 321 in two rounds. Each of R27's rounds needed its repair
+  route, which frees every net, after the held route left markers (219,
+  38, 30). The way the rounds work (records `runs/t28-trunk-guides.rst`
   and `runs/t29-trunks-held.rst`): the detailed router joins a branch to
   a pin's via stack on M4 at the cost of one via where a step on M6
   costs another, and no guide outweighs that, so each trunk round holds
   every other net as special wiring, obstructs M2 to M4 over the whole
   die except each pin's stack opening within its 0.5 um allowance and
   windows at pins without a stack, and routes the failing trunks alone;
+- hold at FF has 2.2 ps at sign-off on `pkt_data[10]` into
+  `u_parser/skid_data[10]`, and the flow's own extraction reads -0.5 ps
+  on the same path from the trunk rounds on. Swapping the path's two
+  LVT wire buffers to RVT gave +5.3 ps on that extraction in a scratch
+  session (R27's record); it is not in the flow;
 - the release run (`signoff run --release`) and release 1.1 wait for the
-  clock slew items;
-- R25's data pins: none over 75 ps at any corner at sign-off; the slew
-  ECO stage left one grid driver (`u_grid/wire3987`) that it could not
-  grow for lack of room, which sign-off's extraction passes. The stage
-  judges each round on a fresh extraction, but its routes can make a net
-  slower than judged;
+  two items above;
 - why a new router session finds no access point (DRT-1231) on pins
   that no change touched is not known; the fix and slew ECO stages route
   those nets again (R20 to R22 did not meet it);
@@ -276,21 +256,13 @@ Open:
   outside the chain: tried on R13's route it touched 5,543 nets, and the
   router's first pass read more markers than a fresh route.
 
-Known issues. These break the specification's 45 ps limit on clock
-nets, which the sign-off command judges against its 75 ps at TT and FF
-and so passes; the own clock slew check fails on them (run R25, the
-same pins as R24; R26, which has the clock split stage, has not reached
-sign-off, so they stay listed):
-
-- `ultx:electrical:slew/func/TT`: 7 pins over 45 ps, worst
-  `clock_split_0_7/A` 71.3 ps, `clkbuf_3_4__f_core_clk_regs/A` 71.1 ps;
-- `ultx:electrical:slew/func/FF`: 6 pins over 45 ps, worst
-  `clock_split_0_7/A` 69.3 ps, `clkbuf_3_4__f_core_clk_regs/A` 69.1 ps;
-- `ultx:electrical:slew/shift/TT`: the same 7 pins as func at TT;
-- `ultx:electrical:slew/shift/FF`: the same 6 pins as func at FF.
-
-All are loads of `clock_split_1_149_net`, with the cause and the clock
-split stage given above under the clock slew item.
+Known issues: none open. The four items
+`ultx:electrical:slew/func/TT`, `slew/func/FF`, `slew/shift/TT` and
+`slew/shift/FF`, which sign-off judges against 75 ps and passes, broke
+the specification's 45 ps on clock pins in R24 and R25 (up to 71.3 ps
+at TT and 69.3 ps at FF). On R27 the own clock slew check passes them:
+33.9 ps at TT and 33.5 ps at FF, no clock pin over 45 ps, and sign-off's
+worst pins at TT and FF are data pins (66.1 and 66.3 ps).
 
 Closed since R13, on the committed flow and bench:
 
@@ -396,7 +368,12 @@ extraction, the SLVT stage and three slew ECO rounds, 5 for the final
 stages and the views, 10 for sign-off and 13 for the own checks
 and simulations. Run R26, on twelve threads, took 5 minutes in the
 clock split stage, 4 in the clock repair stage, 29 in global route and
-84 in detailed route (22 passes to no marker). Other
+84 in detailed route (22 passes to no marker). Run R27, on twelve
+threads in R26's build folder, took 213 minutes in three trunk reroute
+rounds (21:45 to 01:18; each a held route and a repair route of every
+net), 7 for the clock slew stage and extraction, 48 for the SLVT stage
+and two slew ECO rounds, 14 for the final stages and the views, 36 for
+the bench vectors and sign-off, and 12 for the own checks. Other
 targets:
 `make vectors`, `make synth`, `make place`, `make tree`, `make cts` (clock skew, clock split and repair stages), `make route` (global and detailed route, marker fix, trunk reroute rounds, clock slew rounds),
 `make vt` (extraction, SLVT stage and slew ECO stage), `make final`, `make gds`, `make views`, `make flow-image`,
