@@ -15,7 +15,11 @@ Verdict: ``SIGNOFF OPEN``, not signed off: 28 checks passed, and
 electrical is open on one data pin over 75 ps at SS in both modes,
 which is on the pending list. The own clock slew check passes at every
 corner; the own clock layer check fails on 1 of 326 trunks, also on
-the pending list. ``make signoff`` ended with status 2.
+the pending list. ``make signoff`` ended with status 1, from the own
+clock layer check; the other own checks (clock slew, targets, late
+HARQ-ACK 7 cycles, abstract, timing models within 0.15 ps of the full
+timing) and the own simulations (scan shift,
+four-state, clock gates idle) pass.
 
 Clock slew
 ----------
